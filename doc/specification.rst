@@ -1,0 +1,581 @@
+=====================================
+scanstitch: placement-aware scan stitch
+=====================================
+
+1 Function
+==========
+
+``scanstitch`` builds the scan chains of a placed block whose registers are already
+scan flops with their scan inputs tied off. It decides which flops go on which chain
+and in what order, across clock domains and clock edges, inserts a lockup latch at
+every crossing that needs one, and writes a SCANDEF and a Tcl change list that
+replays the same edits on another copy of the database. It is run three times in a
+block's flow and once more to report on the routed result.
+
+The decision logic is Python and runs outside OpenROAD. Every database read or edit
+and every timing figure comes from Tcl run in OpenROAD sessions, which exchange JSON
+files with the Python side. The Tcl that applies a plan to the database is the same
+code that a replayed change list carries, so a direct run and a replay cannot differ.
+
+The commands are listed in Table 1.
+
+.. table:: Table 1. Commands
+
+   ============================ ============================ ================================================ ==========================================
+   Command                      Runs after                   Reads                                            Writes
+   ============================ ============================ ================================================ ==========================================
+   ``plan``                     detailed placement           placed database, DFT spec (and what it names)    snapshot, plan, SCANDEF, change list,
+                                                                                                              report, stitched database
+   ``recheck``                  clock-tree synthesis and     that database, the SCANDEF, the DFT spec         updated SCANDEF, change list, report,
+                                its functional repair                                                         database
+   ``recheck --hold-only``      global routing and its       that database, the SCANDEF, the DFT spec         change list, report, database
+                                functional repair
+   ``verify``                   detailed routing and         routed database, SPEF of every corner,           report
+                                extraction                   SCANDEF, DFT spec
+   ``replay``                   any stage                    a database and a change list                     database
+   ============================ ============================ ================================================ ==========================================
+
+2 Command line
+==============
+
+Every command is ``python3 -m scanstitch COMMAND`` (or the ``bin/scanstitch``
+wrapper) with the options below. Paths in the DFT spec are taken relative to the
+spec file, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are expanded.
+
+.. table:: Table 2. Options
+
+   ===================== ============================== =====================================================================
+   Option                Commands                       Meaning
+   ===================== ============================== =====================================================================
+   ``--spec FILE``       all but ``replay``             the block's DFT spec (section 3)
+   ``--db FILE``         all                            the input database (.odb)
+   ``--out DIR``         all                            output folder, created if missing; existing outputs are replaced
+   ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF written by the previous stage
+   ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner; one option per corner
+   ``--hold-only``       ``recheck``                    delay cells only, on global-route parasitics
+   ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
+   ``--changes FILE``    ``replay``                     the change list to apply
+   ``--drop``            ``replay``                     apply what still matches and report the rest (section 6.3)
+   ``--jobs N``          all                            OpenROAD sessions run side by side (default 4)
+   ===================== ============================== =====================================================================
+
+The outputs of a command are written into ``--out`` under fixed names:
+``snapshot.json``, ``plan.json``, ``DESIGN.scandef``, ``changes.tcl``,
+``report.json``, ``report.txt`` and ``DESIGN.odb``. ``recheck`` writes
+``changes.tcl`` with only its own edits, so that the three lists of a flow replay in
+order. ``verify`` writes only the report.
+
+2.1 Exit status
+---------------
+
+The exit status of every command is given in Table 3.
+
+.. table:: Table 3. Exit status
+
+   ====== ======================================================================================
+   Status Meaning
+   ====== ======================================================================================
+   0      done, every check clean
+   1      done, with findings listed in the report (a shift violation left, a chain mismatch)
+   2      bad or unsupported input; nothing was written to any database
+   3      a tool failed (an OpenROAD session crashed, timed out or printed an unparsed result)
+   ====== ======================================================================================
+
+Errors print one line ``scanstitch: error: SS-NNN: TEXT`` on standard error, where
+TEXT names the object. The codes are listed in Table 4. Every input check runs before
+the first edit, so a database is never left half stitched.
+
+.. table:: Table 4. Error codes
+
+   ======= ========================================================================================
+   Code    Cause
+   ======= ========================================================================================
+   SS-101  a port named by the DFT spec (scan in, scan out, scan enable, test mode, shift clock) is
+           missing from the design, or has the wrong direction
+   SS-102  a mode, SDC, Liberty file or corner named by the DFT spec is missing or unreadable
+   SS-103  an instance is not placed
+   SS-104  a sequential instance has a master that the DFT spec neither maps to scan pins nor lists
+           as having no scan equivalent
+   SS-105  fewer chain elements than chains
+   SS-106  the SCANDEF does not match the database (a missing instance, a link that is not wired as
+           the SCANDEF says, a section whose fixed elements differ)
+   SS-107  a scan pin has no finite distance to any other scan pin
+   SS-108  a scan input carries no setup or no hold check in the shift mode
+   SS-109  the DFT spec is malformed (unknown key, wrong type, missing required key)
+   SS-110  a change-list command does not match the database (replay without ``--drop``)
+   SS-111  a name that the tool would create already exists in the database
+   ======= ========================================================================================
+
+3 DFT spec
+==========
+
+The DFT spec of a block is a TOML file written before any stitching, because the
+tester pinout depends on it. The tool knows no block by name and never creates a port.
+An unknown key is error SS-109. Table 5 lists the keys.
+
+.. table:: Table 5. DFT spec keys
+
+   ================================== ========= ==========================================================================
+   Key                                Type      Meaning
+   ================================== ========= ==========================================================================
+   ``design``                         string    top module name
+   ``[ports] scan_enable``            string    scan enable port, active high
+   ``[ports] test_mode``              string    test mode port, active high
+   ``[ports] shift_clock``            string    shift clock port
+   ``[[chain]] name``                 string    chain name, unique
+   ``[[chain]] scan_in``              string    its scan-in port
+   ``[[chain]] scan_out``             string    its scan-out port
+   ``[shift] period_ns``              float     shift clock period
+   ``[shift] uncertainty_ns``         float     clock uncertainty used before the tree is built
+   ``[shift] hold_guard_ns``          float     hold guard band (section 8.2)
+   ``[shift] derate``                 float     early and late derate (0.05 gives 0.95 and 1.05)
+   ``[modes] functional``             [string]  SDC files of the functional mode
+   ``[modes] shift``                  [string]  SDC files of the shift mode
+   ``[[corner]] name``                string    corner name (``slow``, ``fast``)
+   ``[[corner]] role``                string    ``slow``, ``typical`` or ``fast``
+   ``[[corner]] liberty``             [string]  every Liberty file of the corner, macros included
+   ``[[corner]] rc``                  string    Tcl file of set_layer_rc and set_wire_rc commands
+   ``[[scan_cell]] masters``          string    glob over master names (``SDFH*``)
+   ``[[scan_cell]] clock``            string    clock pin
+   ``[[scan_cell]] scan_in``          string    scan input pin
+   ``[[scan_cell]] scan_enable``      string    scan enable pin
+   ``[[scan_cell]] scan_out``         string    output used for scan
+   ``[[scan_cell]] inverting``        bool      scan output is the inverse of the stored scan bit
+   ``[[nonscan_cell]] masters``       string    glob over masters that have no scan equivalent
+   ``[cells] lockup_high``            string    latch transparent while its clock is high (``DHLx1``)
+   ``[cells] lockup_low``             string    latch transparent while its clock is low (``DLLx1``)
+   ``[cells] latch_pins``             table     ``{ data, clock, output }`` pin names of both latches
+   ``[cells] delay``                  [string]  delay cells the tool may add, fastest first
+   ``[cells] buffer``                 [string]  buffers the tool may add, weakest first
+   ``[cells] buffer_pins``            table     ``{ input, output }`` pin names of delay cells and buffers
+   ``[[exclude]] instances``          string    glob over instance names
+   ``[[exclude]] reason``             string    written reason, copied into the report
+   ``[[ordered]] instances``          string    glob; matching flops of one group form one ordered section, by name
+   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost (section 7.3)
+   ``[stock]``                        table     settings of the stock stitch; read by the flow, ignored by the tool
+   ================================== ========= ==========================================================================
+
+Globs use ``*`` and ``?`` and match the whole name. Liberty paths of the first corner
+give units and cell functions to every session.
+
+4 Snapshot
+==========
+
+The snapshot is a JSON file written by ``scanstitch/tcl/snapshot.tcl`` from the
+placed database. Its top level has the keys of Table 6. Coordinates are in microns,
+as ``[x, y]`` points and ``[x0, y0, x1, y1]`` boxes.
+
+.. table:: Table 6. Snapshot, top level
+
+   ==================== ===================================================================================
+   Key                  Value
+   ==================== ===================================================================================
+   ``format``           ``"scanstitch-snapshot 1"``
+   ``design``           top module name
+   ``die``, ``core``    boxes
+   ``row_height``       standard-cell row height
+   ``site_width``       placement site width
+   ``ports``            list of ``{name, direction, location, net}``
+   ``scan_enable``      ``{port, net}``
+   ``chains``           list of ``{name, scan_in, scan_out}`` hookups, described below
+   ``instances``        list of sequential instances (Table 8)
+   ``clock_gates``      list of ``{name, master, location, clock_in_net, clock_out_net, test_enable_net}``
+   ``macros``           list of ``{name, master, box, halo, obstructed_layers}``
+   ``blockages``        list of ``{box, kind, layers}``; kind ``placement`` or ``routing``
+   ``routing_layers``   list of layer names from bottom to top
+   ==================== ===================================================================================
+
+A chain hookup names where the chain attaches. ``scan_in`` is
+``{port, net, location}``, the net that the scan-in port drives (after its input
+buffer, if the flow added one). ``scan_out`` is ``{port, location, pin, tie}``:
+``pin`` is ``[instance, pin]`` of the input that feeds the port (an output buffer's
+input), or ``null`` when the port's own net is the hookup, and ``tie`` is
+``[instance, pin]`` of the tie cell that drives it now, or ``null``.
+
+.. table:: Table 8. Snapshot, one sequential instance
+
+   ====================== =========================================================================================
+   Key                    Value
+   ====================== =========================================================================================
+   ``name``               instance name
+   ``master``             master name
+   ``location``           centre of the instance
+   ``placed``             false for an unplaced instance (error SS-103 if it is a chain element)
+   ``dont_touch``         the database's dont-touch flag
+   ``kind``               ``flop`` or ``latch``
+   ``pins``               ``{clock, scan_in, scan_enable, scan_out, data}`` pin names, ``null`` where absent
+   ``pin_locations``      ``{PIN: point}`` for the scan input and the scan output
+   ``scan_in_net``        net on the scan input now (a tie net), or ``null``
+   ``scan_enable_net``    net on the scan enable pin, or ``null``
+   ``scan_out_net``       net on the scan output, or ``null``
+   ``scan_out_loads``     functional loads on that net (``[instance, pin]`` pairs and port names)
+   ``scan_out_inverting`` from the DFT spec
+   ``clock_net``          net on the clock pin
+   ``clock_root``         ``"INSTANCE/PIN"`` or ``"port:NAME"`` of the tree root, or ``null``
+   ``liberty_edge``       ``rising`` or ``falling``: the cell's own trigger edge in Liberty
+   ``inversions``         number of inverting cells between the root and the clock pin
+   ``edge``               the active edge seen from the root (section 5.1)
+   ``clock_gates``        clock gates on the way from the root, nearest first
+   ``async_pins``         ``{PIN: net}`` of asynchronous set and reset pins, with ``"1'b0"``/``"1'b1"`` for ties
+   ====================== =========================================================================================
+
+5 Classification
+================
+
+5.1 Clock trace
+---------------
+
+The tree root of a clock pin is found by walking upstream from it. A buffer, an
+inverter or a clock gate (through its clock input) is passed, and the walk stops at
+the first other cell output or at a port. On the test blocks that cell is the
+test-clock mux of the domain. The number of inverters passed is counted. The edge
+seen from the root is the Liberty trigger edge, flipped when the count is odd, so a
+native falling-edge flop on a buffered net and a rising-edge flop behind a clock
+inverter both read ``falling``. Two flops are in the same domain when they share a
+tree root, and in the same group when they share root and edge. The timer's clock
+sense at each clock pin is compared with the trace in every shift-mode session, and
+a difference is a tool failure (exit 3).
+
+5.2 Exclusions
+--------------
+
+Every sequential instance is either a chain element or excluded, and the report
+lists each excluded instance with its master and reason. The first reason of Table 9
+that applies is given.
+
+.. table:: Table 9. Exclusion reasons
+
+   ========================= ===================================================================================
+   Reason                    Condition
+   ========================= ===================================================================================
+   ``dont_touch``            the instance is dont-touch (the synchronizers)
+   ``excluded_by_spec``      it matches an ``[[exclude]]`` glob; the spec's reason is copied
+   ``no_scan_equivalent``    its master matches a ``[[nonscan_cell]]`` glob, or it is a latch
+   ``no_shift_clock``        its clock pin has no tree root, or the root is not reached by the shift clock with
+                             test mode at its active value
+   ``set_reset_not_held``    an asynchronous set or reset is not tied inactive or held inactive in shift mode
+   ========================= ===================================================================================
+
+Clock gates are not storage elements and are recorded in the snapshot only.
+
+6 Plan, SCANDEF and change list
+===============================
+
+6.1 Plan
+--------
+
+A chain is an ordered list of sections between its scan-in and scan-out ports. A
+section holds flops of one group and is either floating (any order) or ordered (fixed
+order, from an ``[[ordered]]`` glob). The last flop of every section but the chain's
+last is fixed, whether or not a latch follows it, so a latch always keeps its
+launching flop and the next section starts at a fixed scan output. ``plan.json`` has
+the keys of Table 10.
+
+.. table:: Table 10. Plan
+
+   ============================== ====================================================================================
+   Key                            Value
+   ============================== ====================================================================================
+   ``format``                     ``"scanstitch-plan 1"``
+   ``design``                     top module name
+   ``chains[]``                   ``{name, scan_in, scan_out, length, sections[]}``
+   ``chains[].sections[]``        ``{name, group, root, edge, kind, elements[], lockup}``; ``elements`` in shift order,
+                                  the fixed last flop last; ``kind`` is ``floating`` or ``ordered``
+   ``...sections[].lockup``       ``null`` or ``{name, master, clock_net, location}`` of the latch after the section
+   ``excluded[]``                 ``{name, master, reason, detail}``
+   ``added[]``                    ``{name, master, role, location, from, to}`` of every cell the tool added;
+                                  role ``lockup``, ``delay``, ``setup`` or ``isolation``
+   ============================== ====================================================================================
+
+Section names are ``CHAIN_sN`` with N from 0 along the chain, and lockups are named
+``scanstitch_lockup_CHAIN_N``. Delay, setup and isolation cells are named
+``scanstitch_STAGE_ROLE_K`` with STAGE ``plan``, ``cts`` or ``grt``.
+
+6.2 SCANDEF
+-----------
+
+The SCANDEF is the SCANCHAINS section of DEF 5.8 with the header lines ``VERSION``,
+``DIVIDERCHAR``, ``BUSBITCHARS`` and ``DESIGN``, and ``END DESIGN``. Each section of
+the plan is one SCANCHAINS entry named after it, in chain order.
+
+- ``+ START`` names the previous fixed element with its output pin: ``PIN`` and the
+  scan-in port for a chain's first section, otherwise the previous section's fixed
+  last flop with its scan output, or the lockup latch with its output when one
+  follows that flop. A START on a latch means that the latch's data input is driven
+  by the scan output of the previous entry's STOP element.
+- ``+ FLOATING`` (or ``+ ORDERED`` for an ordered section) lists the other flops of
+  the section as ``( NAME IN SI OUT QN )`` with the DFT spec's pin names.
+- ``+ STOP`` names the fixed last flop with its scan input, or ``PIN`` and the scan-out
+  port for the chain's last section.
+- ``+ PARTITION`` gives every entry its own partition name, the section's name, so
+  that no other tool moves a flop between sections. Two entries never share a
+  partition, since DEF treats entries of one partition as swappable, and a swap across
+  a lockup would put a crossing inside a section.
+
+``recheck`` and ``verify`` read the SCANDEF back and stop with SS-106 when it does not
+match the database.
+
+6.3 Change list
+---------------
+
+The change list is one Tcl file for a plain OpenROAD session. It begins with the
+runtime procedures of ``scanstitch/tcl/changelist.tcl``, copied verbatim, followed by
+one command a line. Every command names instances, pins, nets and masters, never
+database identifiers. The commands are given in Table 11.
+
+.. table:: Table 11. Change-list commands
+
+   ============================================================= =========================================================
+   Command                                                       Effect
+   ============================================================= =========================================================
+   ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D
+   ``scanstitch::link -from EP -to EP -expect NET``              moves the scan input ``-to`` from its present net, which
+                                                                 must be NET (``-`` for none), onto the net of ``-from``
+   ``scanstitch::add_lockup -name N -master M -clock_net C``     creates a latch on clock net C at point P, its data
+   ``  -location P -from EP -to EP -expect NET``                 input on the net of ``-from``, its output on a new net
+                                                                 ``N_q`` that takes the scan input ``-to``
+   ``scanstitch::insert -role R -name N -master M -location P``  creates a buffer or delay cell whose input is on the net
+   ``  -from EP -to EP -expect NET``                             of ``-from`` and whose output, a new net ``N_z``, takes
+                                                                 the scan input ``-to``; R is delay, setup or isolation
+   ``scanstitch::commit``                                        runs both passes and legalizes the new cells
+   ============================================================= =========================================================
+
+An end point EP is ``{INSTANCE PIN}`` or ``{port NAME}``. A ``-from`` port is a scan-in
+port (its hookup net is used); a ``-to`` port is a scan-out port, whose hookup input
+is moved, or whose net is handed to the new driver with its tie cell removed. New
+cells added by ``recheck`` carry dont-touch.
+
+``commit`` runs in two passes. The first checks every command against the database
+as it will be when the commands before it have been applied: the top, every
+instance, master and pin, the net that ``-expect`` names, and name clashes. In strict
+mode the database is touched only when all pass, and otherwise the first failure
+stops the session with SS-110 or SS-111. In drop mode (``--drop``, or
+``set ::scanstitch_drop 1`` before sourcing) the commands that pass are applied and
+each one that fails is printed with its reason; a link whose ``-from`` flop has gone is
+reported and its scan input is left on its tie. After applying, every other instance
+is set LOCKED, the new cells are legalized by ``detailed_placement``, and the old
+placement status is restored. ``commit`` prints
+``scanstitch: applied N, skipped M`` and, if ``::scanstitch_result`` names a file,
+writes the same counts and each skipped command with its reason as JSON.
+
+The tool is deterministic: the same inputs give the same files byte for byte.
+
+6.4 A later netlist drop
+------------------------
+
+A drop is placed afresh, so every flop moves and new flops may bring a new domain.
+The old change list replays in drop mode, which shows what still matches. The stitch
+of the new netlist comes from a full ``plan`` on its own placement with ``--seed`` set
+to the old SCANDEF, so that chain membership stays where it costs no wire.
+
+7 Algorithms
+============
+
+7.1 Distance
+------------
+
+Distance between two pins is the cheapest rectilinear path on a grid of about 2 um
+squares over the core, which equals the Manhattan distance when the box between them
+is free. A grid square under a macro is not a wall, because the router can cross a
+macro above its obstructed layers. It costs a penalty per micron of 1 + 0.5 x (number
+of obstructed routing layers) / (number of routing layers), and a blockage on every
+routing layer is a wall. A scan pin with no finite distance to any other stops the
+run with SS-107. Partitioning and ordering use this one distance.
+
+7.2 Partition and order
+-----------------------
+
+Balance is a hard rule: each chain holds the floor or the ceiling of N/C flops, where
+N counts chain elements and C the chain count. Crossings come next. Each group fills
+whole chains, and the remainders are joined into mixed chains, so a chain set has at
+most G - 1 group crossings for G groups. Within those counts a balanced spatial
+partition (recursive bisection on the distance) makes each chain a compact region,
+and chains are matched to scan-port pairs by a minimum-cost assignment.
+
+Falling-edge sections come before rising-edge sections in every chain. Each floating
+section is ordered as an open path between its fixed entry and exit by greedy
+construction followed by 2-opt and Or-opt on a nearest-neighbour list.
+
+7.3 Lockup latches
+------------------
+
+Table 12 gives the latch rule. Edges are those seen from the tree root.
+
+.. table:: Table 12. Lockup latch rule
+
+   ============ ============ ========================= =========================
+   Launch       Capture      Same tree root            Different tree root
+   ============ ============ ========================= =========================
+   rising       rising       none                      latch
+   falling      falling      none                      latch
+   falling      rising       none, half-cycle path     none, half-cycle path
+   rising       falling      never produced            never produced
+   ============ ============ ========================= =========================
+
+The latch is wired to the launching flop's own clock net, so the tree is built through
+it on the launching side, and it is placed beside that flop. Its phase is chosen on
+that net. It must be closed in the half cycle that follows the launching flop's active
+edge at its own clock pin, and open in the other half. A launcher whose Liberty edge
+is rising (SDFH, also behind an inverter) gets the latch transparent while its net is
+low (``lockup_low``), and one whose Liberty edge is falling (SDFL) gets the latch
+transparent while its net is high (``lockup_high``). A falling-to-rising crossing
+gets no latch, since a latch there would open on the capture edge and race it.
+
+The half-cycle margin of a falling-to-rising crossing is derived as follows, with T
+the shift period, S the largest skew between the two trees (either sign), and t_cq,
+t_setup and t_hold the flop figures at the slow corner for setup and the fast corner
+for hold. The launch is T/2 after the capture edge that must not see the data and
+T/2 before the one that must. Setup holds when T/2 > t_cq + t_wire + t_setup + S, and
+hold when T/2 + t_cq + t_wire > t_hold + S. With T = 10 ns, t_cq + t_setup under
+0.1 ns and S under 0.5 ns, setup has more than 4 ns of margin and hold more than 4.5
+ns, so these crossings are never the limit. ``recheck`` times them all the same.
+
+7.4 Shift timing at placement
+-----------------------------
+
+After stitching, parasitics are estimated from placement and the shift mode is timed
+at every corner, one corner to an OpenROAD session, with ideal clocks, the spec's
+pre-tree uncertainty and derates of 1 - d early and 1 + d late on cells and nets.
+OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable is held
+high, so a plain read of the shift SDC leaves every gated flop without a clock. The
+tool's sessions therefore remove the case analysis on the scan-enable and test-mode
+ports, put the scan-enable value on every chain element's scan-enable pin and the
+test-mode value on the select of every tree root that is a cell, and leave the gates'
+test enables free. Every scan input must then carry a setup and a hold check, and an
+unchecked one stops the run with SS-108.
+
+A setup miss on a long scan wire gets a buffer on the scan-only branch, and a hold
+miss gets delay cells there, chosen from the spec's lists and placed at the nearest
+free site beside the capturing flop. The functional mode is timed at every corner
+before and after stitching. Where a scan load costs a functional endpoint more than
+``isolation_ns``, the scan branch is isolated by a buffer beside the driver.
+
+7.5 Recheck after clock-tree synthesis
+--------------------------------------
+
+``recheck`` times the shift mode at every corner with clocks propagated through the
+built tree and placement-estimated parasitics, and the functional mode likewise. A
+scan input whose hold slack lies below the guard band is first fixed by reordering
+inside its floating section. Moves reverse a segment, swap neighbours or move one
+flop, and are accepted when they clear violations at a bounded wire cost, judged with
+each flop's propagated clock arrival at the fast corner. Delay cells on the scan-only
+branch fix what remains. Section boundaries, fixed last flops, ordered sections and
+lockups never change, so balance and crossings stay as planned.
+
+Shift-hold fixes must not cost functional setup. Every move and every added cell is
+timed in the functional mode at every corner before it is kept, and one that creates
+or worsens a functional setup violation is undone. The tool then tries another order,
+another site, or an isolation buffer at the driver, and lists the scan input as open
+if none serves.
+
+7.6 Hold pass after global routing
+----------------------------------
+
+The flow's functional repair after global routing can resize a launching flop,
+rebuffer its output or move flops, and none of that is in the guard band.
+``recheck --hold-only`` therefore times both modes again on global-route parasitics and
+adds delay cells on scan-only branches, as the last netlist edit before detailed
+routing, under the functional rule of section 7.5.
+
+8 Timing figures
+================
+
+8.1 Sessions
+------------
+
+Each timing session is one ``openroad`` process started by the Python side with a
+JSON job (database, Liberty files of one corner, RC file, SDC files, mode, case
+values, parasitics source, derate, pins to report). It writes a JSON result with, for
+every requested scan input, the worst setup and hold slack and whether each check
+exists, for every chain element the clock arrival at its clock pin, and the
+functional endpoints' slacks when the mode is functional. A session that fails or
+prints a result that does not parse is a tool failure.
+
+8.2 Hold guard band
+-------------------
+
+The guard band covers the step from estimated to extracted parasitics. Its starting
+value on ASAP7 is 15 ps: the estimated wire of a short scan link is within a few
+microns of the routed one, and the fast-corner delay of a few microns of M2 and M3 with
+its vias is under 10 ps. It is calibrated from the first routed run as the largest
+drop, over all scan inputs, from the hold slack at ``recheck --hold-only`` to the hold
+slack after extraction, rounded up to the next 5 ps, and the new value is written into
+the block's DFT spec with the run that gave it.
+
+9 Report
+========
+
+``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
+``status`` (``ok``, ``findings`` or ``error``), and the results of Table 13.
+``report.txt`` says the same in lines for a reader.
+
+.. table:: Table 13. Report contents
+
+   ====================== ===================================================================================
+   Key                    Value
+   ====================== ===================================================================================
+   ``chains``             ``{name, length, sections, lockups, estimated_wire_um}`` per chain
+   ``balance``            ``{elements, chains, shortest, longest}``
+   ``groups``             ``{group, root, edge, flops}`` per group
+   ``excluded``           ``{name, master, reason, detail}`` per excluded instance
+   ``timing``             per mode and corner: setup and hold worst slack, violation count, the violating
+                          scan inputs, and for the functional mode WNS, TNS and worst hold
+   ``unchecked``          scan inputs without a setup or hold check (must be empty)
+   ``added``              cells added by this command
+   ``reordered``          ``{section, moves}`` of every section that ``recheck`` reordered
+   ``open``               scan inputs still below the guard band, with the reason no fix served
+   ``runtime_s``          seconds per step
+   ====================== ===================================================================================
+
+10 Verification of a stitched block
+===================================
+
+A block is judged on its routed and extracted layout by scripts that import nothing
+from the tool (``measure/``) and by signoff, as Table 14 shows.
+
+.. table:: Table 14. Bars and their measures
+
+   =============================== ========================================================================================
+   Bar                             Measure
+   =============================== ========================================================================================
+   1 Chains and SCANDEF agree      chains traced in the final netlist equal the SCANDEF; a simulation of the routed
+                                   netlist shifts a distinct pattern through every chain at once; every chain is within
+                                   one flop of N/C; capture-mode logic is proved equal to the unstitched netlist with scan
+                                   enable held low; each lockup latch sits between the two elements of its crossing, is
+                                   clocked from the launcher's tree root with the phase of section 7.3 and drives only the
+                                   next scan input
+   2 Shift timing is clean         no shift setup or hold violation at any sign-off corner
+   3 Scan wire is shorter          both the routed scan path length (for each link, the wire from the scan output through
+                                   every added cell to the next scan input, summed) and the total routed length of the nets
+                                   on those paths are at most 1.05 times the stock stitch's on the same placement
+   4 Nothing else is worse         functional WNS, TNS, hold and DRC counts within the noise band of an unedited rerun of
+                                   the stock flow; cell area at most 1.02 times the stock flow's
+   =============================== ========================================================================================
+
+11 Python interface
+===================
+
+The Python modules below are the interface that unit tests use. Snapshots, plans and
+reports are plain dictionaries in the formats above.
+
+.. table:: Table 15. Python interface
+
+   ======================================================= =================================================================
+   Call                                                    Result
+   ======================================================= =================================================================
+   ``scanstitch.errors.InputError(code, text)``            raised for every SS-1NN condition; ``.code`` is ``"SS-104"``
+   ``scanstitch.spec.load(path)``                          the DFT spec as a ``Spec`` object, paths resolved
+   ``scanstitch.snapshot.load(path)``                      the snapshot dictionary, checked against section 4
+   ``scanstitch.classify.classify(snapshot, spec)``        ``(elements, excluded)``: element dictionaries with ``group``,
+                                                           and exclusion records ``{name, master, reason, detail}``
+   ``scanstitch.lockup.rule(launch, capture, same_root)``  ``"none"``, ``"latch"``, ``"half_cycle"`` or ``"forbidden"``
+   ``scanstitch.lockup.phase(liberty_edge)``               ``"low"`` for a rising launcher, ``"high"`` for a falling one
+   ``scanstitch.distance.Grid(snapshot)``                  grid with ``.distance(point, point)``, ``inf`` when unreachable
+   ``scanstitch.plan.build(snapshot, spec, seed=None)``    the plan dictionary of section 6.1, without timing fixes
+   ``scanstitch.scandef.write(plan)``                      SCANDEF text
+   ``scanstitch.scandef.read(text)``                       list of entries ``{name, partition, start, stop, kind,
+                                                           elements}``; ``start`` and ``stop`` are ``[INSTANCE_or_PIN, PIN]``
+   ``scanstitch.changelist.write(design, stage, edits)``   change-list text; ``edits`` are the commands of Table 11 as
+                                                           dictionaries ``{cmd, ...options}``
+   ``scanstitch.changelist.plan_edits(plan, snapshot)``    the edits that wire a plan into its database
+   ======================================================= =================================================================
