@@ -1,0 +1,134 @@
+# ------------------------------------------------------------------
+# changelist.py  replayable Tcl change list
+# ------------------------------------------------------------------
+
+import re
+from pathlib import Path
+
+from .errors import InputError, ToolError
+
+RUNTIME = Path(__file__).resolve().parent / "tcl" / "changelist.tcl"
+
+OPTIONS = {
+    "link":       ("from", "to", "expect"),
+    "add_lockup": ("name", "master", "clock_net", "location", "from", "to", "expect"),
+    "insert":     ("role", "name", "master", "location", "from", "to", "expect"),
+}
+ROLES = ("delay", "setup", "isolation")
+
+SAFE = re.compile(r"[A-Za-z0-9_./:@-]+\Z")
+
+
+# ------------------------------------------------------------------
+# Tcl text
+# ------------------------------------------------------------------
+
+def tcl_word(text):
+    """One Tcl word that reads back as exactly the text."""
+    text = str(text)
+    if SAFE.match(text):
+        return text
+    if text and not re.search(r"[{}\n]", text) and not text.endswith("\\"):
+        return "{" + text + "}"
+    return re.sub(r'([\\\[\]{}"$;\s])', r"\\\1", text)
+
+
+def tcl_list(items):
+    """A braced list; an element is braced itself only where the list form needs it."""
+    words = []
+    for item in items:
+        item = str(item)
+        if item and not re.search(r'[\s{}]', item) and not item.startswith('"'):
+            words.append(item)
+        else:
+            words.append(tcl_word(item) if re.search(r"[{}]", item) else "{" + item + "}")
+    return "{" + " ".join(words) + "}"
+
+
+def number(value):
+    text = f"{float(value):.4f}".rstrip("0").rstrip(".")
+    return "0" if text in ("-0", "") else text
+
+
+def command(edit):
+    cmd = edit.get("cmd")
+    if cmd not in OPTIONS:
+        raise ValueError(f"change-list command {cmd!r} is not one of {', '.join(OPTIONS)}")
+    if cmd == "insert" and edit.get("role") not in ROLES:
+        raise ValueError(f"insert role {edit.get('role')!r} is not one of {', '.join(ROLES)}")
+    words = [f"scanstitch::{cmd}"]
+    for option in OPTIONS[cmd]:
+        if option not in edit:
+            raise ValueError(f"change-list command {cmd} lacks -{option}")
+        value = edit[option]
+        if option in ("from", "to"):
+            if len(value) != 2:
+                raise ValueError(f"end point {value!r} of {cmd} must be [instance, pin] or [port, name]")
+            text = tcl_list(value)
+        elif option == "location":
+            text = "{" + f"{number(value[0])} {number(value[1])}" + "}"
+        else:
+            text = tcl_word(value)
+        words += [f"-{option}", text]
+    return " ".join(words)
+
+
+def write(design, stage, edits):
+    try:
+        runtime = RUNTIME.read_text()
+    except OSError as error:
+        raise ToolError(f"change-list runtime {RUNTIME} cannot be read ({error.strerror})")
+    if not runtime.endswith("\n"):
+        runtime += "\n"
+    lines = [f"scanstitch::begin -design {tcl_word(design)} -stage {tcl_word(stage)}"]
+    lines += [command(edit) for edit in edits]
+    lines.append("scanstitch::commit")
+    return runtime + "\n" + "\n".join(lines) + "\n"
+
+
+# ------------------------------------------------------------------
+# Edits of a plan
+# ------------------------------------------------------------------
+
+def plan_edits(plan, snapshot):
+    """A link into every scan input in chain order, with a latch where the plan puts one."""
+    instances = {instance["name"]: instance for instance in snapshot["instances"]}
+    ports = {port["name"]: port for port in snapshot.get("ports", [])}
+    hookups = {chain["scan_out"]["port"]: chain["scan_out"] for chain in snapshot.get("chains", [])}
+
+    def present(name):
+        instance = instances.get(name)
+        if instance is None:
+            raise InputError("SS-106", f"plan element {name} is not in the database")
+        return instance.get("scan_in_net") or "-"
+
+    edits = []
+    for chain in plan["chains"]:
+        source = ["port", chain["scan_in"]]
+        latch = None
+        for section in chain["sections"]:
+            for element in section["elements"]:
+                target = [element["name"], element["scan_in"]]
+                if latch:
+                    edits.append({"cmd": "add_lockup", "name": latch["name"], "master": latch["master"],
+                                  "clock_net": latch["clock_net"], "location": list(latch["location"]),
+                                  "from": source, "to": target, "expect": present(element["name"])})
+                    latch = None
+                else:
+                    edits.append({"cmd": "link", "from": source, "to": target,
+                                  "expect": present(element["name"])})
+                source = [element["name"], element["scan_out"]]
+            latch = section["lockup"]
+        edits.append({"cmd": "link", "from": source, "to": ["port", chain["scan_out"]],
+                      "expect": _port_net(chain["scan_out"], hookups, ports)})
+    return edits
+
+
+def _port_net(port, hookups, ports):
+    """Net on a scan-out hookup now: the port's own net unless an output buffer sits between."""
+    hookup = hookups.get(port, {})
+    if hookup.get("net"):
+        return hookup["net"]
+    if hookup.get("pin") is None and ports.get(port, {}).get("net"):
+        return ports[port]["net"]
+    return "-"
