@@ -78,7 +78,8 @@ The exit status of every command is given in Table 3.
    0      done, every check clean
    1      done, with findings listed in the report (a shift violation left, a chain mismatch)
    2      bad or unsupported input; nothing was written to any database
-   3      a tool failed (an OpenROAD session crashed, timed out or printed an unparsed result)
+   3      a tool failed (an OpenROAD session crashed, timed out or printed an unparsed result), or
+          the tool itself stopped on an unexpected exception
    ====== ======================================================================================
 
 Errors print one line ``scanstitch: error: SS-NNN: TEXT`` on standard error, where
@@ -92,7 +93,8 @@ the first edit, so a database is never left half stitched.
    ======= ========================================================================================
    SS-101  a port named by the DFT spec (scan in, scan out, scan enable, test mode, shift clock) is
            missing from the design, or has the wrong direction
-   SS-102  a mode, SDC, Liberty file or corner named by the DFT spec is missing or unreadable
+   SS-102  a mode, SDC, Liberty file or corner named by the DFT spec, or an input file named on the
+           command line, is missing or unreadable
    SS-103  an instance is not placed
    SS-104  a sequential instance has a master that the DFT spec neither maps to scan pins nor lists
            as having no scan equivalent
@@ -151,7 +153,8 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[[exclude]] instances``          string    glob over instance names
    ``[[exclude]] reason``             string    written reason, copied into the report
    ``[[ordered]] instances``          string    glob; matching flops of one group form one ordered section, by name
-   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost (section 7.3)
+   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost (section 7.4)
+   ``[functional] margin_ns``         float     setup slack below which an endpoint is protected (section 7.4)
    ``[stock]``                        table     settings of the stock stitch; read by the flow, ignored by the tool
    ================================== ========= ==========================================================================
 
@@ -304,7 +307,8 @@ the plan is one SCANCHAINS entry named after it, in chain order.
   follows that flop. A START on a latch means that the latch's data input is driven
   by the scan output of the previous entry's STOP element.
 - ``+ FLOATING`` (or ``+ ORDERED`` for an ordered section) lists the other flops of
-  the section as ``( NAME IN SI OUT QN )`` with the DFT spec's pin names.
+  the section as ``NAME ( IN SI ) ( OUT QN )`` with the DFT spec's pin names. Readers
+  also accept the older form ``( NAME IN SI OUT QN )``.
 - ``+ STOP`` names the fixed last flop with its scan input, or ``PIN`` and the scan-out
   port for the chain's last section.
 - ``+ PARTITION`` gives every entry its own partition name, the section's name, so
@@ -378,8 +382,8 @@ Distance between two pins is the cheapest rectilinear path on a grid of about 2 
 squares over the core, which equals the Manhattan distance when the box between them
 is free. A grid square under a macro is not a wall, because the router can cross a
 macro above its obstructed layers. It costs a penalty per micron of 1 + 0.5 x (number
-of obstructed routing layers) / (number of routing layers), and a blockage on every
-routing layer is a wall. A scan pin with no finite distance to any other stops the
+of obstructed routing layers) / (number of routing layers). A blockage on every routing layer, or a
+macro that obstructs every routing layer, is a wall. A scan pin with no finite distance to any other stops the
 run with SS-107. Partitioning and ordering use this one distance.
 
 7.2 Partition and order
@@ -448,7 +452,9 @@ A setup miss on a long scan wire gets a buffer on the scan-only branch, and a ho
 miss gets delay cells there, chosen from the spec's lists and placed at the nearest
 free site beside the capturing flop. The functional mode is timed at every corner
 before and after stitching. Where a scan load costs a functional endpoint more than
-``isolation_ns``, the scan branch is isolated by a buffer beside the driver.
+``isolation_ns`` and leaves it with less than ``margin_ns`` of setup slack, the scan
+branch is isolated by a buffer beside the driver. An endpoint with slack to spare keeps
+the direct scan load, because a buffer there costs area and buys nothing.
 
 7.5 Recheck after clock-tree synthesis
 --------------------------------------
