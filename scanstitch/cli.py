@@ -1,0 +1,520 @@
+# ------------------------------------------------------------------
+# cli.py  scanstitch commands, options and exit status
+# ------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import shutil
+import sys
+import time
+import traceback
+from contextlib import contextmanager
+from pathlib import Path
+
+from . import changelist, classify, fixes, recheck, report, scandef, timing
+from . import plan as plans
+from . import snapshot as snapshots
+from . import spec as specs
+from .errors import InputError, ScanstitchError, ToolError
+
+OUTPUTS = ("snapshot.json", "plan.json", "DESIGN.scandef", "changes.tcl", "report.json", "report.txt",
+           "DESIGN.odb")
+
+
+# ------------------------------------------------------------------
+# Options
+# ------------------------------------------------------------------
+
+def parser():
+    top = argparse.ArgumentParser(prog="scanstitch", description="Placement-aware scan stitcher.")
+    commands = top.add_subparsers(dest="command", required=True)
+
+    def common(command, spec=True):
+        if spec:
+            command.add_argument("--spec", required=True, type=Path, help="the block's DFT spec")
+        command.add_argument("--db", required=True, type=Path, help="the input database (.odb)")
+        command.add_argument("--out", required=True, type=Path, help="output folder")
+        command.add_argument("--jobs", type=int, default=4, help="OpenROAD sessions run side by side")
+
+    plan = commands.add_parser("plan", help="stitch a placed block")
+    common(plan)
+    plan.add_argument("--seed", type=Path, help="an earlier SCANDEF whose chain membership seeds the partition")
+
+    again = commands.add_parser("recheck", help="reorder and fix hold on the built clock tree")
+    common(again)
+    again.add_argument("--scandef", required=True, type=Path, help="the SCANDEF of the previous stage")
+    again.add_argument("--hold-only", action="store_true", help="delay cells only, on global-route parasitics")
+
+    verify = commands.add_parser("verify", help="report a routed and extracted block")
+    common(verify)
+    verify.add_argument("--scandef", required=True, type=Path, help="the SCANDEF of the last stage")
+    verify.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="extracted parasitics of one corner")
+
+    replay = commands.add_parser("replay", help="apply a change list to a database")
+    common(replay, spec=False)
+    replay.add_argument("--changes", required=True, type=Path, help="the change list")
+    replay.add_argument("--drop", action="store_true", help="apply what still matches and report the rest")
+    return top
+
+
+# ------------------------------------------------------------------
+# Run folder and steps
+# ------------------------------------------------------------------
+
+class Run:
+    def __init__(self, args, design):
+        self.design = design
+        self.out = args.out.resolve()
+        self.work = self.out / "sessions"
+        self.jobs = max(1, args.jobs)
+        self.times = {}
+        self.placed = {}
+
+    def apply(self, database, changes, output, name):
+        """Apply a change list and keep the legalized location of every added cell."""
+        result, _ = timing.apply_changes(database, changes, output, self.work, name)
+        self.placed[str(output)] = {cell["name"]: cell["location"] for cell in result["added"]}
+        return result
+
+    def prepare(self):
+        self.out.mkdir(parents=True, exist_ok=True)
+        for name in OUTPUTS:
+            path = self.output(name)
+            if path.exists():
+                path.unlink()
+        if self.work.exists():
+            shutil.rmtree(self.work)
+        self.work.mkdir()
+
+    def output(self, name):
+        return self.out / name.replace("DESIGN", self.design)
+
+    @contextmanager
+    def step(self, name):
+        started = time.monotonic()
+        try:
+            yield
+        finally:
+            self.times[name] = round(self.times.get(name, 0.0) + time.monotonic() - started, 1)
+
+
+def load_spec(path):
+    return specs.load(str(path))
+
+
+def check_database(path):
+    if not path.is_file():
+        raise InputError("SS-102", f"database {path} is missing or unreadable")
+    return path.resolve()
+
+
+def read_scandef(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError("SS-106", f"SCANDEF {path} cannot be read ({error.strerror})")
+    try:
+        return scandef.read(text)
+    except ScanstitchError:
+        raise
+    except Exception as error:
+        raise InputError("SS-106", f"SCANDEF {path} does not parse ({error})")
+
+
+def batch_of(text):
+    """The commands of a change list without the runtime at its top."""
+    match = re.search(r"^scanstitch::begin\b", text, re.MULTILINE)
+    if not match:
+        raise ToolError("change list holds no scanstitch::begin")
+    return text[match.start():]
+
+
+def delay_table(spec):
+    corner = spec.corner("fast") or spec.corners[0]
+    return fixes.liberty_delays(corner["liberty"], spec.cells["delay"], spec.cells["buffer_pins"])
+
+
+def place_added(plan, locations):
+    """Legalized locations of the added cells, where the final database has them."""
+    for record in plan.get("added", []):
+        if record["name"] in locations:
+            record["location"] = locations[record["name"]]
+    for chain in plan["chains"]:
+        for section in chain["sections"]:
+            latch = section["lockup"]
+            if latch and latch["name"] in locations:
+                latch["location"] = locations[latch["name"]]
+
+
+def tool_names(snapshot, plan):
+    names = [cell["name"] for cell in snapshot.get("path_cells", []) if cell["tool"]]
+    names += [record["name"] for record in plan.get("added", [])]
+    return names
+
+
+def timing_round(run, spec, database, pins, clocks, parasitics, tag, spef=None, modes=("shift", "functional")):
+    sessions = []
+    for mode in modes:
+        sessions += timing.timing_sessions(spec, database, pins, mode, clocks, parasitics, run.work, tag, spef)
+    results = timing.run_all(sessions, run.jobs)
+    by_mode = {mode: [result for result in results if result["mode"] == mode] for mode in modes}
+    return by_mode
+
+
+def fix_rounds(run, spec, stage, base_db, base_text, links, snapshot, plan, pins, clocks, parasitics,
+               initial, guard, hold_only, nets=None):
+    """Setup, hold and isolation cells on the links; returns repair()'s result."""
+    if nets is None:
+        nets = fixes.link_nets(links, snapshot)
+    counter = {"round": 0}
+
+    def run_round(edits):
+        counter["round"] += 1
+        number = counter["round"]
+        text = changelist.write(spec.design, stage, edits)
+        if base_text:
+            text = base_text + "\n" + batch_of(text)
+        changes = run.work / f"{stage}_round{number}.tcl"
+        changes.write_text(text)
+        database = run.work / f"{stage}_round{number}.odb"
+        with run.step("fixes"):
+            run.apply(base_db, changes, database, f"{stage}_round{number}_apply")
+        with run.step("fix timing"):
+            results = timing_round(run, spec, database, pins, clocks, parasitics, f"{stage}_round{number}")
+        return results["shift"], results["functional"], database
+
+    return fixes.repair(spec, links, nets, tool_names(snapshot, plan), stage, initial, run_round, guard,
+                        hold_only, delay_table(spec))
+
+
+# ------------------------------------------------------------------
+# plan
+# ------------------------------------------------------------------
+
+def command_plan(args):
+    spec = load_spec(args.spec)
+    database = check_database(args.db)
+    run = Run(args, spec.design)
+    run.prepare()
+    data = report.new_report("plan", spec.design)
+
+    with run.step("snapshot"):
+        snapshot_path = timing.snapshot(spec, database, run.output("snapshot.json").resolve(), run.work)
+        snapshot = snapshots.load(snapshot_path)
+    seed = read_scandef(args.seed) if args.seed else None
+    with run.step("plan"):
+        plan = plans.build(snapshot, spec, seed)
+        elements, excluded = classify.classify(snapshot, spec)
+    data["excluded"] = excluded
+    data["groups"] = classify.groups(elements)
+
+    edits = changelist.plan_edits(plan, snapshot)
+    stitch_text = changelist.write(spec.design, "plan", edits)
+    changes = run.output("changes.tcl")
+    changes.write_text(stitch_text)
+
+    stitched = run.work / "stitched.odb"
+    with run.step("stitch"):
+        run.apply(database, changes.resolve(), stitched, "stitch")
+
+    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+               for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
+    pins = timing.chain_pins(elements, lockups)
+    with run.step("placement timing"):
+        sessions = timing.timing_sessions(spec, database, timing.chain_pins(elements), "functional", "ideal",
+                                          "placement", run.work, "input")
+        sessions += timing.timing_sessions(spec, stitched, pins, "shift", "ideal", "placement", run.work, "stitched")
+        sessions += timing.timing_sessions(spec, stitched, pins, "functional", "ideal", "placement", run.work,
+                                           "stitched")
+        results = timing.run_all(sessions, run.jobs)
+    before = [result for result in results[:len(spec.corners)]]
+    shift = [result for result in results[len(spec.corners):] if result["mode"] == "shift"]
+    functional = [result for result in results[len(spec.corners):] if result["mode"] == "functional"]
+
+    missing = timing.unchecked(shift, elements)
+    if missing:
+        data["unchecked"] = missing
+        raise InputError("SS-108", f"scan input {missing[0]} carries no setup or no hold check in the shift mode"
+                                   + (f" ({len(missing)} in all)" if len(missing) > 1 else ""))
+    timing.check_sense(shift, elements)
+
+    links = fixes.links_from_plan(plan, snapshot)
+    initial = {"shift": shift, "functional": functional, "reference": before}
+    outcome = fix_rounds(run, spec, "plan", database, stitch_text, links, snapshot, plan, pins, "ideal",
+                         "placement", initial, 0.0, False, fixes.planned_nets(links, snapshot))
+    final_db = stitched
+    if outcome["edits"]:
+        text = stitch_text + "\n" + batch_of(changelist.write(spec.design, "plan", outcome["edits"]))
+        changes.write_text(text)
+        final_db = outcome["database"]
+        plan["added"] = plan.get("added", []) + outcome["added"]
+
+    place_added(plan, run.placed.get(str(final_db), {}))
+    data["timing"] = (timing.mode_summary(outcome["shift"]) + timing.mode_summary(outcome["functional"]))
+    for entry in timing.mode_summary(before):
+        entry["mode"] = "functional_unstitched"
+        data["timing"].append(entry)
+    data["unchecked"] = timing.unchecked(outcome["shift"], elements)
+    data["open"] = [{"pin": pin, "reason": reason} for pin, reason in sorted(outcome["open"].items())]
+    data["added"] = plan.get("added", [])
+    wire = plans.estimated_wire(plan, snapshot)
+    data["chains"] = report.chain_table(plan, wire)
+    data["balance"] = report.balance(plan)
+
+    run.output("DESIGN.scandef").write_text(scandef.write(plan))
+    run.output("plan.json").write_text(json.dumps(plan, indent=1) + "\n")
+    shutil.copyfile(final_db, run.output("DESIGN.odb"))
+    data["runtime_s"] = run.times
+    report.write(report.settle(data), run.out)
+    return 1 if data["status"] == "findings" else 0
+
+
+# ------------------------------------------------------------------
+# recheck
+# ------------------------------------------------------------------
+
+def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasitics, results, guard):
+    """Reorder floating sections; a section whose new order costs functional setup keeps its old one.
+
+    Returns (plan, links, change-list text, moves, sections kept, results, database).
+    """
+    fast = (spec.corner("fast") or spec.corners[0])["name"]
+    worst_hold = {pin: timing.worst([hold for _, hold in corners.values()])
+                  for pin, corners in timing.scan_slacks(results["shift"]).items()}
+    latency = timing.latencies(results["shift"], fast)
+    reference = timing.output_slacks(results["functional"])
+    skip = set()
+    offended = []
+    for attempt in range(2):
+        plan, links = recheck.trace(snapshot, entries, spec)
+        with run.step("reorder"):
+            edits, new_links, moved = recheck.reorder(plan, links, snapshot, worst_hold, latency, guard, skip)
+        if not edits:
+            return plan, links, "", [], offended, results, None
+        text = changelist.write(spec.design, stage, edits)
+        path = run.work / f"reorder{attempt}.tcl"
+        path.write_text(text)
+        reordered = run.work / f"reorder{attempt}.odb"
+        with run.step("reorder"):
+            run.apply(database, path, reordered, f"reorder{attempt}_apply")
+        with run.step("timing"):
+            after = timing_round(run, spec, reordered, pins, "propagated", parasitics, f"reorder{attempt}")
+        offenders = fixes.functional_offenders(reference, timing.output_slacks(after["functional"]), new_links)
+        if not offenders:
+            return plan, new_links, text, moved, offended, after, reordered
+        skip |= {link["section"] for link in new_links if fixes.receiver_key(link) in offenders}
+        offended = sorted(skip)
+    plan, links = recheck.trace(snapshot, entries, spec)
+    return plan, links, "", [], offended, results, None
+
+
+def command_recheck(args):
+    spec = load_spec(args.spec)
+    database = check_database(args.db)
+    entries = read_scandef(args.scandef)
+    run = Run(args, spec.design)
+    run.prepare()
+    stage = "grt" if args.hold_only else "cts"
+    parasitics = "global_routing" if args.hold_only else "placement"
+    data = report.new_report("recheck", spec.design)
+    guard = spec.shift["hold_guard_ns"]
+
+    with run.step("snapshot"):
+        snapshot = snapshots.load(timing.snapshot(spec, database, run.output("snapshot.json").resolve(), run.work))
+        elements, excluded = classify.classify(snapshot, spec)
+        plan, links = recheck.trace(snapshot, entries, spec)
+    data["excluded"] = excluded
+    data["groups"] = classify.groups(elements)
+    members = {element["name"] for chain in plan["chains"] for section in chain["sections"]
+               for element in section["elements"]}
+    elements = [element for element in elements if element["name"] in members]
+    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+               for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
+    pins = timing.chain_pins(elements, lockups)
+
+    with run.step("timing"):
+        results = timing_round(run, spec, database, pins, "propagated", parasitics, "input")
+    missing = timing.unchecked(results["shift"], elements)
+    if missing:
+        data["unchecked"] = missing
+        raise InputError("SS-108", f"scan input {missing[0]} carries no setup or no hold check in the shift mode"
+                                   + (f" ({len(missing)} in all)" if len(missing) > 1 else ""))
+    timing.check_sense(results["shift"], elements)
+
+    base_text = ""
+    reordered = None
+    shift, functional = results["shift"], results["functional"]
+    nets = fixes.link_nets(links, snapshot)
+    if not args.hold_only:
+        outcome = reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasitics, results, guard)
+        plan, links, base_text, moved, offended, after, reordered = outcome
+        if base_text:
+            shift, functional = after["shift"], after["functional"]
+            nets = recheck.reordered_nets(links, snapshot, fixes.link_nets(links, snapshot))
+        data["reordered"] = moved + [{"section": section, "moves": 0,
+                                      "note": "kept its order, since the new one cost functional setup"}
+                                     for section in offended]
+
+    initial = {"shift": shift, "functional": functional, "reference": None}
+    outcome = fix_rounds(run, spec, stage, database, base_text, links, snapshot, plan, pins, "propagated",
+                         parasitics, initial, guard, args.hold_only, nets)
+    if base_text and not outcome["edits"]:
+        final_text = base_text
+        final_db = reordered
+    elif outcome["edits"]:
+        final_text = (base_text + "\n" + batch_of(changelist.write(spec.design, stage, outcome["edits"]))
+                      if base_text else changelist.write(spec.design, stage, outcome["edits"]))
+        final_db = outcome["database"]
+    else:
+        final_text = changelist.write(spec.design, stage, [])
+        final_db = database
+    run.output("changes.tcl").write_text(final_text)
+    plan["added"] = outcome["added"]
+    place_added(plan, run.placed.get(str(final_db), {}))
+
+    data["timing"] = (timing.mode_summary(outcome["shift"], guard)
+                      + timing.mode_summary(outcome["functional"]))
+    data["unchecked"] = timing.unchecked(outcome["shift"], elements)
+    data["open"] += [{"pin": pin, "reason": reason} for pin, reason in sorted(outcome["open"].items())]
+    data["added"] = outcome["added"]
+    data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
+    data["balance"] = report.balance(plan)
+    if not args.hold_only:
+        run.output("DESIGN.scandef").write_text(scandef.write(plan))
+    run.output("plan.json").write_text(json.dumps(plan, indent=1) + "\n")
+    shutil.copyfile(final_db, run.output("DESIGN.odb"))
+    data["runtime_s"] = run.times
+    report.write(report.settle(data), run.out)
+    return 1 if data["status"] == "findings" else 0
+
+
+# ------------------------------------------------------------------
+# verify
+# ------------------------------------------------------------------
+
+def command_verify(args):
+    spec = load_spec(args.spec)
+    database = check_database(args.db)
+    entries = read_scandef(args.scandef)
+    spef = {}
+    for item in args.spef:
+        if "=" not in item:
+            raise InputError("SS-102", f"--spef {item} is not CORNER=FILE")
+        corner, path = item.split("=", 1)
+        spef[corner] = Path(path).resolve()
+    for corner in spec.corners:
+        path = spef.get(corner["name"])
+        if path is None or not path.is_file():
+            raise InputError("SS-102", f"no readable SPEF for corner {corner['name']}")
+    run = Run(args, spec.design)
+    run.prepare()
+    data = report.new_report("verify", spec.design)
+    guard = 0.0
+
+    with run.step("snapshot"):
+        snapshot = snapshots.load(timing.snapshot(spec, database, run.work / "snapshot.json", run.work))
+        elements, excluded = classify.classify(snapshot, spec)
+        plan, _ = recheck.trace(snapshot, entries, spec)
+    data["excluded"] = excluded
+    data["groups"] = classify.groups(elements)
+    members = {element["name"] for chain in plan["chains"] for section in chain["sections"]
+               for element in section["elements"]}
+    elements = [element for element in elements if element["name"] in members]
+    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+               for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
+    pins = timing.chain_pins(elements, lockups)
+    with run.step("timing"):
+        results = timing_round(run, spec, database, pins, "propagated", "spef", "verify", spef)
+    timing.check_sense(results["shift"], elements)
+    data["timing"] = (timing.mode_summary(results["shift"], guard)
+                      + timing.mode_summary(results["functional"]))
+    data["unchecked"] = timing.unchecked(results["shift"], elements)
+    violating = sorted({pin for entry in data["timing"] if entry["mode"] == "shift"
+                        for pin in entry.get("violating", [])})
+    data["open"] = [{"pin": pin, "reason": "shift violation after extraction"} for pin in violating]
+    data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
+    data["balance"] = report.balance(plan)
+    data["runtime_s"] = run.times
+    report.write(report.settle(data), run.out)
+    return 1 if data["status"] == "findings" else 0
+
+
+# ------------------------------------------------------------------
+# replay
+# ------------------------------------------------------------------
+
+def command_replay(args):
+    database = check_database(args.db)
+    try:
+        text = args.changes.read_text()
+    except OSError as error:
+        raise InputError("SS-110", f"change list {args.changes} cannot be read ({error.strerror})")
+    match = re.search(r"^scanstitch::begin\s+-design\s+(\S+)", text, re.MULTILINE)
+    if not match:
+        raise InputError("SS-110", f"change list {args.changes} holds no scanstitch::begin")
+    run = Run(args, match.group(1).strip("{}"))
+    run.prepare()
+    output = run.output("DESIGN.odb")
+    try:
+        result, _ = timing.apply_changes(database, args.changes.resolve(), output, run.work, "replay",
+                                         drop=args.drop)
+    except ScanstitchError:
+        if output.exists():
+            output.unlink()
+        raise
+    for item in result["skipped_commands"]:
+        print(f"scanstitch: skipped: {item['command']}: {item['reason']}")
+    print(f"scanstitch: applied {result['applied']}, skipped {result['skipped']}")
+    return 1 if result["skipped"] else 0
+
+
+# ------------------------------------------------------------------
+# Entry
+# ------------------------------------------------------------------
+
+COMMANDS = {"plan": command_plan, "recheck": command_recheck, "verify": command_verify, "replay": command_replay}
+
+
+def error_report(args, error):
+    out = getattr(args, "out", None)
+    if out is None or not Path(out).is_dir():
+        return
+    design = "unknown"
+    try:
+        if getattr(args, "spec", None):
+            design = load_spec(args.spec).design
+    except ScanstitchError:
+        pass
+    data = report.new_report(args.command, design)
+    data["status"] = "error"
+    data["error"] = str(error)
+    try:
+        report.write(data, out)
+    except OSError:
+        pass
+
+
+def main(argv=None):
+    args = parser().parse_args(argv)
+    try:
+        return COMMANDS[args.command](args)
+    except InputError as error:
+        print(f"scanstitch: error: {error.code}: {error.text}", file=sys.stderr)
+        # Bad input leaves no database behind, scratch copies included.
+        for path in (Path(args.out) / "sessions").glob("*.odb"):
+            path.unlink()
+        error_report(args, error)
+        return 2
+    except ToolError as error:
+        print(f"scanstitch: error: {error.text}", file=sys.stderr)
+        error_report(args, error)
+        return 3
+    except Exception as error:
+        print(f"scanstitch: error: internal: {type(error).__name__}: {error}", file=sys.stderr)
+        sessions = Path(args.out) / "sessions"
+        if sessions.is_dir():
+            (sessions / "traceback.txt").write_text(traceback.format_exc())
+        error_report(args, error)
+        return 3

@@ -1,0 +1,439 @@
+# ------------------------------------------------------------------
+# fixes.py  setup, hold and isolation cells on scan links
+# ------------------------------------------------------------------
+
+import gzip
+import math
+import re
+from copy import deepcopy
+
+from .errors import InputError
+from .timing import output_slacks, scan_slacks
+
+# Load at which a delay cell's Liberty delay is read, in femtofarads:
+# about one scan input and a few microns of wire.
+DELAY_LOAD_FF = 1.0
+
+# A slack change smaller than this is timer noise, in nanoseconds.
+NOISE_NS = 0.001
+
+
+# ------------------------------------------------------------------
+# Liberty delays
+# ------------------------------------------------------------------
+
+def _open_liberty(path):
+    if str(path).endswith(".gz"):
+        return gzip.open(path, "rt", errors="replace")
+    return open(path, errors="replace")
+
+
+def _numbers(text):
+    return [float(item) for item in re.split(r"[,\s\\\"]+", text) if item.strip()]
+
+
+def _interpolate(axis, values, point):
+    if len(axis) == 1 or point <= axis[0]:
+        return values[0]
+    for index in range(1, len(axis)):
+        if point <= axis[index]:
+            low, high = axis[index - 1], axis[index]
+            share = (point - low) / (high - low)
+            return values[index - 1] + share * (values[index] - values[index - 1])
+    return values[-1]
+
+
+def liberty_delays(liberty_files, masters, pins):
+    """Smallest input-to-output delay of each master in ns, at the fastest input slew.
+
+    The smallest slew of the table is used, so a delay is never overstated
+    and a hold fix errs towards one more cell.
+    """
+    wanted = set(masters)
+    delays = {}
+    for path in liberty_files:
+        if not wanted - set(delays):
+            break
+        with _open_liberty(path) as stream:
+            text = stream.read()
+        time_scale = 1.0
+        unit = re.search(r'time_unit\s*:\s*"?1(\w+)"?', text)
+        if unit:
+            time_scale = {"ps": 1e-3, "ns": 1.0, "us": 1e3}.get(unit.group(1), 1.0)
+        load_scale = 1.0
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+        if unit:
+            load_scale = float(unit.group(1)) * {"ff": 1.0, "pf": 1e3}.get(unit.group(2).lower(), 1.0)
+        starts = [(match.start(), match.group(1)) for match in
+                  re.finditer(r'\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text)]
+        for index, (start, name) in enumerate(starts):
+            if name not in wanted or name in delays:
+                continue
+            end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+            body = text[start:end]
+            related = re.search(r'related_pin\s*:\s*"?%s"?\s*;' % re.escape(pins["input"]), body)
+            if not related:
+                continue
+            values = []
+            for table in re.finditer(r"cell_(?:rise|fall)\s*\([^)]*\)\s*\{(.*?)\}", body[related.start():], re.DOTALL):
+                found = re.search(r'index_2\s*\(\s*"([^"]*)"\s*\)', table.group(1))
+                rows = re.search(r"values\s*\((.*?)\)\s*;", table.group(1), re.DOTALL)
+                if not found or not rows:
+                    continue
+                loads = [value * load_scale for value in _numbers(found.group(1))]
+                first_row = _numbers(rows.group(1).split('",')[0])
+                values.append(_interpolate(loads, first_row[:len(loads)], DELAY_LOAD_FF) * time_scale)
+                if len(values) == 2:
+                    break
+            if values:
+                delays[name] = min(values)
+    missing = sorted(wanted - set(delays))
+    if missing:
+        raise InputError("SS-102", f"no {pins['input']} delay found in the Liberty files for {', '.join(missing)}")
+    return delays
+
+
+def delay_chain(deficit, delays, order):
+    """Masters to add in series for a hold deficit, fewest cells first."""
+    ranked = sorted(order, key=lambda master: (delays[master], order.index(master)))
+    for master in ranked:
+        if delays[master] >= deficit:
+            return [master]
+    largest = ranked[-1]
+    return [largest] * int(math.ceil(deficit / delays[largest]))
+
+
+# ------------------------------------------------------------------
+# Links
+# ------------------------------------------------------------------
+
+def links_from_plan(plan, snapshot):
+    """Every scan link of a plan: driver, receiver and the cells between."""
+    instances = {instance["name"]: instance for instance in snapshot["instances"]}
+    hookups = {chain["name"]: chain for chain in snapshot["chains"]}
+    ports = {port["name"]: port for port in snapshot["ports"]}
+
+    def pin_point(name, pin):
+        record = instances[name]
+        return (record.get("pin_locations") or {}).get(pin, record["location"])
+
+    links = []
+    for chain in plan["chains"]:
+        hookup = hookups.get(chain["name"], {})
+        driver = ["port", chain["scan_in"]]
+        here = (hookup.get("scan_in") or {}).get("location") or ports[chain["scan_in"]]["location"]
+        for section in chain["sections"]:
+            for element in section["elements"]:
+                receiver = [element["name"], element["scan_in"]]
+                links.append({"chain": chain["name"], "section": section["name"], "driver": driver,
+                              "driver_location": here, "receiver": receiver,
+                              "receiver_location": pin_point(*receiver), "cells": []})
+                driver = [element["name"], element["scan_out"]]
+                here = pin_point(*driver)
+            latch = section["lockup"]
+            if latch:
+                pins = latch.get("pins") or {}
+                links.append({"chain": chain["name"], "section": section["name"], "driver": driver,
+                              "driver_location": here, "receiver": [latch["name"], pins.get("data", "D")],
+                              "receiver_location": latch["location"], "cells": [], "lockup": True})
+                driver = [latch["name"], pins.get("output", "Q")]
+                here = latch["location"]
+        location = (hookup.get("scan_out") or {}).get("location") or ports[chain["scan_out"]]["location"]
+        links.append({"chain": chain["name"], "section": None, "driver": driver, "driver_location": here,
+                      "receiver": ["port", chain["scan_out"]], "receiver_location": location, "cells": []})
+    return links
+
+
+def receiver_key(link):
+    return "/".join(link["receiver"])
+
+
+# ------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------
+
+class Namer:
+    """scanstitch_STAGE_ROLE_K names, numbered after those already in the database."""
+
+    def __init__(self, stage, existing):
+        self.stage = stage
+        self.next = {}
+        for name in existing:
+            match = re.fullmatch(r"scanstitch_%s_(\w+?)_(\d+)" % re.escape(stage), name)
+            if match:
+                role, number = match.group(1), int(match.group(2))
+                self.next[role] = max(self.next.get(role, 0), number + 1)
+
+    def __call__(self, role):
+        number = self.next.get(role, 0)
+        self.next[role] = number + 1
+        return f"scanstitch_{self.stage}_{role}_{number}"
+
+
+def _point(location):
+    return [round(float(location[0]), 4), round(float(location[1]), 4)]
+
+
+def insert_cell(link, position, role, master, location, namer, pins, nets):
+    """Edit that puts one cell into a link at a position along its cells.
+
+    nets maps each link's receiver key to the net now on every stage of
+    the link: nets[key][k] is the net entering the k-th cell (or the
+    receiver, after the last), and is kept up to date.
+    """
+    key = receiver_key(link)
+    cells = link["cells"]
+    source = link["driver"] if position == 0 else [cells[position - 1], pins["output"]]
+    target = link["receiver"] if position == len(cells) else [cells[position], pins["input"]]
+    name = namer(role)
+    edit = {"cmd": "insert", "role": role, "name": name, "master": master, "location": _point(location),
+            "from": list(source), "to": list(target), "expect": nets[key][position]}
+    cells.insert(position, name)
+    nets[key].insert(position + 1, f"{name}_z")
+    record = {"name": name, "master": master, "role": role, "location": _point(location),
+              "from": list(source), "to": list(target)}
+    return edit, record
+
+
+def driver_net(driver, snapshot, instances=None):
+    """Net on a scan driver once it drives a link, as the change-list runtime names it."""
+    instances = instances or {record["name"]: record for record in snapshot["instances"]}
+    if driver[0] == "port":
+        for chain in snapshot["chains"]:
+            hookup = chain.get("scan_in") or {}
+            if hookup.get("port") == driver[1] and hookup.get("net"):
+                return hookup["net"]
+    elif driver[0] in instances and instances[driver[0]].get("scan_out_net"):
+        return instances[driver[0]]["scan_out_net"]
+    elif driver[0].startswith("scanstitch_lockup_"):
+        return f"{driver[0]}_q"
+    return "scanstitch_net_" + re.sub(r"[^A-Za-z0-9_]", "_", "_".join(driver[1:] if driver[0] == "port"
+                                                                       else driver))
+
+
+def planned_nets(links, snapshot):
+    """Nets on each link's receiver once a plan's change list is in."""
+    instances = {record["name"]: record for record in snapshot["instances"]}
+    return {receiver_key(link): [driver_net(link["driver"], snapshot, instances)] for link in links}
+
+
+def link_nets(links, snapshot):
+    """Nets entering each stage of every link, from the snapshot's pins."""
+    instances = {instance["name"]: instance for instance in snapshot["instances"]}
+    tool = {cell["name"]: cell for cell in snapshot.get("path_cells", [])}
+    hookups = {chain["name"]: chain for chain in snapshot["chains"]}
+    nets = {}
+    for link in links:
+        stages = []
+        for cell in link["cells"]:
+            inputs = [pin for pin in tool[cell]["pins"].values() if pin["direction"] == "input"]
+            stages.append(inputs[0]["net"] if inputs else None)
+        receiver = link["receiver"]
+        if receiver[0] == "port":
+            stages.append(hookups[link["chain"]]["scan_out"].get("net"))
+        elif receiver[0] in instances:
+            stages.append(instances[receiver[0]]["scan_in_net"])
+        elif receiver[0] in tool:
+            stages.append(tool[receiver[0]]["pins"].get(receiver[1], {}).get("net"))
+        else:
+            stages.append(None)
+        nets[receiver_key(link)] = stages
+    return nets
+
+
+# ------------------------------------------------------------------
+# Proposals
+# ------------------------------------------------------------------
+
+def hold_deficits(slacks, links, guard):
+    """{receiver key: deficit ns} for links whose worst hold slack is below the guard."""
+    deficits = {}
+    for link in links:
+        key = receiver_key(link)
+        corners = slacks.get(key)
+        if not corners:
+            continue
+        holds = [hold for _, hold in corners.values() if hold is not None]
+        if holds and min(holds) < guard:
+            deficits[key] = guard - min(holds)
+    return deficits
+
+
+def setup_misses(slacks, links):
+    misses = set()
+    for link in links:
+        corners = slacks.get(receiver_key(link))
+        if corners and any(setup is not None and setup < 0 for setup, _ in corners.values()):
+            misses.add(receiver_key(link))
+    return misses
+
+
+def isolation_candidates(before, after, links, limit, margin):
+    """Drivers whose functional setup slack through the scan output fell by more
+    than limit and now lies below margin."""
+    drivers = {}
+    for link in links:
+        # A buffer that the flow put on the link may drive functional
+        # loads as well, so such a link is not isolated ahead of it.
+        if link["driver"][0] == "port" or link.get("isolated") or link.get("flow_cells"):
+            continue
+        pin = "/".join(link["driver"])
+        corners_before = before.get(pin, {})
+        corners_after = after.get(pin, {})
+        for corner, slack in corners_after.items():
+            previous = corners_before.get(corner)
+            if slack is not None and previous is not None and previous - slack > limit and slack < margin:
+                drivers.setdefault(pin, link)
+                break
+    return drivers
+
+
+def functional_offenders(before, after, links):
+    """Links whose driver now misses functional setup, worse than before the edit."""
+    offenders = set()
+    for link in links:
+        if link["driver"][0] == "port":
+            continue
+        pin = "/".join(link["driver"])
+        for corner, slack in after.get(pin, {}).items():
+            previous = before.get(pin, {}).get(corner)
+            if slack is not None and previous is not None and slack < 0 and slack < previous - NOISE_NS:
+                offenders.add(receiver_key(link))
+                break
+    return offenders
+
+
+# ------------------------------------------------------------------
+# Repair rounds
+# ------------------------------------------------------------------
+
+MAX_ROUNDS = 3
+
+
+def _build_edits(links, plans, nets, spec, namer):
+    """Edits and added-cell records for every link's planned cells, in link order."""
+    pins = spec.cells["buffer_pins"]
+    edits = []
+    records = []
+    for link in links:
+        key = receiver_key(link)
+        plan = plans.get(key)
+        if not plan:
+            continue
+        if plan["isolate"]:
+            edit, record = insert_cell(link, 0, "isolation", plan["isolate"], link["driver_location"],
+                                       namer, pins, nets)
+            edits.append(edit)
+            records.append(record)
+        if plan["setup"]:
+            position = 1 if plan["isolate"] else 0
+            middle = [(link["driver_location"][axis] + link["receiver_location"][axis]) / 2 for axis in (0, 1)]
+            edit, record = insert_cell(link, position, "setup", plan["setup"], middle, namer, pins, nets)
+            edits.append(edit)
+            records.append(record)
+        for master in plan["delays"]:
+            edit, record = insert_cell(link, len(link["cells"]), "delay", master, link["receiver_location"],
+                                       namer, pins, nets)
+            edits.append(edit)
+            records.append(record)
+    return edits, records
+
+
+def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, hold_only, delays):
+    """Add setup, hold and isolation cells in rounds until every scan input is clean.
+
+    initial holds the shift and functional results of the edited design
+    without fixes ("shift", "functional") and the functional results that
+    isolation is judged against ("reference", or None). run_round(edits)
+    applies the fixes, times both modes and returns (shift, functional,
+    database). Each round starts again from the same database, so the last
+    round's database is the one that a replay of the final list gives.
+    """
+    state = {
+        "plans": {}, "opened": {}, "offenders": set(), "last": {},
+        "shift": initial["shift"], "functional": initial["functional"], "database": None,
+        "edits": [], "added": [],
+    }
+    reference = output_slacks(initial["reference"]) if initial.get("reference") else None
+    unfixed = output_slacks(initial["functional"])
+    buffer = spec.cells["buffer"][0]
+    limit = spec.functional["isolation_ns"]
+    margin = spec.functional["margin_ns"]
+    isolated = {receiver_key(link) for link in links if link.get("isolated")}
+
+    def plan_of(key):
+        return state["plans"].setdefault(key, {"isolate": None, "setup": None, "delays": []})
+
+    def withdraw(key):
+        plan = state["plans"][key]
+        last = state["last"].get(key, {})
+        for master in last.get("delays", []):
+            plan["delays"].remove(master)
+        if last.get("setup"):
+            plan["setup"] = None
+        state["opened"][key] = "every fix that served it cost functional setup"
+
+    def run():
+        working = deepcopy(links)
+        edits, added = _build_edits(working, state["plans"], deepcopy(nets), spec, Namer(stage, existing_names))
+        shift, functional, database = run_round(edits)
+        state.update(edits=edits, added=added, shift=shift, functional=functional, database=database)
+        touched = [link for link in links if receiver_key(link) in state["plans"]]
+        state["offenders"] = functional_offenders(unfixed, output_slacks(functional), touched)
+
+    for _ in range(MAX_ROUNDS):
+        slacks = scan_slacks(state["shift"])
+        outputs = output_slacks(state["functional"])
+        changed = False
+        last = {}
+
+        # Functional rule
+        for key in sorted(state["offenders"]):
+            plan = plan_of(key)
+            if not plan["isolate"] and key not in isolated:
+                plan["isolate"] = buffer
+            else:
+                withdraw(key)
+            changed = True
+
+        if reference is not None and not hold_only:
+            for _, link in sorted(isolation_candidates(reference, outputs, links, limit, margin).items()):
+                plan = plan_of(receiver_key(link))
+                if not plan["isolate"]:
+                    plan["isolate"] = buffer
+                    changed = True
+
+        if not hold_only:
+            for key in sorted(setup_misses(slacks, links)):
+                plan = plan_of(key)
+                if not plan["setup"] and key not in state["opened"]:
+                    plan["setup"] = buffer
+                    last.setdefault(key, {})["setup"] = True
+                    changed = True
+
+        for key, deficit in sorted(hold_deficits(slacks, links, guard).items()):
+            if key in state["opened"] or key.startswith("port/"):
+                continue
+            chain = delay_chain(deficit, delays, spec.cells["delay"])
+            plan_of(key)["delays"].extend(chain)
+            last.setdefault(key, {})["delays"] = chain
+            changed = True
+
+        if not changed:
+            break
+        state["last"] = last
+        run()
+    else:
+        if state["offenders"]:
+            for key in sorted(state["offenders"]):
+                withdraw(key)
+            run()
+
+    slacks = scan_slacks(state["shift"])
+    for key in sorted(setup_misses(slacks, links)):
+        state["opened"].setdefault(key, "setup slack below zero after the fixes")
+    for key in sorted(hold_deficits(slacks, links, guard)):
+        if not key.startswith("port/"):
+            state["opened"].setdefault(key, "hold slack below the guard band after the fixes")
+    return {"edits": state["edits"], "added": state["added"], "shift": state["shift"],
+            "functional": state["functional"], "database": state["database"], "open": state["opened"]}

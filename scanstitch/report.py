@@ -1,0 +1,120 @@
+# ------------------------------------------------------------------
+# report.py  report.json and report.txt of a command
+# ------------------------------------------------------------------
+
+import json
+from pathlib import Path
+
+FORMAT = "scanstitch-report 1"
+
+
+def chain_table(plan, wire):
+    rows = []
+    for chain in plan["chains"]:
+        rows.append({
+            "name":              chain["name"],
+            "length":            chain["length"],
+            "sections":          len(chain["sections"]),
+            "lockups":           sum(1 for section in chain["sections"] if section["lockup"]),
+            "estimated_wire_um": round(wire.get(chain["name"], 0.0), 1),
+        })
+    return rows
+
+
+def balance(plan):
+    lengths = [chain["length"] for chain in plan["chains"]]
+    return {"elements": sum(lengths), "chains": len(lengths),
+            "shortest": min(lengths) if lengths else 0, "longest": max(lengths) if lengths else 0}
+
+
+def new_report(command, design):
+    return {
+        "format":    FORMAT,
+        "command":   command,
+        "design":    design,
+        "status":    "ok",
+        "chains":    [],
+        "balance":   None,
+        "groups":    [],
+        "excluded":  [],
+        "timing":    [],
+        "unchecked": [],
+        "added":     [],
+        "reordered": [],
+        "open":      [],
+        "runtime_s": {},
+    }
+
+
+def settle(report):
+    """Status from the findings: open scan inputs or violations left."""
+    if report["status"] == "error":
+        return report
+    findings = bool(report["open"]) or bool(report["unchecked"])
+    for entry in report["timing"]:
+        if entry["mode"] == "shift" and entry.get("violations"):
+            findings = True
+    report["status"] = "findings" if findings else "ok"
+    return report
+
+
+def _slack(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
+def text(report):
+    lines = [f"scanstitch {report['command']} of {report['design']}: {report['status']}", ""]
+    if report.get("error"):
+        lines += [f"Error: {report['error']}", ""]
+    if report["balance"]:
+        entry = report["balance"]
+        lines.append(f"{entry['elements']} chain elements in {entry['chains']} chains of "
+                     f"{entry['shortest']} to {entry['longest']} flops.")
+    if report["chains"]:
+        lines += ["", f"{'Chain':<16}{'Length':>8}{'Sections':>10}{'Lockups':>9}{'Wire um':>11}"]
+        for row in report["chains"]:
+            lines.append(f"{row['name']:<16}{row['length']:>8}{row['sections']:>10}{row['lockups']:>9}"
+                         f"{row['estimated_wire_um']:>11.1f}")
+    if report["groups"]:
+        lines += ["", f"{'Group root':<40}{'Edge':>9}{'Flops':>7}"]
+        for row in report["groups"]:
+            lines.append(f"{row['root']:<40}{row['edge']:>9}{row['flops']:>7}")
+    if report["timing"]:
+        lines += ["", f"{'Mode':<24}{'Corner':<8}{'Setup ns':>10}{'Hold ns':>10}{'Violations':>12}"
+                      f"{'WNS ns':>9}{'TNS ns':>9}"]
+        for row in report["timing"]:
+            if row["mode"] == "shift":
+                lines.append(f"{row['mode']:<24}{row['corner']:<8}{_slack(row.get('scan_setup_ns')):>10}"
+                             f"{_slack(row.get('scan_hold_ns')):>10}{row.get('violations', 0):>12}")
+            else:
+                lines.append(f"{row['mode']:<24}{row['corner']:<8}{_slack(row.get('worst_setup_ns')):>10}"
+                             f"{_slack(row.get('worst_hold_ns')):>10}{row.get('violations', 0):>12}"
+                             f"{_slack(row.get('wns_ns')):>9}{_slack(row.get('tns_ns')):>9}")
+    if report["excluded"]:
+        lines += ["", "Excluded instances:"]
+        for row in report["excluded"]:
+            lines.append(f"  {row['name']} ({row['master']}): {row['reason']}, {row['detail']}")
+    if report["added"]:
+        counts = {}
+        for row in report["added"]:
+            counts[row["role"]] = counts.get(row["role"], 0) + 1
+        lines += ["", "Added cells: " + ", ".join(f"{count} {role}" for role, count in sorted(counts.items())) + "."]
+    if report["reordered"]:
+        lines += ["", "Reordered sections:"]
+        for row in report["reordered"]:
+            note = f" ({row['note']})" if row.get("note") else ""
+            lines.append(f"  {row['section']}: {row['moves']} moves{note}")
+    if report["unchecked"]:
+        lines += ["", "Scan inputs without a shift check:"] + [f"  {pin}" for pin in report["unchecked"]]
+    if report["open"]:
+        lines += ["", "Open scan inputs:"] + [f"  {row['pin']}: {row['reason']}" for row in report["open"]]
+    if report["runtime_s"]:
+        lines += ["", "Run time: " + ", ".join(f"{step} {seconds:.0f} s"
+                                               for step, seconds in report["runtime_s"].items()) + "."]
+    return "\n".join(lines) + "\n"
+
+
+def write(report, out_dir):
+    out_dir = Path(out_dir)
+    (out_dir / "report.json").write_text(json.dumps(report, indent=1) + "\n")
+    (out_dir / "report.txt").write_text(text(report))

@@ -1,0 +1,277 @@
+# ------------------------------------------------------------------
+# timing.tcl  one corner and mode of scanstitch timing
+# ------------------------------------------------------------------
+
+package require json
+
+set job [json::json2dict [read [set channel [open $::env(SCANSTITCH_JOB)]]]]
+close $channel
+
+proc field {key {default ""}} {
+  if {![dict exists $::job $key] || [dict get $::job $key] eq "null"} { return $default }
+  return [dict get $::job $key]
+}
+
+# ------------------------------------------------------------------
+# Design and corner
+# ------------------------------------------------------------------
+
+read_db [field db]
+foreach path [field liberty] {
+  read_liberty $path
+}
+if {[field rc] ne ""} {
+  source [field rc]
+}
+foreach path [field sdc] {
+  read_sdc $path
+}
+
+set block [ord::get_db_block]
+set time_scale [expr {1e-9 / [sta::unit_scale time]}]
+
+proc find_pin {inst_name pin_name} {
+  set inst [sta::find_instance $inst_name]
+  if {$inst eq "NULL"} { return "NULL" }
+  return [$inst find_pin $pin_name]
+}
+
+proc find_port {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$bterm eq "NULL"} { return "" }
+  return [get_ports [string map {\\ ""} [$bterm getName]]]
+}
+
+# ------------------------------------------------------------------
+# Shift-mode case values
+# ------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through an ASAP7 clock gate whose test
+# enable is held at 1, so the scan-enable value goes on the chain
+# elements' own pins and the test-mode value on the clock-root selects.
+set case_pins {}
+if {[field mode] eq "shift"} {
+  foreach name [list [field scan_enable_port] [field test_mode_port]] {
+    set port [find_port $name]
+    if {$port ne ""} {
+      catch {unset_case_analysis $port}
+    }
+  }
+
+  foreach item [field scan_enable_pins] {
+    set pin [find_pin {*}$item]
+    if {$pin eq "NULL"} {
+      puts stderr "scanstitch: error: scan enable pin [join $item /] not found"
+      exit 3
+    }
+    set_case_analysis [field scan_enable_value 1] $pin
+  }
+
+  # Nets carrying test mode, through buffers and inverters, with the
+  # value each one holds.
+  set test_value [field test_mode_value 1]
+  set test_nets [dict create]
+  set test_bterm [$block findBTerm [field test_mode_port]]
+  if {$test_bterm eq "NULL"} {
+    set test_bterm [$block findBTerm [string map {\[ \\\[ \] \\\]} [field test_mode_port]]]
+  }
+  if {$test_bterm ne "NULL" && [$test_bterm getNet] ne "NULL"} {
+    set queue [list [$test_bterm getNet] $test_value]
+    while {[llength $queue]} {
+      set queue [lassign $queue net value]
+      if {[dict exists $test_nets [$net getName]]} { continue }
+      dict set test_nets [$net getName] $value
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$cell eq "NULL"} { continue }
+        set flip -1
+        if {[$cell is_buffer]} {
+          set flip 0
+        } elseif {[$cell is_inverter]} {
+          set flip 1
+        }
+        if {$flip < 0} { continue }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] [expr {$flip ? 1 - $value : $value}]
+          }
+        }
+      }
+    }
+  }
+
+  foreach root [field roots] {
+    set inst [$block findInst [regsub {/[^/]*$} $root ""]]
+    if {$inst eq "NULL"} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set net_name [[$iterm getNet] getName]
+      if {![dict exists $test_nets $net_name]} { continue }
+      set value [dict get $test_nets $net_name]
+      set pin_name [[$iterm getMTerm] getName]
+      set_case_analysis $value [find_pin [$inst getName] $pin_name]
+      lappend case_pins [list [$inst getName] $pin_name $value]
+    }
+  }
+}
+
+# ------------------------------------------------------------------
+# Clocks, parasitics and derates
+# ------------------------------------------------------------------
+
+if {[field setup_uncertainty_ns] ne ""} {
+  set_clock_uncertainty -setup [expr {[field setup_uncertainty_ns] * $time_scale}] [all_clocks]
+}
+
+if {[field clocks] eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+switch -- [field parasitics] {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    if {![grt::have_routes]} {
+      puts stderr "scanstitch: error: the database holds no global routes"
+      exit 3
+    }
+    estimate_parasitics -global_routing
+  }
+  spef {
+    read_spef [field spef]
+  }
+  default {
+    puts stderr "scanstitch: error: unknown parasitics source [field parasitics]"
+    exit 3
+  }
+}
+
+set derate [field derate 0]
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early $kind [expr {1.0 - $derate}]
+  set_timing_derate -late $kind [expr {1.0 + $derate}]
+}
+
+sta::find_timing_cmd 0
+sta::find_requireds
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+proc user_ns {value} {
+  if {![string is double -strict $value] || abs($value) >= 1e29} { return null }
+  return [format %.6f [expr {$value / $::time_scale}]]
+}
+
+proc seconds_ns {value} {
+  if {![string is double -strict $value] || abs($value) >= 1e29} { return null }
+  return [format %.6f [expr {$value * 1e9}]]
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
+}
+
+proc pin_slacks {pin} {
+  return [list [user_ns [get_property $pin slack_max]] [user_ns [get_property $pin slack_min]]]
+}
+
+set scan_items {}
+set scan_keys [dict create]
+foreach item [field scan_inputs] {
+  lassign $item inst_name pin_name
+  dict set scan_keys [string map {\\ ""} "$inst_name/$pin_name"] 1
+  set pin [find_pin $inst_name $pin_name]
+  if {$pin eq "NULL"} {
+    puts stderr "scanstitch: error: scan input $inst_name/$pin_name not found"
+    exit 3
+  }
+  lassign [pin_slacks $pin] setup hold
+  lappend scan_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
+}
+
+# The clock edge at the source that reaches the active edge of a clock
+# pin is its edge seen from the root. Latency is taken from that edge,
+# and only for propagated clocks, since ideal ones are checked at zero.
+set clock_items {}
+foreach item [field clock_pins] {
+  lassign $item inst_name pin_name liberty_edge
+  set pin [find_pin $inst_name $pin_name]
+  set root_edge null
+  set latency_max null
+  set latency_min null
+  if {$pin ne "NULL"} {
+    set vertex [lindex [$pin vertices] 0]
+    set pin_edge [expr {$liberty_edge eq "falling" ? "fall" : "rise"}]
+    foreach min_max {max min} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $pin_edge $min_max]
+      if {$path eq "NULL"} { continue }
+      set start [$path start_path]
+      if {$start eq "NULL"} { continue }
+      set latency null
+      if {[field clocks] eq "propagated"} {
+        set latency [seconds_ns [expr {[$path arrival] - [$start arrival]}]]
+      }
+      if {$min_max eq "max"} {
+        set latency_max $latency
+        set root_edge [json_string [expr {[$start edge] eq "^" ? "rising" : "falling"}]]
+      } else {
+        set latency_min $latency
+      }
+    }
+  }
+  lappend clock_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"root_edge\": $root_edge, \"latency_max_ns\": $latency_max, \"latency_min_ns\": $latency_min\}"
+}
+
+set functional null
+if {[field mode] eq "functional"} {
+  set output_items {}
+  set output_pins {}
+  foreach item [field scan_outputs] {
+    lassign $item inst_name pin_name
+    set pin [find_pin $inst_name $pin_name]
+    if {$pin eq "NULL"} { continue }
+    lappend output_pins $pin
+    lassign [pin_slacks $pin] setup hold
+    lappend output_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
+  }
+  set endpoint_items {}
+  if {[llength $output_pins]} {
+    set endpoints {}
+    foreach pin [get_fanout -from $output_pins -endpoints_only -flat] {
+      set name [get_full_name $pin]
+      if {[dict exists $scan_keys $name]} { continue }
+      lappend endpoints [list $name $pin]
+    }
+    foreach item [lsort -index 0 $endpoints] {
+      lassign $item name pin
+      lassign [pin_slacks $pin] setup hold
+      lappend endpoint_items "\{\"pin\": [json_string $name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
+    }
+  }
+  set functional "\{\"wns_ns\": [seconds_ns [sta::worst_slack_cmd max]], \"tns_ns\": [seconds_ns [sta::total_negative_slack_cmd max]], \"worst_hold_ns\": [seconds_ns [sta::worst_slack_cmd min]],\n  \"scan_outputs\": \[\n   [join $output_items ",\n   "]\],\n  \"endpoints\": \[\n   [join $endpoint_items ",\n   "]\]\}"
+}
+
+set case_items {}
+foreach item $case_pins {
+  lassign $item inst_name pin_name value
+  lappend case_items "\[[json_string $inst_name], [json_string $pin_name], $value\]"
+}
+
+set channel [open [field out] w]
+puts $channel "\{\"format\": \"scanstitch-timing 1\", \"mode\": [json_string [field mode]], \"corner\": [json_string [field corner]],"
+puts $channel " \"clocks\": [json_string [field clocks]], \"parasitics\": [json_string [field parasitics]],"
+puts $channel " \"worst_setup_ns\": [seconds_ns [sta::worst_slack_cmd max]], \"worst_hold_ns\": [seconds_ns [sta::worst_slack_cmd min]],"
+puts $channel " \"case_pins\": \[[join $case_items {, }]\],"
+puts $channel " \"scan_inputs\": \[\n  [join $scan_items ",\n  "]\],"
+puts $channel " \"clock_pins\": \[\n  [join $clock_items ",\n  "]\],"
+puts $channel " \"functional\": $functional\}"
+close $channel
+puts "scanstitch: timing of [field corner] [field mode] written"

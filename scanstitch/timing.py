@@ -1,0 +1,303 @@
+# ------------------------------------------------------------------
+# timing.py  OpenROAD sessions for snapshot, edits and timing
+# ------------------------------------------------------------------
+
+import json
+import math
+import os
+import shutil
+import subprocess
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from .errors import InputError, ToolError
+
+TCL_DIR = Path(__file__).resolve().parent / "tcl"
+SNAPSHOT_TCL = TCL_DIR / "snapshot.tcl"
+TIMING_TCL = TCL_DIR / "timing.tcl"
+
+# Seconds one OpenROAD session may take before it counts as a failure.
+SESSION_TIMEOUT = float(os.environ.get("SCANSTITCH_SESSION_TIMEOUT", "3600"))
+
+
+# ------------------------------------------------------------------
+# Running sessions
+# ------------------------------------------------------------------
+
+class Session:
+    """One openroad process: a script, its JSON job and the file it writes."""
+
+    def __init__(self, name, script, directory, job=None, result=None):
+        self.name = name
+        self.script = Path(script)
+        self.directory = Path(directory).resolve()
+        self.job = job
+        self.result = Path(result) if result else None
+
+
+def _openroad():
+    path = shutil.which("openroad")
+    if path is None:
+        raise ToolError("openroad is not on PATH")
+    return path
+
+
+def run_one(session):
+    session.directory.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ)
+    if session.job is not None:
+        job_path = session.directory / f"{session.name}.job.json"
+        job_path.write_text(json.dumps(session.job, indent=1, sort_keys=True) + "\n")
+        env["SCANSTITCH_JOB"] = str(job_path)
+    if session.result and session.result.exists():
+        session.result.unlink()
+    log_path = session.directory / f"{session.name}.log"
+    command = [_openroad(), "-exit", "-no_init", str(session.script)]
+    try:
+        with open(log_path, "w") as log:
+            process = subprocess.run(command, cwd=session.directory, env=env, stdout=log,
+                                     stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise ToolError(f"OpenROAD session {session.name} timed out after {SESSION_TIMEOUT:.0f} s (log {log_path})")
+    except OSError as error:
+        raise ToolError(f"OpenROAD session {session.name} did not start ({error})")
+    result = None
+    if session.result:
+        try:
+            result = json.loads(session.result.read_text())
+        except OSError:
+            result = None
+        except json.JSONDecodeError as error:
+            raise ToolError(f"OpenROAD session {session.name} wrote a result that does not parse ({error})")
+    return process.returncode, result, log_path
+
+
+def run_all(sessions, jobs):
+    """Run sessions side by side; the first failure, in list order, is raised."""
+    if not sessions:
+        return []
+    with ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        futures = [pool.submit(run_one, session) for session in sessions]
+        outcomes = [future.result() for future in futures]
+    results = []
+    for session, (code, result, log_path) in zip(sessions, outcomes):
+        if code != 0:
+            raise ToolError(f"OpenROAD session {session.name} failed with status {code} (log {log_path})")
+        if session.result and result is None:
+            raise ToolError(f"OpenROAD session {session.name} wrote no result (log {log_path})")
+        results.append(result)
+    return results
+
+
+# ------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------
+
+def snapshot(spec, database, out_path, work_dir):
+    job = {
+        "db":              str(database),
+        "liberty":         spec.corners[0]["liberty"],
+        "out":             str(out_path),
+        "shift_period_ns": spec.shift["period_ns"],
+        "ports":           spec.ports,
+        "chains":          spec.chains,
+        "scan_cells":      spec.scan_cells,
+    }
+    session = Session("snapshot", SNAPSHOT_TCL, work_dir, job)
+    code, _, log_path = run_one(session)
+    if code != 0 or not Path(out_path).is_file():
+        raise ToolError(f"snapshot session failed with status {code} (log {log_path})")
+    return out_path
+
+
+# ------------------------------------------------------------------
+# Change lists
+# ------------------------------------------------------------------
+
+APPLY_SCRIPT = """\
+read_db {%(input)s}
+set ::scanstitch_result {%(result)s}
+set ::scanstitch_drop %(drop)d
+source {%(changes)s}
+write_db {%(output)s}
+"""
+
+
+def apply_changes(database, changes, output, work_dir, name="apply", drop=False):
+    """Source a change list on a database and write the edited copy.
+
+    A list that fails its checks leaves no output and raises its SS code.
+    """
+    work_dir = Path(work_dir)
+    work_dir.mkdir(parents=True, exist_ok=True)
+    result_path = work_dir / f"{name}.result.json"
+    script = work_dir / f"{name}.tcl"
+    script.write_text(APPLY_SCRIPT % {"input": database, "result": result_path, "drop": int(drop),
+                                      "changes": changes, "output": output})
+    if Path(output).exists():
+        Path(output).unlink()
+    session = Session(name, script, work_dir, result=result_path)
+    code, result, log_path = run_one(session)
+    if result and result.get("status") == "error" and result.get("error"):
+        error = result["error"]
+        raise InputError(error["code"], error["text"])
+    if code != 0 or result is None or not Path(output).is_file():
+        raise ToolError(f"change-list session {name} failed with status {code} (log {log_path})")
+    return result, log_path
+
+
+# ------------------------------------------------------------------
+# Timing jobs
+# ------------------------------------------------------------------
+
+def chain_pins(elements, lockups=()):
+    """Pins a timing job asks about, from chain elements and lockup latches."""
+    scan_inputs = [[element["name"], element["scan_in"]] for element in elements]
+    scan_inputs += [[latch["name"], latch["data"]] for latch in lockups]
+    return {
+        "scan_inputs":       scan_inputs,
+        "scan_enable_pins":  [[element["name"], element["scan_enable"]] for element in elements],
+        "clock_pins":        [[element["name"], element["clock"], element["liberty_edge"]] for element in elements],
+        "scan_outputs":      [[element["name"], element["scan_out"]] for element in elements],
+        "roots":             sorted({element["root"] for element in elements
+                                     if element["root"] and not element["root"].startswith("port:")}),
+    }
+
+
+def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, tag, spef=None):
+    """One session for each corner of the spec in the given mode."""
+    sessions = []
+    for corner in spec.corners:
+        name = f"{tag}_{mode}_{corner['name']}"
+        result = Path(work_dir) / f"{name}.json"
+        job = {
+            "db":               str(database),
+            "liberty":          corner["liberty"],
+            "rc":               corner["rc"],
+            "corner":           corner["name"],
+            "mode":             mode,
+            "sdc":              spec.modes[mode],
+            "clocks":           clocks,
+            "parasitics":       parasitics,
+            "derate":           spec.shift["derate"],
+            "scan_enable_port": spec.ports["scan_enable"],
+            "test_mode_port":   spec.ports["test_mode"],
+            "out":              str(result),
+        }
+        # The pre-tree uncertainty is a setup margin only: hold is judged
+        # again on the built tree, so adding it there would put delay cells
+        # on nearly every link.
+        if mode == "shift" and clocks == "ideal":
+            job["setup_uncertainty_ns"] = spec.shift["uncertainty_ns"]
+        if parasitics == "spef":
+            job["spef"] = str(spef[corner["name"]])
+        job.update(pins)
+        if mode == "shift":
+            job.pop("scan_outputs")
+        sessions.append(Session(name, TIMING_TCL, work_dir, job, result))
+    return sessions
+
+
+# ------------------------------------------------------------------
+# Reading results
+# ------------------------------------------------------------------
+
+def key(instance, pin):
+    return f"{instance}/{pin}"
+
+
+def scan_slacks(results):
+    """{pin: {corner: (setup, hold)}} from shift results."""
+    table = {}
+    for result in results:
+        for item in result["scan_inputs"]:
+            table.setdefault(key(item["instance"], item["pin"]), {})[result["corner"]] = (
+                item["setup_ns"], item["hold_ns"])
+    return table
+
+
+def unchecked(results, elements):
+    missing = []
+    wanted = {key(element["name"], element["scan_in"]) for element in elements}
+    for pin, corners in sorted(scan_slacks(results).items()):
+        if pin not in wanted:
+            continue
+        if any(setup is None or hold is None for setup, hold in corners.values()):
+            missing.append(pin)
+    return missing
+
+
+def check_sense(results, elements):
+    """The timer's edge at every clock pin must equal the structural trace."""
+    edges = {element["name"]: element["edge"] for element in elements}
+    wrong = []
+    for result in results:
+        for item in result["clock_pins"]:
+            seen = item["root_edge"]
+            if seen is not None and seen != edges.get(item["instance"], seen):
+                wrong.append(f"{item['instance']} ({result['corner']}: timer {seen}, "
+                             f"trace {edges[item['instance']]})")
+    if wrong:
+        raise ToolError(f"clock sense differs from the clock trace at {len(wrong)} pins: "
+                        + ", ".join(wrong[:5]))
+
+
+def latencies(results, corner_name):
+    """{instance: (min, max)} propagated clock latency at one corner."""
+    table = {}
+    for result in results:
+        if result["corner"] != corner_name:
+            continue
+        for item in result["clock_pins"]:
+            table[item["instance"]] = (item["latency_min_ns"], item["latency_max_ns"])
+    return table
+
+
+def mode_summary(results, guard=0.0):
+    """Worst slacks and violating scan inputs of one mode, per corner."""
+    summary = []
+    for result in results:
+        entry = {
+            "mode":           result["mode"],
+            "corner":         result["corner"],
+            "worst_setup_ns": result["worst_setup_ns"],
+            "worst_hold_ns":  result["worst_hold_ns"],
+        }
+        if result["mode"] == "shift":
+            setup_bad = sorted(key(item["instance"], item["pin"]) for item in result["scan_inputs"]
+                               if item["setup_ns"] is not None and item["setup_ns"] < 0)
+            hold_bad = sorted(key(item["instance"], item["pin"]) for item in result["scan_inputs"]
+                              if item["hold_ns"] is not None and item["hold_ns"] < guard)
+            setups = [item["setup_ns"] for item in result["scan_inputs"] if item["setup_ns"] is not None]
+            holds = [item["hold_ns"] for item in result["scan_inputs"] if item["hold_ns"] is not None]
+            entry.update({
+                "scan_setup_ns":  min(setups) if setups else None,
+                "scan_hold_ns":   min(holds) if holds else None,
+                "violations":     len(set(setup_bad) | set(hold_bad)),
+                "violating":      sorted(set(setup_bad) | set(hold_bad)),
+            })
+        else:
+            functional = result["functional"] or {}
+            entry.update({
+                "wns_ns":        functional.get("wns_ns"),
+                "tns_ns":        functional.get("tns_ns"),
+                "worst_hold_ns": functional.get("worst_hold_ns"),
+                "violations":    sum(1 for item in functional.get("endpoints", [])
+                                     if item["setup_ns"] is not None and item["setup_ns"] < 0),
+            })
+        summary.append(entry)
+    return summary
+
+
+def output_slacks(results):
+    """{scan output pin: {corner: setup slack through it}} from functional results."""
+    table = {}
+    for result in results:
+        for item in (result["functional"] or {}).get("scan_outputs", []):
+            table.setdefault(key(item["instance"], item["pin"]), {})[result["corner"]] = item["setup_ns"]
+    return table
+
+
+def worst(values):
+    present = [value for value in values if value is not None and math.isfinite(value)]
+    return min(present) if present else None

@@ -1,0 +1,493 @@
+# ------------------------------------------------------------------
+# test_tiny.py  command line on the tiny placed block
+# ------------------------------------------------------------------
+
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+from rules import check_plan
+from synthetic import REPO, chain_elements, module, name_of, port_of, section_names
+
+pytestmark = pytest.mark.openroad
+
+TINY_SOURCE = REPO / "tests" / "cases" / "tiny"
+OUTPUTS = ["snapshot.json", "plan.json", "tiny.scandef", "changes.tcl", "report.json", "report.txt", "tiny.odb"]
+SYNCHRONIZER = ["u_a_to_b_sync.meta_q_$_DFF_P__Q", "u_a_to_b_sync.sync_q_$_DFF_P__Q"]
+GATED_PREFIX = "a_held_q_"
+DROPPED = "g_base.spare_q_$_DFF_P__Q"
+ADDED = "g_drop.added_q_$_DFF_P__Q"
+TIE_NET = "scan_tie_lo"
+ERROR_LINE = re.compile(r"^scanstitch: error: (SS-\d{3}): \S", re.MULTILINE)
+
+
+# ------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------
+
+def scanstitch(*args, timeout=600):
+    env = dict(os.environ)
+    env["PYTHONPATH"] = os.pathsep.join([str(REPO), env.get("PYTHONPATH", "")]).rstrip(os.pathsep)
+    return subprocess.run([sys.executable, "-m", "scanstitch", *map(str, args)], cwd=REPO, env=env,
+                          capture_output=True, text=True, timeout=timeout)
+
+
+def openroad(script, directory, name):
+    path = Path(directory) / f"{name}.tcl"
+    path.write_text(script)
+    result = subprocess.run(["openroad", "-exit", "-no_init", str(path)], cwd=directory,
+                            capture_output=True, text=True, timeout=300)
+    (Path(directory) / f"{name}.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 0, f"openroad {name} failed:\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}"
+    return result.stdout
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def copy_spec(directory, replace=(), extra=""):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    shutil.copytree(TINY_SOURCE / "sdc", directory / "sdc", dirs_exist_ok=True)
+    text = (TINY_SOURCE / "tiny.toml").read_text()
+    for old, new in replace:
+        assert old in text
+        text = text.replace(old, new)
+    path = directory / "tiny.toml"
+    path.write_text(text + extra)
+    return path
+
+
+DUMP = r"""
+read_db {%s}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  puts "INST\t[$inst getName]\t[[$inst getMaster] getName]\t$x\t$y\t[$inst getOrient]\t[$inst getPlacementStatus]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      puts "PIN\t[$inst getName]\t[[$iterm getMTerm] getName]\t[$net getName]"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  puts "PORT\t[$bterm getName]\t[[$bterm getNet] getName]"
+}
+%s
+"""
+
+
+def dump(database, directory, name, extra=""):
+    """Instances, pin nets and port nets of a database."""
+    out = openroad(DUMP % (database, extra), directory, name)
+    instances, pins, ports = {}, {}, {}
+    for line in out.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "INST" and len(fields) == 7:
+            instances[fields[1]] = tuple(fields[2:])
+        elif fields[0] == "PIN" and len(fields) == 4:
+            pins[(fields[1], fields[2])] = fields[3]
+        elif fields[0] == "PORT" and len(fields) == 3:
+            ports[fields[1]] = fields[2]
+    assert instances, f"no instance read from {database}"
+    return instances, pins, ports
+
+
+def verilog_statements(path):
+    text = Path(path).read_text()
+    text = re.sub(r"//[^\n]*", "", text)
+    return sorted(" ".join(statement.split()) for statement in text.split(";") if statement.strip())
+
+
+def planned_links(plan):
+    """(driver, receiver) for every scan link of a plan, ports as ('port', NAME)."""
+    links = []
+    for chain in plan["chains"]:
+        previous = ("port", port_of(chain["scan_in"]))
+        for name in chain_elements(chain):
+            links.append((previous, (name, "SI")))
+            previous = (name, "QN")
+        links.append((previous, ("port", port_of(chain["scan_out"]))))
+    return links
+
+
+# ------------------------------------------------------------------
+# Direct run
+# ------------------------------------------------------------------
+
+@pytest.fixture(scope="session")
+def tiny_plan(tiny_build, work_dir):
+    run_dir = work_dir / "plan"
+    run_dir.mkdir()
+    database = run_dir / "input.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    before = digest(database)
+    out = run_dir / "out"
+    result = scanstitch("plan", "--spec", TINY_SOURCE / "tiny.toml", "--db", database, "--out", out, "--jobs", 3)
+    (run_dir / "plan.log").write_text(result.stdout + result.stderr)
+    return {"dir": run_dir, "db": database, "digest": before, "out": out, "result": result}
+
+
+def load_outputs(tiny_plan):
+    result = tiny_plan["result"]
+    assert result.returncode == 0, f"plan exited {result.returncode}:\n{result.stderr[-3000:]}"
+    out = tiny_plan["out"]
+    plan = json.loads((out / "plan.json").read_text())
+    report = json.loads((out / "report.json").read_text())
+    snapshot = json.loads((out / "snapshot.json").read_text())
+    return plan, report, snapshot
+
+
+def test_tiny_plan_outputs(tiny_plan):
+    result = tiny_plan["result"]
+    assert result.returncode == 0, f"plan exited {result.returncode}:\n{result.stderr[-3000:]}"
+    missing = [name for name in OUTPUTS if not (tiny_plan["out"] / name).is_file()]
+    assert not missing, f"missing outputs {missing}"
+    assert digest(tiny_plan["db"]) == tiny_plan["digest"], "plan must leave its input database alone"
+
+
+def test_tiny_plan_report(tiny_plan):
+    plan, report, _ = load_outputs(tiny_plan)
+    assert report["format"] == "scanstitch-report 1"
+    assert report["command"] == "plan"
+    assert report["status"] == "ok"
+    excluded = {record["name"]: record["reason"] for record in report["excluded"]}
+    assert excluded == {name: "dont_touch" for name in SYNCHRONIZER}
+    assert report["unchecked"] == []
+    assert report["balance"]["chains"] == 2
+    assert report["balance"]["longest"] - report["balance"]["shortest"] <= 1
+    assert (tiny_plan["out"] / "report.txt").read_text().strip()
+
+
+def test_tiny_plan_chains(tiny_plan):
+    plan, _, snapshot = load_outputs(tiny_plan)
+    elements = [record for record in snapshot["instances"] if record["name"] not in SYNCHRONIZER]
+    assert len(elements) == 43
+    check_plan(plan, snapshot, element_count=43, chain_count=2)
+    edges = {(section["root"], section["edge"]) for chain in plan["chains"] for section in chain["sections"]}
+    roots = {root for root, _ in edges}
+    assert len(roots) == 2, f"two test-clock muxes give two roots, got {roots}"
+    assert {edge for _, edge in edges} == {"rising", "falling"}
+
+
+def test_tiny_snapshot_edges(tiny_plan):
+    _, _, snapshot = load_outputs(tiny_plan)
+    records = {record["name"]: record for record in snapshot["instances"]}
+    native = records["a_fall_q_$_DFF_N__Q"]
+    assert (native["liberty_edge"], native["inversions"], native["edge"]) == ("falling", 0, "falling")
+    inverted = records["b_late_q_$_DFF_P__Q"]
+    assert (inverted["liberty_edge"], inverted["inversions"], inverted["edge"]) == ("rising", 1, "falling")
+    gated = records[f"{GATED_PREFIX}$_DFF_P__Q"]
+    assert gated["clock_gates"] == ["u_a_gate"]
+    assert gated["clock_root"] == records["a_data_q_$_DFF_P__Q"]["clock_root"]
+    assert gated["clock_root"].startswith("u_clk_a_mux.")
+
+
+GATED_CHECKS = r"""
+read_db {%s}
+foreach lib [lsort [glob -directory {%s} *.lib]] { read_liberty $lib }
+read_sdc {%s}
+set gated {%s}
+proc checks {label} {
+  foreach name $::gated {
+    set pin [get_pins $name/SI]
+    puts "$label\t$name\t[llength [find_timing_paths -to $pin -path_delay min]]\t[llength [find_timing_paths -to $pin -path_delay max]]"
+  }
+}
+checks PLAIN
+
+# Case values on pins in place of ports, gate test enables left free
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set_case_analysis 1 [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SE"]
+  }
+}
+foreach mux {u_clk_a_mux.u_ao u_clk_b_mux.u_ao} {
+  set_case_analysis 1 [get_pins $mux/B2]
+  set_case_analysis 0 [get_pins $mux/A2]
+}
+checks PINS
+"""
+
+
+def test_tiny_gated_flop_checked(tiny_plan, tiny_build, work_dir):
+    plan, report, _ = load_outputs(tiny_plan)
+    gated = [name for chain in plan["chains"] for name in chain_elements(chain) if name.startswith(GATED_PREFIX)]
+    assert len(gated) == 6, "every gated flop must be a chain element"
+    assert report["unchecked"] == []
+    assert "shift" in json.dumps(report["timing"])
+
+    # The plain shift SDC must leave these inputs unchecked, or the case tests nothing.
+    script = GATED_CHECKS % (tiny_plan["out"] / "tiny.odb", tiny_build / "lib", TINY_SOURCE / "sdc" / "shift.sdc",
+                             " ".join("{%s}" % name for name in gated))
+    out = openroad(script, work_dir / "plan", "gated_checks")
+    counts = {}
+    for line in out.splitlines():
+        fields = line.split("\t")
+        if fields[0] in ("PLAIN", "PINS") and len(fields) == 4:
+            counts[(fields[0], fields[1])] = (int(fields[2]), int(fields[3]))
+    for name in gated:
+        assert counts[("PLAIN", name)] == (0, 0), f"{name}/SI is timed by the plain shift SDC"
+        assert min(counts[("PINS", name)]) >= 1, f"{name}/SI has no setup or hold check"
+
+
+def test_tiny_stitched_database(tiny_plan, work_dir):
+    plan, _, _ = load_outputs(tiny_plan)
+    instances, pins, ports = dump(tiny_plan["out"] / "tiny.odb", work_dir / "plan", "dump_direct")
+    for chain in plan["chains"]:
+        for name in chain_elements(chain):
+            assert pins[(name, "SI")] != TIE_NET, f"{name}/SI is still tied"
+    for chain in plan["chains"]:
+        port = port_of(chain["scan_out"])
+        drivers = [key for key, net in pins.items() if net == ports[port] and key[1] in ("L", "H")]
+        assert not drivers, f"{port} is still driven by a tie cell"
+
+
+# ------------------------------------------------------------------
+# SCANDEF read back
+# ------------------------------------------------------------------
+
+SCANDEF_READ = r"""
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def {%s}
+set block [ord::get_db_block]
+foreach chain [[$block getDft] getScanChains] {
+  puts "CHAIN\t[$chain getName]"
+  foreach partition [$chain getScanPartitions] {
+    puts "PARTITION\t[$chain getName]\t[$partition getName]"
+    foreach scan_list [$partition getScanLists] {
+      foreach scan_inst [$scan_list getScanInsts] {
+        puts "ELEMENT\t[$chain getName]\t[[$scan_inst getInst] getName]"
+      }
+    }
+  }
+}
+"""
+
+
+def test_tiny_scandef_read_by_python(tiny_plan):
+    plan, _, _ = load_outputs(tiny_plan)
+    entries = module("scandef").read((tiny_plan["out"] / "tiny.scandef").read_text())
+    sections = [(chain, index, section) for chain in plan["chains"] for index, section in enumerate(chain["sections"])]
+    assert [entry["name"] for entry in entries] == [section["name"] for _, _, section in sections]
+    for entry, (chain, index, section) in zip(entries, sections):
+        names = section_names(section)
+        expected = names if index == len(chain["sections"]) - 1 else names[:-1]
+        assert sorted(name_of(element) for element in entry["elements"]) == sorted(expected)
+        assert entry["partition"] == section["name"]
+
+
+def test_tiny_scandef_read_by_openroad(tiny_plan, work_dir):
+    load_outputs(tiny_plan)
+    directory = work_dir / "scandef_read"
+    directory.mkdir(exist_ok=True)
+    openroad(f"read_db {{{tiny_plan['out'] / 'tiny.odb'}}}\nwrite_def {{{directory / 'stitched.def'}}}\n",
+             directory, "write_def")
+    scandef = (tiny_plan["out"] / "tiny.scandef").read_text()
+    section = re.search(r"^SCANCHAINS .*?^END SCANCHAINS[^\n]*\n", scandef, re.MULTILINE | re.DOTALL)
+    assert section, "the SCANDEF holds no SCANCHAINS section"
+    design = (directory / "stitched.def").read_text()
+    design = re.sub(r"^SCANCHAINS .*?^END SCANCHAINS[^\n]*\n", "", design, flags=re.MULTILINE | re.DOTALL)
+    design = design.replace("END DESIGN", section.group(0) + "\nEND DESIGN")
+    (directory / "combined.def").write_text(design)
+    out = openroad(SCANDEF_READ % (directory / "combined.def"), directory, "read_scandef")
+    assert "Failed to read DEF" not in out and "[ERROR" not in out, out[-3000:]
+    chains, partitions, elements = [], {}, {}
+    for line in out.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "CHAIN":
+            chains.append(fields[1])
+        elif fields[0] == "PARTITION":
+            partitions.setdefault(fields[1], []).append(fields[2])
+        elif fields[0] == "ELEMENT":
+            elements.setdefault(fields[1], []).append(fields[2])
+    entries = module("scandef").read(scandef)
+    assert chains == [entry["name"] for entry in entries], "OpenROAD read other entries than the SCANDEF holds"
+    for entry in entries:
+        assert partitions[entry["name"]] == [entry["partition"]]
+        assert sorted(elements.get(entry["name"], [])) == sorted(name_of(e) for e in entry["elements"])
+
+
+# ------------------------------------------------------------------
+# Replay
+# ------------------------------------------------------------------
+
+def test_tiny_replay_fresh_copy(tiny_plan, tiny_build, work_dir):
+    load_outputs(tiny_plan)
+    directory = work_dir / "replay"
+    directory.mkdir(exist_ok=True)
+    fresh = directory / "fresh.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", fresh)
+    changes = tiny_plan["out"] / "changes.tcl"
+    openroad(f"read_db {{{fresh}}}\nsource {{{changes}}}\nwrite_db {{{directory / 'replayed.odb'}}}\n"
+             f"write_verilog {{{directory / 'replayed.v'}}}\n", directory, "replay")
+    openroad(f"read_db {{{tiny_plan['out'] / 'tiny.odb'}}}\nwrite_verilog {{{directory / 'direct.v'}}}\n",
+             directory, "direct")
+    assert verilog_statements(directory / "replayed.v") == verilog_statements(directory / "direct.v")
+
+    direct, _, _ = dump(tiny_plan["out"] / "tiny.odb", directory, "dump_direct")
+    replayed, _, _ = dump(directory / "replayed.odb", directory, "dump_replayed")
+    original, _, _ = dump(tiny_build / "tiny.odb", directory, "dump_original")
+    added = sorted(name for name in direct if name not in original)
+    assert added, "the plan added no cell, so the case holds no lockup"
+    assert all(name.startswith("scanstitch_") for name in added)
+    for name in added:
+        assert replayed.get(name) == direct[name], f"{name} differs between direct run and replay"
+    removed = [name for name in original if name not in direct]
+    assert all(original[name][0].startswith("TIELO") for name in removed), f"removed {removed}"
+    for name, record in original.items():
+        if name in direct:
+            assert direct[name][:4] == record[:4], f"{name} moved in the direct run"
+
+
+def test_tiny_drop_replay(tiny_plan, tiny_build, work_dir):
+    plan, _, _ = load_outputs(tiny_plan)
+    directory = work_dir / "drop"
+    directory.mkdir(exist_ok=True)
+    database = directory / "drop.odb"
+    shutil.copyfile(tiny_build / "tiny_drop.odb", database)
+    out = directory / "out"
+    result = scanstitch("replay", "--db", database, "--changes", tiny_plan["out"] / "changes.tcl", "--out", out,
+                        "--drop")
+    log = result.stdout + result.stderr
+    (directory / "replay.log").write_text(log)
+    assert result.returncode in (0, 1), f"drop replay exited {result.returncode}:\n{log[-3000:]}"
+    counts = re.search(r"scanstitch: applied (\d+), skipped (\d+)", log)
+    assert counts, "the replay must print its applied and skipped counts"
+    applied, skipped = int(counts.group(1)), int(counts.group(2))
+    assert skipped >= 2 and applied >= len(planned_links(plan)) - 2
+    assert DROPPED in log, "each skipped command must be reported with the flop it names"
+    reports = [line for line in log.splitlines() if "skipped" in line and not counts.group(0) in line]
+    assert len(reports) >= skipped, "each skipped command must be reported on a line of its own"
+    assert (out / "tiny.odb").is_file()
+
+    _, pins, _ = dump(out / "tiny.odb", directory, "dump_drop")
+    assert pins[(ADDED, "SI")] == TIE_NET, "the new flop must stay on its tie"
+    successor = [receiver for driver, receiver in planned_links(plan) if driver == (DROPPED, "QN")]
+    for driver, receiver in planned_links(plan):
+        if DROPPED in (driver[0], receiver[0]) or receiver[0] == "port":
+            continue
+        assert pins[receiver] != TIE_NET, f"{receiver[0]}/SI was not linked"
+    for receiver in successor:
+        if receiver[0] != "port":
+            assert pins[receiver] == TIE_NET, f"{receiver[0]} lost its driver and must stay on its tie"
+
+
+# ------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------
+
+def unplaced_copy(source, directory):
+    target = directory / "unplaced.odb"
+    openroad(f"read_db {{{source}}}\n"
+             "set inst [[ord::get_db_block] findInst {b_data_q_$_DFF_P__Q_3}]\n"
+             "$inst setPlacementStatus NONE\n"
+             f"write_db {{{target}}}\n", directory, "unplace")
+    return target
+
+
+def bad_scandef(tiny_plan, directory):
+    text = (tiny_plan["out"] / "tiny.scandef").read_text()
+    entries = module("scandef").read(text)
+    victim = next(name_of(element) for entry in entries for element in entry["elements"])
+    path = directory / "bad.scandef"
+    path.write_text(re.sub(r"(?<=[\s(])" + re.escape(victim) + r"(?=[\s)])", "no_such_flop", text))
+    return path
+
+
+BAD_CASES = ["SS-101", "SS-102", "SS-103", "SS-105", "SS-106_instance", "SS-106_unwired", "missing_database"]
+
+
+@pytest.mark.parametrize("case", BAD_CASES)
+def test_tiny_bad_input(case, tiny_plan, tiny_build, work_dir):
+    directory = work_dir / f"bad_{case}"
+    directory.mkdir(exist_ok=True)
+    out = directory / "out"
+    database = directory / "input.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    spec = copy_spec(directory)
+    command = "plan"
+    extra = []
+    if case == "SS-101":
+        spec = copy_spec(directory, replace=[('scan_enable = "scan_en"', 'scan_enable = "scan_enable_missing"')])
+    elif case == "SS-102":
+        spec = copy_spec(directory, replace=[('shift      = ["sdc/shift.sdc"]', 'shift      = ["sdc/missing.sdc"]')])
+    elif case == "SS-103":
+        database = unplaced_copy(tiny_build / "tiny.odb", directory)
+    elif case == "missing_database":
+        database = directory / "no_such.odb"
+    elif case == "SS-105":
+        spec = copy_spec(directory, extra='\n[[exclude]]\ninstances = "a_*"\nreason    = "test"\n'
+                                          '\n[[exclude]]\ninstances = "b_*"\nreason    = "test"\n')
+    else:
+        load_outputs(tiny_plan)
+        command = "recheck"
+        if case == "SS-106_instance":
+            shutil.copyfile(tiny_plan["out"] / "tiny.odb", database)
+            extra = ["--scandef", bad_scandef(tiny_plan, directory)]
+        else:
+            extra = ["--scandef", tiny_plan["out"] / "tiny.scandef"]
+    before = digest(database) if database.exists() else None
+    result = scanstitch(command, "--spec", spec, "--db", database, "--out", out, *extra)
+    (directory / "run.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 2, f"{case} exited {result.returncode}:\n{result.stderr[-3000:]}"
+    found = ERROR_LINE.search(result.stderr)
+    assert found, f"no error line in:\n{result.stderr[-3000:]}"
+    if case == "missing_database":
+        # The specification gives no code for a missing database; the line must name the file.
+        assert str(database.name) in result.stderr
+        assert not database.exists()
+    else:
+        assert found.group(1) == case.split("_")[0]
+        assert digest(database) == before, "bad input must leave the database untouched"
+    assert not (out / "tiny.odb").exists(), "bad input must write no database"
+
+
+def test_tiny_strict_replay_on_stitched_database(tiny_plan, work_dir):
+    # Every link now finds another net than its -expect, and every new name exists.
+    load_outputs(tiny_plan)
+    directory = work_dir / "replay_twice"
+    directory.mkdir(exist_ok=True)
+    database = directory / "stitched.odb"
+    shutil.copyfile(tiny_plan["out"] / "tiny.odb", database)
+    before = digest(database)
+    out = directory / "out"
+    result = scanstitch("replay", "--db", database, "--changes", tiny_plan["out"] / "changes.tcl", "--out", out)
+    (directory / "run.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 2, f"strict replay exited {result.returncode}:\n{result.stderr[-3000:]}"
+    found = ERROR_LINE.search(result.stderr)
+    assert found and found.group(1) in ("SS-110", "SS-111"), result.stderr[-3000:]
+    assert digest(database) == before
+    assert not (out / "tiny.odb").exists()
+
+
+# ------------------------------------------------------------------
+# Determinism
+# ------------------------------------------------------------------
+
+def test_tiny_determinism(tiny_plan, tiny_build, work_dir):
+    load_outputs(tiny_plan)
+    directory = work_dir / "again"
+    directory.mkdir(exist_ok=True)
+    database = directory / "input.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    result = scanstitch("plan", "--spec", TINY_SOURCE / "tiny.toml", "--db", database, "--out", directory / "out",
+                        "--jobs", 3)
+    assert result.returncode == 0, result.stderr[-3000:]
+    for name in ("plan.json", "tiny.scandef", "changes.tcl"):
+        first = (tiny_plan["out"] / name).read_bytes()
+        assert (directory / "out" / name).read_bytes() == first, f"{name} differs between two runs"
