@@ -185,6 +185,8 @@ as ``[x, y]`` points and ``[x0, y0, x1, y1]`` boxes.
    ``clock_gates``      list of ``{name, master, location, clock_in_net, clock_out_net, test_enable_net}``
    ``macros``           list of ``{name, master, box, halo, obstructed_layers}``
    ``blockages``        list of ``{box, kind, layers}``; kind ``placement`` or ``routing``
+   ``path_cells``       cells already on scan paths (the tool's own, and buffers that the flow's
+                        repair put there), so that ``recheck`` can trace a link through them
    ``routing_layers``   list of layer names from bottom to top
    ==================== ===================================================================================
 
@@ -220,6 +222,7 @@ input), or ``null`` when the port's own net is the hookup, and ``tie`` is
    ``edge``               the active edge seen from the root (section 5.1)
    ``clock_gates``        clock gates on the way from the root, nearest first
    ``async_pins``         ``{PIN: net}`` of asynchronous set and reset pins, with ``"1'b0"``/``"1'b1"`` for ties
+   ``shift_clock``        true when the shift clock reaches the clock pin with test mode active
    ====================== =========================================================================================
 
 5 Classification
@@ -447,6 +450,10 @@ ports, put the scan-enable value on every chain element's scan-enable pin and th
 test-mode value on the select of every tree root that is a cell, and leave the gates'
 test enables free. Every scan input must then carry a setup and a hold check, and an
 unchecked one stops the run with SS-108.
+
+The pre-tree uncertainty is applied to setup only. Hold before the tree is judged
+against zero, because the ideal clocks carry none of the skew that the guard band is
+meant to cover, and the guard band applies from ``recheck`` on.
 
 A setup miss on a long scan wire gets a buffer on the scan-only branch, and a hold
 miss gets delay cells there, chosen from the spec's lists and placed at the nearest
