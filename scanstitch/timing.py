@@ -114,11 +114,17 @@ def snapshot(spec, database, out_path, work_dir):
 # Change lists
 # ------------------------------------------------------------------
 
+# A database with global routes keeps them: the router follows the edits
+# and routes the nets that they create or rewire, since a timing session on
+# global-route parasitics refuses a database in which any net lacks routes.
 APPLY_SCRIPT = """\
 read_db {%(input)s}
 set ::scanstitch_result {%(result)s}
 set ::scanstitch_drop %(drop)d
+set routed [grt::have_routes]
+if {$routed} { global_route -start_incremental }
 source {%(changes)s}
+if {$routed} { global_route -end_incremental }
 write_db {%(output)s}
 """
 
