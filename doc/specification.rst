@@ -154,7 +154,8 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[[exclude]] reason``             string    written reason, copied into the report
    ``[[ordered]] instances``          string    glob; matching flops of one group form one ordered section, by name
    ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost (section 7.4)
-   ``[functional] margin_ns``         float     setup slack below which an endpoint is protected (section 7.4)
+   ``[functional] margin_ns``         float     setup slack below which an endpoint is protected (section 7.4);
+                                                optional, 0 when absent
    ``[stock]``                        table     settings of the stock stitch; read by the flow, ignored by the tool
    ================================== ========= ==========================================================================
 

@@ -47,8 +47,8 @@ TOP = {
     "stock":        ("any", False),
 }
 
-# Without margin_ns every endpoint that loses more than isolation_ns is protected.
-OPTIONAL_FIELDS = {("scan_cell", "inverting"): False, ("functional", "margin_ns"): float("inf")}
+# Without margin_ns only an endpoint that the scan load would leave failing is protected.
+OPTIONAL_FIELDS = {("scan_cell", "inverting"): False, ("functional", "margin_ns"): 0.0}
 
 ROLES = ("slow", "typical", "fast")
 
