@@ -237,8 +237,14 @@ proc scanstitch::check_pin {endpoint direction} {
   if {$mterm eq "NULL"} { return "master [$master getName] of $first has no pin $second" }
   if {[$mterm getIoType] ne $direction} { return "pin $first/$second is not an [string tolower $direction]" }
   set inst [[block] findInst $first]
-  if {$inst ne "NULL" && [$inst isDoNotTouch]} { return "instance $first is dont-touch" }
+  if {$inst ne "NULL" && [$inst isDoNotTouch] && ![own_cell $first]} { return "instance $first is dont-touch" }
   return ""
+}
+
+# The tool's own cells carry dont-touch against the flow's repair, and a
+# later stage may still wire through them.
+proc scanstitch::own_cell {name} {
+  return [string match {scanstitch_*} $name]
 }
 
 proc scanstitch::check_new_cell {command pin_roles} {
@@ -386,10 +392,14 @@ proc scanstitch::attach {key net} {
     $bterm disconnect
     $bterm connect $net
   } else {
-    set iterm [[[block] findInst [lindex $key 1]] findITerm [lindex $key 2]]
+    set inst [[block] findInst [lindex $key 1]]
+    set iterm [$inst findITerm [lindex $key 2]]
+    set held [expr {[$inst isDoNotTouch] && [own_cell [$inst getName]]}]
+    if {$held} { $inst setDoNotTouch 0 }
     set old [$iterm getNet]
     if {$old ne "NULL"} { $iterm disconnect }
     $iterm connect $net
+    if {$held} { $inst setDoNotTouch 1 }
   }
   if {$old ne "NULL" && [$old getName] ne [$net getName]} {
     remove_unused_tie $old
