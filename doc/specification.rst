@@ -1,6 +1,6 @@
-=====================================
+=======================================
 scanstitch: placement-aware scan stitch
-=====================================
+=======================================
 
 1 Function
 ==========
