@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------
+# flow.mk  make targets of the block flows and their sign-off runs
+# ------------------------------------------------------------------
+# Included by the top-level Makefile. Stages rerun only when the content
+# of their inputs changes (flow/stage.py keeps a stamp per stage), so each
+# target is cheap once its results are current.
+
+FLOW_THREADS   ?= 5
+RERUN_THREADS  ?= 4
+SIGNOFF_CORES  ?= 5
+PYTHON         ?= python3
+STAGE          := $(PYTHON) flow/stage.py
+PACKET_BUFFER  := tests/cases/packet_buffer
+
+# ------------------------------------------------------------------
+# Blocks
+# ------------------------------------------------------------------
+packet_buffer_small_ARGS := --config $(PACKET_BUFFER)/flow/config_small.mk \
+                            --dft $(PACKET_BUFFER)/dft/packet_buffer_small.toml
+packet_buffer_ARGS       := --config $(PACKET_BUFFER)/flow/config.mk \
+                            --dft $(PACKET_BUFFER)/dft/packet_buffer.toml
+
+# flow-BLOCK-place is the branch point, the placed and scan-swapped
+# database that every variant starts from.
+define block_flow
+.PHONY: flow-$(1)-place flow-$(1)-base flow-$(1)-rerun signoff-$(1)-base signoff-$(1)-rerun
+flow-$(1)-place:
+	$$(STAGE) $$($(1)_ARGS) --variant place --threads $$(FLOW_THREADS)
+
+flow-$(1)-base: flow-$(1)-place
+	$$(STAGE) $$($(1)_ARGS) --variant base --threads $$(FLOW_THREADS)
+
+flow-$(1)-rerun: flow-$(1)-place
+	$$(STAGE) $$($(1)_ARGS) --variant rerun --threads $$(RERUN_THREADS)
+
+signoff-$(1)-base: flow-$(1)-base
+	signoff run signoff/$(1).toml -D variant=base -j $$(SIGNOFF_CORES) --out build/signoff/$(1)-base
+
+signoff-$(1)-rerun: flow-$(1)-rerun
+	signoff run signoff/$(1).toml -D variant=rerun -j $$(SIGNOFF_CORES) --out build/signoff/$(1)-rerun
+
+# The stock stitch is measured like any other: chains against the SCANDEF,
+# routed scan wire, lockup rules and a shift simulation. Every measurement
+# runs, and the target fails if any of them fails. Base chains are not
+# balanced, so the trace leaves balance unjudged.
+.PHONY: measure-$(1)-base
+measure-$(1)-base: flow-$(1)-base
+	mkdir -p build/flow/$(1)/measure
+	status=0; \
+	$$(PYTHON) measure/trace_chains.py $$($(1)_RESULTS)/6_final.v $$($(1)_MEASURE_ARGS) \
+	  --allow-unbalanced --json build/flow/$(1)/measure/trace_chains.json || status=1; \
+	$$(PYTHON) measure/scan_wire.py --db $$($(1)_RESULTS)/6_final.odb $$($(1)_MEASURE_ARGS) \
+	  --json build/flow/$(1)/measure/scan_wire.json || status=1; \
+	$$(PYTHON) measure/lockup_check.py $$($(1)_RESULTS)/6_final.v $$($(1)_MEASURE_ARGS) \
+	  --json build/flow/$(1)/measure/lockup_check.json || status=1; \
+	$$(PYTHON) measure/shift_sim.py $$($(1)_RESULTS)/6_final.v $$($(1)_MEASURE_ARGS) \
+	  --out build/flow/$(1)/measure/shift_sim --run || status=1; \
+	exit $$$$status
+endef
+
+# ------------------------------------------------------------------
+# Run records
+# ------------------------------------------------------------------
+# The generated files of runs/: the hashed sources and signoff's figures with
+# TNS and violation counts of each block, and the full block's branch point
+# drawn with its base chains.
+define block_record
+.PHONY: record-$(1)
+record-$(1): signoff-$(1)-base
+	$$(PYTHON) flow/freeze.py $(1)
+	$$(PYTHON) flow/run_figures.py build/signoff/$(1)-base --output runs/$(1)-base.figures.json
+endef
+
+$(eval $(call block_record,packet_buffer_small))
+$(eval $(call block_record,packet_buffer))
+
+.PHONY: record-packet_buffer-rerun record-picture
+record-packet_buffer-rerun: signoff-packet_buffer-rerun
+	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-rerun --output runs/packet_buffer-rerun.figures.json
+
+record-picture: flow-packet_buffer-base
+	$(PYTHON) flow/placement_png.py build/flow/packet_buffer/place_figures.json runs/packet_buffer_place.png \
+	  --odb build/flow/packet_buffer/results/asap7/packet_buffer/place/3_place.odb \
+	  --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --scandef $(packet_buffer_RESULTS)/packet_buffer.scandef
+
+packet_buffer_small_RESULTS      := build/flow/packet_buffer_small/results/asap7/packet_buffer_small/base
+packet_buffer_small_MEASURE_ARGS := --scandef $(packet_buffer_small_RESULTS)/packet_buffer_small.scandef \
+                                    --spec $(PACKET_BUFFER)/dft/packet_buffer_small.toml
+packet_buffer_RESULTS            := build/flow/packet_buffer/results/asap7/packet_buffer/base
+packet_buffer_MEASURE_ARGS       := --scandef $(packet_buffer_RESULTS)/packet_buffer.scandef \
+                                    --spec $(PACKET_BUFFER)/dft/packet_buffer.toml
+
+$(eval $(call block_flow,packet_buffer_small))
+$(eval $(call block_flow,packet_buffer))
+
+# ------------------------------------------------------------------
+# Everything
+# ------------------------------------------------------------------
+# The CI block runs base alone. The full block runs base and rerun side by
+# side (make -j2) once its branch point is built.
+.PHONY: flow-ci flow-full flow-all
+flow-ci: signoff-packet_buffer_small-base
+
+flow-full: flow-packet_buffer-place
+	$(MAKE) -j2 signoff-packet_buffer-base signoff-packet_buffer-rerun
+
+flow-all: flow-ci flow-full

@@ -1,0 +1,216 @@
+=========================================
+Stock baseline of the packet buffer
+=========================================
+
+1 Runs
+======
+
+Both configurations of the packet buffer were taken through the stock flow of
+``flow/`` from the sources listed, with their hashes, in
+``runs/packet_buffer.sources.txt`` and ``runs/packet_buffer_small.sources.txt``
+(written by ``flow/freeze.py`` from the stage stamps, before any stitcher work on the
+block). The runs are given in Table 1. Each base and rerun variant starts from the
+same branch point, the placed and scan-swapped database of its block.
+
+.. table:: Table 1. Runs
+
+   ====================== ========= ======== ================================================
+   Block                  Variant   Threads  Stitch
+   ====================== ========= ======== ================================================
+   packet_buffer          base      5        ``execute_dft_plan``, max_length 573, 16 chains
+   packet_buffer          rerun     4        the same, unedited
+   packet_buffer_small    base      5        stock-equivalent, 4 chains
+   ====================== ========= ======== ================================================
+
+The functional periods were frozen at 1.5 ns for core_clk (3 ns for the divided
+clock) and 1.25 ns for p0_clk and p1_clk. A first run of the full block at 1 ns
+stopped in post-tree repair at -0.45 ns, on the clock-gate enables of the queue state
+and the SRAM address paths, with the reduced block meeting 1 ns by 11 ps. The shift
+clock runs at 10 ns.
+
+2 Branch point
+==============
+
+The branch point of each block is summarized in Table 2. Cells exclude taps and
+fillers; utilization counts cells, taps and macros over the core.
+
+.. table:: Table 2. Branch point
+
+   ============================== ================ ==================
+   Figure                         packet_buffer    packet_buffer_small
+   ============================== ================ ==================
+   cells                          47,578           6,030
+   cell area, um2                 10,648           1,545
+   core, um                       130.7 x 130.4    49.0 x 48.9
+   utilization                    62.5%            64.5%
+   SRAM macros                    12               2
+   scan flops                     7,243            890
+   synchronizer flops (plain)     116              68
+   ============================== ================ ==================
+
+The scan flops of each clock and edge, seen from the clock root, are given in
+Table 3. The falling-edge flops of port 1 are rising-edge flops behind
+``u_p1_clk_inv``.
+
+.. table:: Table 3. Scan flops by clock and edge
+
+   ===================== ================ ==================
+   Clock and edge        packet_buffer    packet_buffer_small
+   ===================== ================ ==================
+   core_clk rising       4,583            614
+   core_div_clk rising   26               22
+   p0_clk rising         1,279            108
+   p0_clk falling        38               19
+   p1_clk rising         1,279            108
+   p1_clk falling        38               19
+   ===================== ================ ==================
+
+``runs/packet_buffer_place.png`` shows the full block's branch point: SRAMs dark
+grey, core flops blue, divided-clock flops cyan, port 0 red, port 1 green (falling
+edge darker), synchronizer flops black, and the base chains as purple lines. The
+middle pair of SRAM columns splits the logic into two islands.
+
+3 Stock stitch
+==============
+
+The full block is stitched by OpenROAD's ``execute_dft_plan`` with clock mixing off
+and a max_length of 573, on the existing scan ports. Its sixteen chains, each traced
+port to port and written to the SCANDEF, are given in Table 4.
+
+.. table:: Table 4. Base chains of the full block
+
+   ================================== ======================= =========
+   Chains (scan_in index)             Group                   Flops
+   ================================== ======================= =========
+   2, 3, 4, 5, 6, 13, 14, 15          core_clk                573 (one 572)
+   0, 1, 8                            p0_clk rising           427, 427, 425
+   7                                  p0_clk falling          38
+   9, 10, 11                          p1_clk, both edges      439 each
+   12                                 core_div_clk            26
+   ================================== ======================= =========
+
+The longest chain holds 573 flops, against 453 for sixteen balanced chains, so the
+stock stitch costs 26% more shift cycles. The reduced block has five groups as
+``execute_dft_plan`` counts them and four chains, so it takes the stock-equivalent
+stitch: chains of 614 (core_clk), 22 (core_div_clk), 127 (p0_clk, falling edge first)
+and 127 (p1_clk) flops, against 222 or 223 balanced.
+
+4 Baseline figures
+==================
+
+The figures of signoff on each base variant are given in Table 5, slacks in ns. TNS
+and violation counts come from ``flow/run_figures.py``, which times signoff's own
+views again. Both modes are timed at the slow (SS, RC max), typical and fast (FF, RC
+min) corners.
+
+.. table:: Table 5. Signoff timing of base
+
+   =========== ============== ============== ============== ============== ============= =============
+   Mode/corner Setup WNS full Hold WNS full  Hold TNS full  Hold misses    Setup WNS     Hold WNS
+                                                            full           reduced       reduced
+   =========== ============== ============== ============== ============== ============= =============
+   func/SS     +0.016         +0.023         0              0              +0.049        +0.024
+   func/TT     +0.075         +0.016         0              0              +0.106        +0.020
+   func/FF     +0.109         +0.004         0              0              +0.137        +0.011
+   shift/SS    +0.808         +0.007         0              0              +0.838        +0.016
+   shift/TT    +0.850         -0.012         -0.068         7              +0.878        +0.008
+   shift/FF    +0.877         -0.024         -0.256         16             +0.899        +0.002
+   =========== ============== ============== ============== ============== ============= =============
+
+No setup check misses in either mode, so setup TNS is zero throughout. The full
+block misses shift hold at the typical and fast corners on paths from the
+configuration inputs into the D pins of the queue rate registers, for example::
+
+    fail hold/shift/FF: -0.024199 ns (at least 0), cfg_data[7] to u_core.rate[0][15]$_DFFE_PP_/D;
+         16 of 15099 endpoints miss, by 0.2556 ns in all
+
+The shift constraints give every tester input a hold budget of zero on scan_clk, but
+the flow's own SDC times the functional inputs against their functional clocks only,
+so the stock repair never sees these paths (section 6).
+
+5 Runs that decided something
+=============================
+
+Each of the runs below failed or changed a setting, and the fix that followed is
+part of the committed flow. The first six were on early versions of the RTL.
+
+- Timing-driven global placement stopped on an assertion in OpenSTA
+  (``std::vector`` index out of range in ``sta::Delay``) during its buffer removal
+  step, on the reduced block. Placement is now driven by wire length and
+  congestion (``GPL_TIMING_DRIVEN = 0``).
+- The tree builder stopped with ODB-0370 on the clock pin of a dont-touch
+  synchronizer flop, and post-tree hold repair stopped with RSZ-3009 on the data pin
+  of one. The dont-touch flag is now cleared for the tree step and set again after
+  global-route repair. The first signoff run then found 128 supply pins of those flops
+  on no net, because the grid's ``global_connect`` skips dont-touch instances, and the
+  reset ports unbuffered for the same reason. ``pre_cts.tcl`` now connects the
+  supplies and buffers those ports.
+- The full block at a 1 ns core period stopped in post-tree repair at -0.45 ns, on
+  the clock-gate enables of the queue state and on SRAM address paths, while the
+  reduced block met 1 ns by 11 ps. The periods were frozen at 1.5 ns (core) and
+  1.25 ns (ports).
+- After an RTL change added ten core flops (4,583), ``execute_dft_plan`` at a
+  max_length of 572 would have made 17 chains. The stitch script stopped before any
+  edit (``max_length 572 gives 17 chains, the DFT spec has 16``), and the spec now
+  gives 573.
+- ``execute_dft_plan`` moved every scan enable pin onto the enable port's buffer, and
+  the post-tree repair then started at -1.95 ns on the scan enable paths. The stitch
+  now puts each pin back on the net that placement had buffered.
+- Post-tree repair of the full block stopped at -0.35 ns on paths from core_clk to
+  the divided clock's scan_clk, which a logically exclusive group should have cut.
+  With the flow SDC read once before the tree and once after, the second, unnamed
+  group did not take hold. The group is now named, so that the second read replaces
+  it.
+
+Two attempts to remove the full block's remaining misses (section 4 and Table 6)
+failed and were reverted:
+
+- Tester budgets on scan_clk for every functional port in the flow SDC, so that
+  repair would see the input-to-D hold paths of shift mode. Post-tree hold repair of
+  the reduced block then inserted 1,400 hold buffers (+6.4% area) and stopped on
+  its buffer limit (RSZ-0060).
+- A slew margin of 20% for every ``repair_design`` (``SLEW_MARGIN``), against the
+  scan enable slews of Table 6. The reduced block's post-tree hold repair stopped on
+  the same buffer limit.
+
+In both cases the repair chased a hold miss of about -0.38 ns into
+``u_div_reset_sync.capture`` that exists only in the flow's two-corner session: with
+both corners loaded, the divided clock gets the slow corner's latency up to its
+divider at the fast corner too. Signoff, one corner at a time, finds no hold miss there.
+Without either change the same repair gives up early (RSZ-0064) after 18 hold
+buffers on the reduced block and none on the full block.
+
+6 Measurements of the stock stitch
+==================================
+
+The bar measurements of ``measure/`` were run on each routed base
+(``make measure-BLOCK-base``). Their results are given in Table 7.
+
+.. table:: Table 7. Measurements of base
+
+   ========================== ==================================== ====================================
+   Measurement                packet_buffer                        packet_buffer_small
+   ========================== ==================================== ====================================
+   chains against SCANDEF     16 chains match, no flop left off    4 chains match, no flop left off
+   routed scan path           20,749 um over 7,259 links           2,642 um over 894 links
+   routed scan nets           35,124 um over 10,464 nets           4,713 um over 1,284 nets
+   lockup rules               3 rising-to-falling links, chain 11  6 rising-to-falling links, chain 3
+   shift simulation           not run to the end                   chain 3 fails, the others pass
+   ========================== ==================================== ====================================
+
+The lockup faults and the failing shift are the port 1 chains, where the stock
+stitch interleaves rising flops with the falling ones behind ``u_p1_clk_inv``, as
+it counts both as rising. Each rising-to-falling link captures the bit launched in
+the same shift cycle, so such a chain shifts fewer bits than it holds::
+
+    chain chain3       length   127  parity 1  2 runs of 551 bits  FAIL, 282 mismatches from cycle 130
+    fault: link u_p1.u_egress_stage.staged_word[11]$_DFFE_PP_ -> u_p1.u_egress_stage.out_word[12]$_DFFE_PP_
+           (chain chain3): rising-to-falling link
+
+The full block's shift simulation was stopped while Verilator was still building the
+47,000-cell netlist, to free the machine for the runs of section 5. Its lockup
+check shows the same fault on chain 11, so the same failure is expected there.
+
+The scan wire of base is the reference of the scan-wire bar: the routed scan path of
+another stitch on the same placement and chain count may be at most 1.05 times
+20,749 um on the full block.
