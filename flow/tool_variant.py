@@ -1,0 +1,283 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# tool_variant.py  the stitcher's own variant of a block flow
+# ------------------------------------------------------------------
+"""Run the tool variant of a block from its branch point, with the
+stitcher's three passes between the ORFS stages. Stages are stamped as
+flow/stage.py stamps them and run again only when the content of their
+inputs changes."""
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import stage as flow  # noqa: E402
+
+ROOT = flow.ROOT
+VARIANT = "tool"
+SCANSTITCH = ROOT / "bin" / "scanstitch"
+REPAIR_SDC = ROOT / "flow" / "orfs" / "tool_repair.sdc"
+HOLD_ROUTE_TCL = ROOT / "flow" / "orfs" / "tool_hold_route.tcl"
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+# The file each stage leaves in the variant's results. ORFS writes
+# 5_1_grt.odb in the grt stage, which keeps it as 5_1_grt_repaired.odb,
+# and the hold stage writes 5_1_grt.odb anew with its own cells routed.
+OUTPUTS = {
+    "plan":    "3_place.odb",
+    "cts":     "4_1_cts.odb",
+    "recheck": "4_cts.odb",
+    "grt":     "5_1_grt_repaired.odb",
+    "hold":    "5_1_grt.odb",
+    "route":   "5_route.odb",
+    "final":   "6_final.gds",
+}
+STAGES = list(OUTPUTS)
+ORFS_TARGETS = {
+    "cts":   ["do-4_1_cts"],
+    "grt":   ["do-5_1_grt"],
+    "route": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    "final": flow.ORFS_STAGES["final"][0],
+}
+ORFS_INPUTS = {
+    "cts":   flow.ORFS_STAGES["cts"][1],
+    "grt":   ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
+    "route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
+    "final": flow.ORFS_STAGES["final"][1],
+}
+
+
+def fail(message):
+    sys.exit("tool_variant: error: %s" % message)
+
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+def spec_files(spec_path, spec):
+    """The DFT spec and the project files it names."""
+    folder = spec_path.parent
+    names = [sdc for mode in spec["modes"].values() for sdc in mode]
+    names += [corner["rc"] for corner in spec.get("corner", []) if corner.get("rc")]
+    files = [spec_path]
+    for name in names:
+        path = (folder / os.path.expandvars(name)).resolve()
+        if path.is_relative_to(ROOT):
+            files.append(path)
+    return files
+
+
+def stitcher_files():
+    files = [path for path in (ROOT / "scanstitch").rglob("*") if path.suffix in (".py", ".tcl")]
+    return sorted(files) + [SCANSTITCH]
+
+
+def repair_settings(block):
+    """ORFS variables that keep the stock repair off the scan links."""
+    cell_pins = []
+    for cell in block.spec["scan_cell"]:
+        cell_pins += [cell["masters"], cell["clock"], cell["scan_in"], cell["scan_enable"]]
+    return {
+        "FLOW_SDC_FILE":    str(REPAIR_SDC),
+        "SCAN_REPAIR_SDC":  block.values["SDC_FILE"],
+        "SCAN_CELL_PINS":   " ".join(cell_pins),
+        "SCAN_LOCKUP_PINS": "scanstitch_lockup_* %s" % block.spec["cells"]["latch_pins"]["data"],
+        "SCAN_SHIFT_PORT":  block.spec["ports"]["shift_clock"],
+    }
+
+
+def differing_cells(planned, replayed):
+    """Names of added cells that one list lacks or that moved by more than 1 nm."""
+    planned = {cell["name"]: cell["location"] for cell in planned}
+    replayed = {cell["name"]: cell["location"] for cell in replayed}
+    return sorted(name for name in planned.keys() | replayed.keys()
+                  if name not in planned or name not in replayed
+                  or any(abs(a - b) > 1e-3 for a, b in zip(planned[name], replayed[name])))
+
+
+# ------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------
+class Variant:
+    def __init__(self, block, threads):
+        self.block = block
+        self.threads = threads
+        self.design = block.values["DESIGN_NAME"]
+        self.branch = block.results(flow.BRANCH)
+        self.results = block.results(VARIANT)
+        self.logs = block.logs(VARIANT)
+        self.reports = block.work / "reports" / block.values["PLATFORM"] / block.name / VARIANT
+        self.stitcher = block.work / "scanstitch"
+        for folder in (self.results, self.logs, self.reports, self.stitcher):
+            folder.mkdir(parents=True, exist_ok=True)
+
+    def timed(self, command, log_name, environment=None):
+        with open(self.logs / log_name, "w") as log:
+            result = subprocess.run(["env", "time", "-f", "Peak memory: %MKB"] + command, cwd=ROOT,
+                                    env=environment, stdout=log, stderr=subprocess.STDOUT)
+        return result.returncode
+
+    def make(self, stage):
+        # ORFS's do- targets carry no prerequisites, so a job server handed
+        # down from a parallel make would run a stage's steps side by side.
+        command = self.block.make_args(VARIANT, self.threads) + ["-j1"] + ORFS_TARGETS[stage]
+        if subprocess.run(command).returncode:
+            fail("%s %s %s failed, logs in %s" % (self.block.name, VARIANT, stage, self.logs))
+
+    def scanstitch(self, stage, command, out, *options):
+        """Run one stitcher pass; findings (exit 1) are reported and the flow goes on."""
+        arguments = [str(SCANSTITCH), command, "--spec", str(self.block.spec_path), *map(str, options),
+                     "--out", str(out), "--jobs", str(self.threads)]
+        log_name = "scanstitch_%s.log" % stage
+        code = self.timed(arguments, log_name)
+        if code not in (0, 1):
+            fail("scanstitch %s exited with %d, see %s" % (command, code, self.logs / log_name))
+        report = json.loads((out / "report.json").read_text())
+        print("tool_variant: %s" % (out / "report.txt").read_text().splitlines()[0], flush=True)
+        return report["status"]
+
+    def plan(self):
+        out = self.stitcher / "plan"
+        status = self.scanstitch("plan", "plan", out, "--db", self.branch / "3_place.odb")
+        shutil.copyfile(out / ("%s.odb" % self.design), self.results / "3_place.odb")
+        shutil.copyfile(REPAIR_SDC, self.results / "3_place.sdc")
+        return status
+
+    def recheck(self):
+        out = self.stitcher / "cts"
+        status = self.scanstitch("recheck", "recheck", out, "--db", self.results / "4_1_cts.odb",
+                                 "--scandef", self.stitcher / "plan" / ("%s.scandef" % self.design))
+        shutil.copyfile(out / ("%s.odb" % self.design), self.results / "4_cts.odb")
+        shutil.copyfile(out / ("%s.scandef" % self.design), self.results / ("%s.scandef" % self.design))
+        return status
+
+    def grt(self):
+        self.make("grt")
+        (self.results / "5_1_grt.odb").replace(self.results / "5_1_grt_repaired.odb")
+
+    def hold(self):
+        out = self.stitcher / "grt"
+        repaired = self.results / "5_1_grt_repaired.odb"
+        status = self.scanstitch("hold", "recheck", out, "--hold-only", "--db", repaired,
+                                 "--scandef", self.results / ("%s.scandef" % self.design))
+
+        # The pass's change list is replayed on the same database inside an
+        # incremental global route, so its cells must land where the pass
+        # put them.
+        result = self.logs / "5_1_hold_route.json"
+        result.unlink(missing_ok=True)
+        environment = dict(os.environ,
+                           HOLD_INPUT=str(repaired),
+                           HOLD_CHANGES=str(out / "changes.tcl"),
+                           HOLD_RESULT=str(result),
+                           HOLD_CONGESTION=str(self.reports / "congestion_hold.rpt"),
+                           HOLD_GUIDES=str(self.results / "route.guide"),
+                           HOLD_OUTPUT=str(self.results / "5_1_grt.odb"))
+        command = ["openroad", "-no_init", "-no_splash", "-threads", str(self.threads), "-exit",
+                   str(HOLD_ROUTE_TCL)]
+        if self.timed(command, "5_1_hold_route.log", environment) or not result.exists():
+            fail("incremental global route of the hold pass failed, see %s" % (self.logs / "5_1_hold_route.log"))
+        moved = differing_cells(json.loads((out / "report.json").read_text())["added"],
+                                json.loads(result.read_text())["added"])
+        if moved:
+            fail("the hold pass's cells differ on replay: %s" % ", ".join(moved[:5]))
+        return status
+
+    def files(self, stage):
+        block = self.block
+        files = list(block.config_files())
+        if stage in ORFS_INPUTS:
+            files += block.project_files(ORFS_INPUTS[stage])
+        if stage in ("plan", "recheck", "hold"):
+            files += stitcher_files() + spec_files(block.spec_path, block.spec)
+        if stage in ("plan", "cts"):
+            files += [REPAIR_SDC] + block.project_files(["SDC_FILE"])
+        if stage == "hold":
+            files.append(HOLD_ROUTE_TCL)
+        return sorted(set(files))
+
+    def run_stage(self, stage):
+        step = getattr(self, stage, None)
+        if step:
+            return step()
+        self.make(stage)
+        return None
+
+
+# ------------------------------------------------------------------
+# Driver
+# ------------------------------------------------------------------
+def run(variant, stages):
+    block = variant.block
+    stamps = flow.Stamps(block, VARIANT)
+    branch_stamp = flow.Stamps(block, flow.BRANCH).read("place")
+    if not branch_stamp or not (variant.branch / "3_place.odb").exists():
+        fail("the branch point of %s is not built" % block.name)
+    upstream = branch_stamp["hash"]
+
+    summary = {}
+    stale = False
+    for stage in stages:
+        settings = {
+            "variant": VARIANT, "threads": variant.threads, "versions": block.versions,
+            "make": block.make_args(VARIANT, variant.threads)[3:],
+        }
+        value, manifest = flow.stage_hash(stage, settings, variant.files(stage), upstream)
+
+        output = variant.results / OUTPUTS[stage]
+        old = stamps.read(stage)
+        if not stale and old and old["hash"] == value and output.exists():
+            print("tool_variant: %s %s %s is up to date" % (block.name, VARIANT, stage), flush=True)
+            summary[stage] = {key: old[key] for key in ("wall_s", "peak_kb", "status") if key in old}
+            upstream = value
+            continue
+
+        stale = True
+        for later in STAGES[STAGES.index(stage):]:
+            stamps.drop(later)
+        print("tool_variant: %s %s %s running" % (block.name, VARIANT, stage), flush=True)
+        start = time.time()
+        status = variant.run_stage(stage)
+        if not output.exists():
+            fail("%s %s %s wrote no %s" % (block.name, VARIANT, stage, output.name))
+        record = {"hash": value, "manifest": manifest,
+                  "wall_s": round(time.time() - start, 1),
+                  "peak_kb": flow.peak_memory_kb(variant.logs, start)}
+        if status:
+            record["status"] = status
+        stamps.write(stage, record)
+        summary[stage] = {key: record[key] for key in ("wall_s", "peak_kb", "status") if key in record}
+        upstream = value
+
+    (block.work / ("%s.json" % VARIANT)).write_text(json.dumps(summary, indent=2) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", required=True, help="the block's ORFS config.mk")
+    parser.add_argument("--dft", required=True, help="the block's DFT spec")
+    parser.add_argument("--until", choices=STAGES, help="last stage to run")
+    parser.add_argument("--threads", type=int, default=4,
+                        help="ORFS threads, and OpenROAD sessions of the stitcher side by side")
+    parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE",
+                        help="extra ORFS variable, part of every stage's hash")
+    args = parser.parse_args()
+
+    block = flow.Block(args)
+    block.extra = {**repair_settings(block), **block.extra}
+    block.values = block.query()
+
+    stages = STAGES[:STAGES.index(args.until) + 1] if args.until else STAGES
+    run(Variant(block, args.threads), stages)
+
+
+if __name__ == "__main__":
+    main()
