@@ -1,0 +1,127 @@
+# dereham-dft
+
+`scanstitch` is a placement-aware scan stitcher for OpenROAD databases, written in
+Python and Tcl. It runs after placement, puts the flops of a block on a fixed number
+of balanced chains across clock domains and edges, inserts lockup latches where a
+chain crosses trees, times the shift mode at every corner, reorders inside its own
+SCANDEF's sections after clock-tree synthesis, and writes a SCANDEF and a replayable
+Tcl change list. Its interfaces are defined in the specification (doc/specification.rst).
+
+The project proves the tool on test blocks that it writes itself. The first is a
+two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
+
+## 1 Layout
+
+| Folder | Contents |
+|---|---|
+| scanstitch/ | the stitcher: Python decision logic, Tcl for OpenROAD sessions |
+| bin/scanstitch | command wrapper for a checkout |
+| measure/ | bar measurement scripts, independent of the stitcher |
+| flow/ | block flows on OpenROAD-flow-scripts: stage driver, scan replacement, stock stitch, tool variant |
+| tests/cases/ | the project's own test inputs: the packet buffer, the tiny block, unit cases |
+| tests/ | pytest suites: unit, core, measure, smoke, block, planted faults |
+| signoff/ | sign-off configurations and limits of the blocks |
+| doc/ | specification, design review, block specification |
+| runs/ | records of full-size runs: figures, report excerpts, placement pictures |
+
+## 2 Running
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs every pytest suite: the stitcher's unit tests, the measurement scripts' tests,
+the packet buffer's smoke bench on both sizes, the planted faults, and the reduced
+packet buffer through the stock flow and the tool variant to a routed layout, judged
+by the measurement scripts and signoff.
+
+The stitcher itself is run as `bin/scanstitch COMMAND --spec DFT.toml --db IN.odb --out DIR`
+(commands `plan`, `recheck`, `verify`, `replay`; section 2 of the specification).
+
+Full-size runs are outside CI:
+
+| Target | Result |
+|---|---|
+| `make flow-packet_buffer-place` | the branch point: synthesis, floorplan, scan replacement, placement |
+| `make flow-full` | base and rerun variants, each with signoff |
+| `make flow-packet_buffer-tool` | the tool variant from the branch point |
+| `make signoff-packet_buffer-tool` | signoff of the tool variant |
+
+build/ may be a link to a folder elsewhere. Every stage is redone when the content of
+its inputs changes, so one command rebuilds every result from committed files.
+
+## 3 Status
+
+Figures come from commit 2556cb0 and the runs recorded in runs/ (runs/baseline.rst
+for the stock flow, runs/packet_buffer-tool.rst for the stitcher). The first release
+is judged on the full packet buffer. Its state is given below.
+
+| Item | State |
+|---|---|
+| Specification and review table | written (doc/specification.rst, doc/design_review.rst); three review findings still open |
+| Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
+| Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base routed and signed off (runs/baseline.rst); rerun not finished, so no noise band yet |
+| Bar measurement scripts | written and unit-tested (measure/); run on both bases |
+| Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on the reduced block in CI |
+| Bar 1, full block | not yet measured: the tool variant was still in detailed routing at this commit |
+| Bar 2, full block | not yet measured |
+| Bar 3, full block | not yet measured; base reference 20,749 um of routed scan path, 35,124 um of scan nets |
+| Bar 4, full block | not yet measured |
+| Tool run time, full block | plan 134 s, recheck 307 s, hold pass 175 s (about 10 minutes, against the 15-minute aim) |
+| Planted faults in CI | six rows, all caught |
+
+The stitcher's own figures on the full block (16 chains of 452 or 453 flops, four
+lockup latches, zero shift violations at placement) are in runs/packet_buffer-tool.rst.
+None of the four bars is met yet on the full block, because none has been measured.
+
+## 4 Known issues
+
+Each entry says what was seen and why it stands.
+
+1. **Full-size bars not measured.** The tool variant of the full packet buffer was
+   started three times on an earlier copy of the branch point and stopped each time
+   (runs/packet_buffer-tool.rst), and its fourth run was in detailed routing at this
+   commit. No bar has a full-size figure.
+2. **No noise band.** The rerun of the stock flow was stopped twice while the branch
+   point was rebuilt, so bar 4 has no band to be judged in.
+3. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
+   port 1 flops behind the clock inverter as rising and interleaves them with rising
+   flops, so base chain 11 (full) and chain 3 (reduced) do not shift. Base still serves
+   as the wire reference, since that is what the stock flow gives.
+4. **Base misses shift hold at the typical and fast corners** on 16 input-to-D paths
+   (cfg_data into the rate registers, -24 ps worst), which the stock repair never sees.
+   Two attempts to bring them into repair were reverted (runs/baseline.rst, section 5).
+5. **Recheck adds many delay cells.** On the full block after the tree, 2,656 of 7,247
+   scan inputs lie below the 15 ps guard band but only 227 below zero, and recheck adds
+   2,738 delay cells (160 um2, about 1.5% of the block's cell area). Reordering clears
+   few of them, because its hold model is coarse. The guard band has not been
+   calibrated from a routed run yet (specification, section 8.2).
+6. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
+   8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
+   more than 3%. No real netlist drop has been run.
+7. **Asynchronous set and reset pins** are excluded whenever they sit on a net, since
+   the Python side does not see case analysis. This will exclude too much on a kit whose
+   scan flops have asynchronous resets.
+8. **Ordering uses flop centres**, not the scan pin positions, and sections over 1,000
+   flops are ordered in clusters of 800 with no pass across cluster boundaries.
+9. **Packet buffer RTL.** The gate-level bench fails from an all-ones start on both the
+   synthesized and the final netlist, so some state is not reset. One crossing (each
+   port's core-active flag) is decoded from two register bits ahead of its synchronizer.
+   The design files still give 1 ns targets against the frozen 1.5 ns and 1.25 ns
+   periods. Each is listed in signoff/pending. The core moves at most one word every four
+   core cycles per port, below the port rate. The 4-cycle reset delay that keeps ports
+   from accepting during a core reset holds only for port periods up to 5/3 of the core
+   period.
+10. **Packet buffer size.** 35,700 cells by Yosys and 47,600 after placement, against the
+    estimate of about 45,000; nothing was padded or cut.
+11. **Shift simulation is zero-delay**, so it cannot show a wrong latch phase or a hold
+    race; those rest on the lockup check and signoff timing.
+12. **Capture equivalence needs matching instance names** between the two netlists; a
+    renamed or cloned register fails the proof rather than passing silently.
+13. **signoff's own equiv check was not tried** against the stitched netlist; the
+    project's capture_equiv script (yosys and abc) stands in.
+14. **Header parser** (second release) is not started. The change-list runtime's lockup
+    insertion assumes a latch with one clock and one data pin, which IHP's latch with a
+    reset pin does not have.
+15. **Unit tests of the stitcher's timing modules** (fixes, recheck) are few: the
+    functional rule of a recheck edit (review finding 13) has no test yet.
