@@ -173,7 +173,7 @@ def trace(final_netlist, tool_scandef, out):
     """Chains traced in the routed netlist; balance is judged by its own test."""
     result = out / "trace.json"
     log, _ = measure("trace_chains", "trace_chains.py", final_netlist, "--scandef", tool_scandef, "--spec", SPEC,
-                  "--json", result, "--allow-unbalanced", allowed=(0, 1))
+                     "--json", result, "--allow-unbalanced", allowed=(0, 1))
     if not result.is_file():
         pytest.fail("trace_chains.py wrote no %s (log %s)" % (result, log), pytrace=False)
     return json.loads(result.read_text()), log
@@ -182,7 +182,7 @@ def trace(final_netlist, tool_scandef, out):
 def wire(name, variant, scandef):
     result = OUT / ("%s.json" % name)
     log, _ = measure(name, "scan_wire.py", "--db", RESULTS / variant / "6_final.odb", "--scandef", scandef,
-                  "--spec", SPEC, "--json", result)
+                     "--spec", SPEC, "--json", result)
     return json.loads(result.read_text()), log
 
 

@@ -54,34 +54,22 @@ def test_capture_equivalence(final_netlist, branch_netlist):
 
 
 # ------------------------------------------------------------------
-# Bar 3: scan wire against the stock stitch
-# ------------------------------------------------------------------
-def test_scan_path_length(tool_wire, base_wire):
-    tool, base = tool_wire[0]["totals"], base_wire[0]["totals"]
-    ratio = tool["path_um"] / base["path_um"]
-    assert ratio <= LIMIT, "scan path %.1f um, base %.1f um, ratio %.4f" % (tool["path_um"], base["path_um"], ratio)
-
-
-def test_scan_net_length(tool_wire, base_wire):
-    tool, base = tool_wire[0]["totals"], base_wire[0]["totals"]
-    ratio = tool["net_um"] / base["net_um"]
-    assert ratio <= LIMIT, "scan nets %.1f um, base %.1f um, ratio %.4f" % (tool["net_um"], base["net_um"], ratio)
-
-
-# ------------------------------------------------------------------
 # Bar 2: shift timing at every signoff corner
 # ------------------------------------------------------------------
 def shift_corners():
-    corners = sorted(path.name for path in (SIGNOFF / "timing" / "shift").iterdir() if path.is_dir())
-    assert corners, "signoff timed no shift corner"
+    folder = SIGNOFF / "timing" / "shift"
+    corners = sorted(path.name for path in folder.iterdir() if path.is_dir()) if folder.is_dir() else []
+    if not corners:
+        pytest.fail("signoff timed no shift corner", pytrace=False)
     return corners
 
 
 def signoff_slacks(corner):
     """{(side, pin): slack} of every shift endpoint at one signoff corner."""
     table = SIGNOFF / "timing" / "shift" / corner / "sta.tsv"
-    rows = [line.split("\t") for line in table.read_text().splitlines()]
-    assert rows and rows[-1] == ["end"], "%s is incomplete" % table
+    rows = [line.split("\t") for line in table.read_text().splitlines()] if table.is_file() else []
+    if not rows or rows[-1] != ["end"]:
+        pytest.fail("%s is missing or incomplete" % table, pytrace=False)
     slacks = {}
     for row in rows:
         if row[0] == "slack":
@@ -102,21 +90,40 @@ def shift_figure(report, kind):
     return missing, violating
 
 
+# A missing figure is a check that could not run, so it fails outright
+# rather than as an assertion that an expected failure would absorb.
 def test_shift_setup_clean(signoff_timing):
     missing, violating = shift_figure(signoff_timing, "setup")
-    assert not missing, "signoff gave no shift setup slack at %s" % ", ".join(missing)
+    if missing:
+        pytest.fail("signoff gave no shift setup slack at %s" % ", ".join(missing), pytrace=False)
     assert not violating, "shift setup violated at " + ", ".join(violating)
 
 
-@pytest.mark.xfail(strict=True, reason=(
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=(
     "the tool variant's stock repair leaves every path between shift clocks alone, so shift hold into "
     "storage that captures while shifting is repaired by no one: the synchronizer first stages of the "
     "port and core crossings and the SRAM write data from the ingress FIFO, 30 endpoints at every "
     "signoff corner, worst -0.069 ns at SS; no scan input violates"))
 def test_shift_hold_clean(signoff_timing):
     missing, violating = shift_figure(signoff_timing, "hold")
-    assert not missing, "signoff gave no shift hold slack at %s" % ", ".join(missing)
+    if missing:
+        pytest.fail("signoff gave no shift hold slack at %s" % ", ".join(missing), pytrace=False)
     assert not violating, "shift hold violated at " + ", ".join(violating)
+
+
+# ------------------------------------------------------------------
+# Bar 3: scan wire against the stock stitch
+# ------------------------------------------------------------------
+def test_scan_path_length(tool_wire, base_wire):
+    tool, base = tool_wire[0]["totals"], base_wire[0]["totals"]
+    ratio = tool["path_um"] / base["path_um"]
+    assert ratio <= LIMIT, "scan path %.1f um, base %.1f um, ratio %.4f" % (tool["path_um"], base["path_um"], ratio)
+
+
+def test_scan_net_length(tool_wire, base_wire):
+    tool, base = tool_wire[0]["totals"], base_wire[0]["totals"]
+    ratio = tool["net_um"] / base["net_um"]
+    assert ratio <= LIMIT, "scan nets %.1f um, base %.1f um, ratio %.4f" % (tool["net_um"], base["net_um"], ratio)
 
 
 # ------------------------------------------------------------------
