@@ -123,5 +123,16 @@ Each entry says what was seen and why it stands.
 14. **Header parser** (second release) is not started. The change-list runtime's lockup
     insertion assumes a latch with one clock and one data pin, which IHP's latch with a
     reset pin does not have.
-15. **Unit tests of the stitcher's timing modules** (fixes, recheck) are few: the
+15. **Shift hold on the reduced block (bar 2) misses** at 30 endpoints that are not scan
+    inputs: synchronizer first stages and SRAM write data, worst -0.069 ns. The tool
+    variant's repair SDC keeps the stock repair off every path between shift clocks, so
+    nobody repairs them. A version that excluded only the scan flops' data pins passed
+    all ten block tests on the reduced block, but its 7,243-pin exception stalled
+    post-tree repair on the full block for over half an hour (runs/packet_buffer-tool.rst).
+    The test stays in as a strict expected failure.
+16. **CI takes about 45 minutes**, against the 20-minute aim. Detailed routing of the
+    reduced block is about 10 minutes a variant at 72% utilization.
+17. **`make -j` reaches ORFS's own make through stage.py**, so `make flow-full` (which
+    runs base and rerun with -j2) can run two ORFS steps of one variant side by side.
+18. **Unit tests of the stitcher's timing modules** (fixes, recheck) are few: the
     functional rule of a recheck edit (review finding 13) has no test yet.
