@@ -312,7 +312,9 @@ def run(block, variant, stages, threads, stitched, sdc):
             if sdc:
                 shutil.copyfile(sdc, block.results(variant) / "3_place.sdc")
         else:
-            command = block.make_args(variant, threads) + ORFS_STAGES[stage][0]
+            # ORFS's do- targets carry no prerequisites, so a job server
+            # handed down from a parallel make would run them side by side.
+            command = block.make_args(variant, threads) + ["-j1"] + ORFS_STAGES[stage][0]
             if sdc:
                 command.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
             if subprocess.run(command).returncode:

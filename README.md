@@ -132,7 +132,5 @@ Each entry says what was seen and why it stands.
     The test stays in as a strict expected failure.
 16. **CI takes about 45 minutes**, against the 20-minute aim. Detailed routing of the
     reduced block is about 10 minutes a variant at 72% utilization.
-17. **`make -j` reaches ORFS's own make through stage.py**, so `make flow-full` (which
-    runs base and rerun with -j2) can run two ORFS steps of one variant side by side.
-18. **Unit tests of the stitcher's timing modules** (fixes, recheck) are few: the
+17. **Unit tests of the stitcher's timing modules** (fixes, recheck) are few: the
     functional rule of a recheck edit (review finding 13) has no test yet.
