@@ -70,6 +70,18 @@ is judged on the full packet buffer. Its state is given below.
 | Tool run time, full block | plan 134 s, recheck 307 s, hold pass 175 s (about 10 minutes, against the 15-minute aim) |
 | Planted faults in CI | six rows, all caught |
 
+On the reduced block (4 chains, 890 scan flops), a CI run from a clean checkout
+(runs/packet_buffer_small-tool.rst) gave the figures below for the tool variant
+against base, both routed from the same branch point and judged by the measurement
+scripts and signoff.
+
+| Bar | Reduced block | Verdict |
+|---|---|---|
+| 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal | met |
+| 2 shift timing | setup +0.850 ns worst (SS); hold -0.069 ns (SS), -0.059 (TT), -0.056 (FF) at 30 endpoints that are not scan inputs | not met |
+| 3 scan wire | path 2,473 um against 2,642 (0.936); nets 4,479 um against 4,713 (0.950) | met |
+| 4 nothing worse | functional setup -0.023 ns at SS against base +0.049; no noise band measured | not judged |
+
 The stitcher's own figures on the full block (16 chains of 452 or 453 flops, four
 lockup latches, zero shift violations at placement) are in runs/packet_buffer-tool.rst.
 None of the four bars is met yet on the full block, because none has been measured.
