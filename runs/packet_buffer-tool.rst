@@ -5,12 +5,12 @@ Tool variant of the packet buffer
 1 Runs
 ======
 
-The tool variant was started three times on the full packet buffer, from the branch
-point that was current at 09:00 on the day of the runs (stamp 209b913a of the place
-stage, functional periods 1.5 ns and 1.25 ns). That branch point was replaced later
-the same day when the stock flow's constraints changed, so none of the figures below
-can be compared with a base run, and no run reached detailed routing. Table 1 lists
-the runs.
+The tool variant was started five times on the full packet buffer. The first three
+ran from the frozen branch point (stamp 209b913a of the place stage, functional
+periods 1.5 ns and 1.25 ns) and stopped before detailed routing. The fourth ran from a
+trial branch point with changed flow constraints, which were then reverted, and was
+stopped in detailed routing. The fifth ran from the frozen branch point to the final
+database (section 3). Table 1 lists the stopped runs.
 
 .. table:: Table 1. Runs
 
@@ -27,6 +27,7 @@ the runs.
                                 sample showed ``sortByPathName`` under ``Tag::to_string``). The
                                 exception now names the shift clocks instead of the pins.
    3     global routing         Stopped by hand when the branch point was rebuilt.
+   4     detailed routing       Stopped by hand: it had started from the trial branch point.
    ===== ====================== ==================================================================
 
 The hold pass of run 1 was repeated by hand on that run's global-route database with
@@ -35,8 +36,8 @@ the runtime fix in place. It finished clean and added 101 delay cells.
 2 Figures
 =========
 
-The stitcher's own figures from runs 1 and 3 (identical up to the recheck) are given
-in Table 2. They come from its reports, not from signoff.
+The stitcher's own figures from runs 1 and 3 (identical up to the recheck, as are
+to those of run 5) are given in Table 2. They come from its reports, not from signoff.
 
 .. table:: Table 2. Stitcher figures on the full packet buffer
 
@@ -67,3 +68,31 @@ Reordering moved 15 to 28 flops in most floating sections but cleared only 68 of
 2,656 inputs below the guard band. The median link has 16.7 ps of hold slack, so the
 15 ps guard band, and not the tree's skew, sets most of the delay cells. The guard band
 is to be calibrated from the first routed run (specification, section 8.2).
+
+3 Run on the frozen branch point
+================================
+
+A fifth run started from the frozen branch point of the base in runs/baseline.rst
+(stamp 209b913a) and reached the final database. Table 3 gives what was measured on
+it by the project's measurement scripts, against the routed base of the same branch
+point.
+
+.. table:: Table 3. Full-size tool variant against base
+
+   ================================== ===================== =====================
+   Figure                             Tool                  Base
+   ================================== ===================== =====================
+   chains, flops                      452 to 453            26 to 573
+   chains against the SCANDEF         16 match              16 match
+   lockup structural check            pass, 4 latches       3 rising-to-falling links
+   routed scan path, um               17,485.0              20,749.1
+   routed scan nets, um               31,552.5              35,123.7
+   design area, um2 (OpenROAD)        11,191                11,304
+   cells added by the stitcher        2,844                 none
+   stitcher run time, s               575                   none
+   ================================== ===================== =====================
+
+The scan path is 0.843 and the scan nets 0.898 of base. The stitcher added 4 lockup
+latches and 3 delay cells at placement, 2,738 delay cells after the tree (257
+reorder moves) and 99 in the hold pass, and left no scan input open. The design area
+is 1% below base, because base's own repair put more hold buffers on its shift paths.

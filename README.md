@@ -52,22 +52,23 @@ its inputs changes, so one command rebuilds every result from committed files.
 
 ## 3 Status
 
-Figures come from commit 2556cb0 and the runs recorded in runs/ (runs/baseline.rst
-for the stock flow, runs/packet_buffer-tool.rst for the stitcher). The first release
-is judged on the full packet buffer. Its state is given below.
+Figures come from the runs recorded in runs/ (runs/baseline.rst for the stock flow,
+runs/packet_buffer-tool.rst and runs/packet_buffer_small-tool.rst for the stitcher),
+made with the flow and stitcher of commit 346a683. The first release is judged on the
+full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
 | Specification and review table | written (doc/specification.rst, doc/design_review.rst); three review findings still open |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
-| Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base routed and signed off (runs/baseline.rst); rerun not finished, so no noise band yet |
+| Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base routed and signed off (runs/baseline.rst): functional setup +16 ps and hold +4 ps worst, shift hold -24 ps at FF on 16 input paths, no DRC; rerun not finished, so no noise band yet |
 | Bar measurement scripts | written and unit-tested (measure/); run on both bases |
 | Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on the reduced block in CI |
-| Bar 1, full block | not yet measured: the tool variant was still in detailed routing at this commit |
-| Bar 2, full block | not yet measured |
-| Bar 3, full block | not yet measured; base reference 20,749 um of routed scan path, 35,124 um of scan nets |
-| Bar 4, full block | not yet measured |
-| Tool run time, full block | plan 134 s, recheck 307 s, hold pass 175 s (about 10 minutes, against the 15-minute aim) |
+| Bar 1, full block | 16 chains of 452 or 453 match the SCANDEF and pass the lockup check (runs/packet_buffer-tool.rst, section 3); shift simulation and capture equivalence not finished at this commit |
+| Bar 2, full block | not yet measured by signoff |
+| Bar 3, full block | met: routed scan path 17,485 um against base 20,749 (0.843), scan nets 31,553 um against 35,124 (0.898) |
+| Bar 4, full block | area met (OpenROAD design area 11,191 um2 against 11,304); timing and DRC not yet judged, and no noise band |
+| Tool run time, full block | plan 132 s, recheck 331 s, hold pass 112 s (under 10 minutes, against the 15-minute aim) |
 | Planted faults in CI | six rows, all caught |
 
 On the reduced block (4 chains, 890 scan flops), a CI run from a clean checkout
@@ -84,16 +85,17 @@ scripts and signoff.
 
 The stitcher's own figures on the full block (16 chains of 452 or 453 flops, four
 lockup latches, zero shift violations at placement) are in runs/packet_buffer-tool.rst.
-None of the four bars is met yet on the full block, because none has been measured.
+Of the four bars on the full block, bar 3 is met; the others are only partly measured,
+so none of them is claimed.
 
 ## 4 Known issues
 
 Each entry says what was seen and why it stands.
 
-1. **Full-size bars not measured.** The tool variant of the full packet buffer was
-   started three times on an earlier copy of the branch point and stopped each time
-   (runs/packet_buffer-tool.rst), and its fourth run was in detailed routing at this
-   commit. No bar has a full-size figure.
+1. **Full-size bars partly measured.** The tool variant of the full packet buffer
+   reached its final database in its fifth run (runs/packet_buffer-tool.rst). Chains,
+   lockups and scan wire were measured on it; shift simulation, capture equivalence and
+   signoff timing of both modes had not finished at this commit.
 2. **No noise band.** The rerun of the stock flow was stopped twice while the branch
    point was rebuilt, so bar 4 has no band to be judged in.
 3. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
