@@ -96,3 +96,27 @@ The scan path is 0.843 and the scan nets 0.898 of base. The stitcher added 4 loc
 latches and 3 delay cells at placement, 2,738 delay cells after the tree (257
 reorder moves) and 99 in the hold pass, and left no scan input open. The design area
 is 1% below base, because base's own repair put more hold buffers on its shift paths.
+
+Capture-mode equivalence of the tool's final netlist with the unstitched branch-point
+netlist was proved by ``measure/capture_equiv.py`` (7,359 flops compared, 4 lockup
+latches and 2,863 scan-only cells removed first). Signoff timing of the tool variant
+gave the figures of Table 4, in ns, against base.
+
+.. table:: Table 4. Signoff timing of the full-size tool variant
+
+   ======================= ============ ============
+   Figure                  Tool         Base
+   ======================= ============ ============
+   functional setup, SS    +0.007       +0.016
+   functional hold, FF     +0.007       +0.004
+   shift setup, SS         +0.771       +0.808
+   shift hold, SS          -0.085       +0.007
+   shift hold, TT          -0.068       -0.012
+   shift hold, FF          -0.060       -0.024
+   ======================= ============ ============
+
+The worst shift hold path runs from ``u_p0.u_reset_sync.data_out`` into the first
+stage of ``u_p0.u_reset_to_core_sync``, a storage element that is not on a chain, as
+on the reduced block: 28, 32 and 142 endpoints miss at SS, TT and FF. The shift
+simulation of the 47,000-cell netlist had not finished building at the time of this
+record.

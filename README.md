@@ -64,10 +64,10 @@ full packet buffer. Its state is given below.
 | Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base routed and signed off (runs/baseline.rst): functional setup +16 ps and hold +4 ps worst, shift hold -24 ps at FF on 16 input paths, no DRC; rerun not finished, so no noise band yet |
 | Bar measurement scripts | written and unit-tested (measure/); run on both bases |
 | Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on the reduced block in CI |
-| Bar 1, full block | 16 chains of 452 or 453 match the SCANDEF and pass the lockup check (runs/packet_buffer-tool.rst, section 3); shift simulation and capture equivalence not finished at this commit |
-| Bar 2, full block | not yet measured by signoff |
+| Bar 1, full block | 16 chains of 452 or 453 match the SCANDEF, pass the lockup check, and capture logic is proved equal to the unstitched netlist (runs/packet_buffer-tool.rst, section 3); the shift simulation had not finished at this commit |
+| Bar 2, full block | not met: shift setup +0.771 ns worst; shift hold misses at 28 (SS), 32 (TT) and 142 (FF) endpoints, worst -0.085 ns at SS on a synchronizer's first stage; whether any scan input is among them was not read out |
 | Bar 3, full block | met: routed scan path 17,485 um against base 20,749 (0.843), scan nets 31,553 um against 35,124 (0.898) |
-| Bar 4, full block | area met (OpenROAD design area 11,191 um2 against 11,304); timing and DRC not yet judged, and no noise band |
+| Bar 4, full block | area met (OpenROAD design area 11,191 um2 against 11,304); functional setup +7 ps at SS against base +16, hold +7 ps at FF against +4; DRC not run on the tool variant; no noise band, so not judged |
 | Tool run time, full block | plan 132 s, recheck 331 s, hold pass 112 s (under 10 minutes, against the 15-minute aim) |
 | Planted faults in CI | six rows, all caught |
 
@@ -94,8 +94,10 @@ Each entry says what was seen and why it stands.
 
 1. **Full-size bars partly measured.** The tool variant of the full packet buffer
    reached its final database in its fifth run (runs/packet_buffer-tool.rst). Chains,
-   lockups and scan wire were measured on it; shift simulation, capture equivalence and
-   signoff timing of both modes had not finished at this commit.
+   lockups, capture equivalence, scan wire and signoff timing were measured on it; the
+   shift simulation and signoff's layout and deck checks had not finished or were not
+   run at this commit. Its shift hold misses as on the reduced block (item 15), at up to
+   142 endpoints at the fast corner.
 2. **No noise band.** The rerun of the stock flow was stopped twice while the branch
    point was rebuilt, so bar 4 has no band to be judged in.
 3. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
