@@ -126,7 +126,33 @@ configuration inputs into the D pins of the queue rate registers, for example::
 
 The shift constraints give every tester input a hold budget of zero on scan_clk, but
 the flow's own SDC times the functional inputs against their functional clocks only,
-so the stock repair never sees these paths (section 6).
+so the stock repair never sees these paths (section 5).
+
+The other figures of signoff on each base are given in Table 6.
+
+.. table:: Table 6. Other signoff figures of base
+
+   ================================== ================ ==================
+   Figure                             packet_buffer    packet_buffer_small
+   ================================== ================ ==================
+   cell area, um2 (no macros)         7,020            996
+   utilization                        66.3%            71.8%
+   signal wire, um                    284,030          32,196
+   router and deck DRC markers        0 and 0          0 and 0
+   clock latency (worst mean), ns     0.62             0.46
+   clock skew, ns                     0.21             0.10
+   clock slew at TT, ps               73.6 (limit 60)  33.2
+   scan enable slew, ns               0.50 at 69 pins  within limit
+   ================================== ================ ==================
+
+Beyond the shift hold misses of Table 5, the full base misses two electrical limits.
+The scan enable buffer tree that placement built reaches 0.47 to 0.50 ns of slew,
+against 0.32, at 69 scan enable pins of the port 1 egress FIFO once extracted, and
+five register clock pins on one leaf net of the core tree reach 74 ps at the typical
+corner. Neither affects timing, which meets in both modes apart from the shift hold
+paths above. Crossings, gate simulation, power and the design's clock targets fail
+on both blocks for reasons in the RTL, bench and design files, listed in
+``signoff/pending``.
 
 5 Runs that decided something
 =============================
