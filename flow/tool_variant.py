@@ -90,7 +90,7 @@ def repair_settings(block):
         "SCAN_REPAIR_SDC":  block.values["SDC_FILE"],
         "SCAN_CELL_PINS":   " ".join(cell_pins),
         "SCAN_LOCKUP_PINS": "scanstitch_lockup_* %s" % block.spec["cells"]["latch_pins"]["data"],
-        "SCAN_SHIFT_PORT":  block.spec["ports"]["shift_clock"],
+        "SCAN_OUT_PORTS":   " ".join(chain["scan_out"] for chain in block.spec["chain"]),
     }
 
 

@@ -25,46 +25,21 @@ foreach {instances pin_name} $::env(SCAN_LOCKUP_PINS) {
 if {[llength $scan_inputs] == 0} {
   error "tool_repair.sdc: no scan input matches SCAN_CELL_PINS or SCAN_LOCKUP_PINS"
 }
+set scan_outputs [get_ports $::env(SCAN_OUT_PORTS)]
+if {[llength $scan_outputs] != [llength $::env(SCAN_OUT_PORTS)]} {
+  error "tool_repair.sdc: SCAN_OUT_PORTS names a port that does not exist"
+}
 
 # The stitcher repairs the scan links itself in this variant, so the stock
-# repair is kept off every scan input and lockup latch data pin. Case
+# repair is kept off every scan input, lockup latch data pin and scan-out
+# port, whose last hop may carry the stitcher's dont-touch cells. Case
 # analysis on scan_en would not serve, since the scan flops' SI checks
-# carry no condition on SE.
+# carry no condition on SE. Every other shift path, into synchronizers,
+# SRAM inputs and data pins, is repaired as in base. The exception names
+# its pins with -to alone, because one with -from clocks makes every timing
+# tag carry the pin list, which stalled post-tree repair on the full block.
 set_false_path -to $scan_inputs
+set_false_path -to $scan_outputs
 
-# ------------------------------------------------------------------
-# Shift clocks
-# ------------------------------------------------------------------
-# The shift clock port's own clock and the generated clocks with its
-# waveform, its copies through the clock muxes.
-set shift_clock ""
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_full_name $source] eq $::env(SCAN_SHIFT_PORT)} {
-      set shift_clock $clock
-    }
-  }
-}
-if {$shift_clock eq ""} {
-  error "tool_repair.sdc: no clock on the shift clock port $::env(SCAN_SHIFT_PORT)"
-}
-set shift_clocks [list $shift_clock]
-foreach clock [all_clocks] {
-  if {$clock ne $shift_clock && [$clock is_generated]
-      && [$clock period] == [$shift_clock period] && [$clock waveform] eq [$shift_clock waveform]} {
-    lappend shift_clocks $clock
-  }
-}
-
-# The repair is kept off every path between shift clocks. Repairing the
-# shift paths into the scan flops' data pins strings hold buffers on flop
-# outputs, and a scan input that shares such a net is carried behind them.
-# The exception names clocks rather than those pins, because one that lists
-# every data pin makes each timing tag carry the list, which stalled
-# post-tree repair on the full block for over half an hour. Shift paths into
-# storage that captures while shifting (synchronizers, SRAM inputs) go
-# unrepaired with them, and only signoff's shift mode judges those.
-set_false_path -from $shift_clocks -to $shift_clocks
-
-puts "tool_repair.sdc: [llength $scan_inputs] scan inputs left to the stitcher,\
-  paths among [llength $shift_clocks] shift clocks left unrepaired"
+puts "tool_repair.sdc: [llength $scan_inputs] scan inputs and [llength $scan_outputs] scan-out ports\
+  left to the stitcher"
