@@ -291,11 +291,11 @@ the keys of Table 10.
    ``...sections[].lockup``       ``null`` or ``{name, master, clock_net, location}`` of the latch after the section
    ``excluded[]``                 ``{name, master, reason, detail}``
    ``added[]``                    ``{name, master, role, location, from, to}`` of every cell the tool added;
-                                  role ``lockup``, ``delay``, ``setup`` or ``isolation``
+                                  role ``lockup``, ``delay``, ``setup``, ``isolation`` or ``hold``
    ============================== ====================================================================================
 
 Section names are ``CHAIN_sN`` with N from 0 along the chain, and lockups are named
-``scanstitch_lockup_CHAIN_N``. Delay, setup and isolation cells are named
+``scanstitch_lockup_CHAIN_N``. Delay, setup, isolation and hold cells are named
 ``scanstitch_STAGE_ROLE_K`` with STAGE ``plan``, ``cts`` or ``grt``.
 
 6.2 SCANDEF
@@ -344,12 +344,14 @@ database identifiers. The commands are given in Table 11.
                                                                  ``N_q`` that takes the scan input ``-to``
    ``scanstitch::insert -role R -name N -master M -location P``  creates a buffer or delay cell whose input is on the net
    ``  -from EP -to EP -expect NET``                             of ``-from`` and whose output, a new net ``N_z``, takes
-                                                                 the scan input ``-to``; R is delay, setup or isolation
+                                                                 the input pin ``-to``; R is delay, setup, isolation or
+                                                                 hold
    ``scanstitch::commit``                                        runs both passes and legalizes the new cells
    ============================================================= =========================================================
 
-An end point EP is ``{INSTANCE PIN}`` or ``{port NAME}``. A ``-from`` port is a scan-in
-port (its hookup net is used); a ``-to`` port is a scan-out port, whose hookup input
+An end point EP is ``{INSTANCE PIN}`` or ``{port NAME}``. A ``-from`` port is an input
+port, whose hookup net is used (the scan-in port of a link, or the functional input
+that drives a ``hold`` cell); a ``-to`` port is a scan-out port, whose hookup input
 is moved, or whose net is handed to the new driver with its tie cell removed. New
 cells added by ``recheck`` carry dont-touch.
 
@@ -478,9 +480,11 @@ lockups never change, so balance and crossings stay as planned.
 
 Shift-hold fixes must not cost functional setup. Every move and every added cell is
 timed in the functional mode at every corner before it is kept, and one that creates
-or worsens a functional setup violation is undone. The tool then tries another order,
-another site, or an isolation buffer at the driver, and lists the scan input as open
-if none serves.
+or worsens a functional setup violation is undone. A reordered section whose new order
+does so keeps its old order. A scan link whose cells do so is first isolated by a
+buffer at the driver, and where that fails as well, every cell added for the scan
+input is withdrawn and the input is listed as open. A slack change under 1 ps is taken
+as timer noise.
 
 7.6 Hold pass after global routing
 ----------------------------------
@@ -490,6 +494,21 @@ rebuffer its output or move flops, and none of that is in the guard band.
 ``recheck --hold-only`` therefore times both modes again on global-route parasitics and
 adds delay cells on scan-only branches, as the last netlist edit before detailed
 routing, under the functional rule of section 7.5.
+
+Shift paths that end elsewhere than at a scan input are repaired by the flow, as in a
+stock flow, but some reach the hold pass unrepaired. An input port that the flow
+times against its functional clock alone, while the tester drives it on the shift
+clock, is one such case. The hold pass therefore also reads every shift-mode hold
+endpoint whose slack lies below the guard band at any corner, apart from scan inputs
+and output ports. An endpoint whose instance, net or driver is dont-touch, or whose net
+has no driver, is left alone. Each other one gets delay cells directly ahead of its
+pin, on a new net from the same driver, chosen as for a scan link and placed at the
+pin. These cells have the role ``hold``. The functional rule is
+judged at the endpoint itself: a fix that creates or worsens a functional setup
+violation at that pin, at any corner, is withdrawn with all its cells, and the
+endpoint is listed as open under its pin name. No isolation buffer is tried, because the delay lies on the
+functional path. Endpoints that the pass leaves alone are listed as open with their
+reason.
 
 8 Timing figures
 ================
@@ -502,7 +521,10 @@ JSON job (database, Liberty files of one corner, RC file, SDC files, mode, case
 values, parasitics source, derate, pins to report). It writes a JSON result with, for
 every requested scan input, the worst setup and hold slack and whether each check
 exists, for every chain element the clock arrival at its clock pin, and the
-functional endpoints' slacks when the mode is functional. A session that fails or
+functional endpoints' slacks when the mode is functional. A job may also name
+endpoint pins, whose setup and hold slack is reported in either mode, and a hold
+limit, below which every other shift-mode hold endpoint is reported with its driver,
+net, location and dont-touch flags. A session that fails or
 prints a result that does not parse is a tool failure.
 
 8.2 Hold guard band
@@ -511,10 +533,23 @@ prints a result that does not parse is a tool failure.
 The guard band covers the step from estimated to extracted parasitics. Its starting
 value on ASAP7 is 15 ps: the estimated wire of a short scan link is within a few
 microns of the routed one, and the fast-corner delay of a few microns of M2 and M3 with
-its vias is under 10 ps. It is calibrated from the first routed run as the largest
-drop, over all scan inputs, from the hold slack at ``recheck --hold-only`` to the hold
-slack after extraction, rounded up to the next 5 ps, and the new value is written into
-the block's DFT spec with the run that gave it.
+its vias is under 10 ps.
+
+It is calibrated from a routed run. The drop of a scan input is its hold slack at
+``recheck --hold-only`` less its hold slack after extraction, at the corner of the
+same Liberty. The calibrated value is the largest drop over the inputs whose slack at
+the hold pass lies below twice the guard band, rounded up to the next 5 ps, since
+those are the inputs that the guard band governs. Inputs with more slack are left out
+because their drop grows with their wire, and a long link does not end near the guard
+band. The guard band is raised to the calibrated value where that is larger and is
+otherwise kept, because one run says nothing of the spread between runs.
+``flow/guard_band.py`` computes the figures from the hold pass's sessions and
+signoff's shift timing.
+
+On the full packet buffer the first routed tool run gave a largest governed drop of
+9.7 ps at the fast corner and 5.9 ps at the slow one, so the calibrated value is
+10 ps and the guard band stays at 15 ps. The largest drop over all inputs was 22.3 ps,
+on a link with 62 ps of slack at the hold pass.
 
 9 Report
 ========
@@ -537,7 +572,8 @@ the block's DFT spec with the run that gave it.
    ``unchecked``          scan inputs without a setup or hold check (must be empty)
    ``added``              cells added by this command
    ``reordered``          ``{section, moves}`` of every section that ``recheck`` reordered
-   ``open``               scan inputs still below the guard band, with the reason no fix served
+   ``open``               scan inputs still below the guard band or short of setup, and endpoints of the
+                          hold pass left below it, with the reason no fix served
    ``runtime_s``          seconds per step
    ====================== ===================================================================================
 

@@ -14,7 +14,7 @@ OPTIONS = {
     "add_lockup": ("name", "master", "clock_net", "location", "from", "to", "expect"),
     "insert":     ("role", "name", "master", "location", "from", "to", "expect"),
 }
-ROLES = ("delay", "setup", "isolation")
+ROLES = ("delay", "setup", "isolation", "hold")
 
 SAFE = re.compile(r"[A-Za-z0-9_./:@-]+\Z")
 

@@ -333,6 +333,8 @@ def command_recheck(args):
     lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)
+    if args.hold_only:
+        pins["hold_limit_ns"] = guard
 
     with run.step("timing"):
         results = timing_round(run, spec, database, pins, "propagated", parasitics, "input")
@@ -357,6 +359,21 @@ def command_recheck(args):
                                       "note": "kept its order, since the new one cost functional setup"}
                                      for section in offended]
 
+    # Other shift-mode hold endpoints below the guard band get delay cells
+    # ahead of their pins. They are timed again with their own slacks in
+    # both modes first, so that the functional rule has a reference.
+    skipped = {}
+    if args.hold_only:
+        pins.pop("hold_limit_ns")
+        extra, extra_nets, skipped = fixes.endpoint_links(timing.hold_endpoints(shift))
+        if extra:
+            links = links + extra
+            nets = {**nets, **extra_nets}
+            pins["endpoint_pins"] = [link["receiver"] for link in extra]
+            with run.step("timing"):
+                results = timing_round(run, spec, database, pins, "propagated", parasitics, "endpoints")
+            shift, functional = results["shift"], results["functional"]
+
     initial = {"shift": shift, "functional": functional, "reference": None}
     outcome = fix_rounds(run, spec, stage, database, base_text, links, snapshot, plan, pins, "propagated",
                          parasitics, initial, guard, args.hold_only, nets)
@@ -377,7 +394,8 @@ def command_recheck(args):
     data["timing"] = (timing.mode_summary(outcome["shift"], guard)
                       + timing.mode_summary(outcome["functional"]))
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
-    data["open"] += [{"pin": pin, "reason": reason} for pin, reason in sorted(outcome["open"].items())]
+    data["open"] += [{"pin": pin, "reason": reason}
+                     for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
     data["added"] = outcome["added"]
     data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
     data["balance"] = report.balance(plan)

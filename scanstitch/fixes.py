@@ -8,7 +8,7 @@ import re
 from copy import deepcopy
 
 from .errors import InputError
-from .timing import output_slacks, scan_slacks
+from .timing import endpoint_slacks, output_slacks, scan_slacks
 
 # Load at which a delay cell's Liberty delay is read, in femtofarads:
 # about one scan input and a few microns of wire.
@@ -148,6 +148,36 @@ def receiver_key(link):
     return "/".join(link["receiver"])
 
 
+def endpoint_links(found):
+    """Links that carry a hold fix ahead of a shift-mode endpoint, with their nets.
+
+    Returns (links, nets, skipped); skipped maps each endpoint left alone
+    to its reason.
+    """
+    links = []
+    nets = {}
+    skipped = {}
+    for pin, record in sorted(found.items()):
+        reason = None
+        if record["dont_touch"]:
+            reason = "the endpoint's instance is dont-touch"
+        elif record["net_dont_touch"]:
+            reason = "the endpoint's net is dont-touch"
+        elif record["driver"] is None:
+            reason = "the endpoint's net has no driver"
+        elif record["driver_dont_touch"]:
+            reason = "the endpoint's driver is dont-touch"
+        if reason:
+            skipped[pin] = reason
+            continue
+        link = {"chain": None, "section": None, "driver": list(record["driver"]),
+                "driver_location": record["location"], "receiver": [record["instance"], record["pin"]],
+                "receiver_location": record["location"], "cells": [], "endpoint": True}
+        links.append(link)
+        nets[receiver_key(link)] = [record["net"]]
+    return links, nets, skipped
+
+
 # ------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------
@@ -262,6 +292,8 @@ def hold_deficits(slacks, links, guard):
 def setup_misses(slacks, links):
     misses = set()
     for link in links:
+        if link.get("endpoint"):
+            continue
         corners = slacks.get(receiver_key(link))
         if corners and any(setup is not None and setup < 0 for setup, _ in corners.values()):
             misses.add(receiver_key(link))
@@ -275,7 +307,8 @@ def isolation_candidates(before, after, links, limit, margin):
     for link in links:
         # A buffer that the flow put on the link may drive functional
         # loads as well, so such a link is not isolated ahead of it.
-        if link["driver"][0] == "port" or link.get("isolated") or link.get("flow_cells"):
+        if (link["driver"][0] == "port" or link.get("isolated") or link.get("flow_cells")
+                or link.get("endpoint")):
             continue
         pin = "/".join(link["driver"])
         corners_before = before.get(pin, {})
@@ -289,12 +322,16 @@ def isolation_candidates(before, after, links, limit, margin):
 
 
 def functional_offenders(before, after, links):
-    """Links whose driver now misses functional setup, worse than before the edit."""
+    """Links whose driver, or for an endpoint fix the endpoint itself, now misses
+    functional setup, worse than before the edit."""
     offenders = set()
     for link in links:
-        if link["driver"][0] == "port":
+        if link.get("endpoint"):
+            pin = receiver_key(link)
+        elif link["driver"][0] == "port":
             continue
-        pin = "/".join(link["driver"])
+        else:
+            pin = "/".join(link["driver"])
         for corner, slack in after.get(pin, {}).items():
             previous = before.get(pin, {}).get(corner)
             if slack is not None and previous is not None and slack < 0 and slack < previous - NOISE_NS:
@@ -331,8 +368,9 @@ def _build_edits(links, plans, nets, spec, namer):
             edit, record = insert_cell(link, position, "setup", plan["setup"], middle, namer, pins, nets)
             edits.append(edit)
             records.append(record)
+        role = "hold" if link.get("endpoint") else "delay"
         for master in plan["delays"]:
-            edit, record = insert_cell(link, len(link["cells"]), "delay", master, link["receiver_location"],
+            edit, record = insert_cell(link, len(link["cells"]), role, master, link["receiver_location"],
                                        namer, pins, nets)
             edits.append(edit)
             records.append(record)
@@ -350,7 +388,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     round's database is the one that a replay of the final list gives.
     """
     state = {
-        "plans": {}, "opened": {}, "offenders": set(), "last": {},
+        "plans": {}, "opened": {}, "offenders": set(),
         "shift": initial["shift"], "functional": initial["functional"], "database": None,
         "edits": [], "added": [],
     }
@@ -360,17 +398,18 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     limit = spec.functional["isolation_ns"]
     margin = spec.functional["margin_ns"]
     isolated = {receiver_key(link) for link in links if link.get("isolated")}
+    endpoints = {receiver_key(link) for link in links if link.get("endpoint")}
+
+    def shift_slacks():
+        return {**scan_slacks(state["shift"]), **endpoint_slacks(state["shift"])}
 
     def plan_of(key):
         return state["plans"].setdefault(key, {"isolate": None, "setup": None, "delays": []})
 
+    # A link that no fix serves keeps none of its cells, since each of
+    # them was added for it and one of them costs functional setup.
     def withdraw(key):
-        plan = state["plans"][key]
-        last = state["last"].get(key, {})
-        for master in last.get("delays", []):
-            plan["delays"].remove(master)
-        if last.get("setup"):
-            plan["setup"] = None
+        state["plans"][key] = {"isolate": None, "setup": None, "delays": []}
         state["opened"][key] = "every fix that served it cost functional setup"
 
     def run():
@@ -382,15 +421,14 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
         state["offenders"] = functional_offenders(unfixed, output_slacks(functional), touched)
 
     for _ in range(MAX_ROUNDS):
-        slacks = scan_slacks(state["shift"])
+        slacks = shift_slacks()
         outputs = output_slacks(state["functional"])
         changed = False
-        last = {}
 
         # Functional rule
         for key in sorted(state["offenders"]):
             plan = plan_of(key)
-            if not plan["isolate"] and key not in isolated:
+            if not plan["isolate"] and key not in isolated and key not in endpoints:
                 plan["isolate"] = buffer
             else:
                 withdraw(key)
@@ -408,7 +446,6 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
                 plan = plan_of(key)
                 if not plan["setup"] and key not in state["opened"]:
                     plan["setup"] = buffer
-                    last.setdefault(key, {})["setup"] = True
                     changed = True
 
         for key, deficit in sorted(hold_deficits(slacks, links, guard).items()):
@@ -416,12 +453,10 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
                 continue
             chain = delay_chain(deficit, delays, spec.cells["delay"])
             plan_of(key)["delays"].extend(chain)
-            last.setdefault(key, {})["delays"] = chain
             changed = True
 
         if not changed:
             break
-        state["last"] = last
         run()
     else:
         if state["offenders"]:
@@ -429,7 +464,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
                 withdraw(key)
             run()
 
-    slacks = scan_slacks(state["shift"])
+    slacks = shift_slacks()
     for key in sorted(setup_misses(slacks, links)):
         state["opened"].setdefault(key, "setup slack below zero after the fixes")
     for key in sorted(hold_deficits(slacks, links, guard)):

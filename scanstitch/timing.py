@@ -212,14 +212,35 @@ def key(instance, pin):
     return f"{instance}/{pin}"
 
 
-def scan_slacks(results):
-    """{pin: {corner: (setup, hold)}} from shift results."""
+def _pin_slacks(results, field):
     table = {}
     for result in results:
-        for item in result["scan_inputs"]:
+        for item in result.get(field, []):
             table.setdefault(key(item["instance"], item["pin"]), {})[result["corner"]] = (
                 item["setup_ns"], item["hold_ns"])
     return table
+
+
+def scan_slacks(results):
+    """{pin: {corner: (setup, hold)}} from shift results."""
+    return _pin_slacks(results, "scan_inputs")
+
+
+def endpoint_slacks(results):
+    """{pin: {corner: (setup, hold)}} of the endpoint pins that a job named."""
+    return _pin_slacks(results, "endpoint_pins")
+
+
+def hold_endpoints(results):
+    """{pin: record} of shift-mode hold endpoints below a job's limit, worst corner's record kept."""
+    found = {}
+    for result in results:
+        for item in result.get("hold_endpoints", []):
+            pin = key(item["instance"], item["pin"])
+            if pin not in found or (item["hold_ns"] is not None
+                                    and (found[pin]["hold_ns"] is None or item["hold_ns"] < found[pin]["hold_ns"])):
+                found[pin] = item
+    return found
 
 
 def unchecked(results, elements):
@@ -296,10 +317,12 @@ def mode_summary(results, guard=0.0):
 
 
 def output_slacks(results):
-    """{scan output pin: {corner: setup slack through it}} from functional results."""
+    """{pin: {corner: setup slack}} from functional results: through each scan output,
+    and at each endpoint pin that the job named."""
     table = {}
     for result in results:
-        for item in (result["functional"] or {}).get("scan_outputs", []):
+        items = (result["functional"] or {}).get("scan_outputs", []) + result.get("endpoint_pins", [])
+        for item in items:
             table.setdefault(key(item["instance"], item["pin"]), {})[result["corner"]] = item["setup_ns"]
     return table
 

@@ -299,8 +299,8 @@ proc scanstitch::check_command {command} {
       return [list SS-110 "clock net [dict get $command clock_net] is dont-touch"]
     }
   } elseif {$cmd eq "insert"} {
-    if {[dict get $command role] ni {delay setup isolation}} {
-      return [list SS-110 "role [dict get $command role] is not delay, setup or isolation"]
+    if {[dict get $command role] ni {delay setup isolation hold}} {
+      return [list SS-110 "role [dict get $command role] is not delay, setup, isolation or hold"]
     }
     set problem [check_new_cell $command {input buffer}]
     if {$problem ne ""} { return $problem }

@@ -23,6 +23,12 @@ foreach path [field liberty] {
 if {[field rc] ne ""} {
   source [field rc]
 }
+# SDC that places port budgets against the clocks' mean arrival at the
+# registers reads this flag, and without it takes the ideal clock edge,
+# which shows every port path off by the tree's insertion delay.
+if {[field clocks] eq "propagated"} {
+  set ::clock_tree_built 1
+}
 foreach path [field sdc] {
   read_sdc $path
 }
@@ -183,18 +189,90 @@ proc pin_slacks {pin} {
   return [list [user_ns [get_property $pin slack_max]] [user_ns [get_property $pin slack_min]]]
 }
 
-set scan_items {}
+# Slacks of named pins: the scan inputs, and endpoint pins in either mode
+proc slack_items {items what} {
+  set found {}
+  foreach item $items {
+    lassign $item inst_name pin_name
+    set pin [find_pin $inst_name $pin_name]
+    if {$pin eq "NULL"} {
+      puts stderr "scanstitch: error: $what $inst_name/$pin_name not found"
+      exit 3
+    }
+    lassign [pin_slacks $pin] setup hold
+    lappend found "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
+  }
+  return $found
+}
+
 set scan_keys [dict create]
 foreach item [field scan_inputs] {
-  lassign $item inst_name pin_name
-  dict set scan_keys [string map {\\ ""} "$inst_name/$pin_name"] 1
-  set pin [find_pin $inst_name $pin_name]
-  if {$pin eq "NULL"} {
-    puts stderr "scanstitch: error: scan input $inst_name/$pin_name not found"
-    exit 3
+  dict set scan_keys [string map {\\ ""} [join $item /]] 1
+}
+set scan_items [slack_items [field scan_inputs] "scan input"]
+set watched_items [slack_items [field endpoint_pins] endpoint]
+
+# Shift-mode hold endpoints below the limit, other than scan inputs and
+# output ports, with what a fix ahead of the pin needs to know.
+proc json_bool {value} {
+  return [expr {$value ? "true" : "false"}]
+}
+
+proc point_um {iterm} {
+  set box [$iterm getBBox]
+  set dbu [$::block getDbUnitsPerMicron]
+  return [format {[%.4f, %.4f]} [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set hold_items {}
+if {[field mode] eq "shift" && [field hold_limit_ns] ne ""} {
+  set limit [expr {[field hold_limit_ns] * $time_scale}]
+  # The path ends are freed by the next timing query, so their pins are
+  # taken first.
+  set end_pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $limit \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend end_pins [$path_end pin]
   }
-  lassign [pin_slacks $pin] setup hold
-  lappend scan_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
+  set found [dict create]
+  foreach pin $end_pins {
+    if {[$pin is_top_level_port]} { continue }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set pin_name [lindex [split [get_full_name $pin] /] end]
+    set name "[$inst getName]/$pin_name"
+    if {[dict exists $scan_keys [string map {\\ ""} $name]] || [dict exists $found $name]} { continue }
+    dict set found $name 1
+
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set net_name ""
+    set driver null
+    set driver_dont_touch 0
+    set net_dont_touch 0
+    if {$net ne "NULL"} {
+      set net_name [$net getName]
+      set net_dont_touch [$net isDoNotTouch]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver "\[[json_string [[$other getInst] getName]], [json_string [[$other getMTerm] getName]]\]"
+          set driver_dont_touch [[$other getInst] isDoNotTouch]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver "\[\"port\", [json_string [$bterm getName]]\]"
+        }
+      }
+    }
+    lassign [pin_slacks $pin] setup hold
+    lappend hold_items [join [list \
+      "\{\"instance\": [json_string [$inst getName]], \"pin\": [json_string $pin_name]," \
+      "\"setup_ns\": $setup, \"hold_ns\": $hold, \"net\": [json_string $net_name], \"driver\": $driver," \
+      "\"location\": [point_um $iterm], \"macro\": [json_bool [[$inst getMaster] isBlock]]," \
+      "\"dont_touch\": [json_bool [$inst isDoNotTouch]], \"driver_dont_touch\": [json_bool $driver_dont_touch]," \
+      "\"net_dont_touch\": [json_bool $net_dont_touch]\}"]]
+  }
 }
 
 # The clock edge at the source that reaches the active edge of a clock
@@ -271,6 +349,8 @@ puts $channel " \"clocks\": [json_string [field clocks]], \"parasitics\": [json_
 puts $channel " \"worst_setup_ns\": [seconds_ns [sta::worst_slack_cmd max]], \"worst_hold_ns\": [seconds_ns [sta::worst_slack_cmd min]],"
 puts $channel " \"case_pins\": \[[join $case_items {, }]\],"
 puts $channel " \"scan_inputs\": \[\n  [join $scan_items ",\n  "]\],"
+puts $channel " \"endpoint_pins\": \[\n  [join $watched_items ",\n  "]\],"
+puts $channel " \"hold_endpoints\": \[\n  [join $hold_items ",\n  "]\],"
 puts $channel " \"clock_pins\": \[\n  [join $clock_items ",\n  "]\],"
 puts $channel " \"functional\": $functional\}"
 close $channel
