@@ -221,7 +221,7 @@ The bar measurements of ``measure/`` were run on each routed base
    routed scan path           20,749 um over 7,259 links           2,642 um over 894 links
    routed scan nets           35,124 um over 10,464 nets           4,713 um over 1,284 nets
    lockup rules               3 rising-to-falling links, chain 11  6 rising-to-falling links, chain 3
-   shift simulation           not run to the end                   chain 3 fails, the others pass
+   shift simulation           chain 11 fails, the other 15 pass    chain 3 fails, the other 3 pass
    ========================== ==================================== ====================================
 
 The lockup faults and the failing shift are the port 1 chains, where the stock
@@ -233,10 +233,39 @@ the same shift cycle, so such a chain shifts fewer bits than it holds::
     fault: link u_p1.u_egress_stage.staged_word[11]$_DFFE_PP_ -> u_p1.u_egress_stage.out_word[12]$_DFFE_PP_
            (chain chain3): rising-to-falling link
 
-The full block's shift simulation was stopped while Verilator was still building the
-47,000-cell netlist, to free the machine for the runs of section 5. Its lockup
-check shows the same fault on chain 11, so the same failure is expected there.
+On the full block, chain 11 is the port 1 chain with the three faulty links, and it
+fails from cycle 439, its own length. The other two port 1 chains hold no such link
+and pass. The Verilator build of the 47,000-cell netlist took 25 minutes on 3
+cores.
 
 The scan wire of base is the reference of the scan-wire bar: the routed scan path of
 another stitch on the same placement and chain count may be at most 1.05 times
 20,749 um on the full block.
+
+7 Run time and memory
+=====================
+
+The wall time and peak memory of each stage are given in Table 8, as
+``flow/stage.py`` recorded them (peak memory is the largest of the stage's
+OpenROAD and Yosys steps). The full block ran at 5 threads beside other work on a
+15-core machine.
+
+.. table:: Table 8. Wall time and peak memory of base
+
+   ================= ======================== ========================
+   Stage             packet_buffer            packet_buffer_small
+   ================= ======================== ========================
+   synth             114 s, 0.8 GB            33 s, 0.7 GB
+   floorplan         63 s, 1.0 GB             56 s, 0.7 GB
+   place             166 s, 1.2 GB            74 s, 0.8 GB
+   stitch            23 s, 0.8 GB             9 s, 0.4 GB
+   cts               844 s, 2.0 GB            109 s, 0.9 GB
+   route             5,292 s, 17.0 GB         664 s, 4.2 GB
+   final             212 s, 2.8 GB            47 s, 1.0 GB
+   total             1 h 52 min               16 min 32 s
+   ================= ======================== ========================
+
+Signoff on the reduced block took 6 min 40 s on 4 cores, and on the full block 27
+minutes on 5 cores. Detailed routing of the full block is most of its run: its
+marker count fell from 16,384 after the first iteration to 1,823, 1,440, 20, 1, 1 and
+none.
