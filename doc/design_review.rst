@@ -7,8 +7,10 @@ scanstitch: design review
 
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
-fix column says. The last column names the test or run that shows the fix, and says
-open where none exists yet. Table 1 lists the findings.
+fix column says, unless that column says none. Findings 11 and later came after that
+review. Findings 14 to 16 were found by tests and runs, and findings 17 and 18 by a
+review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
+where none exists yet. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -82,5 +84,30 @@ open where none exists yet. Table 1 lists the findings.
    * - 13
      - Shift-hold fixes after the tree were kept on hold and wire alone. A delay cell 20 um from a launcher with 2 ps of functional setup slack loads its output and turns that slack negative, with no repair after it.
      - serious
-     - Both rechecks time the functional mode at every corner and undo any move or cell that creates or worsens a functional setup violation, then try another order, site or an isolation buffer.
-     - Open: a unit test of a delay cell that would cost functional setup, and the functional slack before and after each recheck in the full-size run record.
+     - Both rechecks time the functional mode at every corner and undo any move or cell that creates or worsens a functional setup violation. A reordered section keeps its old order, and a link is isolated at its driver or, failing that, loses every cell added for it and is listed as open.
+     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated`` and ``test_no_fix_serves_withdraws_cells_and_opens_input``. Open: the functional slack before and after each recheck in the full-size run record.
+   * - 14
+     - A link that no fix served kept its cells. Delay cells turn a driver's slack from +4 to -16 ps, the isolation buffer added next leaves it at -10 ps, and the withdrawal removed only the last round's cells, which were none, so the input was listed open with both cells still on it.
+     - serious
+     - A withdrawal removes every cell added for the link.
+     - Unit test ``test_no_fix_serves_withdraws_cells_and_opens_input``.
+   * - 15
+     - The tool variant's stock repair was kept to the functional mode, so shift paths that end elsewhere than at a scan input were repaired by no one. On the full block these are synchronizer first stages and SRAM write data fed from port-domain FIFO storage, asynchronous in functional mode but timed across trees on scan_clk: 142 endpoints missed shift hold at FF, worst -85 ps at SS.
+     - serious
+     - The stock repair reads the flow SDC with both modes, as in base, with the scan inputs, lockup data pins and scan-out ports as false paths. The hold pass puts hold cells ahead of any other shift endpoint still below the guard band, under the functional rule judged at that pin (specification, section 7.6).
+     - Unit tests of ``test_endpoint_hold.py``. Signoff shift hold of the full block's tool variant (run record of the tool variant). Open: the same on the reduced block in CI.
+   * - 16
+     - The tool's timing sessions read the SDC before the clocks were propagated. Port budgets that the SDC places at the clocks' mean arrival then fell back to the ideal edge, so every port path after the tree was off by the insertion delay: about 3,000 false shift-hold misses of 120 to 330 ps on the full block's global-route database.
+     - serious
+     - Sessions with propagated clocks set the flag that such SDC reads before reading it.
+     - Session tests ``test_propagated_session_reads_sdc_after_the_tree`` and ``test_ideal_session_reads_sdc_before_the_tree``.
+   * - 17
+     - After the tree, the last hop of a chain into its scan-out port may carry the stitcher's dont-touch delay cells. The stock repair then times that hop for hold, finds only a dont-touch load to move and can stop the stage (RSZ-3009).
+     - moderate
+     - The scan-out ports are false paths in the tool variant's repair constraints, as the scan inputs are.
+     - Not seen in a run; no test.
+   * - 18
+     - The hold pass judges its endpoint fixes against functional setup at zero margin on global-route parasitics. A cell that buys 18 ps of fast-corner hold costs about 38 ps of slow-corner setup, and detailed routing and extraction follow. A fix can also leave an endpoint short of the guard band when a further cell would cost setup.
+     - moderate
+     - None yet. An endpoint left short of the guard band is listed as open, and signoff judges what remains.
+     - Open.

@@ -524,7 +524,10 @@ exists, for every chain element the clock arrival at its clock pin, and the
 functional endpoints' slacks when the mode is functional. A job may also name
 endpoint pins, whose setup and hold slack is reported in either mode, and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
-net, location and dont-touch flags. A session that fails or
+net, location and dont-touch flags. A session with propagated clocks sets the Tcl
+variable ``::clock_tree_built`` before it reads the SDC, as the flow and signoff do
+after the tree, because SDC that places port budgets at the clocks' mean arrival reads
+it. A session that fails or
 prints a result that does not parse is a tool failure.
 
 8.2 Hold guard band
