@@ -192,8 +192,8 @@ as ``[x, y]`` points and ``[x0, y0, x1, y1]`` boxes.
    ==================== ===================================================================================
 
 A chain hookup names where the chain attaches. ``scan_in`` is
-``{port, net, location}``, the net that the scan-in port drives (after its input
-buffer, if the flow added one). ``scan_out`` is ``{port, location, pin, tie}``:
+``{port, net, location, buffered}``, the net that the scan-in port drives (after its
+input buffer, if the flow added one, in which case ``buffered`` is true). ``scan_out`` is ``{port, location, pin, tie}``:
 ``pin`` is ``[instance, pin]`` of the input that feeds the port (an output buffer's
 input), or ``null`` when the port's own net is the hookup, and ``tie`` is
 ``[instance, pin]`` of the tie cell that drives it now, or ``null``.
@@ -458,9 +458,11 @@ The pre-tree uncertainty is applied to setup only. Hold before the tree is judge
 against zero, because the ideal clocks carry none of the skew that the guard band is
 meant to cover, and the guard band applies from ``recheck`` on.
 
-A setup miss on a long scan wire gets a buffer on the scan-only branch, and a hold
-miss gets delay cells there, chosen from the spec's lists and placed at the nearest
-free site beside the capturing flop. The functional mode is timed at every corner
+A scan-in port that drives no buffer of its own, because the port had no load before
+stitching, gets one beside the port, with the role ``isolation``, so that no port
+meets a flop directly. A setup miss on a long scan wire gets a buffer on the
+scan-only branch, and a hold miss gets delay cells there, chosen from the spec's lists
+and placed at the nearest free site beside the capturing flop. The functional mode is timed at every corner
 before and after stitching. Where a scan load costs a functional endpoint more than
 ``isolation_ns`` and leaves it with less than ``margin_ns`` of setup slack, the scan
 branch is isolated by a buffer beside the driver. An endpoint with slack to spare keeps

@@ -164,7 +164,7 @@ def timing_round(run, spec, database, pins, clocks, parasitics, tag, spef=None, 
 
 
 def fix_rounds(run, spec, stage, base_db, base_text, links, snapshot, plan, pins, clocks, parasitics,
-               initial, guard, hold_only, nets=None):
+               initial, guard, hold_only, nets=None, port_buffers=()):
     """Setup, hold and isolation cells on the links; returns repair()'s result."""
     if nets is None:
         nets = fixes.link_nets(links, snapshot)
@@ -186,7 +186,7 @@ def fix_rounds(run, spec, stage, base_db, base_text, links, snapshot, plan, pins
         return results["shift"], results["functional"], database
 
     return fixes.repair(spec, links, nets, tool_names(snapshot, plan), stage, initial, run_round, guard,
-                        hold_only, delay_table(spec))
+                        hold_only, delay_table(spec), port_buffers)
 
 
 # ------------------------------------------------------------------
@@ -242,8 +242,11 @@ def command_plan(args):
 
     links = fixes.links_from_plan(plan, snapshot)
     initial = {"shift": shift, "functional": functional, "reference": before}
+    # A scan-in port that drives no buffer of its own gets one, as the flow's
+    # other ports have, so that no port meets a flop directly.
     outcome = fix_rounds(run, spec, "plan", database, stitch_text, links, snapshot, plan, pins, "ideal",
-                         "placement", initial, 0.0, False, fixes.planned_nets(links, snapshot))
+                         "placement", initial, 0.0, False, fixes.planned_nets(links, snapshot),
+                         fixes.unbuffered_ports(links, snapshot))
     final_db = stitched
     if outcome["edits"]:
         text = stitch_text + "\n" + batch_of(changelist.write(spec.design, "plan", outcome["edits"]))

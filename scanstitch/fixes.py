@@ -377,12 +377,23 @@ def _build_edits(links, plans, nets, spec, namer):
     return edits, records
 
 
-def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, hold_only, delays):
+def unbuffered_ports(links, snapshot):
+    """Receiver keys of the links driven straight from a scan-in port that has no buffer of its own."""
+    buffered = {(chain.get("scan_in") or {}).get("port"): (chain.get("scan_in") or {}).get("buffered")
+                for chain in snapshot["chains"]}
+    return sorted(receiver_key(link) for link in links
+                  if link["driver"][0] == "port" and not link["cells"] and not buffered.get(link["driver"][1]))
+
+
+def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, hold_only, delays,
+           port_buffers=()):
     """Add setup, hold and isolation cells in rounds until every scan input is clean.
 
     initial holds the shift and functional results of the edited design
     without fixes ("shift", "functional") and the functional results that
-    isolation is judged against ("reference", or None). run_round(edits)
+    isolation is judged against ("reference", or None). port_buffers names
+    links that get a buffer at their scan-in port from the start, as an
+    isolation cell. run_round(edits)
     applies the fixes, times both modes and returns (shift, functional,
     database). Each round starts again from the same database, so the last
     round's database is the one that a replay of the final list gives.
@@ -420,10 +431,13 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
         touched = [link for link in links if receiver_key(link) in state["plans"]]
         state["offenders"] = functional_offenders(unfixed, output_slacks(functional), touched)
 
+    for key in port_buffers:
+        plan_of(key)["isolate"] = buffer
+
     for _ in range(MAX_ROUNDS):
         slacks = shift_slacks()
         outputs = output_slacks(state["functional"])
-        changed = False
+        changed = state["database"] is None and bool(port_buffers)
 
         # Functional rule
         for key in sorted(state["offenders"]):

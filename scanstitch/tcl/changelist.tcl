@@ -430,7 +430,6 @@ proc scanstitch::create_cell {command} {
 }
 
 proc scanstitch::apply_command {command new_source output_net} {
-  variable stage
   set from [source_key [dict get $command from]]
   set to [target_key [dict get $command to]]
   set source [key_net_object $from $new_source]
@@ -448,11 +447,6 @@ proc scanstitch::apply_command {command new_source output_net} {
     [$inst findITerm [lindex $pins 1]] connect [[block] findNet [dict get $command clock_net]]
   }
   attach $to $output
-
-  # Cells of the later stages carry dont-touch so that the flow's own
-  # repair leaves them; it is set once they are wired, because the
-  # database refuses to connect a dont-touch instance.
-  if {$stage ne "plan"} { $inst setDoNotTouch 1 }
 }
 
 # ------------------------------------------------------------------
@@ -589,6 +583,15 @@ proc scanstitch::commit {} {
     global_connect
   }
   legalize [lrange $added $first_added end]
+
+  # Cells of the later stages carry dont-touch so that the flow's own
+  # repair leaves them. It is set last, because the database refuses to
+  # connect a dont-touch instance and global_connect skips one.
+  if {$stage ne "plan"} {
+    foreach inst [lrange $added $first_added end] {
+      $inst setDoNotTouch 1
+    }
+  }
 
   set batch_applied [llength $accepted]
   incr applied $batch_applied

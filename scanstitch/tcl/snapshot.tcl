@@ -535,12 +535,15 @@ proc port_location {bterm} {
 set chain_items {}
 set scan_out_hookups {}
 foreach chain [dict get $job chains] {
-  set scan_in [json_object [list port [json_string [dict get $chain scan_in]] net null location null]]
+  set scan_in [json_object [list port [json_string [dict get $chain scan_in]] net null location null \
+                                 buffered false]]
   set bterm [find_port [dict get $chain scan_in]]
   if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+    set hookup [input_hookup $bterm]
     set scan_in [json_object [list port [json_string [port_name $bterm]] \
-                                   net [net_json [input_hookup $bterm]] \
-                                   location [port_location $bterm]]]
+                                   net [net_json $hookup] \
+                                   location [port_location $bterm] \
+                                   buffered [json_bool [expr {$hookup ne "NULL" && $hookup ne [$bterm getNet]}]]]]
   }
   set scan_out [json_object [list port [json_string [dict get $chain scan_out]] location null \
                                   pin null tie null net null]]
