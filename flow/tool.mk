@@ -17,3 +17,42 @@ endef
 
 $(eval $(call tool_flow,packet_buffer_small))
 $(eval $(call tool_flow,packet_buffer))
+
+# ------------------------------------------------------------------
+# Bar measurements of the tool variant
+# ------------------------------------------------------------------
+# As for base, with balance judged, the scan wire against base's, and the
+# capture logic against the branch point's netlist. Every measurement runs,
+# and the target fails if any of them fails.
+define tool_measure
+.PHONY: measure-$(1)-tool
+measure-$(1)-tool: flow-$(1)-tool flow-$(1)-base
+	mkdir -p build/flow/$(1)/measure-tool
+	printf 'read_db %s\nwrite_verilog %s\n' build/flow/$(1)/results/asap7/$(1)/place/3_place.odb \
+	  build/flow/$(1)/measure-tool/branch.v > build/flow/$(1)/measure-tool/branch.tcl
+	openroad -no_init -no_splash -exit build/flow/$(1)/measure-tool/branch.tcl
+	status=0; \
+	$$(PYTHON) measure/scan_wire.py --db $$($(1)_RESULTS)/6_final.odb $$($(1)_MEASURE_ARGS) \
+	  --json build/flow/$(1)/measure-tool/scan_wire_base.json || status=1; \
+	$$(PYTHON) measure/trace_chains.py $$($(1)_TOOL)/6_final.v $$($(1)_TOOL_ARGS) \
+	  --json build/flow/$(1)/measure-tool/trace_chains.json || status=1; \
+	$$(PYTHON) measure/scan_wire.py --db $$($(1)_TOOL)/6_final.odb $$($(1)_TOOL_ARGS) \
+	  --base build/flow/$(1)/measure-tool/scan_wire_base.json --json build/flow/$(1)/measure-tool/scan_wire.json || status=1; \
+	$$(PYTHON) measure/lockup_check.py $$($(1)_TOOL)/6_final.v $$($(1)_TOOL_ARGS) \
+	  --json build/flow/$(1)/measure-tool/lockup_check.json || status=1; \
+	$$(PYTHON) measure/capture_equiv.py $$($(1)_TOOL)/6_final.v build/flow/$(1)/measure-tool/branch.v \
+	  --spec $(PACKET_BUFFER)/dft/$(1).toml --out build/flow/$(1)/measure-tool/capture_equiv || status=1; \
+	$$(PYTHON) measure/shift_sim.py $$($(1)_TOOL)/6_final.v $$($(1)_TOOL_ARGS) \
+	  --out build/flow/$(1)/measure-tool/shift_sim --run --jobs $$(FLOW_THREADS) || status=1; \
+	exit $$$$status
+endef
+
+packet_buffer_small_TOOL      := build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool
+packet_buffer_small_TOOL_ARGS := --scandef $(packet_buffer_small_TOOL)/packet_buffer_small.scandef \
+                                 --spec $(PACKET_BUFFER)/dft/packet_buffer_small.toml
+packet_buffer_TOOL            := build/flow/packet_buffer/results/asap7/packet_buffer/tool
+packet_buffer_TOOL_ARGS       := --scandef $(packet_buffer_TOOL)/packet_buffer.scandef \
+                                 --spec $(PACKET_BUFFER)/dft/packet_buffer.toml
+
+$(eval $(call tool_measure,packet_buffer_small))
+$(eval $(call tool_measure,packet_buffer))
