@@ -8,8 +8,8 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16 were found by tests and runs, and findings 17 and 18 by a
-review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
+review. Findings 14 to 16, 19 and 20 were found by tests and runs, and findings 17 and 18 by
+a review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
 where none exists yet. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
@@ -95,7 +95,7 @@ where none exists yet. Table 1 lists the findings.
      - The tool variant's stock repair was kept to the functional mode, so shift paths that end elsewhere than at a scan input were repaired by no one. On the full block these are synchronizer first stages and SRAM write data fed from port-domain FIFO storage, asynchronous in functional mode but timed across trees on scan_clk: 142 endpoints missed shift hold at FF, worst -85 ps at SS.
      - serious
      - The stock repair reads the flow SDC with both modes, as in base, with the scan inputs, lockup data pins and scan-out ports as false paths. The hold pass puts hold cells ahead of any other shift endpoint still below the guard band, under the functional rule judged at that pin (specification, section 7.6).
-     - Unit tests of ``test_endpoint_hold.py``. Signoff shift hold of the full block's tool variant (run record of the tool variant). Open: the same on the reduced block in CI.
+     - Unit tests of ``test_endpoint_hold.py``. Signoff shift hold of the reduced block in CI (``test_shift_hold_clean``) and of the full block's tool variant (run record of the tool variant).
    * - 16
      - The tool's timing sessions read the SDC before the clocks were propagated. Port budgets that the SDC places at the clocks' mean arrival then fell back to the ideal edge, so every port path after the tree was off by the insertion delay: about 3,000 false shift-hold misses of 120 to 330 ps on the full block's global-route database.
      - serious
@@ -111,3 +111,13 @@ where none exists yet. Table 1 lists the findings.
      - moderate
      - None yet. An endpoint left short of the guard band is listed as open, and signoff judges what remains.
      - Open.
+   * - 19
+     - Cells that the tool added after the tree had no supply connection. The runtime set dont-touch on each new cell before its global connect, which skips dont-touch instances, so 300 cells of the reduced block had VDD and VSS on no net.
+     - serious
+     - Dont-touch is set after the global connect.
+     - Signoff's grid check of the reduced block in CI (``test_added_cells_on_supplies``).
+   * - 20
+     - A scan-in port with no load at the branch point has no input buffer, so a chain whose first link needs no cell wired the port straight to a flop's scan input, five chains on the full block. The stock stitch buffers every scan-in port.
+     - moderate
+     - Plan puts a buffer beside every scan-in port that has none.
+     - Signoff's electrical check of the reduced block in CI (``test_ports_buffered``).

@@ -151,6 +151,29 @@ def branch_netlist(branch, out):
     return netlist
 
 
+def signoff_checks(name, variant, checks, out):
+    """Signoff's report of some checks of one variant, in a folder of its own."""
+    step(name, ["signoff", "run", SIGNOFF_CONFIG.relative_to(ROOT), "-D", "variant=%s" % variant,
+                "--only", checks, "-j", THREADS, "--out", out.relative_to(ROOT)],
+         timeout=FLOW_TIMEOUT, allowed=(0, 1))
+    report = out / "report.json"
+    if not report.is_file():
+        pytest.fail("signoff wrote no %s" % report, pytrace=False)
+    return json.loads(report.read_text())
+
+
+@pytest.fixture(scope="session")
+def signoff_layout(tool):
+    """Signoff's supply and port checks of the tool variant."""
+    return signoff_checks("signoff_layout", "tool", "grid,electrical", OUT / "signoff_layout")
+
+
+@pytest.fixture(scope="session")
+def base_timing(base):
+    """Signoff's timing of base, the reference of the functional figures."""
+    return signoff_checks("signoff_base_timing", "base", "timing", OUT / "signoff_base_timing")
+
+
 @pytest.fixture(scope="session")
 def signoff_timing(tool):
     """Signoff's timing of the tool variant; a failed check still leaves its figures."""

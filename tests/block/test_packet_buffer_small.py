@@ -99,11 +99,6 @@ def test_shift_setup_clean(signoff_timing):
     assert not violating, "shift setup violated at " + ", ".join(violating)
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason=(
-    "the tool variant's stock repair leaves every path between shift clocks alone, so shift hold into "
-    "storage that captures while shifting is repaired by no one: the synchronizer first stages of the "
-    "port and core crossings and the SRAM write data from the ingress FIFO, 30 endpoints at every "
-    "signoff corner, worst -0.069 ns at SS; no scan input violates"))
 def test_shift_hold_clean(signoff_timing):
     missing, violating = shift_figure(signoff_timing, "hold")
     if missing:
@@ -173,3 +168,54 @@ def test_scan_inputs_timed_alike(tool, signoff_timing):
         "%d scan inputs: tool times %d, signoff %d; tool only %s; signoff only %s; not asked by the tool %s"
         % (len(universe), len(tool_timed), len(signoff_timed), only_tool[:5], only_signoff[:5],
            sorted(universe - requested)[:5]))
+
+
+# ------------------------------------------------------------------
+# Bar 4: nothing else worse
+# ------------------------------------------------------------------
+def check_items(report, check):
+    entry = report["checks"].get(check)
+    if entry is None:
+        pytest.fail("signoff ran no %s check" % check, pytrace=False)
+    return entry
+
+
+def test_added_cells_on_supplies(signoff_layout):
+    entry = check_items(signoff_layout, "grid")
+    failed = [item["text"][:300] for item in entry["items"] if item["status"] != "pass"]
+    assert entry["status"] == "pass", "grid: " + "; ".join(failed)
+
+
+def test_ports_buffered(signoff_layout):
+    entry = check_items(signoff_layout, "electrical")
+    failed = [item["text"][:300] for item in entry["items"]
+              if item["status"] != "pass" and item["name"].startswith("port")]
+    assert not failed, "electrical: " + "; ".join(failed)
+
+
+# The flow is deterministic across thread counts (the full block's rerun
+# gave the same figures as base to the last digit), so the noise band of
+# the functional figures is zero.
+GRT_HOLD_REPAIR = ("the tool variant's global-route repair, which now sees the shift mode as base's does, puts hold "
+                   "buffers on the core-clock to divided-clock paths into the pacers' credit registers, and the "
+                   "slow corner's setup there falls to -0.130 ns against base's +0.049 (4 endpoints)")
+SMALL_HOLD_LOSS = ("functional hold slack ends 0.3 to 1.7 ps below base's, still positive; the rerun of the full "
+                   "block gave a zero noise band, so any loss counts")
+
+
+@pytest.mark.parametrize("name", [
+    pytest.param("setup_slack_func_SS_ns",
+                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=GRT_HOLD_REPAIR)),
+    "setup_slack_func_TT_ns",
+    "setup_slack_func_FF_ns",
+    "hold_slack_func_SS_ns",
+    pytest.param("hold_slack_func_TT_ns",
+                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=SMALL_HOLD_LOSS)),
+    pytest.param("hold_slack_func_FF_ns",
+                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=SMALL_HOLD_LOSS)),
+])
+def test_functional_no_worse(signoff_timing, base_timing, name):
+    tool, base = signoff_timing["figures"].get(name), base_timing["figures"].get(name)
+    if tool is None or base is None:
+        pytest.fail("signoff gave no %s (tool %s, base %s)" % (name, tool, base), pytrace=False)
+    assert tool >= base - 1e-6, "%s: tool %.4f ns, base %.4f ns" % (name, tool, base)
