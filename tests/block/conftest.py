@@ -177,15 +177,7 @@ def base_timing(base):
 @pytest.fixture(scope="session")
 def signoff_timing(tool):
     """Signoff's timing of the tool variant; a failed check still leaves its figures."""
-    if not SIGNOFF_CONFIG.is_file():
-        pytest.fail("no signoff configuration %s" % SIGNOFF_CONFIG, pytrace=False)
-    step("signoff_timing", ["signoff", "run", SIGNOFF_CONFIG.relative_to(ROOT), "-D", "variant=tool",
-                            "--only", "timing", "-j", THREADS, "--out", SIGNOFF.relative_to(ROOT)],
-         timeout=FLOW_TIMEOUT, allowed=(0, 1))
-    report = SIGNOFF / "report.json"
-    if not report.is_file():
-        pytest.fail("signoff wrote no %s" % report, pytrace=False)
-    return json.loads(report.read_text())
+    return signoff_checks("signoff_timing", "tool", "timing", SIGNOFF)
 
 
 # ------------------------------------------------------------------
