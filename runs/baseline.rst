@@ -269,3 +269,16 @@ Signoff on the reduced block took 6 min 40 s on 4 cores, and on the full block 2
 minutes on 5 cores. Detailed routing of the full block is most of its run: its
 marker count fell from 16,384 after the first iteration to 1,823, 1,440, 20, 1, 1 and
 none.
+
+8 Rerun and noise band
+======================
+
+The rerun of the full block, base again unedited at four threads instead of five,
+reached its final database in a later session from the same branch point (stamp
+209b913a) and was signed off with the same signoff release (1.6d). Its routed netlist
+and DEF are identical to base's byte for byte, and every figure of signoff and of
+``flow/run_figures.py`` equals base's (``runs/packet_buffer-rerun.figures.json``). The
+flow is deterministic across thread counts, so the noise band of bar 4 is zero for
+every figure, and ``measure/nothing_worse.py`` judges a candidate against base with no
+allowance. Its routing took 6,304 s at four threads against 5,292 s at five, at
+16.4 GB.

@@ -2,37 +2,39 @@
 Tool variant of the reduced packet buffer
 ==========================================
 
-1 Run
-=====
+1 Runs
+======
 
-The block test (``tests/block``) was run by ``.ci/run`` from a clean checkout of
-commit 346a683 with an empty home folder, on the shared machine while two full-size
-runs were routing beside it. Base and tool variants were built side by side at five
-threads each. Table 1 gives the wall time of each step.
+The reduced block's tool variant was first recorded from a CI run of commit 346a683.
+In that run the stock repair of the tool variant left every path between shift clocks
+alone, and shift hold missed at 30 endpoints that are not scan inputs (synchronizer
+first stages and SRAM write data, worst -0.069 ns at SS). Table 1 gives the two runs.
 
-.. table:: Table 1. Step times
+.. table:: Table 1. Runs of the reduced block
 
-   ============================ ========= ============================ =========
-   Step                         Seconds   Step                         Seconds
-   ============================ ========= ============================ =========
-   branch point                 200       tool plan                    43
-   base stitch                  9         tool tree                    100
-   base tree                    132       tool recheck                 86
-   base routing                 1,104     tool global route            202
-   base finish                  62        tool hold pass               63
-   trace of chains              11        tool detailed route          847
-   shift simulation             52        tool finish                  58
-   lockup check                 11        capture equivalence          24
-   scan wire, each variant      20        signoff timing               76
-   ============================ ========= ============================ =========
+   ========= ================================================= ===================================
+   Commit    Change                                            Outcome
+   ========= ================================================= ===================================
+   346a683   first tool variant in CI                          shift hold misses at 30 endpoints
+   cf734a1   stock repair times shift paths, hold pass fixes   shift clean, functional setup
+             other endpoints, supplies and scan-in buffers     misses at SS
+   ========= ================================================= ===================================
+
+The second run was made with ``make signoff-packet_buffer_small-tool`` and then
+``pytest tests/block`` at five threads on the shared machine. Its first signoff found
+two faults of the stitcher that CI had not judged, because the block test ran
+signoff's timing checks only. The 300 cells that the tool added after the tree had
+their VDD and VSS pins on no net (grid), and scan_in[3] met a flop's scan input with
+no buffer (electrical). Both were fixed in the stitcher (design review, findings 19 and
+20), and the block test now runs those two checks. The figures below are from the run
+after the fixes.
 
 2 Figures
 =========
 
-The bar figures of the tool variant are given in Table 2, against base where the bar
-compares the two.
+The bar figures of the tool variant are given in Table 2, against base.
 
-.. table:: Table 2. Bars on the reduced block
+.. table:: Table 2. Bars on the reduced block, commit cf734a1
 
    ================================ ======================= ======================
    Figure                           Tool                    Base
@@ -40,17 +42,29 @@ compares the two.
    chains, flops                    222 to 223              22 to 614
    chains against the SCANDEF       match                   match
    shift simulation                 every chain passes      chain 3 fails
-   routed scan path, um             2,473.1                 2,642.1
-   routed scan nets, um             4,478.5                 4,713.1
-   shift setup worst, ns (SS)       +0.850                  +0.838
-   shift hold worst, ns (SS/TT/FF)  -0.069/-0.059/-0.056    +0.016/+0.008/+0.002
-   functional setup worst, ns (SS)  -0.023                  +0.049
-   functional hold worst, ns (FF)   +0.010                  +0.011
+   capture equivalence              proved                  not run
+   routed scan path, um             2,488.5 (0.942)         2,642.1
+   routed scan nets, um             4,499.0 (0.955)         4,713.1
+   shift setup worst, ns (SS)       +0.854                  +0.838
+   shift hold worst, ns (SS/TT/FF)  +0.020/+0.013/+0.005    +0.016/+0.008/+0.002
+   functional setup, ns (SS/TT/FF)  -0.130/+0.110/+0.141    +0.049/+0.106/+0.137
+   functional hold, ns (SS/TT/FF)   +0.024/+0.0195/+0.0098  +0.024/+0.0198/+0.0115
+   cell area, um2                   993.6                   996.3
+   DRC, LVS, grid, electrical       pass                    pass
    ================================ ======================= ======================
 
-The shift hold misses are 30 endpoints that are not scan inputs: synchronizer first
-stages and SRAM write data from the ingress FIFO, which capture while the chains
-shift. The tool variant's repair SDC keeps the stock repair off every path between
-shift clocks, so nothing repairs them. No scan input misses. The functional setup
-loss at SS has not been traced to its cause, and without a rerun of base there is no
-noise band to judge it in.
+The stitcher added 4 lockup latches, 4 scan-in port buffers and 3 delay cells at
+plan, 287 delay cells after the tree and 10 delay and 2 hold cells in the hold pass.
+
+Bars 1, 2 and 3 are met on the reduced block. Bar 4 is not. The full block's rerun
+gave base's figures to the last digit, so the noise band is zero and three functional
+figures count as worse. Functional hold is 0.3 to 1.7 ps below base's, still positive.
+Functional setup at SS misses by 0.130 ns at four endpoints, from the core-clock
+registers into the pacers' credit registers on the divided clock. The stitcher's own
+timing saw +0.042 ns there after the tree and -0.132 ns at the start of the hold pass,
+so the loss comes from the flow's global-route repair. Its log shows the setup repair
+reaching +0.5 ps and the hold repair that follows then putting 23 hold buffers on
+those paths, whose hold misses in its multi-corner session are inflated by the divided
+clock's latency (the slow corner's latency up to the divider is taken at the fast one
+too). Base's repair put 5 buffers there and kept +0.049 ns. The block test keeps the
+three comparisons as strict expected failures.
