@@ -56,3 +56,26 @@ packet_buffer_TOOL_ARGS       := --scandef $(packet_buffer_TOOL)/packet_buffer.s
 
 $(eval $(call tool_measure,packet_buffer_small))
 $(eval $(call tool_measure,packet_buffer))
+
+# ------------------------------------------------------------------
+# Run records of the tool variant
+# ------------------------------------------------------------------
+# Signoff's figures with TNS and counts, bar 4 against base within the
+# rerun's band, and the guard band measured from the hold pass.
+.PHONY: record-packet_buffer-tool
+record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun
+	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-tool --output runs/packet_buffer-tool.figures.json
+	$(PYTHON) measure/nothing_worse.py runs/packet_buffer-base.figures.json runs/packet_buffer-rerun.figures.json \
+	  runs/packet_buffer-tool.figures.json --json runs/packet_buffer-tool.nothing_worse.json; \
+	status=$$?; \
+	$(PYTHON) flow/guard_band.py --sessions build/flow/packet_buffer/scanstitch/grt/sessions \
+	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner slow=SS \
+	  --guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["hold_guard_ns"])') \
+	  --json runs/packet_buffer-tool.guard_band.json || status=1; \
+	exit $$status
+
+# Every result of the project from committed files: both blocks' base, the
+# full block's rerun and tool variant, their signoff, measurements and
+# records.
+.PHONY: results
+results: flow-all record-packet_buffer-tool measure-packet_buffer-base measure-packet_buffer-tool
