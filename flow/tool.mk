@@ -60,11 +60,14 @@ $(eval $(call tool_measure,packet_buffer))
 # ------------------------------------------------------------------
 # Run records of the tool variant
 # ------------------------------------------------------------------
-# Signoff's figures with TNS and counts, bar 4 against base within the
-# rerun's band, and the guard band measured from the hold pass.
+# Signoff's figures with TNS and counts, the chains drawn on the branch
+# point, bar 4 against base within the rerun's band, and the guard band
+# measured from the hold pass.
 .PHONY: record-packet_buffer-tool
 record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun
 	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-tool --output runs/packet_buffer-tool.figures.json
+	$(PYTHON) flow/placement_png.py build/flow/packet_buffer/place_figures.json runs/packet_buffer_tool_place.png \
+	  --scandef $(packet_buffer_TOOL)/packet_buffer.scandef
 	$(PYTHON) measure/nothing_worse.py runs/packet_buffer-base.figures.json runs/packet_buffer-rerun.figures.json \
 	  runs/packet_buffer-tool.figures.json --json runs/packet_buffer-tool.nothing_worse.json; \
 	status=$$?; \
