@@ -23,6 +23,28 @@ foreach path [field liberty] {
 if {[field rc] ne ""} {
   source [field rc]
 }
+# Routed and extracted parasitics go in ahead of the SDC, as signoff reads
+# them, so that port budgets placed at the clocks' mean arrival measure it
+# with wire delay. Placement estimates follow the SDC, because they give
+# clock nets their own wire RC and need the clocks for that.
+switch -- [field parasitics] {
+  placement {}
+  global_routing {
+    if {![grt::have_routes]} {
+      puts stderr "scanstitch: error: the database holds no global routes"
+      exit 3
+    }
+    estimate_parasitics -global_routing
+  }
+  spef {
+    read_spef [field spef]
+  }
+  default {
+    puts stderr "scanstitch: error: unknown parasitics source [field parasitics]"
+    exit 3
+  }
+}
+
 # SDC that places port budgets against the clocks' mean arrival at the
 # registers reads this flag, and without it takes the ideal clock edge,
 # which shows every port path off by the tree's insertion delay.
@@ -138,24 +160,8 @@ if {[field clocks] eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-switch -- [field parasitics] {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    if {![grt::have_routes]} {
-      puts stderr "scanstitch: error: the database holds no global routes"
-      exit 3
-    }
-    estimate_parasitics -global_routing
-  }
-  spef {
-    read_spef [field spef]
-  }
-  default {
-    puts stderr "scanstitch: error: unknown parasitics source [field parasitics]"
-    exit 3
-  }
+if {[field parasitics] eq "placement"} {
+  estimate_parasitics -placement
 }
 
 set derate [field derate 0]
