@@ -8,7 +8,7 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16, 19 and 20 were found by tests and runs, and findings 17 and 18 by
+review. Findings 14 to 16 and 19 to 21 were found by tests and runs, and findings 17 and 18 by
 a review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
 where none exists yet. Table 1 lists the findings.
 
@@ -45,12 +45,12 @@ where none exists yet. Table 1 lists the findings.
      - The lockup check compared clock nets that the tree builder splits, and reordering could put another flop in front of the latch.
      - moderate
      - The launcher is the fixed last flop of its section, and the check compares tree root and clock sense.
-     - Lockup structural check of the routed reduced block. Open at full size.
+     - Lockup structural check of the routed reduced block and of the full block's tool variant (run record of the tool variant, section 4).
    * - 6
      - After the last recheck the flow's global-route repair still resized launchers and rebuffered scan outputs, so a hop made faster there failed shift hold with no repair left.
      - serious
      - ``recheck --hold-only`` after that repair, delay cells only, as the last netlist edit.
-     - Open: a full-size run record with the hold slack at each tool stage and after extraction.
+     - Run record of the tool variant, sections 3 to 5: the scan inputs' hold slack at each stage and after extraction on runs 5 and 8. Run 8 still missed at two scan-in links, through the session fault of finding 21.
    * - 7
      - A netlist drop that adds a port broke balance and wire: keeping the replayed chains and spreading about 600 new flops over 16 chains added 16 crossings and 13 to 20% wire.
      - serious
@@ -65,12 +65,12 @@ where none exists yet. Table 1 lists the findings.
      - The scan wire measure broke at inserted cells. A hold buffer moves the scan load off the flop's output net, and a link through a delay cell beside the capture flop read 0.5 um for a 20 um route.
      - serious
      - Per-link routed path length from the scan output through every added cell to the next scan input.
-     - Scan wire test ``test_known_lengths`` on a hand-made routed case. Bar 3 on the reduced block. Open at full size.
+     - Scan wire test ``test_known_lengths`` on a hand-made routed case. Bar 3 on the reduced block and on the full block (run record of the tool variant, section 4).
    * - 10
      - The full run did not fit 1.5 hours: about 45,000 cells take about 65 minutes to GDS on 8 cores, so three variants side by side need 2 to 2.5 hours and about 43 GB.
      - moderate
      - Budget 2.5 hours, base and tool side by side, the rerun's routing after them.
-     - Open: run records with wall time and peak memory.
+     - Run records of base and of the tool variant, with wall time and peak memory of each stage. Base and the tool variant ran side by side only in part, and the rerun's routing took 1 h 45 min at four threads.
    * - 11
      - Sections of one chain shared a PARTITION. DEF treats entries of one partition as swappable, so another tool could swap a port-clock flop with a core-clock flop across a lockup and put an unlatched crossing inside a section.
      - serious
@@ -80,12 +80,12 @@ where none exists yet. Table 1 lists the findings.
      - Bar 3 judged only path length. A link whose next scan input lies on the far side of the driver from its functional load passes the path ratio (50 against 51 um) while the net doubles (100 against 51 um).
      - serious
      - The total routed length of the nets on the scan paths is a pass/fail figure at 1.05 times the stock stitch, beside the path length.
-     - Scan wire test ``test_base_limit``. Net length bar on the reduced block (``test_scan_net_length``). Open at full size.
+     - Scan wire test ``test_base_limit``. Net length bar on the reduced block (``test_scan_net_length``) and on the full block (0.883 of base, run 8).
    * - 13
      - Shift-hold fixes after the tree were kept on hold and wire alone. A delay cell 20 um from a launcher with 2 ps of functional setup slack loads its output and turns that slack negative, with no repair after it.
      - serious
      - Both rechecks time the functional mode at every corner and undo any move or cell that creates or worsens a functional setup violation. A reordered section keeps its old order, and a link is isolated at its driver or, failing that, loses every cell added for it and is listed as open.
-     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated`` and ``test_no_fix_serves_withdraws_cells_and_opens_input``. Open: the functional slack before and after each recheck in the full-size run record.
+     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated`` and ``test_no_fix_serves_withdraws_cells_and_opens_input``. The functional slack before and after each recheck of run 8 (run record of the tool variant, Table 6).
    * - 14
      - A link that no fix served kept its cells. Delay cells turn a driver's slack from +4 to -16 ps, the isolation buffer added next leaves it at -10 ps, and the withdrawal removed only the last round's cells, which were none, so the input was listed open with both cells still on it.
      - serious
@@ -121,3 +121,8 @@ where none exists yet. Table 1 lists the findings.
      - moderate
      - Plan puts a buffer beside every scan-in port that has none.
      - Signoff's electrical check of the reduced block in CI (``test_ports_buffered``).
+   * - 21
+     - The hold pass read the SDC before its global-route parasitics. Port budgets placed at the clocks' mean arrival then chose their reference register with no wire delay, and the pass saw configuration-input paths and scan-in links above the guard band that signoff found missing by up to 10 ps (run 8, 28 endpoints over three corners).
+     - serious
+     - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
+     - The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with extracted parasitics.

@@ -46,107 +46,148 @@ Full-size runs are outside CI:
 | `make flow-full` | base and rerun variants, each with signoff |
 | `make flow-packet_buffer-tool` | the tool variant from the branch point |
 | `make signoff-packet_buffer-tool` | signoff of the tool variant |
+| `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
+| `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
+| `make results` | every result above, from committed files |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
 its inputs changes, so one command rebuilds every result from committed files.
 
 ## 3 Status
 
-Figures come from the runs recorded in runs/ (runs/baseline.rst for the stock flow,
-runs/packet_buffer-tool.rst and runs/packet_buffer_small-tool.rst for the stitcher),
-made with the flow and stitcher of commit 346a683. The first release is judged on the
-full packet buffer. Its state is given below.
+The full-block figures below come from run 8 of the tool variant
+(runs/packet_buffer-tool.rst, section 4), made from a clean checkout of commit 434be03,
+against base and its rerun (runs/baseline.rst). The reduced-block figures come from the
+run of commit cf734a1 (runs/packet_buffer_small-tool.rst), and a CI run from a clean
+checkout of commit c2ad7f5 gave the same results. The stitcher then changed once, in
+commit 01476a5, which loads routed parasitics before the SDC in its timing sessions.
+That change was tried on run 8's global-route database but has not been through a
+full routed run. The first release is judged on the full packet buffer. Its state is
+given below.
 
 | Item | State |
 |---|---|
-| Specification and review table | written (doc/specification.rst, doc/design_review.rst); three review findings still open |
+| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18 and 21 still open in part |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
-| Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base routed and signed off (runs/baseline.rst): functional setup +16 ps and hold +4 ps worst, shift hold -24 ps at FF on 16 input paths, no DRC; rerun not finished, so no noise band yet |
-| Bar measurement scripts | written and unit-tested (measure/); run on both bases |
-| Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on the reduced block in CI |
-| Bar 1, full block | 16 chains of 452 or 453 match the SCANDEF, pass the lockup check, and capture logic is proved equal to the unstitched netlist (runs/packet_buffer-tool.rst, section 3); the shift simulation had not finished at this commit |
-| Bar 2, full block | not met: shift setup +0.771 ns worst; shift hold misses at 28 (SS), 32 (TT) and 142 (FF) endpoints, worst -0.085 ns at SS on a synchronizer's first stage; whether any scan input is among them was not read out |
-| Bar 3, full block | met: routed scan path 17,485 um against base 20,749 (0.843), scan nets 31,553 um against 35,124 (0.898) |
-| Bar 4, full block | area met (OpenROAD design area 11,191 um2 against 11,304); functional setup +7 ps at SS against base +16, hold +7 ps at FF against +4; DRC not run on the tool variant; no noise band, so not judged |
-| Tool run time, full block | plan 132 s, recheck 331 s, hold pass 112 s (under 10 minutes, against the 15-minute aim) |
+| Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base and rerun routed and signed off; the rerun is identical to base, so the noise band is zero |
+| Bar measurement scripts | written and unit-tested (measure/), bar 4 included; run on both bases and both tool variants |
+| Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on both blocks |
+| Bar 1, full block | met: 16 chains of 452 or 453 match the SCANDEF, every chain shifts in simulation, lockup check passes, capture logic proved equal to the unstitched netlist |
+| Bar 2, full block | not met: shift setup +0.774 ns; shift hold misses by up to 10 ps at 3 (SS), 5 (TT) and 20 (FF) endpoints, all on paths from ports (base misses at 0, 7 and 16); the fix is in commit 01476a5, not yet routed |
+| Bar 3, full block | met: routed scan path 17,044 um against 20,749 (0.822), scan nets 31,023 um against 35,124 (0.883) |
+| Bar 4, full block | not met at a zero noise band: functional setup at SS +8.3 ps against +16.3 ps, two other figures 0.1 and 0.2 ps worse; DRC 0, no functional violation, cell area 0.989 of base |
+| Tool run time, full block | plan 118 s, recheck 252 s, hold pass 224 s (under 10 minutes, against the 15-minute aim) |
 | Planted faults in CI | six rows, all caught |
 
-On the reduced block (4 chains, 890 scan flops), a CI run from a clean checkout
-(runs/packet_buffer_small-tool.rst) gave the figures below for the tool variant
+On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
 scripts and signoff.
 
 | Bar | Reduced block | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal | met |
-| 2 shift timing | setup +0.850 ns worst (SS); hold -0.069 ns (SS), -0.059 (TT), -0.056 (FF) at 30 endpoints that are not scan inputs | not met |
-| 3 scan wire | path 2,473 um against 2,642 (0.936); nets 4,479 um against 4,713 (0.950) | met |
-| 4 nothing worse | functional setup -0.023 ns at SS against base +0.049; no noise band measured | not judged |
-
-The stitcher's own figures on the full block (16 chains of 452 or 453 flops, four
-lockup latches, zero shift violations at placement) are in runs/packet_buffer-tool.rst.
-Of the four bars on the full block, bar 3 is met; the others are only partly measured,
-so none of them is claimed.
+| 2 shift timing | setup +0.854 ns; hold +0.020 (SS), +0.013 (TT), +0.005 ns (FF) | met |
+| 3 scan wire | path 2,489 um against 2,642 (0.942); nets 4,499 um against 4,713 (0.955) | met |
+| 4 nothing worse | functional setup -0.130 ns at SS against base +0.049; hold 0.3 to 1.7 ps below base at TT and FF; DRC, LVS, grid and electrical pass; area 0.997 of base | not met |
 
 ## 4 Known issues
 
 Each entry says what was seen and why it stands.
 
-1. **Full-size bars partly measured.** The tool variant of the full packet buffer
-   reached its final database in its fifth run (runs/packet_buffer-tool.rst). Chains,
-   lockups, capture equivalence, scan wire and signoff timing were measured on it; the
-   shift simulation and signoff's layout and deck checks had not finished or were not
-   run at this commit. Its shift hold misses as on the reduced block (item 15), at up to
-   142 endpoints at the fast corner.
-2. **No noise band.** The rerun of the stock flow was stopped twice while the branch
-   point was rebuilt, so bar 4 has no band to be judged in.
-3. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
+1. **Bar 2 missed on the full block at port paths.** Run 8 misses shift hold by up to
+   10 ps at 3, 5 and 20 endpoints (SS, TT, FF), every one from a port: configuration
+   inputs into the rate and quantum registers and two scan-in links. The stitcher's
+   sessions read the SDC before the global-route parasitics, so the port budgets'
+   reference register was chosen without wire delay and the hold pass saw those paths
+   above the guard band. Commit 01476a5 fixes the order; on run 8's global-route
+   database the hold pass then adds 78 hold cells and leaves nothing open. No routed
+   run has confirmed it yet.
+2. **Bar 4 missed on the full block.** At a zero noise band, functional setup at SS is
+   +8.3 ps against base's +16.3 ps, on the output path from the port 0 egress stage's
+   out_valid flop, whose scan load cost it about 16 ps at plan. The stitcher isolates a
+   scan branch only when the cost leaves the endpoint below ``margin_ns``, which the DFT
+   spec leaves at zero. A non-zero margin is the next step, but it is a DFT spec edit,
+   and the stage driver hashes the whole DFT spec into base's stitch stage, so it would
+   also rebuild base. Functional hold at SS and setup at TT are 0.1 and 0.2 ps worse.
+3. **Scan enable and clock slew worse than base.** Signoff's electrical checks fail on
+   both variants. The tool variant's scan enable tree reaches 0.78 ns at 142 pins
+   (base 0.50 ns at 69), and its core tree 87 ps at 8 clock pins at TT (base 74 ps at 5).
+   The cause has not been traced.
+4. **Guard band not settled.** Run 5 calibrated it at 10 ps, so it stays at 15 ps. On
+   run 8 the largest governed drop is 21.5 ps, on scan-in links misjudged through the
+   fault of item 1, and 9.4 ps without them (runs/packet_buffer-tool.rst, section 5).
+5. **Bar 4 missed on the reduced block.** Functional setup at SS is -0.130 ns at four
+   endpoints against base's +0.049, and functional hold is 0.3 to 1.7 ps below base's
+   at TT and FF (still positive). The setup loss comes from the flow's global-route
+   repair, not from the stitcher: its hold repair puts 23 buffers on the core-clock to
+   divided-clock paths into the pacers' credit registers, whose hold misses its
+   multi-corner session inflates with the divided clock's latency. Base's repair put 5
+   there. The three comparisons stay in the block test as strict expected failures
+   (runs/packet_buffer_small-tool.rst). The flow's own fix would change base too, so it
+   waits for a rebuild of both variants.
+6. **Zero noise band.** The rerun of the full block gave base's layout byte for byte
+   (runs/baseline.rst, section 8), so bar 4 allows no loss at all, and a few tenths of
+   a picosecond of hold slack count as worse.
+7. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
    port 1 flops behind the clock inverter as rising and interleaves them with rising
    flops, so base chain 11 (full) and chain 3 (reduced) do not shift. Base still serves
    as the wire reference, since that is what the stock flow gives.
-4. **Base misses shift hold at the typical and fast corners** on 16 input-to-D paths
-   (cfg_data into the rate registers, -24 ps worst), which the stock repair never sees.
-   Two attempts to bring them into repair were reverted (runs/baseline.rst, section 5).
-5. **Recheck adds many delay cells.** On the full block after the tree, 2,656 of 7,247
-   scan inputs lie below the 15 ps guard band but only 227 below zero, and recheck adds
-   2,738 delay cells (160 um2, about 1.5% of the block's cell area). Reordering clears
-   few of them, because its hold model is coarse. The guard band has not been
-   calibrated from a routed run yet (specification, section 8.2).
-6. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
-   8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
-   more than 3%. No real netlist drop has been run.
-7. **Asynchronous set and reset pins** are excluded whenever they sit on a net, since
-   the Python side does not see case analysis. This will exclude too much on a kit whose
-   scan flops have asynchronous resets.
-8. **Ordering uses flop centres**, not the scan pin positions, and sections over 1,000
-   flops are ordered in clusters of 800 with no pass across cluster boundaries.
-9. **Packet buffer RTL.** The gate-level bench fails from an all-ones start on both the
-   synthesized and the final netlist, so some state is not reset. One crossing (each
-   port's core-active flag) is decoded from two register bits ahead of its synchronizer.
-   The design files still give 1 ns targets against the frozen 1.5 ns and 1.25 ns
-   periods. Each is listed in signoff/pending. The core moves at most one word every four
-   core cycles per port, below the port rate. The 4-cycle reset delay that keeps ports
-   from accepting during a core reset holds only for port periods up to 5/3 of the core
-   period.
-10. **Packet buffer size.** 35,700 cells by Yosys and 47,600 after placement, against the
+8. **Base misses shift hold at the typical and fast corners** on 16 configuration
+   input paths (-24 ps worst), which the stock repair never sees, because the flow SDC
+   times those inputs against core_clk only. Two attempts to bring them into repair
+   were reverted (runs/baseline.rst, section 5). The tool variant's hold pass fixes such
+   endpoints itself.
+9. **Recheck adds many delay cells.** In run 8, 2,648 of the 7,247 scan inputs of the
+   full block lay below the 15 ps guard band after the tree and 217 below zero, and
+   recheck added 2,659 delay cells. Reordering cleared 13 of them, because its hold
+   model is coarse. The cell area still ended 1.1% below base's.
+10. **Endpoint fixes judged at zero margin.** The hold pass's cells ahead of non-scan
+    endpoints are kept when they leave that pin's functional setup at or above zero on
+    global-route parasitics, with detailed routing and extraction still to come. An
+    endpoint that a further cell would push below zero is left short of the guard band
+    and listed as open (design review, finding 18). Other loads of the endpoint's driver
+    are not judged.
+11. **Endpoint fixes name flow-made nets.** The hold pass's commands at non-scan
+    endpoints expect the nets that the flow's repair named on that run, so replaying the
+    third change list on another run's database fails at them in strict mode.
+12. **Placement-estimated sessions read the SDC before parasitics.** Port budgets at
+    the clocks' mean arrival choose their reference register when the SDC is read. The
+    hold pass and verify load their routed parasitics first, but plan and recheck
+    estimate theirs after the SDC, since the estimate needs the clocks for the clock
+    nets' wire RC, so their port paths can be off by a few picoseconds (item 1).
+13. **The stock repair's setup guard is weak.** With the shift mode in the tool
+    variant's repair constraints, as in base's, its hold fixes on shift paths can spend
+    functional setup down to zero, and further while setup is already failing. Item 5 is
+    a case of it.
+14. **Isolation is never withdrawn alone, and no other site is tried.** An isolation
+    buffer, once placed, stays unless the whole link is withdrawn, and a delay cell is
+    always placed beside the capturing flop.
+15. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
+    8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
+    more than 3%. No real netlist drop has been run.
+16. **Asynchronous set and reset pins** are excluded whenever they sit on a net, since
+    the Python side does not see case analysis. This will exclude too much on a kit whose
+    scan flops have asynchronous resets.
+17. **Ordering uses flop centres**, not the scan pin positions, and sections over 1,000
+    flops are ordered in clusters of 800 with no pass across cluster boundaries.
+18. **Packet buffer RTL.** The gate-level bench fails from an all-ones start on both the
+    synthesized and the final netlist, so some state is not reset. One crossing (each
+    port's core-active flag) is decoded from two register bits ahead of its synchronizer.
+    The design files still give 1 ns targets against the frozen 1.5 ns and 1.25 ns
+    periods, and the bench runs every clock at 1 ns. Each is listed in signoff/pending.
+    The core moves at most one word every four core cycles per port, below the port
+    rate. The 4-cycle reset delay that keeps ports from accepting during a core reset
+    holds only for port periods up to 5/3 of the core period.
+19. **Packet buffer size.** 35,700 cells by Yosys and 47,600 after placement, against the
     estimate of about 45,000; nothing was padded or cut.
-11. **Shift simulation is zero-delay**, so it cannot show a wrong latch phase or a hold
+20. **Shift simulation is zero-delay**, so it cannot show a wrong latch phase or a hold
     race; those rest on the lockup check and signoff timing.
-12. **Capture equivalence needs matching instance names** between the two netlists; a
+21. **Capture equivalence needs matching instance names** between the two netlists; a
     renamed or cloned register fails the proof rather than passing silently.
-13. **signoff's own equiv check was not tried** against the stitched netlist; the
+22. **signoff's own equiv check was not tried** against the stitched netlist; the
     project's capture_equiv script (yosys and abc) stands in.
-14. **Header parser** (second release) is not started. The change-list runtime's lockup
+23. **Header parser** (second release) is not started. The change-list runtime's lockup
     insertion assumes a latch with one clock and one data pin, which IHP's latch with a
     reset pin does not have.
-15. **Shift hold on the reduced block (bar 2) misses** at 30 endpoints that are not scan
-    inputs: synchronizer first stages and SRAM write data, worst -0.069 ns. The tool
-    variant's repair SDC keeps the stock repair off every path between shift clocks, so
-    nobody repairs them. A version that excluded only the scan flops' data pins passed
-    all ten block tests on the reduced block, but its 7,243-pin exception stalled
-    post-tree repair on the full block for over half an hour (runs/packet_buffer-tool.rst).
-    The test stays in as a strict expected failure.
-16. **CI takes about 45 minutes**, against the 20-minute aim. Detailed routing of the
-    reduced block is about 10 minutes a variant at 72% utilization.
-17. **Unit tests of the stitcher's timing modules** (fixes, recheck) are few: the
-    functional rule of a recheck edit (review finding 13) has no test yet.
+24. **CI takes about 25 to 45 minutes**, against the 20-minute aim, most of it the
+    reduced block's detailed routing, about 10 minutes a variant at 72% utilization.
