@@ -125,4 +125,4 @@ where none exists yet. Table 1 lists the findings.
      - The hold pass read the SDC before its global-route parasitics. Port budgets placed at the clocks' mean arrival then chose their reference register with no wire delay, and the pass saw configuration-input paths and scan-in links above the guard band that signoff found missing by up to 10 ps (run 8, 28 endpoints over three corners).
      - serious
      - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
-     - The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with extracted parasitics.
+     - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with global-route parasitics, which the tiny block lacks.
