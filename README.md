@@ -106,9 +106,12 @@ Each entry says what was seen and why it stands.
    +8.3 ps against base's +16.3 ps, on the output path from the port 0 egress stage's
    out_valid flop, whose scan load cost it about 16 ps at plan. The stitcher isolates a
    scan branch only when the cost leaves the endpoint below ``margin_ns``, which the DFT
-   spec leaves at zero. A non-zero margin is the next step, but it is a DFT spec edit,
-   and the stage driver hashes the whole DFT spec into base's stitch stage, so it would
-   also rebuild base. Functional hold at SS and setup at TT are 0.1 and 0.2 ps worse.
+   spec leaves at zero. Plan run again with a margin of 0.1 ns isolated four more
+   branches (both ports' out_valid flops and two egress words) and lifted the
+   plan-time functional WNS at the slow corner from +30 to +40 ps, against +46 ps
+   unstitched; that has not been routed. Setting it is a DFT spec edit, and the stage
+   driver hashes the whole DFT spec into base's stitch stage, so it would also rebuild
+   base. Functional hold at SS and setup at TT are 0.1 and 0.2 ps worse.
 3. **Scan enable and clock slew worse than base.** Signoff's electrical checks fail on
    both variants. The tool variant's scan enable tree reaches 0.78 ns at 142 pins
    (base 0.50 ns at 69), and its core tree 87 ps at 8 clock pins at TT (base 74 ps at 5).
