@@ -198,8 +198,8 @@ def test_ports_buffered(signoff_layout):
 # the functional figures is zero.
 GRT_HOLD_REPAIR = ("the tool variant's global-route repair, which now sees the shift mode as base's does, puts hold "
                    "buffers on the core-clock to divided-clock paths into the pacers' credit registers, and the "
-                   "slow corner's setup there falls to -0.130 ns against base's +0.049 (4 endpoints)")
-SMALL_HOLD_LOSS = ("functional hold slack ends 0.3 to 1.7 ps below base's, still positive; the rerun of the full "
+                   "slow corner's setup there falls to about -0.13 ns against base's +0.049")
+SMALL_HOLD_LOSS = ("functional hold slack ends about 1 ps below base's, still positive; the rerun of the full "
                    "block gave a zero noise band, so any loss counts")
 
 

@@ -57,12 +57,11 @@ its inputs changes, so one command rebuilds every result from committed files.
 
 The full-block figures below come from run 8 of the tool variant
 (runs/packet_buffer-tool.rst, section 4), made from a clean checkout of commit 434be03,
-against base and its rerun (runs/baseline.rst). The reduced-block figures come from the
-run of commit cf734a1 (runs/packet_buffer_small-tool.rst), and a CI run from a clean
-checkout of commit c2ad7f5 gave the same results. The stitcher then changed once, in
+against base and its rerun (runs/baseline.rst). The stitcher then changed once, in
 commit 01476a5, which loads routed parasitics before the SDC in its timing sessions.
 That change was tried on run 8's global-route database but has not been through a
-full routed run. The first release is judged on the full packet buffer. Its state is
+full routed run. The reduced-block figures come from a CI run on a clean checkout of
+commit 01476a5 (runs/packet_buffer_small-tool.rst); the stitcher has not changed since. The first release is judged on the full packet buffer. Its state is
 given below.
 
 | Item | State |
@@ -86,9 +85,9 @@ scripts and signoff.
 | Bar | Reduced block | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal | met |
-| 2 shift timing | setup +0.854 ns; hold +0.020 (SS), +0.013 (TT), +0.005 ns (FF) | met |
-| 3 scan wire | path 2,489 um against 2,642 (0.942); nets 4,499 um against 4,713 (0.955) | met |
-| 4 nothing worse | functional setup -0.130 ns at SS against base +0.049; hold 0.3 to 1.7 ps below base at TT and FF; DRC, LVS, grid and electrical pass; area 0.997 of base | not met |
+| 2 shift timing | setup +0.852 ns; hold +0.031 (SS), +0.019 (TT), +0.010 ns (FF) | met |
+| 3 scan wire | path 2,498 um against 2,642 (0.946); nets 4,506 um against 4,713 (0.956) | met |
+| 4 nothing worse | functional setup -0.135 ns at SS against base +0.049; hold about 1 ps below base at TT and FF; grid and electrical pass (DRC, LVS and area 0.997 of base in the run of cf734a1) | not met |
 
 ## 4 Known issues
 
@@ -119,9 +118,9 @@ Each entry says what was seen and why it stands.
 4. **Guard band not settled.** Run 5 calibrated it at 10 ps, so it stays at 15 ps. On
    run 8 the largest governed drop is 21.5 ps, on scan-in links misjudged through the
    fault of item 1, and 9.4 ps without them (runs/packet_buffer-tool.rst, section 5).
-5. **Bar 4 missed on the reduced block.** Functional setup at SS is -0.130 ns at four
-   endpoints against base's +0.049, and functional hold is 0.3 to 1.7 ps below base's
-   at TT and FF (still positive). The setup loss comes from the flow's global-route
+5. **Bar 4 missed on the reduced block.** Functional setup at SS is -0.135 ns at four
+   endpoints against base's +0.049, and functional hold is about 1 ps below base's at
+   TT and FF (still positive). The setup loss comes from the flow's global-route
    repair, not from the stitcher: its hold repair puts 23 buffers on the core-clock to
    divided-clock paths into the pacers' credit registers, whose hold misses its
    multi-corner session inflates with the divided clock's latency. Base's repair put 5
