@@ -45,6 +45,7 @@ def parser():
     common(again)
     again.add_argument("--scandef", required=True, type=Path, help="the SCANDEF of the previous stage")
     again.add_argument("--hold-only", action="store_true", help="delay cells only, on global-route parasitics")
+    again.add_argument("--no-reorder", action="store_true", help="keep the SCANDEF's order and fix hold by cells alone")
 
     verify = commands.add_parser("verify", help="report a routed and extracted block")
     common(verify)
@@ -281,21 +282,19 @@ def command_plan(args):
 def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasitics, results, guard):
     """Reorder floating sections; a section whose new order costs functional setup keeps its old one.
 
-    Returns (plan, links, change-list text, moves, sections kept, results, database).
+    Returns (plan, links, change-list text, moves, sections kept, results,
+    database, check of the predicted slacks against the timer's).
     """
-    fast = (spec.corner("fast") or spec.corners[0])["name"]
-    worst_hold = {pin: timing.worst([hold for _, hold in corners.values()])
-                  for pin, corners in timing.scan_slacks(results["shift"]).items()}
-    latency = timing.latencies(results["shift"], fast)
     reference = timing.output_slacks(results["functional"])
     skip = set()
     offended = []
     for attempt in range(2):
         plan, links = recheck.trace(snapshot, entries, spec)
         with run.step("reorder"):
-            edits, new_links, moved = recheck.reorder(plan, links, snapshot, worst_hold, latency, guard, skip)
+            model = recheck.HoldModel(results["shift"], links)
+            edits, new_links, moved, predicted = recheck.reorder(plan, links, snapshot, model, guard, skip)
         if not edits:
-            return plan, links, "", [], offended, results, None
+            return plan, links, "", [], offended, results, None, None
         text = changelist.write(spec.design, stage, edits)
         path = run.work / f"reorder{attempt}.tcl"
         path.write_text(text)
@@ -306,11 +305,12 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
             after = timing_round(run, spec, reordered, pins, "propagated", parasitics, f"reorder{attempt}")
         offenders = fixes.functional_offenders(reference, timing.output_slacks(after["functional"]), new_links)
         if not offenders:
-            return plan, new_links, text, moved, offended, after, reordered
+            return (plan, new_links, text, moved, offended, after, reordered,
+                    recheck.prediction_check(predicted, after["shift"], guard))
         skip |= {link["section"] for link in new_links if fixes.receiver_key(link) in offenders}
         offended = sorted(skip)
     plan, links = recheck.trace(snapshot, entries, spec)
-    return plan, links, "", [], offended, results, None
+    return plan, links, "", [], offended, results, None, None
 
 
 def command_recheck(args):
@@ -339,8 +339,14 @@ def command_recheck(args):
     if args.hold_only:
         pins["hold_limit_ns"] = guard
 
+    reordering = not args.hold_only and not args.no_reorder
+    figures = {}
+    if reordering:
+        figures = {"link_figures": 1,
+                   "link_outputs": [[element["name"], element["scan_out"], element["clock"], element["liberty_edge"]]
+                                    for element in elements]}
     with run.step("timing"):
-        results = timing_round(run, spec, database, pins, "propagated", parasitics, "input")
+        results = timing_round(run, spec, database, {**pins, **figures}, "propagated", parasitics, "input")
     missing = timing.unchecked(results["shift"], elements)
     if missing:
         data["unchecked"] = missing
@@ -352,15 +358,17 @@ def command_recheck(args):
     reordered = None
     shift, functional = results["shift"], results["functional"]
     nets = fixes.link_nets(links, snapshot)
-    if not args.hold_only:
+    if reordering:
         outcome = reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasitics, results, guard)
-        plan, links, base_text, moved, offended, after, reordered = outcome
+        plan, links, base_text, moved, offended, after, reordered, check = outcome
         if base_text:
             shift, functional = after["shift"], after["functional"]
             nets = recheck.reordered_nets(links, snapshot, fixes.link_nets(links, snapshot))
         data["reordered"] = moved + [{"section": section, "moves": 0,
                                       "note": "kept its order, since the new one cost functional setup"}
                                      for section in offended]
+        if check:
+            data["reorder_check"] = check
 
     # Other shift-mode hold endpoints below the guard band get delay cells
     # ahead of their pins. They are timed again with their own slacks in

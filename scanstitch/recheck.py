@@ -2,12 +2,13 @@
 # recheck.py  SCANDEF trace, reordering and post-tree hold fixes
 # ------------------------------------------------------------------
 
-import statistics
+import numpy as np
 
 from . import classify
 from .distance import Grid
-from .errors import InputError
+from .errors import InputError, ToolError
 from .fixes import driver_net, receiver_key
+from .timing import scan_slacks
 
 # A reorder may lengthen a section's scan wire by this share or by this
 # many of its median links, whichever is more. The share keeps the scan
@@ -229,36 +230,297 @@ def trace(snapshot, entries, spec):
 
 
 # ------------------------------------------------------------------
+# Hold model
+# ------------------------------------------------------------------
+
+def _fit(samples, degree):
+    """Least-squares polynomial coefficients, lowest order first."""
+    lengths = np.array([length for length, _ in samples], dtype=float)
+    values = np.array([value for _, value in samples], dtype=float)
+    if len(samples) <= degree or np.ptp(lengths) == 0.0:
+        return [float(np.median(values)) if len(samples) else 0.0] + [0.0] * degree
+    terms = np.vstack([lengths ** power for power in range(degree + 1)]).T
+    coefficients = np.linalg.lstsq(terms, values, rcond=None)[0]
+    return [float(value) for value in coefficients]
+
+
+def _poly(coefficients, length):
+    return sum(value * length ** power for power, value in enumerate(coefficients))
+
+
+class HoldModel:
+    """Hold slack of any link between two flops of a section, at every corner.
+
+    The figures come from the shift sessions' link figures: each scan
+    input's data arrival, required time and late clock arrival by
+    transition, each scan output's earliest arrival, and the capturing
+    clock paths as a tree. A link that exists keeps the timer's own slack.
+    A candidate link gets the launcher's scan output arrival, less the load
+    of its present scan wire, plus the load and wire delay of the new one,
+    against the receiver's required time without its present reconvergence
+    credit, with the credit of the new pair added back.
+    """
+
+    def __init__(self, results, links):
+        self.corners = []
+        self.nodes = {}
+        self.checks = {}
+        self.launch = {}
+        self.free_required = {}
+        self.load_slope = {}
+        self.wire = {}
+        self._ancestors = {}
+        self._credits = {}
+        self.driver_of = {}
+        self.present_length = {}
+        for result in results:
+            if "link_inputs" not in result:
+                raise ToolError(f"shift session of corner {result['corner']} wrote no link figures")
+            corner = result["corner"]
+            self.corners.append(corner)
+            self.nodes[corner] = {item["node"]: (item["parent"], item["early_ns"], item["late_ns"])
+                                  for item in result["clock_nodes"]}
+            self.checks[corner] = {item["instance"]: item for item in result["link_inputs"]}
+            self.launch[corner] = {item["instance"]: item for item in result["link_outputs"]}
+
+        # Present flop-to-flop links calibrate the load and wire terms
+        for link in links:
+            if (link["cells"] or link.get("lockup") or link["driver"][0] == "port"
+                    or link["receiver"][0] == "port"):
+                continue
+            driver, receiver = link["driver"][0], link["receiver"][0]
+            if not all(driver in self.launch[corner] and driver in self.checks[corner]
+                       and receiver in self.checks[corner] for corner in self.corners):
+                continue
+            start, end = link.get("driver_location"), link.get("receiver_location")
+            if start is None or end is None:
+                continue
+            self.driver_of[receiver] = driver
+            self.present_length[driver] = _manhattan(start, end)
+
+        for corner in self.corners:
+            checks = self.checks[corner]
+            launch = self.launch[corner]
+            required = {}
+            loads = {"rise": [], "fall": []}
+            wires = []
+            for receiver, driver in self.driver_of.items():
+                credit = self.credit(corner, driver, receiver)
+                if credit is None:
+                    continue
+                length = self.present_length[driver]
+                entry = {}
+                for edge in ("rise", "fall"):
+                    check = checks[receiver].get(edge)
+                    out = launch[driver].get(f"{edge}_ns")
+                    if not check or out is None or check["required_ns"] is None:
+                        continue
+                    entry[edge] = check["required_ns"] + credit
+                    wires.append((length, check["arrival_ns"] - out))
+                    if launch[driver].get("clock_early_ns") is not None:
+                        loads[edge].append((length, out - launch[driver]["clock_early_ns"]))
+                if entry:
+                    required[receiver] = entry
+            self.free_required[corner] = required
+            # A negative load slope would favour long links, so it is held at zero
+            self.load_slope[corner] = {edge: max(0.0, _fit(samples, 1)[1]) if samples else 0.0
+                                       for edge, samples in loads.items()}
+            self.wire[corner] = _fit(wires, 2)
+
+    def _lineage(self, corner, node):
+        key = (corner, node)
+        found = self._ancestors.get(key)
+        if found is None:
+            found = []
+            nodes = self.nodes[corner]
+            seen = set()
+            while node is not None and node in nodes and node not in seen:
+                seen.add(node)
+                found.append(node)
+                node = nodes[node][0]
+            self._ancestors[key] = found
+        return found
+
+    def credit(self, corner, driver, receiver):
+        """Reconvergence credit of a pair: late less early arrival at their deepest common clock pin."""
+        checks = self.checks[corner]
+        if driver not in checks or receiver not in checks:
+            return None
+        first, second = checks[driver].get("clock_node"), checks[receiver].get("clock_node")
+        if first is None or second is None:
+            return None
+        key = (corner, first, second)
+        if key not in self._credits:
+            shared = set(self._lineage(corner, second))
+            value = None
+            for node in self._lineage(corner, first):
+                if node in shared:
+                    _, early, late = self.nodes[corner][node]
+                    if early is not None and late is not None:
+                        value = late - early
+                    break
+            self._credits[key] = value
+        return self._credits[key]
+
+    def present(self, driver, receiver):
+        return self.driver_of.get(receiver) == driver
+
+    def drives(self, name):
+        return name in self.present_length
+
+    def receives(self, name):
+        return all(name in self.free_required[corner] for corner in self.corners)
+
+    def slack(self, driver, receiver, length):
+        """Worst predicted hold slack over corners and edges, or None where a figure is missing."""
+        worst = None
+        for corner in self.corners:
+            value = self.corner_slack(corner, driver, receiver, length)
+            if value is None:
+                return None
+            worst = value if worst is None else min(worst, value)
+        return worst
+
+    def corner_slack(self, corner, driver, receiver, length):
+        checks = self.checks[corner]
+        if self.present(driver, receiver):
+            values = [check["arrival_ns"] - check["required_ns"] for check in
+                      (checks[receiver].get("rise"), checks[receiver].get("fall"))
+                      if check and check["arrival_ns"] is not None and check["required_ns"] is not None]
+            return min(values) if values else None
+        if not self.drives(driver) or receiver not in self.free_required[corner]:
+            return None
+        credit = self.credit(corner, driver, receiver)
+        if credit is None:
+            return None
+        launch = self.launch[corner][driver]
+        change = length - self.present_length[driver]
+        wire = max(0.0, _poly(self.wire[corner], length))
+        values = []
+        for edge, required in self.free_required[corner][receiver].items():
+            out = launch.get(f"{edge}_ns")
+            if out is None:
+                continue
+            values.append(out + self.load_slope[corner][edge] * change + wire - required + credit)
+        return min(values) if values else None
+
+
+def _manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+# ------------------------------------------------------------------
 # Reordering
 # ------------------------------------------------------------------
 
-def _hold_model(links, slacks, latency):
-    """Hold slack of a link less the skew between its flops, from the measured links."""
-    offsets = []
-    for link in links:
-        if link["cells"] or link["driver"][0] == "port" or link["receiver"][0] == "port":
-            continue
-        hold = slacks.get(receiver_key(link))
-        launch = latency.get(link["driver"][0])
-        capture = latency.get(link["receiver"][0])
-        if hold is None or not launch or not capture or None in launch or None in capture:
-            continue
-        offsets.append(hold - (launch[0] - capture[1]))
-    return statistics.median(offsets) if offsets else None
+def _segments(sequence, fixed):
+    """Index ranges (first, last) of the runs of movable flops between fixed links."""
+    runs = []
+    start = None
+    for index in range(1, len(sequence) - 1):
+        movable = not fixed[index - 1] and not fixed[index]
+        if movable and start is None:
+            start = index
+        if not movable and start is not None:
+            runs.append((start, index - 1))
+            start = None
+    if start is not None:
+        runs.append((start, len(sequence) - 2))
+    return [(first, last) for first, last in runs if last > first]
 
 
-def reorder(plan, links, snapshot, slacks, latency, guard, skip=()):
+def _candidates(order, position, window):
+    """New orders of a span around the link into order[position], as (low, high, span)."""
+    size = len(order)
+    last = size - 2
+
+    # Reverse a segment that begins at the receiver or ends at the driver
+    for high in range(position + 1, min(last, position + window) + 1):
+        yield position, high, order[position:high + 1][::-1]
+    for low in range(max(1, position - 1 - window), position - 1):
+        yield low, position - 1, order[low:position][::-1]
+
+    # Move the driver or the receiver elsewhere, or bring a flop in between
+    for moved in (position - 1, position):
+        if moved < 1 or moved > last:
+            continue
+        for target in range(max(1, moved - window), min(last, moved + window) + 1):
+            if target == moved:
+                continue
+            low, high = min(moved, target), max(moved, target)
+            span = order[low:high + 1]
+            item = order[moved]
+            span = [name for name in span if name != item]
+            span.insert(target - low, item)
+            yield low, high, span
+    for source in range(max(1, position - window), min(last, position + window) + 1):
+        if source in (position - 1, position):
+            continue
+        item = order[source]
+        if source < position:
+            span = order[source + 1:position] + [item]
+            yield source, position - 1, span
+        else:
+            span = [item] + order[position:source]
+            yield position, source, span
+
+
+def _improve(order, cost, allowance, window):
+    """Local search on one run; returns (order, moves, wire spent)."""
+    order = list(order)
+    spent = 0.0
+    moves = 0
+
+    def span_cost(low, high, span):
+        sequence = [order[low - 1]] + list(span) + [order[high + 1]]
+        violations = 0
+        deficit = 0.0
+        wire = 0.0
+        for first, second in zip(sequence, sequence[1:]):
+            below, short, length = cost(first, second)
+            violations += below
+            deficit += short
+            wire += length
+        return violations, deficit, wire
+
+    improved = True
+    while improved:
+        improved = False
+        for position in range(1, len(order)):
+            if not cost(order[position - 1], order[position])[0]:
+                continue
+            best = None
+            for low, high, span in _candidates(order, position, window):
+                old = span_cost(low, high, order[low:high + 1])
+                new = span_cost(low, high, span)
+                gain = (new[0] - old[0], round(new[1] - old[1], 6))
+                extra = new[2] - old[2]
+                if gain >= (0, 0.0) or spent + extra > allowance + 1e-9:
+                    continue
+                if gain[0] == 0 and extra > 0.0:
+                    continue
+                rank = (gain[0], extra, gain[1])
+                if best is None or rank < best[0]:
+                    best = (rank, extra, low, high, span)
+            if best is None:
+                continue
+            _, extra, low, high, span = best
+            order[low:high + 1] = span
+            spent += extra
+            moves += 1
+            improved = True
+    return order, moves, spent
+
+
+def reorder(plan, links, snapshot, model, guard, skip=()):
     """Move flops inside floating sections to clear hold below the guard band.
 
-    slacks are each scan input's worst hold slack; latency is every flop's
-    (min, max) clock latency at the fast corner. Returns the link edits,
-    the new links and the {section, moves} record of each reordered section.
+    model is a HoldModel of the present links. Returns the link edits, the
+    new links, the {section, moves, cleared, wire_um} record of each
+    reordered section and the predicted worst hold slack of every new link.
     """
     instances = {record["name"]: record for record in snapshot["instances"]}
     grid = Grid(snapshot)
-    offset = _hold_model(links, slacks, latency)
-    if offset is None:
-        return [], links, []
 
     def out_point(name):
         record = instances[name]
@@ -270,6 +532,7 @@ def reorder(plan, links, snapshot, slacks, latency, guard, skip=()):
 
     edits = []
     records = []
+    predicted = {}
     new_links = list(links)
     by_section = {}
     for index, link in enumerate(links):
@@ -282,125 +545,74 @@ def reorder(plan, links, snapshot, slacks, latency, guard, skip=()):
                 continue
             indices = by_section.get(section["name"], [])
             section_links = [links[index] for index in indices]
-            if any(link["cells"] for link in section_links) or len(section_links) < 3:
-                continue
             names = [element["name"] for element in section["elements"]]
             last_section = position == len(chain["sections"]) - 1
             movable = names if last_section else names[:-1]
-            if len(movable) < 2:
+            if len(movable) < 2 or len(section_links) != len(movable) + 1:
                 continue
             entry = section_links[0]["driver"]
             exit_receiver = section_links[-1]["receiver"]
-            measured = {(tuple(link["driver"]), tuple(link["receiver"])): slacks.get(receiver_key(link))
-                        for link in section_links}
+            start_point = section_links[0]["driver_location"]
+            end_point = section_links[-1]["receiver_location"]
+            sequence = [None] + list(movable) + [None]
 
-            def hold(driver, receiver):
-                known = measured.get((tuple(driver), tuple(receiver)))
-                if known is not None:
-                    return known
-                launch = latency.get(driver[0])
-                capture = latency.get(receiver[0])
-                if driver[0] == "port" or receiver[0] == "port" or not launch or not capture:
-                    return None
-                return offset + launch[0] - capture[1]
+            # A link stays where it carries cells or meets a port, a latch
+            # or a flop without figures, and so do the flops at its ends.
+            fixed = []
+            for index, link in enumerate(section_links):
+                driver = sequence[index] if index else entry[0]
+                receiver = sequence[index + 1] if index < len(movable) else exit_receiver[0]
+                fixed.append(bool(link["cells"]) or not model.drives(driver) or not model.receives(receiver))
 
-            def pairs(order):
+            memo = {}
+
+            def cost(first, second):
+                key = (first, second)
+                if key not in memo:
+                    driver = entry[0] if first is None else first
+                    receiver = exit_receiver[0] if second is None else second
+                    start = start_point if first is None else out_point(first)
+                    end = end_point if second is None else in_point(second)
+                    length = grid.distance(start, end) if start is not None and end is not None else 0.0
+                    slack = model.slack(driver, receiver, _manhattan(start, end)
+                                        if start is not None and end is not None else 0.0)
+                    if slack is None:
+                        memo[key] = (0, 0.0, length)
+                    else:
+                        memo[key] = (1 if slack < guard else 0, max(0.0, guard - slack), length)
+                return memo[key]
+
+            pairs_before = list(zip(sequence, sequence[1:]))
+            violations = sum(cost(*pair)[0] for pair in pairs_before)
+            if violations == 0:
+                continue
+            lengths = sorted(cost(*pair)[2] for pair in pairs_before)
+            wire = sum(lengths)
+            allowance = max(WIRE_BOUND * wire, LINKS_BOUND * lengths[len(lengths) // 2])
+
+            moves = 0
+            for first, last in _segments(sequence, fixed):
+                span = sequence[first - 1:last + 2]
+                span, count, spent = _improve(span, cost, allowance, WINDOW)
+                sequence[first - 1:last + 2] = span
+                allowance -= spent
+                moves += count
+            if moves == 0:
+                continue
+            order = sequence[1:-1]
+            pairs_after = list(zip(sequence, sequence[1:]))
+
+            def pin_pairs(names_in_order):
                 result = []
                 previous = entry
-                for name in order:
+                for name in names_in_order:
                     result.append((previous, [name, instances[name]["pins"]["scan_in"]]))
                     previous = [name, instances[name]["pins"]["scan_out"]]
                 result.append((previous, exit_receiver))
                 return result
 
-            memo = {}
-
-            def pair_cost(driver, receiver):
-                index = (tuple(driver), tuple(receiver))
-                if index not in memo:
-                    value = hold(driver, receiver)
-                    start = section_links[0]["driver_location"] if driver == entry else out_point(driver[0])
-                    end = (section_links[-1]["receiver_location"] if receiver == exit_receiver
-                           else in_point(receiver[0]))
-                    wire = grid.distance(start, end) if start is not None and end is not None else 0.0
-                    memo[index] = (1 if value is not None and value < guard else 0, wire)
-                return memo[index]
-
-            # Moves are judged by the links they change alone
-            def link(first, second):
-                driver = entry if first is None else [first, instances[first]["pins"]["scan_out"]]
-                receiver = exit_receiver if second is None else [second, instances[second]["pins"]["scan_in"]]
-                return pair_cost(driver, receiver)
-
-            def total(links_changed):
-                found = 0
-                length = 0.0
-                for first, second in links_changed:
-                    violation, wire = link(first, second)
-                    found += violation
-                    length += wire
-                return found, length
-
-            def candidates(sequence, index):
-                last = len(sequence) - 2
-                for other in range(index + 1, min(last, index + WINDOW) + 1):
-                    old = [(sequence[k], sequence[k + 1]) for k in range(index - 1, other + 1)]
-                    new = ([(sequence[index - 1], sequence[other])]
-                           + [(sequence[k + 1], sequence[k]) for k in range(index, other)]
-                           + [(sequence[index], sequence[other + 1])])
-                    yield ("reverse", index, other), old, new
-                for target in range(max(0, index - WINDOW), min(last, index + WINDOW) + 1):
-                    if target in (index - 1, index):
-                        continue
-                    moved = sequence[index]
-                    old = [(sequence[index - 1], moved), (moved, sequence[index + 1]),
-                           (sequence[target], sequence[target + 1])]
-                    new = [(sequence[index - 1], sequence[index + 1]), (sequence[target], moved),
-                           (moved, sequence[target + 1])]
-                    yield ("move", index, target), old, new
-
-            def applied(sequence, move):
-                kind, index, other = move
-                if kind == "reverse":
-                    return sequence[:index] + sequence[index:other + 1][::-1] + sequence[other + 1:]
-                moved = sequence[index]
-                rest = sequence[:index] + sequence[index + 1:]
-                place = other + 1 if other < index else other
-                return rest[:place] + [moved] + rest[place:]
-
-            sequence = [None] + list(movable) + [None]
-            violations, wire = total(zip(sequence, sequence[1:]))
-            if violations == 0:
-                continue
-            lengths = sorted(link(first, second)[1] for first, second in zip(sequence, sequence[1:]))
-            budget = wire + max(WIRE_BOUND * wire, LINKS_BOUND * lengths[len(lengths) // 2])
-            moves = 0
-            while violations:
-                bad = [index for index in range(1, len(sequence))
-                       if link(sequence[index - 1], sequence[index])[0]]
-                near = sorted({index for position in bad
-                               for index in range(max(1, position - WINDOW), min(len(sequence) - 1, position + WINDOW))})
-                best = None
-                for index in near:
-                    for move, old, new in candidates(sequence, index):
-                        removed = total(old)
-                        added = total(new)
-                        found = violations - removed[0] + added[0]
-                        length = wire - removed[1] + added[1]
-                        if found < violations and length <= budget:
-                            if best is None or (found, length) < best[:2]:
-                                best = (found, length, move)
-                if best is None:
-                    break
-                violations, wire, move = best
-                sequence = applied(sequence, move)
-                moves += 1
-            order = sequence[1:-1]
-            if moves == 0:
-                continue
-
-            old_pairs = {tuple(receiver): driver for driver, receiver in pairs(movable)}
-            for driver, receiver in pairs(order):
+            old_pairs = {tuple(receiver): driver for driver, receiver in pin_pairs(movable)}
+            for driver, receiver in pin_pairs(order):
                 if old_pairs.get(tuple(receiver)) == driver:
                     continue
                 if receiver[0] == "port":
@@ -408,21 +620,56 @@ def reorder(plan, links, snapshot, slacks, latency, guard, skip=()):
                 else:
                     expect = instances[receiver[0]]["scan_in_net"]
                 edits.append({"cmd": "link", "from": list(driver), "to": list(receiver), "expect": expect})
-            records.append({"section": section["name"], "moves": moves})
+            for (first, second), (driver, receiver) in zip(pairs_after, pin_pairs(order)):
+                if old_pairs.get(tuple(receiver)) != driver:
+                    start = start_point if first is None else out_point(first)
+                    end = end_point if second is None else in_point(second)
+                    predicted["/".join(receiver)] = model.slack(driver[0], receiver[0], _manhattan(start, end))
+            records.append({"section": section["name"], "moves": moves,
+                            "cleared": violations - sum(cost(*pair)[0] for pair in pairs_after),
+                            "wire_um": round(sum(cost(*pair)[2] for pair in pairs_after) - wire, 1)})
             section["elements"] = ([{"name": name, "scan_in": instances[name]["pins"]["scan_in"],
                                      "scan_out": instances[name]["pins"]["scan_out"]} for name in order]
                                    + ([] if last_section else [section["elements"][-1]]))
             replaced = []
-            for driver, receiver in pairs(order):
+            for index, (driver, receiver) in enumerate(pin_pairs(order)):
+                kept = section_links[index] if fixed[index] else None
                 replaced.append({"chain": chain["name"], "section": section["name"], "driver": list(driver),
-                                 "receiver": list(receiver), "cells": [], "isolated": False,
-                                 "driver_location": (section_links[0]["driver_location"] if driver == entry
-                                                     else out_point(driver[0])),
-                                 "receiver_location": (section_links[-1]["receiver_location"]
-                                                       if receiver == exit_receiver else in_point(receiver[0]))})
+                                 "receiver": list(receiver), "cells": list(kept["cells"]) if kept else [],
+                                 "isolated": bool(kept and kept.get("isolated")),
+                                 "flow_cells": bool(kept and kept.get("flow_cells")),
+                                 "driver_location": (start_point if driver == entry else out_point(driver[0])),
+                                 "receiver_location": (end_point if receiver == exit_receiver
+                                                       else in_point(receiver[0]))})
             for index, link in zip(indices, replaced):
                 new_links[index] = link
-    return edits, new_links, records
+    return edits, new_links, records, predicted
+
+
+def prediction_check(predicted, results, guard):
+    """The model's slack of every new link against the timer's, once the new order is timed."""
+    measured = {}
+    for pin, corners in scan_slacks(results).items():
+        holds = [hold for _, hold in corners.values() if hold is not None]
+        if holds:
+            measured[pin] = min(holds)
+    errors = []
+    missed = 0
+    for pin, value in predicted.items():
+        if value is None or pin not in measured:
+            continue
+        errors.append(value - measured[pin])
+        if value >= guard > measured[pin]:
+            missed += 1
+    if not errors:
+        return {"links": 0}
+    return {
+        "links":              len(errors),
+        "mean_error_ns":      round(float(np.mean(errors)), 6),
+        "worst_optimism_ns":  round(max(errors), 6),
+        "worst_pessimism_ns": round(min(errors), 6),
+        "cleared_but_below":  missed,
+    }
 
 
 def _port_net(snapshot, chain_name):

@@ -103,7 +103,13 @@ def text(report):
         lines += ["", "Reordered sections:"]
         for row in report["reordered"]:
             note = f" ({row['note']})" if row.get("note") else ""
-            lines.append(f"  {row['section']}: {row['moves']} moves{note}")
+            cleared = f", {row['cleared']} links cleared by the model" if row.get("cleared") is not None else ""
+            lines.append(f"  {row['section']}: {row['moves']} moves{cleared}{note}")
+    check = report.get("reorder_check")
+    if check and check.get("links"):
+        lines.append(f"  model against the timer on {check['links']} new links: mean error "
+                     f"{check['mean_error_ns'] * 1000:.1f} ps, worst optimism {check['worst_optimism_ns'] * 1000:.1f} ps, "
+                     f"{check['cleared_but_below']} predicted clear but below the guard band")
     if report["unchecked"]:
         lines += ["", "Scan inputs without a shift check:"] + [f"  {pin}" for pin in report["unchecked"]]
     if report["open"]:

@@ -314,6 +314,103 @@ foreach item [field clock_pins] {
   lappend clock_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"root_edge\": $root_edge, \"latency_max_ns\": $latency_max, \"latency_min_ns\": $latency_min\}"
 }
 
+# ------------------------------------------------------------------
+# Link figures for reordering
+# ------------------------------------------------------------------
+
+# Each scan input's hold check is kept by transition: data arrival,
+# required time and the late clock arrival at the capturing pin. The
+# capturing clock path is kept as a tree of driver pins with early and
+# late arrivals, so that the reconvergence credit of any two flops can be
+# found at their deepest common pin. Required times include the credit
+# of the present launcher, which the Python side takes out again.
+proc arrival_ns {pin rf min_max} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf $min_max]
+  if {$path eq "NULL"} { return null }
+  return [seconds_ns [$path arrival]]
+}
+
+proc flip {rf} {
+  return [expr {$rf eq "rise" ? "fall" : "rise"}]
+}
+
+proc clock_leaf {path} {
+  set rf [expr {[$path edge] eq "^" ? "rise" : "fall"}]
+  set pins [$path pins]
+  set chain {}
+  set previous ""
+  foreach pin $pins {
+    if {[$pin is_top_level_port] || [$pin is_driver]} {
+      lappend chain [list $pin $rf]
+    } elseif {$previous ne "" && ![$previous is_top_level_port]} {
+      # Input pin of the driver just passed: an inverter flips the edge
+      set port [$previous liberty_port]
+      if {$port ne "NULL" && [[[$port cell] liberty_cell] is_inverter]} {
+        set rf [flip $rf]
+      }
+    }
+    set previous $pin
+  }
+  set parent null
+  foreach item [lreverse $chain] {
+    lassign $item pin item_rf
+    set node "[get_full_name $pin] $item_rf"
+    if {![dict exists $::clock_nodes $node]} {
+      dict set ::clock_nodes $node [list $parent [arrival_ns $pin $item_rf min] [arrival_ns $pin $item_rf max]]
+    }
+    set parent [json_string $node]
+  }
+  return $parent
+}
+
+set link_items {}
+set launch_items {}
+set node_items {}
+set clock_nodes [dict create]
+if {[field mode] eq "shift" && [field link_figures 0]} {
+  foreach item [field scan_inputs] {
+    lassign $item inst_name pin_name
+    set pin [find_pin $inst_name $pin_name]
+    set checks {}
+    set leaf null
+    foreach rf {rise fall} {
+      set ends [find_timing_paths -path_delay min -${rf}_to $pin -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        lappend checks "\"$rf\": null"
+        continue
+      }
+      set path_end [lindex $ends 0]
+      set clock_path [$path_end target_clk_path]
+      set clock_ns null
+      if {$clock_path ne "NULL"} {
+        set clock_ns [seconds_ns [$clock_path arrival]]
+        if {$leaf eq "null"} {
+          set leaf [clock_leaf $clock_path]
+        }
+      }
+      lappend checks "\"$rf\": \{\"arrival_ns\": [seconds_ns [$path_end data_arrival_time]], \"required_ns\": [seconds_ns [$path_end data_required_time]], \"clock_ns\": $clock_ns\}"
+    }
+    lappend link_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"clock_node\": $leaf, [join $checks {, }]\}"
+  }
+
+  foreach item [field link_outputs] {
+    lassign $item inst_name pin_name clock_name liberty_edge
+    set pin [find_pin $inst_name $pin_name]
+    set clock_pin [find_pin $inst_name $clock_name]
+    if {$pin eq "NULL" || $clock_pin eq "NULL"} {
+      puts stderr "scanstitch: error: scan output $inst_name/$pin_name not found"
+      exit 3
+    }
+    set clock_rf [expr {$liberty_edge eq "falling" ? "fall" : "rise"}]
+    lappend launch_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"clock_early_ns\": [arrival_ns $clock_pin $clock_rf min], \"rise_ns\": [arrival_ns $pin rise min], \"fall_ns\": [arrival_ns $pin fall min]\}"
+  }
+
+  dict for {node values} $clock_nodes {
+    lassign $values parent early late
+    lappend node_items "\{\"node\": [json_string $node], \"parent\": $parent, \"early_ns\": $early, \"late_ns\": $late\}"
+  }
+}
+
 set functional null
 if {[field mode] eq "functional"} {
   set output_items {}
@@ -358,6 +455,11 @@ puts $channel " \"scan_inputs\": \[\n  [join $scan_items ",\n  "]\],"
 puts $channel " \"endpoint_pins\": \[\n  [join $watched_items ",\n  "]\],"
 puts $channel " \"hold_endpoints\": \[\n  [join $hold_items ",\n  "]\],"
 puts $channel " \"clock_pins\": \[\n  [join $clock_items ",\n  "]\],"
+if {[field link_figures 0]} {
+  puts $channel " \"link_inputs\": \[\n  [join $link_items ",\n  "]\],"
+  puts $channel " \"link_outputs\": \[\n  [join $launch_items ",\n  "]\],"
+  puts $channel " \"clock_nodes\": \[\n  [join $node_items ",\n  "]\],"
+}
 puts $channel " \"functional\": $functional\}"
 close $channel
 puts "scanstitch: timing of [field corner] [field mode] written"
