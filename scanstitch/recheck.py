@@ -237,11 +237,12 @@ def _fit(samples, degree):
     """Least-squares polynomial coefficients, lowest order first."""
     lengths = np.array([length for length, _ in samples], dtype=float)
     values = np.array([value for _, value in samples], dtype=float)
-    if len(samples) <= degree or np.ptp(lengths) == 0.0:
-        return [float(np.median(values)) if len(samples) else 0.0] + [0.0] * degree
-    terms = np.vstack([lengths ** power for power in range(degree + 1)]).T
+    if not len(samples):
+        return [0.0] * (degree + 1)
+    usable = min(degree, len(np.unique(np.round(lengths, 3))) - 1)
+    terms = np.vstack([lengths ** power for power in range(usable + 1)]).T
     coefficients = np.linalg.lstsq(terms, values, rcond=None)[0]
-    return [float(value) for value in coefficients]
+    return [float(value) for value in coefficients] + [0.0] * (degree - usable)
 
 
 def _poly(coefficients, length):
