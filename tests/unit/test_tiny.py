@@ -491,3 +491,102 @@ def test_tiny_determinism(tiny_plan, tiny_build, work_dir):
     for name in ("plan.json", "tiny.scandef", "changes.tcl"):
         first = (tiny_plan["out"] / name).read_bytes()
         assert (directory / "out" / name).read_bytes() == first, f"{name} differs between two runs"
+
+
+# ------------------------------------------------------------------
+# Link figures for reordering
+# ------------------------------------------------------------------
+
+# The model's slack of a new link may differ from the timer's by this
+# much: the new scan wire changes the receiver's input slew, which the
+# model does not follow.
+PREDICTION_TOLERANCE_NS = 0.002
+
+
+def link_figure_sessions(spec, database, elements, directory, tag):
+    timing = module("timing")
+    pins = timing.chain_pins(elements)
+    pins["link_figures"] = 1
+    pins["link_outputs"] = [[element["name"], element["scan_out"], element["clock"], element["liberty_edge"]]
+                            for element in elements]
+    sessions = timing.timing_sessions(spec, database, pins, "shift", "propagated", "placement", directory, tag)
+    return timing.run_all(sessions, 2)
+
+
+def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
+    load_outputs(tiny_plan)
+    timing, recheck = module("timing"), module("recheck")
+    spec = module("spec").load(TINY_SOURCE / "tiny.toml")
+    directory = work_dir / "link_figures"
+    directory.mkdir(exist_ok=True)
+    database = tiny_plan["out"] / "tiny.odb"
+    snapshot = module("snapshot").load(timing.snapshot(spec, database, directory / "snapshot.json", directory))
+    elements, _ = module("classify").classify(snapshot, spec)
+    entries = module("scandef").read((tiny_plan["out"] / "tiny.scandef").read_text())
+    plan, links = recheck.trace(snapshot, entries, spec)
+    members = {element["name"] for chain in plan["chains"] for section in chain["sections"]
+               for element in section["elements"]}
+    elements = [element for element in elements if element["name"] in members]
+    results = link_figure_sessions(spec, database, elements, directory, "before")
+
+    # Figures agree with the timer's own slack and hold a rooted clock tree
+    for result in results:
+        holds = {(item["instance"], item["pin"]): item["hold_ns"] for item in result["scan_inputs"]}
+        for item in result["link_inputs"]:
+            checks = [item[edge] for edge in ("rise", "fall") if item[edge]]
+            assert checks, f"{item['instance']} has no hold check in the link figures"
+            assert min(check["arrival_ns"] - check["required_ns"] for check in checks) == pytest.approx(
+                holds[(item["instance"], item["pin"])], abs=2e-6)
+        nodes = {node["node"]: node for node in result["clock_nodes"]}
+        for item in result["link_inputs"]:
+            seen, node = set(), item["clock_node"]
+            while node is not None:
+                assert node in nodes and node not in seen, f"clock path of {item['instance']} is broken at {node}"
+                seen.add(node)
+                assert nodes[node]["early_ns"] <= nodes[node]["late_ns"]
+                node = nodes[node]["parent"]
+        assert len(result["link_outputs"]) == len(elements)
+        for item in result["link_outputs"]:
+            assert item["rise_ns"] > item["clock_early_ns"] and item["fall_ns"] > item["clock_early_ns"]
+
+    # Swap two flops inside a floating section and time the new links
+    model = recheck.HoldModel(results, links)
+    instances = {record["name"]: record for record in snapshot["instances"]}
+    fixed = {section["elements"][-1]["name"] for chain in plan["chains"] for section in chain["sections"]}
+    found = None
+    for first, second, third in zip(links, links[1:], links[2:]):
+        names = [first["driver"][0], first["receiver"][0], second["receiver"][0], third["receiver"][0]]
+        if (len({first["section"], second["section"], third["section"]}) == 1
+                and not (first["cells"] or second["cells"] or third["cells"])
+                and all(model.drives(name) for name in names[:3]) and all(model.receives(name) for name in names[1:])
+                and not fixed & set(names[1:3])):
+            found = names
+            break
+    assert found, "the tiny plan holds no three plain links in one floating section"
+    start, moved, other, end = found
+
+    def pin(name, kind):
+        record = instances[name]
+        return [name, record["pins"][kind]]
+
+    def point(name, kind):
+        record = instances[name]
+        return (record.get("pin_locations") or {}).get(record["pins"][kind], record["location"])
+
+    def length(driver, receiver):
+        return recheck._manhattan(point(driver, "scan_out"), point(receiver, "scan_in"))
+
+    new = [(start, other), (other, moved), (moved, end)]
+    edits = [{"cmd": "link", "from": pin(driver, "scan_out"), "to": pin(receiver, "scan_in"),
+              "expect": instances[receiver]["scan_in_net"]} for driver, receiver in new]
+    changes = directory / "swap_changes.tcl"
+    changes.write_text(module("changelist").write(spec.design, "cts", edits))
+    swapped = directory / "swapped.odb"
+    timing.apply_changes(database, changes, swapped, directory, "swap")
+    after = link_figure_sessions(spec, swapped, elements, directory, "after")
+    for result in after:
+        holds = {item["instance"]: item["hold_ns"] for item in result["scan_inputs"]}
+        for driver, receiver in new:
+            predicted = model.corner_slack(result["corner"], driver, receiver, length(driver, receiver))
+            assert predicted == pytest.approx(holds[receiver], abs=PREDICTION_TOLERANCE_NS), \
+                f"{driver} to {receiver} at {result['corner']}"
