@@ -53,6 +53,7 @@ spec file, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are expanded.
    ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF written by the previous stage
    ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner; one option per corner
    ``--hold-only``       ``recheck``                    delay cells only, on global-route parasitics
+   ``--no-reorder``      ``recheck``                    keep the SCANDEF's order and fix hold with delay cells alone
    ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
    ``--changes FILE``    ``replay``                     the change list to apply
    ``--drop``            ``replay``                     apply what still matches and report the rest (section 6.3)
@@ -474,11 +475,52 @@ the direct scan load, because a buffer there costs area and buys nothing.
 ``recheck`` times the shift mode at every corner with clocks propagated through the
 built tree and placement-estimated parasitics, and the functional mode likewise. A
 scan input whose hold slack lies below the guard band is first fixed by reordering
-inside its floating section. Moves reverse a segment, swap neighbours or move one
-flop, and are accepted when they clear violations at a bounded wire cost, judged with
-each flop's propagated clock arrival at the fast corner. Delay cells on the scan-only
-branch fix what remains. Section boundaries, fixed last flops, ordered sections and
-lockups never change, so balance and crossings stay as planned.
+inside its floating section, judged on the timer's own figures at every corner. Delay
+cells on the scan-only branch fix what remains. Section boundaries, fixed last flops,
+ordered sections and lockups never change, so balance and crossings stay as planned.
+``--no-reorder`` leaves the order alone, so that the two can be compared on one
+database.
+
+The hold slack of a link from flop D to flop R is predicted at each corner and for
+each transition at the scan input as::
+
+    S(D, R) = A(D) + k (L - L0(D)) + w(L) - Q(R) + C(D, R)
+
+and the worst value over corners and transitions is taken. A link that exists keeps
+the slack that the timer reported for it. The terms are listed in Table 12a, and all of
+them come from the shift sessions' link figures (section 8.1).
+
+.. table:: Table 12a. Terms of the hold model
+
+   ========== ===========================================================================================
+   Term       Meaning
+   ========== ===========================================================================================
+   A(D)       earliest arrival at the scan output of D: its early clock arrival plus clock-to-output
+              with its present scan wire
+   L, L0(D)   Manhattan length from the scan output of D to the scan input of R, and of the present link
+              of D
+   k          clock-to-output per micron of scan wire, fitted over the present flop-to-flop links by
+              least squares and held at zero or more
+   w(L)       wire delay, a quadratic in L fitted over the same links
+   Q(R)       hold required time at the scan input of R, less the reconvergence credit of its present
+              launcher
+   C(D, R)    reconvergence credit of the pair: late less early arrival at the deepest clock-tree pin
+              that the capturing clock paths of D and R share, with the same transition
+   ========== ===========================================================================================
+
+A link keeps its place, with the flops at both its ends, where it carries cells, where
+it meets a port or a lockup latch, and where either flop lacks figures or the two
+flops share no clock-tree pin with the same transition (a half-cycle crossing between
+sections). A new pair that the model cannot predict counts as below the guard band.
+The flops between two such links form a run with fixed ends. Within a run,
+each link below the guard band is offered these moves within 16 positions: reverse a
+segment that starts at its receiver or ends at its driver, move either of its flops
+elsewhere, or bring another flop in between. A move is taken when it lowers the
+number of links below the guard band, or lowers their summed shortfall without adding
+wire, and of those the move that clears the most for the least estimated wire is
+taken. A section may lengthen its estimated scan wire by 3% or by two of its median
+links, whichever is more. The reordered database is then timed in both modes, and the
+report compares the predicted slack of every new link with the timer's.
 
 Shift-hold fixes must not cost functional setup. Every move and every added cell is
 timed in the functional mode at every corner before it is kept, and one that creates
@@ -526,7 +568,11 @@ exists, for every chain element the clock arrival at its clock pin, and the
 functional endpoints' slacks when the mode is functional. A job may also name
 endpoint pins, whose setup and hold slack is reported in either mode, and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
-net, location and dont-touch flags. A session with propagated clocks sets the Tcl
+net, location and dont-touch flags. The shift sessions of ``recheck`` before reordering
+also report link figures: for every scan input and transition the hold check's data
+arrival, required time and late clock arrival, for every chain element the earliest
+arrival at its scan output and its early clock arrival, and the clock-tree driver pins
+on the capturing clock paths with their parents and early and late arrivals. A session with propagated clocks sets the Tcl
 variable ``::clock_tree_built`` before it reads the SDC, as the flow and signoff do
 after the tree, because SDC that places port budgets at the clocks' mean arrival reads
 it. A session that fails or
@@ -576,7 +622,10 @@ on a link with 62 ps of slack at the hold pass.
                           scan inputs, and for the functional mode WNS, TNS and worst hold
    ``unchecked``          scan inputs without a setup or hold check (must be empty)
    ``added``              cells added by this command
-   ``reordered``          ``{section, moves}`` of every section that ``recheck`` reordered
+   ``reordered``          ``{section, moves, cleared, wire_um}`` of every section that ``recheck`` reordered,
+                          with the links that the model cleared and the estimated wire that the moves added
+   ``reorder_check``      predicted against timed hold slack of the new links: ``links``, ``mean_error_ns``,
+                          ``worst_optimism_ns``, ``worst_pessimism_ns`` and ``cleared_but_below``
    ``open``               scan inputs still below the guard band or short of setup, and endpoints of the
                           hold pass left below it, with the reason no fix served
    ``runtime_s``          seconds per step
@@ -633,4 +682,8 @@ reports are plain dictionaries in the formats above.
    ``scanstitch.changelist.write(design, stage, edits)``   change-list text; ``edits`` are the commands of Table 11 as
                                                            dictionaries ``{cmd, ...options}``
    ``scanstitch.changelist.plan_edits(plan, snapshot)``    the edits that wire a plan into its database
+   ``scanstitch.recheck.HoldModel(results, links)``        hold model of section 7.5 from shift results with link figures;
+                                                           ``.slack(driver, receiver, length)`` is the worst over corners
+   ``scanstitch.recheck.reorder(plan, links,``             ``(edits, links, records, predicted)``: link edits, the new
+   ``snapshot, model, guard)``                             links, the ``reordered`` records and each new link's slack
    ======================================================= =================================================================

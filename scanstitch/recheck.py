@@ -565,6 +565,8 @@ def reorder(plan, links, snapshot, model, guard, skip=()):
                 receiver = sequence[index + 1] if index < len(movable) else exit_receiver[0]
                 fixed.append(bool(link["cells"]) or not model.drives(driver) or not model.receives(receiver))
 
+            # A new pair that the model cannot predict counts as below the guard band
+            present = set(zip(sequence, sequence[1:]))
             memo = {}
 
             def cost(first, second):
@@ -578,7 +580,7 @@ def reorder(plan, links, snapshot, model, guard, skip=()):
                     slack = model.slack(driver, receiver, _manhattan(start, end)
                                         if start is not None and end is not None else 0.0)
                     if slack is None:
-                        memo[key] = (0, 0.0, length)
+                        memo[key] = (0 if key in present else 1, 0.0, length)
                     else:
                         memo[key] = (1 if slack < guard else 0, max(0.0, guard - slack), length)
                 return memo[key]
