@@ -49,6 +49,16 @@ OUTPUTS = {
     "synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb",
     "stitch": "3_place.odb", "cts": "4_cts.odb", "route": "5_route.odb", "final": "6_final.gds",
 }
+# A variant's repair after the tree and after global routing runs in a
+# session of its own (orfs/scene_repair.tcl), between these ORFS targets.
+# Global routing then leaves repair to it.
+REPAIR_TCL = ROOT / "flow" / "orfs" / "scene_repair.tcl"
+REPAIR_STEPS = {
+    "cts":   (["do-4_1_cts"], "4_1_cts.odb", ["do-4_cts"], []),
+    "route": (["do-5_1_grt"], "5_1_grt.odb",
+              ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+              ["SKIP_INCREMENTAL_REPAIR=1"]),
+}
 BRANCH_STAGES = ["synth", "floorplan", "place"]
 VARIANT_STAGES = ["stitch", "cts", "route", "final"]
 QUERIED = sorted({name for _, names in ORFS_STAGES.values() for name in names}
@@ -237,6 +247,38 @@ def stitch_settings(block, variant, source):
     return path, [Path(sdc) for sdc in functional]
 
 
+def stock_stitch_inputs(spec):
+    """The parts of a DFT spec that the stock stitch reads. Other settings
+    (the stitcher's margins, corners and cells) leave base's stamps alone."""
+    return {
+        "stock":       spec.get("stock", {}),
+        "scan_enable": spec["ports"]["scan_enable"],
+        "chains":      [[chain["name"], chain["scan_in"], chain["scan_out"]] for chain in spec["chain"]],
+        "functional":  spec["modes"]["functional"],
+    }
+
+
+def run_repair(block, variant, threads, repair_stage, name, sdc=None):
+    """Stock timing repair of one stage in a session with a scene for each corner."""
+    results = block.results(variant)
+    scratch = results / ("%s.repaired.odb" % Path(name).stem)
+    if scratch.exists():
+        scratch.unlink()
+    command = block.make_args(variant, threads) + [
+        "run", "RUN_SCRIPT=%s" % REPAIR_TCL, "RUN_LOG_NAME_STEM=%s_repair" % Path(name).stem,
+        "REPAIR_STAGE=%s" % repair_stage, "REPAIR_INPUT=%s" % name,
+        "REPAIR_OUTPUT=%s" % scratch.name]
+    if sdc:
+        command.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
+    # make's run target pipes the session through tee, so its status is
+    # lost: the written database is the proof that the session finished.
+    subprocess.run(command)
+    if not scratch.exists():
+        fail("%s %s %s repair wrote no database, see %s" % (block.name, variant, repair_stage,
+                                                            block.logs(variant)))
+    scratch.replace(results / name)
+
+
 def run_stitch(block, variant, threads, stitched):
     results = block.results(variant)
     results.mkdir(parents=True, exist_ok=True)
@@ -280,6 +322,9 @@ def run(block, variant, stages, threads, stitched, sdc):
         files = list(block.config_files())
         if stage in ORFS_STAGES:
             files += block.project_files(ORFS_STAGES[stage][1])
+        if stage in REPAIR_STEPS and variant != BRANCH:
+            files.append(REPAIR_TCL)
+            settings["repair"] = REPAIR_STEPS[stage]
         if stage == "stitch":
             if stitched:
                 files.append(Path(stitched).resolve())
@@ -287,7 +332,7 @@ def run(block, variant, stages, threads, stitched, sdc):
                 files += [ROOT / "flow" / name for name in
                           ("stock_stitch.tcl", "stock_equivalent.tcl", "test_cell_lib.py",
                            "orfs/layer_rc.tcl")]
-                files.append(block.spec_path)
+                settings["stock_stitch"] = stock_stitch_inputs(block.spec)
                 files += [(block.spec_path.parent / sdc).resolve()
                           for sdc in block.spec["modes"]["functional"]]
         if sdc:
@@ -314,12 +359,21 @@ def run(block, variant, stages, threads, stitched, sdc):
         else:
             # ORFS's do- targets carry no prerequisites, so a job server
             # handed down from a parallel make would run them side by side.
-            command = block.make_args(variant, threads) + ["-j1"] + ORFS_STAGES[stage][0]
-            if sdc:
-                command.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
-            if subprocess.run(command).returncode:
-                fail("%s %s %s failed, logs in %s" % (block.name, variant, stage,
-                                                     block.logs(variant)))
+            steps = [(ORFS_STAGES[stage][0], [])]
+            if stage in REPAIR_STEPS:
+                before, repaired, after, extra = REPAIR_STEPS[stage]
+                steps = [(before, extra), (repaired, None), (after, [])]
+            for targets, extra in steps:
+                if extra is None:
+                    run_repair(block, variant, threads, "grt" if stage == "route" else stage,
+                               targets, sdc)
+                    continue
+                command = block.make_args(variant, threads) + ["-j1"] + targets + extra
+                if sdc:
+                    command.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
+                if subprocess.run(command).returncode:
+                    fail("%s %s %s failed, logs in %s" % (block.name, variant, stage,
+                                                         block.logs(variant)))
         if not output.exists():
             fail("%s %s %s wrote no %s" % (block.name, variant, stage, output.name))
         record = {"hash": value, "manifest": manifest,

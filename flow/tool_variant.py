@@ -125,10 +125,10 @@ class Variant:
                                     env=environment, stdout=log, stderr=subprocess.STDOUT)
         return result.returncode
 
-    def make(self, stage):
+    def make(self, stage, extra=()):
         # ORFS's do- targets carry no prerequisites, so a job server handed
         # down from a parallel make would run a stage's steps side by side.
-        command = self.block.make_args(VARIANT, self.threads) + ["-j1"] + ORFS_TARGETS[stage]
+        command = self.block.make_args(VARIANT, self.threads) + ["-j1"] + ORFS_TARGETS[stage] + list(extra)
         if subprocess.run(command).returncode:
             fail("%s %s %s failed, logs in %s" % (self.block.name, VARIANT, stage, self.logs))
 
@@ -159,8 +159,15 @@ class Variant:
         shutil.copyfile(out / ("%s.scandef" % self.design), self.results / ("%s.scandef" % self.design))
         return status
 
+    # Repair after the tree and after global routing runs as in base, in a
+    # session with a scene for each corner.
+    def cts(self):
+        self.make("cts")
+        flow.run_repair(self.block, VARIANT, self.threads, "cts", "4_1_cts.odb")
+
     def grt(self):
-        self.make("grt")
+        self.make("grt", flow.REPAIR_STEPS["route"][3])
+        flow.run_repair(self.block, VARIANT, self.threads, "grt", "5_1_grt.odb")
         (self.results / "5_1_grt.odb").replace(self.results / "5_1_grt_repaired.odb")
 
     def hold(self):
@@ -202,6 +209,8 @@ class Variant:
             files += [REPAIR_SDC] + block.project_files(["SDC_FILE"])
         if stage == "hold":
             files.append(HOLD_ROUTE_TCL)
+        if stage in ("cts", "grt"):
+            files.append(flow.REPAIR_TCL)
         return sorted(set(files))
 
     def run_stage(self, stage):
@@ -230,6 +239,8 @@ def run(variant, stages):
             "variant": VARIANT, "threads": variant.threads, "versions": block.versions,
             "make": block.make_args(VARIANT, variant.threads)[3:],
         }
+        if stage == "grt":
+            settings["repair"] = flow.REPAIR_STEPS["route"]
         value, manifest = flow.stage_hash(stage, settings, variant.files(stage), upstream)
 
         output = variant.results / OUTPUTS[stage]

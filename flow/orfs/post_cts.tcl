@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# post_cts.tcl  SRAM clocks onto the tree, then timing repair
+# post_cts.tcl  SRAM clocks onto the tree, constraints after it
 # ------------------------------------------------------------------
 set block [ord::get_db_block]
 
@@ -61,15 +61,11 @@ foreach entry $::sram_clock_pins {
 }
 
 # ------------------------------------------------------------------
-# Repair
+# Constraints after the tree
 # ------------------------------------------------------------------
 # Port budgets count from the built tree's mean arrival, so the
-# constraints are read again before repair.
+# constraints are read again for the SDC that this stage writes. Repair
+# runs after this stage, in scene_repair.tcl.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
-repair_timing_helper
-
-detailed_placement
-check_placement -verbose
 estimate_parasitics -placement

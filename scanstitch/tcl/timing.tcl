@@ -23,12 +23,22 @@ foreach path [field liberty] {
 if {[field rc] ne ""} {
   source [field rc]
 }
-# Routed and extracted parasitics go in ahead of the SDC, as signoff reads
-# them, so that port budgets placed at the clocks' mean arrival measure it
-# with wire delay. Placement estimates follow the SDC, because they give
-# clock nets their own wire RC and need the clocks for that.
+# Parasitics go in ahead of the SDC, as signoff reads them, so that port
+# budgets placed at the clocks' mean arrival measure it with wire delay.
+# Placement estimates give clock nets their own wire RC and need the
+# clocks for that, so the SDC is read once with ideal edges before them.
+# A budget with a reference pin cannot be replaced, so only the second
+# read places budgets on the tree.
 switch -- [field parasitics] {
-  placement {}
+  placement {
+    if {[field clocks] eq "propagated"} {
+      set ::clock_tree_built 0
+      foreach path [field sdc] {
+        read_sdc $path
+      }
+      estimate_parasitics -placement
+    }
+  }
   global_routing {
     if {![grt::have_routes]} {
       puts stderr "scanstitch: error: the database holds no global routes"

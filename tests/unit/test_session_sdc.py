@@ -63,8 +63,14 @@ def run_budgets(tiny_build, work_dir, pins, clocks):
         log = log_path.read_text(errors="replace")
         assert code == 0 and result is not None, f"session {session.name} failed:\n{log[-3000:]}"
         records = RECORD.findall(log)
-        assert len(records) == 1, f"session {session.name} printed {len(records)} SDC records (log {log_path})"
-        found.setdefault(budget, {})[result["corner"]] = (result, records[0])
+        # With the tree built, placement estimates need the clocks, so the
+        # SDC is read first with ideal edges and again once they are in.
+        reads = 2 if clocks == "propagated" else 1
+        assert len(records) == reads, f"session {session.name} printed {len(records)} SDC records (log {log_path})"
+        if reads == 2:
+            assert records[0][0] == "0" and records[0][1] in ("", "none"), \
+                f"session {session.name} first read {records[0]}"
+        found.setdefault(budget, {})[result["corner"]] = (result, records[-1])
     assert all(set(corners) == set(CORNERS) for corners in found.values())
     return found
 
