@@ -53,6 +53,9 @@ OUTPUTS = {
 # session of its own (orfs/scene_repair.tcl), between these ORFS targets.
 # Global routing then leaves repair to it.
 REPAIR_TCL = ROOT / "flow" / "orfs" / "scene_repair.tcl"
+BUDGET_TCL = ROOT / "flow" / "orfs" / "repair_budgets.tcl"
+REPAIR_FILES = [REPAIR_TCL, BUDGET_TCL, ROOT / "flow" / "orfs" / "scenes.tcl",
+                ROOT / "flow" / "orfs" / "propagated.sdc"]
 REPAIR_STEPS = {
     "cts":   (["do-4_1_cts"], "4_1_cts.odb", ["do-4_cts"], []),
     "route": (["do-5_1_grt"], "5_1_grt.odb",
@@ -63,7 +66,7 @@ BRANCH_STAGES = ["synth", "floorplan", "place"]
 VARIANT_STAGES = ["stitch", "cts", "route", "final"]
 QUERIED = sorted({name for _, names in ORFS_STAGES.values() for name in names}
                  | {"MAKEFILE_LIST", "DESIGN_NAME", "DESIGN_NICKNAME", "BLOCK_DONT_USE",
-                    "WC_NLDM_LIB_FILES", "PLATFORM"})
+                    "WC_NLDM_LIB_FILES", "PLATFORM", "CORNERS"})
 
 
 def fail(message):
@@ -259,20 +262,39 @@ def stock_stitch_inputs(spec):
 
 
 def run_repair(block, variant, threads, repair_stage, name, sdc=None):
-    """Stock timing repair of one stage in a session with a scene for each corner."""
+    """Stock timing repair of one stage in a session with a scene for each
+    corner, after a session for each corner that places its port budgets."""
     results = block.results(variant)
-    scratch = results / ("%s.repaired.odb" % Path(name).stem)
-    if scratch.exists():
-        scratch.unlink()
-    command = block.make_args(variant, threads) + [
-        "run", "RUN_SCRIPT=%s" % REPAIR_TCL, "RUN_LOG_NAME_STEM=%s_repair" % Path(name).stem,
-        "REPAIR_STAGE=%s" % repair_stage, "REPAIR_INPUT=%s" % name,
-        "REPAIR_OUTPUT=%s" % scratch.name]
+    stem = Path(name).stem
+    budget = "%s_budget_%%s.sdc" % stem
+    scratch = results / ("%s.repaired.odb" % stem)
+    corners = block.values["CORNERS"].split()
+    for path in [scratch] + [results / (budget % corner) for corner in corners]:
+        if path.exists():
+            path.unlink()
+    common = ["REPAIR_STAGE=%s" % repair_stage, "REPAIR_INPUT=%s" % name, "BUDGET_SDC=%s" % budget]
     if sdc:
-        command.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
-    # make's run target pipes the session through tee, so its status is
-    # lost: the written database is the proof that the session finished.
-    subprocess.run(command)
+        common.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
+
+    # make's run target pipes each session through tee, so its status is
+    # lost: the file that a session writes is the proof that it finished.
+    sessions = []
+    for corner in corners:
+        command = block.make_args(variant, 1) + common + [
+            "run", "RUN_SCRIPT=%s" % BUDGET_TCL, "RUN_LOG_NAME_STEM=%s_budget_%s" % (stem, corner),
+            "BUDGET_CORNER=%s" % corner]
+        sessions.append(subprocess.Popen(command, stdout=subprocess.DEVNULL))
+    for session in sessions:
+        session.wait()
+    missing = [corner for corner in corners if not (results / (budget % corner)).exists()]
+    if missing:
+        fail("%s %s %s budgets of %s not written, see %s" % (
+            block.name, variant, repair_stage, ", ".join(missing), block.logs(variant)))
+
+    command = block.make_args(variant, threads) + common + [
+        "run", "RUN_SCRIPT=%s" % REPAIR_TCL, "RUN_LOG_NAME_STEM=%s_repair" % stem,
+        "REPAIR_OUTPUT=%s" % scratch.name]
+    subprocess.run(command, stdout=subprocess.DEVNULL)
     if not scratch.exists():
         fail("%s %s %s repair wrote no database, see %s" % (block.name, variant, repair_stage,
                                                             block.logs(variant)))
@@ -323,7 +345,7 @@ def run(block, variant, stages, threads, stitched, sdc):
         if stage in ORFS_STAGES:
             files += block.project_files(ORFS_STAGES[stage][1])
         if stage in REPAIR_STEPS and variant != BRANCH:
-            files.append(REPAIR_TCL)
+            files += REPAIR_FILES
             settings["repair"] = REPAIR_STEPS[stage]
         if stage == "stitch":
             if stitched:

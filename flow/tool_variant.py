@@ -210,7 +210,7 @@ class Variant:
         if stage == "hold":
             files.append(HOLD_ROUTE_TCL)
         if stage in ("cts", "grt"):
-            files.append(flow.REPAIR_TCL)
+            files += flow.REPAIR_FILES
         return sorted(set(files))
 
     def run_stage(self, stage):

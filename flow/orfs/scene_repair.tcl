@@ -1,34 +1,33 @@
 # ------------------------------------------------------------------
 # scene_repair.tcl  stock timing repair with one mode per corner
 # ------------------------------------------------------------------
-# OpenSTA keeps one set of generated-clock source paths for each mode.
-# With both corners in one mode, the divided clock takes the slow corner's
-# latency up to its divider at the fast corner too, and hold repair chases
-# misses that no single-corner analysis has. Each corner therefore gets a
-# scene with a mode of its own, reading the same constraints.
+# Each corner gets a scene and a mode of its own (scenes.tcl), so that the
+# divided clock takes each corner's own latency.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+source [file join [file dirname [info script]] scenes.tcl]
 
 set stage $::env(REPAIR_STAGE)
-set sdc   $::env(FLOW_SDC_FILE)
 
 # ------------------------------------------------------------------
 # Design and scenes
 # ------------------------------------------------------------------
+set libraries {}
 foreach corner $::env(CORNERS) {
-  foreach path $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $path
-  }
+  dict set libraries $corner $::env([string toupper $corner]_LIB_FILES)
 }
+read_scenes $::env(CORNERS) $libraries
 log_cmd read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
 
-# A budget placed at the tree's mean arrival cannot be replaced, so the
-# first read takes ideal edges and the one after parasitics the tree.
-set ::clock_tree_built 0
+# A mode takes its constraints only before its scene is defined, so each
+# reads its corner's budgets (repair_budgets.tcl) with every clock
+# propagated.
+set constraints {}
 foreach corner $::env(CORNERS) {
-  log_cmd read_sdc -mode $corner $sdc
-  log_cmd define_scene $corner -mode $corner -liberty $::env([string toupper $corner]_LIB_FILES)
+  dict set constraints $corner [list $::env(RESULTS_DIR)/[format $::env(BUDGET_SDC) $corner] \
+    [file join [file dirname [info script]] propagated.sdc]]
 }
+define_scenes $::env(CORNERS) $libraries $constraints
 
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   log_cmd source $::env(PLATFORM_DIR)/derate.tcl
@@ -40,18 +39,14 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Port budgets sit at the built tree's mean arrival, which needs wire
-# delay, so the constraints are read again once parasitics are in.
-proc read_constraints { parasitics } {
-  log_cmd estimate_parasitics $parasitics
-  set ::clock_tree_built 1
-  foreach corner $::env(CORNERS) {
-    log_cmd read_sdc -mode $corner $::sdc
-    set_mode $corner
-    set_propagated_clock [all_clocks]
-  }
-  log_cmd estimate_parasitics $parasitics
-}
+# The block's dont-use list bars every xp cell, the HB delay cells among
+# them. With each corner's own latency, post-tree hold repair of the
+# reduced block met its 15 ps margin at 419 endpoints with 1,002 BUFx2
+# cells (+4.6% area), or with 550 cells (+3.5%) once the delay cells were
+# offered. At the same rate the full block would need about 8,000 BUFx2,
+# near the repair's buffer limit (RSZ-0060, a fifth of the instances), so
+# the delay cells are offered here.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # ------------------------------------------------------------------
 # Synchronizer flops
@@ -72,12 +67,12 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------
 if { $stage eq "cts" } {
-  read_constraints -placement
+  log_cmd estimate_parasitics -placement
   repair_timing_helper
   log_cmd detailed_placement
   check_placement -verbose
 } elseif { $stage eq "grt" } {
-  read_constraints -global_routing
+  log_cmd estimate_parasitics -global_routing
   repair_design_helper
   log_cmd global_route -start_incremental
   log_cmd detailed_placement
