@@ -8,7 +8,7 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16 and 19 to 21 were found by tests and runs, and findings 17 and 18 by
+review. Findings 14 to 16 and 19 to 22 were found by tests and runs, and findings 17 and 18 by
 a review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
 where none exists yet. Table 1 lists the findings.
 
@@ -126,3 +126,8 @@ where none exists yet. Table 1 lists the findings.
      - serious
      - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
      - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with global-route parasitics, which the tiny block lacks.
+   * - 22
+     - Post-tree reordering cleared few links because of its hold model. It predicted a new link from one median offset and the fast corner's clock latencies, without the reconvergence credit of the pair (about 34 ps at the fast corner for two flops on one leaf buffer, against a 15 ps guard band), and it passed over every section with a cell on any link, which the scan-in port buffer puts in the first section of every chain. On run 8's tree database it cleared 13 of the 2,648 scan inputs below the guard band, and recheck added 2,659 delay cells.
+     - moderate
+     - The model takes every corner's figures from the timer: the launcher's scan-output arrival, the load and wire delay of the new link, the receiver's hold required time and the credit at the deepest clock-tree pin that the pair shares. Links with cells, ports, latches or half-cycle crossings keep their place and split a section into runs that are ordered alone.
+     - Unit tests of ``test_reorder.py``, among them ``test_model_predicts_every_candidate_link_at_every_corner`` and ``test_reorder_keeps_sections_fixed_last_flops_and_lockups``, and the tiny-block test ``test_tiny_link_figures_predict_a_swap``. Recheck with and without reordering on run 8's tree database (run record of post-tree reordering): 2,148 inputs below the guard band and 2,168 delay cells, against 2,648 and 2,672. Open: a routed run.

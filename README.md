@@ -61,12 +61,14 @@ against base and its rerun (runs/baseline.rst). The stitcher then changed once, 
 commit 01476a5, which loads routed parasitics before the SDC in its timing sessions.
 That change was tried on run 8's global-route database but has not been through a
 full routed run. The reduced-block figures come from a CI run on a clean checkout of
-commit 01476a5 (runs/packet_buffer_small-tool.rst); the stitcher has not changed since. The first release is judged on the full packet buffer. Its state is
-given below.
+commit 01476a5 (runs/packet_buffer_small-tool.rst). The post-tree reordering changed
+after both and was measured on run 8's tree database alone
+(runs/packet_buffer-reorder.rst). The first release is judged on the full packet
+buffer. Its state is given below.
 
 | Item | State |
 |---|---|
-| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18 and 21 still open in part |
+| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21 and 22 still open in part |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
 | Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base and rerun routed and signed off; the rerun is identical to base, so the noise band is zero |
 | Bar measurement scripts | written and unit-tested (measure/), bar 4 included; run on both bases and both tool variants |
@@ -139,10 +141,17 @@ Each entry says what was seen and why it stands.
    times those inputs against core_clk only. Two attempts to bring them into repair
    were reverted (runs/baseline.rst, section 5). The tool variant's hold pass fixes such
    endpoints itself.
-9. **Recheck adds many delay cells.** In run 8, 2,648 of the 7,247 scan inputs of the
-   full block lay below the 15 ps guard band after the tree and 217 below zero, and
-   recheck added 2,659 delay cells. Reordering cleared 13 of them, because its hold
-   model is coarse. The cell area still ended 1.1% below base's.
+9. **Recheck still adds many delay cells.** After the tree, 2,648 of the 7,247 scan
+   inputs of the full block lie below the 15 ps guard band (217 below zero). Reordering
+   now predicts each link from the timer's own figures at every corner and tries every
+   floating section, and on run 8's tree database it leaves 2,148 below the guard band,
+   so recheck adds 2,168 delay cells against 2,672 without it, for 2.9% more estimated
+   scan wire (runs/packet_buffer-reorder.rst). Run 8's recheck, with the old model,
+   cleared 13 and added 2,659. Of the links still short, 642 join flops on one leaf
+   buffer and have no skew to trade, and the rest cross leaves where the 3% wire bound
+   stops the search. A looser bound clears more by the model (1,051 links at 25%) but
+   was not timed. Recheck takes 2 to 3.5 minutes longer, and the change has not been
+   through a routed run.
 10. **Endpoint fixes judged at zero margin.** The hold pass's cells ahead of non-scan
     endpoints are kept when they leave that pin's functional setup at or above zero on
     global-route parasitics, with detailed routing and extraction still to come. An
