@@ -269,17 +269,6 @@ def check_sense(results, elements):
                         + ", ".join(wrong[:5]))
 
 
-def latencies(results, corner_name):
-    """{instance: (min, max)} propagated clock latency at one corner."""
-    table = {}
-    for result in results:
-        if result["corner"] != corner_name:
-            continue
-        for item in result["clock_pins"]:
-            table[item["instance"]] = (item["latency_min_ns"], item["latency_max_ns"])
-    return table
-
-
 def mode_summary(results, guard=0.0):
     """Worst slacks and violating scan inputs of one mode, per corner."""
     summary = []
