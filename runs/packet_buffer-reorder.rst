@@ -109,7 +109,38 @@ the bound raised from 3% to 10% and to 25% of each section's wire, cleared 704 a
 scan path stood at 0.822 of base, against the limit of 1.05, so the bound is a choice
 between wire and cells rather than a limit of bar 3.
 
-4 Failed or unchecked
+4 Reduced block
+===============
+
+The reduced packet buffer's block test ran at commit b7be28b (four threads), with
+reordering, and its tool variant was then run again from the recheck stage with
+``--no-reorder`` and signed off, against the same base. Table 2 gives the figures.
+These come from one routed run each and were not kept in runs/.
+
+.. table:: Table 2. Reduced block, with and without reordering
+
+   ======================================= ============ ============ ============
+   Figure                                  Base         Without      With
+   ======================================= ============ ============ ============
+   scan inputs below 15 ps after the tree               292          292
+   below 15 ps after reordering                         292          224
+   delay cells added by recheck                         296          227
+   estimated scan wire, um                              1,801.6      1,852.0
+   signoff shift hold, FF                               +8.7 ps      +9.3 ps
+   signoff functional setup, SS            +67.2 ps     +69.9 ps     +68.7 ps
+   signoff functional hold, SS             +24.6 ps     +24.5 ps     +24.5 ps
+   signoff functional hold, TT             +19.8 ps     +19.6 ps     +19.7 ps
+   signoff functional hold, FF             +11.9 ps     +12.5 ps     +12.0 ps
+   ======================================= ============ ============ ============
+
+The model was within 2.4 ps of the timer on the 304 new links. Three comparisons of
+the block test failed with reordering: functional setup at SS and hold at FF passed
+where they are listed as strict expected failures, and hold at SS fell 0.1 ps below
+base. The run without reordering gives the same three verdicts, so they follow the
+repair changes taken in with commit 1369148 and not the reordering. The marks of the
+block test were left as they are.
+
+5 Failed or unchecked
 =====================
 
 - None of these databases was routed. Bar 2 and bar 3 are judged on routed and
