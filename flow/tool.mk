@@ -77,8 +77,18 @@ record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer recor
 	  --json runs/packet_buffer-tool.guard_band.json || status=1; \
 	exit $$status
 
+# The functional margin of the DFT spec: base's endpoint slacks on its
+# stitched placement against signoff's, at every corner.
+.PHONY: record-packet_buffer-margin
+record-packet_buffer-margin: signoff-packet_buffer-base
+	$(PYTHON) flow/functional_margin.py --odb $(packet_buffer_RESULTS)/3_place.odb \
+	  --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --signoff build/signoff/packet_buffer-base/timing/func \
+	  --corner slow=SS --corner typical=TT --corner fast=FF --jobs $(FLOW_THREADS) \
+	  --json runs/packet_buffer-base.margin.json
+
 # Every result of the project from committed files: both blocks' base, the
 # full block's rerun and tool variant, their signoff, measurements and
 # records.
 .PHONY: results
-results: flow-all record-packet_buffer-tool measure-packet_buffer-base measure-packet_buffer-tool
+results: flow-all record-packet_buffer-tool record-packet_buffer-margin measure-packet_buffer-base \
+         measure-packet_buffer-tool
