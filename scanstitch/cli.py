@@ -288,6 +288,7 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
                   for pin, corners in timing.scan_slacks(results["shift"]).items()}
     latency = timing.latencies(results["shift"], fast)
     reference = timing.output_slacks(results["functional"])
+    limits = fixes.band_limits(timing.worst_setup(results["functional"]), spec.functional["margin_ns"])
     skip = set()
     offended = []
     for attempt in range(2):
@@ -304,7 +305,8 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
             run.apply(database, path, reordered, f"reorder{attempt}_apply")
         with run.step("timing"):
             after = timing_round(run, spec, reordered, pins, "propagated", parasitics, f"reorder{attempt}")
-        offenders = fixes.functional_offenders(reference, timing.output_slacks(after["functional"]), new_links)
+        offenders = fixes.functional_offenders(reference, timing.output_slacks(after["functional"]), new_links,
+                                               limits)
         if not offenders:
             return plan, new_links, text, moved, offended, after, reordered
         skip |= {link["section"] for link in new_links if fixes.receiver_key(link) in offenders}
@@ -372,7 +374,10 @@ def command_recheck(args):
         if extra:
             links = links + extra
             nets = {**nets, **extra_nets}
-            pins["endpoint_pins"] = [link["receiver"] for link in extra]
+            # Their drivers are watched too, since a hold cell loads the
+            # driver's net and so its other endpoints.
+            drivers = {tuple(link["driver"]): link["driver"] for link in extra if link["driver"][0] != "port"}
+            pins["endpoint_pins"] = [link["receiver"] for link in extra] + list(drivers.values())
             with run.step("timing"):
                 results = timing_round(run, spec, database, pins, "propagated", parasitics, "endpoints")
             shift, functional = results["shift"], results["functional"]

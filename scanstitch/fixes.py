@@ -8,7 +8,7 @@ import re
 from copy import deepcopy
 
 from .errors import InputError
-from .timing import endpoint_slacks, output_slacks, scan_slacks
+from .timing import endpoint_slacks, output_slacks, scan_slacks, worst_setup
 
 # Load at which a delay cell's Liberty delay is read, in femtofarads:
 # about one scan input and a few microns of wire.
@@ -300,43 +300,77 @@ def setup_misses(slacks, links):
     return misses
 
 
-def isolation_candidates(before, after, links, limit, margin):
-    """Drivers whose functional setup slack through the scan output fell by more
-    than limit and now lies below margin."""
+def band_limits(worst, margin):
+    """{corner: setup slack at or below which a functional endpoint is near-critical}.
+
+    The band reaches margin above the block's worst slack at each corner and
+    never lies below margin itself, so that on a failing block every endpoint
+    near or below zero is protected as well.
+    """
+    return {corner: max(0.0, value if value is not None else 0.0) + margin for corner, value in worst.items()}
+
+
+def near_critical(slacks, limits):
+    """True when a {corner: slack} table lies within the band at any corner."""
+    return any(slack is not None and corner in limits and slack <= limits[corner]
+               for corner, slack in slacks.items())
+
+
+def costs(before, after, limits):
+    """True when a {corner: slack} table lost more than timer noise and ends within the band."""
+    for corner, slack in after.items():
+        previous = before.get(corner)
+        if (slack is not None and previous is not None and slack < previous - NOISE_NS
+                and slack <= limits.get(corner, 0.0)):
+            return True
+    return False
+
+
+def gains(before, after, limits):
+    """True when a {corner: slack} table within the band gained more than timer noise at some corner."""
+    return any(slack is not None and before.get(corner) is not None and before[corner] <= limits.get(corner, 0.0)
+               and slack > before[corner] + NOISE_NS for corner, slack in after.items())
+
+
+def isolable(link):
+    # A buffer that the flow put on the link may drive functional loads as
+    # well, so such a link is not isolated ahead of it.
+    return not (link["driver"][0] == "port" or link.get("isolated") or link.get("flow_cells")
+                or link.get("endpoint"))
+
+
+def isolation_candidates(before, after, links, limit, limits):
+    """Drivers whose scan load costs functional setup: beyond timer noise where
+    it leaves the driver's worst path within the band, or beyond limit anywhere."""
     drivers = {}
     for link in links:
-        # A buffer that the flow put on the link may drive functional
-        # loads as well, so such a link is not isolated ahead of it.
-        if (link["driver"][0] == "port" or link.get("isolated") or link.get("flow_cells")
-                or link.get("endpoint")):
+        if not isolable(link):
             continue
         pin = "/".join(link["driver"])
         corners_before = before.get(pin, {})
         corners_after = after.get(pin, {})
-        for corner, slack in corners_after.items():
-            previous = corners_before.get(corner)
-            if slack is not None and previous is not None and previous - slack > limit and slack < margin:
-                drivers.setdefault(pin, link)
-                break
+        lost = [corners_before[corner] - slack for corner, slack in corners_after.items()
+                if slack is not None and corners_before.get(corner) is not None]
+        if costs(corners_before, corners_after, limits) or any(loss > limit for loss in lost):
+            drivers.setdefault(pin, link)
     return drivers
 
 
-def functional_offenders(before, after, links):
-    """Links whose driver, or for an endpoint fix the endpoint itself, now misses
-    functional setup, worse than before the edit."""
+def functional_offenders(before, after, links, limits=None):
+    """Links whose driver, or for an endpoint fix the endpoint or its driver,
+    lost functional setup into the band of limits ({corner: ns}).
+
+    Without limits the band ends at zero, so only a new or worse violation
+    offends.
+    """
+    limits = limits or {}
     offenders = set()
     for link in links:
-        if link.get("endpoint"):
-            pin = receiver_key(link)
-        elif link["driver"][0] == "port":
-            continue
-        else:
-            pin = "/".join(link["driver"])
-        for corner, slack in after.get(pin, {}).items():
-            previous = before.get(pin, {}).get(corner)
-            if slack is not None and previous is not None and slack < 0 and slack < previous - NOISE_NS:
-                offenders.add(receiver_key(link))
-                break
+        pins = [receiver_key(link)] if link.get("endpoint") else []
+        if link["driver"][0] != "port":
+            pins.append("/".join(link["driver"]))
+        if any(costs(before.get(pin, {}), after.get(pin, {}), limits) for pin in pins):
+            offenders.add(receiver_key(link))
     return offenders
 
 
@@ -362,18 +396,28 @@ def _build_edits(links, plans, nets, spec, namer):
                                        namer, pins, nets)
             edits.append(edit)
             records.append(record)
+        # Delay cells beside the driver come first and take the scan wire
+        # off the driver's net, as an isolation buffer would.
+        beside_driver = plan.get("site") == "driver"
+        role = "hold" if link.get("endpoint") else "delay"
+        position = 1 if plan["isolate"] else 0
+        if beside_driver:
+            for master in plan["delays"]:
+                edit, record = insert_cell(link, position, role, master, link["driver_location"], namer, pins, nets)
+                edits.append(edit)
+                records.append(record)
+                position += 1
         if plan["setup"]:
-            position = 1 if plan["isolate"] else 0
             middle = [(link["driver_location"][axis] + link["receiver_location"][axis]) / 2 for axis in (0, 1)]
             edit, record = insert_cell(link, position, "setup", plan["setup"], middle, namer, pins, nets)
             edits.append(edit)
             records.append(record)
-        role = "hold" if link.get("endpoint") else "delay"
-        for master in plan["delays"]:
-            edit, record = insert_cell(link, len(link["cells"]), role, master, link["receiver_location"],
-                                       namer, pins, nets)
-            edits.append(edit)
-            records.append(record)
+        if not beside_driver:
+            for master in plan["delays"]:
+                edit, record = insert_cell(link, len(link["cells"]), role, master, link["receiver_location"],
+                                           namer, pins, nets)
+                edits.append(edit)
+                records.append(record)
     return edits, records
 
 
@@ -397,31 +441,75 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     applies the fixes, times both modes and returns (shift, functional,
     database). Each round starts again from the same database, so the last
     round's database is the one that a replay of the final list gives.
+
+    The functional rule protects a band that reaches margin_ns above the
+    block's worst functional setup slack at each corner, taken from the
+    reference where there is one and otherwise from the design without fixes.
     """
     state = {
-        "plans": {}, "opened": {}, "offenders": set(),
+        "plans": {}, "opened": {}, "offenders": set(), "refused": set(), "trials": set(),
         "shift": initial["shift"], "functional": initial["functional"], "database": None,
         "edits": [], "added": [],
     }
     reference = output_slacks(initial["reference"]) if initial.get("reference") else None
     unfixed = output_slacks(initial["functional"])
+    limits = band_limits(worst_setup(initial.get("reference") or initial["functional"]),
+                         spec.functional["margin_ns"])
     buffer = spec.cells["buffer"][0]
     limit = spec.functional["isolation_ns"]
-    margin = spec.functional["margin_ns"]
-    isolated = {receiver_key(link) for link in links if link.get("isolated")}
-    endpoints = {receiver_key(link) for link in links if link.get("endpoint")}
+    by_key = {receiver_key(link): link for link in links}
+    endpoints = {key for key, link in by_key.items() if link.get("endpoint")}
 
     def shift_slacks():
         return {**scan_slacks(state["shift"]), **endpoint_slacks(state["shift"])}
 
     def plan_of(key):
-        return state["plans"].setdefault(key, {"isolate": None, "setup": None, "delays": []})
+        return state["plans"].setdefault(key, {"isolate": None, "setup": None, "delays": [], "site": "receiver"})
+
+    def driver_slacks(key, table):
+        driver = by_key[key]["driver"]
+        return {} if driver[0] == "port" else table.get("/".join(driver), {})
 
     # A link that no fix serves keeps none of its cells, since each of
     # them was added for it and one of them costs functional setup.
     def withdraw(key):
-        state["plans"][key] = {"isolate": None, "setup": None, "delays": []}
+        state["plans"][key] = {"isolate": None, "setup": None, "delays": [], "site": "receiver"}
         state["opened"][key] = "every fix that served it cost functional setup"
+
+    # The next arrangement of a link whose cells cost functional setup:
+    # delay cells beside the driver, then behind an isolation buffer, then
+    # none. An isolation buffer that serves no other cell goes alone.
+    def rearrange(key):
+        plan = plan_of(key)
+        link = by_key[key]
+        if key in endpoints:
+            withdraw(key)
+        elif plan["delays"] and not plan["isolate"] and plan["site"] == "receiver" and isolable(link):
+            plan["site"] = "driver"
+        elif (plan["delays"] or plan["setup"]) and not plan["isolate"] and isolable(link):
+            plan.update(isolate=buffer, site="receiver")
+        elif plan["isolate"] and not plan["delays"] and not plan["setup"]:
+            plan["isolate"] = None
+            state["refused"].add(key)
+            state["trials"].discard(key)
+        else:
+            withdraw(key)
+
+    # A trial isolation is kept where it gains functional setup in the band,
+    # or where cells of the link sit behind it.
+    def settle_trials():
+        changed = False
+        outputs = output_slacks(state["functional"])
+        for key in sorted(state["trials"]):
+            plan = plan_of(key)
+            if plan["delays"] or plan["setup"]:
+                state["trials"].discard(key)
+            elif not gains(driver_slacks(key, unfixed), driver_slacks(key, outputs), limits):
+                plan["isolate"] = None
+                state["refused"].add(key)
+                state["trials"].discard(key)
+                changed = True
+        return changed
 
     def run():
         working = deepcopy(links)
@@ -429,11 +517,15 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
         shift, functional, database = run_round(edits)
         state.update(edits=edits, added=added, shift=shift, functional=functional, database=database)
         touched = [link for link in links if receiver_key(link) in state["plans"]]
-        state["offenders"] = functional_offenders(unfixed, output_slacks(functional), touched)
+        state["offenders"] = functional_offenders(unfixed, output_slacks(functional), touched, limits)
 
     for key in port_buffers:
         plan_of(key)["isolate"] = buffer
 
+    # Without a reference, a scan load already in the design cannot be
+    # costed, so the driver of every near-critical scan link is tried
+    # behind an isolation buffer.
+    trial = reference is None and not hold_only
     for _ in range(MAX_ROUNDS):
         slacks = shift_slacks()
         outputs = output_slacks(state["functional"])
@@ -441,17 +533,16 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
 
         # Functional rule
         for key in sorted(state["offenders"]):
-            plan = plan_of(key)
-            if not plan["isolate"] and key not in isolated and key not in endpoints:
-                plan["isolate"] = buffer
-            else:
-                withdraw(key)
+            rearrange(key)
             changed = True
+        if state["database"] is not None:
+            changed |= settle_trials()
 
         if reference is not None and not hold_only:
-            for _, link in sorted(isolation_candidates(reference, outputs, links, limit, margin).items()):
-                plan = plan_of(receiver_key(link))
-                if not plan["isolate"]:
+            for _, link in sorted(isolation_candidates(reference, outputs, links, limit, limits).items()):
+                key = receiver_key(link)
+                plan = plan_of(key)
+                if not plan["isolate"] and key not in state["refused"] and key not in state["opened"]:
                     plan["isolate"] = buffer
                     changed = True
 
@@ -462,20 +553,37 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
                     plan["setup"] = buffer
                     changed = True
 
+        # Delay cells of a near-critical driver go beside it rather than at
+        # the far end of its scan wire.
         for key, deficit in sorted(hold_deficits(slacks, links, guard).items()):
             if key in state["opened"] or key.startswith("port/"):
                 continue
-            chain = delay_chain(deficit, delays, spec.cells["delay"])
-            plan_of(key)["delays"].extend(chain)
+            plan = plan_of(key)
+            if (not plan["delays"] and not plan["isolate"] and isolable(by_key[key])
+                    and near_critical(driver_slacks(key, outputs), limits)):
+                plan["site"] = "driver"
+            plan["delays"].extend(delay_chain(deficit, delays, spec.cells["delay"]))
             changed = True
+
+        # Links that need no cell of their own
+        if trial:
+            trial = False
+            for key, link in sorted(by_key.items()):
+                plan = state["plans"].get(key)
+                if (isolable(link) and not link.get("lockup") and not (plan and (plan["delays"] or plan["setup"]))
+                        and near_critical(driver_slacks(key, unfixed), limits)):
+                    plan_of(key)["isolate"] = buffer
+                    state["trials"].add(key)
+                    changed = True
 
         if not changed:
             break
         run()
     else:
-        if state["offenders"]:
-            for key in sorted(state["offenders"]):
-                withdraw(key)
+        pending = bool(state["offenders"])
+        for key in sorted(state["offenders"]):
+            withdraw(key)
+        if settle_trials() or pending:
             run()
 
     slacks = shift_slacks()

@@ -47,7 +47,7 @@ TOP = {
     "stock":        ("any", False),
 }
 
-# Without margin_ns only an endpoint that the scan load would leave failing is protected.
+# Without margin_ns the near-critical band ends at the worst slack, or at zero on a failing block.
 OPTIONAL_FIELDS = {("scan_cell", "inverting"): False, ("functional", "margin_ns"): 0.0}
 
 ROLES = ("slow", "typical", "fast")

@@ -327,6 +327,11 @@ def output_slacks(results):
     return table
 
 
+def worst_setup(results):
+    """{corner: worst setup slack} of one mode's results."""
+    return {result["corner"]: result["worst_setup_ns"] for result in results}
+
+
 def worst(values):
     present = [value for value in values if value is not None and math.isfinite(value)]
     return min(present) if present else None

@@ -23,6 +23,9 @@ SHIFT_SETUP_NS = 5.0
 # Functional setup slack of a pin that no fix touches, in ns
 HEALTHY_NS = 0.500
 
+# Worst functional setup slack of the paths that no fix touches, in ns
+ELSEWHERE_NS = 0.005
+
 MODE_DRIVER = ["u_ctl.mode_sync", "Y"]
 MODE_LOCATION = [42.5, 71.25]
 
@@ -198,8 +201,8 @@ class Bench:
             slacks = [item["setup_ns"] for item in outputs + watched_functional] or [HEALTHY_NS]
             functional.append({"format": "scanstitch-timing 1", "mode": "functional", "corner": corner,
                                "clocks": "propagated", "parasitics": "global_routing",
-                               "worst_setup_ns": min(slacks), "worst_hold_ns": 0.050, "case_pins": [],
-                               "scan_inputs": [], "endpoint_pins": watched_functional, "hold_endpoints": [],
+                               "worst_setup_ns": min(slacks + [ELSEWHERE_NS]), "worst_hold_ns": 0.050,
+                               "case_pins": [], "scan_inputs": [], "endpoint_pins": watched_functional, "hold_endpoints": [],
                                "clock_pins": [],
                                "functional": {"wns_ns": min(0.0, min(slacks)),
                                               "tns_ns": sum(slack for slack in slacks if slack < 0),

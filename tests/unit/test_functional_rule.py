@@ -20,6 +20,9 @@ SETUP_GAIN_NS = 0.100
 # Functional setup slack of a driver that no fix touches, in ns
 HEALTHY_NS = 0.500
 
+# Worst functional setup slack of the paths that no scan link touches, in ns
+ELSEWHERE_NS = 0.005
+
 
 # ------------------------------------------------------------------
 # Synthetic chain
@@ -70,17 +73,21 @@ class Bench:
     """Shift and functional timing of the chain as the edits leave it.
 
     hold and setup give each scan input's shift slacks without fixes, and
-    drivers give a driver pin's functional setup slack in three states:
-    base (no fix cell on its net), loaded (a fix cell straight on its net)
+    drivers give a driver pin's functional setup slack in four states:
+    base (no fix cell on its net), loaded (a fix cell straight on its net),
+    beside (a delay cell first, beside the driver; as loaded when not given)
     and isolated (an isolation buffer at position 0). A value is one number
-    or a {corner: ns} table.
+    or a {corner: ns} table. elsewhere, in the same form, is the worst slack
+    of the paths that no scan link touches.
     """
 
-    def __init__(self, block, hold=None, setup=None, drivers=None):
+    def __init__(self, block, hold=None, setup=None, drivers=None, corners=CORNERS, elsewhere=ELSEWHERE_NS):
         self.block = block
         self.hold = hold or {}
         self.setup = setup or {}
         self.drivers = drivers or {}
+        self.corners = corners
+        self.elsewhere = elsewhere
         self.rounds = []
 
     def layout(self, edits):
@@ -112,7 +119,7 @@ class Bench:
     def timing(self, edits):
         cells = self.layout(edits)
         shift, functional = [], []
-        for corner in CORNERS:
+        for corner in self.corners:
             scan_inputs = []
             outputs = []
             for link in self.block.links:
@@ -135,6 +142,8 @@ class Bench:
                     slack = at(base, corner)
                 elif on_link[0][0] == "isolation":
                     slack = at(states.get("isolated", base), corner)
+                elif on_link[0][2]["location"] == [round(value, 4) for value in link["driver_location"]]:
+                    slack = at(states.get("beside", states.get("loaded", base)), corner)
                 else:
                     slack = at(states.get("loaded", base), corner)
                 outputs.append({"instance": link["driver"][0], "pin": link["driver"][1],
@@ -148,7 +157,7 @@ class Bench:
             slacks = [item["setup_ns"] for item in outputs]
             functional.append({"format": "scanstitch-timing 1", "mode": "functional", "corner": corner,
                                "clocks": "propagated", "parasitics": "placement",
-                               "worst_setup_ns": min(slacks), "worst_hold_ns": 0.050, "case_pins": [],
+                               "worst_setup_ns": min(slacks + [at(self.elsewhere, corner)]), "worst_hold_ns": 0.050, "case_pins": [],
                                "scan_inputs": [], "clock_pins": [],
                                "functional": {"wns_ns": min(0.0, min(slacks)),
                                               "tns_ns": sum(slack for slack in slacks if slack < 0),
@@ -191,7 +200,7 @@ def assert_final_list_was_timed(bench, result):
 
 def assert_not_worse(before, after, pin):
     noise = module("fixes").NOISE_NS
-    for corner in CORNERS:
+    for corner in before:
         assert after[corner] >= before[corner] - noise, \
             f"{pin} at {corner}: functional setup {before[corner]:.4f} ns became {after[corner]:.4f} ns"
 
@@ -418,3 +427,263 @@ def test_negative_driver_worsened_or_within_noise(block, loaded, offends):
     else:
         assert len(bench.rounds) == 1, "a change within the noise band needs no second round"
         assert set(bench.roles(result["edits"], key)) == {"delay"}
+
+
+# ------------------------------------------------------------------
+# Near-critical band
+# ------------------------------------------------------------------
+
+THREE = ("slow", "typical", "fast")
+MARGIN_NS = 0.045
+
+# Worst slack of each corner, and the band it gives with MARGIN_NS; the
+# fast corner fails, so its band ends at the margin above zero.
+WORST = {"slow": 0.030, "typical": 0.090, "fast": -0.020}
+LIMITS = {"slow": 0.075, "typical": 0.135, "fast": 0.045}
+
+
+def test_band_reaches_the_margin_above_the_worst_slack_of_each_corner():
+    assert module("fixes").band_limits(WORST, MARGIN_NS) == pytest.approx(LIMITS)
+    assert module("fixes").band_limits({"slow": None}, MARGIN_NS) == pytest.approx({"slow": MARGIN_NS})
+
+
+NEAR_CASES = [
+    ("above the band",       {"slow": 0.076, "typical": 0.200, "fast": 0.300}, False),
+    ("at the edge",          {"slow": 0.075, "typical": 0.200, "fast": 0.300}, True),
+    ("typical corner only",  {"slow": 0.200, "typical": 0.130, "fast": 0.300}, True),
+    ("failing corner",       {"slow": 0.200, "typical": 0.200, "fast": 0.040}, True),
+    ("untimed",              {"slow": None, "typical": None, "fast": None}, False),
+]
+
+
+@pytest.mark.parametrize("case, slacks, near", NEAR_CASES, ids=[case[0] for case in NEAR_CASES])
+def test_near_critical_at_any_corner(case, slacks, near):
+    assert module("fixes").near_critical(slacks, LIMITS) is near
+
+
+COST_CASES = [
+    ("lost into the band",   {"slow": 0.090}, {"slow": 0.070},   True),
+    ("lost above the band",  {"slow": 0.200}, {"slow": 0.150},   False),
+    ("lost within noise",    {"slow": 0.050}, {"slow": 0.0495},  False),
+    ("gained in the band",   {"slow": 0.050}, {"slow": 0.060},   False),
+    ("lost at typical only", {"slow": 0.200, "typical": 0.137}, {"slow": 0.200, "typical": 0.134}, True),
+]
+
+
+@pytest.mark.parametrize("case, before, after, cost", COST_CASES, ids=[case[0] for case in COST_CASES])
+def test_cost_is_a_loss_beyond_noise_that_ends_in_the_band(case, before, after, cost):
+    assert module("fixes").costs(before, after, LIMITS) is cost
+
+
+def test_isolation_candidates_at_plan(block):
+    """A scan load is isolated where it costs more than noise in the band, or more than isolation_ns anywhere."""
+    limit = block.spec.functional["isolation_ns"]
+    drivers = [block.driver_of(f"f{index}_reg") for index in range(1, 5)]
+    unstitched = {pin: {"slow": 0.300, "typical": 0.300, "fast": 0.300} for pin in drivers}
+    stitched = {pin: dict(corners) for pin, corners in unstitched.items()}
+    stitched[drivers[0]].update(typical=0.134, fast=0.290)       # 2 ps at typical into its band
+    stitched[drivers[1]].update(slow=0.292)                      # 8 ps well above the band
+    stitched[drivers[2]].update(slow=0.300 - limit - 0.002)      # more than isolation_ns above the band
+    unstitched[drivers[3]].update(typical=0.120)
+    stitched[drivers[3]].update(typical=0.1195)                  # in the band, within noise
+    found = module("fixes").isolation_candidates(unstitched, stitched, block.links, limit, LIMITS)
+    assert sorted(found) == sorted([drivers[0], drivers[2]])
+
+
+# ------------------------------------------------------------------
+# Delay cell sites
+# ------------------------------------------------------------------
+
+def on_link(bench, edits, key):
+    return [(role, edit["location"]) for role, _, edit in bench.layout(edits)[key]]
+
+
+def three_corner_case(block, driver_states, margin=MARGIN_NS):
+    """A fast-corner hold miss on f2's link, whose driver has the given functional states."""
+    block.spec.functional["margin_ns"] = margin
+    key = block.key_to("f2_reg")
+    bench = Bench(block, hold={key: {"slow": 0.040, "typical": 0.030, "fast": -0.010}},
+                  drivers={block.driver_of("f2_reg"): driver_states}, corners=THREE, elsewhere=WORST)
+    return key, bench
+
+
+# At 60 ps on the slow corner the driver lies within 45 ps of the block's
+# worst 30 ps. Delay cells at the capture flop would leave it at 52 ps.
+NEAR_DRIVER = {"base":   {"slow": 0.060, "typical": 0.150, "fast": 0.200},
+               "loaded": {"slow": 0.052, "typical": 0.145, "fast": 0.197},
+               "beside": {"slow": 0.0598, "typical": 0.1499, "fast": 0.2}}
+
+
+def test_near_critical_driver_gets_its_delay_cells_beside_it(block):
+    key, bench = three_corner_case(block, NEAR_DRIVER)
+    driver = block.driver_of("f2_reg")
+    link = block.link_to("f2_reg")
+    beside = [round(value, 4) for value in link["driver_location"]]
+    result = run_repair(block, bench)
+
+    for edits in bench.rounds:
+        assert all(location == beside for _, location in on_link(bench, edits, key)), \
+            "a delay cell was put at the far end of a near-critical driver's wire"
+    assert {role for role, _ in on_link(bench, result["edits"], key)} == {"delay"}
+    assert len(bench.rounds) == 1
+    assert result["open"] == {}
+    assert min(hold_at(result["shift"], key).values()) >= GUARD
+    assert_not_worse(functional_at(bench.timing([])[1], driver), functional_at(result["functional"], driver), driver)
+
+
+def test_zero_margin_gives_the_same_slack_away(block):
+    # Control for the test above: with no margin the driver is outside the
+    # band, and the delay cells at the capture flop cost it 8 ps.
+    key, bench = three_corner_case(block, NEAR_DRIVER, margin=0.0)
+    link = block.link_to("f2_reg")
+    result = run_repair(block, bench)
+    receiver = [round(value, 4) for value in link["receiver_location"]]
+    assert all(location == receiver for _, location in on_link(bench, result["edits"], key))
+    assert functional_at(result["functional"], block.driver_of("f2_reg"))["slow"] == pytest.approx(0.052)
+
+
+def test_delay_cell_that_costs_setup_moves_beside_the_driver(block):
+    # Just outside the band at the typical corner, the driver falls 10 ps
+    # into it once the delay cells at the capture flop load its wire.
+    key, bench = three_corner_case(block, {
+        "base":   {"slow": 0.200, "typical": 0.138, "fast": 0.250},
+        "loaded": {"slow": 0.199, "typical": 0.128, "fast": 0.248},
+        "beside": {"slow": 0.200, "typical": 0.1375, "fast": 0.250}})
+    driver = block.driver_of("f2_reg")
+    link = block.link_to("f2_reg")
+    result = run_repair(block, bench)
+
+    receiver = [round(value, 4) for value in link["receiver_location"]]
+    beside = [round(value, 4) for value in link["driver_location"]]
+    first = on_link(bench, bench.rounds[0], key)
+    assert first and all(role == "delay" and location == receiver for role, location in first), \
+        "the first try puts the delay cells beside the capture flop"
+    final = on_link(bench, result["edits"], key)
+    assert final and all(role == "delay" and location == beside for role, location in final), \
+        "the delay cells that cost setup must move beside the driver"
+    assert not any(role == "isolation" for edits in bench.rounds for role, _ in on_link(bench, edits, key)), \
+        "no isolation buffer is needed once the delay cells sit beside the driver"
+    assert_final_list_was_timed(bench, result)
+    assert result["open"] == {}
+    assert min(hold_at(result["shift"], key).values()) >= GUARD
+    assert_not_worse(functional_at(bench.timing([])[1], driver), functional_at(result["functional"], driver), driver)
+
+
+def test_delay_cells_go_behind_an_isolation_buffer_when_both_sites_cost(block):
+    key, bench = three_corner_case(block, {
+        "base":     {"slow": 0.200, "typical": 0.138, "fast": 0.250},
+        "loaded":   {"slow": 0.199, "typical": 0.128, "fast": 0.248},
+        "beside":   {"slow": 0.199, "typical": 0.132, "fast": 0.248},
+        "isolated": {"slow": 0.200, "typical": 0.1376, "fast": 0.250}})
+    driver = block.driver_of("f2_reg")
+    result = run_repair(block, bench)
+
+    assert [[role for role, _ in on_link(bench, edits, key)][:1] for edits in bench.rounds] == \
+        [["delay"], ["delay"], ["isolation"]], "capture flop, then beside the driver, then behind a buffer"
+    assert_isolated(block, bench, result["edits"], "f2_reg")
+    assert set(bench.roles(result["edits"], key)[1:]) == {"delay"}
+    assert result["open"] == {}
+    assert_not_worse(functional_at(bench.timing([])[1], driver), functional_at(result["functional"], driver), driver)
+
+
+# ------------------------------------------------------------------
+# Isolation withdrawn alone
+# ------------------------------------------------------------------
+
+def test_isolation_that_costs_setup_is_withdrawn_alone(block):
+    # The scan load costs the driver 30 ps into its band, but the buffer,
+    # once placed, costs 5 ps more: the plain link is kept and no input is
+    # given up. Another link's delay cells stay.
+    block.spec.functional["margin_ns"] = MARGIN_NS
+    key = block.key_to("f2_reg")
+    driver = block.driver_of("f2_reg")
+    other = block.key_to("f4_reg")
+    bench = Bench(block, hold={other: {"slow": 0.040, "typical": 0.030, "fast": -0.010}},
+                  drivers={driver: {"base": 0.070, "isolated": 0.065}}, corners=THREE, elsewhere=0.030)
+    reference = bench.timing([])[1]
+    for result in reference:
+        for item in result["functional"]["scan_outputs"]:
+            if "/".join((item["instance"], item["pin"])) == driver:
+                item["setup_ns"] = 0.100
+    result = run_repair(block, bench, reference=reference)
+
+    assert any(bench.roles(edits, key) == ["isolation"] for edits in bench.rounds), "the scan load must be isolated"
+    assert bench.roles(result["edits"], key) == [], "the costly buffer must go, and only the buffer"
+    assert sum(1 for edits in bench.rounds if bench.roles(edits, key)) == 1, "a refused buffer is not tried again"
+    assert key not in result["open"] and other not in result["open"]
+    assert set(bench.roles(result["edits"], other)) == {"delay"}
+    assert_final_list_was_timed(bench, result)
+
+
+@pytest.mark.parametrize("isolated, kept", [(0.066, True), (0.0602, False)], ids=["gains", "gains nothing"])
+def test_trial_isolation_after_the_tree(block, isolated, kept):
+    # After the tree a scan load already in the design cannot be costed, so a
+    # near-critical driver is tried behind a buffer, which stays only if it
+    # gains setup.
+    block.spec.functional["margin_ns"] = MARGIN_NS
+    key = block.key_to("f2_reg")
+    driver = block.driver_of("f2_reg")
+    bench = Bench(block, drivers={driver: {"base": {"slow": 0.060, "typical": 0.150, "fast": 0.200},
+                                           "isolated": {"slow": isolated, "typical": 0.150, "fast": 0.200}}},
+                  corners=THREE, elsewhere=0.030)
+    result = run_repair(block, bench)
+
+    assert bench.roles(bench.rounds[0], key) == ["isolation"]
+    assert all(not cells for other, cells in bench.layout(bench.rounds[0]).items() if other != key), \
+        "only the near-critical driver is tried"
+    assert bench.roles(result["edits"], key) == (["isolation"] if kept else [])
+    assert result["open"] == {}
+    assert_final_list_was_timed(bench, result)
+
+
+def test_hold_pass_tries_no_isolation(block):
+    block.spec.functional["margin_ns"] = MARGIN_NS
+    driver = block.driver_of("f2_reg")
+    bench = Bench(block, drivers={driver: {"base": 0.060, "isolated": 0.066}}, corners=THREE, elsewhere=0.030)
+    result = run_repair(block, bench, hold_only=True)
+    assert result["edits"] == [] and bench.rounds == []
+
+
+# ------------------------------------------------------------------
+# Every corner timed
+# ------------------------------------------------------------------
+
+TYPICAL_CORNER = """
+[[corner]]
+name    = "typical"
+role    = "typical"
+liberty = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+]
+rc      = "$FLOW_HOME/platforms/asap7/setRC.tcl"
+"""
+
+
+class Run:
+    def __init__(self, work):
+        self.work = work
+        self.jobs = 3
+
+
+def test_every_pass_times_both_modes_at_every_corner(load_spec, tmp_path, monkeypatch):
+    spec = load_spec(chains=1, extra=TYPICAL_CORNER)
+    assert [corner["role"] for corner in spec.corners] == ["slow", "fast", "typical"]
+    timing = module("timing")
+    seen = []
+
+    def run_all(sessions, jobs):
+        seen.extend(sessions)
+        return [{"mode": session.job["mode"], "corner": session.job["corner"]} for session in sessions]
+
+    monkeypatch.setattr(timing, "run_all", run_all)
+    cli = module("cli")
+    pins = timing.chain_pins([])
+    for clocks, parasitics in (("ideal", "placement"), ("propagated", "placement"),
+                               ("propagated", "global_routing")):
+        seen.clear()
+        by_mode = cli.timing_round(Run(tmp_path), spec, tmp_path / "in.odb", pins, clocks, parasitics, "round")
+        for mode in ("shift", "functional"):
+            assert sorted(result["corner"] for result in by_mode[mode]) == ["fast", "slow", "typical"]
+        liberty = {session.job["corner"]: session.job["liberty"] for session in seen}
+        assert {corner["name"]: corner["liberty"] for corner in spec.corners} == liberty
