@@ -61,8 +61,8 @@ $(eval $(call tool_measure,packet_buffer))
 # Run records of the tool variant
 # ------------------------------------------------------------------
 # Signoff's figures with TNS and counts, the chains drawn on the branch
-# point, bar 4 against base within the rerun's band, and the guard band
-# measured from the hold pass.
+# point, bar 4 against base within the rerun's band, the worst functional
+# endpoints of both, and the guard band measured from the hold pass.
 .PHONY: record-packet_buffer-tool
 record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun
 	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-tool --output runs/packet_buffer-tool.figures.json
@@ -71,6 +71,8 @@ record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer recor
 	$(PYTHON) measure/nothing_worse.py runs/packet_buffer-base.figures.json runs/packet_buffer-rerun.figures.json \
 	  runs/packet_buffer-tool.figures.json --json runs/packet_buffer-tool.nothing_worse.json; \
 	status=$$?; \
+	$(PYTHON) measure/endpoint_compare.py build/signoff/packet_buffer-base build/signoff/packet_buffer-tool \
+	  --json runs/packet_buffer-tool.endpoints.json --text runs/packet_buffer-tool.endpoints.txt || status=1; \
 	$(PYTHON) flow/guard_band.py --sessions build/flow/packet_buffer/scanstitch/grt/sessions \
 	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner slow=SS \
 	  --guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["hold_guard_ns"])') \
