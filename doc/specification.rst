@@ -133,7 +133,7 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[shift] derate``                 float     early and late derate (0.05 gives 0.95 and 1.05)
    ``[modes] functional``             [string]  SDC files of the functional mode
    ``[modes] shift``                  [string]  SDC files of the shift mode
-   ``[[corner]] name``                string    corner name (``slow``, ``fast``)
+   ``[[corner]] name``                string    corner name (``slow``, ``typical``, ``fast``)
    ``[[corner]] role``                string    ``slow``, ``typical`` or ``fast``
    ``[[corner]] liberty``             [string]  every Liberty file of the corner, macros included
    ``[[corner]] rc``                  string    Tcl file of set_layer_rc and set_wire_rc commands
@@ -153,14 +153,16 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[[exclude]] instances``          string    glob over instance names
    ``[[exclude]] reason``             string    written reason, copied into the report
    ``[[ordered]] instances``          string    glob; matching flops of one group form one ordered section, by name
-   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost (section 7.4)
-   ``[functional] margin_ns``         float     setup slack below which an endpoint is protected (section 7.4);
-                                                optional, 0 when absent
+   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost outside the
+                                                near-critical band (section 7.7)
+   ``[functional] margin_ns``         float     width of the near-critical band above the worst functional slack
+                                                (sections 7.7 and 8.3); optional, 0 when absent
    ``[stock]``                        table     settings of the stock stitch; read by the flow, ignored by the tool
    ================================== ========= ==========================================================================
 
 Globs use ``*`` and ``?`` and match the whole name. Liberty paths of the first corner
-give units and cell functions to every session.
+give units and cell functions to every session. Every sign-off corner is listed, since
+each one is timed in both modes in every pass, and the tool assumes no count.
 
 4 Snapshot
 ==========
@@ -462,11 +464,9 @@ A scan-in port that drives no buffer of its own, because the port had no load be
 stitching, gets one beside the port, with the role ``isolation``, so that no port
 meets a flop directly. A setup miss on a long scan wire gets a buffer on the
 scan-only branch, and a hold miss gets delay cells there, chosen from the spec's lists
-and placed at the nearest free site beside the capturing flop. The functional mode is timed at every corner
-before and after stitching. Where a scan load costs a functional endpoint more than
-``isolation_ns`` and leaves it with less than ``margin_ns`` of setup slack, the scan
-branch is isolated by a buffer beside the driver. An endpoint with slack to spare keeps
-the direct scan load, because a buffer there costs area and buys nothing.
+and placed at the nearest free site beside the capturing flop. The functional mode is
+timed at every corner before and after stitching, and scan loads and added cells are
+judged by the functional rule of section 7.7.
 
 7.5 Recheck after clock-tree synthesis
 --------------------------------------
@@ -481,12 +481,9 @@ branch fix what remains. Section boundaries, fixed last flops, ordered sections 
 lockups never change, so balance and crossings stay as planned.
 
 Shift-hold fixes must not cost functional setup. Every move and every added cell is
-timed in the functional mode at every corner before it is kept, and one that creates
-or worsens a functional setup violation is undone. A reordered section whose new order
-does so keeps its old order. A scan link whose cells do so is first isolated by a
-buffer at the driver, and where that fails as well, every cell added for the scan
-input is withdrawn and the input is listed as open. A slack change under 1 ps is taken
-as timer noise.
+timed in the functional mode at every corner before it is kept, under the functional
+rule of section 7.7. A reordered section whose new order costs setup keeps its old
+order.
 
 7.6 Hold pass after global routing
 ----------------------------------
@@ -495,7 +492,7 @@ The flow's functional repair after global routing can resize a launching flop,
 rebuffer its output or move flops, and none of that is in the guard band.
 ``recheck --hold-only`` therefore times both modes again on global-route parasitics and
 adds delay cells on scan-only branches, as the last netlist edit before detailed
-routing, under the functional rule of section 7.5.
+routing, under the functional rule of section 7.7.
 
 Shift paths that end elsewhere than at a scan input are repaired by the flow, as in a
 stock flow, but some reach the hold pass unrepaired. An input port that the flow
@@ -505,12 +502,61 @@ endpoint whose slack lies below the guard band at any corner, apart from scan in
 and output ports. An endpoint whose instance, net or driver is dont-touch, or whose net
 has no driver, is left alone. Each other one gets delay cells directly ahead of its
 pin, on a new net from the same driver, chosen as for a scan link and placed at the
-pin. These cells have the role ``hold``. The functional rule is
-judged at the endpoint itself: a fix that creates or worsens a functional setup
-violation at that pin, at any corner, is withdrawn with all its cells, and the
-endpoint is listed as open under its pin name. No isolation buffer is tried, because the delay lies on the
-functional path. Endpoints that the pass leaves alone are listed as open with their
-reason.
+pin. These cells have the role ``hold``. The functional rule is judged at the endpoint
+itself and at its driver, whose net the cells load: a fix that costs either of them
+setup is withdrawn with all its cells, and the endpoint is listed as open under its
+pin name. No isolation buffer is tried, because the delay lies on the functional path.
+Endpoints that the pass leaves alone are listed as open with their reason.
+
+7.7 Functional slack rule
+-------------------------
+
+The stitcher keeps its loads and cells off near-critical functional paths. At each
+corner, an endpoint is near-critical when its setup slack lies no more than
+``margin_ns`` above the worst functional setup slack W of the block, or no more than
+``margin_ns`` above zero when W is negative. A driver pin stands for the worst endpoint
+that it reaches. W is the unstitched design's at ``plan``, and the slack of the
+pass's own input database in ``recheck`` and the hold pass, since neither has an
+unstitched design with the same clocks and parasitics. A scan load, a move or an added
+cell costs setup when it lowers the slack of a driver or endpoint by more than 1 ps,
+taken as timer noise, and leaves it near-critical, at any corner. Such a cost is removed
+wherever an arrangement of the link removes it. What remains is the load of one input
+pin on the driver, which every scan link has, and the report lists it
+(``functional_cost``). Outside the band, a scan load that costs an endpoint more than ``isolation_ns`` is
+isolated as well, to bound what any one scan wire adds to a functional path.
+
+The remedies are given in Table 13 in the order in which they are tried. A link
+counts as isolable when its driver is a cell and neither the tool's isolation buffer
+nor a buffer of the flow's repair sits on it yet.
+
+.. table:: Table 13. Remedies of the functional rule
+
+   ====================== ========================= ==============================================================
+   Case                   Pass                      Remedy
+   ====================== ========================= ==============================================================
+   scan load costs setup  ``plan``                  isolation buffer beside the driver, kept where it gains more
+                                                    than 1 ps on the plain load at some corner
+   near-critical driver,  ``recheck``               isolation buffer beside the driver, kept where it gains more
+   no cell needed                                   than 1 ps, since the load cannot be costed without an
+                                                    unstitched design
+   hold fix on a link of  every pass                delay cells beside the driver, so that their input alone, at
+   a near-critical driver                           most a buffer's, loads its net and the scan wire hangs on
+                                                    their output
+   delay or setup cells   every pass                delay cells moved beside the driver, then placed behind an
+   cost setup                                       isolation buffer, then withdrawn with the input listed as open
+   isolation buffer that  every pass                the buffer alone is withdrawn and not tried again, and the
+   costs setup, with no                             plain scan load stays
+   other cell
+   hold cell costs setup  hold pass                 withdrawn, endpoint listed as open (section 7.6)
+   reordered section      ``recheck``               old order kept
+   costs setup
+   ====================== ========================= ==============================================================
+
+The hold pass adds no isolation buffer of its own accord, because it adds delay cells
+only. Without ``margin_ns`` the band ends at W, or at zero on a failing block, so a
+scan load that leaves an endpoint a few picoseconds above the worst is kept, and the
+step from estimated to extracted parasitics can make it the new worst. On the full
+packet buffer that cost 8 ps of functional setup at the slow corner.
 
 8 Timing figures
 ================
@@ -524,7 +570,8 @@ values, parasitics source, derate, pins to report). It writes a JSON result with
 every requested scan input, the worst setup and hold slack and whether each check
 exists, for every chain element the clock arrival at its clock pin, and the
 functional endpoints' slacks when the mode is functional. A job may also name
-endpoint pins, whose setup and hold slack is reported in either mode, and a hold
+endpoint pins, whose setup and hold slack is reported in either mode (the hold pass
+names its endpoints and their drivers), and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
 net, location and dont-touch flags. A session with propagated clocks sets the Tcl
 variable ``::clock_tree_built`` before it reads the SDC, as the flow and signoff do
@@ -556,14 +603,49 @@ On the full packet buffer the first routed tool run gave a largest governed drop
 10 ps and the guard band stays at 15 ps. The largest drop over all inputs was 22.3 ps,
 on a link with 62 ps of slack at the hold pass.
 
+8.3 Functional margin
+---------------------
+
+The margin covers how far the worst functional endpoints move from placement to
+extraction. An endpoint left outside the band at ``plan`` must still end at or above
+the worst extracted slack, so the margin must cover each endpoint's drop in excess of
+the drop of the worst slack itself. With P and E an endpoint's setup slack on
+placement estimates with ideal clocks and after extraction, and W_P and W_E the worst
+of each, the margin is the largest (P - E) - (W_P - W_E) over the 20 worst endpoints
+of either side at every corner, rounded up to the next 5 ps.
+
+It was measured on the full packet buffer's base: its stitched placement timed one
+corner to a session on placement parasitics, against signoff's extracted figures of
+the same run. ``flow/functional_margin.py`` computes it. Paths launched on the divided
+core clock are set aside, because ideal clocks give a generated clock none of its
+divider's latency. Two of them, into a clock gate's enable and an SRAM address, drop by
+375 and 321 ps at the slow corner, all of it the clock model's. They are seen from
+``recheck`` on, whose clocks are propagated. The figures are given in Table 14.
+
+.. table:: Table 14. Functional margin from base, full packet buffer
+
+   ======= ========= ========= ================ ====================== ===================
+   Corner  W_P, ps   W_E, ps   W_P - W_E, ps    largest excess, ps     at endpoint
+   ======= ========= ========= ================ ====================== ===================
+   SS      +25.6     +16.3     9.2              42.0                   p1_out_data[5]
+   TT      +91.9     +75.1     16.9             27.1                   p1_out_data[5]
+   FF      +129.8    +108.6    21.2             17.7                   p1_out_data[5]
+   ======= ========= ========= ================ ====================== ===================
+
+The largest excess, 42.0 ps at the slow corner, gives a margin of 45 ps. The output
+ports of port 1 move most, by 42 to 51 ps at the slow corner, while the worst slack
+moves by 9 ps. The figure comes from one run, so, like the guard band, it is raised
+when a later run measures more and is otherwise kept. ``make
+record-packet_buffer-margin`` measures it again from a rebuilt base.
+
 9 Report
 ========
 
 ``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
-``status`` (``ok``, ``findings`` or ``error``), and the results of Table 13.
+``status`` (``ok``, ``findings`` or ``error``), and the results of Table 15.
 ``report.txt`` says the same in lines for a reader.
 
-.. table:: Table 13. Report contents
+.. table:: Table 15. Report contents
 
    ====================== ===================================================================================
    Key                    Value
@@ -579,6 +661,9 @@ on a link with 62 ps of slack at the hold pass.
    ``reordered``          ``{section, moves}`` of every section that ``recheck`` reordered
    ``open``               scan inputs still below the guard band or short of setup, and endpoints of the
                           hold pass left below it, with the reason no fix served
+   ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
+                          ended more than 1 ps below the unstitched design's (``plan``) or the input's
+                          (``recheck``) in the near-critical band of section 7.7
    ``runtime_s``          seconds per step
    ====================== ===================================================================================
 
@@ -586,9 +671,9 @@ on a link with 62 ps of slack at the hold pass.
 ===================================
 
 A block is judged on its routed and extracted layout by scripts that import nothing
-from the tool (``measure/``) and by signoff, as Table 14 shows.
+from the tool (``measure/``) and by signoff, as Table 16 shows.
 
-.. table:: Table 14. Bars and their measures
+.. table:: Table 16. Bars and their measures
 
    =============================== ========================================================================================
    Bar                             Measure
@@ -613,7 +698,7 @@ from the tool (``measure/``) and by signoff, as Table 14 shows.
 The Python modules below are the interface that unit tests use. Snapshots, plans and
 reports are plain dictionaries in the formats above.
 
-.. table:: Table 15. Python interface
+.. table:: Table 17. Python interface
 
    ======================================================= =================================================================
    Call                                                    Result

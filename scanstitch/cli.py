@@ -259,6 +259,9 @@ def command_plan(args):
     for entry in timing.mode_summary(before):
         entry["mode"] = "functional_unstitched"
         data["timing"].append(entry)
+    limits = fixes.band_limits(timing.worst_setup(before), spec.functional["margin_ns"])
+    data["functional_cost"] = fixes.band_losses(timing.output_slacks(before),
+                                                timing.output_slacks(outcome["functional"]), limits)
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
     data["open"] = [{"pin": pin, "reason": reason} for pin, reason in sorted(outcome["open"].items())]
     data["added"] = plan.get("added", [])
@@ -343,6 +346,7 @@ def command_recheck(args):
 
     with run.step("timing"):
         results = timing_round(run, spec, database, pins, "propagated", parasitics, "input")
+    unedited = results["functional"]
     missing = timing.unchecked(results["shift"], elements)
     if missing:
         data["unchecked"] = missing
@@ -402,6 +406,9 @@ def command_recheck(args):
     data["timing"] = (timing.mode_summary(outcome["shift"], guard)
                       + timing.mode_summary(outcome["functional"]))
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
+    limits = fixes.band_limits(timing.worst_setup(unedited), spec.functional["margin_ns"])
+    data["functional_cost"] = fixes.band_losses(timing.output_slacks(unedited),
+                                                timing.output_slacks(outcome["functional"]), limits)
     data["open"] += [{"pin": pin, "reason": reason}
                      for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
     data["added"] = outcome["added"]

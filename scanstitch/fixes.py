@@ -326,10 +326,21 @@ def costs(before, after, limits):
     return False
 
 
-def gains(before, after, limits):
-    """True when a {corner: slack} table within the band gained more than timer noise at some corner."""
-    return any(slack is not None and before.get(corner) is not None and before[corner] <= limits.get(corner, 0.0)
-               and slack > before[corner] + NOISE_NS for corner, slack in after.items())
+def band_losses(before, after, limits):
+    """{pin, corner, before_ns, after_ns} of every pin and corner whose setup slack
+    lost more than timer noise into the band, from two {pin: {corner: slack}} tables."""
+    rows = []
+    for pin in sorted(after):
+        for corner, slack in sorted(after[pin].items()):
+            if costs(before.get(pin, {}), {corner: slack}, limits):
+                rows.append({"pin": pin, "corner": corner, "before_ns": before[pin][corner], "after_ns": slack})
+    return rows
+
+
+def gains(before, after):
+    """True when a {corner: slack} table gained more than timer noise at some corner."""
+    return any(slack is not None and before.get(corner) is not None and slack > before[corner] + NOISE_NS
+               for corner, slack in after.items())
 
 
 def isolable(link):
@@ -495,8 +506,10 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
         else:
             withdraw(key)
 
-    # A trial isolation is kept where it gains functional setup in the band,
-    # or where cells of the link sit behind it.
+    # An isolation buffer on trial is kept where it gains functional setup,
+    # or where cells of the link sit behind it. A scan load as short as a
+    # pin costs what the buffer's own input does, and a buffer then buys
+    # nothing.
     def settle_trials():
         changed = False
         outputs = output_slacks(state["functional"])
@@ -504,7 +517,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
             plan = plan_of(key)
             if plan["delays"] or plan["setup"]:
                 state["trials"].discard(key)
-            elif not gains(driver_slacks(key, unfixed), driver_slacks(key, outputs), limits):
+            elif not gains(driver_slacks(key, unfixed), driver_slacks(key, outputs)):
                 plan["isolate"] = None
                 state["refused"].add(key)
                 state["trials"].discard(key)
@@ -544,6 +557,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
                 plan = plan_of(key)
                 if not plan["isolate"] and key not in state["refused"] and key not in state["opened"]:
                     plan["isolate"] = buffer
+                    state["trials"].add(key)
                     changed = True
 
         if not hold_only:

@@ -29,20 +29,21 @@ def balance(plan):
 
 def new_report(command, design):
     return {
-        "format":    FORMAT,
-        "command":   command,
-        "design":    design,
-        "status":    "ok",
-        "chains":    [],
-        "balance":   None,
-        "groups":    [],
-        "excluded":  [],
-        "timing":    [],
-        "unchecked": [],
-        "added":     [],
-        "reordered": [],
-        "open":      [],
-        "runtime_s": {},
+        "format":          FORMAT,
+        "command":         command,
+        "design":          design,
+        "status":          "ok",
+        "chains":          [],
+        "balance":         None,
+        "groups":          [],
+        "excluded":        [],
+        "timing":          [],
+        "unchecked":       [],
+        "added":           [],
+        "reordered":       [],
+        "open":            [],
+        "functional_cost": [],
+        "runtime_s":       {},
     }
 
 
@@ -108,6 +109,10 @@ def text(report):
         lines += ["", "Scan inputs without a shift check:"] + [f"  {pin}" for pin in report["unchecked"]]
     if report["open"]:
         lines += ["", "Open scan inputs:"] + [f"  {row['pin']}: {row['reason']}" for row in report["open"]]
+    if report.get("functional_cost"):
+        lines += ["", "Functional setup lost in the near-critical band (ns):"]
+        lines += [f"  {row['pin']} {row['corner']}: {row['before_ns']:.4f} to {row['after_ns']:.4f}"
+                  for row in report["functional_cost"]]
     if report["runtime_s"]:
         lines += ["", "Run time: " + ", ".join(f"{step} {seconds:.0f} s"
                                                for step, seconds in report["runtime_s"].items()) + "."]

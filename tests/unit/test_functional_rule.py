@@ -475,6 +475,15 @@ def test_cost_is_a_loss_beyond_noise_that_ends_in_the_band(case, before, after, 
     assert module("fixes").costs(before, after, LIMITS) is cost
 
 
+def test_band_losses_list_each_pin_and_corner():
+    before = {"a/QN": {"slow": 0.090, "typical": 0.140, "fast": 0.300}, "b/QN": {"slow": 0.070}}
+    after = {"a/QN": {"slow": 0.070, "typical": 0.130, "fast": 0.250}, "b/QN": {"slow": 0.0695}}
+    assert module("fixes").band_losses(before, after, LIMITS) == [
+        {"pin": "a/QN", "corner": "slow", "before_ns": 0.090, "after_ns": 0.070},
+        {"pin": "a/QN", "corner": "typical", "before_ns": 0.140, "after_ns": 0.130},
+    ]
+
+
 def test_isolation_candidates_at_plan(block):
     """A scan load is isolated where it costs more than noise in the band, or more than isolation_ns anywhere."""
     limit = block.spec.functional["isolation_ns"]
@@ -590,22 +599,29 @@ def test_delay_cells_go_behind_an_isolation_buffer_when_both_sites_cost(block):
 # Isolation withdrawn alone
 # ------------------------------------------------------------------
 
-def test_isolation_that_costs_setup_is_withdrawn_alone(block):
-    # The scan load costs the driver 30 ps into its band, but the buffer,
-    # once placed, costs 5 ps more: the plain link is kept and no input is
-    # given up. Another link's delay cells stay.
+def loaded_at_plan(block, isolated):
+    """A scan load that costs f2's driver 30 ps into its band, and an f4 hold miss elsewhere."""
     block.spec.functional["margin_ns"] = MARGIN_NS
-    key = block.key_to("f2_reg")
     driver = block.driver_of("f2_reg")
-    other = block.key_to("f4_reg")
-    bench = Bench(block, hold={other: {"slow": 0.040, "typical": 0.030, "fast": -0.010}},
-                  drivers={driver: {"base": 0.070, "isolated": 0.065}}, corners=THREE, elsewhere=0.030)
+    bench = Bench(block, hold={block.key_to("f4_reg"): {"slow": 0.040, "typical": 0.030, "fast": -0.010}},
+                  drivers={driver: {"base": 0.070, "isolated": isolated}}, corners=THREE, elsewhere=0.030)
     reference = bench.timing([])[1]
     for result in reference:
         for item in result["functional"]["scan_outputs"]:
             if "/".join((item["instance"], item["pin"])) == driver:
                 item["setup_ns"] = 0.100
-    result = run_repair(block, bench, reference=reference)
+    return bench, run_repair(block, bench, reference=reference)
+
+
+@pytest.mark.parametrize("isolated", [0.065, 0.0705], ids=["costs", "gains nothing"])
+def test_isolation_that_serves_nothing_is_withdrawn_alone(block, isolated):
+    # The buffer, once placed, costs 5 ps more than the plain load, or gains
+    # nothing on it, as when the scan load is a pin beside the driver. The
+    # plain link is kept and no input is given up, and the other link's
+    # delay cells stay.
+    key = block.key_to("f2_reg")
+    other = block.key_to("f4_reg")
+    bench, result = loaded_at_plan(block, isolated)
 
     assert any(bench.roles(edits, key) == ["isolation"] for edits in bench.rounds), "the scan load must be isolated"
     assert bench.roles(result["edits"], key) == [], "the costly buffer must go, and only the buffer"

@@ -242,6 +242,44 @@ def test_tiny_gated_flop_checked(tiny_plan, tiny_build, work_dir):
         assert min(counts[("PINS", name)]) >= 1, f"{name}/SI has no setup or hold check"
 
 
+TYPICAL_CORNER = """
+[[corner]]
+name    = "typical"
+role    = "typical"
+liberty = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib",
+]
+rc      = "$FLOW_HOME/platforms/asap7/setRC.tcl"
+"""
+
+
+def test_tiny_plan_times_every_corner(tiny_build, work_dir):
+    directory = work_dir / "three_corners"
+    spec = copy_spec(directory, replace=[("isolation_ns = 0.01", "isolation_ns = 0.01\nmargin_ns    = 0.045")],
+                     extra=TYPICAL_CORNER)
+    database = directory / "input.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    out = directory / "out"
+    result = scanstitch("plan", "--spec", spec, "--db", database, "--out", out, "--jobs", 3)
+    assert result.returncode == 0, f"plan exited {result.returncode}:\n{result.stderr[-3000:]}"
+
+    report = json.loads((out / "report.json").read_text())
+    corners = ("slow", "typical", "fast")
+    timed = sorted((entry["mode"], entry["corner"]) for entry in report["timing"])
+    assert timed == sorted((mode, corner) for mode in ("shift", "functional", "functional_unstitched")
+                           for corner in corners)
+    for tag in ("input", "stitched"):
+        for corner in corners:
+            session = json.loads((out / "sessions" / f"{tag}_functional_{corner}.json").read_text())
+            assert (session["mode"], session["corner"]) == ("functional", corner)
+            assert session["functional"]["wns_ns"] is not None, f"{tag} {corner} timed no functional path"
+
+
 def test_tiny_stitched_database(tiny_plan, work_dir):
     plan, _, _ = load_outputs(tiny_plan)
     instances, pins, ports = dump(tiny_plan["out"] / "tiny.odb", work_dir / "plan", "dump_direct")
