@@ -8,7 +8,7 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16 and 19 to 21 were found by tests and runs, and findings 17 and 18 by
+review. Findings 14 to 16 and 19 to 22 were found by tests and runs, and findings 17 and 18 by
 a review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
 where none exists yet. Table 1 lists the findings.
 
@@ -84,8 +84,8 @@ where none exists yet. Table 1 lists the findings.
    * - 13
      - Shift-hold fixes after the tree were kept on hold and wire alone. A delay cell 20 um from a launcher with 2 ps of functional setup slack loads its output and turns that slack negative, with no repair after it.
      - serious
-     - Both rechecks time the functional mode at every corner and undo any move or cell that creates or worsens a functional setup violation. A reordered section keeps its old order, and a link is isolated at its driver or, failing that, loses every cell added for it and is listed as open.
-     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated`` and ``test_no_fix_serves_withdraws_cells_and_opens_input``. The functional slack before and after each recheck of run 8 (run record of the tool variant, Table 6).
+     - Both rechecks time the functional mode at every corner and undo any move or cell that costs functional setup in the near-critical band of finding 22. A reordered section keeps its old order. Delay cells of a link move beside the driver, then behind an isolation buffer, and failing both the link loses every cell added for it and is listed as open.
+     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated``, ``test_no_fix_serves_withdraws_cells_and_opens_input``, ``test_delay_cell_that_costs_setup_moves_beside_the_driver`` and ``test_delay_cells_go_behind_an_isolation_buffer_when_both_sites_cost``. The functional slack before and after each recheck of run 8 (run record of the tool variant, Table 6).
    * - 14
      - A link that no fix served kept its cells. Delay cells turn a driver's slack from +4 to -16 ps, the isolation buffer added next leaves it at -10 ps, and the withdrawal removed only the last round's cells, which were none, so the input was listed open with both cells still on it.
      - serious
@@ -109,8 +109,8 @@ where none exists yet. Table 1 lists the findings.
    * - 18
      - The hold pass judges its endpoint fixes against functional setup at zero margin on global-route parasitics. A cell that buys 18 ps of fast-corner hold costs about 38 ps of slow-corner setup, and detailed routing and extraction follow. A fix can also leave an endpoint short of the guard band when a further cell would cost setup.
      - moderate
-     - None yet. An endpoint left short of the guard band is listed as open, and signoff judges what remains.
-     - Open.
+     - The fix is judged in the near-critical band of finding 22, at the endpoint and at its driver, whose other loads the cell shares. The margin was measured from placement to extraction, which covers the step from global routing. An endpoint left short of the guard band is listed as open, and signoff judges what remains.
+     - Unit tests of ``test_endpoint_hold.py``. Open: a routed run.
    * - 19
      - Cells that the tool added after the tree had no supply connection. The runtime set dont-touch on each new cell before its global connect, which skips dont-touch instances, so 300 cells of the reduced block had VDD and VSS on no net.
      - serious
@@ -126,3 +126,8 @@ where none exists yet. Table 1 lists the findings.
      - serious
      - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
      - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with global-route parasitics, which the tiny block lacks.
+   * - 22
+     - A hand-set margin gave functional slack away at a zero noise band. The rule isolated a scan load only when it left the endpoint below ``margin_ns``, which the DFT spec left at zero. On run 8 the scan load on port 0's out_valid flop cost its output path 16 ps at plan and left it positive, so it stayed, and signoff found functional setup at SS +8.3 ps against base's +16.3 ps.
+     - serious
+     - An endpoint is protected when its slack lies within ``margin_ns`` of the block's worst functional slack at any corner, and a load or cell that costs it more than 1 ps is isolated, moved or withdrawn. The margin, 45 ps, is measured from base's placement and extraction (specification, section 8.3). Every pass times both modes at every corner of the DFT spec, which now lists the typical corner.
+     - Unit tests ``test_near_critical_driver_gets_its_delay_cells_beside_it``, ``test_zero_margin_gives_the_same_slack_away`` (the failing case), ``test_isolation_candidates_at_plan``, ``test_isolation_that_serves_nothing_is_withdrawn_alone`` and ``test_every_pass_times_both_modes_at_every_corner``. Tiny block test ``test_tiny_plan_times_every_corner``. Open: a routed run of the full block.

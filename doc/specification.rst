@@ -464,7 +464,8 @@ A scan-in port that drives no buffer of its own, because the port had no load be
 stitching, gets one beside the port, with the role ``isolation``, so that no port
 meets a flop directly. A setup miss on a long scan wire gets a buffer on the
 scan-only branch, and a hold miss gets delay cells there, chosen from the spec's lists
-and placed at the nearest free site beside the capturing flop. The functional mode is
+and placed at the nearest free site beside the capturing flop, or beside the driver
+when the driver is near-critical (section 7.7). The functional mode is
 timed at every corner before and after stitching, and scan loads and added cells are
 judged by the functional rule of section 7.7.
 
@@ -520,8 +521,8 @@ pass's own input database in ``recheck`` and the hold pass, since neither has an
 unstitched design with the same clocks and parasitics. A scan load, a move or an added
 cell costs setup when it lowers the slack of a driver or endpoint by more than 1 ps,
 taken as timer noise, and leaves it near-critical, at any corner. Such a cost is removed
-wherever an arrangement of the link removes it. What remains is the load of one input
-pin on the driver, which every scan link has, and the report lists it
+wherever an arrangement of the link removes it. What remains, at least the input pin
+that every scan link puts on its driver, is listed in the report
 (``functional_cost``). Outside the band, a scan load that costs an endpoint more than ``isolation_ns`` is
 isolated as well, to bound what any one scan wire adds to a functional path.
 

@@ -596,7 +596,11 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     else:
         pending = bool(state["offenders"])
         for key in sorted(state["offenders"]):
-            withdraw(key)
+            plan = plan_of(key)
+            if plan["isolate"] and not plan["delays"] and not plan["setup"] and key not in endpoints:
+                rearrange(key)
+            else:
+                withdraw(key)
         if settle_trials() or pending:
             run()
 

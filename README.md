@@ -60,13 +60,14 @@ The full-block figures below come from run 8 of the tool variant
 against base and its rerun (runs/baseline.rst). The stitcher then changed once, in
 commit 01476a5, which loads routed parasitics before the SDC in its timing sessions.
 That change was tried on run 8's global-route database but has not been through a
-full routed run. The reduced-block figures come from a CI run on a clean checkout of
+full routed run. The functional slack rule (specification, section 7.7) changed after
+it and has been run on the tiny block only. The reduced-block figures come from a CI run on a clean checkout of
 commit 01476a5 (runs/packet_buffer_small-tool.rst); the stitcher has not changed since. The first release is judged on the full packet buffer. Its state is
 given below.
 
 | Item | State |
 |---|---|
-| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18 and 21 still open in part |
+| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21 and 22 still open in part |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
 | Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base and rerun routed and signed off; the rerun is identical to base, so the noise band is zero |
 | Bar measurement scripts | written and unit-tested (measure/), bar 4 included; run on both bases and both tool variants |
@@ -75,7 +76,7 @@ given below.
 | Bar 2, full block | not met: shift setup +0.774 ns; shift hold misses by up to 10 ps at 3 (SS), 5 (TT) and 20 (FF) endpoints, all on paths from ports (base misses at 0, 7 and 16); the fix is in commit 01476a5, not yet routed |
 | Bar 3, full block | met: routed scan path 17,044 um against 20,749 (0.822), scan nets 31,023 um against 35,124 (0.883) |
 | Bar 4, full block | not met at a zero noise band: functional setup at SS +8.3 ps against +16.3 ps, two other figures 0.1 and 0.2 ps worse; DRC 0, no functional violation, cell area 0.989 of base |
-| Tool run time, full block | plan 118 s, recheck 252 s, hold pass 224 s (under 10 minutes, against the 15-minute aim) |
+| Tool run time, full block | plan 118 s, recheck 252 s, hold pass 224 s with two corners (under 10 minutes, against the 15-minute aim); the typical corner now adds a third session to each timing round |
 | Planted faults in CI | six rows, all caught |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
@@ -103,14 +104,22 @@ Each entry says what was seen and why it stands.
    run has confirmed it yet.
 2. **Bar 4 missed on the full block.** At a zero noise band, functional setup at SS is
    +8.3 ps against base's +16.3 ps, on the output path from the port 0 egress stage's
-   out_valid flop, whose scan load cost it about 16 ps at plan. The stitcher isolates a
-   scan branch only when the cost leaves the endpoint below ``margin_ns``, which the DFT
-   spec leaves at zero. Plan run again with a margin of 0.1 ns isolated four more
-   branches (both ports' out_valid flops and two egress words) and lifted the
-   plan-time functional WNS at the slow corner from +30 to +40 ps, against +46 ps
-   unstitched; that has not been routed. Setting it is a DFT spec edit, and the stage
-   driver hashes the whole DFT spec into base's stitch stage, so it would also rebuild
-   base. Functional hold at SS and setup at TT are 0.1 and 0.2 ps worse.
+   out_valid flop, whose scan load cost it about 16 ps at plan. Run 8's stitcher
+   isolated a scan branch only when the cost left the endpoint below ``margin_ns``,
+   which the DFT spec left at zero. The rule now protects a band 45 ps above the
+   worst functional slack of each corner, a margin measured from base's placement and
+   extraction (specification, sections 7.7 and 8.3), and keeps delay cells off the
+   nets in it. It has been run on the unit cases and on the tiny block with three
+   corners, not on the full block: neither plan nor a routed run. An earlier plan run
+   with an absolute margin of 0.1 ns isolated four more branches (both ports' out_valid
+   flops and two egress words) and lifted the plan-time functional WNS at the slow
+   corner from +30 to +40 ps, against +46 ps unstitched. The DFT spec now carries the
+   margin and a typical corner, and the stage driver hashes the whole DFT spec into
+   base's stitch stage, so both variants rebuild. Functional hold at SS is 0.1 ps worse
+   at a scan input (u_core.g_queue[11].u_state.deficit[6] SI, +22.8 against +22.9 ps at
+   another scan input in base), a scan link timed in the functional mode, which the
+   rule does not judge. Setup at TT is 0.2 ps worse at p1_out_valid
+   (runs/packet_buffer-tool.endpoints.txt).
 3. **Scan enable and clock slew worse than base.** Signoff's electrical checks fail on
    both variants. The tool variant's scan enable tree reaches 0.78 ns at 142 pins
    (base 0.50 ns at 69), and its core tree 87 ps at 8 clock pins at TT (base 74 ps at 5).
@@ -143,12 +152,13 @@ Each entry says what was seen and why it stands.
    full block lay below the 15 ps guard band after the tree and 217 below zero, and
    recheck added 2,659 delay cells. Reordering cleared 13 of them, because its hold
    model is coarse. The cell area still ended 1.1% below base's.
-10. **Endpoint fixes judged at zero margin.** The hold pass's cells ahead of non-scan
-    endpoints are kept when they leave that pin's functional setup at or above zero on
-    global-route parasitics, with detailed routing and extraction still to come. An
-    endpoint that a further cell would push below zero is left short of the guard band
-    and listed as open (design review, finding 18). Other loads of the endpoint's driver
-    are not judged.
+10. **Endpoint fixes judged on global-route parasitics.** The hold pass's cells ahead of
+    non-scan endpoints are kept only when they cost neither the endpoint nor its driver
+    more than 1 ps within 45 ps of the worst functional slack, on global-route
+    parasitics, with detailed routing and extraction still to come. The margin was
+    measured from placement to extraction, a larger step than the hold pass's. An
+    endpoint that a further cell would push into that band is left short of the guard
+    band and listed as open (design review, finding 18). Not run on a routed block.
 11. **Endpoint fixes name flow-made nets.** The hold pass's commands at non-scan
     endpoints expect the nets that the flow's repair named on that run, so replaying the
     third change list on another run's database fails at them in strict mode.
@@ -160,10 +170,17 @@ Each entry says what was seen and why it stands.
 13. **The stock repair's setup guard is weak.** With the shift mode in the tool
     variant's repair constraints, as in base's, its hold fixes on shift paths can spend
     functional setup down to zero, and further while setup is already failing. Item 5 is
-    a case of it.
-14. **Isolation is never withdrawn alone, and no other site is tried.** An isolation
-    buffer, once placed, stays unless the whole link is withdrawn, and a delay cell is
-    always placed beside the capturing flop.
+    a case of it. The stitcher's own cells keep out of the near-critical band, but the
+    flow's repair is unchanged.
+14. **A scan load of one pin stays.** Isolation buffers are now withdrawn alone where
+    they cost setup or gain nothing, and delay cells move beside a near-critical driver
+    or behind a buffer before a link is given up. What no arrangement removes is the
+    input pin that every scan link puts on its driver: on the tiny block, with the 45 ps
+    margin, it costs the worst endpoint 6.5 ps at the slow corner against the
+    unstitched design, with or without a buffer, and the report lists it under
+    ``functional_cost``. The stock stitch carries the same pin. The isolating cell is the
+    DFT spec's first buffer (BUFx2, 0.52 fF), although the first delay cell's input is
+    smaller (HB1xp67, 0.30 fF).
 15. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
     8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
     more than 3%. No real netlist drop has been run.
