@@ -109,8 +109,9 @@ Each entry says what was seen and why it stands.
    which the DFT spec left at zero. The rule now protects a band 45 ps above the
    worst functional slack of each corner, a margin measured from base's placement and
    extraction (specification, sections 7.7 and 8.3), and keeps delay cells off the
-   nets in it. It has been run on the unit cases and on the tiny block with three
-   corners, not on the full block: neither plan nor a routed run. An earlier plan run
+   nets in it. It has been run on the unit cases, on the tiny block and in plan on the
+   reduced block, all with three corners (runs/functional_margin.rst), not on the full
+   block: neither plan nor a routed run. An earlier plan run
    with an absolute margin of 0.1 ns isolated four more branches (both ports' out_valid
    flops and two egress words) and lifted the plan-time functional WNS at the slow
    corner from +30 to +40 ps, against +46 ps unstitched. The DFT spec now carries the
@@ -175,12 +176,13 @@ Each entry says what was seen and why it stands.
 14. **A scan load of one pin stays.** Isolation buffers are now withdrawn alone where
     they cost setup or gain nothing, and delay cells move beside a near-critical driver
     or behind a buffer before a link is given up. What no arrangement removes is the
-    input pin that every scan link puts on its driver: on the tiny block, with the 45 ps
-    margin, it costs the worst endpoint 6.5 ps at the slow corner against the
-    unstitched design, with or without a buffer, and the report lists it under
-    ``functional_cost``. The stock stitch carries the same pin. The isolating cell is the
-    DFT spec's first buffer (BUFx2, 0.52 fF), although the first delay cell's input is
-    smaller (HB1xp67, 0.30 fF).
+    input pin that every scan link puts on its driver, and the report lists it under
+    ``functional_cost``. At plan on the reduced block the out_valid flop of port 0 loses
+    5.5 ps at SS against the unstitched design behind its buffer (8.0 ps without), and
+    on the tiny block the worst endpoint 6.5 ps. The stock stitch carries a pin there
+    too. The isolating cell is the DFT spec's first buffer (BUFx2, 0.52 fF); with
+    HB1xp67 (0.30 fF) in its place the reduced block's loss was 3.3 ps, but the tool does
+    not yet choose the cell by input capacitance and the drive a link needs.
 15. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
     8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
     more than 3%. No real netlist drop has been run.
