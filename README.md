@@ -61,9 +61,10 @@ against base and its rerun (runs/baseline.rst). The stitcher then changed once, 
 commit 01476a5, which loads routed parasitics before the SDC in its timing sessions.
 That change was tried on run 8's global-route database but has not been through a
 full routed run. The functional slack rule (specification, section 7.7) changed after
-it and has been run on the tiny block only. The reduced-block figures come from a CI run on a clean checkout of
-commit 01476a5 (runs/packet_buffer_small-tool.rst); the stitcher has not changed since. The first release is judged on the full packet buffer. Its state is
-given below.
+it and has been run on the tiny block and in plan on the reduced block only. The
+reduced-block figures come from a CI run on a clean checkout of commit 01476a5
+(runs/packet_buffer_small-tool.rst), before that rule. The first release is judged on
+the full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
@@ -106,20 +107,19 @@ Each entry says what was seen and why it stands.
    +8.3 ps against base's +16.3 ps, on the output path from the port 0 egress stage's
    out_valid flop, whose scan load cost it about 16 ps at plan. Run 8's stitcher
    isolated a scan branch only when the cost left the endpoint below ``margin_ns``,
-   which the DFT spec left at zero. The rule now protects a band 45 ps above the
-   worst functional slack of each corner, a margin measured from base's placement and
-   extraction (specification, sections 7.7 and 8.3), and keeps delay cells off the
-   nets in it. It has been run on the unit cases, on the tiny block and in plan on the
+   which the DFT spec left at zero. The rule now protects a band 45 ps above the worst
+   functional slack of each corner, a margin measured from base's placement and
+   extraction (specification, sections 7.7 and 8.3), and keeps delay cells off the nets
+   in it. It has been run on the unit cases, on the tiny block and in plan on the
    reduced block, all with three corners (runs/functional_margin.rst), not on the full
-   block: neither plan nor a routed run. An earlier plan run
-   with an absolute margin of 0.1 ns isolated four more branches (both ports' out_valid
-   flops and two egress words) and lifted the plan-time functional WNS at the slow
-   corner from +30 to +40 ps, against +46 ps unstitched. The DFT spec now carries the
-   margin and a typical corner, and the stage driver hashes the whole DFT spec into
-   base's stitch stage, so both variants rebuild. Functional hold at SS is 0.1 ps worse
-   at a scan input (u_core.g_queue[11].u_state.deficit[6] SI, +22.8 against +22.9 ps at
-   another scan input in base), a scan link timed in the functional mode, which the
-   rule does not judge. Setup at TT is 0.2 ps worse at p1_out_valid
+   block: neither plan nor a routed run. An earlier plan run with an absolute margin of
+   0.1 ns isolated four more branches (both ports' out_valid flops and two egress words)
+   and lifted the plan-time functional WNS at the slow corner from +30 to +40 ps,
+   against +46 ps unstitched. The DFT spec now carries the margin and a typical corner,
+   which the stage driver leaves out of base's stamps. Functional hold at SS is 0.1 ps
+   worse at a scan input (u_core.g_queue[11].u_state.deficit[6] SI, +22.8 against +22.9
+   ps at another scan input in base), a scan link timed in the functional mode, which
+   the rule does not judge. Setup at TT is 0.2 ps worse at p1_out_valid
    (runs/packet_buffer-tool.endpoints.txt).
 3. **Scan enable and clock slew worse than base.** Signoff's electrical checks fail on
    both variants. The tool variant's scan enable tree reaches 0.78 ns at 142 pins
