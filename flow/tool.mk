@@ -74,7 +74,7 @@ record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer recor
 	$(PYTHON) measure/endpoint_compare.py build/signoff/packet_buffer-base build/signoff/packet_buffer-tool \
 	  --json runs/packet_buffer-tool.endpoints.json --text runs/packet_buffer-tool.endpoints.txt || status=1; \
 	$(PYTHON) flow/guard_band.py --sessions build/flow/packet_buffer/scanstitch/grt/sessions \
-	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner slow=SS \
+	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner typical=TT --corner slow=SS \
 	  --guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["hold_guard_ns"])') \
 	  --json runs/packet_buffer-tool.guard_band.json || status=1; \
 	exit $$status
