@@ -104,7 +104,7 @@ the first edit, so a database is never left half stitched.
    SS-107  a scan pin has no finite distance to any other scan pin
    SS-108  a scan input carries no setup or no hold check in the shift mode
    SS-109  the DFT spec is malformed (unknown key, wrong type, missing required key)
-   SS-110  a change-list command does not match the database (replay without ``--drop``)
+   SS-110  a change-list command is malformed, or does not match the database (replay without ``--drop``)
    SS-111  a name that the tool would create already exists in the database
    ======= ========================================================================================
 
@@ -195,8 +195,9 @@ A chain hookup names where the chain attaches. ``scan_in`` is
 ``{port, net, location, buffered}``, the net that the scan-in port drives (after its
 input buffer, if the flow added one, in which case ``buffered`` is true). ``scan_out`` is ``{port, location, pin, tie}``:
 ``pin`` is ``[instance, pin]`` of the input that feeds the port (an output buffer's
-input), or ``null`` when the port's own net is the hookup, and ``tie`` is
-``[instance, pin]`` of the tie cell that drives it now, or ``null``.
+input), or ``null`` when the port's own net is the hookup, ``tie`` is
+``[instance, pin]`` of the tie cell that drives it now, or ``null``, and ``driver`` is
+the hookup net's driver as a change-list end point, or ``null``.
 
 .. table:: Table 8. Snapshot, one sequential instance
 
@@ -212,6 +213,7 @@ input), or ``null`` when the port's own net is the hookup, and ``tie`` is
    ``pins``               ``{clock, scan_in, scan_enable, scan_out, data}`` pin names, ``null`` where absent
    ``pin_locations``      ``{PIN: point}`` for the scan input and the scan output
    ``scan_in_net``        net on the scan input now (a tie net), or ``null``
+   ``scan_in_driver``     driver of that net as ``[instance, pin]`` or ``["port", name]``, or ``null``
    ``scan_enable_net``    net on the scan enable pin, or ``null``
    ``scan_out_net``       net on the scan output, or ``null``
    ``scan_out_loads``     functional loads on that net (``[instance, pin]`` pairs and port names)
@@ -288,7 +290,8 @@ the keys of Table 10.
    ``chains[]``                   ``{name, scan_in, scan_out, length, sections[]}``
    ``chains[].sections[]``        ``{name, group, root, edge, kind, elements[], lockup}``; ``elements`` in shift order,
                                   the fixed last flop last; ``kind`` is ``floating`` or ``ordered``
-   ``...sections[].lockup``       ``null`` or ``{name, master, clock_net, location}`` of the latch after the section
+   ``...sections[].lockup``       ``null`` or ``{name, master, clock_net, clock, location}`` of the latch after the
+                                  section; ``clock`` is the launching flop's clock pin as ``[instance, pin]``
    ``excluded[]``                 ``{name, master, reason, detail}``
    ``added[]``                    ``{name, master, role, location, from, to}`` of every cell the tool added;
                                   role ``lockup``, ``delay``, ``setup``, ``isolation`` or ``hold``
@@ -328,8 +331,11 @@ match the database.
 
 The change list is one Tcl file for a plain OpenROAD session. It begins with the
 runtime procedures of ``scanstitch/tcl/changelist.tcl``, copied verbatim, followed by
-one command a line. Every command names instances, pins, nets and masters, never
-database identifiers. The commands are given in Table 11.
+one command a line. A command names instances, pins, ports and masters, and the nets
+and cells that the list itself creates. Every other net is reached through a pin on
+it and read when the list is applied, so that a list applies to any copy of the
+database whose pins are wired alike, whatever its nets are called. The commands are
+given in Table 11.
 
 .. table:: Table 11. Change-list commands
 
@@ -337,29 +343,39 @@ database identifiers. The commands are given in Table 11.
    Command                                                       Effect
    ============================================================= =========================================================
    ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D
-   ``scanstitch::link -from EP -to EP -expect NET``              moves the scan input ``-to`` from its present net, which
-                                                                 must be NET (``-`` for none), onto the net of ``-from``
-   ``scanstitch::add_lockup -name N -master M -clock_net C``     creates a latch on clock net C at point P, its data
-   ``  -location P -from EP -to EP -expect NET``                 input on the net of ``-from``, its output on a new net
-                                                                 ``N_q`` that takes the scan input ``-to``
+   ``scanstitch::link -from EP -to EP -expect EX``               moves the input ``-to`` from its present net, which
+                                                                 must be the net of EX, onto the net of ``-from``
+   ``scanstitch::add_lockup -name N -master M -clock EP``        creates a latch at point P whose clock pin joins the net
+   ``  -location P -from EP -to EP -expect EX``                  of ``-clock`` (the launching flop's clock pin), its data
+                                                                 input on the net of ``-from``, its output on a new net
+                                                                 ``N_q`` that takes the input ``-to``
    ``scanstitch::insert -role R -name N -master M -location P``  creates a buffer or delay cell whose input is on the net
-   ``  -from EP -to EP -expect NET``                             of ``-from`` and whose output, a new net ``N_z``, takes
-                                                                 the input pin ``-to``; R is delay, setup, isolation or
-                                                                 hold
+   ``  -from EP -to EP -expect EX``                              of ``-from`` and whose output, a new net ``N_z``, takes
+                                                                 the input ``-to``; R is delay, setup, isolation or hold
    ``scanstitch::commit``                                        runs both passes and legalizes the new cells
    ============================================================= =========================================================
 
 An end point EP is ``{INSTANCE PIN}`` or ``{port NAME}``. A ``-from`` port is an input
 port, whose hookup net is used (the scan-in port of a link, or the functional input
 that drives a ``hold`` cell); a ``-to`` port is a scan-out port, whose hookup input
-is moved, or whose net is handed to the new driver with its tie cell removed. New
-cells added by ``recheck`` carry dont-touch.
+is moved, or whose net is handed to the new driver with its tie cell removed. A
+``-from`` pin on no net gets a new net whose name begins with ``scanstitch_net_``. New cells
+added by ``recheck`` carry dont-touch.
+
+The expectation EX is the end point that drives the net on ``-to`` when the command
+runs, or ``-`` when nothing drives it. The tool writes the driver that its snapshot
+found: a tie cell for a scan input that is still tied, the old scan output for a
+reordered link, and the ``-from`` pin itself for an inserted cell, since that cell
+goes between ``-from`` and the input it drove. A ``-from`` or EX port is read through
+its input buffer, as for the hookup.
 
 ``commit`` runs in two passes. The first checks every command against the database
 as it will be when the commands before it have been applied: the top, every
-instance, master and pin, the net that ``-expect`` names, and name clashes. In strict
-mode the database is touched only when all pass, and otherwise the first failure
-stops the session with SS-110 or SS-111. In drop mode (``--drop``, or
+instance, master and pin, that ``-to`` is on the net of EX (or on no driven net for
+``-``), that the ``-clock`` pin is on a net, and name clashes. In strict mode the
+database is touched only when all pass, and otherwise the first failure stops the
+session with SS-110 or SS-111, naming the command. A command with an unknown or
+missing option stops it with SS-110 in either mode. In drop mode (``--drop``, or
 ``set ::scanstitch_drop 1`` before sourcing) the commands that pass are applied and
 each one that fails is printed with its reason; a link whose ``-from`` flop has gone is
 reported and its scan input is left on its tie. After applying, every other instance

@@ -11,10 +11,11 @@ RUNTIME = Path(__file__).resolve().parent / "tcl" / "changelist.tcl"
 
 OPTIONS = {
     "link":       ("from", "to", "expect"),
-    "add_lockup": ("name", "master", "clock_net", "location", "from", "to", "expect"),
+    "add_lockup": ("name", "master", "clock", "location", "from", "to", "expect"),
     "insert":     ("role", "name", "master", "location", "from", "to", "expect"),
 }
 ROLES = ("delay", "setup", "isolation", "hold")
+ENDPOINTS = ("from", "to", "clock", "expect")
 
 SAFE = re.compile(r"[A-Za-z0-9_./:@-]+\Z")
 
@@ -61,9 +62,13 @@ def command(edit):
         if option not in edit:
             raise ValueError(f"change-list command {cmd} lacks -{option}")
         value = edit[option]
-        if option in ("from", "to"):
-            if len(value) != 2:
-                raise ValueError(f"end point {value!r} of {cmd} must be [instance, pin] or [port, name]")
+        if option == "expect" and value == "-":
+            text = "-"
+        elif option in ENDPOINTS:
+            # A net is reached through a pin on it, since another run's
+            # database may name the same net differently.
+            if not isinstance(value, (list, tuple)) or len(value) != 2:
+                raise ValueError(f"-{option} {value!r} of {cmd} must be [instance, pin] or [port, name]")
             text = tcl_list(value)
         elif option == "location":
             text = "{" + f"{number(value[0])} {number(value[1])}" + "}"
@@ -93,14 +98,13 @@ def write(design, stage, edits):
 def plan_edits(plan, snapshot):
     """A link into every scan input in chain order, with a latch where the plan puts one."""
     instances = {instance["name"]: instance for instance in snapshot["instances"]}
-    ports = {port["name"]: port for port in snapshot.get("ports", [])}
     hookups = {chain["scan_out"]["port"]: chain["scan_out"] for chain in snapshot.get("chains", [])}
 
     def present(name):
         instance = instances.get(name)
         if instance is None:
             raise InputError("SS-106", f"plan element {name} is not in the database")
-        return instance.get("scan_in_net") or "-"
+        return instance.get("scan_in_driver") or "-"
 
     edits = []
     for chain in plan["chains"]:
@@ -111,7 +115,7 @@ def plan_edits(plan, snapshot):
                 target = [element["name"], element["scan_in"]]
                 if latch:
                     edits.append({"cmd": "add_lockup", "name": latch["name"], "master": latch["master"],
-                                  "clock_net": latch["clock_net"], "location": list(latch["location"]),
+                                  "clock": list(latch["clock"]), "location": list(latch["location"]),
                                   "from": source, "to": target, "expect": present(element["name"])})
                     latch = None
                 else:
@@ -120,15 +124,5 @@ def plan_edits(plan, snapshot):
                 source = [element["name"], element["scan_out"]]
             latch = section["lockup"]
         edits.append({"cmd": "link", "from": source, "to": ["port", chain["scan_out"]],
-                      "expect": _port_net(chain["scan_out"], hookups, ports)})
+                      "expect": hookups.get(chain["scan_out"], {}).get("driver") or "-"})
     return edits
-
-
-def _port_net(port, hookups, ports):
-    """Net on a scan-out hookup now: the port's own net unless an output buffer sits between."""
-    hookup = hookups.get(port, {})
-    if hookup.get("net"):
-        return hookup["net"]
-    if hookup.get("pin") is None and ports.get(port, {}).get("net"):
-        return ports[port]["net"]
-    return "-"

@@ -149,7 +149,7 @@ def receiver_key(link):
 
 
 def endpoint_links(found):
-    """Links that carry a hold fix ahead of a shift-mode endpoint, with their nets.
+    """Links that carry a hold fix ahead of a shift-mode endpoint, with their drivers.
 
     Returns (links, nets, skipped); skipped maps each endpoint left alone
     to its reason.
@@ -174,7 +174,7 @@ def endpoint_links(found):
                 "driver_location": record["location"], "receiver": [record["instance"], record["pin"]],
                 "receiver_location": record["location"], "cells": [], "endpoint": True}
         links.append(link)
-        nets[receiver_key(link)] = [record["net"]]
+        nets[receiver_key(link)] = [list(record["driver"])]
     return links, nets, skipped
 
 
@@ -207,9 +207,10 @@ def _point(location):
 def insert_cell(link, position, role, master, location, namer, pins, nets):
     """Edit that puts one cell into a link at a position along its cells.
 
-    nets maps each link's receiver key to the net now on every stage of
-    the link: nets[key][k] is the net entering the k-th cell (or the
-    receiver, after the last), and is kept up to date.
+    nets maps each link's receiver key to the pin that drives every stage
+    of the link: nets[key][k] drives the net entering the k-th cell (or the
+    receiver, after the last), and is kept up to date. A change list
+    names a net only through such a pin.
     """
     key = receiver_key(link)
     cells = link["cells"]
@@ -217,56 +218,34 @@ def insert_cell(link, position, role, master, location, namer, pins, nets):
     target = link["receiver"] if position == len(cells) else [cells[position], pins["input"]]
     name = namer(role)
     edit = {"cmd": "insert", "role": role, "name": name, "master": master, "location": _point(location),
-            "from": list(source), "to": list(target), "expect": nets[key][position]}
+            "from": list(source), "to": list(target), "expect": list(nets[key][position])}
     cells.insert(position, name)
-    nets[key].insert(position + 1, f"{name}_z")
+    nets[key].insert(position + 1, [name, pins["output"]])
     record = {"name": name, "master": master, "role": role, "location": _point(location),
               "from": list(source), "to": list(target)}
     return edit, record
 
 
 def driver_net(driver, snapshot, instances=None):
-    """Net on a scan driver once it drives a link, as the change-list runtime names it."""
-    instances = instances or {record["name"]: record for record in snapshot["instances"]}
-    if driver[0] == "port":
-        for chain in snapshot["chains"]:
-            hookup = chain.get("scan_in") or {}
-            if hookup.get("port") == driver[1] and hookup.get("net"):
-                return hookup["net"]
-    elif driver[0] in instances and instances[driver[0]].get("scan_out_net"):
-        return instances[driver[0]]["scan_out_net"]
-    elif driver[0].startswith("scanstitch_lockup_"):
-        return f"{driver[0]}_q"
-    return "scanstitch_net_" + re.sub(r"[^A-Za-z0-9_]", "_", "_".join(driver[1:] if driver[0] == "port"
-                                                                       else driver))
+    """Pin that drives a link's net once the link is wired: the driver itself."""
+    return list(driver)
 
 
 def planned_nets(links, snapshot):
-    """Nets on each link's receiver once a plan's change list is in."""
-    instances = {record["name"]: record for record in snapshot["instances"]}
-    return {receiver_key(link): [driver_net(link["driver"], snapshot, instances)] for link in links}
+    """Driver of the net on each link's receiver once a plan's change list is in."""
+    return {receiver_key(link): [driver_net(link["driver"], snapshot)] for link in links}
 
 
 def link_nets(links, snapshot):
-    """Nets entering each stage of every link, from the snapshot's pins."""
-    instances = {instance["name"]: instance for instance in snapshot["instances"]}
+    """Pins that drive the nets entering each stage of every link: the link's
+    driver, then the output of each cell on it."""
     tool = {cell["name"]: cell for cell in snapshot.get("path_cells", [])}
-    hookups = {chain["name"]: chain for chain in snapshot["chains"]}
     nets = {}
     for link in links:
-        stages = []
+        stages = [list(link["driver"])]
         for cell in link["cells"]:
-            inputs = [pin for pin in tool[cell]["pins"].values() if pin["direction"] == "input"]
-            stages.append(inputs[0]["net"] if inputs else None)
-        receiver = link["receiver"]
-        if receiver[0] == "port":
-            stages.append(hookups[link["chain"]]["scan_out"].get("net"))
-        elif receiver[0] in instances:
-            stages.append(instances[receiver[0]]["scan_in_net"])
-        elif receiver[0] in tool:
-            stages.append(tool[receiver[0]]["pins"].get(receiver[1], {}).get("net"))
-        else:
-            stages.append(None)
+            outputs = [pin for pin, entry in tool[cell]["pins"].items() if entry["direction"] == "output"]
+            stages.append([cell, outputs[0]] if outputs else None)
         nets[receiver_key(link)] = stages
     return nets
 

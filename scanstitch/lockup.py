@@ -37,6 +37,7 @@ def latch(chain, number, launcher, spec):
         "name":      name(chain, number),
         "master":    master,
         "clock_net": launcher["clock_net"],
+        "clock":     [launcher["name"], launcher["clock"]],
         "location":  list(launcher["location"]),
         "pins":      dict(cells["latch_pins"]),
     }

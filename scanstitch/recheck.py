@@ -404,9 +404,9 @@ def reorder(plan, links, snapshot, slacks, latency, guard, skip=()):
                 if old_pairs.get(tuple(receiver)) == driver:
                     continue
                 if receiver[0] == "port":
-                    expect = _port_net(snapshot, chain["name"])
+                    expect = _port_driver(snapshot, chain["name"])
                 else:
-                    expect = instances[receiver[0]]["scan_in_net"]
+                    expect = instances[receiver[0]]["scan_in_driver"] or "-"
                 edits.append({"cmd": "link", "from": list(driver), "to": list(receiver), "expect": expect})
             records.append({"section": section["name"], "moves": moves})
             section["elements"] = ([{"name": name, "scan_in": instances[name]["pins"]["scan_in"],
@@ -425,11 +425,11 @@ def reorder(plan, links, snapshot, slacks, latency, guard, skip=()):
     return edits, new_links, records
 
 
-def _port_net(snapshot, chain_name):
+def _port_driver(snapshot, chain_name):
     for chain in snapshot["chains"]:
         if chain["name"] == chain_name:
-            return (chain.get("scan_out") or {}).get("net")
-    return None
+            return (chain.get("scan_out") or {}).get("driver") or "-"
+    return "-"
 
 
 def reordered_nets(links, snapshot, base_nets):

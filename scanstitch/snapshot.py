@@ -36,6 +36,7 @@ INSTANCE_KEYS = {
     "pins":               dict,
     "pin_locations":      dict,
     "scan_in_net":        "name",
+    "scan_in_driver":     "endpoint",
     "scan_enable_net":    "name",
     "scan_out_net":       "name",
     "scan_out_loads":     list,
@@ -137,6 +138,9 @@ def _check_kind(value, kind, where, source):
         ok = _numbers([value], 1)
     elif kind == "name":
         ok = value is None or isinstance(value, str)
+    elif kind == "endpoint":
+        ok = value is None or (isinstance(value, list) and len(value) == 2
+                               and all(isinstance(item, str) for item in value))
     elif kind is int:
         ok = isinstance(value, int) and not isinstance(value, bool)
     else:

@@ -19,19 +19,19 @@ namespace eval scanstitch {
 
 proc scanstitch::options {line arguments allowed} {
   if {[llength $arguments] % 2} {
-    return -code error "scanstitch: error: SS-110: $line: odd option list"
+    fail SS-110 "$line: odd option list"
   }
   set found [dict create]
   foreach {key value} $arguments {
     set name [string range $key 1 end]
     if {[string index $key 0] ne "-" || $name ni $allowed} {
-      return -code error "scanstitch: error: SS-110: $line: unknown option $key"
+      fail SS-110 "$line: unknown option $key"
     }
     dict set found $name $value
   }
   foreach name $allowed {
     if {![dict exists $found $name]} {
-      return -code error "scanstitch: error: SS-110: $line: missing -$name"
+      fail SS-110 "$line: missing -$name"
     }
   }
   return $found
@@ -56,7 +56,7 @@ proc scanstitch::link {args} {
 proc scanstitch::add_lockup {args} {
   variable commands
   set line "scanstitch::add_lockup $args"
-  set found [options $line $args {name master clock_net location from to expect}]
+  set found [options $line $args {name master clock location from to expect}]
   lappend commands [dict merge $found [dict create cmd add_lockup line $line]]
 }
 
@@ -193,6 +193,22 @@ proc scanstitch::view_is_dont_touch_net {name} {
   return [expr {$net ne "NULL" && [$net isDoNotTouch]}]
 }
 
+# Nets that the list creates always have a driver, and a command never
+# moves the driver of a net that is already in the database.
+proc scanstitch::view_has_driver {name} {
+  variable view_nets
+  if {[dict exists $view_nets $name]} { return 1 }
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+
 proc scanstitch::net_exists {name} {
   variable view_nets
   return [expr {[dict exists $view_nets $name] || [[block] findNet $name] ne "NULL"}]
@@ -217,8 +233,49 @@ proc scanstitch::endpoint {text} {
   return [list $name $pin]
 }
 
-proc scanstitch::same_net {first second} {
-  return [expr {[string map {\\ ""} $first] eq [string map {\\ ""} $second]}]
+# The -to pin must be on the net of the -expect pin, as read in the view,
+# or on no driven net when -expect is a dash.
+proc scanstitch::check_expect {to expect} {
+  set present [view_net $to]
+  set where [join [lrange $to 1 end] /]
+  if {$expect eq "-"} {
+    if {$present ne "" && [view_has_driver $present]} {
+      return "$where is on the driven net $present, not on an undriven one"
+    }
+    return ""
+  }
+  if {[llength $expect] != 2} { return "-expect {$expect} is not {INSTANCE PIN}, {port NAME} or -" }
+  lassign $expect first second
+  if {$first eq "port"} {
+    if {[find_port $second] eq "NULL"} { return "-expect port $second does not exist" }
+  } else {
+    set master [view_master $first]
+    if {$master eq "NULL"} { return "-expect instance $first does not exist" }
+    if {[$master findMTerm $second] eq "NULL"} { return "-expect pin $first/$second does not exist" }
+  }
+  set wanted [view_net [source_key $expect]]
+  if {$wanted eq ""} { return "-expect pin [join $expect /] is on no net" }
+  if {$present ne $wanted} {
+    set shown [expr {$present eq "" ? "no net" : "net $present"}]
+    return "$where is on $shown, not on net $wanted of [join $expect /]"
+  }
+  return ""
+}
+
+proc scanstitch::check_clock {endpoint} {
+  if {[llength $endpoint] != 2 || [lindex $endpoint 0] eq "port"} {
+    return "-clock {$endpoint} is not {INSTANCE PIN}"
+  }
+  lassign $endpoint name pin
+  set master [view_master $name]
+  if {$master eq "NULL"} { return "clock instance $name does not exist" }
+  set mterm [$master findMTerm $pin]
+  if {$mterm eq "NULL"} { return "master [$master getName] of $name has no pin $pin" }
+  if {[$mterm getIoType] ne "INPUT"} { return "clock pin $name/$pin is not an input" }
+  set net [view_net [list inst $name $pin]]
+  if {$net eq ""} { return "clock pin $name/$pin is on no net" }
+  if {[view_is_dont_touch_net $net]} { return "clock net $net of $name/$pin is dont-touch" }
+  return ""
 }
 
 proc scanstitch::check_pin {endpoint direction} {
@@ -292,12 +349,8 @@ proc scanstitch::check_command {command} {
   if {$cmd eq "add_lockup"} {
     set problem [check_new_cell $command {data clock latch}]
     if {$problem ne ""} { return $problem }
-    if {![net_exists [dict get $command clock_net]]} {
-      return [list SS-110 "clock net [dict get $command clock_net] does not exist"]
-    }
-    if {[view_is_dont_touch_net [dict get $command clock_net]]} {
-      return [list SS-110 "clock net [dict get $command clock_net] is dont-touch"]
-    }
+    set problem [check_clock [dict get $command clock]]
+    if {$problem ne ""} { return [list SS-110 $problem] }
   } elseif {$cmd eq "insert"} {
     if {[dict get $command role] ni {delay setup isolation hold}} {
       return [list SS-110 "role [dict get $command role] is not delay, setup, isolation or hold"]
@@ -313,13 +366,8 @@ proc scanstitch::check_command {command} {
 
   set from [source_key [dict get $command from]]
   set to [target_key [dict get $command to]]
-  set present [view_net $to]
-  set expect [dict get $command expect]
-  if {$expect eq "-"} { set expect "" }
-  if {![same_net $present $expect]} {
-    set shown [expr {$present eq "" ? "no net" : "net $present"}]
-    return [list SS-110 "[join [lrange $to 1 end] /] is on $shown, not [dict get $command expect]"]
-  }
+  set problem [check_expect $to [dict get $command expect]]
+  if {$problem ne ""} { return [list SS-110 $problem] }
 
   set source_net [view_net $from]
   set new_source ""
@@ -355,7 +403,7 @@ proc scanstitch::check_command {command} {
   dict set view_pins [list inst $name [lindex $pins 0]] $source_net
   dict set view_pins [list inst $name [lindex $pins end]] $output_net
   if {$cmd eq "add_lockup"} {
-    dict set view_pins [list inst $name [lindex $pins 1]] [dict get $command clock_net]
+    dict set view_pins [list inst $name [lindex $pins 1]] [view_net [list inst {*}[dict get $command clock]]]
   }
   dict set view_pins $to $output_net
   return [list "" $new_source $output_net]
@@ -444,7 +492,8 @@ proc scanstitch::apply_command {command new_source output_net} {
   [$inst findITerm [lindex $pins 0]] connect $source
   [$inst findITerm [lindex $pins end]] connect $output
   if {$cmd eq "add_lockup"} {
-    [$inst findITerm [lindex $pins 1]] connect [[block] findNet [dict get $command clock_net]]
+    set clock [[block] findNet [key_net [list inst {*}[dict get $command clock]]]]
+    [$inst findITerm [lindex $pins 1]] connect $clock
   }
   attach $to $output
 }
@@ -553,12 +602,11 @@ proc scanstitch::commit {} {
   foreach command $commands {
     dict set command from [endpoint [dict get $command from]]
     dict set command to [endpoint [dict get $command to]]
-    if {[dict exists $command clock_net]} {
-      set net [[block] findNet [dict get $command clock_net]]
-      if {$net eq "NULL"} {
-        set net [[block] findNet [string map {\[ \\\[ \] \\\]} [dict get $command clock_net]]]
-      }
-      if {$net ne "NULL"} { dict set command clock_net [$net getName] }
+    if {[dict get $command expect] ne "-"} {
+      dict set command expect [endpoint [dict get $command expect]]
+    }
+    if {[dict exists $command clock]} {
+      dict set command clock [endpoint [dict get $command clock]]
     }
     set outcome [check_command $command]
     if {[lindex $outcome 0] eq ""} {

@@ -207,6 +207,18 @@ proc net_driver {net} {
   return [lindex $drivers 0]
 }
 
+# The driver of a net as an end point of the change list, or null.
+proc driver_json {net} {
+  if {$net eq "NULL" || $net eq ""} { return null }
+  set driver [net_driver $net]
+  if {$driver eq {}} { return null }
+  lassign $driver type term
+  if {$type eq "port"} {
+    return [json_list [list [json_string port] [json_string [port_name $term]]]]
+  }
+  return [json_list [list [json_string [[$term getInst] getName]] [json_string [[$term getMTerm] getName]]]]
+}
+
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -476,6 +488,7 @@ foreach inst $insts {
                                           scan_out [json_string $scan_out] data [json_string $data_pin]]] \
     pin_locations      [json_object $locations] \
     scan_in_net        [net_json $scan_in_net] \
+    scan_in_driver     [driver_json $scan_in_net] \
     scan_enable_net    [net_json [iterm_net $inst $scan_enable]] \
     scan_out_net       [net_json $scan_out_net] \
     scan_out_loads     [json_list [functional_loads $scan_out_net]] \
@@ -546,7 +559,7 @@ foreach chain [dict get $job chains] {
                                    buffered [json_bool [expr {$hookup ne "NULL" && $hookup ne [$bterm getNet]}]]]]
   }
   set scan_out [json_object [list port [json_string [dict get $chain scan_out]] location null \
-                                  pin null tie null net null]]
+                                  pin null tie null net null driver null]]
   set bterm [find_port [dict get $chain scan_out]]
   if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
     set net [$bterm getNet]
@@ -575,7 +588,7 @@ foreach chain [dict get $job chains] {
     }
     set scan_out [json_object [list port [json_string [port_name $bterm]] \
                                     location [port_location $bterm] \
-                                    pin $pin tie $tie net [net_json $net]]]
+                                    pin $pin tie $tie net [net_json $net] driver [driver_json $net]]]
     lappend scan_out_hookups $net
   }
   lappend chain_items [json_object [list name [json_string [dict get $chain name]] \

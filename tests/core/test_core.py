@@ -75,6 +75,7 @@ def flop(name, point, root="u_mux_a/Y", master="SDFHx1", inversions=0):
             "kind": "flop", "pins": {"clock": "CLK", "scan_in": "SI", "scan_enable": "SE", "scan_out": "QN",
                                      "data": "D"},
             "pin_locations": {"SI": [x - 0.2, y], "QN": [x + 0.2, y]}, "scan_in_net": "tie_lo",
+            "scan_in_driver": ["tie_lo_cell", "L"],
             "scan_enable_net": "se", "scan_out_net": f"{name}_q", "scan_out_loads": [],
             "scan_out_inverting": True, "clock_net": f"{root}_net", "clock_root": root,
             "liberty_edge": liberty, "inversions": inversions, "edge": edge, "clock_gates": [],
@@ -93,7 +94,7 @@ def snapshot(instances, chains, size=100.0, macros=(), blockages=()):
         hookups.append({"name": f"c{index}", "scan_in": {"port": f"si{index}", "net": f"si{index}",
                                                           "location": [-1.0, y]},
                         "scan_out": {"port": f"so{index}", "location": [size + 1, y], "pin": None,
-                                     "tie": None, "net": f"so{index}"}})
+                                     "tie": None, "net": f"so{index}", "driver": None}})
     return {"format": "scanstitch-snapshot 1", "design": "core", "die": [-2, -2, size + 2, size + 2],
             "core": [0.0, 0.0, size, size], "row_height": 0.27, "site_width": 0.054, "ports": ports,
             "scan_enable": {"port": "se", "net": "se"}, "chains": hookups, "instances": list(instances),

@@ -84,7 +84,7 @@ class Snapshot:
                 "name": f"chain{index}",
                 "scan_in": {"port": scan_in, "net": scan_in, "location": [self.die[0], y]},
                 "scan_out": {"port": scan_out, "location": [self.die[2], y], "pin": None,
-                             "tie": [f"scan_out_tie_{index}", "L"]},
+                             "tie": [f"scan_out_tie_{index}", "L"], "driver": [f"scan_out_tie_{index}", "L"]},
             })
 
     def flop(self, name, location, root=ROOT_A, master=SDFH, inversions=0, clock_net=None,
@@ -101,10 +101,11 @@ class Snapshot:
             pins = dict(SCAN_PINS)
             pin_locations = {"SI": [x - 0.2, y], "QN": [x + 0.2, y]}
             scan_in_net, scan_enable_net, scan_out_net = "scan_tie_lo", "scan_en", f"{name}_qn"
+            scan_in_driver = ["u_tie_lo", "L"]
         else:
             pins = {"clock": "CLK", "scan_in": None, "scan_enable": None, "scan_out": None, "data": "D"}
             pin_locations = {}
-            scan_in_net = scan_enable_net = scan_out_net = None
+            scan_in_net = scan_enable_net = scan_out_net = scan_in_driver = None
         record = {
             "name": name,
             "master": master,
@@ -115,6 +116,7 @@ class Snapshot:
             "pins": pins,
             "pin_locations": pin_locations,
             "scan_in_net": scan_in_net,
+            "scan_in_driver": scan_in_driver,
             "scan_enable_net": scan_enable_net,
             "scan_out_net": scan_out_net,
             "scan_out_loads": [],

@@ -148,7 +148,7 @@ class Bench:
             assert edit["expect"] == nets[key][index], \
                 f"{edit['name']} expects {edit['expect']} on {edit['to']}, which is on {nets[key][index]}"
             stages[key].insert(index + 1, (edit["name"], self.pins["input"]))
-            nets[key].insert(index + 1, f"{edit['name']}_z")
+            nets[key].insert(index + 1, [edit["name"], self.pins["output"]])
             cells[key].insert(index, (edit["role"], edit["master"], edit["name"]))
         return cells
 
@@ -275,8 +275,8 @@ def test_endpoint_links_skip_what_cannot_be_fixed():
     assert by_receiver["u_ctl.mode_reg/D"]["driver"] == MODE_DRIVER
     assert by_receiver["u_ctl.pad_reg/D"]["driver"] == ["port", "pad_mode"]
     assert all(link["cells"] == [] for link in links)
-    assert nets["u_ctl.mode_reg/D"][0] == "mode_sync"
-    assert nets["u_ctl.pad_reg/D"][0] == "pad_mode"
+    assert nets["u_ctl.mode_reg/D"][0] == MODE_DRIVER
+    assert nets["u_ctl.pad_reg/D"][0] == ["port", "pad_mode"]
     assert sorted(nets) == sorted(by_receiver)
 
 
@@ -304,11 +304,11 @@ def test_endpoint_hold_miss_gets_hold_cells_ahead_of_its_pin(block, corner):
     assert [edit["name"] for edit in first_round] == ["scanstitch_grt_hold_0", "scanstitch_grt_hold_1"]
     assert first_round[0]["from"] == MODE_DRIVER
     assert first_round[0]["to"] == ["u_ctl.mode_reg", "D"]
-    assert first_round[0]["expect"] == "mode_sync"
+    assert first_round[0]["expect"] == MODE_DRIVER
     output = block.spec.cells["buffer_pins"]["output"]
     assert first_round[1]["from"] == ["scanstitch_grt_hold_0", output]
     assert first_round[1]["to"] == ["u_ctl.mode_reg", "D"]
-    assert first_round[1]["expect"] == "scanstitch_grt_hold_0_z"
+    assert first_round[1]["expect"] == ["scanstitch_grt_hold_0", output]
 
     # Kept and clean
     assert [edit["role"] for edit in result["edits"]] == ["hold", "hold"]
@@ -328,9 +328,9 @@ def test_endpoint_driven_by_a_port_keeps_the_port_as_source(block):
     assert len(result["edits"]) == 1
     edit = result["edits"][0]
     assert (edit["role"], edit["from"], edit["to"], edit["expect"]) == \
-        ("hold", ["port", "pad_mode"], ["u_ctl.pad_reg", "D"], "pad_mode")
+        ("hold", ["port", "pad_mode"], ["u_ctl.pad_reg", "D"], ["port", "pad_mode"])
     text = module("changelist").write("unit", "grt", result["edits"])
-    assert "-from {port pad_mode} -to {u_ctl.pad_reg D} -expect pad_mode" in text
+    assert "-from {port pad_mode} -to {u_ctl.pad_reg D} -expect {port pad_mode}" in text
     assert key not in result["open"]
 
 
@@ -471,7 +471,7 @@ def test_scan_and_endpoint_fixes_side_by_side(block):
 
     # Endpoint on a scan driver's net
     shared = next(edit for edit in result["edits"] if edit["to"] == ["u_core.capture_reg", "D"])
-    assert (shared["from"], shared["expect"]) == (["f2_reg", "QN"], "f2_reg_qn")
+    assert (shared["from"], shared["expect"]) == (["f2_reg", "QN"], ["f2_reg", "QN"])
 
     # One list
     names = [edit["name"] for edit in result["edits"]]
@@ -575,14 +575,15 @@ def test_endpoint_slacks_of_shift_results():
 
 def hold_insert(role="hold"):
     return {"cmd": "insert", "role": role, "name": "scanstitch_grt_hold_0", "master": "HB2xp67_ASAP7_75t_R",
-            "location": MODE_LOCATION, "from": MODE_DRIVER, "to": ["u_ctl.mode_reg", "D"], "expect": "mode_sync"}
+            "location": MODE_LOCATION, "from": MODE_DRIVER, "to": ["u_ctl.mode_reg", "D"], "expect": MODE_DRIVER}
 
 
 def test_changelist_writes_a_hold_insert():
     text = module("changelist").write("unit", "grt", [hold_insert()])
     lines = [line for line in text.splitlines() if line.startswith("scanstitch::insert")]
     assert lines == ["scanstitch::insert -role hold -name scanstitch_grt_hold_0 -master HB2xp67_ASAP7_75t_R "
-                     "-location {42.5 71.25} -from {u_ctl.mode_sync Y} -to {u_ctl.mode_reg D} -expect mode_sync"]
+                     "-location {42.5 71.25} -from {u_ctl.mode_sync Y} -to {u_ctl.mode_reg D} "
+                     "-expect {u_ctl.mode_sync Y}"]
 
 
 @pytest.mark.parametrize("role", ["buffer", "holding", ""])

@@ -387,6 +387,99 @@ def test_tiny_drop_replay(tiny_plan, tiny_build, work_dir):
             assert pins[receiver] == TIE_NET, f"{receiver[0]} lost its driver and must stay on its tie"
 
 
+def replay_compare(replayed, reference, result):
+    return subprocess.run([sys.executable, REPO / "measure" / "replay_compare.py", "--replayed", replayed,
+                           "--reference", reference, "--spec", TINY_SOURCE / "tiny.toml", "--json", result],
+                          capture_output=True, text=True, timeout=600)
+
+
+def tied_links(text):
+    """Lines of the links into scan inputs that are on the tie now."""
+    return [line for line in text.splitlines()
+            if line.startswith("scanstitch::link ") and line.endswith(f"-expect {{{TIE_NET} L}}")]
+
+
+def test_tiny_replay_gives_the_direct_connectivity(tiny_plan, tiny_build, work_dir):
+    load_outputs(tiny_plan)
+    directory = work_dir / "replay_compare"
+    database = directory / "fresh.odb"
+    directory.mkdir(exist_ok=True)
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    result = scanstitch("replay", "--db", database, "--changes", tiny_plan["out"] / "changes.tcl",
+                        "--out", directory / "out")
+    assert result.returncode == 0, f"strict replay exited {result.returncode}:\n{result.stderr[-3000:]}"
+
+    compared = replay_compare(directory / "out" / "tiny.odb", tiny_plan["out"] / "tiny.odb", directory / "same.json")
+    assert compared.returncode == 0, compared.stdout[-3000:] + compared.stderr[-3000:]
+    counts = json.loads((directory / "same.json").read_text())["counts"]
+    assert counts["scan_inputs"] >= 45 and counts["added_cells"] == 3, counts
+
+
+def test_tiny_compare_fails_on_an_altered_list(tiny_plan, tiny_build, work_dir):
+    # Two links swap their drivers: the list still replays, but the chains differ.
+    load_outputs(tiny_plan)
+    directory = work_dir / "replay_altered"
+    directory.mkdir(exist_ok=True)
+    text = (tiny_plan["out"] / "changes.tcl").read_text()
+    inserted = set(re.findall(r"^scanstitch::insert .* -to (\{[^{}]*\})", text, re.MULTILINE))
+    first, second = [line for line in tied_links(text)
+                     if "-from {port " not in line and re.search(r"-to (\{[^{}]*\})", line).group(1) not in inserted][:2]
+    source = re.compile(r"-from (\{[^{}]*\})")
+    swapped = {first: source.sub(lambda _: "-from " + source.search(second).group(1), first),
+               second: source.sub(lambda _: "-from " + source.search(first).group(1), second)}
+    altered = directory / "altered.tcl"
+    altered.write_text("\n".join(swapped.get(line, line) for line in text.splitlines()) + "\n")
+    assert altered.read_text() != text
+
+    database = directory / "fresh.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    result = scanstitch("replay", "--db", database, "--changes", altered, "--out", directory / "out")
+    assert result.returncode == 0, f"the altered list must still replay:\n{result.stderr[-3000:]}"
+    compared = replay_compare(directory / "out" / "tiny.odb", tiny_plan["out"] / "tiny.odb", directory / "diff.json")
+    assert compared.returncode == 1, compared.stdout[-3000:] + compared.stderr[-3000:]
+    differences = json.loads((directory / "diff.json").read_text())["differences"]
+    receivers = [re.search(r"-to \{(\S+) SI\}", line).group(1) for line in (first, second)]
+    for name in receivers:
+        assert any(item.startswith(f"{name}/SI:") for item in differences["scan"]), differences["scan"][:5]
+
+
+PLANTED = {
+    "expect_other_net": lambda line: line.replace(f"-expect {{{TIE_NET} L}}", "-expect {a_data_q_$_DFF_P__Q QN}"),
+    "expect_net_name":  lambda line: line.replace(f"-expect {{{TIE_NET} L}}", f"-expect {TIE_NET}"),
+    "expect_missing":   lambda line: line.replace(f"-expect {{{TIE_NET} L}}", "-expect {no_such_cell L}"),
+    "clock_net":        lambda line: re.sub(r"-clock \{[^{}]*\}", "-clock_net clk_a", line),
+}
+
+
+@pytest.mark.parametrize("fault", sorted(PLANTED))
+def test_tiny_strict_replay_rejects_a_planted_list(fault, tiny_plan, tiny_build, work_dir):
+    load_outputs(tiny_plan)
+    directory = work_dir / f"planted_{fault}"
+    directory.mkdir(exist_ok=True)
+    text = (tiny_plan["out"] / "changes.tcl").read_text()
+    lines = text.splitlines()
+    if fault == "clock_net":
+        index = next(k for k, line in enumerate(lines) if line.startswith("scanstitch::add_lockup "))
+    else:
+        index = lines.index(tied_links(text)[-1])
+    lines[index] = PLANTED[fault](lines[index])
+    assert lines[index] != text.splitlines()[index]
+    planted = directory / "planted.tcl"
+    planted.write_text("\n".join(lines) + "\n")
+
+    database = directory / "fresh.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    before = digest(database)
+    result = scanstitch("replay", "--db", database, "--changes", planted, "--out", directory / "out")
+    (directory / "run.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 2, f"{fault} replay exited {result.returncode}:\n{result.stderr[-3000:]}"
+    found = ERROR_LINE.search(result.stderr)
+    assert found and found.group(1) == "SS-110", result.stderr[-3000:]
+    assert lines[index].split(" -")[0] in result.stderr, "the error must name the command"
+    assert digest(database) == before
+    assert not (directory / "out" / "tiny.odb").exists()
+
+
 # ------------------------------------------------------------------
 # Bad input
 # ------------------------------------------------------------------
