@@ -58,6 +58,27 @@ $(eval $(call tool_measure,packet_buffer_small))
 $(eval $(call tool_measure,packet_buffer))
 
 # ------------------------------------------------------------------
+# Replay of the plan's change list
+# ------------------------------------------------------------------
+# The tool variant is run up to its plan stage only. The plan's list is
+# then replayed strictly on the branch point, and the replayed database
+# must wire and place the block as the stitched one does.
+define tool_replay
+.PHONY: replay-$(1)-plan
+replay-$(1)-plan: flow-$(1)-place
+	$$(TOOL_VARIANT) $$($(1)_ARGS) --threads $$(FLOW_THREADS) --until plan
+	rm -rf build/flow/$(1)/replay-plan
+	bin/scanstitch replay --db build/flow/$(1)/results/asap7/$(1)/place/3_place.odb \
+	  --changes build/flow/$(1)/scanstitch/plan/changes.tcl --out build/flow/$(1)/replay-plan
+	$$(PYTHON) measure/replay_compare.py --replayed build/flow/$(1)/replay-plan/$(1).odb \
+	  --reference build/flow/$(1)/scanstitch/plan/$(1).odb --spec $(PACKET_BUFFER)/dft/$(1).toml \
+	  --json build/flow/$(1)/replay-plan/compare.json
+endef
+
+$(eval $(call tool_replay,packet_buffer_small))
+$(eval $(call tool_replay,packet_buffer))
+
+# ------------------------------------------------------------------
 # Run records of the tool variant
 # ------------------------------------------------------------------
 # Signoff's figures with TNS and counts, the chains drawn on the branch

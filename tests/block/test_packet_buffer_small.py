@@ -7,7 +7,7 @@ import tomllib
 
 import pytest
 
-from conftest import OUT, SIGNOFF, SPEC, THREADS, WORK, measure
+from conftest import BLOCK, OUT, RESULTS, ROOT, SIGNOFF, SPEC, THREADS, WORK, measure, step
 
 LIMIT = 1.05
 
@@ -15,7 +15,7 @@ LIMIT = 1.05
 def verdict(log, script):
     """The script's findings and its verdict line, for a failure message."""
     lines = [line for line in log.read_text().splitlines()
-             if line.startswith(("finding", "failure", "fault", "note", "chain ", script))]
+             if line.startswith(("finding", "failure", "fault", "note", "chain ", "difference", script))]
     return "\n".join(lines[-40:])
 
 
@@ -168,6 +168,48 @@ def test_scan_inputs_timed_alike(tool, signoff_timing):
         "%d scan inputs: tool times %d, signoff %d; tool only %s; signoff only %s; not asked by the tool %s"
         % (len(universe), len(tool_timed), len(signoff_timed), only_tool[:5], only_signoff[:5],
            sorted(universe - requested)[:5]))
+
+
+# ------------------------------------------------------------------
+# Change lists replayed on rebuilt databases
+# ------------------------------------------------------------------
+# Each pass's list goes strictly onto the database that the pass read, as
+# the flow rebuilt it from committed files, and must wire and place the
+# block exactly as the pass's own database does. The same must hold on a
+# copy whose every net has another name, as another run's repair may give.
+REPLAYS = {
+    "plan": RESULTS / "place" / "3_place.odb",
+    "cts":  RESULTS / "tool" / "4_1_cts.odb",
+    "grt":  RESULTS / "tool" / "5_1_grt_repaired.odb",
+}
+
+RENAME_NETS = """\
+read_db {%s}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} { $net rename "[$net getName]_elsewhere" }
+}
+write_db {%s}
+"""
+
+
+@pytest.mark.parametrize("nets", ["rebuilt", "renamed"])
+@pytest.mark.parametrize("stage", list(REPLAYS))
+def test_change_list_replays(tool, stage, nets):
+    stitched = WORK / "scanstitch" / stage
+    out = OUT / "replay" / ("%s_%s" % (stage, nets))
+    database = REPLAYS[stage]
+    if nets == "renamed":
+        out.mkdir(parents=True, exist_ok=True)
+        database = out / "renamed.odb"
+        script = out / "rename.tcl"
+        script.write_text(RENAME_NETS % (REPLAYS[stage], database))
+        step("rename_%s" % stage, ["openroad", "-no_init", "-no_splash", "-exit", script])
+    step("replay_%s_%s" % (stage, nets), [ROOT / "bin" / "scanstitch", "replay", "--db", database,
+                                          "--changes", stitched / "changes.tcl", "--out", out])
+    log, code = measure("replay_compare_%s_%s" % (stage, nets), "replay_compare.py",
+                        "--replayed", out / ("%s.odb" % BLOCK), "--reference", stitched / ("%s.odb" % BLOCK),
+                        "--spec", SPEC, "--json", out / "compare.json", allowed=(0, 1))
+    assert code == 0 and "replay_compare: PASS" in log.read_text(), verdict(log, "replay_compare")
 
 
 # ------------------------------------------------------------------

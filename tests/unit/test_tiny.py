@@ -399,12 +399,27 @@ def tied_links(text):
             if line.startswith("scanstitch::link ") and line.endswith(f"-expect {{{TIE_NET} L}}")]
 
 
-def test_tiny_replay_gives_the_direct_connectivity(tiny_plan, tiny_build, work_dir):
+RENAME_NETS = """\
+read_db {%s}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} { $net rename "[$net getName]_elsewhere" }
+}
+write_db {%s}
+"""
+
+
+@pytest.mark.parametrize("nets", ["same", "renamed"])
+def test_tiny_replay_gives_the_direct_connectivity(nets, tiny_plan, tiny_build, work_dir):
+    # A copy whose nets all carry other names stands for another run's database.
     load_outputs(tiny_plan)
-    directory = work_dir / "replay_compare"
+    directory = work_dir / f"replay_compare_{nets}"
     database = directory / "fresh.odb"
     directory.mkdir(exist_ok=True)
     shutil.copyfile(tiny_build / "tiny.odb", database)
+    if nets == "renamed":
+        openroad(RENAME_NETS % (tiny_build / "tiny.odb", database), directory, "rename")
+        _, pins, _ = dump(database, directory, "dump_renamed")
+        assert all(net.endswith("_elsewhere") for net in pins.values())
     result = scanstitch("replay", "--db", database, "--changes", tiny_plan["out"] / "changes.tcl",
                         "--out", directory / "out")
     assert result.returncode == 0, f"strict replay exited {result.returncode}:\n{result.stderr[-3000:]}"
