@@ -8,7 +8,7 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16 and 19 to 21 were found by tests and runs, and findings 17 and 18 by
+review. Findings 14 to 16 and 19 to 22 were found by tests and runs, and findings 17 and 18 by
 a review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
 where none exists yet. Table 1 lists the findings.
 
@@ -126,3 +126,8 @@ where none exists yet. Table 1 lists the findings.
      - serious
      - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
      - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with global-route parasitics, which the tiny block lacks.
+   * - 22
+     - A change list that names another run's nets. Each command expected the net on its input pin by name, and a lockup named its clock net, so a list failed in strict mode on any copy whose nets were named otherwise. The hold pass's endpoint fixes expected nets that the flow's repair had named on that run, and the tiny block's plan list stopped at its first link on a copy with renamed nets.
+     - moderate
+     - A command names instances, pins, ports and masters, and only the nets it creates. The expectation is the pin that drives the input's net (``-`` for none) and the lockup's clock is the launching flop's clock pin, both read at replay in the first pass. A list's result is compared with the stitcher's own database by drivers, never by net names.
+     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). Open: the full-size replay of lists in the new format (``make replay-packet_buffer-plan``).

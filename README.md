@@ -16,7 +16,7 @@ two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
 |---|---|
 | scanstitch/ | the stitcher: Python decision logic, Tcl for OpenROAD sessions |
 | bin/scanstitch | command wrapper for a checkout |
-| measure/ | bar measurement scripts, independent of the stitcher |
+| measure/ | bar measurement scripts and the replay comparison, independent of the stitcher |
 | flow/ | block flows on OpenROAD-flow-scripts: stage driver, scan replacement, stock stitch, tool variant |
 | tests/cases/ | the project's own test inputs: the packet buffer, the tiny block, unit cases |
 | tests/ | pytest suites: unit, core, measure, smoke, block, planted faults |
@@ -48,6 +48,7 @@ Full-size runs are outside CI:
 | `make signoff-packet_buffer-tool` | signoff of the tool variant |
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
+| `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
 | `make results` | every result above, from committed files |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
@@ -149,9 +150,17 @@ Each entry says what was seen and why it stands.
     endpoint that a further cell would push below zero is left short of the guard band
     and listed as open (design review, finding 18). Other loads of the endpoint's driver
     are not judged.
-11. **Endpoint fixes name flow-made nets.** The hold pass's commands at non-scan
-    endpoints expect the nets that the flow's repair named on that run, so replaying the
-    third change list on another run's database fails at them in strict mode.
+11. **Change lists name the flow's instances.** A change list names no net that it
+    did not create (design review, finding 22), and each of the reduced block's three
+    lists replays strictly on its rebuilt database and on a copy with every net renamed,
+    with the connectivity of the stitcher's own run. A list still names instances that
+    it did not create, the drivers of endpoint fixes and the tie cells of scan-out ports
+    among them, so it replays only where those cells keep their names. At full size only
+    run 8's plan list was replayed, which predates the new format, on the branch point.
+    The comparison found no difference over 7,263 scan inputs, 50,001 instances (23
+    added) and 173,657 pins, and four when two of the list's links had swapped drivers.
+    No list in the new format and no recheck or hold-pass list has been replayed at full
+    size.
 12. **Placement-estimated sessions read the SDC before parasitics.** Port budgets at
     the clocks' mean arrival choose their reference register when the SDC is read. The
     hold pass and verify load their routed parasitics first, but plan and recheck
