@@ -131,3 +131,8 @@ where none exists yet. Table 1 lists the findings.
      - serious
      - An endpoint is protected when its slack lies within ``margin_ns`` of the block's worst functional slack at any corner, and a load or cell that costs it more than 1 ps is isolated, moved or withdrawn. The margin, 45 ps, is measured from base's placement and extraction (specification, section 8.3). Every pass times both modes at every corner of the DFT spec, which now lists the typical corner.
      - Unit tests ``test_near_critical_driver_gets_its_delay_cells_beside_it``, ``test_zero_margin_gives_the_same_slack_away`` (the failing case), ``test_isolation_candidates_at_plan``, ``test_isolation_that_serves_nothing_is_withdrawn_alone`` and ``test_every_pass_times_both_modes_at_every_corner``. Tiny block test ``test_tiny_plan_times_every_corner``. Open: a routed run of the full block.
+   * - 23
+     - A change list that names another run's nets. Each command expected the net on its input pin by name, and a lockup named its clock net, so a list failed in strict mode on any copy whose nets were named otherwise. The hold pass's endpoint fixes expected nets that the flow's repair had named on that run, and the tiny block's plan list stopped at its first link on a copy with renamed nets.
+     - moderate
+     - A command names instances, pins, ports and masters, and only the nets it creates. The expectation is the pin that drives the input's net (``-`` for none) and the lockup's clock is the launching flop's clock pin, both read at replay in the first pass. A list's result is compared with the stitcher's own database by drivers, never by net names.
+     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). Open: the full-size replay of lists in the new format (``make replay-packet_buffer-plan``).
