@@ -465,7 +465,8 @@ def test_tiny_replay_gives_the_direct_connectivity(nets, tiny_plan, tiny_build, 
     compared = replay_compare(directory / "out" / "tiny.odb", tiny_plan["out"] / "tiny.odb", directory / "same.json")
     assert compared.returncode == 0, compared.stdout[-3000:] + compared.stderr[-3000:]
     counts = json.loads((directory / "same.json").read_text())["counts"]
-    assert counts["scan_inputs"] >= 45 and counts["added_cells"] == 3, counts
+    added = json.loads((tiny_plan["out"] / "report.json").read_text())["added"]
+    assert counts["scan_inputs"] >= 45 and counts["added_cells"] == len(added) > 0, counts
 
 
 def test_tiny_compare_fails_on_an_altered_list(tiny_plan, tiny_build, work_dir):
