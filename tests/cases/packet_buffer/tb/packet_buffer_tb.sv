@@ -32,6 +32,14 @@ module packet_buffer_tb;
   localparam int ADMIT_PAGES    = 2 * ((MAX_PACKET_WORDS + PAGE_WORDS - 1) / PAGE_WORDS);
   localparam real SKEW          = 0.02;
 
+  // Clock periods in ns. The core runs at the frozen 1.5 ns unless
+  // +period_ns says otherwise. The ports run just slower than their
+  // frozen 1.25 ns, at whole picoseconds that share no factor with the
+  // core's 1500, so each port edge walks over every picosecond of the
+  // core cycle in the course of a run.
+  localparam real CORE_PERIOD_NS    = 1.5;
+  localparam real PORT_PERIOD_NS[2] = '{1.253, 1.259};
+
   // Rising edges from a reset pin to the reset inside, with no
   // metastability in simulation
   localparam int CORE_RESET_EDGES = 6;
@@ -368,15 +376,22 @@ module packet_buffer_tb;
     end
   end
 
+  // An odd period in picoseconds is split into a high phase 1 ps shorter
+  // than the low one, so that every delay is a whole step of the 1 ps
+  // precision and the period holds exactly.
   for (genvar port = 0; port < 2; port++) begin : g_port_clock
     initial begin
+      real high;
+      real low;
       wait (port_period[port] > 0.0);
-      #(0.3 + 0.37 * port + port_period[port] / 2.0);
+      high = $floor(port_period[port] * 500.0 + 1.0e-6) / 1000.0;
+      low  = port_period[port] - high;
+      #(0.3 + 0.37 * port + low);
       forever begin
         port_clk[port] = 1'b1;
         #(SKEW) port_drive(port);
-        #(port_period[port] / 2.0 - SKEW) port_clk[port] = 1'b0;
-        #(port_period[port] / 2.0 - SKEW) port_sample(port);
+        #(high - SKEW) port_clk[port] = 1'b0;
+        #(low - SKEW) port_sample(port);
         #(SKEW);
       end
     end
@@ -753,16 +768,18 @@ module packet_buffer_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = CORE_PERIOD_NS;
     foreach (drr_deficit[port, queue]) drr_deficit[port][queue] = 0;
     void'($urandom(seed));
-    core_period    = period_ns;
-    port_period[0] = period_ns * 1.006;
-    port_period[1] = period_ns * 0.994;
+    core_period = period_ns;
+    port_period = PORT_PERIOD_NS;
+    // Each ratio is 1 ps off, so the phase drifts here too.
     if (test_name == "ratio") begin
-      port_period[0] = period_ns * 2.7;
-      port_period[1] = period_ns * 0.45;
+      port_period[0] = period_ns * 2.7 + 0.001;
+      port_period[1] = period_ns * 0.45 + 0.001;
     end
+    $display("clocks: core %0.3f ns, port 0 %0.3f ns, port 1 %0.3f ns",
+             core_period, port_period[0], port_period[1]);
 
     reset_all();
 
