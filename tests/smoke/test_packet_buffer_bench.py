@@ -2,6 +2,9 @@
 # test_packet_buffer_bench.py  smoke test of the packet buffer RTL
 # ------------------------------------------------------------------
 
+import json
+import math
+import re
 import shutil
 import subprocess
 from pathlib import Path
@@ -10,6 +13,49 @@ import pytest
 
 REPO = Path(__file__).resolve().parents[2]
 SIM = REPO / "tests" / "cases" / "packet_buffer" / "Makefile.sim"
+LOGS = REPO / "build" / "rtl" / "sim"
+DESIGNS = {"full": REPO / "designs" / "packet_buffer.json",
+           "small": REPO / "designs" / "packet_buffer_small.json"}
+TESTS = ["traffic", "stalls", "ratio", "fill", "drr", "reset_p0", "reset_p1", "reset_core"]
+CLOCKS = re.compile(r"^clocks: core ([0-9.]+) ns, port 0 ([0-9.]+) ns, port 1 ([0-9.]+) ns$", re.M)
+
+# signoff takes a clock as applied within 1% of its period, and the power
+# run may slow a clock but never speed it up.
+TOLERANCE = 0.01
+
+# A port edge must land on at least this many offsets in the core cycle.
+PHASES = 100
+
+
+def clock_problems(design, test, core_ns, port_ns):
+    """What is wrong with one run's clocks against the design file."""
+    periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
+    problems = []
+    core_ps = round(core_ns * 1000)
+    for port, period in enumerate(port_ns):
+        period_ps = round(period * 1000)
+        phases = core_ps // math.gcd(core_ps, period_ps)
+        if phases < PHASES:
+            problems.append("%s: port %d at %d ps meets the core's %d ps at only %d phases"
+                            % (test, port, period_ps, core_ps, phases))
+    if test == "ratio":
+        return problems
+    if abs(core_ns - periods["core_clk"]) > TOLERANCE * periods["core_clk"]:
+        problems.append("%s: core at %.3f ns, not %.3f" % (test, core_ns, periods["core_clk"]))
+    for port, period in enumerate(port_ns):
+        frozen = periods["p%d_clk" % port]
+        if not frozen <= period <= frozen * (1 + TOLERANCE):
+            problems.append("%s: port %d at %.3f ns, outside %.3f to %.3f"
+                            % (test, port, period, frozen, frozen * (1 + TOLERANCE)))
+    return problems
+
+
+def test_clock_check_catches_related_and_fast_clocks():
+    design = json.loads(DESIGNS["small"].read_text())
+    assert clock_problems(design, "traffic", 1.5, [1.253, 1.259]) == []
+    assert len(clock_problems(design, "traffic", 1.0, [1.006, 0.994])) == 3
+    assert len(clock_problems(design, "traffic", 1.5, [1.25, 1.25])) == 2
+    assert len(clock_problems(design, "ratio", 1.5, [4.05, 0.675])) == 2
 
 
 @pytest.mark.parametrize("size", ["full", "small"])
@@ -21,3 +67,12 @@ def test_bench_passes(size):
     assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
     verdicts = [line for line in result.stdout.splitlines() if line.startswith(size)]
     assert len(verdicts) == 8 and all(line.endswith("BENCH PASS") for line in verdicts)
+
+    design = json.loads(DESIGNS[size].read_text())
+    problems = []
+    for test in TESTS:
+        found = CLOCKS.findall((LOGS / ("%s.%s.log" % (size, test))).read_text())
+        assert len(found) == 1, "%s.%s.log holds %d clock lines" % (size, test, len(found))
+        core, port0, port1 = map(float, found[0])
+        problems += clock_problems(design, test, core, [port0, port1])
+    assert not problems, "\n".join(problems)
