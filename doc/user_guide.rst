@@ -1,0 +1,797 @@
+==========================
+scanstitch: user guide
+==========================
+
+1 The stitcher in a block flow
+==============================
+
+``scanstitch`` builds the scan chains of a placed block whose registers are already
+scan flops with their scan inputs left open or tied off. It reads the placed database
+and the block's DFT spec, puts every scan flop on one of the spec's chains with the
+chains balanced to one flop, inserts a lockup latch wherever a chain crosses from one
+clock tree to another, and times the shift mode at every corner of the spec. Its
+edits come out as a SCANDEF and a Tcl change list that replays them on another copy
+of the database. The tool runs twice more in the flow to fix shift hold, once on the
+built clock tree and once after the flow's global-route repair, and a last time to
+report on the routed and extracted block.
+
+Every decision is taken by Python outside OpenROAD. Every database read or edit and
+every timing figure comes from OpenROAD sessions that the tool starts itself, one for
+each corner and mode, so a command needs ``openroad`` on the path but no OpenROAD
+session of the user's.
+
+1.1 Place in an ORFS flow
+-------------------------
+
+The commands and the OpenROAD-flow-scripts (ORFS) step that each follows are given
+in Table 1. The database names are those of the ORFS results folder.
+
+.. table:: Table 1. Commands in an ORFS flow
+
+   ========================= ============================== ==================== ==========================================
+   Command                   Runs after                     Reads                What the flow takes on
+   ========================= ============================== ==================== ==========================================
+   ``plan``                  detailed placement (3_5)       ``3_place.odb``      ``DESIGN.odb`` as ``3_place.odb``
+   ``recheck``               the clock tree and its repair  ``4_1_cts.odb``      ``DESIGN.odb`` as ``4_cts.odb``, and the
+                             (4_1)                                               new ``DESIGN.scandef``
+   ``recheck --hold-only``   global routing and its repair  ``5_1_grt.odb``      ``changes.tcl``, replayed inside an
+                             (5_1)                                               incremental global route
+   ``verify``                detailed routing and           ``6_final.odb``,     nothing: the report is the result
+                             extraction (6)                 ``6_final.spef``
+   ``replay``                any stage                      any database         ``DESIGN.odb``
+   ========================= ============================== ==================== ==========================================
+
+The project's tool variant (``flow/tool_variant.py``, run by ``make flow-BLOCK-tool``)
+is the reference for this sequence. It runs the ORFS steps and the stitcher in the
+order below, each as a stage that is redone only when its inputs change.
+
+1. ``plan`` on the branch point ``3_place.odb``. Its ``DESIGN.odb`` becomes the
+   variant's ``3_place.odb``, and ``flow/orfs/tool_repair.sdc`` becomes its
+   ``3_place.sdc``, which the ORFS clock-tree step loads with it.
+2. ORFS ``do-4_1_cts``: the tree, then the block's ``POST_CTS_TCL``, which reads the
+   constraints again with ``::clock_tree_built`` set and repairs setup and hold.
+3. ``recheck`` on ``4_1_cts.odb``. Its ``DESIGN.odb`` becomes ``4_cts.odb``, and its
+   SCANDEF is copied beside it as the block's final SCANDEF.
+4. ORFS ``do-5_1_grt``: global routing and its repair. Its ``5_1_grt.odb`` is kept
+   as ``5_1_grt_repaired.odb``.
+5. ``recheck --hold-only`` on ``5_1_grt_repaired.odb``. Its change list is then
+   replayed on the same database by ``flow/orfs/tool_hold_route.tcl``, between
+   ``global_route -start_incremental`` and ``-end_incremental``, so that the router
+   routes the nets that the pass created or rewired and keeps every other route. The
+   script writes ``route.guide`` and a new ``5_1_grt.odb``. The variant stops if any
+   added cell lands more than 1 nm from where the pass placed it.
+6. ORFS detailed routing, fill and the final report, as in a stock flow. With the
+   platform's ``RCX_RULES`` set, the final report writes ``6_final.spef``.
+
+``verify`` is not part of the variant. It is run by hand on ``6_final.odb`` with the
+extracted SPEF (section 7.7).
+
+1.2 Repair settings of the flow
+-------------------------------
+
+The flow's own repair must leave the scan links to the stitcher. The stitcher's cells
+after the tree carry dont-touch, and every fix it makes is judged against the
+functional rule of section 3.6, which a stock repair does not know. The tool variant
+therefore sets the ORFS variables of Table 2, on top of the block's own settings.
+
+.. table:: Table 2. ORFS settings of a stitched flow
+
+   ========================= =====================================================================================
+   Variable                  Value in the tool variant
+   ========================= =====================================================================================
+   ``FLOW_SDC_FILE``         ``flow/orfs/tool_repair.sdc``
+   ``SCAN_REPAIR_SDC``       the block's ``SDC_FILE``, with both modes, as a stock flow repairs with it
+   ``SCAN_CELL_PINS``        for each ``[[scan_cell]]`` of the DFT spec: masters, clock, scan-in and scan-enable pin
+   ``SCAN_LOCKUP_PINS``      ``scanstitch_lockup_*`` and the latch data pin
+   ``SCAN_OUT_PORTS``        every scan-out port of the DFT spec
+   ========================= =====================================================================================
+
+``tool_repair.sdc`` sources ``SCAN_REPAIR_SDC`` and then makes every scan input, lockup
+latch data pin and scan-out port a false path, named with ``-to`` alone. Every other
+shift path, into synchronizers, SRAM inputs and data pins, is repaired by the flow as
+in a stock flow. Case analysis on the scan-enable port would not serve here, because
+the scan flops' scan-input checks carry no condition on their scan-enable pin. The
+packet buffer's flow also runs ORFS's post-tree repair from ``POST_CTS_TCL``, with
+``SKIP_CTS_REPAIR_TIMING = 1``, so that the constraints are read again once the tree
+is built.
+
+2 Command line
+==============
+
+Every command is run from a checkout as ``bin/scanstitch COMMAND OPTIONS``, which is
+``python3 -m scanstitch`` with the checkout on ``PYTHONPATH``. The options are given
+in Table 3.
+
+.. table:: Table 3. Options
+
+   ===================== ============================== ==================================================================
+   Option                Commands                       Meaning
+   ===================== ============================== ==================================================================
+   ``--spec FILE``       all but ``replay``             the block's DFT spec (section 3)
+   ``--db FILE``         all                            the input database (.odb)
+   ``--out DIR``         all                            output folder, created if missing
+   ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF of the stage before
+   ``--hold-only``       ``recheck``                    the hold pass: delay cells only, on global-route parasitics
+   ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner, one option per corner
+   ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
+   ``--changes FILE``    ``replay``                     the change list to apply
+   ``--drop``            ``replay``                     apply what still matches and report the rest (section 4.4)
+   ``--jobs N``          all                            OpenROAD sessions run side by side (default 4)
+   ===================== ============================== ==================================================================
+
+The environment that a command reads is given in Table 4.
+
+.. table:: Table 4. Environment
+
+   ============================== ======================================================================================
+   Name                           Use
+   ============================== ======================================================================================
+   ``PATH``                       must hold ``openroad``; without it every command stops with exit status 3
+   ``FLOW_HOME``, ``PDK_ROOT``    expanded where the DFT spec names them (``$FLOW_HOME`` or ``${FLOW_HOME}``); a spec
+                                  that names an unset one stops with SS-102
+   ``SCANSTITCH_SESSION_TIMEOUT`` seconds that one OpenROAD session may take (default 3600); a session past it is a
+                                  tool failure
+   ============================== ======================================================================================
+
+Each command empties its own output files from ``--out`` before it starts, so a run
+that stops leaves none of the old ones behind. Each pass of a flow must therefore
+have its own folder. The ``sessions`` folder under ``--out`` keeps the job, log and
+result of every OpenROAD session, and ``traceback.txt`` when the tool stopped on an
+unexpected exception. ``--jobs`` bounds the sessions side by side. A ``plan`` on the
+reduced packet buffer runs four sessions at a time (two modes at two corners), each
+with the Liberty of its corner in memory, so ``--jobs`` is best set to the cores
+given to the run.
+
+3 DFT spec
+==========
+
+The DFT spec is one TOML file for each block. It is written before any stitching,
+because the tester pinout depends on its chains and ports, and the tool never creates
+a port. Paths in it are relative to the spec file. An unknown key, a wrong type or a
+missing key stops every command with SS-109. The full list of keys is Table 5 of the
+specification (section 3). The examples below come from the reduced packet buffer's
+spec, ``tests/cases/packet_buffer/dft/packet_buffer_small.toml``.
+
+3.1 Chains and ports
+--------------------
+
+The spec names the top module, the three test ports and one ``[[chain]]`` for each
+scan-in and scan-out pair. The number of ``[[chain]]`` entries is the chain count::
+
+    design = "packet_buffer_small"
+
+    [ports]
+    scan_enable = "scan_en"
+    test_mode   = "test_mode"
+    shift_clock = "scan_clk"
+
+    [[chain]]
+    name     = "chain0"
+    scan_in  = "scan_in[0]"
+    scan_out = "scan_out[0]"
+
+Scan enable and test mode are active high. A chain name is letters, digits and
+underscores, and each scan port serves one chain only. Every port must exist in the
+design with the right direction (SS-101), and the design must hold at least as many
+chain elements as chains (SS-105). A scan-in port that drives no buffer of its own
+gets one beside the port at ``plan``, with the role ``isolation``. A scan-out port
+keeps its output buffer if it has one, and the tie cell that holds it now is removed.
+
+3.2 Modes and their constraints
+-------------------------------
+
+``[modes]`` lists the SDC files of the functional and the shift mode. Every session
+of a mode reads its files in the order given, before the tool adds its own settings.
+
+- The functional SDC holds the functional clocks and holds test mode and scan enable
+  at 0 by case analysis. The tool times it before and after each edit to apply the
+  functional rule (section 3.6).
+- The shift SDC creates the shift clock on the shift-clock port, holds test mode and
+  scan enable at 1 by case analysis, and budgets the tester's inputs and outputs on
+  the shift clock.
+
+OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable is held
+high, so the shift SDC read as it stands leaves every gated flop without a clock. In
+its own shift sessions the tool therefore removes the case analysis on the
+scan-enable and test-mode ports, puts the scan-enable value on the scan-enable pin of
+every chain element, and puts the test-mode value on the inputs of every clock-root
+cell that carry test mode, through buffers and inverters. The gates' test enables stay
+free. After that every scan input must carry a setup and a hold check, and one that
+does not stops the run with SS-108.
+
+The tool then sets the spec's derate on every cell and net, which takes the place of
+the SDC's own global derate. Before the tree it also sets the spec's pre-tree
+uncertainty on setup. Sessions with propagated clocks (``recheck``, the hold pass and
+``verify``) set ``::clock_tree_built`` before they read the SDC, as the flow and
+signoff do after the tree, so SDC that places port budgets at the clocks' mean
+arrival takes the built tree.
+
+3.3 Corners
+-----------
+
+Every sign-off corner is one ``[[corner]]`` entry with a name, a role (``slow``,
+``typical`` or ``fast``), every Liberty file of the corner with the macros' own, and
+an ``rc`` file of ``set_layer_rc`` and ``set_wire_rc`` commands for placement and
+global-route estimates. The corners of the reduced packet buffer are given in Table 5.
+
+.. table:: Table 5. Corners of the reduced packet buffer
+
+   ======== ====== ========================================================== ==========================
+   Name     Role   Liberty                                                    RC
+   ======== ====== ========================================================== ==========================
+   ``slow`` slow   ASAP7 SS, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ``fast`` fast   ASAP7 FF, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ======== ====== ========================================================== ==========================
+
+Each command times both modes at every corner, one OpenROAD session for each pair.
+The first corner's Liberty also gives the snapshot its units and cell functions. The
+delays of the delay cells are read from the corner whose role is ``fast`` (the first
+corner where none is), and ``recheck`` judges its reordering with the clock arrivals
+at that corner. ``verify`` needs one ``--spef`` for each corner name.
+
+3.4 Cells
+---------
+
+Every sequential master in the block must match a ``[[scan_cell]]`` or a
+``[[nonscan_cell]]`` glob, and an instance of any other stops the run with SS-104. A
+``[[scan_cell]]`` names the clock, scan-in, scan-enable and scan-out pins of its
+masters, and whether the scan output is the inverse of the stored bit (``inverting``,
+true for ASAP7's QN output). A ``[[nonscan_cell]]`` master has no scan equivalent,
+and its instances are excluded::
+
+    [[scan_cell]]
+    masters     = "SDFH*"
+    clock       = "CLK"
+    scan_in     = "SI"
+    scan_enable = "SE"
+    scan_out    = "QN"
+    inverting   = true
+
+    [[nonscan_cell]]
+    masters = "DFF*"
+
+The ``[cells]`` table names the cells that the tool may add. Its keys are given in
+Table 6.
+
+.. table:: Table 6. Cells that the tool adds
+
+   ================= ===================================== ==============================================================
+   Key               Reduced packet buffer                 Rule
+   ================= ===================================== ==============================================================
+   ``lockup_high``   ``DHLx1_ASAP7_75t_L``                 latch transparent while its clock is high
+   ``lockup_low``    ``DLLx1_ASAP7_75t_L``                 latch transparent while its clock is low
+   ``latch_pins``    ``D``, ``CLK``, ``Q``                 one data, one clock and one output pin; the clock pin must be
+                                                           ``USE CLOCK`` in the LEF
+   ``delay``         ``HB1xp67`` to ``HB4xp67`` (R)        fastest first
+   ``buffer``        ``BUFx2`` and ``BUFx4`` (L)           weakest first; the first serves for isolation and setup
+   ``buffer_pins``   ``A``, ``Y``                          one input and one output, shared by delay cells and buffers
+   ================= ===================================== ==============================================================
+
+3.5 Exclusions and ordered sections
+-----------------------------------
+
+An ``[[exclude]]`` entry keeps the flops that its glob matches off the chains, and
+its reason is copied into every report::
+
+    [[exclude]]
+    instances = "*_sync*"
+    reason    = "synchronizer stage: a scan mux ahead of it lengthens the metastability window, and the flow marks it dont-touch"
+
+Globs use ``*`` and ``?`` and match the whole instance name as the database holds it,
+escaped brackets included (``u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_``).
+Brackets in a glob are plain characters. A dont-touch flop is excluded whether or not
+a glob names it, but the report gives the first reason that applies (section 5.4). The
+packet buffer's flow clears dont-touch from the tree to global-route repair, so its
+synchronizers read ``dont_touch`` at ``plan`` and ``excluded_by_spec`` at ``recheck``
+and in the hold pass.
+
+An ``[[ordered]]`` entry makes the flops that its glob matches in one clock group a
+single ordered section, shifted in name order (numbers compared as numbers) and never
+reordered. Such a section must
+fit whole into one chain, or the run stops with SS-109.
+
+3.6 Settings and their derivation
+---------------------------------
+
+The settings of the reduced packet buffer, and where each value comes from, are given
+in Table 7. The full block uses the same values.
+
+.. table:: Table 7. Settings
+
+   ================================ ====== ===================================================================================
+   Key                              Value  Derivation
+   ================================ ====== ===================================================================================
+   ``[shift] period_ns``            10.0   the tester's shift period (100 MHz), as the shift SDC's clock gives it
+   ``[shift] uncertainty_ns``       0.025  the shift SDC's setup uncertainty. It is applied to setup before the tree only,
+                                           because ideal clocks carry none of the skew that it stands for, and hold is
+                                           judged against the guard band from ``recheck`` on
+   ``[shift] hold_guard_ns``        0.015  the step from estimated to extracted parasitics, 15 ps on ASAP7 to start with
+                                           (section 3.7)
+   ``[shift] derate``               0.05   the sign-off derate, 0.95 early and 1.05 late, as in both SDCs
+   ``[functional] isolation_ns``    0.010  the largest functional setup slack that one direct scan load may cost
+   ``[functional] margin_ns``       absent the setup slack below which an endpoint is protected; 0 when absent
+   ================================ ====== ===================================================================================
+
+The functional rule works as follows. At ``plan``, where a scan load costs a
+functional endpoint more than ``isolation_ns`` and leaves it with less than
+``margin_ns`` of setup slack, the scan branch is isolated by a buffer beside its
+driver. An endpoint with slack to spare keeps the direct load, since a buffer there
+costs area and buys nothing. Every cell that a command adds, and every move of
+``recheck``, is undone where it creates or worsens a functional setup violation at
+any corner. A reordered
+section whose new order does so keeps its old order. A scan link whose cells do so is
+first isolated at its driver, and where that fails too, every cell added for it is
+withdrawn and its scan input is listed as open. A slack change under 1 ps is taken as
+timer noise. ``isolation_ns`` must therefore lie above 1 ps. ``margin_ns`` is the
+functional setup margin that the block must keep. On the full packet buffer, at a
+zero margin, the scan load of each port's ``out_valid`` flop cost about 16 ps of
+functional setup at the slow corner (README, known issue 2).
+
+The DFT spec's ``[stock]`` table holds the settings of the flow's stock stitch, which
+the tool reads past.
+
+3.7 Calibrating the guard band
+------------------------------
+
+A scan input's drop is its hold slack in the hold pass less its hold slack after
+extraction, at the corner of the same Liberty. The calibrated guard band is the
+largest drop over the scan inputs whose slack in the hold pass lay below twice the
+guard band, rounded up to the next 5 ps. Those are the inputs that the guard band
+governs, and a long link with more slack drops more but does not end near it. The
+guard band is raised to the calibrated value where that is larger, and otherwise
+kept, since one run says nothing of the spread between runs. ``flow/guard_band.py``
+computes the figures from the hold pass's sessions and signoff's shift timing. On the
+full packet buffer the first routed run gave 9.7 ps, so the guard band stays at 15 ps.
+
+4 Outputs and replay
+====================
+
+4.1 Files
+---------
+
+The files that each command writes into ``--out`` are given in Table 8. DESIGN stands
+for the spec's ``design``.
+
+.. table:: Table 8. Outputs
+
+   ==================== ========================================== ================================================
+   File                 Content                                    Written by
+   ==================== ========================================== ================================================
+   ``DESIGN.odb``       the edited database                        ``plan``, ``recheck``, ``replay``
+   ``DESIGN.scandef``   the chains as SCANCHAINS of DEF 5.8        ``plan``, ``recheck`` without ``--hold-only``
+   ``changes.tcl``      this command's edits as a change list      ``plan``, ``recheck``
+   ``report.txt``       the report for a reader                    every command but ``replay``
+   ``report.json``      the same, for scripts                      every command but ``replay``
+   ``plan.json``        chains, sections and added cells           ``plan``, ``recheck``
+   ``snapshot.json``    what the tool read from the database       ``plan``, ``recheck``
+   ``sessions/``        job, log and result of each session        every command
+   ==================== ========================================== ================================================
+
+The SCANDEF gives each section of a chain its own entry and partition, named
+``CHAIN_sN`` along the chain. A section holds flops of one clock group, floating or
+ordered, and its last flop is fixed, so a lockup latch always keeps its launching
+flop. The hold pass adds delay cells only and never reorders, so the SCANDEF of
+``recheck`` is the block's final one, which ``verify`` and the bar measurements read.
+A SCANDEF that no longer matches the database stops ``recheck`` and ``verify`` with
+SS-106.
+
+4.2 Change list
+---------------
+
+A change list is one Tcl file for a plain OpenROAD session. It begins with the
+runtime procedures, copied in whole, and ends with one command a line between
+``scanstitch::begin`` and ``scanstitch::commit``. Two lines from the reduced packet
+buffer's ``plan`` show the form::
+
+    scanstitch::begin -design packet_buffer_small -stage plan
+    scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master DLLx1_ASAP7_75t_L -clock_net core_root -location {9.585 21.195} -from {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ QN} -to {u_p0.u_egress_fifo.read_binary\[0\]$_SDFFE_PN0P_ SI} -expect -
+
+The commands are given in Table 9.
+
+.. table:: Table 9. Change-list commands
+
+   ============================= =========================================================================================
+   Command                       Effect
+   ============================= =========================================================================================
+   ``scanstitch::begin``         starts a list for one design and stage
+   ``scanstitch::link``          moves a scan input (or a scan-out port's hookup) onto the net of ``-from``; its present
+                                 net must be the one that ``-expect`` names (``-`` for none)
+   ``scanstitch::add_lockup``    creates a latch on a clock net between ``-from`` and ``-to``
+   ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to``, with the role ``delay``,
+                                 ``setup``, ``isolation`` or ``hold``
+   ``scanstitch::commit``        checks every command, applies them, and legalizes the new cells with every other
+                                 instance locked
+   ============================= =========================================================================================
+
+Added cells are named ``scanstitch_lockup_CHAIN_N`` and ``scanstitch_STAGE_ROLE_K``,
+with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q`` and a
+buffer's ``NAME_z``. Cells added after the tree carry dont-touch. Each ``recheck``
+list holds only its own edits, so the three lists of a flow replay in order.
+
+4.3 Replay on a fresh database
+------------------------------
+
+A list replays on a copy of the database that it was made on, and gives the same
+database as the command did, since the command applied the same Tcl. It replays
+either with ``replay``::
+
+    bin/scanstitch replay --db 3_place.odb --changes plan/changes.tcl --out replay
+
+which writes ``replay/DESIGN.odb``, or in a plain OpenROAD session, with no Liberty::
+
+    read_db 3_place.odb
+    source plan/changes.tcl
+    write_db stitched.odb
+
+``commit`` first checks every command against the database as the commands before
+it leave it: the top, each instance, master and pin, each net that ``-expect`` names,
+and each name that a command would create. The database is touched only when all
+pass. The first failure stops the session with SS-110, or with SS-111 for a name
+that exists already, and the database is left as it was. On success the session
+prints ``scanstitch: applied N, skipped 0``. Setting ``::scanstitch_result`` to a file
+name before sourcing writes the counts, each skipped command with its reason and each
+added cell's location as JSON.
+
+The ``plan`` list replays on the branch point. The ``recheck`` list replays on the
+tree's database of a flow that was given the stitched database, and the hold pass's
+list on that flow's global-route database, inside an incremental global route as in
+step 5 of section 1.1. The tool is deterministic, so the same inputs give the same
+files byte for byte.
+
+4.4 Replay after a netlist drop
+-------------------------------
+
+A netlist drop is placed afresh, so every flop moves and new flops may bring a new
+clock domain. The old list is then replayed in drop mode::
+
+    bin/scanstitch replay --db DROP.odb --changes plan/changes.tcl --out drop --drop
+
+Each command that still matches is applied, and each that fails is printed as
+``scanstitch: skipped: COMMAND: REASON``. A link whose source flop has gone leaves its
+scan input on its tie. The command ends on ``scanstitch: applied N, skipped M`` and
+exits with 1 when anything was skipped. In a plain session, ``set ::scanstitch_drop 1``
+before sourcing does the same.
+
+Drop mode shows how much of the old stitch still holds. It is not the new stitch,
+because the old chains no longer balance and their order no longer follows the new
+placement. The new stitch is a full ``plan`` on the drop's own placement, seeded by
+the old SCANDEF::
+
+    bin/scanstitch plan --spec DFT.toml --db DROP.odb --seed plan/DESIGN.scandef --out plan_drop
+
+The seed keeps each flop on its old chain where that costs no more than 3% of wire.
+``recheck`` and the hold pass then follow as for a new block.
+
+5 Reading the report
+====================
+
+5.1 Status and chains
+---------------------
+
+``report.txt`` opens with ``scanstitch COMMAND of DESIGN: STATUS``, where STATUS is
+``ok``, ``findings`` or ``error``. ``findings`` means that an open item, an unchecked
+scan input or a shift violation is left. ``error`` comes with an ``Error:`` line and
+the same message as the command printed. The chain table follows, with the balance
+line above it. From the reduced packet buffer's ``plan``::
+
+    scanstitch plan of packet_buffer_small: ok
+
+    890 chain elements in 4 chains of 222 to 223 flops.
+
+    Chain             Length  Sections  Lockups    Wire um
+    chain0               223         2        1      425.1
+    chain1               222         1        0      486.6
+    chain2               222         2        1      461.1
+    chain3               223         4        2      403.2
+
+Every chain holds the floor or the ceiling of the elements over the chains. Wire is
+the placement estimate of the chain's scan links on the tool's grid, not a routed
+length. The group table then lists each clock group by tree root and edge, as the
+tool traced it from the clock pins. A rising-edge flop behind a clock inverter reads
+``falling``, like a native falling-edge flop on a buffered clock. Falling-edge sections
+come first in every chain.
+
+5.2 Timing
+----------
+
+The timing table has one row for each mode and corner. Its columns are given in
+Table 10.
+
+.. table:: Table 10. Timing table
+
+   =========== ================================================ =====================================================
+   Column      Shift rows                                       Functional rows
+   =========== ================================================ =====================================================
+   Setup ns    worst setup slack over the scan inputs           worst setup slack of the design
+   Hold ns     worst hold slack over the scan inputs            worst hold slack of the design
+   Violations  scan inputs short of setup, or of the guard      endpoints behind scan outputs with negative setup
+               band for hold (zero at ``plan``, the spec's      slack
+               guard band at ``recheck``, zero at ``verify``)
+   WNS, TNS    blank                                            of the whole design
+   =========== ================================================ =====================================================
+
+``plan`` adds the rows ``functional_unstitched``, timed on its input database, so the
+cost of the stitch can be read off directly. Before the tree, clocks are ideal and the
+functional hold figure is that of the unrepaired design, which the flow's post-tree
+repair handles. It is printed for comparison with the unstitched row, not as a fault
+of the stitch.
+
+5.3 Added cells and reordering
+------------------------------
+
+``Added cells`` counts the cells of this command by role: ``lockup``, ``isolation``
+(a buffer beside a scan-in port or a driver), ``setup`` (a buffer on a long link),
+``delay`` (delay cells beside the capturing flop) and ``hold`` (delay cells ahead of
+a shift endpoint other than a scan input, from the hold pass). ``report.json`` lists
+each one with its master, legalized location and the link it serves.
+
+``Reordered sections`` lists each floating section that ``recheck`` reordered and the
+number of moves made in it. A section that was reordered and then kept its old order,
+because the new one cost functional setup, is listed with no moves and a note that
+says so. Section boundaries, fixed last flops, ordered sections and lockups never
+move, so balance and crossings stay as ``plan`` made them.
+
+5.4 Excluded flops
+------------------
+
+Every sequential instance is a chain element or excluded, and each excluded one is
+listed as ``NAME (MASTER): REASON, DETAIL``. The reasons, in the order in which they
+are tried, are given in Table 11.
+
+.. table:: Table 11. Exclusion reasons
+
+   ========================= =================================================================================
+   Reason                    Condition and detail
+   ========================= =================================================================================
+   ``dont_touch``            the instance is dont-touch in the database, as synchronizer flops are
+   ``excluded_by_spec``      an ``[[exclude]]`` glob matches it; the detail is the spec's reason
+   ``no_scan_equivalent``    its master matches a ``[[nonscan_cell]]`` glob, or it is a latch
+   ``no_shift_clock``        its clock pin has no tree root, or the shift clock does not reach the root in test
+                             mode; the detail names the root
+   ``set_reset_not_held``    an asynchronous set or reset pin is unconnected, tied active, or on a net; the detail
+                             names the pin
+   ========================= =================================================================================
+
+The reduced packet buffer lists 68 excluded flops at ``plan``, all synchronizer stages
+under ``dont_touch``. A count that differs from the block's synchronizer count, or any
+``no_shift_clock`` entry, is worth a look before the flow goes on.
+
+5.5 Open items
+--------------
+
+``Open scan inputs`` is the list of what the command could not fix, each with its
+reason. It also holds the shift endpoints of the hold pass that stay below the guard
+band. The reasons are given in Table 12. An open item makes the status ``findings``
+and the exit status 1.
+
+.. table:: Table 12. Open items
+
+   ======================================================== ===========================================================
+   Reason                                                   Meaning
+   ======================================================== ===========================================================
+   ``every fix that served it cost functional setup``       the link's cells were withdrawn under the functional rule
+   ``setup slack below zero after the fixes``               a setup buffer did not close the link
+   ``hold slack below the guard band after the fixes``      delay cells did not bring the input to the guard band
+                                                            within three rounds
+   ``the endpoint's instance is dont-touch``                the hold pass left a shift endpoint alone; the same holds
+                                                            for a dont-touch net or driver and a net with no driver
+   ``shift violation after extraction``                     ``verify`` found the input short of setup or hold
+   ======================================================== ===========================================================
+
+An input open after ``recheck`` may still be fixed by the hold pass. An input that
+``verify`` lists after extraction is a shift timing failure of the block, not an
+entry for the unfixable list. ``Scan inputs without a shift check`` must be empty. At
+``plan`` and ``recheck`` a non-empty list stops the run with SS-108 before any edit.
+
+5.6 report.json
+---------------
+
+``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
+``status``, ``error`` when the status is ``error``, and the keys ``chains``,
+``balance``, ``groups``, ``excluded``, ``timing``, ``unchecked``, ``added``,
+``reordered``, ``open`` and ``runtime_s``, as the specification defines them
+(section 9). The shift rows of ``timing`` also list the violating scan inputs by
+name.
+
+6 Messages and exit status
+==========================
+
+The exit status of every command is given in Table 13.
+
+.. table:: Table 13. Exit status
+
+   ====== ======================================================================================================
+   Status Meaning
+   ====== ======================================================================================================
+   0      done, every check clean
+   1      done, with findings in the report; for ``replay``, some commands were skipped in drop mode
+   2      bad or unsupported input, or a command line that does not parse; no database was written
+   3      a tool failed (an OpenROAD session crashed, timed out or wrote a result that does not parse), or the
+          tool stopped on an unexpected exception
+   ====== ======================================================================================================
+
+Bad input prints one line ``scanstitch: error: SS-NNN: TEXT`` on standard error,
+where TEXT names the object. Every input check runs before the first edit, so a
+database is never left half stitched. The codes and the usual remedy are given in
+Table 14.
+
+.. table:: Table 14. Error codes
+
+   ======= ======================================================== ======================================================
+   Code    Cause                                                    Remedy
+   ======= ======================================================== ======================================================
+   SS-101  a test or scan port of the spec is missing from the      correct the spec, or the block's ports
+           design or has the wrong direction
+   SS-102  an SDC, Liberty, RC, database or SPEF file is missing,   correct the path, set ``FLOW_HOME`` or ``PDK_ROOT``,
+           or a path names an unset variable                        give one ``--spef`` for each corner
+   SS-103  a chain element is not placed                            run the stitcher on the placed database
+   SS-104  a sequential master is neither a scan cell nor a         add a ``[[scan_cell]]`` or ``[[nonscan_cell]]`` glob
+           nonscan cell of the spec                                 for it
+   SS-105  fewer chain elements than chains                         check the exclusions and the scan replacement
+   SS-106  the SCANDEF does not parse or does not match the         give the SCANDEF of the stage before, with the
+           database                                                 database that followed it
+   SS-107  a scan pin has no finite distance to any other           remove the blockage that encloses the pin
+   SS-108  a scan input has no setup or hold check in shift mode    check the shift SDC's clock and case analysis
+   SS-109  the spec is malformed, or ordered sections cannot be     correct the spec
+           packed into balanced chains
+   SS-110  a change-list command does not match the database        replay on the database that the list was made for,
+                                                                    or use ``--drop``
+   SS-111  a name that the tool would create exists already         replay on a database without this list's edits
+   ======= ======================================================== ======================================================
+
+A tool failure prints ``scanstitch: error: TEXT`` and names the session and its log
+under ``sessions/``. The texts are ``OpenROAD session NAME failed with status N``,
+``timed out after N s``, ``wrote no result`` or ``wrote a result that does not parse``,
+``snapshot session failed``, and ``clock sense differs from the clock trace at N
+pins``, which means that the timer's clock edge at a flop disagrees with the tool's
+structural trace. An unexpected exception prints ``scanstitch: error: internal:`` and
+leaves its traceback in ``sessions/traceback.txt``. A command that stops with status
+2 or 3 writes ``report.json`` with the status ``error`` where its ``--out`` folder
+exists.
+
+7 Worked example: the reduced packet buffer
+===========================================
+
+The reduced packet buffer has 4 chains, two SRAMs and every clock of the full block
+(core, divided core, two port clocks and the shift clock). The commands below run from
+the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on three cores. The
+figures quoted are those of the trial recorded in the project's run record of this
+guide.
+
+7.1 Branch point
+----------------
+
+The branch point is the placed and scan-swapped database that every flow variant
+starts from::
+
+    make flow-packet_buffer_small-place FLOW_THREADS=3
+
+It takes about 6 minutes and leaves
+``build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place/3_place.odb``.
+The commands below call that folder ``$PLACE``::
+
+    PLACE=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place
+    SPEC=tests/cases/packet_buffer/dft/packet_buffer_small.toml
+
+7.2 Plan
+--------
+
+::
+
+    bin/scanstitch plan --spec $SPEC --db $PLACE/3_place.odb --out build/guide/plan --jobs 3
+
+It takes about a minute and exits with 0. ``build/guide/plan/report.txt`` shows the
+chain table of section 5.1, six clock groups (19 falling-edge flops on each port
+root, 614 core, 22 divided-clock and 108 rising-edge flops on each port root), no
+shift violation and 68 synchronizer flops excluded as ``dont_touch``. Its cells are
+4 lockups, a buffer at each of the 4 scan-in ports and 3 delay cells on the first
+links behind them. The timing rows read as follows::
+
+    Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
+    shift                   slow         0.922     0.038           0
+    shift                   fast         0.948     0.012           0
+    functional              slow         0.081     0.035           0    0.081    0.000
+    functional              fast         0.154    -0.009           0    0.154    0.000
+    functional_unstitched   slow         0.093     0.033           0    0.093    0.000
+    functional_unstitched   fast         0.159    -0.012           0    0.159    0.000
+
+The stitch costs 12 ps of functional setup at the slow corner, all above zero.
+
+7.3 Replay on a fresh copy
+--------------------------
+
+::
+
+    bin/scanstitch replay --db $PLACE/3_place.odb --changes build/guide/plan/changes.tcl --out build/guide/replay
+
+It prints ``scanstitch: applied 901, skipped 0`` and exits with 0. The replayed
+database is the same as the one that ``plan`` wrote. Their DEF files are equal byte
+for byte::
+
+    cd build/guide
+    printf 'read_db plan/packet_buffer_small.odb\nwrite_def plan.def\n' > plan_def.tcl
+    printf 'read_db replay/packet_buffer_small.odb\nwrite_def replay.def\n' > replay_def.tcl
+    openroad -no_init -no_splash -exit plan_def.tcl
+    openroad -no_init -no_splash -exit replay_def.tcl
+    cmp plan.def replay.def
+
+7.4 The flow with all three passes
+----------------------------------
+
+::
+
+    make flow-packet_buffer_small-tool FLOW_THREADS=3
+
+This runs the sequence of section 1.1 from the branch point to GDS. Each pass prints
+its report's first line, and its folder lies under
+``build/flow/packet_buffer_small/scanstitch/`` (``plan``, ``cts`` and ``grt``), with the
+ORFS results under ``build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool``
+(``$TOOL`` below). The variant's ``plan`` folder equals ``build/guide/plan``, timing
+aside.
+
+7.5 Recheck by hand
+-------------------
+
+``recheck`` runs on the tree's database with the SCANDEF of ``plan``::
+
+    TOOL=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool
+    bin/scanstitch recheck --spec $SPEC --db $TOOL/4_1_cts.odb \
+        --scandef build/guide/plan/packet_buffer_small.scandef --out build/guide/cts --jobs 3
+
+Its change list equals the variant's ``cts/changes.tcl``. The report lists the
+reordered sections and the delay cells that the built tree needed.
+
+7.6 Hold pass by hand
+---------------------
+
+::
+
+    bin/scanstitch recheck --hold-only --spec $SPEC --db $TOOL/5_1_grt_repaired.odb \
+        --scandef $TOOL/packet_buffer_small.scandef --out build/guide/grt --jobs 3
+
+Its change list equals the variant's ``grt/changes.tcl``.
+
+7.7 Verify
+----------
+
+``verify`` reads the final database and the SPEF that the ORFS final report
+extracted. ASAP7 has one extraction rule set, so the same SPEF serves both corners::
+
+    bin/scanstitch verify --spec $SPEC --db $TOOL/6_final.odb \
+        --scandef $TOOL/packet_buffer_small.scandef \
+        --spef slow=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef --out build/guide/verify --jobs 3
+
+An empty open list and status ``ok`` say that no scan input misses setup or hold at
+any corner after extraction. Signoff's shift timing of the same database
+(``make signoff-packet_buffer_small-tool``) judges every other shift path as well.
+
+8 Limits of this release
+========================
+
+The limits of the stitcher as released are listed below. Each is a known issue of the
+project (README, section 4), with its number there.
+
+- The first release is judged on the packet buffer alone. The header parser in IHP
+  SG13G2 is not started, and the change-list runtime assumes a latch with one clock
+  and one data pin, which IHP's latch with a reset pin does not have (23).
+- Shift hold on the full block was missed by up to 10 ps at paths from ports in the
+  last routed run, and the fix has not been through a routed run (1). The guard band
+  is not settled (4).
+- ``plan`` and ``recheck`` estimate parasitics after reading the SDC, so port paths
+  there can be off by a few picoseconds (12).
+- Recheck adds many delay cells, since its reordering clears few violations with its
+  coarse hold model (9).
+- The hold pass judges its endpoint fixes at zero functional margin on global-route
+  parasitics, and other loads of the endpoint's driver are not judged (10). Its
+  endpoint commands name nets that the flow's repair made on that run, so the third
+  list fails at them in strict replay on another run's database (11).
+- An isolation buffer, once placed, stays unless the whole link is withdrawn, and a
+  delay cell is always placed beside the capturing flop (14).
+- A seeded plan keeps a flop on its old chain only where that costs at most 3% more
+  wire, and no real netlist drop has been run (15).
+- An asynchronous set or reset pin on a net excludes its flop, since the tool does not
+  see case analysis on it (16).
+- Ordering uses flop centres, and a section over 1,000 flops is ordered in clusters
+  of 800 with no pass across their boundaries (17).
+- ``verify`` and the bar measurements judge the stitch, but the shift simulation is
+  zero-delay (20), and capture equivalence needs matching instance names (21).
