@@ -186,8 +186,8 @@ cycle after that, so no packet starts on credit left from before the reset.
 --------------------
 
 The number of delay registers, ``CORE_RESET_DELAY``, follows from the clock
-periods of the functional constraints, 1000 ps for ``core_clk`` and for both port
-clocks. The terms of the derivation are given in Table 5, with T\ :sub:`p` the
+periods of the functional constraints, 1500 ps for ``core_clk`` and 1250 ps for both
+port clocks. The terms of the derivation are given in Table 5, with T\ :sub:`p` the
 port period and T\ :sub:`c` the core period.
 
 .. table:: Table 5. Core reset delay
@@ -195,9 +195,9 @@ port period and T\ :sub:`c` the core period.
    ====================================== ========================================= ==========
    Term                                   Expression                                Value
    ====================================== ========================================= ==========
-   Last port edge that may take a word    3 T\ :sub:`p`                             3000 ps
-   Earliest core register in reset        (1 + ``CORE_RESET_DELAY``) T\ :sub:`c`    5000 ps
-   Margin                                 difference of the two                     2000 ps
+   Last port edge that may take a word    3 T\ :sub:`p`                             3750 ps
+   Earliest core register in reset        (1 + ``CORE_RESET_DELAY``) T\ :sub:`c`    7500 ps
+   Margin                                 difference of the two                     3750 ps
    ====================================== ========================================= ==========
 
 Both times count from the fall of ``core_rst_n``. A port synchronizer passes the
@@ -205,9 +205,9 @@ fall on its second edge, or on its third where its first stage goes metastable
 and resolves high, and the port may still take a word on that edge. The core
 synchronizer passes the fall on its second edge at the earliest, and its first
 edge may follow the fall at once. With ``CORE_RESET_DELAY`` at 4 the core reset
-therefore rises at least two port periods after the last word is taken, which
-covers the clock uncertainty of 25 ps and a port period of up to 5/3 of the core
-period. A slower port clock needs a larger delay.
+therefore rises at least three port periods after the last word is taken, which
+covers the clock uncertainty of 25 ps. The margin stays positive for a port period
+of up to 5/3 of the core period, and a slower port clock needs a larger delay.
 
 On release, ``pN_in_ready`` waits for the core side to report itself active,
 so no delay is needed in that direction. The reset must last long enough for
@@ -415,6 +415,13 @@ source port, and predicts exact DRR order where the whole backlog is known. The
 runs are listed in Table 11. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
 watchdog stops a run that hangs.
 
+The bench runs ``core_clk`` at the frozen 1.5 ns, or at the period that
+``+period_ns`` gives, and the port clocks at 1.253 and 1.259 ns, up to 1% slower
+than their frozen 1.25 ns. Neither port period in picoseconds shares a factor with
+the core's 1500, so each port edge walks over every picosecond of the core cycle in
+the course of a run and every crossing is exercised at every phase. Each run prints
+its periods, and the smoke test holds them to the design files.
+
 .. table:: Table 11. Smoke test runs
 
    ================ ==================================================================================
@@ -422,7 +429,7 @@ watchdog stops a run that hangs.
    ================ ==================================================================================
    ``traffic``      random packets on both ports, some longer than the longest stored packet
    ``stalls``       long gaps on both valid and ready
-   ``ratio``        port 0 at 2.7 and port 1 at 0.45 core periods
+   ``ratio``        port 0 at 2.7 and port 1 at 0.45 core periods, each 1 ps longer
    ``fill``         both outputs held until both inputs stop for a full buffer, then drained
    ``drr``          three rounds of backlogs on both output ports, each released at once, must leave
                     in the model's DRR order, and a rate of 4 must pace a further backlog to eight
