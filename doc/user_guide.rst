@@ -281,9 +281,9 @@ Globs use ``*`` and ``?`` and match the whole instance name as the database hold
 escaped brackets included (``u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_``).
 Brackets in a glob are plain characters. A dont-touch flop is excluded whether or not
 a glob names it, but the report gives the first reason that applies (section 5.4). The
-packet buffer's flow clears dont-touch from the tree to global-route repair, so its
-synchronizers read ``dont_touch`` at ``plan`` and ``excluded_by_spec`` at ``recheck``
-and in the hold pass.
+packet buffer's flow clears dont-touch from the tree to the end of global-route
+repair, so its synchronizers read ``excluded_by_spec`` at ``recheck`` and
+``dont_touch`` at every other command.
 
 An ``[[ordered]]`` entry makes the flops that its glob matches in one clock group a
 single ordered section, shifted in name order (numbers compared as numbers) and never
@@ -610,7 +610,9 @@ The exit status of every command is given in Table 13.
           tool stopped on an unexpected exception
    ====== ======================================================================================================
 
-Bad input prints one line ``scanstitch: error: SS-NNN: TEXT`` on standard error,
+A command that ends with status 0 or 1 prints nothing, apart from the counts that
+``replay`` prints, so findings are read from the report. Bad input prints one line
+``scanstitch: error: SS-NNN: TEXT`` on standard error,
 where TEXT names the object. Every input check runs before the first edit, so a
 database is never left half stitched. The codes and the usual remedy are given in
 Table 14.
@@ -655,8 +657,8 @@ exists.
 The reduced packet buffer has 4 chains, two SRAMs and every clock of the full block
 (core, divided core, two port clocks and the shift clock). The commands below run from
 the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on three cores. The
-figures quoted are those of the trial recorded in the project's run record of this
-guide.
+figures quoted come from the run record "Trial of the user guide", and the times are
+wall times on a shared machine.
 
 7.1 Branch point
 ----------------
@@ -666,9 +668,8 @@ starts from::
 
     make flow-packet_buffer_small-place FLOW_THREADS=3
 
-It takes about 6 minutes and leaves
-``build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place/3_place.odb``.
-The commands below call that folder ``$PLACE``::
+It takes about 3 minutes. The commands below name its results folder and the DFT
+spec::
 
     PLACE=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place
     SPEC=tests/cases/packet_buffer/dft/packet_buffer_small.toml
@@ -679,13 +680,16 @@ The commands below call that folder ``$PLACE``::
 ::
 
     bin/scanstitch plan --spec $SPEC --db $PLACE/3_place.odb --out build/guide/plan --jobs 3
+    echo $?
 
-It takes about a minute and exits with 0. ``build/guide/plan/report.txt`` shows the
-chain table of section 5.1, six clock groups (19 falling-edge flops on each port
-root, 614 core, 22 divided-clock and 108 rising-edge flops on each port root), no
-shift violation and 68 synchronizer flops excluded as ``dont_touch``. Its cells are
-4 lockups, a buffer at each of the 4 scan-in ports and 3 delay cells on the first
-links behind them. The timing rows read as follows::
+It takes about a minute, prints nothing and exits with 0. Every command prints
+nothing unless it fails, so the exit status and ``report.txt`` are read after each
+one. ``build/guide/plan/report.txt`` shows the chain table of section 5.1 and six
+clock groups (19 falling-edge flops on each port root, 614 on the core root, 22 on the
+divided clock and 108 rising-edge flops on each port root). Its 68 excluded flops are
+the synchronizer stages, all ``dont_touch``. It added 4 lockups, a buffer at each of
+the 4 scan-in ports and 3 delay cells on the first links behind them. The timing rows
+read as follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
     shift                   slow         0.922     0.038           0
@@ -695,7 +699,9 @@ links behind them. The timing rows read as follows::
     functional_unstitched   slow         0.093     0.033           0    0.093    0.000
     functional_unstitched   fast         0.159    -0.012           0    0.159    0.000
 
-The stitch costs 12 ps of functional setup at the slow corner, all above zero.
+The stitch costs 12 ps of functional setup at the slow corner, and every figure stays
+above zero. The functional hold of -9 ps is that of the unrepaired design on ideal
+clocks (section 5.2).
 
 7.3 Replay on a fresh copy
 --------------------------
@@ -705,8 +711,8 @@ The stitch costs 12 ps of functional setup at the slow corner, all above zero.
     bin/scanstitch replay --db $PLACE/3_place.odb --changes build/guide/plan/changes.tcl --out build/guide/replay
 
 It prints ``scanstitch: applied 901, skipped 0`` and exits with 0. The replayed
-database is the same as the one that ``plan`` wrote. Their DEF files are equal byte
-for byte::
+database is the one that ``plan`` wrote, and their DEF files are equal byte for
+byte::
 
     cd build/guide
     printf 'read_db plan/packet_buffer_small.odb\nwrite_def plan.def\n' > plan_def.tcl
@@ -714,6 +720,7 @@ for byte::
     openroad -no_init -no_splash -exit plan_def.tcl
     openroad -no_init -no_splash -exit replay_def.tcl
     cmp plan.def replay.def
+    cd ../..
 
 7.4 The flow with all three passes
 ----------------------------------
@@ -722,24 +729,28 @@ for byte::
 
     make flow-packet_buffer_small-tool FLOW_THREADS=3
 
-This runs the sequence of section 1.1 from the branch point to GDS. Each pass prints
-its report's first line, and its folder lies under
-``build/flow/packet_buffer_small/scanstitch/`` (``plan``, ``cts`` and ``grt``), with the
-ORFS results under ``build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool``
-(``$TOOL`` below). The variant's ``plan`` folder equals ``build/guide/plan``, timing
-aside.
+This runs the sequence of section 1.1 from the branch point to GDS in about 26
+minutes, 15 of them detailed routing. Each pass prints its report's first line. The
+passes' folders lie under ``build/flow/packet_buffer_small/scanstitch/`` (``plan``,
+``cts`` and ``grt``), and the ORFS results under the folder named below. The
+variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
+
+    TOOL=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool
 
 7.5 Recheck by hand
 -------------------
 
 ``recheck`` runs on the tree's database with the SCANDEF of ``plan``::
 
-    TOOL=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool
     bin/scanstitch recheck --spec $SPEC --db $TOOL/4_1_cts.odb \
         --scandef build/guide/plan/packet_buffer_small.scandef --out build/guide/cts --jobs 3
 
-Its change list equals the variant's ``cts/changes.tcl``. The report lists the
-reordered sections and the delay cells that the built tree needed.
+It takes about a minute and exits with 0. Its change list and SCANDEF equal those of
+the variant. The built tree left 289 of the 894 scan inputs below the 15 ps guard band
+at the fast corner, 6 of them below zero. The report lists 5 reordered sections with
+24 moves in all and 287 delay cells, and the worst shift hold is then 15 ps at the
+fast corner. The synchronizers now read
+``excluded_by_spec``, because the flow has cleared their dont-touch (section 3.5).
 
 7.6 Hold pass by hand
 ---------------------
@@ -749,7 +760,17 @@ reordered sections and the delay cells that the built tree needed.
     bin/scanstitch recheck --hold-only --spec $SPEC --db $TOOL/5_1_grt_repaired.odb \
         --scandef $TOOL/packet_buffer_small.scandef --out build/guide/grt --jobs 3
 
-Its change list equals the variant's ``grt/changes.tcl``.
+It takes about 2 minutes and exits with 1. Its change list equals the variant's. It
+added 9 delay cells on scan links and 34 hold cells ahead of other shift endpoints,
+and lists one scan input as open::
+
+    Open scan inputs:
+      u_core.spent\[1\]\[0\]$_SDFFCE_PN0P_/SI: every fix that served it cost functional setup
+
+The flow's own global-route repair has already left functional setup at -0.132 ns at
+the slow corner (README, known issue 5), so every delay cell on that link worsened a
+failing endpoint and was withdrawn. The input stays above zero hold, below the guard
+band, and ``verify`` judges it after extraction.
 
 7.7 Verify
 ----------
@@ -761,9 +782,20 @@ extracted. ASAP7 has one extraction rule set, so the same SPEF serves both corne
         --scandef $TOOL/packet_buffer_small.scandef \
         --spef slow=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef --out build/guide/verify --jobs 3
 
-An empty open list and status ``ok`` say that no scan input misses setup or hold at
-any corner after extraction. Signoff's shift timing of the same database
-(``make signoff-packet_buffer_small-tool``) judges every other shift path as well.
+It takes about 30 seconds and exits with 0. Its timing rows read as follows::
+
+    Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
+    shift                   slow         0.854     0.031           0
+    shift                   fast         0.906     0.013           0
+    functional              slow        -0.135     0.025           4   -0.135   -0.193
+    functional              fast         0.140     0.010           0    0.140    0.000
+
+No scan input misses setup or hold at either corner after extraction, the open input
+of the hold pass included. The status counts the shift mode only, so the functional
+setup miss at the slow corner does not change it. That miss is the flow's, and it is
+judged against the stock flow by the project's bar 4, not by the stitcher. Signoff's
+shift timing of the same database (``make signoff-packet_buffer_small-tool``) judges
+every other shift path as well.
 
 8 Limits of this release
 ========================

@@ -1,0 +1,90 @@
+=======================
+Trial of the user guide
+=======================
+
+1 Run
+=====
+
+The worked example of the user guide (section 7) was followed step by step on the
+reduced packet buffer, from a checkout whose stitcher, flow and block sources are
+those of commit 01476a5. Only the commands that the guide gives were run, with
+``FLOW_THREADS=3`` and ``--jobs 3`` on the shared machine. The steps are given in
+Table 1.
+
+.. table:: Table 1. Steps of the worked example
+
+   ====== ================================================== ===== ========== ==========================================
+   Step   Command                                            Exit  Wall time  Result
+   ====== ================================================== ===== ========== ==========================================
+   7.1    ``make flow-packet_buffer_small-place``            0     3 min      branch point
+   7.2    ``scanstitch plan``                                0     56 s       4 chains of 222 or 223, 4 lockups, 4
+                                                                              scan-in buffers, 3 delay cells
+   7.3    ``scanstitch replay``, DEF of both compared        0     1 s        901 commands applied, DEF equal
+   7.4    ``make flow-packet_buffer_small-tool``             0     26 min     GDS, passes ok, ok and findings
+   7.5    ``scanstitch recheck``                             0     64 s       list and SCANDEF equal the variant's
+   7.6    ``scanstitch recheck --hold-only``                 1     108 s      list equal the variant's, 1 open input
+   7.7    ``scanstitch verify``                              0     30 s       no shift violation after extraction
+   ====== ================================================== ===== ========== ==========================================
+
+The variant's stages took 54 s (plan), 108 s (tree and repair), 84 s (recheck),
+203 s (global route and repair), 161 s (hold pass and incremental route), 908 s
+(detailed route) and 48 s (finish). The plan of step 7.2 and the variant's own plan
+wrote the same change list and SCANDEF, and their reports differ in run times only.
+
+The figures after extraction agree with the reduced block's run record of the tool
+variant for commit 01476a5. ``verify`` gave the figures below, and signoff's own
+extraction gave shift hold of +0.031 ns (SS) and +0.010 ns (FF) and functional setup
+of -0.135 ns at SS in that run::
+
+    Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
+    shift                   slow         0.854     0.031           0
+    shift                   fast         0.906     0.013           0
+    functional              slow        -0.135     0.025           4   -0.135   -0.193
+    functional              fast         0.140     0.010           0    0.140    0.000
+
+2 Where the guide stumbled
+==========================
+
+Each place where the draft of the guide did not match what the run showed was fixed
+in the guide. They are given in Table 2.
+
+.. table:: Table 2. Corrections to the guide
+
+   ========================================================= ========================================================
+   Draft                                                     Run, and the fix
+   ========================================================= ========================================================
+   the branch point takes about 6 minutes                    it took 3 minutes; the time is corrected
+   nothing on what a command prints                          ``plan``, ``recheck`` and ``verify`` print nothing, and
+                                                             the hold pass ended with exit 1 and no message; the guide
+                                                             now says so in sections 6 and 7.2
+   the DEF comparison ended inside ``build/guide``           the next step's relative paths then fail; the step now
+                                                             returns to the repository root
+   the hold pass's outcome not described                     it exits with 1 and one open scan input; section 7.6 now
+                                                             gives the report lines and the cause
+   ``verify`` with status ``ok`` means a clean block         its status counts the shift mode only, and functional
+                                                             setup missed at SS; section 7.7 says so
+   synchronizers read ``excluded_by_spec`` at ``recheck``    true, but at the hold pass they read ``dont_touch`` again,
+   and in the hold pass                                      because the flow sets the flag after its global-route
+                                                             repair; section 3.5 is corrected
+   ========================================================= ========================================================
+
+Three points lie in the tool, not in the guide, and were left as they are:
+
+- A command prints nothing when it ends with findings, so a user who does not read the
+  exit status misses them. Printing the report's first line would serve.
+- ``report.txt`` heads the hold pass's open shift endpoints ``Open scan inputs``,
+  though some are endpoints of other kinds.
+- The ``sessions`` folder keeps a database for each repair round (about 5 MB each on
+  the reduced block), which grows with the block.
+
+3 What was not run
+==================
+
+- Drop-mode replay and a seeded ``plan`` (section 4.4 of the guide): the reduced block
+  has no netlist drop.
+- Replay of the ``recheck`` list on a fresh tree database. The hold pass's list was
+  replayed by the variant on its own global-route database, which checks that every
+  cell lands where the pass placed it.
+- The error messages of section 6 of the guide. None was provoked in this trial;
+  several are exercised by the unit tests on the tiny block.
+- The full packet buffer.

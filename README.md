@@ -5,7 +5,8 @@ Python and Tcl. It runs after placement, puts the flops of a block on a fixed nu
 of balanced chains across clock domains and edges, inserts lockup latches where a
 chain crosses trees, times the shift mode at every corner, reorders inside its own
 SCANDEF's sections after clock-tree synthesis, and writes a SCANDEF and a replayable
-Tcl change list. Its interfaces are defined in the specification (doc/specification.rst).
+Tcl change list. Its interfaces are defined in the specification (doc/specification.rst),
+and a block owner's guide to running it in a flow is doc/user_guide.rst.
 
 The project proves the tool on test blocks that it writes itself. The first is a
 two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
@@ -21,7 +22,7 @@ two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
 | tests/cases/ | the project's own test inputs: the packet buffer, the tiny block, unit cases |
 | tests/ | pytest suites: unit, core, measure, smoke, block, planted faults |
 | signoff/ | sign-off configurations and limits of the blocks |
-| doc/ | specification, design review, block specification |
+| doc/ | specification, design review, user guide, block specification |
 | runs/ | records of full-size runs: figures, report excerpts, placement pictures |
 
 ## 2 Running
@@ -36,7 +37,9 @@ packet buffer through the stock flow and the tool variant to a routed layout, ju
 by the measurement scripts and signoff.
 
 The stitcher itself is run as `bin/scanstitch COMMAND --spec DFT.toml --db IN.odb --out DIR`
-(commands `plan`, `recheck`, `verify`, `replay`; section 2 of the specification).
+(commands `plan`, `recheck`, `verify`, `replay`; section 2 of the specification). The
+user guide's worked example runs each command on the reduced block
+(runs/user_guide_trial.rst records a run of it).
 
 Full-size runs are outside CI:
 
