@@ -133,9 +133,9 @@ The environment that a command reads is given in Table 4.
                                   tool failure
    ============================== ======================================================================================
 
-Each command empties its own output files from ``--out`` before it starts, so a run
-that stops leaves none of the old ones behind. Each pass of a flow must therefore
-have its own folder. The ``sessions`` folder under ``--out`` keeps the job, log and
+Each command deletes its own output files from ``--out`` before it starts, so a run
+that stops leaves none of the old ones behind. Each pass of a flow therefore needs its
+own folder, or it deletes the outputs of the pass before. The ``sessions`` folder under ``--out`` keeps the job, log and
 result of every OpenROAD session, and ``traceback.txt`` when the tool stopped on an
 unexpected exception. ``--jobs`` bounds the sessions side by side. A ``plan`` on the
 reduced packet buffer runs four sessions at a time (two modes at two corners), each
@@ -183,8 +183,8 @@ keeps its output buffer if it has one, and the tie cell that holds it now is rem
 ``[modes]`` lists the SDC files of the functional and the shift mode. Every session
 of a mode reads its files in the order given, before the tool adds its own settings.
 
-- The functional SDC holds the functional clocks and holds test mode and scan enable
-  at 0 by case analysis. The tool times it before and after each edit to apply the
+- The functional SDC defines the functional clocks and holds test mode and scan
+  enable at 0 by case analysis. The tool times it before and after each edit to apply the
   functional rule (section 3.6).
 - The shift SDC creates the shift clock on the shift-clock port, holds test mode and
   scan enable at 1 by case analysis, and budgets the tester's inputs and outputs on
@@ -287,8 +287,8 @@ repair, so its synchronizers read ``excluded_by_spec`` at ``recheck`` and
 
 An ``[[ordered]]`` entry makes the flops that its glob matches in one clock group a
 single ordered section, shifted in name order (numbers compared as numbers) and never
-reordered. Such a section must
-fit whole into one chain, or the run stops with SS-109.
+reordered. Such a section must fit whole into one chain, or the run stops with
+SS-109.
 
 3.6 Settings and their derivation
 ---------------------------------
@@ -318,14 +318,14 @@ functional endpoint more than ``isolation_ns`` and leaves it with less than
 driver. An endpoint with slack to spare keeps the direct load, since a buffer there
 costs area and buys nothing. Every cell that a command adds, and every move of
 ``recheck``, is undone where it creates or worsens a functional setup violation at
-any corner. A reordered
-section whose new order does so keeps its old order. A scan link whose cells do so is
-first isolated at its driver, and where that fails too, every cell added for it is
-withdrawn and its scan input is listed as open. A slack change under 1 ps is taken as
-timer noise. ``isolation_ns`` must therefore lie above 1 ps. ``margin_ns`` is the
-functional setup margin that the block must keep. On the full packet buffer, at a
-zero margin, the scan load of each port's ``out_valid`` flop cost about 16 ps of
-functional setup at the slow corner (README, known issue 2).
+any corner. A reordered section whose new order does so keeps its old order. A scan
+link whose cells do so is first isolated at its driver, and where that fails too,
+every cell added for it is withdrawn and its scan input is listed as open. A slack
+change under 1 ps is taken as timer noise, so an ``isolation_ns`` under 1 ps would
+isolate on noise. ``margin_ns`` is the functional setup margin that the block must
+keep. On the full packet buffer at a zero margin, the scan load of port 0's
+``out_valid`` flop cost its output path about 16 ps of setup at the slow corner, and
+a margin of 0.1 ns isolated four more branches at ``plan`` (README, known issue 2).
 
 The DFT spec's ``[stock]`` table holds the settings of the flow's stock stitch, which
 the tool reads past.
@@ -404,8 +404,8 @@ The commands are given in Table 9.
    ============================= =========================================================================================
 
 Added cells are named ``scanstitch_lockup_CHAIN_N`` and ``scanstitch_STAGE_ROLE_K``,
-with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q`` and a
-buffer's ``NAME_z``. Cells added after the tree carry dont-touch. Each ``recheck``
+with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q``, and that
+of a buffer or delay cell ``NAME_z``. Cells added after the tree carry dont-touch. Each ``recheck``
 list holds only its own edits, so the three lists of a flow replay in order.
 
 4.3 Replay on a fresh database
@@ -581,7 +581,8 @@ and the exit status 1.
 An input open after ``recheck`` may still be fixed by the hold pass. An input that
 ``verify`` lists after extraction is a shift timing failure of the block, not an
 entry for the unfixable list. ``Scan inputs without a shift check`` must be empty. At
-``plan`` and ``recheck`` a non-empty list stops the run with SS-108 before any edit.
+``plan`` and ``recheck`` a scan input without a check stops the run with SS-108, and
+no database is written. At ``verify`` it is a finding.
 
 5.6 report.json
 ---------------
@@ -612,9 +613,9 @@ The exit status of every command is given in Table 13.
 
 A command that ends with status 0 or 1 prints nothing, apart from the counts that
 ``replay`` prints, so findings are read from the report. Bad input prints one line
-``scanstitch: error: SS-NNN: TEXT`` on standard error,
-where TEXT names the object. Every input check runs before the first edit, so a
-database is never left half stitched. The codes and the usual remedy are given in
+``scanstitch: error: SS-NNN: TEXT`` on standard error, where TEXT names the object.
+Every input check runs before the first edit, so a database is never left half
+stitched. The codes and the usual remedy are given in
 Table 14.
 
 .. table:: Table 14. Error codes
@@ -813,6 +814,9 @@ project (README, section 4), with its number there.
   there can be off by a few picoseconds (12).
 - Recheck adds many delay cells, since its reordering clears few violations with its
   coarse hold model (9).
+- On the reduced block the flow's own global-route repair leaves functional setup
+  failing at the slow corner, so the hold pass withdraws the fixes that would worsen
+  it (5, and section 7.6).
 - The hold pass judges its endpoint fixes at zero functional margin on global-route
   parasitics, and other loads of the endpoint's driver are not judged (10). Its
   endpoint commands name nets that the flow's repair made on that run, so the third
@@ -825,5 +829,6 @@ project (README, section 4), with its number there.
   see case analysis on it (16).
 - Ordering uses flop centres, and a section over 1,000 flops is ordered in clusters
   of 800 with no pass across their boundaries (17).
-- ``verify`` and the bar measurements judge the stitch, but the shift simulation is
-  zero-delay (20), and capture equivalence needs matching instance names (21).
+- The project's shift simulation is zero-delay, so a wrong latch phase or a hold race
+  rests on the lockup check and on timing (20). Its capture equivalence needs matching
+  instance names in both netlists (21).

@@ -68,6 +68,11 @@ in the guide. They are given in Table 2.
                                                              repair; section 3.5 is corrected
    ========================================================= ========================================================
 
+After the corrections, section 7 as printed was run once more as a shell script,
+from step 7.1 on. The make targets found every stage current, and each command gave
+the exit status that the guide states, the same three change lists and the same
+``verify`` figures, in 4 minutes.
+
 Three points lie in the tool, not in the guide, and were left as they are:
 
 - A command prints nothing when it ends with findings, so a user who does not read the
