@@ -136,3 +136,8 @@ where none exists yet. Table 1 lists the findings.
      - moderate
      - A command names instances, pins, ports and masters, and only the nets it creates. The expectation is the pin that drives the input's net (``-`` for none) and the lockup's clock is the launching flop's clock pin, both read at replay in the first pass. A list's result is compared with the stitcher's own database by drivers, never by net names.
      - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). Open: the full-size replay of lists in the new format (``make replay-packet_buffer-plan``).
+   * - 24
+     - Post-tree reordering cleared few links because of its hold model. It predicted a new link from one median offset and the fast corner's clock latencies, without the reconvergence credit of the pair (about 34 ps at the fast corner for two flops on one leaf buffer, against a 15 ps guard band), and it passed over every section with a cell on any link, which the scan-in port buffer puts in the first section of every chain. On run 8's tree database it cleared 13 of the 2,648 scan inputs below the guard band, and recheck added 2,659 delay cells.
+     - moderate
+     - The model takes every corner's figures from the timer: the launcher's scan-output arrival, the load and wire delay of the new link, the receiver's hold required time and the credit at the deepest clock-tree pin that the pair shares. Links with cells, ports, latches or half-cycle crossings keep their place and split a section into runs that are ordered alone.
+     - Unit tests of ``test_reorder.py``, among them ``test_model_predicts_every_candidate_link_at_every_corner`` and ``test_reorder_keeps_sections_fixed_last_flops_and_lockups``, and the tiny-block test ``test_tiny_link_figures_predict_a_swap``. Recheck with and without reordering on run 8's tree database (run record of post-tree reordering): 2,148 inputs below the guard band and 2,168 delay cells, against 2,648 and 2,672. Open: a routed run.

@@ -67,8 +67,9 @@ That change was tried on run 8's global-route database but has not been through 
 full routed run. The functional slack rule (specification, section 7.7) changed after
 it and has been run on the tiny block and in plan on the reduced block only. The
 reduced-block figures come from a CI run on a clean checkout of commit 01476a5
-(runs/packet_buffer_small-tool.rst), before that rule. The first release is judged on
-the full packet buffer. Its state is given below.
+(runs/packet_buffer_small-tool.rst), before that rule. The post-tree reordering changed after both and was measured on run 8's tree
+database alone (runs/packet_buffer-reorder.rst). The first release is judged on the
+full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
@@ -153,10 +154,17 @@ Each entry says what was seen and why it stands.
    times those inputs against core_clk only. Two attempts to bring them into repair
    were reverted (runs/baseline.rst, section 5). The tool variant's hold pass fixes such
    endpoints itself.
-9. **Recheck adds many delay cells.** In run 8, 2,648 of the 7,247 scan inputs of the
-   full block lay below the 15 ps guard band after the tree and 217 below zero, and
-   recheck added 2,659 delay cells. Reordering cleared 13 of them, because its hold
-   model is coarse. The cell area still ended 1.1% below base's.
+9. **Recheck still adds many delay cells.** After the tree, 2,648 of the 7,247 scan
+   inputs of the full block lie below the 15 ps guard band (217 below zero). Reordering
+   now predicts each link from the timer's own figures at every corner and tries every
+   floating section, and on run 8's tree database it leaves 2,148 below the guard band,
+   so recheck adds 2,168 delay cells against 2,672 without it, for 2.9% more estimated
+   scan wire (runs/packet_buffer-reorder.rst). Run 8's recheck, with the old model,
+   cleared 13 and added 2,659. Of the links still short, 642 join flops on one leaf
+   buffer and have no skew to trade, and the rest cross leaves where the 3% wire bound
+   stops the search. A looser bound clears more by the model (1,051 links at 25%) but
+   was not timed. Recheck takes 2 to 3.5 minutes longer, and the change has not been
+   through a routed run.
 10. **Endpoint fixes judged on global-route parasitics.** The hold pass's cells ahead of
     non-scan endpoints are kept only when they cost neither the endpoint nor its driver
     more than 1 ps within 45 ps of the worst functional slack, on global-route
