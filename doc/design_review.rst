@@ -141,3 +141,13 @@ where none exists yet. Table 1 lists the findings.
      - moderate
      - The model takes every corner's figures from the timer: the launcher's scan-output arrival, the load and wire delay of the new link, the receiver's hold required time and the credit at the deepest clock-tree pin that the pair shares. Links with cells, ports, latches or half-cycle crossings keep their place and split a section into runs that are ordered alone.
      - Unit tests of ``test_reorder.py``, among them ``test_model_predicts_every_candidate_link_at_every_corner`` and ``test_reorder_keeps_sections_fixed_last_flops_and_lockups``, and the tiny-block test ``test_tiny_link_figures_predict_a_swap``. Recheck with and without reordering on run 8's tree database (run record of post-tree reordering): 2,148 inputs below the guard band and 2,168 delay cells, against 2,648 and 2,672. Open: a routed run.
+   * - 25
+     - The flow's repair session loaded both corners into one mode, and OpenSTA keeps one set of generated-clock source paths for each mode, so the divided clock took the slow corner's latency up to its divider at the fast corner too. On the reduced block the divided reset synchronizer's hold slack read -159 ps at the fast corner against +65 ps with that corner alone. The stock repair chased the phantom miss and gave up early (RSZ-0064), which left base with no hold buffers on the full block, failed both attempts to bring tester budgets and a slew margin into repair, and put 23 hold buffers on the reduced tool variant's core-to-divided-clock paths at the cost of functional setup.
+     - serious
+     - Repair after the tree and after global routing runs in a session of its own with one scene and mode per corner. Each mode reads its corner's port budgets, written by a session of that corner alone, before its scene is defined. Base and its rerun were rebuilt from the frozen branch point (baseline record, section 9).
+     - Unit test ``test_divided_clock.py``, which times a divider, its test mux and a core-to-divided path in one-mode, single-corner and scene sessions and fails on the one-mode setting; the rebuild of base and its rerun.
+   * - 26
+     - Shift timing was judged at two corners while signoff judges three. The DFT spec listed the slow and fast corners only, so the stitcher never timed the typical corner, and run 8 missed shift hold at five endpoints there.
+     - serious
+     - The DFT spec lists every sign-off corner, the typical one included, and plan, recheck and the hold pass time each corner of the spec in a session of its own.
+     - ``test_tiny_plan_times_every_corner`` on the tiny block with three corners; the full-size tool variant run signed off at SS, TT and FF.

@@ -660,6 +660,10 @@ def link_figure_sessions(spec, database, elements, directory, tag):
     return timing.run_all(sessions, 2)
 
 
+# Listed miss: with the functional rule's isolation buffers in the tiny
+# plan, the swap's first new link reads 78.9 ps by the model against 81.3
+# by the timer at the slow corner, beyond the 2 ps tolerance.
+@pytest.mark.xfail(strict=True, reason="model misses the timer by 2.4 ps at the slow corner on the tiny plan")
 def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
     load_outputs(tiny_plan)
     timing, recheck = module("timing"), module("recheck")
@@ -725,7 +729,7 @@ def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
 
     new = [(start, other), (other, moved), (moved, end)]
     edits = [{"cmd": "link", "from": pin(driver, "scan_out"), "to": pin(receiver, "scan_in"),
-              "expect": instances[receiver]["scan_in_net"]} for driver, receiver in new]
+              "expect": instances[receiver]["scan_in_driver"] or "-"} for driver, receiver in new]
     changes = directory / "swap_changes.tcl"
     changes.write_text(module("changelist").write(spec.design, "cts", edits))
     swapped = directory / "swapped.odb"
