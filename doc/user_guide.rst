@@ -559,7 +559,7 @@ under ``dont_touch``. A count that differs from the block's synchronizer count, 
 5.5 Open items
 --------------
 
-``Open scan inputs`` is the list of what the command could not fix, each with its
+``Open scan inputs and endpoints`` is the list of what the command could not fix, each with its
 reason. It also holds the shift endpoints of the hold pass that stay below the guard
 band. The reasons are given in Table 12. An open item makes the status ``findings``
 and the exit status 1.
@@ -765,7 +765,7 @@ It takes about 2 minutes and exits with 1. Its change list equals the variant's.
 added 9 delay cells on scan links and 34 hold cells ahead of other shift endpoints,
 and lists one scan input as open::
 
-    Open scan inputs:
+    Open scan inputs and endpoints:
       u_core.spent\[1\]\[0\]$_SDFFCE_PN0P_/SI: every fix that served it cost functional setup
 
 The flow's own global-route repair has already left functional setup at -0.132 ns at

@@ -12,6 +12,7 @@ import traceback
 from contextlib import contextmanager
 from pathlib import Path
 
+from . import __version__
 from . import changelist, classify, fixes, recheck, report, scandef, timing
 from . import plan as plans
 from . import snapshot as snapshots
@@ -28,6 +29,7 @@ OUTPUTS = ("snapshot.json", "plan.json", "DESIGN.scandef", "changes.tcl", "repor
 
 def parser():
     top = argparse.ArgumentParser(prog="scanstitch", description="Placement-aware scan stitcher.")
+    top.add_argument("--version", action="version", version=f"scanstitch {__version__}")
     commands = top.add_subparsers(dest="command", required=True)
 
     def common(command, spec=True):
@@ -540,7 +542,13 @@ def error_report(args, error):
 def main(argv=None):
     args = parser().parse_args(argv)
     try:
-        return COMMANDS[args.command](args)
+        status = COMMANDS[args.command](args)
+        # A run that ends with findings says so, since its exit status alone
+        # does not tell what was found.
+        summary = Path(args.out) / "report.txt"
+        if status == 1 and summary.is_file():
+            print(f"scanstitch: {summary.read_text().splitlines()[0]} (see {summary})")
+        return status
     except InputError as error:
         print(f"scanstitch: error: {error.code}: {error.text}", file=sys.stderr)
         # Bad input leaves no database behind, scratch copies included.

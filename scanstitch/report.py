@@ -114,7 +114,7 @@ def text(report):
     if report["unchecked"]:
         lines += ["", "Scan inputs without a shift check:"] + [f"  {pin}" for pin in report["unchecked"]]
     if report["open"]:
-        lines += ["", "Open scan inputs:"] + [f"  {row['pin']}: {row['reason']}" for row in report["open"]]
+        lines += ["", "Open scan inputs and endpoints:"] + [f"  {row['pin']}: {row['reason']}" for row in report["open"]]
     if report.get("functional_cost"):
         lines += ["", "Functional setup lost in the near-critical band (ns):"]
         lines += [f"  {row['pin']} {row['corner']}: {row['before_ns']:.4f} to {row['after_ns']:.4f}"
