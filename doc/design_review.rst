@@ -84,8 +84,8 @@ where none exists yet. Table 1 lists the findings.
    * - 13
      - Shift-hold fixes after the tree were kept on hold and wire alone. A delay cell 20 um from a launcher with 2 ps of functional setup slack loads its output and turns that slack negative, with no repair after it.
      - serious
-     - Both rechecks time the functional mode at every corner and undo any move or cell that creates or worsens a functional setup violation. A reordered section keeps its old order, and a link is isolated at its driver or, failing that, loses every cell added for it and is listed as open.
-     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated`` and ``test_no_fix_serves_withdraws_cells_and_opens_input``. The functional slack before and after each recheck of run 8 (run record of the tool variant, Table 6).
+     - Both rechecks time the functional mode at every corner and undo any move or cell that costs functional setup in the near-critical band of finding 22. A reordered section keeps its old order. Delay cells of a link move beside the driver, then behind an isolation buffer, and failing both the link loses every cell added for it and is listed as open.
+     - Unit tests of ``test_functional_rule.py``, among them ``test_fragile_driver_is_isolated``, ``test_no_fix_serves_withdraws_cells_and_opens_input``, ``test_delay_cell_that_costs_setup_moves_beside_the_driver`` and ``test_delay_cells_go_behind_an_isolation_buffer_when_both_sites_cost``. The functional slack before and after each recheck of run 8 (run record of the tool variant, Table 6).
    * - 14
      - A link that no fix served kept its cells. Delay cells turn a driver's slack from +4 to -16 ps, the isolation buffer added next leaves it at -10 ps, and the withdrawal removed only the last round's cells, which were none, so the input was listed open with both cells still on it.
      - serious
@@ -109,8 +109,8 @@ where none exists yet. Table 1 lists the findings.
    * - 18
      - The hold pass judges its endpoint fixes against functional setup at zero margin on global-route parasitics. A cell that buys 18 ps of fast-corner hold costs about 38 ps of slow-corner setup, and detailed routing and extraction follow. A fix can also leave an endpoint short of the guard band when a further cell would cost setup.
      - moderate
-     - None yet. An endpoint left short of the guard band is listed as open, and signoff judges what remains.
-     - Open.
+     - The fix is judged in the near-critical band of finding 22, at the endpoint and at its driver, whose other loads the cell shares. The margin was measured from placement to extraction, which covers the step from global routing. An endpoint left short of the guard band is listed as open, and signoff judges what remains.
+     - Unit tests of ``test_endpoint_hold.py``. Open: a routed run.
    * - 19
      - Cells that the tool added after the tree had no supply connection. The runtime set dont-touch on each new cell before its global connect, which skips dont-touch instances, so 300 cells of the reduced block had VDD and VSS on no net.
      - serious
@@ -127,7 +127,27 @@ where none exists yet. Table 1 lists the findings.
      - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
      - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with global-route parasitics, which the tiny block lacks.
    * - 22
+     - A hand-set margin gave functional slack away at a zero noise band. The rule isolated a scan load only when it left the endpoint below ``margin_ns``, which the DFT spec left at zero. On run 8 the scan load on port 0's out_valid flop cost its output path 16 ps at plan and left it positive, so it stayed, and signoff found functional setup at SS +8.3 ps against base's +16.3 ps.
+     - serious
+     - An endpoint is protected when its slack lies within ``margin_ns`` of the block's worst functional slack at any corner, and a load or cell that costs it more than 1 ps is isolated, moved or withdrawn. The margin, 45 ps, is measured from base's placement and extraction (specification, section 8.3). Every pass times both modes at every corner of the DFT spec, which now lists the typical corner.
+     - Unit tests ``test_near_critical_driver_gets_its_delay_cells_beside_it``, ``test_zero_margin_gives_the_same_slack_away`` (the failing case), ``test_isolation_candidates_at_plan``, ``test_isolation_that_serves_nothing_is_withdrawn_alone`` and ``test_every_pass_times_both_modes_at_every_corner``. Tiny block test ``test_tiny_plan_times_every_corner``. Open: a routed run of the full block.
+   * - 23
+     - A change list that names another run's nets. Each command expected the net on its input pin by name, and a lockup named its clock net, so a list failed in strict mode on any copy whose nets were named otherwise. The hold pass's endpoint fixes expected nets that the flow's repair had named on that run, and the tiny block's plan list stopped at its first link on a copy with renamed nets.
+     - moderate
+     - A command names instances, pins, ports and masters, and only the nets it creates. The expectation is the pin that drives the input's net (``-`` for none) and the lockup's clock is the launching flop's clock pin, both read at replay in the first pass. A list's result is compared with the stitcher's own database by drivers, never by net names.
+     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). Open: the full-size replay of lists in the new format (``make replay-packet_buffer-plan``).
+   * - 24
      - Post-tree reordering cleared few links because of its hold model. It predicted a new link from one median offset and the fast corner's clock latencies, without the reconvergence credit of the pair (about 34 ps at the fast corner for two flops on one leaf buffer, against a 15 ps guard band), and it passed over every section with a cell on any link, which the scan-in port buffer puts in the first section of every chain. On run 8's tree database it cleared 13 of the 2,648 scan inputs below the guard band, and recheck added 2,659 delay cells.
      - moderate
      - The model takes every corner's figures from the timer: the launcher's scan-output arrival, the load and wire delay of the new link, the receiver's hold required time and the credit at the deepest clock-tree pin that the pair shares. Links with cells, ports, latches or half-cycle crossings keep their place and split a section into runs that are ordered alone.
      - Unit tests of ``test_reorder.py``, among them ``test_model_predicts_every_candidate_link_at_every_corner`` and ``test_reorder_keeps_sections_fixed_last_flops_and_lockups``, and the tiny-block test ``test_tiny_link_figures_predict_a_swap``. Recheck with and without reordering on run 8's tree database (run record of post-tree reordering): 2,148 inputs below the guard band and 2,168 delay cells, against 2,648 and 2,672. Open: a routed run.
+   * - 25
+     - The flow's repair session loaded both corners into one mode, and OpenSTA keeps one set of generated-clock source paths for each mode, so the divided clock took the slow corner's latency up to its divider at the fast corner too. On the reduced block the divided reset synchronizer's hold slack read -159 ps at the fast corner against +65 ps with that corner alone. The stock repair chased the phantom miss and gave up early (RSZ-0064), which left base with no hold buffers on the full block, failed both attempts to bring tester budgets and a slew margin into repair, and put 23 hold buffers on the reduced tool variant's core-to-divided-clock paths at the cost of functional setup.
+     - serious
+     - Repair after the tree and after global routing runs in a session of its own with one scene and mode per corner. Each mode reads its corner's port budgets, written by a session of that corner alone, before its scene is defined. Base and its rerun were rebuilt from the frozen branch point (baseline record, section 9).
+     - Unit test ``test_divided_clock.py``, which times a divider, its test mux and a core-to-divided path in one-mode, single-corner and scene sessions and fails on the one-mode setting; the rebuild of base and its rerun.
+   * - 26
+     - Shift timing was judged at two corners while signoff judges three. The DFT spec listed the slow and fast corners only, so the stitcher never timed the typical corner, and run 8 missed shift hold at five endpoints there.
+     - serious
+     - The DFT spec lists every sign-off corner, the typical one included, and plan, recheck and the hold pass time each corner of the spec in a session of its own.
+     - ``test_tiny_plan_times_every_corner`` on the tiny block with three corners; the full-size tool variant run signed off at SS, TT and FF.

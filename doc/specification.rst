@@ -105,7 +105,7 @@ the first edit, so a database is never left half stitched.
    SS-107  a scan pin has no finite distance to any other scan pin
    SS-108  a scan input carries no setup or no hold check in the shift mode
    SS-109  the DFT spec is malformed (unknown key, wrong type, missing required key)
-   SS-110  a change-list command does not match the database (replay without ``--drop``)
+   SS-110  a change-list command is malformed, or does not match the database (replay without ``--drop``)
    SS-111  a name that the tool would create already exists in the database
    ======= ========================================================================================
 
@@ -134,7 +134,7 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[shift] derate``                 float     early and late derate (0.05 gives 0.95 and 1.05)
    ``[modes] functional``             [string]  SDC files of the functional mode
    ``[modes] shift``                  [string]  SDC files of the shift mode
-   ``[[corner]] name``                string    corner name (``slow``, ``fast``)
+   ``[[corner]] name``                string    corner name (``slow``, ``typical``, ``fast``)
    ``[[corner]] role``                string    ``slow``, ``typical`` or ``fast``
    ``[[corner]] liberty``             [string]  every Liberty file of the corner, macros included
    ``[[corner]] rc``                  string    Tcl file of set_layer_rc and set_wire_rc commands
@@ -154,14 +154,16 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[[exclude]] instances``          string    glob over instance names
    ``[[exclude]] reason``             string    written reason, copied into the report
    ``[[ordered]] instances``          string    glob; matching flops of one group form one ordered section, by name
-   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost (section 7.4)
-   ``[functional] margin_ns``         float     setup slack below which an endpoint is protected (section 7.4);
-                                                optional, 0 when absent
+   ``[functional] isolation_ns``      float     largest functional slack loss one scan load may cost outside the
+                                                near-critical band (section 7.7)
+   ``[functional] margin_ns``         float     width of the near-critical band above the worst functional slack
+                                                (sections 7.7 and 8.3); optional, 0 when absent
    ``[stock]``                        table     settings of the stock stitch; read by the flow, ignored by the tool
    ================================== ========= ==========================================================================
 
 Globs use ``*`` and ``?`` and match the whole name. Liberty paths of the first corner
-give units and cell functions to every session.
+give units and cell functions to every session. Every sign-off corner is listed, since
+each one is timed in both modes in every pass, and the tool assumes no count.
 
 4 Snapshot
 ==========
@@ -196,8 +198,9 @@ A chain hookup names where the chain attaches. ``scan_in`` is
 ``{port, net, location, buffered}``, the net that the scan-in port drives (after its
 input buffer, if the flow added one, in which case ``buffered`` is true). ``scan_out`` is ``{port, location, pin, tie}``:
 ``pin`` is ``[instance, pin]`` of the input that feeds the port (an output buffer's
-input), or ``null`` when the port's own net is the hookup, and ``tie`` is
-``[instance, pin]`` of the tie cell that drives it now, or ``null``.
+input), or ``null`` when the port's own net is the hookup, ``tie`` is
+``[instance, pin]`` of the tie cell that drives it now, or ``null``, and ``driver`` is
+the hookup net's driver as a change-list end point, or ``null``.
 
 .. table:: Table 8. Snapshot, one sequential instance
 
@@ -213,6 +216,7 @@ input), or ``null`` when the port's own net is the hookup, and ``tie`` is
    ``pins``               ``{clock, scan_in, scan_enable, scan_out, data}`` pin names, ``null`` where absent
    ``pin_locations``      ``{PIN: point}`` for the scan input and the scan output
    ``scan_in_net``        net on the scan input now (a tie net), or ``null``
+   ``scan_in_driver``     driver of that net as ``[instance, pin]`` or ``["port", name]``, or ``null``
    ``scan_enable_net``    net on the scan enable pin, or ``null``
    ``scan_out_net``       net on the scan output, or ``null``
    ``scan_out_loads``     functional loads on that net (``[instance, pin]`` pairs and port names)
@@ -289,7 +293,8 @@ the keys of Table 10.
    ``chains[]``                   ``{name, scan_in, scan_out, length, sections[]}``
    ``chains[].sections[]``        ``{name, group, root, edge, kind, elements[], lockup}``; ``elements`` in shift order,
                                   the fixed last flop last; ``kind`` is ``floating`` or ``ordered``
-   ``...sections[].lockup``       ``null`` or ``{name, master, clock_net, location}`` of the latch after the section
+   ``...sections[].lockup``       ``null`` or ``{name, master, clock_net, clock, location}`` of the latch after the
+                                  section; ``clock`` is the launching flop's clock pin as ``[instance, pin]``
    ``excluded[]``                 ``{name, master, reason, detail}``
    ``added[]``                    ``{name, master, role, location, from, to}`` of every cell the tool added;
                                   role ``lockup``, ``delay``, ``setup``, ``isolation`` or ``hold``
@@ -329,8 +334,11 @@ match the database.
 
 The change list is one Tcl file for a plain OpenROAD session. It begins with the
 runtime procedures of ``scanstitch/tcl/changelist.tcl``, copied verbatim, followed by
-one command a line. Every command names instances, pins, nets and masters, never
-database identifiers. The commands are given in Table 11.
+one command a line. A command names instances, pins, ports and masters, and the nets
+and cells that the list itself creates. Every other net is reached through a pin on
+it and read when the list is applied, so that a list applies to any copy of the
+database whose pins are wired alike, whatever its nets are called. The commands are
+given in Table 11.
 
 .. table:: Table 11. Change-list commands
 
@@ -338,29 +346,39 @@ database identifiers. The commands are given in Table 11.
    Command                                                       Effect
    ============================================================= =========================================================
    ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D
-   ``scanstitch::link -from EP -to EP -expect NET``              moves the scan input ``-to`` from its present net, which
-                                                                 must be NET (``-`` for none), onto the net of ``-from``
-   ``scanstitch::add_lockup -name N -master M -clock_net C``     creates a latch on clock net C at point P, its data
-   ``  -location P -from EP -to EP -expect NET``                 input on the net of ``-from``, its output on a new net
-                                                                 ``N_q`` that takes the scan input ``-to``
+   ``scanstitch::link -from EP -to EP -expect EX``               moves the input ``-to`` from its present net, which
+                                                                 must be the net of EX, onto the net of ``-from``
+   ``scanstitch::add_lockup -name N -master M -clock EP``        creates a latch at point P whose clock pin joins the net
+   ``  -location P -from EP -to EP -expect EX``                  of ``-clock`` (the launching flop's clock pin), its data
+                                                                 input on the net of ``-from``, its output on a new net
+                                                                 ``N_q`` that takes the input ``-to``
    ``scanstitch::insert -role R -name N -master M -location P``  creates a buffer or delay cell whose input is on the net
-   ``  -from EP -to EP -expect NET``                             of ``-from`` and whose output, a new net ``N_z``, takes
-                                                                 the input pin ``-to``; R is delay, setup, isolation or
-                                                                 hold
+   ``  -from EP -to EP -expect EX``                              of ``-from`` and whose output, a new net ``N_z``, takes
+                                                                 the input ``-to``; R is delay, setup, isolation or hold
    ``scanstitch::commit``                                        runs both passes and legalizes the new cells
    ============================================================= =========================================================
 
 An end point EP is ``{INSTANCE PIN}`` or ``{port NAME}``. A ``-from`` port is an input
 port, whose hookup net is used (the scan-in port of a link, or the functional input
 that drives a ``hold`` cell); a ``-to`` port is a scan-out port, whose hookup input
-is moved, or whose net is handed to the new driver with its tie cell removed. New
-cells added by ``recheck`` carry dont-touch.
+is moved, or whose net is handed to the new driver with its tie cell removed. A
+``-from`` pin on no net gets a new net whose name begins with ``scanstitch_net_``. New cells
+added by ``recheck`` carry dont-touch.
+
+The expectation EX is the end point that drives the net on ``-to`` when the command
+runs, or ``-`` when nothing drives it. The tool writes the driver that its snapshot
+found: a tie cell for a scan input that is still tied, the old scan output for a
+reordered link, and the ``-from`` pin itself for an inserted cell, since that cell
+goes between ``-from`` and the input it drove. A ``-from`` or EX port is read through
+its input buffer, as for the hookup.
 
 ``commit`` runs in two passes. The first checks every command against the database
 as it will be when the commands before it have been applied: the top, every
-instance, master and pin, the net that ``-expect`` names, and name clashes. In strict
-mode the database is touched only when all pass, and otherwise the first failure
-stops the session with SS-110 or SS-111. In drop mode (``--drop``, or
+instance, master and pin, that ``-to`` is on the net of EX (or on no driven net for
+``-``), that the ``-clock`` pin is on a net, and name clashes. In strict mode the
+database is touched only when all pass, and otherwise the first failure stops the
+session with SS-110 or SS-111, naming the command. A command with an unknown or
+missing option stops it with SS-110 in either mode. In drop mode (``--drop``, or
 ``set ::scanstitch_drop 1`` before sourcing) the commands that pass are applied and
 each one that fails is printed with its reason; a link whose ``-from`` flop has gone is
 reported and its scan input is left on its tie. After applying, every other instance
@@ -463,11 +481,10 @@ A scan-in port that drives no buffer of its own, because the port had no load be
 stitching, gets one beside the port, with the role ``isolation``, so that no port
 meets a flop directly. A setup miss on a long scan wire gets a buffer on the
 scan-only branch, and a hold miss gets delay cells there, chosen from the spec's lists
-and placed at the nearest free site beside the capturing flop. The functional mode is timed at every corner
-before and after stitching. Where a scan load costs a functional endpoint more than
-``isolation_ns`` and leaves it with less than ``margin_ns`` of setup slack, the scan
-branch is isolated by a buffer beside the driver. An endpoint with slack to spare keeps
-the direct scan load, because a buffer there costs area and buys nothing.
+and placed at the nearest free site beside the capturing flop, or beside the driver
+when the driver is near-critical (section 7.7). The functional mode is
+timed at every corner before and after stitching, and scan loads and added cells are
+judged by the functional rule of section 7.7.
 
 7.5 Recheck after clock-tree synthesis
 --------------------------------------
@@ -523,12 +540,9 @@ links, whichever is more. The reordered database is then timed in both modes, an
 report compares the predicted slack of every new link with the timer's.
 
 Shift-hold fixes must not cost functional setup. Every move and every added cell is
-timed in the functional mode at every corner before it is kept, and one that creates
-or worsens a functional setup violation is undone. A reordered section whose new order
-does so keeps its old order. A scan link whose cells do so is first isolated by a
-buffer at the driver, and where that fails as well, every cell added for the scan
-input is withdrawn and the input is listed as open. A slack change under 1 ps is taken
-as timer noise.
+timed in the functional mode at every corner before it is kept, under the functional
+rule of section 7.7. A reordered section whose new order costs setup keeps its old
+order.
 
 7.6 Hold pass after global routing
 ----------------------------------
@@ -537,7 +551,7 @@ The flow's functional repair after global routing can resize a launching flop,
 rebuffer its output or move flops, and none of that is in the guard band.
 ``recheck --hold-only`` therefore times both modes again on global-route parasitics and
 adds delay cells on scan-only branches, as the last netlist edit before detailed
-routing, under the functional rule of section 7.5.
+routing, under the functional rule of section 7.7.
 
 Shift paths that end elsewhere than at a scan input are repaired by the flow, as in a
 stock flow, but some reach the hold pass unrepaired. An input port that the flow
@@ -547,12 +561,61 @@ endpoint whose slack lies below the guard band at any corner, apart from scan in
 and output ports. An endpoint whose instance, net or driver is dont-touch, or whose net
 has no driver, is left alone. Each other one gets delay cells directly ahead of its
 pin, on a new net from the same driver, chosen as for a scan link and placed at the
-pin. These cells have the role ``hold``. The functional rule is
-judged at the endpoint itself: a fix that creates or worsens a functional setup
-violation at that pin, at any corner, is withdrawn with all its cells, and the
-endpoint is listed as open under its pin name. No isolation buffer is tried, because the delay lies on the
-functional path. Endpoints that the pass leaves alone are listed as open with their
-reason.
+pin. These cells have the role ``hold``. The functional rule is judged at the endpoint
+itself and at its driver, whose net the cells load: a fix that costs either of them
+setup is withdrawn with all its cells, and the endpoint is listed as open under its
+pin name. No isolation buffer is tried, because the delay lies on the functional path.
+Endpoints that the pass leaves alone are listed as open with their reason.
+
+7.7 Functional slack rule
+-------------------------
+
+The stitcher keeps its loads and cells off near-critical functional paths. At each
+corner, an endpoint is near-critical when its setup slack lies no more than
+``margin_ns`` above the worst functional setup slack W of the block, or no more than
+``margin_ns`` above zero when W is negative. A driver pin stands for the worst endpoint
+that it reaches. W is the unstitched design's at ``plan``, and the slack of the
+pass's own input database in ``recheck`` and the hold pass, since neither has an
+unstitched design with the same clocks and parasitics. A scan load, a move or an added
+cell costs setup when it lowers the slack of a driver or endpoint by more than 1 ps,
+taken as timer noise, and leaves it near-critical, at any corner. Such a cost is removed
+wherever an arrangement of the link removes it. What remains, at least the input pin
+that every scan link puts on its driver, is listed in the report
+(``functional_cost``). Outside the band, a scan load that costs an endpoint more than ``isolation_ns`` is
+isolated as well, to bound what any one scan wire adds to a functional path.
+
+The remedies are given in Table 13 in the order in which they are tried. A link
+counts as isolable when its driver is a cell and neither the tool's isolation buffer
+nor a buffer of the flow's repair sits on it yet.
+
+.. table:: Table 13. Remedies of the functional rule
+
+   ====================== ========================= ==============================================================
+   Case                   Pass                      Remedy
+   ====================== ========================= ==============================================================
+   scan load costs setup  ``plan``                  isolation buffer beside the driver, kept where it gains more
+                                                    than 1 ps on the plain load at some corner
+   near-critical driver,  ``recheck``               isolation buffer beside the driver, kept where it gains more
+   no cell needed                                   than 1 ps, since the load cannot be costed without an
+                                                    unstitched design
+   hold fix on a link of  every pass                delay cells beside the driver, so that their input alone, at
+   a near-critical driver                           most a buffer's, loads its net and the scan wire hangs on
+                                                    their output
+   delay or setup cells   every pass                delay cells moved beside the driver, then placed behind an
+   cost setup                                       isolation buffer, then withdrawn with the input listed as open
+   isolation buffer that  every pass                the buffer alone is withdrawn and not tried again, and the
+   costs setup, with no                             plain scan load stays
+   other cell
+   hold cell costs setup  hold pass                 withdrawn, endpoint listed as open (section 7.6)
+   reordered section      ``recheck``               old order kept
+   costs setup
+   ====================== ========================= ==============================================================
+
+The hold pass adds no isolation buffer of its own accord, because it adds delay cells
+only. Without ``margin_ns`` the band ends at W, or at zero on a failing block, so a
+scan load that leaves an endpoint a few picoseconds above the worst is kept, and the
+step from estimated to extracted parasitics can make it the new worst. On the full
+packet buffer that cost 8 ps of functional setup at the slow corner.
 
 8 Timing figures
 ================
@@ -566,7 +629,8 @@ values, parasitics source, derate, pins to report). It writes a JSON result with
 every requested scan input, the worst setup and hold slack and whether each check
 exists, for every chain element the clock arrival at its clock pin, and the
 functional endpoints' slacks when the mode is functional. A job may also name
-endpoint pins, whose setup and hold slack is reported in either mode, and a hold
+endpoint pins, whose setup and hold slack is reported in either mode (the hold pass
+names its endpoints and their drivers), and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
 net, location and dont-touch flags. The shift sessions of ``recheck`` before reordering
 also report link figures: for every scan input and transition the hold check's data
@@ -602,14 +666,49 @@ On the full packet buffer the first routed tool run gave a largest governed drop
 10 ps and the guard band stays at 15 ps. The largest drop over all inputs was 22.3 ps,
 on a link with 62 ps of slack at the hold pass.
 
+8.3 Functional margin
+---------------------
+
+The margin covers how far the worst functional endpoints move from placement to
+extraction. An endpoint left outside the band at ``plan`` must still end at or above
+the worst extracted slack, so the margin must cover each endpoint's drop in excess of
+the drop of the worst slack itself. With P and E an endpoint's setup slack on
+placement estimates with ideal clocks and after extraction, and W_P and W_E the worst
+of each, the margin is the largest (P - E) - (W_P - W_E) over the 20 worst endpoints
+of either side at every corner, rounded up to the next 5 ps.
+
+It was measured on the full packet buffer's base: its stitched placement timed one
+corner to a session on placement parasitics, against signoff's extracted figures of
+the same run. ``flow/functional_margin.py`` computes it. Paths launched on the divided
+core clock are set aside, because ideal clocks give a generated clock none of its
+divider's latency. Two of them, into a clock gate's enable and an SRAM address, drop by
+375 and 321 ps at the slow corner, all of it the clock model's. They are seen from
+``recheck`` on, whose clocks are propagated. The figures are given in Table 14.
+
+.. table:: Table 14. Functional margin from base, full packet buffer
+
+   ======= ========= ========= ================ ====================== ===================
+   Corner  W_P, ps   W_E, ps   W_P - W_E, ps    largest excess, ps     at endpoint
+   ======= ========= ========= ================ ====================== ===================
+   SS      +25.6     +16.3     9.2              42.0                   p1_out_data[5]
+   TT      +91.9     +75.1     16.9             27.1                   p1_out_data[5]
+   FF      +129.8    +108.6    21.2             17.7                   p1_out_data[5]
+   ======= ========= ========= ================ ====================== ===================
+
+The largest excess, 42.0 ps at the slow corner, gives a margin of 45 ps. The output
+ports of port 1 move most, by 42 to 51 ps at the slow corner, while the worst slack
+moves by 9 ps. The figure comes from one run, so, like the guard band, it is raised
+when a later run measures more and is otherwise kept. ``make
+record-packet_buffer-margin`` measures it again from a rebuilt base.
+
 9 Report
 ========
 
 ``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
-``status`` (``ok``, ``findings`` or ``error``), and the results of Table 13.
+``status`` (``ok``, ``findings`` or ``error``), and the results of Table 15.
 ``report.txt`` says the same in lines for a reader.
 
-.. table:: Table 13. Report contents
+.. table:: Table 15. Report contents
 
    ====================== ===================================================================================
    Key                    Value
@@ -628,6 +727,9 @@ on a link with 62 ps of slack at the hold pass.
                           ``worst_optimism_ns``, ``worst_pessimism_ns`` and ``cleared_but_below``
    ``open``               scan inputs still below the guard band or short of setup, and endpoints of the
                           hold pass left below it, with the reason no fix served
+   ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
+                          ended more than 1 ps below the unstitched design's (``plan``) or the input's
+                          (``recheck``) in the near-critical band of section 7.7
    ``runtime_s``          seconds per step
    ====================== ===================================================================================
 
@@ -635,9 +737,9 @@ on a link with 62 ps of slack at the hold pass.
 ===================================
 
 A block is judged on its routed and extracted layout by scripts that import nothing
-from the tool (``measure/``) and by signoff, as Table 14 shows.
+from the tool (``measure/``) and by signoff, as Table 16 shows.
 
-.. table:: Table 14. Bars and their measures
+.. table:: Table 16. Bars and their measures
 
    =============================== ========================================================================================
    Bar                             Measure
@@ -662,7 +764,7 @@ from the tool (``measure/``) and by signoff, as Table 14 shows.
 The Python modules below are the interface that unit tests use. Snapshots, plans and
 reports are plain dictionaries in the formats above.
 
-.. table:: Table 15. Python interface
+.. table:: Table 17. Python interface
 
    ======================================================= =================================================================
    Call                                                    Result

@@ -58,11 +58,32 @@ $(eval $(call tool_measure,packet_buffer_small))
 $(eval $(call tool_measure,packet_buffer))
 
 # ------------------------------------------------------------------
+# Replay of the plan's change list
+# ------------------------------------------------------------------
+# The tool variant is run up to its plan stage only. The plan's list is
+# then replayed strictly on the branch point, and the replayed database
+# must wire and place the block as the stitched one does.
+define tool_replay
+.PHONY: replay-$(1)-plan
+replay-$(1)-plan: flow-$(1)-place
+	$$(TOOL_VARIANT) $$($(1)_ARGS) --threads $$(FLOW_THREADS) --until plan
+	rm -rf build/flow/$(1)/replay-plan
+	bin/scanstitch replay --db build/flow/$(1)/results/asap7/$(1)/place/3_place.odb \
+	  --changes build/flow/$(1)/scanstitch/plan/changes.tcl --out build/flow/$(1)/replay-plan
+	$$(PYTHON) measure/replay_compare.py --replayed build/flow/$(1)/replay-plan/$(1).odb \
+	  --reference build/flow/$(1)/scanstitch/plan/$(1).odb --spec $(PACKET_BUFFER)/dft/$(1).toml \
+	  --json build/flow/$(1)/replay-plan/compare.json
+endef
+
+$(eval $(call tool_replay,packet_buffer_small))
+$(eval $(call tool_replay,packet_buffer))
+
+# ------------------------------------------------------------------
 # Run records of the tool variant
 # ------------------------------------------------------------------
 # Signoff's figures with TNS and counts, the chains drawn on the branch
-# point, bar 4 against base within the rerun's band, and the guard band
-# measured from the hold pass.
+# point, bar 4 against base within the rerun's band, the worst functional
+# endpoints of both, and the guard band measured from the hold pass.
 .PHONY: record-packet_buffer-tool
 record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun
 	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-tool --output runs/packet_buffer-tool.figures.json
@@ -71,14 +92,26 @@ record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer recor
 	$(PYTHON) measure/nothing_worse.py runs/packet_buffer-base.figures.json runs/packet_buffer-rerun.figures.json \
 	  runs/packet_buffer-tool.figures.json --json runs/packet_buffer-tool.nothing_worse.json; \
 	status=$$?; \
+	$(PYTHON) measure/endpoint_compare.py build/signoff/packet_buffer-base build/signoff/packet_buffer-tool \
+	  --json runs/packet_buffer-tool.endpoints.json --text runs/packet_buffer-tool.endpoints.txt || status=1; \
 	$(PYTHON) flow/guard_band.py --sessions build/flow/packet_buffer/scanstitch/grt/sessions \
-	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner slow=SS \
+	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner typical=TT --corner slow=SS \
 	  --guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["hold_guard_ns"])') \
 	  --json runs/packet_buffer-tool.guard_band.json || status=1; \
 	exit $$status
+
+# The functional margin of the DFT spec: base's endpoint slacks on its
+# stitched placement against signoff's, at every corner.
+.PHONY: record-packet_buffer-margin
+record-packet_buffer-margin: signoff-packet_buffer-base
+	$(PYTHON) flow/functional_margin.py --odb $(packet_buffer_RESULTS)/3_place.odb \
+	  --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --signoff build/signoff/packet_buffer-base/timing/func \
+	  --corner slow=SS --corner typical=TT --corner fast=FF --jobs $(FLOW_THREADS) \
+	  --json runs/packet_buffer-base.margin.json
 
 # Every result of the project from committed files: both blocks' base, the
 # full block's rerun and tool variant, their signoff, measurements and
 # records.
 .PHONY: results
-results: flow-all record-packet_buffer-tool measure-packet_buffer-base measure-packet_buffer-tool
+results: flow-all record-packet_buffer-tool record-packet_buffer-margin measure-packet_buffer-base \
+         measure-packet_buffer-tool

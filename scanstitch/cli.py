@@ -12,6 +12,7 @@ import traceback
 from contextlib import contextmanager
 from pathlib import Path
 
+from . import __version__
 from . import changelist, classify, fixes, recheck, report, scandef, timing
 from . import plan as plans
 from . import snapshot as snapshots
@@ -28,6 +29,7 @@ OUTPUTS = ("snapshot.json", "plan.json", "DESIGN.scandef", "changes.tcl", "repor
 
 def parser():
     top = argparse.ArgumentParser(prog="scanstitch", description="Placement-aware scan stitcher.")
+    top.add_argument("--version", action="version", version=f"scanstitch {__version__}")
     commands = top.add_subparsers(dest="command", required=True)
 
     def common(command, spec=True):
@@ -260,6 +262,9 @@ def command_plan(args):
     for entry in timing.mode_summary(before):
         entry["mode"] = "functional_unstitched"
         data["timing"].append(entry)
+    limits = fixes.band_limits(timing.worst_setup(before), spec.functional["margin_ns"])
+    data["functional_cost"] = fixes.band_losses(timing.output_slacks(before),
+                                                timing.output_slacks(outcome["functional"]), limits)
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
     data["open"] = [{"pin": pin, "reason": reason} for pin, reason in sorted(outcome["open"].items())]
     data["added"] = plan.get("added", [])
@@ -286,6 +291,7 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
     database, check of the predicted slacks against the timer's).
     """
     reference = timing.output_slacks(results["functional"])
+    limits = fixes.band_limits(timing.worst_setup(results["functional"]), spec.functional["margin_ns"])
     skip = set()
     offended = []
     for attempt in range(2):
@@ -303,7 +309,8 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
             run.apply(database, path, reordered, f"reorder{attempt}_apply")
         with run.step("timing"):
             after = timing_round(run, spec, reordered, pins, "propagated", parasitics, f"reorder{attempt}")
-        offenders = fixes.functional_offenders(reference, timing.output_slacks(after["functional"]), new_links)
+        offenders = fixes.functional_offenders(reference, timing.output_slacks(after["functional"]), new_links,
+                                               limits)
         if not offenders:
             return (plan, new_links, text, moved, offended, after, reordered,
                     recheck.prediction_check(predicted, after["shift"], guard))
@@ -347,6 +354,7 @@ def command_recheck(args):
                                     for element in elements]}
     with run.step("timing"):
         results = timing_round(run, spec, database, {**pins, **figures}, "propagated", parasitics, "input")
+    unedited = results["functional"]
     missing = timing.unchecked(results["shift"], elements)
     if missing:
         data["unchecked"] = missing
@@ -380,7 +388,10 @@ def command_recheck(args):
         if extra:
             links = links + extra
             nets = {**nets, **extra_nets}
-            pins["endpoint_pins"] = [link["receiver"] for link in extra]
+            # Their drivers are watched too, since a hold cell loads the
+            # driver's net and so its other endpoints.
+            drivers = {tuple(link["driver"]): link["driver"] for link in extra if link["driver"][0] != "port"}
+            pins["endpoint_pins"] = [link["receiver"] for link in extra] + list(drivers.values())
             with run.step("timing"):
                 results = timing_round(run, spec, database, pins, "propagated", parasitics, "endpoints")
             shift, functional = results["shift"], results["functional"]
@@ -405,6 +416,9 @@ def command_recheck(args):
     data["timing"] = (timing.mode_summary(outcome["shift"], guard)
                       + timing.mode_summary(outcome["functional"]))
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
+    limits = fixes.band_limits(timing.worst_setup(unedited), spec.functional["margin_ns"])
+    data["functional_cost"] = fixes.band_losses(timing.output_slacks(unedited),
+                                                timing.output_slacks(outcome["functional"]), limits)
     data["open"] += [{"pin": pin, "reason": reason}
                      for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
     data["added"] = outcome["added"]
@@ -528,7 +542,13 @@ def error_report(args, error):
 def main(argv=None):
     args = parser().parse_args(argv)
     try:
-        return COMMANDS[args.command](args)
+        status = COMMANDS[args.command](args)
+        # A run that ends with findings says so, since its exit status alone
+        # does not tell what was found.
+        summary = Path(args.out) / "report.txt"
+        if status == 1 and summary.is_file():
+            print(f"scanstitch: {summary.read_text().splitlines()[0]} (see {summary})")
+        return status
     except InputError as error:
         print(f"scanstitch: error: {error.code}: {error.text}", file=sys.stderr)
         # Bad input leaves no database behind, scratch copies included.

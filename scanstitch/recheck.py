@@ -619,9 +619,9 @@ def reorder(plan, links, snapshot, model, guard, skip=()):
                 if old_pairs.get(tuple(receiver)) == driver:
                     continue
                 if receiver[0] == "port":
-                    expect = _port_net(snapshot, chain["name"])
+                    expect = _port_driver(snapshot, chain["name"])
                 else:
-                    expect = instances[receiver[0]]["scan_in_net"]
+                    expect = instances[receiver[0]]["scan_in_driver"] or "-"
                 edits.append({"cmd": "link", "from": list(driver), "to": list(receiver), "expect": expect})
             for (first, second), (driver, receiver) in zip(pairs_after, pin_pairs(order)):
                 if old_pairs.get(tuple(receiver)) != driver:
@@ -675,11 +675,11 @@ def prediction_check(predicted, results, guard):
     }
 
 
-def _port_net(snapshot, chain_name):
+def _port_driver(snapshot, chain_name):
     for chain in snapshot["chains"]:
         if chain["name"] == chain_name:
-            return (chain.get("scan_out") or {}).get("net")
-    return None
+            return (chain.get("scan_out") or {}).get("driver") or "-"
+    return "-"
 
 
 def reordered_nets(links, snapshot, base_nets):

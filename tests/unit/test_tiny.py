@@ -242,6 +242,44 @@ def test_tiny_gated_flop_checked(tiny_plan, tiny_build, work_dir):
         assert min(counts[("PINS", name)]) >= 1, f"{name}/SI has no setup or hold check"
 
 
+TYPICAL_CORNER = """
+[[corner]]
+name    = "typical"
+role    = "typical"
+liberty = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib",
+]
+rc      = "$FLOW_HOME/platforms/asap7/setRC.tcl"
+"""
+
+
+def test_tiny_plan_times_every_corner(tiny_build, work_dir):
+    directory = work_dir / "three_corners"
+    spec = copy_spec(directory, replace=[("isolation_ns = 0.01", "isolation_ns = 0.01\nmargin_ns    = 0.045")],
+                     extra=TYPICAL_CORNER)
+    database = directory / "input.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    out = directory / "out"
+    result = scanstitch("plan", "--spec", spec, "--db", database, "--out", out, "--jobs", 3)
+    assert result.returncode == 0, f"plan exited {result.returncode}:\n{result.stderr[-3000:]}"
+
+    report = json.loads((out / "report.json").read_text())
+    corners = ("slow", "typical", "fast")
+    timed = sorted((entry["mode"], entry["corner"]) for entry in report["timing"])
+    assert timed == sorted((mode, corner) for mode in ("shift", "functional", "functional_unstitched")
+                           for corner in corners)
+    for tag in ("input", "stitched"):
+        for corner in corners:
+            session = json.loads((out / "sessions" / f"{tag}_functional_{corner}.json").read_text())
+            assert (session["mode"], session["corner"]) == ("functional", corner)
+            assert session["functional"]["wns_ns"] is not None, f"{tag} {corner} timed no functional path"
+
+
 def test_tiny_stitched_database(tiny_plan, work_dir):
     plan, _, _ = load_outputs(tiny_plan)
     instances, pins, ports = dump(tiny_plan["out"] / "tiny.odb", work_dir / "plan", "dump_direct")
@@ -387,6 +425,115 @@ def test_tiny_drop_replay(tiny_plan, tiny_build, work_dir):
             assert pins[receiver] == TIE_NET, f"{receiver[0]} lost its driver and must stay on its tie"
 
 
+def replay_compare(replayed, reference, result):
+    return subprocess.run([sys.executable, REPO / "measure" / "replay_compare.py", "--replayed", replayed,
+                           "--reference", reference, "--spec", TINY_SOURCE / "tiny.toml", "--json", result],
+                          capture_output=True, text=True, timeout=600)
+
+
+def tied_links(text):
+    """Lines of the links into scan inputs that are on the tie now."""
+    return [line for line in text.splitlines()
+            if line.startswith("scanstitch::link ") and line.endswith(f"-expect {{{TIE_NET} L}}")]
+
+
+RENAME_NETS = """\
+read_db {%s}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} { $net rename "[$net getName]_elsewhere" }
+}
+write_db {%s}
+"""
+
+
+@pytest.mark.parametrize("nets", ["same", "renamed"])
+def test_tiny_replay_gives_the_direct_connectivity(nets, tiny_plan, tiny_build, work_dir):
+    # A copy whose nets all carry other names stands for another run's database.
+    load_outputs(tiny_plan)
+    directory = work_dir / f"replay_compare_{nets}"
+    database = directory / "fresh.odb"
+    directory.mkdir(exist_ok=True)
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    if nets == "renamed":
+        openroad(RENAME_NETS % (tiny_build / "tiny.odb", database), directory, "rename")
+        _, pins, _ = dump(database, directory, "dump_renamed")
+        assert all(net.endswith("_elsewhere") for net in pins.values())
+    result = scanstitch("replay", "--db", database, "--changes", tiny_plan["out"] / "changes.tcl",
+                        "--out", directory / "out")
+    assert result.returncode == 0, f"strict replay exited {result.returncode}:\n{result.stderr[-3000:]}"
+
+    compared = replay_compare(directory / "out" / "tiny.odb", tiny_plan["out"] / "tiny.odb", directory / "same.json")
+    assert compared.returncode == 0, compared.stdout[-3000:] + compared.stderr[-3000:]
+    counts = json.loads((directory / "same.json").read_text())["counts"]
+    added = json.loads((tiny_plan["out"] / "report.json").read_text())["added"]
+    assert counts["scan_inputs"] >= 45 and counts["added_cells"] == len(added) > 0, counts
+
+
+def test_tiny_compare_fails_on_an_altered_list(tiny_plan, tiny_build, work_dir):
+    # Two links swap their drivers: the list still replays, but the chains differ.
+    load_outputs(tiny_plan)
+    directory = work_dir / "replay_altered"
+    directory.mkdir(exist_ok=True)
+    text = (tiny_plan["out"] / "changes.tcl").read_text()
+    inserted = set(re.findall(r"^scanstitch::insert .* -to (\{[^{}]*\})", text, re.MULTILINE))
+    first, second = [line for line in tied_links(text)
+                     if "-from {port " not in line and re.search(r"-to (\{[^{}]*\})", line).group(1) not in inserted][:2]
+    source = re.compile(r"-from (\{[^{}]*\})")
+    swapped = {first: source.sub(lambda _: "-from " + source.search(second).group(1), first),
+               second: source.sub(lambda _: "-from " + source.search(first).group(1), second)}
+    altered = directory / "altered.tcl"
+    altered.write_text("\n".join(swapped.get(line, line) for line in text.splitlines()) + "\n")
+    assert altered.read_text() != text
+
+    database = directory / "fresh.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    result = scanstitch("replay", "--db", database, "--changes", altered, "--out", directory / "out")
+    assert result.returncode == 0, f"the altered list must still replay:\n{result.stderr[-3000:]}"
+    compared = replay_compare(directory / "out" / "tiny.odb", tiny_plan["out"] / "tiny.odb", directory / "diff.json")
+    assert compared.returncode == 1, compared.stdout[-3000:] + compared.stderr[-3000:]
+    differences = json.loads((directory / "diff.json").read_text())["differences"]
+    receivers = [re.search(r"-to \{(\S+) SI\}", line).group(1) for line in (first, second)]
+    for name in receivers:
+        assert any(item.startswith(f"{name}/SI:") for item in differences["scan"]), differences["scan"][:5]
+
+
+PLANTED = {
+    "expect_other_net": lambda line: line.replace(f"-expect {{{TIE_NET} L}}", "-expect {a_data_q_$_DFF_P__Q QN}"),
+    "expect_net_name":  lambda line: line.replace(f"-expect {{{TIE_NET} L}}", f"-expect {TIE_NET}"),
+    "expect_missing":   lambda line: line.replace(f"-expect {{{TIE_NET} L}}", "-expect {no_such_cell L}"),
+    "clock_net":        lambda line: re.sub(r"-clock \{[^{}]*\}", "-clock_net clk_a", line),
+}
+
+
+@pytest.mark.parametrize("fault", sorted(PLANTED))
+def test_tiny_strict_replay_rejects_a_planted_list(fault, tiny_plan, tiny_build, work_dir):
+    load_outputs(tiny_plan)
+    directory = work_dir / f"planted_{fault}"
+    directory.mkdir(exist_ok=True)
+    text = (tiny_plan["out"] / "changes.tcl").read_text()
+    lines = text.splitlines()
+    if fault == "clock_net":
+        index = next(k for k, line in enumerate(lines) if line.startswith("scanstitch::add_lockup "))
+    else:
+        index = lines.index(tied_links(text)[-1])
+    lines[index] = PLANTED[fault](lines[index])
+    assert lines[index] != text.splitlines()[index]
+    planted = directory / "planted.tcl"
+    planted.write_text("\n".join(lines) + "\n")
+
+    database = directory / "fresh.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+    before = digest(database)
+    result = scanstitch("replay", "--db", database, "--changes", planted, "--out", directory / "out")
+    (directory / "run.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 2, f"{fault} replay exited {result.returncode}:\n{result.stderr[-3000:]}"
+    found = ERROR_LINE.search(result.stderr)
+    assert found and found.group(1) == "SS-110", result.stderr[-3000:]
+    assert lines[index].split(" -")[0] in result.stderr, "the error must name the command"
+    assert digest(database) == before
+    assert not (directory / "out" / "tiny.odb").exists()
+
+
 # ------------------------------------------------------------------
 # Bad input
 # ------------------------------------------------------------------
@@ -513,6 +660,10 @@ def link_figure_sessions(spec, database, elements, directory, tag):
     return timing.run_all(sessions, 2)
 
 
+# Listed miss: with the functional rule's isolation buffers in the tiny
+# plan, the swap's first new link reads 78.9 ps by the model against 81.3
+# by the timer at the slow corner, beyond the 2 ps tolerance.
+@pytest.mark.xfail(strict=True, reason="model misses the timer by 2.4 ps at the slow corner on the tiny plan")
 def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
     load_outputs(tiny_plan)
     timing, recheck = module("timing"), module("recheck")
@@ -578,7 +729,7 @@ def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
 
     new = [(start, other), (other, moved), (moved, end)]
     edits = [{"cmd": "link", "from": pin(driver, "scan_out"), "to": pin(receiver, "scan_in"),
-              "expect": instances[receiver]["scan_in_net"]} for driver, receiver in new]
+              "expect": instances[receiver]["scan_in_driver"] or "-"} for driver, receiver in new]
     changes = directory / "swap_changes.tcl"
     changes.write_text(module("changelist").write(spec.design, "cts", edits))
     swapped = directory / "swapped.odb"

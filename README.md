@@ -5,7 +5,8 @@ Python and Tcl. It runs after placement, puts the flops of a block on a fixed nu
 of balanced chains across clock domains and edges, inserts lockup latches where a
 chain crosses trees, times the shift mode at every corner, reorders inside its own
 SCANDEF's sections after clock-tree synthesis, and writes a SCANDEF and a replayable
-Tcl change list. Its interfaces are defined in the specification (doc/specification.rst).
+Tcl change list. Its interfaces are defined in the specification (doc/specification.rst),
+and a block owner's guide to running it in a flow is doc/user_guide.rst.
 
 The project proves the tool on test blocks that it writes itself. The first is a
 two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
@@ -16,12 +17,12 @@ two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
 |---|---|
 | scanstitch/ | the stitcher: Python decision logic, Tcl for OpenROAD sessions |
 | bin/scanstitch | command wrapper for a checkout |
-| measure/ | bar measurement scripts, independent of the stitcher |
+| measure/ | bar measurement scripts and the replay comparison, independent of the stitcher |
 | flow/ | block flows on OpenROAD-flow-scripts: stage driver, scan replacement, stock stitch, tool variant |
 | tests/cases/ | the project's own test inputs: the packet buffer, the tiny block, unit cases |
 | tests/ | pytest suites: unit, core, measure, smoke, block, planted faults |
 | signoff/ | sign-off configurations and limits of the blocks |
-| doc/ | specification, design review, block specification |
+| doc/ | specification, design review, user guide, block specification |
 | runs/ | records of full-size runs: figures, report excerpts, placement pictures |
 
 ## 2 Running
@@ -36,7 +37,9 @@ packet buffer through the stock flow and the tool variant to a routed layout, ju
 by the measurement scripts and signoff.
 
 The stitcher itself is run as `bin/scanstitch COMMAND --spec DFT.toml --db IN.odb --out DIR`
-(commands `plan`, `recheck`, `verify`, `replay`; section 2 of the specification).
+(commands `plan`, `recheck`, `verify`, `replay`; section 2 of the specification). The
+user guide's worked example runs each command on the reduced block
+(runs/user_guide_trial.rst records a run of it).
 
 Full-size runs are outside CI:
 
@@ -48,6 +51,7 @@ Full-size runs are outside CI:
 | `make signoff-packet_buffer-tool` | signoff of the tool variant |
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
+| `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
 | `make results` | every result above, from committed files |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
@@ -60,11 +64,12 @@ The full-block figures below come from run 8 of the tool variant
 against base and its rerun (runs/baseline.rst). The stitcher then changed once, in
 commit 01476a5, which loads routed parasitics before the SDC in its timing sessions.
 That change was tried on run 8's global-route database but has not been through a
-full routed run. The reduced-block figures come from a CI run on a clean checkout of
-commit 01476a5 (runs/packet_buffer_small-tool.rst). The post-tree reordering changed
-after both and was measured on run 8's tree database alone
-(runs/packet_buffer-reorder.rst). The first release is judged on the full packet
-buffer. Its state is given below.
+full routed run. The functional slack rule (specification, section 7.7) changed after
+it and has been run on the tiny block and in plan on the reduced block only. The
+reduced-block figures come from a CI run on a clean checkout of commit 01476a5
+(runs/packet_buffer_small-tool.rst), before that rule. The post-tree reordering changed after both and was measured on run 8's tree
+database alone (runs/packet_buffer-reorder.rst). The first release is judged on the
+full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
@@ -77,7 +82,7 @@ buffer. Its state is given below.
 | Bar 2, full block | not met: shift setup +0.774 ns; shift hold misses by up to 10 ps at 3 (SS), 5 (TT) and 20 (FF) endpoints, all on paths from ports (base misses at 0, 7 and 16); the fix is in commit 01476a5, not yet routed |
 | Bar 3, full block | met: routed scan path 17,044 um against 20,749 (0.822), scan nets 31,023 um against 35,124 (0.883) |
 | Bar 4, full block | not met at a zero noise band: functional setup at SS +8.3 ps against +16.3 ps, two other figures 0.1 and 0.2 ps worse; DRC 0, no functional violation, cell area 0.989 of base |
-| Tool run time, full block | plan 118 s, recheck 252 s, hold pass 224 s (under 10 minutes, against the 15-minute aim) |
+| Tool run time, full block | plan 118 s, recheck 252 s, hold pass 224 s with two corners (under 10 minutes, against the 15-minute aim); the typical corner now adds a third session to each timing round |
 | Planted faults in CI | six rows, all caught |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
@@ -105,14 +110,22 @@ Each entry says what was seen and why it stands.
    run has confirmed it yet.
 2. **Bar 4 missed on the full block.** At a zero noise band, functional setup at SS is
    +8.3 ps against base's +16.3 ps, on the output path from the port 0 egress stage's
-   out_valid flop, whose scan load cost it about 16 ps at plan. The stitcher isolates a
-   scan branch only when the cost leaves the endpoint below ``margin_ns``, which the DFT
-   spec leaves at zero. Plan run again with a margin of 0.1 ns isolated four more
-   branches (both ports' out_valid flops and two egress words) and lifted the
-   plan-time functional WNS at the slow corner from +30 to +40 ps, against +46 ps
-   unstitched; that has not been routed. Setting it is a DFT spec edit, and the stage
-   driver hashes the whole DFT spec into base's stitch stage, so it would also rebuild
-   base. Functional hold at SS and setup at TT are 0.1 and 0.2 ps worse.
+   out_valid flop, whose scan load cost it about 16 ps at plan. Run 8's stitcher
+   isolated a scan branch only when the cost left the endpoint below ``margin_ns``,
+   which the DFT spec left at zero. The rule now protects a band 45 ps above the worst
+   functional slack of each corner, a margin measured from base's placement and
+   extraction (specification, sections 7.7 and 8.3), and keeps delay cells off the nets
+   in it. It has been run on the unit cases, on the tiny block and in plan on the
+   reduced block, all with three corners (runs/functional_margin.rst), not on the full
+   block: neither plan nor a routed run. An earlier plan run with an absolute margin of
+   0.1 ns isolated four more branches (both ports' out_valid flops and two egress words)
+   and lifted the plan-time functional WNS at the slow corner from +30 to +40 ps,
+   against +46 ps unstitched. The DFT spec now carries the margin and a typical corner,
+   which the stage driver leaves out of base's stamps. Functional hold at SS is 0.1 ps
+   worse at a scan input (u_core.g_queue[11].u_state.deficit[6] SI, +22.8 against +22.9
+   ps at another scan input in base), a scan link timed in the functional mode, which
+   the rule does not judge. Setup at TT is 0.2 ps worse at p1_out_valid
+   (runs/packet_buffer-tool.endpoints.txt).
 3. **Scan enable and clock slew worse than base.** Signoff's electrical checks fail on
    both variants. The tool variant's scan enable tree reaches 0.78 ns at 142 pins
    (base 0.50 ns at 69), and its core tree 87 ps at 8 clock pins at TT (base 74 ps at 5).
@@ -152,15 +165,24 @@ Each entry says what was seen and why it stands.
    stops the search. A looser bound clears more by the model (1,051 links at 25%) but
    was not timed. Recheck takes 2 to 3.5 minutes longer, and the change has not been
    through a routed run.
-10. **Endpoint fixes judged at zero margin.** The hold pass's cells ahead of non-scan
-    endpoints are kept when they leave that pin's functional setup at or above zero on
-    global-route parasitics, with detailed routing and extraction still to come. An
-    endpoint that a further cell would push below zero is left short of the guard band
-    and listed as open (design review, finding 18). Other loads of the endpoint's driver
-    are not judged.
-11. **Endpoint fixes name flow-made nets.** The hold pass's commands at non-scan
-    endpoints expect the nets that the flow's repair named on that run, so replaying the
-    third change list on another run's database fails at them in strict mode.
+10. **Endpoint fixes judged on global-route parasitics.** The hold pass's cells ahead of
+    non-scan endpoints are kept only when they cost neither the endpoint nor its driver
+    more than 1 ps within 45 ps of the worst functional slack, on global-route
+    parasitics, with detailed routing and extraction still to come. The margin was
+    measured from placement to extraction, a larger step than the hold pass's. An
+    endpoint that a further cell would push into that band is left short of the guard
+    band and listed as open (design review, finding 18). Not run on a routed block.
+11. **Change lists name the flow's instances.** A change list names no net that it
+    did not create (design review, finding 23), and each of the reduced block's three
+    lists replays strictly on its rebuilt database and on a copy with every net renamed,
+    with the connectivity of the stitcher's own run. A list still names instances that
+    it did not create, the drivers of endpoint fixes and the tie cells of scan-out ports
+    among them, so it replays only where those cells keep their names. At full size only
+    run 8's plan list was replayed, which predates the new format, on the branch point.
+    The comparison found no difference over 7,263 scan inputs, 50,001 instances (23
+    added) and 173,657 pins, and four when two of the list's links had swapped drivers.
+    No list in the new format and no recheck or hold-pass list has been replayed at full
+    size.
 12. **Placement-estimated sessions read the SDC before parasitics.** Port budgets at
     the clocks' mean arrival choose their reference register when the SDC is read. The
     hold pass and verify load their routed parasitics first, but plan and recheck
@@ -169,10 +191,18 @@ Each entry says what was seen and why it stands.
 13. **The stock repair's setup guard is weak.** With the shift mode in the tool
     variant's repair constraints, as in base's, its hold fixes on shift paths can spend
     functional setup down to zero, and further while setup is already failing. Item 5 is
-    a case of it.
-14. **Isolation is never withdrawn alone, and no other site is tried.** An isolation
-    buffer, once placed, stays unless the whole link is withdrawn, and a delay cell is
-    always placed beside the capturing flop.
+    a case of it. The stitcher's own cells keep out of the near-critical band, but the
+    flow's repair is unchanged.
+14. **A scan load of one pin stays.** Isolation buffers are now withdrawn alone where
+    they cost setup or gain nothing, and delay cells move beside a near-critical driver
+    or behind a buffer before a link is given up. What no arrangement removes is the
+    input pin that every scan link puts on its driver, and the report lists it under
+    ``functional_cost``. At plan on the reduced block the out_valid flop of port 0 loses
+    5.5 ps at SS against the unstitched design behind its buffer (8.0 ps without), and
+    on the tiny block the worst endpoint 6.5 ps. The stock stitch carries a pin there
+    too. The isolating cell is the DFT spec's first buffer (BUFx2, 0.52 fF); with
+    HB1xp67 (0.30 fF) in its place the reduced block's loss was 3.3 ps, but the tool does
+    not yet choose the cell by input capacitance and the drive a link needs.
 15. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
     8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
     more than 3%. No real netlist drop has been run.
@@ -184,11 +214,14 @@ Each entry says what was seen and why it stands.
 18. **Packet buffer RTL.** The gate-level bench fails from an all-ones start on both the
     synthesized and the final netlist, so some state is not reset. One crossing (each
     port's core-active flag) is decoded from two register bits ahead of its synchronizer.
-    The design files still give 1 ns targets against the frozen 1.5 ns and 1.25 ns
-    periods, and the bench runs every clock at 1 ns. Each is listed in signoff/pending.
-    The core moves at most one word every four core cycles per port, below the port
-    rate. The 4-cycle reset delay that keeps ports from accepting during a core reset
-    holds only for port periods up to 5/3 of the core period.
+    Both are listed in signoff/pending. The core moves at most one word every four core
+    cycles per port, below the port rate. The 4-cycle reset delay that keeps ports from
+    accepting during a core reset holds only for port periods up to 5/3 of the core
+    period. The design files and the bench now use the frozen periods, with the port
+    clocks at 1.253 and 1.259 ns so that their phase drifts against the 1.5 ns core.
+    On the reduced block's tool variant signoff's period targets, workload power
+    (5.8 mW) and IR drop (0.38%) then pass, so their pending rows were dropped for both
+    sizes. The full block's power and IR drop have not been run at these periods.
 19. **Packet buffer size.** 35,700 cells by Yosys and 47,600 after placement, against the
     estimate of about 45,000; nothing was padded or cut.
 20. **Shift simulation is zero-delay**, so it cannot show a wrong latch phase or a hold
