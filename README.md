@@ -73,7 +73,7 @@ full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
-| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21 and 22 still open in part |
+| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21 and 24 still open in part |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
 | Stock flow and baseline | branch point frozen (runs/packet_buffer.sources.txt); base and rerun routed and signed off; the rerun is identical to base, so the noise band is zero |
 | Bar measurement scripts | written and unit-tested (measure/), bar 4 included; run on both bases and both tool variants |
