@@ -8,9 +8,9 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16 and 19 to 22 were found by tests and runs, and findings 17 and 18 by
-a review of the changes made for finding 15. The last column names the test or run that shows the fix, and says open
-where none exists yet. Table 1 lists the findings.
+review. Findings 14 to 16 and 19 to 26 were found by tests and runs, and findings 17
+and 18 by a review of the changes made for finding 15. The last column names the test
+or run that shows the fix, and says open where none exists yet. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
