@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# signoff_run.py  signoff run, repeated only when its inputs change
+# ------------------------------------------------------------------
+"""Run `signoff run CONFIG -D variant=VARIANT` into OUT, unless OUT already
+holds a report of a run whose inputs had the same content: the sign-off
+configuration and pending list, the design files, the block's sources,
+the variant's results and the synthesized netlist, and the signoff
+release. The exit code of that run is given again."""
+
+import argparse
+import hashlib
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+STAMP = "inputs.stamp.json"
+
+
+def fail(message):
+    sys.exit("signoff_run: error: %s" % message)
+
+
+def tree_files(folder):
+    return sorted(path for path in folder.rglob("*") if path.is_file() and "__pycache__" not in path.parts)
+
+
+def inputs(block, variant):
+    results = ROOT / "build" / "flow" / block / "results" / "asap7" / block
+    variant_results = results / variant
+    if not (variant_results / "6_final.odb").is_file():
+        fail("no final database of %s %s in %s" % (block, variant, variant_results))
+
+    files = tree_files(ROOT / "signoff") + tree_files(ROOT / "designs")
+    files += tree_files(ROOT / "tests" / "cases" / "packet_buffer")
+    files += tree_files(variant_results) + [results / "place" / "1_2_yosys.v"]
+    return files
+
+
+def stamp_of(block, variant, command):
+    version = subprocess.run(["signoff", "--version"], capture_output=True, text=True)
+    if version.returncode != 0:
+        fail("signoff --version failed: %s" % version.stderr.strip())
+
+    digest = hashlib.sha256()
+    digest.update(version.stdout.encode())
+    digest.update(" ".join(command).encode())
+    for path in inputs(block, variant):
+        digest.update(str(path.relative_to(ROOT)).encode())
+        with open(path, "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 22), b""):
+                digest.update(chunk)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("config")
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--variant", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    out = ROOT / arguments.out
+    command = ["signoff", "run", arguments.config, "-D", "variant=%s" % arguments.variant,
+               "--out", arguments.out]
+    key = stamp_of(arguments.block, arguments.variant, command)
+    command += ["-j", "%d" % arguments.jobs]
+
+    # Same inputs as the last run
+    stamp_file = out / STAMP
+    if stamp_file.is_file() and (out / "report.json").is_file():
+        stamp = json.loads(stamp_file.read_text())
+        if stamp.get("inputs") == key:
+            print("signoff_run: %s up to date (exit %d)" % (arguments.out, stamp["exit"]))
+            return stamp["exit"]
+
+    result = subprocess.run(command, cwd=ROOT)
+    if result.returncode in (0, 1) and (out / "report.json").is_file():
+        stamp_file.write_text(json.dumps({"inputs": key, "exit": result.returncode}, indent=2) + "\n")
+    return result.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())
