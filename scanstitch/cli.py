@@ -284,6 +284,11 @@ def command_plan(args):
 # recheck
 # ------------------------------------------------------------------
 
+# Each attempt after the first leaves out the sections whose new order cost
+# functional setup in the one before, and is timed again in both modes.
+REORDER_ATTEMPTS = 6
+
+
 def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasitics, results, guard):
     """Reorder floating sections; a section whose new order costs functional setup keeps its old one.
 
@@ -294,13 +299,15 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
     limits = fixes.band_limits(timing.worst_setup(results["functional"]), spec.functional["margin_ns"])
     skip = set()
     offended = []
-    for attempt in range(2):
+    tried = set()
+    for attempt in range(REORDER_ATTEMPTS):
         plan, links = recheck.trace(snapshot, entries, spec)
         with run.step("reorder"):
             model = recheck.HoldModel(results["shift"], links)
             edits, new_links, moved, predicted = recheck.reorder(plan, links, snapshot, model, guard, skip)
         if not edits:
             return plan, links, "", [], offended, results, None, None
+        tried |= {record["section"] for record in moved}
         text = changelist.write(spec.design, stage, edits)
         path = run.work / f"reorder{attempt}.tcl"
         path.write_text(text)
@@ -314,10 +321,19 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
         if not offenders:
             return (plan, new_links, text, moved, offended, after, reordered,
                     recheck.prediction_check(predicted, after["shift"], guard))
-        skip |= {link["section"] for link in new_links if fixes.receiver_key(link) in offenders}
+        costly = {link["section"] for link in new_links if fixes.receiver_key(link) in offenders}
+        if costly <= skip:
+            break
+        skip |= costly
         offended = sorted(skip)
+
+    # Every attempt still cost setup somewhere, so no section is reordered.
     plan, links = recheck.trace(snapshot, entries, spec)
-    return plan, links, "", [], offended, results, None, None
+    withdrawn = [{"section": section, "moves": 0,
+                  "note": "kept its order, since every attempt within %d cost functional setup elsewhere"
+                          % REORDER_ATTEMPTS}
+                 for section in sorted(tried - skip)]
+    return plan, links, "", withdrawn, offended, results, None, None
 
 
 def command_recheck(args):
