@@ -12,8 +12,9 @@ chains balanced to one flop, inserts a lockup latch wherever a chain crosses fro
 clock tree to another, and times the shift mode at every corner of the spec. Its
 edits come out as a SCANDEF and a Tcl change list that replays them on another copy
 of the database. The tool runs twice more in the flow to fix shift hold, once on the
-built clock tree and once after the flow's global-route repair, and a last time to
-report on the routed and extracted block.
+built clock tree, where it first reorders the flops within their sections, and once
+after the flow's global-route repair. A last run reports on the routed and extracted
+block.
 
 Every decision is taken by Python outside OpenROAD. Every database read or edit and
 every timing figure comes from OpenROAD sessions that the tool starts itself, one for
@@ -42,18 +43,21 @@ in Table 1. The database names are those of the ORFS results folder.
    ========================= ============================== ==================== ==========================================
 
 The project's tool variant (``flow/tool_variant.py``, run by ``make flow-BLOCK-tool``)
-is the reference for this sequence. It runs the ORFS steps and the stitcher in the
-order below, each as a stage that is redone only when its inputs change.
+is the reference for this sequence. It runs the ORFS steps, the flow's repair and the
+stitcher in the order below, each as a stage that is redone only when its inputs
+change.
 
 1. ``plan`` on the branch point ``3_place.odb``. Its ``DESIGN.odb`` becomes the
    variant's ``3_place.odb``, and ``flow/orfs/tool_repair.sdc`` becomes its
    ``3_place.sdc``, which the ORFS clock-tree step loads with it.
 2. ORFS ``do-4_1_cts``: the tree, then the block's ``POST_CTS_TCL``, which reads the
-   constraints again with ``::clock_tree_built`` set and repairs setup and hold.
-3. ``recheck`` on ``4_1_cts.odb``. Its ``DESIGN.odb`` becomes ``4_cts.odb``, and its
-   SCANDEF is copied beside it as the block's final SCANDEF.
-4. ORFS ``do-5_1_grt``: global routing and its repair. Its ``5_1_grt.odb`` is kept
-   as ``5_1_grt_repaired.odb``.
+   constraints again with ``::clock_tree_built`` set. The flow's repair session of
+   section 1.2 then repairs setup and hold and writes ``4_1_cts.odb`` anew.
+3. ``recheck`` on ``4_1_cts.odb``. Its ``DESIGN.odb`` becomes ``4_cts.odb`` in place
+   of the one that ORFS's ``do-4_cts`` would write, and its SCANDEF is copied beside it
+   as the block's final SCANDEF.
+4. ORFS ``do-5_1_grt`` with its own repair off, then the repair session after global
+   routing. The repaired ``5_1_grt.odb`` is kept as ``5_1_grt_repaired.odb``.
 5. ``recheck --hold-only`` on ``5_1_grt_repaired.odb``. Its change list is then
    replayed on the same database by ``flow/orfs/tool_hold_route.tcl``, between
    ``global_route -start_incremental`` and ``-end_incremental``, so that the router
@@ -66,41 +70,79 @@ order below, each as a stage that is redone only when its inputs change.
 ``verify`` is not part of the variant. It is run by hand on ``6_final.odb`` with the
 extracted SPEF (section 7.7).
 
-1.2 Repair settings of the flow
--------------------------------
+1.2 Repair around the stitcher
+------------------------------
 
-The flow's own repair must leave the scan links to the stitcher. The stitcher's cells
-after the tree carry dont-touch, and every fix it makes is judged against the
-functional rule of section 3.6, which a stock repair does not know. The tool variant
-therefore sets the ORFS variables of Table 2, on top of the block's own settings.
+The flow's repair after the tree and after global routing must leave the scan links
+to the stitcher, and it must be finished before the pass that follows it, because
+``recheck`` and the hold pass judge the database that the repair leaves. The
+stitcher's cells after the tree carry dont-touch, and every fix it makes is judged
+against the functional rule of section 3.6, which a stock repair does not know. The
+tool variant therefore sets the ORFS variables of Table 2, on top of the block's own
+settings.
 
 .. table:: Table 2. ORFS settings of a stitched flow
 
-   ========================= =====================================================================================
-   Variable                  Value in the tool variant
-   ========================= =====================================================================================
-   ``FLOW_SDC_FILE``         ``flow/orfs/tool_repair.sdc``
-   ``SCAN_REPAIR_SDC``       the block's ``SDC_FILE``, with both modes, as a stock flow repairs with it
-   ``SCAN_CELL_PINS``        for each ``[[scan_cell]]`` of the DFT spec: masters, clock, scan-in and scan-enable pin
-   ``SCAN_LOCKUP_PINS``      ``scanstitch_lockup_*`` and the latch data pin
-   ``SCAN_OUT_PORTS``        every scan-out port of the DFT spec
-   ========================= =====================================================================================
+   ============================ ==================================================================================
+   Variable                     Value in the tool variant
+   ============================ ==================================================================================
+   ``FLOW_SDC_FILE``            ``flow/orfs/tool_repair.sdc``
+   ``SCAN_REPAIR_SDC``          the block's ``SDC_FILE``, with both modes, as a stock flow repairs with it
+   ``SCAN_CELL_PINS``           for each ``[[scan_cell]]`` of the DFT spec: masters, clock, scan-in and scan-enable
+                                pin
+   ``SCAN_LOCKUP_PINS``         ``scanstitch_lockup_*`` and the latch data pin
+   ``SCAN_OUT_PORTS``           every scan-out port of the DFT spec
+   ``SKIP_CTS_REPAIR_TIMING``   1, from the block's config, so that the tree step leaves repair to the repair session
+   ``SKIP_INCREMENTAL_REPAIR``  1 on the global-route step, for the same reason
+   ============================ ==================================================================================
 
 ``tool_repair.sdc`` sources ``SCAN_REPAIR_SDC`` and then makes every scan input, lockup
 latch data pin and scan-out port a false path, named with ``-to`` alone. Every other
 shift path, into synchronizers, SRAM inputs and data pins, is repaired by the flow as
 in a stock flow. Case analysis on the scan-enable port would not serve here, because
-the scan flops' scan-input checks carry no condition on their scan-enable pin. The
-packet buffer's flow also runs ORFS's post-tree repair from ``POST_CTS_TCL``, with
-``SKIP_CTS_REPAIR_TIMING = 1``, so that the constraints are read again once the tree
-is built.
+the scan flops' scan-input checks carry no condition on their scan-enable pin.
+
+The repair itself runs in an OpenROAD session of its own (``flow/orfs/scene_repair.tcl``),
+which ``flow/stage.py`` starts for base and ``flow/tool_variant.py`` for the tool
+variant. A block owner's repair must do what it does:
+
+- Time each corner in a scene with a mode of its own. OpenSTA keeps one set of
+  generated-clock source paths for each mode, so with both corners in one mode the
+  divided core clock takes the slow corner's latency up to its divider at the fast
+  corner too. On the reduced packet buffer the divided reset synchronizer then read
+  -159 ps of hold slack at the fast corner against +65 ps with that corner alone
+  (design review, finding 25). The repair chases such misses with hold buffers and
+  spends functional setup on them, and neither the stitcher nor signoff, which time
+  one corner to a session, sees the misses at all.
+- Give each mode the port budgets of its own corner. A scene takes its constraints
+  before it is defined, when no path has an arrival yet, so a session of that corner
+  alone (``flow/orfs/repair_budgets.tcl``) first reads the repair SDC on the built tree
+  with estimated parasitics and writes the budgets out. Every clock is then propagated.
+- Leave the stitcher's dont-touch cells in place, and lift dont-touch from the
+  synchronizer flops for the repair alone, since the repair stops on a dont-touch data
+  pin. The flag is set again before the database is written.
+- After global routing, repair the design rules and route the changes incrementally,
+  then repair timing, then repair the design rules again with a 30% slew margin and
+  route once more, and write the route guides. Timing repair clones and resizes
+  drivers after the first design repair and can leave slew violations on high-fanout
+  nets such as the scan enable, which extraction then makes worse. The hold pass
+  then makes the last netlist edit before detailed routing.
+
+The packet buffer's repair session also offers the HB delay cells, which the block's
+dont-use list bars with every other xp cell, so that hold repair needs fewer cells
+than with buffers alone.
+
+The repair session times the corners named by the block's ORFS ``CORNERS`` (slow and
+fast on the packet buffer), while the stitcher and signoff time every corner of the
+DFT spec, the typical one included.
 
 2 Command line
 ==============
 
 Every command is run from a checkout as ``bin/scanstitch COMMAND OPTIONS``, which is
-``python3 -m scanstitch`` with the checkout on ``PYTHONPATH``. The options are given
-in Table 3.
+``python3 -m scanstitch`` with the checkout on ``PYTHONPATH``.
+``bin/scanstitch --version`` prints ``scanstitch 1.0.0``. The options are given in
+Table 3.
 
 .. table:: Table 3. Options
 
@@ -112,6 +154,7 @@ in Table 3.
    ``--out DIR``         all                            output folder, created if missing
    ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF of the stage before
    ``--hold-only``       ``recheck``                    the hold pass: delay cells only, on global-route parasitics
+   ``--no-reorder``      ``recheck``                    keep the SCANDEF's order and fix hold with delay cells alone
    ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner, one option per corner
    ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
    ``--changes FILE``    ``replay``                     the change list to apply
@@ -133,14 +176,20 @@ The environment that a command reads is given in Table 4.
                                   tool failure
    ============================== ======================================================================================
 
-Each command deletes its own output files from ``--out`` before it starts, so a run
-that stops leaves none of the old ones behind. Each pass of a flow therefore needs its
-own folder, or it deletes the outputs of the pass before. The ``sessions`` folder under ``--out`` keeps the job, log and
-result of every OpenROAD session, and ``traceback.txt`` when the tool stopped on an
-unexpected exception. ``--jobs`` bounds the sessions side by side. A ``plan`` on the
-reduced packet buffer runs four sessions at a time (two modes at two corners), each
-with the Liberty of its corner in memory, so ``--jobs`` is best set to the cores
-given to the run.
+Each command deletes its own output files and its ``sessions`` folder from ``--out``
+before it starts, so a run that stops leaves none of the old ones behind. Each pass of
+a flow therefore needs its own folder, or it deletes the outputs of the pass before.
+The ``sessions`` folder keeps the job, log and result of every OpenROAD session, a
+copy of the database for each round of fixes, and ``traceback.txt`` when the tool
+stopped on an unexpected exception. It grows with the block and can be deleted once
+the run is done.
+
+``--jobs`` bounds the sessions side by side, and each session holds the Liberty of its
+corner in memory. With the three corners of the packet buffer, a ``plan`` first times
+the unstitched design and both modes of the stitched one (nine sessions) and then
+both modes again in each round of fixes (six). ``recheck`` times both modes of its
+input, of the reordered order and of each round of fixes, six sessions each time.
+``--jobs`` is best set to the cores given to the run.
 
 3 DFT spec
 ==========
