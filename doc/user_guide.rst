@@ -261,22 +261,27 @@ arrival takes the built tree.
 Every sign-off corner is one ``[[corner]]`` entry with a name, a role (``slow``,
 ``typical`` or ``fast``), every Liberty file of the corner with the macros' own, and
 an ``rc`` file of ``set_layer_rc`` and ``set_wire_rc`` commands for placement and
-global-route estimates. The corners of the reduced packet buffer are given in Table 5.
+global-route estimates. The DFT specs of the packet buffer list the slow, typical and
+fast corners, which are given in Table 5.
 
-.. table:: Table 5. Corners of the reduced packet buffer
+.. table:: Table 5. Corners of the packet buffer
 
-   ======== ====== ========================================================== ==========================
-   Name     Role   Liberty                                                    RC
-   ======== ====== ========================================================== ==========================
-   ``slow`` slow   ASAP7 SS, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
-   ``fast`` fast   ASAP7 FF, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
-   ======== ====== ========================================================== ==========================
+   ============= ========= ========================================================== ==========================
+   Name          Role      Liberty                                                    RC
+   ============= ========= ========================================================== ==========================
+   ``slow``      slow      ASAP7 SS, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ``typical``   typical   ASAP7 TT, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ``fast``      fast      ASAP7 FF, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ============= ========= ========================================================== ==========================
 
-Each command times both modes at every corner, one OpenROAD session for each pair.
-The first corner's Liberty also gives the snapshot its units and cell functions. The
-delays of the delay cells are read from the corner whose role is ``fast`` (the first
-corner where none is), and ``recheck`` judges its reordering with the clock arrivals
-at that corner. ``verify`` needs one ``--spef`` for each corner name.
+Every pass times both modes at every corner of the spec, each mode and corner in an
+OpenROAD session of its own, and takes the worst over the corners. A sign-off corner
+left out of the spec is never timed by the stitcher, so the spec must list every
+corner that signoff judges. The first corner's Liberty also gives the snapshot its
+units and cell functions. The role counts in one place only: the delays of the delay
+cells, from which the tool chooses how many to add, are read from the corner whose
+role is ``fast`` (the first corner where none is). ``recheck`` judges its reordering
+on the figures of every corner. ``verify`` needs one ``--spef`` for each corner name.
 
 3.4 Cells
 ---------
@@ -330,9 +335,9 @@ Globs use ``*`` and ``?`` and match the whole instance name as the database hold
 escaped brackets included (``u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_``).
 Brackets in a glob are plain characters. A dont-touch flop is excluded whether or not
 a glob names it, but the report gives the first reason that applies (section 5.4). The
-packet buffer's flow clears dont-touch from the tree to the end of global-route
-repair, so its synchronizers read ``excluded_by_spec`` at ``recheck`` and
-``dont_touch`` at every other command.
+packet buffer's flow clears dont-touch before the tree and sets it again on the
+synchronizers once global routing is done, so they read ``excluded_by_spec`` at
+``recheck`` and ``dont_touch`` at every other command.
 
 An ``[[ordered]]`` entry makes the flops that its glob matches in one clock group a
 single ordered section, shifted in name order (numbers compared as numbers) and never
@@ -354,27 +359,83 @@ in Table 7. The full block uses the same values.
    ``[shift] uncertainty_ns``       0.025  the shift SDC's setup uncertainty. It is applied to setup before the tree only,
                                            because ideal clocks carry none of the skew that it stands for, and hold is
                                            judged against the guard band from ``recheck`` on
-   ``[shift] hold_guard_ns``        0.015  the step from estimated to extracted parasitics, 15 ps on ASAP7 to start with
-                                           (section 3.7)
+   ``[shift] hold_guard_ns``        0.015  the step from estimated to extracted parasitics. The fast-corner delay of the
+                                           few microns by which a short link's estimate and route differ is under 10 ps,
+                                           so 15 ps is the starting value on ASAP7 (specification, section 8.2), and it
+                                           is calibrated from a routed run (section 3.7)
    ``[shift] derate``               0.05   the sign-off derate, 0.95 early and 1.05 late, as in both SDCs
-   ``[functional] isolation_ns``    0.010  the largest functional setup slack that one direct scan load may cost
-   ``[functional] margin_ns``       absent the setup slack below which an endpoint is protected; 0 when absent
+   ``[functional] margin_ns``       0.045  the width of the near-critical band: the largest drop of one of the 20 worst
+                                           endpoints from placement estimates to extraction, beyond the drop of the worst
+                                           slack itself, 42.0 ps at the slow corner on the full block's base, rounded up
+                                           to the next 5 ps (specification, section 8.3). It is 0 when absent
+   ``[functional] isolation_ns``    0.010  the largest functional setup slack that one scan load may cost at ``plan``
+                                           outside the near-critical band
    ================================ ====== ===================================================================================
 
-The functional rule works as follows. At ``plan``, where a scan load costs a
-functional endpoint more than ``isolation_ns`` and leaves it with less than
-``margin_ns`` of setup slack, the scan branch is isolated by a buffer beside its
-driver. An endpoint with slack to spare keeps the direct load, since a buffer there
-costs area and buys nothing. Every cell that a command adds, and every move of
-``recheck``, is undone where it creates or worsens a functional setup violation at
-any corner. A reordered section whose new order does so keeps its old order. A scan
-link whose cells do so is first isolated at its driver, and where that fails too,
-every cell added for it is withdrawn and its scan input is listed as open. A slack
-change under 1 ps is taken as timer noise, so an ``isolation_ns`` under 1 ps would
-isolate on noise. ``margin_ns`` is the functional setup margin that the block must
-keep. On the full packet buffer at a zero margin, the scan load of port 0's
-``out_valid`` flop cost its output path about 16 ps of setup at the slow corner, and
-a margin of 0.1 ns isolated four more branches at ``plan`` (README, known issue 2).
+The specification gives no derivation of ``isolation_ns``. A loss that ends inside the
+band is caught by the band whatever its size, so this value only bounds what one scan
+wire may take from a path that keeps more than ``margin_ns`` to spare. It must not be
+set under 1 ps, the change that the tool takes as timer noise, or the tool would
+isolate on noise.
+
+A few values are fixed in the tool and are not settings of the DFT spec. They are
+given in Table 8.
+
+.. table:: Table 8. Fixed values of the tool
+
+   ================================== ============================ ======================================================
+   Value                              Figure                       Use
+   ================================== ============================ ======================================================
+   timer noise                        1 ps                         a smaller slack change is neither a cost nor a gain
+   rounds of fixes                    3                            after them, an input still short is listed as open
+   reorder wire bound                 3% of a section's estimated  the most wire that ``recheck``'s reordering may add
+                                      wire, or two median links    to a section, whichever is more
+   reorder window                     16 positions                 how far from a violating link a move may reach
+   seed margin                        3%                           the most wire that a seeded ``plan`` may spend to
+                                                                   keep flops on their old chains (section 4.4)
+   ordering clusters                  800 flops                    a floating section over 1,000 flops is ordered in
+                                                                   clusters of this size
+   ================================== ============================ ======================================================
+
+The wire bound is set in the specification (section 7.5), which does not derive it. It
+is a choice between scan wire and delay cells rather than a limit of the scan-wire
+bar. In run 8 of the full block the routed scan path stood at 0.822 of the stock
+stitch's, against the 1.05 allowed. On run 8's tree database a bound of 25% cleared
+1,051 links by the model against 545 at 3%, but that order was never timed (run record
+"Post-tree reordering on the packet buffer", section 3).
+
+The functional rule (specification, section 7.7) keeps the stitcher's loads and cells
+off near-critical functional paths. At each corner an endpoint is near-critical when
+its setup slack lies no more than ``margin_ns`` above the worst functional setup slack
+of the block, or above zero where the worst slack is negative, and a driver pin stands
+for the worst endpoint that it reaches. ``plan`` takes the worst slack from the
+unstitched design, and ``recheck`` and the hold pass from their own input database.
+A scan load, a move or an added cell costs setup when it lowers such a slack by more
+than 1 ps and leaves it in the band, at any corner. The remedies are tried as follows.
+
+- At ``plan``, a scan load that costs setup is isolated by a buffer beside its
+  driver, which is kept where it gains more than 1 ps at some corner. A scan load that
+  costs an endpoint outside the band more than ``isolation_ns`` is isolated the same
+  way.
+- In ``recheck``, the driver of every near-critical link that needs no cell is tried
+  behind an isolation buffer on the same terms, since there is no unstitched design to
+  cost the load against.
+- Delay cells on the link of a near-critical driver are placed beside the driver, so
+  that only their input loads its net.
+- Delay or setup cells that cost setup are moved beside the driver, then put behind an
+  isolation buffer, and at last withdrawn, with the scan input listed as open.
+- An isolation buffer that costs setup with no other cell behind it is withdrawn
+  alone, and the plain scan load stays.
+- A reordered section whose new order costs setup keeps its old order.
+- A hold cell of the hold pass that costs setup at its endpoint or at the endpoint's
+  driver is withdrawn, and the endpoint is listed as open.
+
+What no arrangement removes, at least the input pin that every scan link puts on its
+driver, is listed in the report (section 5.5). The isolating cell is always the first
+entry of ``[cells] buffer``, which also serves as the setup buffer. On the full packet buffer at a zero margin, the scan load of port 0's ``out_valid``
+flop cost its output path about 16 ps of setup at the slow corner in run 8, and
+signoff then found 8 ps less functional setup than the stock flow's (known issue 2,
+section 8).
 
 The DFT spec's ``[stock]`` table holds the settings of the flow's stock stitch, which
 the tool reads past.
@@ -388,9 +449,21 @@ largest drop over the scan inputs whose slack in the hold pass lay below twice t
 guard band, rounded up to the next 5 ps. Those are the inputs that the guard band
 governs, and a long link with more slack drops more but does not end near it. The
 guard band is raised to the calibrated value where that is larger, and otherwise
-kept, since one run says nothing of the spread between runs. ``flow/guard_band.py``
-computes the figures from the hold pass's sessions and signoff's shift timing. On the
-full packet buffer the first routed run gave 9.7 ps, so the guard band stays at 15 ps.
+kept, since one run says nothing of the spread between runs (specification, section
+8.2).
+
+``flow/guard_band.py`` computes the figures from the hold pass's sessions and
+signoff's shift timing, one ``--corner TOOL=SIGNOFF`` pair for each corner of the
+same Liberty. It reads the shift results of the timing round that ``--session`` names,
+``grt_round1`` by default. Where the hold pass ran more than one round of fixes, the
+last round must be named (``grt_round2`` or ``grt_round3`` in its ``sessions``
+folder), because that round times the database that the final list gives.
+
+On the full packet buffer run 5, the first routed run, gave 9.7 ps at the fast
+corner, so the guard band stayed at 15 ps. Run 8 gave 21.5 ps, on two scan-in port
+links that its hold pass had misjudged through a session fault since fixed, and 9.4 ps
+without them (run record of the tool variant, sections 3 and 5). The guard band stays
+at 15 ps until a routed run with that fix shows the port links' drop (known issue 4).
 
 4 Outputs and replay
 ====================
@@ -398,10 +471,10 @@ full packet buffer the first routed run gave 9.7 ps, so the guard band stays at 
 4.1 Files
 ---------
 
-The files that each command writes into ``--out`` are given in Table 8. DESIGN stands
+The files that each command writes into ``--out`` are given in Table 9. DESIGN stands
 for the spec's ``design``.
 
-.. table:: Table 8. Outputs
+.. table:: Table 9. Outputs
 
    ==================== ========================================== ================================================
    File                 Content                                    Written by
@@ -435,9 +508,9 @@ buffer's ``plan`` show the form::
     scanstitch::begin -design packet_buffer_small -stage plan
     scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master DLLx1_ASAP7_75t_L -clock_net core_root -location {9.585 21.195} -from {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ QN} -to {u_p0.u_egress_fifo.read_binary\[0\]$_SDFFE_PN0P_ SI} -expect -
 
-The commands are given in Table 9.
+The commands are given in Table 10.
 
-.. table:: Table 9. Change-list commands
+.. table:: Table 10. Change-list commands
 
    ============================= =========================================================================================
    Command                       Effect
@@ -544,9 +617,9 @@ come first in every chain.
 ----------
 
 The timing table has one row for each mode and corner. Its columns are given in
-Table 10.
+Table 11.
 
-.. table:: Table 10. Timing table
+.. table:: Table 11. Timing table
 
    =========== ================================================ =====================================================
    Column      Shift rows                                       Functional rows
@@ -585,9 +658,9 @@ move, so balance and crossings stay as ``plan`` made them.
 
 Every sequential instance is a chain element or excluded, and each excluded one is
 listed as ``NAME (MASTER): REASON, DETAIL``. The reasons, in the order in which they
-are tried, are given in Table 11.
+are tried, are given in Table 12.
 
-.. table:: Table 11. Exclusion reasons
+.. table:: Table 12. Exclusion reasons
 
    ========================= =================================================================================
    Reason                    Condition and detail
@@ -610,10 +683,10 @@ under ``dont_touch``. A count that differs from the block's synchronizer count, 
 
 ``Open scan inputs and endpoints`` is the list of what the command could not fix, each with its
 reason. It also holds the shift endpoints of the hold pass that stay below the guard
-band. The reasons are given in Table 12. An open item makes the status ``findings``
+band. The reasons are given in Table 13. An open item makes the status ``findings``
 and the exit status 1.
 
-.. table:: Table 12. Open items
+.. table:: Table 13. Open items
 
    ======================================================== ===========================================================
    Reason                                                   Meaning
@@ -646,9 +719,9 @@ name.
 6 Messages and exit status
 ==========================
 
-The exit status of every command is given in Table 13.
+The exit status of every command is given in Table 14.
 
-.. table:: Table 13. Exit status
+.. table:: Table 14. Exit status
 
    ====== ======================================================================================================
    Status Meaning
@@ -665,9 +738,9 @@ A command that ends with status 0 or 1 prints nothing, apart from the counts tha
 ``scanstitch: error: SS-NNN: TEXT`` on standard error, where TEXT names the object.
 Every input check runs before the first edit, so a database is never left half
 stitched. The codes and the usual remedy are given in
-Table 14.
+Table 15.
 
-.. table:: Table 14. Error codes
+.. table:: Table 15. Error codes
 
    ======= ======================================================== ======================================================
    Code    Cause                                                    Remedy
