@@ -501,34 +501,55 @@ SS-106.
 ---------------
 
 A change list is one Tcl file for a plain OpenROAD session. It begins with the
-runtime procedures, copied in whole, and ends with one command a line between
-``scanstitch::begin`` and ``scanstitch::commit``. Two lines from the reduced packet
-buffer's ``plan`` show the form::
+runtime procedures, copied in whole, and goes on with one command a line between
+``scanstitch::begin`` and ``scanstitch::commit``. A ``plan`` list that adds cells
+holds two such batches, the stitch and then its fixes, and a ``recheck`` list that
+reorders holds the new links and then the cells. Lines from the reduced packet
+buffer's ``plan`` list in the block test at commit 0542d17 show the form, the first
+three from the stitch and the last from the fixes::
 
     scanstitch::begin -design packet_buffer_small -stage plan
-    scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master DLLx1_ASAP7_75t_L -clock_net core_root -location {9.585 21.195} -from {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ QN} -to {u_p0.u_egress_fifo.read_binary\[0\]$_SDFFE_PN0P_ SI} -expect -
+    scanstitch::link -from {port scan_in[0]} -to {u_p1.u_egress_fifo.storage\[3\]\[10\]$_DFFE_PP_ SI} -expect -
+    scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master DLLx1_ASAP7_75t_L -clock {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ CLK} -location {9.585 21.195} -from {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ QN} -to {u_p0.u_egress_fifo.read_binary\[0\]$_SDFFE_PN0P_ SI} -expect -
+    scanstitch::insert -role isolation -name scanstitch_plan_isolation_0 -master BUFx2_ASAP7_75t_L -location {0.78 0.042} -from {port scan_in[0]} -to {u_p1.u_egress_fifo.storage\[3\]\[10\]$_DFFE_PP_ SI} -expect {port scan_in[0]}
 
-The commands are given in Table 10.
+A command names instances, pins, ports and masters, and no net but those that the
+list itself creates. Every other net is reached through a pin on it and read when the
+list is applied, so a list applies to any copy of the database whose pins are wired
+alike, whatever its nets are called. An end point is ``{INSTANCE PIN}`` or
+``{port NAME}``, and a port is read through its input or output buffer where the flow
+gave it one. The commands are given in Table 10.
 
 .. table:: Table 10. Change-list commands
 
    ============================= =========================================================================================
    Command                       Effect
    ============================= =========================================================================================
-   ``scanstitch::begin``         starts a list for one design and stage
-   ``scanstitch::link``          moves a scan input (or a scan-out port's hookup) onto the net of ``-from``; its present
-                                 net must be the one that ``-expect`` names (``-`` for none)
-   ``scanstitch::add_lockup``    creates a latch on a clock net between ``-from`` and ``-to``
-   ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to``, with the role ``delay``,
-                                 ``setup``, ``isolation`` or ``hold``
-   ``scanstitch::commit``        checks every command, applies them, and legalizes the new cells with every other
-                                 instance locked
+   ``scanstitch::begin``         starts a batch for one design (``-design``) and stage (``-stage``)
+   ``scanstitch::link``          moves the input ``-to`` (a scan input, or a scan-out port's hookup) from its present net
+                                 onto the net of ``-from``
+   ``scanstitch::add_lockup``    creates the latch ``-name`` of master ``-master`` at ``-location``, with its clock pin on
+                                 the net of ``-clock`` (the launching flop's clock pin), its data input on the net of
+                                 ``-from`` and its output driving ``-to``
+   ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to`` in the same way, with the
+                                 role ``delay``, ``setup``, ``isolation`` or ``hold`` (``-role``)
+   ``scanstitch::commit``        checks every command of the batch, applies them, and legalizes the new cells with every
+                                 other instance locked
    ============================= =========================================================================================
 
+Every ``link``, ``add_lockup`` and ``insert`` carries ``-expect``, the end point that
+drives the net on ``-to`` when the command runs, or ``-`` when nothing drives it. The
+tool writes what its snapshot found: ``-`` for a scan input left open, the tie cell's
+output for one that is tied, the old scan output for a reordered link, and the
+``-from`` pin itself for an inserted cell, since that cell goes between ``-from`` and
+the input that it drove.
+
 Added cells are named ``scanstitch_lockup_CHAIN_N`` and ``scanstitch_STAGE_ROLE_K``,
-with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q``, and that
-of a buffer or delay cell ``NAME_z``. Cells added after the tree carry dont-touch. Each ``recheck``
-list holds only its own edits, so the three lists of a flow replay in order.
+with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q``, that of a
+buffer or delay cell ``NAME_z``, and a ``-from`` pin on no net gets a new net whose name
+begins with ``scanstitch_net_``. These are the only nets that a list names. Cells added
+after the tree carry dont-touch. Each ``recheck`` list holds only its own edits, so the
+three lists of a flow replay in order.
 
 4.3 Replay on a fresh database
 ------------------------------
@@ -545,20 +566,60 @@ which writes ``replay/DESIGN.odb``, or in a plain OpenROAD session, with no Libe
     source plan/changes.tcl
     write_db stitched.odb
 
-``commit`` first checks every command against the database as the commands before
-it leave it: the top, each instance, master and pin, each net that ``-expect`` names,
-and each name that a command would create. The database is touched only when all
-pass. The first failure stops the session with SS-110, or with SS-111 for a name
-that exists already, and the database is left as it was. On success the session
-prints ``scanstitch: applied N, skipped 0``. Setting ``::scanstitch_result`` to a file
-name before sourcing writes the counts, each skipped command with its reason and each
-added cell's location as JSON.
+Replay is strict unless ``--drop`` is given. ``commit`` first checks every command
+against the database as the commands before it leave it. The checks are listed below.
+
+- The database's top is the list's ``-design``.
+- Every instance, master and pin exists with the right direction, and no ``-from`` or
+  ``-to`` instance is dont-touch, the tool's own cells excepted.
+- Each ``-to`` input is on the net driven by its ``-expect`` end point, or on no driven
+  net for ``-``.
+- Each ``-clock`` pin is an input on a net that is not dont-touch.
+- A new cell's master has the pins of its kind, its location is a point, and no name
+  that the command would create exists yet.
+
+The database is touched only when every command passes. The first failure stops the
+session with SS-110, or with SS-111 for a name that exists already, and the database
+is left as it was. A command with an unknown or missing option stops the session with
+SS-110 in drop mode as well. On success the session prints
+``scanstitch: applied N, skipped 0`` for each batch, and ``replay`` prints the totals
+over the batches. Setting ``::scanstitch_result`` to a file name before sourcing
+writes the counts, each skipped command with its reason and each added cell's
+location as JSON.
 
 The ``plan`` list replays on the branch point. The ``recheck`` list replays on the
 tree's database of a flow that was given the stitched database, and the hold pass's
-list on that flow's global-route database, inside an incremental global route as in
-step 5 of section 1.1. The tool is deterministic, so the same inputs give the same
-files byte for byte.
+list on that flow's global-route database. Where the database holds global routes,
+``replay`` applies the list between ``global_route -start_incremental`` and
+``-end_incremental``, as step 5 of section 1.1 does, so the routes follow the edits.
+In a plain session the two calls must be written around ``source``. A rebuilt
+database serves as well as the original, and so does one whose nets are named
+otherwise. The lists still name the instances that they connect to, among them the
+drivers of the hold pass's endpoint fixes and the tie cells of the scan-out ports, so
+they replay only where those instances keep their names. The tool is deterministic,
+so the same inputs give the same files byte for byte.
+
+``measure/replay_compare.py`` shows that a replay gave the stitcher's own result. It
+reads both databases in OpenROAD and compares them by drivers, never by net names::
+
+    python3 measure/replay_compare.py --replayed replay/DESIGN.odb \
+        --reference plan/DESIGN.odb --spec DFT.toml --json compare.json
+
+The three things that must be equal are listed below.
+
+- The driver chain of every scan input, lockup data input and scan-out port, followed
+  back through cells with one data input.
+- Every instance, with its master, location, orientation, placement status and
+  dont-touch flag.
+- The driver of the net on every instance pin and output port.
+
+The script prints ``replay_compare: PASS`` and exits with 0 when all are equal. It
+prints the differences and exits with 1 when any is found, and exits with 2 or 3 when
+a database cannot be read or OpenROAD fails. ``make replay-BLOCK-plan`` runs the tool variant to its
+plan, replays the plan's list on the branch point and compares the two. The reduced
+block's block test replays each of the three lists on the database that its pass
+read, and on a copy of it with every net renamed, and compares each result in the
+same way.
 
 4.4 Replay after a netlist drop
 -------------------------------
@@ -594,7 +655,8 @@ The seed keeps each flop on its old chain where that costs no more than 3% of wi
 ``ok``, ``findings`` or ``error``. ``findings`` means that an open item, an unchecked
 scan input or a shift violation is left. ``error`` comes with an ``Error:`` line and
 the same message as the command printed. The chain table follows, with the balance
-line above it. From the reduced packet buffer's ``plan``::
+line above it. The lines below come from the reduced packet buffer's ``plan`` in the
+block test at commit 0542d17 (section 7), and the trial of the guide gave the same::
 
     scanstitch plan of packet_buffer_small: ok
 
@@ -641,17 +703,58 @@ of the stitch.
 5.3 Added cells and reordering
 ------------------------------
 
-``Added cells`` counts the cells of this command by role: ``lockup``, ``isolation``
-(a buffer beside a scan-in port or a driver), ``setup`` (a buffer on a long link),
-``delay`` (delay cells beside the capturing flop) and ``hold`` (delay cells ahead of
-a shift endpoint other than a scan input, from the hold pass). ``report.json`` lists
-each one with its master, legalized location and the link it serves.
+``Added cells`` counts the cells of this command by role, and ``report.json`` lists
+each one with its master, legalized location and the link it serves. The roles are
+given below.
 
-``Reordered sections`` lists each floating section that ``recheck`` reordered and the
-number of moves made in it. A section that was reordered and then kept its old order,
-because the new one cost functional setup, is listed with no moves and a note that
-says so. Section boundaries, fixed last flops, ordered sections and lockups never
-move, so balance and crossings stay as ``plan`` made them.
+- ``lockup``: a latch at a crossing between clock trees (``plan`` only).
+- ``isolation``: a buffer beside a scan-in port that had none, or beside a driver
+  whose scan load costs functional setup under the rule of section 3.6.
+- ``setup``: a buffer halfway along a link that misses shift setup.
+- ``delay``: delay cells on a link below the guard band, beside the capturing flop,
+  or beside the driver where the driver is near-critical.
+- ``hold``: delay cells of the hold pass ahead of a shift endpoint other than a scan
+  input.
+
+``recheck`` first reorders the floating sections on the built tree and then adds
+delay cells for what remains. It predicts the hold slack of every candidate link from
+the timer's own figures at every corner (the launcher's scan-output arrival, the load
+and wire of the new link, the receiver's required time and the clock-tree credit that
+the two flops share) and takes the worst over corners and transitions. A pair that the
+model cannot predict counts as below the guard band. A link keeps its place, with the
+flops at both its ends, where it carries cells, meets a port or a lockup, or joins two
+flops that share no clock-tree pin (a half-cycle crossing). The flops between two such
+links are ordered alone. A move is taken when it lowers the number of links below the
+guard band, or their summed shortfall without adding wire, within the wire bound of
+Table 8 (specification, section 7.5). Section boundaries, fixed last flops, ordered
+sections and lockups never move, so balance and crossings stay as ``plan`` made them.
+
+The new order is then timed in both modes. A section whose new order costs functional
+setup keeps its old order, and the rest are reordered again without it. Where the
+second order costs setup too, no section is reordered at all. The report then lists
+the sections that cost setup in either try, each with 0 moves and a note, and does not
+name the other sections, whose new order was dropped with them.
+
+``Reordered sections`` lists each section whose order changed, with its moves and the
+links that the model cleared, and a last line sets the model against the timer on the
+new links. The lines below come from ``recheck`` on run 8's tree database of the full
+block (run record "Post-tree reordering on the packet buffer", section 3), shortened
+where marked::
+
+    Added cells: 2168 delay.
+    Reordered sections:
+      chain0_s0: 30 moves, 22 links cleared by the model
+      ...
+      chain8_s0: 0 moves (kept its order, since the new one cost functional setup)
+      model against the timer on 2421 new links: mean error -0.0 ps, worst optimism 4.1 ps,
+      47 predicted clear but below the guard band
+
+The optimism is the model's slack less the timer's, and a link predicted clear but
+timed below the guard band gets its delay cells in the rounds of fixes that follow.
+``recheck --no-reorder`` keeps the SCANDEF's order and fixes hold with delay cells
+alone, so the two can be compared on one database. On run 8's tree database reordering
+left 2,148 scan inputs below the guard band against 2,648 without it, and saved 504 of
+2,672 delay cells for 2.9% more estimated scan wire.
 
 5.4 Excluded flops
 ------------------
@@ -674,29 +777,36 @@ are tried, are given in Table 12.
                              names the pin
    ========================= =================================================================================
 
-The reduced packet buffer lists 68 excluded flops at ``plan``, all synchronizer stages
-under ``dont_touch``. A count that differs from the block's synchronizer count, or any
-``no_shift_clock`` entry, is worth a look before the flow goes on.
+In the trial run of section 7 the reduced packet buffer listed 68 excluded flops at
+``plan``, all synchronizer stages under ``dont_touch``. A count that differs from the
+block's synchronizer count, or any ``no_shift_clock`` entry, is worth a look before the
+flow goes on.
 
-5.5 Open items
---------------
+5.5 Open items and functional cost
+----------------------------------
 
-``Open scan inputs and endpoints`` is the list of what the command could not fix, each with its
-reason. It also holds the shift endpoints of the hold pass that stay below the guard
-band. The reasons are given in Table 13. An open item makes the status ``findings``
-and the exit status 1.
+``Open scan inputs and endpoints`` is the list of what the command could not fix, each
+with its reason. It holds scan inputs and lockup data pins, and from the hold pass the
+other shift-mode endpoints that stay below the guard band, each under its pin name.
+The reasons are given in Table 13. An open item makes the status ``findings`` and the
+exit status 1.
 
 .. table:: Table 13. Open items
 
    ======================================================== ===========================================================
    Reason                                                   Meaning
    ======================================================== ===========================================================
-   ``every fix that served it cost functional setup``       the link's cells were withdrawn under the functional rule
+   ``every fix that served it cost functional setup``       every arrangement of the link's cells cost functional setup
+                                                            in the near-critical band (section 3.6), so all were
+                                                            withdrawn. At an endpoint of the hold pass, its hold cells
+                                                            cost setup at the endpoint or at its driver
    ``setup slack below zero after the fixes``               a setup buffer did not close the link
    ``hold slack below the guard band after the fixes``      delay cells did not bring the input to the guard band
                                                             within three rounds
-   ``the endpoint's instance is dont-touch``                the hold pass left a shift endpoint alone; the same holds
-                                                            for a dont-touch net or driver and a net with no driver
+   ``the endpoint's instance is dont-touch``                the hold pass left the endpoint alone
+   ``the endpoint's net is dont-touch``                     the same, for the endpoint's net
+   ``the endpoint's driver is dont-touch``                  the same, for the driver of the endpoint's net
+   ``the endpoint's net has no driver``                     the same, for an undriven net
    ``shift violation after extraction``                     ``verify`` found the input short of setup or hold
    ======================================================== ===========================================================
 
@@ -706,15 +816,28 @@ entry for the unfixable list. ``Scan inputs without a shift check`` must be empt
 ``plan`` and ``recheck`` a scan input without a check stops the run with SS-108, and
 no database is written. At ``verify`` it is a finding.
 
+The stitcher times no path into a scan-out port. The hold pass leaves output ports
+out of its endpoints, and the flow's repair of section 1.2 treats the scan-out ports
+as false paths, so the last hop of every chain is judged by signoff's shift timing
+alone.
+
+``Functional setup lost in the near-critical band (ns)`` lists every driver pin and
+corner whose setup slack ended more than 1 ps below the unstitched design's (``plan``)
+or the input database's (``recheck`` and the hold pass) and inside the band, as
+``PIN CORNER: BEFORE to AFTER``. These are the losses that no arrangement removed,
+chiefly the input pin that every scan link puts on its driver, whether the driver
+keeps the plain scan load or drives an isolation buffer. The list does not change the
+status, and the functional figures are judged against the stock flow after routing.
+
 5.6 report.json
 ---------------
 
 ``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
-``status``, ``error`` when the status is ``error``, and the keys ``chains``,
-``balance``, ``groups``, ``excluded``, ``timing``, ``unchecked``, ``added``,
-``reordered``, ``open`` and ``runtime_s``, as the specification defines them
-(section 9). The shift rows of ``timing`` also list the violating scan inputs by
-name.
+``status``, and the keys ``chains``, ``balance``, ``groups``, ``excluded``, ``timing``,
+``unchecked``, ``added``, ``reordered``, ``open``, ``functional_cost`` and
+``runtime_s``, as the specification defines them (section 9). ``error`` is added when
+the status is ``error``, and ``reorder_check`` when ``recheck`` timed a new order. The
+shift rows of ``timing`` also list the violating scan inputs by name.
 
 6 Messages and exit status
 ==========================
@@ -726,19 +849,25 @@ The exit status of every command is given in Table 14.
    ====== ======================================================================================================
    Status Meaning
    ====== ======================================================================================================
-   0      done, every check clean
+   0      done, every check clean; also ``--version`` and ``--help``
    1      done, with findings in the report; for ``replay``, some commands were skipped in drop mode
    2      bad or unsupported input, or a command line that does not parse; no database was written
-   3      a tool failed (an OpenROAD session crashed, timed out or wrote a result that does not parse), or the
-          tool stopped on an unexpected exception
+   3      a tool failed (``openroad`` missing, an OpenROAD session that crashed, timed out, wrote no result or
+          one that does not parse), or the tool stopped on an unexpected exception
    ====== ======================================================================================================
 
-A command that ends with status 0 or 1 prints nothing, apart from the counts that
-``replay`` prints, so findings are read from the report. Bad input prints one line
+A command that ends with status 0 prints nothing, apart from the counts that
+``replay`` prints. One that ends with findings (status 1) prints its report's first
+line and where the report is, for example::
+
+    scanstitch: scanstitch recheck of packet_buffer_small: findings (see build/guide/grt/report.txt)
+
+and the findings themselves are read from the report. A ``replay`` in drop mode that
+skipped commands prints each of them and its counts instead. Bad input prints one line
 ``scanstitch: error: SS-NNN: TEXT`` on standard error, where TEXT names the object.
 Every input check runs before the first edit, so a database is never left half
-stitched. The codes and the usual remedy are given in
-Table 15.
+stitched, and the scratch databases under ``sessions/`` are deleted. The codes and the
+usual remedy are given in Table 15.
 
 .. table:: Table 15. Error codes
 
@@ -748,31 +877,44 @@ Table 15.
    SS-101  a test or scan port of the spec is missing from the      correct the spec, or the block's ports
            design or has the wrong direction
    SS-102  an SDC, Liberty, RC, database or SPEF file is missing,   correct the path, set ``FLOW_HOME`` or ``PDK_ROOT``,
-           or a path names an unset variable                        give one ``--spef`` for each corner
+           a path names an unset variable, a ``--spef`` is not      give one ``--spef CORNER=FILE`` for each corner, add
+           ``CORNER=FILE`` or a corner has none, or the Liberty     the delay cells' Liberty to the corner
+           of the ``fast`` corner lacks a delay cell
    SS-103  a chain element is not placed                            run the stitcher on the placed database
    SS-104  a sequential master is neither a scan cell nor a         add a ``[[scan_cell]]`` or ``[[nonscan_cell]]`` glob
            nonscan cell of the spec                                 for it
    SS-105  fewer chain elements than chains                         check the exclusions and the scan replacement
-   SS-106  the SCANDEF does not parse or does not match the         give the SCANDEF of the stage before, with the
-           database                                                 database that followed it
+   SS-106  the SCANDEF cannot be read, does not parse or does not   give the SCANDEF of the stage before, with the
+           match the database                                       database that followed it
    SS-107  a scan pin has no finite distance to any other           remove the blockage that encloses the pin
    SS-108  a scan input has no setup or hold check in shift mode    check the shift SDC's clock and case analysis
-   SS-109  the spec is malformed, or ordered sections cannot be     correct the spec
-           packed into balanced chains
-   SS-110  a change-list command does not match the database        replay on the database that the list was made for,
-                                                                    or use ``--drop``
+   SS-109  the spec cannot be read or is malformed, names another   correct the spec
+           design than the database's top, or its ordered
+           sections cannot be packed into balanced chains
+   SS-110  a change list cannot be read or holds no                 for a mismatch, replay on a database wired as the one
+           ``scanstitch::begin``, a command is malformed (an        that the list was made for, or use ``--drop``. A
+           unknown or missing option, an end point that is not      malformed command must be corrected in the list
+           ``{INSTANCE PIN}`` or ``{port NAME}``), or a command
+           does not match the database (strict replay)
    SS-111  a name that the tool would create exists already         replay on a database without this list's edits
    ======= ======================================================== ======================================================
 
 A tool failure prints ``scanstitch: error: TEXT`` and names the session and its log
-under ``sessions/``. The texts are ``OpenROAD session NAME failed with status N``,
-``timed out after N s``, ``wrote no result`` or ``wrote a result that does not parse``,
-``snapshot session failed``, and ``clock sense differs from the clock trace at N
-pins``, which means that the timer's clock edge at a flop disagrees with the tool's
-structural trace. An unexpected exception prints ``scanstitch: error: internal:`` and
-leaves its traceback in ``sessions/traceback.txt``. A command that stops with status
-2 or 3 writes ``report.json`` with the status ``error`` where its ``--out`` folder
-exists.
+under ``sessions/``. The texts are given below.
+
+- ``openroad is not on PATH``.
+- ``OpenROAD session NAME failed with status N``, ``timed out after N s``,
+  ``did not start``, ``wrote no result`` or ``wrote a result that does not parse``.
+- ``snapshot session failed`` or ``change-list session NAME failed``, and a snapshot
+  that lacks a key or holds a value of the wrong type.
+- ``clock sense differs from the clock trace at N pins``, which means that the timer's
+  clock edge at a flop disagrees with the tool's structural trace.
+- ``shift session of corner NAME wrote no link figures``, from ``recheck``.
+
+An unexpected exception prints ``scanstitch: error: internal:`` and leaves its
+traceback in ``sessions/traceback.txt``. A command that stops with status 2 or 3
+writes ``report.json`` and ``report.txt`` with the status ``error`` where its
+``--out`` folder exists, ``replay`` included.
 
 7 Worked example: the reduced packet buffer
 ===========================================
