@@ -277,11 +277,15 @@ fast corners, which are given in Table 5.
 Every pass times both modes at every corner of the spec, each mode and corner in an
 OpenROAD session of its own, and takes the worst over the corners. A sign-off corner
 left out of the spec is never timed by the stitcher, so the spec must list every
-corner that signoff judges. The first corner's Liberty also gives the snapshot its
-units and cell functions. The role counts in one place only: the delays of the delay
-cells, from which the tool chooses how many to add, are read from the corner whose
-role is ``fast`` (the first corner where none is). ``recheck`` judges its reordering
-on the figures of every corner. ``verify`` needs one ``--spef`` for each corner name.
+corner that signoff judges. The DFT spec of run 8 of the full block listed the slow
+and fast corners only, and signoff found shift hold missed at five endpoints at the
+typical corner (design review, finding 26).
+
+The first corner's Liberty also gives the snapshot its units and cell functions. The
+role counts in one place only: the delays of the delay cells, from which the tool
+chooses how many to add, are read from the corner whose role is ``fast`` (the first
+corner where none is). ``recheck`` judges its reordering on the figures of every
+corner. ``verify`` needs one ``--spef`` for each corner name.
 
 3.4 Cells
 ---------
@@ -432,10 +436,10 @@ than 1 ps and leaves it in the band, at any corner. The remedies are tried as fo
 
 What no arrangement removes, at least the input pin that every scan link puts on its
 driver, is listed in the report (section 5.5). The isolating cell is always the first
-entry of ``[cells] buffer``, which also serves as the setup buffer. On the full packet buffer at a zero margin, the scan load of port 0's ``out_valid``
-flop cost its output path about 16 ps of setup at the slow corner in run 8, and
-signoff then found 8 ps less functional setup than the stock flow's (known issue 2,
-section 8).
+entry of ``[cells] buffer``, which also serves as the setup buffer. On the full packet
+buffer at a zero margin, the scan load of port 0's ``out_valid`` flop cost its output
+path about 16 ps of setup at the slow corner in run 8, and signoff then found 8 ps
+less functional setup than the stock flow's (known issue 2, section 8).
 
 The DFT spec's ``[stock]`` table holds the settings of the flow's stock stitch, which
 the tool reads past.
@@ -615,11 +619,11 @@ The three things that must be equal are listed below.
 
 The script prints ``replay_compare: PASS`` and exits with 0 when all are equal. It
 prints the differences and exits with 1 when any is found, and exits with 2 or 3 when
-a database cannot be read or OpenROAD fails. ``make replay-BLOCK-plan`` runs the tool variant to its
-plan, replays the plan's list on the branch point and compares the two. The reduced
-block's block test replays each of the three lists on the database that its pass
-read, and on a copy of it with every net renamed, and compares each result in the
-same way.
+a database cannot be read or OpenROAD fails. ``make replay-BLOCK-plan`` runs the tool
+variant to its plan, replays the plan's list on the branch point and compares the
+two. The reduced block's block test replays each of the three lists on the database
+that its pass read, and on a copy of it with every net renamed, and compares each
+result in the same way.
 
 4.4 Replay after a netlist drop
 -------------------------------
@@ -631,9 +635,9 @@ clock domain. The old list is then replayed in drop mode::
 
 Each command that still matches is applied, and each that fails is printed as
 ``scanstitch: skipped: COMMAND: REASON``. A link whose source flop has gone leaves its
-scan input on its tie. The command ends on ``scanstitch: applied N, skipped M`` and
-exits with 1 when anything was skipped. In a plain session, ``set ::scanstitch_drop 1``
-before sourcing does the same.
+scan input as the drop has it, open or tied. The command ends on
+``scanstitch: applied N, skipped M`` and exits with 1 when anything was skipped. In a
+plain session, ``set ::scanstitch_drop 1`` before sourcing does the same.
 
 Drop mode shows how much of the old stitch still holds. It is not the new stitch,
 because the old chains no longer balance and their order no longer follows the new
