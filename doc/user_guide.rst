@@ -925,9 +925,18 @@ writes ``report.json`` and ``report.txt`` with the status ``error`` where its
 
 The reduced packet buffer has 4 chains, two SRAMs and every clock of the full block
 (core, divided core, two port clocks and the shift clock). The commands below run from
-the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on three cores. The
-figures quoted come from the run record "Trial of the user guide", and the times are
-wall times on a shared machine.
+the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on three cores.
+
+The figures come from two runs, and each is named where it is quoted. The trial of
+this guide (run record "Trial of the user guide") followed every step at commit
+01476a5, with two corners in the DFT spec. That commit predates the functional margin,
+the typical corner, the change-list format of section 4.2, the reordering model of
+section 5.3 and the flow's repair in one scene per corner, so its figures are not
+those of the current code. The reduced block's block test at commit 0542d17 ran the
+tool variant of section 7.4 with the current code, and its ``plan``, ``recheck`` and
+hold pass write the same lists and reports as the commands below, run times aside.
+Where a figure of the current code is given, it is that run's. The times are wall
+times of the trial on a shared machine.
 
 7.1 Branch point
 ----------------
@@ -937,8 +946,8 @@ starts from::
 
     make flow-packet_buffer_small-place FLOW_THREADS=3
 
-It takes about 3 minutes. The commands below name its results folder and the DFT
-spec::
+It took about 3 minutes in the trial. The commands below name its results folder and
+the DFT spec::
 
     PLACE=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place
     SPEC=tests/cases/packet_buffer/dft/packet_buffer_small.toml
@@ -951,26 +960,38 @@ spec::
     bin/scanstitch plan --spec $SPEC --db $PLACE/3_place.odb --out build/guide/plan --jobs 3
     echo $?
 
-It takes about a minute, prints nothing and exits with 0. Every command prints
-nothing unless it fails, so the exit status and ``report.txt`` are read after each
-one. ``build/guide/plan/report.txt`` shows the chain table of section 5.1 and six
-clock groups (19 falling-edge flops on each port root, 614 on the core root, 22 on the
-divided clock and 108 rising-edge flops on each port root). Its 68 excluded flops are
-the synchronizer stages, all ``dont_touch``. It added 4 lockups, a buffer at each of
-the 4 scan-in ports and 3 delay cells on the first links behind them. The timing rows
-read as follows::
+It took about a minute in the trial, and it prints nothing and exits with 0. A command
+prints its report's first line only when it ends with findings, so the exit status and
+``report.txt`` are read after each one. ``build/guide/plan/report.txt`` shows the chain
+table of section 5.1 and six clock groups (19 falling-edge flops on each port root,
+614 on the core root, 22 on the divided clock and 108 rising-edge flops on each port
+root). Its 68 excluded flops are the synchronizer stages, all ``dont_touch``. In the
+block test at commit 0542d17 it added 4 lockups, 3 delay cells and 109 isolation
+buffers, one at each of the 4 scan-in ports and 105 beside drivers whose scan load
+cost functional setup (section 3.6). Its timing rows read as follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
     shift                   slow         0.922     0.038           0
+    shift                   typical      0.935     0.021           0
     shift                   fast         0.948     0.012           0
-    functional              slow         0.081     0.035           0    0.081    0.000
-    functional              fast         0.154    -0.009           0    0.154    0.000
+    functional              slow         0.087     0.035           0    0.087    0.000
+    functional              typical      0.132     0.009           0    0.132    0.000
+    functional              fast         0.156    -0.009           0    0.156    0.000
     functional_unstitched   slow         0.093     0.033           0    0.093    0.000
+    functional_unstitched   typical      0.135     0.004           0    0.135    0.000
     functional_unstitched   fast         0.159    -0.012           0    0.159    0.000
 
-The stitch costs 12 ps of functional setup at the slow corner, and every figure stays
-above zero. The functional hold of -9 ps is that of the unrepaired design on ideal
-clocks (section 5.2).
+The stitch costs 5.5 ps of functional setup at the slow corner, on the output path of
+port 0's ``out_valid`` flop, and every setup figure stays above zero. The functional
+hold of -9 ps is that of the unrepaired design on ideal clocks (section 5.2). The
+report lists 38 driver pins under ``Functional setup lost in the near-critical band``,
+each at all three corners, and out_valid's line at the slow corner reads::
+
+    u_p0.u_egress_stage.out_valid$_SDFFE_NP0P_/QN slow: 0.0929 to 0.0874
+
+These are the scan loads that no arrangement removed (section 5.5). In the trial, with
+no margin and two corners, the same ``plan`` added only the 4 port buffers, 4 lockups
+and 3 delay cells and cost 12 ps at the slow corner.
 
 7.3 Replay on a fresh copy
 --------------------------
@@ -979,17 +1000,15 @@ clocks (section 5.2).
 
     bin/scanstitch replay --db $PLACE/3_place.odb --changes build/guide/plan/changes.tcl --out build/guide/replay
 
-It prints ``scanstitch: applied 901, skipped 0`` and exits with 0. The replayed
-database is the one that ``plan`` wrote, and their DEF files are equal byte for
-byte::
+The list of the block test's ``plan`` holds 1,006 commands in two batches, the stitch
+and its fixes, so ``replay`` prints ``scanstitch: applied 1006, skipped 0`` and exits
+with 0. The replayed database is then compared with the one that ``plan`` wrote::
 
-    cd build/guide
-    printf 'read_db plan/packet_buffer_small.odb\nwrite_def plan.def\n' > plan_def.tcl
-    printf 'read_db replay/packet_buffer_small.odb\nwrite_def replay.def\n' > replay_def.tcl
-    openroad -no_init -no_splash -exit plan_def.tcl
-    openroad -no_init -no_splash -exit replay_def.tcl
-    cmp plan.def replay.def
-    cd ../..
+    python3 measure/replay_compare.py --replayed build/guide/replay/packet_buffer_small.odb \
+        --reference build/guide/plan/packet_buffer_small.odb --spec $SPEC
+
+It prints the counts that it compared and ``replay_compare: PASS (0 differences)``,
+and exits with 0.
 
 7.4 The flow with all three passes
 ----------------------------------
@@ -998,11 +1017,13 @@ byte::
 
     make flow-packet_buffer_small-tool FLOW_THREADS=3
 
-This runs the sequence of section 1.1 from the branch point to GDS in about 26
-minutes, 15 of them detailed routing. Each pass prints its report's first line. The
-passes' folders lie under ``build/flow/packet_buffer_small/scanstitch/`` (``plan``,
-``cts`` and ``grt``), and the ORFS results under the folder named below. The
-variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
+This runs the sequence of section 1.1 from the branch point to GDS. In the trial,
+before the flow's repair moved into the sessions of section 1.2, it took about 26
+minutes, 15 of them detailed routing. Each pass prints its
+report's first line, as ``tool_variant: scanstitch plan of packet_buffer_small: ok``.
+The passes' folders lie under ``build/flow/packet_buffer_small/scanstitch/``
+(``plan``, ``cts`` and ``grt``), and the ORFS results under the folder named below.
+The variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
 
     TOOL=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool
 
@@ -1014,12 +1035,30 @@ variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
     bin/scanstitch recheck --spec $SPEC --db $TOOL/4_1_cts.odb \
         --scandef build/guide/plan/packet_buffer_small.scandef --out build/guide/cts --jobs 3
 
-It takes about a minute and exits with 0. Its change list and SCANDEF equal those of
-the variant. The built tree left 289 of the 894 scan inputs below the 15 ps guard band
-at the fast corner, 6 of them below zero. The report lists 5 reordered sections with
-24 moves in all and 287 delay cells, and the worst shift hold is then 15 ps at the
-fast corner. The synchronizers now read
-``excluded_by_spec``, because the flow has cleared their dont-touch (section 3.5).
+It took about a minute in the trial and exited with 0 in both runs. Its change list
+and SCANDEF equal those of the variant. In the block test at commit 0542d17 the built
+tree left 241 of the 894 scan inputs and lockup data pins below the 15 ps guard band
+at some corner, 5 of them below zero. Reordering took that to 209, and two rounds of
+fixes added 213 delay cells, after which the worst shift hold was 15 ps at the fast
+corner. The report lists the reordered sections as follows::
+
+    Added cells: 213 delay.
+
+    Reordered sections:
+      chain0_s0: 6 moves, 6 links cleared by the model
+      chain0_s1: 5 moves, 3 links cleared by the model
+      chain1_s0: 13 moves, 12 links cleared by the model
+      chain2_s0: 17 moves, 16 links cleared by the model
+      chain2_s1: 1 moves, 1 links cleared by the model
+      chain3_s2: 10 moves, 8 links cleared by the model
+      chain3_s3: 3 moves, 2 links cleared by the model
+      model against the timer on 180 new links: mean error 0.2 ps, worst optimism 3.5 ps, 17 predicted clear but below the guard band
+
+The model cleared 48 links, while the count below the guard band fell by 32, because
+17 links that the model put just above the guard band came out just below. The moves
+added 45 um of estimated scan wire (``wire_um`` of the ``reordered`` entries in
+``report.json``). The synchronizers now read ``excluded_by_spec``, because the flow
+has cleared their dont-touch (section 3.5).
 
 7.6 Hold pass by hand
 ---------------------
@@ -1029,29 +1068,47 @@ fast corner. The synchronizers now read
     bin/scanstitch recheck --hold-only --spec $SPEC --db $TOOL/5_1_grt_repaired.odb \
         --scandef $TOOL/packet_buffer_small.scandef --out build/guide/grt --jobs 3
 
-It takes about 2 minutes and exits with 1. Its change list equals the variant's. It
-added 9 delay cells on scan links and 34 hold cells ahead of other shift endpoints,
-and lists one scan input as open::
+Its change list equals the variant's. In the block test at commit 0542d17 the flow's
+repair after global routing left 10 scan inputs below the 15 ps guard band (the worst
+at +12.6 ps) and 38 other shift-mode endpoints below it (the worst at +2.0 ps), none
+below zero. One round of fixes added 10 delay cells on the scan links and 38 hold
+cells ahead of the other endpoints, the worst shift hold was then 15 ps at the fast
+corner, and the pass exited with 0 and an empty open list. Its functional rows read
+as follows::
 
-    Open scan inputs and endpoints:
-      u_core.spent\[1\]\[0\]$_SDFFCE_PN0P_/SI: every fix that served it cost functional setup
+    functional              slow         0.065     0.027           0    0.065    0.000
+    functional              typical      0.115     0.021           0    0.115    0.000
+    functional              fast         0.144     0.015           0    0.144    0.000
 
-The flow's own global-route repair has already left functional setup at -0.132 ns at
-the slow corner (README, known issue 5), so every delay cell on that link worsened a
-failing endpoint and was withdrawn. The input stays above zero hold, below the guard
-band, and ``verify`` judges it after extraction.
+The trial's hold pass took about 2 minutes and exited with 1. It added 9 delay cells
+and 34 hold cells and listed one scan input as open in its report::
+
+    u_core.spent\[1\]\[0\]$_SDFFCE_PN0P_/SI: every fix that served it cost functional setup
+
+There the flow's global-route repair, which then timed both corners in one mode, had
+already left functional setup at -0.132 ns at the slow corner (known issue 5), so
+every delay cell on that link worsened a failing endpoint and was withdrawn. The input
+stayed above zero hold, below the guard band, and ``verify`` judged it after
+extraction.
+
+With the current code such a run also prints the report's first line::
+
+    scanstitch: scanstitch recheck of packet_buffer_small: findings (see build/guide/grt/report.txt)
 
 7.7 Verify
 ----------
 
 ``verify`` reads the final database and the SPEF that the ORFS final report
-extracted. ASAP7 has one extraction rule set, so the same SPEF serves both corners::
+extracted. ASAP7 has one extraction rule set, so the same SPEF serves every corner,
+and one ``--spef`` is given for each corner of the DFT spec::
 
     bin/scanstitch verify --spec $SPEC --db $TOOL/6_final.odb \
-        --scandef $TOOL/packet_buffer_small.scandef \
-        --spef slow=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef --out build/guide/verify --jobs 3
+        --scandef $TOOL/packet_buffer_small.scandef --spef slow=$TOOL/6_final.spef \
+        --spef typical=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef \
+        --out build/guide/verify --jobs 3
 
-It takes about 30 seconds and exits with 0. Its timing rows read as follows::
+``verify`` was not run with the current code. In the trial, with two corners, it took
+about 30 seconds, exited with 0, and its timing rows read as follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
     shift                   slow         0.854     0.031           0
@@ -1059,44 +1116,67 @@ It takes about 30 seconds and exits with 0. Its timing rows read as follows::
     functional              slow        -0.135     0.025           4   -0.135   -0.193
     functional              fast         0.140     0.010           0    0.140    0.000
 
-No scan input misses setup or hold at either corner after extraction, the open input
+No scan input missed setup or hold at either corner after extraction, the open input
 of the hold pass included. The status counts the shift mode only, so the functional
-setup miss at the slow corner does not change it. That miss is the flow's, and it is
-judged against the stock flow by the project's bar 4, not by the stitcher. Signoff's
-shift timing of the same database (``make signoff-packet_buffer_small-tool``) judges
-every other shift path as well.
+setup miss at the slow corner did not change it. That miss was the flow's, from the
+repair that timed both corners in one mode (known issue 5), and it is judged against
+the stock flow by the project's bar 4, not by the stitcher. A later run of the reduced
+block with the repair of section 1.2, at commit b7be28b, signed off functional setup
+at +68.7 ps at the slow corner against the stock flow's +67.2 ps (run record
+"Post-tree reordering on the packet buffer", section 4). Signoff's shift timing of the
+same database (``make signoff-packet_buffer_small-tool``) judges every other shift
+path as well, the hops into the scan-out ports among them.
 
 8 Limits of this release
 ========================
 
-The limits of the stitcher as released are listed below. Each is a known issue of the
-project (README, section 4), with its number there.
+The limits of the stitcher as released are listed below, the largest first. Each is
+one of the project's known issues, whose number in that list is given in parentheses.
 
-- The first release is judged on the packet buffer alone. The header parser in IHP
-  SG13G2 is not started, and the change-list runtime assumes a latch with one clock
-  and one data pin, which IHP's latch with a reset pin does not have (23).
-- Shift hold on the full block was missed by up to 10 ps at paths from ports in the
-  last routed run, and the fix has not been through a routed run (1). The guard band
-  is not settled (4).
+- The first release is judged on the full packet buffer, and it does not yet meet
+  every bar there. Shift hold was missed by up to 10 ps at paths from ports in run 8,
+  and the fix has not been through a routed run (1). Functional setup at the slow
+  corner ended 8 ps below the stock flow's (2), and the scan-enable tree and the core
+  clock ended with more slew than the stock flow's, for a cause not yet traced (3).
+- The functional rule's margin of 45 ps comes from one run of the full block's base.
+  The rule has been run on the reduced block, as in section 7, but not on the full
+  block, neither in ``plan`` nor in a routed run (2).
+- The guard band is not settled (4, section 3.7).
+- Reordering after the tree still leaves many links to delay cells. Links between two
+  flops on one leaf buffer have no skew to trade, and the wire bound stops the search
+  on many others. On the full block's tree database it left 2,148 scan inputs below
+  the guard band against 2,648 without it, and it has not been through a routed run
+  (9).
+- The hold pass judges its endpoint fixes within the near-critical band on
+  global-route parasitics, with detailed routing and extraction still to come, and it
+  has not been through a routed run (10).
+- A change list names no net that it did not create, but it names the instances that
+  it connects to, the drivers of the hold pass's endpoint fixes and the tie cells of
+  the scan-out ports among them, so it replays only where those keep their names. At
+  full size no list in this format, and no ``recheck`` or hold-pass list, has been
+  replayed (11).
 - ``plan`` and ``recheck`` estimate parasitics after reading the SDC, so port paths
   there can be off by a few picoseconds (12).
-- Recheck adds many delay cells, since its reordering clears few violations with its
-  coarse hold model (9).
-- On the reduced block the flow's own global-route repair leaves functional setup
-  failing at the slow corner, so the hold pass withdraws the fixes that would worsen
-  it (5, and section 7.6).
-- The hold pass judges its endpoint fixes at zero functional margin on global-route
-  parasitics, and other loads of the endpoint's driver are not judged (10). Its
-  endpoint commands name nets that the flow's repair made on that run, so the third
-  list fails at them in strict replay on another run's database (11).
-- An isolation buffer, once placed, stays unless the whole link is withdrawn, and a
-  delay cell is always placed beside the capturing flop (14).
+- The flow's own repair can still spend functional setup on shift hold paths outside
+  the scan links, since the stock repair's setup guard is weak (13). On the reduced
+  block, in the trial of section 7, a repair that timed both corners in one mode cost
+  functional setup at the slow corner (5). The repair sessions of section 1.2 are the
+  remedy.
+- What no arrangement removes stays: the input pin that every scan link puts on its
+  driver, listed under the functional cost. The isolating cell is the spec's first
+  buffer, not one chosen by its input capacitance and the drive that the link needs
+  (14).
 - A seeded plan keeps a flop on its old chain only where that costs at most 3% more
   wire, and no real netlist drop has been run (15).
 - An asynchronous set or reset pin on a net excludes its flop, since the tool does not
-  see case analysis on it (16).
-- Ordering uses flop centres, and a section over 1,000 flops is ordered in clusters
-  of 800 with no pass across their boundaries (17).
+  see case analysis on it. On a kit whose scan flops have asynchronous resets this
+  will exclude too much (16).
+- Ordering uses flop centres, not scan pin positions, and a section over 1,000 flops
+  is ordered in clusters of 800 with no pass across their boundaries (17).
+- The header parser in IHP SG13G2, the second release's block, is not started, and
+  the change-list runtime assumes a latch with one clock and one data pin, which IHP's
+  latch with a reset pin does not have (23).
 - The project's shift simulation is zero-delay, so a wrong latch phase or a hold race
   rests on the lockup check and on timing (20). Its capture equivalence needs matching
-  instance names in both netlists (21).
+  instance names in both netlists, so a renamed or cloned register fails the proof
+  (21).

@@ -93,3 +93,23 @@ Three points lie in the tool, not in the guide, and were left as they are:
 - The error messages of section 6 of the guide. None was provoked in this trial;
   several are exercised by the unit tests on the tiny block.
 - The full packet buffer.
+
+4 Steps changed since the trial
+===============================
+
+The guide was brought up to the code of commit 0542d17 after the trial, and three of
+the steps that the trial followed changed. None of them was run again. The DFT spec
+now lists the typical corner, so step 7.7 gives ``verify`` a third ``--spef``
+(``typical=``), without which it stops with SS-102. Step 7.3 compares the replayed
+database with ``plan``'s by ``measure/replay_compare.py`` in place of the DEF files,
+because that comparison by drivers is the one that the block test and
+``make replay-BLOCK-plan`` make, and it also serves on a copy whose nets are named
+otherwise. A command that ends with findings now prints its report's first line, so
+step 7.6 now prints one line.
+
+The first two of the three points that lay in the tool are settled in the code: the
+first line of the report is printed on findings, and the open list is headed
+``Open scan inputs and endpoints``. The ``sessions`` folder still keeps a database
+for each round, which section 2 of the guide now says. The figures of section 7 that
+the current code gives come from the reduced block's block test at commit 0542d17,
+and those of the trial are marked there as the trial's.
