@@ -249,11 +249,11 @@ free. After that every scan input must carry a setup and a hold check, and one t
 does not stops the run with SS-108.
 
 The tool then sets the spec's derate on every cell and net, which takes the place of
-the SDC's own global derate. Before the tree it also sets the spec's pre-tree
-uncertainty on setup. Sessions with propagated clocks (``recheck``, the hold pass and
-``verify``) set ``::clock_tree_built`` before they read the SDC, as the flow and
-signoff do after the tree, so SDC that places port budgets at the clocks' mean
-arrival takes the built tree.
+the SDC's own global derate. In the shift sessions before the tree it also sets the
+spec's pre-tree uncertainty on setup. Sessions with propagated clocks (``recheck``,
+the hold pass and ``verify``) set ``::clock_tree_built`` before they read the SDC, as
+the flow and signoff do after the tree, so SDC that places port budgets at the clocks'
+mean arrival takes the built tree.
 
 3.3 Corners
 -----------
@@ -1001,14 +1001,22 @@ and 3 delay cells and cost 12 ps at the slow corner.
     bin/scanstitch replay --db $PLACE/3_place.odb --changes build/guide/plan/changes.tcl --out build/guide/replay
 
 The list of the block test's ``plan`` holds 1,006 commands in two batches, the stitch
-and its fixes, so ``replay`` prints ``scanstitch: applied 1006, skipped 0`` and exits
-with 0. The replayed database is then compared with the one that ``plan`` wrote::
+and its fixes. Its replay on the branch point printed
+``scanstitch: applied 1006, skipped 0`` and exited with 0. The replayed database is
+then compared with the one that ``plan`` wrote::
 
     python3 measure/replay_compare.py --replayed build/guide/replay/packet_buffer_small.odb \
         --reference build/guide/plan/packet_buffer_small.odb --spec $SPEC
 
-It prints the counts that it compared and ``replay_compare: PASS (0 differences)``,
-and exits with 0.
+In the block test the comparison read as follows, and it exited with 0::
+
+    compared 898 scan inputs, 6854 instances (116 added cells) and 22283 pins
+    replay_compare: PASS (0 differences)
+
+The 898 are the 890 scan inputs, the 4 lockup data pins and the 4 scan-out ports. The
+block test's replays of the ``recheck`` list (393 commands) and of the hold pass's
+list (48) passed in the same way, on their own databases and on copies with every net
+renamed.
 
 7.4 The flow with all three passes
 ----------------------------------
@@ -1107,8 +1115,30 @@ and one ``--spef`` is given for each corner of the DFT spec::
         --spef typical=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef \
         --out build/guide/verify --jobs 3
 
-``verify`` was not run with the current code. In the trial, with two corners, it took
-about 30 seconds, exited with 0, and its timing rows read as follows::
+``verify`` was not run with the current code. The block test at commit 0542d17 signed
+off its routed tool variant instead, with extraction, at the three corners. Its worst
+slacks are given in Table 16, in ns, against those of the stock flow's base from the
+same branch point.
+
+.. table:: Table 16. Signoff of the reduced block, block test at commit 0542d17
+
+   ======================== ============ ============ ============
+   Figure                   SS           TT           FF
+   ======================== ============ ============ ============
+   shift setup, tool        +0.8540      +0.8863      +0.9057
+   shift setup, base        +0.8370      +0.8765      +0.8976
+   shift hold, tool         +0.0315      +0.0174      +0.0090
+   shift hold, base         +0.0090      +0.0046      -0.0011
+   functional setup, tool   +0.0710      +0.1196      +0.1471
+   functional setup, base   +0.0672      +0.1168      +0.1442
+   functional hold, tool    +0.0247      +0.0197      +0.0120
+   functional hold, base    +0.0246      +0.0198      +0.0119
+   ======================== ============ ============ ============
+
+Signoff times every shift path, the hops into the scan-out ports among them, and no
+shift figure of the tool variant is below zero. In the trial, with two corners,
+``verify`` took about 30 seconds, exited with 0, and its timing rows read as
+follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
     shift                   slow         0.854     0.031           0
@@ -1120,12 +1150,9 @@ No scan input missed setup or hold at either corner after extraction, the open i
 of the hold pass included. The status counts the shift mode only, so the functional
 setup miss at the slow corner did not change it. That miss was the flow's, from the
 repair that timed both corners in one mode (known issue 5), and it is judged against
-the stock flow by the project's bar 4, not by the stitcher. A later run of the reduced
-block with the repair of section 1.2, at commit b7be28b, signed off functional setup
-at +68.7 ps at the slow corner against the stock flow's +67.2 ps (run record
-"Post-tree reordering on the packet buffer", section 4). Signoff's shift timing of the
-same database (``make signoff-packet_buffer_small-tool``) judges every other shift
-path as well, the hops into the scan-out ports among them.
+the stock flow by the project's bar 4, not by the stitcher. With the repair of section
+1.2 the block test's functional setup at the slow corner is +0.071 ns against base's
++0.067 ns, and only functional hold at TT ends below base's, by 0.1 ps (Table 16).
 
 8 Limits of this release
 ========================
@@ -1161,7 +1188,8 @@ one of the project's known issues, whose number in that list is given in parenth
   the scan links, since the stock repair's setup guard is weak (13). On the reduced
   block, in the trial of section 7, a repair that timed both corners in one mode cost
   functional setup at the slow corner (5). The repair sessions of section 1.2 are the
-  remedy.
+  remedy, and with them the block test at commit 0542d17 signed off the slow corner's
+  functional setup above base's (section 7.7).
 - What no arrangement removes stays: the input pin that every scan link puts on its
   driver, listed under the functional cost. The isolating cell is the spec's first
   buffer, not one chosen by its input capacitance and the drive that the link needs

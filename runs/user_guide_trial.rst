@@ -112,4 +112,6 @@ first line of the report is printed on findings, and the open list is headed
 ``Open scan inputs and endpoints``. The ``sessions`` folder still keeps a database
 for each round, which section 2 of the guide now says. The figures of section 7 that
 the current code gives come from the reduced block's block test at commit 0542d17,
-and those of the trial are marked there as the trial's.
+read from its three passes' reports and sessions, its replay logs and its signoff
+timing of both variants, and those of the trial are marked there as the trial's. That
+run's files are not kept in runs/, and ``verify`` was not part of it.
