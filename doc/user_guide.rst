@@ -12,8 +12,9 @@ chains balanced to one flop, inserts a lockup latch wherever a chain crosses fro
 clock tree to another, and times the shift mode at every corner of the spec. Its
 edits come out as a SCANDEF and a Tcl change list that replays them on another copy
 of the database. The tool runs twice more in the flow to fix shift hold, once on the
-built clock tree and once after the flow's global-route repair, and a last time to
-report on the routed and extracted block.
+built clock tree, where it first reorders the flops within their sections, and once
+after the flow's global-route repair. A last run reports on the routed and extracted
+block.
 
 Every decision is taken by Python outside OpenROAD. Every database read or edit and
 every timing figure comes from OpenROAD sessions that the tool starts itself, one for
@@ -42,18 +43,21 @@ in Table 1. The database names are those of the ORFS results folder.
    ========================= ============================== ==================== ==========================================
 
 The project's tool variant (``flow/tool_variant.py``, run by ``make flow-BLOCK-tool``)
-is the reference for this sequence. It runs the ORFS steps and the stitcher in the
-order below, each as a stage that is redone only when its inputs change.
+is the reference for this sequence. It runs the ORFS steps, the flow's repair and the
+stitcher in the order below, each as a stage that is redone only when its inputs
+change.
 
 1. ``plan`` on the branch point ``3_place.odb``. Its ``DESIGN.odb`` becomes the
    variant's ``3_place.odb``, and ``flow/orfs/tool_repair.sdc`` becomes its
    ``3_place.sdc``, which the ORFS clock-tree step loads with it.
 2. ORFS ``do-4_1_cts``: the tree, then the block's ``POST_CTS_TCL``, which reads the
-   constraints again with ``::clock_tree_built`` set and repairs setup and hold.
-3. ``recheck`` on ``4_1_cts.odb``. Its ``DESIGN.odb`` becomes ``4_cts.odb``, and its
-   SCANDEF is copied beside it as the block's final SCANDEF.
-4. ORFS ``do-5_1_grt``: global routing and its repair. Its ``5_1_grt.odb`` is kept
-   as ``5_1_grt_repaired.odb``.
+   constraints again with ``::clock_tree_built`` set. The flow's repair session of
+   section 1.2 then repairs setup and hold and writes ``4_1_cts.odb`` anew.
+3. ``recheck`` on ``4_1_cts.odb``. Its ``DESIGN.odb`` becomes ``4_cts.odb`` in place
+   of the one that ORFS's ``do-4_cts`` would write, and its SCANDEF is copied beside it
+   as the block's final SCANDEF.
+4. ORFS ``do-5_1_grt`` with its own repair off, then the repair session after global
+   routing. The repaired ``5_1_grt.odb`` is kept as ``5_1_grt_repaired.odb``.
 5. ``recheck --hold-only`` on ``5_1_grt_repaired.odb``. Its change list is then
    replayed on the same database by ``flow/orfs/tool_hold_route.tcl``, between
    ``global_route -start_incremental`` and ``-end_incremental``, so that the router
@@ -66,41 +70,79 @@ order below, each as a stage that is redone only when its inputs change.
 ``verify`` is not part of the variant. It is run by hand on ``6_final.odb`` with the
 extracted SPEF (section 7.7).
 
-1.2 Repair settings of the flow
--------------------------------
+1.2 Repair around the stitcher
+------------------------------
 
-The flow's own repair must leave the scan links to the stitcher. The stitcher's cells
-after the tree carry dont-touch, and every fix it makes is judged against the
-functional rule of section 3.6, which a stock repair does not know. The tool variant
-therefore sets the ORFS variables of Table 2, on top of the block's own settings.
+The flow's repair after the tree and after global routing must leave the scan links
+to the stitcher, and it must be finished before the pass that follows it, because
+``recheck`` and the hold pass judge the database that the repair leaves. The
+stitcher's cells after the tree carry dont-touch, and every fix it makes is judged
+against the functional rule of section 3.6, which a stock repair does not know. The
+tool variant therefore sets the ORFS variables of Table 2, on top of the block's own
+settings.
 
 .. table:: Table 2. ORFS settings of a stitched flow
 
-   ========================= =====================================================================================
-   Variable                  Value in the tool variant
-   ========================= =====================================================================================
-   ``FLOW_SDC_FILE``         ``flow/orfs/tool_repair.sdc``
-   ``SCAN_REPAIR_SDC``       the block's ``SDC_FILE``, with both modes, as a stock flow repairs with it
-   ``SCAN_CELL_PINS``        for each ``[[scan_cell]]`` of the DFT spec: masters, clock, scan-in and scan-enable pin
-   ``SCAN_LOCKUP_PINS``      ``scanstitch_lockup_*`` and the latch data pin
-   ``SCAN_OUT_PORTS``        every scan-out port of the DFT spec
-   ========================= =====================================================================================
+   ============================ ==================================================================================
+   Variable                     Value in the tool variant
+   ============================ ==================================================================================
+   ``FLOW_SDC_FILE``            ``flow/orfs/tool_repair.sdc``
+   ``SCAN_REPAIR_SDC``          the block's ``SDC_FILE``, with both modes, as a stock flow repairs with it
+   ``SCAN_CELL_PINS``           for each ``[[scan_cell]]`` of the DFT spec: masters, clock, scan-in and scan-enable
+                                pin
+   ``SCAN_LOCKUP_PINS``         ``scanstitch_lockup_*`` and the latch data pin
+   ``SCAN_OUT_PORTS``           every scan-out port of the DFT spec
+   ``SKIP_CTS_REPAIR_TIMING``   1, from the block's config, so that the tree step leaves repair to the repair session
+   ``SKIP_INCREMENTAL_REPAIR``  1 on the global-route step, for the same reason
+   ============================ ==================================================================================
 
 ``tool_repair.sdc`` sources ``SCAN_REPAIR_SDC`` and then makes every scan input, lockup
 latch data pin and scan-out port a false path, named with ``-to`` alone. Every other
 shift path, into synchronizers, SRAM inputs and data pins, is repaired by the flow as
 in a stock flow. Case analysis on the scan-enable port would not serve here, because
-the scan flops' scan-input checks carry no condition on their scan-enable pin. The
-packet buffer's flow also runs ORFS's post-tree repair from ``POST_CTS_TCL``, with
-``SKIP_CTS_REPAIR_TIMING = 1``, so that the constraints are read again once the tree
-is built.
+the scan flops' scan-input checks carry no condition on their scan-enable pin.
+
+The repair itself runs in an OpenROAD session of its own (``flow/orfs/scene_repair.tcl``),
+which ``flow/stage.py`` starts for base and ``flow/tool_variant.py`` for the tool
+variant. A block owner's repair must do what it does:
+
+- Time each corner in a scene with a mode of its own. OpenSTA keeps one set of
+  generated-clock source paths for each mode, so with both corners in one mode the
+  divided core clock takes the slow corner's latency up to its divider at the fast
+  corner too. On the reduced packet buffer the divided reset synchronizer then read
+  -159 ps of hold slack at the fast corner against +65 ps with that corner alone
+  (design review, finding 25). The repair chases such misses with hold buffers and
+  spends functional setup on them, and neither the stitcher nor signoff, which time
+  one corner to a session, sees the misses at all.
+- Give each mode the port budgets of its own corner. A scene takes its constraints
+  before it is defined, when no path has an arrival yet, so a session of that corner
+  alone (``flow/orfs/repair_budgets.tcl``) first reads the repair SDC on the built tree
+  with estimated parasitics and writes the budgets out. Every clock is then propagated.
+- Leave the stitcher's dont-touch cells in place, and lift dont-touch from the
+  synchronizer flops for the repair alone, since the repair stops on a dont-touch data
+  pin. The flag is set again before the database is written.
+- After global routing, repair the design rules and route the changes incrementally,
+  then repair timing, then repair the design rules again with a 30% slew margin and
+  route once more, and write the route guides. Timing repair clones and resizes
+  drivers after the first design repair and can leave slew violations on high-fanout
+  nets such as the scan enable, which extraction then makes worse. The hold pass
+  then makes the last netlist edit before detailed routing.
+
+The packet buffer's repair session also offers the HB delay cells, which the block's
+dont-use list bars with every other xp cell, so that hold repair needs fewer cells
+than with buffers alone.
+
+The repair session times the corners named by the block's ORFS ``CORNERS`` (slow and
+fast on the packet buffer), while the stitcher and signoff time every corner of the
+DFT spec, the typical one included.
 
 2 Command line
 ==============
 
 Every command is run from a checkout as ``bin/scanstitch COMMAND OPTIONS``, which is
-``python3 -m scanstitch`` with the checkout on ``PYTHONPATH``. The options are given
-in Table 3.
+``python3 -m scanstitch`` with the checkout on ``PYTHONPATH``.
+``bin/scanstitch --version`` prints ``scanstitch 1.0.0``. The options are given in
+Table 3.
 
 .. table:: Table 3. Options
 
@@ -112,6 +154,7 @@ in Table 3.
    ``--out DIR``         all                            output folder, created if missing
    ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF of the stage before
    ``--hold-only``       ``recheck``                    the hold pass: delay cells only, on global-route parasitics
+   ``--no-reorder``      ``recheck``                    keep the SCANDEF's order and fix hold with delay cells alone
    ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner, one option per corner
    ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
    ``--changes FILE``    ``replay``                     the change list to apply
@@ -133,14 +176,20 @@ The environment that a command reads is given in Table 4.
                                   tool failure
    ============================== ======================================================================================
 
-Each command deletes its own output files from ``--out`` before it starts, so a run
-that stops leaves none of the old ones behind. Each pass of a flow therefore needs its
-own folder, or it deletes the outputs of the pass before. The ``sessions`` folder under ``--out`` keeps the job, log and
-result of every OpenROAD session, and ``traceback.txt`` when the tool stopped on an
-unexpected exception. ``--jobs`` bounds the sessions side by side. A ``plan`` on the
-reduced packet buffer runs four sessions at a time (two modes at two corners), each
-with the Liberty of its corner in memory, so ``--jobs`` is best set to the cores
-given to the run.
+Each command deletes its own output files and its ``sessions`` folder from ``--out``
+before it starts, so a run that stops leaves none of the old ones behind. Each pass of
+a flow therefore needs its own folder, or it deletes the outputs of the pass before.
+The ``sessions`` folder keeps the job, log and result of every OpenROAD session, a
+copy of the database for each round of fixes, and ``traceback.txt`` when the tool
+stopped on an unexpected exception. It grows with the block and can be deleted once
+the run is done.
+
+``--jobs`` bounds the sessions side by side, and each session holds the Liberty of its
+corner in memory. With the three corners of the packet buffer, a ``plan`` first times
+the unstitched design and both modes of the stitched one (nine sessions) and then
+both modes again in each round of fixes (six). ``recheck`` times both modes of its
+input, of the reordered order and of each round of fixes, six sessions each time.
+``--jobs`` is best set to the cores given to the run.
 
 3 DFT spec
 ==========
@@ -200,11 +249,11 @@ free. After that every scan input must carry a setup and a hold check, and one t
 does not stops the run with SS-108.
 
 The tool then sets the spec's derate on every cell and net, which takes the place of
-the SDC's own global derate. Before the tree it also sets the spec's pre-tree
-uncertainty on setup. Sessions with propagated clocks (``recheck``, the hold pass and
-``verify``) set ``::clock_tree_built`` before they read the SDC, as the flow and
-signoff do after the tree, so SDC that places port budgets at the clocks' mean
-arrival takes the built tree.
+the SDC's own global derate. In the shift sessions before the tree it also sets the
+spec's pre-tree uncertainty on setup. Sessions with propagated clocks (``recheck``,
+the hold pass and ``verify``) set ``::clock_tree_built`` before they read the SDC, as
+the flow and signoff do after the tree, so SDC that places port budgets at the clocks'
+mean arrival takes the built tree.
 
 3.3 Corners
 -----------
@@ -212,22 +261,31 @@ arrival takes the built tree.
 Every sign-off corner is one ``[[corner]]`` entry with a name, a role (``slow``,
 ``typical`` or ``fast``), every Liberty file of the corner with the macros' own, and
 an ``rc`` file of ``set_layer_rc`` and ``set_wire_rc`` commands for placement and
-global-route estimates. The corners of the reduced packet buffer are given in Table 5.
+global-route estimates. The DFT specs of the packet buffer list the slow, typical and
+fast corners, which are given in Table 5.
 
-.. table:: Table 5. Corners of the reduced packet buffer
+.. table:: Table 5. Corners of the packet buffer
 
-   ======== ====== ========================================================== ==========================
-   Name     Role   Liberty                                                    RC
-   ======== ====== ========================================================== ==========================
-   ``slow`` slow   ASAP7 SS, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
-   ``fast`` fast   ASAP7 FF, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
-   ======== ====== ========================================================== ==========================
+   ============= ========= ========================================================== ==========================
+   Name          Role      Liberty                                                    RC
+   ============= ========= ========================================================== ==========================
+   ``slow``      slow      ASAP7 SS, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ``typical``   typical   ASAP7 TT, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ``fast``      fast      ASAP7 FF, LVT, RVT and SLVT, and ``fakeram7_256x32``       ``flow/orfs/layer_rc.tcl``
+   ============= ========= ========================================================== ==========================
 
-Each command times both modes at every corner, one OpenROAD session for each pair.
+Every pass times both modes at every corner of the spec, each mode and corner in an
+OpenROAD session of its own, and takes the worst over the corners. A sign-off corner
+left out of the spec is never timed by the stitcher, so the spec must list every
+corner that signoff judges. The DFT spec of run 8 of the full block listed the slow
+and fast corners only, and signoff found shift hold missed at five endpoints at the
+typical corner (design review, finding 26).
+
 The first corner's Liberty also gives the snapshot its units and cell functions. The
-delays of the delay cells are read from the corner whose role is ``fast`` (the first
-corner where none is), and ``recheck`` judges its reordering with the clock arrivals
-at that corner. ``verify`` needs one ``--spef`` for each corner name.
+role counts in one place only: the delays of the delay cells, from which the tool
+chooses how many to add, are read from the corner whose role is ``fast`` (the first
+corner where none is). ``recheck`` judges its reordering on the figures of every
+corner. ``verify`` needs one ``--spef`` for each corner name.
 
 3.4 Cells
 ---------
@@ -281,9 +339,9 @@ Globs use ``*`` and ``?`` and match the whole instance name as the database hold
 escaped brackets included (``u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_``).
 Brackets in a glob are plain characters. A dont-touch flop is excluded whether or not
 a glob names it, but the report gives the first reason that applies (section 5.4). The
-packet buffer's flow clears dont-touch from the tree to the end of global-route
-repair, so its synchronizers read ``excluded_by_spec`` at ``recheck`` and
-``dont_touch`` at every other command.
+packet buffer's flow clears dont-touch before the tree and sets it again on the
+synchronizers once global routing is done, so they read ``excluded_by_spec`` at
+``recheck`` and ``dont_touch`` at every other command.
 
 An ``[[ordered]]`` entry makes the flops that its glob matches in one clock group a
 single ordered section, shifted in name order (numbers compared as numbers) and never
@@ -305,27 +363,83 @@ in Table 7. The full block uses the same values.
    ``[shift] uncertainty_ns``       0.025  the shift SDC's setup uncertainty. It is applied to setup before the tree only,
                                            because ideal clocks carry none of the skew that it stands for, and hold is
                                            judged against the guard band from ``recheck`` on
-   ``[shift] hold_guard_ns``        0.015  the step from estimated to extracted parasitics, 15 ps on ASAP7 to start with
-                                           (section 3.7)
+   ``[shift] hold_guard_ns``        0.015  the step from estimated to extracted parasitics. The fast-corner delay of the
+                                           few microns by which a short link's estimate and route differ is under 10 ps,
+                                           so 15 ps is the starting value on ASAP7 (specification, section 8.2), and it
+                                           is calibrated from a routed run (section 3.7)
    ``[shift] derate``               0.05   the sign-off derate, 0.95 early and 1.05 late, as in both SDCs
-   ``[functional] isolation_ns``    0.010  the largest functional setup slack that one direct scan load may cost
-   ``[functional] margin_ns``       absent the setup slack below which an endpoint is protected; 0 when absent
+   ``[functional] margin_ns``       0.045  the width of the near-critical band: the largest drop of one of the 20 worst
+                                           endpoints from placement estimates to extraction, beyond the drop of the worst
+                                           slack itself, 42.0 ps at the slow corner on the full block's base, rounded up
+                                           to the next 5 ps (specification, section 8.3). It is 0 when absent
+   ``[functional] isolation_ns``    0.010  the largest functional setup slack that one scan load may cost at ``plan``
+                                           outside the near-critical band
    ================================ ====== ===================================================================================
 
-The functional rule works as follows. At ``plan``, where a scan load costs a
-functional endpoint more than ``isolation_ns`` and leaves it with less than
-``margin_ns`` of setup slack, the scan branch is isolated by a buffer beside its
-driver. An endpoint with slack to spare keeps the direct load, since a buffer there
-costs area and buys nothing. Every cell that a command adds, and every move of
-``recheck``, is undone where it creates or worsens a functional setup violation at
-any corner. A reordered section whose new order does so keeps its old order. A scan
-link whose cells do so is first isolated at its driver, and where that fails too,
-every cell added for it is withdrawn and its scan input is listed as open. A slack
-change under 1 ps is taken as timer noise, so an ``isolation_ns`` under 1 ps would
-isolate on noise. ``margin_ns`` is the functional setup margin that the block must
-keep. On the full packet buffer at a zero margin, the scan load of port 0's
-``out_valid`` flop cost its output path about 16 ps of setup at the slow corner, and
-a margin of 0.1 ns isolated four more branches at ``plan`` (README, known issue 2).
+The specification gives no derivation of ``isolation_ns``. A loss that ends inside the
+band is caught by the band whatever its size, so this value only bounds what one scan
+wire may take from a path that keeps more than ``margin_ns`` to spare. It must not be
+set under 1 ps, the change that the tool takes as timer noise, or the tool would
+isolate on noise.
+
+A few values are fixed in the tool and are not settings of the DFT spec. They are
+given in Table 8.
+
+.. table:: Table 8. Fixed values of the tool
+
+   ================================== ============================ ======================================================
+   Value                              Figure                       Use
+   ================================== ============================ ======================================================
+   timer noise                        1 ps                         a smaller slack change is neither a cost nor a gain
+   rounds of fixes                    3                            after them, an input still short is listed as open
+   reorder wire bound                 3% of a section's estimated  the most wire that ``recheck``'s reordering may add
+                                      wire, or two median links    to a section, whichever is more
+   reorder window                     16 positions                 how far from a violating link a move may reach
+   seed margin                        3%                           the most wire that a seeded ``plan`` may spend to
+                                                                   keep flops on their old chains (section 4.4)
+   ordering clusters                  800 flops                    a floating section over 1,000 flops is ordered in
+                                                                   clusters of this size
+   ================================== ============================ ======================================================
+
+The wire bound is set in the specification (section 7.5), which does not derive it. It
+is a choice between scan wire and delay cells rather than a limit of the scan-wire
+bar. In run 8 of the full block the routed scan path stood at 0.822 of the stock
+stitch's, against the 1.05 allowed. On run 8's tree database a bound of 25% cleared
+1,051 links by the model against 545 at 3%, but that order was never timed (run record
+"Post-tree reordering on the packet buffer", section 3).
+
+The functional rule (specification, section 7.7) keeps the stitcher's loads and cells
+off near-critical functional paths. At each corner an endpoint is near-critical when
+its setup slack lies no more than ``margin_ns`` above the worst functional setup slack
+of the block, or above zero where the worst slack is negative, and a driver pin stands
+for the worst endpoint that it reaches. ``plan`` takes the worst slack from the
+unstitched design, and ``recheck`` and the hold pass from their own input database.
+A scan load, a move or an added cell costs setup when it lowers such a slack by more
+than 1 ps and leaves it in the band, at any corner. The remedies are tried as follows.
+
+- At ``plan``, a scan load that costs setup is isolated by a buffer beside its
+  driver, which is kept where it gains more than 1 ps at some corner. A scan load that
+  costs an endpoint outside the band more than ``isolation_ns`` is isolated the same
+  way.
+- In ``recheck``, the driver of every near-critical link that needs no cell is tried
+  behind an isolation buffer on the same terms, since there is no unstitched design to
+  cost the load against.
+- Delay cells on the link of a near-critical driver are placed beside the driver, so
+  that only their input loads its net.
+- Delay or setup cells that cost setup are moved beside the driver, then put behind an
+  isolation buffer, and at last withdrawn, with the scan input listed as open.
+- An isolation buffer that costs setup with no other cell behind it is withdrawn
+  alone, and the plain scan load stays.
+- A reordered section whose new order costs setup keeps its old order.
+- A hold cell of the hold pass that costs setup at its endpoint or at the endpoint's
+  driver is withdrawn, and the endpoint is listed as open.
+
+What no arrangement removes, at least the input pin that every scan link puts on its
+driver, is listed in the report (section 5.5). The isolating cell is always the first
+entry of ``[cells] buffer``, which also serves as the setup buffer. On the full packet
+buffer at a zero margin, the scan load of port 0's ``out_valid`` flop cost its output
+path about 16 ps of setup at the slow corner in run 8, and signoff then found 8 ps
+less functional setup than the stock flow's (known issue 2, section 8).
 
 The DFT spec's ``[stock]`` table holds the settings of the flow's stock stitch, which
 the tool reads past.
@@ -339,9 +453,21 @@ largest drop over the scan inputs whose slack in the hold pass lay below twice t
 guard band, rounded up to the next 5 ps. Those are the inputs that the guard band
 governs, and a long link with more slack drops more but does not end near it. The
 guard band is raised to the calibrated value where that is larger, and otherwise
-kept, since one run says nothing of the spread between runs. ``flow/guard_band.py``
-computes the figures from the hold pass's sessions and signoff's shift timing. On the
-full packet buffer the first routed run gave 9.7 ps, so the guard band stays at 15 ps.
+kept, since one run says nothing of the spread between runs (specification, section
+8.2).
+
+``flow/guard_band.py`` computes the figures from the hold pass's sessions and
+signoff's shift timing, one ``--corner TOOL=SIGNOFF`` pair for each corner of the
+same Liberty. It reads the shift results of the timing round that ``--session`` names,
+``grt_round1`` by default. Where the hold pass ran more than one round of fixes, the
+last round must be named (``grt_round2`` or ``grt_round3`` in its ``sessions``
+folder), because that round times the database that the final list gives.
+
+On the full packet buffer run 5, the first routed run, gave 9.7 ps at the fast
+corner, so the guard band stayed at 15 ps. Run 8 gave 21.5 ps, on two scan-in port
+links that its hold pass had misjudged through a session fault since fixed, and 9.4 ps
+without them (run record of the tool variant, sections 3 and 5). The guard band stays
+at 15 ps until a routed run with that fix shows the port links' drop (known issue 4).
 
 4 Outputs and replay
 ====================
@@ -349,10 +475,10 @@ full packet buffer the first routed run gave 9.7 ps, so the guard band stays at 
 4.1 Files
 ---------
 
-The files that each command writes into ``--out`` are given in Table 8. DESIGN stands
+The files that each command writes into ``--out`` are given in Table 9. DESIGN stands
 for the spec's ``design``.
 
-.. table:: Table 8. Outputs
+.. table:: Table 9. Outputs
 
    ==================== ========================================== ================================================
    File                 Content                                    Written by
@@ -379,34 +505,55 @@ SS-106.
 ---------------
 
 A change list is one Tcl file for a plain OpenROAD session. It begins with the
-runtime procedures, copied in whole, and ends with one command a line between
-``scanstitch::begin`` and ``scanstitch::commit``. Two lines from the reduced packet
-buffer's ``plan`` show the form::
+runtime procedures, copied in whole, and goes on with one command a line between
+``scanstitch::begin`` and ``scanstitch::commit``. A ``plan`` list that adds cells
+holds two such batches, the stitch and then its fixes, and a ``recheck`` list that
+reorders holds the new links and then the cells. Lines from the reduced packet
+buffer's ``plan`` list in the block test at commit 0542d17 show the form, the first
+three from the stitch and the last from the fixes::
 
     scanstitch::begin -design packet_buffer_small -stage plan
-    scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master DLLx1_ASAP7_75t_L -clock_net core_root -location {9.585 21.195} -from {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ QN} -to {u_p0.u_egress_fifo.read_binary\[0\]$_SDFFE_PN0P_ SI} -expect -
+    scanstitch::link -from {port scan_in[0]} -to {u_p1.u_egress_fifo.storage\[3\]\[10\]$_DFFE_PP_ SI} -expect -
+    scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master DLLx1_ASAP7_75t_L -clock {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ CLK} -location {9.585 21.195} -from {u_p0.u_egress_fifo.storage\[3\]\[17\]$_DFFE_PP_ QN} -to {u_p0.u_egress_fifo.read_binary\[0\]$_SDFFE_PN0P_ SI} -expect -
+    scanstitch::insert -role isolation -name scanstitch_plan_isolation_0 -master BUFx2_ASAP7_75t_L -location {0.78 0.042} -from {port scan_in[0]} -to {u_p1.u_egress_fifo.storage\[3\]\[10\]$_DFFE_PP_ SI} -expect {port scan_in[0]}
 
-The commands are given in Table 9.
+A command names instances, pins, ports and masters, and no net but those that the
+list itself creates. Every other net is reached through a pin on it and read when the
+list is applied, so a list applies to any copy of the database whose pins are wired
+alike, whatever its nets are called. An end point is ``{INSTANCE PIN}`` or
+``{port NAME}``, and a port is read through its input or output buffer where the flow
+gave it one. The commands are given in Table 10.
 
-.. table:: Table 9. Change-list commands
+.. table:: Table 10. Change-list commands
 
    ============================= =========================================================================================
    Command                       Effect
    ============================= =========================================================================================
-   ``scanstitch::begin``         starts a list for one design and stage
-   ``scanstitch::link``          moves a scan input (or a scan-out port's hookup) onto the net of ``-from``; its present
-                                 net must be the one that ``-expect`` names (``-`` for none)
-   ``scanstitch::add_lockup``    creates a latch on a clock net between ``-from`` and ``-to``
-   ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to``, with the role ``delay``,
-                                 ``setup``, ``isolation`` or ``hold``
-   ``scanstitch::commit``        checks every command, applies them, and legalizes the new cells with every other
-                                 instance locked
+   ``scanstitch::begin``         starts a batch for one design (``-design``) and stage (``-stage``)
+   ``scanstitch::link``          moves the input ``-to`` (a scan input, or a scan-out port's hookup) from its present net
+                                 onto the net of ``-from``
+   ``scanstitch::add_lockup``    creates the latch ``-name`` of master ``-master`` at ``-location``, with its clock pin on
+                                 the net of ``-clock`` (the launching flop's clock pin), its data input on the net of
+                                 ``-from`` and its output driving ``-to``
+   ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to`` in the same way, with the
+                                 role ``delay``, ``setup``, ``isolation`` or ``hold`` (``-role``)
+   ``scanstitch::commit``        checks every command of the batch, applies them, and legalizes the new cells with every
+                                 other instance locked
    ============================= =========================================================================================
 
+Every ``link``, ``add_lockup`` and ``insert`` carries ``-expect``, the end point that
+drives the net on ``-to`` when the command runs, or ``-`` when nothing drives it. The
+tool writes what its snapshot found: ``-`` for a scan input left open, the tie cell's
+output for one that is tied, the old scan output for a reordered link, and the
+``-from`` pin itself for an inserted cell, since that cell goes between ``-from`` and
+the input that it drove.
+
 Added cells are named ``scanstitch_lockup_CHAIN_N`` and ``scanstitch_STAGE_ROLE_K``,
-with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q``, and that
-of a buffer or delay cell ``NAME_z``. Cells added after the tree carry dont-touch. Each ``recheck``
-list holds only its own edits, so the three lists of a flow replay in order.
+with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q``, that of a
+buffer or delay cell ``NAME_z``, and a ``-from`` pin on no net gets a new net whose name
+begins with ``scanstitch_net_``. These are the only nets that a list names. Cells added
+after the tree carry dont-touch. Each ``recheck`` list holds only its own edits, so the
+three lists of a flow replay in order.
 
 4.3 Replay on a fresh database
 ------------------------------
@@ -423,20 +570,60 @@ which writes ``replay/DESIGN.odb``, or in a plain OpenROAD session, with no Libe
     source plan/changes.tcl
     write_db stitched.odb
 
-``commit`` first checks every command against the database as the commands before
-it leave it: the top, each instance, master and pin, each net that ``-expect`` names,
-and each name that a command would create. The database is touched only when all
-pass. The first failure stops the session with SS-110, or with SS-111 for a name
-that exists already, and the database is left as it was. On success the session
-prints ``scanstitch: applied N, skipped 0``. Setting ``::scanstitch_result`` to a file
-name before sourcing writes the counts, each skipped command with its reason and each
-added cell's location as JSON.
+Replay is strict unless ``--drop`` is given. ``commit`` first checks every command
+against the database as the commands before it leave it. The checks are listed below.
+
+- The database's top is the list's ``-design``.
+- Every instance, master and pin exists with the right direction, and no ``-from`` or
+  ``-to`` instance is dont-touch, the tool's own cells excepted.
+- Each ``-to`` input is on the net driven by its ``-expect`` end point, or on no driven
+  net for ``-``.
+- Each ``-clock`` pin is an input on a net that is not dont-touch.
+- A new cell's master has the pins of its kind, its location is a point, and no name
+  that the command would create exists yet.
+
+The database is touched only when every command passes. The first failure stops the
+session with SS-110, or with SS-111 for a name that exists already, and the database
+is left as it was. A command with an unknown or missing option stops the session with
+SS-110 in drop mode as well. On success the session prints
+``scanstitch: applied N, skipped 0`` for each batch, and ``replay`` prints the totals
+over the batches. Setting ``::scanstitch_result`` to a file name before sourcing
+writes the counts, each skipped command with its reason and each added cell's
+location as JSON.
 
 The ``plan`` list replays on the branch point. The ``recheck`` list replays on the
 tree's database of a flow that was given the stitched database, and the hold pass's
-list on that flow's global-route database, inside an incremental global route as in
-step 5 of section 1.1. The tool is deterministic, so the same inputs give the same
-files byte for byte.
+list on that flow's global-route database. Where the database holds global routes,
+``replay`` applies the list between ``global_route -start_incremental`` and
+``-end_incremental``, as step 5 of section 1.1 does, so the routes follow the edits.
+In a plain session the two calls must be written around ``source``. A rebuilt
+database serves as well as the original, and so does one whose nets are named
+otherwise. The lists still name the instances that they connect to, among them the
+drivers of the hold pass's endpoint fixes and the tie cells of the scan-out ports, so
+they replay only where those instances keep their names. The tool is deterministic,
+so the same inputs give the same files byte for byte.
+
+``measure/replay_compare.py`` shows that a replay gave the stitcher's own result. It
+reads both databases in OpenROAD and compares them by drivers, never by net names::
+
+    python3 measure/replay_compare.py --replayed replay/DESIGN.odb \
+        --reference plan/DESIGN.odb --spec DFT.toml --json compare.json
+
+The three things that must be equal are listed below.
+
+- The driver chain of every scan input, lockup data input and scan-out port, followed
+  back through cells with one data input.
+- Every instance, with its master, location, orientation, placement status and
+  dont-touch flag.
+- The driver of the net on every instance pin and output port.
+
+The script prints ``replay_compare: PASS`` and exits with 0 when all are equal. It
+prints the differences and exits with 1 when any is found, and exits with 2 or 3 when
+a database cannot be read or OpenROAD fails. ``make replay-BLOCK-plan`` runs the tool
+variant to its plan, replays the plan's list on the branch point and compares the
+two. The reduced block's block test replays each of the three lists on the database
+that its pass read, and on a copy of it with every net renamed, and compares each
+result in the same way.
 
 4.4 Replay after a netlist drop
 -------------------------------
@@ -448,9 +635,9 @@ clock domain. The old list is then replayed in drop mode::
 
 Each command that still matches is applied, and each that fails is printed as
 ``scanstitch: skipped: COMMAND: REASON``. A link whose source flop has gone leaves its
-scan input on its tie. The command ends on ``scanstitch: applied N, skipped M`` and
-exits with 1 when anything was skipped. In a plain session, ``set ::scanstitch_drop 1``
-before sourcing does the same.
+scan input as the drop has it, open or tied. The command ends on
+``scanstitch: applied N, skipped M`` and exits with 1 when anything was skipped. In a
+plain session, ``set ::scanstitch_drop 1`` before sourcing does the same.
 
 Drop mode shows how much of the old stitch still holds. It is not the new stitch,
 because the old chains no longer balance and their order no longer follows the new
@@ -472,7 +659,8 @@ The seed keeps each flop on its old chain where that costs no more than 3% of wi
 ``ok``, ``findings`` or ``error``. ``findings`` means that an open item, an unchecked
 scan input or a shift violation is left. ``error`` comes with an ``Error:`` line and
 the same message as the command printed. The chain table follows, with the balance
-line above it. From the reduced packet buffer's ``plan``::
+line above it. The lines below come from the reduced packet buffer's ``plan`` in the
+block test at commit 0542d17 (section 7), and the trial of the guide gave the same::
 
     scanstitch plan of packet_buffer_small: ok
 
@@ -495,9 +683,9 @@ come first in every chain.
 ----------
 
 The timing table has one row for each mode and corner. Its columns are given in
-Table 10.
+Table 11.
 
-.. table:: Table 10. Timing table
+.. table:: Table 11. Timing table
 
    =========== ================================================ =====================================================
    Column      Shift rows                                       Functional rows
@@ -519,26 +707,67 @@ of the stitch.
 5.3 Added cells and reordering
 ------------------------------
 
-``Added cells`` counts the cells of this command by role: ``lockup``, ``isolation``
-(a buffer beside a scan-in port or a driver), ``setup`` (a buffer on a long link),
-``delay`` (delay cells beside the capturing flop) and ``hold`` (delay cells ahead of
-a shift endpoint other than a scan input, from the hold pass). ``report.json`` lists
-each one with its master, legalized location and the link it serves.
+``Added cells`` counts the cells of this command by role, and ``report.json`` lists
+each one with its master, legalized location and the link it serves. The roles are
+given below.
 
-``Reordered sections`` lists each floating section that ``recheck`` reordered and the
-number of moves made in it. A section that was reordered and then kept its old order,
-because the new one cost functional setup, is listed with no moves and a note that
-says so. Section boundaries, fixed last flops, ordered sections and lockups never
-move, so balance and crossings stay as ``plan`` made them.
+- ``lockup``: a latch at a crossing between clock trees (``plan`` only).
+- ``isolation``: a buffer beside a scan-in port that had none, or beside a driver
+  whose scan load costs functional setup under the rule of section 3.6.
+- ``setup``: a buffer halfway along a link that misses shift setup.
+- ``delay``: delay cells on a link below the guard band, beside the capturing flop,
+  or beside the driver where the driver is near-critical.
+- ``hold``: delay cells of the hold pass ahead of a shift endpoint other than a scan
+  input.
+
+``recheck`` first reorders the floating sections on the built tree and then adds
+delay cells for what remains. It predicts the hold slack of every candidate link from
+the timer's own figures at every corner (the launcher's scan-output arrival, the load
+and wire of the new link, the receiver's required time and the clock-tree credit that
+the two flops share) and takes the worst over corners and transitions. A pair that the
+model cannot predict counts as below the guard band. A link keeps its place, with the
+flops at both its ends, where it carries cells, meets a port or a lockup, or joins two
+flops that share no clock-tree pin (a half-cycle crossing). The flops between two such
+links are ordered alone. A move is taken when it lowers the number of links below the
+guard band, or their summed shortfall without adding wire, within the wire bound of
+Table 8 (specification, section 7.5). Section boundaries, fixed last flops, ordered
+sections and lockups never move, so balance and crossings stay as ``plan`` made them.
+
+The new order is then timed in both modes. A section whose new order costs functional
+setup keeps its old order, and the rest are reordered again without it. Where the
+second order costs setup too, no section is reordered at all. The report then lists
+the sections that cost setup in either try, each with 0 moves and a note, and does not
+name the other sections, whose new order was dropped with them.
+
+``Reordered sections`` lists each section whose order changed, with its moves and the
+links that the model cleared, and a last line sets the model against the timer on the
+new links. The lines below come from ``recheck`` on run 8's tree database of the full
+block (run record "Post-tree reordering on the packet buffer", section 3), shortened
+where marked::
+
+    Added cells: 2168 delay.
+    Reordered sections:
+      chain0_s0: 30 moves, 22 links cleared by the model
+      ...
+      chain8_s0: 0 moves (kept its order, since the new one cost functional setup)
+      model against the timer on 2421 new links: mean error -0.0 ps, worst optimism 4.1 ps,
+      47 predicted clear but below the guard band
+
+The optimism is the model's slack less the timer's, and a link predicted clear but
+timed below the guard band gets its delay cells in the rounds of fixes that follow.
+``recheck --no-reorder`` keeps the SCANDEF's order and fixes hold with delay cells
+alone, so the two can be compared on one database. On run 8's tree database reordering
+left 2,148 scan inputs below the guard band against 2,648 without it, and saved 504 of
+2,672 delay cells for 2.9% more estimated scan wire.
 
 5.4 Excluded flops
 ------------------
 
 Every sequential instance is a chain element or excluded, and each excluded one is
 listed as ``NAME (MASTER): REASON, DETAIL``. The reasons, in the order in which they
-are tried, are given in Table 11.
+are tried, are given in Table 12.
 
-.. table:: Table 11. Exclusion reasons
+.. table:: Table 12. Exclusion reasons
 
    ========================= =================================================================================
    Reason                    Condition and detail
@@ -552,29 +781,36 @@ are tried, are given in Table 11.
                              names the pin
    ========================= =================================================================================
 
-The reduced packet buffer lists 68 excluded flops at ``plan``, all synchronizer stages
-under ``dont_touch``. A count that differs from the block's synchronizer count, or any
-``no_shift_clock`` entry, is worth a look before the flow goes on.
+In the trial run of section 7 the reduced packet buffer listed 68 excluded flops at
+``plan``, all synchronizer stages under ``dont_touch``. A count that differs from the
+block's synchronizer count, or any ``no_shift_clock`` entry, is worth a look before the
+flow goes on.
 
-5.5 Open items
---------------
+5.5 Open items and functional cost
+----------------------------------
 
-``Open scan inputs and endpoints`` is the list of what the command could not fix, each with its
-reason. It also holds the shift endpoints of the hold pass that stay below the guard
-band. The reasons are given in Table 12. An open item makes the status ``findings``
-and the exit status 1.
+``Open scan inputs and endpoints`` is the list of what the command could not fix, each
+with its reason. It holds scan inputs and lockup data pins, and from the hold pass the
+other shift-mode endpoints that stay below the guard band, each under its pin name.
+The reasons are given in Table 13. An open item makes the status ``findings`` and the
+exit status 1.
 
-.. table:: Table 12. Open items
+.. table:: Table 13. Open items
 
    ======================================================== ===========================================================
    Reason                                                   Meaning
    ======================================================== ===========================================================
-   ``every fix that served it cost functional setup``       the link's cells were withdrawn under the functional rule
+   ``every fix that served it cost functional setup``       every arrangement of the link's cells cost functional setup
+                                                            in the near-critical band (section 3.6), so all were
+                                                            withdrawn. At an endpoint of the hold pass, its hold cells
+                                                            cost setup at the endpoint or at its driver
    ``setup slack below zero after the fixes``               a setup buffer did not close the link
    ``hold slack below the guard band after the fixes``      delay cells did not bring the input to the guard band
                                                             within three rounds
-   ``the endpoint's instance is dont-touch``                the hold pass left a shift endpoint alone; the same holds
-                                                            for a dont-touch net or driver and a net with no driver
+   ``the endpoint's instance is dont-touch``                the hold pass left the endpoint alone
+   ``the endpoint's net is dont-touch``                     the same, for the endpoint's net
+   ``the endpoint's driver is dont-touch``                  the same, for the driver of the endpoint's net
+   ``the endpoint's net has no driver``                     the same, for an undriven net
    ``shift violation after extraction``                     ``verify`` found the input short of setup or hold
    ======================================================== ===========================================================
 
@@ -584,41 +820,60 @@ entry for the unfixable list. ``Scan inputs without a shift check`` must be empt
 ``plan`` and ``recheck`` a scan input without a check stops the run with SS-108, and
 no database is written. At ``verify`` it is a finding.
 
+The stitcher times no path into a scan-out port. The hold pass leaves output ports
+out of its endpoints, and the flow's repair of section 1.2 treats the scan-out ports
+as false paths, so the last hop of every chain is judged by signoff's shift timing
+alone.
+
+``Functional setup lost in the near-critical band (ns)`` lists every driver pin and
+corner whose setup slack ended more than 1 ps below the unstitched design's (``plan``)
+or the input database's (``recheck`` and the hold pass) and inside the band, as
+``PIN CORNER: BEFORE to AFTER``. These are the losses that no arrangement removed,
+chiefly the input pin that every scan link puts on its driver, whether the driver
+keeps the plain scan load or drives an isolation buffer. The list does not change the
+status, and the functional figures are judged against the stock flow after routing.
+
 5.6 report.json
 ---------------
 
 ``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
-``status``, ``error`` when the status is ``error``, and the keys ``chains``,
-``balance``, ``groups``, ``excluded``, ``timing``, ``unchecked``, ``added``,
-``reordered``, ``open`` and ``runtime_s``, as the specification defines them
-(section 9). The shift rows of ``timing`` also list the violating scan inputs by
-name.
+``status``, and the keys ``chains``, ``balance``, ``groups``, ``excluded``, ``timing``,
+``unchecked``, ``added``, ``reordered``, ``open``, ``functional_cost`` and
+``runtime_s``, as the specification defines them (section 9). ``error`` is added when
+the status is ``error``, and ``reorder_check`` when ``recheck`` timed a new order. The
+shift rows of ``timing`` also list the violating scan inputs by name.
 
 6 Messages and exit status
 ==========================
 
-The exit status of every command is given in Table 13.
+The exit status of every command is given in Table 14.
 
-.. table:: Table 13. Exit status
+.. table:: Table 14. Exit status
 
    ====== ======================================================================================================
    Status Meaning
    ====== ======================================================================================================
-   0      done, every check clean
+   0      done, every check clean; also ``--version`` and ``--help``
    1      done, with findings in the report; for ``replay``, some commands were skipped in drop mode
    2      bad or unsupported input, or a command line that does not parse; no database was written
-   3      a tool failed (an OpenROAD session crashed, timed out or wrote a result that does not parse), or the
-          tool stopped on an unexpected exception
+   3      a tool failed (``openroad`` missing, an OpenROAD session that crashed, timed out, wrote no result or
+          one that does not parse), or the tool stopped on an unexpected exception
    ====== ======================================================================================================
 
-A command that ends with status 0 or 1 prints nothing, apart from the counts that
-``replay`` prints, so findings are read from the report. Bad input prints one line
+A command that ends with status 0 prints nothing, apart from the counts that
+``replay`` prints. One that ends with findings (status 1) prints its report's first
+line and where the report is, for example::
+
+    scanstitch: scanstitch recheck of packet_buffer_small: findings (see build/guide/grt/report.txt)
+
+and the findings themselves are read from the report. A ``replay`` in drop mode that
+skipped commands prints each of them and its counts instead. Bad input prints one line
 ``scanstitch: error: SS-NNN: TEXT`` on standard error, where TEXT names the object.
 Every input check runs before the first edit, so a database is never left half
-stitched. The codes and the usual remedy are given in
-Table 14.
+stitched, and the scratch databases under ``sessions/`` are deleted. The codes and the
+usual remedy are given in Table 15.
 
-.. table:: Table 14. Error codes
+.. table:: Table 15. Error codes
 
    ======= ======================================================== ======================================================
    Code    Cause                                                    Remedy
@@ -626,40 +881,62 @@ Table 14.
    SS-101  a test or scan port of the spec is missing from the      correct the spec, or the block's ports
            design or has the wrong direction
    SS-102  an SDC, Liberty, RC, database or SPEF file is missing,   correct the path, set ``FLOW_HOME`` or ``PDK_ROOT``,
-           or a path names an unset variable                        give one ``--spef`` for each corner
+           a path names an unset variable, a ``--spef`` is not      give one ``--spef CORNER=FILE`` for each corner, add
+           ``CORNER=FILE`` or a corner has none, or the Liberty     the delay cells' Liberty to the corner
+           of the ``fast`` corner lacks a delay cell
    SS-103  a chain element is not placed                            run the stitcher on the placed database
    SS-104  a sequential master is neither a scan cell nor a         add a ``[[scan_cell]]`` or ``[[nonscan_cell]]`` glob
            nonscan cell of the spec                                 for it
    SS-105  fewer chain elements than chains                         check the exclusions and the scan replacement
-   SS-106  the SCANDEF does not parse or does not match the         give the SCANDEF of the stage before, with the
-           database                                                 database that followed it
+   SS-106  the SCANDEF cannot be read, does not parse or does not   give the SCANDEF of the stage before, with the
+           match the database                                       database that followed it
    SS-107  a scan pin has no finite distance to any other           remove the blockage that encloses the pin
    SS-108  a scan input has no setup or hold check in shift mode    check the shift SDC's clock and case analysis
-   SS-109  the spec is malformed, or ordered sections cannot be     correct the spec
-           packed into balanced chains
-   SS-110  a change-list command does not match the database        replay on the database that the list was made for,
-                                                                    or use ``--drop``
+   SS-109  the spec cannot be read or is malformed, names another   correct the spec
+           design than the database's top, or its ordered
+           sections cannot be packed into balanced chains
+   SS-110  a change list cannot be read or holds no                 for a mismatch, replay on a database wired as the one
+           ``scanstitch::begin``, a command is malformed (an        that the list was made for, or use ``--drop``. A
+           unknown or missing option, an end point that is not      malformed command must be corrected in the list
+           ``{INSTANCE PIN}`` or ``{port NAME}``), or a command
+           does not match the database (strict replay)
    SS-111  a name that the tool would create exists already         replay on a database without this list's edits
    ======= ======================================================== ======================================================
 
 A tool failure prints ``scanstitch: error: TEXT`` and names the session and its log
-under ``sessions/``. The texts are ``OpenROAD session NAME failed with status N``,
-``timed out after N s``, ``wrote no result`` or ``wrote a result that does not parse``,
-``snapshot session failed``, and ``clock sense differs from the clock trace at N
-pins``, which means that the timer's clock edge at a flop disagrees with the tool's
-structural trace. An unexpected exception prints ``scanstitch: error: internal:`` and
-leaves its traceback in ``sessions/traceback.txt``. A command that stops with status
-2 or 3 writes ``report.json`` with the status ``error`` where its ``--out`` folder
-exists.
+under ``sessions/``. The texts are given below.
+
+- ``openroad is not on PATH``.
+- ``OpenROAD session NAME failed with status N``, ``timed out after N s``,
+  ``did not start``, ``wrote no result`` or ``wrote a result that does not parse``.
+- ``snapshot session failed`` or ``change-list session NAME failed``, and a snapshot
+  that lacks a key or holds a value of the wrong type.
+- ``clock sense differs from the clock trace at N pins``, which means that the timer's
+  clock edge at a flop disagrees with the tool's structural trace.
+- ``shift session of corner NAME wrote no link figures``, from ``recheck``.
+
+An unexpected exception prints ``scanstitch: error: internal:`` and leaves its
+traceback in ``sessions/traceback.txt``. A command that stops with status 2 or 3
+writes ``report.json`` and ``report.txt`` with the status ``error`` where its
+``--out`` folder exists, ``replay`` included.
 
 7 Worked example: the reduced packet buffer
 ===========================================
 
 The reduced packet buffer has 4 chains, two SRAMs and every clock of the full block
 (core, divided core, two port clocks and the shift clock). The commands below run from
-the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on three cores. The
-figures quoted come from the run record "Trial of the user guide", and the times are
-wall times on a shared machine.
+the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on three cores.
+
+The figures come from two runs, and each is named where it is quoted. The trial of
+this guide (run record "Trial of the user guide") followed every step at commit
+01476a5, with two corners in the DFT spec. That commit predates the functional margin,
+the typical corner, the change-list format of section 4.2, the reordering model of
+section 5.3 and the flow's repair in one scene per corner, so its figures are not
+those of the current code. The reduced block's block test at commit 0542d17 ran the
+tool variant of section 7.4 with the current code, and its ``plan``, ``recheck`` and
+hold pass write the same lists and reports as the commands below, run times aside.
+Where a figure of the current code is given, it is that run's. The times are wall
+times of the trial on a shared machine.
 
 7.1 Branch point
 ----------------
@@ -669,8 +946,8 @@ starts from::
 
     make flow-packet_buffer_small-place FLOW_THREADS=3
 
-It takes about 3 minutes. The commands below name its results folder and the DFT
-spec::
+It took about 3 minutes in the trial. The commands below name its results folder and
+the DFT spec::
 
     PLACE=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place
     SPEC=tests/cases/packet_buffer/dft/packet_buffer_small.toml
@@ -683,26 +960,38 @@ spec::
     bin/scanstitch plan --spec $SPEC --db $PLACE/3_place.odb --out build/guide/plan --jobs 3
     echo $?
 
-It takes about a minute, prints nothing and exits with 0. Every command prints
-nothing unless it fails, so the exit status and ``report.txt`` are read after each
-one. ``build/guide/plan/report.txt`` shows the chain table of section 5.1 and six
-clock groups (19 falling-edge flops on each port root, 614 on the core root, 22 on the
-divided clock and 108 rising-edge flops on each port root). Its 68 excluded flops are
-the synchronizer stages, all ``dont_touch``. It added 4 lockups, a buffer at each of
-the 4 scan-in ports and 3 delay cells on the first links behind them. The timing rows
-read as follows::
+It took about a minute in the trial, and it prints nothing and exits with 0. A command
+prints its report's first line only when it ends with findings, so the exit status and
+``report.txt`` are read after each one. ``build/guide/plan/report.txt`` shows the chain
+table of section 5.1 and six clock groups (19 falling-edge flops on each port root,
+614 on the core root, 22 on the divided clock and 108 rising-edge flops on each port
+root). Its 68 excluded flops are the synchronizer stages, all ``dont_touch``. In the
+block test at commit 0542d17 it added 4 lockups, 3 delay cells and 109 isolation
+buffers, one at each of the 4 scan-in ports and 105 beside drivers whose scan load
+cost functional setup (section 3.6). Its timing rows read as follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
     shift                   slow         0.922     0.038           0
+    shift                   typical      0.935     0.021           0
     shift                   fast         0.948     0.012           0
-    functional              slow         0.081     0.035           0    0.081    0.000
-    functional              fast         0.154    -0.009           0    0.154    0.000
+    functional              slow         0.087     0.035           0    0.087    0.000
+    functional              typical      0.132     0.009           0    0.132    0.000
+    functional              fast         0.156    -0.009           0    0.156    0.000
     functional_unstitched   slow         0.093     0.033           0    0.093    0.000
+    functional_unstitched   typical      0.135     0.004           0    0.135    0.000
     functional_unstitched   fast         0.159    -0.012           0    0.159    0.000
 
-The stitch costs 12 ps of functional setup at the slow corner, and every figure stays
-above zero. The functional hold of -9 ps is that of the unrepaired design on ideal
-clocks (section 5.2).
+The stitch costs 5.5 ps of functional setup at the slow corner, on the output path of
+port 0's ``out_valid`` flop, and every setup figure stays above zero. The functional
+hold of -9 ps is that of the unrepaired design on ideal clocks (section 5.2). The
+report lists 38 driver pins under ``Functional setup lost in the near-critical band``,
+each at all three corners, and out_valid's line at the slow corner reads::
+
+    u_p0.u_egress_stage.out_valid$_SDFFE_NP0P_/QN slow: 0.0929 to 0.0874
+
+These are the scan loads that no arrangement removed (section 5.5). In the trial, with
+no margin and two corners, the same ``plan`` added only the 4 port buffers, 4 lockups
+and 3 delay cells and cost 12 ps at the slow corner.
 
 7.3 Replay on a fresh copy
 --------------------------
@@ -711,17 +1000,23 @@ clocks (section 5.2).
 
     bin/scanstitch replay --db $PLACE/3_place.odb --changes build/guide/plan/changes.tcl --out build/guide/replay
 
-It prints ``scanstitch: applied 901, skipped 0`` and exits with 0. The replayed
-database is the one that ``plan`` wrote, and their DEF files are equal byte for
-byte::
+The list of the block test's ``plan`` holds 1,006 commands in two batches, the stitch
+and its fixes. Its replay on the branch point printed
+``scanstitch: applied 1006, skipped 0`` and exited with 0. The replayed database is
+then compared with the one that ``plan`` wrote::
 
-    cd build/guide
-    printf 'read_db plan/packet_buffer_small.odb\nwrite_def plan.def\n' > plan_def.tcl
-    printf 'read_db replay/packet_buffer_small.odb\nwrite_def replay.def\n' > replay_def.tcl
-    openroad -no_init -no_splash -exit plan_def.tcl
-    openroad -no_init -no_splash -exit replay_def.tcl
-    cmp plan.def replay.def
-    cd ../..
+    python3 measure/replay_compare.py --replayed build/guide/replay/packet_buffer_small.odb \
+        --reference build/guide/plan/packet_buffer_small.odb --spec $SPEC
+
+In the block test the comparison read as follows, and it exited with 0::
+
+    compared 898 scan inputs, 6854 instances (116 added cells) and 22283 pins
+    replay_compare: PASS (0 differences)
+
+The 898 are the 890 scan inputs, the 4 lockup data pins and the 4 scan-out ports. The
+block test's replays of the ``recheck`` list (393 commands) and of the hold pass's
+list (48) passed in the same way, on their own databases and on copies with every net
+renamed.
 
 7.4 The flow with all three passes
 ----------------------------------
@@ -730,11 +1025,13 @@ byte::
 
     make flow-packet_buffer_small-tool FLOW_THREADS=3
 
-This runs the sequence of section 1.1 from the branch point to GDS in about 26
-minutes, 15 of them detailed routing. Each pass prints its report's first line. The
-passes' folders lie under ``build/flow/packet_buffer_small/scanstitch/`` (``plan``,
-``cts`` and ``grt``), and the ORFS results under the folder named below. The
-variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
+This runs the sequence of section 1.1 from the branch point to GDS. In the trial,
+before the flow's repair moved into the sessions of section 1.2, it took about 26
+minutes, 15 of them detailed routing. Each pass prints its
+report's first line, as ``tool_variant: scanstitch plan of packet_buffer_small: ok``.
+The passes' folders lie under ``build/flow/packet_buffer_small/scanstitch/``
+(``plan``, ``cts`` and ``grt``), and the ORFS results under the folder named below.
+The variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
 
     TOOL=build/flow/packet_buffer_small/results/asap7/packet_buffer_small/tool
 
@@ -746,12 +1043,30 @@ variant's ``plan`` folder equals ``build/guide/plan``, run times aside::
     bin/scanstitch recheck --spec $SPEC --db $TOOL/4_1_cts.odb \
         --scandef build/guide/plan/packet_buffer_small.scandef --out build/guide/cts --jobs 3
 
-It takes about a minute and exits with 0. Its change list and SCANDEF equal those of
-the variant. The built tree left 289 of the 894 scan inputs below the 15 ps guard band
-at the fast corner, 6 of them below zero. The report lists 5 reordered sections with
-24 moves in all and 287 delay cells, and the worst shift hold is then 15 ps at the
-fast corner. The synchronizers now read
-``excluded_by_spec``, because the flow has cleared their dont-touch (section 3.5).
+It took about a minute in the trial and exited with 0 in both runs. Its change list
+and SCANDEF equal those of the variant. In the block test at commit 0542d17 the built
+tree left 241 of the 894 scan inputs and lockup data pins below the 15 ps guard band
+at some corner, 5 of them below zero. Reordering took that to 209, and two rounds of
+fixes added 213 delay cells, after which the worst shift hold was 15 ps at the fast
+corner. The report lists the reordered sections as follows::
+
+    Added cells: 213 delay.
+
+    Reordered sections:
+      chain0_s0: 6 moves, 6 links cleared by the model
+      chain0_s1: 5 moves, 3 links cleared by the model
+      chain1_s0: 13 moves, 12 links cleared by the model
+      chain2_s0: 17 moves, 16 links cleared by the model
+      chain2_s1: 1 moves, 1 links cleared by the model
+      chain3_s2: 10 moves, 8 links cleared by the model
+      chain3_s3: 3 moves, 2 links cleared by the model
+      model against the timer on 180 new links: mean error 0.2 ps, worst optimism 3.5 ps, 17 predicted clear but below the guard band
+
+The model cleared 48 links, while the count below the guard band fell by 32, because
+17 links that the model put just above the guard band came out just below. The moves
+added 45 um of estimated scan wire (``wire_um`` of the ``reordered`` entries in
+``report.json``). The synchronizers now read ``excluded_by_spec``, because the flow
+has cleared their dont-touch (section 3.5).
 
 7.6 Hold pass by hand
 ---------------------
@@ -761,29 +1076,69 @@ fast corner. The synchronizers now read
     bin/scanstitch recheck --hold-only --spec $SPEC --db $TOOL/5_1_grt_repaired.odb \
         --scandef $TOOL/packet_buffer_small.scandef --out build/guide/grt --jobs 3
 
-It takes about 2 minutes and exits with 1. Its change list equals the variant's. It
-added 9 delay cells on scan links and 34 hold cells ahead of other shift endpoints,
-and lists one scan input as open::
+Its change list equals the variant's. In the block test at commit 0542d17 the flow's
+repair after global routing left 10 scan inputs below the 15 ps guard band (the worst
+at +12.6 ps) and 38 other shift-mode endpoints below it (the worst at +2.0 ps), none
+below zero. One round of fixes added 10 delay cells on the scan links and 38 hold
+cells ahead of the other endpoints, the worst shift hold was then 15 ps at the fast
+corner, and the pass exited with 0 and an empty open list. Its functional rows read
+as follows::
 
-    Open scan inputs and endpoints:
-      u_core.spent\[1\]\[0\]$_SDFFCE_PN0P_/SI: every fix that served it cost functional setup
+    functional              slow         0.065     0.027           0    0.065    0.000
+    functional              typical      0.115     0.021           0    0.115    0.000
+    functional              fast         0.144     0.015           0    0.144    0.000
 
-The flow's own global-route repair has already left functional setup at -0.132 ns at
-the slow corner (README, known issue 5), so every delay cell on that link worsened a
-failing endpoint and was withdrawn. The input stays above zero hold, below the guard
-band, and ``verify`` judges it after extraction.
+The trial's hold pass took about 2 minutes and exited with 1. It added 9 delay cells
+and 34 hold cells and listed one scan input as open in its report::
+
+    u_core.spent\[1\]\[0\]$_SDFFCE_PN0P_/SI: every fix that served it cost functional setup
+
+There the flow's global-route repair, which then timed both corners in one mode, had
+already left functional setup at -0.132 ns at the slow corner (known issue 5), so
+every delay cell on that link worsened a failing endpoint and was withdrawn. The input
+stayed above zero hold, below the guard band, and ``verify`` judged it after
+extraction.
+
+With the current code such a run also prints the report's first line::
+
+    scanstitch: scanstitch recheck of packet_buffer_small: findings (see build/guide/grt/report.txt)
 
 7.7 Verify
 ----------
 
 ``verify`` reads the final database and the SPEF that the ORFS final report
-extracted. ASAP7 has one extraction rule set, so the same SPEF serves both corners::
+extracted. ASAP7 has one extraction rule set, so the same SPEF serves every corner,
+and one ``--spef`` is given for each corner of the DFT spec::
 
     bin/scanstitch verify --spec $SPEC --db $TOOL/6_final.odb \
-        --scandef $TOOL/packet_buffer_small.scandef \
-        --spef slow=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef --out build/guide/verify --jobs 3
+        --scandef $TOOL/packet_buffer_small.scandef --spef slow=$TOOL/6_final.spef \
+        --spef typical=$TOOL/6_final.spef --spef fast=$TOOL/6_final.spef \
+        --out build/guide/verify --jobs 3
 
-It takes about 30 seconds and exits with 0. Its timing rows read as follows::
+``verify`` was not run with the current code. The block test at commit 0542d17 signed
+off its routed tool variant instead, with extraction, at the three corners. Its worst
+slacks are given in Table 16, in ns, against those of the stock flow's base from the
+same branch point.
+
+.. table:: Table 16. Signoff of the reduced block, block test at commit 0542d17
+
+   ======================== ============ ============ ============
+   Figure                   SS           TT           FF
+   ======================== ============ ============ ============
+   shift setup, tool        +0.8540      +0.8863      +0.9057
+   shift setup, base        +0.8370      +0.8765      +0.8976
+   shift hold, tool         +0.0315      +0.0174      +0.0090
+   shift hold, base         +0.0090      +0.0046      -0.0011
+   functional setup, tool   +0.0710      +0.1196      +0.1471
+   functional setup, base   +0.0672      +0.1168      +0.1442
+   functional hold, tool    +0.0247      +0.0197      +0.0120
+   functional hold, base    +0.0246      +0.0198      +0.0119
+   ======================== ============ ============ ============
+
+Signoff times every shift path, the hops into the scan-out ports among them, and no
+shift figure of the tool variant is below zero. In the trial, with two corners,
+``verify`` took about 30 seconds, exited with 0, and its timing rows read as
+follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
     shift                   slow         0.854     0.031           0
@@ -791,44 +1146,65 @@ It takes about 30 seconds and exits with 0. Its timing rows read as follows::
     functional              slow        -0.135     0.025           4   -0.135   -0.193
     functional              fast         0.140     0.010           0    0.140    0.000
 
-No scan input misses setup or hold at either corner after extraction, the open input
+No scan input missed setup or hold at either corner after extraction, the open input
 of the hold pass included. The status counts the shift mode only, so the functional
-setup miss at the slow corner does not change it. That miss is the flow's, and it is
-judged against the stock flow by the project's bar 4, not by the stitcher. Signoff's
-shift timing of the same database (``make signoff-packet_buffer_small-tool``) judges
-every other shift path as well.
+setup miss at the slow corner did not change it. That miss was the flow's, from the
+repair that timed both corners in one mode (known issue 5), and it is judged against
+the stock flow by the project's bar 4, not by the stitcher. With the repair of section
+1.2 the block test's functional setup at the slow corner is +0.071 ns against base's
++0.067 ns, and only functional hold at TT ends below base's, by 0.1 ps (Table 16).
 
 8 Limits of this release
 ========================
 
-The limits of the stitcher as released are listed below. Each is a known issue of the
-project (README, section 4), with its number there.
+The limits of the stitcher as released are listed below, the largest first. Each is
+one of the project's known issues, whose number in that list is given in parentheses.
 
-- The first release is judged on the packet buffer alone. The header parser in IHP
-  SG13G2 is not started, and the change-list runtime assumes a latch with one clock
-  and one data pin, which IHP's latch with a reset pin does not have (23).
-- Shift hold on the full block was missed by up to 10 ps at paths from ports in the
-  last routed run, and the fix has not been through a routed run (1). The guard band
-  is not settled (4).
+- The first release is judged on the full packet buffer, and it does not yet meet
+  every bar there. Shift hold was missed by up to 10 ps at paths from ports in run 8,
+  and the fix has not been through a routed run (1). Functional setup at the slow
+  corner ended 8 ps below the stock flow's (2), and the scan-enable tree and the core
+  clock ended with more slew than the stock flow's, for a cause not yet traced (3).
+- The functional rule's margin of 45 ps comes from one run of the full block's base.
+  The rule has been run on the reduced block, as in section 7, but not on the full
+  block, neither in ``plan`` nor in a routed run (2).
+- The guard band is not settled (4, section 3.7).
+- Reordering after the tree still leaves many links to delay cells. Links between two
+  flops on one leaf buffer have no skew to trade, and the wire bound stops the search
+  on many others. On the full block's tree database it left 2,148 scan inputs below
+  the guard band against 2,648 without it, and it has not been through a routed run
+  (9).
+- The hold pass judges its endpoint fixes within the near-critical band on
+  global-route parasitics, with detailed routing and extraction still to come, and it
+  has not been through a routed run (10).
+- A change list names no net that it did not create, but it names the instances that
+  it connects to, the drivers of the hold pass's endpoint fixes and the tie cells of
+  the scan-out ports among them, so it replays only where those keep their names. At
+  full size no list in this format, and no ``recheck`` or hold-pass list, has been
+  replayed (11).
 - ``plan`` and ``recheck`` estimate parasitics after reading the SDC, so port paths
   there can be off by a few picoseconds (12).
-- Recheck adds many delay cells, since its reordering clears few violations with its
-  coarse hold model (9).
-- On the reduced block the flow's own global-route repair leaves functional setup
-  failing at the slow corner, so the hold pass withdraws the fixes that would worsen
-  it (5, and section 7.6).
-- The hold pass judges its endpoint fixes at zero functional margin on global-route
-  parasitics, and other loads of the endpoint's driver are not judged (10). Its
-  endpoint commands name nets that the flow's repair made on that run, so the third
-  list fails at them in strict replay on another run's database (11).
-- An isolation buffer, once placed, stays unless the whole link is withdrawn, and a
-  delay cell is always placed beside the capturing flop (14).
+- The flow's own repair can still spend functional setup on shift hold paths outside
+  the scan links, since the stock repair's setup guard is weak (13). On the reduced
+  block, in the trial of section 7, a repair that timed both corners in one mode cost
+  functional setup at the slow corner (5). The repair sessions of section 1.2 are the
+  remedy, and with them the block test at commit 0542d17 signed off the slow corner's
+  functional setup above base's (section 7.7).
+- What no arrangement removes stays: the input pin that every scan link puts on its
+  driver, listed under the functional cost. The isolating cell is the spec's first
+  buffer, not one chosen by its input capacitance and the drive that the link needs
+  (14).
 - A seeded plan keeps a flop on its old chain only where that costs at most 3% more
   wire, and no real netlist drop has been run (15).
 - An asynchronous set or reset pin on a net excludes its flop, since the tool does not
-  see case analysis on it (16).
-- Ordering uses flop centres, and a section over 1,000 flops is ordered in clusters
-  of 800 with no pass across their boundaries (17).
+  see case analysis on it. On a kit whose scan flops have asynchronous resets this
+  will exclude too much (16).
+- Ordering uses flop centres, not scan pin positions, and a section over 1,000 flops
+  is ordered in clusters of 800 with no pass across their boundaries (17).
+- The header parser in IHP SG13G2, the second release's block, is not started, and
+  the change-list runtime assumes a latch with one clock and one data pin, which IHP's
+  latch with a reset pin does not have (23).
 - The project's shift simulation is zero-delay, so a wrong latch phase or a hold race
   rests on the lockup check and on timing (20). Its capture equivalence needs matching
-  instance names in both netlists (21).
+  instance names in both netlists, so a renamed or cloned register fails the proof
+  (21).
