@@ -734,10 +734,11 @@ Table 8 (specification, section 7.5). Section boundaries, fixed last flops, orde
 sections and lockups never move, so balance and crossings stay as ``plan`` made them.
 
 The new order is then timed in both modes. A section whose new order costs functional
-setup keeps its old order, and the rest are reordered again without it. Where the
-second order costs setup too, no section is reordered at all. The report then lists
-the sections that cost setup in either try, each with 0 moves and a note, and does not
-name the other sections, whose new order was dropped with them.
+setup keeps its old order, and the rest are reordered again without it and timed
+again, up to six times. Each such section is listed with 0 moves and a note. Where
+the sixth order still costs setup, or an order costs setup only in sections already
+left out, no section is reordered at all, and every other section that was tried is
+listed with 0 moves and a note saying so.
 
 ``Reordered sections`` lists each section whose order changed, with its moves and the
 links that the model cleared, and a last line sets the model against the timer on the
