@@ -542,7 +542,9 @@ report compares the predicted slack of every new link with the timer's.
 Shift-hold fixes must not cost functional setup. Every move and every added cell is
 timed in the functional mode at every corner before it is kept, under the functional
 rule of section 7.7. A reordered section whose new order costs setup keeps its old
-order.
+order, and the other sections are reordered and timed again without it, in up to six
+attempts. When the sixth still costs setup, or costs it only in sections already left
+out, no section is reordered.
 
 7.6 Hold pass after global routing
 ----------------------------------
