@@ -81,12 +81,20 @@ def main():
     parser.add_argument("--corner", action="append", required=True, metavar="TOOL=SIGNOFF",
                         help="a tool corner and the signoff corner of the same Liberty, such as fast=FF")
     parser.add_argument("--guard", type=float, required=True, help="guard band of the run, ns")
-    parser.add_argument("--session", default="grt_round1",
-                        help="name of the hold pass's last timing round")
+    parser.add_argument("--session",
+                        help="name of the hold pass's last timing round (default: the last grt_roundN found)")
     parser.add_argument("--json", help="file to write the figures to")
     args = parser.parse_args()
 
-    figures = {"guard_ns": args.guard, "corners": {}}
+    if not args.session:
+        rounds = [int(path.name.split("_")[1][len("round"):])
+                  for path in Path(args.sessions).glob("grt_round*_shift_*.json")
+                  if path.name.split("_")[1][len("round"):].isdigit()]
+        if not rounds:
+            fail("no grt_roundN shift session in %s" % args.sessions)
+        args.session = "grt_round%d" % max(rounds)
+
+    figures = {"guard_ns": args.guard, "session": args.session, "corners": {}}
     for pair in args.corner:
         tool_corner, _, signoff_corner = pair.partition("=")
         if not signoff_corner:
