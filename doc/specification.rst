@@ -543,8 +543,8 @@ Shift-hold fixes must not cost functional setup. Every move and every added cell
 timed in the functional mode at every corner before it is kept, under the functional
 rule of section 7.7. A reordered section whose new order costs setup keeps its old
 order, and the other sections are reordered and timed again without it, in up to six
-attempts. When the sixth still costs setup, or costs it only in sections already left
-out, no section is reordered.
+attempts. When the sixth still costs setup, or an attempt costs it only outside the
+sections that it reordered, no section is reordered.
 
 7.6 Hold pass after global routing
 ----------------------------------
@@ -724,7 +724,9 @@ record-packet_buffer-margin`` measures it again from a rebuilt base.
    ``unchecked``          scan inputs without a setup or hold check (must be empty)
    ``added``              cells added by this command
    ``reordered``          ``{section, moves, cleared, wire_um}`` of every section that ``recheck`` reordered,
-                          with the links that the model cleared and the estimated wire that the moves added
+                          with the links that the model cleared and the estimated wire that the moves added,
+                          and ``{section, moves, note}`` with 0 moves of every section that kept its order
+                          because of functional setup
    ``reorder_check``      predicted against timed hold slack of the new links: ``links``, ``mean_error_ns``,
                           ``worst_optimism_ns``, ``worst_pessimism_ns`` and ``cleared_but_below``
    ``open``               scan inputs still below the guard band or short of setup, and endpoints of the

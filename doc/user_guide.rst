@@ -736,9 +736,9 @@ sections and lockups never move, so balance and crossings stay as ``plan`` made 
 The new order is then timed in both modes. A section whose new order costs functional
 setup keeps its old order, and the rest are reordered again without it and timed
 again, up to six times. Each such section is listed with 0 moves and a note. Where
-the sixth order still costs setup, or an order costs setup only in sections already
-left out, no section is reordered at all, and every other section that was tried is
-listed with 0 moves and a note saying so.
+the sixth order still costs setup, or an order costs setup only outside the sections
+that it reordered, no section is reordered at all, and every other section that was
+tried is listed with 0 moves and a note saying so.
 
 ``Reordered sections`` lists each section whose order changed, with its moves and the
 links that the model cleared, and a last line sets the model against the timer on the

@@ -307,7 +307,8 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
             edits, new_links, moved, predicted = recheck.reorder(plan, links, snapshot, model, guard, skip)
         if not edits:
             return plan, links, "", [], offended, results, None, None
-        tried |= {record["section"] for record in moved}
+        changed = {record["section"] for record in moved}
+        tried |= changed
         text = changelist.write(spec.design, stage, edits)
         path = run.work / f"reorder{attempt}.tcl"
         path.write_text(text)
@@ -321,8 +322,10 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
         if not offenders:
             return (plan, new_links, text, moved, offended, after, reordered,
                     recheck.prediction_check(predicted, after["shift"], guard))
-        costly = {link["section"] for link in new_links if fixes.receiver_key(link) in offenders}
-        if costly <= skip:
+        # A cost is charged to a section that this attempt reordered; one
+        # found elsewhere has no section to leave out, so reordering stops.
+        costly = {link["section"] for link in new_links if fixes.receiver_key(link) in offenders} & changed
+        if not costly:
             break
         skip |= costly
         offended = sorted(skip)
@@ -330,8 +333,8 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
     # Every attempt still cost setup somewhere, so no section is reordered.
     plan, links = recheck.trace(snapshot, entries, spec)
     withdrawn = [{"section": section, "moves": 0,
-                  "note": "kept its order, since every attempt within %d cost functional setup elsewhere"
-                          % REORDER_ATTEMPTS}
+                  "note": "kept its order, since reordering was withdrawn after %d attempts that cost "
+                          "functional setup" % (attempt + 1)}
                  for section in sorted(tried - skip)]
     return plan, links, "", withdrawn, offended, results, None, None
 

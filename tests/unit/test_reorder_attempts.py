@@ -341,9 +341,6 @@ def test_cost_only_in_sections_already_left_out_stops_the_attempts(attempt):
         assert record["moves"] == 0 and "functional setup" in record["note"]
 
 
-@pytest.mark.xfail(strict=True, reason="a section that no attempt reordered is left out all the same, so the "
-                                       "next attempt repeats the last one and the report lists that section "
-                                       "as kept for a new order it never had")
 def test_cost_in_a_section_never_reordered_is_not_charged_to_it(attempt):
     # sec3 has nothing to clear, and its first flop loses setup once sec1 or sec2 moves
     block = Block(sections(3), lambda changed: {"sec3"} if changed else set(), settled={"sec3"})
