@@ -8,7 +8,7 @@ scanstitch: design review
 The plan of the stitcher was read against its requirements by readers who had no part
 in it. Each finding below was shown on a concrete case, and the plan was changed as the
 fix column says, unless that column says none. Findings 11 and later came after that
-review. Findings 14 to 16 and 19 to 26 were found by tests and runs, and findings 17
+review. Findings 14 to 16 and 19 to 27 were found by tests and runs, and findings 17
 and 18 by a review of the changes made for finding 15. The last column names the test
 or run that shows the fix, and says open where none exists yet. Table 1 lists the findings.
 
@@ -151,3 +151,8 @@ or run that shows the fix, and says open where none exists yet. Table 1 lists th
      - serious
      - The DFT spec lists every sign-off corner, the typical one included, and plan, recheck and the hold pass time each corner of the spec in a session of its own.
      - ``test_tiny_plan_times_every_corner`` on the tiny block with three corners; the full-size tool variant run signed off at SS, TT and FF.
+   * - 27
+     - Recheck gave up reordering altogether after two attempts. Where the first new order cost functional setup in some sections, the second attempt left them out, and where that one cost setup in another section no section was reordered at all. The report named only the sections that cost setup, so the others' lost order went unseen. On the full block, where the tree left the slow corner 17 ps short of setup at nine endpoints, recheck made no move in any section.
+     - moderate
+     - Each attempt leaves out the sections that it reordered and that cost setup, and the rest are reordered and timed again, in up to six attempts. A cost found outside the reordered sections stops the attempts. When no attempt succeeds, every section tried is listed with its reason.
+     - Unit tests of ``test_reorder_attempts.py``. Open: the full-size run that follows it (run record of the tool variant, run 9).
