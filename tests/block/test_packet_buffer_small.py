@@ -7,7 +7,7 @@ import tomllib
 
 import pytest
 
-from conftest import BLOCK, OUT, RESULTS, ROOT, SIGNOFF, SPEC, THREADS, WORK, measure, step
+from conftest import OUT, REPLAYS, SIGNOFF, SPEC, WORK, finished
 
 LIMIT = 1.05
 
@@ -35,21 +35,18 @@ def test_chains_balanced(trace):
     assert all(balance["within_one"].values()), balance
 
 
-def test_shift_simulation(final_netlist, tool_scandef):
-    log, code = measure("shift_sim", "shift_sim.py", final_netlist, "--scandef", tool_scandef, "--spec", SPEC,
-                        "--out", OUT / "shift_sim", "--run", "--jobs", THREADS, allowed=(0, 1))
+def test_shift_simulation(tool):
+    log, code = finished("shift_sim")
     assert code == 0 and "shift_sim: PASS" in log.read_text(), verdict(log, "shift_sim")
 
 
-def test_lockup_latches(final_netlist, tool_scandef):
-    log, code = measure("lockup_check", "lockup_check.py", final_netlist, "--scandef", tool_scandef,
-                        "--spec", SPEC, allowed=(0, 1))
+def test_lockup_latches(tool):
+    log, code = finished("lockup_check")
     assert code == 0 and "lockup_check: PASS" in log.read_text(), verdict(log, "lockup_check")
 
 
-def test_capture_equivalence(final_netlist, branch_netlist):
-    log, code = measure("capture_equiv", "capture_equiv.py", final_netlist, branch_netlist, "--spec", SPEC,
-                        "--out", OUT / "capture_equiv", allowed=(0, 1))
+def test_capture_equivalence(tool):
+    log, code = finished("capture_equiv")
     assert code == 0 and "capture_equiv: PASS" in log.read_text(), verdict(log, "capture_equiv")
 
 
@@ -173,42 +170,10 @@ def test_scan_inputs_timed_alike(tool, signoff_timing):
 # ------------------------------------------------------------------
 # Change lists replayed on rebuilt databases
 # ------------------------------------------------------------------
-# Each pass's list goes strictly onto the database that the pass read, as
-# the flow rebuilt it from committed files, and must wire and place the
-# block exactly as the pass's own database does. The same must hold on a
-# copy whose every net has another name, as another run's repair may give.
-REPLAYS = {
-    "plan": RESULTS / "place" / "3_place.odb",
-    "cts":  RESULTS / "tool" / "4_1_cts.odb",
-    "grt":  RESULTS / "tool" / "5_1_grt_repaired.odb",
-}
-
-RENAME_NETS = """\
-read_db {%s}
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial]} { $net rename "[$net getName]_elsewhere" }
-}
-write_db {%s}
-"""
-
-
 @pytest.mark.parametrize("nets", ["rebuilt", "renamed"])
 @pytest.mark.parametrize("stage", list(REPLAYS))
 def test_change_list_replays(tool, stage, nets):
-    stitched = WORK / "scanstitch" / stage
-    out = OUT / "replay" / ("%s_%s" % (stage, nets))
-    database = REPLAYS[stage]
-    if nets == "renamed":
-        out.mkdir(parents=True, exist_ok=True)
-        database = out / "renamed.odb"
-        script = out / "rename.tcl"
-        script.write_text(RENAME_NETS % (REPLAYS[stage], database))
-        step("rename_%s" % stage, ["openroad", "-no_init", "-no_splash", "-exit", script])
-    step("replay_%s_%s" % (stage, nets), [ROOT / "bin" / "scanstitch", "replay", "--db", database,
-                                          "--changes", stitched / "changes.tcl", "--out", out])
-    log, code = measure("replay_compare_%s_%s" % (stage, nets), "replay_compare.py",
-                        "--replayed", out / ("%s.odb" % BLOCK), "--reference", stitched / ("%s.odb" % BLOCK),
-                        "--spec", SPEC, "--json", out / "compare.json", allowed=(0, 1))
+    log, code = finished("replay_%s_%s" % (stage, nets))
     assert code == 0 and "replay_compare: PASS" in log.read_text(), verdict(log, "replay_compare")
 
 
