@@ -203,23 +203,20 @@ def test_ports_buffered(signoff_layout):
 # The flow is deterministic across thread counts (the full block's rerun
 # gave the same figures as base to the last digit), so the noise band of
 # the functional figures is zero.
-GRT_HOLD_REPAIR = ("the tool variant's global-route repair, which now sees the shift mode as base's does, puts hold "
-                   "buffers on the core-clock to divided-clock paths into the pacers' credit registers, and the "
-                   "slow corner's setup there falls to about -0.13 ns against base's +0.049")
-SMALL_HOLD_LOSS = ("functional hold slack ends about 1 ps below base's, still positive; the rerun of the full "
-                   "block gave a zero noise band, so any loss counts")
+SMALL_HOLD_LOSS = ("functional hold at TT ends 0.1 ps below base's, still positive, at the D pin of an ingress FIFO "
+                   "word (u_p0.u_ingress_fifo.storage[2][13]), a path with no stitcher cell on it whose slack moves "
+                   "with the tool variant's own clock tree and routing; the rerun of the full block gave a zero "
+                   "noise band, so any loss counts")
 
 
 @pytest.mark.parametrize("name", [
-    pytest.param("setup_slack_func_SS_ns",
-                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=GRT_HOLD_REPAIR)),
+    "setup_slack_func_SS_ns",
     "setup_slack_func_TT_ns",
     "setup_slack_func_FF_ns",
     "hold_slack_func_SS_ns",
     pytest.param("hold_slack_func_TT_ns",
                  marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=SMALL_HOLD_LOSS)),
-    pytest.param("hold_slack_func_FF_ns",
-                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=SMALL_HOLD_LOSS)),
+    "hold_slack_func_FF_ns",
 ])
 def test_functional_no_worse(signoff_timing, base_timing, name):
     tool, base = signoff_timing["figures"].get(name), base_timing["figures"].get(name)
