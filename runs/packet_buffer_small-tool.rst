@@ -73,3 +73,92 @@ those paths, whose hold misses in its multi-corner session are inflated by the d
 clock's latency (the slow corner's latency up to the divider is taken at the fast one
 too). Base's repair put 5 buffers there and kept +0.049 ns. The block test keeps the
 three comparisons as strict expected failures.
+
+3 Rerun with repair in scene sessions
+=====================================
+
+The flow's repair after the tree and after global routing now runs in sessions with
+a scene for each corner, the functional slack rule protects the near-critical band,
+and the stitcher times three corners. Both variants were therefore built again. The
+base sources were frozen and base's figures recorded (``flow/freeze.py`` and
+``flow/run_figures.py`` on ``make signoff-packet_buffer_small-base``) before the tool
+variant ran. The figures below come from ``.ci/run`` on a clean checkout of commit
+5f2294c with an empty home folder, at three flow threads and two jobs, beside a
+full-size run. An earlier block run of commit 0542d17 at three threads gave the same signoff
+figures to the last digit, and so did base alone at two threads.
+
+The bar figures of that run are given in Table 3, beside those of the run of
+commit 01476a5 and base from Table 2.
+
+.. table:: Table 3. Bars on the reduced block before and after repair in scene sessions
+
+   ================================ ======================= ======================= ======================= =======================
+   Figure                           Tool, 01476a5           Base, Table 2           Tool, 5f2294c           Base, 5f2294c
+   ================================ ======================= ======================= ======================= =======================
+   placed cells                     not recorded            7,890                   not recorded            6,782
+   utilization, %                   not recorded            71.8                    not recorded            69.1
+   chains, flops                    222 to 223              22 to 614               222 to 223              not run
+   chains against the SCANDEF       match                   match                   match                   not run
+   shift simulation                 every chain passes      chain 3 fails           every chain passes      not run
+   capture equivalence              proved                  not run                 proved                  not run
+   change lists replayed            not recorded            not run                 all six match           not run
+   routed scan path, um             2,498.5 (0.946)         2,642.1                 2,184.7 (1.019)         2,144.9
+   routed scan nets, um             4,505.9 (0.956)         4,713.1                 4,097.9 (0.998)         4,105.4
+   shift setup worst, ns (SS)       +0.852                  +0.838                  +0.854                  +0.837
+   shift hold worst, ns (SS/TT/FF)  +0.031/+0.019/+0.010    +0.016/+0.008/+0.002    +0.031/+0.017/+0.009    +0.009/+0.005/-0.001
+   functional setup, ns (SS/TT/FF)  -0.135/+0.109/+0.140    +0.049/+0.106/+0.137    +0.071/+0.120/+0.147    +0.067/+0.117/+0.144
+   functional hold, ps (SS/TT/FF)   +25.0/+19.0/+10.4       +24.4/+19.8/+11.5       +24.67/+19.74/+11.97    +24.60/+19.84/+11.86
+   grid, electrical                 pass                    pass                    pass                    not run
+   ================================ ======================= ======================= ======================= =======================
+
+Bars 1, 2 and 3 are met. The stitcher added 4 lockup latches, 109 isolation
+buffers and 3 delay cells at plan, 213 delay cells after the tree, and 38 hold and
+10 delay cells in the hold pass. The routed scan path is now 1.9% above base's,
+within the 5% limit, because base's own path fell from 2,642 to 2,145 um with the
+new repair. Signoff's base run fails shift hold at FF by 1.1 ps on two
+configuration input paths (``cfg_data[4]`` to a quantum register), which the stock
+repair does not see.
+
+Bar 4 is closer than before but not met at a zero noise band. Functional setup at
+SS is now +0.071 ns against base's +0.067. The change came with the repair in scene
+sessions, and the paths into the pacers' credit registers were not examined again. Hold at SS and FF is above base's.
+Hold at TT is 0.1 ps below base's, at the D pin of an ingress FIFO word
+(``u_p0.u_ingress_fifo.storage[2][13]``), a functional path with no stitcher cell on
+it, and stays a strict expected failure in the block test. Cell area was not judged
+by signoff in this run. An OpenROAD sum of the core cells of both final databases
+gives 924.3 um2 for the tool variant against 929.8 um2 for base (0.994).
+
+The run took 23 minutes 58 seconds and passed, with 613 tests passed and 2 expected
+failures. Earlier CI runs took 25 to 45 minutes. The block's flow, its signoff runs
+and its measures now start as soon as the tests are collected and run beside the
+other suites, and the block's tests run last. Table 4 gives where the time went in
+this run and in a block run of commit 0542d17 that ran those steps one after another.
+
+.. table:: Table 4. Wall times at three flow threads on the shared machine, in seconds
+
+   =================================== =========== ==========
+   Step                                0542d17     5f2294c
+   =================================== =========== ==========
+   core, unit and measure suites       241         overlapped
+   planted faults                      191         overlapped
+   smoke bench                         68          overlapped
+   branch point                        154         166
+   base, from the branch point         961         985
+   tool variant, from the branch point 1,158       1,183
+   signoff and measures after it       307         81
+   whole run                           about 2,120 1,431
+   =================================== =========== ==========
+
+In the earlier run the three suites were timed on their own, so its whole run is
+their sum with the block run. On an idle machine at the six threads of ``.ci/run``
+the whole run is estimated at about 18 minutes. That figure was not measured, since
+the machine was never idle. It adds the branch point (166 s, nearly all single
+threaded), the tool variant's stages with detailed and global routing scaled from
+their CPU time at three threads to six (route 686 to about 350 s, grt 135 to about
+90 s, the other stages kept at their measured times), and the 81 s of signoff after
+it, which gives about 1,060 s.
+
+A lower utilization was tried on base alone and did not shorten routing. At a core
+utilization of 55% instead of 60%, detailed routing took 44.6 CPU minutes against
+27.7, and 31.1 with the placement density also lowered to 0.60, so the
+configuration was left as it is.
