@@ -7,7 +7,7 @@ import tomllib
 
 import pytest
 
-from conftest import BLOCK, OUT, RESULTS, ROOT, SIGNOFF, SPEC, THREADS, WORK, measure, step
+from conftest import OUT, REPLAYS, SIGNOFF, SPEC, WORK, finished
 
 LIMIT = 1.05
 
@@ -35,21 +35,18 @@ def test_chains_balanced(trace):
     assert all(balance["within_one"].values()), balance
 
 
-def test_shift_simulation(final_netlist, tool_scandef):
-    log, code = measure("shift_sim", "shift_sim.py", final_netlist, "--scandef", tool_scandef, "--spec", SPEC,
-                        "--out", OUT / "shift_sim", "--run", "--jobs", THREADS, allowed=(0, 1))
+def test_shift_simulation(tool):
+    log, code = finished("shift_sim")
     assert code == 0 and "shift_sim: PASS" in log.read_text(), verdict(log, "shift_sim")
 
 
-def test_lockup_latches(final_netlist, tool_scandef):
-    log, code = measure("lockup_check", "lockup_check.py", final_netlist, "--scandef", tool_scandef,
-                        "--spec", SPEC, allowed=(0, 1))
+def test_lockup_latches(tool):
+    log, code = finished("lockup_check")
     assert code == 0 and "lockup_check: PASS" in log.read_text(), verdict(log, "lockup_check")
 
 
-def test_capture_equivalence(final_netlist, branch_netlist):
-    log, code = measure("capture_equiv", "capture_equiv.py", final_netlist, branch_netlist, "--spec", SPEC,
-                        "--out", OUT / "capture_equiv", allowed=(0, 1))
+def test_capture_equivalence(tool):
+    log, code = finished("capture_equiv")
     assert code == 0 and "capture_equiv: PASS" in log.read_text(), verdict(log, "capture_equiv")
 
 
@@ -173,42 +170,10 @@ def test_scan_inputs_timed_alike(tool, signoff_timing):
 # ------------------------------------------------------------------
 # Change lists replayed on rebuilt databases
 # ------------------------------------------------------------------
-# Each pass's list goes strictly onto the database that the pass read, as
-# the flow rebuilt it from committed files, and must wire and place the
-# block exactly as the pass's own database does. The same must hold on a
-# copy whose every net has another name, as another run's repair may give.
-REPLAYS = {
-    "plan": RESULTS / "place" / "3_place.odb",
-    "cts":  RESULTS / "tool" / "4_1_cts.odb",
-    "grt":  RESULTS / "tool" / "5_1_grt_repaired.odb",
-}
-
-RENAME_NETS = """\
-read_db {%s}
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial]} { $net rename "[$net getName]_elsewhere" }
-}
-write_db {%s}
-"""
-
-
 @pytest.mark.parametrize("nets", ["rebuilt", "renamed"])
 @pytest.mark.parametrize("stage", list(REPLAYS))
 def test_change_list_replays(tool, stage, nets):
-    stitched = WORK / "scanstitch" / stage
-    out = OUT / "replay" / ("%s_%s" % (stage, nets))
-    database = REPLAYS[stage]
-    if nets == "renamed":
-        out.mkdir(parents=True, exist_ok=True)
-        database = out / "renamed.odb"
-        script = out / "rename.tcl"
-        script.write_text(RENAME_NETS % (REPLAYS[stage], database))
-        step("rename_%s" % stage, ["openroad", "-no_init", "-no_splash", "-exit", script])
-    step("replay_%s_%s" % (stage, nets), [ROOT / "bin" / "scanstitch", "replay", "--db", database,
-                                          "--changes", stitched / "changes.tcl", "--out", out])
-    log, code = measure("replay_compare_%s_%s" % (stage, nets), "replay_compare.py",
-                        "--replayed", out / ("%s.odb" % BLOCK), "--reference", stitched / ("%s.odb" % BLOCK),
-                        "--spec", SPEC, "--json", out / "compare.json", allowed=(0, 1))
+    log, code = finished("replay_%s_%s" % (stage, nets))
     assert code == 0 and "replay_compare: PASS" in log.read_text(), verdict(log, "replay_compare")
 
 
@@ -238,23 +203,20 @@ def test_ports_buffered(signoff_layout):
 # The flow is deterministic across thread counts (the full block's rerun
 # gave the same figures as base to the last digit), so the noise band of
 # the functional figures is zero.
-GRT_HOLD_REPAIR = ("the tool variant's global-route repair, which now sees the shift mode as base's does, puts hold "
-                   "buffers on the core-clock to divided-clock paths into the pacers' credit registers, and the "
-                   "slow corner's setup there falls to about -0.13 ns against base's +0.049")
-SMALL_HOLD_LOSS = ("functional hold slack ends about 1 ps below base's, still positive; the rerun of the full "
-                   "block gave a zero noise band, so any loss counts")
+SMALL_HOLD_LOSS = ("functional hold at TT ends 0.1 ps below base's, still positive, at the D pin of an ingress FIFO "
+                   "word (u_p0.u_ingress_fifo.storage[2][13]), a path with no stitcher cell on it whose slack moves "
+                   "with the tool variant's own clock tree and routing; the rerun of the full block gave a zero "
+                   "noise band, so any loss counts")
 
 
 @pytest.mark.parametrize("name", [
-    pytest.param("setup_slack_func_SS_ns",
-                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=GRT_HOLD_REPAIR)),
+    "setup_slack_func_SS_ns",
     "setup_slack_func_TT_ns",
     "setup_slack_func_FF_ns",
     "hold_slack_func_SS_ns",
     pytest.param("hold_slack_func_TT_ns",
                  marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=SMALL_HOLD_LOSS)),
-    pytest.param("hold_slack_func_FF_ns",
-                 marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=SMALL_HOLD_LOSS)),
+    "hold_slack_func_FF_ns",
 ])
 def test_functional_no_worse(signoff_timing, base_timing, name):
     tool, base = signoff_timing["figures"].get(name), base_timing["figures"].get(name)
