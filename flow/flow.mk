@@ -35,10 +35,10 @@ flow-$(1)-rerun: flow-$(1)-place
 	$$(STAGE) $$($(1)_ARGS) --variant rerun --threads $$(RERUN_THREADS)
 
 signoff-$(1)-base: flow-$(1)-base
-	$$(SIGNOFF) signoff/$(1).toml --block $(1) --variant base --jobs $$(SIGNOFF_CORES) --out build/signoff/$(1)-base
+	$$(SIGNOFF) signoff/$(1).toml --block $(1) --variant base --jobs $$(SIGNOFF_CORES) --accept-fail --out build/signoff/$(1)-base
 
 signoff-$(1)-rerun: flow-$(1)-rerun
-	$$(SIGNOFF) signoff/$(1).toml --block $(1) --variant rerun --jobs $$(SIGNOFF_CORES) --out build/signoff/$(1)-rerun
+	$$(SIGNOFF) signoff/$(1).toml --block $(1) --variant rerun --jobs $$(SIGNOFF_CORES) --accept-fail --out build/signoff/$(1)-rerun
 
 # The stock stitch is measured like any other: chains against the SCANDEF,
 # routed scan wire, lockup rules and a shift simulation. Every measurement

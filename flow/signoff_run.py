@@ -6,7 +6,11 @@
 holds a report of a run whose inputs had the same content: the sign-off
 configuration and pending list, the design files, the block's sources,
 the variant's results and the synthesized netlist, and the signoff
-release. The exit code of that run is given again."""
+release. The exit code of that run is given again.
+
+With --accept-fail a run that reached a verdict counts as done, FAIL
+included, since the run records and bar measurements that follow judge
+its figures; the verdict is printed."""
 
 import argparse
 import hashlib
@@ -62,6 +66,8 @@ def main():
     parser.add_argument("--variant", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--accept-fail", action="store_true",
+                        help="exit 0 on a FAIL verdict, which is printed")
     arguments = parser.parse_args()
 
     out = ROOT / arguments.out
@@ -72,16 +78,21 @@ def main():
 
     # Same inputs as the last run
     stamp_file = out / STAMP
-    if stamp_file.is_file() and (out / "report.json").is_file():
-        stamp = json.loads(stamp_file.read_text())
-        if stamp.get("inputs") == key:
-            print("signoff_run: %s up to date (exit %d)" % (arguments.out, stamp["exit"]))
-            return stamp["exit"]
+    stamp = json.loads(stamp_file.read_text()) if stamp_file.is_file() else {}
+    if stamp.get("inputs") == key and (out / "report.json").is_file():
+        print("signoff_run: %s up to date" % arguments.out)
+        code = stamp["exit"]
+    else:
+        code = subprocess.run(command, cwd=ROOT).returncode
+        if code in (0, 1) and (out / "report.json").is_file():
+            stamp_file.write_text(json.dumps({"inputs": key, "exit": code}, indent=2) + "\n")
 
-    result = subprocess.run(command, cwd=ROOT)
-    if result.returncode in (0, 1) and (out / "report.json").is_file():
-        stamp_file.write_text(json.dumps({"inputs": key, "exit": result.returncode}, indent=2) + "\n")
-    return result.returncode
+    if code in (0, 1) and (out / "report.json").is_file():
+        verdict = json.loads((out / "report.json").read_text()).get("verdict")
+        print("signoff_run: %s verdict %s" % (arguments.out, verdict))
+        if code == 1 and arguments.accept_fail and verdict == "FAIL":
+            return 0
+    return code
 
 
 if __name__ == "__main__":
