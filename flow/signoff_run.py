@@ -37,10 +37,17 @@ def inputs(block, variant):
     if not (variant_results / "6_final.odb").is_file():
         fail("no final database of %s %s in %s" % (block, variant, variant_results))
 
-    files = tree_files(ROOT / "signoff") + tree_files(ROOT / "designs")
-    files += tree_files(ROOT / "tests" / "cases" / "packet_buffer")
+    # The pending list counts by its rows of this block alone.
+    files = [path for path in tree_files(ROOT / "signoff") if path.name != "pending"]
+    files += tree_files(ROOT / "designs") + tree_files(ROOT / "tests" / "cases" / "packet_buffer")
     files += tree_files(variant_results) + [results / "place" / "1_2_yosys.v"]
     return files
+
+
+def pending_rows(block):
+    rows = (ROOT / "signoff" / "pending").read_text().splitlines()
+    names = [row.split(":", 1)[0] for row in rows]
+    return [row for row, name in zip(rows, names) if name == block or name.startswith(block + "-")]
 
 
 def stamp_of(block, variant, command):
@@ -51,6 +58,7 @@ def stamp_of(block, variant, command):
     digest = hashlib.sha256()
     digest.update(version.stdout.encode())
     digest.update(" ".join(command).encode())
+    digest.update("\n".join(pending_rows(block)).encode())
     for path in inputs(block, variant):
         digest.update(str(path.relative_to(ROOT)).encode())
         with open(path, "rb") as handle:
