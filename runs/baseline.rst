@@ -282,3 +282,115 @@ flow is deterministic across thread counts, so the noise band of bar 4 is zero f
 every figure, and ``measure/nothing_worse.py`` judges a candidate against base with no
 allowance. Its routing took 6,304 s at four threads against 5,292 s at five, at
 16.4 GB.
+9 Base rebuilt with repair in scenes
+====================================
+
+9.1 Fault
+---------
+
+The flow's repair after the tree and after global routing ran in ORFS's own sessions,
+which load every corner into one mode (``define_corners``). OpenSTA keeps one set of
+generated-clock source paths for each mode, so the divided clock took the slow
+corner's latency up to its divider at the fast corner too. The small case of
+``tests/cases/unit/divided_clock`` holds the divider, its test mux and a path from a
+core flop to a divided-clock flop, timed at the slow and fast corners. The latency of
+the divided clock at the capture flop and the hold slack of that path, as each kind
+of session computes them, are given in Table 9 (``tests/unit/test_divided_clock.py``).
+
+.. table:: Table 9. Divided clock in three kinds of session, ps
+
+   ================================= =========== ========== =========== ==========
+   Session                           Latency SS  Slack SS   Latency FF  Slack FF
+   ================================= =========== ========== =========== ==========
+   one corner alone                  335.807     -99.313    167.525     -52.116
+   both corners in one mode          335.807     -103.782   320.571     -207.355
+   a scene and mode per corner       335.807     -99.313    167.525     -52.116
+   ================================= =========== ========== =========== ==========
+
+The one-mode session moves the fast corner's latency by 153 ps, and its hold slack
+by 155 ps. On the reduced block the same fault read the divided reset synchronizer's
+hold slack at -159 ps at the fast corner, against +65 ps with that corner alone, and
+the stock repair spent its effort there and gave up (RSZ-0064). It explains both
+attempts of section 5 and the 23 hold buffers of the reduced tool variant.
+
+9.2 Fix
+-------
+
+Repair after the tree and after global routing now runs in a session of its own
+(``flow/orfs/scene_repair.tcl``), with one scene and one mode per corner. A mode takes
+its constraints only before its scene is defined, when no path has an arrival yet, so
+the port budgets that the SDC places at the clocks' mean arrival are first written
+out for each corner by a session of that corner alone (``flow/orfs/repair_budgets.tcl``)
+and then read by that corner's mode. The repair steps themselves are ORFS's own:
+``repair_timing`` after the tree, and ``repair_design``, ``repair_timing`` and
+``repair_design`` again with a 30% slew margin after global routing, each followed by
+incremental global routing. The second design repair answers the scan enable slew of
+Table 6, since timing repair clones and resizes drivers after the first one. The HB
+delay cells, which the block's dont-use list bars, are offered to repair, because the
+full block would otherwise need about 8,000 BUFx2 hold buffers, near the repair's
+buffer limit. The fix lies after the branch point, which was not rebuilt for it.
+
+9.3 New baseline
+----------------
+
+Base and its rerun were rebuilt from the branch point in a clean checkout of commit
+fca9d10, at five and four threads. The branch point was rebuilt there too. Its input
+files match the frozen list of ``runs/packet_buffer.sources.txt`` apart from the DFT
+spec, whose stock-stitch part (scan enable, chains, stock table and functional SDC) is
+unchanged, and it gives the cells, area and flops of Table 2 again. The old database
+was lost with its build folder, so it was not compared byte for byte. The stage stamps
+now differ from the frozen ones, since they carry the checkout's path and the corners
+that the repair reads.
+
+The repair after the tree fixed 23 setup endpoints and then 3,014 hold endpoints,
+with 3,867 hold cells in all on the routed block (3,807 of them HB4xp67), for 3.5%
+more cell area at that step. It stopped on the divided reset synchronizer at -43.8 ps
+(RSZ-0064), a real miss at the fast corner on placement estimates, which global
+routing cleared. After global routing it fixed 85 setup endpoints and 225 hold
+endpoints, ending at +7.2 ps, and its second design repair fixed 48 slew violations
+with 72 buffers. Signoff's figures of the old and the new base are given in Table 10,
+slacks in ns.
+
+.. table:: Table 10. Base before and after the repair in scenes
+
+   ================================== ================= ================= ================= =================
+   Figure                             Full, old         Full, new         Reduced, old      Reduced, new
+   ================================== ================= ================= ================= =================
+   functional setup, SS/TT/FF         +0.016/+0.075/    +0.002/+0.066/    +0.049/+0.106/    +0.067/+0.117/
+                                      +0.109            +0.102            +0.137            +0.144
+   functional hold, SS/TT/FF          +0.023/+0.016/    +0.033/+0.020/    +0.024/+0.020/    +0.025/+0.020/
+                                      +0.004            +0.008            +0.011            +0.012
+   shift hold, SS/TT/FF               +0.007/-0.012/    +0.019/+0.001/    +0.016/+0.008/    +0.009/+0.005/
+                                      -0.024            -0.004            +0.002            -0.001
+   shift hold misses, SS/TT/FF        0/7/16            0/0/1             0/0/0             0/0/2
+   cell area, um2                     7,020             7,056             996               931
+   signal wire, um                    284,030           280,545           32,196            25,554
+   router and deck DRC                0 and 0           0 and 0           0 and 0           0 and 0
+   scan enable slew                   0.50 ns, 69 pins  within limit      within limit      within limit
+   clock slew at TT, ps               73.6, 5 pins      70.4, 4 pins      33.2              33.2
+   ================================== ================= ================= ================= =================
+
+The reduced block's new figures come from its CI run at commit 5f2294c
+(``runs/packet_buffer_small-base.figures.json``), before the flow's other changes of
+this section were final. Every bar is judged against the new base from here on.
+
+Three figures of the new full base are worse than the old one's. Functional setup at
+SS fell from +16 to +2 ps, and at TT and FF by 9 and 7 ps, at the endpoint that was
+already the worst: port 1's out_valid output, launched on the falling edge, whose
+output budget is referenced to a register's clock arrival. No repair cell lies on that
+path. The repair now fixes hold at 3,014 endpoints to its 15 ps margin, where the old
+one gave up on the phantom miss and fixed none. Its 3,867 hold cells were legalized
+among the other cells (which moved by up to 10 um) and the block was routed again, and
+the likely cause is the clock arrivals that this moved at that flop and at the
+reference register. That was not traced, because the old database was lost with its
+build folder. Cell area rose by 0.5% for the hold cells. Shift hold at the reduced block's SS and TT corners fell by 7 and 4 ps and
+now misses 1 ps at two configuration inputs at FF. Those paths lie outside the flow's
+repair (section 4) and only moved with the cells placed around them. Every other figure
+is better or the same.
+
+What the stock repair still cannot fix is listed in ``signoff/pending`` with its
+cause. The configuration inputs' tester hold budgets stay outside repair, because the
+flow SDC also feeds synthesis and bringing them in would rebuild the frozen branch
+point. One path misses by 4 ps at FF on the full block. Four register clock pins on
+one leaf net of the core tree reach 70 ps of slew at TT, against 60, and the flow has
+no repair step for clock leaf slew.
