@@ -333,8 +333,10 @@ buffer limit. The fix lies after the branch point, which was not rebuilt for it.
 9.3 New baseline
 ----------------
 
-Base and its rerun were rebuilt from the branch point in a clean checkout of commit
-fca9d10, at five and four threads. The branch point was rebuilt there too. Its input
+Base and its rerun were rebuilt from the branch point in a clean checkout with an
+empty build folder, at five and four threads. The checkout moved from commit 134d062
+to 039a8fe while they ran, and no file that their stages read changed between the two,
+so their stamps agree. The branch point was rebuilt there too. Its input
 files match the frozen list of ``runs/packet_buffer.sources.txt`` apart from the DFT
 spec, whose stock-stitch part (scan enable, chains, stock table and functional SDC) is
 unchanged, and it gives the cells, area and flops of Table 2 again. The old database
