@@ -5,9 +5,9 @@ Tool variant of the packet buffer
 1 Runs
 ======
 
-The tool variant was started eight times on the full packet buffer, every time from
-the frozen branch point (stamp 209b913a of the place stage, functional periods 1.5 ns
-and 1.25 ns) apart from run 4. Runs 5 and 8 reached signoff. Table 1 lists the runs.
+The tool variant was started eleven times on the full packet buffer, every time from
+the frozen branch point (functional periods 1.5 ns and 1.25 ns) apart from run 4. Runs
+5, 8 and 11 reached signoff. Table 1 lists the runs.
 
 .. table:: Table 1. Runs
 
@@ -39,6 +39,12 @@ and 1.25 ns) apart from run 4. Runs 5 and 8 reached signoff. Table 1 lists the r
                                 the tool's cells added after the tree had no supply connection and
                                 that unbuffered scan-in ports met flops (findings 19 and 20).
    8     signoff                Recorded in section 4, from a clean checkout of commit 434be03.
+   9     hold pass              Stopped by hand at commit 134d062. Recheck made no reorder move:
+                                its second attempt also cost functional setup, and it then gave up
+                                on every section (design review, finding 27).
+   10    recheck                Stopped by hand at commit 560bd8e, when a unit test found that a
+                                cost outside the reordered sections was charged to them.
+   11    signoff                Recorded in section 6, from a clean checkout of commit fca9d10.
    ===== ====================== ==================================================================
 
 The hold pass of run 1 was repeated by hand on that run's global-route database with
@@ -257,3 +263,153 @@ two largest drops, 21.5 and 19.6 ps, are the scan-in port links of scan_in[5] an
 scan_in[9], whose slack the hold pass misjudged through the same SDC read order. Left
 out, the largest governed drop is 9.4 ps, as in run 5. The guard band stays at 15 ps
 until a routed run with the fix of commit 01476a5 shows the port links' drop.
+
+6 Run 11
+========
+
+Run 11 was made in a clean checkout with an empty build folder, beside the rebuild of
+base and its rerun (runs/baseline.rst, section 9), from the branch point rebuilt
+there. The tool variant ran at commit fca9d10 with ``flow/tool_variant.py`` at five
+threads. Its signoff ran with release 1.6d after the checkout moved to commit 039a8fe,
+which changed no file that the variant reads. The stitcher's own figures are given in
+Table 8, beside run 8's.
+
+.. table:: Table 8. Stitcher figures of runs 8 and 11
+
+   ==================================== ========================== ==========================
+   Figure                               Run 8 (two corners)        Run 11 (three corners)
+   ==================================== ========================== ==========================
+   chain elements                       7,243 in 16 chains of 452 or 453, 6 groups (both runs)
+   cells added at plan                  4 lockups, 16 port         4 lockups, 888 isolation
+                                        buffers, 3 delay cells     buffers, 3 delay cells
+   cells added by recheck               2,659 delay cells          2,025 delay cells,
+                                                                   14 isolation buffers
+   reorder moves                        68                         none (withdrawn)
+   cells added by the hold pass         93 delay, 1 hold           86 delay, 72 hold
+   scan inputs below the guard band     2,648 (217 below zero)     2,004 (176 below zero)
+   after the tree
+   functional WNS at plan, slow, ns     not recorded               +0.040 (+0.046 unstitched)
+   functional WNS at the hold pass,     +0.0035 and +0.097         -0.0025 and +0.106
+   slow and fast, ns
+   estimated scan wire, um              not recorded               14,878 at plan, 15,063
+                                                                   after recheck
+   run time, s                          plan 118, recheck 252,     plan 283, recheck 550,
+                                        hold pass 224              hold pass 398
+   ==================================== ========================== ==========================
+
+Plan isolated 888 scan branches. The functional band reaches 45 ps above the worst
+functional slack at each corner, and at plan the slow corner's worst slack was +40 ps,
+so every driver within 85 ps at SS was protected. The hold pass began at -2.5 ps of
+functional setup at SS on global-route parasitics, as the flow's repair had left it
+with no derate, and neither lost nor gained any of it.
+
+Recheck timed 2,004 scan inputs below the 15 ps guard band after the tree. Its first
+reorder attempt would have left 1,720 of them, but it cost functional setup at four
+drivers in three sections (port 0 ingress FIFO words and a pacer credit flop), and the
+second, without those sections, would have left 1,754 but cost 5.8 ps at the same
+credit flop. That flop's section had not moved in the second attempt. The cost came
+from the clock divider (``divider``), a scan flop in one of the reordered sections,
+whose scan output load rose from 1.34 to 1.90 fF with its new link and delayed the
+divided clock at every divided-clock flop (design review, finding 28). Recheck then
+withdrew reordering, as the rule requires. ``recheck --no-reorder`` on the same tree
+database added the same 2,025 delay cells, so on this run reordering cleared nothing
+and cost no wire.
+
+The bars measured on the routed block are given in Table 9, against the new base of
+runs/baseline.rst, Table 10, and against run 8 and the old base.
+
+.. table:: Table 9. Bars on the full packet buffer, run 11
+
+   ================================== ====================== ====================== ====================== ======================
+   Figure                             Run 11                 New base               Run 8                  Old base
+   ================================== ====================== ====================== ====================== ======================
+   chains against the SCANDEF         16 match, 452 to 453   16 match, 26 to 573    16 match, 452 to 453   16 match, 26 to 573
+   lockup structural check            pass, 4 latches        3 rising-to-falling    pass, 4 latches        3 rising-to-falling
+   shift simulation                   every chain passes     chain 11 fails         every chain passes     chain 11 fails
+   capture equivalence                proved (7,359 flops),  not run                proved (7,359 flops)   not run
+                                      signoff equiv passes
+   routed scan path, um               17,062 (0.831)         20,525                 17,044 (0.822)         20,749
+   routed scan nets, um               31,091 (0.887)         35,053                 31,023 (0.883)         35,124
+   shift setup worst, ns (SS)         +0.764                 +0.789                 +0.774                 +0.808
+   shift hold, ns (SS/TT/FF)          +0.004/-0.001/-0.004   +0.019/+0.001/-0.004   -0.010/-0.004/-0.006   +0.007/-0.012/-0.024
+   shift hold misses (SS/TT/FF)       0/1/1                  0/0/1                  3/5/20                 0/7/16
+   functional setup, ns (SS/TT/FF)    +0.0054/+0.0695/       +0.0022/+0.0656/       +0.0083/+0.0749/       +0.0163/+0.0751/
+                                      +0.1057                +0.1020                +0.1089                +0.1086
+   functional hold, ns (SS/TT/FF)     +0.0236/+0.0175/       +0.0335/+0.0202/       +0.0228/+0.0167/       +0.0229/+0.0160/
+                                      +0.0050                +0.0082                +0.0044                +0.0036
+   functional TNS and misses          0 and 0                0 and 0                0 and 0                0 and 0
+   router and deck DRC                0 and 0                0 and 0                0 and 0                0 and 0
+   cell area, um2                     6,968 (0.988)          7,056                  6,945 (0.989)          7,020
+   scan enable slew                   within limit           within limit           0.78 ns, 142 pins      0.50 ns, 69 pins
+   clock slew at TT, ps               83.1, 8 pins           70.4, 4 pins           87, 8 pins             73.6, 5 pins
+   ================================== ====================== ====================== ====================== ======================
+
+Bars 1 and 3 are met. Signoff's own equivalence check passed on the tool variant's
+final netlist against the synthesized one with scan enable held at 0, beside
+``measure/capture_equiv.py``.
+
+Bar 2 is not met, by one endpoint. Shift hold misses at the link from scan_in[1]
+into ``u_p1.u_egress_fifo.storage[28][7]``, by 0.7 ps at TT and 4.3 ps at FF::
+
+    fail hold/shift/FF: -0.004298 ns (at least 0), scan_in[1] to u_p1.u_egress_fifo.storage[28][7]$_DFFE_PP_/SI;
+         1 of 15103 endpoints miss, by 0.004298 ns in all
+
+The hold pass timed that link at +17.0 ps at the fast corner on global-route
+parasitics, above the guard band, so it added nothing there. Its drop to extraction,
+21 to 26 ps at the three corners, is the largest of any scan input, and no
+flop-to-flop link dropped by more than 10.6 ps (section 7). Run 8's two largest drops,
+21.5 and 19.6 ps, were also links from scan-in ports, so the ordering fix of
+commit 01476a5 did not remove them. Every configuration-input path that base still
+misses at FF (-4 ps at cfg_data[6]) was fixed by the hold pass.
+
+Bar 4 is not met at a zero noise band. Functional setup is better than base's at
+every corner, and DRC, TNS, violation counts and cell area are no worse. Functional
+hold is worse at all three corners, though positive. At SS and TT the worst hold
+endpoints are scan inputs timed in the functional mode, such as
+``u_core.g_queue[16].u_state.quantum[0]`` SI at +23.6 ps against base's +46.2 ps.
+These are the tool's own scan links, which it fixes to the guard band in the shift
+mode, while base's repair fixed its different links in both modes to its 15 ps margin
+on estimates. At FF the worst is the address pin ``addr_in[3]`` of the descriptor SRAM
+``g_desc[0]`` at +5.0 ps against +13.8 ps, a functional path with no stitcher cell,
+whose capture clock arrives through a leaf buffer of eight loads built on the tool's
+placement. The clock slew at TT is also worse, 83 ps at 8 pins against base's 70 ps at
+4, on core leaf nets of the tree that the stock clock-tree step built on the tool's
+placement, as in run 8. The twenty worst endpoints of each side are in
+``runs/packet_buffer-tool.endpoints.txt``.
+
+The scan enable slew that run 8 failed at 142 pins (0.78 ns) now passes on both
+variants. Run 8's probe had traced it to timing repair cloning and resizing drivers
+after the design repair, and the flow's repair now runs the design repair again after
+timing repair, with a 30% slew margin.
+
+The run took 286 s for plan, 391 s for the tree and its repair, 553 s for recheck,
+497 s for global routing and its repair, 404 s for the hold pass, 4,367 s for detailed
+routing and 188 s to finish. The stitcher's three commands took 1,231 s in all at five
+sessions, against the 15-minute aim: timing every round at three corners, and a second
+reorder attempt timed in both modes, take most of it.
+
+7 Guard band from run 11
+========================
+
+``flow/guard_band.py`` on run 11 (``runs/packet_buffer-tool.guard_band.json``) reads
+the hold pass's last round. The drops of the scan inputs below twice the guard band
+are given in Table 10, in ps.
+
+.. table:: Table 10. Drop of scan-input hold slack from the hold pass to extraction, run 11
+
+   ============================== ============ ============ ============
+   Figure                         fast / FF    typical / TT slow / SS
+   ============================== ============ ============ ============
+   governed inputs                6,752        3,360        7
+   largest drop, governed         21.3         25.3         26.2
+   second largest, governed       10.6         8.0          7.3
+   99th percentile, all inputs    4.6          5.6          8.1
+   least slack after extraction   -4.3         -0.7         +3.5
+   ============================== ============ ============ ============
+
+The largest governed drop at every corner is the scan_in[1] link of bar 2, and the
+rule's calibrated value from it is 30 ps. Without it, no governed input dropped by
+more than 10.6 ps, which calls for the 15 ps of the DFT spec. The guard band stays at
+15 ps for flop-to-flop links, and links from a scan-in port need a band of their own:
+three such links in runs 8 and 11 dropped by 19.6 to 26.2 ps. That needs a change to
+the stitcher and a routed run, and was not made in this release.
