@@ -125,32 +125,32 @@ or run that shows the fix, and says open where none exists yet. Table 1 lists th
      - The hold pass read the SDC before its global-route parasitics. Port budgets placed at the clocks' mean arrival then chose their reference register with no wire delay, and the pass saw configuration-input paths and scan-in links above the guard band that signoff found missing by up to 10 ps (run 8, 28 endpoints over three corners).
      - serious
      - Sessions load routed and extracted parasitics before the SDC. Placement estimates still follow it, because they need the clocks.
-     - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Open: a routed run, and a session test with global-route parasitics, which the tiny block lacks.
+     - Session test ``test_spef_session_measures_arrivals_with_wire`` (extracted parasitics). The hold pass run again on run 8's global-route database found those endpoints and fixed them. Run 11, routed, met shift hold at every configuration input, but a scan-in port link still dropped by 21 to 26 ps to extraction and missed by 4.3 ps (run record of the tool variant, section 6). Open: the port links' drop, and a session test with global-route parasitics, which the tiny block lacks.
    * - 22
      - A hand-set margin gave functional slack away at a zero noise band. The rule isolated a scan load only when it left the endpoint below ``margin_ns``, which the DFT spec left at zero. On run 8 the scan load on port 0's out_valid flop cost its output path 16 ps at plan and left it positive, so it stayed, and signoff found functional setup at SS +8.3 ps against base's +16.3 ps.
      - serious
      - An endpoint is protected when its slack lies within ``margin_ns`` of the block's worst functional slack at any corner, and a load or cell that costs it more than 1 ps is isolated, moved or withdrawn. The margin, 45 ps, is measured from base's placement and extraction (specification, section 8.3). Every pass times both modes at every corner of the DFT spec, which now lists the typical corner.
-     - Unit tests ``test_near_critical_driver_gets_its_delay_cells_beside_it``, ``test_zero_margin_gives_the_same_slack_away`` (the failing case), ``test_isolation_candidates_at_plan``, ``test_isolation_that_serves_nothing_is_withdrawn_alone`` and ``test_every_pass_times_both_modes_at_every_corner``. Tiny block test ``test_tiny_plan_times_every_corner``. Open: a routed run of the full block.
+     - Unit tests ``test_near_critical_driver_gets_its_delay_cells_beside_it``, ``test_zero_margin_gives_the_same_slack_away`` (the failing case), ``test_isolation_candidates_at_plan``, ``test_isolation_that_serves_nothing_is_withdrawn_alone`` and ``test_every_pass_times_both_modes_at_every_corner``. Tiny block test ``test_tiny_plan_times_every_corner``. Run 11 of the full block: functional setup above base's at every corner (run record of the tool variant, section 6).
    * - 23
      - A change list that names another run's nets. Each command expected the net on its input pin by name, and a lockup named its clock net, so a list failed in strict mode on any copy whose nets were named otherwise. The hold pass's endpoint fixes expected nets that the flow's repair had named on that run, and the tiny block's plan list stopped at its first link on a copy with renamed nets.
      - moderate
      - A command names instances, pins, ports and masters, and only the nets it creates. The expectation is the pin that drives the input's net (``-`` for none) and the lockup's clock is the launching flop's clock pin, both read at replay in the first pass. A list's result is compared with the stitcher's own database by drivers, never by net names.
-     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). Open: the full-size replay of lists in the new format (``make replay-packet_buffer-plan``).
+     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). The full-size replay of run 11's plan list on the rebuilt branch point (``make replay-packet_buffer-plan``), with no difference over 7,263 scan inputs, 50,873 instances and 175,401 pins. Open: a full-size replay of recheck and hold-pass lists.
    * - 24
      - Post-tree reordering cleared few links because of its hold model. It predicted a new link from one median offset and the fast corner's clock latencies, without the reconvergence credit of the pair (about 34 ps at the fast corner for two flops on one leaf buffer, against a 15 ps guard band), and it passed over every section with a cell on any link, which the scan-in port buffer puts in the first section of every chain. On run 8's tree database it cleared 13 of the 2,648 scan inputs below the guard band, and recheck added 2,659 delay cells.
      - moderate
      - The model takes every corner's figures from the timer: the launcher's scan-output arrival, the load and wire delay of the new link, the receiver's hold required time and the credit at the deepest clock-tree pin that the pair shares. Links with cells, ports, latches or half-cycle crossings keep their place and split a section into runs that are ordered alone.
-     - Unit tests of ``test_reorder.py``, among them ``test_model_predicts_every_candidate_link_at_every_corner`` and ``test_reorder_keeps_sections_fixed_last_flops_and_lockups``, and the tiny-block test ``test_tiny_link_figures_predict_a_swap``. Recheck with and without reordering on run 8's tree database (run record of post-tree reordering): 2,148 inputs below the guard band and 2,168 delay cells, against 2,648 and 2,672. Open: a routed run.
+     - Unit tests of ``test_reorder.py``, among them ``test_model_predicts_every_candidate_link_at_every_corner`` and ``test_reorder_keeps_sections_fixed_last_flops_and_lockups``, and the tiny-block test ``test_tiny_link_figures_predict_a_swap``. Recheck with and without reordering on run 8's tree database (run record of post-tree reordering): 2,148 inputs below the guard band and 2,168 delay cells, against 2,648 and 2,672. Open: on run 11 reordering was withdrawn by finding 28, so no routed run has reordered.
    * - 25
      - The flow's repair session loaded both corners into one mode, and OpenSTA keeps one set of generated-clock source paths for each mode, so the divided clock took the slow corner's latency up to its divider at the fast corner too. On the reduced block the divided reset synchronizer's hold slack read -159 ps at the fast corner against +65 ps with that corner alone. The stock repair chased the phantom miss and gave up early (RSZ-0064), which left base with no hold buffers on the full block, failed both attempts to bring tester budgets and a slew margin into repair, and put 23 hold buffers on the reduced tool variant's core-to-divided-clock paths at the cost of functional setup.
      - serious
      - Repair after the tree and after global routing runs in a session of its own with one scene and mode per corner. Each mode reads its corner's port budgets, written by a session of that corner alone, before its scene is defined. Base and its rerun were rebuilt from the frozen branch point (baseline record, section 9).
-     - Unit test ``test_divided_clock.py``, which times a divider, its test mux and a core-to-divided path in one-mode, single-corner and scene sessions and fails on the one-mode setting; the rebuild of base and its rerun.
+     - Unit test ``test_divided_clock.py``, which times a divider, its test mux and a core-to-divided path in one-mode, single-corner and scene sessions and fails on the one-mode setting; the rebuild of base and its rerun (baseline record, section 9).
    * - 26
      - Shift timing was judged at two corners while signoff judges three. The DFT spec listed the slow and fast corners only, so the stitcher never timed the typical corner, and run 8 missed shift hold at five endpoints there.
      - serious
      - The DFT spec lists every sign-off corner, the typical one included, and plan, recheck and the hold pass time each corner of the spec in a session of its own.
-     - ``test_tiny_plan_times_every_corner`` on the tiny block with three corners; the full-size tool variant run signed off at SS, TT and FF.
+     - ``test_tiny_plan_times_every_corner`` on the tiny block with three corners; run 11 of the full block, timed by the stitcher and signed off at SS, TT and FF, with no shift hold miss at TT apart from the port link of finding 21.
    * - 27
      - Recheck gave up reordering altogether after two attempts. Where the first new order cost functional setup in some sections, the second attempt left them out, and where that one cost setup in another section no section was reordered at all. The report named only the sections that cost setup, so the others' lost order went unseen. On the full block, where the tree left the slow corner 17 ps short of setup at nine endpoints, recheck made no move in any section.
      - moderate
