@@ -703,6 +703,29 @@ moves by 9 ps. The figure comes from one run, so, like the guard band, it is rai
 when a later run measures more and is otherwise kept. ``make
 record-packet_buffer-margin`` measures it again from a rebuilt base.
 
+It was measured again on the base rebuilt with the repair in scene sessions (baseline
+record, section 9), whose figures are given in Table 14a
+(``runs/packet_buffer-base.margin.json``).
+
+.. table:: Table 14a. Functional margin from the rebuilt base, full packet buffer
+
+   ======= ========= ========= ================ ====================== ==================================
+   Corner  W_P, ps   W_E, ps   W_P - W_E, ps    largest excess, ps     at endpoint
+   ======= ========= ========= ================ ====================== ==================================
+   SS      +25.6     +2.2      23.4             555.9                  SRAM write data from port 0's FIFO
+   TT      +91.9     +65.6     26.4             21.8                   p1_out_valid
+   FF      +129.8    +102.0    27.9             13.3                   p1_out_valid
+   ======= ========= ========= ================ ====================== ==================================
+
+At the slow corner the largest excesses, 505 to 556 ps, are paths from port 0's
+ingress FIFO words (p0_clk) into the write data of the data SRAMs (core_clk). The
+repair after the tree put six HB4xp67 hold cells on each of them for the fast corner,
+which costs about 0.6 ns at the slow one, so their drop is the repair's and no placement
+estimate can foresee it. They are set aside for the same reason as the divided clock's
+paths, although ``flow/functional_margin.py`` does not yet do so and writes 0.560 ns.
+Without them the largest excess is 35.7 ps, at p1_out_valid, which calls for 40 ps, so
+the margin stays at 45 ps.
+
 9 Report
 ========
 
