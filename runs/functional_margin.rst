@@ -73,3 +73,14 @@ The full block's plan, recheck and hold pass with the rule, and any routed or si
 run with it, are still to be made. The rule's effect on bar 4 is therefore not known.
 The HB1xp67 trial changed only a copy of the DFT spec. The stitcher does not choose
 its isolating cell by input capacitance.
+
+Rebuilt base
+============
+
+``make record-packet_buffer-margin`` was run again on the base rebuilt with the
+repair in scene sessions (baseline record, section 9). The script wrote a margin of
+0.560 ns, from paths of port 0's ingress FIFO words into the data SRAMs' write data
+that the repair lengthened with six hold cells each after placement. Set aside as the
+divided clock's paths are, the largest excess is 35.7 ps at p1_out_valid, so the
+margin stays at 45 ps (specification, section 8.3). The script does not yet set those
+paths aside.
