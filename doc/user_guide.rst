@@ -1161,51 +1161,47 @@ the stock flow by the project's bar 4, not by the stitcher. With the repair of s
 The limits of the stitcher as released are listed below, the largest first. Each is
 one of the project's known issues, whose number in that list is given in parentheses.
 
-- The first release is judged on the full packet buffer, and it does not yet meet
-  every bar there. Shift hold was missed by up to 10 ps at paths from ports in run 8,
-  and the fix has not been through a routed run (1). Functional setup at the slow
-  corner ended 8 ps below the stock flow's (2), and the scan-enable tree and the core
-  clock ended with more slew than the stock flow's, for a cause not yet traced (3).
-- The functional rule's margin of 45 ps comes from one run of the full block's base.
-  The rule has been run on the reduced block, as in section 7, but not on the full
-  block, neither in ``plan`` nor in a routed run (2).
-- The guard band is not settled (4, section 3.7).
-- Reordering after the tree still leaves many links to delay cells. Links between two
-  flops on one leaf buffer have no skew to trade, and the wire bound stops the search
-  on many others. On the full block's tree database it left 2,148 scan inputs below
-  the guard band against 2,648 without it, and it has not been through a routed run
-  (9).
+- The first release is judged on the full packet buffer, and it does not meet every
+  bar there. In run 11 shift hold missed by 4.3 ps at one link from a scan-in port,
+  whose slack dropped by 21 to 26 ps from global routing to extraction, more than the
+  15 ps guard band covers (1, 4). Functional setup was better than the stock flow's at
+  every corner, but functional hold ended a few picoseconds lower, though positive,
+  and the core clock tree's leaf slew at the typical corner was higher (2, 3).
+- Reordering after the tree was withdrawn on the full block, because a clock divider
+  is a scan flop and a new link for it moved the divided clock. A block with a scan
+  flop in a generated clock's source path will see the same until the divider's links
+  are kept in place (5).
+- The three commands took 20.5 minutes on the full block at five sessions, more than
+  the 15-minute aim (11).
+- With the near-critical band 45 ps above the worst functional slack, ``plan`` isolates
+  many scan branches, 888 on the full block. What no arrangement removes stays: the
+  input pin that every scan link puts on its driver, listed under the functional cost.
+  The isolating cell is the spec's first buffer, not one chosen by its input
+  capacitance (12).
 - The hold pass judges its endpoint fixes within the near-critical band on
-  global-route parasitics, with detailed routing and extraction still to come, and it
-  has not been through a routed run (10).
+  global-route parasitics, with detailed routing and extraction still to come (13).
 - A change list names no net that it did not create, but it names the instances that
   it connects to, the drivers of the hold pass's endpoint fixes and the tie cells of
   the scan-out ports among them, so it replays only where those keep their names. At
-  full size no list in this format, and no ``recheck`` or hold-pass list, has been
-  replayed (11).
-- ``plan`` and ``recheck`` estimate parasitics after reading the SDC, so port paths
-  there can be off by a few picoseconds (12).
-- The flow's own repair can still spend functional setup on shift hold paths outside
-  the scan links, since the stock repair's setup guard is weak (13). On the reduced
-  block, in the trial of section 7, a repair that timed both corners in one mode cost
-  functional setup at the slow corner (5). The repair sessions of section 1.2 are the
-  remedy, and with them the block test at commit 0542d17 signed off the slow corner's
-  functional setup above base's (section 7.7).
-- What no arrangement removes stays: the input pin that every scan link puts on its
-  driver, listed under the functional cost. The isolating cell is the spec's first
-  buffer, not one chosen by its input capacitance and the drive that the link needs
-  (14).
+  full size only the plan's list has been replayed (14).
+- The last hop of each chain into its scan-out port is not timed by the stitcher, so
+  only signoff judges it (15).
+- The flow's own repair can spend functional setup on hold fixes, since the stock
+  repair's setup guard is weak and times no derate, and it does not time the typical
+  corner (16).
 - A seeded plan keeps a flop on its old chain only where that costs at most 3% more
-  wire, and no real netlist drop has been run (15).
+  wire, and no real netlist drop has been run (17).
 - An asynchronous set or reset pin on a net excludes its flop, since the tool does not
   see case analysis on it. On a kit whose scan flops have asynchronous resets this
-  will exclude too much (16).
+  will exclude too much (18).
 - Ordering uses flop centres, not scan pin positions, and a section over 1,000 flops
-  is ordered in clusters of 800 with no pass across their boundaries (17).
+  is ordered in clusters of 800 with no pass across their boundaries (19).
+- ``isolation_ns``, the reorder wire bound and the number of reorder attempts are set,
+  not derived (20).
 - The header parser in IHP SG13G2, the second release's block, is not started, and
   the change-list runtime assumes a latch with one clock and one data pin, which IHP's
-  latch with a reset pin does not have (23).
+  latch with a reset pin does not have (26).
 - The project's shift simulation is zero-delay, so a wrong latch phase or a hold race
-  rests on the lockup check and on timing (20). Its capture equivalence needs matching
+  rests on the lockup check and on timing (24). Its capture equivalence needs matching
   instance names in both netlists, so a renamed or cloned register fails the proof
-  (21).
+  (25).
