@@ -162,3 +162,10 @@ A lower utilization was tried on base alone and did not shorten routing. At a co
 utilization of 55% instead of 60%, detailed routing took 44.6 CPU minutes against
 27.7, and 31.1 with the placement density also lowered to 0.60, so the
 configuration was left as it is.
+
+``.ci/run`` was run again on a clean checkout of commit f6f2a1f, after the changes to
+post-tree reordering, at its own six flow threads and two block jobs, while a
+full-size detailed route ran beside it. It passed in 19 minutes 54 seconds, with 621
+tests passed and 2 expected failures, and gave the signoff, scan wire and chain
+figures of Table 3 again. The branch point took 167 s, base 804 s and the tool
+variant 954 s, of which detailed routing took 504 s.

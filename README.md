@@ -65,7 +65,7 @@ with an empty build folder, against base and its rerun rebuilt beside it with th
 flow's repair in scene sessions (runs/baseline.rst, section 9). The checkout moved to
 commit 039a8fe for signoff, which changed no file that the runs read. Later commits
 change documents, tests and make targets only. The reduced-block figures come from the
-CI run of commit @@CI@@ (runs/packet_buffer_small-tool.rst). The first release is
+CI run of commit f6f2a1f (runs/packet_buffer_small-tool.rst). The first release is
 judged on the full packet buffer. Its state is given below.
 
 | Item | State |
@@ -87,7 +87,12 @@ On the reduced block (4 chains, 890 scan flops) the tool variant gave the figure
 against base, both routed from the same branch point and judged by the measurement
 scripts and signoff.
 
-@@SMALL@@
+| Bar | Reduced block | Verdict |
+|---|---|---|
+| 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets with the stitcher's connectivity | met |
+| 2 shift timing | setup +0.854 ns; hold +0.031 (SS), +0.017 (TT), +0.009 ns (FF) | met |
+| 3 scan wire | path 2,185 um against 2,145 (1.019); nets 4,098 um against 4,105 (0.998) | met |
+| 4 nothing worse | functional setup +0.071/+0.120/+0.147 ns against base's +0.067/+0.117/+0.144; hold better at SS and FF, 0.1 ps below base at TT (+19.7 against +19.8 ps); grid and electrical pass | not met |
 
 ## 4 Known issues
 
@@ -132,7 +137,10 @@ Each entry says what was seen and why it stands.
    has not been written. On run 8's tree database, with the old functional rule,
    reordering left 2,148 inputs below the guard band against 2,648 without it
    (runs/packet_buffer-reorder.rst).
-6. **Bar 4 missed on the reduced block.** @@SMALL4@@
+6. **Bar 4 missed on the reduced block.** Functional hold at TT is 0.1 ps below
+   base's (+19.7 against +19.8 ps), at an ingress FIFO word's D pin on a path with no
+   stitcher cell; setup and the other holds are no worse. It stays in the block test
+   as a strict expected failure (runs/packet_buffer_small-tool.rst, section 3).
 7. **Zero noise band.** @@NOISE@@
 8. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
    port 1 flops behind the clock inverter as rising and interleaves them with rising
@@ -208,10 +216,42 @@ Each entry says what was seen and why it stands.
 26. **Header parser** (second release) is not started. The change-list runtime's lockup
     insertion assumes a latch with one clock and one data pin, which IHP's latch with a
     reset pin does not have.
-27. **CI time.** @@CITIME@@
+27. **CI time.** `.ci/run` took 19 minutes 54 seconds on a clean checkout of commit
+    f6f2a1f with an empty home folder, at its six flow threads and two block jobs,
+    while a full-size detailed route ran beside it. The block's flow, signoff and
+    measures run during the other suites, and the critical path is the branch point,
+    the tool variant (mostly detailed routing) and its signoff. The reduced
+    configuration was not shrunk: at 55% utilization its detailed routing took longer.
 28. **Branch point not compared byte for byte.** The frozen branch point's database was
     lost with its build folder. The rebuilt one matches the frozen input hashes and
     Table 2 of runs/baseline.rst. Every stage stamp holds the thread count, so a make
     target run with another ``FLOW_THREADS`` builds the branch point and every variant
     again.
 
+## 5 Release notes
+
+### 1.0.0
+
+The first release of `scanstitch` (`bin/scanstitch --version` prints `scanstitch 1.0.0`).
+It is judged on the full packet buffer by run 11 (commit fca9d10), whose figures are in
+section 3. Bars 1 and 3 are met there, and bars 2 and 4 are not (section 4, items 1
+and 2). `make results` rebuilds every figure of section 3 from a clean checkout.
+
+| Area | In this release |
+|---|---|
+| Commands | `plan` after detailed placement, `recheck` after the tree and its repair, `recheck --hold-only` after global-route repair, `verify` on extracted parasitics, `replay` of a change list on a fresh database or after a netlist drop |
+| Chains | a fixed number of chains balanced to one flop across clock domains and edges, lockup latches where a chain crosses trees or edges, ordered by placement, seeded from an earlier SCANDEF |
+| Timing | both modes at every corner of the DFT spec, in a session per corner, with the timer's own propagated clocks after the tree; hold fixed by post-tree reordering and then by delay cells on scan-only branches |
+| Functional slack | a near-critical band of 45 ps above the worst functional slack at each corner, in which scan loads are isolated and no delay cell loads a net |
+| Outputs | SCANDEF with reorderable sections, a Tcl change list that names instances, pins and masters and only the nets it creates, and a JSON and text report |
+| Flow | a stage driver that redoes a stage only when its inputs' content changes, the stock flow's repair after the tree and after global routing in one scene per corner, and signoff runs that are repeated only when their inputs change |
+| Documents | specification, user guide with a worked example on the reduced block, design review, run records |
+
+Changes since the last full-size run before this release (run 8, commit 434be03):
+the flow's repair times each corner in a scene of its own (design review, finding 25);
+the DFT spec and the stitcher time the typical corner (finding 26); the functional rule
+protects a near-critical band (finding 22); change lists name no net of another run
+(finding 23); post-tree reordering predicts links from the timer's figures (finding 24)
+and retries without the sections that cost setup (finding 27); placement-estimated
+sessions read the SDC after the tree flag and the estimate; signoff runs are repeated
+only when their inputs change.
