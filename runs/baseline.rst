@@ -340,7 +340,9 @@ so their stamps agree. The branch point was rebuilt there too. Its input
 files match the frozen list of ``runs/packet_buffer.sources.txt`` apart from the DFT
 spec, whose stock-stitch part (scan enable, chains, stock table and functional SDC) is
 unchanged, and it gives the cells, area and flops of Table 2 again. The old database
-was lost with its build folder, so it was not compared byte for byte. The stage stamps
+was lost with its build folder, so it was not compared byte for byte, but
+``runs/packet_buffer_place.png``, drawn again from the rebuilt branch point's cell
+locations and the new base's chains, is identical to the old picture byte for byte. The stage stamps
 now differ from the frozen ones, since they carry the checkout's path and the corners
 that the repair reads.
 

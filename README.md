@@ -224,7 +224,8 @@ Each entry says what was seen and why it stands.
     configuration was not shrunk: at 55% utilization its detailed routing took longer.
 28. **Branch point not compared byte for byte.** The frozen branch point's database was
     lost with its build folder. The rebuilt one matches the frozen input hashes and
-    Table 2 of runs/baseline.rst. Every stage stamp holds the thread count, so a make
+    Table 2 of runs/baseline.rst, and the placement picture drawn from it with base's
+    chains is identical to the old one byte for byte. Every stage stamp holds the thread count, so a make
     target run with another ``FLOW_THREADS`` builds the branch point and every variant
     again.
 
