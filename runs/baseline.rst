@@ -392,6 +392,13 @@ now misses 1 ps at two configuration inputs at FF. Those paths lie outside the f
 repair (section 4) and only moved with the cells placed around them. Every other figure
 is better or the same.
 
+The rerun, at four threads, gave base's routed netlist, DEF and database byte for
+byte again. Its SPEF and GDS differ from base's only in their time stamps, and its
+signoff figures equal base's (``runs/packet_buffer-rerun.figures.json``), so the noise
+band of bar 4 stays zero. Base's stages took 21 s for the stitch, 711 s for the tree
+and its repair, 4,875 s for routing (global routing, its repair and detailed routing,
+at 17.0 GB) and 132 s to finish, at five threads beside the tool variant.
+
 What the stock repair still cannot fix is listed in ``signoff/pending`` with its
 cause. The configuration inputs' tester hold budgets stay outside repair, because the
 flow SDC also feeds synthesis and bringing them in would rebuild the frozen branch

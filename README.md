@@ -72,7 +72,7 @@ judged on the full packet buffer. Its state is given below.
 |---|---|
 | Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21, 24 and 28 still open in part |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
-| Stock flow and baseline | branch point rebuilt from the frozen sources (runs/packet_buffer.sources.txt); base and rerun rebuilt with the repair in scene sessions and signed off; the rerun @@RERUN@@ |
+| Stock flow and baseline | branch point rebuilt from the frozen sources (runs/packet_buffer.sources.txt); base and rerun rebuilt with the repair in scene sessions and signed off; the rerun equals base byte for byte (routed netlist, DEF and database; SPEF and GDS differ in their time stamps only), so the noise band is zero |
 | Bar measurement scripts | written and unit-tested (measure/), bar 4 included; run on both bases and both tool variants |
 | Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on both blocks at three corners |
 | Bar 1, full block | met: 16 chains of 452 or 453 match the SCANDEF, every chain shifts in simulation, lockup check passes, capture logic proved equal to the unstitched netlist by measure/capture_equiv.py and by signoff's equiv check |
@@ -141,7 +141,10 @@ Each entry says what was seen and why it stands.
    base's (+19.7 against +19.8 ps), at an ingress FIFO word's D pin on a path with no
    stitcher cell; setup and the other holds are no worse. It stays in the block test
    as a strict expected failure (runs/packet_buffer_small-tool.rst, section 3).
-7. **Zero noise band.** @@NOISE@@
+7. **Zero noise band.** The rerun of the full block at four threads gave base's routed
+   netlist, DEF and database byte for byte again (runs/baseline.rst, sections 8 and
+   9.3), so bar 4 allows no loss at all, and a few tenths of a picosecond of hold slack
+   count as worse.
 8. **Stock stitch misses the inverter-behind-clock edge.** execute_dft_plan counts the
    port 1 flops behind the clock inverter as rising and interleaves them with rising
    flops, so base chain 11 (full) and chain 3 (reduced) do not shift. Base still serves
