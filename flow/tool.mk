@@ -112,6 +112,10 @@ record-packet_buffer-margin: signoff-packet_buffer-base
 # Every result of the project from committed files: both blocks' base, the
 # full block's rerun and tool variant, their signoff, measurements and
 # records.
+# Base's measurements fail on the stock stitch's own faults (chain 11 and
+# its three rising-to-falling links), so that failure is reported and does
+# not stop the rest; their JSON files under build/flow/BLOCK/measure say
+# which measurement failed.
 .PHONY: results
-results: flow-all record-packet_buffer-tool record-packet_buffer-margin measure-packet_buffer-base \
-         measure-packet_buffer-tool
+results: flow-all record-packet_buffer-tool record-packet_buffer-margin measure-packet_buffer-tool
+	-$(MAKE) measure-packet_buffer-base
