@@ -52,7 +52,7 @@ Full-size runs are outside CI:
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
 | `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
-| `make results` | every result above, from committed files |
+| `make results` | every result above, from committed files; it fails while a bar's check fails, and reports base's failing measurements (the stock stitch's faults) without stopping |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
 its inputs changes, so one command rebuilds every result from committed files.
@@ -239,7 +239,10 @@ Each entry says what was seen and why it stands.
 The first release of `scanstitch` (`bin/scanstitch --version` prints `scanstitch 1.0.0`).
 It is judged on the full packet buffer by run 11 (commit fca9d10), whose figures are in
 section 3. Bars 1 and 3 are met there, and bars 2 and 4 are not (section 4, items 1
-and 2). `make results` rebuilds every figure of section 3 from a clean checkout.
+and 2). `make results` rebuilds every full-block figure of section 3 from committed files. Run in
+run 11's checkout at commit 357b78e after the runs, with `-j3`, it found every stage and signoff run
+current, measured and recorded again in 9 minutes, and wrote the generated files of runs/ that are
+committed. It exits with an error while bar 4's comparison (measure/nothing_worse.py) fails.
 
 | Area | In this release |
 |---|---|
