@@ -45,7 +45,8 @@ def inputs(block, variant):
 
 
 def pending_rows(block):
-    rows = (ROOT / "signoff" / "pending").read_text().splitlines()
+    path = ROOT / "signoff" / "pending"
+    rows = path.read_text().splitlines() if path.is_file() else []
     names = [row.split(":", 1)[0] for row in rows]
     return [row for row, name in zip(rows, names) if name == block or name.startswith(block + "-")]
 
