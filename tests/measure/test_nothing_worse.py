@@ -8,7 +8,8 @@ import pathlib
 
 import pytest
 
-BASE = pathlib.Path(__file__).resolve().parents[2] / "runs" / "packet_buffer-base.figures.json"
+# Run figures of the packet buffer's first base, as flow/run_figures.py wrote them.
+BASE = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases" / "measure" / "base.figures.json"
 FUNC_VIEWS = ["func/FF", "func/SS", "func/TT"]
 SLACKS = ["setup_wns_ns", "setup_tns_ns", "setup_violations", "hold_wns_ns", "hold_tns_ns", "hold_violations"]
 COUNTS = ["router_violations", "drc_violations"]
