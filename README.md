@@ -64,7 +64,7 @@ The full-block figures below come from run 11 of the tool variant
 with an empty build folder, against base and its rerun rebuilt beside it with the
 flow's repair in scene sessions (runs/baseline.rst, section 9). The checkout moved to
 commit 039a8fe for signoff, which changed no file that the runs read. Later commits
-change documents, tests and make targets only. The reduced-block figures come from the
+change documents, tests, make targets and the record scripts only. The reduced-block figures come from the
 CI run of commit f6f2a1f (runs/packet_buffer_small-tool.rst). The first release is
 judged on the full packet buffer. Its state is given below.
 
