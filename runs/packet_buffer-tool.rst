@@ -346,7 +346,13 @@ runs/baseline.rst, Table 10, and against run 8 and the old base.
 
 Bars 1 and 3 are met. Signoff's own equivalence check passed on the tool variant's
 final netlist against the synthesized one with scan enable held at 0, beside
-``measure/capture_equiv.py``.
+``measure/capture_equiv.py``. The plan's change list was replayed strictly on the
+rebuilt branch point (``make replay-packet_buffer-plan``), and
+``measure/replay_compare.py`` found no difference from the stitched database over
+7,263 scan inputs, 50,873 instances (895 of them added) and 175,401 pins, in 53 s::
+
+    compared 7263 scan inputs, 50873 instances (895 added cells) and 175401 pins
+    replay_compare: PASS (0 differences)
 
 Bar 2 is not met, by one endpoint. Shift hold misses at the link from scan_in[1]
 into ``u_p1.u_egress_fifo.storage[28][7]``, by 0.7 ps at TT and 4.3 ps at FF::
