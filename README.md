@@ -238,12 +238,12 @@ Each entry says what was seen and why it stands.
 
 ## 5 Release notes
 
-### 1.0.0
+### 1.0.0, not yet released
 
 The first release of `scanstitch` (`bin/scanstitch --version` prints `scanstitch 1.0.0`).
 It is judged on the full packet buffer by run 11 (commit fca9d10), whose figures are in
 section 3. Bars 1 and 3 are met there, and bars 2 and 4 are not (section 4, items 1
-and 2). `make results` rebuilds every full-block figure of section 3 from committed files. Run in
+and 2), so the release waits for them, or for a third well-founded attempt at each. `make results` rebuilds every full-block figure of section 3 from committed files. Run in
 run 11's checkout at commit 357b78e after the runs, with `-j3`, it found every stage and signoff run
 current, measured the tool variant and recorded again in 9 minutes, and wrote the generated files of runs/ that are
 committed. It exits with an error while bar 4's comparison (measure/nothing_worse.py) fails.
