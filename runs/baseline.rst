@@ -344,7 +344,10 @@ was lost with its build folder, so it was not compared byte for byte, but
 ``runs/packet_buffer_place.png``, drawn again from the rebuilt branch point's cell
 locations and the new base's chains, is identical to the old picture byte for byte. The stage stamps
 now differ from the frozen ones, since they carry the checkout's path and the corners
-that the repair reads.
+that the repair reads. During the runs a make target at two threads began to rebuild
+the branch point and was stopped in synthesis. Its stamps were written again from
+their hashes, computed anew and equal to the first ones, and of its results only
+synthesis's canonicalized RTLIL and memory report were rewritten.
 
 The repair after the tree fixed 23 setup endpoints and then 3,014 hold endpoints,
 with 3,867 hold cells in all on the routed block (3,807 of them HB4xp67), for 3.5%
