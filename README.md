@@ -82,6 +82,7 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,873 instances with 895 added, 175,401 pins, no difference) |
 | Tool run time, full block | plan 283 s, recheck 550 s, hold pass 398 s at three corners and five sessions: 20.5 minutes, against the 15-minute aim |
 | Planted faults in CI | six rows, all caught |
+| CI time | 18 minutes 6 seconds for `.ci/run` on a clean checkout of commit be044c8 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it (19 minutes 54 seconds for f6f2a1f beside a full-size detailed route) |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
@@ -223,13 +224,7 @@ Each entry says what was seen and why it stands.
 26. **Header parser** (second release) is not started. The change-list runtime's lockup
     insertion assumes a latch with one clock and one data pin, which IHP's latch with a
     reset pin does not have.
-27. **CI time.** `.ci/run` took 19 minutes 54 seconds on a clean checkout of commit
-    f6f2a1f with an empty home folder, at its six flow threads and two block jobs,
-    while a full-size detailed route ran beside it. The block's flow, signoff and
-    measures run during the other suites, and the critical path is the branch point,
-    the tool variant (mostly detailed routing) and its signoff. The reduced
-    configuration was not shrunk: at 55% utilization its detailed routing took longer.
-28. **Branch point not compared byte for byte.** The frozen branch point's database was
+27. **Branch point not compared byte for byte.** The frozen branch point's database was
     lost with its build folder. The rebuilt one matches the frozen input hashes and
     Table 2 of runs/baseline.rst, and the placement picture drawn from it with base's
     chains is identical to the old one byte for byte. Every stage stamp holds the thread count, so a make
