@@ -169,3 +169,8 @@ full-size detailed route ran beside it. It passed in 19 minutes 54 seconds, with
 tests passed and 2 expected failures, and gave the signoff, scan wire and chain
 figures of Table 3 again. The branch point took 167 s, base 804 s and the tool
 variant 954 s, of which detailed routing took 504 s.
+
+A last run of ``.ci/run`` on a clean checkout of commit be044c8, with no other run
+beside it, passed in 18 minutes 6 seconds, with 626 tests passed and 2 expected
+failures, and gave the same signoff and scan wire figures. The branch point took
+202 s, base 706 s and the tool variant 825 s, of which detailed routing took 428 s.
