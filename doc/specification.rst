@@ -131,6 +131,8 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[shift] period_ns``              float     shift clock period
    ``[shift] uncertainty_ns``         float     clock uncertainty used before the tree is built
    ``[shift] hold_guard_ns``          float     hold guard band (section 8.2)
+   ``[shift] port_hold_guard_ns``     float     hold guard band of links from a scan-in port (section 8.2);
+                                                optional, ``hold_guard_ns`` when absent
    ``[shift] derate``                 float     early and late derate (0.05 gives 0.95 and 1.05)
    ``[modes] functional``             [string]  SDC files of the functional mode
    ``[modes] shift``                  [string]  SDC files of the shift mode
@@ -229,6 +231,8 @@ the hookup net's driver as a change-list end point, or ``null``.
    ``clock_gates``        clock gates on the way from the root, nearest first
    ``async_pins``         ``{PIN: net}`` of asynchronous set and reset pins, with ``"1'b0"``/``"1'b1"`` for ties
    ``shift_clock``        true when the shift clock reaches the clock pin with test mode active
+   ``clock_source``       true when the output reaches a clock-tree root cell through combinational cells
+                          (a clock divider feeding a clock mux); optional, false when absent
    ====================== =========================================================================================
 
 5 Classification
@@ -479,7 +483,9 @@ meant to cover, and the guard band applies from ``recheck`` on.
 
 A scan-in port that drives no buffer of its own, because the port had no load before
 stitching, gets one beside the port, with the role ``isolation``, so that no port
-meets a flop directly. A setup miss on a long scan wire gets a buffer on the
+meets a flop directly. The scan branch of a clock source (Table 8) gets an isolation
+buffer beside the flop as well. Its output load then stays one buffer input whatever
+the link's length, order or delay cells, so the clock that it makes does not move. A setup miss on a long scan wire gets a buffer on the
 scan-only branch, and a hold miss gets delay cells there, chosen from the spec's lists
 and placed at the nearest free site beside the capturing flop, or beside the driver
 when the driver is near-critical (section 7.7). The functional mode is
@@ -526,7 +532,7 @@ them come from the shift sessions' link figures (section 8.1).
    ========== ===========================================================================================
 
 A link keeps its place, with the flops at both its ends, where it carries cells, where
-it meets a port or a lockup latch, and where either flop lacks figures or the two
+its driver is a clock source, where it meets a port or a lockup latch, and where either flop lacks figures or the two
 flops share no clock-tree pin with the same transition (a half-cycle crossing between
 sections). A new pair that the model cannot predict counts as below the guard band.
 The flops between two such links form a run with fixed ends. Within a run,
@@ -568,6 +574,18 @@ itself and at its driver, whose net the cells load: a fix that costs either of t
 setup is withdrawn with all its cells, and the endpoint is listed as open under its
 pin name. No isolation buffer is tried, because the delay lies on the functional path.
 Endpoints that the pass leaves alone are listed as open with their reason.
+
+The pass also keeps the scan links from setting the block's functional hold WNS. In the
+functional mode the scan enable is held low, but the scan input's hold check is still
+timed, so a link that meets the guard band in the shift mode can be the block's worst
+functional hold endpoint. At each corner the pass times the worst functional hold slack
+of every endpoint other than a scan input, and where that lies above the guard band it
+becomes the corner's floor (``functional_floors`` in the report). A scan input whose
+functional hold slack lies below the floor gets delay cells as for a guard-band miss,
+sized for the larger of the two shortfalls. The floor carries no band of its own,
+because at the fast corner one would put a delay cell on nearly every link (6,744 of
+7,263 scan inputs on run 11 of the full packet buffer lay within 30 ps). A scan input
+left below the floor is listed as open.
 
 7.7 Functional slack rule
 -------------------------
@@ -634,7 +652,9 @@ functional endpoints' slacks when the mode is functional. A job may also name
 endpoint pins, whose setup and hold slack is reported in either mode (the hold pass
 names its endpoints and their drivers), and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
-net, location and dont-touch flags. The shift sessions of ``recheck`` before reordering
+net, location and dont-touch flags. A functional session of the hold pass also reports
+the worst hold slack, and its pin, of the endpoints other than the scan inputs, timed
+with the scan inputs' hold checks set aside. The shift sessions of ``recheck`` before reordering
 also report link figures: for every scan input and transition the hold check's data
 arrival, required time and late clock arrival, for every chain element the earliest
 arrival at its scan output and its early clock arrival, and the clock-tree driver pins
@@ -667,6 +687,22 @@ On the full packet buffer the first routed tool run gave a largest governed drop
 9.7 ps at the fast corner and 5.9 ps at the slow one, so the calibrated value is
 10 ps and the guard band stays at 15 ps. The largest drop over all inputs was 22.3 ps,
 on a link with 62 ps of slack at the hold pass.
+
+Links from a scan-in port drop further than links between flops, and are calibrated
+apart, by the same rule over the governed links whose driver is a scan-in port. Their
+drops are given in Table 14b. Run 11's port link into chain 1 missed by 4.3 ps at the
+fast corner with 17.0 ps at the hold pass, while no flop-to-flop link of the same run
+dropped by more than 10.6 ps. The calibrated value is 30 ps (``port_hold_guard_ns``),
+and flop-to-flop links keep 15 ps. The cause of the larger drop has not been traced.
+
+.. table:: Table 14b. Largest governed drops, full packet buffer, ps
+
+   ====== ====================== =========================== ============================
+   Run    Corner                 port links                  flop-to-flop links
+   ====== ====================== =========================== ============================
+   8      FF                     21.5 and 19.6               9.4
+   11     FF / TT / SS           21.3 / 25.3 / 26.2          10.6 / 8.0 / 7.3
+   ====== ====================== =========================== ============================
 
 8.3 Functional margin
 ---------------------
@@ -743,7 +779,8 @@ the margin stays at 45 ps.
    ``groups``             ``{group, root, edge, flops}`` per group
    ``excluded``           ``{name, master, reason, detail}`` per excluded instance
    ``timing``             per mode and corner: setup and hold worst slack, violation count, the violating
-                          scan inputs, and for the functional mode WNS, TNS and worst hold
+                          scan inputs, and for the functional mode WNS, TNS and worst hold, and in the
+                          hold pass the worst hold at other endpoints (``other_hold_ns``, ``other_hold_pin``)
    ``unchecked``          scan inputs without a setup or hold check (must be empty)
    ``added``              cells added by this command
    ``reordered``          ``{section, moves, cleared, wire_um}`` of every section that ``recheck`` reordered,
@@ -752,8 +789,10 @@ the margin stays at 45 ps.
                           because of functional setup
    ``reorder_check``      predicted against timed hold slack of the new links: ``links``, ``mean_error_ns``,
                           ``worst_optimism_ns``, ``worst_pessimism_ns`` and ``cleared_but_below``
-   ``open``               scan inputs still below the guard band or short of setup, and endpoints of the
-                          hold pass left below it, with the reason no fix served
+   ``open``               scan inputs still below the guard band, below the functional floor or short of
+                          setup, and endpoints of the hold pass left below the guard band, with the reason
+                          no fix served
+   ``functional_floors``  ``{corner, floor_ns}`` of the hold pass's functional hold floors (section 7.6)
    ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
                           ended more than 1 ps below the unstitched design's (``plan``) or the input's
                           (``recheck``) in the near-critical band of section 7.7

@@ -167,7 +167,7 @@ def timing_round(run, spec, database, pins, clocks, parasitics, tag, spef=None, 
 
 
 def fix_rounds(run, spec, stage, base_db, base_text, links, snapshot, plan, pins, clocks, parasitics,
-               initial, guard, hold_only, nets=None, port_buffers=()):
+               initial, guard, hold_only, nets=None, port_buffers=(), floors=None):
     """Setup, hold and isolation cells on the links; returns repair()'s result."""
     if nets is None:
         nets = fixes.link_nets(links, snapshot)
@@ -188,8 +188,9 @@ def fix_rounds(run, spec, stage, base_db, base_text, links, snapshot, plan, pins
             results = timing_round(run, spec, database, pins, clocks, parasitics, f"{stage}_round{number}")
         return results["shift"], results["functional"], database
 
+    port_guard = spec.shift["port_hold_guard_ns"] if guard else None
     return fixes.repair(spec, links, nets, tool_names(snapshot, plan), stage, initial, run_round, guard,
-                        hold_only, delay_table(spec), port_buffers)
+                        hold_only, delay_table(spec), port_buffers, port_guard, floors)
 
 
 # ------------------------------------------------------------------
@@ -246,10 +247,12 @@ def command_plan(args):
     links = fixes.links_from_plan(plan, snapshot)
     initial = {"shift": shift, "functional": functional, "reference": before}
     # A scan-in port that drives no buffer of its own gets one, as the flow's
-    # other ports have, so that no port meets a flop directly.
+    # other ports have, so that no port meets a flop directly. A clock
+    # source's scan branch gets one too, so that no new order or delay cell
+    # on its link can move the clock that it makes.
+    isolated = fixes.unbuffered_ports(links, snapshot) + fixes.clock_source_links(links, snapshot)
     outcome = fix_rounds(run, spec, "plan", database, stitch_text, links, snapshot, plan, pins, "ideal",
-                         "placement", initial, 0.0, False, fixes.planned_nets(links, snapshot),
-                         fixes.unbuffered_ports(links, snapshot))
+                         "placement", initial, 0.0, False, fixes.planned_nets(links, snapshot), isolated)
     final_db = stitched
     if outcome["edits"]:
         text = stitch_text + "\n" + batch_of(changelist.write(spec.design, "plan", outcome["edits"]))
@@ -366,7 +369,7 @@ def command_recheck(args):
         pins["hold_limit_ns"] = guard
 
     reordering = not args.hold_only and not args.no_reorder
-    figures = {}
+    figures = {"other_hold": 1} if args.hold_only else {}
     if reordering:
         figures = {"link_figures": 1,
                    "link_outputs": [[element["name"], element["scan_out"], element["clock"], element["liberty_edge"]]
@@ -412,12 +415,20 @@ def command_recheck(args):
             drivers = {tuple(link["driver"]): link["driver"] for link in extra if link["driver"][0] != "port"}
             pins["endpoint_pins"] = [link["receiver"] for link in extra] + list(drivers.values())
             with run.step("timing"):
-                results = timing_round(run, spec, database, pins, "propagated", parasitics, "endpoints")
+                results = timing_round(run, spec, database, {**pins, "other_hold": 1}, "propagated", parasitics,
+                                       "endpoints")
             shift, functional = results["shift"], results["functional"]
+
+    # The hold pass holds every scan input's functional hold slack at the
+    # worst of the block's other endpoints, so that no scan link sets the
+    # block's functional hold WNS.
+    floors = fixes.functional_floors(functional, guard) if args.hold_only else None
+    if floors:
+        data["functional_floors"] = [{"corner": corner, "floor_ns": value} for corner, value in sorted(floors.items())]
 
     initial = {"shift": shift, "functional": functional, "reference": None}
     outcome = fix_rounds(run, spec, stage, database, base_text, links, snapshot, plan, pins, "propagated",
-                         parasitics, initial, guard, args.hold_only, nets)
+                         parasitics, initial, guard, args.hold_only, nets, floors=floors)
     if base_text and not outcome["edits"]:
         final_text = base_text
         final_db = reordered

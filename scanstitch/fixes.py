@@ -254,18 +254,53 @@ def link_nets(links, snapshot):
 # Proposals
 # ------------------------------------------------------------------
 
-def hold_deficits(slacks, links, guard):
-    """{receiver key: deficit ns} for links whose worst hold slack is below the guard."""
+def link_guard(link, guard, port_guard=None):
+    """Guard band of one link: a scan-in port's own where one is given."""
+    if port_guard is not None and link["driver"][0] == "port" and not link.get("endpoint"):
+        return port_guard
+    return guard
+
+
+def hold_deficits(slacks, links, guard, port_guard=None, functional=None, floors=None):
+    """{receiver key: deficit ns} for links whose worst hold slack is below their guard band.
+
+    With functional ({pin: {corner: (setup, hold)}} of the functional mode)
+    and floors ({corner: ns}), a scan link whose functional hold slack lies
+    below the floor of a corner is short by the difference as well.
+    """
     deficits = {}
     for link in links:
         key = receiver_key(link)
+        shortfall = 0.0
         corners = slacks.get(key)
-        if not corners:
-            continue
-        holds = [hold for _, hold in corners.values() if hold is not None]
-        if holds and min(holds) < guard:
-            deficits[key] = guard - min(holds)
+        if corners:
+            holds = [hold for _, hold in corners.values() if hold is not None]
+            band = link_guard(link, guard, port_guard)
+            if holds and min(holds) < band:
+                shortfall = band - min(holds)
+        if floors and functional and not link.get("endpoint"):
+            for corner, (_, hold) in functional.get(key, {}).items():
+                floor = floors.get(corner)
+                if hold is not None and floor is not None and hold < floor:
+                    shortfall = max(shortfall, floor - hold)
+        if shortfall > 0.0:
+            deficits[key] = shortfall
     return deficits
+
+
+def functional_floors(results, guard):
+    """{corner: ns} below which a scan input would set the functional hold WNS.
+
+    The floor of a corner is the worst functional hold slack at the block's
+    other endpoints, where that lies above the guard band. Below it, the
+    guard band itself serves.
+    """
+    floors = {}
+    for result in results:
+        other = (result.get("functional") or {}).get("other_hold_ns")
+        if other is not None and other > guard:
+            floors[result["corner"]] = other
+    return floors
 
 
 def setup_misses(slacks, links):
@@ -419,8 +454,15 @@ def unbuffered_ports(links, snapshot):
                   if link["driver"][0] == "port" and not link["cells"] and not buffered.get(link["driver"][1]))
 
 
+def clock_source_links(links, snapshot):
+    """Receiver keys of the isolable links whose driver is a clock source."""
+    sources = {record["name"] for record in snapshot["instances"] if record.get("clock_source")}
+    return sorted(receiver_key(link) for link in links
+                  if link["driver"][0] in sources and isolable(link) and not link.get("lockup"))
+
+
 def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, hold_only, delays,
-           port_buffers=()):
+           port_buffers=(), port_guard=None, floors=None):
     """Add setup, hold and isolation cells in rounds until every scan input is clean.
 
     initial holds the shift and functional results of the edited design
@@ -548,7 +590,9 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
 
         # Delay cells of a near-critical driver go beside it rather than at
         # the far end of its scan wire.
-        for key, deficit in sorted(hold_deficits(slacks, links, guard).items()):
+        functional_holds = scan_slacks(state["functional"]) if floors else None
+        for key, deficit in sorted(hold_deficits(slacks, links, guard, port_guard, functional_holds,
+                                                 floors).items()):
             if key in state["opened"] or key.startswith("port/"):
                 continue
             plan = plan_of(key)
@@ -586,8 +630,12 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     slacks = shift_slacks()
     for key in sorted(setup_misses(slacks, links)):
         state["opened"].setdefault(key, "setup slack below zero after the fixes")
-    for key in sorted(hold_deficits(slacks, links, guard)):
+    for key in sorted(hold_deficits(slacks, links, guard, port_guard)):
         if not key.startswith("port/"):
             state["opened"].setdefault(key, "hold slack below the guard band after the fixes")
+    if floors:
+        functional_holds = scan_slacks(state["functional"])
+        for key in sorted(hold_deficits({}, links, guard, None, functional_holds, floors)):
+            state["opened"].setdefault(key, "functional hold slack below the floor after the fixes")
     return {"edits": state["edits"], "added": state["added"], "shift": state["shift"],
             "functional": state["functional"], "database": state["database"], "open": state["opened"]}

@@ -557,13 +557,15 @@ def reorder(plan, links, snapshot, model, guard, skip=()):
             end_point = section_links[-1]["receiver_location"]
             sequence = [None] + list(movable) + [None]
 
-            # A link stays where it carries cells or meets a port, a latch
-            # or a flop without figures, and so do the flops at its ends.
+            # A link stays where it carries cells, leaves a clock source or
+            # meets a port, a latch or a flop without figures, and so do the
+            # flops at its ends.
             fixed = []
             for index, link in enumerate(section_links):
                 driver = sequence[index] if index else entry[0]
                 receiver = sequence[index + 1] if index < len(movable) else exit_receiver[0]
-                fixed.append(bool(link["cells"]) or not model.drives(driver) or not model.receives(receiver))
+                fixed.append(bool(link["cells"]) or instances.get(driver, {}).get("clock_source", False)
+                             or not model.drives(driver) or not model.receives(receiver))
 
             # A new pair that the model cannot predict counts as below the guard band
             present = set(zip(sequence, sequence[1:]))

@@ -17,7 +17,8 @@ from .errors import InputError
 # "path", "paths", a dictionary (fixed table) or "any" (free table).
 PORTS = {"scan_enable": "str", "test_mode": "str", "shift_clock": "str"}
 CHAIN = {"name": "str", "scan_in": "str", "scan_out": "str"}
-SHIFT = {"period_ns": "float", "uncertainty_ns": "float", "hold_guard_ns": "float", "derate": "float"}
+SHIFT = {"period_ns": "float", "uncertainty_ns": "float", "hold_guard_ns": "float", "port_hold_guard_ns": "float",
+         "derate": "float"}
 MODES = {"functional": "paths", "shift": "paths"}
 CORNER = {"name": "str", "role": "str", "liberty": "paths", "rc": "path"}
 SCAN_CELL = {"masters": "str", "clock": "str", "scan_in": "str", "scan_enable": "str",
@@ -48,7 +49,9 @@ TOP = {
 }
 
 # Without margin_ns the near-critical band ends at the worst slack, or at zero on a failing block.
-OPTIONAL_FIELDS = {("scan_cell", "inverting"): False, ("functional", "margin_ns"): 0.0}
+# Without port_hold_guard_ns, links from a scan-in port take hold_guard_ns.
+OPTIONAL_FIELDS = {("scan_cell", "inverting"): False, ("functional", "margin_ns"): 0.0,
+                   ("shift", "port_hold_guard_ns"): None}
 
 ROLES = ("slow", "typical", "fast")
 
@@ -274,7 +277,9 @@ def _check_values(data, source):
     shift = data["shift"]
     if shift["period_ns"] <= 0:
         raise InputError("SS-109", f"'shift.period_ns' in {source} must be positive")
-    for key in ("uncertainty_ns", "hold_guard_ns"):
+    if shift["port_hold_guard_ns"] is None:
+        shift["port_hold_guard_ns"] = shift["hold_guard_ns"]
+    for key in ("uncertainty_ns", "hold_guard_ns", "port_hold_guard_ns"):
         if shift[key] < 0:
             raise InputError("SS-109", f"'shift.{key}' in {source} must not be negative")
     if not 0 <= shift["derate"] < 1:

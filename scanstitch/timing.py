@@ -301,6 +301,9 @@ def mode_summary(results, guard=0.0):
                 "violations":    sum(1 for item in functional.get("endpoints", [])
                                      if item["setup_ns"] is not None and item["setup_ns"] < 0),
             })
+            if functional.get("other_hold_ns") is not None:
+                entry["other_hold_ns"] = functional["other_hold_ns"]
+                entry["other_hold_pin"] = functional.get("other_hold_pin")
         summary.append(entry)
     return summary
 

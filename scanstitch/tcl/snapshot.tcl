@@ -389,7 +389,54 @@ proc by_name {objects} {
   return $sorted
 }
 
+# ------------------------------------------------------------------
+# Clock sources
+# ------------------------------------------------------------------
+
+# A register whose output reaches a clock root through logic (a divider
+# feeding the test clock mux) moves its clock when its scan load changes.
+# The search runs back from each root cell over combinational cells only.
+proc clock_sources {insts} {
+  set roots [dict create]
+  foreach inst $insts {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set role [inst_role $inst]
+    if {[dict get $role kind] ni {flop latch}} { continue }
+    set root [dict get [trace_clock [iterm_net $inst [dict get $role clock]]] root]
+    if {$root eq "" || [string match port:* $root]} { continue }
+    dict set roots [regsub {/[^/]*$} $root ""] 1
+  }
+
+  set sources [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach name [dict keys $roots] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} { lappend queue [list $inst 0] }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item inst depth
+    if {[dict exists $seen [$inst getName]]} { continue }
+    dict set seen [$inst getName] 1
+    if {[dict get [inst_role $inst] kind] in {flop latch}} {
+      dict set sources [$inst getName] 1
+      continue
+    }
+    if {$depth >= 8 || [[$inst getMaster] isBlock]} { continue }
+    foreach iterm [signal_iterms $inst INPUT] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set driver [net_driver $net]
+      if {$driver eq {} || [lindex $driver 0] eq "port"} { continue }
+      lappend queue [list [[lindex $driver 1] getInst] [expr {$depth + 1}]]
+    }
+  }
+  return $sources
+}
+
 set insts [by_name [$block getInsts]]
+set clock_source_insts [clock_sources $insts]
 set sequential {}
 set clock_gates {}
 set macros {}
@@ -500,7 +547,8 @@ foreach inst $insts {
     edge               [json_string $edge] \
     clock_gates        [json_list $gate_names] \
     async_pins         [json_object $async] \
-    shift_clock        [json_bool [shift_clock_reaches $inst $clock_pin]]]]
+    shift_clock        [json_bool [shift_clock_reaches $inst $clock_pin]] \
+    clock_source       [json_bool [dict exists $clock_source_insts [$inst getName]]]]]
 }
 
 # ------------------------------------------------------------------

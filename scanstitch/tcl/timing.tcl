@@ -421,6 +421,9 @@ if {[field mode] eq "shift" && [field link_figures 0]} {
   }
 }
 
+set worst_setup_ns [seconds_ns [sta::worst_slack_cmd max]]
+set worst_hold_ns [seconds_ns [sta::worst_slack_cmd min]]
+
 set functional null
 if {[field mode] eq "functional"} {
   set output_items {}
@@ -447,7 +450,33 @@ if {[field mode] eq "functional"} {
       lappend endpoint_items "\{\"pin\": [json_string $name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
     }
   }
-  set functional "\{\"wns_ns\": [seconds_ns [sta::worst_slack_cmd max]], \"tns_ns\": [seconds_ns [sta::total_negative_slack_cmd max]], \"worst_hold_ns\": [seconds_ns [sta::worst_slack_cmd min]],\n  \"scan_outputs\": \[\n   [join $output_items ",\n   "]\],\n  \"endpoints\": \[\n   [join $endpoint_items ",\n   "]\]\}"
+  set tns [seconds_ns [sta::total_negative_slack_cmd max]]
+
+  # Worst hold slack at the endpoints other than scan inputs, found with
+  # their hold checks set aside. This comes last, since it changes the
+  # timing graph.
+  set other_hold null
+  set other_pin null
+  if {[field other_hold 0]} {
+    set scan_pins {}
+    foreach item [field scan_inputs] {
+      lappend scan_pins [find_pin {*}$item]
+    }
+    if {[llength $scan_pins]} {
+      set_false_path -hold -to $scan_pins
+    }
+    set worst_end ""
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst_end eq "" || [$path_end slack] < [lindex $worst_end 0]} {
+        set worst_end [list [$path_end slack] [get_full_name [$path_end pin]]]
+      }
+    }
+    if {$worst_end ne ""} {
+      set other_hold [seconds_ns [lindex $worst_end 0]]
+      set other_pin [json_string [lindex $worst_end 1]]
+    }
+  }
+  set functional "\{\"wns_ns\": $worst_setup_ns, \"tns_ns\": $tns, \"worst_hold_ns\": $worst_hold_ns, \"other_hold_ns\": $other_hold, \"other_hold_pin\": $other_pin,\n  \"scan_outputs\": \[\n   [join $output_items ",\n   "]\],\n  \"endpoints\": \[\n   [join $endpoint_items ",\n   "]\]\}"
 }
 
 set case_items {}
@@ -459,7 +488,7 @@ foreach item $case_pins {
 set channel [open [field out] w]
 puts $channel "\{\"format\": \"scanstitch-timing 1\", \"mode\": [json_string [field mode]], \"corner\": [json_string [field corner]],"
 puts $channel " \"clocks\": [json_string [field clocks]], \"parasitics\": [json_string [field parasitics]],"
-puts $channel " \"worst_setup_ns\": [seconds_ns [sta::worst_slack_cmd max]], \"worst_hold_ns\": [seconds_ns [sta::worst_slack_cmd min]],"
+puts $channel " \"worst_setup_ns\": $worst_setup_ns, \"worst_hold_ns\": $worst_hold_ns,"
 puts $channel " \"case_pins\": \[[join $case_items {, }]\],"
 puts $channel " \"scan_inputs\": \[\n  [join $scan_items ",\n  "]\],"
 puts $channel " \"endpoint_pins\": \[\n  [join $watched_items ",\n  "]\],"
