@@ -689,20 +689,23 @@ On the full packet buffer the first routed tool run gave a largest governed drop
 on a link with 62 ps of slack at the hold pass.
 
 Links from a scan-in port drop further than links between flops, and are calibrated
-apart, by the same rule over the governed links whose driver is a scan-in port. Their
-drops are given in Table 14b. Run 11's port link into chain 1 missed by 4.3 ps at the
-fast corner with 17.0 ps at the hold pass, while no flop-to-flop link of the same run
-dropped by more than 10.6 ps. The calibrated value is 30 ps (``port_hold_guard_ns``),
-and flop-to-flop links keep 15 ps. The cause of the larger drop has not been traced.
+apart, by the same rule over the governed links whose driver is a scan-in port
+(``flow/guard_band.py --plan``). Their drops are given in Table 14b, over the port links
+below 60 ps and the other links below 30 ps at the hold pass, twice their bands. Run 11's port link
+into chain 1 missed by 4.3 ps at the fast corner with 17.0 ps at the hold pass. The
+calibrated value is 30 ps (``port_hold_guard_ns``), and flop-to-flop links keep 15 ps.
+The cause of the larger drop has not been traced.
 
 .. table:: Table 14b. Largest governed drops, full packet buffer, ps
 
-   ====== ====================== =========================== ============================
-   Run    Corner                 port links                  flop-to-flop links
-   ====== ====================== =========================== ============================
-   8      FF                     21.5 and 19.6               9.4
-   11     FF / TT / SS           21.3 / 25.3 / 26.2          10.6 / 8.0 / 7.3
-   ====== ====================== =========================== ============================
+   ====== ============= =================================== ==============================
+   Run    Corner        links from a scan-in port           flop-to-flop links
+   ====== ============= =================================== ==============================
+   8      FF            21.5 and 19.6                       9.4 or less
+   11     FF            21.3, then 12.8 and 10.6            8.1
+   11     TT            25.3, then 12.9 and 12.0            5.9
+   11     SS            26.2, then 14.2 and 12.1            4.6
+   ====== ============= =================================== ==============================
 
 8.3 Functional margin
 ---------------------

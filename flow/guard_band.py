@@ -47,11 +47,31 @@ def signoff_slacks(path):
     return slacks
 
 
+def port_receivers(path):
+    """Scan inputs fed from a scan-in port: the first element of every chain."""
+    try:
+        plan = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        fail("cannot read %s (%s)" % (path, error))
+    pins = set()
+    for chain in plan.get("chains", []):
+        sections = chain.get("sections") or []
+        if not sections or not sections[0].get("elements"):
+            fail("chain %s of %s has no first element" % (chain.get("name"), path))
+        first = sections[0]["elements"][0]
+        pins.add(first["name"].replace("\\", "") + "/" + first["scan_in"])
+    if not pins:
+        fail("%s holds no chain" % path)
+    return pins
+
+
 def percentile(values, share):
     return values[min(len(values) - 1, int(len(values) * share))]
 
 
 def corner_figures(tool, signoff, guard):
+    if not tool:
+        fail("no scan input to calibrate from")
     missing = sorted(set(tool) - set(signoff))
     if missing:
         fail("%d scan inputs have no signoff hold slack, first %s" % (len(missing), missing[0]))
@@ -81,6 +101,10 @@ def main():
     parser.add_argument("--corner", action="append", required=True, metavar="TOOL=SIGNOFF",
                         help="a tool corner and the signoff corner of the same Liberty, such as fast=FF")
     parser.add_argument("--guard", type=float, required=True, help="guard band of the run, ns")
+    parser.add_argument("--plan", help="the hold pass's plan.json; links from a scan-in port are then calibrated "
+                                           "apart from flop-to-flop links")
+    parser.add_argument("--port-guard", type=float, help="guard band of links from a scan-in port, ns "
+                                                         "(default: --guard)")
     parser.add_argument("--session",
                         help="name of the hold pass's last timing round (default: the last grt_roundN found)")
     parser.add_argument("--json", help="file to write the figures to")
@@ -94,24 +118,40 @@ def main():
             fail("no grt_roundN shift session in %s" % args.sessions)
         args.session = "grt_round%d" % max(rounds)
 
+    ports = port_receivers(args.plan) if args.plan else set()
+    port_guard = args.guard if args.port_guard is None else args.port_guard
     figures = {"guard_ns": args.guard, "session": args.session, "corners": {}}
+    if args.plan:
+        figures.update(port_guard_ns=port_guard, port_corners={})
     for pair in args.corner:
         tool_corner, _, signoff_corner = pair.partition("=")
         if not signoff_corner:
             fail("corner %s is not TOOL=SIGNOFF" % pair)
         tool = tool_slacks(Path(args.sessions) / ("%s_shift_%s.json" % (args.session, tool_corner)))
         signoff = signoff_slacks(Path(args.signoff) / signoff_corner / "sta.tsv")
-        figures["corners"]["%s=%s" % (tool_corner, signoff_corner)] = corner_figures(tool, signoff, args.guard)
+        name = "%s=%s" % (tool_corner, signoff_corner)
+        if args.plan:
+            missing = sorted(ports - set(tool))
+            if missing:
+                fail("port link %s is not in the %s session" % (missing[0], tool_corner))
+            figures["port_corners"][name] = corner_figures({pin: tool[pin] for pin in ports}, signoff, port_guard)
+        figures["corners"][name] = corner_figures({pin: value for pin, value in tool.items() if pin not in ports},
+                                                  signoff, args.guard)
 
     # The band is only ever raised: a single run says nothing of the spread
     # between runs, so a smaller drop does not lower it.
-    governed = [corner["governed_drop_max_ps"] for corner in figures["corners"].values()
-                if corner["governed_drop_max_ps"] is not None]
-    if not governed:
-        fail("no scan input lies below twice the guard band, so nothing calibrates it")
-    calibrated = 5 * math.ceil(max(governed) / 5) / 1e3
-    figures["calibrated_ns"] = calibrated
-    figures["next_guard_ns"] = max(args.guard, calibrated)
+    def calibrate(corners, guard, prefix):
+        governed = [corner["governed_drop_max_ps"] for corner in corners.values()
+                    if corner["governed_drop_max_ps"] is not None]
+        if not governed:
+            fail("no %s lies below twice its guard band, so nothing calibrates it" % prefix)
+        calibrated = 5 * math.ceil(max(governed) / 5) / 1e3
+        return calibrated, max(guard, calibrated)
+
+    figures["calibrated_ns"], figures["next_guard_ns"] = calibrate(figures["corners"], args.guard, "scan input")
+    if args.plan:
+        figures["port_calibrated_ns"], figures["next_port_guard_ns"] = calibrate(
+            figures["port_corners"], port_guard, "port link")
 
     text = json.dumps(figures, indent=1, sort_keys=True)
     print(text)

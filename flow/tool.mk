@@ -97,6 +97,8 @@ record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer recor
 	$(PYTHON) flow/guard_band.py --sessions build/flow/packet_buffer/scanstitch/grt/sessions \
 	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner typical=TT --corner slow=SS \
 	  --guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["hold_guard_ns"])') \
+	  --port-guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["port_hold_guard_ns"])') \
+	  --plan build/flow/packet_buffer/scanstitch/grt/plan.json \
 	  --json runs/packet_buffer-tool.guard_band.json || status=1; \
 	exit $$status
 
