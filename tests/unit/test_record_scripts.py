@@ -14,21 +14,33 @@ sys.path.insert(0, str(REPO / "flow"))
 import signoff_run  # noqa: E402
 
 
-def guard_case(tmp_path, rounds):
+def guard_case(tmp_path, rounds, extracted=None, corner="fast=FF"):
+    """Sessions and signoff of one corner; a round is a slack of a/SI or {pin: slack}."""
+    tool_corner, _, signoff_corner = corner.partition("=")
     sessions = tmp_path / "sessions"
-    sessions.mkdir()
-    for number, slack in rounds.items():
-        result = {"mode": "shift", "scan_inputs": [{"instance": "a", "pin": "SI", "hold_ns": slack}]}
-        (sessions / ("grt_round%d_shift_fast.json" % number)).write_text(json.dumps(result))
-    signoff = tmp_path / "signoff" / "FF"
+    sessions.mkdir(exist_ok=True)
+    for number, slacks in rounds.items():
+        if not isinstance(slacks, dict):
+            slacks = {"a/SI": slacks}
+        inputs = [{"instance": pin.rpartition("/")[0], "pin": pin.rpartition("/")[2], "hold_ns": slack}
+                  for pin, slack in slacks.items()]
+        result = {"mode": "shift", "scan_inputs": inputs}
+        (sessions / ("grt_round%d_shift_%s.json" % (number, tool_corner))).write_text(json.dumps(result))
+
+    # Signoff prints pin names without the escapes that the sessions and the plan carry.
+    signoff = tmp_path / "signoff" / signoff_corner
     signoff.mkdir(parents=True)
-    (signoff / "sta.tsv").write_text("slack\tmin\thold\t0\t0.005\ta/SI\n")
+    rows = extracted or {"a/SI": 0.005}
+    (signoff / "sta.tsv").write_text("".join("slack\tmin\thold\t0\t%r\t%s\n" % (slack, pin.replace("\\", ""))
+                                             for pin, slack in rows.items()))
     return sessions, signoff.parent
 
 
-def run_guard(sessions, signoff, *extra):
+def run_guard(sessions, signoff, *extra, corners=("fast=FF",)):
     command = [sys.executable, str(GUARD_BAND), "--sessions", str(sessions), "--signoff", str(signoff),
-               "--corner", "fast=FF", "--guard", "0.015", *extra]
+               "--guard", "0.015", *extra]
+    for corner in corners:
+        command += ["--corner", corner]
     return subprocess.run(command, capture_output=True, text=True, timeout=60)
 
 
