@@ -53,12 +53,18 @@ def port_receivers(path):
         plan = json.loads(Path(path).read_text())
     except (OSError, json.JSONDecodeError) as error:
         fail("cannot read %s (%s)" % (path, error))
+    if not isinstance(plan, dict) or not isinstance(plan.get("chains", []), list):
+        fail("%s is no plan" % path)
     pins = set()
     for chain in plan.get("chains", []):
-        sections = chain.get("sections") or []
-        if not sections or not sections[0].get("elements"):
-            fail("chain %s of %s has no first element" % (chain.get("name"), path))
-        first = sections[0]["elements"][0]
+        sections = chain.get("sections") if isinstance(chain, dict) else None
+        elements = sections[0].get("elements") if sections and isinstance(sections[0], dict) else None
+        if not elements or not isinstance(elements[0], dict):
+            fail("chain %s of %s has no first element" % (chain.get("name") if isinstance(chain, dict) else chain,
+                                                          path))
+        first = elements[0]
+        if not isinstance(first.get("name"), str) or not isinstance(first.get("scan_in"), str):
+            fail("the first element of chain %s in %s has no name or scan input" % (chain.get("name"), path))
         pins.add(first["name"].replace("\\", "") + "/" + first["scan_in"])
     if not pins:
         fail("%s holds no chain" % path)
@@ -88,6 +94,7 @@ def corner_figures(tool, signoff, guard):
         "drop_median_ps":       round(percentile(drops, 0.5) * 1e3, 1),
         "governed_inputs":      len(governed),
         "governed_drop_max_ps": round(governed[-1] * 1e3, 1) if governed else None,
+        "governed_drop_max_exact_ps": round(governed[-1] * 1e3, 6) if governed else None,
         "tool_hold_min_ps":     round(min(tool.values()) * 1e3, 1),
         "extracted_hold_min_ps": round(min(signoff[pin] for pin in tool) * 1e3, 1),
         "extracted_misses":     sum(1 for pin in tool if signoff[pin] < 0),
@@ -141,8 +148,8 @@ def main():
     # The band is only ever raised: a single run says nothing of the spread
     # between runs, so a smaller drop does not lower it.
     def calibrate(corners, guard, prefix):
-        governed = [corner["governed_drop_max_ps"] for corner in corners.values()
-                    if corner["governed_drop_max_ps"] is not None]
+        governed = [corner.pop("governed_drop_max_exact_ps") for corner in corners.values()]
+        governed = [value for value in governed if value is not None]
         if not governed:
             fail("no %s lies below twice its guard band, so nothing calibrates it" % prefix)
         calibrated = 5 * math.ceil(max(governed) / 5) / 1e3

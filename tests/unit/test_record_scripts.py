@@ -143,9 +143,7 @@ def test_port_links_are_calibrated_apart(tmp_path):
     pytest.param(33.2, 0.035, 0.035, id="raised"),
     pytest.param(4.0, 0.005, 0.030, id="kept"),
     pytest.param(20.0, 0.020, 0.030, id="on_a_step"),
-    pytest.param(20.04, 0.025, 0.030, id="just_above_a_step", marks=pytest.mark.xfail(
-        strict=True, reason="guard_band.py rounds a drop to 0.1 ps before rounding it up to 5 ps, "
-                            "so a drop of 20.04 ps calibrates to 20 ps")),
+    pytest.param(20.04, 0.025, 0.030, id="just_above_a_step"),
 ])
 def test_port_guard_is_rounded_up_and_never_lowered(tmp_path, drop, calibrated, raised):
     links = {"fast=FF": {**LINKS["fast=FF"], PORT_LINK_0: (0.050, drop), PORT_LINK_1: (0.070, 1.0)}}
@@ -203,11 +201,9 @@ def test_plan_with_a_bad_chain_fails(tmp_path, chains, message):
 @pytest.mark.parametrize("text, message", [
     pytest.param(None, "cannot read", id="missing"),
     pytest.param('{"chains": [', "cannot read", id="truncated"),
-    pytest.param("[]", "guard_band: ", id="list", marks=pytest.mark.xfail(
-        strict=True, reason="guard_band.py stops with a traceback on a plan that is no JSON object")),
+    pytest.param("[]", "guard_band: ", id="list"),
     pytest.param('{"chains": [{"name": "chain0", "sections": [{"elements": [{"name": "f0"}]}]}]}',
-                 "guard_band: ", id="element_without_scan_in", marks=pytest.mark.xfail(
-                     strict=True, reason="guard_band.py stops with a traceback on an element without scan_in")),
+                 "guard_band: ", id="element_without_scan_in"),
 ])
 def test_unreadable_plan_fails(tmp_path, text, message):
     plan = tmp_path / "plan.json"
