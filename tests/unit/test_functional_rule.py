@@ -31,10 +31,11 @@ ELSEWHERE_NS = 0.005
 class Block:
     """One placed chain of FLOPS flops in a row, planned by the stitcher."""
 
-    def __init__(self, spec, links, nets):
+    def __init__(self, spec, links, nets, snapshot=None):
         self.spec = spec
         self.links = links
         self.nets = nets
+        self.snapshot = snapshot
 
     def link_to(self, receiver):
         return next(link for link in self.links if link["receiver"][0] == receiver)
@@ -58,7 +59,7 @@ def block(load_spec, load_snapshot):
     links = fixes.links_from_plan(plan, data)
     receivers = [link["receiver"][0] for link in links]
     assert receivers == [f"f{index}_reg" for index in range(FLOPS)] + ["port"], "the row must stitch in order"
-    return Block(spec, links, fixes.planned_nets(links, data))
+    return Block(spec, links, fixes.planned_nets(links, data), data)
 
 
 def at(value, corner):
@@ -171,12 +172,12 @@ class Bench:
         return shift, functional, f"round{len(self.rounds)}.odb"
 
 
-def run_repair(block, bench, hold_only=False, reference=None, existing=()):
+def run_repair(block, bench, hold_only=False, reference=None, existing=(), stage=None, guard=GUARD, **options):
     shift, functional = bench.timing([])
     initial = {"shift": shift, "functional": functional, "reference": reference}
-    stage = "grt" if hold_only else "cts"
+    stage = stage or ("grt" if hold_only else "cts")
     return module("fixes").repair(block.spec, deepcopy(block.links), deepcopy(block.nets), list(existing), stage,
-                                  initial, bench.run_round, GUARD, hold_only, dict(DELAYS))
+                                  initial, bench.run_round, guard, hold_only, dict(DELAYS), **options)
 
 
 # ------------------------------------------------------------------
