@@ -13,6 +13,7 @@ from pathlib import Path
 
 import pytest
 
+from clock_roots import clock_sources, signal_pins
 from rules import check_plan
 from synthetic import REPO, chain_elements, module, name_of, port_of, section_names
 
@@ -741,3 +742,62 @@ def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
             predicted = model.corner_slack(result["corner"], driver, receiver, length(driver, receiver))
             assert predicted == pytest.approx(holds[receiver], abs=PREDICTION_TOLERANCE_NS), \
                 f"{driver} to {receiver} at {result['corner']}"
+
+
+# ------------------------------------------------------------------
+# Clock sources and the functional hold of other endpoints
+# ------------------------------------------------------------------
+
+def test_tiny_snapshot_marks_no_clock_source(tiny_plan, tiny_build, work_dir):
+    # No register of the tiny block feeds a clock mux, so the netlist walk
+    # finds none and every flop must read false.
+    _, _, snapshot = load_outputs(tiny_plan)
+    pins = signal_pins(tiny_build / "tiny.odb", work_dir / "clock_sources", "pins")
+    found, roots = clock_sources(snapshot, pins)
+    assert roots == {"u_clk_a_mux.u_ao", "u_clk_b_mux.u_ao"}
+    assert found == set()
+    flags = {record["name"]: record.get("clock_source") for record in snapshot["instances"]}
+    assert all(flag is False for flag in flags.values()), flags
+
+
+def other_hold_sessions(spec, database, pins, directory, tag):
+    timing = module("timing")
+    sessions = timing.timing_sessions(spec, database, pins, "functional", "ideal", "placement", directory, tag)
+    return timing.run_all(sessions, 2)
+
+
+def check_other_hold(results, scan_inputs):
+    for result in results:
+        functional = result["functional"]
+        assert functional["other_hold_ns"] is not None, f"{result['corner']}: no other hold figure"
+        assert functional["other_hold_ns"] >= functional["worst_hold_ns"] - 1e-6
+        assert functional["other_hold_ns"] >= result["worst_hold_ns"] - 1e-6
+        assert isinstance(functional["other_hold_pin"], str) and functional["other_hold_pin"]
+        assert functional["other_hold_pin"] not in scan_inputs, functional["other_hold_pin"]
+
+
+def test_tiny_functional_session_reports_other_hold(tiny_plan, work_dir):
+    plan, _, snapshot = load_outputs(tiny_plan)
+    spec = module("spec").load(TINY_SOURCE / "tiny.toml")
+    members = {name for chain in plan["chains"] for name in chain_elements(chain)}
+    elements = [element for element in module("classify").classify(snapshot, spec)[0] if element["name"] in members]
+    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+               for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
+    assert lockups, "the tiny plan holds no lockup latch"
+    pins = module("timing").chain_pins(elements, lockups)
+    scan_inputs = {"/".join(item) for item in pins["scan_inputs"]}
+    directory = work_dir / "other_hold"
+    database = tiny_plan["out"] / "tiny.odb"
+
+    # Asked for, and not
+    asked = other_hold_sessions(spec, database, {**pins, "other_hold": 1}, directory, "asked")
+    check_other_hold(asked, scan_inputs)
+    for result in other_hold_sessions(spec, database, pins, directory, "plain"):
+        assert result["functional"]["other_hold_ns"] is None and result["functional"]["other_hold_pin"] is None
+
+    # The worst pin, named as a scan input as well, is set aside with them.
+    # Without the set-aside the session would report it again.
+    worst = next(result for result in asked if result["corner"] == "fast")["functional"]["other_hold_pin"]
+    widened = {**pins, "other_hold": 1, "scan_inputs": pins["scan_inputs"] + [worst.rsplit("/", 1)]}
+    results = other_hold_sessions(spec, database, widened, directory, "widened")
+    check_other_hold(results, scan_inputs | {worst})
