@@ -2,6 +2,8 @@
 # test_clock_source.py  scan links of flops that make a clock
 # ------------------------------------------------------------------
 
+import json
+
 import pytest
 
 from synthetic import ROOT_A, ROOT_B, Snapshot, module
@@ -157,6 +159,49 @@ def test_plan_leaves_an_unmarked_flop_alone(block):
     bench = Bench(block)
     result = plan_repair(block, bench)
     assert bench.roles(result["edits"], key) == []
+
+
+class Handed(Exception):
+    """Stops the plan command where it hands its links to the fixes."""
+
+
+def planned_buffers(block, tmp_path, monkeypatch):
+    """Links that the plan command buffers from the start, on the block's own snapshot."""
+    cli, timing = module("cli"), module("timing")
+    snapshot_path = tmp_path / "snapshot_in.json"
+    snapshot_path.write_text(json.dumps(block.snapshot))
+    database = tmp_path / "input.odb"
+    database.write_bytes(b"")
+
+    def timed(session):
+        checks = [{"instance": name, "pin": pin, "setup_ns": 1.0, "hold_ns": 1.0}
+                  for name, pin in session.job["scan_inputs"]]
+        return {"mode": session.job["mode"], "corner": session.job["corner"], "scan_inputs": checks,
+                "clock_pins": []}
+
+    def fix_rounds(*arguments, **options):
+        raise Handed(arguments[15])
+
+    monkeypatch.setattr(cli, "load_spec", lambda path: block.spec)
+    monkeypatch.setattr(timing, "snapshot", lambda spec, database, out, work: snapshot_path)
+    monkeypatch.setattr(timing, "run_all", lambda sessions, jobs: [timed(session) for session in sessions])
+    monkeypatch.setattr(cli.Run, "apply", lambda self, *arguments: None)
+    monkeypatch.setattr(cli, "fix_rounds", fix_rounds)
+    args = cli.parser().parse_args(["plan", "--spec", str(tmp_path / "spec.toml"), "--db", str(database),
+                                    "--out", str(tmp_path / "out")])
+    with pytest.raises(Handed) as handed:
+        cli.command_plan(args)
+    return sorted(handed.value.args[0])
+
+
+def test_plan_command_buffers_the_clock_source_from_the_start(block, tmp_path, monkeypatch):
+    mark(block.snapshot, SOURCE)
+    assert planned_buffers(block, tmp_path, monkeypatch) == sorted([block.key_to("f0_reg"), block.key_to("f3_reg")])
+
+
+def test_plan_command_buffers_only_the_port_without_a_clock_source(block, tmp_path, monkeypatch):
+    mark(block.snapshot)
+    assert planned_buffers(block, tmp_path, monkeypatch) == [block.key_to("f0_reg")]
 
 
 # ------------------------------------------------------------------
