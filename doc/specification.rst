@@ -231,8 +231,9 @@ the hookup net's driver as a change-list end point, or ``null``.
    ``clock_gates``        clock gates on the way from the root, nearest first
    ``async_pins``         ``{PIN: net}`` of asynchronous set and reset pins, with ``"1'b0"``/``"1'b1"`` for ties
    ``shift_clock``        true when the shift clock reaches the clock pin with test mode active
-   ``clock_source``       true when the output reaches a clock-tree root cell through combinational cells
-                          (a clock divider feeding a clock mux); optional, false when absent
+   ``clock_source``       true when the output reaches a clock-tree root cell through at most eight
+                          combinational cells, and through a clock gate only by its clock input (a clock
+                          divider feeding a clock mux); optional, false when absent
    ====================== =========================================================================================
 
 5 Classification
@@ -484,8 +485,11 @@ meant to cover, and the guard band applies from ``recheck`` on.
 A scan-in port that drives no buffer of its own, because the port had no load before
 stitching, gets one beside the port, with the role ``isolation``, so that no port
 meets a flop directly. The scan branch of a clock source (Table 8) gets an isolation
-buffer beside the flop as well. Its output load then stays one buffer input whatever
-the link's length, order or delay cells, so the clock that it makes does not move. A setup miss on a long scan wire gets a buffer on the
+buffer beside the flop as well, a link into a lockup latch included. Its output load
+then stays one buffer input whatever the link's length, order or delay cells, so the
+clock that it makes does not move. The buffer is judged by the functional rule like any
+other isolation buffer (Table 13), and reordering keeps the link in place even where
+the rule withdraws it. A setup miss on a long scan wire gets a buffer on the
 scan-only branch, and a hold miss gets delay cells there, chosen from the spec's lists
 and placed at the nearest free site beside the capturing flop, or beside the driver
 when the driver is near-critical (section 7.7). The functional mode is
@@ -579,8 +583,9 @@ The pass also keeps the scan links from setting the block's functional hold WNS.
 functional mode the scan enable is held low, but the scan input's hold check is still
 timed, so a link that meets the guard band in the shift mode can be the block's worst
 functional hold endpoint. At each corner the pass times the worst functional hold slack
-of every endpoint other than a scan input, and where that lies above the guard band it
-becomes the corner's floor (``functional_floors`` in the report). A scan input whose
+of every endpoint other than a scan input (lockup latches' data inputs count as scan
+inputs), and where that lies above the guard band it becomes the corner's floor
+(``functional_floors`` in the report). A scan input whose
 functional hold slack lies below the floor gets delay cells as for a guard-band miss,
 sized for the larger of the two shortfalls. The floor carries no band of its own,
 because at the fast corner one would put a delay cell on nearly every link (6,744 of
@@ -781,7 +786,8 @@ the margin stays at 45 ps.
    ``balance``            ``{elements, chains, shortest, longest}``
    ``groups``             ``{group, root, edge, flops}`` per group
    ``excluded``           ``{name, master, reason, detail}`` per excluded instance
-   ``timing``             per mode and corner: setup and hold worst slack, violation count, the violating
+   ``timing``             per mode and corner: setup and hold worst slack, violation count (a scan input
+                          below its own guard band counts), the violating
                           scan inputs, and for the functional mode WNS, TNS and worst hold, and in the
                           hold pass the worst hold at other endpoints (``other_hold_ns``, ``other_hold_pin``)
    ``unchecked``          scan inputs without a setup or hold check (must be empty)
@@ -795,7 +801,8 @@ the margin stays at 45 ps.
    ``open``               scan inputs still below the guard band, below the functional floor or short of
                           setup, and endpoints of the hold pass left below the guard band, with the reason
                           no fix served
-   ``functional_floors``  ``{corner, floor_ns}`` of the hold pass's functional hold floors (section 7.6)
+   ``functional_floors``  ``{corner, floor_ns}`` of the hold pass's functional hold floors (section 7.6), in
+                          every report of the hold pass and empty where no corner has a floor
    ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
                           ended more than 1 ps below the unstitched design's (``plan``) or the input's
                           (``recheck``) in the near-critical band of section 7.7

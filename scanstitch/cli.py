@@ -423,7 +423,7 @@ def command_recheck(args):
     # worst of the block's other endpoints, so that no scan link sets the
     # block's functional hold WNS.
     floors = fixes.functional_floors(functional, guard) if args.hold_only else None
-    if floors:
+    if args.hold_only:
         data["functional_floors"] = [{"corner": corner, "floor_ns": value} for corner, value in sorted(floors.items())]
 
     initial = {"shift": shift, "functional": functional, "reference": None}
@@ -443,7 +443,9 @@ def command_recheck(args):
     plan["added"] = outcome["added"]
     place_added(plan, run.placed.get(str(final_db), {}))
 
-    data["timing"] = (timing.mode_summary(outcome["shift"], guard)
+    bands = {fixes.receiver_key(link): fixes.link_guard(link, guard, spec.shift["port_hold_guard_ns"])
+             for link in links}
+    data["timing"] = (timing.mode_summary(outcome["shift"], guard, bands)
                       + timing.mode_summary(outcome["functional"]))
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
     limits = fixes.band_limits(timing.worst_setup(unedited), spec.functional["margin_ns"])

@@ -457,8 +457,7 @@ def unbuffered_ports(links, snapshot):
 def clock_source_links(links, snapshot):
     """Receiver keys of the isolable links whose driver is a clock source."""
     sources = {record["name"] for record in snapshot["instances"] if record.get("clock_source")}
-    return sorted(receiver_key(link) for link in links
-                  if link["driver"][0] in sources and isolable(link) and not link.get("lockup"))
+    return sorted(receiver_key(link) for link in links if link["driver"][0] in sources and isolable(link))
 
 
 def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, hold_only, delays,

@@ -96,6 +96,9 @@ def check(snapshot, source="snapshot"):
             raise ToolError(f"{source}: instance {label} has kind {instance['kind']!r}")
         if instance["liberty_edge"] not in EDGES or instance["edge"] not in EDGES:
             raise ToolError(f"{source}: instance {label} has an edge that is neither rising nor falling")
+        for flag in ("shift_clock", "clock_source"):
+            if flag in instance and not isinstance(instance[flag], bool):
+                raise ToolError(f"{source}: instance {label} key '{flag}' is not true or false")
         if instance["inversions"] < 0:
             raise ToolError(f"{source}: instance {label} has a negative inversion count")
 

@@ -269,8 +269,10 @@ def check_sense(results, elements):
                         + ", ".join(wrong[:5]))
 
 
-def mode_summary(results, guard=0.0):
-    """Worst slacks and violating scan inputs of one mode, per corner."""
+def mode_summary(results, guard=0.0, bands=None):
+    """Worst slacks and violating scan inputs of one mode, per corner; bands ({pin: ns})
+    gives a scan input a guard band other than guard."""
+    bands = bands or {}
     summary = []
     for result in results:
         entry = {
@@ -283,7 +285,8 @@ def mode_summary(results, guard=0.0):
             setup_bad = sorted(key(item["instance"], item["pin"]) for item in result["scan_inputs"]
                                if item["setup_ns"] is not None and item["setup_ns"] < 0)
             hold_bad = sorted(key(item["instance"], item["pin"]) for item in result["scan_inputs"]
-                              if item["hold_ns"] is not None and item["hold_ns"] < guard)
+                              if item["hold_ns"] is not None
+                              and item["hold_ns"] < bands.get(key(item["instance"], item["pin"]), guard))
             setups = [item["setup_ns"] for item in result["scan_inputs"] if item["setup_ns"] is not None]
             holds = [item["hold_ns"] for item in result["scan_inputs"] if item["hold_ns"] is not None]
             entry.update({

@@ -424,7 +424,14 @@ proc clock_sources {insts} {
       continue
     }
     if {$depth >= 8 || [[$inst getMaster] isBlock]} { continue }
-    foreach iterm [signal_iterms $inst INPUT] {
+
+    # Only a clock gate's clock input carries the edge; its enable does not.
+    set inputs [signal_iterms $inst INPUT]
+    set role [inst_role $inst]
+    if {[dict get $role kind] eq "clock_gate" && [dict exists $role gate clock]} {
+      set inputs [list [$inst findITerm [dict get $role gate clock]]]
+    }
+    foreach iterm $inputs {
       set net [$iterm getNet]
       if {$net eq "NULL"} { continue }
       set driver [net_driver $net]

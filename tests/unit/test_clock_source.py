@@ -40,7 +40,6 @@ def test_snapshot_flag_is_optional(load_snapshot):
 
 # Listed miss: a flag that is no boolean passes the snapshot check, and a
 # string such as "false" then reads as a clock source.
-@pytest.mark.xfail(strict=True, reason="snapshot.check does not check the type of clock_source")
 def test_snapshot_flag_that_is_no_boolean_is_refused(load_snapshot):
     with pytest.raises(module("errors").ToolError, match="clock_source"):
         load_snapshot(one_flop("false"))
@@ -90,7 +89,6 @@ def crossing(load_spec, load_snapshot):
 # Listed miss: the specification gives every clock source's scan branch an
 # isolation buffer, while the code leaves out a branch that ends at a
 # lockup latch.
-@pytest.mark.xfail(strict=True, reason="clock_source_links leaves out the link into a lockup latch")
 def test_branch_into_a_lockup_latch_is_picked(load_spec, load_snapshot):
     data, links, latched = crossing(load_spec, load_snapshot)
     mark(data, latched["driver"][0])
