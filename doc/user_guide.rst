@@ -352,7 +352,8 @@ SS-109.
 ---------------------------------
 
 The settings of the reduced packet buffer, and where each value comes from, are given
-in Table 7. The full block uses the same values.
+in Table 7. The full block uses the same values, apart from ``port_hold_guard_ns``,
+which is 0.030 there.
 
 .. table:: Table 7. Settings
 
@@ -367,6 +368,10 @@ in Table 7. The full block uses the same values.
                                            few microns by which a short link's estimate and route differ is under 10 ps,
                                            so 15 ps is the starting value on ASAP7 (specification, section 8.2), and it
                                            is calibrated from a routed run (section 3.7)
+   ``[shift] port_hold_guard_ns``   0.015  the guard band of links from a scan-in port, calibrated apart from the others
+                                           (section 3.7). It takes ``hold_guard_ns`` when absent. The full block's port
+                                           links dropped by up to 26.2 ps from the hold pass to extraction, so it is
+                                           0.030 there
    ``[shift] derate``               0.05   the sign-off derate, 0.95 early and 1.05 late, as in both SDCs
    ``[functional] margin_ns``       0.045  the width of the near-critical band: the largest drop of one of the 20 worst
                                            endpoints from placement estimates to extraction, beyond the drop of the worst
@@ -466,8 +471,12 @@ folder), because that round times the database that the final list gives.
 On the full packet buffer run 5, the first routed run, gave 9.7 ps at the fast
 corner, so the guard band stayed at 15 ps. Run 8 gave 21.5 ps, on two scan-in port
 links that its hold pass had misjudged through a session fault since fixed, and 9.4 ps
-without them (run record of the tool variant, sections 3 and 5). The guard band stays
-at 15 ps until a routed run with that fix shows the port links' drop (known issue 4).
+without them (run record of the tool variant, sections 3 and 5). Run 11, with that fix,
+showed that links from scan-in ports drop further than the rest (21.3 to 26.2 ps
+against 4.6 to 8.1 ps), so they are calibrated apart: ``--plan`` names the hold pass's
+``plan.json``, whose first element of every chain is taken as a port link, and
+``--port-guard`` gives their band. On the full block the port links' band is 30 ps and
+the others' stays at 15 ps (specification, section 8.2).
 
 4 Outputs and replay
 ====================
@@ -712,8 +721,9 @@ each one with its master, legalized location and the link it serves. The roles a
 given below.
 
 - ``lockup``: a latch at a crossing between clock trees (``plan`` only).
-- ``isolation``: a buffer beside a scan-in port that had none, or beside a driver
-  whose scan load costs functional setup under the rule of section 3.6.
+- ``isolation``: a buffer beside a scan-in port that had none, beside a clock source
+  (a flop whose output reaches a clock-tree root, such as a clock divider), or beside a
+  driver whose scan load costs functional setup under the rule of section 3.6.
 - ``setup``: a buffer halfway along a link that misses shift setup.
 - ``delay``: delay cells on a link below the guard band, beside the capturing flop,
   or beside the driver where the driver is near-critical.
@@ -726,8 +736,8 @@ the timer's own figures at every corner (the launcher's scan-output arrival, the
 and wire of the new link, the receiver's required time and the clock-tree credit that
 the two flops share) and takes the worst over corners and transitions. A pair that the
 model cannot predict counts as below the guard band. A link keeps its place, with the
-flops at both its ends, where it carries cells, meets a port or a lockup, or joins two
-flops that share no clock-tree pin (a half-cycle crossing). The flops between two such
+flops at both its ends, where it carries cells, leaves a clock source, meets a port or
+a lockup, or joins two flops that share no clock-tree pin (a half-cycle crossing). The flops between two such
 links are ordered alone. A move is taken when it lowers the number of links below the
 guard band, or their summed shortfall without adding wire, within the wire bound of
 Table 8 (specification, section 7.5). Section boundaries, fixed last flops, ordered
@@ -798,22 +808,24 @@ exit status 1.
 
 .. table:: Table 13. Open items
 
-   ======================================================== ===========================================================
-   Reason                                                   Meaning
-   ======================================================== ===========================================================
-   ``every fix that served it cost functional setup``       every arrangement of the link's cells cost functional setup
-                                                            in the near-critical band (section 3.6), so all were
-                                                            withdrawn. At an endpoint of the hold pass, its hold cells
-                                                            cost setup at the endpoint or at its driver
-   ``setup slack below zero after the fixes``               a setup buffer did not close the link
-   ``hold slack below the guard band after the fixes``      delay cells did not bring the input to the guard band
-                                                            within three rounds
-   ``the endpoint's instance is dont-touch``                the hold pass left the endpoint alone
-   ``the endpoint's net is dont-touch``                     the same, for the endpoint's net
-   ``the endpoint's driver is dont-touch``                  the same, for the driver of the endpoint's net
-   ``the endpoint's net has no driver``                     the same, for an undriven net
-   ``shift violation after extraction``                     ``verify`` found the input short of setup or hold
-   ======================================================== ===========================================================
+   ========================================================== ===========================================================
+   Reason                                                     Meaning
+   ========================================================== ===========================================================
+   ``every fix that served it cost functional setup``         every arrangement of the link's cells cost functional setup
+                                                              in the near-critical band (section 3.6), so all were
+                                                              withdrawn. At an endpoint of the hold pass, its hold cells
+                                                              cost setup at the endpoint or at its driver
+   ``setup slack below zero after the fixes``                 a setup buffer did not close the link
+   ``hold slack below the guard band after the fixes``        delay cells did not bring the input to the guard band
+                                                              within three rounds
+   ``functional hold slack below the floor after the fixes``  the hold pass did not bring the input's functional hold
+                                                              slack to the floor of section 5.5 within three rounds
+   ``the endpoint's instance is dont-touch``                  the hold pass left the endpoint alone
+   ``the endpoint's net is dont-touch``                       the same, for the endpoint's net
+   ``the endpoint's driver is dont-touch``                    the same, for the driver of the endpoint's net
+   ``the endpoint's net has no driver``                       the same, for an undriven net
+   ``shift violation after extraction``                       ``verify`` found the input short of setup or hold
+   ========================================================== ===========================================================
 
 An input open after ``recheck`` may still be fixed by the hold pass. An input that
 ``verify`` lists after extraction is a shift timing failure of the block, not an
@@ -834,6 +846,16 @@ chiefly the input pin that every scan link puts on its driver, whether the drive
 keeps the plain scan load or drives an isolation buffer. The list does not change the
 status, and the functional figures are judged against the stock flow after routing.
 
+The hold pass also keeps the scan links from setting the block's functional hold WNS.
+In the functional mode the scan enable is held low, but each scan input's hold check
+is still timed. At each corner the pass times the worst functional hold slack of the
+other endpoints, and where that lies above the guard band it becomes the corner's
+floor. A scan input below the floor gets delay cells, and one left below it is open.
+The floors are given in ``report.json`` as ``functional_floors``. The text report does
+not print them. On run 12 of the full block they were 32.1 ps at the slow
+corner and 22.0 ps at the typical one, and the fast corner had none, since its other
+endpoints' worst lay at the 15 ps guard band.
+
 5.6 report.json
 ---------------
 
@@ -841,7 +863,8 @@ status, and the functional figures are judged against the stock flow after routi
 ``status``, and the keys ``chains``, ``balance``, ``groups``, ``excluded``, ``timing``,
 ``unchecked``, ``added``, ``reordered``, ``open``, ``functional_cost`` and
 ``runtime_s``, as the specification defines them (section 9). ``error`` is added when
-the status is ``error``, and ``reorder_check`` when ``recheck`` timed a new order. The
+the status is ``error``, ``reorder_check`` when ``recheck`` timed a new order, and
+``functional_floors`` in every report of the hold pass. The
 shift rows of ``timing`` also list the violating scan inputs by name.
 
 6 Messages and exit status
