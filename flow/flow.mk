@@ -98,11 +98,12 @@ $(eval $(call block_flow,packet_buffer))
 # Everything
 # ------------------------------------------------------------------
 # The CI block runs base alone. The full block runs base and rerun side by
-# side (make -j2) once its branch point is built.
+# side under make -j2 or more, once its branch point is built. They are
+# prerequisites rather than a second make, which would start a signoff run
+# that a record target of the same make has started already.
 .PHONY: flow-ci flow-full flow-all
 flow-ci: signoff-packet_buffer_small-base
 
-flow-full: flow-packet_buffer-place
-	$(MAKE) -j2 signoff-packet_buffer-base signoff-packet_buffer-rerun
+flow-full: signoff-packet_buffer-base signoff-packet_buffer-rerun
 
 flow-all: flow-ci flow-full

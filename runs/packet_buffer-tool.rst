@@ -279,7 +279,8 @@ Table 8, beside run 8's.
    ==================================== ========================== ==========================
    Figure                               Run 8 (two corners)        Run 11 (three corners)
    ==================================== ========================== ==========================
-   chain elements                       7,243 in 16 chains of 452 or 453, 6 groups (both runs)
+   chain elements                       7,243 in 16 chains of      7,243 in 16 chains of
+                                        452 or 453, 6 groups       452 or 453, 6 groups
    cells added at plan                  4 lockups, 16 port         4 lockups, 888 isolation
                                         buffers, 3 delay cells     buffers, 3 delay cells
    cells added by recheck               2,659 delay cells          2,025 delay cells,
@@ -419,3 +420,133 @@ more than 10.6 ps, which calls for the 15 ps of the DFT spec. The guard band sta
 15 ps for flop-to-flop links, and links from a scan-in port need a band of their own:
 three such links in runs 8 and 11 dropped by 19.6 to 26.2 ps. That needs a change to
 the stitcher and a routed run, and was not made in this release.
+8 Run 12
+========
+
+Run 12 was made in a clean checkout of commit 69f3f3e. The branch point, base and its
+rerun were those of run 11 (runs/baseline.rst, section 9): their inputs are unchanged,
+so the stage driver found their stamps current and rebuilt nothing. The tool variant ran from the branch point with
+``flow/tool_variant.py`` at five threads. It brings three changes to the stitcher,
+each from a cause that run 11 found:
+
+* links from a scan-in port take a guard band of their own, 30 ps, calibrated from
+  the port links of runs 8 and 11 (specification, section 8.2; design review, finding 29);
+* the hold pass keeps every scan input's functional hold slack at or above the worst
+  functional hold slack of the block's other endpoints at each corner (section 7.6;
+  finding 30);
+* the clock divider's scan branch is isolated at plan and its link is kept in place by
+  reordering (sections 7.4 and 7.5; finding 28).
+
+A first start of the run at commit cdb0eed was stopped during global routing, when the
+unit tests written from the specification found two faults (a clock source's link into
+a lockup latch got no buffer, and a flag that is no boolean was read as true). Its plan
+and recheck gave the same databases as run 12 (the tree stage's database hashes alike),
+and its recheck figures were the same.
+
+The stitcher's own figures are given in Table 11, beside run 11's.
+
+.. table:: Table 11. Stitcher figures of runs 11 and 12
+
+   ==================================== ========================== ==========================
+   Figure                               Run 11                     Run 12
+   ==================================== ========================== ==========================
+   cells added at plan                  4 lockups, 888 isolation   4 lockups, 889 isolation
+                                        buffers, 3 delay cells     buffers, 3 delay cells
+   scan inputs below the guard band     2,004 (176 below zero)     2,003 (176 below zero)
+   after the tree
+   reorder attempts and moves           2, withdrawn               2, 373 moves in 16 sections
+   left below the guard band by the     1,754 (withdrawn)          1,752
+   new order
+   cells added by recheck               2,025 delay cells,         1,777 delay cells,
+                                        14 isolation buffers       13 isolation buffers
+   same tree database, --no-reorder     2,025 delay cells          2,026 delay cells
+   estimated scan wire after recheck,   15,063                     15,449 (15,063 without
+   um                                                              reordering)
+   functional hold floors at the hold   none                       32.1 (SS), 22.0 (TT),
+   pass, ps                                                        none at FF
+   cells added by the hold pass         86 delay, 72 hold          102 delay, 69 hold
+   least port-link hold slack at the    17.0 (FF)                  30.4 (FF)
+   hold pass, ps
+   run time, s                          plan 283, recheck 550,     plan 285, recheck 538,
+                                        hold pass 398              hold pass 400
+   ==================================== ========================== ==========================
+
+Reordering now runs on the full block. After the tree 2,003 scan inputs lay below the
+guard band. The first attempt would have left 1,718 of them but cost functional setup
+in sections chain12_s0 and chain13_s0, and the second, without those two, left 1,752
+and cost nothing, so 251 inputs were cleared by 373 moves in 16 sections. The model
+predicted the 1,329 new links with a mean error of 0.1 ps and a worst optimism of
+6.2 ps, and 113 links predicted clear were timed below the guard band. ``recheck
+--no-reorder`` on a copy of the same tree database added 2,026 delay cells against
+1,777 with reordering, and reordering added 386 um (2.6%) of estimated scan wire. The
+divider's link carried its isolation buffer from plan and kept its place.
+
+The bars measured on the routed block are given in Table 12, against base and run 11.
+
+.. table:: Table 12. Bars on the full packet buffer, run 12
+
+   ================================== ====================== ====================== ======================
+   Figure                             Run 12                 Base                   Run 11
+   ================================== ====================== ====================== ======================
+   chains against the SCANDEF         16 match, 452 to 453   16 match, 26 to 573    16 match, 452 to 453
+   lockup structural check            pass, 4 latches        3 rising-to-falling    pass, 4 latches
+   routed scan path, um               17,360 (0.846)         20,525                 17,062 (0.831)
+   routed scan nets, um               31,535 (0.900)         35,053                 31,091 (0.887)
+   shift setup worst, ns (SS)         +0.763                 +0.789                 +0.764
+   shift hold, ns (SS/TT/FF)          +0.026/+0.019/+0.012   +0.019/+0.001/-0.004   +0.004/-0.001/-0.004
+   shift hold misses (SS/TT/FF)       0/0/0                  0/0/1                  0/1/1
+   functional setup, ns (SS/TT/FF)    +0.0051/+0.0695/       +0.0022/+0.0656/       +0.0054/+0.0695/
+                                      +0.1057                +0.1020                +0.1057
+   functional hold, ns (SS/TT/FF)     +0.0256/+0.0191/       +0.0335/+0.0202/       +0.0236/+0.0175/
+                                      +0.0116                +0.0082                +0.0050
+   functional TNS and misses          0 and 0                0 and 0                0 and 0
+   router and deck DRC                0 and 0                0 and 0                0 and 0
+   cell area, um2                     6,957 (0.986)          7,056                  6,968 (0.988)
+   scan enable slew                   within limit           within limit           within limit
+   clock slew at TT, ps               82.9, 8 pins           70.4, 4 pins           83.1, 8 pins
+   ================================== ====================== ====================== ======================
+
+Bar 2 is met: no shift hold or setup miss at any corner, and the least port-link
+slack after extraction is 21.4 ps at FF. Bar 3 is met with the reordering's extra
+wire. Signoff's verdict is FAIL on clock slew alone, with the same open items as base
+(gate-level bench, the core-active crossing, the record row).
+
+Bar 4 is not met at a zero noise band, and this is the third routed attempt (runs 8,
+11 and 12). Functional setup is better than base's at every corner, functional hold at
+FF is now better (+11.6 against +8.2 ps), and area, DRC and violation counts are no
+worse. Functional hold is worse at SS (+25.6 against +33.5 ps) and TT (+19.1 against
++20.2 ps), at scan inputs timed in the functional mode, the worst being
+``u_core.g_queue[11].u_state.deficit[6]`` SI at both corners. The hold pass had held it
+at the floor, 32.5 ps at SS and 25.9 ps at TT on global-route parasitics, and it
+dropped by 6.9 and 6.8 ps to extraction. The floor carries no band of its own, and the
+non-scan endpoint that set it (``u_p0.packet_open`` D, +31.2 ps at SS after extraction
+against base's +34.4) would itself fall below base's worst at SS. A band as wide as the
+drop would put delay cells on thousands of links at TT. The clock slew at TT is as in
+run 11, on core leaf nets of the tree that the stock clock-tree step built on the tool's
+placement.
+
+The guard band calibrated from run 12 is given in Table 13 (``flow/guard_band.py
+--plan``). Both bands are kept: the flop-to-flop links call for 10 ps and keep 15, and
+the port links call for 20 ps and keep 30.
+
+.. table:: Table 13. Largest governed drops of run 12, ps
+
+   ============ ============================ ============================
+   Corner       flop-to-flop links           links from a scan-in port
+   ============ ============================ ============================
+   FF           7.0 (6,728 governed)         16.4 (14 governed)
+   TT           6.8 (3,511 governed)         19.5 (7 governed)
+   SS           none governed                4.8 (3 governed)
+   ============ ============================ ============================
+
+The stitcher took 288 s for plan, 541 s for recheck and 406 s for the hold pass, 20.6
+minutes in all, against the 15-minute aim. Detailed routing took 4,127 s.
+``make results`` in the run's checkout at commit 2323abf found every stage current,
+repeated base's and the rerun's signoff, whose stamps hash the DFT spec that this run
+changed, and wrote the committed files of runs/. Its first attempt stopped when two
+of its targets started the same signoff run, which flow/flow.mk no longer allows.
+``make replay-packet_buffer-plan`` then replayed the plan's list strictly on the branch
+point with no difference::
+
+    compared 7263 scan inputs, 50874 instances (896 added cells) and 175403 pins
+    replay_compare: PASS (0 differences)

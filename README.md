@@ -46,7 +46,7 @@ Full-size runs are outside CI:
 | Target | Result |
 |---|---|
 | `make flow-packet_buffer-place` | the branch point: synthesis, floorplan, scan replacement, placement |
-| `make flow-full` | base and rerun variants, each with signoff |
+| `make -j2 flow-full` | base and rerun variants side by side, each with signoff |
 | `make flow-packet_buffer-tool` | the tool variant from the branch point |
 | `make signoff-packet_buffer-tool` | signoff of the tool variant |
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
@@ -59,28 +59,29 @@ its inputs changes, so one command rebuilds every result from committed files.
 
 ## 3 Status
 
-The full-block figures below come from run 11 of the tool variant
-(runs/packet_buffer-tool.rst, section 6), made in a clean checkout of commit fca9d10
-with an empty build folder, against base and its rerun rebuilt beside it with the
-flow's repair in scene sessions (runs/baseline.rst, section 9). The checkout moved to
-commit 039a8fe for signoff, which changed no file that the runs read. Later commits
-change documents, tests, make targets and the record scripts only. The reduced-block figures come from the
-CI run of commit f6f2a1f (runs/packet_buffer_small-tool.rst). The first release is
-judged on the full packet buffer. Its state is given below.
+The full-block figures below come from run 12 of the tool variant
+(runs/packet_buffer-tool.rst, section 8), made in a clean checkout of commit 69f3f3e
+against base and its rerun of run 11, rebuilt with the flow's repair in scene sessions
+(runs/baseline.rst, section 9), whose stamps stayed current. `make results` recorded
+them in the same checkout at commit 2323abf, which changed tests and documents only.
+Later commits change documents, tests and make targets only. The reduced-block figures
+come from the CI run of commit 69f3f3e (runs/packet_buffer_small-tool.rst, section 4).
+The first release is judged on the full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
-| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21, 24 and 28 still open in part |
+| Specification and review table | written (doc/specification.rst, doc/design_review.rst); findings 7 (netlist drop), 17, 18, 21, 29 and 30 still open in part |
 | Packet buffer RTL, smoke test | 35,700 cells by Yosys, 47,600 placed, 12 SRAMs, 7,243 scan flops in 6 clock and edge groups; bench passes all eight tests on both sizes |
 | Stock flow and baseline | branch point rebuilt from the frozen sources (runs/packet_buffer.sources.txt); base and rerun rebuilt with the repair in scene sessions and signed off; the rerun equals base byte for byte (routed netlist, DEF and database; SPEF and GDS differ in their time stamps only), so the noise band is zero |
 | Bar measurement scripts | written and unit-tested (measure/), bar 4 included; run on both bases and both tool variants |
 | Stitcher | plan, recheck, hold pass, verify and replay written and unit-tested; runs end to end on both blocks at three corners |
 | Bar 1, full block | met: 16 chains of 452 or 453 match the SCANDEF, every chain shifts in simulation, lockup check passes, capture logic proved equal to the unstitched netlist by measure/capture_equiv.py and by signoff's equiv check |
-| Bar 2, full block | not met by one endpoint: shift setup +0.764 ns; shift hold +0.004 (SS), -0.001 (TT), -0.004 ns (FF), all at the link from scan_in[1] into its chain's first flop (base misses at 0, 0 and 1) |
-| Bar 3, full block | met: routed scan path 17,062 um against 20,525 (0.831), scan nets 31,091 um against 35,053 (0.887) |
-| Bar 4, full block | not met at a zero noise band: functional setup better than base at every corner (+5.4 against +2.2 ps at SS), but functional hold 10, 2.7 and 3.2 ps lower at SS, TT and FF (all positive) and clock slew at TT 83 ps at 8 pins against 70 ps at 4; DRC 0, no functional violation, cell area 0.988 of base, scan enable slew within limit |
-| Change lists, full block | the plan's list replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,873 instances with 895 added, 175,401 pins, no difference) |
-| Tool run time, full block | plan 283 s, recheck 550 s, hold pass 398 s at three corners and five sessions: 20.5 minutes, against the 15-minute aim |
+| Bar 2, full block | met: shift setup +0.763 ns; shift hold +0.026 (SS), +0.019 (TT), +0.012 ns (FF), no miss at any corner (base misses at 0, 0 and 1) |
+| Bar 3, full block | met: routed scan path 17,360 um against 20,525 (0.846), scan nets 31,535 um against 35,053 (0.900) |
+| Bar 4, full block | not met at a zero noise band after three routed attempts (runs 8, 11, 12): functional setup better than base at every corner (+5.1 against +2.2 ps at SS), functional hold better at FF (+11.6 against +8.2 ps) but 7.9 and 1.1 ps lower at SS and TT (+25.6 and +19.1 ps, at scan inputs), clock slew at TT 82.9 ps at 8 pins against 70.4 ps at 4; DRC 0, no functional violation, cell area 0.986 of base, scan enable slew within limit |
+| Post-tree reordering, full block | 251 of 2,003 inputs below the guard band cleared by 373 moves in 16 sections; 1,777 delay cells against 2,026 with `--no-reorder` on the same tree database, for 2.6% more estimated scan wire |
+| Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
+| Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes, against the 15-minute aim |
 | Planted faults in CI | six rows, all caught |
 | CI time | 18 minutes 6 seconds for `.ci/run` on a clean checkout of commit be044c8 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it (19 minutes 54 seconds for f6f2a1f beside a full-size detailed route) |
 
@@ -91,57 +92,50 @@ scripts and signoff.
 | Bar | Reduced block | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets with the stitcher's connectivity | met |
-| 2 shift timing | setup +0.854 ns; hold +0.031 (SS), +0.017 (TT), +0.009 ns (FF) | met |
-| 3 scan wire | path 2,185 um against 2,145 (1.019); nets 4,098 um against 4,105 (0.998) | met |
-| 4 nothing worse | functional setup +0.071/+0.120/+0.147 ns against base's +0.067/+0.117/+0.144; hold better at SS and FF, 0.1 ps below base at TT (+19.7 against +19.8 ps); grid and electrical pass | not met |
+| 2 shift timing | setup +0.855 ns; hold +0.032 (SS), +0.018 (TT), +0.010 ns (FF) | met |
+| 3 scan wire | path 2,167 um against 2,145 (1.010); nets 4,087 um against 4,105 (0.995) | met |
+| 4 nothing worse | functional setup +0.070/+0.119/+0.147 ns against base's +0.067/+0.117/+0.144; hold better at SS, 0.1 ps below base at TT (+19.7 against +19.8 ps) and 2.8 ps below at FF (+9.0 against +11.9 ps); grid and electrical pass | not met |
 
 ## 4 Known issues
 
 Each entry says what was seen and why it stands.
 
-1. **Bar 2 missed on the full block at a scan-in port link.** Run 11 misses shift hold
-   by 0.7 ps at TT and 4.3 ps at FF at one endpoint, the link from scan_in[1] into
-   u_p1.u_egress_fifo.storage[28][7]. The hold pass timed it at +17.0 ps on global-route
-   parasitics, above the 15 ps guard band, and it dropped by 21 to 26 ps to extraction,
-   where no flop-to-flop link dropped by more than 10.6 ps. Run 8's two largest drops
-   (21.5 and 19.6 ps) were scan-in port links too, so reading routed parasitics before
-   the SDC (commit 01476a5) did not remove them. The cause of the port links' drop has
-   not been traced. A guard band of its own for links from ports, about 25 ps from
-   these figures, needs a stitcher change and a routed run (runs/packet_buffer-tool.rst,
-   section 7).
-2. **Bar 4 missed on the full block at a zero noise band.** Functional setup is better
-   than base's at every corner, but functional hold is lower at all three corners:
-   +23.6 against +33.5 ps at SS and +17.5 against +20.2 ps at TT, both at scan inputs
-   timed in the functional mode (the tool's own links, which it fixes to the guard band
-   in the shift mode, while base's repair fixed its different links in both modes to
-   its 15 ps margin), and +5.0 against +8.2 ps at FF at a descriptor SRAM's address pin,
-   a path with no stitcher cell whose capture clock comes through a different leaf of
-   the tree built on the tool's placement. The stitcher has no rule that keeps
-   functional hold at base's level.
-3. **Clock slew at TT worse than base.** The tool variant's core tree reaches 83 ps at
-   8 register clock pins at TT against the 60 ps limit (base 70 ps at 4, listed in
-   signoff/pending as a stock baseline miss). The tree is the stock clock-tree step's
-   on the tool's placement, and the flow has no repair step for clock leaf slew. The
-   scan enable slew that both variants failed before now passes, since the flow's
-   repair runs the design repair again after timing repair with a 30% slew margin.
-4. **Guard band.** Run 11 calibrates it at 30 ps from the scan-in port link of item 1
-   and at 15 ps without it, so it stays at 15 ps (runs/packet_buffer-tool.rst,
-   section 7).
-5. **Reordering withdrawn on the full block.** After the tree 2,004 scan inputs lay
-   below the guard band. Recheck's reorder attempts would have cleared 284 and 250 of
-   them, but each cost functional setup, and the second cost 5.8 ps at a flop in a
-   section that had not moved. The cause is the clock divider, a scan flop whose scan
-   output load moves the divided clock: a new link for it delayed the divided clock at
-   every divided-clock flop (design review, finding 28). Recheck therefore withdrew
-   reordering, and added the same 2,025 delay cells as ``--no-reorder``. The planned fix
-   keeps the links of such a flop in place and isolates its scan branch at plan; it
-   has not been written. On run 8's tree database, with the old functional rule,
-   reordering left 2,148 inputs below the guard band against 2,648 without it
-   (runs/packet_buffer-reorder.rst).
-6. **Bar 4 missed on the reduced block.** Functional hold at TT is 0.1 ps below
-   base's (+19.7 against +19.8 ps), at an ingress FIFO word's D pin on a path with no
-   stitcher cell; setup and the other holds are no worse. It stays in the block test
-   as a strict expected failure (runs/packet_buffer_small-tool.rst, section 3).
+1. **Bar 4 missed on the full block after three attempts.** Runs 8, 11 and 12 each
+   missed it at a zero noise band. Run 12's functional setup is better than base's at
+   every corner and its hold is better at FF, but hold is lower at SS (+25.6 against
+   +33.5 ps) and TT (+19.1 against +20.2 ps), at scan inputs timed in the functional
+   mode (worst ``u_core.g_queue[11].u_state.deficit[6]`` SI). The hold pass held every
+   scan input at the worst functional hold slack of the other endpoints (32.1 ps at SS,
+   22.0 ps at TT on global-route parasitics), and that input then dropped by about
+   7 ps to extraction. The floor has no band, because one as wide as the drop would
+   put delay cells on thousands of links at TT, and the non-scan endpoint that set it
+   at SS (``u_p0.packet_open`` D, +31.2 ps) lies below base's +33.5 ps itself after
+   extraction, on a path with no stitcher cell (runs/packet_buffer-tool.rst, section 8).
+2. **Clock slew at TT worse than base.** The tool variant's core tree reaches 82.9 ps
+   at 8 register clock pins at TT against the 60 ps limit (base 70.4 ps at 4, listed in
+   signoff/pending as a stock baseline miss). The tree is the stock clock-tree step's on
+   the tool's placement, and the flow has no repair step for clock leaf slew.
+3. **Port links' drop not traced.** Links from scan-in ports lose 16 to 26 ps of hold
+   slack from the hold pass to extraction, against at most 8 ps for flop-to-flop links
+   (runs 8, 11 and 12). They take a guard band of their own, 30 ps, which met bar 2 on
+   run 12 (least port-link slack 21.4 ps at FF); the cause of the larger drop has not
+   been traced (design review, finding 29).
+4. **Guard band.** Run 12 calibrates 10 ps for flop-to-flop links and 20 ps for port
+   links, so the bands stay at 15 and 30 ps. ``flow/guard_band.py --plan`` fails when
+   no port link lies below twice its band, ignores ``--port-guard`` without ``--plan``,
+   and does not check that the plan belongs to the run that it calibrates.
+5. **Reordering clears a small share.** With the clock divider's scan branch isolated
+   and its link kept in place (design review, finding 28), run 12 reordered 16 sections
+   and cleared 251 of the 2,003 scan inputs below the guard band after the tree; two
+   sections kept their order because the new one cost functional setup. 113 links that
+   the model predicted clear were timed below the guard band and got delay cells.
+6. **Bar 4 missed on the reduced block.** Functional hold at TT is 0.1 ps below base's
+   (+19.7 against +19.8 ps), at an ingress FIFO word's D pin, and at FF 2.8 ps below
+   (+9.0 against +11.9 ps), on a core-clock to divided-clock path into a pacer credit
+   register whose divided clock arrives 8.4 ps later than base's, because the divider's
+   own leaf of the core tree arrives 7.5 ps later. Neither path has a stitcher cell. Both
+   stay in the block test as strict expected failures (runs/packet_buffer_small-tool.rst,
+   section 4).
 7. **Zero noise band.** The rerun of the full block at four threads gave base's routed
    netlist, DEF and database byte for byte again (runs/baseline.rst, sections 8 and
    9.3), so bar 4 allows no loss at all, and a few tenths of a picosecond of hold slack
@@ -160,11 +154,11 @@ Each entry says what was seen and why it stands.
     a path with no repair cell, after the repair began fixing hold at 3,014 endpoints
     (runs/baseline.rst, section 9.3). The old database was lost, so the cause was not
     traced pin by pin.
-11. **Tool run time over the aim.** The three commands took 20.5 minutes on the full
-    block at five sessions, against the 15-minute aim. Every timing round now runs
+11. **Tool run time over the aim.** The three commands took 20.6 minutes on the full
+    block at five sessions in run 12, against the 15-minute aim. Every timing round runs
     three corners, and recheck timed two reorder attempts in both modes.
 12. **Plan isolates many scan branches.** With the near-critical band 45 ps above the
-    worst functional slack, plan put isolation buffers on 888 scan branches of the full
+    worst functional slack, plan put isolation buffers on 889 scan branches in run 12 of the full
     block (109 on the reduced one). Cell area stayed 1.2% below base's. What no
     arrangement removes is the input pin that every scan link puts on its driver, which
     the report lists under ``functional_cost``; the tool does not yet choose the
@@ -174,7 +168,7 @@ Each entry says what was seen and why it stands.
     more than 1 ps within 45 ps of the worst functional slack, on global-route
     parasitics. An endpoint that a further cell would push into that band is left short
     of the guard band and listed as open (design review, finding 18). On run 11 none was
-    left open.
+    left open, and none in run 12.
 14. **Change lists name the flow's instances.** A change list names no net that it did
     not create (design review, finding 23). It still names instances that it did not
     create, the drivers of endpoint fixes and the tie cells of scan-out ports among
@@ -230,24 +224,40 @@ Each entry says what was seen and why it stands.
     chains is identical to the old one byte for byte. Every stage stamp holds the thread count, so a make
     target run with another ``FLOW_THREADS`` builds the branch point and every variant
     again.
+28. **Signoff stamps hash the DFT spec.** ``flow/signoff_run.py`` hashes every file
+    under the block's test case, the DFT spec included, although signoff reads none of
+    it, so a tool setting repeats base's and the rerun's signoff (not their layouts).
+    ``make results`` did so after run 12.
+29. **Functional floors in the text report.** The hold pass's floors are in
+    ``report.json`` only; ``report.txt`` does not print them.
+30. **Clock-source search.** The snapshot marks a flop as a clock source where its
+    output reaches a clock-tree root cell within eight combinational cells, and follows a
+    clock gate by its clock input only. A deeper clock-generating path is not found, and
+    only the reduced and tiny blocks were checked against a separate netlist walk.
 
 ## 5 Release notes
 
 ### 1.0.0, not yet released
 
 The first release of `scanstitch` (`bin/scanstitch --version` prints `scanstitch 1.0.0`).
-It is judged on the full packet buffer by run 11 (commit fca9d10), whose figures are in
-section 3. Bars 1 and 3 are met there, and bars 2 and 4 are not (section 4, items 1
-and 2), so the release waits for them, or for a third well-founded attempt at each. `make results` rebuilds every full-block figure of section 3 from committed files. Run in
-run 11's checkout at commit 357b78e after the runs, with `-j3`, it found every stage and signoff run
-current, measured the tool variant and recorded again in 9 minutes, and wrote the generated files of runs/ that are
-committed. It exits with an error while bar 4's comparison (measure/nothing_worse.py) fails.
+It is judged on the full packet buffer by run 12 (commit 69f3f3e), whose figures are in
+section 3. Bars 1, 2 and 3 are met there. Bar 4 is not met at the zero noise band after
+three routed attempts (runs 8, 11 and 12), and stays open with its best figures and
+cause (section 4, items 1 and 2): functional setup, area, DRC and violation counts are
+no worse than base's, functional hold is better at FF and up to 7.9 ps lower (still
+positive) at SS and TT, and clock slew at TT is 82.9 ps at 8 pins against base's
+70.4 ps at 4. `make results` rebuilds every full-block figure of section 3 from
+committed files. Run in run 12's checkout at commit 2323abf after the run, with `-j3`,
+it found every stage current, repeated base's and the rerun's signoff (item 28 of
+section 4), measured the tool variant and recorded again, and wrote the generated files
+of runs/ that are committed. It exits with an error while bar 4's comparison
+(measure/nothing_worse.py) fails.
 
 | Area | In this release |
 |---|---|
 | Commands | `plan` after detailed placement, `recheck` after the tree and its repair, `recheck --hold-only` after global-route repair, `verify` on extracted parasitics, `replay` of a change list on a fresh database or after a netlist drop |
 | Chains | a fixed number of chains balanced to one flop across clock domains and edges, lockup latches where a chain crosses trees or edges, ordered by placement, seeded from an earlier SCANDEF |
-| Timing | both modes at every corner of the DFT spec, in a session per corner, with the timer's own propagated clocks after the tree; hold fixed by post-tree reordering and then by delay cells on scan-only branches |
+| Timing | both modes at every corner of the DFT spec, in a session per corner, with the timer's own propagated clocks after the tree; hold fixed by post-tree reordering and then by delay cells on scan-only branches, against a guard band of its own for links from scan-in ports, and scan inputs held at the block's other endpoints' worst functional hold in the hold pass |
 | Functional slack | a near-critical band of 45 ps above the worst functional slack at each corner, in which scan loads are isolated and no delay cell loads a net |
 | Outputs | SCANDEF with reorderable sections, a Tcl change list that names instances, pins and masters and only the nets it creates, and a JSON and text report |
 | Flow | a stage driver that redoes a stage only when its inputs' content changes, the stock flow's repair after the tree and after global routing in one scene per corner, and signoff runs that are repeated only when their inputs change |
@@ -260,4 +270,7 @@ protects a near-critical band (finding 22); change lists name no net of another 
 (finding 23); post-tree reordering predicts links from the timer's figures (finding 24)
 and retries without the sections that cost setup (finding 27); placement-estimated
 sessions read the SDC after the tree flag and the estimate; signoff runs are repeated
-only when their inputs change.
+only when their inputs change. Since run 11 (commit fca9d10): links from scan-in ports
+take a guard band of their own (finding 29); the hold pass holds scan inputs at the
+block's other endpoints' worst functional hold (finding 30); a clock source's scan
+branch is isolated at plan and kept in place by reordering (finding 28).
