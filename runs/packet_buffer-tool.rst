@@ -550,3 +550,23 @@ point with no difference::
 
     compared 7263 scan inputs, 50874 instances (896 added cells) and 175403 pins
     replay_compare: PASS (0 differences)
+
+9 Rebuild from an empty build folder at 73ed598
+================================================
+
+``make -j3 results FLOW_THREADS=5 RERUN_THREADS=4 SIGNOFF_CORES=4`` was run in a clean
+checkout of commit 73ed598 whose build folder was a link to an empty folder, to
+reproduce run 12 from committed files. It rebuilt the branch point (synthesis 85 s,
+floorplan 50 s, placement 120 s) and then ran base, the rerun and the tool variant side
+by side. The rerun and the tool variant reached their final databases, and their
+routed netlists and final DEF files are byte for byte those of runs 11 and 12 (rerun
+routing 4,852 s, tool variant plan 189 s, recheck 421 s, hold pass 345 s, routing
+3,480 s). Base's detailed routing was killed by the kernel's out-of-memory killer in
+its second optimization iteration, after 38 minutes at 16.8 GB, while the other two
+routes ran beside it: three detailed routes of the full block take about 50 GB on a
+machine of 48 GiB. ``make`` then stopped with an error, so no signoff, measurement or
+record ran, and the README's full-size figures are still those recorded in run 12's
+checkout.
+
+The fix is to run at most two full-block variants at once: ``make -j2 results``. The
+release rebuild is to be repeated that way.

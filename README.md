@@ -52,7 +52,7 @@ Full-size runs are outside CI:
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
 | `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
-| `make results` | every result above, from committed files; it fails while a bar's check fails, and reports base's failing measurements (the stock stitch's faults) without stopping |
+| `make -j2 results` | every result above, from committed files; it fails while a bar's check fails, and reports base's failing measurements (the stock stitch's faults) without stopping. Run no more than two jobs: three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9) |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
 its inputs changes, so one command rebuilds every result from committed files.
@@ -234,6 +234,14 @@ Each entry says what was seen and why it stands.
     output reaches a clock-tree root cell within eight combinational cells, and follows a
     clock gate by its clock input only. A deeper clock-generating path is not found, and
     only the reduced and tiny blocks were checked against a separate netlist walk.
+31. **Release rebuild not finished.** ``make -j3 results`` from a clean checkout of
+    commit 73ed598 with an empty build folder rebuilt the branch point, the rerun and
+    the tool variant, whose routed netlists and DEF files equal runs 11 and 12 byte for
+    byte, but base's detailed routing was killed for memory with three routes side by
+    side (runs/packet_buffer-tool.rst, section 9). No make target limits how many
+    detailed routes run at once; `make -j2 results` stays within memory. Until that
+    rebuild ends, the full-size figures come from run 12's checkout, and 1.0.0 is not
+    released.
 
 ## 5 Release notes
 
@@ -251,7 +259,10 @@ committed files. Run in run 12's checkout at commit 2323abf after the run, with 
 it found every stage current, repeated base's and the rerun's signoff (item 28 of
 section 4), measured the tool variant and recorded again, and wrote the generated files
 of runs/ that are committed. It exits with an error while bar 4's comparison
-(measure/nothing_worse.py) fails.
+(measure/nothing_worse.py) fails. From a clean checkout of commit 73ed598 with an empty
+build folder, `make -j3 results` rebuilt the rerun and the tool variant byte for byte
+but lost base's routing to the memory limit (section 4, item 31); the rebuild that
+releases 1.0.0 is to run at `-j2`.
 
 | Area | In this release |
 |---|---|
