@@ -83,7 +83,7 @@ The first release is judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes, against the 15-minute aim |
 | Planted faults in CI | six rows, all caught |
-| CI time | 19 minutes 33 seconds for `.ci/run` on a clean checkout of commit cdd60f9 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 698 passed, 3 expected failures |
+| CI time | 15 minutes 4 seconds for `.ci/run` on a clean checkout of commit 8f29610 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 698 passed, 3 expected failures |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
