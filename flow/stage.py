@@ -8,6 +8,8 @@ its settings, the tool versions and the stamp of the stage before it, and
 writes that hash into a stamp. Dates are never looked at."""
 
 import argparse
+import contextlib
+import fcntl
 import hashlib
 import json
 import os
@@ -187,6 +189,63 @@ def stage_hash(stage, settings, files, upstream):
         "upstream": upstream,
     }
     return digest(json.dumps(manifest, sort_keys=True).encode()), manifest
+
+
+# ------------------------------------------------------------------
+# Detailed-routing slots
+# ------------------------------------------------------------------
+# A full-block detailed route takes about 17 GB, so three side by side
+# exceed a 48 GiB machine. Every variant's detailed routing first takes
+# one of ROUTE_SLOTS lock files under build/locks (two unless set; 0 sets
+# no limit), whatever make's job count, and waits while all are held.
+DETAILED_ROUTE_TARGET = "do-5_2_route"
+
+
+def route_slot_count():
+    value = os.environ.get("ROUTE_SLOTS", "2")
+    if not re.fullmatch(r"[0-9]+", value):
+        fail("ROUTE_SLOTS must be a whole number, not %r" % value)
+    return int(value)
+
+
+@contextlib.contextmanager
+def route_slot(label, folder=None, slots=None, poll_s=10.0):
+    """Hold one detailed-routing slot for the body of the with block."""
+    slots = route_slot_count() if slots is None else slots
+    if slots == 0:
+        yield None
+        return
+    folder = Path(folder) if folder else ROOT / "build" / "locks"
+    folder.mkdir(parents=True, exist_ok=True)
+    waiting = False
+    while True:
+        for index in range(slots):
+            handle = open(folder / ("route%d.lock" % index), "w")
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+            except BlockingIOError:
+                handle.close()
+                continue
+            try:
+                if waiting:
+                    print("stage: %s took detailed-routing slot %d" % (label, index), flush=True)
+                yield index
+            finally:
+                fcntl.flock(handle, fcntl.LOCK_UN)
+                handle.close()
+            return
+        if not waiting:
+            print("stage: %s waits for one of %d detailed-routing slots" % (label, slots),
+                  flush=True)
+            waiting = True
+        time.sleep(poll_s)
+
+
+def routing_slot_for(targets, label):
+    """A slot when the targets hold detailed routing, else no limit."""
+    if DETAILED_ROUTE_TARGET in targets:
+        return route_slot(label)
+    return contextlib.nullcontext()
 
 
 def peak_memory_kb(log_folder, since):
@@ -393,7 +452,9 @@ def run(block, variant, stages, threads, stitched, sdc):
                 command = block.make_args(variant, threads) + ["-j1"] + targets + extra
                 if sdc:
                     command.append("FLOW_SDC_FILE=%s" % Path(sdc).resolve())
-                if subprocess.run(command).returncode:
+                with routing_slot_for(targets, "%s %s" % (block.name, variant)):
+                    returncode = subprocess.run(command).returncode
+                if returncode:
                     fail("%s %s %s failed, logs in %s" % (block.name, variant, stage,
                                                          block.logs(variant)))
         if not output.exists():

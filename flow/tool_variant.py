@@ -129,7 +129,9 @@ class Variant:
         # ORFS's do- targets carry no prerequisites, so a job server handed
         # down from a parallel make would run a stage's steps side by side.
         command = self.block.make_args(VARIANT, self.threads) + ["-j1"] + ORFS_TARGETS[stage] + list(extra)
-        if subprocess.run(command).returncode:
+        with flow.routing_slot_for(ORFS_TARGETS[stage], "%s %s" % (self.block.name, VARIANT)):
+            returncode = subprocess.run(command).returncode
+        if returncode:
             fail("%s %s %s failed, logs in %s" % (self.block.name, VARIANT, stage, self.logs))
 
     def scanstitch(self, stage, command, out, *options):
