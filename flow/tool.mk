@@ -85,7 +85,7 @@ $(eval $(call tool_replay,packet_buffer))
 # point, bar 4 against base within the rerun's band, the worst functional
 # endpoints of both, and the guard band measured from the hold pass.
 .PHONY: record-packet_buffer-tool
-record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun
+record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun record-picture
 	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-tool --output runs/packet_buffer-tool.figures.json
 	$(PYTHON) flow/placement_png.py build/flow/packet_buffer/place_figures.json runs/packet_buffer_tool_place.png \
 	  --scandef $(packet_buffer_TOOL)/packet_buffer.scandef
@@ -114,10 +114,13 @@ record-packet_buffer-margin: signoff-packet_buffer-base
 # Every result of the project from committed files: both blocks' base, the
 # full block's rerun and tool variant, their signoff, measurements and
 # records.
+# The plan's replay runs the tool variant's plan stage, so it waits for
+# the tool variant rather than run beside it.
 # Base's measurements fail on the stock stitch's own faults (chain 11 and
 # its three rising-to-falling links), so that failure is reported and does
 # not stop the rest; their JSON files under build/flow/BLOCK/measure say
 # which measurement failed.
 .PHONY: results
 results: flow-all record-packet_buffer-tool record-packet_buffer-margin measure-packet_buffer-tool
+	$(MAKE) replay-packet_buffer-plan
 	-$(MAKE) measure-packet_buffer-base
