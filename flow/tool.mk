@@ -120,7 +120,11 @@ record-packet_buffer-margin: signoff-packet_buffer-base
 # its three rising-to-falling links), so that failure is reported and does
 # not stop the rest; their JSON files under build/flow/BLOCK/measure say
 # which measurement failed.
+# The tool variant's record comes last because it fails while bar 4 fails,
+# after writing every file, and that must not skip the replay.
 .PHONY: results
-results: flow-all record-packet_buffer-tool record-packet_buffer-margin measure-packet_buffer-tool
+results: flow-all signoff-packet_buffer-tool record-picture record-packet_buffer-margin \
+         measure-packet_buffer-tool
 	$(MAKE) replay-packet_buffer-plan
 	-$(MAKE) measure-packet_buffer-base
+	$(MAKE) record-packet_buffer-tool
