@@ -570,3 +570,54 @@ checkout.
 
 The fix is to run at most two full-block variants at once: ``make -j2 results``. The
 release rebuild is to be repeated that way.
+
+10 Rebuild from an empty build folder at 6fb5db6
+=================================================
+
+``make -j2 results FLOW_THREADS=5 RERUN_THREADS=4 SIGNOFF_CORES=4`` was run in a clean
+checkout of commit 6fb5db6 on a machine whose build caches were empty, with build/
+linked to an empty folder. Make ran at most two jobs, so at most two full-block
+detailed routes ran side by side. The stage times are given in Table 14.
+
+.. table:: Table 14. Stage times of the rebuild, s
+
+   ============ ====================================================================
+   Variant      Stages
+   ============ ====================================================================
+   place        synthesis 105, floorplan 57, placement 160
+   base         stitch 19, tree and repair 766, routing 4,295, final 152
+   rerun        stitch 20, tree and repair 638, routing 5,143, final 138
+   tool         plan 220, tree 283, recheck 435, global routing and repair 418,
+                hold pass 357, routing 3,204, final 137
+   ============ ====================================================================
+
+Detailed routing peaked at 17.0 GB (base), 16.1 GB (rerun) and 16.9 GB (tool), and no
+process was killed. Base and the rerun gave the same routed netlist, DEF and database
+byte for byte, as before (runs/baseline.rst, section 9). Signoff gave OPEN on base and the rerun and FAIL
+on the tool variant, on clock slew at TT alone (82.9 ps at 8 pins), as in run 12.
+
+The first make took 210 minutes and stopped at ``record-packet_buffer-tool``, because
+the placement picture's figures file, which ``record-picture`` writes, did not exist
+in an empty build folder. Commit 64a55d7 made the record depend on it. The second make,
+in the same checkout at that commit, found every stage and signoff run current, wrote
+the records, and stopped on bar 4's comparison before the plan's replay and base's
+measurements, which ``results`` ran after the record. Commit 7a5ccd8 runs the record
+last. The third make, at that commit, found every stage and signoff run current again,
+measured the tool variant, replayed the plan's change list and measured base, and
+ended on bar 4's comparison alone::
+
+    capture_equiv: PASS (proof equal, 0 findings)
+    shift_sim: PASS (0 of 16 chains fail)
+    compared 7263 scan inputs, 50874 instances (896 added cells) and 175403 pins
+    replay_compare: PASS (0 differences)
+    nothing_worse: FAIL (19 of 21 figures)
+
+Every generated file of runs/ came out equal to the committed one, which run 12 wrote:
+the signoff figures of base, the rerun and the tool variant, bar 4's comparison, the
+endpoint comparison, the guard band, the functional margin, the hashed sources and both
+placement pictures. The scan wire (17,360 against 20,525 um of path, 31,535 against
+35,053 um of nets), the chains, the lockup check and the stitcher's added cells and
+reorder moves are those of Tables 11 and 12. Only the stitcher's run times differ
+(plan 220 s, recheck 435 s, hold pass 357 s, 16.9 minutes). The routed databases of
+run 12 were not on this machine, so they were not compared byte for byte this time;
+section 9 compared them at 73ed598.

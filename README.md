@@ -52,7 +52,7 @@ Full-size runs are outside CI:
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
 | `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
-| `make -j2 results` | every result above, from committed files; it fails while a bar's check fails, and reports base's failing measurements (the stock stitch's faults) without stopping. Run no more than two jobs: three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9) |
+| `make -j2 results` | every result above, from committed files, in about 3 hours 40 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
 its inputs changes, so one command rebuilds every result from committed files.
@@ -64,9 +64,15 @@ The full-block figures below come from run 12 of the tool variant
 against base and its rerun of run 11, rebuilt with the flow's repair in scene sessions
 (runs/baseline.rst, section 9), whose stamps stayed current. `make results` recorded
 them in the same checkout at commit 2323abf, which changed tests and documents only.
-Later commits change documents, tests and make targets only. The reduced-block figures
-come from the CI run of commit 69f3f3e (runs/packet_buffer_small-tool.rst, section 4).
-The first release is judged on the full packet buffer. Its state is given below.
+`make -j2 results` then rebuilt every full-block figure below but the stitcher's run
+time from a clean checkout of commit 6fb5db6 with an empty build folder, and each
+generated file of runs/ came out equal to the committed one. It was resumed twice in
+the same checkout, at commits 64a55d7 and 7a5ccd8, which fixed the order of two make
+targets, with every stage current (runs/packet_buffer-tool.rst, section 10). Commits
+after 6fb5db6 change documents, tests and make targets, and add the stage driver's
+detailed-routing slots, which no stage's hash holds. The reduced-block figures come
+from the CI run of commit 69f3f3e (runs/packet_buffer_small-tool.rst, section 4). The
+first release is judged on the full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
@@ -81,7 +87,7 @@ The first release is judged on the full packet buffer. Its state is given below.
 | Bar 4, full block | not met at a zero noise band after three routed attempts (runs 8, 11, 12): functional setup better than base at every corner (+5.1 against +2.2 ps at SS), functional hold better at FF (+11.6 against +8.2 ps) but 7.9 and 1.1 ps lower at SS and TT (+25.6 and +19.1 ps, at scan inputs), clock slew at TT 82.9 ps at 8 pins against 70.4 ps at 4; DRC 0, no functional violation, cell area 0.986 of base, scan enable slew within limit |
 | Post-tree reordering, full block | 251 of 2,003 inputs below the guard band cleared by 373 moves in 16 sections; 1,777 delay cells against 2,026 with `--no-reorder` on the same tree database, for 2.6% more estimated scan wire |
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
-| Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes, against the 15-minute aim |
+| Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes in run 12, 16.9 minutes in the rebuild of section 10 of its record, against the 15-minute aim |
 | Planted faults in CI | six rows, all caught |
 | CI time | 15 minutes 4 seconds for `.ci/run` on a clean checkout of commit 8f29610 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 698 passed, 3 expected failures |
 
@@ -234,18 +240,15 @@ Each entry says what was seen and why it stands.
     output reaches a clock-tree root cell within eight combinational cells, and follows a
     clock gate by its clock input only. A deeper clock-generating path is not found, and
     only the reduced and tiny blocks were checked against a separate netlist walk.
-31. **Release rebuild not finished.** ``make -j3 results`` from a clean checkout of
-    commit 73ed598 with an empty build folder rebuilt the branch point, the rerun and
-    the tool variant, whose routed netlists and DEF files equal runs 11 and 12 byte for
-    byte, but base's detailed routing was killed for memory with three routes side by
-    side (runs/packet_buffer-tool.rst, section 9). No make target limits how many
-    detailed routes run at once; `make -j2 results` stays within memory. Until that
-    rebuild ends, the full-size figures come from run 12's checkout, and 1.0.0 is not
-    released.
+31. **Routing slots not tried at -j3.** After base's detailed routing was killed for
+    memory at `make -j3 results` (runs/packet_buffer-tool.rst, section 9), detailed
+    routing takes one of `ROUTE_SLOTS` lock-file slots (default 2). The unit tests show
+    that a third route waits, but no full-block run has been made at `-j3` since, and
+    the slot count is set, not derived from the machine's memory.
 
 ## 5 Release notes
 
-### 1.0.0, not yet released
+### 1.0.0
 
 The first release of `scanstitch` (`bin/scanstitch --version` prints `scanstitch 1.0.0`).
 It is judged on the full packet buffer by run 12 (commit 69f3f3e), whose figures are in
@@ -261,8 +264,13 @@ section 4), measured the tool variant and recorded again, and wrote the generate
 of runs/ that are committed. It exits with an error while bar 4's comparison
 (measure/nothing_worse.py) fails. From a clean checkout of commit 73ed598 with an empty
 build folder, `make -j3 results` rebuilt the rerun and the tool variant byte for byte
-but lost base's routing to the memory limit (section 4, item 31); the rebuild that
-releases 1.0.0 is to run at `-j2`.
+but lost base's routing to the memory limit. From a clean checkout of commit 6fb5db6
+with an empty build folder, `make -j2 results` rebuilt every full-block figure of
+section 3, each generated file of runs/ equal to the committed one, after two fixes to
+the order of make targets (runs/packet_buffer-tool.rst, section 10). The release's code
+and make targets are those of commit 7a5ccd8, which adds the stage driver's
+detailed-routing slots (section 4, item 31) to the code of the rebuild. The slots
+change no stage's hash.
 
 | Area | In this release |
 |---|---|
