@@ -599,12 +599,15 @@ on the tool variant, on clock slew at TT alone (82.9 ps at 8 pins), as in run 12
 The first make took 210 minutes and stopped at ``record-packet_buffer-tool``, because
 the placement picture's figures file, which ``record-picture`` writes, did not exist
 in an empty build folder. Commit 64a55d7 made the record depend on it. The second make,
-in the same checkout at that commit, found every stage and signoff run current, wrote
-the records, and stopped on bar 4's comparison before the plan's replay and base's
-measurements, which ``results`` ran after the record. Commit 7a5ccd8 runs the record
+in the same checkout at that commit, found every stage and signoff run current,
+measured the tool variant, wrote the records, and stopped on bar 4's comparison before
+the plan's replay and base's measurements, which ``results`` ran only once the record
+had passed. Commit 7a5ccd8 runs the record
 last. The third make, at that commit, found every stage and signoff run current again,
-measured the tool variant, replayed the plan's change list and measured base, and
-ended on bar 4's comparison alone::
+measured the tool variant, replayed the plan's change list and measured base (whose
+chain 11 fails the lockup check and the shift simulation, as before), and ended on bar
+4's comparison alone. The three makes took 210, 7 and 35 minutes, and the third
+printed::
 
     capture_equiv: PASS (proof equal, 0 findings)
     shift_sim: PASS (0 of 16 chains fail)

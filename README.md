@@ -52,7 +52,7 @@ Full-size runs are outside CI:
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
 | `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
-| `make -j2 results` | every result above, from committed files, in about 3 hours 40 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
+| `make -j2 results` | every result above, from committed files, in about 4 hours 15 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
 its inputs changes, so one command rebuilds every result from committed files.
@@ -89,7 +89,7 @@ first release is judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes in run 12, 16.9 minutes in the rebuild of section 10 of its record, against the 15-minute aim |
 | Planted faults in CI | six rows, all caught |
-| CI time | 15 minutes 4 seconds for `.ci/run` on a clean checkout of commit 8f29610 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 698 passed, 3 expected failures |
+| CI time | 13 minutes 50 seconds for `.ci/run` on a clean checkout of commit 10baff5 with an empty home folder, at its six flow threads and two block jobs, beside one single-threaded compile of another run: 720 passed, 3 expected failures |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
