@@ -89,7 +89,7 @@ first release is judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes in run 12, 16.9 minutes in the rebuild of section 10 of its record, against the 15-minute aim |
 | Planted faults in CI | six rows, all caught |
-| CI time | 13 minutes 50 seconds for `.ci/run` on a clean checkout of commit 10baff5 with an empty home folder, at its six flow threads and two block jobs, beside one single-threaded compile of another run: 720 passed, 3 expected failures |
+| CI time | 13 minutes 54 seconds for `.ci/run` on a clean checkout of commit a2447f9 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 720 passed, 3 expected failures |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
@@ -266,7 +266,8 @@ of runs/ that are committed. It exits with an error while bar 4's comparison
 build folder, `make -j3 results` rebuilt the rerun and the tool variant byte for byte
 but lost base's routing to the memory limit. From a clean checkout of commit 6fb5db6
 with an empty build folder, `make -j2 results` rebuilt every full-block figure of
-section 3, each generated file of runs/ equal to the committed one, after two fixes to
+section 3 but the stitcher's run time, each generated file of runs/ equal to the
+committed one, after two fixes to
 the order of make targets (runs/packet_buffer-tool.rst, section 10). The release's code
 and make targets are those of commit 7a5ccd8, which adds the stage driver's
 detailed-routing slots (section 4, item 31) to the code of the rebuild. The slots
