@@ -766,9 +766,15 @@ ingress FIFO words (p0_clk) into the write data of the data SRAMs (core_clk). Th
 repair after the tree put six HB4xp67 hold cells on each of them for the fast corner,
 which costs about 0.6 ns at the slow one, so their drop is the repair's and no placement
 estimate can foresee it. They are set aside for the same reason as the divided clock's
-paths, although ``flow/functional_margin.py`` does not yet do so and writes 0.560 ns.
-Without them the largest excess is 35.7 ps, at p1_out_valid, which calls for 40 ps, so
-the margin stays at 45 ps.
+paths. Without them the largest excess is 35.7 ps, at p1_out_valid, which calls for
+40 ps, so the margin stays at 45 ps.
+
+``flow/functional_margin.py`` applies both rules itself. A path is set aside when it is
+launched on a generated clock, or when its extracted worst setup path, read on the
+routed database with signoff's parasitics and constraints, holds a delay cell of the
+DFT spec's ``[cells] delay`` list that the placed database does not have. Each one set
+aside is listed with its reason. On the rebuilt base it sets aside the 16 SRAM
+write-data endpoints above at the slow corner and writes 0.040 ns.
 
 9 Report
 ========

@@ -107,7 +107,7 @@ record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer recor
 .PHONY: record-packet_buffer-margin
 record-packet_buffer-margin: signoff-packet_buffer-base
 	$(PYTHON) flow/functional_margin.py --odb $(packet_buffer_RESULTS)/3_place.odb \
-	  --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --signoff build/signoff/packet_buffer-base/timing/func \
+	  --final $(packet_buffer_RESULTS)/6_final.odb --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --signoff build/signoff/packet_buffer-base/timing/func \
 	  --corner slow=SS --corner typical=TT --corner fast=FF --jobs $(FLOW_THREADS) \
 	  --json runs/packet_buffer-base.margin.json
 

@@ -82,5 +82,14 @@ repair in scene sessions (baseline record, section 9). The script wrote a margin
 0.560 ns, from paths of port 0's ingress FIFO words into the data SRAMs' write data
 that the repair lengthened with six hold cells each after placement. Set aside as the
 divided clock's paths are, the largest excess is 35.7 ps at p1_out_valid, so the
-margin stays at 45 ps (specification, section 8.3). The script does not yet set those
-paths aside.
+margin stays at 45 ps (specification, section 8.3).
+
+The script now sets such paths aside by rule. It reads each worst endpoint's extracted
+setup path on the routed database with signoff's parasitics and constraints
+(``flow/path_cells.tcl``), and sets the endpoint aside when that path holds a delay cell
+of the DFT spec that the placed database does not have. Run on the same base with
+``make record-packet_buffer-margin``, it set aside 16 SRAM write-data endpoints at the
+slow corner, each behind six HB4xp67 cells added by the repair, and none at the
+typical or fast corner. The largest excess is 35.7 ps at SS (p1_out_valid), 21.8 ps at
+TT and 13.3 ps at FF, so the script writes 0.040 ns, the figure found by hand, and the
+DFT spec keeps 45 ps.

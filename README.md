@@ -199,10 +199,11 @@ Each entry says what was seen and why it stands.
     flops are ordered in clusters of 800 with no pass across cluster boundaries.
 20. **Settings not derived.** ``isolation_ns`` (10 ps), the reorder wire bound (3%) and
     the six reorder attempts are set, not derived in the specification. The functional
-    margin was measured again on the rebuilt base, where ``flow/functional_margin.py``
-    wrote 0.560 ns from cross-clock SRAM write paths that the repair lengthened with hold
-    cells after placement. The specification sets them aside by hand (section 8.3) and
-    keeps 45 ps; the script does not yet set them aside.
+    margin is measured by ``flow/functional_margin.py``, which sets aside by rule the
+    paths launched on generated clocks and those that the flow's hold repair lengthened
+    with delay cells after placement. On the rebuilt base it writes 0.040 ns (35.7 ps of
+    excess at SS), and the DFT spec keeps 45 ps. It has been run on the packet buffer
+    only.
 21. **Tiny-block link prediction.** ``test_tiny_link_figures_predict_a_swap`` is a strict
     expected failure: since the functional rule, the model's prediction of a swapped
     link at the slow corner is off by 2.4 ps against its 2 ps tolerance. Not traced.
