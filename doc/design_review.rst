@@ -10,7 +10,9 @@ in it. Each finding below was shown on a concrete case, and the plan was changed
 fix column says, unless that column says none. Findings 11 and later came after that
 review. Findings 14 to 16 and 19 to 30 were found by tests and runs, and findings 17
 and 18 by a review of the changes made for finding 15. The last column names the test
-or run that shows the fix, and says open where none exists yet. Table 1 lists the findings.
+or run that shows the fix, and says open where none exists yet. Findings 31 to 34
+came from a review of the plan for the second kit and the netlist drop, read against
+both kits' Liberty and LEF. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -171,3 +173,23 @@ or run that shows the fix, and says open where none exists yet. Table 1 lists th
      - moderate
      - The hold pass times the worst functional hold slack of the other endpoints at every corner and gives every scan input below it delay cells, as for a guard-band miss (specification, section 7.6).
      - Unit tests of ``test_functional_floor.py``, among them ``test_repair_without_the_floor_fails_the_floor_check`` (the failing case), and the tiny-block sessions that report the other endpoints' worst hold. Run 12 of the full block: functional hold at FF above base's, but scan inputs held at the floor dropped about 7 ps to extraction and stayed below base's worst at SS and TT (run record of the tool variant, section 8). Open: the floor carries no band.
+   * - 31
+     - Reset pins read as free. The tool's sessions put the test-mode value on clock mux selects only, so a reset bypass that synthesis builds as an OR gate (the synchronized reset ORed with test mode) left every sg13g2_sdfrbp_1 RESET_B on a net with no constant. Nearly every flop of the header parser was excluded as not held, and plan stopped with more chains than flops.
+     - serious
+     - Asynchronous set and reset pins are classified by the constant that the shift mode's case analysis gives them, in a session that applies test mode at its port and the scan-enable value at the scan flops, with clock-gate test pins left free. The active level comes from Liberty. A pin held inactive leaves the flop an element; held active or not held excludes it with that reason.
+     - Open.
+   * - 32
+     - Scan pins taken from Liberty alone. ASAP7's sequential Liberty has no test_cell, so SDFHx1 and SDFLx1 gave no scan input or enable, and every packet buffer flop would read as having no scan equivalent.
+     - serious
+     - Scan pins come from the DFT spec's map of each scan master, checked against the Liberty test_cell where one exists (SS-112 on a difference). A master with neither stops the run with its name (SS-104).
+     - Open.
+   * - 33
+     - A tester hold budget in the flow constraints alone. With the configuration inputs' hold budget on scan_clk only in the drop's flow SDC, base's stock repair buffers those inputs while the tool variant's repair, which times the functional mode, never sees them, so either the tool variant misses shift hold there or the miss ships unreported.
+     - moderate
+     - The tester budgets go into the shift SDC that signoff reads as well, so both variants are judged on them, and the hold pass fixes those non-scan endpoints in the shift mode.
+     - Open.
+   * - 34
+     - A drop-mode replay on the database that plan then stitches. Most flop names survive a drop, so the replay reconnected old links and placed old lockup latches at old coordinates, and plan stitched over them or stopped on scan inputs that were no longer tied.
+     - moderate
+     - The replay runs on a scratch copy of the drop's database and only its report is kept. Plan runs on the untouched database, and the make target checks that plan's input has every scan input tied and no lockup latch.
+     - Open.
