@@ -95,10 +95,11 @@ the first edit, so a database is never left half stitched.
    SS-101  a port named by the DFT spec (scan in, scan out, scan enable, test mode, shift clock) is
            missing from the design, or has the wrong direction
    SS-102  a mode, SDC, Liberty file or corner named by the DFT spec, or an input file named on the
-           command line, is missing or unreadable
+           command line, is missing or unreadable, or a Liberty group that the tool needs (a test_cell,
+           a clear or preset, a clock arc) cannot be read
    SS-103  an instance is not placed
    SS-104  a sequential instance has a master that the DFT spec neither maps to scan pins nor lists
-           as having no scan equivalent
+           as having no scan equivalent, and whose Liberty cell has no test_cell
    SS-105  fewer chain elements than chains
    SS-106  the SCANDEF does not match the database (a missing instance, a link that is not wired as
            the SCANDEF says, a section whose fixed elements differ)
@@ -107,6 +108,7 @@ the first edit, so a database is never left half stitched.
    SS-109  the DFT spec is malformed (unknown key, wrong type, missing required key)
    SS-110  a change-list command is malformed, or does not match the database (replay without ``--drop``)
    SS-111  a name that the tool would create already exists in the database
+   SS-112  a ``[[scan_cell]]`` entry names a scan pin that differs from its master's Liberty test_cell
    ======= ========================================================================================
 
 3 DFT spec
@@ -167,6 +169,40 @@ Globs use ``*`` and ``?`` and match the whole name. Liberty paths of the first c
 give units and cell functions to every session. Every sign-off corner is listed, since
 each one is timed in both modes in every pass, and the tool assumes no count.
 
+3.1 Scan pins
+-------------
+
+The scan pins of a master are taken from its ``[[scan_cell]]`` entry or from the
+``test_cell`` group of its cell in the first corner's Liberty files, as Table 5a shows.
+The first matching entry is used. The report names the source of every master
+that holds a chain element (section 9).
+
+.. table:: Table 5a. Source of a master's scan pins
+
+   =============================== =============================== =========================================================
+   ``[[scan_cell]]`` entry         Liberty test_cell               Scan pins
+   =============================== =============================== =========================================================
+   matches                         present                         the entry's, which must equal the test_cell's, otherwise
+                                                                   SS-112 (``spec, checked against test_cell``)
+   matches                         absent (ASAP7)                  the entry's (``spec``)
+   none, no ``[[nonscan_cell]]``   present                         the test_cell's, with the clock pin of the cell's edge
+                                                                   arcs (``test_cell``)
+   none, no ``[[nonscan_cell]]``   absent                          none, error SS-104 for a would-be chain element
+   =============================== =============================== =========================================================
+
+The test_cell gives the scan input (``signal_type : test_scan_in``), the scan enable
+(``test_scan_enable``) and the scan outputs (``test_scan_out`` and
+``test_scan_out_inverted``). An entry with ``inverting = false`` must name the
+``test_scan_out`` pin and one with ``inverting = true`` the ``test_scan_out_inverted``
+pin. A master that takes its pins from the test_cell uses ``test_scan_out`` where the
+cell has one, not inverting, and otherwise ``test_scan_out_inverted``, inverting. The
+map is checked for the master of every sequential instance in the design, excluded
+ones included, so that a wrong entry stops the run before any edit. A test_cell that
+lacks a scan input, a scan enable or a scan output, or has more than one pin of a
+kind, is error SS-102 when a design instance uses its cell. IHP SG13G2 scan flops carry a test_cell
+(``sg13g2_sdfrbp_1`` gives ``SCD``, ``SCE``, ``Q`` and ``Q_N``), and ASAP7 scan flops
+do not.
+
 4 Snapshot
 ==========
 
@@ -215,7 +251,8 @@ the hookup net's driver as a change-list end point, or ``null``.
    ``placed``             false for an unplaced instance (error SS-103 if it is a chain element)
    ``dont_touch``         the database's dont-touch flag
    ``kind``               ``flop`` or ``latch``
-   ``pins``               ``{clock, scan_in, scan_enable, scan_out, data}`` pin names, ``null`` where absent
+   ``pins``               ``{clock, scan_in, scan_enable, scan_out, data}`` pin names (section 3.1), ``null``
+                          where absent
    ``pin_locations``      ``{PIN: point}`` for the scan input and the scan output
    ``scan_in_net``        net on the scan input now (a tie net), or ``null``
    ``scan_in_driver``     driver of that net as ``[instance, pin]`` or ``["port", name]``, or ``null``
@@ -230,11 +267,24 @@ the hookup net's driver as a change-list end point, or ``null``.
    ``edge``               the active edge seen from the root (section 5.1)
    ``clock_gates``        clock gates on the way from the root, nearest first
    ``async_pins``         ``{PIN: net}`` of asynchronous set and reset pins, with ``"1'b0"``/``"1'b1"`` for ties
+                          and ``null`` for an unconnected pin
+   ``async_case``         ``{PIN: 0, 1 or null}``: the constant that shift mode's case analysis gives each pin of
+                          ``async_pins``, ``null`` where it is not constant
    ``shift_clock``        true when the shift clock reaches the clock pin with test mode active
    ``clock_source``       true when the output reaches a clock-tree root cell through at most eight
                           combinational cells, and through a clock gate only by its clock input (a clock
                           divider feeding a clock mux); optional, false when absent
    ====================== =========================================================================================
+
+The session matches masters against the entries that its job carries, which are the
+spec's ``[[scan_cell]]`` entries first, then one entry for every Liberty cell whose pins
+come from its test_cell alone. Before it reads ``async_case`` it sets test mode to 1 on
+its port and scan enable to 1 on the scan-enable pin of every scan flop. Scan enable is
+kept off its port, so that the test pins of clock gates stay free. The constant is the
+timer's logic value at the pin (OpenSTA's ``sta::pin_sim_logic_value``), which is
+carried through combinational cells from the case values and from tie cells. A reset
+released by the scan-enable port alone (``rst_n | scan_en``) is therefore not constant,
+and its flop is excluded.
 
 5 Classification
 ================
@@ -272,6 +322,26 @@ that applies is given.
                              test mode at its active value
    ``set_reset_not_held``    an asynchronous set or reset is not tied inactive or held inactive in shift mode
    ========================= ===================================================================================
+
+The active level of an asynchronous pin comes from the ``clear`` and ``preset``
+expressions of its cell's ``ff`` or ``latch`` group (``"RESET_B'"`` is active low on
+RESET_B, ``"SET"`` active high), never from the pin name. An expression that names more
+than one pin is error SS-102 when a constant on that pin has to be judged. Each pin of
+``async_pins`` is judged in name order, and the first that fails gives the detail of
+Table 9a. A tie is judged before the case-analysis constant.
+
+.. table:: Table 9a. Set and reset pins in shift mode
+
+   ==================================== ================== =================================================================
+   Pin                                  Result             Detail
+   ==================================== ================== =================================================================
+   tied at its inactive level           chain element
+   case constant at its inactive level  chain element
+   tied at its active level             excluded           ``pin RESET_B is tied active (0)``
+   case constant at its active level    excluded           ``pin RESET_B is held active (0) in shift mode``
+   on a net with no constant            excluded           ``pin RESET_B on net N is not held in shift mode``
+   unconnected                          excluded           ``pin RESET_B is unconnected, so not held in shift mode``
+   ==================================== ================== =================================================================
 
 Clock gates are not storage elements and are recorded in the snapshot only.
 
@@ -791,6 +861,11 @@ write-data endpoints above at the slow corner and writes 0.040 ns.
    ``chains``             ``{name, length, sections, lockups, estimated_wire_um}`` per chain
    ``balance``            ``{elements, chains, shortest, longest}``
    ``groups``             ``{group, root, edge, flops}`` per group
+   ``scan_masters``       ``{master, source, clock, scan_in, scan_enable, scan_out, inverting, elements}`` per
+                          master of the chain elements; source ``spec``, ``spec, checked against test_cell`` or
+                          ``test_cell`` (section 3.1)
+   ``held_pins``          ``{master, pin, tied, case}`` per master and set or reset pin of the chain elements: the
+                          number of elements that tie it inactive and that hold it inactive by case analysis
    ``excluded``           ``{name, master, reason, detail}`` per excluded instance
    ``timing``             per mode and corner: setup and hold worst slack, violation count (a scan input
                           below its own guard band counts), the violating
@@ -853,13 +928,21 @@ reports are plain dictionaries in the formats above.
    ======================================================= =================================================================
    ``scanstitch.errors.InputError(code, text)``            raised for every SS-1NN condition; ``.code`` is ``"SS-104"``
    ``scanstitch.spec.load(path)``                          the DFT spec as a ``Spec`` object, paths resolved
+   ``scanstitch.liberty.read(paths)``                      a ``Library`` of plain or gzipped Liberty files; ``.cell(name)``
+                                                           gives ``.scan_pins()``, ``.clock_pin()``, ``.active_level(pin)``
+                                                           and ``.tie``, or ``None`` for a cell that none of them holds
+   ``scanstitch.snapshot.take(spec, database, out,``       runs the snapshot session and returns the path of its JSON
+   ``work, library=None)``
    ``scanstitch.snapshot.load(path)``                      the snapshot dictionary, checked against section 4
-   ``scanstitch.classify.classify(snapshot, spec)``        ``(elements, excluded)``: element dictionaries with ``group``,
-                                                           and exclusion records ``{name, master, reason, detail}``
+   ``scanstitch.classify.classify(snapshot, spec,``        ``(elements, excluded)``: element dictionaries with ``group``,
+   ``library=None)``                                       ``pin_source`` and ``held`` (``{PIN: "tied" or "case"}``), and
+                                                           exclusion records ``{name, master, reason, detail}``; the
+                                                           library defaults to the first corner's Liberty
    ``scanstitch.lockup.rule(launch, capture, same_root)``  ``"none"``, ``"latch"``, ``"half_cycle"`` or ``"forbidden"``
    ``scanstitch.lockup.phase(liberty_edge)``               ``"low"`` for a rising launcher, ``"high"`` for a falling one
    ``scanstitch.distance.Grid(snapshot)``                  grid with ``.distance(point, point)``, ``inf`` when unreachable
-   ``scanstitch.plan.build(snapshot, spec, seed=None)``    the plan dictionary of section 6.1, without timing fixes
+   ``scanstitch.plan.build(snapshot, spec, seed=None,``    the plan dictionary of section 6.1, without timing fixes
+   ``library=None)``
    ``scanstitch.scandef.write(plan)``                      SCANDEF text
    ``scanstitch.scandef.read(text)``                       list of entries ``{name, partition, start, stop, kind,
                                                            elements}``; ``start`` and ``stop`` are ``[INSTANCE_or_PIN, PIN]``

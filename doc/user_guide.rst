@@ -291,11 +291,16 @@ corner. ``verify`` needs one ``--spef`` for each corner name.
 ---------
 
 Every sequential master in the block must match a ``[[scan_cell]]`` or a
-``[[nonscan_cell]]`` glob, and an instance of any other stops the run with SS-104. A
-``[[scan_cell]]`` names the clock, scan-in, scan-enable and scan-out pins of its
-masters, and whether the scan output is the inverse of the stored bit (``inverting``,
-true for ASAP7's QN output). A ``[[nonscan_cell]]`` master has no scan equivalent,
-and its instances are excluded::
+``[[nonscan_cell]]`` glob, or have a ``test_cell`` group in the first corner's
+Liberty, and an instance of any other stops the run with SS-104. A ``[[scan_cell]]``
+names the clock, scan-in, scan-enable and scan-out pins of its masters, and whether
+the scan output is the inverse of the stored bit (``inverting``, true for ASAP7's QN
+output). Where the master's Liberty has a test_cell, as IHP SG13G2's scan flops do,
+the entry must name the same pins, and a difference stops the run with SS-112. A
+master with a test_cell and no entry takes the test_cell's pins, so an IHP block
+needs no entry for ``sg13g2_sdfrbp_1``. The report says where each master's pins came
+from. A ``[[nonscan_cell]]`` master has no scan equivalent, and its instances are
+excluded::
 
     [[scan_cell]]
     masters     = "SDFH*"
@@ -788,8 +793,9 @@ are tried, are given in Table 12.
    ``no_scan_equivalent``    its master matches a ``[[nonscan_cell]]`` glob, or it is a latch
    ``no_shift_clock``        its clock pin has no tree root, or the shift clock does not reach the root in test
                              mode; the detail names the root
-   ``set_reset_not_held``    an asynchronous set or reset pin is unconnected, tied active, or on a net; the detail
-                             names the pin
+   ``set_reset_not_held``    an asynchronous set or reset pin is unconnected, tied active, held active by
+                             shift mode's case analysis, or on a net that case analysis leaves free; the detail
+                             names the pin, and the net where there is one
    ========================= =================================================================================
 
 In the trial run of section 7 the reduced packet buffer listed 68 excluded flops at
@@ -907,10 +913,12 @@ usual remedy are given in Table 15.
    SS-102  an SDC, Liberty, RC, database or SPEF file is missing,   correct the path, set ``FLOW_HOME`` or ``PDK_ROOT``,
            a path names an unset variable, a ``--spef`` is not      give one ``--spef CORNER=FILE`` for each corner, add
            ``CORNER=FILE`` or a corner has none, or the Liberty     the delay cells' Liberty to the corner
-           of the ``fast`` corner lacks a delay cell
+           of the ``fast`` corner lacks a delay cell, or a
+           test_cell, clear or preset that the tool needs cannot
+           be read
    SS-103  a chain element is not placed                            run the stitcher on the placed database
    SS-104  a sequential master is neither a scan cell nor a         add a ``[[scan_cell]]`` or ``[[nonscan_cell]]`` glob
-           nonscan cell of the spec                                 for it
+           nonscan cell of the spec, and has no Liberty test_cell   for it
    SS-105  fewer chain elements than chains                         check the exclusions and the scan replacement
    SS-106  the SCANDEF cannot be read, does not parse or does not   give the SCANDEF of the stage before, with the
            match the database                                       database that followed it
@@ -925,6 +933,8 @@ usual remedy are given in Table 15.
            ``{INSTANCE PIN}`` or ``{port NAME}``), or a command
            does not match the database (strict replay)
    SS-111  a name that the tool would create exists already         replay on a database without this list's edits
+   SS-112  a ``[[scan_cell]]`` pin differs from the master's        correct the entry, or remove it and let the test_cell
+           Liberty test_cell                                        give the pins
    ======= ======================================================== ======================================================
 
 A tool failure prints ``scanstitch: error: TEXT`` and names the session and its log

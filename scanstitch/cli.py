@@ -205,7 +205,7 @@ def command_plan(args):
     data = report.new_report("plan", spec.design)
 
     with run.step("snapshot"):
-        snapshot_path = timing.snapshot(spec, database, run.output("snapshot.json").resolve(), run.work)
+        snapshot_path = snapshots.take(spec, database, run.output("snapshot.json").resolve(), run.work)
         snapshot = snapshots.load(snapshot_path)
     seed = read_scandef(args.seed) if args.seed else None
     with run.step("plan"):
@@ -213,6 +213,8 @@ def command_plan(args):
         elements, excluded = classify.classify(snapshot, spec)
     data["excluded"] = excluded
     data["groups"] = classify.groups(elements)
+    data["scan_masters"] = classify.scan_masters(elements)
+    data["held_pins"] = classify.held_pins(elements)
 
     edits = changelist.plan_edits(plan, snapshot)
     stitch_text = changelist.write(spec.design, "plan", edits)
@@ -354,7 +356,7 @@ def command_recheck(args):
     guard = spec.shift["hold_guard_ns"]
 
     with run.step("snapshot"):
-        snapshot = snapshots.load(timing.snapshot(spec, database, run.output("snapshot.json").resolve(), run.work))
+        snapshot = snapshots.load(snapshots.take(spec, database, run.output("snapshot.json").resolve(), run.work))
         elements, excluded = classify.classify(snapshot, spec)
         plan, links = recheck.trace(snapshot, entries, spec)
     data["excluded"] = excluded
@@ -362,6 +364,8 @@ def command_recheck(args):
     members = {element["name"] for chain in plan["chains"] for section in chain["sections"]
                for element in section["elements"]}
     elements = [element for element in elements if element["name"] in members]
+    data["scan_masters"] = classify.scan_masters(elements)
+    data["held_pins"] = classify.held_pins(elements)
     lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)
@@ -489,7 +493,7 @@ def command_verify(args):
     guard = 0.0
 
     with run.step("snapshot"):
-        snapshot = snapshots.load(timing.snapshot(spec, database, run.work / "snapshot.json", run.work))
+        snapshot = snapshots.load(snapshots.take(spec, database, run.work / "snapshot.json", run.work))
         elements, excluded = classify.classify(snapshot, spec)
         plan, _ = recheck.trace(snapshot, entries, spec)
     data["excluded"] = excluded
@@ -497,6 +501,8 @@ def command_verify(args):
     members = {element["name"] for chain in plan["chains"] for section in chain["sections"]
                for element in section["elements"]}
     elements = [element for element in elements if element["name"] in members]
+    data["scan_masters"] = classify.scan_masters(elements)
+    data["held_pins"] = classify.held_pins(elements)
     lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)

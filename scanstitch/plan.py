@@ -16,10 +16,12 @@ FORMAT = "scanstitch-plan 1"
 SEED_MARGIN = 0.03
 
 
-def build(snapshot, spec, seed=None):
+def build(snapshot, spec, seed=None, library=None):
     """The plan of section 6.1, without timing fixes.
 
-    seed is the entry list of an earlier SCANDEF, as scandef.read gives it.
+    seed is the entry list of an earlier SCANDEF, as scandef.read gives it,
+    and library the Liberty of liberty.read, the spec's first corner when
+    absent.
     """
     if snapshot.get("design") != spec.design:
         raise InputError("SS-109", f"DFT spec names design {spec.design}, "
@@ -27,7 +29,7 @@ def build(snapshot, spec, seed=None):
     snapshots.check_ports(snapshot, spec)
     hookups = snapshots.hookups(snapshot, spec)
 
-    elements, excluded = classification.classify(snapshot, spec)
+    elements, excluded = classification.classify(snapshot, spec, library)
     chain_count = len(spec.chains)
     if len(elements) < chain_count:
         raise InputError("SS-105", f"design {spec.design} has {len(elements)} chain elements "

@@ -36,7 +36,9 @@ def new_report(command, design):
         "chains":          [],
         "balance":         None,
         "groups":          [],
+        "scan_masters":    [],
         "excluded":        [],
+        "held_pins":       [],
         "timing":          [],
         "unchecked":       [],
         "added":           [],
@@ -91,6 +93,16 @@ def text(report):
                 lines.append(f"{row['mode']:<24}{row['corner']:<8}{_slack(row.get('worst_setup_ns')):>10}"
                              f"{_slack(row.get('worst_hold_ns')):>10}{row.get('violations', 0):>12}"
                              f"{_slack(row.get('wns_ns')):>9}{_slack(row.get('tns_ns')):>9}")
+    if report.get("scan_masters"):
+        lines += ["", f"{'Scan master':<28}{'Elements':>9}  {'Clock':<8}{'In':<8}{'Enable':<8}{'Out':<8}Pins from"]
+        for row in report["scan_masters"]:
+            out = row["scan_out"] + (" inv" if row["inverting"] else "")
+            lines.append(f"{row['master']:<28}{row['elements']:>9}  {row['clock']:<8}{row['scan_in']:<8}"
+                         f"{row['scan_enable']:<8}{out:<8}{row['source']}")
+    if report.get("held_pins"):
+        lines += ["", f"{'Inactive set or reset pin':<36}{'Tied':>6}{'Case':>6}"]
+        for row in report["held_pins"]:
+            lines.append(f"{row['master'] + '/' + row['pin']:<36}{row['tied']:>6}{row['case']:>6}")
     if report["excluded"]:
         lines += ["", "Excluded instances:"]
         for row in report["excluded"]:

@@ -1,10 +1,12 @@
 # ------------------------------------------------------------------
-# snapshot.py  placed-design snapshot reader and checks
+# snapshot.py  placed-design snapshot session, reader and checks
 # ------------------------------------------------------------------
 
 import json
 import math
+from pathlib import Path
 
+from . import classify, liberty, timing
 from .errors import InputError, ToolError
 
 FORMAT = "scanstitch-snapshot 1"
@@ -48,9 +50,38 @@ INSTANCE_KEYS = {
     "edge":               str,
     "clock_gates":        list,
     "async_pins":         dict,
+    "async_case":         dict,
 }
 
 EDGES = ("rising", "falling")
+
+
+# ------------------------------------------------------------------
+# Session
+# ------------------------------------------------------------------
+
+def take(spec, database, out_path, work_dir, library=None):
+    """Run the snapshot session on a database and return the snapshot's path.
+
+    The session matches masters against the spec's scan_cell entries and
+    then against the test_cell pins of the first corner's Liberty.
+    """
+    if library is None:
+        library = liberty.for_spec(spec)
+    job = {
+        "db":              str(database),
+        "liberty":         spec.corners[0]["liberty"],
+        "out":             str(out_path),
+        "shift_period_ns": spec.shift["period_ns"],
+        "ports":           spec.ports,
+        "chains":          spec.chains,
+        "scan_cells":      classify.scan_map(spec, library),
+    }
+    session = timing.Session("snapshot", timing.SNAPSHOT_TCL, work_dir, job)
+    code, _, log_path = timing.run_one(session)
+    if code != 0 or not Path(out_path).is_file():
+        raise ToolError(f"snapshot session failed with status {code} (log {log_path})")
+    return out_path
 
 
 # ------------------------------------------------------------------
@@ -101,6 +132,10 @@ def check(snapshot, source="snapshot"):
                 raise ToolError(f"{source}: instance {label} key '{flag}' is not true or false")
         if instance["inversions"] < 0:
             raise ToolError(f"{source}: instance {label} has a negative inversion count")
+        if set(instance["async_case"]) != set(instance["async_pins"]):
+            raise ToolError(f"{source}: instance {label} has async_case pins that differ from its async_pins")
+        if any(value not in (0, 1, None) or isinstance(value, bool) for value in instance["async_case"].values()):
+            raise ToolError(f"{source}: instance {label} has an async_case value other than 0, 1 or null")
 
     # Ports, obstacles and hookups
     for index, port in enumerate(snapshot["ports"]):

@@ -280,41 +280,6 @@ proc trace_clock {net} {
 }
 
 # ------------------------------------------------------------------
-# Shift clock reach
-# ------------------------------------------------------------------
-
-# The shift clock is applied with test mode at its active value and
-# scan enable left free, so a clock gate passes both edges.
-set ports [dict get $job ports]
-set shift_reach 0
-set shift_port [find_port [dict get $ports shift_clock]]
-if {$shift_port ne "NULL"} {
-  set period [expr {[dict get $job shift_period_ns] * 1e-9 / [sta::unit_scale time]}]
-  create_clock -name scanstitch_shift -period $period \
-    [get_ports [port_name $shift_port]]
-  set test_port [find_port [dict get $ports test_mode]]
-  if {$test_port ne "NULL"} {
-    set_case_analysis 1 [get_ports [port_name $test_port]]
-  }
-  sta::find_timing_cmd 0
-  set shift_reach 1
-}
-
-proc shift_clock_reaches {inst pin} {
-  if {!$::shift_reach || $pin eq ""} { return 0 }
-  set sta_inst [sta::find_instance [$inst getName]]
-  if {$sta_inst eq "NULL"} { return 0 }
-  set sta_pin [$sta_inst find_pin $pin]
-  if {$sta_pin eq "NULL"} { return 0 }
-  foreach vertex [$sta_pin vertices] {
-    foreach edge {rise fall} {
-      if {[sta::vertex_worst_arrival_path_rf $vertex $edge max] ne "NULL"} { return 1 }
-    }
-  }
-  return 0
-}
-
-# ------------------------------------------------------------------
 # Scan cell mapping
 # ------------------------------------------------------------------
 
@@ -444,6 +409,71 @@ proc clock_sources {insts} {
 
 set insts [by_name [$block getInsts]]
 set clock_source_insts [clock_sources $insts]
+
+# ------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------
+
+proc sta_pin {inst pin} {
+  if {$pin eq ""} { return NULL }
+  set sta_inst [sta::find_instance [$inst getName]]
+  if {$sta_inst eq "NULL"} { return NULL }
+  return [$sta_inst find_pin $pin]
+}
+
+# Test mode goes on its port and scan enable on the scan flops' own
+# pins. Scan enable stays off its port, so that the test pins of clock
+# gates stay free and a clock gate passes both edges.
+set ports [dict get $job ports]
+set test_port [find_port [dict get $ports test_mode]]
+if {$test_port ne "NULL"} {
+  set_case_analysis 1 [get_ports [port_name $test_port]]
+}
+set enable_pins {}
+foreach inst $insts {
+  if {[[$inst getMaster] isBlock] || [string match scanstitch_* [$inst getName]]} { continue }
+  if {[dict get [inst_role $inst] kind] ne "flop"} { continue }
+  set cell [scan_cell [[$inst getMaster] getName]]
+  if {$cell eq {}} { continue }
+  set pin [sta_pin $inst [dict get $cell scan_enable]]
+  if {$pin ne "NULL"} { lappend enable_pins $pin }
+}
+if {[llength $enable_pins]} {
+  set_case_analysis 1 $enable_pins
+}
+
+set shift_reach 0
+set shift_port [find_port [dict get $ports shift_clock]]
+if {$shift_port ne "NULL"} {
+  set period [expr {[dict get $job shift_period_ns] * 1e-9 / [sta::unit_scale time]}]
+  create_clock -name scanstitch_shift -period $period \
+    [get_ports [port_name $shift_port]]
+  sta::find_timing_cmd 0
+  set shift_reach 1
+}
+
+proc shift_clock_reaches {inst pin} {
+  if {!$::shift_reach} { return 0 }
+  set sta_pin [sta_pin $inst $pin]
+  if {$sta_pin eq "NULL"} { return 0 }
+  foreach vertex [$sta_pin vertices] {
+    foreach edge {rise fall} {
+      if {[sta::vertex_worst_arrival_path_rf $vertex $edge max] ne "NULL"} { return 1 }
+    }
+  }
+  return 0
+}
+
+# The timer's constant at a set or reset pin in shift mode, through any
+# logic from test mode and the tie cells, or null.
+proc async_case {inst pin} {
+  set sta_pin [sta_pin $inst $pin]
+  if {$sta_pin eq "NULL"} { return null }
+  set value [sta::pin_sim_logic_value $sta_pin]
+  if {$value eq "0" || $value eq "1"} { return $value }
+  return null
+}
+
 set sequential {}
 set clock_gates {}
 set macros {}
@@ -523,8 +553,10 @@ foreach inst $insts {
   set gate_names {}
   foreach gate [dict get $trace gates] { lappend gate_names [json_string $gate] }
   set async {}
+  set constants {}
   foreach pin [dict get $role async] {
     lappend async $pin [async_value [iterm_net $inst $pin]]
+    lappend constants $pin [async_case $inst $pin]
   }
   set scan_out_net [iterm_net $inst $scan_out]
   set scan_in_net [iterm_net $inst $scan_in]
@@ -554,6 +586,7 @@ foreach inst $insts {
     edge               [json_string $edge] \
     clock_gates        [json_list $gate_names] \
     async_pins         [json_object $async] \
+    async_case         [json_object $constants] \
     shift_clock        [json_bool [shift_clock_reaches $inst $clock_pin]] \
     clock_source       [json_bool [dict exists $clock_source_insts [$inst getName]]]]]
 }

@@ -12,7 +12,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from scanstitch import changelist, lockup, plan, scandef, spec as specs  # noqa: E402
+from scanstitch import changelist, liberty, lockup, plan, scandef, spec as specs  # noqa: E402
 from scanstitch.distance import Grid  # noqa: E402
 from scanstitch.errors import InputError  # noqa: E402
 from scanstitch.partition import _components, assign  # noqa: E402
@@ -23,6 +23,12 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # ------------------------------------------------------------------
 # Builders
 # ------------------------------------------------------------------
+
+# The core cases use made-up masters that no Liberty file holds.
+@pytest.fixture(autouse=True)
+def no_liberty(monkeypatch):
+    monkeypatch.setattr(liberty, "for_spec", lambda spec: liberty.Library())
+
 
 def spec_text(chains, extra=""):
     text = 'design = "core"\n[ports]\nscan_enable = "se"\ntest_mode = "tm"\nshift_clock = "sclk"\n'
@@ -79,7 +85,7 @@ def flop(name, point, root="u_mux_a/Y", master="SDFHx1", inversions=0):
             "scan_enable_net": "se", "scan_out_net": f"{name}_q", "scan_out_loads": [],
             "scan_out_inverting": True, "clock_net": f"{root}_net", "clock_root": root,
             "liberty_edge": liberty, "inversions": inversions, "edge": edge, "clock_gates": [],
-            "async_pins": {}}
+            "async_pins": {}, "async_case": {}}
 
 
 def snapshot(instances, chains, size=100.0, macros=(), blockages=()):

@@ -25,6 +25,12 @@ LOCKUP_LOW = "DLLx1_ASAP7_75t_R"
 SCAN_PINS = {"clock": "CLK", "scan_in": "SI", "scan_enable": "SE", "scan_out": "QN", "data": "D"}
 
 
+def _case_values(async_pins, given):
+    """Constants of the set and reset pins in shift mode: the given ones, else their ties."""
+    ties = {"1'b0": 0, "1'b1": 1}
+    return {pin: given.get(pin, ties.get(net)) for pin, net in async_pins.items()}
+
+
 def flipped(edge):
     return "falling" if edge == "rising" else "rising"
 
@@ -89,7 +95,7 @@ class Snapshot:
 
     def flop(self, name, location, root=ROOT_A, master=SDFH, inversions=0, clock_net=None,
              gates=(), dont_touch=False, async_pins=None, placed=True, liberty_edge=None,
-             kind="flop", scan=True):
+             kind="flop", scan=True, async_case=None):
         if liberty_edge is None:
             liberty_edge = "falling" if master.startswith(("SDFL", "DFFL")) else "rising"
         edge = flipped(liberty_edge) if inversions % 2 else liberty_edge
@@ -128,6 +134,7 @@ class Snapshot:
             "edge": edge,
             "clock_gates": list(gates),
             "async_pins": dict(async_pins or {}),
+            "async_case": _case_values(async_pins or {}, async_case or {}),
         }
         self.instances.append(record)
         return record
@@ -240,3 +247,36 @@ def manhattan(p, q):
 def module(name):
     """Import scanstitch.NAME inside a test, so that a missing module fails that test alone."""
     return importlib.import_module(f"scanstitch.{name}")
+
+
+# ------------------------------------------------------------------
+# Handmade Liberty
+# ------------------------------------------------------------------
+
+def liberty_flop(name, outputs=(("Q", "test_scan_out"), ("QN", "test_scan_out_inverted")),
+                 resets=(("clear", "RN'"),), test_cell=True):
+    """A scan flop with pins CLK, D, SI, SE and the outputs given; resets are (clear or preset, expression)."""
+    inputs = ["CLK", "D", "SI", "SE"] + sorted({word.strip("!'()") for _, text in resets
+                                                 for word in text.replace("+", " ").replace("*", " ").split()})
+    storage = "".join(f'      {kind} : "{text}";\n' for kind, text in resets)
+    text = f"  cell ({name}) {{\n"
+    text += "".join(f"    pin ({pin}) {{ direction : input; }}\n" for pin in inputs)
+    for pin, _ in outputs:
+        text += (f"    pin ({pin}) {{\n      direction : output;\n"
+                 f'      timing () {{ related_pin : "CLK"; timing_type : rising_edge; }}\n    }}\n')
+    text += f'    ff (IQ, IQN) {{\n      clocked_on : "CLK";\n      next_state : "D";\n{storage}    }}\n'
+    if test_cell:
+        signals = {"SI": "test_scan_in", "SE": "test_scan_enable"}
+        signals.update(dict(outputs))
+        text += "    test_cell () {\n"
+        for pin in inputs + [pin for pin, _ in outputs]:
+            kind = f" signal_type : {signals[pin]};" if pin in signals else ""
+            text += f"      pin ({pin}) {{ direction : {'output' if pin in dict(outputs) else 'input'};{kind} }}\n"
+        text += "    }\n"
+    return text + "  }\n"
+
+
+def write_liberty(path, cells):
+    path = Path(path)
+    path.write_text("library (handmade) {\n" + "".join(cells) + "}\n")
+    return str(path)

@@ -165,7 +165,7 @@ class Handed(Exception):
 
 def planned_buffers(block, tmp_path, monkeypatch):
     """Links that the plan command buffers from the start, on the block's own snapshot."""
-    cli, timing = module("cli"), module("timing")
+    cli, timing, snapshots = module("cli"), module("timing"), module("snapshot")
     snapshot_path = tmp_path / "snapshot_in.json"
     snapshot_path.write_text(json.dumps(block.snapshot))
     database = tmp_path / "input.odb"
@@ -181,7 +181,7 @@ def planned_buffers(block, tmp_path, monkeypatch):
         raise Handed(arguments[15])
 
     monkeypatch.setattr(cli, "load_spec", lambda path: block.spec)
-    monkeypatch.setattr(timing, "snapshot", lambda spec, database, out, work: snapshot_path)
+    monkeypatch.setattr(snapshots, "take", lambda spec, database, out, work: snapshot_path)
     monkeypatch.setattr(timing, "run_all", lambda sessions, jobs: [timed(session) for session in sessions])
     monkeypatch.setattr(cli.Run, "apply", lambda self, *arguments: None)
     monkeypatch.setattr(cli, "fix_rounds", fix_rounds)

@@ -228,10 +228,12 @@ def recheck_report(faked, monkeypatch, tmp_path):
         # Inputs, nets and hold fixes
         monkeypatch.setattr(cli, "load_spec", lambda path: spec)
         monkeypatch.setattr(cli, "read_scandef", lambda path: [])
-        monkeypatch.setattr(module("timing"), "snapshot", lambda *arguments: tmp_path / "snapshot.json")
+        monkeypatch.setattr(module("snapshot"), "take", lambda *arguments: tmp_path / "snapshot.json")
         monkeypatch.setattr(module("snapshot"), "load", lambda path: {})
         monkeypatch.setattr(module("classify"), "classify", lambda snapshot, spec: (deepcopy(elements), []))
         monkeypatch.setattr(module("classify"), "groups", lambda elements: [])
+        monkeypatch.setattr(module("classify"), "scan_masters", lambda elements: [])
+        monkeypatch.setattr(module("classify"), "held_pins", lambda elements: [])
         monkeypatch.setattr(module("timing"), "chain_pins", lambda elements, lockups=(): {})
         monkeypatch.setattr(module("recheck"), "reordered_nets", lambda links, snapshot, nets: {})
         monkeypatch.setattr(module("fixes"), "link_nets", lambda links, snapshot: {})
