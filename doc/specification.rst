@@ -104,8 +104,11 @@ the first edit, so a database is never left half stitched.
    SS-106  the SCANDEF does not match the database (a missing instance, a link that is not wired as
            the SCANDEF says, a section whose fixed elements differ)
    SS-107  a scan pin has no finite distance to any other scan pin
-   SS-108  a scan input carries no setup or no hold check in the shift mode
-   SS-109  the DFT spec is malformed (unknown key, wrong type, missing required key)
+   SS-108  a scan input, or the hop into a scan-out port, carries no setup or no hold check in the
+           shift mode
+   SS-109  the DFT spec is malformed (unknown key, wrong type, missing required key), or a lockup
+           latch has an input pin that is neither its data pin, its clock pin nor tied inactive
+           (section 7.3)
    SS-110  a change-list command is malformed, or does not match the database (replay without ``--drop``)
    SS-111  a name that the tool would create already exists in the database
    SS-112  a ``[[scan_cell]]`` entry names a scan pin that differs from its master's Liberty test_cell
@@ -152,6 +155,16 @@ An unknown key is error SS-109. Table 5 lists the keys.
    ``[cells] lockup_high``            string    latch transparent while its clock is high (``DHLx1``)
    ``[cells] lockup_low``             string    latch transparent while its clock is low (``DLLx1``)
    ``[cells] latch_pins``             table     ``{ data, clock, output }`` pin names of both latches
+   ``[cells] lockup_high_pins``       table     ``{ data, clock, output }`` of ``lockup_high`` alone; optional,
+                                                ``latch_pins`` when absent
+   ``[cells] lockup_low_pins``        table     the same for ``lockup_low``
+   ``[cells] lockup_high_ties``       table     ``{ PIN = 0 | 1 }``, the constant of every other input pin of
+                                                ``lockup_high``; optional, empty when absent
+   ``[cells] lockup_low_ties``        table     the same for ``lockup_low``
+   ``[cells] tie_high``               string    tie cell giving 1 (``sg13g2_tiehi``); required when a tie is 1
+   ``[cells] tie_low``                string    tie cell giving 0 (``sg13g2_tielo``); required when a tie is 0
+   ``[cells] tie_pins``               table     ``{ high, low }`` output pins of the tie cells; required with
+                                                any tie
    ``[cells] delay``                  [string]  delay cells the tool may add, fastest first
    ``[cells] buffer``                 [string]  buffers the tool may add, weakest first
    ``[cells] buffer_pins``            table     ``{ input, output }`` pin names of delay cells and buffers
@@ -162,6 +175,12 @@ An unknown key is error SS-109. Table 5 lists the keys.
                                                 near-critical band (section 7.7)
    ``[functional] margin_ns``         float     width of the near-critical band above the worst functional slack
                                                 (sections 7.7 and 8.3); optional, 0 when absent
+   ``[tester] input_max_ns``          float     tester's external delay at the scan-in ports on the shift clock,
+                                                for setup
+   ``[tester] input_min_ns``          float     the same for hold
+   ``[tester] output_max_ns``         float     tester's external delay at the scan-out ports on the shift clock,
+                                                for setup
+   ``[tester] output_min_ns``         float     the same for hold
    ``[stock]``                        table     settings of the stock stitch; read by the flow, ignored by the tool
    ================================== ========= ==========================================================================
 
@@ -169,17 +188,6 @@ Globs use ``*`` and ``?`` and match the whole name. Liberty paths of the first c
 give units and cell functions to every session. Every sign-off corner is listed, since
 each one is timed in both modes in every pass, and the tool assumes no count.
 
-3.1 Scan pins
--------------
-
-The scan pins of a master are taken from its ``[[scan_cell]]`` entry or from the
-``test_cell`` group of its cell in the first corner's Liberty files, as Table 5a shows.
-The first matching entry is used. The report names the source of every master
-that holds a chain element (section 9).
-
-.. table:: Table 5a. Source of a master's scan pins
-
-   =============================== =============================== =========================================================
    ``[[scan_cell]]`` entry         Liberty test_cell               Scan pins
    =============================== =============================== =========================================================
    matches                         present                         the entry's, which must equal the test_cell's, otherwise
@@ -202,7 +210,42 @@ lacks a scan input, a scan enable or a scan output, or has more than one pin of 
 kind, is error SS-102 when a design instance uses its cell. IHP SG13G2 scan flops carry a test_cell
 (``sg13g2_sdfrbp_1`` gives ``SCD``, ``SCE``, ``Q`` and ``Q_N``), and ASAP7 scan flops
 do not.
+=======
+The ``[tester]`` budgets are those that ``set_input_delay`` and ``set_output_delay``
+would give, ``-max`` for setup and ``-min`` for hold, so a tester that needs the data
+held after its strobe has a negative ``output_min_ns``. Each must lie within one shift
+period either side of zero, and a minimum must not exceed its maximum. A tie value is the
+integer 0 or 1, and a tied pin must not be the latch's data, clock or output pin. The
+two latches' pins must be three different pins each. For IHP SG13G2 the latch keys
+are given in Table 5a.
 
+.. table:: Table 5a. Lockup latch keys for IHP SG13G2
+
+   ====================== ==================================================
+   Key                    Value
+   ====================== ==================================================
+   ``lockup_high``        ``sg13g2_dlhrq_1``
+   ``lockup_low``         ``sg13g2_dllrq_1``
+   ``latch_pins``         ``{ data = "D", clock = "GATE", output = "Q" }``
+   ``lockup_low_pins``    ``{ data = "D", clock = "GATE_N", output = "Q" }``
+   ``lockup_high_ties``   ``{ RESET_B = 1 }``
+   ``lockup_low_ties``    ``{ RESET_B = 1 }``
+   ``tie_high``           ``sg13g2_tiehi``
+   ``tie_low``            ``sg13g2_tielo``
+   ``tie_pins``           ``{ high = "L_HI", low = "L_LO" }``
+   ====================== ==================================================
+
+3.1 Scan pins
+-------------
+
+The scan pins of a master are taken from its ``[[scan_cell]]`` entry or from the
+``test_cell`` group of its cell in the first corner's Liberty files, as Table 5b shows.
+The first matching entry is used. The report names the source of every master
+that holds a chain element (section 9).
+
+.. table:: Table 5b. Source of a master's scan pins
+
+   =============================== =============================== ==================================================
 4 Snapshot
 ==========
 
@@ -424,14 +467,24 @@ given in Table 11.
    ``scanstitch::link -from EP -to EP -expect EX``               moves the input ``-to`` from its present net, which
                                                                  must be the net of EX, onto the net of ``-from``
    ``scanstitch::add_lockup -name N -master M -clock EP``        creates a latch at point P whose clock pin joins the net
-   ``  -location P -from EP -to EP -expect EX``                  of ``-clock`` (the launching flop's clock pin), its data
+   ``  -location P -from EP -to EP -expect EX [-pins PL]``       of ``-clock`` (the launching flop's clock pin), its data
                                                                  input on the net of ``-from``, its output on a new net
-                                                                 ``N_q`` that takes the input ``-to``
+                                                                 ``N_q`` that takes the input ``-to``; PL is
+                                                                 ``{DATA CLOCK OUTPUT}``
+   ``scanstitch::add_tie -name N -master M -output P``           creates tie cell N at point XY whose output P is on a new
+   ``  -location XY -to EP``                                     net ``N_z`` that takes the input ``-to``, a pin of a latch
+                                                                 that the same list creates and that is on no net yet
    ``scanstitch::insert -role R -name N -master M -location P``  creates a buffer or delay cell whose input is on the net
    ``  -from EP -to EP -expect EX``                              of ``-from`` and whose output, a new net ``N_z``, takes
                                                                  the input ``-to``; R is delay, setup, isolation or hold
    ``scanstitch::commit``                                        runs both passes and legalizes the new cells
    ============================================================= =========================================================
+
+Without ``-pins`` a latch's data and clock pins are told apart by the LEF's ``USE CLOCK``
+on the clock pin, which serves a latch with exactly two inputs. The tool writes
+``-pins`` for a latch whose pins or ties the DFT spec gives, and an ``add_tie`` after
+its latch for every tied pin. Tie cells are named ``scanstitch_tie_K``, numbered over
+the plan, and are placed at the latch's point and legalized with the other new cells.
 
 An end point EP is ``{INSTANCE PIN}`` or ``{port NAME}``. A ``-from`` port is an input
 port, whose hookup net is used (the scan-in port of a link, or the functional input
@@ -447,10 +500,15 @@ reordered link, and the ``-from`` pin itself for an inserted cell, since that ce
 goes between ``-from`` and the input it drove. A ``-from`` or EX port is read through
 its input buffer, as for the hookup.
 
-``commit`` runs in two passes. The first checks every command against the database
-as it will be when the commands before it have been applied: the top, every
-instance, master and pin, that ``-to`` is on the net of EX (or on no driven net for
-``-``), that the ``-clock`` pin is on a net, and name clashes. In strict mode the
+``commit`` runs in two passes. The first checks every command against the database as
+it will be when the commands before it have been applied: the top, every instance,
+master and pin, that ``-to`` is on the net of EX (or on no driven net for ``-``), that
+the ``-clock`` pin is on a net, and name clashes. An ``add_tie`` master must have no
+signal input and an output P, and its ``-to`` must be an input of a latch added by an
+earlier ``add_lockup`` of the same list that no command has put on a net. Every input
+of such a latch other than its data and clock pins must then be on a net, and a latch
+left with an input on no net stops a strict replay with SS-110. A drop replay prints
+it as a warning, and a tie whose latch was skipped is skipped too. In strict mode the
 database is touched only when all pass, and otherwise the first failure stops the
 session with SS-110 or SS-111, naming the command. A command with an unknown or
 missing option stops it with SS-110 in either mode. In drop mode (``--drop``, or
@@ -458,9 +516,9 @@ missing option stops it with SS-110 in either mode. In drop mode (``--drop``, or
 each one that fails is printed with its reason; a link whose ``-from`` flop has gone is
 reported and its scan input is left on its tie. After applying, every other instance
 is set LOCKED, the new cells are legalized by ``detailed_placement``, and the old
-placement status is restored. ``commit`` prints
-``scanstitch: applied N, skipped M`` and, if ``::scanstitch_result`` names a file,
-writes the same counts and each skipped command with its reason as JSON.
+placement status is restored. ``commit`` prints ``scanstitch: applied N, skipped M``
+and, if ``::scanstitch_result`` names a file, writes the same counts and each skipped
+command with its reason as JSON.
 
 The tool is deterministic: the same inputs give the same files byte for byte.
 
@@ -525,6 +583,18 @@ low (``lockup_low``), and one whose Liberty edge is falling (SDFL) gets the latc
 transparent while its net is high (``lockup_high``). A falling-to-rising crossing
 gets no latch, since a latch there would open on the capture edge and race it.
 
+A latch master may have inputs beyond data and clock, such as the asynchronous reset
+of the IHP latches (RESET_B on ``sg13g2_dlhrq_1`` and ``sg13g2_dllrq_1``). Each such pin
+is tied to the constant that the DFT spec gives it, by a tie cell of the change list's
+own placed beside the latch, so that no stage of the flow can share or move the tie.
+``plan`` reads the latch masters in the Liberty files of the first corner before it
+snapshots the database. Every input pin of each latch must be its data pin, its clock
+pin or a tied pin. A tied pin that is the latch's ``clear`` or ``preset`` must be tied
+to its inactive level (1 for ``RESET_B'``), and each tie cell must have no input and
+give its constant on its output pin. Any other case stops the run with SS-109, naming
+master and pin. A Liberty ``clear`` or ``preset`` that is not a single pin, inverted or
+not, is SS-109 as well.
+
 The half-cycle margin of a falling-to-rising crossing is derived as follows, with T
 the shift period, S the largest skew between the two trees (either sign), and t_cq,
 t_setup and t_hold the flop figures at the slow corner for setup and the fast corner
@@ -547,6 +617,17 @@ ports, put the scan-enable value on every chain element's scan-enable pin and th
 test-mode value on the select of every tree root that is a cell, and leave the gates'
 test enables free. Every scan input must then carry a setup and a hold check, and an
 unchecked one stops the run with SS-108.
+
+The tester's budgets of the DFT spec replace whatever the shift SDC put on the chains'
+scan-in and scan-out ports, so a shift session checks the hop from each scan-in port
+to the first element, and from each chain's last element or latch into its scan-out
+port, against the tester. Every shift session of the stitcher times the hop into
+each scan-out port at every corner, for setup and hold, and a hop without either
+check stops the run with SS-108, as a scan input does. The hop is a link like any
+other. A setup miss there gets a buffer on the scan-only branch, and a hold miss gets
+delay cells placed beside the port end, or beside the driver when the driver is
+near-critical. Where the port is driven by a buffer of its own, the cells go ahead of
+that buffer.
 
 The pre-tree uncertainty is applied to setup only. Hold before the tree is judged
 against zero, because the ideal clocks carry none of the skew that the guard band is
@@ -576,7 +657,9 @@ inside its floating section, judged on the timer's own figures at every corner. 
 cells on the scan-only branch fix what remains. Section boundaries, fixed last flops,
 ordered sections and lockups never change, so balance and crossings stay as planned.
 ``--no-reorder`` leaves the order alone, so that the two can be compared on one
-database.
+database. The hop into each scan-out port is held to ``hold_guard_ns`` like a link
+between flops, since ``port_hold_guard_ns`` is calibrated on links from a scan-in port.
+It is never reordered, because its receiver is the port.
 
 The hold slack of a link from flop D to flop R is predicted at each corner and for
 each transition at the scan input as::
@@ -632,8 +715,9 @@ sections that it reordered, no section is reordered.
 The flow's functional repair after global routing can resize a launching flop,
 rebuffer its output or move flops, and none of that is in the guard band.
 ``recheck --hold-only`` therefore times both modes again on global-route parasitics and
-adds delay cells on scan-only branches, as the last netlist edit before detailed
-routing, under the functional rule of section 7.7.
+adds delay cells on scan-only branches, the hops into the scan-out ports included, as
+the last netlist edit before detailed routing, under the functional rule of section 7.7.
+A setup miss on a link or hop is listed as open there, since the pass adds no buffer.
 
 Shift paths that end elsewhere than at a scan input are repaired by the flow, as in a
 stock flow, but some reach the hold pass unrepaired. An input port that the flow
@@ -736,8 +820,21 @@ arrival at its scan output and its early clock arrival, and the clock-tree drive
 on the capturing clock paths with their parents and early and late arrivals. A session with propagated clocks sets the Tcl
 variable ``::clock_tree_built`` before it reads the SDC, as the flow and signoff do
 after the tree, because SDC that places port budgets at the clocks' mean arrival reads
-it. A session that fails or
-prints a result that does not parse is a tool failure.
+it.
+
+A shift session then applies the DFT spec's ``[tester]`` budgets with
+``set_input_delay`` on every scan-in port and ``set_output_delay`` on every scan-out
+port, on the clock whose source is the ``shift_clock`` port. With ideal clocks the
+budgets count from the clock's edge. With propagated clocks they count from the chain
+elements' mean clock arrival, as signoff counts port budgets, through the element
+whose rising clock arrival lies nearest that mean as ``-reference_pin`` (the first by
+name among equals). The mean is taken over the chain elements' clock pins that the
+shift clock reaches, each at its active edge and midway between its early and late
+latency. The result names that pin (``budget_reference``, null with ideal clocks) and
+gives the setup and hold slack at each scan-out port (``scan_out_ports``). A session
+whose shift SDC defines no clock on the ``shift_clock`` port, or in which the shift
+clock reaches no chain element, fails. A session that fails or prints a result that
+does not parse is a tool failure.
 
 8.2 Hold guard band
 -------------------
@@ -868,20 +965,25 @@ write-data endpoints above at the slow corner and writes 0.040 ns.
                           number of elements that tie it inactive and that hold it inactive by case analysis
    ``excluded``           ``{name, master, reason, detail}`` per excluded instance
    ``timing``             per mode and corner: setup and hold worst slack, violation count (a scan input
-                          below its own guard band counts), the violating
-                          scan inputs, and for the functional mode WNS, TNS and worst hold, and in the
+                          or scan-out hop below its own guard band counts), the violating
+                          scan inputs and hops (``port/NAME``), the worst hop slacks (``hop_setup_ns``,
+                          ``hop_hold_ns``), and for the functional mode WNS, TNS and worst hold, and in the
                           hold pass the worst hold at other endpoints (``other_hold_ns``, ``other_hold_pin``)
-   ``unchecked``          scan inputs without a setup or hold check (must be empty)
-   ``added``              cells added by this command
+   ``scan_out_hops``      ``{chain, port, corner, setup_ns, hold_ns, fixed}`` of the hop into every scan-out
+                          port at every corner, with ``fixed`` true where the command put a delay cell or a
+                          setup buffer on it
+   ``unchecked``          scan inputs and hops (``port/NAME``) without a setup or hold check (must be empty)
+   ``added``              cells added by this command, lockup latches and their tie cells (role ``tie``)
+                          included; a cell on a link names the link by its receiver (``link``)
    ``reordered``          ``{section, moves, cleared, wire_um}`` of every section that ``recheck`` reordered,
                           with the links that the model cleared and the estimated wire that the moves added,
                           and ``{section, moves, note}`` with 0 moves of every section that kept its order
                           because of functional setup
    ``reorder_check``      predicted against timed hold slack of the new links: ``links``, ``mean_error_ns``,
                           ``worst_optimism_ns``, ``worst_pessimism_ns`` and ``cleared_but_below``
-   ``open``               scan inputs still below the guard band, below the functional floor or short of
-                          setup, and endpoints of the hold pass left below the guard band, with the reason
-                          no fix served
+   ``open``               scan inputs and hops still below the guard band, below the functional floor or
+                          short of setup, and endpoints of the hold pass left below the guard band, with the
+                          reason no fix served
    ``functional_floors``  ``{corner, floor_ns}`` of the hold pass's functional hold floors (section 7.6), in
                           every report of the hold pass and empty where no corner has a floor
    ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
@@ -940,6 +1042,15 @@ reports are plain dictionaries in the formats above.
                                                            library defaults to the first corner's Liberty
    ``scanstitch.lockup.rule(launch, capture, same_root)``  ``"none"``, ``"latch"``, ``"half_cycle"`` or ``"forbidden"``
    ``scanstitch.lockup.phase(liberty_edge)``               ``"low"`` for a rising launcher, ``"high"`` for a falling one
+   ``scanstitch.lockup.latch(chain, number, launcher,``    the latch record of a plan section: ``name``, ``master``, ``pins``,
+   ``spec)``                                               ``ties`` (``{pin, value, master, output}``), and ``pin_option``
+                                                           where the change list names its pins
+   ``scanstitch.latches.check(spec)``                      the plan-time check of section 7.3; raises SS-109 or returns
+                                                           ``{master: {inputs, outputs, asynchronous, function}}``
+   ``scanstitch.timing.scan_slacks(results)``              ``{pin: {corner: (setup, hold)}}`` of the scan inputs and of the
+                                                           scan-out hops, keyed ``port/NAME``
+   ``scanstitch.timing.hop_table(results, chains,``        the ``scan_out_hops`` rows of Table 15
+   ``added)``
    ``scanstitch.distance.Grid(snapshot)``                  grid with ``.distance(point, point)``, ``inf`` when unreachable
    ``scanstitch.plan.build(snapshot, spec, seed=None,``    the plan dictionary of section 6.1, without timing fixes
    ``library=None)``

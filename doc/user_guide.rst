@@ -324,7 +324,8 @@ Table 6.
    ``lockup_high``   ``DHLx1_ASAP7_75t_L``                 latch transparent while its clock is high
    ``lockup_low``    ``DLLx1_ASAP7_75t_L``                 latch transparent while its clock is low
    ``latch_pins``    ``D``, ``CLK``, ``Q``                 one data, one clock and one output pin; the clock pin must be
-                                                           ``USE CLOCK`` in the LEF
+                                                           ``USE CLOCK`` in the LEF. A latch with more inputs gives its
+                                                           own pins and ties (specification, section 7.3)
    ``delay``         ``HB1xp67`` to ``HB4xp67`` (R)        fastest first
    ``buffer``        ``BUFx2`` and ``BUFx4`` (L)           weakest first; the first serves for isolation and setup
    ``buffer_pins``   ``A``, ``Y``                          one input and one output, shared by delay cells and buffers
@@ -384,6 +385,11 @@ which is 0.030 there.
                                            to the next 5 ps (specification, section 8.3). It is 0 when absent
    ``[functional] isolation_ns``    0.010  the largest functional setup slack that one scan load may cost at ``plan``
                                            outside the near-critical band
+   ``[tester] input_max_ns``        4.0    the shift SDC's tester budget on scan_clk, 40% of the shift period outside the
+                                           block for setup, at the scan-in ports
+   ``[tester] input_min_ns``        0.0    the shift SDC's hold budget at the scan-in ports, none
+   ``[tester] output_max_ns``       4.0    as ``input_max_ns``, at the scan-out ports
+   ``[tester] output_min_ns``       0.0    as ``input_min_ns``, at the scan-out ports
    ================================ ====== ===================================================================================
 
 The specification gives no derivation of ``isolation_ns``. A loss that ends inside the
@@ -551,6 +557,8 @@ gave it one. The commands are given in Table 10.
                                  ``-from`` and its output driving ``-to``
    ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to`` in the same way, with the
                                  role ``delay``, ``setup``, ``isolation`` or ``hold`` (``-role``)
+   ``scanstitch::add_tie``       creates the tie cell ``-name`` of master ``-master`` beside a latch of the same batch,
+                                 whose output ``-output`` drives the latch's input ``-to``
    ``scanstitch::commit``        checks every command of the batch, applies them, and legalizes the new cells with every
                                  other instance locked
    ============================= =========================================================================================
@@ -839,10 +847,12 @@ entry for the unfixable list. ``Scan inputs without a shift check`` must be empt
 ``plan`` and ``recheck`` a scan input without a check stops the run with SS-108, and
 no database is written. At ``verify`` it is a finding.
 
-The stitcher times no path into a scan-out port. The hold pass leaves output ports
-out of its endpoints, and the flow's repair of section 1.2 treats the scan-out ports
-as false paths, so the last hop of every chain is judged by signoff's shift timing
-alone.
+The hop from each chain's last element into its scan-out port is timed in every pass
+against the DFT spec's ``[tester]`` budgets and is fixed like any other link. The
+report lists it per chain and corner under ``scan_out_hops``, and a hop that stays
+short is listed as open under ``port/NAME``. The flow's repair of section 1.2 still
+treats the scan-out ports as false paths, so the hop is the tool's alone to fix, and
+signoff's shift timing judges it once more after extraction.
 
 ``Functional setup lost in the near-critical band (ns)`` lists every driver pin and
 corner whose setup slack ended more than 1 ps below the unstitched design's (``plan``)

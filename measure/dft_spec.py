@@ -115,11 +115,47 @@ class Spec:
         self.delay_cells = list(cells.get("delay", []))
         self.buffer_cells = list(cells.get("buffer", []))
 
+        # Lockup pins and ties
+        self.lockup_pins = {}
+        self.lockup_ties = {}
+        for phase in ("high", "low"):
+            master = self.lockup_high if phase == "high" else self.lockup_low
+            own = cells.get(f"lockup_{phase}_pins")
+            if own is not None:
+                if not isinstance(own, dict):
+                    raise SpecError(f"[cells]: key lockup_{phase}_pins must be dict")
+                where = f"[cells] lockup_{phase}_pins"
+                self.lockup_pins[master] = {key: _require(own, key, str, where) for key in ("data", "clock", "output")}
+            else:
+                self.lockup_pins[master] = {"data": self.latch_data, "clock": self.latch_clock,
+                                            "output": self.latch_output}
+            ties = cells.get(f"lockup_{phase}_ties", {})
+            if not isinstance(ties, dict):
+                raise SpecError(f"[cells]: key lockup_{phase}_ties must be dict")
+            for pin, value in ties.items():
+                if isinstance(value, bool) or value not in (0, 1):
+                    raise SpecError(f"[cells] lockup_{phase}_ties: {pin} must be 0 or 1")
+            self.lockup_ties[master] = dict(ties)
+
+        # Tester budgets
+        self.tester = None
+        if "tester" in data:
+            tester = _require(data, "tester", dict, "top level")
+            self.tester = {key: _require(tester, key, float, "[tester]")
+                           for key in ("input_max_ns", "input_min_ns", "output_max_ns", "output_min_ns")}
+
     def scan_cell(self, master):
         for cell in self.scan_cells:
             if glob_match(master, cell.masters):
                 return cell
         return None
+
+    def ties(self, master):
+        """{pin: 0 or 1} that the spec ties on a lockup master, empty for any other."""
+        for pattern, ties in self.lockup_ties.items():
+            if glob_match(master, pattern):
+                return ties
+        return {}
 
     def is_lockup(self, master):
         return glob_match(master, self.lockup_high) or glob_match(master, self.lockup_low)

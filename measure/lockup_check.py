@@ -8,6 +8,7 @@ import json
 import chains
 import scandef
 from inputs import EXIT_CLEAN, EXIT_FINDINGS, help_parser, load, run
+from netlist import CONSTANT_0, CONSTANT_1
 
 USAGE = """\
 lockup_check.py NETLIST --scandef FILE --spec DFT.toml [--json OUT] [--liberty FILE ...]
@@ -22,7 +23,10 @@ Checks every latch found on a traced chain of a flat gate-level netlist:
   - its phase: closed in the half cycle after the launcher's active edge at the
     launcher's own clock pin (a rising launcher gets a latch transparent while the
     launcher's net is low, a falling one a latch transparent while it is high, with the
-    inverters between the two clock pins taken into account).
+    inverters between the two clock pins taken into account);
+  - every pin that the DFT spec ties on its master ([cells] lockup_high_ties and
+    lockup_low_ties) is driven by a tie cell of the spec's value, or is a netlist
+    constant of that value; a pin on any other net, or unconnected, is a fault.
 It also checks every link between consecutive flops against the lockup latch rule of the
 specification (groups are tree root and the edge seen from the root): a latch is needed
 between different roots on the same edge, none elsewhere, and a rising-to-falling link is
@@ -46,6 +50,38 @@ def crossing_rule(launch, capture):
     if launch[1] == "falling" and capture[1] == "rising":
         return "half_cycle"
     return "none" if launch[0] == capture[0] else "latch"
+
+
+def tie_faults(design, library, name, ties):
+    """Faults of the tied pins of one latch, and {pin: driver} of those found tied."""
+    faults = []
+    found = {}
+    constants = {CONSTANT_0: 0, CONSTANT_1: 1}
+    for pin, value in sorted(ties.items()):
+        net = design.net_of(name, pin)
+        if net is None:
+            faults.append(f"pin {pin} is unconnected, not tied to {value}")
+            continue
+        if net in constants:
+            found[pin] = net
+            if constants[net] != value:
+                faults.append(f"pin {pin} is the constant {constants[net]}, not {value}")
+            continue
+        entry = design.nets.get(net)
+        drivers = entry.drivers if entry else []
+        tie = None
+        if len(drivers) == 1 and drivers[0][0] == "pin":
+            driver = design.instances[drivers[0][1]]
+            cell = library.cell(driver.master)
+            if cell is not None and cell.kind == "constant":
+                tie = (driver.name, int(cell.pins[drivers[0][2]].function.strip()))
+        if tie is None:
+            faults.append(f"pin {pin} is on net {net}, which no tie cell drives, not tied to {value}")
+            continue
+        found[pin] = tie[0]
+        if tie[1] != value:
+            faults.append(f"pin {pin} is tied to {tie[1]} by {tie[0]}, not to {value}")
+    return faults, found
 
 
 def scan_only(design, roles, latch_name, latch_out, capture_step):
@@ -114,6 +150,8 @@ def check(spec, library, design, roles, traces, entries_by_chain):
                 record["faults"].append(f"it is followed by latch {capture.name}, not a flop")
             if not spec.is_lockup(step.master):
                 record["faults"].append(f"master {step.master} is neither lockup cell of the DFT spec")
+            tied, record["ties"] = tie_faults(design, library, step.name, spec.ties(step.master))
+            record["faults"] += tied
             if step.name not in starts:
                 record["faults"].append("no SCANDEF START names it")
             elif launcher is not None:

@@ -11,9 +11,11 @@ RUNTIME = Path(__file__).resolve().parent / "tcl" / "changelist.tcl"
 
 OPTIONS = {
     "link":       ("from", "to", "expect"),
-    "add_lockup": ("name", "master", "clock", "location", "from", "to", "expect"),
+    "add_lockup": ("name", "master", "clock", "location", "from", "to", "expect", "pins"),
     "insert":     ("role", "name", "master", "location", "from", "to", "expect"),
+    "add_tie":    ("name", "master", "output", "location", "to"),
 }
+OPTIONAL = {("add_lockup", "pins")}
 ROLES = ("delay", "setup", "isolation", "hold")
 ENDPOINTS = ("from", "to", "clock", "expect")
 
@@ -60,9 +62,15 @@ def command(edit):
     words = [f"scanstitch::{cmd}"]
     for option in OPTIONS[cmd]:
         if option not in edit:
+            if (cmd, option) in OPTIONAL:
+                continue
             raise ValueError(f"change-list command {cmd} lacks -{option}")
         value = edit[option]
-        if option == "expect" and value == "-":
+        if option == "pins":
+            if not isinstance(value, (list, tuple)) or len(value) != 3:
+                raise ValueError(f"-pins {value!r} of {cmd} must be [data, clock, output]")
+            text = tcl_list(value)
+        elif option == "expect" and value == "-":
             text = "-"
         elif option in ENDPOINTS:
             # A net is reached through a pin on it, since another run's
@@ -114,9 +122,17 @@ def plan_edits(plan, snapshot):
             for element in section["elements"]:
                 target = [element["name"], element["scan_in"]]
                 if latch:
-                    edits.append({"cmd": "add_lockup", "name": latch["name"], "master": latch["master"],
-                                  "clock": list(latch["clock"]), "location": list(latch["location"]),
-                                  "from": source, "to": target, "expect": present(element["name"])})
+                    edit = {"cmd": "add_lockup", "name": latch["name"], "master": latch["master"],
+                            "clock": list(latch["clock"]), "location": list(latch["location"]),
+                            "from": source, "to": target, "expect": present(element["name"])}
+                    if latch.get("pin_option"):
+                        pins = latch["pins"]
+                        edit["pins"] = [pins["data"], pins["clock"], pins["output"]]
+                    edits.append(edit)
+                    for tie in latch.get("ties", []):
+                        edits.append({"cmd": "add_tie", "name": tie["name"], "master": tie["master"],
+                                      "output": tie["output"], "location": list(latch["location"]),
+                                      "to": [latch["name"], tie["pin"]]})
                     latch = None
                 else:
                     edits.append({"cmd": "link", "from": source, "to": target,

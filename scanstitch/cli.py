@@ -13,7 +13,7 @@ from contextlib import contextmanager
 from pathlib import Path
 
 from . import __version__
-from . import changelist, classify, fixes, recheck, report, scandef, timing
+from . import changelist, classify, fixes, latches, recheck, report, scandef, timing
 from . import plan as plans
 from . import snapshot as snapshots
 from . import spec as specs
@@ -151,6 +151,12 @@ def place_added(plan, locations):
                 latch["location"] = locations[latch["name"]]
 
 
+def unchecked_name(pin):
+    if pin.startswith("port/"):
+        return f"the hop into scan-out port {pin[5:]}"
+    return f"scan input {pin}"
+
+
 def tool_names(snapshot, plan):
     names = [cell["name"] for cell in snapshot.get("path_cells", []) if cell["tool"]]
     names += [record["name"] for record in plan.get("added", [])]
@@ -199,6 +205,7 @@ def fix_rounds(run, spec, stage, base_db, base_text, links, snapshot, plan, pins
 
 def command_plan(args):
     spec = load_spec(args.spec)
+    latches.check(spec)
     database = check_database(args.db)
     run = Run(args, spec.design)
     run.prepare()
@@ -225,7 +232,7 @@ def command_plan(args):
     with run.step("stitch"):
         run.apply(database, changes.resolve(), stitched, "stitch")
 
-    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+    lockups = [{"name": section["lockup"]["name"], "data": section["lockup"]["pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)
     with run.step("placement timing"):
@@ -242,7 +249,7 @@ def command_plan(args):
     missing = timing.unchecked(shift, elements)
     if missing:
         data["unchecked"] = missing
-        raise InputError("SS-108", f"scan input {missing[0]} carries no setup or no hold check in the shift mode"
+        raise InputError("SS-108", f"{unchecked_name(missing[0])} carries no setup or no hold check in the shift mode"
                                    + (f" ({len(missing)} in all)" if len(missing) > 1 else ""))
     timing.check_sense(shift, elements)
 
@@ -273,6 +280,7 @@ def command_plan(args):
     data["unchecked"] = timing.unchecked(outcome["shift"], elements)
     data["open"] = [{"pin": pin, "reason": reason} for pin, reason in sorted(outcome["open"].items())]
     data["added"] = plan.get("added", [])
+    data["scan_out_hops"] = timing.hop_table(outcome["shift"], spec.chains, outcome["added"])
     wire = plans.estimated_wire(plan, snapshot)
     data["chains"] = report.chain_table(plan, wire)
     data["balance"] = report.balance(plan)
@@ -366,7 +374,7 @@ def command_recheck(args):
     elements = [element for element in elements if element["name"] in members]
     data["scan_masters"] = classify.scan_masters(elements)
     data["held_pins"] = classify.held_pins(elements)
-    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+    lockups = [{"name": section["lockup"]["name"], "data": section["lockup"]["pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)
     if args.hold_only:
@@ -384,7 +392,7 @@ def command_recheck(args):
     missing = timing.unchecked(results["shift"], elements)
     if missing:
         data["unchecked"] = missing
-        raise InputError("SS-108", f"scan input {missing[0]} carries no setup or no hold check in the shift mode"
+        raise InputError("SS-108", f"{unchecked_name(missing[0])} carries no setup or no hold check in the shift mode"
                                    + (f" ({len(missing)} in all)" if len(missing) > 1 else ""))
     timing.check_sense(results["shift"], elements)
 
@@ -458,6 +466,7 @@ def command_recheck(args):
     data["open"] += [{"pin": pin, "reason": reason}
                      for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
     data["added"] = outcome["added"]
+    data["scan_out_hops"] = timing.hop_table(outcome["shift"], spec.chains, outcome["added"])
     data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
     data["balance"] = report.balance(plan)
     if not args.hold_only:
@@ -503,7 +512,7 @@ def command_verify(args):
     elements = [element for element in elements if element["name"] in members]
     data["scan_masters"] = classify.scan_masters(elements)
     data["held_pins"] = classify.held_pins(elements)
-    lockups = [{"name": section["lockup"]["name"], "data": spec.cells["latch_pins"]["data"]}
+    lockups = [{"name": section["lockup"]["name"], "data": section["lockup"]["pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)
     with run.step("timing"):
@@ -515,6 +524,7 @@ def command_verify(args):
     violating = sorted({pin for entry in data["timing"] if entry["mode"] == "shift"
                         for pin in entry.get("violating", [])})
     data["open"] = [{"pin": pin, "reason": "shift violation after extraction"} for pin in violating]
+    data["scan_out_hops"] = timing.hop_table(results["shift"], spec.chains)
     data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
     data["balance"] = report.balance(plan)
     data["runtime_s"] = run.times

@@ -222,7 +222,7 @@ def insert_cell(link, position, role, master, location, namer, pins, nets):
     cells.insert(position, name)
     nets[key].insert(position + 1, [name, pins["output"]])
     record = {"name": name, "master": master, "role": role, "location": _point(location),
-              "from": list(source), "to": list(target)}
+              "from": list(source), "to": list(target), "link": key}
     return edit, record
 
 
@@ -592,7 +592,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
         functional_holds = scan_slacks(state["functional"]) if floors else None
         for key, deficit in sorted(hold_deficits(slacks, links, guard, port_guard, functional_holds,
                                                  floors).items()):
-            if key in state["opened"] or key.startswith("port/"):
+            if key in state["opened"]:
                 continue
             plan = plan_of(key)
             if (not plan["delays"] and not plan["isolate"] and isolable(by_key[key])
@@ -630,8 +630,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     for key in sorted(setup_misses(slacks, links)):
         state["opened"].setdefault(key, "setup slack below zero after the fixes")
     for key in sorted(hold_deficits(slacks, links, guard, port_guard)):
-        if not key.startswith("port/"):
-            state["opened"].setdefault(key, "hold slack below the guard band after the fixes")
+        state["opened"].setdefault(key, "hold slack below the guard band after the fixes")
     if floors:
         functional_holds = scan_slacks(state["functional"])
         for key in sorted(hold_deficits({}, links, guard, None, functional_holds, floors)):

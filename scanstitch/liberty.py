@@ -165,6 +165,8 @@ class Cell:
         self.async_levels = {}
         self.clock = None
         self.tie = None
+        self.inputs = []
+        self.outputs = []
         self.problems = {}
 
     def _fail(self, topic):
@@ -233,6 +235,8 @@ def _read_cell(group, path):
     # Tie cells
     directions = {name: _unquote(pin.value("direction") or "") for name, pin in pins.items()}
     outputs = [name for name, direction in directions.items() if direction == "output"]
+    cell.inputs = sorted(name for name, direction in directions.items() if direction in ("input", "inout"))
+    cell.outputs = sorted(name for name, direction in directions.items() if direction in ("output", "inout"))
     if "input" not in directions.values() and len(outputs) == 1:
         function = (pins[outputs[0]].value("function") or "").strip()
         if function in ("0", "1"):

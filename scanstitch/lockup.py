@@ -33,11 +33,26 @@ def latch(chain, number, launcher, spec):
     """
     cells = spec.cells
     master = cells["lockup_low"] if phase(launcher["liberty_edge"]) == "low" else cells["lockup_high"]
-    return {
+    record = {
         "name":      name(chain, number),
         "master":    master,
         "clock_net": launcher["clock_net"],
         "clock":     [launcher["name"], launcher["clock"]],
         "location":  list(launcher["location"]),
-        "pins":      dict(cells["latch_pins"]),
+        "pins":      spec.latch_pins(master),
     }
+    # A latch with pins of its own or with ties names its pins in the change
+    # list, since the LEF's USE CLOCK alone tells apart only data and clock.
+    phase_pins = spec.cells[f"lockup_{spec.latch_phase(master)}_pins"]
+    ties = spec.latch_ties(master)
+    if phase_pins or ties:
+        record["pin_option"] = True
+    record["ties"] = []
+    for pin, value in sorted(ties.items()):
+        tie_master, output = spec.tie_cell(value)
+        record["ties"].append({"pin": pin, "value": value, "master": tie_master, "output": output})
+    return record
+
+
+def tie_name(number):
+    return f"scanstitch_tie_{number}"

@@ -127,6 +127,17 @@ def _sections(chain, sequence, elements, groups, spec, added):
                     "from":     [launcher["name"], launcher["scan_out"]],
                     "to":       [capture["name"], capture["scan_in"]],
                 })
+
+                # Ties of the latch's other inputs, numbered over the plan
+                for tie in latch["ties"]:
+                    tie["name"] = lockup.tie_name(sum(1 for record in added if record["role"] == "tie"))
+                    added.append({
+                        "name":     tie["name"],
+                        "master":   tie["master"],
+                        "role":     "tie",
+                        "location": list(latch["location"]),
+                        "to":       [latch["name"], tie["pin"]],
+                    })
         sections.append({
             "name":     f"{chain}_s{index}",
             "group":    group["group"],

@@ -73,7 +73,6 @@ def trace(snapshot, entries, spec):
     tool = {cell["name"]: cell for cell in snapshot.get("path_cells", [])}
     hookups = {chain["name"]: chain for chain in snapshot["chains"]}
     drivers = _drivers(snapshot)
-    latch_pins = spec.cells["latch_pins"]
     chains_by_port = {chain["scan_in"]: chain for chain in spec.chains}
 
     def element(name):
@@ -161,6 +160,7 @@ def trace(snapshot, entries, spec):
             # The start must be the previous entry's end, through a latch if one is named
             head = section_links[0]["driver"]
             if latch is not None:
+                latch_pins = spec.latch_pins(latch["master"])
                 expected = [latch["name"], latch_pins["output"]]
                 data_net = latch["pins"].get(latch_pins["data"], {}).get("net")
                 found, cells = _follow(data_net, drivers, tool)

@@ -40,6 +40,7 @@ def new_report(command, design):
         "excluded":        [],
         "held_pins":       [],
         "timing":          [],
+        "scan_out_hops":   [],
         "unchecked":       [],
         "added":           [],
         "reordered":       [],
@@ -93,6 +94,14 @@ def text(report):
                 lines.append(f"{row['mode']:<24}{row['corner']:<8}{_slack(row.get('worst_setup_ns')):>10}"
                              f"{_slack(row.get('worst_hold_ns')):>10}{row.get('violations', 0):>12}"
                              f"{_slack(row.get('wns_ns')):>9}{_slack(row.get('tns_ns')):>9}")
+    if report.get("scan_out_hops"):
+        lines += ["", f"{'Scan-out hop':<16}{'Port':<16}{'Corner':<8}{'Setup ns':>10}{'Hold ns':>10}{'Fixed':>7}"]
+        for row in report["scan_out_hops"]:
+            lines.append(f"{row['chain']:<16}{row['port']:<16}{row['corner']:<8}{_slack(row['setup_ns']):>10}"
+                         f"{_slack(row['hold_ns']):>10}{'yes' if row['fixed'] else 'no':>7}")
+    if report.get("functional_floors"):
+        lines += ["", "Scan inputs held at the other endpoints' worst functional hold (ns):"]
+        lines += [f"  {row['corner']}: {_slack(row['floor_ns'])}" for row in report["functional_floors"]]
     if report.get("scan_masters"):
         lines += ["", f"{'Scan master':<28}{'Elements':>9}  {'Clock':<8}{'In':<8}{'Enable':<8}{'Out':<8}Pins from"]
         for row in report["scan_masters"]:

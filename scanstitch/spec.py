@@ -14,7 +14,8 @@ from .errors import InputError
 # ------------------------------------------------------------------
 
 # Field kinds: "str", "float", "bool", "strings" (array of strings),
-# "path", "paths", a dictionary (fixed table) or "any" (free table).
+# "path", "paths", "ties" (pin = 0 or 1), a dictionary (fixed table) or
+# "any" (free table).
 PORTS = {"scan_enable": "str", "test_mode": "str", "shift_clock": "str"}
 CHAIN = {"name": "str", "scan_in": "str", "scan_out": "str"}
 SHIFT = {"period_ns": "float", "uncertainty_ns": "float", "hold_guard_ns": "float", "port_hold_guard_ns": "float",
@@ -26,8 +27,13 @@ SCAN_CELL = {"masters": "str", "clock": "str", "scan_in": "str", "scan_enable": 
 NONSCAN_CELL = {"masters": "str"}
 LATCH_PINS = {"data": "str", "clock": "str", "output": "str"}
 BUFFER_PINS = {"input": "str", "output": "str"}
+TIE_PINS = {"high": "str", "low": "str"}
 CELLS = {"lockup_high": "str", "lockup_low": "str", "latch_pins": LATCH_PINS, "delay": "strings",
-         "buffer": "strings", "buffer_pins": BUFFER_PINS}
+         "buffer": "strings", "buffer_pins": BUFFER_PINS,
+         "lockup_high_pins": LATCH_PINS, "lockup_low_pins": LATCH_PINS,
+         "lockup_high_ties": "ties", "lockup_low_ties": "ties",
+         "tie_high": "str", "tie_low": "str", "tie_pins": TIE_PINS}
+TESTER = {"input_max_ns": "float", "input_min_ns": "float", "output_max_ns": "float", "output_min_ns": "float"}
 EXCLUDE = {"instances": "str", "reason": "str"}
 ORDERED = {"instances": "str"}
 FUNCTIONAL = {"isolation_ns": "float", "margin_ns": "float"}
@@ -45,13 +51,21 @@ TOP = {
     "exclude":      ([EXCLUDE], False),
     "ordered":      ([ORDERED], False),
     "functional":   (FUNCTIONAL, True),
+    "tester":       (TESTER, True),
     "stock":        ("any", False),
 }
 
 # Without margin_ns the near-critical band ends at the worst slack, or at zero on a failing block.
 # Without port_hold_guard_ns, links from a scan-in port take hold_guard_ns.
+# A latch without pins of its own takes latch_pins, and one without ties has
+# no input beyond data and clock.
 OPTIONAL_FIELDS = {("scan_cell", "inverting"): False, ("functional", "margin_ns"): 0.0,
-                   ("shift", "port_hold_guard_ns"): None}
+                   ("shift", "port_hold_guard_ns"): None,
+                   ("cells", "lockup_high_pins"): None, ("cells", "lockup_low_pins"): None,
+                   ("cells", "lockup_high_ties"): {}, ("cells", "lockup_low_ties"): {},
+                   ("cells", "tie_high"): None, ("cells", "tie_low"): None, ("cells", "tie_pins"): None}
+
+LATCHES = ("high", "low")
 
 ROLES = ("slow", "typical", "fast")
 
@@ -93,6 +107,7 @@ class Spec:
         self.excludes = data.get("exclude", [])
         self.ordered = data.get("ordered", [])
         self.functional = data["functional"]
+        self.tester = data["tester"]
         self.stock = data.get("stock", {})
         self._scan_globs = [glob_regex(entry["masters"]) for entry in self.scan_cells]
         self._nonscan_globs = [glob_regex(entry["masters"]) for entry in self.nonscan_cells]
@@ -122,6 +137,28 @@ class Spec:
             if glob.match(instance):
                 return index
         return None
+
+    def latch_phase(self, master):
+        for phase in LATCHES:
+            if self.cells[f"lockup_{phase}"] == master:
+                return phase
+        return None
+
+    def latch_pins(self, master):
+        """{data, clock, output} of a lockup master, its own where the spec gives them."""
+        phase = self.latch_phase(master)
+        own = self.cells[f"lockup_{phase}_pins"] if phase else None
+        return dict(own or self.cells["latch_pins"])
+
+    def latch_ties(self, master):
+        """{pin: 0 or 1} of the other inputs of a lockup master."""
+        phase = self.latch_phase(master)
+        return dict(self.cells[f"lockup_{phase}_ties"]) if phase else {}
+
+    def tie_cell(self, value):
+        """(master, output pin) of the tie cell that gives value."""
+        side = "high" if value else "low"
+        return self.cells[f"tie_{side}"], self.cells["tie_pins"][side]
 
     def corner(self, role):
         for entry in self.corners:
@@ -207,6 +244,13 @@ def _check_value(value, kind, where, base, source):
         if not isinstance(value, bool):
             raise InputError("SS-109", f"'{where}' in {source} must be true or false")
         return value
+    if kind == "ties":
+        if not isinstance(value, dict):
+            raise InputError("SS-109", f"'{where}' in {source} must be a table of pin = 0 or 1")
+        for pin, level in value.items():
+            if isinstance(level, bool) or level not in (0, 1):
+                raise InputError("SS-109", f"'{where}.{pin}' in {source} must be 0 or 1")
+        return {pin: int(level) for pin, level in value.items()}
     if kind == "float":
         if isinstance(value, bool) or not isinstance(value, (int, float)):
             raise InputError("SS-109", f"'{where}' in {source} must be a number")
@@ -305,3 +349,32 @@ def _check_values(data, source):
     for key in ("isolation_ns", "margin_ns"):
         if data["functional"][key] < 0:
             raise InputError("SS-109", f"'functional.{key}' in {source} must not be negative")
+
+    # Lockup pins and ties
+    cells = data["cells"]
+    for phase in LATCHES:
+        pins = cells[f"lockup_{phase}_pins"] or cells["latch_pins"]
+        ties = cells[f"lockup_{phase}_ties"]
+        if len(set(pins.values())) != 3:
+            raise InputError("SS-109", f"the pins of lockup_{phase} in {source} must be three different pins")
+        for pin in ties:
+            if pin in pins.values():
+                raise InputError("SS-109", f"'cells.lockup_{phase}_ties' in {source} ties {pin}, "
+                                           f"which is a data, clock or output pin of {cells[f'lockup_{phase}']}")
+        needed = set(ties.values())
+        for level, side in ((1, "high"), (0, "low")):
+            if level not in needed:
+                continue
+            if cells[f"tie_{side}"] is None or cells["tie_pins"] is None:
+                raise InputError("SS-109", f"'cells.lockup_{phase}_ties' in {source} ties a pin to {level}, "
+                                           f"but 'cells.tie_{side}' or 'cells.tie_pins' is missing")
+
+    # Tester budgets
+    # A negative minimum is a hold requirement of the tester, so only the
+    # size of a budget is bounded.
+    for key, value in data["tester"].items():
+        if abs(value) >= shift["period_ns"]:
+            raise InputError("SS-109", f"'tester.{key}' in {source} must lie within one shift period")
+    for side in ("input", "output"):
+        if data["tester"][f"{side}_min_ns"] > data["tester"][f"{side}_max_ns"]:
+            raise InputError("SS-109", f"'tester.{side}_min_ns' in {source} exceeds '{side}_max_ns'")

@@ -90,27 +90,6 @@ def run_all(sessions, jobs):
 
 
 # ------------------------------------------------------------------
-# Snapshot
-# ------------------------------------------------------------------
-
-def snapshot(spec, database, out_path, work_dir):
-    job = {
-        "db":              str(database),
-        "liberty":         spec.corners[0]["liberty"],
-        "out":             str(out_path),
-        "shift_period_ns": spec.shift["period_ns"],
-        "ports":           spec.ports,
-        "chains":          spec.chains,
-        "scan_cells":      spec.scan_cells,
-    }
-    session = Session("snapshot", SNAPSHOT_TCL, work_dir, job)
-    code, _, log_path = run_one(session)
-    if code != 0 or not Path(out_path).is_file():
-        raise ToolError(f"snapshot session failed with status {code} (log {log_path})")
-    return out_path
-
-
-# ------------------------------------------------------------------
 # Change lists
 # ------------------------------------------------------------------
 
@@ -195,6 +174,10 @@ def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, ta
         # on nearly every link.
         if mode == "shift" and clocks == "ideal":
             job["setup_uncertainty_ns"] = spec.shift["uncertainty_ns"]
+        if mode == "shift":
+            job.update(tester=spec.tester, shift_clock_port=spec.ports["shift_clock"],
+                       scan_in_ports=[chain["scan_in"] for chain in spec.chains],
+                       scan_out_ports=[chain["scan_out"] for chain in spec.chains])
         if parasitics == "spef":
             job["spef"] = str(spef[corner["name"]])
         job.update(pins)
@@ -221,9 +204,22 @@ def _pin_slacks(results, field):
     return table
 
 
+def hop_key(port):
+    return key("port", port)
+
+
+def hop_slacks(results):
+    """{port/NAME: {corner: (setup, hold)}} of the hops into the scan-out ports."""
+    table = {}
+    for result in results:
+        for item in result.get("scan_out_ports", []):
+            table.setdefault(hop_key(item["port"]), {})[result["corner"]] = (item["setup_ns"], item["hold_ns"])
+    return table
+
+
 def scan_slacks(results):
-    """{pin: {corner: (setup, hold)}} from shift results."""
-    return _pin_slacks(results, "scan_inputs")
+    """{pin: {corner: (setup, hold)}} from shift results, the scan-out hops keyed port/NAME."""
+    return {**_pin_slacks(results, "scan_inputs"), **hop_slacks(results)}
 
 
 def endpoint_slacks(results):
@@ -244,8 +240,10 @@ def hold_endpoints(results):
 
 
 def unchecked(results, elements):
+    """Scan inputs and scan-out hops that lack a setup or a hold check at some corner."""
     missing = []
     wanted = {key(element["name"], element["scan_in"]) for element in elements}
+    wanted |= set(hop_slacks(results))
     for pin, corners in sorted(scan_slacks(results).items()):
         if pin not in wanted:
             continue
@@ -282,16 +280,23 @@ def mode_summary(results, guard=0.0, bands=None):
             "worst_hold_ns":  result["worst_hold_ns"],
         }
         if result["mode"] == "shift":
-            setup_bad = sorted(key(item["instance"], item["pin"]) for item in result["scan_inputs"]
+            hops = [{"instance": "port", "pin": item["port"], "setup_ns": item["setup_ns"], "hold_ns": item["hold_ns"]}
+                    for item in result.get("scan_out_ports", [])]
+            checked = result["scan_inputs"] + hops
+            setup_bad = sorted(key(item["instance"], item["pin"]) for item in checked
                                if item["setup_ns"] is not None and item["setup_ns"] < 0)
-            hold_bad = sorted(key(item["instance"], item["pin"]) for item in result["scan_inputs"]
+            hold_bad = sorted(key(item["instance"], item["pin"]) for item in checked
                               if item["hold_ns"] is not None
                               and item["hold_ns"] < bands.get(key(item["instance"], item["pin"]), guard))
             setups = [item["setup_ns"] for item in result["scan_inputs"] if item["setup_ns"] is not None]
             holds = [item["hold_ns"] for item in result["scan_inputs"] if item["hold_ns"] is not None]
+            hop_setups = [item["setup_ns"] for item in hops if item["setup_ns"] is not None]
+            hop_holds = [item["hold_ns"] for item in hops if item["hold_ns"] is not None]
             entry.update({
                 "scan_setup_ns":  min(setups) if setups else None,
                 "scan_hold_ns":   min(holds) if holds else None,
+                "hop_setup_ns":   min(hop_setups) if hop_setups else None,
+                "hop_hold_ns":    min(hop_holds) if hop_holds else None,
                 "violations":     len(set(setup_bad) | set(hold_bad)),
                 "violating":      sorted(set(setup_bad) | set(hold_bad)),
             })
@@ -309,6 +314,23 @@ def mode_summary(results, guard=0.0, bands=None):
                 entry["other_hold_pin"] = functional.get("other_hold_pin")
         summary.append(entry)
     return summary
+
+
+def hop_table(results, chains, added=()):
+    """{chain, port, corner, setup_ns, hold_ns, fixed} of every scan-out hop at every corner.
+
+    A hop counts as fixed where the pass added a delay cell or a setup
+    buffer on it; an isolation buffer serves the functional rule only.
+    """
+    names = {chain["scan_out"]: chain["name"] for chain in chains}
+    fixed = {record.get("link") for record in added if record["role"] in ("delay", "setup")}
+    rows = []
+    for result in results:
+        for item in result.get("scan_out_ports", []):
+            rows.append({"chain": names.get(item["port"]), "port": item["port"], "corner": result["corner"],
+                         "setup_ns": item["setup_ns"], "hold_ns": item["hold_ns"],
+                         "fixed": hop_key(item["port"]) in fixed})
+    return sorted(rows, key=lambda row: (row["chain"] or "", row["corner"]))
 
 
 def output_slacks(results):

@@ -17,14 +17,14 @@ namespace eval scanstitch {
 # Commands
 # ------------------------------------------------------------------
 
-proc scanstitch::options {line arguments allowed} {
+proc scanstitch::options {line arguments allowed {optional {}}} {
   if {[llength $arguments] % 2} {
     fail SS-110 "$line: odd option list"
   }
   set found [dict create]
   foreach {key value} $arguments {
     set name [string range $key 1 end]
-    if {[string index $key 0] ne "-" || $name ni $allowed} {
+    if {[string index $key 0] ne "-" || ($name ni $allowed && $name ni $optional)} {
       fail SS-110 "$line: unknown option $key"
     }
     dict set found $name $value
@@ -56,8 +56,15 @@ proc scanstitch::link {args} {
 proc scanstitch::add_lockup {args} {
   variable commands
   set line "scanstitch::add_lockup $args"
-  set found [options $line $args {name master clock location from to expect}]
+  set found [options $line $args {name master clock location from to expect} {pins}]
   lappend commands [dict merge $found [dict create cmd add_lockup line $line]]
+}
+
+proc scanstitch::add_tie {args} {
+  variable commands
+  set line "scanstitch::add_tie $args"
+  set found [options $line $args {name master output location to}]
+  lappend commands [dict merge $found [dict create cmd add_tie line $line]]
 }
 
 proc scanstitch::insert {args} {
@@ -317,10 +324,56 @@ proc scanstitch::check_new_cell {command pin_roles} {
       || ![string is double -strict [lindex [dict get $command location] 1]]} {
     return [list SS-110 "location {[dict get $command location]} is not a point"]
   }
+  if {[lindex $pin_roles end] eq "tie"} {
+    set mterm [$master findMTerm [dict get $command output]]
+    if {$mterm eq "NULL" || [$mterm getIoType] ne "OUTPUT"} {
+      return [list SS-110 "master [$master getName] has no output pin [dict get $command output]"]
+    }
+    if {[llength [signal_mterms $master INPUT]] > 0} {
+      return [list SS-110 "master [$master getName] is not a tie cell"]
+    }
+    return ""
+  }
+  if {[dict exists $command pins]} {
+    if {[llength [dict get $command pins]] != 3} {
+      return [list SS-110 "-pins {[dict get $command pins]} is not {DATA CLOCK OUTPUT}"]
+    }
+    foreach pin [dict get $command pins] direction {INPUT INPUT OUTPUT} {
+      set mterm [$master findMTerm $pin]
+      if {$mterm eq "NULL" || [$mterm getIoType] ne $direction} {
+        return [list SS-110 "master [$master getName] has no [string tolower $direction] pin $pin"]
+      }
+    }
+    return ""
+  }
   set pins [cell_pins $master]
   if {[llength $pins] != [llength $pin_roles]} {
     return [list SS-110 "master [$master getName] does not have the pins of a [lindex $pin_roles end]"]
   }
+  return ""
+}
+
+# Pins of a new cell, input first and output last, with a latch's clock
+# between; a latch's -pins gives them where the master has more inputs.
+proc scanstitch::command_pins {command} {
+  if {[dict exists $command pins]} { return [dict get $command pins] }
+  return [cell_pins [[ord::get_db] findMaster [dict get $command master]]]
+}
+
+# The input that an add_tie drives must belong to a latch that the same
+# list creates, and must not be on a net yet.
+proc scanstitch::check_tie {command} {
+  variable view_lockups
+  variable view_insts
+  set to [dict get $command to]
+  if {[llength $to] != 2 || [lindex $to 0] eq "port"} { return "-to {$to} is not {INSTANCE PIN}" }
+  lassign $to name pin
+  if {![dict exists $view_lockups $name]} { return "$name is not a latch that this list creates" }
+  set master [[ord::get_db] findMaster [dict get $view_insts $name]]
+  set mterm [$master findMTerm $pin]
+  if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} { return "latch $name has no input pin $pin" }
+  set present [view_net [list inst $name $pin]]
+  if {$present ne ""} { return "$name/$pin is already on net $present" }
   return ""
 }
 
@@ -345,6 +398,21 @@ proc scanstitch::check_command {command} {
   variable view_insts
   variable view_nets
   set cmd [dict get $command cmd]
+
+  if {$cmd eq "add_tie"} {
+    set problem [check_new_cell $command {output tie}]
+    if {$problem ne ""} { return $problem }
+    set problem [check_tie $command]
+    if {$problem ne ""} { return [list SS-110 $problem] }
+    set name [dict get $command name]
+    set output_net "${name}_z"
+    if {[net_exists $output_net]} { return [list SS-111 "net $output_net already exists"] }
+    dict set view_insts $name [dict get $command master]
+    dict set view_nets $output_net 1
+    dict set view_pins [list inst $name [dict get $command output]] $output_net
+    dict set view_pins [list inst {*}[dict get $command to]] $output_net
+    return [list "" "" $output_net]
+  }
 
   if {$cmd eq "add_lockup"} {
     set problem [check_new_cell $command {data clock latch}]
@@ -397,16 +465,33 @@ proc scanstitch::check_command {command} {
     return [list "" $new_source $output_net]
   }
   set name [dict get $command name]
-  set pins [cell_pins [[ord::get_db] findMaster [dict get $command master]]]
+  set pins [command_pins $command]
   dict set view_insts $name [dict get $command master]
   dict set view_nets $output_net 1
   dict set view_pins [list inst $name [lindex $pins 0]] $source_net
   dict set view_pins [list inst $name [lindex $pins end]] $output_net
   if {$cmd eq "add_lockup"} {
+    variable view_lockups
     dict set view_pins [list inst $name [lindex $pins 1]] [view_net [list inst {*}[dict get $command clock]]]
+    dict set view_lockups $name [command_pins $command]
   }
   dict set view_pins $to $output_net
   return [list "" $new_source $output_net]
+}
+
+proc scanstitch::open_latch_pins {} {
+  variable view_lockups
+  variable view_insts
+  set found {}
+  dict for {name pins} $view_lockups {
+    set master [[ord::get_db] findMaster [dict get $view_insts $name]]
+    foreach mterm [signal_mterms $master INPUT] {
+      set pin [$mterm getName]
+      if {$pin in $pins} { continue }
+      if {[view_net [list inst $name $pin]] eq ""} { lappend found $name/$pin }
+    }
+  }
+  return $found
 }
 
 # ------------------------------------------------------------------
@@ -478,6 +563,13 @@ proc scanstitch::create_cell {command} {
 }
 
 proc scanstitch::apply_command {command new_source output_net} {
+  if {[dict get $command cmd] eq "add_tie"} {
+    set inst [create_cell $command]
+    set output [odb::dbNet_create [block] $output_net]
+    [$inst findITerm [dict get $command output]] connect $output
+    attach [list inst {*}[dict get $command to]] $output
+    return
+  }
   set from [source_key [dict get $command from]]
   set to [target_key [dict get $command to]]
   set source [key_net_object $from $new_source]
@@ -487,7 +579,7 @@ proc scanstitch::apply_command {command new_source output_net} {
     return
   }
   set inst [create_cell $command]
-  set pins [cell_pins [$inst getMaster]]
+  set pins [command_pins $command]
   set output [odb::dbNet_create [block] $output_net]
   [$inst findITerm [lindex $pins 0]] connect $source
   [$inst findITerm [lindex $pins end]] connect $output
@@ -587,6 +679,7 @@ proc scanstitch::commit {} {
   variable view_pins [dict create]
   variable view_insts [dict create]
   variable view_nets [dict create]
+  variable view_lockups [dict create]
 
   set drop [expr {[info exists ::scanstitch_drop] && $::scanstitch_drop}]
   if {[block] eq "NULL"} {
@@ -600,13 +693,13 @@ proc scanstitch::commit {} {
   set accepted {}
   set batch_skipped 0
   foreach command $commands {
-    dict set command from [endpoint [dict get $command from]]
-    dict set command to [endpoint [dict get $command to]]
-    if {[dict get $command expect] ne "-"} {
-      dict set command expect [endpoint [dict get $command expect]]
+    foreach option {from to clock} {
+      if {[dict exists $command $option]} {
+        dict set command $option [endpoint [dict get $command $option]]
+      }
     }
-    if {[dict exists $command clock]} {
-      dict set command clock [endpoint [dict get $command clock]]
+    if {[dict exists $command expect] && [dict get $command expect] ne "-"} {
+      dict set command expect [endpoint [dict get $command expect]]
     }
     set outcome [check_command $command]
     if {[lindex $outcome 0] eq ""} {
@@ -620,6 +713,16 @@ proc scanstitch::commit {} {
     puts "scanstitch: skipped: [dict get $command line]: $reason"
     lappend skips [dict get $command line] $reason
     incr batch_skipped
+  }
+
+  # Every input of a new latch other than data and clock must be tied by
+  # the list, since a latch with a floating reset may never pass data.
+  set open_pins [open_latch_pins]
+  if {[llength $open_pins] && !$drop} {
+    fail SS-110 "latch pin [lindex $open_pins 0] is left on no net; an add_tie must drive it"
+  }
+  foreach pin $open_pins {
+    puts "scanstitch: warning: latch pin $pin is left on no net"
   }
 
   # Second pass

@@ -68,6 +68,10 @@ foreach path [field sdc] {
 set block [ord::get_db_block]
 set time_scale [expr {1e-9 / [sta::unit_scale time]}]
 
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
+}
+
 proc find_pin {inst_name pin_name} {
   set inst [sta::find_instance $inst_name]
   if {$inst eq "NULL"} { return "NULL" }
@@ -180,6 +184,110 @@ foreach kind {-cell_delay -net_delay} {
   set_timing_derate -late $kind [expr {1.0 + $derate}]
 }
 
+# ------------------------------------------------------------------
+# Tester budgets
+# ------------------------------------------------------------------
+
+# The chain elements' clock pins on the shift clock, each with the mean of
+# its early and late latency at its active edge, and at its rising edge
+# where that comes from the clock's rising edge.
+proc shift_latencies {clock_port} {
+  set found {}
+  foreach item [field clock_pins] {
+    lassign $item inst_name pin_name liberty_edge
+    set pin [find_pin $inst_name $pin_name]
+    if {$pin eq "NULL"} { continue }
+    set vertex [lindex [$pin vertices] 0]
+    set active [expr {$liberty_edge eq "falling" ? "fall" : "rise"}]
+    set record [dict create name [get_full_name $pin] pin $pin]
+    foreach rf [lsort -unique [list $active rise]] {
+      set times {}
+      set upright 1
+      foreach min_max {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $rf $min_max]
+        if {$path eq "NULL"} { break }
+        set start [$path start_path]
+        if {$start eq "NULL" || [get_full_name [$start pin]] ne $clock_port} { break }
+        lappend times [expr {[$path arrival] - [$start arrival]}]
+        if {[$start edge] ne "^"} { set upright 0 }
+      }
+      if {[llength $times] != 2} { continue }
+      set middle [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+      if {$rf eq $active} { dict set record active $middle }
+      if {$rf eq "rise" && $upright} { dict set record rise $middle }
+    }
+    if {[dict exists $record active]} { lappend found $record }
+  }
+  return $found
+}
+
+# The element whose rising clock arrival lies nearest the mean arrival,
+# the first by name among equals.
+proc mean_reference {clock_port} {
+  set records [shift_latencies $clock_port]
+  if {![llength $records]} { return "" }
+  set total 0.0
+  foreach record $records { set total [expr {$total + [dict get $record active]}] }
+  set mean [expr {$total / [llength $records]}]
+  set ranked {}
+  foreach record $records {
+    if {![dict exists $record rise]} { continue }
+    lappend ranked [list [expr {abs([dict get $record rise] - $mean)}] [dict get $record name] [dict get $record pin]]
+  }
+  if {![llength $ranked]} { return "" }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+}
+
+# The DFT spec's budgets replace what the SDC set on the scan ports. On a
+# built tree they count from the chain elements' mean clock arrival,
+# through the element nearest it as reference pin, as signoff counts port
+# budgets, and before the tree from the shift clock's ideal edge.
+set budget_reference null
+if {[field mode] eq "shift"} {
+  set clock_port [find_port [field shift_clock_port]]
+  if {$clock_port eq ""} {
+    puts stderr "scanstitch: error: shift clock port [field shift_clock_port] not found"
+    exit 3
+  }
+  set shift_clock ""
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq [get_full_name $clock_port]} { set shift_clock $clock }
+    }
+  }
+  if {$shift_clock eq ""} {
+    puts stderr "scanstitch: error: the shift SDC defines no clock on port [field shift_clock_port]"
+    exit 3
+  }
+  set reference {}
+  if {[field clocks] eq "propagated"} {
+    sta::find_timing_cmd 0
+    set nearest [mean_reference [get_full_name $clock_port]]
+    if {$nearest eq ""} {
+      puts stderr "scanstitch: error: no chain element's clock pin is reached by [field shift_clock_port]"
+      exit 3
+    }
+    lassign $nearest offset reference_name reference_pin
+    set reference [list -reference_pin $reference_pin]
+    set budget_reference [json_string $reference_name]
+  }
+  set tester [field tester]
+  foreach {names command side} [list [field scan_in_ports] set_input_delay input \
+                                     [field scan_out_ports] set_output_delay output] {
+    foreach name $names {
+      set port [find_port $name]
+      if {$port eq ""} {
+        puts stderr "scanstitch: error: scan port $name not found"
+        exit 3
+      }
+      foreach min_max {max min} {
+        set value [expr {[dict get $tester ${side}_${min_max}_ns] * $time_scale}]
+        $command -clock $shift_clock {*}$reference -$min_max $value $port
+      }
+    }
+  }
+}
+
 sta::find_timing_cmd 0
 sta::find_requireds
 
@@ -195,10 +303,6 @@ proc user_ns {value} {
 proc seconds_ns {value} {
   if {![string is double -strict $value] || abs($value) >= 1e29} { return null }
   return [format %.6f [expr {$value * 1e9}]]
-}
-
-proc json_string {text} {
-  return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
 }
 
 proc pin_slacks {pin} {
@@ -226,6 +330,15 @@ foreach item [field scan_inputs] {
   dict set scan_keys [string map {\\ ""} [join $item /]] 1
 }
 set scan_items [slack_items [field scan_inputs] "scan input"]
+
+# The hop into each scan-out port, checked against the tester's output budget
+set hop_items {}
+if {[field mode] eq "shift"} {
+  foreach name [field scan_out_ports] {
+    lassign [pin_slacks [find_port $name]] setup hold
+    lappend hop_items "\{\"port\": [json_string $name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
+  }
+}
 set watched_items [slack_items [field endpoint_pins] endpoint]
 
 # Shift-mode hold endpoints below the limit, other than scan inputs and
@@ -491,6 +604,8 @@ puts $channel " \"clocks\": [json_string [field clocks]], \"parasitics\": [json_
 puts $channel " \"worst_setup_ns\": $worst_setup_ns, \"worst_hold_ns\": $worst_hold_ns,"
 puts $channel " \"case_pins\": \[[join $case_items {, }]\],"
 puts $channel " \"scan_inputs\": \[\n  [join $scan_items ",\n  "]\],"
+puts $channel " \"budget_reference\": $budget_reference,"
+puts $channel " \"scan_out_ports\": \[\n  [join $hop_items ",\n  "]\],"
 puts $channel " \"endpoint_pins\": \[\n  [join $watched_items ",\n  "]\],"
 puts $channel " \"hold_endpoints\": \[\n  [join $hold_items ",\n  "]\],"
 puts $channel " \"clock_pins\": \[\n  [join $clock_items ",\n  "]\],"

@@ -13,13 +13,13 @@ for path in (str(ROOT), str(ROOT / "tests" / "unit")):
 
 from clock_roots import clock_sources, signal_pins  # noqa: E402
 from scanstitch import spec as specs  # noqa: E402
-from scanstitch import timing  # noqa: E402
+from scanstitch import snapshot as snapshots  # noqa: E402
 
 
 def check_clock_sources(database, directory):
     """The snapshot marks exactly the registers that the netlist walk finds, and that is the divider alone."""
     spec = specs.load(SPEC)
-    snapshot = json.loads(timing.snapshot(spec, database, directory / "snapshot.json", directory).read_text())
+    snapshot = json.loads(snapshots.take(spec, database, directory / "snapshot.json", directory).read_text())
     marked = {record["name"] for record in snapshot["instances"] if record.get("clock_source")}
     found, roots = clock_sources(snapshot, signal_pins(database, directory, "pins"))
     assert len(roots) >= 4, f"the clock muxes of the block were not found as roots: {roots}"

@@ -65,6 +65,11 @@ buffer = ["BUF"]
 buffer_pins = { input = "A", output = "Y" }
 [functional]
 isolation_ns = 0.01
+[tester]
+input_max_ns = 4.0
+input_min_ns = 0.0
+output_max_ns = 4.0
+output_min_ns = 0.0
 """
     return text + extra
 

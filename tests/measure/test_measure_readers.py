@@ -7,6 +7,7 @@ import pathlib
 import pytest
 
 import chains
+import dft_spec
 import liberty
 import lockup_check
 import netlist
@@ -191,3 +192,30 @@ def test_usage(measure, script):
     assert result.code == 0, result
     assert result.output.startswith(f"usage: {script}")
     assert "Exit status" in result.output
+
+
+# ------------------------------------------------------------------
+# DFT spec keys of the lockup ties and the tester
+# ------------------------------------------------------------------
+
+def test_spec_reads_latch_pins_ties_and_tester():
+    spec = dft_spec.Spec(CASES / "mini_ihp.toml")
+    assert spec.lockup_pins["sg13g2_dllrq_1"] == {"data": "D", "clock": "GATE_N", "output": "Q"}
+    assert spec.lockup_pins["sg13g2_dlhrq_1"] == {"data": "D", "clock": "GATE", "output": "Q"}
+    assert spec.ties("sg13g2_dllrq_1") == {"RESET_B": 1}
+    assert spec.ties("sg13g2_sdfrbp_1") == {}
+    assert spec.tester["output_max_ns"] == pytest.approx(4.0)
+    assert dft_spec.Spec(CASES / "mini.toml").ties("DLLx1_ASAP7_75t_R") == {}
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("lockup_low_ties  = { RESET_B = 1 }", "lockup_low_ties  = { RESET_B = 2 }", "must be 0 or 1"),
+    ("output_min_ns = 0.0", 'output_min_ns = "0"', "output_min_ns must be float"),
+])
+def test_spec_refuses_bad_ties_and_budgets(tmp_path, old, new, message):
+    text = (CASES / "mini_ihp.toml").read_text()
+    assert old in text
+    path = tmp_path / "mini_ihp.toml"
+    path.write_text(text.replace(old, new))
+    with pytest.raises(dft_spec.SpecError, match=message):
+        dft_spec.Spec(path)

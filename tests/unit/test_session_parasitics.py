@@ -105,7 +105,7 @@ def spef_sessions(tiny_build, work_dir):
     directory = work_dir / "session_parasitics"
     directory.mkdir(exist_ok=True)
 
-    snapshot = module("snapshot").load(timing.snapshot(spec, database, directory / "snapshot.json", directory))
+    snapshot = module("snapshot").load(module("snapshot").take(spec, database, directory / "snapshot.json", directory))
     elements, _ = module("classify").classify(snapshot, spec)
     assert elements, "the tiny snapshot holds no chain element"
     pins = timing.chain_pins(elements)

@@ -36,7 +36,7 @@ def tiny_pins(tiny_build, work_dir):
     spec = module("spec").load(TINY_SOURCE / "tiny.toml")
     directory = work_dir / "session_sdc"
     directory.mkdir(exist_ok=True)
-    snapshot = module("snapshot").load(timing.snapshot(spec, tiny_build / "tiny.odb", directory / "snapshot.json",
+    snapshot = module("snapshot").load(module("snapshot").take(spec, tiny_build / "tiny.odb", directory / "snapshot.json",
                                                        directory))
     elements, _ = module("classify").classify(snapshot, spec)
     assert elements, "the tiny snapshot holds no chain element"

@@ -672,7 +672,7 @@ def test_tiny_link_figures_predict_a_swap(tiny_plan, work_dir):
     directory = work_dir / "link_figures"
     directory.mkdir(exist_ok=True)
     database = tiny_plan["out"] / "tiny.odb"
-    snapshot = module("snapshot").load(timing.snapshot(spec, database, directory / "snapshot.json", directory))
+    snapshot = module("snapshot").load(module("snapshot").take(spec, database, directory / "snapshot.json", directory))
     elements, _ = module("classify").classify(snapshot, spec)
     entries = module("scandef").read((tiny_plan["out"] / "tiny.scandef").read_text())
     plan, links = recheck.trace(snapshot, entries, spec)
