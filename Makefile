@@ -13,6 +13,7 @@ unit:
 
 smoke:
 	$(MAKE) -f tests/cases/packet_buffer/Makefile.sim
+	$(MAKE) -f tests/cases/packet_buffer/Makefile.drop.sim
 
 include flow/flow.mk
 -include flow/tool.mk

@@ -457,3 +457,254 @@ Each model passes its pin through as many rising edges as the design, six of
 ``core_clk`` and two of ``pN_clk``, so it is high exactly while the logic behind
 that pin is in reset. On every rising ``pN_clk`` edge where either model is high,
 ``pN_in_ready`` and ``pN_out_valid`` must be low and no word may be taken.
+
+11 Netlist drop
+===============
+
+The netlist drop is the second revision of the packet buffer. It adds an egress
+pause to each port, registers each port's core-active flag before it crosses to
+the port clock, and gives every state register a reset. Its top levels are
+``packet_buffer_drop`` and ``packet_buffer_drop_small``, with the parameters of
+Table 1. Every port of Table 2 keeps its name, width, direction and timing, the
+scan ports and chain count are unchanged, and every instance name of the first
+release is kept. Sections 1 to 10 hold for the drop except where this section says
+otherwise.
+
+The drop has its own file lists (``designs/packet_buffer_drop.json`` and
+``designs/packet_buffer_drop_small.json``). The modules that change are kept in
+``rtl_drop/`` under names ending in ``_drop``, and the others are read unchanged
+from ``rtl/``, so the first release still builds from its own files. The modules
+are listed in Table 12.
+
+.. table:: Table 12. Modules of the drop
+
+   ================================= =============================== =================================================
+   First release                     Drop                            Change
+   ================================= =============================== =================================================
+   ``packet_buffer``, ``_small``     ``packet_buffer_drop``,         ``pN_out_pause`` ports, body in
+                                     ``packet_buffer_drop_small``    ``packet_buffer_drop_body.svh``
+   ``port_interface``                ``port_interface_drop``         passes the pause to the egress stage
+   ``egress_stage``                  ``egress_stage_drop``           pause register and packet flag (section 11.1)
+   ``packet_writer``                 ``packet_writer_drop``          registered core-active flag (section 11.2), resets
+   ``packet_reader``                 ``packet_reader_drop``          resets
+   ``queue_state``                   ``queue_state_drop``            resets
+   ``packet_memory``                 ``packet_memory_drop``          reset input, resets
+   ``buffer_core``                   ``buffer_core_drop``            the modules above, reset of the memory
+   ``test_clock_mux``, ``cdc_sync``  read from ``rtl/``              none
+   ``cdc_fifo``, ``free_list``       read from ``rtl/``              none
+   ``pacer``                         read from ``rtl/``              none
+   ================================= =============================== =================================================
+
+11.1 Egress pause
+-----------------
+
+The new ports are given in Table 13, with N standing for 0 or 1.
+
+.. table:: Table 13. Ports added in the drop
+
+   ============================ ===== ===== ================================================
+   Port                         Dir   Width Function
+   ============================ ===== ===== ================================================
+   ``pN_out_pause``             in    1     holds the egress stream of port N between packets
+   ============================ ===== ===== ================================================
+
+The egress stage of port N registers ``pN_out_pause`` on every rising ``pN_clk``
+edge (``u_pN.u_egress_stage.pause_held``) and keeps a flag that is set while a
+packet has been partly taken from its FIFO (``u_pN.u_egress_stage.mid_packet``).
+While the registered pause is high and no packet is partly taken, the stage takes
+no word from the FIFO. A packet under way is therefore always sent whole, and the
+next one waits. A first word presented on rising edge m needs the pause sampled low
+on edge m - 2, so a pause sampled high on edge k holds every packet not yet started
+from edge k + 2 until it is sampled low again. A word already presented keeps the
+handshake of section 1, and ``pN_out_ready`` is read as before.
+
+A pause holds the egress stream of its own port only. The reader of that port goes
+on until the egress FIFO is full, and the queues of that output port then fill. A
+pause long enough to use up the free pages stops both ingress streams through the
+admission rule of section 6.1, as a held ``pN_out_ready`` does. Either reset of
+section 4 clears both registers with the rest of the stage.
+
+``pN_out_pause`` takes the budget of every other input of port N in the functional
+constraints. Its figures at the frozen port period are given in Table 14.
+
+.. table:: Table 14. Timing budget of pN_out_pause
+
+   ====================================== =========================================================
+   Item                                   Value
+   ====================================== =========================================================
+   Clock                                  ``pN_clk``, rising edge, from the mean clock arrival
+   Latest arrival                         40% of the period outside the block, 500 ps
+   Earliest change after the edge         20 ps
+   Load inside the block                  the D pin of ``pause_held``, behind the input buffer
+   Path from ``pause_held``               to the FIFO pop and read pointer, one ``pN_clk`` cycle
+   ====================================== =========================================================
+
+The input drives a single register, so 750 ps less that register's setup are left
+for the path from the pin. In the shift mode the pause is one of the tester inputs
+on ``scan_clk``, with no hold budget, like the configuration inputs.
+
+11.2 Core-active flag
+---------------------
+
+In the first release each port's core-active flag was decoded as
+``!side_reset && state != DROP`` from the writer's state register, whose STORE to
+QUEUE and DROP to IDLE steps change both bits. The decode could glitch on those
+steps, and ``u_pN.u_core_active_sync`` could capture the glitch as a spurious
+reset of the port side or a spurious end of it. In the drop the writer registers the
+flag (``u_core.g_port[N].u_writer.side_active``), so the synchronizer samples a
+single flop of the core domain.
+
+The flag now follows the core side one core cycle later, in both directions. The
+reset rules of section 4 change as follows:
+
+* A port reset must be held low for at least nine cycles of the slowest clock, one
+  more than in the first release. The port must see the core side inactive before
+  its own reset ends. That takes up to 6 T\ :sub:`p` + 4 T\ :sub:`c` from the fall
+  of ``pN_rst_n`` (two synchronizers on the port clock, one on the core clock and
+  the flag register), and the port reset ends at least one T\ :sub:`p` after the
+  rise, so the pin must stay low for more than 5 T\ :sub:`p` + 4 T\ :sub:`c`.
+* The derivation of section 4.2 gives ten periods of the slowest clock for
+  ``core_rst_n`` in place of nine, since the port sees the core side inactive up to
+  one T\ :sub:`c` later. The twelve periods of section 4 still hold.
+* ``pN_in_ready`` rises one core cycle later after either reset.
+
+11.3 Register resets
+--------------------
+
+Every register that holds state is reset in the drop. The registers that had no
+reset in the first release and now take the core reset are listed in Table 15.
+
+.. table:: Table 15. Registers reset in the drop
+
+   ====================================== ============================================================
+   Instance                               Registers
+   ====================================== ============================================================
+   ``u_core.g_port[N].u_writer``          ``page``, ``bank``, ``sub``, ``first``, ``length``, ``dest``,
+                                          ``held``
+   ``u_core.g_port[N].u_reader``          ``queue``, ``head_queue``, ``page``, ``bank``, ``sub``,
+                                          ``remaining``, ``push_last``
+   ``u_core.g_queue[i].u_state``          ``head``, ``head_length``, ``tail``
+   ``u_core.u_memory``                    ``data_bank_read``, ``desc_ram_read``
+   ====================================== ============================================================
+
+The registers of Table 16 still have no reset of their own, each for the reason
+given.
+
+.. table:: Table 16. Registers without a reset
+
+   ======================================================= =====================================================
+   Registers                                               Reason
+   ======================================================= =====================================================
+   ``storage`` of every FIFO                               data, read only below the synchronized write pointer
+   ``staged_word`` and ``out_word`` of each egress stage   data, presented only with ``pN_out_valid``
+   ``core_reset_delay`` and the synchronizers of Table 6   they carry a reset or the core-active flag, and are
+                                                           flushed while the reset pin is held for the times of
+                                                           section 4
+   ======================================================= =====================================================
+
+11.4 Gate-level start
+---------------------
+
+The first release's gate-level runs failed on the synthesized netlist from an
+all-ones start at both sizes, and from one of three random starts at full size. In
+the reduced block's ``traffic`` run from all ones the first error came 2.16 ns into
+the run, before the first reset had acted::
+
+   2160 ERROR port 0 queue 1: unexpected packet of 1 words from source 1
+
+The cause is the start of the bench, not a missing reset. An egress register
+(``pN_out_valid`` and its word) can hold any value at power-up, and is cleared only
+once the pin reset has passed the port's two-stage synchronizer, because the ASAP7
+scan flops have no asynchronous reset. The first release's bench drove
+``pN_out_ready`` from the first port edge and took that power-up word as a packet.
+The drop's bench drives, samples and judges no port until its first reset has
+acted, eight cycles of the slowest clock after the reset pins rise. With that change
+alone, every run of the first release's design files passes on its synthesized
+netlists from all four starts (section 11.6), the failing full-size runs from a
+random start included. The register resets of section 11.3 were therefore not
+needed for those runs. They give every state register a known value after any
+reset, whatever the power-up state.
+
+11.5 Registers after synthesis
+------------------------------
+
+Both revisions were synthesized with the generic Yosys synthesis of section 9 and
+with the flow's synthesis step (ORFS ``synth`` with the first release's flow
+configuration, its design name and file list given on the command line), before
+scan replacement. The counts are given in Table 17. The
+generic synthesis run here gives 10 and 314 cells more than Table 10 for the first
+release, so only the differences between the revisions are compared.
+
+.. table:: Table 17. Registers and cells of both revisions
+
+   ====================================== =========== =========== =========== ===========
+   Item                                   Full first  Full drop   Small first Small drop
+   ====================================== =========== =========== =========== ===========
+   Cells, generic synthesis               36,023      36,220      4,617       4,664
+   Cells, flow synthesis                  46,739      47,798      5,874       6,135
+   Flip-flops                             7,359       7,365       958         962
+   Native falling-edge flip-flops         38          38          19          19
+   Flip-flops behind ``u_p1_clk_inv``     38          38          19          19
+   Synchronizer flip-flops                116         116         68          68
+   Clock gates                            32          32          4           4
+   SRAM macros                            12          12          2           2
+   ====================================== =========== =========== =========== ===========
+
+The drop adds six flip-flops at either size, all rising-edge. They are
+``pause_held`` and ``mid_packet`` of each egress stage on its port clock root
+(``u_p1.u_egress_stage`` on ``p1_root``, not behind ``u_p1_clk_inv``) and
+``side_active`` of each writer on the core root. The resets add no flip-flop.
+
+11.6 Smoke test
+---------------
+
+The drop's testbench (``tb_drop/packet_buffer_drop_tb.sv``) runs every test of
+Table 11 with the same checks, and the ``pause`` run of Table 18.
+``pN_out_pause`` is held low in every other run. The reset runs still reset each
+domain alone in mid-traffic and present a word in the first cycle after each reset
+ends.
+
+.. table:: Table 18. Run added in the drop
+
+   ================ ==================================================================================
+   Test             Content
+   ================ ==================================================================================
+   ``pause``        random traffic on both ports with both pauses raised and released at random, in
+                    runs of 1 to 40 cycles paused and 1 to 60 free, every eighth pause 800 cycles long
+   ================ ==================================================================================
+
+On every port cycle of every run the bench checks that no first word is presented
+on edge m when the pause was sampled high on edge m - 2. At the end of each long
+pause the packet that it found under way must have left whole and no other may have
+begun. The run fails unless each port has held a packet to the end of a pause and
+sent words of a packet under a pause.
+
+The bench was run on the RTL and on the netlists of section 11.5 by signoff's bench
+and gate-level checks, which gave the results of Table 19. The drop has no sign-off
+configuration yet, so these runs took a configuration written for them. The netlist
+runs start every flop from all ones and from three random states (Verilator seeds 1
+to 3), and the SRAM model is the kit's. No final netlist exists for the drop yet, so
+no run was made on one.
+
+.. table:: Table 19. Bench runs
+
+   ============================================ ======================= =========================================
+   Bench and design                             RTL                     Synthesized netlist
+   ============================================ ======================= =========================================
+   drop bench, ``packet_buffer_drop``           10 of 10 pass           10 of 10 pass from all four starts
+   drop bench, ``packet_buffer_drop_small``     10 of 10 pass           10 of 10 pass from all four starts
+   first bench, ``packet_buffer``               9 of 9 pass             9 of 9 fail from all ones and from seed 3
+   first bench, ``packet_buffer_small``         9 of 9 pass             9 of 9 fail from all ones
+   drop's start, ``packet_buffer``              not run                 9 of 9 pass from all four starts
+   drop's start, ``packet_buffer_small``        not run                 9 of 9 pass from all four starts
+   ============================================ ======================= =========================================
+
+The last two rows ran the first release's netlists under a copy of the drop's bench
+without the pause ports, with the first release's nine runs. That copy is not kept.
+
+Signoff's coverage check gave 100% of lines and 98.9% of branches on the drop at
+both sizes. Its mutant check on ``packet_buffer_drop_small`` caught 26 of 30
+mutants over all modules and 16 of 20 in control logic. Three of the eight
+survivors alter the writer's ``held`` pages, which are read only when a port reset
+drops a packet that is partly stored. One removes the reset of the reader's
+``link_pending``, which is written in the first cycle after reset before it is read.

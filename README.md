@@ -207,10 +207,15 @@ Each entry says what was seen and why it stands.
 21. **Tiny-block link prediction.** ``test_tiny_link_figures_predict_a_swap`` is a strict
     expected failure: since the functional rule, the model's prediction of a swapped
     link at the slow corner is off by 2.4 ps against its 2 ps tolerance. Not traced.
-22. **Packet buffer RTL.** The gate-level bench fails from an all-ones start on both the
-    synthesized and the final netlist, so some state is not reset. One crossing (each
-    port's core-active flag) is decoded from two register bits ahead of its synchronizer.
-    Both are listed in signoff/pending. The core moves at most one word every four core
+22. **Packet buffer RTL.** The first release's gate-level bench fails from an all-ones or
+    random start on both the synthesized and the final netlist. The cause is the bench:
+    it takes the word that such a start leaves in an egress register, before the first
+    reset has reached it through the reset synchronizer, as a packet. Under the netlist
+    drop's bench, which waits for that reset, the first release's synthesized netlists
+    pass every run from all four starts. The first release's bench stays frozen with its
+    sources, so the rows stay in signoff/pending. One crossing of the first release (each
+    port's core-active flag) is decoded from two register bits ahead of its synchronizer;
+    the drop registers it in the core domain (doc/packet_buffer.rst, section 11). The core moves at most one word every four core
     cycles per port, below the port rate. The 4-cycle reset delay that keeps ports from
     accepting during a core reset holds only for port periods up to 5/3 of the core
     period. The design files and the bench use the frozen periods, with the port clocks
