@@ -14,6 +14,7 @@ unit:
 smoke:
 	$(MAKE) -f tests/cases/packet_buffer/Makefile.sim
 	$(MAKE) -f tests/cases/packet_buffer/Makefile.drop.sim
+	$(MAKE) -f tests/cases/header_parser/Makefile.sim all gates
 
 include flow/flow.mk
 -include flow/tool.mk

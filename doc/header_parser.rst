@@ -1,0 +1,514 @@
+=============
+Header parser
+=============
+
+1 Function
+==========
+
+The header parser takes Ethernet frames as 32-bit words on its line clock, reads the
+headers of each frame, checks them, looks two of their fields up in tables and writes
+one 64-bit metadata word for every frame. The line side writes each word with its
+flags into a clock-crossing FIFO, and everything else runs on the core clock.
+
+A frame is a stream of words with a valid and ready handshake. A word moves on a
+rising ``rx_clk`` edge where ``rx_valid`` and ``rx_ready`` are both high. The first
+word of a frame carries ``rx_sop`` and the last carries ``rx_eop`` and, in
+``rx_empty``, the number of bytes at its low end that are not part of the frame. Byte
+0 of the frame is ``rx_data[31:24]`` of the first word.
+
+The core reads one word in every cycle into a word register, from which it decodes
+the fields. It recognizes an Ethernet header, a VLAN tag
+(TPID 0x8100) after the source address, an IPv4 header (EtherType 0x0800, with
+options) and the first word of a TCP or UDP header. A frame that passes every check
+of section 4.2 is looked up in the route table by its destination address, and a TCP
+or UDP frame also in the class table by its protocol and destination port. The
+metadata word of section 4.3 is written once the last word of the frame has been
+read, so it always follows the whole frame, and words leave in frame order.
+
+Two configurations are built from the same RTL. ``header_parser`` is the full size
+and ``header_parser_small`` the reduced one for CI. Both top levels include the same
+port list and body, so every instance name is the same in both. Their parameters are
+given in Table 1.
+
+.. table:: Table 1. Parameters of the two configurations
+
+   =================== ================= ======================= ===========================================
+   Parameter           ``header_parser`` ``header_parser_small`` Meaning
+   =================== ================= ======================= ===========================================
+   ``FIFO_DEPTH``      32                4                       words in the line FIFO
+   ``META_DEPTH``      4                 2                       words in the metadata FIFO
+   ``CLASS_TABLE``     1                 0                       class table and its SRAM present
+   ``CLASS_COUNTERS``  16                0                       classes with a packet and a byte counter
+   ``COUNTER_WIDTH``   32                8                       bits of every counter
+   ``SCAN_CHAINS``     8                 2                       scan ports of each direction
+   SRAM macros         2                 1                       section 5
+   =================== ================= ======================= ===========================================
+
+The reduced configuration has the route table alone. Its class lookup always misses
+and its class counters are absent.
+
+2 Ports
+=======
+
+The ports of both configurations are listed in Table 2. Every ``rx_`` port is timed on
+``rx_clk``, and every ``meta_`` and ``cfg_`` port on ``core_clk``.
+
+.. table:: Table 2. Ports
+
+   ================== ===== =============== =============================================
+   Port               Dir   Width           Function
+   ================== ===== =============== =============================================
+   ``rx_clk``         in    1               line clock
+   ``rx_rst_n``       in    1               line reset, active low, asynchronous
+   ``rx_valid``       in    1               line word valid
+   ``rx_ready``       out   1               line word taken when valid is high
+   ``rx_data``        in    32              line word, first byte in bits 31 to 24
+   ``rx_sop``         in    1               first word of a frame
+   ``rx_eop``         in    1               last word of a frame
+   ``rx_empty``       in    2               bytes of the last word not in the frame
+   ``core_clk``       in    1               core clock
+   ``core_rst_n``     in    1               core reset, active low, asynchronous
+   ``meta_valid``     out   1               metadata word valid
+   ``meta_ready``     in    1               metadata word taken when valid is high
+   ``meta_data``      out   64              metadata word (Table 6)
+   ``cfg_valid``      in    1               configuration access valid
+   ``cfg_ready``      out   1               configuration access taken when valid is high
+   ``cfg_write``      in    1               write, else read
+   ``cfg_addr``       in    11              register or table address (Table 9)
+   ``cfg_wdata``      in    32              write data
+   ``cfg_rvalid``     out   1               read data valid, for one cycle
+   ``cfg_rdata``      out   32              read data
+   ``test_mode``      in    1               every clock root takes ``scan_clk``, resets held inactive
+   ``scan_en``        in    1               scan shift, and test enable of every clock gate
+   ``scan_clk``       in    1               scan shift clock
+   ``scan_in``        in    ``SCAN_CHAINS`` scan chain inputs, unread in the RTL
+   ``scan_out``       out   ``SCAN_CHAINS`` scan chain outputs, held low in the RTL
+   ================== ===== =============== =============================================
+
+3 Clocks, rates and FIFO depths
+===============================
+
+``rx_clk`` runs at 10.0 ns and ``core_clk`` at 8.0 ns. The two are unrelated. Each
+passes a test clock mux (``u_rx_clk_mux``, ``u_core_clk_mux``) whose output is the
+root of its domain, and the table request stage of section 5.2 runs on the core root
+inverted by ``u_core_clk_inv``. The rates that follow from the two periods are derived
+in Table 3.
+
+.. table:: Table 3. Rates
+
+   ================================== ======================================= ================
+   Item                               Derivation                              Value
+   ================================== ======================================= ================
+   Line rate                          32 bits every 10.0 ns                   3.2 Gbit/s
+   Line words                         1 / 10.0 ns                             100 Mword/s
+   Core reads                         1 word / 8.0 ns                         125 Mword/s
+   Core margin over the line          125 / 100                               1.25
+   Frames closed by the core          at most 1 a cycle with ``META_DEPTH``   125 Mframe/s
+                                      of 4 and ``meta_ready`` high
+   Frames offered by the line         at most one a word                      100 Mframe/s
+   ================================== ======================================= ================
+
+The core therefore keeps up with the line for every frame length, even a stream of
+one-word frames, as long as ``meta_ready`` stays high. Every frame that ends on
+``rx_eop`` costs the core no cycle beyond its words. A frame cut by the start of the
+next one (section 4.2) costs one. In the reduced configuration the metadata FIFO of
+two words allows only two frames after the issue, which lowers its rate for short
+frames.
+
+The line FIFO must cover the round trip of its pointers, so that a continuous line
+never sees ``rx_ready`` fall while the core could take words, and beyond that it
+absorbs pauses of ``meta_ready``. The depth is derived in Table 4, without
+metastability, where each synchronizer adds one edge.
+
+.. table:: Table 4. Line FIFO depth
+
+   ========================================== ============================================ ==========
+   Term                                       Derivation                                   Value
+   ========================================== ============================================ ==========
+   Write to read side                         1 line edge, then 2 core edges and the read  3.4 cycles
+                                              (1 + 3 x 8.0 / 10.0 line cycles)
+   Read to write side                         2 line edges                                 2 cycles
+   Round trip                                 sum, rounded up                              6 words
+   Least depth for full rate                  power of two at or above the round trip      8 words
+   ``FIFO_DEPTH``                             chosen                                       32 words
+   Pause of ``meta_ready`` taken without      ``FIFO_DEPTH`` - 6 line cycles, beyond the   26 cycles
+   lowering ``rx_ready``                      frames held in the pipeline
+   Time to drain a full FIFO after a pause    32 words at 125 - 100 Mword/s                1.28 us
+   ========================================== ============================================ ==========
+
+The pipeline holds up to ``META_DEPTH`` + 3 frames after the FIFO (the closing stage,
+the waiting stage and the metadata FIFO with its two stages in flight), so a pause of
+``meta_ready`` is first taken by those frames and then by the FIFO. The reduced
+configuration uses 4 words, which is under the round trip and so throttles the line
+below its full rate. It serves the flow and the tool in CI and is not meant to run at
+line rate.
+
+4 Frames
+========
+
+4.1 Fields
+----------
+
+The parser reads the fields of Table 5 from the words where they lie. With a VLAN
+tag every field after it lies one word later (V = 1, else 0), and the TCP or UDP
+header starts 4 x IHL bytes after the start of the IPv4 header.
+
+.. table:: Table 5. Fields read
+
+   ===================== ======================== =================
+   Field                 Word of the frame        Bits
+   ===================== ======================== =================
+   TPID or EtherType     3                        31 to 16
+   VLAN ID               3, with a tag            11 to 0
+   EtherType             3 + V                    31 to 16
+   IPv4 version, IHL     3 + V                    15 to 8
+   IPv4 protocol         5 + V                    7 to 0
+   Destination address   7 + V and 8 + V          15 to 0, 31 to 16
+   Destination port      4 + V + IHL              31 to 16
+   Header checksum sum   3 + V to 3 + V + IHL     IPv4 header halves
+   ===================== ======================== =================
+
+Frame length L counts bytes, the words of the frame times four less ``rx_empty`` of
+the last word. The word count saturates at 16,383 words. Bytes past the end of a frame may
+hold any value.
+
+4.2 Checks
+----------
+
+The parser needs ``14 + 4V`` bytes of Ethernet header, and for an IPv4 frame another
+4 x max(IHL, 5) bytes, and for a TCP (6) or UDP (17) frame another 4 bytes for the
+ports. The checks of Table 6 follow from that, each a bit of the metadata word.
+
+.. table:: Table 6. Errors
+
+   ============ ===== ==========================================================================
+   Error        Bit   Set when
+   ============ ===== ==========================================================================
+   short        16    L is below the header bytes needed
+   version      17    an IPv4 frame that is not short has a version other than 4
+   ihl          18    an IPv4 frame that is not short has IHL below 5
+   checksum     19    the checksum check is on (Table 9), the frame is IPv4 and has neither of
+                      the three errors above, and its header halves do not sum to 0xFFFF in
+                      ones' complement
+   framing      20    the frame ended on the start of the next one, without ``rx_eop``
+   ============ ===== ==========================================================================
+
+A short frame reports no VLAN, IPv4 or TCP/UDP flag. A word without ``rx_sop``
+outside a frame is dropped and gives no metadata. A word with ``rx_sop`` inside a
+frame first closes the open frame with the framing error, in a cycle of its own, and
+then starts a new frame. A frame is looked up only if it is IPv4 and has no error.
+
+4.3 Metadata word
+-----------------
+
+The metadata word is given in Table 7. A field that does not apply is zero.
+
+.. table:: Table 7. Metadata word
+
+   ========== ============= ============================================================
+   Bits       Field         Content
+   ========== ============= ============================================================
+   15 to 0    length        L in bytes
+   20 to 16   errors        Table 6
+   21         ipv4          EtherType 0x0800 and not short
+   22         l4            ipv4 and protocol 6 or 17
+   23         vlan          VLAN tag present and not short
+   35 to 24   vlan_id       VLAN ID
+   36         route_hit     route table hit
+   37         class_hit     class table hit
+   53 to 38   route         route field of the hit entry
+   61 to 54   class         class field of the hit entry
+   63 to 62                 zero
+   ========== ============= ============================================================
+
+5 Tables
+========
+
+5.1 Entries
+-----------
+
+The route table is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and the class table
+``RM_IHPSG13_1P_256x48_c2_bm_bist``, each 256 entries of one access a cycle, of the
+widths that their entries need. Their instances are
+``u_core.u_route_table.g_wide.u_ram`` and ``u_core.g_class.u_class_table.g_narrow.u_ram``.
+The entries are given in Table 8, where D is the destination address.
+
+.. table:: Table 8. Table entries
+
+   ======= ================================================= ========== =====================================
+   Table   Index                                             Bits       Content
+   ======= ================================================= ========== =====================================
+   route   D[31:24] ^ D[23:16] ^ D[15:8] ^ D[7:0] ^ seed     31 to 0    key, the destination address
+   route                                                     47 to 32   route
+   route                                                     63         valid
+   class   {protocol is 17, port[6:0]}                       15 to 0    key, the destination port
+   class                                                     23 to 16   key, the protocol
+   class                                                     31 to 24   class
+   class                                                     47         valid
+   ======= ================================================= ========== =====================================
+
+An entry hits when it is valid and its keys equal the frame's. Other bits are unused.
+The SRAMs are not reset, so every entry must be written before the first frame.
+
+5.2 Lookups and configuration accesses
+--------------------------------------
+
+A frame is issued to the tables from the waiting stage in the cycle in which it holds
+a metadata FIFO entry, so nothing after the issue ever stalls. The table request
+stage loads on the falling core edge, the SRAM is read on the next rising edge, its
+output is registered on the edge after that, and the compare and the metadata word
+take one more cycle. The SRAM output is 5.4 ns late at the slow corner, so it is
+registered before any compare.
+
+Each SRAM has one port. A lookup always wins it. A configuration access to the same
+table waits in its request register, with ``cfg_ready`` low, for the first cycle
+without a lookup to that table. Every frame that is looked up has at least nine words,
+so lookups to one table come at most two cycles in a row (after a pause of
+``meta_ready``), and an access never waits longer. A lookup issued after the cycle
+in which a table write was granted sees the new entry, and one issued in an earlier
+cycle sees the old one. A new hash seed applies to frames that enter the waiting stage
+after the cycle in which it is written.
+
+6 Configuration
+===============
+
+An access is taken on a rising ``core_clk`` edge where ``cfg_valid`` and
+``cfg_ready`` are both high. One access is served at a time. A register read
+returns ``cfg_rvalid`` one cycle after it is taken, and a table read three cycles
+after, plus any wait of section 5.2. A write gives no response. The registers and
+tables are listed in Table 9, where K is ``CLASS_COUNTERS``. Other addresses read as
+zero and ignore writes.
+
+.. table:: Table 9. Configuration map
+
+   ============================ ================================= ========== =========================================
+   Address                      Register                          Reset      Access
+   ============================ ================================= ========== =========================================
+   0x000                        bit 0 checksum check on,          0x1        read and write
+                                bits 15 to 8 route hash seed
+   0x010 to 0x014               frames with the error of Table 6  0          read, a write loads the counter
+                                bit 16 to 20
+   0x040 to 0x040 + K - 1       frames of class k                 0          read, a write loads the counter
+   0x080 to 0x080 + K - 1       bytes of frames of class k        0          read, a write loads the counter
+   0x400 + 2i                   route entry i, bits 31 to 0       none       a write stages the half
+   0x401 + 2i                   route entry i, bits 63 to 32      none       a write writes the entry with the staged
+                                                                             half
+   0x600 + 2i                   class entry i, bits 31 to 0       none       a write stages the half
+   0x601 + 2i                   class entry i, bits 47 to 32      none       as for the route table, bits 15 to 0
+   ============================ ================================= ========== =========================================
+
+A table entry is written low half first. Both halves of either table share one
+staging register. Every read of a table reads the SRAM.
+
+Counters count a frame one cycle after its metadata word enters the metadata FIFO,
+and wrap at ``COUNTER_WIDTH`` bits. A frame of class k counts in the class counters
+when it hits the class table and k is below K. A write to a counter in the cycle in
+which it counts wins, and that count is lost.
+
+7 Resets
+========
+
+7.1 Each domain alone
+---------------------
+
+Each reset pin is asynchronous and enters each of the two domains through a reset
+synchronizer of its own, which asserts at once and releases on the second rising edge
+of that domain after the pin rises. Both sides of the line FIFO are therefore cleared
+together by either pin, and its pointers never disagree. What a reset of one domain
+alone does is stated in Table 10.
+
+.. table:: Table 10. Reset of one domain alone
+
+   ============== ================================================================================================
+   Reset          Effect
+   ============== ================================================================================================
+   ``rx_rst_n``   Clears the line FIFO on both sides and the word reader, field capture and closing stage of the
+                  core. Every word in the FIFO and the frame being read are lost, with no metadata. Frames that the
+                  core had already closed are looked up and written out. The tables, the configuration, the
+                  counters and the metadata FIFO are kept.
+   ``core_rst_n`` Resets every core register: the parse and lookup pipeline, the metadata FIFO, the counters, the
+                  configuration register and the table request stage. Also clears the line FIFO on both sides, so
+                  every frame not yet taken from ``meta_data`` is lost. The SRAMs keep their entries. Once the core
+                  is back, words of a frame cut by the reset arrive without ``rx_sop`` and are dropped, and a frame
+                  whose first word was not yet taken is parsed whole.
+   ============== ================================================================================================
+
+7.2 Ports in reset
+------------------
+
+No port takes a transfer while the logic behind it is in reset. ``rx_ready`` is low
+from the fall of either pin. It rises only once the line side is out of reset and has
+seen, through ``u_core_active_sync``, that the read side of the FIFO is out of reset,
+which is at most 44 ns (five ``rx_clk`` cycles) after the later pin rises.
+``cfg_ready`` and ``meta_valid`` are low from the fall of ``core_rst_n`` until the
+second rising ``core_clk`` edge after it rises, and an access presented in the first
+cycle after that edge is taken on the third. Test mode holds every reset inactive,
+and these statements then do not apply.
+
+8 Clock-domain crossings
+========================
+
+Words cross from the line to the core in the line FIFO, ``FIFO_DEPTH`` entries in
+flip-flops written on ``rx_clk`` and read combinationally on ``core_clk``. The write
+and read pointers are Gray-coded and cross through two-flop synchronizers, and an
+entry is read only below the synchronized write pointer. The single-bit crossings
+are listed in Table 11.
+
+.. table:: Table 11. Synchronizers
+
+   ==================================== ====== ======= ====================================
+   Instance                             From   To      Signal
+   ==================================== ====== ======= ====================================
+   ``u_rx_reset_sync``                  pin    line    ``rx_rst_n``
+   ``u_rx_core_reset_sync``             pin    line    ``core_rst_n``
+   ``u_core_reset_sync``                pin    core    ``core_rst_n``
+   ``u_core_rx_reset_sync``             pin    core    ``rx_rst_n``
+   ``u_core_active_sync``               core   line    read side of the FIFO out of reset
+   ``u_rx_fifo.u_write_pointer_sync``   line   core    Gray write pointer
+   ``u_rx_fifo.u_read_pointer_sync``    core   line    Gray read pointer
+   ==================================== ====== ======= ====================================
+
+Every synchronizer flop lies in an instance whose name ends in ``_sync``, and no other
+instance, register or signal name contains ``sync``.
+
+9 Test structure
+================
+
+Each test clock mux is an ``sg13g2_mux2_1`` (``u_select``) with the functional clock
+on A0, ``scan_clk`` on A1 and ``test_mode`` on S. While ``test_mode`` is high every
+register is clocked from ``scan_clk``. Every domain's reset is the output of its
+synchronizers ORed with ``test_mode`` (``rx_reset_n``, ``core_reset_n`` and
+``front_reset_n``), so test mode holds every RESET_B inactive apart from those of the
+reset synchronizers themselves.
+
+The table request stage (``memory_enable``, ``write_enable``, ``read_enable``,
+``address`` and ``write_data`` of each table port) is clocked by ``u_core_clk_inv``,
+since the kit has no falling-edge flop. Two half-cycle paths meet it, of 4.0 ns each
+at the functional period: from the rising-edge waiting stage and request register
+through the issue logic into the stage, and from the stage to the SRAM inputs at the
+next rising edge. The route index is hashed as a frame enters the waiting stage, so
+the first of these holds no more than a compare and a mux. The second gives the SRAM's hold time of up to 1.4 ns
+at the slow corner half a cycle of margin, so its inputs need no hold buffers.
+
+Register banks that load on an enable sit behind ``sg13g2_slgcp_1`` clock gates, with
+GATE from the enable and SCE from ``scan_en``, so every gate is open in shift mode.
+They are listed in Table 12.
+
+.. table:: Table 12. Clock gates
+
+   ================================================ ======= ================= =======================
+   Instance                                         Domain  ``header_parser`` ``header_parser_small``
+   ================================================ ======= ================= =======================
+   ``u_rx_fifo.g_entry[i].u_entry_cg``              line    32                4
+   ``u_core.u_meta_fifo.g_entry[i].u_entry_cg``     core    4                 2
+   ``u_core.u_extract.u_*_cg`` (word and fields)    core    6                 5
+   ``u_core.*u_*_table.u_read_cg`` (SRAM output)    core    2                 1
+   ``u_core.g_counter[i].u_counter_cg``             core    37                5
+   All                                                      81                17
+   ================================================ ======= ================= =======================
+
+A counter gate is open during reset as well. A simulation that starts with the reset
+already low sees no reset edge, and a closed gate would leave the counter at its start
+value. In the reduced configuration the destination port has no reader, so synthesis
+removes its register and gate.
+
+10 Size
+=======
+
+The counts of Table 13 come from ``tests/cases/header_parser/synth.tcl`` (Yosys
+``read_slang``, ``synth -flatten``, ``dfflibmap`` and ``abc`` against the kit's
+typical Liberty, one tie cell of each kind), before scan replacement. The plan's
+estimates were 24,000 cells and 3,500 flip-flops for the full block, and the block is
+neither padded nor cut to meet them.
+
+.. table:: Table 13. Counts after synthesis
+
+   ====================================== ================= =======================
+   Item                                   ``header_parser`` ``header_parser_small``
+   ====================================== ================= =======================
+   Cells, macros included                 13,175            2,677
+   Standard-cell area, um2                271,229           69,003
+   Flip-flops                             3,474             995
+   Flip-flops on the line clock           1,181             161
+   Flip-flops behind ``u_core_clk_inv``   86                75
+   Synchronizer flip-flops                34                22
+   Flip-flops with RESET_B tied high      2,175             874
+   Clock gates                            81                17
+   SRAM macros                            2                 1
+   ====================================== ================= =======================
+
+Synthesis merges the class table's write data flops with the route table's, which
+hold the same staged bits, so the inverted stage of the full block has 86 flops
+rather than 134. The full block has about half the cells that the plan estimated,
+because the parser captures only the fields it uses as they pass, and the line FIFO
+and counters, which hold most of its flops, need little logic. Its flop count is 1%
+below the estimate. The reduced block has 995 flops, about 10% above the 900 that
+were aimed at for two chains in CI. Its FIFOs are already at their least depths, and
+most of the rest is the lookup pipeline, which both configurations share.
+
+11 Smoke test
+=============
+
+The testbench (``tests/cases/header_parser/tb/header_parser_tb.sv``) builds frames
+as bytes and checks every metadata word against a reference model that reads the
+fields by byte offset and keeps its own copy of both tables and the counters. The
+frames mix VLAN tags, IPv4 options, TCP, UDP and other protocols, other EtherTypes,
+addresses and ports that hit, that miss on their tag and that miss on an invalid
+entry, and the damaged frames of Table 6. Every run loads both tables first, ends by
+reading every counter, and ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog
+stops a run that hangs. The runs are listed in Table 14.
+
+.. table:: Table 14. Smoke test runs
+
+   ================ ====================================================================================
+   Test             Content
+   ================ ====================================================================================
+   ``traffic``      400 good frames at the full line rate with ``meta_ready`` high
+   ``stalls``       gaps on ``rx_valid`` (40% valid) and back-pressure on ``meta_ready`` (30% ready)
+   ``errors``       frames of which 60% are short, of a wrong version or IHL, with a bad checksum, or cut
+                    by the next frame, with stray words between frames
+   ``tables``       every entry read back, reads between the two halves of a write, reads of both tables
+                    beside traffic so that they meet lookups, a new hash seed with the route table
+                    reloaded for it, the checksum check off, and every counter loaded and counting on
+   ``ratio``        the line clock at 0.61 core periods plus 1 ps, so that the FIFO stays full, and the
+                    words taken must span no more core cycles than the words, the cut frames and one
+                    cycle for every eighth frame
+   ``reset_rx``     line reset alone for eight line cycles in mid-traffic, the next frame presented in
+                    the first line cycle after the release
+   ``reset_core``   core reset alone for eight core cycles in mid-traffic, a table read in the first
+                    core cycle out of reset
+   ================ ====================================================================================
+
+The core runs at 8.0 ns, or at the period that ``+period_ns`` gives, and the line
+at 10.003 ns, 3 ps slower than its 10.0 ns. The two periods in picoseconds share no
+factor, so each line edge walks over every picosecond of the core cycle in the course
+of a run. Each run prints its periods, and the smoke test holds them to the design
+files.
+
+The bench models each reset from its pins, released on the second rising edge of
+each domain. On every line edge where the line side or the read side is in reset
+``rx_ready`` must be low, and on every core edge where the core is in reset
+``cfg_ready`` and ``meta_valid`` must be low. After a reset, frames that the reset may
+take away are marked, and the model accepts their loss but never an altered or
+unexpected word. ``rx_ready`` must rise within 12 line cycles of the release. The
+access in the first core cycle after the core reset must be taken at once and must
+read back the entry written before the reset.
+
+``make -f tests/cases/header_parser/Makefile.sim`` runs every test on the RTL of
+both configurations (targets ``full`` and ``small``), and the ``gates`` target runs
+them on the netlist of ``synth.tcl`` with every standard cell replaced by its Liberty
+function, from a start of every flop and memory bit at zero, at one and at random.
+``tests/smoke/test_header_parser_bench.py`` runs both. The SRAMs take the kit's own
+functional models in both, and the clock gates, clock mux and inverter those of
+``tb/sg13g2_cells.sv``. All 14 RTL runs and all 42 netlist runs pass. In the ``ratio`` run
+the full block takes 6,543 words in 6,516 core cycles and the reduced one 6,714 words
+in 6,715, so both read one word a cycle. The bench also runs under Icarus Verilog,
+where all 14 RTL runs pass.
+
+The bench, coverage, gate simulation and mutant checks of ``signoff`` were also run on
+both configurations, against the netlist of ``synth.tcl``. They pass, apart from the
+gate simulation of the final netlist, for which no routed database exists yet. Among
+the mutants that survive, a first synchronizer stage of ``u_rx_reset_sync`` left
+without reset and an inverted ``scan_clk`` at a test clock mux change nothing that the
+functional ports show, since ``rx_ready`` also waits for ``u_core_active_sync`` and
+the bench never raises ``test_mode``.

@@ -1,0 +1,930 @@
+// ------------------------------------------------------------------
+// header_parser_tb.sv  smoke test against a byte-level reference model
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module header_parser_tb;
+
+`ifdef HEADER_PARSER_SMALL
+  localparam int CLASS_TABLE    = 0;
+  localparam int CLASS_COUNTERS = 0;
+  localparam int COUNTER_WIDTH  = 8;
+  localparam int SCAN_CHAINS    = 2;
+`else
+  localparam int CLASS_TABLE    = 1;
+  localparam int CLASS_COUNTERS = 16;
+  localparam int COUNTER_WIDTH  = 32;
+  localparam int SCAN_CHAINS    = 8;
+`endif
+
+  localparam int ERROR_COUNTERS = 5;
+  localparam int COUNTERS       = ERROR_COUNTERS + 2 * CLASS_COUNTERS;
+  localparam real SKEW          = 0.05;
+
+  // Clock periods in ns. The core runs at its 8.0 ns unless +period_ns
+  // says otherwise, and the line clock 3 ps slower than its 10.0 ns, so
+  // its edges walk over every picosecond of the core cycle.
+  localparam real CORE_PERIOD_NS = 8.0;
+  localparam real RX_PERIOD_NS   = 10.003;
+
+  // Rising edges from a reset pin's release to the logic leaving reset
+  localparam int RESET_EDGES = 2;
+
+  // Line cycles that rx_ready may take to return after a reset
+  localparam int READY_LIMIT = 12;
+
+  typedef logic [7:0] byte_t;
+
+  // ------------------------------------------------------------------
+  // Device under test
+  // ------------------------------------------------------------------
+  logic                   rx_clk = 1'b0;
+  logic                   rx_rst_n = 1'b1;
+  logic                   rx_valid = 1'b0;
+  logic                   rx_ready;
+  logic [31:0]            rx_data = '0;
+  logic                   rx_sop = 1'b0;
+  logic                   rx_eop = 1'b0;
+  logic [1:0]             rx_empty = '0;
+  logic                   core_clk = 1'b0;
+  logic                   core_rst_n = 1'b1;
+  logic                   meta_valid;
+  logic                   meta_ready = 1'b0;
+  logic [63:0]            meta_data;
+  logic                   cfg_valid = 1'b0;
+  logic                   cfg_ready;
+  logic                   cfg_write = 1'b0;
+  logic [10:0]            cfg_addr = '0;
+  logic [31:0]            cfg_wdata = '0;
+  logic                   cfg_rvalid;
+  logic [31:0]            cfg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+`ifdef HEADER_PARSER_SMALL
+  header_parser_small dut (
+`else
+  header_parser dut (
+`endif
+    .rx_clk     (rx_clk),
+    .rx_rst_n   (rx_rst_n),
+    .rx_valid   (rx_valid),
+    .rx_ready   (rx_ready),
+    .rx_data    (rx_data),
+    .rx_sop     (rx_sop),
+    .rx_eop     (rx_eop),
+    .rx_empty   (rx_empty),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .meta_valid (meta_valid),
+    .meta_ready (meta_ready),
+    .meta_data  (meta_data),
+    .cfg_valid  (cfg_valid),
+    .cfg_ready  (cfg_ready),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rvalid (cfg_rvalid),
+    .cfg_rdata  (cfg_rdata),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_clk   (1'b0),
+    .scan_in    ('0),
+    .scan_out   (scan_out)
+  );
+
+  int errors = 0;
+  int core_cycles = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0t ERROR %s", $realtime, message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model
+  // ------------------------------------------------------------------
+  // Frames are kept as bytes, and the model reads its fields by byte
+  // offset, independent of how the parser splits them into words.
+  byte_t       store[$];
+  int          frame_base[$];
+  int          frame_length[$];
+  bit          frame_cut[$];
+  bit          frame_stray[$];
+  int          send_list[$];
+  logic [63:0] expected[$];
+  bit          expected_lossable[$];
+
+  logic [63:0] route_table [256];
+  logic [47:0] class_table [256];
+  logic [31:0] known_address[$];
+  logic [23:0] known_port[$];
+  bit          checksum_on = 1'b1;
+  byte_t       seed = 8'd0;
+  longint      counter_model [COUNTERS];
+
+  int          packets_checked = 0;
+  int          packets_lost = 0;
+  int          hits [2] = '{0, 0};
+
+  function automatic byte_t frame_byte(int number, int offset);
+    return store[frame_base[number] + offset];
+  endfunction
+
+  function automatic byte_t route_index(logic [31:0] address, byte_t hash_seed);
+    return address[31:24] ^ address[23:16] ^ address[15:8] ^ address[7:0] ^ hash_seed;
+  endfunction
+
+  function automatic logic [63:0] model_meta(int number);
+    int          length = frame_length[number];
+    bit          framing = frame_cut[number];
+    bit          vlan;
+    bit          ipv4;
+    bit          short_frame;
+    bit          l4_protocol = 1'b0;
+    bit          version_error;
+    bit          ihl_error;
+    bit          checksum_error = 1'b0;
+    bit          lookup;
+    bit          route_hit = 1'b0;
+    bit          class_hit = 1'b0;
+    int          tag;
+    int          need;
+    int          version = 0;
+    int          ihl = 0;
+    int          protocol = 0;
+    logic [11:0] vlan_id = '0;
+    logic [15:0] route = '0;
+    byte_t       class_value = '0;
+
+    vlan = length >= 14 && frame_byte(number, 12) == 8'h81 && frame_byte(number, 13) == 8'h00;
+    tag  = vlan ? 4 : 0;
+    need = 14 + tag;
+    ipv4 = length >= need && frame_byte(number, 12 + tag) == 8'h08 && frame_byte(number, 13 + tag) == 8'h00;
+    if (ipv4) begin
+      if (length < 24 + tag) begin
+        need = 1000;
+      end else begin
+        version     = int'(frame_byte(number, 14 + tag)) >> 4;
+        ihl         = int'(frame_byte(number, 14 + tag)) & 15;
+        protocol    = int'(frame_byte(number, 23 + tag));
+        l4_protocol = protocol == 6 || protocol == 17;
+        need        = 14 + tag + 4 * (ihl < 5 ? 5 : ihl) + (l4_protocol ? 4 : 0);
+      end
+    end
+    short_frame   = length < need;
+    ipv4          = ipv4 && !short_frame;
+    version_error = ipv4 && version != 4;
+    ihl_error     = ipv4 && ihl < 5;
+
+    if (ipv4 && !version_error && !ihl_error && checksum_on) begin
+      int sum = 0;
+      for (int half = 0; half < 2 * ihl; half++) begin
+        sum += int'({frame_byte(number, 14 + tag + 2 * half), frame_byte(number, 15 + tag + 2 * half)});
+      end
+      while (sum > 'hffff) sum = (sum & 'hffff) + (sum >> 16);
+      checksum_error = sum != 'hffff;
+    end
+
+    lookup = ipv4 && !version_error && !ihl_error && !checksum_error && !framing;
+    if (lookup) begin
+      logic [31:0] address;
+      logic [63:0] entry;
+      for (int index = 0; index < 4; index++) address = {address[23:0], frame_byte(number, 30 + tag + index)};
+      entry = route_table[route_index(address, seed)];
+      route_hit = entry[63] && entry[31:0] == address;
+      if (route_hit) route = entry[47:32];
+    end
+    if (lookup && l4_protocol && CLASS_TABLE != 0) begin
+      int          offset = 14 + tag + 4 * ihl;
+      logic [15:0] port = {frame_byte(number, offset + 2), frame_byte(number, offset + 3)};
+      logic [47:0] entry = class_table[{protocol == 17, port[6:0]}];
+      class_hit = entry[47] && entry[15:0] == port && entry[23:16] == 8'(protocol);
+      if (class_hit) class_value = entry[31:24];
+    end
+    if (vlan && !short_frame) begin
+      byte_t tag_high = frame_byte(number, 14);
+      vlan_id = {tag_high[3:0], frame_byte(number, 15)};
+    end
+
+    return {2'b00, class_value, route, class_hit, route_hit, vlan_id, vlan && !short_frame,
+            ipv4 && l4_protocol, ipv4, framing, checksum_error, ihl_error, version_error, short_frame,
+            16'(length)};
+  endfunction
+
+  function automatic void count_packet(logic [63:0] meta);
+    byte_t class_value = meta[61:54];
+    for (int counter = 0; counter < ERROR_COUNTERS; counter++) begin
+      if (meta[16 + counter]) counter_model[counter]++;
+    end
+    if (meta[37] && int'(class_value) < CLASS_COUNTERS) begin
+      counter_model[ERROR_COUNTERS + int'(class_value)]++;
+      counter_model[ERROR_COUNTERS + CLASS_COUNTERS + int'(class_value)] += longint'(meta[15:0]);
+    end
+    if (meta[36]) hits[0]++;
+    if (meta[37]) hits[1]++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Frame generator
+  // ------------------------------------------------------------------
+  function automatic void push_bytes(int count);
+    for (int index = 0; index < count; index++) store.push_back(byte_t'($urandom));
+  endfunction
+
+  function automatic void push_half(int value);
+    store.push_back(byte_t'(value >> 8));
+    store.push_back(byte_t'(value));
+  endfunction
+
+  function automatic void push_word(logic [31:0] value);
+    push_half(int'(value[31:16]));
+    push_half(int'(value[15:0]));
+  endfunction
+
+  // Builds one frame. An error kind of 0 gives a good frame; the others
+  // damage one part of it. A cut frame is sent without its end flag, in
+  // whole words, and is closed by the start of the frame after it.
+  function automatic void add_frame(int error_kind, bit cut);
+    int  number = frame_base.size();
+    int  base = store.size();
+    bit  vlan = $urandom_range(3) == 0;
+    bit  ipv4 = $urandom_range(7) != 0;
+    int  ihl = $urandom_range(3) == 0 ? $urandom_range(15, 6) : 5;
+    int  version = 4;
+    int  protocol;
+    int  header_start;
+    int  sum;
+    int  length;
+    logic [31:0] address;
+    logic [23:0] port;
+
+    case ($urandom_range(9))
+      0, 1, 2, 3: protocol = 6;
+      4, 5, 6:    protocol = 17;
+      7:          protocol = 1;
+      default:    protocol = $urandom_range(255);
+    endcase
+    if (error_kind == 2) version = $urandom_range(1) ? 6 : $urandom_range(15);
+    if (error_kind == 3) ihl = $urandom_range(4);
+    if (error_kind == 1 || error_kind >= 2 && error_kind <= 4) ipv4 = 1'b1;
+
+    address = known_address.size() > 0 && $urandom_range(9) < 7
+            ? known_address[$urandom_range(known_address.size() - 1)] : 32'($urandom);
+    port    = known_port.size() > 0 && $urandom_range(9) < 7
+            ? known_port[$urandom_range(known_port.size() - 1)] : 24'($urandom);
+    if (port[23:16] == 8'd6 || port[23:16] == 8'd17) protocol = int'(port[23:16]);
+
+    push_bytes(12);
+    if (vlan) begin
+      push_half('h8100);
+      push_half(int'($urandom_range('hffff)));
+    end
+    if (ipv4) begin
+      push_half('h0800);
+    end else begin
+      int kind = $urandom_range(2);
+      push_half(kind == 0 ? 'h86dd : kind == 1 ? 'h0806 : int'($urandom_range('h07ff)));
+    end
+
+    if (ipv4) begin
+      header_start = store.size();
+      store.push_back(byte_t'(version << 4 | (ihl & 15)));
+      push_bytes(1);
+      push_half(int'($urandom_range(1500, 20)));
+      push_bytes(4);
+      store.push_back(byte_t'($urandom_range(255, 1)));
+      store.push_back(byte_t'(protocol));
+      push_half(0);
+      push_word($urandom);
+      push_word(address);
+      if (ihl > 5) push_bytes(4 * (ihl - 5));
+      sum = 0;
+      for (int half = 0; half < 2 * (ihl < 5 ? 5 : ihl); half++) begin
+        sum += int'({store[header_start + 2 * half], store[header_start + 2 * half + 1]});
+      end
+      while (sum > 'hffff) sum = (sum & 'hffff) + (sum >> 16);
+      sum = ~sum & 'hffff;
+      if (error_kind == 4) sum ^= 1 << $urandom_range(15);
+      store[header_start + 10] = byte_t'(sum >> 8);
+      store[header_start + 11] = byte_t'(sum);
+      push_half(int'($urandom_range('hffff)));
+      push_half(int'(port[15:0]));
+    end
+
+    push_bytes($urandom_range(3) == 0 ? $urandom_range(6) : $urandom_range(120));
+    length = store.size() - base;
+
+    // A short frame ends somewhere inside its headers.
+    if (error_kind == 1) length = $urandom_range(ipv4 ? 14 + (vlan ? 4 : 0) + 4 * ihl + 3 : 17, 1);
+    if (cut) length = (length + 3) / 4 * 4;
+    while (store.size() < base + length) store.push_back(byte_t'($urandom));
+    while (store.size() > base + length) void'(store.pop_back());
+
+    frame_base.push_back(base);
+    frame_length.push_back(length);
+    frame_cut.push_back(cut);
+    frame_stray.push_back(1'b0);
+    send_list.push_back(number);
+  endfunction
+
+  // Words with no start flag outside a frame, which the parser drops
+  function automatic void add_stray(int words);
+    frame_base.push_back(store.size());
+    frame_length.push_back(4 * words);
+    frame_cut.push_back(1'b0);
+    frame_stray.push_back(1'b1);
+    push_bytes(4 * words);
+    send_list.push_back(frame_base.size() - 1);
+  endfunction
+
+  // A cut frame is always followed by a whole one, which closes it.
+  function automatic void add_traffic(int count, int error_percent);
+    for (int index = 0; index < count; index++) begin
+      int kind = $urandom_range(99) < error_percent ? $urandom_range(5, 1) : 0;
+      if (kind == 5) begin
+        add_frame(0, 1'b1);
+        add_frame(0, 1'b0);
+      end else begin
+        add_frame(kind, 1'b0);
+      end
+      if (error_percent > 0 && $urandom_range(19) == 0) add_stray($urandom_range(3, 1));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Line driver
+  // ------------------------------------------------------------------
+  // The line side is sampled just before its rising edge and driven just
+  // after it, so the bench never races the design.
+  real rx_period = 0.0;
+  int  send_chance = 100;
+  int  current = -1;
+  int  word_index = 0;
+  bit  current_lossable = 1'b0;
+  bit  hold_line = 1'b0;
+  bit  accepted = 1'b0;
+  int  words_sent = 0;
+  bit  ready_awaited = 1'b0;
+  int  ready_wait = 0;
+  logic rx_side_in_reset;
+  logic front_in_reset;
+  logic core_in_reset;
+
+  function automatic void present_word();
+    int number = current;
+    int length = frame_length[number];
+    int words  = (length + 3) / 4;
+    logic [31:0] value = '0;
+    for (int index = 0; index < 4; index++) begin
+      int offset = 4 * word_index + index;
+      value = {value[23:0], offset < length ? frame_byte(number, offset) : byte_t'($urandom)};
+    end
+    rx_valid = 1'b1;
+    rx_data  = value;
+    rx_sop   = word_index == 0 && !frame_stray[number];
+    rx_eop   = frame_stray[number] ? 1'($urandom) : word_index == words - 1 && !frame_cut[number];
+    rx_empty = word_index == words - 1 ? 2'((4 - length % 4) % 4) : 2'($urandom);
+  endfunction
+
+  int  first_word_cycle = -1;
+  int  last_word_cycle = -1;
+
+  function automatic void line_sample();
+    accepted = rx_valid && rx_ready;
+    if (accepted) begin
+      if (first_word_cycle < 0) first_word_cycle = core_cycles;
+      last_word_cycle = core_cycles;
+    end
+    if ((rx_side_in_reset || front_in_reset) && rx_ready) begin
+      fail($sformatf("rx_ready high while the line side %0b or the read side %0b is in reset",
+                     rx_side_in_reset, front_in_reset));
+    end
+    if (ready_awaited) begin
+      if (rx_ready) begin
+        ready_awaited = 1'b0;
+      end else if (++ready_wait > READY_LIMIT) begin
+        fail("rx_ready did not return after reset");
+        ready_awaited = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void line_drive();
+    if (accepted) begin
+      int number = current;
+      words_sent++;
+      word_index++;
+      if (word_index == (frame_length[number] + 3) / 4) begin
+        if (!frame_stray[number]) begin
+          expected.push_back(model_meta(number));
+          expected_lossable.push_back(current_lossable);
+        end
+        current = -1;
+        word_index = 0;
+        current_lossable = 1'b0;
+      end
+    end
+
+    if (current < 0 && send_list.size() > 0 && !hold_line) begin
+      current = send_list.pop_front();
+      word_index = 0;
+    end
+
+    if (current >= 0 && !hold_line && ($urandom_range(99) < send_chance || rx_valid && !accepted)) begin
+      present_word();
+    end else begin
+      rx_valid = 1'b0;
+      rx_data  = $urandom;
+      rx_sop   = 1'($urandom);
+      rx_eop   = 1'($urandom);
+      rx_empty = 2'($urandom);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Metadata checker
+  // ------------------------------------------------------------------
+  int ready_chance = 100;
+  bit meta_accepted = 1'b0;
+
+  function automatic void meta_check();
+    bit matched = 1'b0;
+    while (!matched && expected.size() > 0) begin
+      logic [63:0] want = expected.pop_front();
+      bit          lossable = expected_lossable.pop_front();
+      if (want === meta_data) begin
+        matched = 1'b1;
+        packets_checked++;
+        count_packet(meta_data);
+      end else if (lossable) begin
+        packets_lost++;
+      end else begin
+        fail($sformatf("metadata %016h, expected %016h", meta_data, want));
+        matched = 1'b1;
+      end
+    end
+    if (!matched) fail($sformatf("unexpected metadata %016h", meta_data));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Configuration driver
+  // ------------------------------------------------------------------
+  bit          op_write[$];
+  int          op_address[$];
+  logic [31:0] op_data[$];
+  logic [31:0] read_expected[$];
+  string       read_name[$];
+  int          reads_done = 0;
+  int          reads_asked = 0;
+  bit          cfg_accepted = 1'b0;
+  int          ready_due_cycle = -1;
+
+  function automatic void config_sample();
+    cfg_accepted = cfg_valid && cfg_ready;
+    // The access in the first core cycle after reset must be taken at once.
+    if (ready_due_cycle >= 0 && core_cycles == ready_due_cycle) begin
+      if (!cfg_accepted) fail("configuration access in the first cycle after core reset not taken");
+      ready_due_cycle = -1;
+    end
+    if (core_in_reset && (cfg_ready || meta_valid)) begin
+      fail($sformatf("cfg_ready %0b meta_valid %0b while the core is in reset", cfg_ready, meta_valid));
+    end
+    if (cfg_rvalid) begin
+      reads_done++;
+      if (read_expected.size() == 0) begin
+        fail("read data with no read outstanding");
+      end else begin
+        logic [31:0] want = read_expected.pop_front();
+        string       name = read_name.pop_front();
+        if (cfg_rdata !== want) fail($sformatf("%s: read %08h, expected %08h", name, cfg_rdata, want));
+      end
+    end
+    meta_accepted = meta_valid && meta_ready;
+    if (meta_accepted) meta_check();
+  endfunction
+
+  function automatic void config_drive();
+    if (cfg_accepted) begin
+      void'(op_write.pop_front());
+      void'(op_address.pop_front());
+      void'(op_data.pop_front());
+    end
+    if (op_write.size() > 0) begin
+      cfg_valid = 1'b1;
+      cfg_write = op_write[0];
+      cfg_addr  = 11'(op_address[0]);
+      cfg_wdata = op_data[0];
+    end else begin
+      cfg_valid = 1'b0;
+      cfg_write = 1'($urandom);
+      cfg_addr  = 11'($urandom);
+      cfg_wdata = $urandom;
+    end
+    meta_ready = $urandom_range(99) < ready_chance;
+  endfunction
+
+  function automatic void config_write(int address, logic [31:0] value);
+    op_write.push_back(1'b1);
+    op_address.push_back(address);
+    op_data.push_back(value);
+  endfunction
+
+  function automatic void config_read(int address, logic [31:0] value, string name);
+    op_write.push_back(1'b0);
+    op_address.push_back(address);
+    op_data.push_back($urandom);
+    read_expected.push_back(value);
+    read_name.push_back(name);
+    reads_asked++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+  real core_period = 0.0;
+
+  initial begin : core_clock
+    wait (core_period > 0.0);
+    #(core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      core_cycles++;
+      #(SKEW) config_drive();
+      #(core_period / 2.0 - SKEW) core_clk = 1'b0;
+      #(core_period / 2.0 - SKEW) config_sample();
+      #(SKEW);
+    end
+  end
+
+  // An odd period in picoseconds is split into a high phase 1 ps shorter
+  // than the low one, so that every delay is a whole step of the 1 ps
+  // precision and the period holds exactly.
+  initial begin : rx_clock
+    real high;
+    real low;
+    wait (rx_period > 0.0);
+    high = $floor(rx_period * 500.0 + 1.0e-6) / 1000.0;
+    low  = rx_period - high;
+    #(0.37 + low);
+    forever begin
+      rx_clk = 1'b1;
+      #(SKEW) line_drive();
+      #(high - SKEW) rx_clk = 1'b0;
+      #(low - SKEW) line_sample();
+      #(SKEW);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reset models
+  // ------------------------------------------------------------------
+  // Each reset asserts at once and is released on the second rising edge
+  // of the domain after its pin rises. The line side is in reset with
+  // either pin, and so is the read side of the FIFO in the core domain.
+  logic [RESET_EDGES-1:0] rx_line_stages = '0;
+  logic [RESET_EDGES-1:0] rx_core_stages = '0;
+  logic [RESET_EDGES-1:0] core_core_stages = '0;
+  logic [RESET_EDGES-1:0] core_line_stages = '0;
+
+  always @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) rx_line_stages <= '0;
+    else           rx_line_stages <= {rx_line_stages[RESET_EDGES-2:0], 1'b1};
+  end
+
+  always @(posedge rx_clk or negedge core_rst_n) begin
+    if (!core_rst_n) rx_core_stages <= '0;
+    else             rx_core_stages <= {rx_core_stages[RESET_EDGES-2:0], 1'b1};
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_core_stages <= '0;
+    else             core_core_stages <= {core_core_stages[RESET_EDGES-2:0], 1'b1};
+  end
+
+  always @(posedge core_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) core_line_stages <= '0;
+    else           core_line_stages <= {core_line_stages[RESET_EDGES-2:0], 1'b1};
+  end
+
+  assign rx_side_in_reset = !rx_line_stages[RESET_EDGES-1] || !rx_core_stages[RESET_EDGES-1];
+  assign core_in_reset    = !core_core_stages[RESET_EDGES-1];
+  assign front_in_reset   = core_in_reset || !core_line_stages[RESET_EDGES-1];
+
+  // ------------------------------------------------------------------
+  // Test steps
+  // ------------------------------------------------------------------
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic config_idle();
+    while (op_write.size() > 0 || reads_done < reads_asked) core_wait(1);
+    core_wait(2);
+  endtask
+
+  function automatic int firm_outstanding();
+    int total = send_list.size() + (current >= 0 ? 1 : 0);
+    foreach (expected_lossable[index]) if (!expected_lossable[index]) total++;
+    return total;
+  endfunction
+
+  task automatic drain(int limit_cycles);
+    int waited = 0;
+    while (firm_outstanding() > 0 && waited < limit_cycles) begin
+      core_wait(100);
+      waited += 100;
+    end
+    core_wait(200);
+  endtask
+
+  // Writes every entry of both tables: the low half first, which the
+  // parser stages, then the high half, which writes the whole entry.
+  function automatic void load_route_table();
+    for (int index = 0; index < 256; index++) begin
+      config_write('h400 + 2 * index, route_table[index][31:0]);
+      config_write('h401 + 2 * index, route_table[index][63:32]);
+    end
+  endfunction
+
+  function automatic void load_class_table();
+    for (int index = 0; index < 256; index++) begin
+      config_write('h600 + 2 * index, class_table[index][31:0]);
+      config_write('h601 + 2 * index, {16'($urandom), class_table[index][47:32]});
+    end
+  endfunction
+
+  // Random invalid entries everywhere, then valid ones for known keys.
+  // Keys that land on one entry leave only the last, so some known keys
+  // miss on their tag.
+  function automatic void fill_route_table(int count);
+    known_address.delete();
+    foreach (route_table[index]) route_table[index] = {1'b0, 63'({$urandom, $urandom})};
+    for (int index = 0; index < count; index++) begin
+      logic [31:0] address = $urandom;
+      known_address.push_back(address);
+      route_table[route_index(address, seed)] = {1'b1, 15'($urandom), 16'($urandom), address};
+    end
+  endfunction
+
+  function automatic void fill_class_table(int count);
+    known_port.delete();
+    foreach (class_table[index]) class_table[index] = {1'b0, 47'({$urandom, $urandom})};
+    for (int index = 0; index < count; index++) begin
+      logic [7:0]  protocol = $urandom_range(1) ? 8'd17 : 8'd6;
+      logic [15:0] port = $urandom;
+      byte_t       class_value = byte_t'($urandom_range(CLASS_COUNTERS + 3));
+      known_port.push_back({protocol, port});
+      class_table[{protocol == 8'd17, port[6:0]}] = {1'b1, 15'($urandom), class_value, protocol, port};
+    end
+  endfunction
+
+  function automatic logic [31:0] counter_mask(longint value);
+    return 32'(value & ((longint'(1) << COUNTER_WIDTH) - 1));
+  endfunction
+
+  function automatic int counter_address(int counter);
+    if (counter < ERROR_COUNTERS) return 'h010 + counter;
+    if (counter < ERROR_COUNTERS + CLASS_COUNTERS) return 'h040 + counter - ERROR_COUNTERS;
+    return 'h080 + counter - ERROR_COUNTERS - CLASS_COUNTERS;
+  endfunction
+
+  task automatic check_counters();
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      config_read(counter_address(counter), counter_mask(counter_model[counter]),
+                  $sformatf("counter %0d", counter));
+    end
+    config_idle();
+  endtask
+
+  // Both pins fall after time zero, so that every flop sees the edge of
+  // its asynchronous reset whatever its start.
+  task automatic reset_all();
+    #(1.0);
+    core_rst_n = 1'b0;
+    rx_rst_n   = 1'b0;
+    #(10.0 * RX_PERIOD_NS);
+    core_rst_n = 1'b1;
+    rx_rst_n   = 1'b1;
+    #(6.0 * RX_PERIOD_NS);
+  endtask
+
+  task automatic setup_tables();
+    fill_route_table(96);
+    load_route_table();
+    if (CLASS_TABLE != 0) begin
+      fill_class_table(64);
+      load_class_table();
+    end
+    config_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+  task automatic test_traffic(int count, int error_percent);
+    add_traffic(count, error_percent);
+    drain(200000);
+  endtask
+
+  // The line runs faster than the core, so the FIFO stays full and the
+  // line takes words at the rate the core reads them, one a cycle and
+  // one more cycle for each frame cut by the next.
+  task automatic test_rate();
+    int cut = 0;
+    int span;
+    add_traffic(300, 5);
+    foreach (frame_cut[number]) cut += frame_cut[number];
+    drain(200000);
+    span = last_word_cycle - first_word_cycle;
+    $display("rate: %0d words and %0d frames, %0d of them cut, in %0d core cycles",
+             words_sent, frame_cut.size(), cut, span);
+    // A spare cycle for every eighth frame is allowed, for the few frames
+    // that wait for a metadata entry.
+    if (span > words_sent + cut + frame_cut.size() / 8) begin
+      fail($sformatf("the core took %0d cycles for %0d words", span, words_sent));
+    end
+  endtask
+
+  // Every entry is read back, then reads of both tables and the counters
+  // run beside traffic, so that they meet lookups on the same port. A
+  // new hash seed and a disabled checksum check follow.
+  task automatic test_tables();
+    for (int index = 0; index < 256; index++) begin
+      config_read('h400 + 2 * index, route_table[index][31:0], $sformatf("route %0d low", index));
+      config_read('h401 + 2 * index, route_table[index][63:32], $sformatf("route %0d high", index));
+      config_read('h600 + 2 * index, CLASS_TABLE != 0 ? class_table[index][31:0] : 32'd0,
+                  $sformatf("class %0d low", index));
+      config_read('h601 + 2 * index, CLASS_TABLE != 0 ? 32'(class_table[index][47:32]) : 32'd0,
+                  $sformatf("class %0d high", index));
+    end
+    // A read between the two halves of a write leaves the staged half.
+    for (int round = 0; round < 16; round++) begin
+      int          index = $urandom_range(255);
+      int          other = $urandom_range(255);
+      logic [63:0] value = {$urandom, $urandom};
+      config_write('h400 + 2 * index, value[31:0]);
+      config_read('h400 + 2 * other, route_table[other][31:0], $sformatf("route %0d low", other));
+      config_write('h401 + 2 * index, value[63:32]);
+      route_table[index] = value;
+      config_read('h400 + 2 * index, value[31:0], $sformatf("route %0d low, rewritten", index));
+      config_read('h401 + 2 * index, value[63:32], $sformatf("route %0d high, rewritten", index));
+    end
+    config_read('h000, 32'h0000_0001, "control after reset");
+    config_read('h1ff, 32'd0, "unused address");
+    config_idle();
+
+    add_traffic(150, 10);
+    for (int round = 0; round < 400; round++) begin
+      int index = $urandom_range(255);
+      config_read('h400 + 2 * index + 1, route_table[index][63:32], $sformatf("route %0d high", index));
+      config_read('h600 + 2 * index, CLASS_TABLE != 0 ? class_table[index][31:0] : 32'd0,
+                  $sformatf("class %0d low", index));
+      core_wait($urandom_range(12));
+    end
+    config_idle();
+    drain(200000);
+
+    seed = byte_t'($urandom_range(255, 1));
+    checksum_on = 1'b0;
+    config_write('h000, {16'($urandom), seed, 7'($urandom), 1'b0});
+    config_read('h000, {16'd0, seed, 8'd0}, "control");
+    fill_route_table(96);
+    load_route_table();
+    config_idle();
+    add_traffic(120, 30);
+    drain(200000);
+    checksum_on = 1'b1;
+    config_write('h000, {16'd0, seed, 8'd1});
+    config_idle();
+
+    // A counter takes a written value and counts on from it.
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      logic [31:0] value = $urandom;
+      config_write(counter_address(counter), value);
+      counter_model[counter] = longint'(counter_mask(longint'(value)));
+    end
+    config_idle();
+    check_counters();
+    add_traffic(60, 30);
+    drain(200000);
+  endtask
+
+  // The line reset is held for eight line cycles in mid-traffic. The
+  // frame on the line is given up, and every frame not yet out may be
+  // lost. The next frame starts in the first cycle after the release.
+  task automatic test_line_reset();
+    send_chance  = 90;
+    ready_chance = 80;
+    add_traffic(120, 10);
+    core_wait(600);
+    hold_line = 1'b1;
+    @(posedge rx_clk);
+    #(2.0 * SKEW);
+    if (current >= 0 && word_index > 0) current = -1;
+    word_index = 0;
+    rx_valid = 1'b0;
+    foreach (expected_lossable[index]) expected_lossable[index] = 1'b1;
+    rx_rst_n = 1'b0;
+    repeat (8) @(posedge rx_clk);
+    #(2.0 * SKEW);
+    rx_rst_n = 1'b1;
+    hold_line = 1'b0;
+    if (current < 0 && send_list.size() > 0) current = send_list.pop_front();
+    if (current >= 0) present_word();
+    ready_wait = 0;
+    ready_awaited = 1'b1;
+    drain(200000);
+    add_traffic(40, 10);
+    drain(200000);
+  endtask
+
+  // The core reset is held for eight core cycles in mid-traffic. The line
+  // goes on with the frame it was sending, which may be lost. In the first
+  // core cycle out of reset a table entry is read back, which must have
+  // kept its value, and the counters restart from zero.
+  task automatic test_core_reset();
+    int index = $urandom_range(255);
+    send_chance  = 90;
+    ready_chance = 80;
+    add_traffic(120, 10);
+    core_wait(600);
+    @(posedge core_clk);
+    #(2.0 * SKEW);
+    foreach (expected_lossable[entry]) expected_lossable[entry] = 1'b1;
+    if (current >= 0) current_lossable = 1'b1;
+    core_rst_n = 1'b0;
+    foreach (counter_model[counter]) counter_model[counter] = 0;
+    core_wait(8);
+    #(2.0 * SKEW);
+    core_rst_n = 1'b1;
+    core_wait(RESET_EDGES - 1);
+    #(2.0 * SKEW);
+    config_read('h400 + 2 * index, route_table[index][31:0], "route entry after core reset");
+    ready_due_cycle = core_cycles + 1;
+    ready_wait = 0;
+    ready_awaited = 1'b1;
+    drain(200000);
+    add_traffic(40, 10);
+    drain(200000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+  string       test_name = "traffic";
+  logic [95:0] test_argument = '0;
+  int          seed_value = 1;
+  real         period_ns = CORE_PERIOD_NS;
+
+  initial begin : watchdog
+    #(3.0e6);
+    $display("watchdog expired");
+    $display("BENCH FAIL");
+    $finish(0);
+  end
+
+  initial begin : main
+    if ($value$plusargs("test=%s", test_argument)) test_name = string'(test_argument);
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = CORE_PERIOD_NS;
+    void'($urandom(seed_value));
+    foreach (counter_model[counter]) counter_model[counter] = 0;
+    core_period = period_ns;
+    rx_period   = test_name == "ratio" ? period_ns * 0.61 + 0.001 : RX_PERIOD_NS;
+    $display("clocks: core %0.3f ns, rx %0.3f ns", core_period, rx_period);
+
+    reset_all();
+    setup_tables();
+
+    if (test_name == "traffic") begin
+      test_traffic(400, 0);
+    end else if (test_name == "ratio") begin
+      test_rate();
+    end else if (test_name == "stalls") begin
+      send_chance  = 40;
+      ready_chance = 30;
+      test_traffic(250, 5);
+    end else if (test_name == "errors") begin
+      test_traffic(400, 60);
+    end else if (test_name == "tables") begin
+      test_tables();
+    end else if (test_name == "reset_rx") begin
+      test_line_reset();
+    end else if (test_name == "reset_core") begin
+      test_core_reset();
+    end else begin
+      fail({"unknown test ", test_name});
+    end
+    check_counters();
+
+    if (firm_outstanding() != 0) fail($sformatf("%0d frames never reported", firm_outstanding()));
+    packets_lost += expected.size();
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("test %s: %0d frames checked, %0d route hits, %0d class hits, %0d lost to resets, %0d line words, %0d errors",
+             test_name, packets_checked, hits[0], hits[1], packets_lost, words_sent, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish(0);
+  end
+
+endmodule
