@@ -28,6 +28,8 @@ BLOCK_PLAN = ("python3 -m scanstitch plan --spec tests/cases/packet_buffer/dft/p
 # Pools
 # ------------------------------------------------------------------
 
+# The second_kit pool holds the Liberty reader and latch check that the
+# IHP kit brought, so that the new code gets rows of its own.
 # The packet buffer's SDCs and reduced DFT spec are read only by a plan on
 # the reduced block's placed database, so rows of the block pool are added
 # only once CI builds that database ahead of the fault run. The block's
@@ -37,6 +39,12 @@ POOLS = {
     "tool": {
         "files":   ["scanstitch/*.py", "scanstitch/tcl/*.tcl"],
         "exclude": ["scanstitch/__init__.py", "scanstitch/__main__.py"],
+        "check":   SUITE,
+        "timeout": 900,
+    },
+    "second_kit": {
+        "files":   ["scanstitch/liberty.py", "scanstitch/latches.py"],
+        "exclude": [],
         "check":   SUITE,
         "timeout": 900,
     },
