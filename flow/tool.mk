@@ -6,6 +6,22 @@
 
 TOOL_VARIANT := $(PYTHON) flow/tool_variant.py
 
+# ------------------------------------------------------------------
+# Blocks
+# ------------------------------------------------------------------
+# Test case folder, platform and the DFT spec's corners paired with
+# signoff's corners of the same Liberty.
+packet_buffer_small_CASE     := tests/cases/packet_buffer
+packet_buffer_small_PLATFORM := asap7
+packet_buffer_CASE           := tests/cases/packet_buffer
+packet_buffer_PLATFORM       := asap7
+packet_buffer_CORNERS        := slow=SS typical=TT fast=FF
+header_parser_small_CASE     := tests/cases/header_parser
+header_parser_small_PLATFORM := ihp-sg13g2
+header_parser_CASE           := tests/cases/header_parser
+header_parser_PLATFORM       := ihp-sg13g2
+header_parser_CORNERS        := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+
 define tool_flow
 .PHONY: flow-$(1)-tool signoff-$(1)-tool
 flow-$(1)-tool: flow-$(1)-place
@@ -17,6 +33,8 @@ endef
 
 $(eval $(call tool_flow,packet_buffer_small))
 $(eval $(call tool_flow,packet_buffer))
+$(eval $(call tool_flow,header_parser_small))
+$(eval $(call tool_flow,header_parser))
 
 # ------------------------------------------------------------------
 # Bar measurements of the tool variant
@@ -28,7 +46,7 @@ define tool_measure
 .PHONY: measure-$(1)-tool
 measure-$(1)-tool: flow-$(1)-tool flow-$(1)-base
 	mkdir -p build/flow/$(1)/measure-tool
-	printf 'read_db %s\nwrite_verilog %s\n' build/flow/$(1)/results/asap7/$(1)/place/3_place.odb \
+	printf 'read_db %s\nwrite_verilog %s\n' build/flow/$(1)/results/$$($(1)_PLATFORM)/$(1)/place/3_place.odb \
 	  build/flow/$(1)/measure-tool/branch.v > build/flow/$(1)/measure-tool/branch.tcl
 	openroad -no_init -no_splash -exit build/flow/$(1)/measure-tool/branch.tcl
 	status=0; \
@@ -41,7 +59,7 @@ measure-$(1)-tool: flow-$(1)-tool flow-$(1)-base
 	$$(PYTHON) measure/lockup_check.py $$($(1)_TOOL)/6_final.v $$($(1)_TOOL_ARGS) \
 	  --json build/flow/$(1)/measure-tool/lockup_check.json || status=1; \
 	$$(PYTHON) measure/capture_equiv.py $$($(1)_TOOL)/6_final.v build/flow/$(1)/measure-tool/branch.v \
-	  --spec $(PACKET_BUFFER)/dft/$(1).toml --out build/flow/$(1)/measure-tool/capture_equiv || status=1; \
+	  --spec $$($(1)_CASE)/dft/$(1).toml --out build/flow/$(1)/measure-tool/capture_equiv || status=1; \
 	$$(PYTHON) measure/shift_sim.py $$($(1)_TOOL)/6_final.v $$($(1)_TOOL_ARGS) \
 	  --out build/flow/$(1)/measure-tool/shift_sim --run --jobs $$(FLOW_THREADS) || status=1; \
 	exit $$$$status
@@ -53,9 +71,17 @@ packet_buffer_small_TOOL_ARGS := --scandef $(packet_buffer_small_TOOL)/packet_bu
 packet_buffer_TOOL            := build/flow/packet_buffer/results/asap7/packet_buffer/tool
 packet_buffer_TOOL_ARGS       := --scandef $(packet_buffer_TOOL)/packet_buffer.scandef \
                                  --spec $(PACKET_BUFFER)/dft/packet_buffer.toml
+header_parser_small_TOOL      := build/flow/header_parser_small/results/ihp-sg13g2/header_parser_small/tool
+header_parser_small_TOOL_ARGS := --scandef $(header_parser_small_TOOL)/header_parser_small.scandef \
+                                 --spec $(header_parser_small_CASE)/dft/header_parser_small.toml
+header_parser_TOOL            := build/flow/header_parser/results/ihp-sg13g2/header_parser/tool
+header_parser_TOOL_ARGS       := --scandef $(header_parser_TOOL)/header_parser.scandef \
+                                 --spec $(header_parser_CASE)/dft/header_parser.toml
 
 $(eval $(call tool_measure,packet_buffer_small))
 $(eval $(call tool_measure,packet_buffer))
+$(eval $(call tool_measure,header_parser_small))
+$(eval $(call tool_measure,header_parser))
 
 # ------------------------------------------------------------------
 # Replay of the plan's change list
@@ -68,15 +94,17 @@ define tool_replay
 replay-$(1)-plan: flow-$(1)-place
 	$$(TOOL_VARIANT) $$($(1)_ARGS) --threads $$(FLOW_THREADS) --until plan
 	rm -rf build/flow/$(1)/replay-plan
-	bin/scanstitch replay --db build/flow/$(1)/results/asap7/$(1)/place/3_place.odb \
+	bin/scanstitch replay --db build/flow/$(1)/results/$$($(1)_PLATFORM)/$(1)/place/3_place.odb \
 	  --changes build/flow/$(1)/scanstitch/plan/changes.tcl --out build/flow/$(1)/replay-plan
 	$$(PYTHON) measure/replay_compare.py --replayed build/flow/$(1)/replay-plan/$(1).odb \
-	  --reference build/flow/$(1)/scanstitch/plan/$(1).odb --spec $(PACKET_BUFFER)/dft/$(1).toml \
+	  --reference build/flow/$(1)/scanstitch/plan/$(1).odb --spec $$($(1)_CASE)/dft/$(1).toml \
 	  --json build/flow/$(1)/replay-plan/compare.json
 endef
 
 $(eval $(call tool_replay,packet_buffer_small))
 $(eval $(call tool_replay,packet_buffer))
+$(eval $(call tool_replay,header_parser_small))
+$(eval $(call tool_replay,header_parser))
 
 # ------------------------------------------------------------------
 # Run records of the tool variant
@@ -84,32 +112,41 @@ $(eval $(call tool_replay,packet_buffer))
 # Signoff's figures with TNS and counts, the chains drawn on the branch
 # point, bar 4 against base within the rerun's band, the worst functional
 # endpoints of both, and the guard band measured from the hold pass.
-.PHONY: record-packet_buffer-tool
-record-packet_buffer-tool: signoff-packet_buffer-tool record-packet_buffer record-packet_buffer-rerun record-picture
-	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-tool --output runs/packet_buffer-tool.figures.json
-	$(PYTHON) flow/placement_png.py build/flow/packet_buffer/place_figures.json runs/packet_buffer_tool_place.png \
-	  --scandef $(packet_buffer_TOOL)/packet_buffer.scandef
-	$(PYTHON) measure/nothing_worse.py runs/packet_buffer-base.figures.json runs/packet_buffer-rerun.figures.json \
-	  runs/packet_buffer-tool.figures.json --json runs/packet_buffer-tool.nothing_worse.json; \
-	status=$$?; \
-	$(PYTHON) measure/endpoint_compare.py build/signoff/packet_buffer-base build/signoff/packet_buffer-tool \
-	  --json runs/packet_buffer-tool.endpoints.json --text runs/packet_buffer-tool.endpoints.txt || status=1; \
-	$(PYTHON) flow/guard_band.py --sessions build/flow/packet_buffer/scanstitch/grt/sessions \
-	  --signoff build/signoff/packet_buffer-tool/timing/shift --corner fast=FF --corner typical=TT --corner slow=SS \
-	  --guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["hold_guard_ns"])') \
-	  --port-guard $$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(PACKET_BUFFER)/dft/packet_buffer.toml", "rb"))["shift"]["port_hold_guard_ns"])') \
-	  --plan build/flow/packet_buffer/scanstitch/grt/plan.json \
-	  --json runs/packet_buffer-tool.guard_band.json || status=1; \
-	exit $$status
+define tool_record
+.PHONY: record-$(1)-tool record-$(1)-margin record-picture-$(1)
+record-picture-$(1): flow-$(1)-base
+	$$(PYTHON) flow/placement_png.py build/flow/$(1)/place_figures.json runs/$(1)_place.png \
+	  --odb build/flow/$(1)/results/$$($(1)_PLATFORM)/$(1)/place/3_place.odb \
+	  --spec $$($(1)_CASE)/dft/$(1).toml --scandef $$($(1)_RESULTS)/$(1).scandef
+
+record-$(1)-tool: signoff-$(1)-tool record-$(1) record-$(1)-rerun record-picture-$(1)
+	$$(PYTHON) flow/run_figures.py build/signoff/$(1)-tool --output runs/$(1)-tool.figures.json
+	$$(PYTHON) flow/placement_png.py build/flow/$(1)/place_figures.json runs/$(1)_tool_place.png \
+	  --scandef $$($(1)_TOOL)/$(1).scandef
+	$$(PYTHON) measure/nothing_worse.py runs/$(1)-base.figures.json runs/$(1)-rerun.figures.json \
+	  runs/$(1)-tool.figures.json --json runs/$(1)-tool.nothing_worse.json; \
+	status=$$$$?; \
+	$$(PYTHON) measure/endpoint_compare.py build/signoff/$(1)-base build/signoff/$(1)-tool \
+	  --json runs/$(1)-tool.endpoints.json --text runs/$(1)-tool.endpoints.txt || status=1; \
+	$$(PYTHON) flow/guard_band.py --sessions build/flow/$(1)/scanstitch/grt/sessions \
+	  --signoff build/signoff/$(1)-tool/timing/shift $$(foreach pair,$$($(1)_CORNERS),--corner $$(pair)) \
+	  --guard $$$$($$(PYTHON) -c 'import tomllib; print(tomllib.load(open("$$($(1)_CASE)/dft/$(1).toml", "rb"))["shift"]["hold_guard_ns"])') \
+	  --port-guard $$$$($$(PYTHON) -c 'import tomllib; print(tomllib.load(open("$$($(1)_CASE)/dft/$(1).toml", "rb"))["shift"]["port_hold_guard_ns"])') \
+	  --plan build/flow/$(1)/scanstitch/grt/plan.json \
+	  --json runs/$(1)-tool.guard_band.json || status=1; \
+	exit $$$$status
 
 # The functional margin of the DFT spec: base's endpoint slacks on its
 # stitched placement against signoff's, at every corner.
-.PHONY: record-packet_buffer-margin
-record-packet_buffer-margin: signoff-packet_buffer-base
-	$(PYTHON) flow/functional_margin.py --odb $(packet_buffer_RESULTS)/3_place.odb \
-	  --final $(packet_buffer_RESULTS)/6_final.odb --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --signoff build/signoff/packet_buffer-base/timing/func \
-	  --corner slow=SS --corner typical=TT --corner fast=FF --jobs $(FLOW_THREADS) \
-	  --json runs/packet_buffer-base.margin.json
+record-$(1)-margin: signoff-$(1)-base
+	$$(PYTHON) flow/functional_margin.py --odb $$($(1)_RESULTS)/3_place.odb \
+	  --final $$($(1)_RESULTS)/6_final.odb --spec $$($(1)_CASE)/dft/$(1).toml --signoff build/signoff/$(1)-base/timing/func \
+	  $$(foreach pair,$$($(1)_CORNERS),--corner $$(pair)) --jobs $$(FLOW_THREADS) \
+	  --json runs/$(1)-base.margin.json
+endef
+
+$(eval $(call tool_record,packet_buffer))
+$(eval $(call tool_record,header_parser))
 
 # Every result of the project from committed files: both blocks' base, the
 # full block's rerun and tool variant, their signoff, measurements and
@@ -123,7 +160,7 @@ record-packet_buffer-margin: signoff-packet_buffer-base
 # The tool variant's record comes last because it fails while bar 4 fails,
 # after writing every file, and that must not skip the replay.
 .PHONY: results
-results: flow-all signoff-packet_buffer-tool record-picture record-packet_buffer-margin \
+results: flow-all signoff-packet_buffer-tool record-picture-packet_buffer record-packet_buffer-margin \
          measure-packet_buffer-tool
 	$(MAKE) replay-packet_buffer-plan
 	-$(MAKE) measure-packet_buffer-base
