@@ -9,7 +9,9 @@ Tcl change list. Its interfaces are defined in the specification (doc/specificat
 and a block owner's guide to running it in a flow is doc/user_guide.rst.
 
 The project proves the tool on test blocks that it writes itself. The first is a
-two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
+two-port packet buffer in ASAP7 (doc/packet_buffer.rst), whose netlist drop, a second
+revision of its RTL with a new port, is described in section 11 of the same document.
+The second is a header parser in IHP SG13G2 (doc/header_parser.rst).
 
 ## 1 Layout
 
@@ -19,7 +21,7 @@ two-port packet buffer in ASAP7 (doc/packet_buffer.rst).
 | bin/scanstitch | command wrapper for a checkout |
 | measure/ | bar measurement scripts and the replay comparison, independent of the stitcher |
 | flow/ | block flows on OpenROAD-flow-scripts: stage driver, scan replacement, stock stitch, tool variant |
-| tests/cases/ | the project's own test inputs: the packet buffer, the tiny block, unit cases |
+| tests/cases/ | the project's own test inputs: the packet buffer and its drop (rtl_drop/, tb_drop/), the header parser, the tiny block, unit cases |
 | tests/ | pytest suites: unit, core, measure, smoke, block, planted faults |
 | signoff/ | sign-off configurations and limits of the blocks |
 | doc/ | specification, design review, user guide, block specification |
@@ -32,7 +34,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs every pytest suite: the stitcher's unit tests, the measurement scripts' tests,
-the packet buffer's smoke bench on both sizes, the planted faults, and the reduced
+the smoke benches of the packet buffer, its netlist drop and the header parser on both
+sizes, the planted faults, and the reduced
 packet buffer through the stock flow and the tool variant to a routed layout, judged
 by the measurement scripts and signoff.
 
@@ -181,9 +184,14 @@ Each entry says what was seen and why it stands.
     them, so it replays only where those cells keep their names. At full size only the
     plan's list was replayed (on the rebuilt branch point, with no difference); no
     recheck or hold-pass list has been replayed at full size.
-15. **Scan-out hops are not timed by the stitcher.** The last hop of each chain into its
-    scan-out port is a false path in the repair constraints, the hold pass skips output
-    ports, and the stitcher's sessions do not report it, so only signoff judges it.
+15. **Scan-out hops.** Each chain's hop into its scan-out port is timed by the stitcher
+    at every corner against the DFT spec's tester budgets and fixed like any other link
+    (specification, section 7.4). Its hold is judged against ``hold_guard_ns``, which
+    ``flow/guard_band.py`` calibrates from scan inputs only. With propagated clocks the
+    budgets count from the chain element whose clock arrives nearest the elements' mean,
+    while signoff picks its reference from every register of the clock, so the two can
+    count from different registers; they were compared only on the tiny block. Replacing
+    an SDC budget that names a reference pin has not been run on a full block.
 16. **The stock repair's setup guard is weak.** With the shift mode in the repair
     constraints, its hold fixes on shift paths can spend functional setup down to zero
     (``repair_timing -setup_margin 0``), and the flow times no derate, so the tool's
@@ -192,9 +200,13 @@ Each entry says what was seen and why it stands.
 17. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
     8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
     more than 3%. No real netlist drop has been run.
-18. **Asynchronous set and reset pins** are excluded whenever they sit on a net, since
-    the Python side does not see case analysis. This will exclude too much on a kit whose
-    scan flops have asynchronous resets.
+18. **Asynchronous set and reset pins** are judged on the snapshot session's case
+    analysis, with test mode at 1 on its port and scan enable at 1 only on the scan
+    flops' own pins, so that clock-gate test pins stay free. A reset released through the
+    scan-enable port (``rst_n | scan_en``) is therefore not seen as held, and its flop is
+    excluded. Test cells and reset levels are read from the first corner's Liberty only,
+    a map entry's clock pin is not checked against Liberty, and only clear and preset
+    expressions that name a single pin are read.
 19. **Ordering uses flop centres**, not the scan pin positions, and sections over 1,000
     flops are ordered in clusters of 800 with no pass across cluster boundaries.
 20. **Settings not derived.** ``isolation_ns`` (10 ps), the reorder wire bound (3%) and
@@ -227,9 +239,15 @@ Each entry says what was seen and why it stands.
     race; those rest on the lockup check and signoff timing.
 25. **Capture equivalence needs matching instance names** between the two netlists; a
     renamed or cloned register fails the proof rather than passing silently.
-26. **Header parser** (second release) is not started. The change-list runtime's lockup
-    insertion assumes a latch with one clock and one data pin, which IHP's latch with a
-    reset pin does not have.
+26. **Header parser size.** 13,175 cells and 3,474 flops by Yosys against the estimate of
+    about 24,000 cells and 3,500 flops (doc/header_parser.rst), because fields are
+    captured as the words pass rather than stored; nothing was padded. Its reduced
+    configuration has 995 flops and a 4-word line FIFO, below the pointer round trip of
+    6, so it cannot run at line rate. Synthesis merges the class table's write-data flops
+    into the route table's, so one flop drives both SRAMs' data inputs. The bench never
+    raises test_mode or scan_en, and mutants that alter the first stage of the line reset
+    synchronizer, scan_clk at a test clock mux, the word-count saturation or the SRAM
+    read enable survive it.
 27. **Branch point not compared byte for byte.** The frozen branch point's database was
     lost with its build folder. The rebuilt one matches the frozen input hashes and
     Table 2 of runs/baseline.rst, and the placement picture drawn from it with base's
@@ -240,8 +258,12 @@ Each entry says what was seen and why it stands.
     under the block's test case, the DFT spec included, although signoff reads none of
     it, so a tool setting repeats base's and the rerun's signoff (not their layouts).
     ``make results`` did so after run 12.
-29. **Functional floors in the text report.** The hold pass's floors are in
-    ``report.json`` only; ``report.txt`` does not print them.
+29. **Tie cells of lockup latches.** A latch's tie cell is asked for at the latch's own
+    point and legalized with it among locked cells; on the IHP unit case it ends 14.2 um
+    from its latch, beyond two rows (``test_tie_is_placed_beside_its_latch``, a strict
+    expected failure). Tie cells carry no dont-touch, like their latches. The latch
+    check against Liberty runs only at ``plan`` and on the first corner, and a drop-mode
+    replay that skips a tie leaves the latch's reset unconnected with a warning only.
 30. **Clock-source search.** The snapshot marks a flop as a clock source where its
     output reaches a clock-tree root cell within eight combinational cells, and follows a
     clock gate by its clock input only. A deeper clock-generating path is not found, and
@@ -251,6 +273,14 @@ Each entry says what was seen and why it stands.
     routing takes one of `ROUTE_SLOTS` lock-file slots (default 2). The unit tests show
     that a third route waits, but no full-block run has been made at `-j3` since, and
     the slot count is set, not derived from the machine's memory.
+32. **Scan pins from a test_cell alone.** The measurement scripts and the tool variant
+    read scan pins from the DFT spec's map only, so a master that takes its pins from its
+    Liberty test_cell alone is unknown to them; the IHP DFT specs map every scan master.
+33. **Packet buffer netlist drop.** The drop registers each port's core-active flag
+    before its synchronizer, which delays it one core cycle, so the shortest port reset
+    rises from 8 to 9 cycles of the slower clock. Its gate-level bench has run on the
+    synthesized netlist only (no drop has been placed yet). The pause check bounds how
+    late a packet may start, not its exact latency.
 
 ## 5 Release notes
 
