@@ -188,29 +188,6 @@ Globs use ``*`` and ``?`` and match the whole name. Liberty paths of the first c
 give units and cell functions to every session. Every sign-off corner is listed, since
 each one is timed in both modes in every pass, and the tool assumes no count.
 
-   ``[[scan_cell]]`` entry         Liberty test_cell               Scan pins
-   =============================== =============================== =========================================================
-   matches                         present                         the entry's, which must equal the test_cell's, otherwise
-                                                                   SS-112 (``spec, checked against test_cell``)
-   matches                         absent (ASAP7)                  the entry's (``spec``)
-   none, no ``[[nonscan_cell]]``   present                         the test_cell's, with the clock pin of the cell's edge
-                                                                   arcs (``test_cell``)
-   none, no ``[[nonscan_cell]]``   absent                          none, error SS-104 for a would-be chain element
-   =============================== =============================== =========================================================
-
-The test_cell gives the scan input (``signal_type : test_scan_in``), the scan enable
-(``test_scan_enable``) and the scan outputs (``test_scan_out`` and
-``test_scan_out_inverted``). An entry with ``inverting = false`` must name the
-``test_scan_out`` pin and one with ``inverting = true`` the ``test_scan_out_inverted``
-pin. A master that takes its pins from the test_cell uses ``test_scan_out`` where the
-cell has one, not inverting, and otherwise ``test_scan_out_inverted``, inverting. The
-map is checked for the master of every sequential instance in the design, excluded
-ones included, so that a wrong entry stops the run before any edit. A test_cell that
-lacks a scan input, a scan enable or a scan output, or has more than one pin of a
-kind, is error SS-102 when a design instance uses its cell. IHP SG13G2 scan flops carry a test_cell
-(``sg13g2_sdfrbp_1`` gives ``SCD``, ``SCE``, ``Q`` and ``Q_N``), and ASAP7 scan flops
-do not.
-=======
 The ``[tester]`` budgets are those that ``set_input_delay`` and ``set_output_delay``
 would give, ``-max`` for setup and ``-min`` for hold, so a tester that needs the data
 held after its strobe has a negative ``output_min_ns``. Each must lie within one shift
@@ -245,7 +222,30 @@ that holds a chain element (section 9).
 
 .. table:: Table 5b. Source of a master's scan pins
 
-   =============================== =============================== ==================================================
+   =============================== =============================== =========================================================
+   ``[[scan_cell]]`` entry         Liberty test_cell               Scan pins
+   =============================== =============================== =========================================================
+   matches                         present                         the entry's, which must equal the test_cell's, otherwise
+                                                                   SS-112 (``spec, checked against test_cell``)
+   matches                         absent (ASAP7)                  the entry's (``spec``)
+   none, no ``[[nonscan_cell]]``   present                         the test_cell's, with the clock pin of the cell's edge
+                                                                   arcs (``test_cell``)
+   none, no ``[[nonscan_cell]]``   absent                          none, error SS-104 for a would-be chain element
+   =============================== =============================== =========================================================
+
+The test_cell gives the scan input (``signal_type : test_scan_in``), the scan enable
+(``test_scan_enable``) and the scan outputs (``test_scan_out`` and
+``test_scan_out_inverted``). An entry with ``inverting = false`` must name the
+``test_scan_out`` pin and one with ``inverting = true`` the ``test_scan_out_inverted``
+pin. A master that takes its pins from the test_cell uses ``test_scan_out`` where the
+cell has one, not inverting, and otherwise ``test_scan_out_inverted``, inverting. The
+map is checked for the master of every sequential instance in the design, excluded
+ones included, so that a wrong entry stops the run before any edit. A test_cell that
+lacks a scan input, a scan enable or a scan output, or has more than one pin of a
+kind, is error SS-102 when a design instance uses its cell. IHP SG13G2 scan flops carry a test_cell
+(``sg13g2_sdfrbp_1`` gives ``SCD``, ``SCE``, ``Q`` and ``Q_N``), and ASAP7 scan flops
+do not.
+
 4 Snapshot
 ==========
 
