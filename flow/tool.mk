@@ -106,6 +106,23 @@ $(eval $(call tool_replay,packet_buffer))
 $(eval $(call tool_replay,header_parser_small))
 $(eval $(call tool_replay,header_parser))
 
+# The recheck's and the hold pass's lists are replayed strictly on their
+# own input databases, the tree database after its repair and the global
+# route after its repair, and must give the database that each pass wrote.
+define tool_replay_pass
+.PHONY: replay-$(1)-$(2)
+replay-$(1)-$(2): flow-$(1)-tool
+	rm -rf build/flow/$(1)/replay-$(2)
+	bin/scanstitch replay --db $$($(1)_TOOL)/$(3) \
+	  --changes build/flow/$(1)/scanstitch/$(4)/changes.tcl --out build/flow/$(1)/replay-$(2)
+	$$(PYTHON) measure/replay_compare.py --replayed build/flow/$(1)/replay-$(2)/$(1).odb \
+	  --reference build/flow/$(1)/scanstitch/$(4)/$(1).odb --spec $$($(1)_CASE)/dft/$(1).toml \
+	  --json build/flow/$(1)/replay-$(2)/compare.json
+endef
+
+$(eval $(call tool_replay_pass,header_parser,recheck,4_1_cts.odb,cts))
+$(eval $(call tool_replay_pass,header_parser,hold,5_1_grt_repaired.odb,grt))
+
 # ------------------------------------------------------------------
 # Run records of the tool variant
 # ------------------------------------------------------------------
@@ -159,6 +176,17 @@ $(eval $(call tool_record,header_parser))
 # which measurement failed.
 # The tool variant's record comes last because it fails while bar 4 fails,
 # after writing every file, and that must not skip the replay.
+# Every result of the header parser from committed files, in the same
+# order as the packet buffer's below.
+.PHONY: results-header_parser
+results-header_parser: signoff-header_parser-base signoff-header_parser-rerun signoff-header_parser-tool \
+                       record-picture-header_parser record-header_parser-margin measure-header_parser-tool
+	$(MAKE) replay-header_parser-plan
+	$(MAKE) replay-header_parser-recheck
+	$(MAKE) replay-header_parser-hold
+	-$(MAKE) measure-header_parser-base
+	$(MAKE) record-header_parser-tool
+
 .PHONY: results
 results: flow-all signoff-packet_buffer-tool record-picture-packet_buffer record-packet_buffer-margin \
          measure-packet_buffer-tool
