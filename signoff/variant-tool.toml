@@ -4,4 +4,4 @@
 [[allow]]
 what   = "latch"
 names  = ["scanstitch_lockup_*"]
-reason = "lockup latches (DLLx1, DHLx1) that the stitcher puts where a chain crosses a clock domain or edge"
+reason = "lockup latches, the DFT spec's lockup_high and lockup_low, that the stitcher puts where a chain crosses a clock domain or edge"
