@@ -806,8 +806,11 @@ Each timing session is one ``openroad`` process started by the Python side with 
 JSON job (database, Liberty files of one corner, RC file, SDC files, mode, case
 values, parasitics source, derate, pins to report). It writes a JSON result with, for
 every requested scan input, the worst setup and hold slack and whether each check
-exists, for every chain element the clock arrival at its clock pin, and the
-functional endpoints' slacks when the mode is functional. A job may also name
+exists, for every chain element the clock arrival at its clock pin, and in the
+functional mode the slacks at the scan outputs and at every endpoint behind them
+with negative setup slack (``failing_endpoints``). Each endpoint that misses setup
+is traced back through its fan-in to a scan output, since a fan-out search from
+every scan output of the full block takes about 25 s a session. A job may also name
 endpoint pins, whose setup and hold slack is reported in either mode (the hold pass
 names its endpoints and their drivers), and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
@@ -835,6 +838,13 @@ gives the setup and hold slack at each scan-out port (``scan_out_ports``). A ses
 whose shift SDC defines no clock on the ``shift_clock`` port, or in which the shift
 clock reaches no chain element, fails. A session that fails or prints a result that
 does not parse is a tool failure.
+
+The sessions of one timing round run side by side in ``--jobs`` slots, the mode and
+corner that took longest in the command's previous round first (functional sessions
+first in its first round). Once every session of the round has started, the slots of
+the finished ones are shared out among those still running as timer threads, which a
+session takes up before its next timing update. Neither the order nor the thread
+count changes a result.
 
 8.2 Hold guard band
 -------------------

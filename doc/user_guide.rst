@@ -1214,8 +1214,9 @@ one of the project's known issues, whose number in that list is given in parenth
   is a scan flop and a new link for it moved the divided clock. A block with a scan
   flop in a generated clock's source path will see the same until the divider's links
   are kept in place (5).
-- The three commands took 20.5 minutes on the full block at five sessions, more than
-  the 15-minute aim (11).
+- The three commands took 10.7 minutes on the full block's databases at five sessions,
+  within the 15-minute aim, but 17.6 minutes on a machine loaded to twice its cores, and
+  they have not been timed inside a full flow run since (11).
 - With the near-critical band 45 ps above the worst functional slack, ``plan`` isolates
   many scan branches, 888 on the full block. What no arrangement removes stays: the
   input pin that every scan link puts on its driver, listed under the functional cost.

@@ -8,10 +8,15 @@ import re
 
 from .errors import InputError
 
-CELL_START = re.compile(r'(?:^|\n)[ \t]*cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{')
+# Each pattern starts with a literal, and the line start and word boundary
+# are checked by hand, because a leading anchor or boundary makes the regex
+# engine try every position (about 4 s over one ASAP7 corner's files).
+CELL_START = re.compile(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{')
 
 # Only cells with storage, a test_cell or a constant output are parsed in full.
-WANTED = re.compile(r'\b(?:ff|latch|ff_bank|latch_bank|test_cell)\s*\(|\bfunction\s*:\s*"?\s*[01]\s*"?\s*;')
+STORAGE_GROUP = re.compile(r'(?:ff|latch|ff_bank|latch_bank|test_cell)\s*\(')
+CONSTANT_FUNCTION = re.compile(r'function\s*:\s*"?\s*[01]\s*"?\s*;')
+WORD = re.compile(r'\w')
 
 TOKEN = re.compile(r'\s+|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 
@@ -293,19 +298,40 @@ def _read_text(path):
         raise InputError("SS-102", f"Liberty file {path} cannot be read ({error})")
 
 
+def _cell_starts(text):
+    """(name, offset) of every cell group that opens a line, from the newline ahead of it."""
+    starts = []
+    for match in CELL_START.finditer(text):
+        line = text.rfind("\n", 0, match.start())
+        if text[line + 1:match.start()].strip(" \t"):
+            continue
+        starts.append((match.group(1), max(line, 0)))
+    return starts
+
+
+def _word_search(pattern, text):
+    for match in pattern.finditer(text):
+        if match.start() == 0 or not WORD.match(text, match.start() - 1):
+            return True
+    return False
+
+
+def _wanted(body):
+    return _word_search(STORAGE_GROUP, body) or _word_search(CONSTANT_FUNCTION, body)
+
+
 def read_file(path):
     text = _read_text(path)
-    starts = list(CELL_START.finditer(text))
+    starts = _cell_starts(text)
     if not starts:
         raise InputError("SS-102", f"Liberty file {path} holds no cell")
     cells = {}
     names = []
-    for index, match in enumerate(starts):
-        name = match.group(1)
+    for index, (name, start) in enumerate(starts):
         names.append(name)
-        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-        body = text[match.start():end]
-        if not WANTED.search(body):
+        end = starts[index + 1][1] if index + 1 < len(starts) else len(text)
+        body = text[start:end]
+        if not _wanted(body):
             continue
         try:
             group = parse_group(body)

@@ -7,6 +7,8 @@ import math
 import os
 import shutil
 import subprocess
+import threading
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -27,12 +29,13 @@ SESSION_TIMEOUT = float(os.environ.get("SCANSTITCH_SESSION_TIMEOUT", "3600"))
 class Session:
     """One openroad process: a script, its JSON job and the file it writes."""
 
-    def __init__(self, name, script, directory, job=None, result=None):
+    def __init__(self, name, script, directory, job=None, result=None, kind=None):
         self.name = name
         self.script = Path(script)
         self.directory = Path(directory).resolve()
         self.job = job
         self.result = Path(result) if result else None
+        self.kind = kind
 
 
 def _openroad():
@@ -72,13 +75,69 @@ def run_one(session):
     return process.returncode, result, log_path
 
 
+# Seconds that the last session of each kind took, so that a round starts
+# its longest sessions first. A round holds more sessions than slots, and
+# one long session left for last would hold up the round on its own.
+_durations = {}
+
+
+def expected_seconds(session):
+    if session.kind in _durations:
+        return _durations[session.kind]
+    return 1.0 if session.kind and session.kind[0] == "functional" else 0.0
+
+
+def _timed(session):
+    started = time.monotonic()
+    outcome = run_one(session)
+    if session.kind is not None:
+        _durations[session.kind] = time.monotonic() - started
+    return outcome
+
+
+def grant_threads(session, count):
+    """Write a session's thread count, which it takes up at its next timing update."""
+    path = (session.job or {}).get("threads_file")
+    if not path:
+        return
+    scratch = Path(f"{path}.new")
+    scratch.write_text(f"{count}\n")
+    os.replace(scratch, path)
+
+
 def run_all(sessions, jobs):
-    """Run sessions side by side; the first failure, in list order, is raised."""
+    """Run sessions side by side, longest expected first; the first failure, in list order, is raised.
+
+    Once every session has started, the cores of the finished ones are
+    shared out among those still running.
+    """
     if not sessions:
         return []
-    with ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        futures = [pool.submit(run_one, session) for session in sessions]
-        outcomes = [future.result() for future in futures]
+    jobs = max(1, jobs)
+    lock = threading.Lock()
+    state = {"waiting": len(sessions), "running": []}
+
+    def run(session):
+        with lock:
+            state["waiting"] -= 1
+            state["running"].append(session)
+        try:
+            return _timed(session)
+        finally:
+            with lock:
+                state["running"].remove(session)
+                if not state["waiting"] and state["running"]:
+                    for other in state["running"]:
+                        grant_threads(other, jobs // len(state["running"]))
+
+    for session in sessions:
+        path = (session.job or {}).get("threads_file")
+        if path and Path(path).exists():
+            Path(path).unlink()
+    order = sorted(range(len(sessions)), key=lambda index: -expected_seconds(sessions[index]))
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {index: pool.submit(run, sessions[index]) for index in order}
+        outcomes = [futures[index].result() for index in range(len(sessions))]
     results = []
     for session, (code, result, log_path) in zip(sessions, outcomes):
         if code != 0:
@@ -168,6 +227,7 @@ def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, ta
             "scan_enable_port": spec.ports["scan_enable"],
             "test_mode_port":   spec.ports["test_mode"],
             "out":              str(result),
+            "threads_file":     str(Path(work_dir).resolve() / f"{name}.threads"),
         }
         # The pre-tree uncertainty is a setup margin only: hold is judged
         # again on the built tree, so adding it there would put delay cells
@@ -183,7 +243,7 @@ def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, ta
         job.update(pins)
         if mode == "shift":
             job.pop("scan_outputs")
-        sessions.append(Session(name, TIMING_TCL, work_dir, job, result))
+        sessions.append(Session(name, TIMING_TCL, work_dir, job, result, (mode, corner["name"])))
     return sessions
 
 
@@ -306,7 +366,7 @@ def mode_summary(results, guard=0.0, bands=None):
                 "wns_ns":        functional.get("wns_ns"),
                 "tns_ns":        functional.get("tns_ns"),
                 "worst_hold_ns": functional.get("worst_hold_ns"),
-                "violations":    sum(1 for item in functional.get("endpoints", [])
+                "violations":    sum(1 for item in functional.get("failing_endpoints", [])
                                      if item["setup_ns"] is not None and item["setup_ns"] < 0),
             })
             if functional.get("other_hold_ns") is not None:

@@ -12,6 +12,19 @@ proc field {key {default ""}} {
   return [dict get $::job $key]
 }
 
+# Once no session of the round is waiting for a slot, those still running
+# share the idle cores. The Python side writes each one's count to its
+# threads file, and the session takes it up before each timing update.
+proc claim_threads {} {
+  set path [field threads_file]
+  if {$path eq "" || [catch {open $path} channel]} { return }
+  set count [string trim [read $channel]]
+  close $channel
+  if {[string is integer -strict $count] && $count > [sta::thread_count]} {
+    sta::set_thread_count $count
+  }
+}
+
 # ------------------------------------------------------------------
 # Design and corner
 # ------------------------------------------------------------------
@@ -61,6 +74,7 @@ switch -- [field parasitics] {
 if {[field clocks] eq "propagated"} {
   set ::clock_tree_built 1
 }
+claim_threads
 foreach path [field sdc] {
   read_sdc $path
 }
@@ -261,6 +275,7 @@ if {[field mode] eq "shift"} {
   }
   set reference {}
   if {[field clocks] eq "propagated"} {
+    claim_threads
     sta::find_timing_cmd 0
     set nearest [mean_reference [get_full_name $clock_port]]
     if {$nearest eq ""} {
@@ -288,6 +303,7 @@ if {[field mode] eq "shift"} {
   }
 }
 
+claim_threads
 sta::find_timing_cmd 0
 sta::find_requireds
 
@@ -549,13 +565,31 @@ if {[field mode] eq "functional"} {
     lassign [pin_slacks $pin] setup hold
     lappend output_items "\{\"instance\": [json_string $inst_name], \"pin\": [json_string $pin_name], \"setup_ns\": $setup, \"hold_ns\": $hold\}"
   }
+  # Endpoints behind the scan outputs that miss setup. Each failing
+  # endpoint is traced back to a scan output, because a forward search
+  # from every scan output takes about half a minute on the full block.
+  # The path ends are freed by the next timing query, so their pins are
+  # taken first.
   set endpoint_items {}
   if {[llength $output_pins]} {
+    set output_set [dict create]
+    foreach pin $output_pins {
+      dict set output_set $pin 1
+    }
+    set failing [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set failing [get_full_name [$path_end pin]] [$path_end pin]
+    }
     set endpoints {}
-    foreach pin [get_fanout -from $output_pins -endpoints_only -flat] {
-      set name [get_full_name $pin]
+    dict for {name pin} $failing {
       if {[dict exists $scan_keys $name]} { continue }
-      lappend endpoints [list $name $pin]
+      foreach source [get_fanin -to $pin -flat] {
+        if {[dict exists $output_set $source]} {
+          lappend endpoints [list $name $pin]
+          break
+        }
+      }
     }
     foreach item [lsort -index 0 $endpoints] {
       lassign $item name pin
@@ -589,7 +623,7 @@ if {[field mode] eq "functional"} {
       set other_pin [json_string [lindex $worst_end 1]]
     }
   }
-  set functional "\{\"wns_ns\": $worst_setup_ns, \"tns_ns\": $tns, \"worst_hold_ns\": $worst_hold_ns, \"other_hold_ns\": $other_hold, \"other_hold_pin\": $other_pin,\n  \"scan_outputs\": \[\n   [join $output_items ",\n   "]\],\n  \"endpoints\": \[\n   [join $endpoint_items ",\n   "]\]\}"
+  set functional "\{\"wns_ns\": $worst_setup_ns, \"tns_ns\": $tns, \"worst_hold_ns\": $worst_hold_ns, \"other_hold_ns\": $other_hold, \"other_hold_pin\": $other_pin,\n  \"scan_outputs\": \[\n   [join $output_items ",\n   "]\],\n  \"failing_endpoints\": \[\n   [join $endpoint_items ",\n   "]\]\}"
 }
 
 set case_items {}

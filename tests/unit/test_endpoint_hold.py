@@ -207,7 +207,7 @@ class Bench:
                                "functional": {"wns_ns": min(0.0, min(slacks)),
                                               "tns_ns": sum(slack for slack in slacks if slack < 0),
                                               "worst_hold_ns": 0.050, "scan_outputs": outputs,
-                                              "endpoints": []}})
+                                              "failing_endpoints": []}})
         return shift, functional
 
     def run_round(self, edits):
@@ -553,7 +553,7 @@ def test_output_slacks_include_named_endpoint_pins():
             "endpoint_pins": [{"instance": "u_ctl.mode_reg", "pin": "D", "setup_ns": -0.010 + offset,
                                "hold_ns": 0.030}],
             "hold_endpoints": [],
-            "functional": {"wns_ns": -0.010, "tns_ns": -0.010, "worst_hold_ns": 0.030, "endpoints": [],
+            "functional": {"wns_ns": -0.010, "tns_ns": -0.010, "worst_hold_ns": 0.030, "failing_endpoints": [],
                            "scan_outputs": [{"instance": "f0_reg", "pin": "QN", "setup_ns": 0.100 + offset,
                                              "hold_ns": 0.020}]},
         })

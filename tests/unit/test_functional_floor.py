@@ -68,7 +68,7 @@ def functional_result(corner, other):
     return {"mode": "functional", "corner": corner,
             "functional": {"wns_ns": 0.1, "tns_ns": 0.0, "worst_hold_ns": min(0.002, other or 0.002),
                            "other_hold_ns": other, "other_hold_pin": None if other is None else "u_core.q_reg/D",
-                           "scan_outputs": [], "endpoints": []}}
+                           "scan_outputs": [], "failing_endpoints": []}}
 
 
 FLOOR_CASES = [

@@ -163,7 +163,7 @@ class Bench:
                                "functional": {"wns_ns": min(0.0, min(slacks)),
                                               "tns_ns": sum(slack for slack in slacks if slack < 0),
                                               "worst_hold_ns": 0.050, "scan_outputs": outputs,
-                                              "endpoints": []}})
+                                              "failing_endpoints": []}})
         return shift, functional
 
     def run_round(self, edits):

@@ -196,6 +196,31 @@ def test_file_changed_on_disk_is_read_again(tmp_path):
     assert module("liberty").read([str(path)]).cell("TSDF").active_level("RN") == 1
 
 
+# A cell group opens only at the start of a line, and a storage group or a
+# constant function counts only as a whole word.
+PLAIN_BUFFER = """
+  cell (PLAINBUF) {
+    pin (A) { direction : input; }
+    pin (Y) { direction : output; function : "A"; }
+    pin (Z) { direction : output; xfunction : "1"; }
+    buff (A) { }
+  }
+"""
+
+
+def test_cell_starts_at_a_line_start_only(tmp_path):
+    nested = "  cell (OUTER) {\n    pin (Y) { direction : output; function : \"1\"; } note : x; cell (INNER) { }\n  }\n"
+    library = module("liberty").read([write_library(tmp_path / "cells.lib", [nested, TIE])])
+    assert library.names == {"OUTER", "TIEH"}
+    assert library.cell("OUTER").tie == ("Y", 1)
+
+
+def test_words_inside_other_words_leave_a_cell_unparsed(tmp_path):
+    library = module("liberty").read([write_library(tmp_path / "cells.lib", [PLAIN_BUFFER, scan_flop("TSDF")])])
+    assert "PLAINBUF" in library.names
+    assert library.cell("PLAINBUF") is None
+    assert library.cell("TSDF").scan_pins()["scan_in"] == "SI"
+
 def test_copied_real_liberty_reads_gzipped(tmp_path):
     require_file(IHP_TYPICAL)
     packed = tmp_path / "ihp.lib.gz"

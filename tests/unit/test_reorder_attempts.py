@@ -152,7 +152,7 @@ class Block:
             functional.append({"corner": corner, "mode": "functional", "scan_inputs": [], "clock_pins": [],
                                "worst_setup_ns": min(item["setup_ns"] for item in outputs), "worst_hold_ns": 0.050,
                                "functional": {"wns_ns": 0.0, "tns_ns": 0.0, "worst_hold_ns": 0.050,
-                                              "scan_outputs": outputs, "endpoints": []}})
+                                              "scan_outputs": outputs, "failing_endpoints": []}})
         return {"shift": shift, "functional": functional}
 
     def timing_round(self, run, spec, database, pins, clocks, parasitics, tag, spef=None,

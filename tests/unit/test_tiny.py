@@ -801,3 +801,48 @@ def test_tiny_functional_session_reports_other_hold(tiny_plan, work_dir):
     widened = {**pins, "other_hold": 1, "scan_inputs": pins["scan_inputs"] + [worst.rsplit("/", 1)]}
     results = other_hold_sessions(spec, database, widened, directory, "widened")
     check_other_hold(results, scan_inputs | {worst})
+
+
+# Sources the timing script and then searches forward from every scan
+# output in the same session, as the first release's sessions did.
+FORWARD_SCRIPT = """\
+source {%s}
+foreach pin [get_fanout -from $output_pins -endpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {[dict exists $scan_keys $name]} { continue }
+  set setup [lindex [pin_slacks $pin] 0]
+  if {$setup ne "null" && $setup < 0} {
+    puts "forward_failing $name"
+  }
+}
+"""
+
+
+def test_tiny_failing_endpoints_match_a_forward_search(tiny_plan, work_dir):
+    plan, _, snapshot = load_outputs(tiny_plan)
+    directory = work_dir / "failing_endpoints"
+    # Clocks of 60 ps leave many functional endpoints short of setup.
+    spec_path = copy_spec(directory)
+    sdc = directory / "sdc" / "functional.sdc"
+    text = sdc.read_text()
+    assert text.count("-period 1000") == 2
+    sdc.write_text(text.replace("-period 1000", "-period 60"))
+    spec = module("spec").load(spec_path)
+    members = {name for chain in plan["chains"] for name in chain_elements(chain)}
+    elements = [element for element in module("classify").classify(snapshot, spec)[0] if element["name"] in members]
+    pins = module("timing").chain_pins(elements)
+    timing = module("timing")
+    script = directory / "forward.tcl"
+    script.write_text(FORWARD_SCRIPT % timing.TIMING_TCL)
+    sessions = timing.timing_sessions(spec, tiny_plan["out"] / "tiny.odb", pins, "functional", "ideal", "placement",
+                                      directory, "forward")
+    for session in sessions:
+        session.script = script
+    results = timing.run_all(sessions, 2)
+
+    for session, result in zip(sessions, results):
+        log = (directory / f"{session.name}.log").read_text()
+        forward = set(re.findall(r"^forward_failing (\S+)$", log, re.MULTILINE))
+        listed = {item["pin"] for item in result["functional"]["failing_endpoints"] if item["setup_ns"] < 0}
+        assert forward, f"{result['corner']}: no endpoint behind a scan output misses setup"
+        assert listed == forward, f"{result['corner']}: listed {sorted(listed ^ forward)} differ"

@@ -90,7 +90,7 @@ first release is judged on the full packet buffer. Its state is given below.
 | Bar 4, full block | not met at a zero noise band after three routed attempts (runs 8, 11, 12): functional setup better than base at every corner (+5.1 against +2.2 ps at SS), functional hold better at FF (+11.6 against +8.2 ps) but 7.9 and 1.1 ps lower at SS and TT (+25.6 and +19.1 ps, at scan inputs), clock slew at TT 82.9 ps at 8 pins against 70.4 ps at 4; DRC 0, no functional violation, cell area 0.986 of base, scan enable slew within limit |
 | Post-tree reordering, full block | 251 of 2,003 inputs below the guard band cleared by 373 moves in 16 sections; 1,777 delay cells against 2,026 with `--no-reorder` on the same tree database, for 2.6% more estimated scan wire |
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
-| Tool run time, full block | plan 288 s, recheck 541 s, hold pass 406 s at three corners and five sessions: 20.6 minutes in run 12, 16.9 minutes in the rebuild of section 10 of its record, against the 15-minute aim |
+| Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | six rows, all caught |
 | CI time | 13 minutes 54 seconds for `.ci/run` on a clean checkout of commit a2447f9 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 720 passed, 3 expected failures |
 
@@ -163,9 +163,16 @@ Each entry says what was seen and why it stands.
     a path with no repair cell, after the repair began fixing hold at 3,014 endpoints
     (runs/baseline.rst, section 9.3). The old database was lost, so the cause was not
     traced pin by pin.
-11. **Tool run time over the aim.** The three commands took 20.6 minutes on the full
-    block at five sessions in run 12, against the 15-minute aim. Every timing round runs
-    three corners, and recheck timed two reorder attempts in both modes.
+11. **Tool run time not yet timed in a flow run.** On copies of the rebuild's databases
+    the three commands took 10.7 minutes at five sessions, against 21.5 minutes at commit
+    5aa445e, with the same outputs byte for byte (run record of the stitcher's run time).
+    These were single runs under cProfile on a machine shared with other flow runs, and
+    no full flow run has timed the commands since. A later run without the profiler took
+    17.6 minutes while other runs held the machine's load average at 25 to 33, so the aim
+    is missed on a machine loaded to twice its cores. A timing round of six sessions still
+    takes about two session lengths on five slots, and each session reads its database
+    and one corner's Liberty again (about 7 s of 25 to 35 s). The fan-in trace of failing
+    functional endpoints has not been timed on a design with thousands of them.
 12. **Plan isolates many scan branches.** With the near-critical band 45 ps above the
     worst functional slack, plan put isolation buffers on 889 scan branches in run 12 of the full
     block (109 on the reduced one). Cell area stayed 1.2% below base's. What no
