@@ -12,6 +12,7 @@ PYTHON         ?= python3
 STAGE          := $(PYTHON) flow/stage.py
 SIGNOFF        := $(PYTHON) flow/signoff_run.py
 PACKET_BUFFER  := tests/cases/packet_buffer
+HEADER_PARSER  := tests/cases/header_parser
 
 # ------------------------------------------------------------------
 # Blocks
@@ -20,6 +21,10 @@ packet_buffer_small_ARGS := --config $(PACKET_BUFFER)/flow/config_small.mk \
                             --dft $(PACKET_BUFFER)/dft/packet_buffer_small.toml
 packet_buffer_ARGS       := --config $(PACKET_BUFFER)/flow/config.mk \
                             --dft $(PACKET_BUFFER)/dft/packet_buffer.toml
+header_parser_small_ARGS := --config $(HEADER_PARSER)/flow/config_small.mk \
+                            --dft $(HEADER_PARSER)/dft/header_parser_small.toml
+header_parser_ARGS       := --config $(HEADER_PARSER)/flow/config.mk \
+                            --dft $(HEADER_PARSER)/dft/header_parser.toml
 
 # flow-BLOCK-place is the branch point, the placed and scan-swapped
 # database that every variant starts from.
@@ -74,15 +79,15 @@ endef
 
 $(eval $(call block_record,packet_buffer_small))
 $(eval $(call block_record,packet_buffer))
+$(eval $(call block_record,header_parser_small))
+$(eval $(call block_record,header_parser))
 
-.PHONY: record-packet_buffer-rerun record-picture
+.PHONY: record-packet_buffer-rerun record-header_parser-rerun
 record-packet_buffer-rerun: signoff-packet_buffer-rerun
 	$(PYTHON) flow/run_figures.py build/signoff/packet_buffer-rerun --output runs/packet_buffer-rerun.figures.json
 
-record-picture: flow-packet_buffer-base
-	$(PYTHON) flow/placement_png.py build/flow/packet_buffer/place_figures.json runs/packet_buffer_place.png \
-	  --odb build/flow/packet_buffer/results/asap7/packet_buffer/place/3_place.odb \
-	  --spec $(PACKET_BUFFER)/dft/packet_buffer.toml --scandef $(packet_buffer_RESULTS)/packet_buffer.scandef
+record-header_parser-rerun: signoff-header_parser-rerun
+	$(PYTHON) flow/run_figures.py build/signoff/header_parser-rerun --output runs/header_parser-rerun.figures.json
 
 packet_buffer_small_RESULTS      := build/flow/packet_buffer_small/results/asap7/packet_buffer_small/base
 packet_buffer_small_MEASURE_ARGS := --scandef $(packet_buffer_small_RESULTS)/packet_buffer_small.scandef \
@@ -91,8 +96,17 @@ packet_buffer_RESULTS            := build/flow/packet_buffer/results/asap7/packe
 packet_buffer_MEASURE_ARGS       := --scandef $(packet_buffer_RESULTS)/packet_buffer.scandef \
                                     --spec $(PACKET_BUFFER)/dft/packet_buffer.toml
 
+header_parser_small_RESULTS      := build/flow/header_parser_small/results/ihp-sg13g2/header_parser_small/base
+header_parser_small_MEASURE_ARGS := --scandef $(header_parser_small_RESULTS)/header_parser_small.scandef \
+                                    --spec $(HEADER_PARSER)/dft/header_parser_small.toml
+header_parser_RESULTS            := build/flow/header_parser/results/ihp-sg13g2/header_parser/base
+header_parser_MEASURE_ARGS       := --scandef $(header_parser_RESULTS)/header_parser.scandef \
+                                    --spec $(HEADER_PARSER)/dft/header_parser.toml
+
 $(eval $(call block_flow,packet_buffer_small))
 $(eval $(call block_flow,packet_buffer))
+$(eval $(call block_flow,header_parser_small))
+$(eval $(call block_flow,header_parser))
 
 # ------------------------------------------------------------------
 # Everything
@@ -101,9 +115,12 @@ $(eval $(call block_flow,packet_buffer))
 # side under make -j2 or more, once its branch point is built. They are
 # prerequisites rather than a second make, which would start a signoff run
 # that a record target of the same make has started already.
-.PHONY: flow-ci flow-full flow-all
+.PHONY: flow-ci flow-full flow-parser flow-all
 flow-ci: signoff-packet_buffer_small-base
 
 flow-full: signoff-packet_buffer-base signoff-packet_buffer-rerun
+
+# The parser's base and rerun run side by side under make -j2 as well.
+flow-parser: signoff-header_parser_small-base signoff-header_parser-base signoff-header_parser-rerun
 
 flow-all: flow-ci flow-full

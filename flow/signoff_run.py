@@ -31,15 +31,44 @@ def tree_files(folder):
     return sorted(path for path in folder.rglob("*") if path.is_file() and "__pycache__" not in path.parts)
 
 
+def case_of(block):
+    """The folder of tests/cases that holds the block, its reduced size
+    included (packet_buffer_small is a packet_buffer case)."""
+    cases = sorted((path.name for path in (ROOT / "tests" / "cases").iterdir() if path.is_dir()),
+                   key=len, reverse=True)
+    for case in cases:
+        if block == case or block.startswith(case + "_"):
+            return case
+    fail("no folder of tests/cases holds %s" % block)
+
+
+def results_of(block, variant):
+    found = sorted((ROOT / "build" / "flow" / block / "results").glob("*/%s" % block))
+    if len(found) > 1:
+        fail("results of %s under %d platforms" % (block, len(found)))
+    if not found or not (found[0] / variant / "6_final.odb").is_file():
+        fail("no final database of %s %s in build/flow/%s/results" % (block, variant, block))
+    return found[0]
+
+
+def own(block, path):
+    """Files of signoff/ and designs/ named after another case are left out,
+    so that a second block's files do not rerun this one."""
+    case = case_of(block)
+    others = [folder.name for folder in (ROOT / "tests" / "cases").iterdir()
+              if folder.is_dir() and folder.name != case]
+    return not any(path.name.startswith(other) for other in others if not case.startswith(other))
+
+
 def inputs(block, variant):
-    results = ROOT / "build" / "flow" / block / "results" / "asap7" / block
+    results = results_of(block, variant)
     variant_results = results / variant
-    if not (variant_results / "6_final.odb").is_file():
-        fail("no final database of %s %s in %s" % (block, variant, variant_results))
 
     # The pending list counts by its rows of this block alone.
     files = [path for path in tree_files(ROOT / "signoff") if path.name != "pending"]
-    files += tree_files(ROOT / "designs") + tree_files(ROOT / "tests" / "cases" / "packet_buffer")
+    files += tree_files(ROOT / "designs")
+    files = [path for path in files if own(block, path)]
+    files += tree_files(ROOT / "tests" / "cases" / case_of(block))
     files += tree_files(variant_results) + [results / "place" / "1_2_yosys.v"]
     return files
 

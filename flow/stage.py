@@ -66,9 +66,18 @@ REPAIR_STEPS = {
 }
 BRANCH_STAGES = ["synth", "floorplan", "place"]
 VARIANT_STAGES = ["stitch", "cts", "route", "final"]
+# A block may name further input files of a stage in STAGE_INPUTS (for
+# example FLOORPLAN_INPUTS), and may give its own stock stitch script with
+# the kit's cells in STOCK_STITCH_TCL and the STITCH_* settings. A block
+# that sets none of them is hashed as before they existed.
+STAGE_INPUTS = {stage: "%s_INPUTS" % stage.upper() for stage in BRANCH_STAGES + VARIANT_STAGES}
+STITCH_SETTINGS = ["STITCH_LIB_FILES", "STITCH_SCAN_MASTERS", "STITCH_SCAN_PINS",
+                   "STITCH_BUFFER_MASTERS", "STITCH_BUFFER_PINS", "STITCH_TIE_MASTERS",
+                   "STITCH_RC_FILE"]
 QUERIED = sorted({name for _, names in ORFS_STAGES.values() for name in names}
                  | {"MAKEFILE_LIST", "DESIGN_NAME", "DESIGN_NICKNAME", "BLOCK_DONT_USE",
-                    "WC_NLDM_LIB_FILES", "PLATFORM", "CORNERS"})
+                    "WC_NLDM_LIB_FILES", "PLATFORM", "CORNERS", "STOCK_STITCH_TCL"}
+                 | set(STAGE_INPUTS.values()) | set(STITCH_SETTINGS))
 
 
 def fail(message):
@@ -261,6 +270,20 @@ def peak_memory_kb(log_folder, since):
 # ------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------
+def stitch_script(block):
+    """The stock stitch script and the files that its stage hashes."""
+    script = block.values.get("STOCK_STITCH_TCL")
+    if not script:
+        return ROOT / "flow" / "stock_stitch.tcl", [
+            ROOT / "flow" / name for name in
+            ("stock_stitch.tcl", "stock_equivalent.tcl", "test_cell_lib.py", "orfs/layer_rc.tcl")]
+    script = Path(script).resolve()
+    missing = [name for name in STITCH_SETTINGS if not block.values.get(name)]
+    if missing:
+        fail("%s sets STOCK_STITCH_TCL but no %s" % (block.config, ", ".join(missing)))
+    return script, [script, Path(block.values["STITCH_RC_FILE"]).resolve()]
+
+
 def stitch_settings(block, variant, source):
     spec = block.spec
     stock = spec.get("stock", {})
@@ -270,17 +293,29 @@ def stitch_settings(block, variant, source):
     folder = block.work / "stitch" / variant
     folder.mkdir(parents=True, exist_ok=True)
 
-    liberty = []
-    for path in block.values["WC_NLDM_LIB_FILES"].split():
-        name = Path(path).name
-        if name.startswith("asap7sc7p5t_SEQ_"):
-            patched = folder / name
-            subprocess.run([sys.executable, str(ROOT / "flow" / "test_cell_lib.py"), path,
-                            str(patched)], check=True)
-            liberty.append(str(patched))
-        else:
-            liberty.append(path)
-    liberty.append(str(FLOW_HOME / "platforms/asap7/lib/NLDM/fakeram7_256x32.lib"))
+    kit_lines = []
+    if block.values.get("STOCK_STITCH_TCL"):
+        liberty = block.values["STITCH_LIB_FILES"].split()
+        kit_lines = [
+            "set scan_masters {%s}" % block.values["STITCH_SCAN_MASTERS"],
+            "set scan_pins {%s}" % block.values["STITCH_SCAN_PINS"],
+            "set buffer_masters {%s}" % block.values["STITCH_BUFFER_MASTERS"],
+            "set buffer_pins {%s}" % block.values["STITCH_BUFFER_PINS"],
+            "set tie_masters {%s}" % block.values["STITCH_TIE_MASTERS"],
+            "set rc_file %s" % block.values["STITCH_RC_FILE"],
+        ]
+    else:
+        liberty = []
+        for path in block.values["WC_NLDM_LIB_FILES"].split():
+            name = Path(path).name
+            if name.startswith("asap7sc7p5t_SEQ_"):
+                patched = folder / name
+                subprocess.run([sys.executable, str(ROOT / "flow" / "test_cell_lib.py"), path,
+                                str(patched)], check=True)
+                liberty.append(str(patched))
+            else:
+                liberty.append(path)
+        liberty.append(str(FLOW_HOME / "platforms/asap7/lib/NLDM/fakeram7_256x32.lib"))
 
     functional = [str((block.spec_path.parent / sdc).resolve())
                   for sdc in spec["modes"]["functional"]]
@@ -303,7 +338,7 @@ def stitch_settings(block, variant, source):
         "set scan_in_pattern {%s}" % stock.get("scan_in_pattern", ""),
         "set scan_out_pattern {%s}" % stock.get("scan_out_pattern", ""),
         "set chains {%s}" % chains,
-    ]
+    ] + kit_lines
     path = folder / "settings.tcl"
     path.write_text("\n".join(lines) + "\n")
     return path, [Path(sdc) for sdc in functional]
@@ -372,7 +407,7 @@ def run_stitch(block, variant, threads, stitched):
         return
     settings, _ = stitch_settings(block, variant, branch / "3_place.odb")
     command = ["openroad", "-no_init", "-threads", str(threads), "-exit",
-               str(ROOT / "flow" / "stock_stitch.tcl")]
+               str(stitch_script(block)[0])]
     environment = dict(os.environ, STITCH_SETTINGS=str(settings))
     with open(logs / "3_6_stitch.log", "w") as log:
         result = subprocess.run(["env", "time", "-f", "Peak memory: %MKB"] + command,
@@ -403,6 +438,7 @@ def run(block, variant, stages, threads, stitched, sdc):
         files = list(block.config_files())
         if stage in ORFS_STAGES:
             files += block.project_files(ORFS_STAGES[stage][1])
+        files += [path for path in block.project_files([STAGE_INPUTS[stage]]) if path not in files]
         if stage in REPAIR_STEPS and variant != BRANCH:
             files += REPAIR_FILES
             settings["repair"] = REPAIR_STEPS[stage]
@@ -410,9 +446,7 @@ def run(block, variant, stages, threads, stitched, sdc):
             if stitched:
                 files.append(Path(stitched).resolve())
             else:
-                files += [ROOT / "flow" / name for name in
-                          ("stock_stitch.tcl", "stock_equivalent.tcl", "test_cell_lib.py",
-                           "orfs/layer_rc.tcl")]
+                files += stitch_script(block)[1]
                 settings["stock_stitch"] = stock_stitch_inputs(block.spec)
                 files += [(block.spec_path.parent / sdc).resolve()
                           for sdc in block.spec["modes"]["functional"]]

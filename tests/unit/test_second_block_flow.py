@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------
+# test_second_block_flow.py  stage and signoff inputs of a second kit
+# ------------------------------------------------------------------
+
+import subprocess
+import sys
+from pathlib import Path
+from types import SimpleNamespace
+
+import pytest
+
+from synthetic import REPO
+
+sys.path.insert(0, str(REPO / "flow"))
+import signoff_run  # noqa: E402
+import stage  # noqa: E402
+
+SRAM_LIB = REPO / "flow" / "orfs" / "ihp" / "sram_lib.py"
+KIT_STITCH = {"STOCK_STITCH_TCL": str(REPO / "flow" / "stock_stitch_cells.tcl"),
+              "STITCH_LIB_FILES": "slow.lib", "STITCH_SCAN_MASTERS": "sg13g2_sdfrbp_*",
+              "STITCH_SCAN_PINS": "CLK SCD SCE", "STITCH_BUFFER_MASTERS": "sg13g2_buf_*",
+              "STITCH_BUFFER_PINS": "A X", "STITCH_TIE_MASTERS": "sg13g2_tiehi sg13g2_tielo",
+              "STITCH_RC_FILE": str(REPO / "flow" / "stock_stitch_cells.tcl")}
+
+
+def block(values):
+    return SimpleNamespace(values=values, config=Path("config.mk"))
+
+
+# ------------------------------------------------------------------
+# Stock stitch script
+# ------------------------------------------------------------------
+def test_asap7_block_keeps_its_stitch_files():
+    script, files = stage.stitch_script(block({}))
+    assert script == REPO / "flow" / "stock_stitch.tcl"
+    assert [path.name for path in files] == ["stock_stitch.tcl", "stock_equivalent.tcl",
+                                             "test_cell_lib.py", "layer_rc.tcl"]
+
+
+def test_kit_stitch_hashes_its_own_script():
+    script, files = stage.stitch_script(block(KIT_STITCH))
+    assert script.name == "stock_stitch_cells.tcl"
+    assert script in files
+    assert not any(path.name == "stock_stitch.tcl" for path in files)
+
+
+def test_kit_stitch_without_its_cells_stops():
+    values = dict(KIT_STITCH, STITCH_TIE_MASTERS="", STITCH_SCAN_PINS="")
+    with pytest.raises(SystemExit) as stop:
+        stage.stitch_script(block(values))
+    assert "STITCH_SCAN_PINS, STITCH_TIE_MASTERS" in str(stop.value.code)
+
+
+# ------------------------------------------------------------------
+# Signoff stamps
+# ------------------------------------------------------------------
+def test_signoff_stamp_leaves_out_another_blocks_files(tmp_path, monkeypatch):
+    for case in ("packet_buffer", "header_parser", "tiny"):
+        (tmp_path / "tests" / "cases" / case).mkdir(parents=True)
+    monkeypatch.setattr(signoff_run, "ROOT", tmp_path)
+    assert signoff_run.case_of("packet_buffer_small") == "packet_buffer"
+    assert signoff_run.case_of("header_parser") == "header_parser"
+    assert signoff_run.own("packet_buffer", Path("signoff/packet_buffer_small.toml"))
+    assert signoff_run.own("packet_buffer", Path("signoff/variant-base.toml"))
+    assert not signoff_run.own("packet_buffer", Path("designs/header_parser.json"))
+    assert not signoff_run.own("header_parser_small", Path("signoff/packet_buffer.limits.toml"))
+
+
+def test_signoff_stamp_of_an_unknown_block_stops(tmp_path, monkeypatch):
+    (tmp_path / "tests" / "cases" / "packet_buffer").mkdir(parents=True)
+    monkeypatch.setattr(signoff_run, "ROOT", tmp_path)
+    with pytest.raises(SystemExit) as stop:
+        signoff_run.case_of("uart")
+    assert "no folder of tests/cases holds uart" in str(stop.value.code)
+
+
+# ------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------
+VIEW = """library (sram) {
+  capacitive_load_unit (1,pf) ;
+  bus(A_DOUT) {
+    max_capacitance  : "6.4e-14" ;
+  }
+  pin(A_CLK) {
+    max_capacitance : 0.2 ;
+  }
+}
+"""
+
+
+def test_sram_limit_in_farads_is_converted(tmp_path):
+    view = tmp_path / "sram_typ.lib"
+    view.write_text(VIEW)
+    result = subprocess.run([sys.executable, str(SRAM_LIB), "--out", str(tmp_path / "kit"), str(view)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    copy = (tmp_path / "kit" / "sram_typ.lib").read_text()
+    assert "max_capacitance  : 0.064 ;" in copy
+    assert "max_capacitance : 0.2 ;" in copy
+
+
+def test_sram_view_in_another_unit_stops(tmp_path):
+    view = tmp_path / "sram_typ.lib"
+    view.write_text(VIEW.replace("(1,pf)", "(1,ff)"))
+    result = subprocess.run([sys.executable, str(SRAM_LIB), "--out", str(tmp_path / "kit"), str(view)],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "no capacitive_load_unit of 1 pF" in result.stderr
+    assert not (tmp_path / "kit" / "sram_typ.lib").exists()

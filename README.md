@@ -50,6 +50,8 @@ Full-size runs are outside CI:
 |---|---|
 | `make flow-packet_buffer-place` | the branch point: synthesis, floorplan, scan replacement, placement |
 | `make -j2 flow-full` | base and rerun variants side by side, each with signoff |
+| `make -j2 flow-parser` | the header parser's reduced base, and its full base and rerun side by side, each with signoff |
+| `make -j2 results-header_parser` | every header parser result: branch point, base and rerun, tool variant, signoff of each, the bar measurements, the three change lists replayed, and the records in runs/ |
 | `make flow-packet_buffer-tool` | the tool variant from the branch point |
 | `make signoff-packet_buffer-tool` | signoff of the tool variant |
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
@@ -288,6 +290,20 @@ Each entry says what was seen and why it stands.
     rises from 8 to 9 cycles of the slower clock. Its gate-level bench has run on the
     synthesized netlist only (no drop has been placed yet). The pause check bounds how
     late a packet may start, not its exact latency.
+34. **Flow scripts copied for the second kit.** ``flow/stock_stitch_cells.tcl`` and the
+    hooks of ``flow/orfs/ihp/`` repeat much of ``flow/stock_stitch.tcl`` and
+    ``flow/orfs/*.tcl`` with the kit's cells as settings. The first release's scripts are
+    left unchanged because its stages hash them, and its rebuild takes four hours; they
+    can be folded into one when the packet buffer is rebuilt for its netlist drop.
+35. **Header parser base misses.** The stock flow's base of the full parser fails
+    functional setup at SS by 1.81 ns at 476 endpoints, shift hold by up to 0.45 ns, reset
+    recovery by 0.39 ns and three electrical limits (signoff/pending gives each cause).
+    The root of the first two is about 1 ns of skew between the rx and core trees under
+    scan_clk: the tree builder balances each clock root alone, so post-route repair put
+    delay cells on the line FIFO's read path into the core for the scan_clk hold paths.
+    Its rerun equals base byte for byte. The reduced parser's base misses hold by 18 ps
+    at one scan input and two clock limits, and moves by tens of picoseconds with the
+    router's settings.
 
 ## 5 Release notes
 
