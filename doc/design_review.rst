@@ -187,7 +187,7 @@ both kits' Liberty and LEF. Table 1 lists the findings.
      - A tester hold budget in the flow constraints alone. With the configuration inputs' hold budget on scan_clk only in the drop's flow SDC, base's stock repair buffers those inputs while the tool variant's repair, which times the functional mode, never sees them, so either the tool variant misses shift hold there or the miss ships unreported.
      - moderate
      - The tester budgets go into the shift SDC that signoff reads as well, so both variants are judged on them, and the hold pass fixes those non-scan endpoints in the shift mode.
-     - Open.
+     - ``flow/tester_hold.py`` (``make tester-hold-BLOCK-VARIANT``) times shift hold at every endpoint behind a tester input on the signoff run's layout, and finds the first release's two misses on its reduced base (-1.13 ps at FF). The reduced drop's base, with the budgets in its flow constraints, has none below zero at 632 endpoints (worst +19.5 ps at FF). Open: the full drop in both variants.
    * - 34
      - A drop-mode replay on the database that plan then stitches. Most flop names survive a drop, so the replay reconnected old links and placed old lockup latches at old coordinates, and plan stitched over them or stopped on scan inputs that were no longer tied.
      - moderate

@@ -26,6 +26,13 @@ header_parser_small_ARGS := --config $(HEADER_PARSER)/flow/config_small.mk \
 header_parser_ARGS       := --config $(HEADER_PARSER)/flow/config.mk \
                             --dft $(HEADER_PARSER)/dft/header_parser.toml
 
+# The netlist drop, at the first release's settings with its own sources,
+# constraints and pin table.
+packet_buffer_drop_small_ARGS := --config $(PACKET_BUFFER)/flow_drop/config_small.mk \
+                                 --dft $(PACKET_BUFFER)/dft/packet_buffer_drop_small.toml
+packet_buffer_drop_ARGS       := --config $(PACKET_BUFFER)/flow_drop/config.mk \
+                                 --dft $(PACKET_BUFFER)/dft/packet_buffer_drop.toml
+
 # flow-BLOCK-place is the branch point, the placed and scan-swapped
 # database that every variant starts from.
 define block_flow
@@ -81,6 +88,8 @@ $(eval $(call block_record,packet_buffer_small))
 $(eval $(call block_record,packet_buffer))
 $(eval $(call block_record,header_parser_small))
 $(eval $(call block_record,header_parser))
+$(eval $(call block_record,packet_buffer_drop_small))
+$(eval $(call block_record,packet_buffer_drop))
 
 .PHONY: record-packet_buffer-rerun record-header_parser-rerun
 record-packet_buffer-rerun: signoff-packet_buffer-rerun
@@ -95,6 +104,12 @@ packet_buffer_small_MEASURE_ARGS := --scandef $(packet_buffer_small_RESULTS)/pac
 packet_buffer_RESULTS            := build/flow/packet_buffer/results/asap7/packet_buffer/base
 packet_buffer_MEASURE_ARGS       := --scandef $(packet_buffer_RESULTS)/packet_buffer.scandef \
                                     --spec $(PACKET_BUFFER)/dft/packet_buffer.toml
+packet_buffer_drop_small_RESULTS      := build/flow/packet_buffer_drop_small/results/asap7/packet_buffer_drop_small/base
+packet_buffer_drop_small_MEASURE_ARGS := --scandef $(packet_buffer_drop_small_RESULTS)/packet_buffer_drop_small.scandef \
+                                         --spec $(PACKET_BUFFER)/dft/packet_buffer_drop_small.toml
+packet_buffer_drop_RESULTS            := build/flow/packet_buffer_drop/results/asap7/packet_buffer_drop/base
+packet_buffer_drop_MEASURE_ARGS       := --scandef $(packet_buffer_drop_RESULTS)/packet_buffer_drop.scandef \
+                                         --spec $(PACKET_BUFFER)/dft/packet_buffer_drop.toml
 
 header_parser_small_RESULTS      := build/flow/header_parser_small/results/ihp-sg13g2/header_parser_small/base
 header_parser_small_MEASURE_ARGS := --scandef $(header_parser_small_RESULTS)/header_parser_small.scandef \
@@ -107,6 +122,24 @@ $(eval $(call block_flow,packet_buffer_small))
 $(eval $(call block_flow,packet_buffer))
 $(eval $(call block_flow,header_parser_small))
 $(eval $(call block_flow,header_parser))
+$(eval $(call block_flow,packet_buffer_drop_small))
+$(eval $(call block_flow,packet_buffer_drop))
+
+# Shift hold behind every tester input of a variant, timed on its signoff
+# run's layout and parasitics. The drop's flow constraints carry the
+# tester's hold budget, so its stock repair must leave none of these
+# endpoints below zero.
+define tester_hold
+.PHONY: tester-hold-$(1)-$(2)
+tester-hold-$(1)-$(2): signoff-$(1)-$(2)
+	mkdir -p build/flow/$(1)/measure
+	$$(PYTHON) flow/tester_hold.py --spec $$(PACKET_BUFFER)/dft/$(1).toml --signoff build/signoff/$(1)-$(2) \
+	  --corner slow=SS --corner typical=TT --corner fast=FF --json build/flow/$(1)/measure/tester_hold_$(2).json
+endef
+
+$(eval $(call tester_hold,packet_buffer_drop_small,base))
+$(eval $(call tester_hold,packet_buffer_drop,base))
+$(eval $(call tester_hold,packet_buffer_drop,rerun))
 
 # ------------------------------------------------------------------
 # Everything

@@ -42,3 +42,22 @@ def test_stock_stitch_settings_rebuild_base():
         else:
             edited["ports"]["scan_enable"] = "other_enable"
         assert stitch_hash(edited) != before, change
+
+
+def floorplan_inputs(config, dft):
+    class Arguments:
+        pass
+    arguments = Arguments()
+    arguments.config, arguments.dft, arguments.threads, arguments.set = str(config), str(dft), 1, []
+    block = stage.Block(arguments)
+    return block.project_files(stage.ORFS_STAGES["floorplan"][1])
+
+
+def test_pin_table_counts_for_the_drop_floorplan():
+    """A new pin table rebuilds the drop's floorplan, and the first release has none."""
+    case = REPO / "tests" / "cases" / "packet_buffer"
+    drop = floorplan_inputs(case / "flow_drop" / "config_small.mk", case / "dft" / "packet_buffer_drop_small.toml")
+    assert case / "flow_drop" / "pins_small.tcl" in drop
+    assert REPO / "flow" / "orfs" / "fixed_pins.tcl" in drop
+    first = floorplan_inputs(case / "flow" / "config_small.mk", case / "dft" / "packet_buffer_small.toml")
+    assert not [path for path in first if path.name in ("fixed_pins.tcl", "pins_small.tcl", "pins.tcl")]

@@ -57,6 +57,9 @@ Full-size runs are outside CI:
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
 | `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
+| `make flow-packet_buffer_drop-base` | the netlist drop's branch point and base variant at full size, with pins fixed at the first release's positions (flow/README.rst, section 8); not run yet |
+| `make signoff-packet_buffer_drop-base` | signoff of the full drop's base; `record-packet_buffer_drop` freezes its sources in runs/packet_buffer_drop.sources.txt |
+| `make signoff-packet_buffer_drop_small-base` | the reduced drop's base variant and signoff, about 20 minutes at three threads (runs/packet_buffer_drop_small-base.rst) |
 | `make -j2 results` | every result above, from committed files, in about 4 hours 15 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
@@ -126,6 +129,13 @@ Each entry says what was seen and why it stands.
    at 8 register clock pins at TT against the 60 ps limit (base 70.4 ps at 4, listed in
    signoff/pending as a stock baseline miss). The tree is the stock clock-tree step's on
    the tool's placement, and the flow has no repair step for clock leaf slew.
+   The tree builder reads no clock transition limit from the SDC (the same tree came
+   out with and without one on the reduced block), so the netlist drop bounds its leaf
+   clusters to 10 sinks within 25 um instead (flow/README.rst, section 8.2). That has
+   been judged on the reduced drop only, at 25.3 ps against 28.8 ps with the tree
+   builder's own clusters, where the first release met the limit already (33.2 ps),
+   and it cost the reduced drop 82 ps of functional setup on a core to divided clock
+   path (item 16).
 3. **Port links' drop not traced.** Links from scan-in ports lose 16 to 26 ps of hold
    slack from the hold pass to extraction, against at most 8 ps for flop-to-flop links
    (runs 8, 11 and 12). They take a guard band of their own, 30 ps, which met bar 2 on
@@ -160,6 +170,11 @@ Each entry says what was seen and why it stands.
    never sees, because the flow SDC times those inputs against core_clk only. The flow
    SDC also feeds synthesis, so bringing the tester budgets into repair would rebuild
    the frozen branch point. The tool variant's hold pass fixes such endpoints itself.
+   The netlist drop rebuilds its branch point, so its flow SDC gives every tester input
+   the shift budgets on scan_clk. On the reduced drop's base, `make
+   tester-hold-packet_buffer_drop_small-base` found 632 endpoints behind tester inputs,
+   none below zero (worst +19.5 ps at FF, +24.2 ps behind the configuration inputs,
+   +19.9 ps at a pause register). The full drop has not been run.
 10. **Base's functional setup fell with the repair fix.** The new base's functional
     setup at SS is +2 ps against the old base's +16 ps, at port 1's out_valid output,
     a path with no repair cell, after the repair began fixing hold at 3,014 endpoints
@@ -203,9 +218,16 @@ Each entry says what was seen and why it stands.
     an SDC budget that names a reference pin has not been run on a full block.
 16. **The stock repair's setup guard is weak.** With the shift mode in the repair
     constraints, its hold fixes on shift paths can spend functional setup down to zero
-    (``repair_timing -setup_margin 0``), and the flow times no derate, so the tool's
-    sessions found the repaired block at -2.5 ps at SS with their 5% derate. The typical
-    corner is not in the flow's repair (ORFS ``CORNERS`` is slow and fast).
+    (``repair_timing -setup_margin 0``). The repair sessions do time the 5% derate,
+    which reaches them through each corner's budget SDC: on the reduced block's tree
+    database their worst setup slack was +86.2 ps with it and +92.8 ps with its lines
+    removed. The typical corner is not in the flow's repair (ORFS ``CORNERS`` is slow
+    and fast). On the reduced drop, functional setup at SS fell to +23.9 ps (first
+    release +67.2 ps), on a core to divided clock path through 12 hold buffers. The
+    drop's leaf cluster bound causes it, not the tester budgets: with the tree
+    builder's own clusters the same path had +105.6 ps and the worst was +54.3 ps
+    (runs/packet_buffer_drop_small-base.rst, section 5). The full first release met
+    setup at SS by 2.2 ps only, so the full drop may miss it.
 17. **Seeded plans may cost wire.** Keeping every seeded flop on its old chain cost 6 to
     8% more estimated wire on synthetic drops, so a seed is dropped when keeping it costs
     more than 3%. No real netlist drop has been run.
@@ -287,9 +309,10 @@ Each entry says what was seen and why it stands.
     Liberty test_cell alone is unknown to them; the IHP DFT specs map every scan master.
 33. **Packet buffer netlist drop.** The drop registers each port's core-active flag
     before its synchronizer, which delays it one core cycle, so the shortest port reset
-    rises from 8 to 9 cycles of the slower clock. Its gate-level bench has run on the
-    synthesized netlist only (no drop has been placed yet). The pause check bounds how
-    late a packet may start, not its exact latency.
+    rises from 8 to 9 cycles of the slower clock. The reduced drop has been placed,
+    routed and signed off (base variant, OPEN on the record row alone, gate-level bench
+    passing on its synthesized and final netlists); the full drop has not been placed.
+    The pause check bounds how late a packet may start, not its exact latency.
 34. **Flow scripts copied for the second kit.** ``flow/stock_stitch_cells.tcl`` and the
     hooks of ``flow/orfs/ihp/`` repeat much of ``flow/stock_stitch.tcl`` and
     ``flow/orfs/*.tcl`` with the kit's cells as settings. The first release's scripts are
@@ -304,6 +327,19 @@ Each entry says what was seen and why it stands.
     Its rerun equals base byte for byte. The reduced parser's base misses hold by 18 ps
     at one scan input and two clock limits, and moves by tens of picoseconds with the
     router's settings.
+36. **Netlist drop flow.** The drop's flow (flow/README.rst, section 8) has run at the
+    reduced size only. The full drop's stock-stitch `max_length` of 574 rests on flop
+    counts taken from its RTL and the reduced drop, not from its own branch point. The
+    pin tables are generated from the first release's branch points, which the
+    repository does not hold, and the die grows with the drop's cell area, so the pins
+    of the top and right edges move out with their edge (0.328 um at the reduced
+    size); reduced port 0's pause pin is three pitches (0.288 um) from its ready pin,
+    the nearest free slot. The reduced drop is not in CI, and has no tool variant
+    target yet. `flow/tester_hold.py` has no unit test of its own: it was checked
+    against signoff on the first release's reduced base, whose two misses it finds
+    (-1.13 ps at FF). Every new file under signoff/, designs/ and
+    tests/cases/packet_buffer/ changes the first release's signoff stamps (item 28), so
+    `make results` repeats its signoff runs, though no stage stamp changes.
 
 ## 5 Release notes
 
