@@ -177,12 +177,12 @@ both kits' Liberty and LEF. Table 1 lists the findings.
      - Reset pins read as free. The tool's sessions put the test-mode value on clock mux selects only, so a reset bypass that synthesis builds as an OR gate (the synchronized reset ORed with test mode) left every sg13g2_sdfrbp_1 RESET_B on a net with no constant. Nearly every flop of the header parser was excluded as not held, and plan stopped with more chains than flops.
      - serious
      - Asynchronous set and reset pins are classified by the constant that the shift mode's case analysis gives them, in a session that applies test mode at its port and the scan-enable value at the scan flops, with clock-gate test pins left free. The active level comes from Liberty. A pin held inactive leaves the flop an element; held active or not held excludes it with that reason.
-     - Open.
+     - Unit tests of ``test_resets_block.py`` and ``test_reset_rules.py``, which run real snapshot sessions on IHP netlists with a reset held through a mux and through an OR gate (elements), held active and left free (excluded), each with its reason in the report. A plan on the full header parser's branch point excluded no flop for its reset (2,175 RESET_B pins tied, 1,265 held by case analysis). Open: the comparison with signoff's shift session on the reduced parser.
    * - 32
      - Scan pins taken from Liberty alone. ASAP7's sequential Liberty has no test_cell, so SDFHx1 and SDFLx1 gave no scan input or enable, and every packet buffer flop would read as having no scan equivalent.
      - serious
      - Scan pins come from the DFT spec's map of each scan master, checked against the Liberty test_cell where one exists (SS-112 on a difference). A master with neither stops the run with its name (SS-104).
-     - Open.
+     - Unit tests of ``test_liberty.py``, ``test_scan_pins.py`` and ``test_scan_pin_rules.py``, which read both kits' Liberty and check SS-112, SS-104 and pins taken from a test_cell alone; the reduced packet buffer keeps its flop count in CI with the map alone.
    * - 33
      - A tester hold budget in the flow constraints alone. With the configuration inputs' hold budget on scan_clk only in the drop's flow SDC, base's stock repair buffers those inputs while the tool variant's repair, which times the functional mode, never sees them, so either the tool variant misses shift hold there or the miss ships unreported.
      - moderate
