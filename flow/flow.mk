@@ -67,7 +67,7 @@ measure-$(1)-base: flow-$(1)-base
 	$$(PYTHON) measure/lockup_check.py $$($(1)_RESULTS)/6_final.v $$($(1)_MEASURE_ARGS) \
 	  --json build/flow/$(1)/measure/lockup_check.json || status=1; \
 	$$(PYTHON) measure/shift_sim.py $$($(1)_RESULTS)/6_final.v $$($(1)_MEASURE_ARGS) \
-	  --out build/flow/$(1)/measure/shift_sim --run || status=1; \
+	  --out build/flow/$(1)/measure/shift_sim --run $$($(1)_MODELS) || status=1; \
 	exit $$$$status
 endef
 

@@ -21,6 +21,11 @@ header_parser_small_PLATFORM := ihp-sg13g2
 header_parser_CASE           := tests/cases/header_parser
 header_parser_PLATFORM       := ihp-sg13g2
 header_parser_CORNERS        := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+# The kit's cell models are built from primitives and its SRAM models from a
+# core module that lies in the PDK alone, so the shift simulation reads both.
+header_parser_small_MODELS   := --cell-models $(FLOW_HOME)/platforms/ihp-sg13g2/verilog \
+                                --cell-models $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+header_parser_MODELS         := $(header_parser_small_MODELS)
 
 define tool_flow
 .PHONY: flow-$(1)-tool signoff-$(1)-tool
@@ -61,7 +66,7 @@ measure-$(1)-tool: flow-$(1)-tool flow-$(1)-base
 	$$(PYTHON) measure/capture_equiv.py $$($(1)_TOOL)/6_final.v build/flow/$(1)/measure-tool/branch.v \
 	  --spec $$($(1)_CASE)/dft/$(1).toml --out build/flow/$(1)/measure-tool/capture_equiv || status=1; \
 	$$(PYTHON) measure/shift_sim.py $$($(1)_TOOL)/6_final.v $$($(1)_TOOL_ARGS) \
-	  --out build/flow/$(1)/measure-tool/shift_sim --run --jobs $$(FLOW_THREADS) || status=1; \
+	  --out build/flow/$(1)/measure-tool/shift_sim --run --jobs $$(FLOW_THREADS) $$($(1)_MODELS) || status=1; \
 	exit $$$$status
 endef
 

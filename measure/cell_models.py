@@ -149,6 +149,7 @@ class ModelIndex:
 
     def __init__(self, locations):
         self.files = {}
+        self.primitive_files = {}
         for location in locations:
             paths = sorted(glob.glob(os.path.join(location, "*.v")) + glob.glob(os.path.join(location, "*.sv"))) \
                 if os.path.isdir(location) else [location]
@@ -160,6 +161,8 @@ class ModelIndex:
                     continue
                 for name in re.findall(r"^\s*module\s+(\w+)", text, flags=re.M):
                     self.files.setdefault(name, path)
+                for name in re.findall(r"^\s*primitive\s+(\w+)", text, flags=re.M):
+                    self.primitive_files.setdefault(name, path)
         self._texts = {}
 
     def text(self, name):
@@ -170,5 +173,36 @@ class ModelIndex:
             with open(path, errors="replace") as handle:
                 self._texts[path] = handle.read()
         match = re.search(rf"^\s*module\s+{re.escape(name)}\b.*?^\s*endmodule\b", self._texts[path],
+                          flags=re.M | re.S)
+        return match.group(0) if match else None
+
+    # IHP's cell models build their logic from user-defined primitives
+    # (ihp_mux2 in sg13g2_mux2_1), and its SRAM models from a shared core
+    # module in another file, so both must be written beside them.
+    def dependencies(self, module_text):
+        """{name: text} of the modules and primitives that a module instantiates, at any depth."""
+        found = {}
+        pending = [module_text]
+        while pending:
+            text = pending.pop()
+            for name in set(re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\(|\()", text, flags=re.M)):
+                if name in found:
+                    continue
+                if name in self.primitive_files:
+                    body = self._block(self.primitive_files[name], "primitive", name)
+                elif name in self.files:
+                    body = self._block(self.files[name], "module", name)
+                else:
+                    continue
+                if body is not None:
+                    found[name] = body
+                    pending.append(body)
+        return found
+
+    def _block(self, path, kind, name):
+        if path not in self._texts:
+            with open(path, errors="replace") as handle:
+                self._texts[path] = handle.read()
+        match = re.search(rf"^\s*{kind}\s+{re.escape(name)}\b.*?^\s*end{kind}\b", self._texts[path],
                           flags=re.M | re.S)
         return match.group(0) if match else None

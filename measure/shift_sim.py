@@ -89,6 +89,7 @@ def default_model_locations(liberty_paths):
 def write_models(design, library, locations, path):
     index = cell_models.ModelIndex(locations)
     texts = []
+    needed = {}
     sources = {}
     pinless = {instance.master for instance in design.instances.values()}
     pinless -= {instance.master for instance in design.instances.values() if instance.pins}
@@ -101,6 +102,7 @@ def write_models(design, library, locations, path):
         text = index.text(master)
         if text is not None:
             texts.append(text)
+            needed.update(index.dependencies(text))
             sources[master] = index.files[master]
             continue
         if cell is not None and cell.kind != "other":
@@ -115,7 +117,8 @@ def write_models(design, library, locations, path):
     with open(path, "w") as handle:
         handle.write("// Cell models for the shift test, written by measure/shift_sim.py.\n")
         handle.write("`timescale 1ns/1ps\n\n")
-        handle.write("\n\n".join(texts) + "\n")
+        extra = [needed[name] for name in sorted(needed) if name not in sources]
+        handle.write("\n\n".join(extra + texts) + "\n")
     return sources
 
 

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------
-# conftest.py  reduced packet buffer built once, then measured
+# conftest.py  reduced blocks built once, then measured
 # ------------------------------------------------------------------
 
+import collections
 import json
 import os
 import shutil
@@ -10,6 +11,7 @@ import subprocess
 import sys
 import threading
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -17,14 +19,8 @@ import pytest
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
-BLOCK = "packet_buffer_small"
-SPEC = ROOT / "tests" / "cases" / "packet_buffer" / "dft" / "packet_buffer_small.toml"
-SIGNOFF_CONFIG = ROOT / "signoff" / "packet_buffer_small.toml"
-WORK = ROOT / "build" / "flow" / BLOCK
-RESULTS = WORK / "results" / "asap7" / BLOCK
-OUT = ROOT / "build" / "tests" / "block" / BLOCK
-SIGNOFF = ROOT / "build" / "signoff" / ("%s-tool" % BLOCK)
 MEASURE = ROOT / "measure"
+TESTS_OUT = ROOT / "build" / "tests" / "block"
 THREADS = int(os.environ.get("FLOW_THREADS", "5"))
 BLOCK_JOBS = max(1, int(os.environ.get("BLOCK_JOBS", "1")))
 
@@ -39,13 +35,65 @@ RUNNING = set()
 
 
 # ------------------------------------------------------------------
+# Blocks
+# ------------------------------------------------------------------
+class Block:
+    """Paths of one reduced block, its flow results and its test output."""
+
+    def __init__(self, name, case, platform, corners, reset_pins=(), cell_models=()):
+        self.name = name
+        self.corners = corners
+        self.reset_pins = list(reset_pins)
+        self.cell_models = [os.path.expandvars(path) for path in cell_models]
+        self.spec = ROOT / "tests" / "cases" / case / "dft" / ("%s.toml" % name)
+        self.signoff_config = ROOT / "signoff" / ("%s.toml" % name)
+        self.work = ROOT / "build" / "flow" / name
+        self.results = self.work / "results" / platform / name
+        self.out = TESTS_OUT / name
+        self.signoff = ROOT / "build" / "signoff" / ("%s-tool" % name)
+        self.scandef = "%s.scandef" % name
+
+        # Each pass's list goes strictly onto the database that the pass
+        # read, as the flow rebuilt it from committed files, and must wire
+        # and place the block exactly as the pass's own database does. The
+        # same must hold on a copy whose every net has another name, as
+        # another run's repair may give.
+        self.replays = {
+            "plan": self.results / "place" / "3_place.odb",
+            "cts":  self.results / "tool" / "4_1_cts.odb",
+            "grt":  self.results / "tool" / "5_1_grt_repaired.odb",
+        }
+
+    def __repr__(self):
+        return self.name
+
+
+BLOCKS = {block.name: block for block in (
+    Block("packet_buffer_small", "packet_buffer", "asap7", ["SS", "TT", "FF"]),
+    Block("header_parser_small", "header_parser", "ihp-sg13g2",
+          ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"], reset_pins=["RESET_B"],
+          cell_models=["$FLOW_HOME/platforms/ihp-sg13g2/verilog",
+                       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"]),
+)}
+
+
+def block_of(item):
+    """The block that a test module names in BLOCK, or None."""
+    name = getattr(getattr(item, "module", None), "BLOCK", None)
+    if name is not None and name not in BLOCKS:
+        raise pytest.UsageError("%s names block %s, which conftest.py does not know" % (item.nodeid, name))
+    return BLOCKS.get(name)
+
+
+# ------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------
 def record(name, start, code):
     with LOCK:
         STEPS[name] = {"start_s": round(start - STARTED, 1), "wall_s": round(time.time() - start, 1),
                        "exit": code}
-        (OUT / "times.json").write_text(json.dumps(STEPS, indent=2) + "\n")
+        TESTS_OUT.mkdir(parents=True, exist_ok=True)
+        (TESTS_OUT / "times.json").write_text(json.dumps(STEPS, indent=2) + "\n")
 
 
 def stop(process):
@@ -60,9 +108,9 @@ def stop(process):
         pass
 
 
-def step(name, command, timeout=MEASURE_TIMEOUT, allowed=(0,), environment=None):
-    """Run one step with its log under OUT/logs and keep its wall time."""
-    logs = OUT / "logs"
+def step(block, name, command, timeout=MEASURE_TIMEOUT, allowed=(0,), environment=None):
+    """Run one step with its log under the block's logs and keep its wall time."""
+    logs = block.out / "logs"
     logs.mkdir(parents=True, exist_ok=True)
     log = logs / ("%s.log" % name)
     start = time.time()
@@ -79,42 +127,70 @@ def step(name, command, timeout=MEASURE_TIMEOUT, allowed=(0,), environment=None)
         finally:
             with LOCK:
                 RUNNING.discard(process)
-    record(name, start, code)
+    record("%s %s" % (block.name, name), start, code)
     if code not in allowed:
         tail = "\n".join(log.read_text(errors="replace").splitlines()[-30:])
-        pytest.fail("%s ended with %s (log %s)\n%s" % (name, code, log, tail), pytrace=False)
+        pytest.fail("%s %s ended with %s (log %s)\n%s" % (block.name, name, code, log, tail), pytrace=False)
     return log, code
 
 
-def make(name, target):
-    step(name, ["make", "-C", ROOT, target, "FLOW_THREADS=%d" % THREADS], timeout=FLOW_TIMEOUT)
+def make(block, name, target):
+    step(block, name, ["make", "-C", ROOT, target, "FLOW_THREADS=%d" % THREADS], timeout=FLOW_TIMEOUT)
 
 
-def measure(name, script, *arguments, allowed=(0,)):
-    return step(name, [sys.executable, MEASURE / script, *arguments], allowed=allowed)
+def measure(block, name, script, *arguments, allowed=(0,)):
+    return step(block, name, [sys.executable, MEASURE / script, *arguments], allowed=allowed)
 
 
 def pytest_terminal_summary(terminalreporter):
     if not STEPS:
         return
     terminalreporter.section("block steps")
-    terminalreporter.write_line("%-28s %8s %8s  %s" % ("step", "start", "wall", "exit"))
+    terminalreporter.write_line("%-44s %8s %8s  %s" % ("step", "start", "wall", "exit"))
     for name, entry in STEPS.items():
         start = "" if entry.get("start_s") is None else "%.1f" % entry["start_s"]
-        terminalreporter.write_line("%-28s %8s %8.1f  %s" % (name, start, entry["wall_s"], entry["exit"]))
-    terminalreporter.write_line("%-28s %8s %8.1f" % ("total", "", time.time() - STARTED))
+        terminalreporter.write_line("%-44s %8s %8.1f  %s" % (name, start, entry["wall_s"], entry["exit"]))
+    terminalreporter.write_line("%-44s %8s %8.1f" % ("total", "", time.time() - STARTED))
 
 
 # ------------------------------------------------------------------
 # Jobs beside the other suites
 # ------------------------------------------------------------------
-# Every step of the block starts when collection ends and runs in a thread
-# of its own while the other suites run, and the block's tests go last and
-# wait for the steps that they read. A flow variant or a signoff run holds
-# one of BLOCK_JOBS slots of FLOW_THREADS threads each.
+# Every step of a block whose tests are selected starts when collection
+# ends and runs in a thread of its own while the other suites run, and
+# the block's tests go last and wait for the steps that they read. A flow
+# variant or a signoff run holds one of BLOCK_JOBS slots of FLOW_THREADS
+# threads each, shared by every block.
+class Slots:
+    """BLOCK_JOBS slots, handed out in the order in which they were asked
+    for. A plain semaphore lets a job that has just become ready take the
+    slot that its own block's previous job gave back, ahead of another
+    block's variant that has waited since its branch point."""
+
+    def __init__(self, count):
+        self.free = count
+        self.queue = collections.deque()
+        self.condition = threading.Condition()
+
+    def __enter__(self):
+        ticket = object()
+        with self.condition:
+            self.queue.append(ticket)
+            self.condition.wait_for(lambda: self.free > 0 and self.queue[0] is ticket)
+            self.queue.popleft()
+            self.free -= 1
+            self.condition.notify_all()
+
+    def __exit__(self, *error):
+        with self.condition:
+            self.free += 1
+            self.condition.notify_all()
+
+
 JOBS = {}
-SLOTS = threading.BoundedSemaphore(BLOCK_JOBS)
+SLOTS = Slots(BLOCK_JOBS)
 POOL = []
+SELECTED = set()
 
 
 def in_block(item):
@@ -124,10 +200,28 @@ def in_block(item):
 def pytest_collection_modifyitems(session, config, items):
     items.sort(key=in_block)
 
+    # A test module lists the bars that its block misses in MISSES, by
+    # test name with its parameters, each with the figures as its reason.
+    for item in items:
+        misses = getattr(getattr(item, "module", None), "MISSES", {})
+        if in_block(item) and item.name in misses:
+            item.add_marker(pytest.mark.xfail(strict=True, raises=AssertionError, reason=misses[item.name]))
+
+
+def pytest_generate_tests(metafunc):
+    """Signoff's functional figures of the block's own corners."""
+    if "figure" in metafunc.fixturenames:
+        block = BLOCKS[metafunc.module.BLOCK]
+        metafunc.parametrize("figure", ["%s_slack_func_%s_ns" % (kind, corner)
+                                        for kind in ("setup", "hold") for corner in block.corners])
+
 
 def pytest_collection_finish(session):
-    if not session.config.option.collectonly and any(in_block(item) for item in session.items):
-        start_jobs()
+    if session.config.option.collectonly:
+        return
+    SELECTED.update(block.name for block in map(block_of, session.items) if block is not None)
+    for name in sorted(SELECTED):
+        start_jobs(BLOCKS[name])
 
 
 def pytest_sessionfinish(session):
@@ -142,36 +236,47 @@ def pytest_sessionfinish(session):
         pool.shutdown(wait=True)
 
 
-def job(name, work, after=(), slot=False):
+def job(block, name, work, after=(), slot=False):
     def run():
         for earlier in after:
-            JOBS[earlier].result()
+            JOBS[(block.name, earlier)].result()
         if not slot:
             return work()
         with SLOTS:
             return work()
-    JOBS[name] = POOL[0].submit(run)
+    JOBS[(block.name, name)] = POOL[0].submit(run)
 
 
-def finished(name):
+def finished(block, name):
     """The result of a job; its failure, or that of a job before it, fails the test."""
-    start_jobs()
-    return JOBS[name].result()
+    start_jobs(block)
+    return JOBS[(block.name, name)].result()
 
 
-def build_variant(variant):
-    make(variant, "flow-%s-%s" % (BLOCK, variant))
-    summary = WORK / ("%s.json" % variant)
+def branch_point(name):
+    """A block's branch point for another suite: the block's own job where
+    its tests run in this session, else a build of it here."""
+    block = BLOCKS[name]
+    if name in SELECTED:
+        finished(block, "branch")
+    else:
+        make(block, "branch", "flow-%s-place" % name)
+    return block.results / "place" / "3_place.odb"
+
+
+def build_variant(block, variant):
+    make(block, variant, "flow-%s-%s" % (block.name, variant))
+    summary = block.work / ("%s.json" % variant)
     if summary.is_file():
         with LOCK:
             for stage, entry in json.loads(summary.read_text()).items():
-                STEPS["  %s %s" % (variant, stage)] = {"wall_s": entry["wall_s"], "exit": "stamp"}
+                STEPS["  %s %s %s" % (block.name, variant, stage)] = {"wall_s": entry["wall_s"], "exit": "stamp"}
 
 
-def signoff_checks(name, variant, checks, out):
+def signoff_checks(block, name, variant, checks, out):
     """Signoff's report of some checks of one variant, in a folder of its own."""
-    step(name, ["signoff", "run", SIGNOFF_CONFIG.relative_to(ROOT), "-D", "variant=%s" % variant,
-                "--only", checks, "-j", THREADS, "--out", out.relative_to(ROOT)],
+    step(block, name, ["signoff", "run", block.signoff_config.relative_to(ROOT), "-D", "variant=%s" % variant,
+                       "--only", checks, "-j", THREADS, "--out", out.relative_to(ROOT)],
          timeout=FLOW_TIMEOUT, allowed=(0, 1))
     report = out / "report.json"
     if not report.is_file():
@@ -179,48 +284,38 @@ def signoff_checks(name, variant, checks, out):
     return json.loads(report.read_text())
 
 
-def write_branch_netlist():
-    netlist = OUT / "branch.v"
-    script = OUT / "branch_netlist.tcl"
-    script.write_text("read_db %s\nwrite_verilog %s\n" % (RESULTS / "place" / "3_place.odb", netlist))
-    step("branch_netlist", ["openroad", "-no_init", "-no_splash", "-exit", script])
+def write_branch_netlist(block):
+    netlist = block.out / "branch.v"
+    script = block.out / "branch_netlist.tcl"
+    script.write_text("read_db %s\nwrite_verilog %s\n" % (block.results / "place" / "3_place.odb", netlist))
+    step(block, "branch_netlist", ["openroad", "-no_init", "-no_splash", "-exit", script])
     return netlist
 
 
-def trace_chains():
+def trace_chains(block):
     """Chains traced in the routed netlist; balance is judged by its own test."""
-    result = OUT / "trace.json"
-    log, _ = measure("trace_chains", "trace_chains.py", RESULTS / "tool" / "6_final.v", "--scandef",
-                     RESULTS / "tool" / ("%s.scandef" % BLOCK), "--spec", SPEC, "--json", result,
-                     "--allow-unbalanced", allowed=(0, 1))
+    result = block.out / "trace.json"
+    log, _ = measure(block, "trace_chains", "trace_chains.py", block.results / "tool" / "6_final.v",
+                     "--scandef", block.results / "tool" / block.scandef, "--spec", block.spec,
+                     "--json", result, "--allow-unbalanced", allowed=(0, 1))
     if not result.is_file():
         pytest.fail("trace_chains.py wrote no %s (log %s)" % (result, log), pytrace=False)
     return json.loads(result.read_text()), log
 
 
-def wire(name, variant, scandef):
-    result = OUT / ("%s.json" % name)
-    log, _ = measure(name, "scan_wire.py", "--db", RESULTS / variant / "6_final.odb", "--scandef", scandef,
-                     "--spec", SPEC, "--json", result)
+def wire(block, name, variant, scandef):
+    result = block.out / ("%s.json" % name)
+    log, _ = measure(block, name, "scan_wire.py", "--db", block.results / variant / "6_final.odb",
+                     "--scandef", scandef, "--spec", block.spec, "--json", result)
     return json.loads(result.read_text()), log
 
 
-def tool_measure(name, script, *arguments):
-    netlist = RESULTS / "tool" / "6_final.v"
+def tool_measure(block, name, script, *arguments):
+    netlist = block.results / "tool" / "6_final.v"
     if not netlist.is_file():
         pytest.fail("the final stage wrote no %s" % netlist, pytrace=False)
-    return measure(name, script, netlist, *arguments, allowed=(0, 1))
+    return measure(block, name, script, netlist, *arguments, allowed=(0, 1))
 
-
-# Each pass's list goes strictly onto the database that the pass read, as
-# the flow rebuilt it from committed files, and must wire and place the
-# block exactly as the pass's own database does. The same must hold on a
-# copy whose every net has another name, as another run's repair may give.
-REPLAYS = {
-    "plan": RESULTS / "place" / "3_place.odb",
-    "cts":  RESULTS / "tool" / "4_1_cts.odb",
-    "grt":  RESULTS / "tool" / "5_1_grt_repaired.odb",
-}
 
 RENAME_NETS = """\
 read_db {%s}
@@ -231,118 +326,164 @@ write_db {%s}
 """
 
 
-def replay(stage, nets):
-    stitched = WORK / "scanstitch" / stage
-    out = OUT / "replay" / ("%s_%s" % (stage, nets))
+def replay(block, stage, nets):
+    stitched = block.work / "scanstitch" / stage
+    out = block.out / "replay" / ("%s_%s" % (stage, nets))
     out.mkdir(parents=True, exist_ok=True)
-    database = REPLAYS[stage]
+    database = block.replays[stage]
     if nets == "renamed":
         database = out / "renamed.odb"
         script = out / "rename.tcl"
-        script.write_text(RENAME_NETS % (REPLAYS[stage], database))
-        step("rename_%s" % stage, ["openroad", "-no_init", "-no_splash", "-exit", script])
-    step("replay_%s_%s" % (stage, nets), [ROOT / "bin" / "scanstitch", "replay", "--db", database,
-                                          "--changes", stitched / "changes.tcl", "--out", out])
-    return measure("replay_compare_%s_%s" % (stage, nets), "replay_compare.py",
-                   "--replayed", out / ("%s.odb" % BLOCK), "--reference", stitched / ("%s.odb" % BLOCK),
-                   "--spec", SPEC, "--json", out / "compare.json", allowed=(0, 1))
+        script.write_text(RENAME_NETS % (block.replays[stage], database))
+        step(block, "rename_%s" % stage, ["openroad", "-no_init", "-no_splash", "-exit", script])
+    step(block, "replay_%s_%s" % (stage, nets), [ROOT / "bin" / "scanstitch", "replay", "--db", database,
+                                                 "--changes", stitched / "changes.tcl", "--out", out])
+    return measure(block, "replay_compare_%s_%s" % (stage, nets), "replay_compare.py",
+                   "--replayed", out / ("%s.odb" % block.name), "--reference", stitched / ("%s.odb" % block.name),
+                   "--spec", block.spec, "--json", out / "compare.json", allowed=(0, 1))
 
 
-def start_jobs():
-    if POOL:
+def reset_case(block):
+    """Constants at the register reset pins of the final netlist, in an
+    OpenSTA session that reads signoff's shift SDC as signoff reads it."""
+    config = tomllib.loads(block.signoff_config.read_text())
+    sdc = [entry["sdc"] for entry in config.get("mode", []) if entry["name"] == "shift"]
+    spec = tomllib.loads(block.spec.read_text())
+    liberty = [os.path.expandvars(path) for path in spec["corner"][0]["liberty"]]
+    if len(sdc) != 1 or any("$" in path for path in liberty):
+        pytest.fail("no shift mode in %s or an unset variable in %s" % (block.signoff_config, liberty),
+                    pytrace=False)
+    result = block.out / "reset_case.tsv"
+    environment = dict(os.environ, RESET_LIBERTY=" ".join(liberty), RESET_SDC=" ".join(sdc[0]),
+                       RESET_DB=str(block.results / "tool" / "6_final.odb"), RESET_ROOT=str(ROOT),
+                       RESET_PINS=" ".join(block.reset_pins), RESET_OUT=str(result))
+    step(block, "reset_case", ["openroad", "-no_init", "-no_splash", "-exit", HERE / "reset_case.tcl"],
+         environment=environment)
+    rows = [line.split("\t") for line in result.read_text().splitlines()] if result.is_file() else []
+    if not rows or rows[-1][0] != "end" or int(rows[-1][1]) != len(rows) - 1:
+        pytest.fail("%s is missing or incomplete" % result, pytrace=False)
+    return {(row[1].replace("\\", ""), row[3]): (row[2], None if row[4] == "none" else int(row[4]))
+            for row in rows[:-1]}
+
+
+def start_jobs(block):
+    if (block.name, "branch") in JOBS:
         return
-    if OUT.exists():
-        shutil.rmtree(OUT)
-    OUT.mkdir(parents=True)
-    POOL.append(ThreadPoolExecutor(max_workers=32, thread_name_prefix="block"))
-    scandef = "%s.scandef" % BLOCK
+    if block.out.exists():
+        shutil.rmtree(block.out)
+    block.out.mkdir(parents=True)
+    if not POOL:
+        POOL.append(ThreadPoolExecutor(max_workers=64, thread_name_prefix="block"))
+    tool_scandef = block.results / "tool" / block.scandef
 
     # Flow and signoff
-    job("branch", lambda: make("branch", "flow-%s-place" % BLOCK))
-    job("base", lambda: build_variant("base"), after=["branch"], slot=True)
-    job("tool", lambda: build_variant("tool"), after=["branch"], slot=True)
-    job("base_timing", lambda: signoff_checks("signoff_base_timing", "base", "timing",
-                                              OUT / "signoff_base_timing"), after=["base"], slot=True)
-    job("tool_timing", lambda: signoff_checks("signoff_timing", "tool", "timing", SIGNOFF),
+    job(block, "branch", lambda: make(block, "branch", "flow-%s-place" % block.name))
+    job(block, "base", lambda: build_variant(block, "base"), after=["branch"], slot=True)
+    job(block, "tool", lambda: build_variant(block, "tool"), after=["branch"], slot=True)
+    job(block, "base_timing", lambda: signoff_checks(block, "signoff_base_timing", "base", "timing",
+                                                     block.out / "signoff_base_timing"), after=["base"], slot=True)
+    job(block, "tool_timing", lambda: signoff_checks(block, "signoff_timing", "tool", "timing", block.signoff),
         after=["tool"], slot=True)
-    job("tool_layout", lambda: signoff_checks("signoff_layout", "tool", "grid,electrical",
-                                              OUT / "signoff_layout"), after=["tool"], slot=True)
+    job(block, "tool_layout", lambda: signoff_checks(block, "signoff_layout", "tool", "grid,electrical",
+                                                     block.out / "signoff_layout"), after=["tool"], slot=True)
 
     # Measures
-    job("branch_netlist", write_branch_netlist, after=["branch"])
-    job("base_wire", lambda: wire("scan_wire_base", "base", RESULTS / "base" / scandef), after=["base"])
-    job("tool_wire", lambda: wire("scan_wire_tool", "tool", RESULTS / "tool" / scandef), after=["tool"])
-    job("trace", trace_chains, after=["tool"])
-    job("shift_sim", lambda: tool_measure("shift_sim", "shift_sim.py", "--scandef", RESULTS / "tool" / scandef,
-                                          "--spec", SPEC, "--out", OUT / "shift_sim", "--run",
-                                          "--jobs", THREADS), after=["tool"])
-    job("lockup_check", lambda: tool_measure("lockup_check", "lockup_check.py", "--scandef",
-                                             RESULTS / "tool" / scandef, "--spec", SPEC), after=["tool"])
-    job("capture_equiv", lambda: tool_measure("capture_equiv", "capture_equiv.py", OUT / "branch.v",
-                                              "--spec", SPEC, "--out", OUT / "capture_equiv"),
+    job(block, "branch_netlist", lambda: write_branch_netlist(block), after=["branch"])
+    job(block, "base_wire", lambda: wire(block, "scan_wire_base", "base", block.results / "base" / block.scandef),
+        after=["base"])
+    job(block, "tool_wire", lambda: wire(block, "scan_wire_tool", "tool", tool_scandef), after=["tool"])
+    job(block, "trace", lambda: trace_chains(block), after=["tool"])
+    # The kit's SRAM models instantiate a core module that lies in the PDK
+    # alone, so a block can name its model folders.
+    models = [word for path in block.cell_models for word in ("--cell-models", path)]
+    job(block, "shift_sim", lambda: tool_measure(block, "shift_sim", "shift_sim.py", "--scandef", tool_scandef,
+                                                 "--spec", block.spec, "--out", block.out / "shift_sim", "--run",
+                                                 "--jobs", THREADS, *models), after=["tool"])
+    job(block, "lockup_check", lambda: tool_measure(block, "lockup_check", "lockup_check.py", "--scandef",
+                                                    tool_scandef, "--spec", block.spec), after=["tool"])
+    job(block, "capture_equiv", lambda: tool_measure(block, "capture_equiv", "capture_equiv.py",
+                                                     block.out / "branch.v", "--spec", block.spec,
+                                                     "--out", block.out / "capture_equiv"),
         after=["tool", "branch_netlist"])
-    for stage in REPLAYS:
+    if block.reset_pins:
+        job(block, "reset_case", lambda: reset_case(block), after=["tool"])
+    for stage in block.replays:
         for nets in ("rebuilt", "renamed"):
-            job("replay_%s_%s" % (stage, nets), lambda stage=stage, nets=nets: replay(stage, nets), after=["tool"])
+            job(block, "replay_%s_%s" % (stage, nets),
+                lambda stage=stage, nets=nets: replay(block, stage, nets), after=["tool"])
 
 
 # ------------------------------------------------------------------
 # Flow
 # ------------------------------------------------------------------
-@pytest.fixture(scope="session")
-def branch():
-    finished("branch")
-    return RESULTS / "place"
+@pytest.fixture
+def block(request):
+    found = block_of(request.node)
+    if found is None:
+        pytest.fail("%s names no BLOCK" % request.node.module.__name__, pytrace=False)
+    return found
 
 
-@pytest.fixture(scope="session")
-def base():
-    finished("base")
-    return RESULTS / "base"
+@pytest.fixture
+def job_result(block):
+    """The result of one of the block's jobs, by name."""
+    return lambda name: finished(block, name)
 
 
-@pytest.fixture(scope="session")
-def tool():
-    finished("tool")
-    return RESULTS / "tool"
+@pytest.fixture
+def branch(block):
+    finished(block, "branch")
+    return block.results / "place"
 
 
-@pytest.fixture(scope="session")
-def tool_scandef(tool):
-    return tool / ("%s.scandef" % BLOCK)
+@pytest.fixture
+def base(block):
+    finished(block, "base")
+    return block.results / "base"
 
 
-@pytest.fixture(scope="session")
-def signoff_layout():
+@pytest.fixture
+def tool(block):
+    finished(block, "tool")
+    return block.results / "tool"
+
+
+@pytest.fixture
+def tool_scandef(block, tool):
+    return tool / block.scandef
+
+
+@pytest.fixture
+def signoff_layout(block):
     """Signoff's supply and port checks of the tool variant."""
-    return finished("tool_layout")
+    return finished(block, "tool_layout")
 
 
-@pytest.fixture(scope="session")
-def base_timing():
+@pytest.fixture
+def base_timing(block):
     """Signoff's timing of base, the reference of the functional figures."""
-    return finished("base_timing")
+    return finished(block, "base_timing")
 
 
-@pytest.fixture(scope="session")
-def signoff_timing():
+@pytest.fixture
+def signoff_timing(block):
     """Signoff's timing of the tool variant; a failed check still leaves its figures."""
-    return finished("tool_timing")
+    return finished(block, "tool_timing")
 
 
 # ------------------------------------------------------------------
 # Measures
 # ------------------------------------------------------------------
-@pytest.fixture(scope="session")
-def trace():
-    return finished("trace")
+@pytest.fixture
+def trace(block):
+    return finished(block, "trace")
 
 
-@pytest.fixture(scope="session")
-def base_wire():
-    return finished("base_wire")
+@pytest.fixture
+def base_wire(block):
+    return finished(block, "base_wire")
 
 
-@pytest.fixture(scope="session")
-def tool_wire():
-    return finished("tool_wire")
+@pytest.fixture
+def tool_wire(block):
+    return finished(block, "tool_wire")

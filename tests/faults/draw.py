@@ -23,6 +23,9 @@ SUITE = "python3 -m pytest -x -q -p no:cacheprovider tests/core tests/unit"
 BRANCH_POINT = "build/flow/packet_buffer_small/results/asap7/packet_buffer_small/place/3_place.odb"
 BLOCK_PLAN = ("python3 -m scanstitch plan --spec tests/cases/packet_buffer/dft/packet_buffer_small.toml "
               f"--db {BRANCH_POINT} --out build/faults_check/plan --jobs 2")
+PARSER_CHECK = ("python3 tests/faults/plan_check.py --spec tests/cases/header_parser/dft/header_parser_small.toml "
+                "--db build/flow/header_parser_small/results/ihp-sg13g2/header_parser_small/place/3_place.odb "
+                "--signoff signoff/header_parser_small.toml --out build/faults_check")
 
 # ------------------------------------------------------------------
 # Pools
@@ -35,6 +38,10 @@ BLOCK_PLAN = ("python3 -m scanstitch plan --spec tests/cases/packet_buffer/dft/p
 # only once CI builds that database ahead of the fault run. The block's
 # ORFS settings (flow/*.mk) and full-size DFT spec take a full flow run to
 # judge and are drawn from no pool.
+# The parser pool holds the reduced header parser's SDCs and DFT spec. Its
+# check plans the CI-built branch point and runs signoff's early
+# constraint checks on the stitched database. "needs" names the block
+# whose branch point the fault run waits for.
 POOLS = {
     "tool": {
         "files":   ["scanstitch/*.py", "scanstitch/tcl/*.tcl"],
@@ -60,6 +67,14 @@ POOLS = {
         "exclude": [],
         "check":   BLOCK_PLAN,
         "timeout": 900,
+    },
+    "parser": {
+        "files":   ["tests/cases/header_parser/sdc/func.sdc", "tests/cases/header_parser/sdc/shift.sdc",
+                    "tests/cases/header_parser/dft/header_parser_small.toml"],
+        "exclude": [],
+        "check":   PARSER_CHECK,
+        "timeout": 900,
+        "needs":   "header_parser_small",
     },
 }
 

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import os
+import subprocess
 import sys
 from pathlib import Path
 
@@ -14,7 +15,8 @@ import plant  # noqa: E402
 from operators import OPERATORS  # noqa: E402
 
 ROWS = plant.load_rows()
-CONSTRAINT_POOLS = {"constraints", "block"}
+CONSTRAINT_POOLS = {"constraints", "block", "parser"}
+BLOCK_CONFTEST = Path(__file__).resolve().parents[1] / "block" / "conftest.py"
 
 
 def test_fault_table_rows():
@@ -29,12 +31,30 @@ def test_fault_table_rows():
     assert any(row["pool"] in CONSTRAINT_POOLS for row in active), "one fault must be in constraints or settings"
 
 
+def build_needed(request, rows):
+    """Branch points that the rows' checks read. Where the block suite runs
+    in this session, its own branch job builds them and this waits for it,
+    since two builds in one folder would clash."""
+    loaded = [plugin for plugin in request.config.pluginmanager.get_plugins()
+              if getattr(plugin, "__file__", None) and Path(plugin.__file__).resolve() == BLOCK_CONFTEST]
+    for block in sorted({plant.draw.POOLS[row["pool"]].get("needs") for row in rows} - {None}):
+        if loaded:
+            loaded[0].branch_point(block)
+            continue
+        threads = os.environ.get("FLOW_THREADS", "5")
+        result = subprocess.run(["make", "-C", str(plant.REPO), "flow-%s-place" % block, "FLOW_THREADS=%s" % threads],
+                                capture_output=True, text=True)
+        if result.returncode:
+            pytest.fail("the branch point of %s did not build:\n%s" % (block, result.stdout[-3000:]), pytrace=False)
+
+
 @pytest.fixture(scope="session")
 def verdicts(request):
     # Only the rows selected in this session are planted, side by side.
     selected = {item.callspec.params["row_id"] for item in request.session.items
                 if hasattr(item, "callspec") and "row_id" in item.callspec.params}
     rows = [row for row in ROWS if row["id"] in selected]
+    build_needed(request, [row for row in rows if not row.get("equivalent")])
     workers = int(os.environ.get("FAULTS_WORKERS", "2"))
     return {verdict.row: verdict for verdict in plant.run(rows, workers=workers)}
 

@@ -43,3 +43,61 @@ def test_chain_that_does_not_reach_its_port_fails(measure, mini, tmp_path):
     result = shift(measure, mini, "mini_broken.v", tmp_path, "mini.scandef", "--run")
     assert result.code == 1, result
     assert "inversion parity is unknown" in result.output
+
+
+# ------------------------------------------------------------------
+# Models that instantiate primitives and modules of other files
+# ------------------------------------------------------------------
+KIT_CELLS = """\
+primitive kit_mux2 (z, a, b, s);
+  output z;
+  input a, b, s;
+  table
+    0 ? 0 : 0;
+    1 ? 0 : 1;
+    ? 0 1 : 0;
+    ? 1 1 : 1;
+  endtable
+endprimitive
+
+module kit_mux2_1 (X, A0, A1, S);
+  output X;
+  input A0, A1, S;
+  kit_mux2 (X, A0, A1, S);
+endmodule
+
+module kit_ram (Q, A);
+  output Q;
+  input A;
+  kit_ram_core #(.WIDTH(1)) core (.Q(Q), .A(A));
+endmodule
+"""
+
+KIT_CORE = """\
+module kit_ram_core #(parameter WIDTH = 1) (output [WIDTH-1:0] Q, input A);
+  assign Q = {WIDTH{A}};
+endmodule
+
+module kit_unused (output Y);
+  assign Y = 1'b0;
+endmodule
+"""
+
+
+def test_model_dependencies_follow_primitives_and_other_files(tmp_path):
+    import cell_models
+
+    (tmp_path / "cells").mkdir()
+    (tmp_path / "core").mkdir()
+    (tmp_path / "cells" / "kit.v").write_text(KIT_CELLS)
+    (tmp_path / "core" / "core.v").write_text(KIT_CORE)
+
+    index = cell_models.ModelIndex([str(tmp_path / "cells"), str(tmp_path / "core")])
+    assert set(index.dependencies(index.text("kit_mux2_1"))) == {"kit_mux2"}
+    found = index.dependencies(index.text("kit_ram"))
+    assert set(found) == {"kit_ram_core"}
+    assert found["kit_ram_core"].rstrip().endswith("endmodule")
+
+    # Without the core's folder the core module is not found.
+    alone = cell_models.ModelIndex([str(tmp_path / "cells")])
+    assert alone.dependencies(alone.text("kit_ram")) == {}

@@ -1,0 +1,112 @@
+# ------------------------------------------------------------------
+# test_header_parser_small.py  the tool variant of the reduced header parser
+# ------------------------------------------------------------------
+
+import json
+
+import pytest
+
+from bars import *  # noqa: F401,F403
+
+BLOCK = "header_parser_small"
+
+# Every miss below is on scan inputs, and the worst at every corner is one
+# link, u_core.cfg_rdata[31] into u_core.u_meta_fifo.g_entry[1].value[51]
+# SCD, which crosses from the core register tree into the gated bank
+# g_entry[1], whose clock arrives about 1 ns later at the slow corner.
+LINK = "u_core.cfg_rdata[31] Q to u_core.u_meta_fifo.g_entry[1].value[51] SCD"
+MISSES = {
+    "test_shift_hold_clean": (
+        "shift hold -0.090 ns at slow_1p08V_125C and -0.009 ns at typ_1p20V_25C, one endpoint each, on the link "
+        + LINK + ", which the hold pass timed at +0.094 ns (slow) on global-route parasitics with one "
+        "sg13g2_dlygate4sd1_1 on it; signoff's extraction puts the gated bank's clock later, a drop of 184 ps "
+        "against the 15 ps guard band; the bank's clock pins also miss signoff's slew limit in base (209 ps at "
+        "typical against 150)"),
+    "test_functional_no_worse[hold_slack_func_slow_1p08V_125C_ns]": (
+        "functional hold -0.105 ns against base's -0.018 ns, at the scan input of the link " + LINK
+        + ", timed in the functional mode; base misses at the same gated bank (value[16] SCD)"),
+    "test_functional_no_worse[hold_slack_func_typ_1p20V_25C_ns]": (
+        "functional hold -0.024 ns against base's +0.059 ns at the link " + LINK
+        + "; the next scan input (u_core.u_extract.packet_address[10] SCD, +0.026 ns) is below base's too"),
+    "test_functional_no_worse[hold_slack_func_fast_1p32V_m40C_ns]": (
+        "functional hold +0.035 ns against base's +0.046 ns at the link " + LINK
+        + "; the next scan input (u_core.u_extract.packet_address[10] SCD, +0.044 ns) is below base's too"),
+}
+
+PASSES = ["plan", "cts", "grt"]
+
+
+# ------------------------------------------------------------------
+# Reset pins in shift mode
+# ------------------------------------------------------------------
+def report_of(block, stage):
+    path = block.work / "scanstitch" / stage / "report.json"
+    if not path.is_file():
+        pytest.fail("the %s pass wrote no %s" % (stage, path), pytrace=False)
+    return json.loads(path.read_text())
+
+
+@pytest.mark.parametrize("stage", PASSES)
+def test_no_flop_excluded_for_reset(block, tool, stage):
+    excluded = [row for row in report_of(block, stage)["excluded"] if row["reason"] == "set_reset_not_held"]
+    assert not excluded, "%d flops excluded for a set or reset pin, first %s" % (
+        len(excluded), ["%s: %s" % (row["name"], row["detail"]) for row in excluded[:5]])
+
+
+def tool_constants(block, stage, pins):
+    """{(instance, pin): value or None} of the pass's snapshot, and the
+    chain elements that the report counts as held, by master and pin."""
+    path = block.work / "scanstitch" / stage / "snapshot.json"
+    if not path.is_file():
+        pytest.fail("the %s pass wrote no %s" % (stage, path), pytrace=False)
+    constants = {}
+    for instance in json.loads(path.read_text())["instances"]:
+        for pin, value in (instance.get("async_case") or {}).items():
+            if pin in pins:
+                constants[(instance["name"].replace("\\", ""), pin)] = value
+    held = {(row["master"], row["pin"]): row["tied"] + row["case"] for row in report_of(block, stage)["held_pins"]}
+    return constants, held
+
+
+# The tool reads reset constants from its own snapshot session, which sets
+# test mode at its port, and signoff records none at register reset pins,
+# so the reference is an OpenSTA session of the final netlist that reads
+# signoff's shift SDC as signoff does (conftest.py, reset_case.tcl).
+def test_reset_constants_match_signoff(block, tool, job_result):
+    timer = job_result("reset_case")
+    constants, held = tool_constants(block, "plan", block.reset_pins)
+    assert constants, "the plan's snapshot records no %s pin" % "/".join(block.reset_pins)
+
+    tool_set = {key for key, value in constants.items() if value is not None}
+    timer_set = {key for key, (_, value) in timer.items() if value is not None}
+    missing = sorted(key for key in constants if key not in timer)
+    added = sorted(key for key in timer if key not in constants)
+    (block.out / "reset_constants.json").write_text(json.dumps({
+        "tool": len(tool_set), "timer": len(timer_set & set(constants)), "missing_in_final": missing,
+        "added_in_final": added, "tool_only": sorted(tool_set - timer_set),
+        "timer_only": sorted((timer_set - tool_set) & set(constants))}, indent=1) + "\n")
+
+    assert not missing, "%d reset pins of the snapshot are not in the final netlist: %s" % (len(missing), missing[:5])
+    assert tool_set == timer_set & set(constants), (
+        "tool holds %d reset pins constant, the shift session %d; tool only %s; session only %s"
+        % (len(tool_set), len(timer_set & set(constants)), sorted(tool_set - timer_set)[:5],
+           sorted((timer_set - tool_set) & set(constants))[:5]))
+    assert all(name.startswith("scanstitch_") for name, _ in added), "instances added outside the stitcher: %s" % added[:5]
+    assert all(timer[key][1] is not None for key in added), (
+        "stitcher cells with a free reset pin: %s" % [key for key in added if timer[key][1] is None][:5])
+
+    # The report's counts by master are the chain elements among them.
+    counted = sum(held.values())
+    chain_elements = sum(chain["length"] for chain in report_of(block, "plan")["chains"])
+    assert counted == chain_elements, "the report holds %d reset pins of %d chain elements" % (counted, chain_elements)
+
+
+def test_chain_resets_held_inactive(block, tool, job_result):
+    """Every chain element of the plan has RESET_B held high by the shift SDC in the final netlist."""
+    timer = job_result("reset_case")
+    constants, _ = tool_constants(block, "plan", block.reset_pins)
+    excluded = {row["name"].replace("\\", "") for row in report_of(block, "plan")["excluded"]}
+    elements = {key for key in constants if key[0] not in excluded}
+    assert elements, "the plan has no chain element with a reset pin"
+    free = sorted(key for key in elements if timer.get(key, (None, None))[1] != 1)
+    assert not free, "%d of %d chain elements with a reset pin not held at 1: %s" % (len(free), len(elements), free[:5])

@@ -11,7 +11,8 @@ and a block owner's guide to running it in a flow is doc/user_guide.rst.
 The project proves the tool on test blocks that it writes itself. The first is a
 two-port packet buffer in ASAP7 (doc/packet_buffer.rst), whose netlist drop, a second
 revision of its RTL with a new port, is described in section 11 of the same document.
-The second is a header parser in IHP SG13G2 (doc/header_parser.rst).
+The second is a header parser in IHP SG13G2 (doc/header_parser.rst), whose reduced size
+runs in CI.
 
 ## 1 Layout
 
@@ -36,8 +37,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs every pytest suite: the stitcher's unit tests, the measurement scripts' tests,
 the smoke benches of the packet buffer, its netlist drop and the header parser on both
 sizes, the planted faults, and the reduced
-packet buffer through the stock flow and the tool variant to a routed layout, judged
-by the measurement scripts and signoff.
+packet buffer and the reduced header parser, each through the stock flow and the tool
+variant to a routed layout, judged by the measurement scripts and signoff. Both
+blocks' flow and signoff jobs share the `BLOCK_JOBS` slots of `FLOW_THREADS` threads
+(tests/block/conftest.py), and each block's test module names the bars that it misses
+as strict expected failures with their figures.
 
 The stitcher itself is run as `bin/scanstitch COMMAND --spec DFT.toml --db IN.odb --out DIR`
 (commands `plan`, `recheck`, `verify`, `replay`; section 2 of the specification). The
@@ -96,7 +100,7 @@ first release is judged on the full packet buffer. Its state is given below.
 | Post-tree reordering, full block | 251 of 2,003 inputs below the guard band cleared by 373 moves in 16 sections; 1,777 delay cells against 2,026 with `--no-reorder` on the same tree database, for 2.6% more estimated scan wire |
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
-| Planted faults in CI | six rows, all caught |
+| Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
 | CI time | 13 minutes 54 seconds for `.ci/run` on a clean checkout of commit a2447f9 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 720 passed, 3 expected failures |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
@@ -109,6 +113,18 @@ scripts and signoff.
 | 2 shift timing | setup +0.855 ns; hold +0.032 (SS), +0.018 (TT), +0.010 ns (FF) | met |
 | 3 scan wire | path 2,167 um against 2,145 (1.010); nets 4,087 um against 4,105 (0.995) | met |
 | 4 nothing worse | functional setup +0.070/+0.119/+0.147 ns against base's +0.067/+0.117/+0.144; hold better at SS, 0.1 ps below base at TT (+19.7 against +19.8 ps) and 2.8 ps below at FF (+9.0 against +11.9 ps); grid and electrical pass | not met |
+
+On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant gave
+the figures below against base, both routed from the same branch point in CI and
+judged by the measurement scripts and signoff.
+
+| Bar | Reduced header parser | Verdict |
+|---|---|---|
+| 1 chains and SCANDEF | 2 chains of 487 and 486 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
+| 2 shift timing | setup +1.157 ns (slow); hold -0.090 (slow), -0.009 (typical), +0.031 ns (fast), one endpoint each at slow and typical | not met |
+| 3 scan wire | path 25,368 um against 26,978 (0.940); nets 78,605 um against 79,464 (0.989) | met |
+| 4 nothing worse | functional setup +0.824/+2.033/+2.712 ns against base's +0.622/+1.918/+2.642; hold -0.105/-0.024/+0.035 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | not met |
+| resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well | met |
 
 ## 4 Known issues
 
@@ -340,6 +356,39 @@ Each entry says what was seen and why it stands.
     (-1.13 ps at FF). Every new file under signoff/, designs/ and
     tests/cases/packet_buffer/ changes the first release's signoff stamps (item 28), so
     `make results` repeats its signoff runs, though no stage stamp changes.
+37. **Bars 2 and 4 missed on the reduced header parser.** Shift hold is -90 ps at the
+    slow corner and -9 ps at typical, at one link (``u_core.cfg_rdata[31]`` into
+    ``u_core.u_meta_fifo.g_entry[1].value[51]`` SCD) that crosses from the core
+    register tree into the gated bank ``g_entry[1]``, whose clock arrives about 1 ns
+    later. The hold pass timed that link at +94 ps on global-route parasitics with one
+    delay cell on it. Over all 974 scan inputs the slack falls from the hold pass to
+    extraction by a median of 13 ps at the slow corner, but by more than 132 ps at 1% of
+    them and by 217 ps at most, so the packet buffer's guard band of 15 ps, which the
+    parser's DFT spec keeps, does not cover this kit. The same link sets functional hold
+    at every corner (-105, -24 and +35 ps against base's -18, +59 and +46 ps), and the
+    next scan input is below base's too at typical and fast. The bank's clock pins miss
+    signoff's slew limit in both variants (188 ps in the tool variant and 209 ps in base
+    at typical, against 150 ps), and base misses shift hold at the slow corner by 2 ps at
+    the same bank. All of it stays in the block test as strict expected failures. It has
+    had one attempt, and neither the parasitics of that clock net nor a calibrated guard
+    band have been looked at.
+38. **Signoff records no constant at reset pins.** Its shift session keeps the case
+    analysis commands and the constants at ports and register clock pins only. The
+    reduced parser's reset test (design review, finding 31) therefore compares the
+    plan's snapshot with an OpenSTA session of its own (tests/block/reset_case.tcl),
+    which reads signoff's shift SDC as signoff's session does, on the final netlist with
+    the slow corner's Liberty. It is not signoff's own session.
+39. **Shift simulation of an IHP block needs two model folders.** The kit's cell models
+    are built from user-defined primitives and its SRAM models from a core module that
+    lies in the PDK alone. ``measure/shift_sim.py`` now writes every primitive and module
+    that a model instantiates, but only from the folders it is given, so the parser's
+    block test passes the ORFS and PDK folders with ``--cell-models``, as the parser's
+    make targets do; those targets have not been run at full size.
+40. **The parser's fault check judges constraints, not timing.** Rows of the ``parser``
+    pool are checked by a plan on the reduced parser's branch point and signoff's early
+    constraint checks on the stitched database (tests/faults/plan_check.py). A fault
+    that only moves slack, such as a port budget that stays within the specification's
+    limits, passes both, and only the block test, which no fault row runs, would see it.
 
 ## 5 Release notes
 
