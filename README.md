@@ -80,11 +80,15 @@ them in the same checkout at commit 2323abf, which changed tests and documents o
 time from a clean checkout of commit 6fb5db6 with an empty build folder, and each
 generated file of runs/ came out equal to the committed one. It was resumed twice in
 the same checkout, at commits 64a55d7 and 7a5ccd8, which fixed the order of two make
-targets, with every stage current (runs/packet_buffer-tool.rst, section 10). Commits
-after 6fb5db6 change documents, tests and make targets, and add the stage driver's
-detailed-routing slots, which no stage's hash holds. The reduced-block figures come
-from the CI run of commit 69f3f3e (runs/packet_buffer_small-tool.rst, section 4). The
-first release is judged on the full packet buffer. Its state is given below.
+targets, with every stage current (runs/packet_buffer-tool.rst, section 10). These
+figures are those of release 1.0.0 (code of commit 7a5ccd8). The work of the second
+release since then changes the stitcher (tester budgets and scan-out hops, scan pins
+and resets read from Liberty and case analysis, latch ties, run time), so a `make
+results` at a later commit rebuilds the packet buffer's tool variant with it; that has
+not been run, and the first release's stages stay current (their hashes were checked
+after the second kit's flow was added). The reduced-block figures come from the CI run
+of commit 69f3f3e (runs/packet_buffer_small-tool.rst, section 4). The first release is
+judged on the full packet buffer. Its state is given below.
 
 | Item | State |
 |---|---|
@@ -101,7 +105,7 @@ first release is judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 13 minutes 54 seconds for `.ci/run` on a clean checkout of commit a2447f9 with an empty home folder, at its six flow threads and two block jobs, with no other run beside it: 720 passed, 3 expected failures |
+| CI time | 23 minutes 57 seconds for `.ci/run` on a clean checkout of commit c3e3b0a with an empty home folder, at its six flow threads and two block jobs, with the reduced packet buffer and the reduced header parser beside each other, while a full-block signoff run and the final stage of a full-block route ran on the same machine: 978 passed, 8 expected failures. Before the reduced parser joined it, 13 minutes 54 seconds on a clean checkout of commit a2447f9 with nothing beside it |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
