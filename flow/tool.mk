@@ -26,6 +26,8 @@ header_parser_CORNERS        := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=
 header_parser_small_MODELS   := --cell-models $(FLOW_HOME)/platforms/ihp-sg13g2/verilog \
                                 --cell-models $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 header_parser_MODELS         := $(header_parser_small_MODELS)
+# The parser's die is about 1 mm wide, so its pictures are drawn at half a pixel per micron.
+header_parser_PICTURE        := --scale 0.5
 
 define tool_flow
 .PHONY: flow-$(1)-tool signoff-$(1)-tool
@@ -137,13 +139,13 @@ $(eval $(call tool_replay_pass,header_parser,hold,5_1_grt_repaired.odb,grt))
 define tool_record
 .PHONY: record-$(1)-tool record-$(1)-margin record-picture-$(1)
 record-picture-$(1): flow-$(1)-base
-	$$(PYTHON) flow/placement_png.py build/flow/$(1)/place_figures.json runs/$(1)_place.png \
+	$$(PYTHON) flow/placement_png.py build/flow/$(1)/place_figures.json runs/$(1)_place.png $$($(1)_PICTURE) \
 	  --odb build/flow/$(1)/results/$$($(1)_PLATFORM)/$(1)/place/3_place.odb \
 	  --spec $$($(1)_CASE)/dft/$(1).toml --scandef $$($(1)_RESULTS)/$(1).scandef
 
 record-$(1)-tool: signoff-$(1)-tool record-$(1) record-$(1)-rerun record-picture-$(1)
 	$$(PYTHON) flow/run_figures.py build/signoff/$(1)-tool --output runs/$(1)-tool.figures.json
-	$$(PYTHON) flow/placement_png.py build/flow/$(1)/place_figures.json runs/$(1)_tool_place.png \
+	$$(PYTHON) flow/placement_png.py build/flow/$(1)/place_figures.json runs/$(1)_tool_place.png $$($(1)_PICTURE) \
 	  --scandef $$($(1)_TOOL)/$(1).scandef
 	$$(PYTHON) measure/nothing_worse.py runs/$(1)-base.figures.json runs/$(1)-rerun.figures.json \
 	  runs/$(1)-tool.figures.json --json runs/$(1)-tool.nothing_worse.json; \

@@ -89,3 +89,95 @@ functional hold by 18 ps at one scan input of the metadata FIFO, and port skew a
 slew at two pins of that FIFO's gated registers; an earlier run at another Metal2
 adjustment had passed slack, so its figures move by tens of picoseconds with the
 router's inputs.
+
+5 Tool variant, first run
+=========================
+
+The stitcher's variant ran from the same branch point, rebuilt in a second working
+tree byte for byte equal to base's, at three threads while the machine carried up to
+twice its cores. Its commands took 75.5 s (``plan``), 63.6 s (``recheck``) and 45.7 s
+(the hold pass). Their figures on estimated parasitics are given in Table 3.
+
+.. table:: Table 3. The stitcher's passes, full header parser
+
+   ============== ================================= ============================ =====================
+   Pass           Shift hold SS / TT / FF, ns       Functional setup SS, ns      Cells added
+   ============== ================================= ============================ =====================
+   ``plan``       +0.327 / +0.202 / +0.126          +0.313 (unstitched +0.332)   605 isolation, 1 lockup, 1 tie
+   ``recheck``    +0.031 / +0.018 / +0.015          -0.366                       52 delay, 3 isolation
+   hold pass      +0.117 / +0.081 / +0.042          -0.505                       95 delay
+   ============== ================================= ============================ =====================
+
+Every flop kept its reset held: 2,175 RESET_B pins tied and 1,265 held by case analysis,
+none excluded. The 8 chains hold 430 flops each, with one lockup latch
+(``sg13g2_dllrq_1``, its RESET_B on its own tie cell) where chain 1 passes from the
+core tree to the rx tree, and one falling-to-rising half-cycle link. Detailed routing
+took three rounds for antenna repair (97 minutes under that load).
+
+The measurement scripts judged the final netlist as follows. ``trace_chains.py``
+traced 8 chains of 430 that match the SCANDEF, and ``shift_sim.py`` shifted two
+64-bit runs through each of them (it needs the kit's primitive and SRAM core folders,
+README item 39). ``capture_equiv.py`` proved the capture logic equal to the branch
+point's netlist (3,474 flops, the latch and 755 scan-only cells removed), and
+``lockup_check.py`` passed the latch, its phase and its tie. ``scan_wire.py`` gave a
+routed scan path of 115,984 um against base's 113,134 um (1.025) and scan nets of
+321,481 um against 322,257 um (0.998), both within the limit of 1.05. On base the
+script also reports a failure of its own, a scan output with no routed path to the
+scan-out buffer that the stock stitch added (``u_core.comparing[1]`` to
+``chain7_scan_out_buffer``), which has not been traced.
+
+Signoff judged the tool variant against base, both from the same branch point, as
+Table 4 gives (number of missing endpoints in parentheses). measure/nothing_worse.py
+finds 7 of 21 figures worse than base at a zero noise band.
+
+.. table:: Table 4. Signoff of the tool variant against base, full header parser
+
+   ============================== ========================== ==========================
+   Figure                         Base                       Tool variant
+   ============================== ========================== ==========================
+   Functional setup SS            -1.814 ns (489)            -2.396 ns (922)
+   Functional setup TT / FF       +1.222 / +2.259 ns         +0.990 / +2.159 ns
+   Functional hold SS / TT / FF   -0.052 / -0.032 / -0.034   -0.176 / -0.082 / -0.038
+   Shift setup SS                 +5.371 ns                  +0.901 ns
+   Shift hold SS                  -0.447 ns (9: 6 D, 3 SCD)  -0.160 ns (46: 41 D, 5 SCD)
+   Shift hold TT                  -0.336 ns (10)             -0.132 ns (46: 43 D, 3 SCD)
+   Shift hold FF                  -0.255 ns (16)             -0.110 ns (33, all D)
+   Cell area                      450,965 um2                454,427 um2 (1.0077)
+   DRC, router violations         0, 0                       0, 0
+   Power                          16.19 mW                   16.03 mW
+   ============================== ========================== ==========================
+
+Bars 1 and 3 are met on this run, and bars 2 and 4 are not. The misses fall in three
+kinds.
+
+- Scan inputs of the tool's own links miss shift hold at five pins at SS (worst -79 ps,
+  ``u_core.request_address[0]`` SCD from ``u_core.u_route_table.read_data[18]``) and
+  three at TT, all of them above 30 ps at the hold pass. The drop from global-route
+  parasitics to extraction is far larger on this kit than the 15 ps guard band that
+  the DFT spec took from the packet buffer, and ``flow/guard_band.py`` found no scan
+  input below twice the band to calibrate it from. The reduced parser shows the same
+  drop in CI (a median of 13 ps at SS, 132 ps at the 1% tail, README item 37).
+- D pins miss shift hold in both variants, where the core tree's registers capture
+  under scan_clk from the rx tree's about 1 ns earlier (section 3); the tool variant
+  has more of them (41 against 6 at SS), which has not been traced.
+- Functional setup at SS misses in both variants at the per-class counters and the
+  configuration read mux, on paths that the flow's repair lengthened; the tool variant
+  misses at more endpoints. The stitcher's own sessions saw the slow corner fall from
+  +0.313 ns at ``plan`` to -0.366 ns after the tree and -0.505 ns after global routing,
+  before any of its cells were on those paths, so the loss comes with the tree and the
+  repair on the tool's placement. Which cells carry it has not been traced.
+
+The branch point is drawn with base's chains in ``runs/header_parser_place.png`` and
+with the tool variant's in ``runs/header_parser_tool_place.png``, both by
+``flow/placement_png.py`` at half a pixel per micron. The two SRAMs form the band
+across the middle of the core, and the tool's chains cross it at its ends and, at two
+links, over it.
+
+6 Not run
+==========
+
+The full parser has not been run from a clean checkout of one commit (``make -j2
+results-header_parser``), and none of its change lists has been replayed. Its margin
+(``make record-header_parser-margin``) and guard band have not been measured, and no
+generated figures file of this block is committed yet, since those come from the
+clean run.
