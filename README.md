@@ -130,6 +130,22 @@ judged by the measurement scripts and signoff.
 | 4 nothing worse | functional setup +0.824/+2.033/+2.712 ns against base's +0.622/+1.918/+2.642; hold -0.105/-0.024/+0.035 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | not met |
 | resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well | met |
 
+The second release is judged on the header parser and on the packet buffer's netlist
+drop, and neither has its full-size record yet. Its state is given below, with the
+full parser's figures from its first run in working trees (runs/header_parser.rst,
+branch point of commit 2c88d49, stitcher of commit 20a8df8), not from a clean checkout.
+
+| Item | State |
+|---|---|
+| Tool changes for the second kit | written and unit-tested: scan pins from the DFT spec's map checked against the Liberty test_cell (SS-112), set and reset pins judged by the shift mode's case analysis with their active level from Liberty, lockup latches with extra pins tied by the change list's own tie cells (`add_tie`), the DFT spec's tester budgets in every shift session and each chain's scan-out hop timed and fixed; tests written from the interface decisions apart from the code (specification, sections 3 to 9) |
+| Header parser RTL, smoke test | 17,452 cells by Yosys (estimate about 24,000), 21,353 placed, 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
+| Header parser stock flow | branch point, base and rerun on ihp-sg13g2; the rerun equals base byte for byte; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
+| Header parser tool variant, first run | bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077); the commands took 3.1 minutes |
+| Reduced header parser in CI | bars 1 and 3 met, bars 2 and 4 missed at one link (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); its flow, constraints, DFT spec and sign-off files written; the reduced drop's base signed off OPEN; the full drop, its replays and its tool variant not run |
+| Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst), not yet timed in a flow run (item 11) |
+| Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base; not run on the header parser |
+
 ## 4 Known issues
 
 Each entry says what was seen and why it stands.
@@ -393,6 +409,16 @@ Each entry says what was seen and why it stands.
     constraint checks on the stitched database (tests/faults/plan_check.py). A fault
     that only moves slack, such as a port budget that stays within the specification's
     limits, passes both, and only the block test, which no fault row runs, would see it.
+41. **Bars 2 and 4 missed on the full header parser's first run.** Five of the tool's
+    own scan inputs at SS and three at TT miss shift hold (worst -79 ps), each above
+    30 ps at the hold pass: the guard band is the packet buffer's 15 ps, and
+    ``flow/guard_band.py`` calibrates only from inputs below twice the band, of which
+    there were none. D pins miss shift hold in both variants under the 1 ns skew between
+    the two trees, 41 in the tool variant against 6 in base at SS. Functional setup at
+    SS is -2.40 ns against base's -1.81 ns, at the counters and the configuration read
+    mux, and had fallen to -0.37 ns in the stitcher's own sessions after the tree,
+    before any of its cells were on those paths. Neither loss has been traced to its
+    cells; this was the first attempt (runs/header_parser.rst, section 5).
 
 ## 5 Release notes
 
