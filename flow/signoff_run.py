@@ -4,9 +4,11 @@
 # ------------------------------------------------------------------
 """Run `signoff run CONFIG -D variant=VARIANT` into OUT, unless OUT already
 holds a report of a run whose inputs had the same content: the sign-off
-configuration and pending list, the design files, the block's sources,
-the variant's results and the synthesized netlist, and the signoff
-release. The exit code of that run is given again.
+configuration with its includes and the block's pending rows, the design
+file, every project file that these name with the other files of its
+folder, the variant's results and the synthesized netlist, and the
+signoff release. The exit code of that run is given again. Files that
+signoff does not read, such as the DFT spec, leave the stamp alone.
 
 With --accept-fail a run that reached a verdict counts as done, FAIL
 included, since the run records and bar measurements that follow judge
@@ -17,6 +19,7 @@ import hashlib
 import json
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -51,26 +54,88 @@ def results_of(block, variant):
     return found[0]
 
 
-def own(block, path):
-    """Files of signoff/ and designs/ named after another case are left out,
-    so that a second block's files do not rerun this one."""
-    case = case_of(block)
-    others = [folder.name for folder in (ROOT / "tests" / "cases").iterdir()
-              if folder.is_dir() and folder.name != case]
-    return not any(path.name.startswith(other) for other in others if not case.startswith(other))
+def named_files(value, variables, found):
+    """Every file of the project that a configuration value names, a folder
+    standing for the files under it and * for any name."""
+    if isinstance(value, dict):
+        for item in value.values():
+            named_files(item, variables, found)
+    elif isinstance(value, list):
+        for item in value:
+            named_files(item, variables, found)
+    elif isinstance(value, str):
+        text = value
+        for name, setting in variables.items():
+            text = text.replace("$" + name, str(setting))
+        # A path names a folder of the project, which a glob over signal
+        # or clock names ("scan_in*", "*") never does.
+        if "$" in text or "\n" in text or "/" not in text or Path(text).is_absolute():
+            return
+        for path in (sorted(ROOT.glob(text)) if "*" in text else [ROOT / text]):
+            if path.is_file():
+                found.add(path)
+            elif path.is_dir() and path.resolve().is_relative_to(ROOT):
+                found.update(tree_files(path))
 
 
-def inputs(block, variant):
+def sourced_files(path):
+    """Project files that an SDC sources, each as signoff reads it."""
+    found = set()
+    for line in path.read_text(errors="replace").splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "source":
+            target = (ROOT / words[1]) if not Path(words[1]).is_absolute() else Path(words[1])
+            if target.is_file() and target.resolve().is_relative_to(ROOT):
+                found.add(target)
+    return found
+
+
+def inputs(block, variant, config):
+    """What signoff reads for a variant: its configuration with every file
+    that it includes, the design file and every file that these name, the
+    files that their SDCs source, and the variant's results."""
     results = results_of(block, variant)
-    variant_results = results / variant
+    variables = {"variant": variant}
+    found = set()
+    queue = [ROOT / config]
+    seen = set()
+    while queue:
+        path = queue.pop()
+        if path in seen:
+            continue
+        seen.add(path)
+        if not path.is_file():
+            fail("signoff configuration %s does not exist" % path.relative_to(ROOT))
+        found.add(path)
+        if path.suffix == ".toml":
+            data = tomllib.loads(path.read_text())
+            variables = {**{key: value for key, value in data.get("vars", {}).items()}, **variables}
+            named = set()
+            named_files({key: value for key, value in data.items() if key != "include"}, variables, named)
+            found |= named
+            for item in data.get("include", []):
+                queue.append(ROOT / item.replace("$variant", variant))
+            if "design" in data:
+                queue.append(ROOT / data["design"])
+        elif path.suffix == ".json":
+            named = set()
+            named_files(json.loads(path.read_text()), variables, named)
+            found |= named
+    for path in list(found):
+        if path.suffix in (".sdc", ".tcl"):
+            found |= sourced_files(path)
 
-    # The pending list counts by its rows of this block alone.
-    files = [path for path in tree_files(ROOT / "signoff") if path.name != "pending"]
-    files += tree_files(ROOT / "designs")
-    files = [path for path in files if own(block, path)]
-    files += tree_files(ROOT / "tests" / "cases" / case_of(block))
-    files += tree_files(variant_results) + [results / "place" / "1_2_yosys.v"]
-    return files
+    # A named source brings the files of its folder, which its bench, flow
+    # configuration or SDC may read beside it (the kit models of tb/, the
+    # common.mk that config.mk includes), but no other folder of the case,
+    # such as the DFT spec's.
+    cases = ROOT / "tests" / "cases"
+    for path in list(found):
+        if path.resolve().is_relative_to(cases):
+            found |= {item for item in path.parent.iterdir() if item.is_file()}
+    found |= set(tree_files(results / variant))
+    found.add(results / "place" / "1_2_yosys.v")
+    return sorted(found)
 
 
 def pending_rows(block):
@@ -80,7 +145,7 @@ def pending_rows(block):
     return [row for row, name in zip(rows, names) if name == block or name.startswith(block + "-")]
 
 
-def stamp_of(block, variant, command):
+def stamp_of(block, variant, config, command):
     version = subprocess.run(["signoff", "--version"], capture_output=True, text=True)
     if version.returncode != 0:
         fail("signoff --version failed: %s" % version.stderr.strip())
@@ -89,7 +154,7 @@ def stamp_of(block, variant, command):
     digest.update(version.stdout.encode())
     digest.update(" ".join(command).encode())
     digest.update("\n".join(pending_rows(block)).encode())
-    for path in inputs(block, variant):
+    for path in inputs(block, variant, config):
         digest.update(str(path.relative_to(ROOT)).encode())
         with open(path, "rb") as handle:
             for chunk in iter(lambda: handle.read(1 << 22), b""):
@@ -111,7 +176,7 @@ def main():
     out = ROOT / arguments.out
     command = ["signoff", "run", arguments.config, "-D", "variant=%s" % arguments.variant,
                "--out", arguments.out]
-    key = stamp_of(arguments.block, arguments.variant, command)
+    key = stamp_of(arguments.block, arguments.variant, arguments.config, command)
     command += ["-j", "%d" % arguments.jobs]
 
     # Same inputs as the last run

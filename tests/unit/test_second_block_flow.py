@@ -54,16 +54,63 @@ def test_kit_stitch_without_its_cells_stops():
 # ------------------------------------------------------------------
 # Signoff stamps
 # ------------------------------------------------------------------
-def test_signoff_stamp_leaves_out_another_blocks_files(tmp_path, monkeypatch):
-    for case in ("packet_buffer", "header_parser", "tiny"):
-        (tmp_path / "tests" / "cases" / case).mkdir(parents=True)
+def signoff_tree(root):
+    files = {
+        "signoff/blk.toml": 'include = ["signoff/blk.limits.toml", "signoff/variant-$variant.toml"]\n'
+                            'design = "designs/blk.json"\n[vars]\nvariant = "base"\n'
+                            '[files]\nodb = "build/flow/blk/results/kit/blk/$variant/6_final.odb"\n'
+                            '[[mode]]\nname = "func"\nsdc = ["tests/cases/blk/sdc/func.sdc"]\n'
+                            '[[timing.clock]]\nname = "*"\n',
+        "signoff/blk.limits.toml": 'kind = "block"\n',
+        "signoff/variant-base.toml": "",
+        "signoff/other.toml": 'design = "designs/other.json"\n',
+        "designs/blk.json": '{"files": ["tests/cases/blk/rtl/top.sv"], "inc": ["tests/cases/blk/rtl/"]}',
+        "designs/other.json": '{"files": ["tests/cases/other/rtl/top.sv"]}',
+        "tests/cases/blk/rtl/top.sv": "module top; endmodule\n",
+        "tests/cases/blk/rtl/part.sv": "module part; endmodule\n",
+        "tests/cases/blk/sdc/func.sdc": "source tests/cases/blk/sdc/common.tcl\n",
+        "tests/cases/blk/sdc/common.tcl": "\n",
+        "tests/cases/blk/dft/blk.toml": 'design = "blk"\n',
+        "tests/cases/blk/rtl_drop/top.sv": "module top_drop; endmodule\n",
+        "tests/cases/other/rtl/top.sv": "module other; endmodule\n",
+        "build/flow/blk/results/kit/blk/base/6_final.odb": "odb",
+        "build/flow/blk/results/kit/blk/place/1_2_yosys.v": "netlist",
+    }
+    for name, text in files.items():
+        (root / name).parent.mkdir(parents=True, exist_ok=True)
+        (root / name).write_text(text)
+
+
+def test_signoff_stamp_holds_only_what_signoff_reads(tmp_path, monkeypatch):
+    signoff_tree(tmp_path)
     monkeypatch.setattr(signoff_run, "ROOT", tmp_path)
-    assert signoff_run.case_of("packet_buffer_small") == "packet_buffer"
-    assert signoff_run.case_of("header_parser") == "header_parser"
-    assert signoff_run.own("packet_buffer", Path("signoff/packet_buffer_small.toml"))
-    assert signoff_run.own("packet_buffer", Path("signoff/variant-base.toml"))
-    assert not signoff_run.own("packet_buffer", Path("designs/header_parser.json"))
-    assert not signoff_run.own("header_parser_small", Path("signoff/packet_buffer.limits.toml"))
+    found = {str(path.relative_to(tmp_path)) for path in signoff_run.inputs("blk", "base", "signoff/blk.toml")}
+    assert found == {
+        "signoff/blk.toml", "signoff/blk.limits.toml", "signoff/variant-base.toml", "designs/blk.json",
+        "tests/cases/blk/rtl/top.sv", "tests/cases/blk/rtl/part.sv", "tests/cases/blk/sdc/func.sdc",
+        "tests/cases/blk/sdc/common.tcl", "build/flow/blk/results/kit/blk/base/6_final.odb",
+        "build/flow/blk/results/kit/blk/place/1_2_yosys.v"}
+
+    # The DFT spec and another revision's sources leave the stamp alone;
+    # a source that signoff reads changes it.
+    command = ["signoff", "run", "signoff/blk.toml"]
+    monkeypatch.setattr(signoff_run.subprocess, "run",
+                        lambda *args, **kwargs: subprocess.CompletedProcess(args, 0, "signoff 1\n", ""))
+    first = signoff_run.stamp_of("blk", "base", "signoff/blk.toml", command)
+    (tmp_path / "tests/cases/blk/dft/blk.toml").write_text('design = "blk"\n# margin\n')
+    (tmp_path / "tests/cases/blk/rtl_drop/top.sv").write_text("module top_drop2; endmodule\n")
+    assert signoff_run.stamp_of("blk", "base", "signoff/blk.toml", command) == first
+    (tmp_path / "tests/cases/blk/rtl/part.sv").write_text("module part2; endmodule\n")
+    assert signoff_run.stamp_of("blk", "base", "signoff/blk.toml", command) != first
+
+
+def test_signoff_stamp_of_a_missing_include_stops(tmp_path, monkeypatch):
+    signoff_tree(tmp_path)
+    (tmp_path / "signoff/variant-base.toml").unlink()
+    monkeypatch.setattr(signoff_run, "ROOT", tmp_path)
+    with pytest.raises(SystemExit) as stop:
+        signoff_run.inputs("blk", "base", "signoff/blk.toml")
+    assert "signoff/variant-base.toml does not exist" in str(stop.value.code)
 
 
 def test_signoff_stamp_of_an_unknown_block_stops(tmp_path, monkeypatch):

@@ -321,10 +321,14 @@ Each entry says what was seen and why it stands.
     chains is identical to the old one byte for byte. Every stage stamp holds the thread count, so a make
     target run with another ``FLOW_THREADS`` builds the branch point and every variant
     again.
-28. **Signoff stamps hash the DFT spec.** ``flow/signoff_run.py`` hashes every file
-    under the block's test case, the DFT spec included, although signoff reads none of
-    it, so a tool setting repeats base's and the rerun's signoff (not their layouts).
-    ``make results`` did so after run 12.
+28. **Signoff stamps.** ``flow/signoff_run.py`` hashes what signoff reads: the
+    configuration with its includes, the block's pending rows, the design file, every
+    project file that these name together with the other files of its folder, the files
+    that the SDCs source, and the variant's results. The DFT spec and another revision's
+    folders no longer repeat a signoff run. A file that signoff reads without any of
+    these naming it, such as one an SDC builds from a variable, would not count. The new
+    hashing changes every existing stamp, so the first release's signoff runs are
+    repeated once by the next `make results`.
 29. **Tie cells of lockup latches.** A latch's tie cell is asked for at the latch's own
     point and legalized with it among locked cells; on the IHP unit case it ends 14.2 um
     from its latch, beyond two rows (``test_tie_is_placed_beside_its_latch``, a strict
@@ -373,9 +377,7 @@ Each entry says what was seen and why it stands.
     the nearest free slot. The reduced drop is not in CI, and has no tool variant
     target yet. `flow/tester_hold.py` has no unit test of its own: it was checked
     against signoff on the first release's reduced base, whose two misses it finds
-    (-1.13 ps at FF). Every new file under signoff/, designs/ and
-    tests/cases/packet_buffer/ changes the first release's signoff stamps (item 28), so
-    `make results` repeats its signoff runs, though no stage stamp changes.
+    (-1.13 ps at FF).
 37. **Bars 2 and 4 missed on the reduced header parser.** Shift hold is -90 ps at the
     slow corner and -9 ps at typical, at one link (``u_core.cfg_rdata[31]`` into
     ``u_core.u_meta_fifo.g_entry[1].value[51]`` SCD) that crosses from the core
