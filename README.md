@@ -105,7 +105,7 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 23 minutes 57 seconds for `.ci/run` on a clean checkout of commit c3e3b0a with an empty home folder, at its six flow threads and two block jobs, with the reduced packet buffer and the reduced header parser beside each other, while a full-block signoff run and the final stage of a full-block route ran on the same machine: 978 passed, 8 expected failures. Before the reduced parser joined it, 13 minutes 54 seconds on a clean checkout of commit a2447f9 with nothing beside it |
+| CI time | 20 minutes 52 seconds for `.ci/run` on a clean checkout of commit 1a612b6 with an empty home folder, at its six flow threads and two block jobs, with the reduced packet buffer and the reduced header parser beside each other and no other run on the machine: 979 passed, 8 expected failures. Before the reduced parser joined it, 13 minutes 54 seconds on a clean checkout of commit a2447f9 |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
