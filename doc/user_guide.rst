@@ -21,6 +21,12 @@ every timing figure comes from OpenROAD sessions that the tool starts itself, on
 each corner and mode, so a command needs ``openroad`` on the path but no OpenROAD
 session of the user's.
 
+The same commands serve blocks in ASAP7 and in IHP SG13G2. What differs between the
+kits is written in the DFT spec: the scan pins of each flop master (section 3.4.1),
+the lockup latches with the ties of their extra pins (section 3.4.3) and the tester's
+budgets at the scan ports (section 3.9). The set and reset pins of every flop are
+judged from the netlist and Liberty (section 3.8).
+
 1.1 Place in an ORFS flow
 -------------------------
 
@@ -239,6 +245,9 @@ of a mode reads its files in the order given, before the tool adds its own setti
   scan enable at 1 by case analysis, and budgets the tester's inputs and outputs on
   the shift clock.
 
+At the chains' scan-in and scan-out ports the tool's shift sessions replace the shift
+SDC's budgets with those of the DFT spec's ``[tester]`` table (section 3.9).
+
 OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable is held
 high, so the shift SDC read as it stands leaves every gated flop without a clock. In
 its own shift sessions the tool therefore removes the case analysis on the
@@ -281,8 +290,10 @@ corner that signoff judges. The DFT spec of run 8 of the full block listed the s
 and fast corners only, and signoff found shift hold missed at five endpoints at the
 typical corner (design review, finding 26).
 
-The first corner's Liberty also gives the snapshot its units and cell functions. The
-role counts in one place only: the delays of the delay cells, from which the tool
+The first corner's Liberty also gives the snapshot its units and cell functions, and
+the tool reads from it alone every test_cell, the active level of every set and reset
+pin, and the pins of the lockup latches and tie cells. The role counts in one place
+only: the delays of the delay cells, from which the tool
 chooses how many to add, are read from the corner whose role is ``fast`` (the first
 corner where none is). ``recheck`` judges its reordering on the figures of every
 corner. ``verify`` needs one ``--spef`` for each corner name.
@@ -292,15 +303,67 @@ corner. ``verify`` needs one ``--spef`` for each corner name.
 
 Every sequential master in the block must match a ``[[scan_cell]]`` or a
 ``[[nonscan_cell]]`` glob, or have a ``test_cell`` group in the first corner's
-Liberty, and an instance of any other stops the run with SS-104. A ``[[scan_cell]]``
-names the clock, scan-in, scan-enable and scan-out pins of its masters, and whether
-the scan output is the inverse of the stored bit (``inverting``, true for ASAP7's QN
-output). Where the master's Liberty has a test_cell, as IHP SG13G2's scan flops do,
-the entry must name the same pins, and a difference stops the run with SS-112. A
-master with a test_cell and no entry takes the test_cell's pins, so an IHP block
-needs no entry for ``sg13g2_sdfrbp_1``. The report says where each master's pins came
-from. A ``[[nonscan_cell]]`` master has no scan equivalent, and its instances are
-excluded::
+Liberty, and an instance of any other stops the run with SS-104. A
+``[[nonscan_cell]]`` master has no scan equivalent, and its instances are excluded.
+The ``[cells]`` table names the cells that the tool may add.
+
+3.4.1 Scan pins
+~~~~~~~~~~~~~~~
+
+A ``[[scan_cell]]`` entry names the clock, scan-in, scan-enable and scan-out pins of
+the masters that its glob matches, and whether the scan output is the inverse of the
+stored bit (``inverting``, false when absent). The first entry that matches a master
+is used, and the spec must hold at least one entry. Where the master's Liberty has a
+test_cell, the entry is checked against it. The source of a master's pins is given in
+Table 5a, with the words that the report prints for it under ``Pins from``.
+
+.. table:: Table 5a. Source of a master's scan pins
+
+   ========================= ================= ================================================ ======================================
+   ``[[scan_cell]]`` entry   Liberty test_cell Scan pins                                        Pins from
+   ========================= ================= ================================================ ======================================
+   matches                   present (IHP)     the entry's, which must equal the test_cell's    ``spec, checked against test_cell``
+   matches                   absent (ASAP7)    the entry's, checked against nothing             ``spec``
+   none                      present           the test_cell's                                  ``test_cell``
+   none                      absent            none, so SS-104 for a would-be chain element
+   ========================= ================= ================================================ ======================================
+
+A master that a ``[[nonscan_cell]]`` glob matches takes no pins from its test_cell.
+The test_cell marks the scan input as ``test_scan_in``, the scan enable as
+``test_scan_enable`` and the scan outputs as ``test_scan_out`` and
+``test_scan_out_inverted`` in their ``signal_type``. An entry with
+``inverting = false`` must name the ``test_scan_out`` pin, and one with
+``inverting = true`` the ``test_scan_out_inverted`` pin. A difference in the scan
+input, the scan enable or the scan output stops ``plan``, ``recheck`` and ``verify``
+with SS-112, and the message names the master, the entry's pin and the test_cell's. The map is checked for
+the master of every sequential instance, excluded ones included, so a wrong entry
+stops the run before any edit. A master that takes its pins from the test_cell alone
+takes the clock pin of the cell's edge arcs, and its ``test_scan_out`` pin where the
+cell has one, otherwise the inverted one. A test_cell that lacks a scan input, a scan
+enable or a scan output, or has two pins of one kind, stops the run with SS-102 when
+the design uses its cell.
+
+Every IHP SG13G2 scan flop has a test_cell (``sg13g2_sdfrbp_1`` gives ``SCD``,
+``SCE``, ``Q`` and ``Q_N``), so an IHP block could leave its scan flops out of the
+map. The project's IHP DFT specs map them all the same, because the flow's tool
+variant and the measurement scripts read the map alone (known issue 32). The reduced
+header parser's entry for the flop master that synthesis gives it reads as follows::
+
+    [[scan_cell]]
+    masters     = "sg13g2_sdfrbpq_*"
+    clock       = "CLK"
+    scan_in     = "SCD"
+    scan_enable = "SCE"
+    scan_out    = "Q"
+    inverting   = false
+
+A kit with no test_cell, such as ASAP7, needs an entry for every scan master, with the
+pin names taken from the cell's Liberty or LEF. ASAP7's SDFH and SDFL flops shift out
+on QN, so their entries are inverting. The report then prints ``spec``, and nothing
+in the tool checks these pins against Liberty, so each entry must be checked by hand
+against its cells. The clock pin of an entry is checked against Liberty on neither
+kit (known issue 18). The reduced packet buffer's entry for its rising-edge flops
+reads as follows, and its SDFL entry differs only in its glob::
 
     [[scan_cell]]
     masters     = "SDFH*"
@@ -313,8 +376,10 @@ excluded::
     [[nonscan_cell]]
     masters = "DFF*"
 
-The ``[cells]`` table names the cells that the tool may add. Its keys are given in
-Table 6.
+3.4.2 Cells that the tool adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keys of ``[cells]`` that every block gives are listed in Table 6.
 
 .. table:: Table 6. Cells that the tool adds
 
@@ -323,13 +388,75 @@ Table 6.
    ================= ===================================== ==============================================================
    ``lockup_high``   ``DHLx1_ASAP7_75t_L``                 latch transparent while its clock is high
    ``lockup_low``    ``DLLx1_ASAP7_75t_L``                 latch transparent while its clock is low
-   ``latch_pins``    ``D``, ``CLK``, ``Q``                 one data, one clock and one output pin; the clock pin must be
+   ``latch_pins``    ``D``, ``CLK``, ``Q``                 one data, one clock and one output pin of both latches. Where
+                                                           the change list does not name them, the clock pin must be
                                                            ``USE CLOCK`` in the LEF. A latch with more inputs gives its
-                                                           own pins and ties (specification, section 7.3)
+                                                           own pins and ties (section 3.4.3)
    ``delay``         ``HB1xp67`` to ``HB4xp67`` (R)        fastest first
    ``buffer``        ``BUFx2`` and ``BUFx4`` (L)           weakest first; the first serves for isolation and setup
    ``buffer_pins``   ``A``, ``Y``                          one input and one output, shared by delay cells and buffers
    ================= ===================================== ==============================================================
+
+3.4.3 Lockup latches with extra pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A latch with inputs beyond its data and clock pins, such as the asynchronous
+``RESET_B`` of IHP SG13G2's ``sg13g2_dlhrq_1`` and ``sg13g2_dllrq_1``, must have a
+constant on each of them. The DFT spec gives each latch its own pins where they
+differ from ``latch_pins``, the constant of every other input, and the tie cells that
+give the constants. The keys are given in Table 6a with the values of the reduced
+header parser. The packet buffer's latches have no other input, and its spec uses
+none of these keys.
+
+.. table:: Table 6a. Lockup latch keys of the reduced header parser
+
+   ==================== ================================== =========================================================
+   Key                  Value                              Rule
+   ==================== ================================== =========================================================
+   ``lockup_high``      ``sg13g2_dlhrq_1``                 as in Table 6
+   ``lockup_low``       ``sg13g2_dllrq_1``                 as in Table 6
+   ``latch_pins``       ``D``, ``GATE``, ``Q``             pins of both latches, where a latch has none of its own
+   ``lockup_high_pins`` absent                             ``{ data, clock, output }`` of ``lockup_high`` alone
+   ``lockup_low_pins``  ``D``, ``GATE_N``, ``Q``           the same for ``lockup_low``
+   ``lockup_high_ties`` ``{ RESET_B = 1 }``                ``{ PIN = 0 | 1 }`` for every input of ``lockup_high``
+                                                           other than its data and clock pins, none when absent
+   ``lockup_low_ties``  ``{ RESET_B = 1 }``                the same for ``lockup_low``
+   ``tie_high``         ``sg13g2_tiehi``                   tie cell that gives 1, needed where a tie is 1
+   ``tie_low``          ``sg13g2_tielo``                   tie cell that gives 0, needed where a tie is 0
+   ``tie_pins``         ``L_HI``, ``L_LO``                 output pins ``{ high, low }`` of the tie cells, needed
+                                                           with any tie
+   ==================== ================================== =========================================================
+
+The spec is refused with SS-109 where a latch's data, clock and output are not three
+different pins, where a tie names one of them, and where a tie value has no tie cell
+or no ``tie_pins``. ``plan`` then reads both latches and the tie cells in the first
+corner's Liberty before its snapshot, and stops with SS-109, naming master and pin,
+in the cases below. Only ``plan`` makes this check (known issue 29).
+
+- A latch or tie master is in no Liberty file of that corner.
+- A latch has no input or output of a name that the spec gives.
+- A latch input is neither its data pin, its clock pin nor tied.
+- A tie would put a ``clear`` or ``preset`` pin at its active level. ``RESET_B'`` is
+  active low, so ``RESET_B`` must be tied to 1.
+- A tie cell does not give its constant on the output pin that ``tie_pins`` names.
+
+For such a latch the change list names the pins on ``add_lockup``
+(``-pins {D GATE_N Q}``), because the LEF's ``USE CLOCK`` tells apart only a data and
+a clock pin, and an ``add_tie`` follows it for every tied pin. Tie cells are named
+``scanstitch_tie_K``, numbered over the plan, and the net of a tie's output is
+``scanstitch_tie_K_z``. A tie is asked for at its latch's point and legalized with the
+other new cells among locked ones, so it can land several rows away (section 8.2).
+A strict replay stops with SS-110 where an input of a new latch, other than its data
+and clock pins, is left on no net. A drop-mode replay writes
+``scanstitch: warning: latch pin LATCH/PIN is left on no net`` into its session log
+instead, and skips the tie of a latch that it skipped.
+
+The lockup check of bar 1 (``measure/lockup_check.py``) requires, on top of the
+latch's place, tree root, phase and scan-only output, that every pin that the DFT
+spec ties is driven by a tie cell of the spec's value or is a netlist constant of that
+value. A tied pin on any other net, or unconnected, is a fault. The check takes the
+value from the DFT spec, and it is ``plan``'s check against Liberty that makes that
+value the inactive level.
 
 3.5 Exclusions and ordered sections
 -----------------------------------
@@ -347,7 +474,9 @@ Brackets in a glob are plain characters. A dont-touch flop is excluded whether o
 a glob names it, but the report gives the first reason that applies (section 5.4). The
 packet buffer's flow clears dont-touch before the tree and sets it again on the
 synchronizers once global routing is done, so they read ``excluded_by_spec`` at
-``recheck`` and ``dont_touch`` at every other command.
+``recheck`` and ``dont_touch`` at every other command. The header parser's flow
+marks the nets between synchronizer stages dont-touch at the branch point, not the
+flops, so its synchronizers read ``excluded_by_spec`` at ``plan`` (section 8.2).
 
 An ``[[ordered]]`` entry makes the flops that its glob matches in one clock group a
 single ordered section, shifted in name order (numbers compared as numbers) and never
@@ -489,6 +618,109 @@ against 4.6 to 8.1 ps), so they are calibrated apart: ``--plan`` names the hold 
 ``--port-guard`` gives their band. On the full block the port links' band is 30 ps and
 the others' stays at 15 ps (specification, section 8.2).
 
+3.8 Set and reset pins in shift mode
+------------------------------------
+
+A flop whose asynchronous set or reset can act during shift loses the bits that pass
+through it, so a flop is a chain element only when shift mode holds every such pin
+inactive. Every IHP SG13G2 scan flop has an asynchronous ``RESET_B``, so on that kit
+this rule decides which flops the chains hold. A set or reset pin is one with a set
+or clear arc in Liberty, and each is judged as follows (specification, sections 4
+and 5.2).
+
+1. The constant on the pin is read. A pin on a tie cell's net takes the tie's value.
+   Any other pin takes the logic value that the timer of the snapshot session gives
+   it, with test mode at 1 on its port and scan enable at 1 on the scan-enable pin of
+   every scan flop. The value is carried through gates, buffers and tie cells, so a
+   reset bypass that synthesis builds from an OR gate serves as well as a mux. Scan
+   enable stays off its port, so that the test pins of the clock gates stay free.
+2. The active level is taken from the ``clear`` or ``preset`` expression of the
+   cell's ``ff`` or ``latch`` group in the first corner's Liberty (``RESET_B'`` is
+   active low on ``RESET_B``), never from the pin name. A pin that no such expression
+   names, or an expression that names more than one pin, stops the run with SS-102.
+3. The pins of a flop are judged in name order, and the first that fails excludes the
+   flop with the reason ``set_reset_not_held`` and the detail of Table 8a.
+
+.. table:: Table 8a. Set and reset pins in shift mode
+
+   ===================================== ============== ==========================================================
+   Pin                                   Result         Detail in the report
+   ===================================== ============== ==========================================================
+   tied at its inactive level            chain element  counted under ``Tied``
+   held at its inactive level            chain element  counted under ``Case``
+   tied at its active level              excluded       ``pin RESET_B is tied active (0)``
+   held at its active level              excluded       ``pin RESET_B is held active (0) in shift mode``
+   on a net with no constant             excluded       ``pin RESET_B on net NET is not held in shift mode``
+   unconnected                           excluded       ``pin RESET_B is unconnected, so not held in shift mode``
+   ===================================== ============== ==========================================================
+
+The report counts the pins that keep their flops on the chains in a table of its own,
+by master and pin, with the flops that tie the pin inactive and those that hold it by
+case analysis. Its lines from the reduced header parser are given in section 8.2::
+
+    Inactive set or reset pin             Tied  Case
+    sg13g2_sdfrbpq_1/RESET_B               874    99
+
+A flop excluded for its reset is listed with the other excluded instances (section
+5.4). ``snapshot.json`` in the command's ``--out`` gives, for every sequential
+instance, the net on each set and reset pin (``async_pins``) and its constant in shift
+mode (``async_case``, ``null`` where there is none), from which the cause can be
+traced. The remedies are given in Table 8b.
+
+.. table:: Table 8b. Remedies for a flop excluded for its reset
+
+   ================================= ======================================================================================
+   Detail                            Remedy
+   ================================= ======================================================================================
+   ``on net NET is not held``        give the reset a bypass that test mode drives, a mux or a gate (the header parser
+                                     ORs each synchronized reset with ``test_mode``), or exclude the flop by an
+                                     ``[[exclude]]`` entry with a written reason where it must stay off the chains
+   ``held active in shift mode``     the bypass asserts the reset in test mode, and its polarity must be corrected
+   ``tied active``                   the flop is held in reset for good, which is a fault of the RTL or of synthesis
+   ``unconnected``                   the netlist leaves the pin open, which must be corrected before stitching
+   ================================= ======================================================================================
+
+The session applies no other case value of the shift SDC, and scan enable never
+reaches its port there. A reset that is released by the scan-enable port
+(``rst_n | scan_en``), or that the shift SDC holds by case analysis on a reset port, is
+therefore not seen as held, and the flop is excluded although the shift SDC that
+signoff reads holds it (known issue 18). Such a reset needs a bypass from test mode.
+The reduced header parser's block test in CI compares the reset pins that ``plan``
+finds held with those of an OpenSTA session that reads the shift SDC as signoff does,
+and finds them equal (design review, finding 31).
+
+3.9 Tester budgets and the scan-out hop
+---------------------------------------
+
+The ``[tester]`` table gives the tester's external delays on the shift clock at the
+chains' scan ports, as ``set_input_delay`` and ``set_output_delay`` would give them,
+``-max`` for setup and ``-min`` for hold. All four keys are required, and their values
+on the reduced packet buffer are given in Table 7. Each must lie within one shift
+period either side of zero, and a minimum must not exceed its maximum, or the spec is
+refused with SS-109. A tester that needs the data held after its strobe has a negative
+``output_min_ns``.
+
+Every shift session of the tool puts these budgets on the chains' scan-in and
+scan-out ports, on the clock whose source is the shift-clock port, in place of what
+the shift SDC put there. With ideal clocks they count from the clock's edge. With
+propagated clocks, in ``recheck``, the hold pass and ``verify``, they count from the
+mean clock arrival of the chain elements, through the element whose clock arrives
+nearest that mean as ``-reference_pin``. Signoff reads the shift SDC's own budgets and
+picks its reference from every register of the clock, so the two can count from
+different registers (known issue 15). The tool does not compare ``[tester]`` with the
+shift SDC, so both must be kept equal by hand.
+
+The hop from each chain's last element into its scan-out port is timed in every pass at every corner, for setup and hold, and is fixed like
+any other link. A setup miss gets a buffer on the scan-only branch. A hold miss gets
+delay cells beside the port end, or beside the driver where the driver is
+near-critical, and where the port has an output buffer of its own the cells go ahead
+of that buffer. Hold is judged against ``hold_guard_ns`` in ``recheck`` and the hold
+pass, since ``port_hold_guard_ns`` belongs to links from scan-in ports, and against
+zero at ``plan`` and ``verify``. A hop is never reordered, and the hold pass, which
+adds delay cells only, lists a hop that misses setup as open. A hop that carries no
+setup or no hold check stops ``plan`` and ``recheck`` with SS-108, as a scan input
+does. The report's hop table is described in section 5.5.
+
 4 Outputs and replay
 ====================
 
@@ -554,7 +786,8 @@ gave it one. The commands are given in Table 10.
                                  onto the net of ``-from``
    ``scanstitch::add_lockup``    creates the latch ``-name`` of master ``-master`` at ``-location``, with its clock pin on
                                  the net of ``-clock`` (the launching flop's clock pin), its data input on the net of
-                                 ``-from`` and its output driving ``-to``
+                                 ``-from`` and its output driving ``-to``. ``-pins {DATA CLOCK OUTPUT}`` names its pins
+                                 where the DFT spec gives the latch pins or ties of its own (section 3.4.3)
    ``scanstitch::insert``        creates a buffer or delay cell between ``-from`` and ``-to`` in the same way, with the
                                  role ``delay``, ``setup``, ``isolation`` or ``hold`` (``-role``)
    ``scanstitch::add_tie``       creates the tie cell ``-name`` of master ``-master`` beside a latch of the same batch,
@@ -570,9 +803,9 @@ output for one that is tied, the old scan output for a reordered link, and the
 ``-from`` pin itself for an inserted cell, since that cell goes between ``-from`` and
 the input that it drove.
 
-Added cells are named ``scanstitch_lockup_CHAIN_N`` and ``scanstitch_STAGE_ROLE_K``,
-with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output net is ``NAME_q``, that of a
-buffer or delay cell ``NAME_z``, and a ``-from`` pin on no net gets a new net whose name
+Added cells are named ``scanstitch_lockup_CHAIN_N``, ``scanstitch_tie_K`` and
+``scanstitch_STAGE_ROLE_K``, with STAGE ``plan``, ``cts`` or ``grt``. A lockup's output
+net is ``NAME_q``, that of a tie cell, buffer or delay cell ``NAME_z``, and a ``-from`` pin on no net gets a new net whose name
 begins with ``scanstitch_net_``. These are the only nets that a list names. Cells added
 after the tree carry dont-touch. Each ``recheck`` list holds only its own edits, so the
 three lists of a flow replay in order.
@@ -603,6 +836,8 @@ against the database as the commands before it leave it. The checks are listed b
 - Each ``-clock`` pin is an input on a net that is not dont-touch.
 - A new cell's master has the pins of its kind, its location is a point, and no name
   that the command would create exists yet.
+- Every input of a latch that the list creates, other than its data and clock pins,
+  is driven by an ``add_tie`` of the same list.
 
 The database is touched only when every command passes. The first failure stops the
 session with SS-110, or with SS-111 for a name that exists already, and the database
@@ -650,26 +885,116 @@ result in the same way.
 4.4 Replay after a netlist drop
 -------------------------------
 
-A netlist drop is placed afresh, so every flop moves and new flops may bring a new
-clock domain. The old list is then replayed in drop mode::
+A netlist drop is synthesized and placed afresh, so every flop moves and new flops may
+bring a new clock domain. The drop's own stitch is a full ``plan`` on its placement,
+seeded by the earlier release's SCANDEF, because keeping the old chains and spreading
+the new flops over them would add crossings and wire (design review, finding 7). The
+earlier release's change lists are replayed in drop mode only to show how much of the
+old stitch still matches the new netlist. The two are kept apart. Most flop names
+survive a drop, so a list replayed on the database that ``plan`` then reads would
+connect old links and place old lockup latches at old coordinates, and ``plan`` would
+stitch over them or stop on scan inputs that are no longer open or tied (design
+review, finding 34). The steps are given in Table 10a (specification, sections 6.3
+and 6.4).
 
-    bin/scanstitch replay --db DROP.odb --changes plan/changes.tcl --out drop --drop
+.. table:: Table 10a. Steps after a netlist drop
+
+   ====== =================================== ================================================ ================================== ==============
+   Step   Command                             Database of the drop                             Kept                               Make target
+   ====== =================================== ================================================ ================================== ==============
+   1      ``replay --drop``, plan list        branch point (``3_place.odb``)                   printed report, session files
+   2      ``plan --seed``                     branch point, untouched                          every output
+   3      ``replay --drop``, recheck list     tree database after its repair                   printed report, session files
+                                              (``4_1_cts.odb``)
+   4      ``recheck``                         the same tree database                           every output
+   5      ``replay --drop``, hold-pass list   global-route database after its repair           printed report, session files
+                                              (``5_1_grt_repaired.odb``)
+   6      ``recheck --hold-only``             the same global-route database                   every output
+   ====== =================================== ================================================ ================================== ==============
+
+4.4.1 Drop-mode replay
+~~~~~~~~~~~~~~~~~~~~~~
+
+``replay`` reads the database that ``--db`` names and writes its edits into
+``DESIGN.odb`` in ``--out``, never into its input, so that copy is the scratch one. Its
+report is what it prints and the result and log of its session, so these are kept and
+the copy is deleted, as for step 1 below. OLD stands for the earlier release's pass
+folder and DROP for the drop's results folder::
+
+    mkdir -p drop
+    bin/scanstitch replay --drop --db DROP/3_place.odb --changes OLD/plan/changes.tcl \
+        --out drop/plan > drop/plan.txt
+    rm drop/plan/*.odb
 
 Each command that still matches is applied, and each that fails is printed as
 ``scanstitch: skipped: COMMAND: REASON``. A link whose source flop has gone leaves its
-scan input as the drop has it, open or tied. The command ends on
-``scanstitch: applied N, skipped M`` and exits with 1 when anything was skipped. In a
-plain session, ``set ::scanstitch_drop 1`` before sourcing does the same.
+scan input as the drop has it, open or tied. Among the reasons are that an instance
+does not exist, that an input is on another net than the one that ``-expect`` names,
+and, for the tie of a latch that was skipped, that the latch is not one that the list
+creates. The command ends on ``scanstitch: applied N, skipped M`` over the whole list,
+and exits with 1 when anything was skipped, so a script that runs it must not take
+that status for a failure.
+The same counts, with each skipped command and its reason, are written to
+``sessions/replay.result.json`` (format ``scanstitch-commit 1``). The counts of each
+batch, and a line ``scanstitch: warning: latch pin LATCH/PIN is left on no net`` for
+each latch input that lost its tie, appear only in ``sessions/replay.log``, and such a
+latch does not change the exit status. ``replay`` writes ``report.txt`` only when it
+stops with an error. In a plain session, ``set ::scanstitch_drop 1`` before
+sourcing does the same as ``--drop``.
 
-Drop mode shows how much of the old stitch still holds. It is not the new stitch,
-because the old chains no longer balance and their order no longer follows the new
-placement. The new stitch is a full ``plan`` on the drop's own placement, seeded by
-the old SCANDEF::
+Drop mode skips commands that do not match, but not a list made for another design.
+``scanstitch::commit`` compares the database's top with the list's ``-design`` in
+both modes, so a drop whose top module has another name stops with SS-110 before any
+command is tried. The packet buffer's drop is ``packet_buffer_drop``, and the first
+release's lists name ``packet_buffer``.
 
-    bin/scanstitch plan --spec DFT.toml --db DROP.odb --seed plan/DESIGN.scandef --out plan_drop
+4.4.2 Seeded plan
+~~~~~~~~~~~~~~~~~
 
-The seed keeps each flop on its old chain where that costs no more than 3% of wire.
-``recheck`` and the hold pass then follow as for a new block.
+The drop's stitch is a full ``plan`` on its untouched branch point, with the drop's
+own DFT spec::
+
+    bin/scanstitch plan --spec DROP_DFT.toml --db DROP/3_place.odb \
+        --seed OLD/plan/DESIGN.scandef --out drop/plan_seeded
+
+The SCANDEF of the earlier ``plan`` and that of its ``recheck`` hold the same chain
+membership, since ``recheck`` reorders only inside sections, so either serves as the
+seed. ``plan``'s input must be the database that the drop's flow wrote, with every
+scan input still open or tied and no lockup latch, which ``plan`` does not check
+itself. The seed maps every flop that its
+entries name to its old chain, by the chain part of the entry's name (``CHAIN_sN``),
+for each chain that the new DFT spec still has. A flop is matched by its instance
+name, so one that the drop renamed counts as new.
+
+Balance and crossings are settled first from the new netlist's groups, as in an
+unseeded plan, and the seed then decides which flops fill each chain. What it keeps is
+listed below.
+
+- Each new chain, with its share of each group, is matched to the old chain with
+  which it can share the most flops, and keeps the old chain's flops of each of its
+  groups. Where there are more than its share, those furthest from their median are
+  left out.
+- New flops, and those left out, go to the share of their group whose kept flops lie
+  nearest.
+- The scan ports of a chain follow the old chain that it is matched to, not the port
+  distance.
+
+What is derived afresh from the new placement, as in any ``plan``, is listed below.
+
+- The order within every section, the section boundaries and the fixed last flops.
+- The lockup latches with their positions and ties.
+- Every cell that the earlier passes added. The earlier ``recheck`` and hold-pass
+  lists carry nothing into the new stitch.
+
+The plan then compares the estimated wire of that partition with a compact one made
+as if unseeded and named after the seed, in which two flops of a group trade chains
+where both go back to their old chains for less than the group's median flop spacing.
+Where the kept partition costs more than 3% more estimated wire than the compact one,
+the compact one is taken (Table 8). It is taken as well where ordered sections leave
+a chain's share that cannot be filled exactly. The report does not say which of the
+two was taken, nor how many flops kept their chain, so that is read from the chain
+membership of the two SCANDEFs. ``recheck`` and the hold pass then follow as for a new
+block, with the seeded plan's SCANDEF.
 
 5 Reading the report
 ====================
@@ -701,6 +1026,11 @@ tool traced it from the clock pins. A rising-edge flop behind a clock inverter r
 ``falling``, like a native falling-edge flop on a buffered clock. Falling-edge sections
 come first in every chain.
 
+After the timing table the report gives the scan-out hops (section 5.5), the scan
+masters of the chain elements with the source of their pins (section 3.4.1), and the
+set and reset pins that shift mode holds inactive (section 3.8). Each of the three is
+printed only where it has a row.
+
 5.2 Timing
 ----------
 
@@ -712,11 +1042,14 @@ Table 11.
    =========== ================================================ =====================================================
    Column      Shift rows                                       Functional rows
    =========== ================================================ =====================================================
-   Setup ns    worst setup slack over the scan inputs           worst setup slack of the design
-   Hold ns     worst hold slack over the scan inputs            worst hold slack of the design
-   Violations  scan inputs short of setup, or of the guard      endpoints behind scan outputs with negative setup
-               band for hold (zero at ``plan``, the spec's      slack
-               guard band at ``recheck``, zero at ``verify``)
+   Setup ns    worst setup slack over the scan inputs, the      worst setup slack of the design
+               scan-out hops apart (section 5.5)
+   Hold ns     worst hold slack over the scan inputs, the       worst hold slack of the design
+               scan-out hops apart
+   Violations  scan inputs and scan-out hops short of setup,    endpoints behind scan outputs with negative setup
+               or of the guard band for hold (zero at           slack
+               ``plan``, the spec's guard band at ``recheck``,
+               zero at ``verify``)
    WNS, TNS    blank                                            of the whole design
    =========== ================================================ =====================================================
 
@@ -734,6 +1067,8 @@ each one with its master, legalized location and the link it serves. The roles a
 given below.
 
 - ``lockup``: a latch at a crossing between clock trees (``plan`` only).
+- ``tie``: a tie cell that holds an extra input of a lockup latch, listed with the
+  latch pin that it drives (``plan`` only, section 3.4.3).
 - ``isolation``: a buffer beside a scan-in port that had none, beside a clock source
   (a flop whose output reaches a clock-tree root, such as a clock divider), or beside a
   driver whose scan load costs functional setup under the rule of section 3.6.
@@ -803,13 +1138,15 @@ are tried, are given in Table 12.
                              mode; the detail names the root
    ``set_reset_not_held``    an asynchronous set or reset pin is unconnected, tied active, held active by
                              shift mode's case analysis, or on a net that case analysis leaves free; the detail
-                             names the pin, and the net where there is one
+                             names the pin, and the net or the value where there is one (Table 8a)
    ========================= =================================================================================
 
 In the trial run of section 7 the reduced packet buffer listed 68 excluded flops at
-``plan``, all synchronizer stages under ``dont_touch``. A count that differs from the
-block's synchronizer count, or any ``no_shift_clock`` entry, is worth a look before the
-flow goes on.
+``plan``, all synchronizer stages under ``dont_touch``, and the reduced header parser
+listed its 22 synchronizer flops under ``excluded_by_spec`` (section 8.2). A count
+that differs from the block's synchronizer count, or any ``no_shift_clock`` or
+``set_reset_not_held`` entry, is worth a look before the flow goes on. Section 3.8
+gives the remedies for a flop excluded for its reset.
 
 5.5 Open items and functional cost
 ----------------------------------
@@ -844,15 +1181,19 @@ exit status 1.
 An input open after ``recheck`` may still be fixed by the hold pass. An input that
 ``verify`` lists after extraction is a shift timing failure of the block, not an
 entry for the unfixable list. ``Scan inputs without a shift check`` must be empty. At
-``plan`` and ``recheck`` a scan input without a check stops the run with SS-108, and
-no database is written. At ``verify`` it is a finding.
+``plan`` and ``recheck`` a scan input or scan-out hop without a check stops the run
+with SS-108, and no database is written. At ``verify`` it is a finding.
 
 The hop from each chain's last element into its scan-out port is timed in every pass
-against the DFT spec's ``[tester]`` budgets and is fixed like any other link. The
-report lists it per chain and corner under ``scan_out_hops``, and a hop that stays
-short is listed as open under ``port/NAME``. The flow's repair of section 1.2 still
-treats the scan-out ports as false paths, so the hop is the tool's alone to fix, and
-signoff's shift timing judges it once more after extraction.
+against the DFT spec's ``[tester]`` budgets and is fixed like any other link (section
+3.9). The table headed ``Scan-out hop`` gives its setup and hold slack for each chain
+and corner (``scan_out_hops`` in ``report.json``), and its ``Fixed`` column reads
+``yes`` where the command put a delay cell or a setup buffer on the hop. An isolation
+buffer there serves the functional rule and does not count. A hop that stays short is
+listed as open under ``port/NAME``. The flow's repair of section 1.2 still treats the
+scan-out ports as false paths, so the hop is the tool's alone to fix, and signoff's
+shift timing judges it once more after extraction. The lines of the reduced header
+parser's ``plan`` are given in section 8.2.
 
 ``Functional setup lost in the near-critical band (ns)`` lists every driver pin and
 corner whose setup slack ended more than 1 ps below the unstitched design's (``plan``)
@@ -867,8 +1208,9 @@ In the functional mode the scan enable is held low, but each scan input's hold c
 is still timed. At each corner the pass times the worst functional hold slack of the
 other endpoints, and where that lies above the guard band it becomes the corner's
 floor. A scan input below the floor gets delay cells, and one left below it is open.
-The floors are given in ``report.json`` as ``functional_floors``. The text report does
-not print them. On run 12 of the full block they were 32.1 ps at the slow
+The floors are given in ``report.json`` as ``functional_floors``, and the text report
+prints them under ``Scan inputs held at the other endpoints' worst functional hold
+(ns)``. On run 12 of the full block they were 32.1 ps at the slow
 corner and 22.0 ps at the typical one, and the fast corner had none, since its other
 endpoints' worst lay at the 15 ps guard band.
 
@@ -876,12 +1218,14 @@ endpoints' worst lay at the 15 ps guard band.
 ---------------
 
 ``report.json`` has ``format`` (``"scanstitch-report 1"``), ``command``, ``design``,
-``status``, and the keys ``chains``, ``balance``, ``groups``, ``excluded``, ``timing``,
-``unchecked``, ``added``, ``reordered``, ``open``, ``functional_cost`` and
-``runtime_s``, as the specification defines them (section 9). ``error`` is added when
-the status is ``error``, ``reorder_check`` when ``recheck`` timed a new order, and
-``functional_floors`` in every report of the hold pass. The
-shift rows of ``timing`` also list the violating scan inputs by name.
+``status``, and the keys ``chains``, ``balance``, ``groups``, ``scan_masters``,
+``excluded``, ``held_pins``, ``timing``, ``scan_out_hops``, ``unchecked``, ``added``,
+``reordered``, ``open``, ``functional_cost`` and ``runtime_s``, as the specification
+defines them (section 9). ``error`` is added when the status is ``error``,
+``reorder_check`` when ``recheck`` timed a new order, and ``functional_floors`` in
+every report of the hold pass. The shift rows of ``timing`` also list the violating
+scan inputs and hops by name, and give the worst hop slacks (``hop_setup_ns``,
+``hop_hold_ns``).
 
 6 Messages and exit status
 ==========================
@@ -933,15 +1277,21 @@ usual remedy are given in Table 15.
    SS-106  the SCANDEF cannot be read, does not parse or does not   give the SCANDEF of the stage before, with the
            match the database                                       database that followed it
    SS-107  a scan pin has no finite distance to any other           remove the blockage that encloses the pin
-   SS-108  a scan input has no setup or hold check in shift mode    check the shift SDC's clock and case analysis
-   SS-109  the spec cannot be read or is malformed, names another   correct the spec
-           design than the database's top, or its ordered
-           sections cannot be packed into balanced chains
+   SS-108  a scan input, or the hop into a scan-out port, has no    check the shift SDC's clock and case analysis
+           setup or hold check in shift mode
+   SS-109  the spec cannot be read or is malformed, names another   correct the spec, for a latch its ``[cells]`` keys of
+           design than the database's top, or its ordered           section 3.4.3
+           sections cannot be packed into balanced chains, or a
+           lockup latch has an input that is neither its data
+           pin, its clock pin nor tied inactive, or a latch or
+           tie cell does not match the first corner's Liberty
    SS-110  a change list cannot be read or holds no                 for a mismatch, replay on a database wired as the one
            ``scanstitch::begin``, a command is malformed (an        that the list was made for, or use ``--drop``. A
            unknown or missing option, an end point that is not      malformed command must be corrected in the list
-           ``{INSTANCE PIN}`` or ``{port NAME}``), or a command
-           does not match the database (strict replay)
+           ``{INSTANCE PIN}`` or ``{port NAME}``), a command does
+           not match the database or a new latch has an input
+           left on no net (strict replay), or the database's top
+           is not the list's design (either mode)
    SS-111  a name that the tool would create exists already         replay on a database without this list's edits
    SS-112  a ``[[scan_cell]]`` pin differs from the master's        correct the entry, or remove it and let the test_cell
            Liberty test_cell                                        give the pins
@@ -1198,18 +1548,174 @@ the stock flow by the project's bar 4, not by the stitcher. With the repair of s
 1.2 the block test's functional setup at the slow corner is +0.071 ns against base's
 +0.067 ns, and only functional hold at TT ends below base's, by 0.1 ps (Table 16).
 
-8 Limits of this release
+8 Worked example: the reduced header parser
+===========================================
+
+The reduced header parser is the IHP SG13G2 block of CI. It has 2 chains, one SRAM,
+the line and core clocks each behind its test clock mux, a pipeline stage clocked
+behind a clock inverter, gated register banks, and reset synchronizers whose outputs
+test mode bypasses. The commands below run from the repository root with
+``FLOW_HOME`` and ``PDK_ROOT`` set, on two cores. The figures come from the trial of
+this guide on the block (run record "Trial of the user guide", section 5), at commit
+d61f8d8, and the times are its wall times on a shared machine.
+
+8.1 Branch point
+----------------
+
+::
+
+    make flow-header_parser_small-place FLOW_THREADS=2
+
+It took 23 seconds in the trial. The stage stamps hold the thread count, so another
+``FLOW_THREADS`` builds the branch point again. The commands below name its results
+folder and the DFT spec::
+
+    PLACE=build/flow/header_parser_small/results/ihp-sg13g2/header_parser_small/place
+    SPEC=tests/cases/header_parser/dft/header_parser_small.toml
+
+8.2 Plan
+--------
+
+::
+
+    bin/scanstitch plan --spec $SPEC --db $PLACE/3_place.odb --out build/guide/parser/plan --jobs 2
+    echo $?
+
+It took 16 seconds, printed nothing and exited with 0. The chain and group tables of
+``build/guide/parser/plan/report.txt`` read as follows::
+
+    973 chain elements in 2 chains of 486 to 487 flops.
+
+    Chain             Length  Sections  Lockups    Wire um
+    chain0               487         2        0    10568.9
+    chain1               486         2        1    10929.0
+
+    Group root                                   Edge  Flops
+    u_core_clk_mux.u_select/X                 falling     75
+    u_core_clk_mux.u_select/X                  rising    749
+    u_rx_clk_mux.u_select/X                    rising    149
+
+The 75 falling-edge flops are the table request stage. The kit has no falling-edge
+flop, so the stage uses rising-edge flops behind ``u_core_clk_inv``, and the trace
+reads them as falling. Three groups allow two crossings. Chain 0 holds that
+stage and 412 core flops, and its crossing from falling to rising on the same root is
+a half-cycle path with no latch. Chain 1 holds the 149 line flops and 337 core flops,
+and its crossing between the two roots gets the block's one lockup latch.
+
+The timing rows and the hop table read as follows::
+
+    Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
+    shift                   slow         1.413     0.419           0
+    shift                   typical      1.630     0.256           0
+    shift                   fast         1.754     0.168           0
+    functional              slow         1.091     0.253           0    1.091    0.000
+    functional              typical      2.137     0.152           0    2.137    0.000
+    functional              fast         2.732     0.094           0    2.732    0.000
+    functional_unstitched   slow         1.109     0.253           0    1.109    0.000
+    functional_unstitched   typical      2.148     0.152           0    2.148    0.000
+    functional_unstitched   fast         2.740     0.094           0    2.740    0.000
+
+    Scan-out hop    Port            Corner    Setup ns   Hold ns  Fixed
+    chain0          scan_out[0]     fast        11.701     0.228     no
+    chain0          scan_out[0]     slow        11.331     0.550     no
+    chain0          scan_out[0]     typical     11.566     0.342     no
+    chain1          scan_out[1]     fast        11.722     0.212     no
+    chain1          scan_out[1]     slow        11.377     0.515     no
+    chain1          scan_out[1]     typical     11.597     0.320     no
+
+The hops are timed against the spec's 8 ns output budget in a 20 ns shift period, and
+none needed a cell. The scan master and held-pin tables read as follows::
+
+    Scan master                  Elements  Clock   In      Enable  Out     Pins from
+    sg13g2_sdfrbpq_1                  973  CLK     SCD     SCE     Q       spec, checked against test_cell
+
+    Inactive set or reset pin             Tied  Case
+    sg13g2_sdfrbpq_1/RESET_B               874    99
+
+Synthesis mapped every chain element to ``sg13g2_sdfrbpq_1``, whose pins come from
+the spec's second ``[[scan_cell]]`` entry and equal its test_cell's. The spec's entry
+for ``sg13g2_sdfrbp_*`` matches no instance of this netlist. Of the 973 ``RESET_B``
+pins, 874 are tied high, those of the flops that the RTL does not reset (the block's
+datasheet gives the same count), and 99 are held high by case analysis, through the
+bypass gates (an ``sg13g2_a21o_1`` with test mode on its OR input, for the line reset)
+and the buffers that placement put after them. No flop was excluded for its reset.
+
+The 22 excluded instances are the synchronizer flops, ``sg13g2_dfrbpq_1`` under
+``excluded_by_spec`` with the spec's reason, for example::
+
+    u_rx_reset_sync.capture$_DFF_PN0_ (sg13g2_dfrbpq_1): excluded_by_spec, synchronizer stage: a scan mux ahead of it lengthens the metastability window, and the flow marks it dont-touch
+
+At the branch point the flow marks the nets between their stages dont-touch, not the
+flops, so the reason ``dont_touch`` does not come first. The eight flops of the four
+reset synchronizers are the only ones whose ``RESET_B`` has no constant in shift mode
+(``async_case`` is ``null`` in ``snapshot.json``), since they are reset from the pins
+themselves.
+
+The report ends with ``Added cells: 139 isolation, 1 lockup, 1 tie.`` Two isolation
+buffers sit beside the scan-in ports and 137 beside drivers under the functional rule,
+and the functional cost that no arrangement removed is 18 ps at the slow corner, on
+one driver in the near-critical band::
+
+    u_core.comparing_valid$_DFF_PN0_/Q slow: 1.1089 to 1.0907
+
+The latch and its tie are the two lines below of ``changes.tcl``, in the stitch's
+batch::
+
+    scanstitch::add_lockup -name scanstitch_lockup_chain1_0 -master sg13g2_dllrq_1 -clock {u_rx_fifo.g_entry\[3\].value\[29\]$_DFF_P_ CLK} -location {90.48 194.67} -from {u_rx_fifo.g_entry\[3\].value\[29\]$_DFF_P_ Q} -to {u_core.u_extract.held_word\[19\]$_DFF_P_ SCD} -expect - -pins {D GATE_N Q}
+    scanstitch::add_tie -name scanstitch_tie_0 -master sg13g2_tiehi -output L_HI -location {90.48 194.67} -to {scanstitch_lockup_chain1_0 RESET_B}
+
+The launcher is a rising-edge line FIFO flop, so the latch is the low-transparent
+``sg13g2_dllrq_1`` on its clock net, with its clock pin ``GATE_N`` from
+``lockup_low_pins``, and its ``RESET_B`` is tied high by ``sg13g2_tiehi``. Both are
+asked for at the launcher's point. ``report.json`` gives their legalized points, the
+latch at (86.88, 206.01) and the tie at (99.84, 194.67), three rows and 24.3 um apart
+by Manhattan distance (known issue 29). The SCANDEF starts the next section at the
+latch, as ``+ START scanstitch_lockup_chain1_0 Q``.
+
+8.3 Replay on the branch point
+------------------------------
+
+``replay`` writes its edits into its ``--out`` folder and never into the database
+that it reads, so the branch point serves as the fresh copy::
+
+    bin/scanstitch replay --db $PLACE/3_place.odb --changes build/guide/parser/plan/changes.tcl \
+        --out build/guide/parser/replay
+    python3 measure/replay_compare.py --replayed build/guide/parser/replay/header_parser_small.odb \
+        --reference build/guide/parser/plan/header_parser_small.odb --spec $SPEC
+
+The replay took under a second, printed ``scanstitch: applied 1115, skipped 0`` and
+exited with 0. The 1,115 commands are 974 links, the latch and its tie in the
+stitch's batch, and 139 isolation buffers in the batch of fixes. The latch and the
+tie landed at the same points as in ``plan``'s database. The comparison took
+2 seconds, exited with 0 and printed the lines below::
+
+    compared 976 scan inputs, 5034 instances (141 added cells) and 16360 pins
+    replay_compare: PASS (0 differences)
+
+The 976 are the 973 scan inputs, the latch's data pin and the 2 scan-out ports.
+
+The block's ``recheck``, hold pass and ``verify`` were not run by hand in the trial.
+The tool variant of the reduced parser runs them in CI, where bars 2 and 4 are missed
+at one link into a gated bank (known issue 37).
+
+9 Limits of this release
 ========================
 
-The limits of the stitcher as released are listed below, the largest first. Each is
-one of the project's known issues, whose number in that list is given in parentheses.
+The limits of the stitcher as released are listed below, the largest first. Where a
+limit is one of the project's known issues, its number in that list is given in
+parentheses.
 
 - The first release is judged on the full packet buffer, and it does not meet every
   bar there. In run 11 shift hold missed by 4.3 ps at one link from a scan-in port,
   whose slack dropped by 21 to 26 ps from global routing to extraction, more than the
-  15 ps guard band covers (1, 4). Functional setup was better than the stock flow's at
+  15 ps guard band covers (3, 4). Functional setup was better than the stock flow's at
   every corner, but functional hold ended a few picoseconds lower, though positive,
-  and the core clock tree's leaf slew at the typical corner was higher (2, 3).
+  and the core clock tree's leaf slew at the typical corner was higher (1, 2).
+- The second release's header parser misses bars 2 and 4 at its reduced size, at one
+  link into a gated bank whose clock arrives about 1 ns later. Its scan inputs' hold
+  slack falls from the hold pass to extraction by far more than the packet buffer's
+  15 ps guard band, which the parser's DFT spec keeps (37). The full parser's first
+  run missed the same two bars (41).
 - Reordering after the tree was withdrawn on the full block, because a clock divider
   is a scan flop and a new link for it moved the divided clock. A block with a scan
   flop in a generated clock's source path will see the same until the divider's links
@@ -1228,23 +1734,31 @@ one of the project's known issues, whose number in that list is given in parenth
   it connects to, the drivers of the hold pass's endpoint fixes and the tie cells of
   the scan-out ports among them, so it replays only where those keep their names. At
   full size only the plan's list has been replayed (14).
-- The last hop of each chain into its scan-out port is not timed by the stitcher, so
-  only signoff judges it (15).
+- The hop into each scan-out port is judged against the DFT spec's ``[tester]``
+  budgets, which nothing compares with the shift SDC's, and its hold against
+  ``hold_guard_ns``, which is calibrated on scan inputs only. With propagated clocks
+  the tool and signoff can count the budgets from different registers (15).
 - The flow's own repair can spend functional setup on hold fixes, since the stock
-  repair's setup guard is weak and times no derate, and it does not time the typical
-  corner (16).
-- A seeded plan keeps a flop on its old chain only where that costs at most 3% more
-  wire, and no real netlist drop has been run (17).
-- An asynchronous set or reset pin on a net excludes its flop, since the tool does not
-  see case analysis on it. On a kit whose scan flops have asynchronous resets this
-  will exclude too much (18).
+  repair's setup guard is weak, and it does not time the typical corner (16).
+- A seeded plan keeps the old chains only where the whole partition costs at most 3%
+  more estimated wire, its report does not say whether it kept them, and no real
+  netlist drop has been run (17).
+- A drop-mode replay stops with SS-110 before any command when the drop's top module
+  has another name than the list's design, as the packet buffer's drop has.
+- Set and reset pins are judged on the snapshot session's own case values, test mode
+  at its port and scan enable at the scan flops' pins. A reset released by the
+  scan-enable port, or held by another case value of the shift SDC, is not seen as
+  held, and its flop is excluded. Test cells and active levels come from the first
+  corner's Liberty only, and no entry's clock pin is checked against Liberty (18).
 - Ordering uses flop centres, not scan pin positions, and a section over 1,000 flops
   is ordered in clusters of 800 with no pass across their boundaries (19).
 - ``isolation_ns``, the reorder wire bound and the number of reorder attempts are set,
   not derived (20).
-- The header parser in IHP SG13G2, the second release's block, is not started, and
-  the change-list runtime assumes a latch with one clock and one data pin, which IHP's
-  latch with a reset pin does not have (26).
+- A lockup latch's tie cell is legalized at the nearest free site to the latch's
+  point, which can be rows away (24.3 um on the reduced header parser), and it
+  carries no dont-touch. The latch check against Liberty runs only at ``plan`` and on
+  the first corner, and a drop-mode replay that skips a tie leaves the latch's reset
+  unconnected with a warning in the session log alone (29).
 - The project's shift simulation is zero-delay, so a wrong latch phase or a hold race
   rests on the lockup check and on timing (24). Its capture equivalence needs matching
   instance names in both netlists, so a renamed or cloned register fails the proof

@@ -115,3 +115,99 @@ the current code gives come from the reduced block's block test at commit 0542d1
 read from its three passes' reports and sessions, its replay logs and its signoff
 timing of both variants, and those of the trial are marked there as the trial's. That
 run's files are not kept in runs/, and ``verify`` was not part of it.
+
+5 Reduced header parser
+=======================
+
+5.1 Run
+-------
+
+Section 8 of the guide, the worked example on the reduced header parser, was run at
+commit d61f8d8 from an empty build folder, with ``FLOW_THREADS=2`` and ``--jobs 2``
+on the shared machine. The example ran only the commands that section 8 gives. The
+steps are given in Table 3.
+
+.. table:: Table 3. Steps of the header parser example
+
+   ====== ================================================== ===== ========== ==========================================
+   Step   Command                                            Exit  Wall time  Result
+   ====== ================================================== ===== ========== ==========================================
+   8.1    ``make flow-header_parser_small-place``            0     23 s       branch point, 4,895 instances
+   8.2    ``scanstitch plan``                                0     16 s       2 chains of 487 and 486, 1 lockup with
+                                                                              its tie, 139 isolation buffers, status
+                                                                              ``ok``
+   8.3    ``scanstitch replay``                              0     1 s        1,115 commands applied, none skipped
+   8.3    ``measure/replay_compare.py``                      0     2 s        ``PASS`` over 976 scan inputs, 5,034
+                                                                              instances and 16,360 pins
+   ====== ================================================== ===== ========== ==========================================
+
+The report of ``plan`` held no open item and no unchecked scan input, and excluded no
+flop for its reset. Its scan master and held-pin tables read as follows::
+
+    Scan master                  Elements  Clock   In      Enable  Out     Pins from
+    sg13g2_sdfrbpq_1                  973  CLK     SCD     SCE     Q       spec, checked against test_cell
+
+    Inactive set or reset pin             Tied  Case
+    sg13g2_sdfrbpq_1/RESET_B               874    99
+
+The one lockup latch, ``sg13g2_dllrq_1`` with ``-pins {D GATE_N Q}``, and its tie,
+``sg13g2_tiehi`` on ``RESET_B``, were both asked for at (90.48, 194.67). They were
+legalized at (86.88, 206.01) and (99.84, 194.67), 24.3 um apart, and the replay put
+them at the same points.
+
+Section 8 was written from this run and then run once more as printed, as a shell
+script from step 8.1, in 22 s. The make target found every stage current. ``plan``,
+the replay and the comparison gave the same exit status and output as before, the
+change list, SCANDEF and ``plan.json`` were equal byte for byte, and the reports
+differed in their run times only.
+
+Two points of the guide's section 4.4 were then checked apart from the example, by
+drop-mode replays of edited copies of ``plan``'s list on the branch point, in a scratch
+folder. With the design renamed in both ``scanstitch::begin`` lines, the replay
+stopped before any command with exit 2 and the message below::
+
+    scanstitch: error: SS-110: the database's top is header_parser_small, not header_parser_old
+
+With the ``add_tie`` line removed, the replay applied 1,114 commands, skipped none and
+exited with 0, and the latch's ``RESET_B`` was left on no net. The warning
+``scanstitch: warning: latch pin scanstitch_lockup_chain1_0/RESET_B is left on no net``
+was written into ``sessions/replay.log`` alone, and neither printed nor kept in the
+result JSON. A strict replay of the same list stopped with SS-110.
+
+5.2 What the run changed in the guide
+-------------------------------------
+
+Where the guide of the first release no longer matched the code or what the run
+showed, it was corrected. The changes are given in Table 4.
+
+.. table:: Table 4. Guide before and after the header parser trial
+
+   ========================================================= ========================================================
+   Before                                                    After, and the cause
+   ========================================================= ========================================================
+   a set or reset pin on a net excludes its flop, since the  99 ``RESET_B`` pins on nets were held by case analysis
+   tool does not see case analysis on it                     and no flop was excluded (section 3.8)
+   an IHP block needs no entry for ``sg13g2_sdfrbp_1``       the project's IHP specs map every scan master, and the
+                                                             report read ``spec, checked against test_cell``
+                                                             (section 3.4.1)
+   the last hop into each scan-out port is not timed by the  the report gave six hop rows, two ports at three
+   stitcher                                                  corners (sections 3.9 and 5.5)
+   the change-list runtime assumes a latch with one clock    the latch was written with ``-pins`` and an
+   and one data pin                                          ``add_tie``, and replayed strictly (section 3.4.3)
+   synchronizers read ``dont_touch`` at ``plan``             the parser's read ``excluded_by_spec``, because its
+                                                             flow marks the nets between the stages instead
+   the text report does not print the functional floors      the code prints them (read from the code, not run)
+   drop mode applies what still matches                      a list whose design differs from the database's top
+                                                             stops with SS-110 in drop mode too (section 4.4.1)
+   ========================================================= ========================================================
+
+5.3 What was not run
+--------------------
+
+- ``recheck``, the hold pass and ``verify`` by hand on the parser. The parser's tool
+  variant runs them in the block test of CI, which this trial did not run.
+- The drop workflow of section 4.4, which needs a netlist drop's database and an
+  earlier release's lists on it. Apart from the two replays above, its description
+  was checked against the code only.
+- SS-109 for a latch that does not match Liberty, and SS-112. Neither was provoked.
+- The full header parser.
