@@ -9,7 +9,7 @@ scanstitch: placement-aware scan stitch
 scan flops with their scan inputs tied off. It decides which flops go on which chain
 and in what order, across clock domains and clock edges, inserts a lockup latch at
 every crossing that needs one, and writes a SCANDEF and a Tcl change list that
-replays the same edits on another copy of the database. It is run three times in a
+replays the same edits on another copy of the database. It is run four times in a
 block's flow and once more to report on the routed result.
 
 The decision logic is Python and runs outside OpenROAD. Every database read or edit
@@ -30,6 +30,8 @@ The commands are listed in Table 1.
                                 its functional repair                                                         database
    ``recheck --hold-only``      global routing and its       that database, the SCANDEF, the DFT spec         change list, report, database
                                 functional repair
+   ``recheck --hold-only``      detailed routing and         routed database, SPEF of every corner,           change list, report, database
+   ``--spef``                   extraction                   the SCANDEF, the DFT spec                        with the new cells unrouted
    ``verify``                   detailed routing and         routed database, SPEF of every corner,           report
                                 extraction                   SCANDEF, DFT spec
    ``replay``                   any stage                    a database and a change list                     database
@@ -51,8 +53,10 @@ spec file, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are expanded.
    ``--db FILE``         all                            the input database (.odb)
    ``--out DIR``         all                            output folder, created if missing; existing outputs are replaced
    ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF written by the previous stage
-   ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner; one option per corner
-   ``--hold-only``       ``recheck``                    delay cells only, on global-route parasitics
+   ``--spef CORNER=F``   ``verify``, ``recheck``        extracted parasitics of one corner; one option per corner of
+                                                        the DFT spec, and with ``recheck`` only beside ``--hold-only``
+   ``--hold-only``       ``recheck``                    delay cells only, on global-route parasitics, or on the
+                                                        SPEF where ``--spef`` is given (section 7.8)
    ``--no-reorder``      ``recheck``                    keep the SCANDEF's order and fix hold with delay cells alone
    ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
    ``--changes FILE``    ``replay``                     the change list to apply
@@ -63,8 +67,14 @@ spec file, and ``$FLOW_HOME`` and ``$PDK_ROOT`` are expanded.
 The outputs of a command are written into ``--out`` under fixed names:
 ``snapshot.json``, ``plan.json``, ``DESIGN.scandef``, ``changes.tcl``,
 ``report.json``, ``report.txt`` and ``DESIGN.odb``. ``recheck`` writes
-``changes.tcl`` with only its own edits, so that the three lists of a flow replay in
+``changes.tcl`` with only its own edits, so that the four lists of a flow replay in
 order. ``verify`` writes only the report.
+
+The ``--spef`` options of ``verify`` and ``recheck --hold-only`` are checked alike
+before any session starts. A value that is not ``CORNER=FILE``, a corner that the DFT
+spec lacks, a corner given twice, a corner of the DFT spec with no ``--spef`` and a
+file that is missing or unreadable each stop the command with SS-102. ``--spef`` on
+``recheck`` without ``--hold-only`` stops it with SS-113.
 
 2.1 Exit status
 ---------------
@@ -112,6 +122,7 @@ the first edit, so a database is never left half stitched.
    SS-110  a change-list command is malformed, or does not match the database (replay without ``--drop``)
    SS-111  a name that the tool would create already exists in the database
    SS-112  a ``[[scan_cell]]`` entry names a scan pin that differs from its master's Liberty test_cell
+   SS-113  options that the command does not take together (``recheck --spef`` without ``--hold-only``)
    ======= ========================================================================================
 
 3 DFT spec
@@ -517,8 +528,17 @@ each one that fails is printed with its reason; a link whose ``-from`` flop has 
 reported and its scan input is left on its tie. After applying, every other instance
 is set LOCKED, the new cells are legalized by ``detailed_placement``, and the old
 placement status is restored. ``commit`` prints ``scanstitch: applied N, skipped M``
-and, if ``::scanstitch_result`` names a file, writes the same counts and each skipped
-command with its reason as JSON.
+and, if ``::scanstitch_result`` names a file, writes the same counts, each skipped
+command with its reason, each added cell with its legalized centre (``added``) and the
+names of the nets that gained or lost a pin and still exist (``rewired_nets``) as
+JSON. ``scanstitch::rewired_nets`` returns the same names in the session.
+
+The tool applies a list in a session of its own. On a database with global routes
+and no detailed routes, it starts an incremental global route before the list and
+ends it after, so that the timer's global-route parasitics cover the new nets. A
+database with detailed routes is not routed at all. Its new cells are placed, its new
+nets get neither guides nor wire, and its rewired nets keep their old wire, for the
+flow to route.
 
 The tool is deterministic: the same inputs give the same files byte for byte.
 
@@ -796,6 +816,61 @@ scan load that leaves an endpoint a few picoseconds above the worst is kept, and
 step from estimated to extracted parasitics can make it the new worst. On the full
 packet buffer that cost 8 ps of functional setup at the slow corner.
 
+7.8 Hold pass after detailed routing
+------------------------------------
+
+Nets that cross a macro band can be detailed-routed far longer than their global
+route. Where a clock net does so, the leaves beyond it arrive later than the hold pass
+saw, on the full header parser by up to 0.35 ns relative to the rest of the tree (run
+record "Header parser: branch point, base and tool", section 6). No estimate made
+before detailed routing shows such a detour, and no guard band of a useful size covers
+it. ``recheck --hold-only --spef CORNER=FILE`` therefore runs the hold pass once more
+on the detail-routed database, as the last netlist edit, and the flow routes its cells
+incrementally.
+
+With ``--spef``, the pass reads the routed database and times every corner with that
+corner's SPEF in place of global-route parasitics. It does exactly what the hold pass
+of section 7.6 does, with the same guard bands from the DFT spec: scan links, scan-out
+hops and the other shift-mode hold endpoints below their guard band, the functional
+rule of section 7.7 with its floors, delay cells only, legalized with every other cell
+locked, and dont-touch on every added cell. Its stage name is ``route``. The change
+list's ``scanstitch::begin``, the report's ``stage``, the tags of its timing rounds
+(``route_roundN``) and the names of its cells (``scanstitch_route_ROLE_N``) carry it,
+where the earlier passes carry ``plan``, ``cts`` and ``grt``. A name that exists
+already stops the pass with SS-111, as in any stage.
+
+The pass never routes. Its cells are placed and legalized, their new nets have no
+wire, and each net that lost or gained a pin keeps its old wire (section 6.3). The
+flow routes them from the change list ("Block flow: stock flow and variants", section
+7.1). The list replays strictly, and in drop mode, on the pass's input database, the
+routed database before the pass.
+
+After an edit a rewired net no longer matches its SPEF entry, which describes wire to
+pins that the net has lost and none to the pins that it has gained. The pass times such
+nets as Table 13a gives.
+
+.. table:: Table 13a. Parasitics of the routed hold pass
+
+   =============================================== ===============================================================
+   Net                                             Parasitics timed
+   =============================================== ===============================================================
+   in the SPEF and untouched by the pass's edits   the corner's SPEF
+   rewired by the edits being timed (a driver's    placement estimate from the corner's RC file, for the whole
+   net that a delay cell now loads, the cell's     net, in place of any SPEF entry
+   new output net, a net that lost a pin)
+   with a load, but missing from the SPEF or       placement estimate from the corner's RC file, and listed in
+   missing some of its loads there                 the report (``missing_from_spef``)
+   =============================================== ===============================================================
+
+The estimate of a rewired net follows a Steiner tree over its present pins, so it
+does not see a detour that its route will take. A delay cell is placed next to the pin
+that it serves, so its own nets are short, but the net from the driver to the cell
+keeps the span of the link. Every session checks after reading its parasitics that
+each driver with a load carries parasitics that reach all its loads (OpenSTA's
+``report_parasitic_annotation``), and lists every net that does not
+(``unannotated_nets``). A net missing from the SPEF or left without parasitics makes
+the pass's status ``findings``. ``verify`` makes the same check on its SPEF.
+
 8 Timing figures
 ================
 
@@ -820,7 +895,13 @@ with the scan inputs' hold checks set aside. The shift sessions of ``recheck`` b
 also report link figures: for every scan input and transition the hold check's data
 arrival, required time and late clock arrival, for every chain element the earliest
 arrival at its scan output and its early clock arrival, and the clock-tree driver pins
-on the capturing clock paths with their parents and early and late arrivals. A session with propagated clocks sets the Tcl
+on the capturing clock paths with their parents and early and late arrivals. A session
+on SPEF reads the corner's file, notes the nets that it lacks or covers in part,
+estimates every net from placement, reads the SPEF again over the estimates and
+estimates each net that the job names as rewired anew (section 7.8). Its result names
+the SPEF, the rewired nets (``rewired_nets``), the nets that the SPEF lacks
+(``spef_gaps``) and those left without parasitics (``unannotated_nets``), and a
+session that cannot count them fails. A session with propagated clocks sets the Tcl
 variable ``::clock_tree_built`` before it reads the SDC, as the flow and signoff do
 after the tree, because SDC that places port budgets at the clocks' mean arrival reads
 it.
@@ -996,9 +1077,14 @@ write-data endpoints above at the slow corner and writes 0.040 ns.
                           reason no fix served
    ``functional_floors``  ``{corner, floor_ns}`` of the hold pass's functional hold floors (section 7.6), in
                           every report of the hold pass and empty where no corner has a floor
+   ``parasitics``         ``{mode, corner, spef, estimated_nets, missing_from_spef, unannotated_nets}`` of
+                          every session on SPEF (``verify`` and the routed hold pass): the rewired nets timed on
+                          placement estimates, the other nets that the SPEF lacks or covers in part, and the
+                          nets with no parasitics at all. Either of the last two makes the status ``findings``
    ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
                           ended more than 1 ps below the unstitched design's (``plan``) or the input's
                           (``recheck``) in the near-critical band of section 7.7
+   ``stage``              the stage name of a ``recheck`` (``cts``, ``grt`` or ``route``)
    ``runtime_s``          seconds per step
    ====================== ===================================================================================
 

@@ -37,6 +37,8 @@ in Table 1. The database names are those of the ORFS results folder.
                              (4_1)                                               new ``DESIGN.scandef``
    ``recheck --hold-only``   global routing and its repair  ``5_1_grt.odb``      ``changes.tcl``, replayed inside an
                              (5_1)                                               incremental global route
+   ``recheck --hold-only     detailed routing (5_2) and     ``5_2_route.odb``,   ``changes.tcl``, replayed inside an
+   --spef``                  extraction                     one SPEF a corner    incremental route
    ``verify``                detailed routing and           ``6_final.odb``,     nothing: the report is the result
                              extraction (6)                 ``6_final.spef``
    ``replay``                any stage                      any database         ``DESIGN.odb``
@@ -64,8 +66,16 @@ change.
    routes the nets that the pass created or rewired and keeps every other route. The
    script writes ``route.guide`` and a new ``5_1_grt.odb``. The variant stops if any
    added cell lands more than 1 nm from where the pass placed it.
-6. ORFS detailed routing, fill and the final report, as in a stock flow. With the
-   platform's ``RCX_RULES`` set, the final report writes ``6_final.spef``.
+6. ORFS ``do-5_2_route``, whose ``5_2_route.odb`` is kept as
+   ``5_2_route_unfixed.odb``.
+7. Extraction of ``5_2_route_unfixed.odb`` with the platform's ``RCX_RULES``, one SPEF
+   a corner, and ``recheck --hold-only --spef`` on it. Its change list is replayed on
+   the same database by ``flow/orfs/eco_route.tcl`` inside an incremental global
+   route, the wires of the nets that it rewired are destroyed, and the script routes
+   them and the new nets in detail, with the flow's antenna repair. It writes
+   ``5_2_route.odb``. A pass that adds no cell leaves the database as it is.
+8. ORFS fill and the final report, as in a stock flow. With the platform's
+   ``RCX_RULES`` set, the final report writes ``6_final.spef``.
 
 ``verify`` is not part of the variant. It is run by hand on ``6_final.odb`` with the
 extracted SPEF (section 7.7).
@@ -153,9 +163,11 @@ Table 3.
    ``--db FILE``         all                            the input database (.odb)
    ``--out DIR``         all                            output folder, created if missing
    ``--scandef FILE``    ``recheck``, ``verify``        the SCANDEF of the stage before
-   ``--hold-only``       ``recheck``                    the hold pass: delay cells only, on global-route parasitics
+   ``--hold-only``       ``recheck``                    the hold pass: delay cells only, on global-route parasitics,
+                                                        or on SPEF where ``--spef`` is given
    ``--no-reorder``      ``recheck``                    keep the SCANDEF's order and fix hold with delay cells alone
-   ``--spef CORNER=F``   ``verify``                     extracted parasitics of one corner, one option per corner
+   ``--spef CORNER=F``   ``verify``, ``recheck``        extracted parasitics of one corner, one option per corner,
+                                                        and with ``recheck`` only beside ``--hold-only``
    ``--seed FILE``       ``plan``                       an earlier SCANDEF whose chain membership seeds the partition
    ``--changes FILE``    ``replay``                     the change list to apply
    ``--drop``            ``replay``                     apply what still matches and report the rest (section 4.4)

@@ -113,9 +113,10 @@ $(eval $(call tool_replay,packet_buffer))
 $(eval $(call tool_replay,header_parser_small))
 $(eval $(call tool_replay,header_parser))
 
-# The recheck's and the hold pass's lists are replayed strictly on their
-# own input databases, the tree database after its repair and the global
-# route after its repair, and must give the database that each pass wrote.
+# The recheck's, the hold pass's and the routed hold pass's lists are
+# replayed strictly on their own input databases, the tree database after
+# its repair, the global route after its repair and the detailed route
+# before the eco stage, and must give the database that each pass wrote.
 define tool_replay_pass
 .PHONY: replay-$(1)-$(2)
 replay-$(1)-$(2): flow-$(1)-tool
@@ -129,6 +130,8 @@ endef
 
 $(eval $(call tool_replay_pass,header_parser,recheck,4_1_cts.odb,cts))
 $(eval $(call tool_replay_pass,header_parser,hold,5_1_grt_repaired.odb,grt))
+$(foreach block,packet_buffer_small packet_buffer header_parser_small header_parser, \
+  $(eval $(call tool_replay_pass,$(block),eco,5_2_route_unfixed.odb,route)))
 
 # ------------------------------------------------------------------
 # Run records of the tool variant
@@ -191,6 +194,7 @@ results-header_parser: signoff-header_parser-base signoff-header_parser-rerun si
 	$(MAKE) replay-header_parser-plan
 	$(MAKE) replay-header_parser-recheck
 	$(MAKE) replay-header_parser-hold
+	$(MAKE) replay-header_parser-eco
 	-$(MAKE) measure-header_parser-base
 	$(MAKE) record-header_parser-tool
 

@@ -10,6 +10,7 @@ inputs changes."""
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -24,6 +25,17 @@ VARIANT = "tool"
 SCANSTITCH = ROOT / "bin" / "scanstitch"
 REPAIR_SDC = ROOT / "flow" / "orfs" / "tool_repair.sdc"
 HOLD_ROUTE_TCL = ROOT / "flow" / "orfs" / "tool_hold_route.tcl"
+ECO_EXTRACT_TCL = ROOT / "flow" / "orfs" / "eco_extract.tcl"
+ECO_ROUTE_TCL = ROOT / "flow" / "orfs" / "eco_route.tcl"
+
+# IHP's extraction rules are nominal, so each corner's SPEF scales their
+# capacitance by the spread that signoff applies to them: up at the slow
+# corner, down at the fast one. Other kits' rules are taken as they are.
+CAPACITANCE_SPREAD = {"ihp-sg13g2": {"slow": 1.12, "fast": 0.88}}
+
+# ASAP7's LEF gives no cut resistance, so the extraction takes signoff's
+# own values (ohms a cut) where the LEF is silent.
+CUT_RESISTANCE = {"asap7": "V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3"}
 
 # ------------------------------------------------------------------
 # Stages
@@ -31,26 +43,32 @@ HOLD_ROUTE_TCL = ROOT / "flow" / "orfs" / "tool_hold_route.tcl"
 # The file each stage leaves in the variant's results. ORFS writes
 # 5_1_grt.odb in the grt stage, which keeps it as 5_1_grt_repaired.odb,
 # and the hold stage writes 5_1_grt.odb anew with its own cells routed.
+# Likewise the route stage keeps ORFS's 5_2_route.odb as
+# 5_2_route_unfixed.odb, and the eco stage writes 5_2_route.odb anew.
 OUTPUTS = {
     "plan":    "3_place.odb",
     "cts":     "4_1_cts.odb",
     "recheck": "4_cts.odb",
     "grt":     "5_1_grt_repaired.odb",
     "hold":    "5_1_grt.odb",
-    "route":   "5_route.odb",
+    "route":   "5_2_route_unfixed.odb",
+    "eco":     "5_2_route.odb",
+    "fill":    "5_route.odb",
     "final":   "6_final.gds",
 }
 STAGES = list(OUTPUTS)
 ORFS_TARGETS = {
     "cts":   ["do-4_1_cts"],
     "grt":   ["do-5_1_grt"],
-    "route": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    "route": ["do-5_2_route"],
+    "fill":  ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
     "final": flow.ORFS_STAGES["final"][0],
 }
 ORFS_INPUTS = {
     "cts":   flow.ORFS_STAGES["cts"][1],
     "grt":   ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
     "route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
+    "eco":   ["FASTROUTE_TCL"],
     "final": flow.ORFS_STAGES["final"][1],
 }
 
@@ -92,6 +110,54 @@ def repair_settings(block):
         "SCAN_LOCKUP_PINS": "scanstitch_lockup_* %s" % block.spec["cells"]["latch_pins"]["data"],
         "SCAN_OUT_PORTS":   " ".join(chain["scan_out"] for chain in block.spec["chain"]),
     }
+
+
+def corner_spef(text, role, platform):
+    """One corner's SPEF from the extracted text, as signoff writes it."""
+    if "*D_NET" not in text or "*C_UNIT 1 PF" not in text:
+        fail("the extracted SPEF holds no routed net or no *C_UNIT 1 PF line")
+    scale = CAPACITANCE_SPREAD.get(platform, {}).get(role, 1.0)
+    text = text.replace("*C_UNIT 1 PF", "*C_UNIT %g PF" % scale, 1)
+    # The layout is flat, so a slash in a name map entry belongs to the
+    # name, and the reader would take it for a hierarchy divider.
+    if re.search(r"^\*\d+ \S*[^\\\s]/", text[:text.index("*D_NET")], re.M):
+        text = text.replace("*DIVIDER /", "*DIVIDER |", 1)
+    return text
+
+
+def routed_lengths(path):
+    """{net: routed length in um} from the NETS section of a DEF."""
+    text = Path(path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start = text.index("\nNETS ")
+    body = text[start:text.index("\nEND NETS", start)]
+    lengths = {}
+    for block in body.split(" ;\n"):
+        head = block.find("- ")
+        if head < 0:
+            continue
+        block = block[head:]
+        name = block.split()[1]
+        total = 0
+        for path_text in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+            point = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path_text):
+                x = point[0] if x == "*" else int(x)
+                y = point[1] if y == "*" else int(y)
+                if point is not None:
+                    total += abs(x - point[0]) + abs(y - point[1])
+                point = (x, y)
+        lengths[name] = total / units
+    return lengths
+
+
+def rerouted_nets(before, after, rewired):
+    """{net, before_um, after_um} of every net that the list did not rewire and whose routed length changed."""
+    old, new = routed_lengths(before), routed_lengths(after)
+    touched = set(rewired) | {name.replace("\\", "") for name in rewired}
+    return [{"net": name, "before_um": old[name], "after_um": new[name]}
+            for name in sorted(old) if name in new and name not in touched
+            and name.replace("\\", "") not in touched and abs(old[name] - new[name]) > 1e-3]
 
 
 def differing_cells(planned, replayed):
@@ -200,17 +266,106 @@ class Variant:
             fail("the hold pass's cells differ on replay: %s" % ", ".join(moved[:5]))
         return status
 
+    def route(self):
+        self.make("route")
+        (self.results / "5_2_route.odb").replace(self.results / "5_2_route_unfixed.odb")
+
+    def run_script(self, script, stem, environment):
+        """A plain OpenROAD script in ORFS's environment; make's run target loses its status."""
+        command = self.block.make_args(VARIANT, self.threads) + [
+            "run", "RUN_SCRIPT=%s" % script, "RUN_LOG_NAME_STEM=%s" % stem]
+        subprocess.run(command, env=dict(os.environ, **environment), stdout=subprocess.DEVNULL)
+
+    def eco(self):
+        unfixed = self.results / "5_2_route_unfixed.odb"
+        out = self.stitcher / "route"
+        parasitics = self.stitcher / "route_spef"
+        parasitics.mkdir(parents=True, exist_ok=True)
+
+        # Extraction, one SPEF a corner
+        raw = parasitics / "extracted.spef"
+        raw.unlink(missing_ok=True)
+        self.run_script(ECO_EXTRACT_TCL, "5_2_eco_extract",
+                        {"ECO_INPUT": str(unfixed), "ECO_SPEF": str(raw),
+                         "ECO_CUT_RESISTANCE": CUT_RESISTANCE.get(self.block.values["PLATFORM"], "")})
+        if not raw.exists():
+            fail("extraction of %s wrote no SPEF, see %s" % (unfixed.name, self.logs / "5_2_eco_extract.log"))
+        text = raw.read_text()
+        options = []
+        for corner in self.block.spec["corner"]:
+            path = parasitics / ("%s.spef" % corner["name"])
+            path.write_text(corner_spef(text, corner.get("role"), self.block.values["PLATFORM"]))
+            options += ["--spef", "%s=%s" % (corner["name"], path)]
+        raw.unlink()
+
+        status = self.scanstitch("eco", "recheck", out, "--hold-only", "--db", unfixed,
+                                 "--scandef", self.results / ("%s.scandef" % self.design), *options)
+        report = json.loads((out / "report.json").read_text())
+        for row in report.get("parasitics", []):
+            if row["unannotated_nets"] or row["missing_from_spef"]:
+                fail("the routed hold pass timed nets without their SPEF at %s %s: %s" % (
+                    row["mode"], row["corner"], ", ".join((row["unannotated_nets"] + row["missing_from_spef"])[:5])))
+        added = report["added"]
+        output = self.results / "5_2_route.odb"
+        if not added:
+            shutil.copyfile(unfixed, output)
+            return status
+
+        # The pass's list is replayed on its own input inside an incremental
+        # route, so its cells must land where the pass put them.
+        result = self.logs / "5_2_eco_route.json"
+        result.unlink(missing_ok=True)
+        scratch = self.results / "5_2_route.eco.odb"
+        scratch.unlink(missing_ok=True)
+        before, after = self.reports / "5_2_eco_before.def", self.reports / "5_2_eco_after.def"
+        environment = {"ECO_INPUT": str(unfixed), "ECO_CHANGES": str(out / "changes.tcl"),
+                       "ECO_RESULT": str(result), "ECO_CONGESTION": str(self.reports / "congestion_eco.rpt"),
+                       "ECO_OUTPUT": str(scratch), "ECO_BEFORE_DEF": str(before), "ECO_AFTER_DEF": str(after),
+                       "ECO_ACCESS_PINS": ""}
+        log = self.logs / "5_2_eco_route.log"
+        with flow.route_slot("%s %s eco" % (self.block.name, VARIANT)):
+            self.run_script(ECO_ROUTE_TCL, "5_2_eco_route", environment)
+            # A pin of a net that the list never touched can lose its access
+            # point (DRT-1231). Its net's wire is destroyed too, once.
+            pins = [] if scratch.exists() or not log.exists() else sorted(set(re.findall(
+                r"DRT-1231\] Pin (\S+) does not have access point", log.read_text(errors="replace"))))
+            if pins:
+                print("tool_variant: DRT-1231 at %s, routed again with their nets' wires destroyed"
+                      % ", ".join(pins), flush=True)
+                log.replace(self.logs / "5_2_eco_route_first.log")
+                (self.reports / "eco_access_pins.txt").write_text("\n".join(pins) + "\n")
+                environment["ECO_ACCESS_PINS"] = " ".join(pins)
+                self.run_script(ECO_ROUTE_TCL, "5_2_eco_route", environment)
+        if not scratch.exists() or not result.exists():
+            fail("incremental route of the routed hold pass failed, see %s" % log)
+        moved = differing_cells(added, json.loads(result.read_text())["added"])
+        if moved:
+            fail("the routed hold pass's cells differ on replay: %s" % ", ".join(moved[:5]))
+
+        # Nets that the route rewired although the list did not touch them
+        changed = rerouted_nets(before, after, json.loads(result.read_text())["rewired_nets"])
+        (self.reports / "eco_rerouted.json").write_text(json.dumps(changed, indent=1) + "\n")
+        print("tool_variant: the eco route changed the wire of %d nets that the list did not touch, "
+              "%.1f um in all" % (len(changed), sum(abs(row["after_um"] - row["before_um"]) for row in changed)),
+              flush=True)
+        before.unlink()
+        after.unlink()
+        scratch.replace(output)
+        return status
+
     def files(self, stage):
         block = self.block
         files = list(block.config_files())
         if stage in ORFS_INPUTS:
             files += block.project_files(ORFS_INPUTS[stage])
-        if stage in ("plan", "recheck", "hold"):
+        if stage in ("plan", "recheck", "hold", "eco"):
             files += stitcher_files() + spec_files(block.spec_path, block.spec)
         if stage in ("plan", "cts"):
             files += [REPAIR_SDC] + block.project_files(["SDC_FILE"])
         if stage == "hold":
             files.append(HOLD_ROUTE_TCL)
+        if stage == "eco":
+            files += [ECO_EXTRACT_TCL, ECO_ROUTE_TCL]
         if stage in ("cts", "grt"):
             files += flow.REPAIR_FILES
         return sorted(set(files))
@@ -226,7 +381,7 @@ class Variant:
 # ------------------------------------------------------------------
 # Driver
 # ------------------------------------------------------------------
-def run(variant, stages):
+def run(variant, stages, start=None):
     block = variant.block
     stamps = flow.Stamps(block, VARIANT)
     branch_stamp = flow.Stamps(block, flow.BRANCH).read("place")
@@ -234,8 +389,19 @@ def run(variant, stages):
         fail("the branch point of %s is not built" % block.name)
     upstream = branch_stamp["hash"]
 
+    # A run from a later stage takes the results before it as they lie,
+    # stamped or not, and runs that stage and every one after it.
+    if start:
+        earlier = STAGES[:STAGES.index(start)]
+        missing = [OUTPUTS[stage] for stage in earlier[-1:] if not (variant.results / OUTPUTS[stage]).exists()]
+        if missing:
+            fail("--from %s needs %s in %s" % (start, missing[0], variant.results))
+        stamp = stamps.read(earlier[-1]) if earlier else None
+        upstream = stamp["hash"] if stamp else "unstamped"
+        stages = stages[stages.index(start):]
+
     summary = {}
-    stale = False
+    stale = bool(start)
     for stage in stages:
         settings = {
             "variant": VARIANT, "threads": variant.threads, "versions": block.versions,
@@ -278,6 +444,8 @@ def main():
     parser.add_argument("--config", required=True, help="the block's ORFS config.mk")
     parser.add_argument("--dft", required=True, help="the block's DFT spec")
     parser.add_argument("--until", choices=STAGES, help="last stage to run")
+    parser.add_argument("--from", dest="start", choices=STAGES,
+                        help="first stage to run, on the results of the stages before it as they lie")
     parser.add_argument("--threads", type=int, default=4,
                         help="ORFS threads, and OpenROAD sessions of the stitcher side by side")
     parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE",
@@ -289,7 +457,9 @@ def main():
     block.values = block.query()
 
     stages = STAGES[:STAGES.index(args.until) + 1] if args.until else STAGES
-    run(Variant(block, args.threads), stages)
+    if args.start and args.start not in stages:
+        fail("--from %s lies after --until %s" % (args.start, args.until))
+    run(Variant(block, args.threads), stages, args.start)
 
 
 if __name__ == "__main__":

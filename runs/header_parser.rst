@@ -173,11 +173,137 @@ with the tool variant's in ``runs/header_parser_tool_place.png``, both by
 across the middle of the core, and the tool's chains cross it at its ends and, at two
 links, over it.
 
-6 Not run
+6 Routed hold pass
+==================
+
+6.1 Cause
+---------
+
+Bar 2 was missed in section 5 although the hold pass had every shift endpoint at or
+above +0.069 ns at the slow corner. The two SRAMs form a band across the middle of the
+core, and nets that cross it are detailed-routed much longer than their global route.
+The clock net from ``wire10412`` (y = 524 um) to ``wire10411`` (y = 252 um) spans
+289 um, is 770 um long after detailed routing and extracts to 0.203 pF, against
+0.107 pF on global-route parasitics. The net from ``wire10405`` is 1,231 um long for a
+span of 314 um. Local nets match their estimate (a leaf net of 7 loads, 0.157 against
+0.158 pF). The core tree's leaves beyond such a crossing therefore arrive up to 0.35 ns
+later, relative to the rest of the tree, than the hold pass saw (the request_address
+registers, latest arrival with derate: 3.99 ns at signoff against 3.77 ns estimated),
+and the rx tree's arrive about 0.1 ns earlier relative to the core tree's. No estimate
+before detailed routing shows this.
+
+6.2 Fix
+-------
+
+The hold pass runs once more after detailed routing, on extracted parasitics, as the
+last netlist edit (``recheck --hold-only --spef``, scanstitch specification, section
+7.8), and the tool variant's new eco stage routes its cells incrementally ("Block flow:
+stock flow and variants", section 7.1).
+
+6.3 Trial
+---------
+
+The eco, fill and final stages were run in a working tree on commit d61f8d8, on the
+results of section 5's tool run copied into an empty build folder, with ORFS's
+``5_2_route.odb`` of that run taken as ``5_2_route_unfixed.odb``
+(``flow/tool_variant.py --from eco --threads 3``). Signoff then ran on three cores with
+``flow/signoff_run.py --accept-fail``. The sessions' tie-net filter and RC-file check
+were added after the stage had run, and the pass, run again by hand with them, wrote
+the same change list and report. The stages took the times given in Table 5.
+
+.. table:: Table 5. Run time of the eco trial, full header parser, three threads
+
+   ================================================================= ===========
+   Step                                                              Wall time
+   ================================================================= ===========
+   extraction of 24,386 nets, one SPEF a corner                      6 s
+   routed hold pass (snapshot 3 s, timing 52 s, fixes 53 s)          110 s
+   incremental route: two rounds of pin access and detailed route,   about 16 min
+   one antenna repair between them
+   eco stage in all                                                  18.2 min
+   fill                                                              2 s
+   final report and GDS                                              61 s
+   signoff                                                           16.5 min
+   ================================================================= ===========
+
+The eco stage's SPEF equals signoff's SPEF of section 5's final layout but for the
+filler names in the name map, and the pass's first timing on it found exactly
+signoff's misses of section 5: 46 at SS (5 scan inputs, worst -79 ps, and 41 other
+endpoints, worst -0.160 ns), 46 at TT and 33 at FF. It added 5 delay cells on scan
+links and 46 hold cells ahead of other endpoints. The functional rule then withdrew the
+hold cells of 20 ``u_core.u_extract.held_word`` D pins, which the report lists as open
+(every fix that served it cost functional setup), because these pins lie on the core's
+path from the line FIFO, which fails setup at SS. The pass timed 81 rewired nets on
+placement estimates at every corner, found no other net missing from the SPEF and none
+without parasitics, and ended at a worst scan-input hold of +40, +33 and +21 ps and a
+worst hold at other endpoints of -0.141, -0.132 and -0.106 ns (SS, TT, FF).
+
+The incremental route destroyed the wires of 30 rewired nets and routed them with the
+51 new ones. The first detailed route ended with no violation and one antenna
+violation, for which ``repair_antennas`` inserted 3 diodes, and the second ended with
+no violation and no antenna violation. Routed wire grew from 1,618,210 to
+1,620,276 um. Signoff's figures are given in Table 6 against section 5's (negative
+endpoints counted from signoff's ``sta.tsv`` slack rows, by pin).
+
+.. table:: Table 6. Signoff of the tool variant with and without the routed hold pass
+
+   ============================== ============================ ============================
+   Figure                         Section 5                    With the routed hold pass
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +0.901 / +1.380 / +1.611 ns  +0.902 / +1.380 / +1.611 ns
+   Shift hold SS                  -0.160 ns (46: 41 D, 5 SCD)  -0.145 ns (7, all D)
+   Shift hold TT                  -0.132 ns (46: 43 D, 3 SCD)  -0.133 ns (12, all D)
+   Shift hold FF                  -0.110 ns (33, all D)        -0.106 ns (17, all D)
+   Shift, scan-out ports          none missing                 none missing
+   Functional setup SS            -2.396 ns (907)              -2.400 ns (911)
+   Functional setup TT / FF       +0.990 / +2.159 ns           +0.990 / +2.159 ns
+   Functional hold SS             -0.176 ns (39)               -0.003 ns (1)
+   Functional hold TT / FF        -0.082 / -0.038 ns           +0.014 / +0.006 ns
+   Cell area                      454,427 um2 (1.0077)         455,193 um2 (1.0094)
+   DRC, router violations         0, 0                         0, 0
+   Power                          16.03 mW                     16.04 mW
+   ============================== ============================ ============================
+
+Every scan input now meets shift hold at every corner. Bar 2 is still missed at
+``held_word`` D pins, 7 at SS, 12 at TT and 17 at FF, all of them among the 20 that
+the pass left open. They are the misses that base has too (section 3), where the core
+tree reaches ``held_word`` about 1 ns after the rx tree reaches the line FIFO under
+scan_clk, and a hold cell there costs the failing SS setup of the core's own path.
+Signoff's clock and electrical failures are those of section 5, with the same pin
+counts.
+
+The incremental route changed more than the pass's nets. Compared net by net with
+section 5's final DEF, 382 nets that the pass did not rewire have other wiring, 147 of
+them clock nets (``clknet_0_scan_clk`` among them), and 229 of them changed routed
+length, by 528.8 um in all (``net8912`` from 632.8 to 761.9 um), so the router's
+rework is not confined to the nets that it was given. Which regions it reworked has
+not been traced. Functional setup at SS lost 4.5 ps at the worst endpoint, and 4
+``u_core.g_counter`` D pins launched from ``request_address`` registers went from
+between +1.8 and +3.1 ps to between -1.1 and -7.6 ps, although the pass's own timing
+after its edits kept the SS setup WNS at -2.396 ns. Reset recovery at SS went from
+-0.383 ns (15 endpoints) to -0.393 ns (20) at the ``g_counter`` registers' resets. The
+hold cells cost up to 0.87 ns of functional setup at their own endpoints, which the
+functional rule allows outside the near-critical band.
+
+The pass's list replayed strictly, and in drop mode, on ``5_2_route_unfixed.odb`` and
+gave its database with no difference (``measure/replay_compare.py``), and the replayed
+new nets carry neither guides nor wire. The measurement scripts, run by hand with the
+arguments of ``make measure-header_parser-tool`` against base's final layout of section
+3, passed bars 1 and 3 on the new layout: ``trace_chains.py`` traced 8 chains of 430
+that match the SCANDEF, ``shift_sim.py`` shifted two 64-bit runs through each,
+``capture_equiv.py`` proved the capture logic equal to the branch point's netlist and
+``lockup_check.py`` passed the latch. ``scan_wire.py`` gave a routed scan path of
+116,076 um against base's 113,134 um (1.026) and scan nets of 321,590 um against
+322,257 um (0.998).
+
+7 Not run
 ==========
 
 The full parser has not been run from a clean checkout of one commit (``make -j2
-results-header_parser``), and none of its change lists has been replayed. Its margin
+results-header_parser``), and of its change lists only the routed hold pass's has been
+replayed, by hand with the commands of ``make replay-header_parser-eco``, because that
+target first rebuilds the tool variant. The eco trial ran three stages on copied
+results, so its stamps do not stand for a build of this tree. Its margin
 (``make record-header_parser-margin``) and guard band have not been measured, and no
 generated figures file of this block is committed yet, since those come from the
 clean run.

@@ -48,6 +48,8 @@ def parser():
     again.add_argument("--scandef", required=True, type=Path, help="the SCANDEF of the previous stage")
     again.add_argument("--hold-only", action="store_true", help="delay cells only, on global-route parasitics")
     again.add_argument("--no-reorder", action="store_true", help="keep the SCANDEF's order and fix hold by cells alone")
+    again.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                       help="with --hold-only: extracted parasitics of one corner of a routed database")
 
     verify = commands.add_parser("verify", help="report a routed and extracted block")
     common(verify)
@@ -74,11 +76,15 @@ class Run:
         self.jobs = max(1, args.jobs)
         self.times = {}
         self.placed = {}
+        self.spef = {}
+        self.rewired = {}
 
     def apply(self, database, changes, output, name):
-        """Apply a change list and keep the legalized location of every added cell."""
+        """Apply a change list and keep the legalized location of every added cell
+        and the nets whose pins it changed."""
         result, _ = timing.apply_changes(database, changes, output, self.work, name)
         self.placed[str(output)] = {cell["name"]: cell["location"] for cell in result["added"]}
+        self.rewired[str(output)] = result.get("rewired_nets", [])
         return result
 
     def prepare(self):
@@ -111,6 +117,26 @@ def check_database(path):
     if not path.is_file():
         raise InputError("SS-102", f"database {path} is missing or unreadable")
     return path.resolve()
+
+
+def spef_files(options, spec):
+    """{corner: path} from --spef options; every corner of the spec needs exactly one readable file."""
+    spef = {}
+    names = [corner["name"] for corner in spec.corners]
+    for item in options:
+        if "=" not in item:
+            raise InputError("SS-102", f"--spef {item} is not CORNER=FILE")
+        corner, path = item.split("=", 1)
+        if corner not in names:
+            raise InputError("SS-102", f"--spef names corner {corner}, which the DFT spec does not have")
+        if corner in spef:
+            raise InputError("SS-102", f"--spef gives corner {corner} twice")
+        spef[corner] = Path(path).resolve()
+    for corner in names:
+        path = spef.get(corner)
+        if path is None or not path.is_file():
+            raise InputError("SS-102", f"no readable SPEF for corner {corner}")
+    return spef
 
 
 def read_scandef(path):
@@ -165,8 +191,11 @@ def tool_names(snapshot, plan):
 
 def timing_round(run, spec, database, pins, clocks, parasitics, tag, spef=None, modes=("shift", "functional")):
     sessions = []
+    spef = spef or getattr(run, "spef", None)
+    rewired = getattr(run, "rewired", {}).get(str(database), [])
     for mode in modes:
-        sessions += timing.timing_sessions(spec, database, pins, mode, clocks, parasitics, run.work, tag, spef)
+        sessions += timing.timing_sessions(spec, database, pins, mode, clocks, parasitics, run.work, tag, spef,
+                                           rewired)
     results = timing.run_all(sessions, run.jobs)
     by_mode = {mode: [result for result in results if result["mode"] == mode] for mode in modes}
     return by_mode
@@ -354,13 +383,23 @@ def reorder_rounds(run, spec, stage, database, snapshot, entries, pins, parasiti
 
 def command_recheck(args):
     spec = load_spec(args.spec)
+    options = getattr(args, "spef", None) or []
+    if options and not args.hold_only:
+        raise InputError("SS-113", "--spef is taken only with --hold-only")
     database = check_database(args.db)
     entries = read_scandef(args.scandef)
+    spef = spef_files(options, spec) if options else {}
     run = Run(args, spec.design)
+    run.spef = spef
     run.prepare()
-    stage = "grt" if args.hold_only else "cts"
-    parasitics = "global_routing" if args.hold_only else "placement"
+    if spef:
+        stage, parasitics = "route", "spef"
+    elif args.hold_only:
+        stage, parasitics = "grt", "global_routing"
+    else:
+        stage, parasitics = "cts", "placement"
     data = report.new_report("recheck", spec.design)
+    data["stage"] = stage
     guard = spec.shift["hold_guard_ns"]
 
     with run.step("snapshot"):
@@ -467,6 +506,8 @@ def command_recheck(args):
                      for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
     data["added"] = outcome["added"]
     data["scan_out_hops"] = timing.hop_table(outcome["shift"], spec.chains, outcome["added"])
+    if spef:
+        data["parasitics"] = timing.parasitics_table(outcome["shift"] + outcome["functional"])
     data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
     data["balance"] = report.balance(plan)
     if not args.hold_only:
@@ -486,16 +527,7 @@ def command_verify(args):
     spec = load_spec(args.spec)
     database = check_database(args.db)
     entries = read_scandef(args.scandef)
-    spef = {}
-    for item in args.spef:
-        if "=" not in item:
-            raise InputError("SS-102", f"--spef {item} is not CORNER=FILE")
-        corner, path = item.split("=", 1)
-        spef[corner] = Path(path).resolve()
-    for corner in spec.corners:
-        path = spef.get(corner["name"])
-        if path is None or not path.is_file():
-            raise InputError("SS-102", f"no readable SPEF for corner {corner['name']}")
+    spef = spef_files(args.spef, spec)
     run = Run(args, spec.design)
     run.prepare()
     data = report.new_report("verify", spec.design)
@@ -525,6 +557,7 @@ def command_verify(args):
                         for pin in entry.get("violating", [])})
     data["open"] = [{"pin": pin, "reason": "shift violation after extraction"} for pin in violating]
     data["scan_out_hops"] = timing.hop_table(results["shift"], spec.chains)
+    data["parasitics"] = timing.parasitics_table(results["shift"] + results["functional"])
     data["chains"] = report.chain_table(plan, plans.estimated_wire(plan, snapshot))
     data["balance"] = report.balance(plan)
     data["runtime_s"] = run.times

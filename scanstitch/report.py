@@ -55,6 +55,7 @@ def settle(report):
     if report["status"] == "error":
         return report
     findings = bool(report["open"]) or bool(report["unchecked"])
+    findings |= any(row["unannotated_nets"] or row["missing_from_spef"] for row in report.get("parasitics", []))
     for entry in report["timing"]:
         if entry["mode"] == "shift" and entry.get("violations"):
             findings = True
@@ -70,6 +71,8 @@ def text(report):
     lines = [f"scanstitch {report['command']} of {report['design']}: {report['status']}", ""]
     if report.get("error"):
         lines += [f"Error: {report['error']}", ""]
+    if report.get("stage"):
+        lines += [f"Stage {report['stage']}.", ""]
     if report["balance"]:
         entry = report["balance"]
         lines.append(f"{entry['elements']} chain elements in {entry['chains']} chains of "
@@ -99,6 +102,16 @@ def text(report):
         for row in report["scan_out_hops"]:
             lines.append(f"{row['chain']:<16}{row['port']:<16}{row['corner']:<8}{_slack(row['setup_ns']):>10}"
                          f"{_slack(row['hold_ns']):>10}{'yes' if row['fixed'] else 'no':>7}")
+    if report.get("parasitics"):
+        lines += ["", f"{'Parasitics':<24}{'Corner':<8}{'Rewired':>9}{'Not in SPEF':>13}{'None':>6}  SPEF"]
+        for row in report["parasitics"]:
+            lines.append(f"{row['mode']:<24}{row['corner']:<8}{len(row['estimated_nets']):>9}"
+                         f"{len(row['missing_from_spef']):>13}{len(row['unannotated_nets']):>6}  {row['spef']}")
+        for key, title in (("missing_from_spef", "Nets that the SPEF lacks, timed on placement estimates:"),
+                           ("unannotated_nets", "Nets timed without parasitics:")):
+            names = sorted({net for row in report["parasitics"] for net in row[key]})
+            if names:
+                lines += [title] + [f"  {net}" for net in names]
     if report.get("functional_floors"):
         lines += ["", "Scan inputs held at the other endpoints' worst functional hold (ns):"]
         lines += [f"  {row['corner']}: {_slack(row['floor_ns'])}" for row in report["functional_floors"]]

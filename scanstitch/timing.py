@@ -155,11 +155,13 @@ def run_all(sessions, jobs):
 # A database with global routes keeps them: the router follows the edits
 # and routes the nets that they create or rewire, since a timing session on
 # global-route parasitics refuses a database in which any net lacks routes.
+# A detail-routed database is left unrouted, because the flow routes its
+# edits incrementally from their change list.
 APPLY_SCRIPT = """\
 read_db {%(input)s}
 set ::scanstitch_result {%(result)s}
 set ::scanstitch_drop %(drop)d
-set routed [grt::have_routes]
+set routed [expr {[grt::have_routes] && ![grt::have_detailed_routes]}]
 if {$routed} { global_route -start_incremental }
 source {%(changes)s}
 if {$routed} { global_route -end_incremental }
@@ -208,8 +210,12 @@ def chain_pins(elements, lockups=()):
     }
 
 
-def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, tag, spef=None):
-    """One session for each corner of the spec in the given mode."""
+def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, tag, spef=None, rewired=()):
+    """One session for each corner of the spec in the given mode.
+
+    rewired names the nets whose pins an edit changed since the SPEF was
+    written; a session on SPEF estimates those from placement.
+    """
     sessions = []
     for corner in spec.corners:
         name = f"{tag}_{mode}_{corner['name']}"
@@ -240,6 +246,7 @@ def timing_sessions(spec, database, pins, mode, clocks, parasitics, work_dir, ta
                        scan_out_ports=[chain["scan_out"] for chain in spec.chains])
         if parasitics == "spef":
             job["spef"] = str(spef[corner["name"]])
+            job["rewired_nets"] = sorted(rewired)
         job.update(pins)
         if mode == "shift":
             job.pop("scan_outputs")
@@ -391,6 +398,28 @@ def hop_table(results, chains, added=()):
                          "setup_ns": item["setup_ns"], "hold_ns": item["hold_ns"],
                          "fixed": hop_key(item["port"]) in fixed})
     return sorted(rows, key=lambda row: (row["chain"] or "", row["corner"]))
+
+
+def parasitics_table(results):
+    """{mode, corner, spef, estimated_nets, missing_from_spef, unannotated_nets} of sessions on SPEF.
+
+    estimated_nets were rewired after extraction and are timed on placement
+    estimates; missing_from_spef are other nets that the SPEF lacks or
+    covers in part, also timed on placement estimates; unannotated_nets
+    carry no parasitics at all.
+    """
+    rows = []
+    for result in results:
+        if result.get("parasitics") != "spef":
+            continue
+        if "unannotated_nets" not in result or "spef_gaps" not in result:
+            raise ToolError(f"{result['mode']} session of corner {result['corner']} wrote no parasitics check")
+        rewired = set(result["rewired_nets"])
+        rows.append({"mode": result["mode"], "corner": result["corner"], "spef": result["spef"],
+                     "estimated_nets": sorted(rewired),
+                     "missing_from_spef": sorted(set(result["spef_gaps"]) - rewired),
+                     "unannotated_nets": result["unannotated_nets"]})
+    return rows
 
 
 def output_slacks(results):

@@ -11,6 +11,7 @@ namespace eval scanstitch {
   variable skips    {}
   variable added    {}
   variable batches  {}
+  variable rewired  [dict create]
 }
 
 # ------------------------------------------------------------------
@@ -518,6 +519,13 @@ proc scanstitch::remove_unused_tie {net} {
   }
 }
 
+# Every net that gains or loses a pin is kept by name, so that a routed
+# database knows which wires no longer match their pins.
+proc scanstitch::touch {net} {
+  variable rewired
+  if {$net ne "NULL" && $net ne ""} { dict set rewired [$net getName] 1 }
+}
+
 proc scanstitch::attach {key net} {
   if {[lindex $key 0] eq "port"} {
     set bterm [find_port [lindex $key 1]]
@@ -534,6 +542,8 @@ proc scanstitch::attach {key net} {
     $iterm connect $net
     if {$held} { $inst setDoNotTouch 1 }
   }
+  touch $old
+  touch $net
   if {$old ne "NULL" && [$old getName] ne [$net getName]} {
     remove_unused_tie $old
   }
@@ -583,9 +593,11 @@ proc scanstitch::apply_command {command new_source output_net} {
   set output [odb::dbNet_create [block] $output_net]
   [$inst findITerm [lindex $pins 0]] connect $source
   [$inst findITerm [lindex $pins end]] connect $output
+  touch $source
   if {$cmd eq "add_lockup"} {
     set clock [[block] findNet [key_net [list inst {*}[dict get $command clock]]]]
     [$inst findITerm [lindex $pins 1]] connect $clock
+    touch $clock
   }
   attach $to $output
 }
@@ -623,6 +635,16 @@ proc scanstitch::json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
 }
 
+# Nets of the list that the database still holds, in name order
+proc scanstitch::rewired_nets {} {
+  variable rewired
+  set found {}
+  foreach name [lsort [dict keys $rewired]] {
+    if {[[block] findNet $name] ne "NULL"} { lappend found $name }
+  }
+  return $found
+}
+
 proc scanstitch::write_result {status error_code error_text} {
   variable design
   variable applied
@@ -652,7 +674,12 @@ proc scanstitch::write_result {status error_code error_text} {
   puts $channel "\{\"format\": \"scanstitch-commit 1\", \"design\": [json_string $design],"
   puts $channel " \"status\": [json_string $status], \"error\": $error,"
   puts $channel " \"applied\": $applied, \"skipped\": $skipped, \"batches\": \[[join $batches {, }]\],"
+  set net_items {}
+  foreach name [rewired_nets] {
+    lappend net_items [json_string $name]
+  }
   puts $channel " \"skipped_commands\": \[[join $skip_items {, }]\],"
+  puts $channel " \"rewired_nets\": \[[join $net_items {, }]\],"
   puts $channel " \"added\": \[[join $cell_items {, }]\]\}"
   close $channel
 }

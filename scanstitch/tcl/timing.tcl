@@ -25,6 +25,44 @@ proc claim_threads {} {
   }
 }
 
+# Nets with a load whose driver carries no parasitics, or parasitics that
+# miss one of its loads, by name. A tie cell's net is left out, because
+# the timer carries its constant and times no arc through it, and the
+# placement estimate gives it no wire either.
+proc annotation_gaps {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set found [dict create]
+  set counted 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ } $line]} {
+      incr counted
+      continue
+    }
+    if {![regexp {^ (\S.*)$} $line -> name]} { continue }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} { continue }
+    set driver [sta::sta_to_db_pin $pin]
+    if {$driver ne "NULL" && ![catch {$driver getInst} inst]} {
+      set inputs 0
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} { incr inputs }
+      }
+      if {!$inputs} { continue }
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} { dict set found [$net getName] 1 }
+  }
+  if {$counted != 2} {
+    puts stderr "scanstitch: error: report_parasitic_annotation printed no counts"
+    exit 3
+  }
+  return [lsort [dict keys $found]]
+}
+
 # ------------------------------------------------------------------
 # Design and corner
 # ------------------------------------------------------------------
@@ -61,11 +99,39 @@ switch -- [field parasitics] {
   }
   spef {
     read_spef [field spef]
+    set spef_gaps [annotation_gaps]
+
+    # Every net is estimated from placement and the SPEF is read again over
+    # the estimates, so that a net that the SPEF lacks is timed with wire.
+    # Nets whose pins an edit changed after extraction no longer match
+    # their SPEF entries, whose wire reaches pins that the net has lost and
+    # none that it has gained, so each one is estimated again on its own.
+    if {[llength [field rewired_nets]] && [field rc] eq ""} {
+      puts stderr "scanstitch: error: corner [field corner] has no RC file to estimate rewired nets with"
+      exit 3
+    }
+    estimate_parasitics -placement
+    read_spef [field spef]
+    foreach name [field rewired_nets] {
+      set net [sta::find_net $name]
+      if {$net eq "NULL"} {
+        puts stderr "scanstitch: error: rewired net $name not found"
+        exit 3
+      }
+      est::estimate_parasitic_net $net
+    }
   }
   default {
     puts stderr "scanstitch: error: unknown parasitics source [field parasitics]"
     exit 3
   }
+}
+
+# The timer would take a net without parasitics to have no wire, so the
+# nets still without them are listed.
+set unannotated_nets {}
+if {[field parasitics] eq "spef"} {
+  set unannotated_nets [annotation_gaps]
 }
 
 # SDC that places port budgets against the clocks' mean arrival at the
@@ -635,6 +701,15 @@ foreach item $case_pins {
 set channel [open [field out] w]
 puts $channel "\{\"format\": \"scanstitch-timing 1\", \"mode\": [json_string [field mode]], \"corner\": [json_string [field corner]],"
 puts $channel " \"clocks\": [json_string [field clocks]], \"parasitics\": [json_string [field parasitics]],"
+if {[field parasitics] eq "spef"} {
+  set lists {}
+  foreach {key names} [list rewired_nets [field rewired_nets] spef_gaps $spef_gaps unannotated_nets $unannotated_nets] {
+    set items {}
+    foreach name $names { lappend items [json_string $name] }
+    lappend lists "\"$key\": \[[join $items {, }]\]"
+  }
+  puts $channel " \"spef\": [json_string [field spef]], [join $lists {, }],"
+}
 puts $channel " \"worst_setup_ns\": $worst_setup_ns, \"worst_hold_ns\": $worst_hold_ns,"
 puts $channel " \"case_pins\": \[[join $case_items {, }]\],"
 puts $channel " \"scan_inputs\": \[\n  [join $scan_items ",\n  "]\],"

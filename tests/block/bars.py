@@ -10,7 +10,7 @@ import tomllib
 import pytest
 
 LIMIT = 1.05
-REPLAY_STAGES = ["plan", "cts", "grt"]
+REPLAY_STAGES = ["plan", "cts", "grt", "route"]
 
 
 def verdict(log, script):

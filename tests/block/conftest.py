@@ -62,6 +62,7 @@ class Block:
             "plan": self.results / "place" / "3_place.odb",
             "cts":  self.results / "tool" / "4_1_cts.odb",
             "grt":  self.results / "tool" / "5_1_grt_repaired.odb",
+            "route": self.results / "tool" / "5_2_route_unfixed.odb",
         }
 
     def __repr__(self):
