@@ -12,7 +12,7 @@ review. Findings 14 to 16 and 19 to 30 were found by tests and runs, and finding
 and 18 by a review of the changes made for finding 15. The last column names the test
 or run that shows the fix, and says open where none exists yet. Findings 31 to 34
 came from a review of the plan for the second kit and the netlist drop, read against
-both kits' Liberty and LEF. Table 1 lists the findings.
+both kits' Liberty and LEF, and finding 35 from the reduced drop's first replays. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -192,4 +192,9 @@ both kits' Liberty and LEF. Table 1 lists the findings.
      - A drop-mode replay on the database that plan then stitches. Most flop names survive a drop, so the replay reconnected old links and placed old lockup latches at old coordinates, and plan stitched over them or stopped on scan inputs that were no longer tied.
      - moderate
      - The replay runs on a scratch copy of the drop's database and only its report is kept. Plan runs on the untouched database, and the make target checks that plan's input has every scan input tied and no lockup latch.
-     - Open.
+     - ``measure/plan_input.py``, run by ``check-BLOCK-plan-input`` before every tool variant, and its tests ``test_plan_input_passes_the_placed_block`` and ``test_plan_input_fails_a_stitched_block``. On the reduced drop it passed the branch point (894 scan inputs tied) and failed the scratch copy on which the first release's plan list was replayed (666 scan inputs not tied, 4 lockup latches, 90 other stitcher cells), as ``replay-drop-DROP-plan`` requires. Open: the full drop.
+   * - 35
+     - A drop-mode replay that stops on the top's name. The drop's top is ``packet_buffer_drop_small`` and the first release's lists name ``packet_buffer_small``, so ``commit`` stopped every list with SS-110 before checking a command, in drop mode too. A replay that did run kept only printed lines, and a latch whose tie was skipped was warned about in the session log alone.
+     - moderate
+     - In drop mode another top is noted and every command checked as usual; strict mode keeps the check. ``replay`` writes a report with the list's design, the database's top, every skipped command with its reason and the reason's kind, and every latch pin left on no net. A list carries its own runtime, so a list written before the fix still stops.
+     - Unit tests ``test_tiny_drop_replay_on_a_renamed_top``, ``test_tiny_drop_replay_reports_an_open_latch_pin`` and ``test_tiny_drop_replay_report_sorts_reasons_by_kind``. The reduced drop's three replays (run record of the reduced drop's tool variant).

@@ -32,7 +32,7 @@ The commands are listed in Table 1.
                                 functional repair
    ``verify``                   detailed routing and         routed database, SPEF of every corner,           report
                                 extraction                   SCANDEF, DFT spec
-   ``replay``                   any stage                    a database and a change list                     database
+   ``replay``                   any stage                    a database and a change list                     database, report
    ============================ ============================ ================================================ ==========================================
 
 2 Command line
@@ -64,7 +64,7 @@ The outputs of a command are written into ``--out`` under fixed names:
 ``snapshot.json``, ``plan.json``, ``DESIGN.scandef``, ``changes.tcl``,
 ``report.json``, ``report.txt`` and ``DESIGN.odb``. ``recheck`` writes
 ``changes.tcl`` with only its own edits, so that the three lists of a flow replay in
-order. ``verify`` writes only the report.
+order. ``verify`` writes only the report, and ``replay`` the database and the report.
 
 2.1 Exit status
 ---------------
@@ -463,7 +463,8 @@ given in Table 11.
    ============================================================= =========================================================
    Command                                                       Effect
    ============================================================= =========================================================
-   ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D
+   ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D, except in
+                                                                 drop mode
    ``scanstitch::link -from EP -to EP -expect EX``               moves the input ``-to`` from its present net, which
                                                                  must be the net of EX, onto the net of ``-from``
    ``scanstitch::add_lockup -name N -master M -clock EP``        creates a latch at point P whose clock pin joins the net
@@ -514,11 +515,21 @@ session with SS-110 or SS-111, naming the command. A command with an unknown or
 missing option stops it with SS-110 in either mode. In drop mode (``--drop``, or
 ``set ::scanstitch_drop 1`` before sourcing) the commands that pass are applied and
 each one that fails is printed with its reason; a link whose ``-from`` flop has gone is
-reported and its scan input is left on its tie. After applying, every other instance
+reported and its scan input is left on its tie. A drop may rename the top, so in drop
+mode a top other than D is printed as a note and every command is checked as usual.
+The runtime at the head of a list is the one that applies it, so a list written
+before this rule still stops on another top. After applying, every other instance
 is set LOCKED, the new cells are legalized by ``detailed_placement``, and the old
 placement status is restored. ``commit`` prints ``scanstitch: applied N, skipped M``
-and, if ``::scanstitch_result`` names a file, writes the same counts and each skipped
-command with its reason as JSON.
+and, if ``::scanstitch_result`` names a file, writes the same counts, the list's design
+and the database's top, each skipped command with its reason and every latch pin left
+on no net as JSON. ``replay`` keeps that file as ``sessions/replay.result.json`` and
+writes its report from it (section 9). The report gives each skipped command's reason
+with a kind named after the check that failed, for example ``instance gone`` for a
+``-to`` or ``-from`` instance that the database lacks, or ``input on another driver's
+net`` for a ``-to`` pin that is not on the net of its ``-expect``. A reason of no known
+kind is ``unclassified``. The status is ``findings`` when a command was skipped or a
+latch pin was left on no net.
 
 The tool is deterministic: the same inputs give the same files byte for byte.
 
@@ -529,6 +540,16 @@ A drop is placed afresh, so every flop moves and new flops may bring a new domai
 The old change list replays in drop mode, which shows what still matches. The stitch
 of the new netlist comes from a full ``plan`` on its own placement with ``--seed`` set
 to the old SCANDEF, so that chain membership stays where it costs no wire.
+
+The seed maps every flop that an entry of the old SCANDEF names to the chain of that
+entry, by instance name. ``plan`` builds two partitions: one that keeps every seeded
+flop on its chain as far as balance and crossings allow, and the compact one of
+section 7.2 with its chains named after the seed. It takes the kept one unless its
+estimated wire exceeds the compact one's by more than 3%. The report's ``seed`` key
+says which was taken, with both wire figures, how many chain elements the seed named
+and how many of those are on their seed chain. A flop that the drop renamed, for
+example a register whose synthesis cell name changed when it gained a reset, is not
+named by the seed and is placed as a new one.
 
 7 Algorithms
 ============
@@ -999,6 +1020,13 @@ write-data endpoints above at the slow corner and writes 0.040 ns.
    ``functional_cost``    ``{pin, corner, before_ns, after_ns}`` of every driver whose functional setup slack
                           ended more than 1 ps below the unstitched design's (``plan``) or the input's
                           (``recheck``) in the near-critical band of section 7.7
+   ``seed``               ``plan --seed`` only: ``{file, partition, elements, seeded, kept, kept_wire_um,
+                          compact_wire_um, margin}``, the partition taken (``kept`` or ``compact``), the chain
+                          elements, those named by the seed and those on their seed chain, and the estimated
+                          wire of both partitions (section 6.4)
+   ``replay``             ``replay`` only: ``{changes, mode, list_design, top, applied, skipped, batches,
+                          reasons, skipped_commands, open_latch_pins}``, with ``{command, reason, kind}`` per
+                          skipped command and ``{command, kind, count}`` per reason kind (section 6.3)
    ``runtime_s``          seconds per step
    ====================== ===================================================================================
 

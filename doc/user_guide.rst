@@ -595,7 +595,8 @@ which writes ``replay/DESIGN.odb``, or in a plain OpenROAD session, with no Libe
 Replay is strict unless ``--drop`` is given. ``commit`` first checks every command
 against the database as the commands before it leave it. The checks are listed below.
 
-- The database's top is the list's ``-design``.
+- The database's top is the list's ``-design``. With ``--drop`` another top is printed
+  as a note, since a drop may rename it.
 - Every instance, master and pin exists with the right direction, and no ``-from`` or
   ``-to`` instance is dont-touch, the tool's own cells excepted.
 - Each ``-to`` input is on the net driven by its ``-expect`` end point, or on no driven

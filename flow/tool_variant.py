@@ -10,6 +10,7 @@ inputs changes."""
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -20,7 +21,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import stage as flow  # noqa: E402
 
 ROOT = flow.ROOT
-VARIANT = "tool"
 SCANSTITCH = ROOT / "bin" / "scanstitch"
 REPAIR_SDC = ROOT / "flow" / "orfs" / "tool_repair.sdc"
 HOLD_ROUTE_TCL = ROOT / "flow" / "orfs" / "tool_hold_route.tcl"
@@ -107,15 +107,17 @@ def differing_cells(planned, replayed):
 # Steps
 # ------------------------------------------------------------------
 class Variant:
-    def __init__(self, block, threads):
+    def __init__(self, block, threads, name="tool", seed=None):
         self.block = block
         self.threads = threads
+        self.name = name
+        self.seed = seed
         self.design = block.values["DESIGN_NAME"]
         self.branch = block.results(flow.BRANCH)
-        self.results = block.results(VARIANT)
-        self.logs = block.logs(VARIANT)
-        self.reports = block.work / "reports" / block.values["PLATFORM"] / block.name / VARIANT
-        self.stitcher = block.work / "scanstitch"
+        self.results = block.results(name)
+        self.logs = block.logs(name)
+        self.reports = block.work / "reports" / block.values["PLATFORM"] / block.name / name
+        self.stitcher = block.work / ("scanstitch" if name == "tool" else "scanstitch_%s" % name)
         for folder in (self.results, self.logs, self.reports, self.stitcher):
             folder.mkdir(parents=True, exist_ok=True)
 
@@ -128,11 +130,11 @@ class Variant:
     def make(self, stage, extra=()):
         # ORFS's do- targets carry no prerequisites, so a job server handed
         # down from a parallel make would run a stage's steps side by side.
-        command = self.block.make_args(VARIANT, self.threads) + ["-j1"] + ORFS_TARGETS[stage] + list(extra)
-        with flow.routing_slot_for(ORFS_TARGETS[stage], "%s %s" % (self.block.name, VARIANT)):
+        command = self.block.make_args(self.name, self.threads) + ["-j1"] + ORFS_TARGETS[stage] + list(extra)
+        with flow.routing_slot_for(ORFS_TARGETS[stage], "%s %s" % (self.block.name, self.name)):
             returncode = subprocess.run(command).returncode
         if returncode:
-            fail("%s %s %s failed, logs in %s" % (self.block.name, VARIANT, stage, self.logs))
+            fail("%s %s %s failed, logs in %s" % (self.block.name, self.name, stage, self.logs))
 
     def scanstitch(self, stage, command, out, *options):
         """Run one stitcher pass; findings (exit 1) are reported and the flow goes on."""
@@ -148,7 +150,8 @@ class Variant:
 
     def plan(self):
         out = self.stitcher / "plan"
-        status = self.scanstitch("plan", "plan", out, "--db", self.branch / "3_place.odb")
+        seed = ("--seed", self.seed) if self.seed else ()
+        status = self.scanstitch("plan", "plan", out, "--db", self.branch / "3_place.odb", *seed)
         shutil.copyfile(out / ("%s.odb" % self.design), self.results / "3_place.odb")
         shutil.copyfile(REPAIR_SDC, self.results / "3_place.sdc")
         return status
@@ -165,11 +168,11 @@ class Variant:
     # session with a scene for each corner.
     def cts(self):
         self.make("cts")
-        flow.run_repair(self.block, VARIANT, self.threads, "cts", "4_1_cts.odb")
+        flow.run_repair(self.block, self.name, self.threads, "cts", "4_1_cts.odb")
 
     def grt(self):
         self.make("grt", flow.REPAIR_STEPS["route"][3])
-        flow.run_repair(self.block, VARIANT, self.threads, "grt", "5_1_grt.odb")
+        flow.run_repair(self.block, self.name, self.threads, "grt", "5_1_grt.odb")
         (self.results / "5_1_grt.odb").replace(self.results / "5_1_grt_repaired.odb")
 
     def hold(self):
@@ -207,6 +210,8 @@ class Variant:
             files += block.project_files(ORFS_INPUTS[stage])
         if stage in ("plan", "recheck", "hold"):
             files += stitcher_files() + spec_files(block.spec_path, block.spec)
+        if stage == "plan" and self.seed:
+            files.append(self.seed)
         if stage in ("plan", "cts"):
             files += [REPAIR_SDC] + block.project_files(["SDC_FILE"])
         if stage == "hold":
@@ -228,7 +233,7 @@ class Variant:
 # ------------------------------------------------------------------
 def run(variant, stages):
     block = variant.block
-    stamps = flow.Stamps(block, VARIANT)
+    stamps = flow.Stamps(block, variant.name)
     branch_stamp = flow.Stamps(block, flow.BRANCH).read("place")
     if not branch_stamp or not (variant.branch / "3_place.odb").exists():
         fail("the branch point of %s is not built" % block.name)
@@ -238,8 +243,8 @@ def run(variant, stages):
     stale = False
     for stage in stages:
         settings = {
-            "variant": VARIANT, "threads": variant.threads, "versions": block.versions,
-            "make": block.make_args(VARIANT, variant.threads)[3:],
+            "variant": variant.name, "threads": variant.threads, "versions": block.versions,
+            "make": block.make_args(variant.name, variant.threads)[3:],
         }
         if stage == "grt":
             settings["repair"] = flow.REPAIR_STEPS["route"]
@@ -248,7 +253,7 @@ def run(variant, stages):
         output = variant.results / OUTPUTS[stage]
         old = stamps.read(stage)
         if not stale and old and old["hash"] == value and output.exists():
-            print("tool_variant: %s %s %s is up to date" % (block.name, VARIANT, stage), flush=True)
+            print("tool_variant: %s %s %s is up to date" % (block.name, variant.name, stage), flush=True)
             summary[stage] = {key: old[key] for key in ("wall_s", "peak_kb", "status") if key in old}
             upstream = value
             continue
@@ -256,11 +261,11 @@ def run(variant, stages):
         stale = True
         for later in STAGES[STAGES.index(stage):]:
             stamps.drop(later)
-        print("tool_variant: %s %s %s running" % (block.name, VARIANT, stage), flush=True)
+        print("tool_variant: %s %s %s running" % (block.name, variant.name, stage), flush=True)
         start = time.time()
         status = variant.run_stage(stage)
         if not output.exists():
-            fail("%s %s %s wrote no %s" % (block.name, VARIANT, stage, output.name))
+            fail("%s %s %s wrote no %s" % (block.name, variant.name, stage, output.name))
         record = {"hash": value, "manifest": manifest,
                   "wall_s": round(time.time() - start, 1),
                   "peak_kb": flow.peak_memory_kb(variant.logs, start)}
@@ -270,7 +275,7 @@ def run(variant, stages):
         summary[stage] = {key: record[key] for key in ("wall_s", "peak_kb", "status") if key in record}
         upstream = value
 
-    (block.work / ("%s.json" % VARIANT)).write_text(json.dumps(summary, indent=2) + "\n")
+    (block.work / ("%s.json" % variant.name)).write_text(json.dumps(summary, indent=2) + "\n")
 
 
 def main():
@@ -282,14 +287,24 @@ def main():
                         help="ORFS threads, and OpenROAD sessions of the stitcher side by side")
     parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE",
                         help="extra ORFS variable, part of every stage's hash")
+    parser.add_argument("--variant", default="tool", help="variant name, the FLOW_VARIANT of its ORFS stages")
+    parser.add_argument("--seed", type=Path, help="an earlier SCANDEF that seeds the plan's chain membership")
     args = parser.parse_args()
+
+    if not re.fullmatch(r"tool(_\w+)?", args.variant):
+        fail("a variant of this script is named tool or tool_NAME, not %s" % args.variant)
+    seed = None
+    if args.seed:
+        seed = args.seed.resolve()
+        if not seed.is_file():
+            fail("seed SCANDEF %s does not exist" % args.seed)
 
     block = flow.Block(args)
     block.extra = {**repair_settings(block), **block.extra}
     block.values = block.query()
 
     stages = STAGES[:STAGES.index(args.until) + 1] if args.until else STAGES
-    run(Variant(block, args.threads), stages)
+    run(Variant(block, args.threads, args.variant, seed), stages)
 
 
 if __name__ == "__main__":

@@ -284,6 +284,8 @@ def command_plan(args):
     wire = plans.estimated_wire(plan, snapshot)
     data["chains"] = report.chain_table(plan, wire)
     data["balance"] = report.balance(plan)
+    if "seed" in plan:
+        data["seed"] = {"file": str(args.seed), **plan["seed"]}
 
     run.output("DESIGN.scandef").write_text(scandef.write(plan))
     run.output("plan.json").write_text(json.dumps(plan, indent=1) + "\n")
@@ -558,7 +560,16 @@ def command_replay(args):
     for item in result["skipped_commands"]:
         print(f"scanstitch: skipped: {item['command']}: {item['reason']}")
     print(f"scanstitch: applied {result['applied']}, skipped {result['skipped']}")
-    return 1 if result["skipped"] else 0
+
+    data = report.new_report("replay", run.design)
+    data["replay"] = report.replay_table(result, args.changes, args.drop)
+    if data["replay"]["top"] != run.design:
+        print(f"scanstitch: note: the database's top is {data['replay']['top']}, the list's {run.design}")
+    for pin in data["replay"]["open_latch_pins"]:
+        print(f"scanstitch: warning: latch pin {pin} is left on no net")
+    data["status"] = "findings" if result["skipped"] or data["replay"]["open_latch_pins"] else "ok"
+    report.write(data, run.out)
+    return 1 if data["status"] == "findings" else 0
 
 
 # ------------------------------------------------------------------

@@ -54,12 +54,16 @@ def build(snapshot, spec, seed=None, library=None):
     # A seed that keeps every flop it can may cost at most SEED_MARGIN more
     # estimated wire than the compact partition named after the same seed;
     # beyond that the compact one is used, because a drop is placed afresh.
+    seeding = None
     if seed_map:
         compact, compact_added = _chains(elements, groups, grid, hookups, spec, seed_map, keep=False)
         kept_wire = sum(_chain_wire(chain, elements, hookups, grid) for chain in chains)
         compact_wire = sum(_chain_wire(chain, elements, hookups, grid) for chain in compact)
+        partition_taken = "kept"
         if kept_wire > (1 + SEED_MARGIN) * compact_wire:
             chains, added = compact, compact_added
+            partition_taken = "compact"
+        seeding = _seed_outcome(chains, elements, seed_map, partition_taken, kept_wire, compact_wire)
 
     # Balance
     length = len(elements) // chain_count
@@ -68,7 +72,26 @@ def build(snapshot, spec, seed=None, library=None):
             raise ToolError(f"chain {chain['name']} holds {chain['length']} flops, "
                             f"outside {length} to {length + 1}")
 
-    return {"format": FORMAT, "design": spec.design, "chains": chains, "excluded": excluded, "added": added}
+    result = {"format": FORMAT, "design": spec.design, "chains": chains, "excluded": excluded, "added": added}
+    if seeding:
+        result["seed"] = seeding
+    return result
+
+
+def _seed_outcome(chains, elements, seed_map, partition_taken, kept_wire, compact_wire):
+    """The partition taken and the chain elements that kept their seed chain."""
+    seeded = sum(1 for element in elements if element["name"] in seed_map)
+    kept = sum(1 for index, chain in enumerate(chains) for section in chain["sections"]
+               for element in section["elements"] if seed_map.get(element["name"]) == index)
+    return {
+        "partition":        partition_taken,
+        "elements":         len(elements),
+        "seeded":           seeded,
+        "kept":             kept,
+        "kept_wire_um":     round(kept_wire, 1),
+        "compact_wire_um":  round(compact_wire, 1),
+        "margin":           SEED_MARGIN,
+    }
 
 
 def _chains(elements, groups, grid, hookups, spec, seed_map, keep):

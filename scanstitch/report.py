@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import json
+import re
 from pathlib import Path
 
 FORMAT = "scanstitch-report 1"
@@ -25,6 +26,72 @@ def balance(plan):
     lengths = [chain["length"] for chain in plan["chains"]]
     return {"elements": sum(lengths), "chains": len(lengths),
             "shortest": min(lengths) if lengths else 0, "longest": max(lengths) if lengths else 0}
+
+
+# ------------------------------------------------------------------
+# Replay
+# ------------------------------------------------------------------
+# Kinds of the reasons that a change-list check gives. The first match wins,
+# so the -expect and clock forms come before the plain instance form.
+REASON_KINDS = [
+    (r"-expect instance \S+ does not exist", "expected driver's instance gone"),
+    (r"-expect pin \S+ does not exist", "expected driver's pin gone"),
+    (r"-expect port \S+ does not exist", "expected driver's port gone"),
+    (r"-expect pin \S+ is on no net", "expected driver on no net"),
+    (r"-expect \{.*\} is not \{INSTANCE PIN\}, \{port NAME\} or -", "malformed end point"),
+    (r"clock instance \S+ does not exist", "clock instance gone"),
+    (r"clock pin \S+ is on no net", "clock pin on no net"),
+    (r"clock pin \S+ is not an input", "pin direction differs"),
+    (r"clock net \S+ of \S+ is dont-touch", "clock net dont-touch"),
+    (r"instance \S+ does not exist", "instance gone"),
+    (r"instance \S+ already exists", "cell name taken"),
+    (r"net \S+ already exists", "net name taken"),
+    (r"instance \S+ is dont-touch", "instance dont-touch"),
+    (r"master \S+ does not exist", "master missing"),
+    (r"master \S+ of \S+ has no pin \S+", "pin missing on master"),
+    (r"master \S+ has no (input |output )?pin \S+", "pin missing on master"),
+    (r"master \S+ (is not a tie cell|does not have the pins of a \w+)", "master of another kind"),
+    (r"port \S+ does not exist", "port gone"),
+    (r"(pin|port) \S+ is not an (input|output)", "pin direction differs"),
+    (r"\S+ is on the driven net \S+, not on an undriven one", "input already driven"),
+    (r"\S+ is on no net, not on net \S+ of \S+", "input on no net"),
+    (r"\S+ is on net \S+, not on net \S+ of \S+", "input on another driver's net"),
+    (r"\S+ is not a latch that this list creates", "tie of a skipped latch"),
+    (r"latch \S+ has no input pin \S+", "pin missing on master"),
+    (r"\S+ is already on net \S+", "tie input already on a net"),
+]
+
+
+def reason_kind(reason):
+    for pattern, kind in REASON_KINDS:
+        if re.fullmatch(pattern, reason):
+            return kind
+    return "unclassified"
+
+
+def replay_table(result, changes, drop):
+    """Counts, top and every skipped command with its reason and kind."""
+    skipped = []
+    counts = {}
+    for item in result["skipped_commands"]:
+        match = re.match(r"scanstitch::(\w+)", item["command"])
+        command = match.group(1) if match else "?"
+        kind = reason_kind(item["reason"])
+        skipped.append({"command": item["command"], "reason": item["reason"], "kind": kind})
+        counts[(command, kind)] = counts.get((command, kind), 0) + 1
+    return {
+        "changes":          str(changes),
+        "mode":             "drop" if drop else "strict",
+        "list_design":      result["design"],
+        "top":              result.get("top", result["design"]),
+        "applied":          result["applied"],
+        "skipped":          result["skipped"],
+        "batches":          result["batches"],
+        "reasons":          [{"command": command, "kind": kind, "count": count}
+                             for (command, kind), count in sorted(counts.items(), key=lambda item: (-item[1], item[0]))],
+        "skipped_commands": skipped,
+        "open_latch_pins":  result.get("open_latch_pins", []),
+    }
 
 
 def new_report(command, design):
@@ -70,6 +137,26 @@ def text(report):
     lines = [f"scanstitch {report['command']} of {report['design']}: {report['status']}", ""]
     if report.get("error"):
         lines += [f"Error: {report['error']}", ""]
+    replay = report.get("replay")
+    if replay:
+        lines.append(f"{replay['mode'].capitalize()} replay of {replay['changes']}: applied {replay['applied']}, "
+                     f"skipped {replay['skipped']}.")
+        if replay["top"] != replay["list_design"]:
+            lines.append(f"The database's top is {replay['top']}, the list's {replay['list_design']}.")
+        if replay["reasons"]:
+            lines += ["", f"{'Command':<12}{'Reason':<34}{'Count':>6}"]
+            lines += [f"{row['command']:<12}{row['kind']:<34}{row['count']:>6}" for row in replay["reasons"]]
+            lines += ["", "Skipped commands:"]
+            lines += [f"  {row['command']}: {row['reason']}" for row in replay["skipped_commands"]]
+        if replay["open_latch_pins"]:
+            lines += ["", "Latch pins left on no net:"] + [f"  {pin}" for pin in replay["open_latch_pins"]]
+    seed = report.get("seed")
+    if seed:
+        lines.append(f"Seed {seed['file']}: {seed['seeded']} of {seed['elements']} chain elements named, "
+                     f"{seed['kept']} on their seed chain; {seed['partition']} partition taken, "
+                     f"{seed['kept_wire_um']:.1f} um kept against {seed['compact_wire_um']:.1f} um compact "
+                     f"(margin {seed['margin']:.0%}).")
+        lines.append("")
     if report["balance"]:
         entry = report["balance"]
         lines.append(f"{entry['elements']} chain elements in {entry['chains']} chains of "

@@ -9,6 +9,7 @@ namespace eval scanstitch {
   variable applied  0
   variable skipped  0
   variable skips    {}
+  variable open_pins {}
   variable added    {}
   variable batches  {}
 }
@@ -628,10 +629,11 @@ proc scanstitch::write_result {status error_code error_text} {
   variable applied
   variable skipped
   variable skips
+  variable open_pins
   variable added
   variable batches
   if {![info exists ::scanstitch_result] || $::scanstitch_result eq ""} { return }
-  set dbu [[block] getDbUnitsPerMicron]
+  set dbu [expr {[block] eq "NULL" ? 1 : [[block] getDbUnitsPerMicron]}]
   set skip_items {}
   foreach {line reason} $skips {
     lappend skip_items "\{\"command\": [json_string $line], \"reason\": [json_string $reason]\}"
@@ -650,9 +652,13 @@ proc scanstitch::write_result {status error_code error_text} {
   }
   set channel [open $::scanstitch_result w]
   puts $channel "\{\"format\": \"scanstitch-commit 1\", \"design\": [json_string $design],"
+  puts $channel " \"top\": [json_string [expr {[block] eq "NULL" ? "" : [[block] getName]}]],"
   puts $channel " \"status\": [json_string $status], \"error\": $error,"
   puts $channel " \"applied\": $applied, \"skipped\": $skipped, \"batches\": \[[join $batches {, }]\],"
   puts $channel " \"skipped_commands\": \[[join $skip_items {, }]\],"
+  set pin_items {}
+  foreach pin $open_pins { lappend pin_items [json_string $pin] }
+  puts $channel " \"open_latch_pins\": \[[join $pin_items {, }]\],"
   puts $channel " \"added\": \[[join $cell_items {, }]\]\}"
   close $channel
 }
@@ -674,6 +680,7 @@ proc scanstitch::commit {} {
   variable applied
   variable skipped
   variable skips
+  variable open_pins
   variable added
   variable batches
   variable view_pins [dict create]
@@ -685,8 +692,13 @@ proc scanstitch::commit {} {
   if {[block] eq "NULL"} {
     fail SS-110 "no database is loaded"
   }
+  # A netlist drop may rename its top, so drop mode notes the other name and
+  # checks each command as usual.
   if {[[block] getName] ne $design} {
-    fail SS-110 "the database's top is [[block] getName], not $design"
+    if {!$drop} {
+      fail SS-110 "the database's top is [[block] getName], not $design"
+    }
+    puts "scanstitch: note: the database's top is [[block] getName], the list's $design"
   }
 
   # First pass
@@ -717,13 +729,14 @@ proc scanstitch::commit {} {
 
   # Every input of a new latch other than data and clock must be tied by
   # the list, since a latch with a floating reset may never pass data.
-  set open_pins [open_latch_pins]
-  if {[llength $open_pins] && !$drop} {
-    fail SS-110 "latch pin [lindex $open_pins 0] is left on no net; an add_tie must drive it"
+  set batch_open [open_latch_pins]
+  if {[llength $batch_open] && !$drop} {
+    fail SS-110 "latch pin [lindex $batch_open 0] is left on no net; an add_tie must drive it"
   }
-  foreach pin $open_pins {
+  foreach pin $batch_open {
     puts "scanstitch: warning: latch pin $pin is left on no net"
   }
+  lappend open_pins {*}$batch_open
 
   # Second pass
   set first_added [llength $added]

@@ -123,6 +123,11 @@ def test_seed_after_drop(load_spec, load_snapshot):
     assert gone not in after and "new_reg" in after
     kept = sum(1 for name, chain in after.items() if before.get(name) == chain)
     assert kept >= 60, f"only {kept} of 62 surviving flops kept their chain"
+    outcome = seeded["seed"]
+    assert (outcome["elements"], outcome["seeded"], outcome["kept"]) == (63, 62, kept)
+    costly = outcome["kept_wire_um"] > (1 + outcome["margin"]) * outcome["compact_wire_um"]
+    assert outcome["partition"] == ("compact" if costly else "kept")
+    assert "seed" not in first
 
 
 # ------------------------------------------------------------------

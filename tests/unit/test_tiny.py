@@ -846,3 +846,97 @@ def test_tiny_failing_endpoints_match_a_forward_search(tiny_plan, work_dir):
         listed = {item["pin"] for item in result["functional"]["failing_endpoints"] if item["setup_ns"] < 0}
         assert forward, f"{result['corner']}: no endpoint behind a scan output misses setup"
         assert listed == forward, f"{result['corner']}: listed {sorted(listed ^ forward)} differ"
+
+
+def test_tiny_drop_replay_on_a_renamed_top(tiny_plan, tiny_build, work_dir):
+    directory = work_dir / "renamed_top"
+    directory.mkdir(exist_ok=True)
+    changes = directory / "changes.tcl"
+    text = (tiny_plan["out"] / "changes.tcl").read_text()
+    assert "scanstitch::begin -design tiny " in text
+    changes.write_text(text.replace("scanstitch::begin -design tiny ", "scanstitch::begin -design tiny_first "))
+    database = directory / "tiny.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+
+    strict = scanstitch("replay", "--db", database, "--changes", changes, "--out", directory / "strict")
+    assert strict.returncode == 2, f"strict replay exited {strict.returncode}"
+    assert "SS-110: the database's top is tiny, not tiny_first" in strict.stderr
+
+    drop = scanstitch("replay", "--db", database, "--changes", changes, "--out", directory / "drop", "--drop")
+    log = drop.stdout + drop.stderr
+    assert drop.returncode == 0, f"drop replay exited {drop.returncode}:\n{log[-3000:]}"
+    session_log = (directory / "drop" / "sessions" / "replay.log").read_text()
+    assert "note: the database's top is tiny, the list's tiny_first" in session_log
+    result = json.loads((directory / "drop" / "sessions" / "replay.result.json").read_text())
+    assert (result["design"], result["top"], result["skipped"]) == ("tiny_first", "tiny", 0)
+
+
+def plan_input(database, directory, name):
+    out = Path(directory) / f"{name}.json"
+    result = subprocess.run([sys.executable, REPO / "measure" / "plan_input.py", "--db", database,
+                             "--spec", TINY_SOURCE / "tiny.toml", "--json", out],
+                            capture_output=True, text=True, timeout=600)
+    return result, json.loads(out.read_text()) if out.exists() else None
+
+
+def test_plan_input_passes_the_placed_block(tiny_build, work_dir):
+    result, record = plan_input(tiny_build / "tiny.odb", work_dir, "plan_input_placed")
+    assert result.returncode == 0, result.stdout + result.stderr
+    counts = record["counts"]
+    assert counts["scan_inputs"] == counts["tied"] > 0
+    assert counts["lockup_latches"] == counts["stitcher_cells"] == 0
+
+
+def test_plan_input_fails_a_stitched_block(tiny_plan, work_dir):
+    load_outputs(tiny_plan)
+    result, record = plan_input(tiny_plan["out"] / "tiny.odb", work_dir, "plan_input_stitched")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert record["counts"]["lockup_latches"] >= 1
+    assert record["counts"]["tied"] < record["counts"]["scan_inputs"]
+    assert any(text.startswith("lockup latch scanstitch_lockup_") for text in record["findings"])
+
+
+def test_plan_input_fails_without_a_database(work_dir):
+    result, record = plan_input(work_dir / "absent.odb", work_dir, "plan_input_absent")
+    assert result.returncode == 2 and record is None
+
+
+def test_tiny_drop_replay_reports_an_open_latch_pin(tiny_plan, tiny_build, work_dir):
+    # A clock gate stands in for a latch with a pin beyond data and clock, whose
+    # tie the list lacks, as when a drop skips the latch's add_tie.
+    directory = work_dir / "open_latch_pin"
+    directory.mkdir(exist_ok=True)
+    text = (tiny_plan["out"] / "changes.tcl").read_text()
+    lines = text.splitlines()
+    index = next(number for number, line in enumerate(lines) if line.startswith("scanstitch::add_lockup "))
+    name = re.search(r"-name (\S+)", lines[index]).group(1)
+    lines[index] = re.sub(r"-master \S+", "-master ICGx1_ASAP7_75t_R -pins {ENA CLK GCLK}", lines[index])
+    changes = directory / "changes.tcl"
+    changes.write_text("\n".join(lines) + "\n")
+    database = directory / "tiny.odb"
+    shutil.copyfile(tiny_build / "tiny.odb", database)
+
+    strict = scanstitch("replay", "--db", database, "--changes", changes, "--out", directory / "strict")
+    assert strict.returncode == 2 and f"latch pin {name}/SE is left on no net" in strict.stderr
+
+    drop = scanstitch("replay", "--db", database, "--changes", changes, "--out", directory / "drop", "--drop")
+    assert drop.returncode == 1, drop.stdout + drop.stderr
+    report = json.loads((directory / "drop" / "report.json").read_text())
+    assert report["status"] == "findings" and report["replay"]["skipped"] == 0
+    assert report["replay"]["open_latch_pins"] == [f"{name}/SE"]
+    assert f"{name}/SE" in (directory / "drop" / "report.txt").read_text()
+
+
+def test_tiny_drop_replay_report_sorts_reasons_by_kind(tiny_plan, tiny_build, work_dir):
+    directory = work_dir / "drop_report"
+    directory.mkdir(exist_ok=True)
+    database = directory / "drop.odb"
+    shutil.copyfile(tiny_build / "tiny_drop.odb", database)
+    result = scanstitch("replay", "--db", database, "--changes", tiny_plan["out"] / "changes.tcl",
+                        "--out", directory / "out", "--drop")
+    assert result.returncode == 1, result.stdout + result.stderr
+    replay = json.loads((directory / "out" / "report.json").read_text())["replay"]
+    assert replay["mode"] == "drop" and replay["skipped"] == len(replay["skipped_commands"]) >= 2
+    assert all(item["kind"] != "unclassified" for item in replay["skipped_commands"])
+    assert sum(row["count"] for row in replay["reasons"]) == replay["skipped"]
+    assert ("link", "instance gone") in {(row["command"], row["kind"]) for row in replay["reasons"]}

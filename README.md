@@ -64,6 +64,14 @@ Full-size runs are outside CI:
 | `make flow-packet_buffer_drop-base` | the netlist drop's branch point and base variant at full size, with pins fixed at the first release's positions (flow/README.rst, section 8); not run yet |
 | `make signoff-packet_buffer_drop-base` | signoff of the full drop's base; `record-packet_buffer_drop` freezes its sources in runs/packet_buffer_drop.sources.txt |
 | `make signoff-packet_buffer_drop_small-base` | the reduced drop's base variant and signoff, about 20 minutes at three threads (runs/packet_buffer_drop_small-base.rst) |
+| `make replay-packet_buffer-recheck`, `make replay-packet_buffer-hold` | the first release's tool variant up to its recheck or hold pass, whose change list is replayed strictly on the pass's own input database and compared with the database that the pass wrote; also for `packet_buffer_small` |
+| `make check-packet_buffer_drop-plan-input` | `measure/plan_input.py` on the drop's branch point: every scan input tied and no lockup latch; every tool variant runs it before `plan` |
+| `make flow-packet_buffer_drop-tool` | the drop's tool variant, whose `plan` is seeded by the first release's plan-stage SCANDEF |
+| `make flow-packet_buffer_drop-tool_unseeded` | the drop's plan without the seed, routed as the reference for the seed's wire cost |
+| `make replay-drop-packet_buffer_drop-plan` | the first release's plan list replayed in drop mode on a scratch copy of the drop's branch point; `-recheck` and `-hold` replay the other two lists on the drop tool variant's databases of the same stage (flow/README.rst, section 8.3) |
+| `make record-packet_buffer_drop-replay`, `make record-packet_buffer_drop-seed` | the three replays counted by reason, and the seeded plan against the unseeded one, in runs/ |
+| `make -j2 results-packet_buffer_drop_small` | every result of the reduced drop from committed files: branch point, base, rerun, both tool variants, signoff, bar measurements, tester hold, the first release's strict replays, the drop-mode replays, the seed record and the records in runs/ |
+| `make -j2 results-packet_buffer_drop` | the same for the full drop; not run |
 | `make -j2 results` | every result above, from committed files, in about 4 hours 15 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
@@ -142,7 +150,7 @@ branch point of commit 2c88d49, stitcher of commit 20a8df8), not from a clean ch
 | Header parser stock flow | branch point, base and rerun on ihp-sg13g2; the rerun equals base byte for byte; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
 | Header parser tool variant, first run | bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077); the commands took 3.1 minutes |
 | Reduced header parser in CI | bars 1 and 3 met, bars 2 and 4 missed at one link (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
-| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); its flow, constraints, DFT spec and sign-off files written; the reduced drop's base signed off OPEN; the full drop, its replays and its tool variant not run |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); its flow, constraints, DFT spec and sign-off files written; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop not run |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst), not yet timed in a flow run (item 11) |
 | Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base; not run on the header parser |
 
@@ -374,8 +382,7 @@ Each entry says what was seen and why it stands.
     repository does not hold, and the die grows with the drop's cell area, so the pins
     of the top and right edges move out with their edge (0.328 um at the reduced
     size); reduced port 0's pause pin is three pitches (0.288 um) from its ready pin,
-    the nearest free slot. The reduced drop is not in CI, and has no tool variant
-    target yet. `flow/tester_hold.py` has no unit test of its own: it was checked
+    the nearest free slot. The reduced drop is not in CI. `flow/tester_hold.py` has no unit test of its own: it was checked
     against signoff on the first release's reduced base, whose two misses it finds
     (-1.13 ps at FF).
 37. **Bars 2 and 4 missed on the reduced header parser.** Shift hold is -90 ps at the
@@ -421,6 +428,35 @@ Each entry says what was seen and why it stands.
     mux, and had fallen to -0.37 ns in the stitcher's own sessions after the tree,
     before any of its cells were on those paths. Neither loss has been traced to its
     cells; this was the first attempt (runs/header_parser.rst, section 5).
+42. **Bar 4 missed on the reduced drop.** Functional hold of the seeded tool variant is
+    0.3, 1.0 and 0.5 ps below base's at SS, TT and FF at a zero noise band, at a scan
+    input timed in the functional mode (``u_p1.u_egress_fifo.storage[2][3]`` SI) at TT
+    and FF and at an ingress FIFO D pin with no stitcher cell at SS. It has had one
+    attempt and has not been traced (runs/packet_buffer_drop_small-tool.rst, section 5).
+43. **The seed matches flops by name.** 138 of the reduced drop's flops gained a reset
+    and changed their synthesis suffix, so the seed does not name them and the plan
+    places them as new flops. The seeded plan took the compact partition (keeping
+    every seeded flop cost 6.1% estimated wire), kept 547 of 697 named flops on their
+    chain and cost 2.1% routed scan path against the unseeded plan. The comparison is
+    measured on both variants' `5_route.odb`, and the unseeded variant is routed only.
+44. **Old change lists carry the old runtime.** A change list holds the runtime that
+    applies it, so a list written before drop mode accepted another top (release
+    1.0.0's among them) still stops with SS-110 on the drop. The reduced drop's replays
+    used lists rebuilt by the current stitcher. Most commands of the recheck and hold
+    lists meet another driver on the drop (371 of 394 and 52 of 54 skipped), so those
+    replays show only that the lists are read and checked.
+45. **Plan-input check by name and master.** `measure/plan_input.py` finds lockup
+    latches by the DFT spec's latch masters and cells by the `scanstitch_` prefix, so a
+    functional latch of a lockup master fails it and a renamed stitcher cell of another
+    master passes. A scan input tied through a buffer counts as not tied. `plan` itself
+    does not check its input for an earlier stitch (design review, finding 34).
+46. **Drop trial settings.** The reduced drop's results ran at `-j2` with three threads
+    a job, so up to six threads at once, with `RERUN_THREADS=2` and `ROUTE_SLOTS=1`,
+    under which a variant waiting for the slot holds a make job. A run of
+    `flow/tool_variant.py --until` rewrites `build/flow/BLOCK/tool.json` with its own
+    stages only, and the drop's recheck and hold replays wait for the drop's whole tool
+    variant rather than its tree and global-route stages. The seed's stage hash holds
+    the seed file's resolved path, so a build folder elsewhere replans the drop.
 
 ## 5 Release notes
 
