@@ -12,7 +12,10 @@ review. Findings 14 to 16 and 19 to 30 were found by tests and runs, and finding
 and 18 by a review of the changes made for finding 15. The last column names the test
 or run that shows the fix, and says open where none exists yet. Findings 31 to 34
 came from a review of the plan for the second kit and the netlist drop, read against
-both kits' Liberty and LEF. Table 1 lists the findings.
+both kits' Liberty and LEF, and finding 35 from the reduced drop's first replays.
+Findings 36 to 41 came from a review of the routed hold pass, which adds a hold pass
+after detailed routing on extracted parasitics and an incremental route, read against
+the first full header parser tool run's databases. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -192,4 +195,39 @@ both kits' Liberty and LEF. Table 1 lists the findings.
      - A drop-mode replay on the database that plan then stitches. Most flop names survive a drop, so the replay reconnected old links and placed old lockup latches at old coordinates, and plan stitched over them or stopped on scan inputs that were no longer tied.
      - moderate
      - The replay runs on a scratch copy of the drop's database and only its report is kept. Plan runs on the untouched database, and the make target checks that plan's input has every scan input tied and no lockup latch.
-     - Open.
+     - ``measure/plan_input.py``, run by ``check-BLOCK-plan-input`` before every tool variant, and its tests ``test_plan_input_passes_the_placed_block`` and ``test_plan_input_fails_a_stitched_block``. On the reduced drop it passed the branch point (894 scan inputs tied) and failed the scratch copy on which the first release's plan list was replayed (666 scan inputs not tied, 4 lockup latches, 90 other stitcher cells), as ``replay-drop-DROP-plan`` requires. Open: the full drop.
+   * - 35
+     - A drop-mode replay that stops on the top's name. The drop's top is ``packet_buffer_drop_small`` and the first release's lists name ``packet_buffer_small``, so ``commit`` stopped every list with SS-110 before checking a command, in drop mode too. A replay that did run kept only printed lines, and a latch whose tie was skipped was warned about in the session log alone.
+     - moderate
+     - In drop mode another top is noted and every command checked as usual; strict mode keeps the check. ``replay`` writes a report with the list's design, the database's top, every skipped command with its reason and the reason's kind, and every latch pin left on no net. A list carries its own runtime, so a list written before the fix still stops.
+     - Unit tests ``test_tiny_drop_replay_on_a_renamed_top``, ``test_tiny_drop_replay_reports_an_open_latch_pin`` and ``test_tiny_drop_replay_report_sorts_reasons_by_kind``. The reduced drop's three replays (run record of the reduced drop's tool variant).
+   * - 36
+     - Wrong parasitics scale. signoff extracts once and scales the SPEF's capacitance per corner (1.12 at SS, 0.88 at FF on IHP). Timed with the unscaled SPEF, the parser's SS shift mode showed 30 misses instead of 46, and 5 real misses read above the 15 ps band.
+     - serious
+     - The eco stage writes each corner's SPEF with signoff's scale, and on ASAP7 with the cut and metal resistances that signoff sets.
+     - Trial on the full header parser: the pass's first timing found exactly signoff's misses (46, 46 and 33). Open: a committed check that compares the two SPEF.
+   * - 37
+     - New nets without guides. An edit made before ``global_route -start_incremental`` left its new nets with no guides.
+     - serious
+     - The route script replays the list on the routed database before the pass between the two incremental calls, destroys the rewired nets' wires there and fails on unrouted nets or router violations. The pass runs no global route on a database with detailed wires.
+     - Trial on the full header parser: 51 new nets routed, router and deck DRC 0. Open: the failure checks have not run in a flow.
+   * - 38
+     - Edited nets timed with no wire. After an edit on a routed database, the new net read 0 pF of wire and the old net kept its full capacitance, so setup and the functional rule read optimistic.
+     - moderate
+     - Rewired nets are estimated from placement after the SPEF is read, and the pass fails on a driver without parasitics beyond those of the unedited database.
+     - Unit tests of ``test_spef_gaps.py``. Open: a placement estimate cannot see a detour across a macro band.
+   * - 39
+     - The functional rule withdraws the fixes of 20 ``held_word`` D pins, whose own setup at SS is below the smallest delay cell's delay.
+     - serious
+     - None yet. A fix site further back on the hold path, on the line FIFO's entry outputs, which the functional mode bounds by one core period, is the proposed fix.
+     - Open: the trial leaves 7, 12 and 17 of them below zero at SS, TT and FF.
+   * - 40
+     - The incremental route reworks untouched nets. 382 nets that the pass did not rewire were rewired, 147 of them clock nets, and four functional endpoints fell below zero at SS.
+     - moderate
+     - None yet: after the route the stage is to extract and time both modes again and list the untouched nets whose length changed.
+     - Open: the trial's signoff shows the loss (runs/header_parser.rst, section 6).
+   * - 41
+     - Memory and time. The eco route ran outside the routing slots, and at full size takes about 16 minutes on the parser and up to 17 GB on the packet buffer.
+     - moderate
+     - The eco stage holds a routing slot for its detailed route. Its time is recorded per stage.
+     - Open: not yet run in a flow at full size.

@@ -34,7 +34,7 @@ The commands are listed in Table 1.
    ``--spef``                   extraction                   the SCANDEF, the DFT spec                        with the new cells unrouted
    ``verify``                   detailed routing and         routed database, SPEF of every corner,           report
                                 extraction                   SCANDEF, DFT spec
-   ``replay``                   any stage                    a database and a change list                     database
+   ``replay``                   any stage                    a database and a change list                     database, report
    ============================ ============================ ================================================ ==========================================
 
 2 Command line
@@ -68,7 +68,7 @@ The outputs of a command are written into ``--out`` under fixed names:
 ``snapshot.json``, ``plan.json``, ``DESIGN.scandef``, ``changes.tcl``,
 ``report.json``, ``report.txt`` and ``DESIGN.odb``. ``recheck`` writes
 ``changes.tcl`` with only its own edits, so that the four lists of a flow replay in
-order. ``verify`` writes only the report.
+order. ``verify`` writes only the report, and ``replay`` the database and the report.
 
 The ``--spef`` options of ``verify`` and ``recheck --hold-only`` are checked alike
 before any session starts. A value that is not ``CORNER=FILE``, a corner that the DFT
@@ -474,7 +474,8 @@ given in Table 11.
    ============================================================= =========================================================
    Command                                                       Effect
    ============================================================= =========================================================
-   ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D
+   ``scanstitch::begin -design D -stage S``                      starts a list; the database's top must be D, except in
+                                                                 drop mode
    ``scanstitch::link -from EP -to EP -expect EX``               moves the input ``-to`` from its present net, which
                                                                  must be the net of EX, onto the net of ``-from``
    ``scanstitch::add_lockup -name N -master M -clock EP``        creates a latch at point P whose clock pin joins the net
@@ -525,13 +526,23 @@ session with SS-110 or SS-111, naming the command. A command with an unknown or
 missing option stops it with SS-110 in either mode. In drop mode (``--drop``, or
 ``set ::scanstitch_drop 1`` before sourcing) the commands that pass are applied and
 each one that fails is printed with its reason; a link whose ``-from`` flop has gone is
-reported and its scan input is left on its tie. After applying, every other instance
+reported and its scan input is left on its tie. A drop may rename the top, so in drop
+mode a top other than D is printed as a note and every command is checked as usual.
+The runtime at the head of a list is the one that applies it, so a list written
+before this rule still stops on another top. After applying, every other instance
 is set LOCKED, the new cells are legalized by ``detailed_placement``, and the old
 placement status is restored. ``commit`` prints ``scanstitch: applied N, skipped M``
-and, if ``::scanstitch_result`` names a file, writes the same counts, each skipped
-command with its reason, each added cell with its legalized centre (``added``) and the
-names of the nets that gained or lost a pin and still exist (``rewired_nets``) as
-JSON. ``scanstitch::rewired_nets`` returns the same names in the session.
+and, if ``::scanstitch_result`` names a file, writes the same counts, the list's design
+and the database's top, each skipped command with its reason, every latch pin left
+on no net, each added cell with its legalized centre (``added``) and the names of
+the nets that gained or lost a pin and still exist (``rewired_nets``) as JSON.
+``scanstitch::rewired_nets`` returns the same names in the session. ``replay`` keeps
+that file as ``sessions/replay.result.json`` and writes its report from it (section 9).
+The report gives each skipped command's reason with a kind named after the check
+that failed, for example ``instance gone`` for a ``-to`` or ``-from`` instance that
+the database lacks, or ``input on another driver's net`` for a ``-to`` pin that is
+not on the net of its ``-expect``. A reason of no known kind is ``unclassified``. The
+status is ``findings`` when a command was skipped or a latch pin was left on no net.
 
 The tool applies a list in a session of its own. On a database with global routes
 and no detailed routes, it starts an incremental global route before the list and
@@ -549,6 +560,16 @@ A drop is placed afresh, so every flop moves and new flops may bring a new domai
 The old change list replays in drop mode, which shows what still matches. The stitch
 of the new netlist comes from a full ``plan`` on its own placement with ``--seed`` set
 to the old SCANDEF, so that chain membership stays where it costs no wire.
+
+The seed maps every flop that an entry of the old SCANDEF names to the chain of that
+entry, by instance name. ``plan`` builds two partitions: one that keeps every seeded
+flop on its chain as far as balance and crossings allow, and the compact one of
+section 7.2 with its chains named after the seed. It takes the kept one unless its
+estimated wire exceeds the compact one's by more than 3%. The report's ``seed`` key
+says which was taken, with both wire figures, how many chain elements the seed named
+and how many of those are on their seed chain. A flop that the drop renamed, for
+example a register whose synthesis cell name changed when it gained a reset, is not
+named by the seed and is placed as a new one.
 
 7 Algorithms
 ============
@@ -1085,6 +1106,13 @@ write-data endpoints above at the slow corner and writes 0.040 ns.
                           ended more than 1 ps below the unstitched design's (``plan``) or the input's
                           (``recheck``) in the near-critical band of section 7.7
    ``stage``              the stage name of a ``recheck`` (``cts``, ``grt`` or ``route``)
+   ``seed``               ``plan --seed`` only: ``{file, partition, elements, seeded, kept, kept_wire_um,
+                          compact_wire_um, margin}``, the partition taken (``kept`` or ``compact``), the chain
+                          elements, those named by the seed and those on their seed chain, and the estimated
+                          wire of both partitions (section 6.4)
+   ``replay``             ``replay`` only: ``{changes, mode, list_design, top, applied, skipped, batches,
+                          reasons, skipped_commands, open_latch_pins}``, with ``{command, reason, kind}`` per
+                          skipped command and ``{command, kind, count}`` per reason kind (section 6.3)
    ``runtime_s``          seconds per step
    ====================== ===================================================================================
 

@@ -21,7 +21,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import stage as flow  # noqa: E402
 
 ROOT = flow.ROOT
-VARIANT = "tool"
 SCANSTITCH = ROOT / "bin" / "scanstitch"
 REPAIR_SDC = ROOT / "flow" / "orfs" / "tool_repair.sdc"
 HOLD_ROUTE_TCL = ROOT / "flow" / "orfs" / "tool_hold_route.tcl"
@@ -80,6 +79,16 @@ def fail(message):
 # ------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------
+
+def extraction_rules(block):
+    # Read apart from the branch's query, so that the other stages' hashes stay as they were.
+    command = block.make_args(flow.BRANCH, 1) + ["print-RCX_RULES"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    match = re.search(r"^RCX_RULES: ?(.*)$", result.stdout, re.MULTILINE)
+    if result.returncode or not match or not Path(match.group(1).strip()).is_file():
+        fail("%s gives no RCX_RULES file for the eco stage's extraction" % block.config)
+    return Path(match.group(1).strip()).resolve()
+
 def spec_files(spec_path, spec):
     """The DFT spec and the project files it names."""
     folder = spec_path.parent
@@ -173,15 +182,17 @@ def differing_cells(planned, replayed):
 # Steps
 # ------------------------------------------------------------------
 class Variant:
-    def __init__(self, block, threads):
+    def __init__(self, block, threads, name="tool", seed=None):
         self.block = block
         self.threads = threads
+        self.name = name
+        self.seed = seed
         self.design = block.values["DESIGN_NAME"]
         self.branch = block.results(flow.BRANCH)
-        self.results = block.results(VARIANT)
-        self.logs = block.logs(VARIANT)
-        self.reports = block.work / "reports" / block.values["PLATFORM"] / block.name / VARIANT
-        self.stitcher = block.work / "scanstitch"
+        self.results = block.results(name)
+        self.logs = block.logs(name)
+        self.reports = block.work / "reports" / block.values["PLATFORM"] / block.name / name
+        self.stitcher = block.work / ("scanstitch" if name == "tool" else "scanstitch_%s" % name)
         for folder in (self.results, self.logs, self.reports, self.stitcher):
             folder.mkdir(parents=True, exist_ok=True)
 
@@ -194,11 +205,11 @@ class Variant:
     def make(self, stage, extra=()):
         # ORFS's do- targets carry no prerequisites, so a job server handed
         # down from a parallel make would run a stage's steps side by side.
-        command = self.block.make_args(VARIANT, self.threads) + ["-j1"] + ORFS_TARGETS[stage] + list(extra)
-        with flow.routing_slot_for(ORFS_TARGETS[stage], "%s %s" % (self.block.name, VARIANT)):
+        command = self.block.make_args(self.name, self.threads) + ["-j1"] + ORFS_TARGETS[stage] + list(extra)
+        with flow.routing_slot_for(ORFS_TARGETS[stage], "%s %s" % (self.block.name, self.name)):
             returncode = subprocess.run(command).returncode
         if returncode:
-            fail("%s %s %s failed, logs in %s" % (self.block.name, VARIANT, stage, self.logs))
+            fail("%s %s %s failed, logs in %s" % (self.block.name, self.name, stage, self.logs))
 
     def scanstitch(self, stage, command, out, *options):
         """Run one stitcher pass; findings (exit 1) are reported and the flow goes on."""
@@ -214,7 +225,8 @@ class Variant:
 
     def plan(self):
         out = self.stitcher / "plan"
-        status = self.scanstitch("plan", "plan", out, "--db", self.branch / "3_place.odb")
+        seed = ("--seed", self.seed) if self.seed else ()
+        status = self.scanstitch("plan", "plan", out, "--db", self.branch / "3_place.odb", *seed)
         shutil.copyfile(out / ("%s.odb" % self.design), self.results / "3_place.odb")
         shutil.copyfile(REPAIR_SDC, self.results / "3_place.sdc")
         return status
@@ -231,11 +243,11 @@ class Variant:
     # session with a scene for each corner.
     def cts(self):
         self.make("cts")
-        flow.run_repair(self.block, VARIANT, self.threads, "cts", "4_1_cts.odb")
+        flow.run_repair(self.block, self.name, self.threads, "cts", "4_1_cts.odb")
 
     def grt(self):
         self.make("grt", flow.REPAIR_STEPS["route"][3])
-        flow.run_repair(self.block, VARIANT, self.threads, "grt", "5_1_grt.odb")
+        flow.run_repair(self.block, self.name, self.threads, "grt", "5_1_grt.odb")
         (self.results / "5_1_grt.odb").replace(self.results / "5_1_grt_repaired.odb")
 
     def hold(self):
@@ -272,7 +284,7 @@ class Variant:
 
     def run_script(self, script, stem, environment):
         """A plain OpenROAD script in ORFS's environment; make's run target loses its status."""
-        command = self.block.make_args(VARIANT, self.threads) + [
+        command = self.block.make_args(self.name, self.threads) + [
             "run", "RUN_SCRIPT=%s" % script, "RUN_LOG_NAME_STEM=%s" % stem]
         subprocess.run(command, env=dict(os.environ, **environment), stdout=subprocess.DEVNULL)
 
@@ -323,7 +335,7 @@ class Variant:
                        "ECO_OUTPUT": str(scratch), "ECO_BEFORE_DEF": str(before), "ECO_AFTER_DEF": str(after),
                        "ECO_ACCESS_PINS": ""}
         log = self.logs / "5_2_eco_route.log"
-        with flow.route_slot("%s %s eco" % (self.block.name, VARIANT)):
+        with flow.route_slot("%s %s eco" % (self.block.name, self.name)):
             self.run_script(ECO_ROUTE_TCL, "5_2_eco_route", environment)
             # A pin of a net that the list never touched can lose its access
             # point (DRT-1231). Its net's wire is destroyed too, once.
@@ -360,12 +372,14 @@ class Variant:
             files += block.project_files(ORFS_INPUTS[stage])
         if stage in ("plan", "recheck", "hold", "eco"):
             files += stitcher_files() + spec_files(block.spec_path, block.spec)
+        if stage == "plan" and self.seed:
+            files.append(self.seed)
         if stage in ("plan", "cts"):
             files += [REPAIR_SDC] + block.project_files(["SDC_FILE"])
         if stage == "hold":
             files.append(HOLD_ROUTE_TCL)
         if stage == "eco":
-            files += [ECO_EXTRACT_TCL, ECO_ROUTE_TCL]
+            files += [ECO_EXTRACT_TCL, ECO_ROUTE_TCL, extraction_rules(block)]
         if stage in ("cts", "grt"):
             files += flow.REPAIR_FILES
         return sorted(set(files))
@@ -383,7 +397,7 @@ class Variant:
 # ------------------------------------------------------------------
 def run(variant, stages, start=None):
     block = variant.block
-    stamps = flow.Stamps(block, VARIANT)
+    stamps = flow.Stamps(block, variant.name)
     branch_stamp = flow.Stamps(block, flow.BRANCH).read("place")
     if not branch_stamp or not (variant.branch / "3_place.odb").exists():
         fail("the branch point of %s is not built" % block.name)
@@ -404,8 +418,8 @@ def run(variant, stages, start=None):
     stale = bool(start)
     for stage in stages:
         settings = {
-            "variant": VARIANT, "threads": variant.threads, "versions": block.versions,
-            "make": block.make_args(VARIANT, variant.threads)[3:],
+            "variant": variant.name, "threads": variant.threads, "versions": block.versions,
+            "make": block.make_args(variant.name, variant.threads)[3:],
         }
         if stage == "grt":
             settings["repair"] = flow.REPAIR_STEPS["route"]
@@ -414,7 +428,7 @@ def run(variant, stages, start=None):
         output = variant.results / OUTPUTS[stage]
         old = stamps.read(stage)
         if not stale and old and old["hash"] == value and output.exists():
-            print("tool_variant: %s %s %s is up to date" % (block.name, VARIANT, stage), flush=True)
+            print("tool_variant: %s %s %s is up to date" % (block.name, variant.name, stage), flush=True)
             summary[stage] = {key: old[key] for key in ("wall_s", "peak_kb", "status") if key in old}
             upstream = value
             continue
@@ -422,11 +436,11 @@ def run(variant, stages, start=None):
         stale = True
         for later in STAGES[STAGES.index(stage):]:
             stamps.drop(later)
-        print("tool_variant: %s %s %s running" % (block.name, VARIANT, stage), flush=True)
+        print("tool_variant: %s %s %s running" % (block.name, variant.name, stage), flush=True)
         start = time.time()
         status = variant.run_stage(stage)
         if not output.exists():
-            fail("%s %s %s wrote no %s" % (block.name, VARIANT, stage, output.name))
+            fail("%s %s %s wrote no %s" % (block.name, variant.name, stage, output.name))
         record = {"hash": value, "manifest": manifest,
                   "wall_s": round(time.time() - start, 1),
                   "peak_kb": flow.peak_memory_kb(variant.logs, start)}
@@ -436,7 +450,7 @@ def run(variant, stages, start=None):
         summary[stage] = {key: record[key] for key in ("wall_s", "peak_kb", "status") if key in record}
         upstream = value
 
-    (block.work / ("%s.json" % VARIANT)).write_text(json.dumps(summary, indent=2) + "\n")
+    (block.work / ("%s.json" % variant.name)).write_text(json.dumps(summary, indent=2) + "\n")
 
 
 def main():
@@ -450,7 +464,17 @@ def main():
                         help="ORFS threads, and OpenROAD sessions of the stitcher side by side")
     parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE",
                         help="extra ORFS variable, part of every stage's hash")
+    parser.add_argument("--variant", default="tool", help="variant name, the FLOW_VARIANT of its ORFS stages")
+    parser.add_argument("--seed", type=Path, help="an earlier SCANDEF that seeds the plan's chain membership")
     args = parser.parse_args()
+
+    if not re.fullmatch(r"tool(_\w+)?", args.variant):
+        fail("a variant of this script is named tool or tool_NAME, not %s" % args.variant)
+    seed = None
+    if args.seed:
+        seed = args.seed.resolve()
+        if not seed.is_file():
+            fail("seed SCANDEF %s does not exist" % args.seed)
 
     block = flow.Block(args)
     block.extra = {**repair_settings(block), **block.extra}
@@ -459,7 +483,7 @@ def main():
     stages = STAGES[:STAGES.index(args.until) + 1] if args.until else STAGES
     if args.start and args.start not in stages:
         fail("--from %s lies after --until %s" % (args.start, args.until))
-    run(Variant(block, args.threads), stages, args.start)
+    run(Variant(block, args.threads, args.variant, seed), stages, args.start)
 
 
 if __name__ == "__main__":

@@ -163,7 +163,7 @@ def run_stage(name):
 variant.run_stage = run_stage
 tool_variant.run(variant, tool_variant.STAGES)
 
-stamps = flow.Stamps(block, tool_variant.VARIANT)
+stamps = flow.Stamps(block, variant.name)
 print("DRIVER " + json.dumps({"ran": ran, "stamps": {name: stamps.read(name) for name in tool_variant.STAGES}}))
 """
 
@@ -251,7 +251,9 @@ def test_eco_replay_target_for_every_tool_variant():
     assert {"packet_buffer", "header_parser"} <= set(blocks), blocks
     for block in blocks:
         prerequisites, lines = recipe(database, f"replay-{block}-eco")
-        assert f"flow-{block}-tool" in prerequisites, prerequisites
+        # The variant runs to the eco stage at least, either whole or with --until eco.
+        to_eco = [line for line in lines if "TOOL_VARIANT" in line and "--until eco" in line]
+        assert f"flow-{block}-tool" in prerequisites or to_eco, (prerequisites, lines)
         replay = [line for line in lines if "scanstitch replay" in line]
         assert len(replay) == 1, lines
         assert "5_2_route_unfixed.odb" in replay[0] and "--drop" not in replay[0], replay[0]

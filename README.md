@@ -64,6 +64,14 @@ Full-size runs are outside CI:
 | `make flow-packet_buffer_drop-base` | the netlist drop's branch point and base variant at full size, with pins fixed at the first release's positions (flow/README.rst, section 8); not run yet |
 | `make signoff-packet_buffer_drop-base` | signoff of the full drop's base; `record-packet_buffer_drop` freezes its sources in runs/packet_buffer_drop.sources.txt |
 | `make signoff-packet_buffer_drop_small-base` | the reduced drop's base variant and signoff, about 20 minutes at three threads (runs/packet_buffer_drop_small-base.rst) |
+| `make replay-packet_buffer-recheck`, `make replay-packet_buffer-hold` | the first release's tool variant up to its recheck or hold pass, whose change list is replayed strictly on the pass's own input database and compared with the database that the pass wrote; also for `packet_buffer_small` |
+| `make check-packet_buffer_drop-plan-input` | `measure/plan_input.py` on the drop's branch point: every scan input tied and no lockup latch; every tool variant runs it before `plan` |
+| `make flow-packet_buffer_drop-tool` | the drop's tool variant, whose `plan` is seeded by the first release's plan-stage SCANDEF |
+| `make flow-packet_buffer_drop-tool_unseeded` | the drop's plan without the seed, routed as the reference for the seed's wire cost |
+| `make replay-drop-packet_buffer_drop-plan` | the first release's plan list replayed in drop mode on a scratch copy of the drop's branch point; `-recheck` and `-hold` replay the other two lists on the drop tool variant's databases of the same stage (flow/README.rst, section 8.3) |
+| `make record-packet_buffer_drop-replay`, `make record-packet_buffer_drop-seed` | the three replays counted by reason, and the seeded plan against the unseeded one, in runs/ |
+| `make -j2 results-packet_buffer_drop_small` | every result of the reduced drop from committed files: branch point, base, rerun, both tool variants, signoff, bar measurements, tester hold, the first release's strict replays, the drop-mode replays, the seed record and the records in runs/ |
+| `make -j2 results-packet_buffer_drop` | the same for the full drop; not run |
 | `make -j2 results` | every result above, from committed files, in about 4 hours 15 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
@@ -131,20 +139,23 @@ judged by the measurement scripts and signoff.
 | resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well | met |
 
 The second release is judged on the header parser and on the packet buffer's netlist
-drop, and neither has its full-size record yet. Its state is given below, with the
-full parser's figures from its first run in working trees (runs/header_parser.rst,
-branch point of commit 2c88d49, stitcher of commit 20a8df8), not from a clean checkout.
+drop, and neither meets all four bars yet. The full parser's figures come from its
+clean-checkout run of commit d61f8d8 (runs/header_parser.rst, section 7), which gave the
+same figures as its first run in working trees, and from a trial of the routed hold
+pass on that run's layout (section 6 of the same record). The full drop's base and
+rerun come from the same clean checkout (runs/packet_buffer_drop-base.rst).
 
 | Item | State |
 |---|---|
 | Tool changes for the second kit | written and unit-tested: scan pins from the DFT spec's map checked against the Liberty test_cell (SS-112), set and reset pins judged by the shift mode's case analysis with their active level from Liberty, lockup latches with extra pins tied by the change list's own tie cells (`add_tie`), the DFT spec's tester budgets in every shift session and each chain's scan-out hop timed and fixed; tests written from the interface decisions apart from the code (specification, sections 3 to 9) |
 | Header parser RTL, smoke test | 17,452 cells by Yosys (estimate about 24,000), 21,353 placed, 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
-| Header parser stock flow | branch point, base and rerun on ihp-sg13g2; the rerun equals base byte for byte; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
-| Header parser tool variant, first run | bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077); the commands took 3.1 minutes |
+| Header parser stock flow | branch point, base and rerun on ihp-sg13g2, rebuilt from a clean checkout with the same figures; the rerun equals base; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
+| Header parser tool variant | clean run equal to the first run: bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077; traced to the tree step's repeaters across the SRAM band, item 47); the three change lists replay strictly at full size |
+| Routed hold pass, trial on the parser | `recheck --hold-only --spef` after detailed routing and the eco stage's incremental route, run on the clean run's layout (attempt 2 at bar 2): every scan input meets shift hold at every corner; shift hold still missed at 7, 12 and 17 `held_word` D pins (SS, TT, FF, worst -0.145 ns), which base misses too and whose fixes the functional rule withdrew; functional hold -0.003/+0.014/+0.006 ns against base's -0.052/-0.032/-0.034; functional setup -2.400 ns at SS; area 1.0094; not yet run in a flow from a clean checkout (item 48) |
 | Reduced header parser in CI | bars 1 and 3 met, bars 2 and 4 missed at one link (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
-| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); its flow, constraints, DFT spec and sign-off files written; the reduced drop's base signed off OPEN; the full drop, its replays and its tool variant not run |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst): the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant not run |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst), not yet timed in a flow run (item 11) |
-| Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base; not run on the header parser |
+| Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base and 2.035 ns on the header parser's, set by the SRAM band's detours (item 47) |
 
 ## 4 Known issues
 
@@ -374,8 +385,7 @@ Each entry says what was seen and why it stands.
     repository does not hold, and the die grows with the drop's cell area, so the pins
     of the top and right edges move out with their edge (0.328 um at the reduced
     size); reduced port 0's pause pin is three pitches (0.288 um) from its ready pin,
-    the nearest free slot. The reduced drop is not in CI, and has no tool variant
-    target yet. `flow/tester_hold.py` has no unit test of its own: it was checked
+    the nearest free slot. The reduced drop is not in CI. `flow/tester_hold.py` has no unit test of its own: it was checked
     against signoff on the first release's reduced base, whose two misses it finds
     (-1.13 ps at FF).
 37. **Bars 2 and 4 missed on the reduced header parser.** Shift hold is -90 ps at the
@@ -421,6 +431,80 @@ Each entry says what was seen and why it stands.
     mux, and had fallen to -0.37 ns in the stitcher's own sessions after the tree,
     before any of its cells were on those paths. Neither loss has been traced to its
     cells; this was the first attempt (runs/header_parser.rst, section 5).
+42. **Bar 4 missed on the reduced drop.** Functional hold of the seeded tool variant is
+    0.3, 1.0 and 0.5 ps below base's at SS, TT and FF at a zero noise band, at a scan
+    input timed in the functional mode (``u_p1.u_egress_fifo.storage[2][3]`` SI) at TT
+    and FF and at an ingress FIFO D pin with no stitcher cell at SS. It has had one
+    attempt and has not been traced (runs/packet_buffer_drop_small-tool.rst, section 5).
+43. **The seed matches flops by name.** 138 of the reduced drop's flops gained a reset
+    and changed their synthesis suffix, so the seed does not name them and the plan
+    places them as new flops. The seeded plan took the compact partition (keeping
+    every seeded flop cost 6.1% estimated wire), kept 547 of 697 named flops on their
+    chain and cost 2.1% routed scan path against the unseeded plan. The comparison is
+    measured on both variants' `5_route.odb`, and the unseeded variant is routed only.
+44. **Old change lists carry the old runtime.** A change list holds the runtime that
+    applies it, so a list written before drop mode accepted another top (release
+    1.0.0's among them) still stops with SS-110 on the drop. The reduced drop's replays
+    used lists rebuilt by the current stitcher. Most commands of the recheck and hold
+    lists meet another driver on the drop (371 of 394 and 52 of 54 skipped), so those
+    replays show only that the lists are read and checked.
+45. **Plan-input check by name and master.** `measure/plan_input.py` finds lockup
+    latches by the DFT spec's latch masters and cells by the `scanstitch_` prefix, so a
+    functional latch of a lockup master fails it and a renamed stitcher cell of another
+    master passes. A scan input tied through a buffer counts as not tied. `plan` itself
+    does not check its input for an earlier stitch (design review, finding 34).
+46. **Drop trial settings.** The reduced drop's results ran at `-j2` with three threads
+    a job, so up to six threads at once, with `RERUN_THREADS=2` and `ROUTE_SLOTS=1`,
+    under which a variant waiting for the slot holds a make job. A run of
+    `flow/tool_variant.py --until` rewrites `build/flow/BLOCK/tool.json` with its own
+    stages only, and the drop's recheck and hold replays wait for the drop's whole tool
+    variant rather than its tree and global-route stages. The seed's stage hash holds
+    the seed file's resolved path, so a build folder elsewhere replans the drop.
+47. **The SRAM band sets the parser's timing in both variants.** Nets that cross the
+    band are detail-routed 2.7 to 3.9 times their span (a clock net of 289 um span is
+    770 um long and extracts to 0.203 pF against 0.107 pF on global-route parasitics),
+    so no estimate before routing shows their delay. The tree step's
+    `repair_clock_nets` sizes the repeaters across the band on estimated wire, and
+    which leaves get a `sg13g2_buf_2` decides the worst functional setup of each
+    variant (runs/header_parser.rst, section 7). The scan inputs' hold slack falls by
+    168 ps at the 99th percentile at SS from the hold pass to extraction, so no guard
+    band calibrates (`flow/guard_band.py` finds no input below twice the band), and the
+    functional margin by the DFT spec's rule is 2.035 ns against the spec's 0.055 ns.
+    Bar 4 on the parser has had one routed attempt with the routed hold pass (item 48)
+    and stays missed on functional setup at SS.
+48. **Routed hold pass not yet run in a flow.** The eco stage (`recheck --hold-only
+    --spef`, extraction, incremental route) ran only as a trial of three stages on
+    copied results of the parser (runs/header_parser.rst, section 6). Its checks for
+    unannotated nets, router violations after the incremental route and DRT-1231
+    retries were added after that trial and have not run on a full block, nor has the
+    stage on ASAP7. The incremental route changed the wiring of 382 nets that the pass
+    did not touch (147 clock nets), which cost 4.5 ps of functional setup at SS and
+    moved reset recovery from -0.383 to -0.393 ns; nothing checks that after the route.
+    The pass times rewired nets on placement estimates, which cannot see a detour
+    across the band. It leaves open 20 `held_word` D pins whose fixes cost functional
+    setup, where a fix site further back on the hold path (the line FIFO's entry
+    outputs, bounded by one core period in the functional mode) has not been tried.
+    `flow/guard_band.py` still calibrates the global-route sessions against a signoff
+    that includes the routed pass's cells. The stage adds about 18 minutes to the
+    parser's tool variant (16 of them in the incremental route) and some minutes to
+    each reduced block in CI. On the packet buffer the DFT spec's 15 and 30 ps bands,
+    set for the drop from estimates to extraction, would apply to extracted
+    parasitics too, and could make edits where the block already meets bar 2.
+49. **The stage hash holds the thread count.** Each stage's hash includes the make
+    settings, `NUM_CORES` among them, so a target run with another `FLOW_THREADS`
+    than the build rebuilds the branch point and every variant. The parser's clean
+    run met this in its replay targets (runs/header_parser.rst, section 7).
+50. **Base's own scan wire failure on the parser.** `measure/scan_wire.py` finds no
+    routed path from `u_core.comparing[1]` to the stock stitch's `chain7_scan_out_buffer`
+    on base's layout. It has not been traced; the tool variant's measurement target no
+    longer fails on it, and `measure-header_parser-base` still does.
+51. **Smaller weaknesses of the second kit's tool changes.** A latch's tie cell can be
+    placed 24 um and three rows from its latch. Nothing compares the DFT spec's
+    `[tester]` table with the shift SDC's budgets. Set and reset pins are classified
+    with test mode and scan enable alone, not with other case values of the shift SDC.
+    The parser's synchronizers read as excluded by the DFT spec at the reduced block's
+    branch point, since the IHP flow marks only the nets between their stages
+    dont-touch. `plan` itself does not check its input for an earlier stitch.
 
 ## 5 Release notes
 
