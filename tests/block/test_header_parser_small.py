@@ -10,28 +10,11 @@ from bars import *  # noqa: F401,F403
 
 BLOCK = "header_parser_small"
 
-# Every miss below is on scan inputs, and the worst at every corner is one
-# link, u_core.cfg_rdata[31] into u_core.u_meta_fifo.g_entry[1].value[51]
-# SCD, which crosses from the core register tree into the gated bank
-# g_entry[1], whose clock arrives about 1 ns later at the slow corner.
-LINK = "u_core.cfg_rdata[31] Q to u_core.u_meta_fifo.g_entry[1].value[51] SCD"
-MISSES = {
-    "test_shift_hold_clean": (
-        "shift hold -0.090 ns at slow_1p08V_125C and -0.009 ns at typ_1p20V_25C, one endpoint each, on the link "
-        + LINK + ", which the hold pass timed at +0.094 ns (slow) on global-route parasitics with one "
-        "sg13g2_dlygate4sd1_1 on it; signoff's extraction puts the gated bank's clock later, a drop of 184 ps "
-        "against the 15 ps guard band; the bank's clock pins also miss signoff's slew limit in base (209 ps at "
-        "typical against 150)"),
-    "test_functional_no_worse[hold_slack_func_slow_1p08V_125C_ns]": (
-        "functional hold -0.105 ns against base's -0.018 ns, at the scan input of the link " + LINK
-        + ", timed in the functional mode; base misses at the same gated bank (value[16] SCD)"),
-    "test_functional_no_worse[hold_slack_func_typ_1p20V_25C_ns]": (
-        "functional hold -0.024 ns against base's +0.059 ns at the link " + LINK
-        + "; the next scan input (u_core.u_extract.packet_address[10] SCD, +0.026 ns) is below base's too"),
-    "test_functional_no_worse[hold_slack_func_fast_1p32V_m40C_ns]": (
-        "functional hold +0.035 ns against base's +0.046 ns at the link " + LINK
-        + "; the next scan input (u_core.u_extract.packet_address[10] SCD, +0.044 ns) is below base's too"),
-}
+# The routed hold pass clears the link that the hold pass saw on
+# global-route parasitics, u_core.cfg_rdata[31] into the gated bank
+# u_core.u_meta_fifo.g_entry[1], whose clock signoff's extraction puts
+# about 184 ps later, so the block misses no bar.
+MISSES = {}
 
 PASSES = ["plan", "cts", "grt"]
 

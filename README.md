@@ -113,7 +113,7 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 20 minutes 52 seconds for `.ci/run` on a clean checkout of commit 1a612b6 with an empty home folder, at its six flow threads and two block jobs, with the reduced packet buffer and the reduced header parser beside each other and no other run on the machine: 979 passed, 8 expected failures. Before the reduced parser joined it, 13 minutes 54 seconds on a clean checkout of commit a2447f9 |
+| CI time | 24 minutes 58 seconds for `.ci/run` on a clean checkout of commit 2219556 with an empty home folder and no other run on the machine, with the routed hold pass's eco stage in both reduced blocks: 1,033 passed, 4 expected failures, and 4 failures, which were the reduced header parser's strict expected failures of bars 2 and 4 passing; the next commit removes those marks and changes nothing else. Before the eco stage, 20 minutes 52 seconds on a clean checkout of commit 1a612b6 |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base, both routed from the same branch point and judged by the measurement
@@ -126,16 +126,16 @@ scripts and signoff.
 | 3 scan wire | path 2,167 um against 2,145 (1.010); nets 4,087 um against 4,105 (0.995) | met |
 | 4 nothing worse | functional setup +0.070/+0.119/+0.147 ns against base's +0.067/+0.117/+0.144; hold better at SS, 0.1 ps below base at TT (+19.7 against +19.8 ps) and 2.8 ps below at FF (+9.0 against +11.9 ps); grid and electrical pass | not met |
 
-On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant gave
+On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant, with the routed hold pass, gave
 the figures below against base, both routed from the same branch point in CI and
 judged by the measurement scripts and signoff.
 
 | Bar | Reduced header parser | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 2 chains of 487 and 486 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
-| 2 shift timing | setup +1.157 ns (slow); hold -0.090 (slow), -0.009 (typical), +0.031 ns (fast), one endpoint each at slow and typical | not met |
-| 3 scan wire | path 25,368 um against 26,978 (0.940); nets 78,605 um against 79,464 (0.989) | met |
-| 4 nothing worse | functional setup +0.824/+2.033/+2.712 ns against base's +0.622/+1.918/+2.642; hold -0.105/-0.024/+0.035 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | not met |
+| 2 shift timing | setup +1.157 ns (slow); hold +0.013 (slow), +0.077 (typical), +0.032 ns (fast), no miss | met |
+| 3 scan wire | path 25,987 um against 26,978 (0.963); nets 79,224 um against 79,464 (0.997) | met |
+| 4 nothing worse | functional setup +0.825/+2.034/+2.712 ns against base's +0.622/+1.918/+2.642; hold -0.002/+0.063/+0.083 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | met |
 | resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well | met |
 
 The second release is judged on the header parser and on the packet buffer's netlist
@@ -152,7 +152,7 @@ rerun come from the same clean checkout (runs/packet_buffer_drop-base.rst).
 | Header parser stock flow | branch point, base and rerun on ihp-sg13g2, rebuilt from a clean checkout with the same figures; the rerun equals base; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
 | Header parser tool variant | clean run equal to the first run: bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077; traced to the tree step's repeaters across the SRAM band, item 47); the three change lists replay strictly at full size |
 | Routed hold pass, trial on the parser | `recheck --hold-only --spef` after detailed routing and the eco stage's incremental route, run on the clean run's layout (attempt 2 at bar 2): every scan input meets shift hold at every corner; shift hold still missed at 7, 12 and 17 `held_word` D pins (SS, TT, FF, worst -0.145 ns), which base misses too and whose fixes the functional rule withdrew; functional hold -0.003/+0.014/+0.006 ns against base's -0.052/-0.032/-0.034; functional setup -2.400 ns at SS; area 1.0094; not yet run in a flow from a clean checkout (item 48) |
-| Reduced header parser in CI | bars 1 and 3 met, bars 2 and 4 missed at one link (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
+| Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
 | Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst): the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant not run |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst), not yet timed in a flow run (item 11) |
 | Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base and 2.035 ns on the header parser's, set by the SRAM band's detours (item 47) |
@@ -388,7 +388,8 @@ Each entry says what was seen and why it stands.
     the nearest free slot. The reduced drop is not in CI. `flow/tester_hold.py` has no unit test of its own: it was checked
     against signoff on the first release's reduced base, whose two misses it finds
     (-1.13 ps at FF).
-37. **Bars 2 and 4 missed on the reduced header parser.** Shift hold is -90 ps at the
+37. **Bars 2 and 4 on the reduced header parser met only by the routed hold pass.** In the CI run
+    of commit 2219556 the eco stage cleared the miss below, so the block meets every bar. Before it, shift hold was -90 ps at the
     slow corner and -9 ps at typical, at one link (``u_core.cfg_rdata[31]`` into
     ``u_core.u_meta_fifo.g_entry[1].value[51]`` SCD) that crosses from the core
     register tree into the gated bank ``g_entry[1]``, whose clock arrives about 1 ns
