@@ -774,6 +774,32 @@ setup is withdrawn with all its cells, and the endpoint is listed as open under 
 pin name. No isolation buffer is tried, because the delay lies on the functional path.
 Endpoints that the pass leaves alone are listed as open with their reason.
 
+An endpoint's own setup slack is that of its worst path, while its hold misses may
+lie on other paths into it: a word register behind a FIFO's read mux sets its setup
+slack on the read pointer's path through the mux select, and misses hold on the paths
+from the FIFO entries, which the functional mode bounds by a crossing's own budget.
+Where the endpoint's setup slack, or its driver's, is near-critical at some corner
+(section 7.7), the pass therefore also finds fix sites further back. Every shift-mode
+hold path into the endpoint whose slack lies below the guard band at some corner is
+followed back to the register that launches it, and the pin that the register's
+output drives on that path is a back site. A path launched from a port gives none,
+and neither does one whose register drives the endpoint directly. A site whose
+instance, net or launching register is dont-touch is left alone and listed as open
+with its reason. A site on the paths of two endpoints belongs to the first by name.
+The back sites are timed with the endpoint pins in both modes, in a round of their
+own before any fix. They serve only once the functional rule has withdrawn the
+endpoint's own cells: the endpoint is then not listed as open for that, and each back
+site whose worst shift-mode hold slack, through its pin and without fixes, lies below
+the guard band gets delay cells directly ahead of its pin, on a new net from the
+launching register's output, with the role ``hold``, sized for that slack and placed
+at the pin. The functional rule is judged at the site's pin, whose setup slack is
+that of the worst path through it, and at the launching output: a site whose cells
+cost either is withdrawn with all its cells and listed as open under its pin name.
+After the last round the endpoint is listed as open if its hold slack still lies
+below the guard band, and so is each of its back sites below the band; the back sites
+of an endpoint that kept its own fix are not. The report lists each endpoint for which
+back sites were found, with the sites and whether it was fixed there (``back_sites``).
+
 The pass also keeps the scan links from setting the block's functional hold WNS. In the
 functional mode the scan enable is held low, but the scan input's hold check is still
 timed, so a link that meets the guard band in the shift mode can be the block's worst
@@ -826,7 +852,10 @@ nor a buffer of the flow's repair sits on it yet.
    isolation buffer that  every pass                the buffer alone is withdrawn and not tried again, and the
    costs setup, with no                             plain scan load stays
    other cell
-   hold cell costs setup  hold pass                 withdrawn, endpoint listed as open (section 7.6)
+   hold cell costs setup  hold pass                 withdrawn; fixed at its back sites where it has any, else
+                                                    listed as open (section 7.6)
+   back site's cells      hold pass                 withdrawn, site listed as open (section 7.6)
+   cost setup
    reordered section      ``recheck``               old order kept
    costs setup
    ====================== ========================= ==============================================================
@@ -910,7 +939,11 @@ every scan output of the full block takes about 25 s a session. A job may also n
 endpoint pins, whose setup and hold slack is reported in either mode (the hold pass
 names its endpoints and their drivers), and a hold
 limit, below which every other shift-mode hold endpoint is reported with its driver,
-net, location and dont-touch flags. A functional session of the hold pass also reports
+net, location and dont-touch flags. A shift session may also be given endpoint pins and
+a limit for back sites (``back_endpoints``, ``back_limit_ns``); for each such endpoint it
+reports every back site of section 7.6 on its hold paths below the limit, with the
+worst path slack through the site, the launching output, net, location and dont-touch
+flags (``back_sites``). A functional session of the hold pass also reports
 the worst hold slack, and its pin, of the endpoints other than the scan inputs, timed
 with the scan inputs' hold checks set aside. The shift sessions of ``recheck`` before reordering
 also report link figures: for every scan input and transition the hold check's data
@@ -1085,6 +1118,8 @@ write-data endpoints above at the slow corner and writes 0.040 ns.
                           port at every corner, with ``fixed`` true where the command put a delay cell or a
                           setup buffer on it
    ``unchecked``          scan inputs and hops (``port/NAME``) without a setup or hold check (must be empty)
+   ``back_sites``         in the hold pass, ``{endpoint, sites, moved}`` of every endpoint for which back sites
+                          were sought (section 7.6), with ``moved`` true where it was fixed at them
    ``added``              cells added by this command, lockup latches and their tie cells (role ``tie``)
                           included; a cell on a link names the link by its receiver (``link``)
    ``reordered``          ``{section, moves, cleared, wire_um}`` of every section that ``recheck`` reordered,

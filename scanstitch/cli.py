@@ -467,10 +467,38 @@ def command_recheck(args):
             # driver's net and so its other endpoints.
             drivers = {tuple(link["driver"]): link["driver"] for link in extra if link["driver"][0] != "port"}
             pins["endpoint_pins"] = [link["receiver"] for link in extra] + list(drivers.values())
+            back_pins = {"back_endpoints": [link["receiver"] for link in extra], "back_limit_ns": guard}
             with run.step("timing"):
-                results = timing_round(run, spec, database, {**pins, "other_hold": 1}, "propagated", parasitics,
-                                       "endpoints")
+                results = timing_round(run, spec, database, {**pins, **back_pins, "other_hold": 1}, "propagated",
+                                       parasitics, "endpoints")
             shift, functional = results["shift"], results["functional"]
+
+            # An endpoint whose own functional setup slack, or its driver's,
+            # lies in the band may lose its fix to the functional rule, so
+            # the sites further back on its hold paths are timed as well.
+            limits = fixes.band_limits(timing.worst_setup(functional), spec.functional["margin_ns"])
+            outputs = timing.output_slacks(functional)
+            banded = [fixes.receiver_key(link) for link in extra
+                      if fixes.near_critical(outputs.get(fixes.receiver_key(link), {}), limits)
+                      or fixes.near_critical(outputs.get("/".join(link["driver"]), {}), limits)]
+            back, back_nets, back_skipped = fixes.back_links(timing.back_sites(shift), banded)
+            data["back_sites"] = [{"endpoint": endpoint,
+                                   "sites": sorted(fixes.receiver_key(link) for link in back
+                                                   if link["back_of"] == endpoint)}
+                                  for endpoint in banded]
+            skipped.update(back_skipped)
+            if back:
+                links = links + back
+                nets = {**nets, **back_nets}
+                watched = {tuple(pin): pin for pin in pins["endpoint_pins"]}
+                for link in back:
+                    watched.setdefault(tuple(link["receiver"]), link["receiver"])
+                    watched.setdefault(tuple(link["driver"]), link["driver"])
+                pins["endpoint_pins"] = list(watched.values())
+                with run.step("timing"):
+                    results = timing_round(run, spec, database, {**pins, "other_hold": 1}, "propagated",
+                                           parasitics, "sites")
+                shift, functional = results["shift"], results["functional"]
 
     # The hold pass holds every scan input's functional hold slack at the
     # worst of the block's other endpoints, so that no scan link sets the
@@ -506,6 +534,9 @@ def command_recheck(args):
                                                 timing.output_slacks(outcome["functional"]), limits)
     data["open"] += [{"pin": pin, "reason": reason}
                      for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
+    moved = set(outcome.get("moved", []))
+    for row in data.get("back_sites", []):
+        row["moved"] = row["endpoint"] in moved
     data["added"] = outcome["added"]
     data["scan_out_hops"] = timing.hop_table(outcome["shift"], spec.chains, outcome["added"])
     if spef:

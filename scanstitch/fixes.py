@@ -148,6 +148,19 @@ def receiver_key(link):
     return "/".join(link["receiver"])
 
 
+def untouchable(record, what):
+    """Why a pin of a timing record cannot take a fix ahead of it, or None."""
+    if record["dont_touch"]:
+        return f"the {what}'s instance is dont-touch"
+    if record["net_dont_touch"]:
+        return f"the {what}'s net is dont-touch"
+    if record["driver"] is None:
+        return f"the {what}'s net has no driver"
+    if record["driver_dont_touch"]:
+        return f"the {what}'s driver is dont-touch"
+    return None
+
+
 def endpoint_links(found):
     """Links that carry a hold fix ahead of a shift-mode endpoint, with their drivers.
 
@@ -158,23 +171,45 @@ def endpoint_links(found):
     nets = {}
     skipped = {}
     for pin, record in sorted(found.items()):
-        reason = None
-        if record["dont_touch"]:
-            reason = "the endpoint's instance is dont-touch"
-        elif record["net_dont_touch"]:
-            reason = "the endpoint's net is dont-touch"
-        elif record["driver"] is None:
-            reason = "the endpoint's net has no driver"
-        elif record["driver_dont_touch"]:
-            reason = "the endpoint's driver is dont-touch"
+        reason = untouchable(record, "endpoint")
         if reason:
             skipped[pin] = reason
             continue
-        link = {"chain": None, "section": None, "driver": list(record["driver"]),
-                "driver_location": record["location"], "receiver": [record["instance"], record["pin"]],
-                "receiver_location": record["location"], "cells": [], "endpoint": True}
-        links.append(link)
-        nets[receiver_key(link)] = [list(record["driver"])]
+        _add_fix_link(record, links, nets)
+    return links, nets, skipped
+
+
+def _add_fix_link(record, links, nets, back_of=None):
+    link = {"chain": None, "section": None, "driver": list(record["driver"]),
+            "driver_location": record["location"], "receiver": [record["instance"], record["pin"]],
+            "receiver_location": record["location"], "cells": [], "endpoint": True}
+    if back_of:
+        link["back_of"] = back_of
+    links.append(link)
+    nets[receiver_key(link)] = [list(record["driver"])]
+
+
+def back_links(found, endpoints):
+    """Links that carry a hold fix at the sites further back on the hold paths of
+    the given endpoints (receiver keys), from timing.back_sites().
+
+    Each site is a pin that a launching register's output drives; its link
+    runs from that output to the pin and names its endpoint in "back_of".
+    Returns (links, nets, skipped); skipped maps each site left alone to its
+    reason.
+    """
+    links = []
+    nets = {}
+    skipped = {}
+    for endpoint in sorted(endpoints):
+        for pin, record in sorted(found.get(endpoint, {}).items()):
+            if pin == endpoint or pin in nets:
+                continue
+            reason = untouchable(record, "fix site")
+            if reason:
+                skipped[pin] = reason
+                continue
+            _add_fix_link(record, links, nets, endpoint)
     return links, nets, skipped
 
 
@@ -480,7 +515,7 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     state = {
         "plans": {}, "opened": {}, "offenders": set(), "refused": set(), "trials": set(),
         "shift": initial["shift"], "functional": initial["functional"], "database": None,
-        "edits": [], "added": [],
+        "edits": [], "added": [], "moved": set(),
     }
     reference = output_slacks(initial["reference"]) if initial.get("reference") else None
     unfixed = output_slacks(initial["functional"])
@@ -490,6 +525,19 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     limit = spec.functional["isolation_ns"]
     by_key = {receiver_key(link): link for link in links}
     endpoints = {key for key, link in by_key.items() if link.get("endpoint")}
+    # Fix sites further back on an endpoint's hold paths serve only once the
+    # functional rule has taken the endpoint's own fix away. They are sized
+    # from the slacks without fixes, since the endpoint's own cells lie on
+    # the same paths in the round that withdrew them.
+    backs_of = {}
+    for key, link in sorted(by_key.items()):
+        if link.get("back_of"):
+            backs_of.setdefault(link["back_of"], []).append(key)
+    initial_slacks = {**scan_slacks(initial["shift"]), **endpoint_slacks(initial["shift"])}
+
+    def idle(key):
+        link = by_key[key]
+        return key in state["moved"] or bool(link.get("back_of") and link["back_of"] not in state["moved"])
 
     def shift_slacks():
         return {**scan_slacks(state["shift"]), **endpoint_slacks(state["shift"])}
@@ -513,7 +561,10 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     def rearrange(key):
         plan = plan_of(key)
         link = by_key[key]
-        if key in endpoints:
+        if key in endpoints and backs_of.get(key) and key not in state["moved"]:
+            state["plans"][key] = {"isolate": None, "setup": None, "delays": [], "site": "receiver"}
+            state["moved"].add(key)
+        elif key in endpoints:
             withdraw(key)
         elif plan["delays"] and not plan["isolate"] and plan["site"] == "receiver" and isolable(link):
             plan["site"] = "driver"
@@ -590,9 +641,12 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
         # Delay cells of a near-critical driver go beside it rather than at
         # the far end of its scan wire.
         functional_holds = scan_slacks(state["functional"]) if floors else None
-        for key, deficit in sorted(hold_deficits(slacks, links, guard, port_guard, functional_holds,
-                                                 floors).items()):
-            if key in state["opened"]:
+        deficits = hold_deficits(slacks, links, guard, port_guard, functional_holds, floors)
+        fresh = [by_key[key] for endpoint in sorted(state["moved"]) for key in backs_of[endpoint]
+                 if key not in state["plans"]]
+        deficits.update(hold_deficits(initial_slacks, fresh, guard))
+        for key, deficit in sorted(deficits.items()):
+            if key in state["opened"] or idle(key):
                 continue
             plan = plan_of(key)
             if (not plan["delays"] and not plan["isolate"] and isolable(by_key[key])
@@ -630,10 +684,14 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
     for key in sorted(setup_misses(slacks, links)):
         state["opened"].setdefault(key, "setup slack below zero after the fixes")
     for key in sorted(hold_deficits(slacks, links, guard, port_guard)):
+        link = by_key[key]
+        if link.get("back_of") and link["back_of"] not in state["moved"]:
+            continue
         state["opened"].setdefault(key, "hold slack below the guard band after the fixes")
     if floors:
         functional_holds = scan_slacks(state["functional"])
         for key in sorted(hold_deficits({}, links, guard, None, functional_holds, floors)):
             state["opened"].setdefault(key, "functional hold slack below the floor after the fixes")
     return {"edits": state["edits"], "added": state["added"], "shift": state["shift"],
-            "functional": state["functional"], "database": state["database"], "open": state["opened"]}
+            "functional": state["functional"], "database": state["database"], "open": state["opened"],
+            "moved": sorted(state["moved"])}

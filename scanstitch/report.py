@@ -202,6 +202,11 @@ def text(report):
     if report.get("functional_floors"):
         lines += ["", "Scan inputs held at the other endpoints' worst functional hold (ns):"]
         lines += [f"  {row['corner']}: {_slack(row['floor_ns'])}" for row in report["functional_floors"]]
+    if report.get("back_sites"):
+        lines += ["", "Endpoints with fix sites further back on their hold paths:"]
+        for row in report["back_sites"]:
+            state = "fixed there" if row.get("moved") else "own fix kept"
+            lines.append(f"  {row['endpoint']}: {len(row['sites'])} sites, {state}")
     if report.get("scan_masters"):
         lines += ["", f"{'Scan master':<28}{'Elements':>9}  {'Clock':<8}{'In':<8}{'Enable':<8}{'Out':<8}Pins from"]
         for row in report["scan_masters"]:

@@ -306,6 +306,20 @@ def hold_endpoints(results):
     return found
 
 
+def back_sites(results):
+    """{endpoint pin: {site pin: record}} of the fix sites further back on shift-mode
+    hold paths, worst corner's record of each site kept."""
+    found = {}
+    for result in results:
+        for item in result.get("back_sites", []):
+            sites = found.setdefault(item["endpoint"], {})
+            pin = key(item["instance"], item["pin"])
+            if pin not in sites or (item["hold_ns"] is not None
+                                    and (sites[pin]["hold_ns"] is None or item["hold_ns"] < sites[pin]["hold_ns"])):
+                sites[pin] = item
+    return found
+
+
 def unchecked(results, elements):
     """Scan inputs and scan-out hops that lack a setup or a hold check at some corner."""
     missing = []

@@ -486,6 +486,71 @@ if {[field mode] eq "shift" && [field hold_limit_ns] ne ""} {
   }
 }
 
+# Fix sites further back on the hold paths of named shift-mode endpoints.
+# Each path below the limit is followed back to the register that launches
+# it, and the pin that the register's output drives on that path is the
+# site. A path launched from a port, or whose register drives the endpoint
+# directly, gives none. The path ends are freed by the next timing query,
+# so each query's pins are taken before the next one.
+set back_items {}
+if {[field mode] eq "shift" && [llength [field back_endpoints]]} {
+  if {[field back_limit_ns] eq ""} {
+    puts stderr "scanstitch: error: back_endpoints given without back_limit_ns"
+    exit 3
+  }
+  set limit [expr {[field back_limit_ns] * $time_scale}]
+  foreach item [field back_endpoints] {
+    lassign $item inst_name pin_name
+    set end [find_pin $inst_name $pin_name]
+    if {$end eq "NULL"} {
+      puts stderr "scanstitch: error: endpoint $inst_name/$pin_name not found"
+      exit 3
+    }
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -to $end -slack_max $limit -unique_paths_to_endpoint \
+                        -group_path_count 100000 -endpoint_path_count 100000] {
+      lappend paths [list [$path_end slack] [[$path_end path] pins]]
+    }
+    set sites [dict create]
+    foreach path $paths {
+      lassign $path slack path_pins
+      # Pins run from the endpoint back to the clock source.
+      set launch -1
+      for {set index 1} {$index < [llength $path_pins] - 1} {incr index} {
+        set pin [lindex $path_pins $index]
+        set next [lindex $path_pins [expr {$index + 1}]]
+        if {[$pin is_driver] && ![$pin is_top_level_port] && [get_property $next is_register_clock]
+            && [$pin instance] eq [$next instance]} {
+          set launch $index
+          break
+        }
+      }
+      if {$launch < 2} { continue }
+      set driver_pin [sta::sta_to_db_pin [lindex $path_pins $launch]]
+      set load_pin [sta::sta_to_db_pin [lindex $path_pins [expr {$launch - 1}]]]
+      if {$driver_pin eq "NULL" || $load_pin eq "NULL"} { continue }
+      set load_inst [$load_pin getInst]
+      set driver_inst [$driver_pin getInst]
+      set name "[$load_inst getName]/[[$load_pin getMTerm] getName]"
+      set slack_ns [seconds_ns $slack]
+      if {[dict exists $sites $name] && [lindex [dict get $sites $name] 0] <= $slack} { continue }
+      set net [$load_pin getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      set net_dont_touch [expr {$net eq "NULL" ? 0 : [$net isDoNotTouch]}]
+      dict set sites $name [list $slack [join [list \
+        "\{\"endpoint\": [json_string $inst_name/$pin_name], \"instance\": [json_string [$load_inst getName]]," \
+        "\"pin\": [json_string [[$load_pin getMTerm] getName]], \"hold_ns\": $slack_ns," \
+        "\"driver\": \[[json_string [$driver_inst getName]], [json_string [[$driver_pin getMTerm] getName]]\]," \
+        "\"net\": [json_string $net_name], \"location\": [point_um $load_pin]," \
+        "\"dont_touch\": [json_bool [$load_inst isDoNotTouch]], \"driver_dont_touch\": [json_bool [$driver_inst isDoNotTouch]]," \
+        "\"net_dont_touch\": [json_bool $net_dont_touch]\}"]]]
+    }
+    dict for {name value} $sites {
+      lappend back_items [lindex $value 1]
+    }
+  }
+}
+
 # The clock edge at the source that reaches the active edge of a clock
 # pin is its edge seen from the root. Latency is taken from that edge,
 # and only for propagated clocks, since ideal ones are checked at zero.
@@ -717,6 +782,7 @@ puts $channel " \"budget_reference\": $budget_reference,"
 puts $channel " \"scan_out_ports\": \[\n  [join $hop_items ",\n  "]\],"
 puts $channel " \"endpoint_pins\": \[\n  [join $watched_items ",\n  "]\],"
 puts $channel " \"hold_endpoints\": \[\n  [join $hold_items ",\n  "]\],"
+puts $channel " \"back_sites\": \[\n  [join $back_items ",\n  "]\],"
 puts $channel " \"clock_pins\": \[\n  [join $clock_items ",\n  "]\],"
 if {[field link_figures 0]} {
   puts $channel " \"link_inputs\": \[\n  [join $link_items ",\n  "]\],"
