@@ -781,24 +781,27 @@ from the FIFO entries, which the functional mode bounds by a crossing's own budg
 Where the endpoint's setup slack, or its driver's, is near-critical at some corner
 (section 7.7), the pass therefore also finds fix sites further back. Every shift-mode
 hold path into the endpoint whose slack lies below the guard band at some corner is
-followed back to the register that launches it, and the pin that the register's
-output drives on that path is a back site. A path launched from a port gives none,
-and neither does one whose register drives the endpoint directly. A site whose
-instance, net or launching register is dont-touch is left alone and listed as open
-with its reason. A site on the paths of two endpoints belongs to the first by name.
+followed back to the register or macro that launches it, and the pin that the
+launching output drives on that path is a back site. A path launched from a port gives
+none, and neither does one whose register drives the endpoint directly. A site whose
+instance, net or launching cell is dont-touch is left alone. A site on the paths of two
+endpoints belongs to the first by name.
 The back sites are timed with the endpoint pins in both modes, in a round of their
 own before any fix. They serve only once the functional rule has withdrawn the
 endpoint's own cells: the endpoint is then not listed as open for that, and each back
 site whose worst shift-mode hold slack, through its pin and without fixes, lies below
 the guard band gets delay cells directly ahead of its pin, on a new net from the
-launching register's output, with the role ``hold``, sized for that slack and placed
-at the pin. The functional rule is judged at the site's pin, whose setup slack is
+launching output, with the role ``hold``, sized for that slack and placed at the pin,
+and topped up in later rounds as any other fix. An endpoint whose own cells are
+withdrawn in the last round still gets one round at its back sites. The sites left
+alone are then listed as open with their reason. The functional rule is judged at the site's pin, whose setup slack is
 that of the worst path through it, and at the launching output: a site whose cells
 cost either is withdrawn with all its cells and listed as open under its pin name.
 After the last round the endpoint is listed as open if its hold slack still lies
 below the guard band, and so is each of its back sites below the band; the back sites
 of an endpoint that kept its own fix are not. The report lists each endpoint for which
-back sites were found, with the sites and whether it was fixed there (``back_sites``).
+back sites were sought, with the sites found and whether it was fixed there
+(``back_sites``).
 
 The pass also keeps the scan links from setting the block's functional hold WNS. In the
 functional mode the scan enable is held low, but the scan input's hold check is still

@@ -24,6 +24,7 @@ ROOT = flow.ROOT
 SCANSTITCH = ROOT / "bin" / "scanstitch"
 REPAIR_SDC = ROOT / "flow" / "orfs" / "tool_repair.sdc"
 HOLD_ROUTE_TCL = ROOT / "flow" / "orfs" / "tool_hold_route.tcl"
+REPAIR_HOOK_TCL = ROOT / "flow" / "orfs" / "tool_repair_hook.tcl"
 ECO_EXTRACT_TCL = ROOT / "flow" / "orfs" / "eco_extract.tcl"
 ECO_ROUTE_TCL = ROOT / "flow" / "orfs" / "eco_route.tcl"
 
@@ -107,6 +108,16 @@ def stitcher_files():
     return sorted(files) + [SCANSTITCH]
 
 
+def platform_script(block):
+    """The platform's own PLATFORM_TCL, which the repair hook sources first."""
+    command = block.make_args(flow.BRANCH, 1) + ["print-PLATFORM_TCL"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    match = re.search(r"^PLATFORM_TCL: ?(.*)$", result.stdout, re.M)
+    if result.returncode or not match:
+        fail("make could not give PLATFORM_TCL of %s:\n%s" % (block.config, result.stderr[-2000:]))
+    return match.group(1).strip()
+
+
 def repair_settings(block):
     """ORFS variables that keep the stock repair off the scan links."""
     cell_pins = []
@@ -118,6 +129,8 @@ def repair_settings(block):
         "SCAN_CELL_PINS":   " ".join(cell_pins),
         "SCAN_LOCKUP_PINS": "scanstitch_lockup_* %s" % block.spec["cells"]["latch_pins"]["data"],
         "SCAN_OUT_PORTS":   " ".join(chain["scan_out"] for chain in block.spec["chain"]),
+        "PLATFORM_TCL":     str(REPAIR_HOOK_TCL),
+        "STOCK_PLATFORM_TCL": platform_script(block),
     }
 
 
@@ -367,7 +380,7 @@ class Variant:
 
     def files(self, stage):
         block = self.block
-        files = list(block.config_files())
+        files = list(block.config_files()) + [REPAIR_HOOK_TCL]
         if stage in ORFS_INPUTS:
             files += block.project_files(ORFS_INPUTS[stage])
         if stage in ("plan", "recheck", "hold", "eco"):

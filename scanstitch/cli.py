@@ -486,7 +486,10 @@ def command_recheck(args):
                                    "sites": sorted(fixes.receiver_key(link) for link in back
                                                    if link["back_of"] == endpoint)}
                                   for endpoint in banded]
-            skipped.update(back_skipped)
+            # A site that cannot take cells matters only where its endpoint
+            # is fixed at its back sites.
+            found = timing.back_sites(shift)
+            site_owner = {pin: endpoint for endpoint in banded for pin in found.get(endpoint, {})}
             if back:
                 links = links + back
                 nets = {**nets, **back_nets}
@@ -535,6 +538,8 @@ def command_recheck(args):
     data["open"] += [{"pin": pin, "reason": reason}
                      for pin, reason in sorted({**skipped, **outcome["open"]}.items())]
     moved = set(outcome.get("moved", []))
+    if args.hold_only and extra:
+        skipped.update({pin: reason for pin, reason in back_skipped.items() if site_owner.get(pin) in moved})
     for row in data.get("back_sites", []):
         row["moved"] = row["endpoint"] in moved
     data["added"] = outcome["added"]

@@ -670,15 +670,28 @@ def repair(spec, links, nets, existing_names, stage, initial, run_round, guard, 
             break
         run()
     else:
-        pending = bool(state["offenders"])
-        for key in sorted(state["offenders"]):
-            plan = plan_of(key)
-            if plan["isolate"] and not plan["delays"] and not plan["setup"] and key not in endpoints:
-                rearrange(key)
-            else:
-                withdraw(key)
-        if settle_trials() or pending:
-            run()
+        # An endpoint withdrawn here still gets one round at its back sites,
+        # and whatever of those costs setup is withdrawn after it.
+        for _ in range(2):
+            pending = bool(state["offenders"])
+            moving = []
+            for key in sorted(state["offenders"]):
+                plan = plan_of(key)
+                if plan["isolate"] and not plan["delays"] and not plan["setup"] and key not in endpoints:
+                    rearrange(key)
+                elif key in endpoints and backs_of.get(key) and key not in state["moved"]:
+                    rearrange(key)
+                    moving.append(key)
+                else:
+                    withdraw(key)
+            fresh = [by_key[key] for endpoint in moving for key in backs_of[endpoint]]
+            for key, deficit in sorted(hold_deficits(initial_slacks, fresh, guard).items()):
+                if key not in state["opened"]:
+                    plan_of(key)["delays"].extend(delay_chain(deficit, delays, spec.cells["delay"]))
+            if settle_trials() or pending:
+                run()
+            if not moving:
+                break
 
     slacks = shift_slacks()
     for key in sorted(setup_misses(slacks, links)):
