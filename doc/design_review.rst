@@ -15,7 +15,8 @@ came from a review of the plan for the second kit and the netlist drop, read aga
 both kits' Liberty and LEF, and finding 35 from the reduced drop's first replays.
 Findings 36 to 41 came from a review of the routed hold pass, which adds a hold pass
 after detailed routing on extracted parasitics and an incremental route, read against
-the first full header parser tool run's databases. Table 1 lists the findings.
+the first full header parser tool run's databases. Finding 42 came from the full
+drop's tool variant. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -219,8 +220,8 @@ the first full header parser tool run's databases. Table 1 lists the findings.
    * - 39
      - The functional rule withdraws the fixes of 20 ``held_word`` D pins, whose own setup at SS is below the smallest delay cell's delay.
      - serious
-     - None yet. A fix site further back on the hold path, on the line FIFO's entry outputs, which the functional mode bounds by one core period, is the proposed fix.
-     - Open: the trial leaves 7, 12 and 17 of them below zero at SS, TT and FF.
+     - Where an endpoint's own setup slack, or its driver's, is near-critical, the hold pass also finds back sites: the pins that the launching registers drive on its failing hold paths (the line FIFO's entry outputs into the read mux, which the functional mode bounds by one core period). They take the endpoint's cells once the functional rule has withdrawn them (specification, section 7.6).
+     - Unit tests of ``test_back_sites.py``, written from the specification, with real shift sessions on the tiny block. Open: the full header parser's run.
    * - 40
      - The incremental route reworks untouched nets. 382 nets that the pass did not rewire were rewired, 147 of them clock nets, and four functional endpoints fell below zero at SS.
      - moderate
@@ -231,3 +232,8 @@ the first full header parser tool run's databases. Table 1 lists the findings.
      - moderate
      - The eco stage holds a routing slot for its detailed route. Its time is recorded per stage.
      - Open: not yet run in a flow at full size.
+   * - 42
+     - The stock repair stops on the stitcher's cells. After the tree, the stitcher's cells carry dont-touch so that the flow's repair leaves them, and repair_design stopped the full drop's tool variant with RSZ-3006 where it would buffer the net from a port link's isolation buffer to a delay cell 160 um away.
+     - serious
+     - Every session of the tool variant sources a hook as PLATFORM_TCL, after the platform's own file, which holds every net that a dont-touch stitcher cell drives or loads dont-touch for the length of each repair. The repair then leaves those nets to the stitcher.
+     - The global-route repair of the full drop's tool variant, run again on the failing database with the hook: it held 4,630 nets and ended with its database written. Open: no check judges the slew of the nets that the repair left alone beyond signoff's electrical checks.

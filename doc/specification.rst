@@ -778,11 +778,13 @@ An endpoint's own setup slack is that of its worst path, while its hold misses m
 lie on other paths into it: a word register behind a FIFO's read mux sets its setup
 slack on the read pointer's path through the mux select, and misses hold on the paths
 from the FIFO entries, which the functional mode bounds by a crossing's own budget.
-Where the endpoint's setup slack, or its driver's, is near-critical at some corner
-(section 7.7), the pass therefore also finds fix sites further back. Every shift-mode
-hold path into the endpoint whose slack lies below the guard band at some corner is
-followed back to the register or macro that launches it, and the pin that the
-launching output drives on that path is a back site. A path launched from a port gives
+Since a hold cell can push any endpoint into the near-critical band (section 7.7), the
+pass therefore also finds fix sites further back for every endpoint that it reads.
+Every shift-mode hold path into the endpoint whose slack lies less than 100 ps above
+the guard band at some corner, at most 10,000 paths an endpoint, is followed back to the register or macro that launches it, and the pin that the
+launching output drives on that path is a back site. The 100 ps reach beyond the band covers the nets that each round
+rewires and times on placement estimates, which moved one path of the full header
+parser by 27 ps from its extracted slack. A path launched from a port gives
 none, and neither does one whose register drives the endpoint directly. A site whose
 instance, net or launching cell is dont-touch is left alone. A site on the paths of two
 endpoints belongs to the first by name.
@@ -790,7 +792,8 @@ The back sites are timed with the endpoint pins in both modes, in a round of the
 own before any fix. They serve only once the functional rule has withdrawn the
 endpoint's own cells: the endpoint is then not listed as open for that, and each back
 site whose worst shift-mode hold slack, through its pin and without fixes, lies below
-the guard band gets delay cells directly ahead of its pin, on a new net from the
+the guard band, or falls below it in a later round, gets delay cells directly ahead
+of its pin, on a new net from the
 launching output, with the role ``hold``, sized for that slack and placed at the pin,
 and topped up in later rounds as any other fix. An endpoint whose own cells are
 withdrawn in the last round still gets one round at its back sites. The sites left

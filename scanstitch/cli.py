@@ -467,29 +467,25 @@ def command_recheck(args):
             # driver's net and so its other endpoints.
             drivers = {tuple(link["driver"]): link["driver"] for link in extra if link["driver"][0] != "port"}
             pins["endpoint_pins"] = [link["receiver"] for link in extra] + list(drivers.values())
-            back_pins = {"back_endpoints": [link["receiver"] for link in extra], "back_limit_ns": guard}
+            back_pins = {"back_endpoints": [link["receiver"] for link in extra],
+                         "back_limit_ns": guard + fixes.BACK_SITE_MARGIN_NS}
             with run.step("timing"):
                 results = timing_round(run, spec, database, {**pins, **back_pins, "other_hold": 1}, "propagated",
                                        parasitics, "endpoints")
             shift, functional = results["shift"], results["functional"]
 
-            # An endpoint whose own functional setup slack, or its driver's,
-            # lies in the band may lose its fix to the functional rule, so
-            # the sites further back on its hold paths are timed as well.
-            limits = fixes.band_limits(timing.worst_setup(functional), spec.functional["margin_ns"])
-            outputs = timing.output_slacks(functional)
-            banded = [fixes.receiver_key(link) for link in extra
-                      if fixes.near_critical(outputs.get(fixes.receiver_key(link), {}), limits)
-                      or fixes.near_critical(outputs.get("/".join(link["driver"]), {}), limits)]
-            back, back_nets, back_skipped = fixes.back_links(timing.back_sites(shift), banded)
+            # Any endpoint may lose its fix to the functional rule, so the
+            # sites further back on its hold paths are timed as well.
+            sought = [fixes.receiver_key(link) for link in extra]
+            back, back_nets, back_skipped = fixes.back_links(timing.back_sites(shift), sought)
             data["back_sites"] = [{"endpoint": endpoint,
                                    "sites": sorted(fixes.receiver_key(link) for link in back
                                                    if link["back_of"] == endpoint)}
-                                  for endpoint in banded]
+                                  for endpoint in sought]
             # A site that cannot take cells matters only where its endpoint
             # is fixed at its back sites.
             found = timing.back_sites(shift)
-            site_owner = {pin: endpoint for endpoint in banded for pin in found.get(endpoint, {})}
+            site_owner = {pin: endpoint for endpoint in sought for pin in found.get(endpoint, {})}
             if back:
                 links = links + back
                 nets = {**nets, **back_nets}

@@ -189,6 +189,13 @@ def _add_fix_link(record, links, nets, back_of=None):
     nets[receiver_key(link)] = [list(record["driver"])]
 
 
+# Back sites are sought on hold paths up to this far above the guard band.
+# Nets that a round rewires are timed on placement estimates, which moved a
+# header parser path by 27 ps from its extracted slack, so a site that
+# starts just above the band can fall below it in a later round.
+BACK_SITE_MARGIN_NS = 0.100
+
+
 def back_links(found, endpoints):
     """Links that carry a hold fix at the sites further back on the hold paths of
     the given endpoints (receiver keys), from timing.back_sites().

@@ -508,7 +508,7 @@ if {[field mode] eq "shift" && [llength [field back_endpoints]]} {
     }
     set paths {}
     foreach path_end [find_timing_paths -path_delay min -to $end -slack_max $limit -unique_paths_to_endpoint \
-                        -group_path_count 100000 -endpoint_path_count 100000] {
+                        -group_path_count 10000 -endpoint_path_count 10000] {
       lappend paths [list [$path_end slack] [[$path_end path] pins]]
     }
     set sites [dict create]
