@@ -221,7 +221,7 @@ drop's tool variant. Table 1 lists the findings.
      - The functional rule withdraws the fixes of 20 ``held_word`` D pins, whose own setup at SS is below the smallest delay cell's delay.
      - serious
      - Where an endpoint's own setup slack, or its driver's, is near-critical, the hold pass also finds back sites: the pins that the launching registers drive on its failing hold paths (the line FIFO's entry outputs into the read mux, which the functional mode bounds by one core period). They take the endpoint's cells once the functional rule has withdrawn them (specification, section 7.6).
-     - Unit tests of ``test_back_sites.py``, written from the specification, with real shift sessions on the tiny block. Open: the full header parser's run.
+     - Unit tests of ``test_back_sites.py``, written from the specification, with real shift sessions on the tiny block. A trial of the eco stage on the full header parser's routed database (commit 655c3f2) fixed all 20 pins at their back sites, and signoff found no shift-mode miss at any corner. Open: that version in a flow from a clean checkout; the clean run of commit e2d38cf, with a first version that sought fewer sites, left 5, 5 and 8 of the pins below zero.
    * - 40
      - The incremental route reworks untouched nets. 382 nets that the pass did not rewire were rewired, 147 of them clock nets, and four functional endpoints fell below zero at SS.
      - moderate
@@ -231,7 +231,7 @@ drop's tool variant. Table 1 lists the findings.
      - Memory and time. The eco route ran outside the routing slots, and at full size takes about 16 minutes on the parser and up to 17 GB on the packet buffer.
      - moderate
      - The eco stage holds a routing slot for its detailed route. Its time is recorded per stage.
-     - Open: not yet run in a flow at full size.
+     - The eco stage ran in the full header parser's tool variant in clean checkouts of commits d15d7e7 (24 minutes) and e2d38cf (40 minutes, five antenna rounds), on a loaded machine, with its route inside a slot. Open: the full drop.
    * - 42
      - The stock repair stops on the stitcher's cells. After the tree, the stitcher's cells carry dont-touch so that the flow's repair leaves them, and repair_design stopped the full drop's tool variant with RSZ-3006 where it would buffer the net from a port link's isolation buffer to a delay cell 160 um away.
      - serious

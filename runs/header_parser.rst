@@ -357,9 +357,114 @@ misses that the routed hold pass of section 6 removed. The stitcher adds no cell
 these paths, and neither variant's repair sees the detours, so the difference in
 functional setup follows from which crossings the tree step gave a weak repeater.
 
-8 Not run
-==========
+8 Back sites on the held_word pins, trial
+=========================================
 
-The eco stage has not been run in a flow from a clean checkout: its trial (section 6)
-ran three stages on copied results. The routed hold pass leaves 20 ``held_word`` D pins
-open, and a fix site further back on their hold path has not been tried.
+The routed hold pass of section 6 left 20 ``held_word`` D pins open, because a hold
+cell at the pin costs the failing SS setup of the core's own path through the read
+mux's select. The pass now also seeks back sites on every endpoint's hold paths
+(specification, section 7.6): the mux input pins that the line FIFO's entry outputs
+drive, whose paths the functional mode bounds by one core period. The trial ran the
+eco stage and what follows it (``flow/tool_variant.py --from eco``) with the stitcher
+of commit 655c3f2 on the routed database of a clean checkout of commit d15d7e7, whose
+earlier stages equal those of section 7, and signoff on the result.
+
+A first version, which sought back sites only where an endpoint's own setup was
+near-critical and only on paths below the guard band, left 15 of those pins open on
+the same database: nine whose own fixes were first withdrawn in a later round had no
+sites, and six kept one path each below the band, from an entry whose output net an
+earlier fix had rewired, which the pass times on placement estimates (one such path
+fell by 27 ps). Sites are now sought for every endpoint, up to 100 ps above the band.
+
+The pass read 66 shift-mode hold endpoints below the band, sought 381 back sites,
+withdrew the own cells of 20 ``held_word`` pins and fixed them at their sites, and left
+nothing open. It added 5 delay cells on scan links and 165 hold cells. The incremental
+route replayed 170 commands, rewired 319 nets and ended with no router or antenna
+violation. The stage took 27 minutes on the loaded machine. Table 7 gives signoff's
+figures against base's.
+
+.. table:: Table 7. Signoff with back sites against base
+
+   ============================== ============================ ============================
+   Figure                         Base (section 3)             Tool variant with back sites
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +5.371 / +7.277 / +8.318 ns  +0.898 / +1.378 / +1.611 ns
+   Shift hold SS / TT / FF        -0.447 / -0.336 / -0.255 ns  +0.013 / +0.029 / +0.009 ns
+   Shift hold misses              9 / 10 / 16                  0 / 0 / 0
+   Functional setup SS            -1.814 ns (489)              -2.402 ns (946)
+   Functional setup TT / FF       +1.222 / +2.259 ns           +0.988 / +2.158 ns
+   Functional hold SS / TT / FF   -0.052 / -0.032 / -0.034 ns  -0.003 / +0.014 / +0.006 ns
+   Cell area                      450,965 um2                  456,971 um2 (1.0133)
+   DRC, router violations         0, 0                         0, 0
+   ============================== ============================ ============================
+
+Bar 2 is met in this trial: no shift-mode endpoint misses setup or hold at any corner.
+Bar 4 is not: ``measure/nothing_worse.py`` fails 16 of 21 figures, the functional
+setup figures at every corner and the SS violation count among them, while functional
+hold is better than base's at every corner, and DRC and area pass. The worst setup
+path, ``u_core.request_address[6]`` to ``u_core.cfg_rdata[7]``, is the band-crossing
+path of section 7, with no back-site cell on it. Signoff's clock and electrical
+checks fail in both variants. The tool variant has more registers over the port skew
+limits (426 against base's 230 in the shift mode at SS, at 1.060 against 1.031 ns, and
+15 core_clk registers in the functional mode at SS, where base has 3 rx_clk ones), and
+fewer pins over the electrical limits (8 slew and 18 capacitance at SS, against 11 and
+19). The bar measurements other than signoff were not run on this trial.
+
+9 Clean-checkout run of commit e2d38cf
+======================================
+
+``make -j4 ROUTE_SLOTS=3 results-header_parser`` was run in a clean checkout of commit
+e2d38cf with an empty build folder, beside the full drop's tool variant and CI runs
+that held the load average between 15 and 31. That commit holds the tool variant's
+repair hook (design review, finding 42) and the first back-site version of section 8,
+which seeks sites only for endpoints with near-critical setup and only on paths below
+the guard band. The make stopped once when the drop's tool variant was stopped beside
+it, and was started again in the same checkout with every stage current. Base and
+rerun gave the figures of section 3 once more.
+
+The tool variant's stages took 92 s (plan), 162 s (tree), 161 s (recheck), 475 s
+(global route and repair), 95 s (hold pass), 5,991 s (detailed route), 2,399 s (eco
+stage, with five antenna rounds) and 88 s (final report). The routed hold pass sought
+back sites on 10 ``held_word`` D pins (41 sites), fixed all 10 there, and left 11 open
+(7 whose own fixes were withdrawn without sites and 4 still below the band), with 5
+delay and 80 hold cells. The incremental route's last antenna check still found one
+net, which signoff's antenna check fails: ``rx_data[2]`` on Metal3 at ``input2624/A``,
+ratio 243.26 against 200.
+
+.. table:: Table 8. Signoff of the clean run of commit e2d38cf against base
+
+   ============================== ============================ ============================
+   Figure                         Base (section 3)             Tool variant
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +5.371 / +7.277 / +8.318 ns  +0.907 / +1.381 / +1.613 ns
+   Shift hold SS / TT / FF        -0.447 / -0.336 / -0.255 ns  -0.135 / -0.124 / -0.099 ns
+   Shift hold misses              9 / 10 / 16                  5 / 5 / 8, all ``held_word`` D
+   Functional setup SS            -1.814 ns (489)              -2.448 ns (970)
+   Functional setup TT / FF       +1.222 / +2.259 ns           +0.990 / +2.151 ns
+   Functional hold SS / TT / FF   -0.052 / -0.032 / -0.034 ns  -0.037 / -0.010 / +0.007 ns
+   Cell area                      450,965 um2                  455,745 um2 (1.0106)
+   DRC, router violations         0, 0                         0, 0
+   Antenna                        pass                         1 net over
+   ============================== ============================ ============================
+
+Bar 2 is missed at the pins that this version left open, and bar 4 on functional
+setup at every corner and on the antenna net, while functional hold is better than
+base's at every corner. Of the bar measurements, ``trace_chains.py`` traced every
+chain against the SCANDEF and ``lockup_check.py`` passed. ``scan_wire.py`` gave a
+routed scan path of 115,134 um against base's 113,134 um (1.018) and scan nets of
+325,506 um against 322,257 um (1.010), and failed on one link that it found no routed
+path for (``u_core.hash_seed[3]`` to ``u_core.u_route_table.read_data[22]`` SCD), as it
+does on one of base's links (README, known issue 50); neither has been traced.
+``shift_sim.py`` shifted two 64-bit runs through each of the 8 chains of 430 and
+``capture_equiv.py`` proved the capture logic equal to the branch point's netlist. The
+make stopped on the scan wire failure before the replays, which were then started by
+hand. The generated files of runs/ were not rewritten from this run, so
+those committed stay the run of section 7.
+
+10 Not run
+===========
+
+The back-site version that met bar 2 (section 8, commit 655c3f2) has not run in a flow
+from a clean checkout with build/ empty, and the bar measurements other than signoff
+have not been run on its layout. No attempt has yet been made at functional setup
+across the SRAM band (section 7), which decides bar 4 in every run so far.

@@ -63,9 +63,19 @@ release has pending rows for both. Signoff ends FAIL on the clock slew of one re
 clock pin (``u_core.u_memory.desc_ram_read``, 70.5 ps at TT against 60), now listed in
 signoff/pending like the first release's.
 
-3 Not run
+3 Rebuild at five threads
+=========================
+
+Base was built once more in a clean checkout of commit d15d7e7 with an empty build
+folder, at the default of five threads a stage, beside the header parser's runs. Its
+signoff figures, written by ``flow/run_figures.py``, equal those of
+runs/packet_buffer_drop-base.figures.json in every timing and layout figure, so the
+thread count changed neither routing nor timing here. The rerun was not repeated.
+
+4 Not run
 =========
 
-The drop's tool variant, its seeded plan and the drop-mode replays at full size have
-not been run. ``make -j2 results-packet_buffer_drop`` runs them; on the reduced drop
-they are recorded in runs/packet_buffer_drop_small-tool.rst.
+The drop's tool variant beyond its routed hold pass's input, with its signoff and the
+bars, has not been run (runs/packet_buffer_drop-tool.rst). ``make -j2
+results-packet_buffer_drop`` runs all of it; on the reduced drop it is recorded in
+runs/packet_buffer_drop_small-tool.rst.

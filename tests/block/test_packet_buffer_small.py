@@ -9,11 +9,12 @@ BLOCK = "packet_buffer_small"
 MISSES = {
     "test_functional_no_worse[hold_slack_func_SS_ns]": (
         "functional hold at SS ends 0.2 ps below base's, still positive (+24.4 against +24.6 ps), at "
-        "the same ingress FIFO word's D pin (u_p0.u_ingress_fifo.storage[2][13]) on the input path from "
+        "the ingress FIFO word D pin that sets TT as well (u_p0.u_ingress_fifo.storage[2][13]), on the input path from "
         "p0_in_data[13], which has no stitcher cell on it; it appeared once the tool variant's stock "
         "repair left the stitcher's nets alone, and has not been traced further"),
     "test_functional_no_worse[hold_slack_func_TT_ns]": (
-        "functional hold at TT ends 0.1 ps below base's, still positive, at the D pin of an ingress FIFO "
+        "functional hold at TT ends 0.3 ps below base's, still positive (+19.6 against +19.8 ps), at the "
+        "D pin of an ingress FIFO "
         "word (u_p0.u_ingress_fifo.storage[2][13]), a path with no stitcher cell on it whose slack moves "
         "with the tool variant's own clock tree and routing; the rerun of the full block gave a zero "
         "noise band, so any loss counts"),

@@ -1,0 +1,148 @@
+==============================================
+Tool variant of the full drop, up to routing
+==============================================
+
+1 Run
+=====
+
+The full drop's tool variant was run in a clean checkout of commit e2d38cf with an
+empty build folder, by ``make -j4 ROUTE_SLOTS=3 results-header_parser
+signoff-packet_buffer_drop-tool`` beside the header parser's clean run
+(runs/header_parser.rst, section 8), a CI run and two trials. The machine's load
+average stayed between 15 and 31 on its 15 cores. The branch point, the first
+release's plan stage that seeds the drop, and the tool variant's stages up to the
+routed hold pass's input ran. The variant's detailed route was stopped after it had
+started, because at that load it could not end, with the eco stage, final report and
+signoff after it, within the time that the run had. Base and rerun were not run in
+this checkout; their record is runs/packet_buffer_drop-base.rst.
+
+An earlier start, in a clean checkout of commit d15d7e7, stopped in the tool
+variant's repair after global routing:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scanstitch_cts_delay_824/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net scanstitch_plan_isolation_359_z
+
+The second ``repair_design``, with its 30% slew margin, tried to buffer the net from
+the scan_in[6] port link's isolation buffer, beside the port, to a delay cell beside
+its receiver 160 um away, and the tool's cells after plan are dont-touch. The tool
+variant now sources a hook after the platform's own file that holds every net of a
+dont-touch stitcher cell dont-touch for the length of each repair (design review,
+finding 42). Run again on the failing database with the hook, the repair held 4,630
+nets, fixed 43 slew violations elsewhere with 56 buffers and wrote its database. In
+the clean run the stage passed.
+
+2 Plan input and seed
+=====================
+
+``measure/plan_input.py`` passed the drop's branch point: 7,249 scan inputs, every
+one tied, no lockup latch and no stitcher cell. ``plan`` was seeded by the first
+release's plan-stage SCANDEF, rebuilt in the same checkout. Its report gives the seed
+as below.
+
+::
+
+   Seed .../packet_buffer/scanstitch/plan/packet_buffer.scandef: 6282 of 7249 chain
+   elements named, 3451 on their seed chain; compact partition taken, 14709.6 um kept
+   against 12464.1 um compact (margin 3%).
+
+Keeping every seeded flop on its old chain would have cost 18% more estimated scan
+wire than the compact partition, so the seed was dropped beyond the 3% margin, and
+3,451 of the 6,282 named flops kept their chain. The 967 elements that the seed does
+not name are the new port's flops and those whose synthesis suffix changed with their
+new reset (README, known issue 43). The seed's routed cost against an unseeded plan
+was not measured, because neither variant was routed.
+
+3 Passes
+========
+
+Table 1 gives each pass's figures from its own report, timed in the stitcher's own
+sessions at the parasitics of its stage.
+
+.. table:: Table 1. Passes of the drop's tool variant
+
+   ============================== ================== ================== ==================
+   Figure                         plan               recheck            hold pass
+   ============================== ================== ================== ==================
+   Parasitics                     placement          placement, tree    global route
+   Chains                         16 of 453 or 454   same               same
+   Shift setup SS / TT / FF, ns   +0.903/0.919/0.937 +0.811/0.858/0.889 +0.810/0.857/0.887
+   Scan-input hold SS/TT/FF, ns   +0.034/0.021/0.012 +0.021/0.019/0.015 +0.031/0.025/0.015
+   Functional setup SS, ns        +0.060             -0.012             -0.001
+   Cells added                    912 isolation,     2,310 delay,       102 delay,
+                                  4 lockup, 3 delay  17 isolation       13 hold
+   Open items                     0                  0                  0
+   ============================== ================== ================== ==================
+
+The recheck and the hold pass time the tree's repair in the functional mode, so their
+functional setup is that of the database they read (recheck: -0.012 ns at SS before
+its own cells); neither is a sign-off figure.
+
+4 Stitcher run time in a flow
+=============================
+
+The three commands took 329.8 s (``plan``), 513.1 s (``recheck``) and 519.5 s (the
+hold pass) by their own reports, 22.7 minutes in all, against the 15-minute aim of
+README known issue 11. Most of it is timing: 257 s of ``plan``, 455 s of ``recheck``
+and 483 s of the hold pass. They ran on a machine loaded to once or twice its cores,
+and no run on an idle machine was made.
+
+5 First release's lists at full size
+====================================
+
+The drop's seed needs the first release's plan stage, so the same checkout also ran
+the first release's tool variant up to its hold pass (``make replay-packet_buffer-hold
+replay-packet_buffer-recheck``), with the stitcher of commit e2d38cf. Each pass's list
+was replayed strictly on the pass's own input database and compared with the database
+that the pass wrote (``measure/replay_compare.py``). Table 2 gives the result.
+
+.. table:: Table 2. Strict replays of the first release's lists at full size
+
+   ========== ========= ============ =========== ============ ===========
+   List       Commands  Scan inputs  Instances   Added cells  Differences
+   ========== ========= ============ =========== ============ ===========
+   recheck    3,126     7,263        54,684      2,693        none
+   hold pass  166       7,263        54,999      2,859        none
+   ========== ========= ============ =========== ============ ===========
+
+The plan list was also replayed in drop mode on a scratch copy of the drop's branch
+point (``make replay-drop-packet_buffer_drop-plan``), and only its report kept. Of its
+8,151 commands, 6,905 applied and 1,246 were skipped, as below.
+
+::
+
+   Command     Reason                             Count
+   link        instance gone                       1040
+   insert      instance gone                        179
+   insert      input on another driver's net         13
+   link        expected driver's instance gone       13
+   add_lockup  instance gone                          1
+
+``measure/plan_input.py`` then failed the scratch copy, as it must: 1,044 of its 7,249
+scan inputs were still tied, and it held 3 lockup latches and 700 other stitcher cells.
+The recheck and hold lists were replayed by hand in drop mode, with the commands of the
+make targets, on scratch copies of the drop tool variant's tree and global-route
+databases, since the targets would have rerun the whole variant. The recheck list
+applied 155 of 3,126 commands and the hold list 1 of 166, as below, so, as on the
+reduced drop, these two replays show only that the lists are read and checked.
+
+::
+
+   recheck list                                   hold list
+   insert  input on another driver's net  1263    insert  input on another driver's net  147
+   link    input on another driver's net  1068    insert  instance gone                   18
+   insert  instance gone                   456
+   link    instance gone                   164
+   link    expected driver's instance gone  20
+
+The three commands of that variant took 331.0 s (``plan``), 505.4 s (``recheck``) and
+335.1 s (the hold pass) by their reports, 19.5 minutes at the same load.
+
+6 Not run
+=========
+
+The drop's detailed route, routed hold pass, final report and signoff of the tool
+variant, the unseeded reference variant, the replay record
+(``record-packet_buffer_drop-replay``) and the bar measurements. Bar 4's attempt on the
+drop, the routed hold pass on extracted parasitics, therefore has no result yet.

@@ -113,18 +113,18 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 24 minutes 58 seconds for `.ci/run` on a clean checkout of commit 2219556 with an empty home folder and no other run on the machine, with the routed hold pass's eco stage in both reduced blocks: 1,033 passed, 4 expected failures, and 4 failures, which were the reduced header parser's strict expected failures of bars 2 and 4 passing; the next commit removes those marks and changes no other code. Before the eco stage, 20 minutes 52 seconds on a clean checkout of commit 1a612b6 |
+| CI time | 35 minutes 43 seconds for `.ci/run` on a clean checkout of commit 655c3f2 with an empty home folder, beside full-size runs of both blocks that held the load average at about 20 on the 15 cores: 1,057 passed and 5 expected failures. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
-against base, both routed from the same branch point and judged by the measurement
-scripts and signoff.
+against base in the CI run of commit 655c3f2, both routed from the same branch point and
+judged by the measurement scripts and signoff.
 
 | Bar | Reduced block | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets with the stitcher's connectivity | met |
-| 2 shift timing | setup +0.855 ns; hold +0.032 (SS), +0.018 (TT), +0.010 ns (FF) | met |
-| 3 scan wire | path 2,167 um against 2,145 (1.010); nets 4,087 um against 4,105 (0.995) | met |
-| 4 nothing worse | functional setup +0.070/+0.119/+0.147 ns against base's +0.067/+0.117/+0.144; hold better at SS, 0.1 ps below base at TT (+19.7 against +19.8 ps) and 2.8 ps below at FF (+9.0 against +11.9 ps); grid and electrical pass | not met |
+| 2 shift timing | setup +0.854 ns; hold +0.033 (SS), +0.021 (TT), +0.013 ns (FF) | met |
+| 3 scan wire | path 2,184 um against 2,145 (1.018); nets 4,106 um against 4,105 (1.000) | met |
+| 4 nothing worse | functional setup +0.070/+0.119/+0.147 ns against base's +0.067/+0.117/+0.144; hold 0.2 ps below base at SS (+24.4 against +24.6 ps), 0.3 ps below at TT (+19.6 against +19.8 ps) and 2.8 ps below at FF (+9.1 against +11.9 ps); grid and electrical pass | not met |
 
 On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant, with the routed hold pass, gave
 the figures below against base, both routed from the same branch point in CI and
@@ -141,20 +141,24 @@ judged by the measurement scripts and signoff.
 The second release is judged on the header parser and on the packet buffer's netlist
 drop, and neither meets all four bars yet. The full parser's figures come from its
 clean-checkout run of commit d61f8d8 (runs/header_parser.rst, section 7), which gave the
-same figures as its first run in working trees, and from a trial of the routed hold
-pass on that run's layout (section 6 of the same record). The full drop's base and
-rerun come from the same clean checkout (runs/packet_buffer_drop-base.rst).
+same figures as its first run in working trees, from two trials of the routed hold
+pass on that layout (sections 6 and 8 of the same record), and from a clean-checkout
+run of commit e2d38cf (section 9), whose base and rerun gave the same figures once
+more. The full drop's base and rerun come from the clean checkout of commit d61f8d8,
+rebuilt with the same figures at commit d15d7e7 (runs/packet_buffer_drop-base.rst), and
+its tool variant up to the routed hold pass's input from the clean checkout of commit
+e2d38cf (runs/packet_buffer_drop-tool.rst).
 
 | Item | State |
 |---|---|
 | Tool changes for the second kit | written and unit-tested: scan pins from the DFT spec's map checked against the Liberty test_cell (SS-112), set and reset pins judged by the shift mode's case analysis with their active level from Liberty, lockup latches with extra pins tied by the change list's own tie cells (`add_tie`), the DFT spec's tester budgets in every shift session and each chain's scan-out hop timed and fixed; tests written from the interface decisions apart from the code (specification, sections 3 to 9) |
 | Header parser RTL, smoke test | 17,452 cells by Yosys (estimate about 24,000), 21,353 placed, 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
 | Header parser stock flow | branch point, base and rerun on ihp-sg13g2, rebuilt from a clean checkout with the same figures; the rerun equals base; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
-| Header parser tool variant | clean run equal to the first run: bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077; traced to the tree step's repeaters across the SRAM band, item 47); the three change lists replay strictly at full size |
-| Routed hold pass, trial on the parser | `recheck --hold-only --spef` after detailed routing and the eco stage's incremental route, run on the clean run's layout (attempt 2 at bar 2): every scan input meets shift hold at every corner; shift hold still missed at 7, 12 and 17 `held_word` D pins (SS, TT, FF, worst -0.145 ns), which base misses too and whose fixes the functional rule withdrew; functional hold -0.003/+0.014/+0.006 ns against base's -0.052/-0.032/-0.034; functional setup -2.400 ns at SS; area 1.0094; not yet run in a flow from a clean checkout (item 48) |
+| Header parser tool variant | clean run equal to the first run: bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077; traced to the tree step's repeaters across the SRAM band, item 47); the three change lists replay strictly at full size; clean-checkout run of commit e2d38cf with the eco stage and the first back-site version (runs/header_parser.rst, section 9): bar 1 met (chains traced and shifted, lockup check, capture logic proved equal), bar 3 scan path 1.018 and nets 1.010 of base but `scan_wire.py` fails one untraced link (item 56), bar 2 missed at 5/5/8 `held_word` D pins (worst -0.135 ns), bar 4 missed on functional setup (-2.448 against -1.814 ns at SS) and one antenna net (item 55), functional hold better than base's at every corner, area 1.0106 |
+| Routed hold pass with back sites, trial on the parser | attempt 3 at bar 2: the eco stage with the stitcher of commit 655c3f2 on the routed database of a clean checkout of commit d15d7e7, and signoff (runs/header_parser.rst, section 8): the pass found 381 back sites on 66 endpoints, fixed 20 `held_word` D pins at theirs with 165 hold cells and left nothing open; bar 2 met, shift hold +0.013/+0.029/+0.009 ns (SS, TT, FF) with no miss; functional hold better than base's at every corner (-0.003/+0.014/+0.006 against -0.052/-0.032/-0.034 ns); bar 4 missed on functional setup (-2.402 against -1.814 ns at SS, +0.988 against +1.222 at TT, +2.158 against +2.259 at FF; item 47); area 1.0133; DRC 0; not yet run in a flow from a clean checkout with this version |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
-| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst): the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant not run |
-| Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst), not yet timed in a flow run (item 11) |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst): the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant run up to the routed hold pass's input in a clean checkout of commit e2d38cf (runs/packet_buffer_drop-tool.rst), after a repair fix that it needed (design review, finding 42): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, and the first release's recheck and hold lists replayed strictly at full size; its route, eco stage, signoff and bars not run (item 54) |
+| Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release and 22.7 minutes on the drop (item 11) |
 | Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base and 2.035 ns on the header parser's, set by the SRAM band's detours (item 47) |
 
 ## 4 Known issues
@@ -201,9 +205,14 @@ Each entry says what was seen and why it stands.
    (+19.7 against +19.8 ps), at an ingress FIFO word's D pin, and at FF 2.8 ps below
    (+9.0 against +11.9 ps), on a core-clock to divided-clock path into a pacer credit
    register whose divided clock arrives 8.4 ps later than base's, because the divider's
-   own leaf of the core tree arrives 7.5 ps later. Neither path has a stitcher cell. Both
-   stay in the block test as strict expected failures (runs/packet_buffer_small-tool.rst,
-   section 4).
+   own leaf of the core tree arrives 7.5 ps later. Since the tool variant's repair leaves
+   the stitcher's nets alone (item 53), functional hold at SS is 0.2 ps below base's too
+   (+24.4 against +24.6 ps), at the same D pin, on its input path from
+   ``p0_in_data[13]``; that has not been traced further. In the same run, made with the
+   block test on a clean checkout of commit e2d38cf, TT read +19.6 against +19.8 ps and
+   FF +9.1 against +11.9 ps. None of these paths has a stitcher cell. All three stay in
+   the block test as strict expected failures (runs/packet_buffer_small-tool.rst,
+   section 4, for the first two).
 7. **Zero noise band.** The rerun of the full block at four threads gave base's routed
    netlist, DEF and database byte for byte again (runs/baseline.rst, sections 8 and
    9.3), so bar 4 allows no loss at all, and a few tenths of a picosecond of hold slack
@@ -227,11 +236,15 @@ Each entry says what was seen and why it stands.
     a path with no repair cell, after the repair began fixing hold at 3,014 endpoints
     (runs/baseline.rst, section 9.3). The old database was lost, so the cause was not
     traced pin by pin.
-11. **Tool run time not yet timed in a flow run.** On copies of the rebuild's databases
+11. **Tool run time over the aim in a flow run.** In the full drop's tool variant, the
+    first flow run timed at this size, the three commands took 329.8 s, 513.1 s and
+    519.5 s (22.7 minutes) on a machine loaded to once or twice its cores
+    (runs/packet_buffer_drop-tool.rst, section 4), and on the first release's packet
+    buffer in the same run 331.0 s, 505.4 s and 335.1 s (19.5 minutes, section 5 of the
+    same record). On copies of the rebuild's databases
     the three commands took 10.7 minutes at five sessions, against 21.5 minutes at commit
     5aa445e, with the same outputs byte for byte (run record of the stitcher's run time).
-    These were single runs under cProfile on a machine shared with other flow runs, and
-    no full flow run has timed the commands since. A later run without the profiler took
+    These were single runs under cProfile on a machine shared with other flow runs. A later run without the profiler took
     17.6 minutes while other runs held the machine's load average at 25 to 33, so the aim
     is missed on a machine loaded to twice its cores. A timing round of six sessions still
     takes about two session lengths on five slots, and each session reads its database
@@ -252,9 +265,11 @@ Each entry says what was seen and why it stands.
 14. **Change lists name the flow's instances.** A change list names no net that it did
     not create (design review, finding 23). It still names instances that it did not
     create, the drivers of endpoint fixes and the tie cells of scan-out ports among
-    them, so it replays only where those cells keep their names. At full size only the
-    plan's list was replayed (on the rebuilt branch point, with no difference); no
-    recheck or hold-pass list has been replayed at full size.
+    them, so it replays only where those cells keep their names. At full size the
+    packet buffer's plan list replays on the rebuilt branch point, and its recheck and
+    hold-pass lists, written by the stitcher of commit e2d38cf, replay strictly on their
+    passes' own input databases, each with no difference (runs/packet_buffer_drop-tool.rst,
+    section 5); the header parser's three lists replay likewise.
 15. **Scan-out hops.** Each chain's hop into its scan-out port is timed by the stitcher
     at every corner against the DFT spec's tester budgets and fixed like any other link
     (specification, section 7.4). Its hold is judged against ``hold_guard_ns``, which
@@ -447,8 +462,9 @@ Each entry says what was seen and why it stands.
     applies it, so a list written before drop mode accepted another top (release
     1.0.0's among them) still stops with SS-110 on the drop. The reduced drop's replays
     used lists rebuilt by the current stitcher. Most commands of the recheck and hold
-    lists meet another driver on the drop (371 of 394 and 52 of 54 skipped), so those
-    replays show only that the lists are read and checked.
+    lists meet another driver on the drop (371 of 394 and 52 of 54 skipped on the
+    reduced drop, 2,971 of 3,126 and 165 of 166 on the full one), so those replays show
+    only that the lists are read and checked.
 45. **Plan-input check by name and master.** `measure/plan_input.py` finds lockup
     latches by the DFT spec's latch masters and cells by the `scanstitch_` prefix, so a
     functional latch of a lockup master fails it and a renamed stitcher cell of another
@@ -471,24 +487,27 @@ Each entry says what was seen and why it stands.
     168 ps at the 99th percentile at SS from the hold pass to extraction, so no guard
     band calibrates (`flow/guard_band.py` finds no input below twice the band), and the
     functional margin by the DFT spec's rule is 2.035 ns against the spec's 0.055 ns.
-    Bar 4 on the parser has had one routed attempt with the routed hold pass (item 48)
-    and stays missed on functional setup at SS.
-48. **Routed hold pass not yet run in a flow.** The eco stage (`recheck --hold-only
-    --spef`, extraction, incremental route) ran only as a trial of three stages on
-    copied results of the parser (runs/header_parser.rst, section 6). Its checks for
-    unannotated nets, router violations after the incremental route and DRT-1231
-    retries were added after that trial and have not run on a full block, nor has the
-    stage on ASAP7. The incremental route changed the wiring of 382 nets that the pass
-    did not touch (147 clock nets), which cost 4.5 ps of functional setup at SS and
-    moved reset recovery from -0.383 to -0.393 ns; nothing checks that after the route.
-    The pass times rewired nets on placement estimates, which cannot see a detour
-    across the band. It leaves open 20 `held_word` D pins whose fixes cost functional
-    setup, where a fix site further back on the hold path (the line FIFO's entry
-    outputs, bounded by one core period in the functional mode) has not been tried.
-    `flow/guard_band.py` still calibrates the global-route sessions against a signoff
-    that includes the routed pass's cells. The stage adds about 18 minutes to the
-    parser's tool variant (16 of them in the incremental route) and some minutes to
-    each reduced block in CI. On the packet buffer the DFT spec's 15 and 30 ps bands,
+    Every routed tool variant of the parser so far (the first run, two routed hold pass
+    trials and the clean run of commit e2d38cf) misses bar 4 on functional setup at
+    every corner, by 0.58 to 0.63 ns at SS, while its functional hold is better than
+    base's. None of them was an attempt at this cause, which lies in the stock tree
+    step, so it has had no attempt of its own.
+48. **Routed hold pass in a flow.** The eco stage (`recheck --hold-only --spef`,
+    extraction, incremental route) has run inside the parser's tool variant in two
+    clean checkouts, of commits d15d7e7 and e2d38cf, and its
+    back-site version of commit 655c3f2 as a trial on the first one's routed database
+    (runs/header_parser.rst, section 8), which met bar 2. The clean checkout of
+    commit e2d38cf ran the first back-site version, which left 11 `held_word` D pins
+    open; the version that met bar 2 has not yet run from a clean checkout with build/
+    empty. The stage has not run on ASAP7 at full size. The incremental route changed
+    the wiring of 382 nets that the pass did not touch in the first trial (147 clock
+    nets), which cost 4.5 ps of functional setup at SS; nothing checks that after the
+    route (design review, finding 40). The pass times rewired nets on placement
+    estimates, which cannot see a detour across the band, and back sites are sought
+    100 ps above the band for that reason (item 52). `flow/guard_band.py` still
+    calibrates the global-route sessions against a signoff that includes the routed
+    pass's cells. The whole stage took 24 and 27 minutes on the parser on a loaded
+    machine, most of it in the incremental route and its antenna rounds. On the packet buffer the DFT spec's 15 and 30 ps bands,
     set for the drop from estimates to extraction, would apply to extracted
     parasitics too, and could make edits where the block already meets bar 2.
 49. **The stage hash holds the thread count.** Each stage's hash includes the make
@@ -506,6 +525,42 @@ Each entry says what was seen and why it stands.
     The parser's synchronizers read as excluded by the DFT spec at the reduced block's
     branch point, since the IHP flow marks only the nets between their stages
     dont-touch. `plan` itself does not check its input for an earlier stitch.
+52. **Back sites.** The hold pass seeks back sites (specification, section 7.6) for every
+    endpoint that it reads, on shift-mode hold paths up to 100 ps above the guard band
+    and at most 10,000 paths an endpoint. The 100 ps comes from one path of the full
+    header parser that a rewired net's placement estimate moved by 27 ps, and is not
+    derived. Each site takes cells of its own, so an endpoint behind a wide mux takes
+    many (165 hold cells for 20 ``held_word`` D pins on the parser's trial). A launching
+    cell is found by its register clock pin, so a macro output launches as a register
+    does, and a path through a latch's transparent phase is cut at the latch. The
+    functional rule judges a site by the worst path through its pin, which on the
+    parser is the crossing from the rx domain, bounded by one core period; no unit test
+    covers a site whose own path is near-critical at one corner only.
+53. **The stock repair leaves the stitcher's nets alone.** Every session of the tool
+    variant holds the nets of the stitcher's dont-touch cells dont-touch for the length
+    of each repair (design review, finding 42), 4,630 nets on the full drop. A slew or
+    capacitance fault on such a net is therefore not repaired by the flow, and only
+    signoff's electrical checks judge it; the stitcher itself times these nets but does
+    not check their slew. On the reduced packet buffer the change moved functional hold
+    at SS 0.2 ps below base's (item 6).
+54. **Full drop's tool variant not routed.** Its stages up to the routed hold pass's input
+    ran in a clean checkout of commit e2d38cf (runs/packet_buffer_drop-tool.rst): the
+    plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in
+    the compact partition, and no pass left an item open. Its detailed route, eco stage,
+    signoff, the unseeded reference, the drop-mode replays of the recheck and hold lists
+    and the bar measurements were not run, so the drop has no bar figures yet.
+55. **Antenna net left by the eco stage.** In the parser's clean run of commit e2d38cf
+    the eco stage's incremental route ran its five antenna rounds and still left
+    ``rx_data[2]`` on Metal3 at ``input2624/A`` (ratio 243.26 against 200), which
+    signoff's antenna check fails and base passes. The stage does not fail on an
+    antenna violation that its last round leaves; it only reports it in
+    ``5_eco_antennas.log``.
+56. **Scan wire failure on the parser's tool variant.** In the same run
+    ``measure/scan_wire.py`` found no routed path for one scan link
+    (``u_core.hash_seed[3]`` to ``u_core.u_route_table.read_data[22]`` SCD), although
+    the chains trace and shift and signoff's routing checks pass, as on one of base's
+    links (item 50). Whether the measurement or the routing is at fault has not been
+    traced.
 
 ## 5 Release notes
 
