@@ -408,7 +408,14 @@ checks fail in both variants. The tool variant has more registers over the port 
 limits (426 against base's 230 in the shift mode at SS, at 1.060 against 1.031 ns, and
 15 core_clk registers in the functional mode at SS, where base has 3 rx_clk ones), and
 fewer pins over the electrical limits (8 slew and 18 capacitance at SS, against 11 and
-19). The bar measurements other than signoff were not run on this trial.
+19). The bar measurements were then run by hand with the arguments of ``make
+measure-header_parser-tool`` on this layout: ``trace_chains.py`` traced the 8 chains
+of 430 against the SCANDEF, ``shift_sim.py`` shifted two 64-bit runs through each,
+``lockup_check.py`` passed, ``capture_equiv.py`` proved the capture logic equal to the
+branch point's netlist, and ``scan_wire.py`` gave a routed scan path of 116,247 um
+against base's 113,134 um (1.028) and scan nets of 329,801 um against 322,257 um
+(1.023), with no failure on the tool variant's links. Bars 1, 2 and 3 are therefore met
+on this trial's layout, and bar 4 is not.
 
 9 Clean-checkout run of commit e2d38cf
 ======================================
@@ -457,8 +464,12 @@ path for (``u_core.hash_seed[3]`` to ``u_core.u_route_table.read_data[22]`` SCD)
 does on one of base's links (README, known issue 50); neither has been traced.
 ``shift_sim.py`` shifted two 64-bit runs through each of the 8 chains of 430 and
 ``capture_equiv.py`` proved the capture logic equal to the branch point's netlist. The
-make stopped on the scan wire failure before the replays, which were then started by
-hand. The generated files of runs/ were not rewritten from this run, so
+make stopped on the scan wire failure before the replays, which were then run by
+their own make targets in the same checkout. The four lists replayed strictly on their
+passes' input databases and each gave the pass's database with no difference
+(``measure/replay_compare.py``): plan (4,054 commands), recheck (213), hold pass (95)
+and routed hold pass (85), with 607, 662, 757 and 842 stitcher cells in the databases
+that they gave. The generated files of runs/ were not rewritten from this run, so
 those committed stay the run of section 7.
 
 10 Not run

@@ -154,8 +154,8 @@ e2d38cf (runs/packet_buffer_drop-tool.rst).
 | Tool changes for the second kit | written and unit-tested: scan pins from the DFT spec's map checked against the Liberty test_cell (SS-112), set and reset pins judged by the shift mode's case analysis with their active level from Liberty, lockup latches with extra pins tied by the change list's own tie cells (`add_tie`), the DFT spec's tester budgets in every shift session and each chain's scan-out hop timed and fixed; tests written from the interface decisions apart from the code (specification, sections 3 to 9) |
 | Header parser RTL, smoke test | 17,452 cells by Yosys (estimate about 24,000), 21,353 placed, 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
 | Header parser stock flow | branch point, base and rerun on ihp-sg13g2, rebuilt from a clean checkout with the same figures; the rerun equals base; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
-| Header parser tool variant | clean run equal to the first run: bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077; traced to the tree step's repeaters across the SRAM band, item 47); the three change lists replay strictly at full size; clean-checkout run of commit e2d38cf with the eco stage and the first back-site version (runs/header_parser.rst, section 9): bar 1 met (chains traced and shifted, lockup check, capture logic proved equal), bar 3 scan path 1.018 and nets 1.010 of base but `scan_wire.py` fails one untraced link (item 56), bar 2 missed at 5/5/8 `held_word` D pins (worst -0.135 ns), bar 4 missed on functional setup (-2.448 against -1.814 ns at SS) and one antenna net (item 55), functional hold better than base's at every corner, area 1.0106 |
-| Routed hold pass with back sites, trial on the parser | attempt 3 at bar 2: the eco stage with the stitcher of commit 655c3f2 on the routed database of a clean checkout of commit d15d7e7, and signoff (runs/header_parser.rst, section 8): the pass found 381 back sites on 66 endpoints, fixed 20 `held_word` D pins at theirs with 165 hold cells and left nothing open; bar 2 met, shift hold +0.013/+0.029/+0.009 ns (SS, TT, FF) with no miss; functional hold better than base's at every corner (-0.003/+0.014/+0.006 against -0.052/-0.032/-0.034 ns); bar 4 missed on functional setup (-2.402 against -1.814 ns at SS, +0.988 against +1.222 at TT, +2.158 against +2.259 at FF; item 47); area 1.0133; DRC 0; not yet run in a flow from a clean checkout with this version |
+| Header parser tool variant | clean run equal to the first run: bar 1 met (8 chains of 430 match the SCANDEF and shift, lockup check with the latch tie passes, capture logic proved equal); bar 3 met (scan path 1.025, scan nets 0.998 of base); bar 2 not met (5 scan inputs at SS and 3 at TT below zero, worst -79 ps, and 41 D pins under scan_clk); bar 4 not met (functional setup -2.40 against -1.81 ns at SS, hold lower at every corner, area 1.0077; traced to the tree step's repeaters across the SRAM band, item 47); the three change lists replay strictly at full size; clean-checkout run of commit e2d38cf with the eco stage and the first back-site version (runs/header_parser.rst, section 9): bar 1 met (chains traced and shifted, lockup check, capture logic proved equal), bar 3 scan path 1.018 and nets 1.010 of base but `scan_wire.py` fails one untraced link (item 56), bar 2 missed at 5/5/8 `held_word` D pins (worst -0.135 ns), bar 4 missed on functional setup (-2.448 against -1.814 ns at SS) and one antenna net (item 55), functional hold better than base's at every corner, area 1.0106; its four change lists, the routed hold pass's included, replay strictly at full size with no difference |
+| Routed hold pass with back sites, trial on the parser | attempt 3 at bar 2: the eco stage with the stitcher of commit 655c3f2 on the routed database of a clean checkout of commit d15d7e7, and signoff (runs/header_parser.rst, section 8): the pass found 381 back sites on 66 endpoints, fixed 20 `held_word` D pins at theirs with 165 hold cells and left nothing open; bars 1 and 3 met on its layout by the measurement scripts run by hand (chains traced and shifted, lockup check, capture logic proved equal, scan path 1.028 and nets 1.023 of base); bar 2 met, shift hold +0.013/+0.029/+0.009 ns (SS, TT, FF) with no miss; functional hold better than base's at every corner (-0.003/+0.014/+0.006 against -0.052/-0.032/-0.034 ns); bar 4 missed on functional setup (-2.402 against -1.814 ns at SS, +0.988 against +1.222 at TT, +2.158 against +2.259 at FF; item 47); area 1.0133; DRC 0; not yet run in a flow from a clean checkout with this version |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
 | Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst): the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant run up to the routed hold pass's input in a clean checkout of commit e2d38cf (runs/packet_buffer_drop-tool.rst), after a repair fix that it needed (design review, finding 42): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, and the first release's recheck and hold lists replayed strictly at full size; its route, eco stage, signoff and bars not run (item 54) |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release and 22.7 minutes on the drop (item 11) |
@@ -269,7 +269,7 @@ Each entry says what was seen and why it stands.
     packet buffer's plan list replays on the rebuilt branch point, and its recheck and
     hold-pass lists, written by the stitcher of commit e2d38cf, replay strictly on their
     passes' own input databases, each with no difference (runs/packet_buffer_drop-tool.rst,
-    section 5); the header parser's three lists replay likewise.
+    section 5); the header parser's four lists, the routed hold pass's included, replay likewise (runs/header_parser.rst, section 9).
 15. **Scan-out hops.** Each chain's hop into its scan-out port is timed by the stitcher
     at every corner against the DFT spec's tester budgets and fixed like any other link
     (specification, section 7.4). Its hold is judged against ``hold_guard_ns``, which
