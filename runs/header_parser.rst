@@ -427,7 +427,9 @@ repair hook (design review, finding 42) and the first back-site version of secti
 which seeks sites only for endpoints with near-critical setup and only on paths below
 the guard band. The make stopped once when the drop's tool variant was stopped beside
 it, and was started again in the same checkout with every stage current. Base and
-rerun gave the figures of section 3 once more.
+rerun gave the figures of section 3 once more. The tool variant's plan-stage and final
+SCANDEFs equal those of the clean checkout of commit d15d7e7 byte for byte, so the
+committed pictures show this run's chains as well.
 
 The tool variant's stages took 92 s (plan), 162 s (tree), 161 s (recheck), 475 s
 (global route and repair), 95 s (hold pass), 5,991 s (detailed route), 2,399 s (eco
