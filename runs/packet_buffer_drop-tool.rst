@@ -8,7 +8,7 @@ Tool variant of the full drop, up to routing
 The full drop's tool variant was run in a clean checkout of commit e2d38cf with an
 empty build folder, by ``make -j4 ROUTE_SLOTS=3 results-header_parser
 signoff-packet_buffer_drop-tool`` beside the header parser's clean run
-(runs/header_parser.rst, section 8), a CI run and two trials. The machine's load
+(runs/header_parser.rst, section 9), a CI run and two trials. The machine's load
 average stayed between 15 and 31 on its 15 cores. The branch point, the first
 release's plan stage that seeds the drop, and the tool variant's stages up to the
 routed hold pass's input ran. The variant's detailed route was stopped after it had
