@@ -837,7 +837,10 @@ The stitcher keeps its loads and cells off near-critical functional paths. At ea
 corner, an endpoint is near-critical when its setup slack lies no more than
 ``margin_ns`` above the worst functional setup slack W of the block, or no more than
 ``margin_ns`` above zero when W is negative. A driver pin stands for the worst endpoint
-that it reaches. W is the unstitched design's at ``plan``, and the slack of the
+that it reaches. W is the unstitched design's at ``plan``, timed with its cells in the
+orientation that the plan's list leaves them (section 6.3: mirrored cells put back in
+their row's orientation), so that every slack loss is measured between two databases
+with the same pin positions; it is the slack of the
 pass's own input database in ``recheck`` and the hold pass, since neither has an
 unstitched design with the same clocks and parasitics. A scan load, a move or an added
 cell costs setup when it lowers the slack of a driver or endpoint by more than 1 ps,

@@ -28,6 +28,9 @@ REPAIR_HOOK_TCL = ROOT / "flow" / "orfs" / "tool_repair_hook.tcl"
 ECO_EXTRACT_TCL = ROOT / "flow" / "orfs" / "eco_extract.tcl"
 ECO_ROUTE_TCL = ROOT / "flow" / "orfs" / "eco_route.tcl"
 ECO_ANTENNAS_TCL = ROOT / "flow" / "orfs" / "eco_antennas.tcl"
+# Routes of the routed hold pass's list after its first that may each name
+# pins without an access point (DRT-1231)
+ECO_ACCESS_ROUNDS = 4
 
 # IHP's extraction rules are nominal, so each corner's SPEF scales their
 # capacitance by the spread that signoff applies to them: up at the slow
@@ -352,13 +355,20 @@ class Variant:
         with flow.route_slot("%s %s eco" % (self.block.name, self.name)):
             self.run_script(ECO_ROUTE_TCL, "5_2_eco_route", environment)
             # A pin of a net that the list never touched can lose its access
-            # point (DRT-1231). Its net's wire is destroyed too, once.
-            pins = [] if scratch.exists() or not log.exists() else sorted(set(re.findall(
-                r"DRT-1231\] Pin (\S+) does not have access point", log.read_text(errors="replace"))))
-            if pins:
-                print("tool_variant: DRT-1231 at %s, routed again with their nets' wires destroyed"
-                      % ", ".join(pins), flush=True)
-                log.replace(self.logs / "5_2_eco_route_first.log")
+            # point (DRT-1231); the router stops at the first ones it meets.
+            # Their nets' wires are destroyed as well, and the route is run
+            # again with every pin named so far, up to ECO_ACCESS_ROUNDS times.
+            pins = []
+            for attempt in range(1, ECO_ACCESS_ROUNDS + 1):
+                found = [] if scratch.exists() or not log.exists() else sorted(set(re.findall(
+                    r"DRT-1231\] Pin (\S+) does not have access point", log.read_text(errors="replace"))))
+                new = [pin for pin in found if pin not in pins]
+                if not new:
+                    break
+                pins += new
+                print("tool_variant: DRT-1231 at %s, routed again with the wires of %d pins' nets destroyed"
+                      % (", ".join(new), len(pins)), flush=True)
+                log.replace(self.logs / ("5_2_eco_route_attempt%d.log" % attempt))
                 (self.reports / "eco_access_pins.txt").write_text("\n".join(pins) + "\n")
                 environment["ECO_ACCESS_PINS"] = " ".join(pins)
                 self.run_script(ECO_ROUTE_TCL, "5_2_eco_route", environment)
@@ -367,6 +377,8 @@ class Variant:
         moved = differing_cells(added, json.loads(result.read_text())["added"])
         if moved:
             fail("the routed hold pass's cells differ on replay: %s" % ", ".join(moved[:5]))
+        for line in re.findall(r"FLW-0996\] (.*)", log.read_text(errors="replace")):
+            print("tool_variant: warning: %s" % line, flush=True)
 
         # Nets that the route rewired although the list did not touch them
         changed = rerouted_nets(before, after, json.loads(result.read_text())["rewired_nets"])

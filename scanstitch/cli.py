@@ -258,14 +258,21 @@ def command_plan(args):
     changes.write_text(stitch_text)
 
     stitched = run.work / "stitched.odb"
+    # The unstitched reference is timed with its cells in the orientation
+    # that the plan's list leaves them (an empty list of stage plan turns
+    # mirrored cells only), so that a slack loss compares like with like.
+    reference = run.work / "reference.odb"
+    reference_list = run.work / "reference_list.tcl"
+    reference_list.write_text(changelist.write(spec.design, "plan", []))
     with run.step("stitch"):
         run.apply(database, changes.resolve(), stitched, "stitch")
+        run.apply(database, reference_list.resolve(), reference, "reference")
 
     lockups = [{"name": section["lockup"]["name"], "data": section["lockup"]["pins"]["data"]}
                for chain in plan["chains"] for section in chain["sections"] if section["lockup"]]
     pins = timing.chain_pins(elements, lockups)
     with run.step("placement timing"):
-        sessions = timing.timing_sessions(spec, database, timing.chain_pins(elements), "functional", "ideal",
+        sessions = timing.timing_sessions(spec, reference, timing.chain_pins(elements), "functional", "ideal",
                                           "placement", run.work, "input")
         sessions += timing.timing_sessions(spec, stitched, pins, "shift", "ideal", "placement", run.work, "stitched")
         sessions += timing.timing_sessions(spec, stitched, pins, "functional", "ideal", "placement", run.work,

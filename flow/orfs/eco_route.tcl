@@ -81,11 +81,15 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
   }
 }
 
-# Nets left over a ratio by the rounds: routed afresh, repaired once more,
-# and the stage stops on any still over (base's route leaves none).
+# Nets left over a ratio by the rounds: routed afresh and repaired once
+# more. A net still over is written to the report and named in a warning,
+# and the layout goes on to signoff, whose antenna check judges it (base's
+# route leaves none), so that a single net does not cost the whole run.
 source $::env(ECO_ANTENNAS_TCL)
 eco_antennas_recover $route_args
-eco_antennas_left $::env(REPORTS_DIR)/5_eco_antennas.log
+if {[catch {eco_antennas_left $::env(REPORTS_DIR)/5_eco_antennas.log} message]} {
+  utl::warn FLW 996 "$message; the layout goes on to signoff's antenna check"
+}
 
 if {![design_is_routed]} {
   error "eco_route: the design has unrouted nets"

@@ -122,8 +122,8 @@ if {[catch {eco_antennas_left {%(out)s/antenna_cut.log}} message]} {
 
 
 def test_eco_antenna_check(block, tool):
-    """The eco stage's last check passes on the routed tool variant and stops
-    the stage once the kit's ratios are cut below every net's."""
+    """The eco stage's last check passes on the routed tool variant and fails
+    once the kit's ratios are cut below every net's."""
     database = block.results / "tool" / "5_2_route.odb"
     if not database.is_file():
         pytest.fail("the eco stage wrote no %s" % database, pytrace=False)
