@@ -1067,8 +1067,9 @@ Table 11.
    WNS, TNS    blank                                            of the whole design
    =========== ================================================ =====================================================
 
-``plan`` adds the rows ``functional_unstitched``, timed on its input database, so the
-cost of the stitch can be read off directly. Before the tree, clocks are ideal and the
+``plan`` adds the rows ``functional_unstitched``, timed on its input database with
+placement's mirrored cells turned back to their rows' orientation, as the stitched
+database has them, so the cost of the stitch can be read off directly. Before the tree, clocks are ideal and the
 functional hold figure is that of the unrepaired design, which the flow's post-tree
 repair handles. It is printed for comparison with the unstitched row, not as a fault
 of the stitch.
