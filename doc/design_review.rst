@@ -242,7 +242,7 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - The plan kept placement's mirroring. Legalizing with every other cell locked left 7,652 cells of the full header parser mirrored about their row's axis, which the stock stitch's own placement undoes, so the tree step clustered other clock pin positions and put weaker repeaters across the SRAM band than on base.
      - serious
      - A list of stage ``plan`` puts every placed core cell that lies mirrored back in its row's orientation at the same corner (specification, section 6.3).
-     - Unit tests of ``test_row_orientations.py``, written from the specification. The tree step on the tool's database with row orientations gave base's tree (runs/header_parser.rst, section 11). Open: bar 4's functional setup on the parser is still missed (section 12), and the plan costs scan loads against the unstitched design timed mirrored, so on the parser it isolated 1,154 loads against 605.
+     - Unit tests of ``test_row_orientations.py``, written from the specification. The tree step on the tool's database with row orientations gave base's tree (runs/header_parser.rst, section 11). Attempt 1 on the full parser still missed bar 4's functional setup (section 12), and the plan then costed scan loads against the unstitched design timed mirrored, so it isolated 1,154 loads against 605. Since commit b95fb99 the unstitched reference is timed with the cells turned (specification, section 7.7), with unit tests of ``test_plan_reference.py`` written from the specification, three of which fail on the earlier plan; the full parser's plan then isolated 594 loads. Open: bar 4 on the parser.
    * - 44
      - The scan wire measure did not see a route through a pin. The router joined two pieces of a scan net through the metal of an antenna diode's pin on the same net, and ``scan_wire.py`` reported no routed path (one link of each variant on the full parser).
      - moderate
@@ -251,10 +251,10 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
    * - 45
      - The eco stage passed an antenna violation. Its five antenna rounds left ``rx_data[2]`` over its ratio in two clean runs, and the stage went on.
      - moderate
-     - Nets left over a ratio are routed afresh from their guides and repaired with a 10% margin, and the stage stops on any still over.
-     - Block test on the reduced parser: the check passes on the routed variant and stops once the ratios are cut. Open: on the full parser's attempt 1 the recovery did not clear the one net left, and the stage stopped (runs/header_parser.rst, section 12).
+     - Nets left over a ratio are routed afresh from their guides and repaired with a 10% margin. A net still over is reported (warning FLW-0996, ``5_eco_antennas.log``) and left to signoff's antenna check, which fails it.
+     - Block test on the reduced parser: the check passes on the routed variant and fails once the ratios are cut. Open: on the full parser's attempt 1 the recovery did not clear the one net left, because the diodes it placed were not joined to the gate's Metal2 piece (runs/header_parser.rst, section 12), and no remedy below the violating layer is written.
    * - 46
      - The eco stage's access retry does not serve a large net. On the full drop the incremental route lost the access point of a scan-enable pin; destroying that net's wire and routing again lost two others.
      - serious
-     - None yet.
-     - Open: the full drop's tool variant has no final database from the flow (runs/packet_buffer_drop-tool.rst, section 6).
+     - The route is run again with the wires of every pin's net named so far destroyed, up to four more times while each run names a new pin.
+     - A probe of the failing layout with the three named pins' nets destroyed routed two iterations without DRT-1231. Open: the stage in a flow on the full drop.

@@ -207,18 +207,18 @@ Each entry says what was seen and why it stands.
    and cleared 251 of the 2,003 scan inputs below the guard band after the tree; two
    sections kept their order because the new one cost functional setup. 113 links that
    the model predicted clear were timed below the guard band and got delay cells.
-6. **Bar 4 missed on the reduced block.** Functional hold at TT is 0.1 ps below base's
-   (+19.7 against +19.8 ps), at an ingress FIFO word's D pin, and at FF 2.8 ps below
-   (+9.0 against +11.9 ps), on a core-clock to divided-clock path into a pacer credit
-   register whose divided clock arrives 8.4 ps later than base's, because the divider's
-   own leaf of the core tree arrives 7.5 ps later. Since the tool variant's repair leaves
-   the stitcher's nets alone (item 53), functional hold at SS is 0.2 ps below base's too
-   (+24.4 against +24.6 ps), at the same D pin, on its input path from
-   ``p0_in_data[13]``; that has not been traced further. In the same run, made with the
-   block test on a clean checkout of commit e2d38cf, TT read +19.6 against +19.8 ps and
-   FF +9.1 against +11.9 ps. None of these paths has a stitcher cell. All three stay in
-   the block test as strict expected failures (runs/packet_buffer_small-tool.rst,
-   section 4, for the first two).
+6. **Bar 4 missed on the reduced block.** In the CI run of commit c1437a9 functional hold
+   at SS is 0.6 ps below base's (+23.96 against +24.60 ps) and at TT 0.7 ps below
+   (+19.19 against +19.84 ps), both at the ingress FIFO word D pin
+   ``u_p0.u_ingress_fifo.storage[2][13]`` behind port ``p0_in_data[13]``, on an input
+   path with no stitcher cell; at FF it is above (+14.53 against +11.86 ps). With ideal
+   clocks the tool's data path from the port is 0.2 ps faster than base's (2.06 against
+   2.17 fF on the input buffer's net), so the loss lies in the clock arrival at that
+   flop, which has not been traced. The plan's reference timed with mirrored cells
+   turned (commit b95fb99) moved SS from 0.1 ps and TT from 0.1 ps above to these
+   figures. Both stay in the block test as strict expected failures. Earlier runs
+   missed at TT by 0.1 ps and at FF by 2.8 ps on a core-clock to divided-clock path
+   (runs/packet_buffer_small-tool.rst, section 4).
 7. **Zero noise band.** The rerun of the full block at four threads gave base's routed
    netlist, DEF and database byte for byte again (runs/baseline.rst, sections 8 and
    9.3), so bar 4 allows no loss at all, and a few tenths of a picosecond of hold slack
@@ -501,11 +501,12 @@ Each entry says what was seen and why it stands.
     placement puts elsewhere around the isolation buffers (1,199 cells moved around
     605 of them in the trace, one net 599 against 558 um). Attempt 1 itself added
     1,154 isolation buffers against 605, because the plan costs scan loads against the
-    unstitched design timed mirrored while its own lists turn the cells; turning them
-    before that timing has not been written. A few microns of placement move the worst slack by
-    about 0.5 ns on this block, and the rerun shows no noise only because the flow is
-    deterministic. Attempts 2 and 3 (fewer sites held by isolation buffers; the
-    lockup latch off the core tree) have not been made.
+    unstitched design timed mirrored while its own lists turn the cells. A few microns
+    of placement move the worst slack by about 0.5 ns on this block, and the rerun
+    shows no noise only because the flow is deterministic. Attempt 2 (commit b95fb99)
+    times the unstitched reference with the cells turned as the plan's list turns them
+    (specification, section 7.7), which brings the parser's plan to 594 isolation
+    buffers. Attempt 3 (the lockup latch off the core tree) has not been made.
 48. **Routed hold pass in a flow.** The eco stage (`recheck --hold-only --spef`,
     extraction, incremental route) has run inside the parser's tool variant in clean
     checkouts of commits d15d7e7, e2d38cf and 87e0ec6, the last with the back-site
@@ -572,15 +573,19 @@ Each entry says what was seen and why it stands.
     and 87e0ec6 the eco stage's incremental route ran its five antenna rounds and still
     left ``rx_data[2]`` on Metal3 at ``input2624/A`` (ratio 243.26 against 200), which
     signoff's antenna check fails and base passes. Since commit e084a9a the stage routes
-    every net that the rounds leave over a ratio afresh from its guides, repairs once
-    more with a 10% margin on the ratios, and stops when any net is still over
-    (`flow/orfs/eco_antennas.tcl`). The reduced parser's block test sees the check pass
-    on the routed tool variant and stop once the kit's partial ratios are cut to 0.001.
-    In attempt 1 (runs/header_parser.rst, section 12) the rounds left
-    ``u_rx_fifo.g_entry[11].value[35]`` over its ratio, the recovery did not clear it,
-    and the stage stopped as written, so that variant has no final database. Another
-    remedy for a net that keeps its violation through a fresh route (a jumper or diode
-    placed by hand, or a route on other layers) has not been written.
+    every net that the rounds leave over a ratio afresh from its guides and repairs once
+    more with a 10% margin on the ratios (`flow/orfs/eco_antennas.tcl`). The reduced
+    parser's block test sees the check pass on the routed tool variant and fail once
+    the kit's partial ratios are cut to 0.001. In attempt 1 (runs/header_parser.rst,
+    section 12) the rounds left ``u_rx_fifo.g_entry[11].value[35]`` over its ratio at
+    the input of the hold cell ``scanstitch_grt_hold_54`` (Metal2 cumulative ratio 280
+    against 200). Each of six rounds placed a diode whose diffusion (2.0 um2) would lift
+    the limit above 3,200, so the router never joined the diode to the gate's Metal2
+    piece. The stage stopped then, so that variant has no final database. Since commit
+    b95fb99 a net left over a ratio is written to ``5_eco_antennas.log`` and warning
+    FLW-0996, and the layout goes on to signoff, whose antenna check fails it. A remedy
+    that joins the diode below the violating layer (a jumper, or a diode routed by
+    hand) has not been written.
 56. **Scan wire failure on the parser's tool variant.** ``measure/scan_wire.py`` found no
     routed path for one scan link of the tool variant (``u_core.hash_seed[3]`` to
     ``u_core.u_route_table.read_data[22]`` SCD) in the clean runs of commits e2d38cf and
@@ -594,9 +599,14 @@ Each entry says what was seen and why it stands.
     ``u_p0.u_egress_fifo.storage[16][3]`` SE, on a net that the list did not touch,
     had no access point. The stage's one retry destroyed that net's wire (``net701``,
     a branch of the scan-enable tree) and stopped again at two other flops' SE pins
-    of it, so the drop's tool variant has no final database from the flow. A net of
-    many pins routed afresh around the wires of its neighbours loses access points that
-    its first route had, so the retry that serves a short net does not serve this one.
+    of other scan-enable branches (``net782``, ``net823``), so the drop's tool variant
+    has no final database from the flow. Every pin of that layout has an access point
+    after the eco list, and none of the three lies within 3 um of an added cell, so the
+    cause inside the router is not known. The router stops at the first such pins it
+    meets. With the wires of all three nets destroyed, the incremental route of that
+    layout ran two iterations without DRT-1231 (a probe stopped for memory). Since
+    commit b95fb99 the stage routes again with every pin named so far, up to four
+    more times.
 
 ## 5 Release notes
 
