@@ -215,7 +215,7 @@ Each entry says what was seen and why it stands.
    clocks the tool's data path from the port is 0.2 ps faster than base's (2.06 against
    2.17 fF on the input buffer's net), so the loss lies in the clock arrival at that
    flop, which has not been traced. The plan's reference timed with mirrored cells
-   turned (commit b95fb99) moved SS from 0.1 ps and TT from 0.1 ps above to these
+   turned (commit b95fb99) moved SS from 0.1 ps below and TT from 0.1 ps above to these
    figures. Both stay in the block test as strict expected failures. Earlier runs
    missed at TT by 0.1 ps and at FF by 2.8 ps on a core-clock to divided-clock path
    (runs/packet_buffer_small-tool.rst, section 4).
