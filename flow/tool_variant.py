@@ -358,18 +358,24 @@ class Variant:
             # point (DRT-1231); the router stops at the first ones it meets.
             # Their nets' wires are destroyed as well, and the route is run
             # again with every pin named so far, up to ECO_ACCESS_ROUNDS times.
+            pin_list = self.reports / "eco_access_pins.txt"
+            pin_list.unlink(missing_ok=True)
+            for old in self.logs.glob("5_2_eco_route_attempt*.log"):
+                old.unlink()
             pins = []
-            for attempt in range(1, ECO_ACCESS_ROUNDS + 1):
+            for attempt in range(1, ECO_ACCESS_ROUNDS + 2):
                 found = [] if scratch.exists() or not log.exists() else sorted(set(re.findall(
                     r"DRT-1231\] Pin (\S+) does not have access point", log.read_text(errors="replace"))))
                 new = [pin for pin in found if pin not in pins]
                 if not new:
                     break
                 pins += new
+                pin_list.write_text("\n".join(pins) + "\n")
+                if attempt > ECO_ACCESS_ROUNDS:
+                    break
                 print("tool_variant: DRT-1231 at %s, routed again with the wires of %d pins' nets destroyed"
                       % (", ".join(new), len(pins)), flush=True)
                 log.replace(self.logs / ("5_2_eco_route_attempt%d.log" % attempt))
-                (self.reports / "eco_access_pins.txt").write_text("\n".join(pins) + "\n")
                 environment["ECO_ACCESS_PINS"] = " ".join(pins)
                 self.run_script(ECO_ROUTE_TCL, "5_2_eco_route", environment)
         if not scratch.exists() or not result.exists():
@@ -378,7 +384,7 @@ class Variant:
         if moved:
             fail("the routed hold pass's cells differ on replay: %s" % ", ".join(moved[:5]))
         for line in re.findall(r"FLW-0996\] (.*)", log.read_text(errors="replace")):
-            print("tool_variant: warning: %s" % line, flush=True)
+            print("tool_variant: warning FLW-0996: %s" % line, flush=True)
 
         # Nets that the route rewired although the list did not touch them
         changed = rerouted_nets(before, after, json.loads(result.read_text())["rewired_nets"])
