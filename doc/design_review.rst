@@ -258,3 +258,8 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - serious
      - The route is run again with the wires of every pin's net named so far destroyed, up to four more times while each run names a new pin.
      - A probe of the failing layout with the three named pins' nets destroyed routed two iterations without DRT-1231. Open: the stage in a flow on the full drop.
+   * - 47
+     - The tree step moves the plan's cells. Its legalization after inserting the tree's buffers moved 154 of the full parser's 586 isolation buffers more than 30 um from their drivers, adding about 13,200 um of scan net and loading the drivers that they isolate.
+     - serious
+     - None yet: the recheck is to put the plan's cells that moved back beside their drivers, or the plan's cells are to be held through the tree step.
+     - Open: bar 3 missed on scan nets (1.0555) in attempt 2 on the full parser (runs/header_parser.rst, section 13).

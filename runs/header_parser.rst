@@ -656,11 +656,82 @@ repaired once more with a 10% margin and routed again, and the net was still ove
 the stage stopped as written, after 78 minutes, with no final database. Attempt 1 has
 therefore no signoff of its own; its figures are those of Table 11.
 
-13 Not run
+13 Attempt 2: the unstitched reference timed with cells turned
+=============================================================
+
+Commit b95fb99 times the plan's unstitched reference on the input database with an
+empty list of stage ``plan`` applied, which turns the mirrored cells as the stitched
+list does (specification, section 7.7). ``make -j3 results-header_parser
+FLOW_THREADS=4 RERUN_THREADS=4`` was run in the checkout of section 10, moved to that
+commit, beside the full drop's tool variants (load average 15 to 25). The branch
+point, base and rerun stayed current, so their figures are those of section 10; the
+tool variant was rebuilt from its plan. The make stopped at
+``measure-header_parser-tool`` on bar 3 (below), and the replays, base's measurements
+and the record were run by their own targets in the same checkout.
+
+The plan turned 7,652 cells in both its reference and its stitch and added 586
+isolation buffers (attempt 1: 1,154; section 10: 605), a lockup latch and a tie. The
+recheck added 33 cells and the hold pass 181. The detailed route took 3,844 s and the
+eco stage 1,322 s. The routed hold pass sought 465 back sites on 37 endpoints, moved the
+fixes of 29 to their sites, added 5 delay and 195 hold cells, and left 8 endpoints
+open: ``u_core.request_data[31]`` D, every fix of which cost functional setup, and 7
+``held_word`` D pins below the guard band after their fixes. The incremental route
+changed the wire of 370 nets that the list did not touch (819 um in all, 153 of them
+clock nets), and no net was left over an antenna ratio. The commands took 76 s
+(``plan``), 71 s (``recheck``), 98 s (hold pass) and 204 s (routed hold pass). The four
+change lists (plan 4,043 commands, recheck 136, hold pass 181, routed hold pass 200)
+replayed strictly on their passes' input databases with no difference.
+
+.. table:: Table 12. Signoff of attempt 2 against base
+
+   ============================== ============================ ============================
+   Figure                         Base (section 3)             Attempt 2
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +5.371 / +7.277 / +8.318 ns  +1.052 / +1.474 / +1.666 ns
+   Shift hold SS / TT / FF        -0.447 / -0.336 / -0.255 ns  -0.034 / -0.079 / -0.098 ns
+   Shift hold misses              9 / 10 / 16                  3 / 4 / 7
+   Functional setup SS            -1.814 ns (489, TNS -222.3)  -2.237 ns (424, TNS -167.5)
+   Functional setup TT / FF       +1.222 / +2.259 ns           +1.231 / +2.257 ns
+   Functional hold SS / TT / FF   -0.052 / -0.032 / -0.034 ns  +0.015 / +0.016 / +0.019 ns
+   Cell area                      450,965 um2                  459,049 um2 (1.0179)
+   DRC, router violations         0, 0                         0, 0
+   Antenna                        pass                         pass
+   ============================== ============================ ============================
+
+``nothing_worse.py`` finds 19 of 21 figures no worse than base (section 10: 16): only
+functional setup WNS at SS (-2.237 against -1.814 ns) and at FF (+2.2568 against
++2.2586 ns, 1.9 ps) are worse, while TNS and the count of failing endpoints at SS are
+better than base's. The worst path at SS is base's own, ``u_rx_fifo.read_binary[1]`` to
+``u_core.u_extract.held_word[35]`` D (base -1.771 ns on it). With ideal clocks its data
+path is 0.59 ns slower than base's, almost all of it on the line FIFO's read-select
+fanout (``place8896`` drives 101 fF against 53 fF, ``_13772_`` 131 against 103 fF).
+The three hold cells of the flow's own repair on that path are on base's path too. The
+shift hold misses are the 7 ``held_word`` D pins that the routed hold pass left open
+below its guard band after its fixes; their D paths run through the same read-select
+fanout as the worst functional setup path, so every delay on them is judged against
+that path too. Why the fixes fell short on these pins was not traced.
+
+Bar 1 holds (8 chains of 430 traced and shifted, lockup check, capture logic proved
+equal), and the scan path is 118,272 um against 113,980 um (1.038), but bar 3 is missed
+on scan nets: 340,136 um against 322,257 um (1.0555). The plan legalized every isolation
+buffer within 30 um of its driver. The tree step's detailed placement then displaced
+154 of them by more than 30 um (10,353 um in all, up to 305 um), most in the line FIFO
+that chains 0 to 2 cross, where the tree's buffers land. That placement moved every
+cell by 5.3 um on average (base 4.8 um), and it treats the plan's cells as any other.
+The driver-to-buffer hops of those links account for about 13,200 um, the whole rise of
+the scan nets.
+
+Attempt 2 therefore misses bar 4 on functional setup at SS and FF, by less than before
+(best WNS at SS so far, TNS better than base), and loses bars 2 and 3 that earlier
+versions met or nearly met. Attempt 3 is to keep the plan's cells where the plan put
+them through the tree step, or put them back beside their drivers in the recheck's
+list, and to keep scan loads and cells off the line FIFO's read-select nets.
+
+14 Not run
 ==========
 
-Attempts 2 and 3 at functional setup (section 11) have not been made. The eco stage's
-antenna recovery did not clear the one net left in attempt 1 (section 12), so a net
-that keeps its violation through a fresh route needs another remedy, which has not
-been written. The step from the routed hold pass's extraction to signoff's,
-which cost 58 ps at the two D pins of section 10, has not been traced net by net.
+Attempt 3 at functional setup (section 13) has not been made. The eco stage's antenna
+recovery did not clear the one net left in attempt 1 (section 12); attempt 2 left no
+net over a ratio, and a remedy below the violating layer has not been written. The step
+from the routed hold pass's extraction to signoff's, which cost 58 ps at the two D pins
+of section 10, has not been traced net by net.

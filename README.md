@@ -147,7 +147,9 @@ run of commit e2d38cf (section 9), whose base and rerun gave the same figures on
 more. The latest full parser figures come from the clean-checkout run of commit 87e0ec6
 (section 10), whose stitcher is that of commit 655c3f2, with the scan wire script of
 commit 3c6da1e run by hand on its layouts, and from attempt 1 at functional setup in a
-checkout with the stitcher of commit c3c8909 (sections 11 and 12). The full drop's base
+checkout with the stitcher of commit c3c8909 (sections 11 and 12), and from attempt 2
+in the same checkout as section 10 moved to commit b95fb99, with base and rerun current
+(section 13). The full drop's base
 and rerun come from the clean checkout of commit d61f8d8, rebuilt with the same figures
 at commits d15d7e7 and 87e0ec6 (runs/packet_buffer_drop-base.rst), and its tool
 variant from the clean checkout of commit 87e0ec6, whose eco stage stopped, with a
@@ -162,6 +164,7 @@ section 6).
 | Header parser tool variant | clean-checkout run of commit 87e0ec6 with the back-site version and the eco stage (runs/header_parser.rst, section 10): bar 1 met (8 chains of 430 traced against the SCANDEF and shifted, lockup check with the latch tie passes, capture logic proved equal); bar 3 met by the scan wire script of commit 3c6da1e on its layouts (scan path 116,296 um against 113,980, 1.020; nets 1.016), while that commit's own script failed one link of each variant (items 50 and 56); bar 2 missed at SS by 22 ps at two `u_meta_fifo` D pins that the routed hold pass saw at +36 ps before the incremental route (TT and FF no miss; base misses 9/10/16); bar 4 missed on functional setup (-2.445 against -1.814 ns at SS, +0.990 against +1.222 at TT, +2.151 against +2.259 at FF) and on the antenna net `rx_data[2]` (item 55), functional hold better than base's at every corner, area 1.0122, DRC 0; the four change lists (plan 4,054 commands, recheck 213, hold pass 95, routed hold pass 134) replay strictly at full size with no difference. Earlier clean runs of commits d61f8d8 and e2d38cf gave the same base and rerun figures (sections 7 and 9) |
 | Routed hold pass with back sites on the parser | attempt 3 at bar 2: as a trial on the routed database of commit d15d7e7 (section 8) bar 2 was met (shift hold +0.013/+0.029/+0.009 ns, no miss); in the flow from a clean checkout of commit 87e0ec6 (section 10) the pass fixed 17 `held_word` pins at their back sites and left nothing open, and signoff still finds two D pins 22 ps under at SS after the incremental route (item 48) |
 | Functional setup on the parser, attempt 1 | the tree step's input differed from base's because the plan kept placement's mirroring (7,652 cells, 313 flops, 29 clock gates; item 47); the plan now puts mirrored cells back in row orientation (commit c3c8909, section 11), which gives base's tree and `request_address` clock arrivals (3.359 to 3.968 ns against base's 3.346 to 3.833); before its eco stage, by the trace's extraction and timing at SS, which gives base's signoff figure exactly: WNS -2.620 ns (set by the `cfg_ready` port) against -1.814, TNS -300 against -275 ns, 547 D pins below zero against 560 (section 12); not met |
+| Functional setup on the parser, attempt 2 | the plan times its unstitched reference with the cells turned (commit b95fb99, section 13) and adds 586 isolation buffers (attempt 1: 1,154); signoff: functional setup -2.237 ns at SS against -1.814 (TNS -167.5 against -222.3 ns, 424 endpoints against 489), +1.231 against +1.222 at TT, +2.2568 against +2.2586 at FF, functional hold better than base's at every corner, area 1.0179, antenna pass, 19 of 21 figures no worse; bar 1 met; bar 2 missed at 3/4/7 `held_word` D pins that the routed hold pass left open (worst -0.098 ns at FF); bar 3 missed on scan nets (1.0555, path 1.038) because the tree step's placement moved 154 isolation buffers more than 30 um from their drivers (item 58); the four lists (4,043, 136, 181 and 200 commands) replay strictly; not met |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
 | Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant from a clean checkout of commit 87e0ec6 (runs/packet_buffer_drop-tool.rst, section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release, and 22.7 and 21.4 minutes on the drop (item 11) |
@@ -506,7 +509,13 @@ Each entry says what was seen and why it stands.
     shows no noise only because the flow is deterministic. Attempt 2 (commit b95fb99)
     times the unstitched reference with the cells turned as the plan's list turns them
     (specification, section 7.7), which brings the parser's plan to 594 isolation
-    buffers. Attempt 3 (the lockup latch off the core tree) has not been made.
+    buffers. In its run (runs/header_parser.rst, section 13) functional setup at SS
+    is -2.237 ns, on base's own worst path (``read_binary[1]`` to ``held_word[35]``,
+    base -1.771 ns), whose data path is 0.59 ns slower than base's on the line FIFO's
+    read-select fanout (101 against 53 fF on one buffer's net); TNS and the count of
+    failing endpoints are better than base's, and FF is 1.9 ps worse. Attempt 3 (the
+    plan's cells kept beside their drivers through the tree step, item 58, and scan
+    loads kept off the read-select nets) has not been made.
 48. **Routed hold pass in a flow.** The eco stage (`recheck --hold-only --spef`,
     extraction, incremental route) has run inside the parser's tool variant in clean
     checkouts of commits d15d7e7, e2d38cf and 87e0ec6, the last with the back-site
@@ -607,6 +616,16 @@ Each entry says what was seen and why it stands.
     layout ran two iterations without DRT-1231 (a probe stopped for memory). Since
     commit b95fb99 the stage routes again with every pin named so far, up to four
     more times.
+
+58. **The tree step moves the plan's cells.** The stock tree step legalizes every cell
+    after inserting its buffers, and on the full parser it moved 154 of the plan's 586
+    isolation buffers more than 30 um from their drivers (10,353 um in all, up to
+    305 um), mostly in the line FIFO (runs/header_parser.rst, section 13). The plan had
+    legalized all of them within 30 um. The driver-to-buffer hops then add about
+    13,200 um of scan net, which missed bar 3 on scan nets (1.0555 of base) in attempt
+    2, and the same wire loads the functional drivers that the buffers were meant to
+    isolate. No pass checks where its earlier cells ended up; the recheck could put
+    them back beside their drivers, which has not been written.
 
 ## 5 Release notes
 
