@@ -542,7 +542,10 @@ core subclasses count as core) and cells on no row keep theirs; the old placemen
 status is restored before the turn, since the database does not turn a LOCKED cell. A plain ``detailed_placement`` after a netlist edit, as
 the stock stitch ends, does the same, and the tree step clusters clock pins where
 they lie, so without it the tree is built on other pin positions than on the stock
-stitch. Lists of later stages leave orientations alone. ``commit`` prints ``scanstitch: applied N, skipped M``
+stitch. Lists of later stages leave orientations alone. Every cell of role
+``isolation`` is then set LOCKED, in the list of any stage, so that the legalization
+of later flow steps (the tree step places every movable cell again around its new
+buffers) leaves it beside the driver it isolates. ``commit`` prints ``scanstitch: applied N, skipped M``
 and, if ``::scanstitch_result`` names a file, writes the same counts, the list's design
 and the database's top, each skipped command with its reason, every latch pin left
 on no net, each added cell with its legalized centre (``added``) and the names of

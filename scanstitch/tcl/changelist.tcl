@@ -13,6 +13,7 @@ namespace eval scanstitch {
   variable added    {}
   variable batches  {}
   variable rewired  [dict create]
+  variable isolation {}
 }
 
 # ------------------------------------------------------------------
@@ -590,6 +591,10 @@ proc scanstitch::apply_command {command new_source output_net} {
     return
   }
   set inst [create_cell $command]
+  if {$cmd eq "insert" && [dict get $command role] eq "isolation"} {
+    variable isolation
+    lappend isolation $inst
+  }
   set pins [command_pins $command]
   set output [odb::dbNet_create [block] $output_net]
   [$inst findITerm [lindex $pins 0]] connect $source
@@ -811,6 +816,15 @@ proc scanstitch::commit {} {
   if {$stage eq "plan"} {
     row_orientations
   }
+
+  # The tree step legalizes every movable cell around its new buffers and
+  # carried isolation buffers hundreds of microns from their drivers, so
+  # they are held where this list put them.
+  variable isolation
+  foreach inst $isolation {
+    $inst setPlacementStatus LOCKED
+  }
+  set isolation {}
 
   # Cells of the later stages carry dont-touch so that the flow's own
   # repair leaves them. It is set last, because the database refuses to
