@@ -33,6 +33,7 @@ utl::info FLW 992 "eco_route: [llength [scanstitch::rewired_nets]] rewired nets,
 
 # A pin that lost its access point in an earlier attempt (DRT-1231) has
 # its net's wire destroyed as well, so that the router reaches it afresh.
+set access_kinds [dict create]
 foreach pin_name [split [env_var_or_empty ECO_ACCESS_PINS]] {
   if {$pin_name eq ""} { continue }
   set split [string last / $pin_name]
@@ -48,6 +49,25 @@ foreach pin_name [split [env_var_or_empty ECO_ACCESS_PINS]] {
   set net [$iterm getNet]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   utl::info FLW 993 "eco_route: wire of [$net getName] destroyed for $pin_name"
+  dict set access_kinds "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]" 1
+}
+
+# The router names only the first such pins it meets, and on the packet
+# buffer they were scan-enable pins of one master on net after net, so every
+# net on a pin of the same master and name loses its wire too.
+set widened 0
+if {[dict size $access_kinds]} {
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $access_kinds "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"]} {
+        odb::dbWire_destroy [$net getWire]
+        incr widened
+        break
+      }
+    }
+  }
+  utl::info FLW 997 "eco_route: wires of $widened more nets on pins of [join [dict keys $access_kinds] {, }] destroyed"
 }
 global_route -end_incremental -congestion_report_file $::env(ECO_CONGESTION)
 

@@ -116,27 +116,27 @@ judged on the full packet buffer. Its state is given below.
 | CI time | 33 minutes 50 seconds for `.ci/run` on a clean checkout of commit 607cf6b with an empty home folder, beside full-size runs of both blocks that held the load average at about 20 on the 15 cores: 1,072 passed and 3 expected failures. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents and run records only |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
-against base in the CI run of commit c3c8909, both routed from the same branch point and
+against base in the CI run of commit 83dae18, both routed from the same branch point and
 judged by the measurement scripts and signoff.
 
 | Bar | Reduced block | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets with the stitcher's connectivity | met |
-| 2 shift timing | setup +0.856 ns; hold +0.032 (SS), +0.021 (TT), +0.013 ns (FF) | met |
-| 3 scan wire | path 2,197 um against 2,145 (1.024); nets 4,136 um against 4,105 (1.007) | met |
-| 4 nothing worse | functional setup +0.070/+0.119/+0.146 ns against base's +0.067/+0.117/+0.144; hold 0.1 ps below base at SS (+24.5 against +24.6 ps), above base at TT (+19.9 against +19.8 ps) and FF (+14.4 against +11.9 ps) since the plan puts mirrored cells back in row orientation (before that 0.3 and 2.8 ps below); grid and electrical pass | not met |
+| 2 shift timing | setup +0.854 ns; hold +0.034 (SS), +0.023 (TT), +0.012 ns (FF) | met |
+| 3 scan wire | path 2,144 um against 2,145 (1.000); nets 4,095 um against 4,105 (0.998) | met |
+| 4 nothing worse | functional setup +0.071/+0.119/+0.146 ns against base's +0.067/+0.117/+0.144; hold +27.2/+21.9/+14.5 ps against +24.6/+19.8/+11.9 ps, since the list holds its isolation buffers LOCKED through the tree step (commit 83dae18; before that 0.6 and 0.7 ps below base at SS and TT, item 6); grid and electrical pass | met |
 
 On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant, with the routed hold pass, gave
 the figures below against base, both routed from the same branch point in the CI run of
-commit c3c8909 and judged by the measurement scripts and signoff.
+commit 83dae18 and judged by the measurement scripts and signoff.
 
 | Bar | Reduced header parser | Verdict |
 |---|---|---|
 | 1 chains and SCANDEF | 2 chains of 487 and 486 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
-| 2 shift timing | setup +1.162 ns (slow); hold +0.074 (slow), +0.107 (typical), +0.055 ns (fast), no miss | met |
-| 3 scan wire | path 26,016 um against 26,978 (0.964); nets 79,430 um against 79,464 (1.000) | met |
-| 4 nothing worse | functional setup +0.759/+2.008/+2.700 ns against base's +0.622/+1.918/+2.642; hold +0.059/+0.092/+0.086 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | met |
-| resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well | met |
+| 2 shift timing | setup +1.171 ns (slow); hold +0.055 (slow), +0.106 (typical), +0.071 ns (fast), no miss | met |
+| 3 scan wire | path 24,085 um against 26,978 (0.893); nets 77,963 um against 79,464 (0.981) | met |
+| 4 nothing worse | functional setup +0.701/+1.958/+2.668 ns against base's +0.622/+1.918/+2.642; hold +0.040/+0.091/+0.084 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | met |
+| resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well (counts of the CI run of commit c3c8909; the block test's comparison passed again at 83dae18) | met |
 
 The second release is judged on the header parser and on the packet buffer's netlist
 drop, and neither meets all four bars yet. The full parser's figures come from its
@@ -210,18 +210,16 @@ Each entry says what was seen and why it stands.
    and cleared 251 of the 2,003 scan inputs below the guard band after the tree; two
    sections kept their order because the new one cost functional setup. 113 links that
    the model predicted clear were timed below the guard band and got delay cells.
-6. **Bar 4 missed on the reduced block.** In the CI run of commit c1437a9 functional hold
-   at SS is 0.6 ps below base's (+23.96 against +24.60 ps) and at TT 0.7 ps below
-   (+19.19 against +19.84 ps), both at the ingress FIFO word D pin
-   ``u_p0.u_ingress_fifo.storage[2][13]`` behind port ``p0_in_data[13]``, on an input
-   path with no stitcher cell; at FF it is above (+14.53 against +11.86 ps). With ideal
-   clocks the tool's data path from the port is 0.2 ps faster than base's (2.06 against
-   2.17 fF on the input buffer's net), so the loss lies in the clock arrival at that
-   flop, which has not been traced. The plan's reference timed with mirrored cells
-   turned (commit b95fb99) moved SS from 0.1 ps below and TT from 0.1 ps above to these
-   figures. Both stay in the block test as strict expected failures. Earlier runs
-   missed at TT by 0.1 ps and at FF by 2.8 ps on a core-clock to divided-clock path
-   (runs/packet_buffer_small-tool.rst, section 4).
+6. **Bar 4 on the reduced block met only since commit 83dae18.** In the CI run of
+   commit c1437a9 functional hold at SS was 0.6 ps below base's (+23.96 against +24.60
+   ps) and at TT 0.7 ps below (+19.19 against +19.84 ps), both at the ingress FIFO word
+   D pin ``u_p0.u_ingress_fifo.storage[2][13]`` behind port ``p0_in_data[13]``, on an
+   input path with no stitcher cell, whose data path was 0.2 ps faster than base's, so
+   the loss lay in the clock arrival at that flop. With the isolation buffers held
+   LOCKED through the tree step (item 58) the CI run of commit 83dae18 gives +27.2,
+   +21.9 and +14.5 ps against base's +24.6, +19.8 and +11.9 ps, and the block test has
+   no expected failure left. That endpoint's clock arrival was not traced, so a later
+   change to the tree's input can bring the loss back.
 7. **Zero noise band.** The rerun of the full block at four threads gave base's routed
    netlist, DEF and database byte for byte again (runs/baseline.rst, sections 8 and
    9.3), so bar 4 allows no loss at all, and a few tenths of a picosecond of hold slack
