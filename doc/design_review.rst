@@ -256,10 +256,10 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
    * - 46
      - The eco stage's access retry does not serve a large net. On the full drop the incremental route lost the access point of a scan-enable pin; destroying that net's wire and routing again lost two others.
      - serious
-     - The route is run again with the wires of every pin's net named so far destroyed, up to four more times while each run names a new pin.
+     - The route is run again with the wires of every pin's net named so far destroyed, and those of every net on a pin of the same master and name, up to four more times while each run names a new pin. Unit tests of ``test_eco_retry.py`` written from the flow's documentation.
      - A probe of the failing layout with the three named pins' nets destroyed routed two iterations without DRT-1231. Open: the stage in a flow on the full drop.
    * - 47
      - The tree step moves the plan's cells. Its legalization after inserting the tree's buffers moved 154 of the full parser's 586 isolation buffers more than 30 um from their drivers, adding about 13,200 um of scan net and loading the drivers that they isolate.
      - serious
-     - None yet: the recheck is to put the plan's cells that moved back beside their drivers, or the plan's cells are to be held through the tree step.
-     - Open: bar 3 missed on scan nets (1.0555) in attempt 2 on the full parser (runs/header_parser.rst, section 13).
+     - Every list sets its isolation cells LOCKED, so that later legalization leaves them beside their drivers (specification, section 6.3).
+     - Unit tests of ``test_isolation_locked.py``, written from the specification. On the reduced parser no isolation buffer moved more than 30 um through the tree step (10 before). Open: the full parser's run with the lock.

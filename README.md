@@ -613,7 +613,8 @@ Each entry says what was seen and why it stands.
     meets. With the wires of all three nets destroyed, the incremental route of that
     layout ran two iterations without DRT-1231 (a probe stopped for memory). Since
     commit b95fb99 the stage routes again with every pin named so far, up to four
-    more times.
+    more times, and since commit b4c6510 it destroys the wires of every net on a pin
+    of the same master and name as well (148 scan-enable nets on that layout).
 
 58. **The tree step moves the plan's cells.** The stock tree step legalizes every cell
     after inserting its buffers, and on the full parser it moved 154 of the plan's 586
@@ -622,8 +623,11 @@ Each entry says what was seen and why it stands.
     legalized all of them within 30 um. The driver-to-buffer hops then add about
     13,200 um of scan net, which missed bar 3 on scan nets (1.0555 of base) in attempt
     2, and the same wire loads the functional drivers that the buffers were meant to
-    isolate. No pass checks where its earlier cells ended up; the recheck could put
-    them back beside their drivers, which has not been written.
+    isolate. Since commit 83dae18 every list sets its isolation cells LOCKED, so that
+    later legalization leaves them where the list put them (specification, section
+    6.3); on the reduced parser no buffer then moves more than 30 um, against 10
+    before, and the reduced packet buffer meets bar 4 (item 6). Its full-size run is
+    attempt 3 at the parser's functional setup.
 
 ## 5 Release notes
 
