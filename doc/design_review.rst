@@ -259,7 +259,7 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - The route is run again with the wires of every pin's net named so far destroyed, and those of every net on a pin of the same master and name, up to four more times while each run names a new pin. Unit tests of ``test_eco_retry.py`` written from the flow's documentation.
      - A probe of the failing layout with the three named pins' nets destroyed routed two iterations without DRT-1231. Open: the stage in a flow on the full drop.
    * - 47
-     - The tree step moves the plan's cells. Its legalization after inserting the tree's buffers moved 154 of the full parser's 586 isolation buffers more than 30 um from their drivers, adding about 13,200 um of scan net and loading the drivers that they isolate.
+     - The tree step moves the plan's cells. Its legalization after inserting the tree's buffers moved 154 of the full parser's 586 cell-driven isolation buffers more than 30 um from their drivers, adding about 13,200 um of scan net and loading the drivers that they isolate.
      - serious
      - Every list sets its isolation cells LOCKED, so that later legalization leaves them beside their drivers (specification, section 6.3).
      - Unit tests of ``test_isolation_locked.py``, written from the specification. On the reduced parser no isolation buffer moved more than 30 um through the tree step (10 before). Open: the full parser's run with the lock.

@@ -207,12 +207,73 @@ The drop's branch point is drawn with base's chains in ``runs/packet_buffer_drop
 ``runs/packet_buffer_drop_tool_place.png`` by ``flow/placement_png.py`` with the
 arguments of ``record-packet_buffer_drop-tool``, both from this checkout.
 
-7 Not run
+7 Full drop with the eco stage, commit b95fb99
+==============================================
+
+``make -j2 results-packet_buffer_drop FLOW_THREADS=5 RERUN_THREADS=4`` was run in the
+checkout of section 6 moved to commit b95fb99, beside the header parser's attempts 2
+and 3 (runs/header_parser.rst, sections 13 and 14) and CI runs. The branch point, base
+and rerun stayed current, and their signoff figures are those of section 6. The tool
+variant and the unseeded reference were rebuilt from their plans, which now turn
+placement's mirrored cells in the list and in the unstitched reference; the isolation
+lock of commit 83dae18 is not in this run. The seeded plan kept 3,451 of 6,282 named
+flops on their seed chain in the compact partition, as in section 6, and added 864
+isolation buffers, 4 lockup latches and 3 delay cells; recheck and hold pass added
+2,379 and 146 cells and left nothing open. Detailed routing took 64 and 66 minutes for
+the tool variant and the unseeded reference, side by side.
+
+The routed hold pass added 71 delay and 9 hold cells and left 4 D pins open, 3 of
+them because their driver is dont-touch. Its incremental route stopped with DRT-1231
+three times, each time at one scan-enable pin of another net
+(``u_p1.u_egress_fifo.storage[5][6]``, ``u_core.g_queue[8].u_state.quantum[2]`` and
+``u_p1.u_ingress_fifo.storage[0][9]``, all SE). The fourth route, with the wires of
+those three nets destroyed, reached zero violations, and the stage ended after
+5,694 s with the wire of 169 untouched nets changed (47.5 um in all). The flow thus
+has a final database of the drop's tool variant for the first time. Commit b4c6510
+later destroys the nets of every pin of the failing pin's master and name at the
+first retry (148 scan-enable nets on section 6's layout), which this run did not use.
+
+.. table:: Table 3. Signoff of the drop's tool variant with its eco stage, against base
+
+   ============================== ============================ ============================
+   Figure                         Base                         Tool variant
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +0.814 / +0.861 / +0.891 ns  +0.812 / +0.861 / +0.891 ns
+   Shift hold SS / TT / FF        +32.2 / +22.2 / +3.4 ps      +31.3 / +22.8 / +14.1 ps
+   Shift hold misses              0 / 0 / 0                    0 / 0 / 0
+   Functional setup SS / TT / FF  +8.7 / +83.8 / +120.0 ps     -14.3 / +88.9 / +119.2 ps
+   Functional hold SS / TT / FF   +27.2 / +22.2 / +3.4 ps      +31.3 / +14.2 / +1.9 ps
+   Cell area                      7,350.4 um2                  7,226.2 um2 (0.983)
+   DRC, router violations         0, 0                         0, 0
+   Clock slew at TT               70.5 ps at 1 pin             78.2 ps at 1 pin
+   ============================== ============================ ============================
+
+The bar measurements of ``make measure-packet_buffer_drop-tool`` passed: 16 chains of
+453 or 454 traced against the SCANDEF and balanced within one flop, every chain
+shifted, lockup check passed, capture logic proved equal to the branch point's netlist,
+routed scan path 17,723 um against base's 20,805 um (0.852) and scan nets 32,288 um
+against 35,963 um (0.898). ``flow/tester_hold.py`` found no scan-clock input path below
+zero in any variant (7,398 endpoints; the tool's worst +72.6/+42.1/+21.3 ps against
+base's +42.4/+24.1/+8.9 ps). Bars 1, 2 and 3 are met on the drop. Bar 4 is missed:
+functional setup at SS is -14.3 ps at three clock-gate enables of the queue state
+(``u_core.g_queue[3|9|0].u_state.u_clock_gate`` ENA from
+``u_core.g_pace[0].u_pacer.credit[10]``), on paths with no stitcher cell, functional
+setup at FF is 0.9 ps lower, functional hold at TT is 8.0 ps and at FF 1.5 ps lower, at
+pacer credit D pins on the divided clock from core-clock ``spent`` registers (the
+kind of path of README known issue 6), and the one clock pin over the slew limit is
+slower (78.2 against 70.5 ps). Against the trial of section 6, the eco stage's cells
+and reroute cost functional setup at SS (+10.0 ps there). None of these endpoints was
+traced further.
+
+The make went on to the first release's replays, which rebuild that release's tool
+variant to its hold pass with this commit's plan, and was still running when this
+record was written; the unseeded reference's routed scan wire, the seed record and
+the replay record of this run are not in it.
+
+8 Not run
 =========
 
-A final database of the drop's tool variant from the flow (the eco stage stops on
-DRT-1231) and its signoff, the unseeded reference
-variant, so the seed's routed cost, the replay record
-(``record-packet_buffer_drop-replay``) and ``make results-packet_buffer_drop`` as a
-whole. The rerun's route was started in the same checkout; whether it ended is in the
-README's status.
+The seed's routed cost against the unseeded reference, the replay record
+(``record-packet_buffer_drop-replay``) and the generated files of
+``record-packet_buffer_drop-tool`` from this run; the drop with the isolation lock of
+commit 83dae18.

@@ -113,7 +113,7 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 33 minutes 50 seconds for `.ci/run` on a clean checkout of commit 607cf6b with an empty home folder, beside full-size runs of both blocks that held the load average at about 20 on the 15 cores: 1,072 passed and 3 expected failures. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents and run records only |
+| CI time | 34 minutes 18 seconds for `.ci/run` on a clean checkout of commit b4c6510 with an empty home folder, beside full-size runs of both blocks: 1,109 passed and 2 expected failures. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents and run records only |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base in the CI run of commit 83dae18, both routed from the same branch point and
@@ -149,12 +149,13 @@ more. The latest full parser figures come from the clean-checkout run of commit 
 commit 3c6da1e run by hand on its layouts, and from attempt 1 at functional setup in a
 checkout with the stitcher of commit c3c8909 (sections 11 and 12), and from attempt 2
 in the same checkout as section 10 moved to commit b95fb99, with base and rerun current
-(section 13). The full drop's base
+(section 13), and attempt 3 at commit 83dae18 (section 14), whose `make
+results-header_parser` ran to its end. The full drop's base
 and rerun come from the clean checkout of commit d61f8d8, rebuilt with the same figures
 at commits d15d7e7 and 87e0ec6 (runs/packet_buffer_drop-base.rst), and its tool
-variant from the clean checkout of commit 87e0ec6, whose eco stage stopped, with a
-trial signoff of its layout before that stage (runs/packet_buffer_drop-tool.rst,
-section 6).
+variant from the checkout of commit 87e0ec6 moved to commit b95fb99, with its eco
+stage and signoff (runs/packet_buffer_drop-tool.rst, section 7); section 6 holds the
+earlier run whose eco stage stopped.
 
 | Item | State |
 |---|---|
@@ -164,9 +165,10 @@ section 6).
 | Header parser tool variant | clean-checkout run of commit 87e0ec6 with the back-site version and the eco stage (runs/header_parser.rst, section 10): bar 1 met (8 chains of 430 traced against the SCANDEF and shifted, lockup check with the latch tie passes, capture logic proved equal); bar 3 met by the scan wire script of commit 3c6da1e on its layouts (scan path 116,296 um against 113,980, 1.020; nets 1.016), while that commit's own script failed one link of each variant (items 50 and 56); bar 2 missed at SS by 22 ps at two `u_meta_fifo` D pins that the routed hold pass saw at +36 ps before the incremental route (TT and FF no miss; base misses 9/10/16); bar 4 missed on functional setup (-2.445 against -1.814 ns at SS, +0.990 against +1.222 at TT, +2.151 against +2.259 at FF) and on the antenna net `rx_data[2]` (item 55), functional hold better than base's at every corner, area 1.0122, DRC 0; the four change lists (plan 4,054 commands, recheck 213, hold pass 95, routed hold pass 134) replay strictly at full size with no difference. Earlier clean runs of commits d61f8d8 and e2d38cf gave the same base and rerun figures (sections 7 and 9) |
 | Routed hold pass with back sites on the parser | attempt 3 at bar 2: as a trial on the routed database of commit d15d7e7 (section 8) bar 2 was met (shift hold +0.013/+0.029/+0.009 ns, no miss); in the flow from a clean checkout of commit 87e0ec6 (section 10) the pass fixed 17 `held_word` pins at their back sites and left nothing open, and signoff still finds two D pins 22 ps under at SS after the incremental route (item 48) |
 | Functional setup on the parser, attempt 1 | the tree step's input differed from base's because the plan kept placement's mirroring (7,652 cells, 313 flops, 29 clock gates; item 47); the plan now puts mirrored cells back in row orientation (commit c3c8909, section 11), which gives base's tree and `request_address` clock arrivals (3.359 to 3.968 ns against base's 3.346 to 3.833); before its eco stage, by the trace's extraction and timing at SS, which gives base's signoff figure exactly: WNS -2.620 ns (set by the `cfg_ready` port) against -1.814, TNS -300 against -275 ns, 547 D pins below zero against 560 (section 12); not met |
-| Functional setup on the parser, attempt 2 | the plan times its unstitched reference with the cells turned (commit b95fb99, section 13) and adds 586 isolation buffers (attempt 1: 1,154); signoff: functional setup -2.237 ns at SS against -1.814 (TNS -167.5 against -222.3 ns, 424 endpoints against 489), +1.231 against +1.222 at TT, +2.2568 against +2.2586 at FF, functional hold better than base's at every corner, area 1.0179, antenna pass, 19 of 21 figures no worse; bar 1 met; bar 2 missed at 3/4/7 `held_word` D pins that the routed hold pass left open (worst -0.098 ns at FF); bar 3 missed on scan nets (1.0555, path 1.038) because the tree step's placement moved 154 isolation buffers more than 30 um from their drivers (item 58); the four lists (4,043, 136, 181 and 200 commands) replay strictly; not met |
+| Functional setup on the parser, attempt 2 | the plan times its unstitched reference with the cells turned (commit b95fb99, section 13) and adds 594 isolation buffers (attempt 1: 1,154); signoff: functional setup -2.237 ns at SS against -1.814 (TNS -167.5 against -222.3 ns, 424 endpoints against 489), +1.231 against +1.222 at TT, +2.2568 against +2.2586 at FF, functional hold better than base's at every corner, area 1.0179, antenna pass, 19 of 21 figures no worse; bar 1 met; bar 2 missed at 3/4/7 `held_word` D pins that the routed hold pass left open (worst -0.098 ns at FF); bar 3 missed on scan nets (1.0555, path 1.038) because the tree step's placement moved 154 isolation buffers more than 30 um from their drivers (item 58); the four lists (4,043, 136, 181 and 200 commands) replay strictly; not met |
+| Header parser, attempt 3 | isolation buffers LOCKED through the tree step (commit 83dae18, runs/header_parser.rst, section 14), base and rerun current: bar 1 met (8 chains of 430 traced and shifted, lockup check, capture logic proved equal); bar 2 met (shift hold +0.041/+0.055/+0.001 ns, no miss at any corner; base misses 9/10/16); bar 3 met (scan path 94,953 um against 113,980, 0.833; nets 317,467 against 322,257, 0.985); bar 4 missed by functional setup at SS alone (WNS -1.864 against -1.814 ns at `cfg_rdata[0]` on a path with no stitcher cell, TNS -229.8 against -222.3 ns, 493 endpoints against 489), TT +1.265 against +1.222 and FF +2.282 against +2.259 ns, functional hold better than base's at every corner, area 1.0159, DRC 0, antenna pass, 18 of 21 figures no worse; the four change lists (4,043, 135, 121 and 164 commands) replay strictly with no difference |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
-| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant from a clean checkout of commit 87e0ec6 (runs/packet_buffer_drop-tool.rst, section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant with its eco stage at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7): bars 1, 2 and 3 met (16 chains traced, balanced, shifted, lockup check, capture logic proved equal; shift hold +31.3/+22.8/+14.1 ps with no miss and no tester-input path below zero; scan path 0.852 and nets 0.898 of base); bar 4 missed by functional setup at SS (-14.3 against +8.7 ps, three clock-gate enables with no stitcher cell) and FF (0.9 ps), functional hold at TT (8.0 ps) and FF (1.5 ps) and the clock pin over its slew limit (78.2 against 70.5 ps), area 0.983; the eco route needed three DRT-1231 retries; the first release's replays, the seed's routed cost and the record were still running at the time of this README; earlier, from a clean checkout of commit 87e0ec6 (section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release, and 22.7 and 21.4 minutes on the drop (item 11) |
 | Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base and 2.035 ns on the header parser's, set by the SRAM band's detours (item 47) |
 
@@ -513,7 +515,13 @@ Each entry says what was seen and why it stands.
     read-select fanout (101 against 53 fF on one buffer's net); TNS and the count of
     failing endpoints are better than base's, and FF is 1.9 ps worse. Attempt 3 (the
     plan's cells kept beside their drivers through the tree step, item 58, and scan
-    loads kept off the read-select nets) has not been made.
+    loads kept off the read-select nets) holds the isolation buffers LOCKED through
+    the tree step (commit 83dae18, section 14): the read paths into ``held_word`` then
+    gain 0.76 to 1.18 ns over base's, and the worst slack at SS is -1.864 ns at
+    ``cfg_rdata[0]`` from ``request_address[6]``, base's second-worst endpoint
+    (-1.806 ns there), on a path with no stitcher cell. TT and FF are better than
+    base's. That is the third attempt; bar 4 on the parser stays missed by 50 ps of
+    WNS (TNS 7.5 ns, 4 endpoints) at SS, which has not been traced to a net.
 48. **Routed hold pass in a flow.** The eco stage (`recheck --hold-only --spef`,
     extraction, incremental route) has run inside the parser's tool variant in clean
     checkouts of commits d15d7e7, e2d38cf and 87e0ec6, the last with the back-site
@@ -569,13 +577,15 @@ Each entry says what was seen and why it stands.
     signoff's electrical checks judge it; the stitcher itself times these nets but does
     not check their slew. On the reduced packet buffer the change moved functional hold
     at SS 0.2 ps below base's (item 6).
-54. **Full drop's tool variant without a final database.** In a clean checkout of commit
-    87e0ec6 (runs/packet_buffer_drop-tool.rst, section 6) the variant was routed and
-    its eco stage stopped (item 57). Its layout before that stage, signed off as a
-    trial, holds bars 1, 2 and 3 and misses bar 4 by 2.9 and 8.7 ps of functional setup
-    at TT and FF and 1.3 ps of hold at TT. The unseeded reference, so the seed's routed
-    cost, the replay record and the full `results-packet_buffer_drop` target were not
-    run.
+54. **Full drop's tool variant: final database since commit b95fb99.** The run of
+    runs/packet_buffer_drop-tool.rst, section 7, has one, signed off with bars 1 to 3
+    met and bar 4 missed (status table); its seed record, replay record and the
+    unseeded reference's routed wire are not yet recorded, and it predates the
+    isolation lock of commit 83dae18. In the earlier run of commit 87e0ec6 (section 6)
+    the eco stage stopped (item 57); that layout before the eco stage, signed off as a
+    trial, held bars 1, 2 and 3 and missed bar 4 by 2.9 and 8.7 ps of functional setup
+    at TT and FF and 1.3 ps of hold at TT, so the eco stage cost functional setup at SS
+    (+10.0 ps there, -14.3 ps after it).
 55. **Antenna net left by the eco stage.** In the parser's clean runs of commits e2d38cf
     and 87e0ec6 the eco stage's incremental route ran its five antenna rounds and still
     left ``rx_data[2]`` on Metal3 at ``input2624/A`` (ratio 243.26 against 200), which
@@ -614,11 +624,14 @@ Each entry says what was seen and why it stands.
     layout ran two iterations without DRT-1231 (a probe stopped for memory). Since
     commit b95fb99 the stage routes again with every pin named so far, up to four
     more times, and since commit b4c6510 it destroys the wires of every net on a pin
-    of the same master and name as well (148 scan-enable nets on that layout).
+    of the same master and name as well (148 scan-enable nets on that layout). The
+    drop's run at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7) needed
+    three retries, each naming one SE pin of another net, and then routed clean; the
+    wider rule has not yet run at full size.
 
 58. **The tree step moves the plan's cells.** The stock tree step legalizes every cell
-    after inserting its buffers, and on the full parser it moved 154 of the plan's 586
-    isolation buffers more than 30 um from their drivers (10,353 um in all, up to
+    after inserting its buffers, and on the full parser it moved 154 of the 586 plan
+    isolation buffers that a cell drives more than 30 um from their drivers (10,353 um in all, up to
     305 um), mostly in the line FIFO (runs/header_parser.rst, section 13). The plan had
     legalized all of them within 30 um. The driver-to-buffer hops then add about
     13,200 um of scan net, which missed bar 3 on scan nets (1.0555 of base) in attempt
