@@ -262,4 +262,4 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - The tree step moves the plan's cells. Its legalization after inserting the tree's buffers moved 154 of the full parser's 586 cell-driven isolation buffers more than 30 um from their drivers, adding about 13,200 um of scan net and loading the drivers that they isolate.
      - serious
      - Every list sets its isolation cells LOCKED, so that later legalization leaves them beside their drivers (specification, section 6.3).
-     - Unit tests of ``test_isolation_locked.py``, written from the specification. On the reduced parser no isolation buffer moved more than 30 um through the tree step (10 before). Open: the full parser's run with the lock.
+     - Unit tests of ``test_isolation_locked.py``, written from the specification. On the reduced parser no isolation buffer moved more than 30 um through the tree step (10 before). On the full parser with the lock (runs/header_parser.rst, section 14) no buffer moved more than 30 um and bar 3 was met (scan nets 0.985 of base). Open: the drop with the lock.
