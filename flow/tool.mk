@@ -251,15 +251,16 @@ $(eval $(call drop_replay_record,packet_buffer_drop))
 # Seed record of a drop
 # ------------------------------------------------------------------
 # Both drop variants' routed scan wire, then the seeded plan against the
-# unseeded one on the same placement.
+# unseeded one on the same placement. The unseeded variant stops after its
+# detailed route, so both are measured on that route, ahead of the eco stage.
 define seed_record
 .PHONY: record-$(1)-seed
 record-$(1)-seed: flow-$(1)-tool flow-$(1)-tool_unseeded
 	mkdir -p build/flow/$(1)/measure-seed
 	status=0; \
-	$$(PYTHON) measure/scan_wire.py --db $$($(1)_TOOL)/5_route.odb $$($(1)_TOOL_ARGS) \
+	$$(PYTHON) measure/scan_wire.py --db $$($(1)_TOOL)/5_2_route_unfixed.odb $$($(1)_TOOL_ARGS) \
 	  --json build/flow/$(1)/measure-seed/scan_wire_seeded.json || status=1; \
-	$$(PYTHON) measure/scan_wire.py --db build/flow/$(1)/results/asap7/$(1)/tool_unseeded/5_route.odb \
+	$$(PYTHON) measure/scan_wire.py --db build/flow/$(1)/results/asap7/$(1)/tool_unseeded/5_2_route_unfixed.odb \
 	  --scandef build/flow/$(1)/results/asap7/$(1)/tool_unseeded/$(1).scandef --spec $$($(1)_CASE)/dft/$(1).toml \
 	  --json build/flow/$(1)/measure-seed/scan_wire_unseeded.json || status=1; \
 	$$(PYTHON) flow/seed_record.py --spec $$($(1)_CASE)/dft/$(1).toml --seed $$($(1)_SEED) \
