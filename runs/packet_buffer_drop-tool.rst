@@ -265,15 +265,24 @@ slower (78.2 against 70.5 ps). Against the trial of section 6, the eco stage's c
 and reroute cost functional setup at SS (+10.0 ps there). None of these endpoints was
 traced further.
 
+The seed record target measured both variants on a file that the unseeded variant
+never writes, since it stops after its detailed route (``5_route.odb``); commit
+d660f55 measures both on their detailed routes before the eco stage
+(``5_2_route_unfixed.odb``). Run by hand with those arguments on this run's layouts,
+``measure/scan_wire.py`` and ``flow/seed_record.py`` wrote
+``runs/packet_buffer_drop-seed.txt`` and ``.json``: the seeded plan kept 3,451 flops on
+their seed chain against 919 for the unseeded plan on the same placement, for 0.2%
+more estimated scan wire, 0.4% more routed scan path (17,680 against 17,606 um) and
+0.3% more routed scan nets (32,241 against 32,138 um). Of the 118 new flops, 100 went
+to chain 4, whose partition they fill, and the rest to chains 8, 12, 13 and 15.
+
 The make went on to the first release's replays, which rebuild that release's tool
 variant to its hold pass with this commit's plan, and was still running when this
-record was written; the unseeded reference's routed scan wire, the seed record and
-the replay record of this run are not in it.
+record was written, so the replay record of this run is not in it.
 
 8 Not run
 =========
 
-The seed's routed cost against the unseeded reference, the replay record
-(``record-packet_buffer_drop-replay``) and the generated files of
+The replay record (``record-packet_buffer_drop-replay``) and the generated files of
 ``record-packet_buffer_drop-tool`` from this run; the drop with the isolation lock of
 commit 83dae18.
