@@ -609,7 +609,8 @@ Each entry says what was seen and why it stands.
     87e0ec6. In the second, the net's wire reaches the antenna diode ``ANTENNA_24``'s pin
     and leaves it on another of its rectangles, the case of item 50; the script of
     commit 3c6da1e finds the link and passes on that layout (runs/header_parser.rst,
-    section 10). That script has not yet run inside ``make results-header_parser``.
+    section 10). Inside ``make results-header_parser`` it traced every link of both
+    variants in attempts 2 and 3 (sections 13 and 14).
 57. **Eco stage on the full drop.** In the drop's tool variant (runs/packet_buffer_drop-tool.rst,
     section 6) the routed hold pass added 53 delay and 27 hold cells, and its
     incremental route stopped with DRT-1231: the scan-enable pin
