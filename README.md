@@ -113,7 +113,7 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 34 minutes 18 seconds for `.ci/run` on a clean checkout of commit b4c6510 with an empty home folder, beside full-size runs of both blocks: 1,109 passed and 2 expected failures. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents, run records and one make target, the drop's seed record (commit d660f55) |
+| CI time | 31 minutes 16 seconds for `.ci/run` on a clean checkout of commit 2af01dd with an empty home folder, beside the drop's full-size run: 1,109 passed and 2 expected failures (commit b4c6510 gave the same counts in 34 minutes 18 seconds). The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents only |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base in the CI run of commit 83dae18, both routed from the same branch point and
