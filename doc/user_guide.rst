@@ -157,7 +157,7 @@ DFT spec, the typical one included.
 
 Every command is run from a checkout as ``bin/scanstitch COMMAND OPTIONS``, which is
 ``python3 -m scanstitch`` with the checkout on ``PYTHONPATH``.
-``bin/scanstitch --version`` prints ``scanstitch 1.0.0``. The options are given in
+``bin/scanstitch --version`` prints ``scanstitch 2.0.0``. The options are given in
 Table 3.
 
 .. table:: Table 3. Options
