@@ -280,9 +280,71 @@ The make went on to the first release's replays, which rebuild that release's to
 variant to its hold pass with this commit's plan, and was still running when this
 record was written, so the replay record of this run is not in it.
 
-8 Not run
+8 First release's replays and the trace of bar 4, commit b95fb99
+================================================================
+
+The make of section 7 went on to its end. The first release's recheck and hold-pass
+lists, rebuilt with that commit's plan, replayed strictly on that release's own
+rebuilt databases of the same stage (``make replay-packet_buffer-recheck`` and
+``replay-packet_buffer-hold``), and each replayed database matched the one that its
+pass had written:
+
+::
+
+   replay_compare: PASS (0 differences)
+
+The three lists then replayed in drop mode on scratch copies of the drop's databases
+(``record-packet_buffer_drop-replay``), and the record counted them as follows.
+
+::
+
+   stage    list                        commands  applied  skipped
+   plan     packet_buffer                   8105     6868     1237
+   recheck  packet_buffer                   3092      155     2937
+   hold     packet_buffer                    134        1      133
+
+Most of the plan list's skips name an instance that the drop no longer has (1,040
+links and 170 insertions), mostly flops whose synthesis suffix changed with their new
+reset (README, known issue 43). Most of the recheck and hold-pass commands name nets that the
+drop's own plan has already wired otherwise ("input on another driver's net"), since
+they replay on the drop tool variant's databases. ``record-packet_buffer_drop-seed``
+stopped there on the unseeded variant's missing ``5_route.odb`` (section 7), and
+``record-packet_buffer_drop-tool`` wrote the figures and the twenty worst endpoints
+of each corner side by side, then failed on bar 4, as its check must.
+
+The worst endpoints were traced with OpenSTA on signoff's databases and SPEF, with
+the functional SDC.
+
+- Functional setup at SS. The worst path of each variant into
+  ``u_core.g_queue[3].u_state.u_clock_gate`` ENA starts at
+  ``u_core.g_pace[0].u_pacer.credit[10]``. The clocks agree to 14 ps (launch at
+  769.5 ps in the tool variant against 783.7 ps in base, capture at 1,677.1 against
+  1,676.6 ps), and the data path takes 853 ps against 791 ps. The two paths leave
+  the same AOI21 through different buffer trees: base's repair after the tree had this
+  enable as its worst endpoint and rebuffered it (``rebuffer873``), while the tool
+  variant's had another, and its repair after global routing left the enable at
+  +0.4 ps on global-route parasitics. Extraction took it to -13.8 ps before the eco
+  stage (by the eco stage's own extraction) and -14.3 ps after it, so the eco
+  stage's cells are not the cause. None of the 60 worst setup endpoints at SS has a
+  net with a stitcher cell on its worst path. The first such endpoint lies 1.36 ns
+  above the worst.
+- Functional hold at FF and TT. The five worst endpoints at both corners are D pins
+  of ``u_core.g_pace[1].u_pacer.credit`` on the divided clock, launched by core-clock
+  ``spent`` registers, with no stitcher net on their paths. At
+  ``credit[7]`` FF the tool variant's capture clock arrives 6 ps earlier than
+  base's, and its data path is 33 ps shorter. The stock hold repair buffered the two
+  variants' paths differently, and base kept +37.8 ps there against +1.9 ps.
+- Clock slew at TT. ``u_core.u_memory.desc_ram_read`` is driven in both variants by
+  ``clkbuf_5_16__f_core_root_regs`` over a long wire (60.6 fF against 59.0 fF), which
+  the tool variant's route made 2.8 ps slower. The slew was 78.3 ps before the eco
+  stage as well.
+
+Every figure of bar 4 that is worse lies on a path whose nets carry no stitcher cell,
+and is set by where the stock repair steps, working to zero setup and 15 ps hold
+margin on estimates, left each endpoint before extraction.
+
+9 Not run
 =========
 
-The replay record (``record-packet_buffer_drop-replay``) and the generated files of
-``record-packet_buffer_drop-tool`` from this run; the drop with the isolation lock of
-commit 83dae18.
+The drop with the isolation lock of commit 83dae18, and the unseeded variant's
+routed figures from a make target (measured by hand, section 7).

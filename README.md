@@ -168,7 +168,7 @@ earlier run whose eco stage stopped.
 | Functional setup on the parser, attempt 2 | the plan times its unstitched reference with the cells turned (commit b95fb99, section 13) and adds 594 isolation buffers (attempt 1: 1,154); signoff: functional setup -2.237 ns at SS against -1.814 (TNS -167.5 against -222.3 ns, 424 endpoints against 489), +1.231 against +1.222 at TT, +2.2568 against +2.2586 at FF, functional hold better than base's at every corner, area 1.0179, antenna pass, 19 of 21 figures no worse; bar 1 met; bar 2 missed at 3/4/7 `held_word` D pins that the routed hold pass left open (worst -0.098 ns at FF); bar 3 missed on scan nets (1.0555, path 1.038) because the tree step's placement moved 154 isolation buffers more than 30 um from their drivers (item 58); the four lists (4,043, 136, 181 and 200 commands) replay strictly; not met |
 | Header parser, attempt 3 | isolation buffers LOCKED through the tree step (commit 83dae18, runs/header_parser.rst, section 14), base and rerun current: bar 1 met (8 chains of 430 traced and shifted, lockup check, capture logic proved equal); bar 2 met (shift hold +0.041/+0.055/+0.001 ns, no miss at any corner; base misses 9/10/16); bar 3 met (scan path 94,953 um against 113,980, 0.833; nets 317,467 against 322,257, 0.985); bar 4 missed by functional setup at SS alone (WNS -1.864 against -1.814 ns at `cfg_rdata[0]` on a path with no stitcher cell, TNS -229.8 against -222.3 ns, 493 endpoints against 489), TT +1.265 against +1.222 and FF +2.282 against +2.259 ns, functional hold better than base's at every corner, area 1.0159, DRC 0, antenna pass, 18 of 21 figures no worse; the four change lists (4,043, 135, 121 and 164 commands) replay strictly with no difference |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
-| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant with its eco stage at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7): bars 1, 2 and 3 met (16 chains traced, balanced, shifted, lockup check, capture logic proved equal; shift hold +31.3/+22.8/+14.1 ps with no miss and no tester-input path below zero; scan path 0.852 and nets 0.898 of base); bar 4 missed by functional setup at SS (-14.3 against +8.7 ps, three clock-gate enables with no stitcher cell) and FF (0.9 ps), functional hold at TT (8.0 ps) and FF (1.5 ps) and the clock pin over its slew limit (78.2 against 70.5 ps), area 0.983; the eco route needed three DRT-1231 retries; the seed kept 3,451 flops on their chain against 919 unseeded, for 0.4% more routed scan path and 0.3% more scan nets than the unseeded reference (runs/packet_buffer_drop-seed.txt, measured by hand before the eco stage, since the seed target read a file that the unseeded variant never writes); the first release's replays and the record were still running at the time of this README; earlier, from a clean checkout of commit 87e0ec6 (section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant with its eco stage at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7): bars 1, 2 and 3 met (16 chains traced, balanced, shifted, lockup check, capture logic proved equal; shift hold +31.3/+22.8/+14.1 ps with no miss and no tester-input path below zero; scan path 0.852 and nets 0.898 of base); bar 4 missed by functional setup at SS (-14.3 against +8.7 ps, three clock-gate enables with no stitcher cell) and FF (0.9 ps), functional hold at TT (8.0 ps) and FF (1.5 ps) and the clock pin over its slew limit (78.2 against 70.5 ps), area 0.983; the eco route needed three DRT-1231 retries; the seed kept 3,451 flops on their chain against 919 unseeded, for 0.4% more routed scan path and 0.3% more scan nets than the unseeded reference (runs/packet_buffer_drop-seed.txt, measured by hand before the eco stage, since the seed target read a file that the unseeded variant never writes); the first release's recheck and hold-pass lists replayed strictly on that release's rebuilt databases with no difference, and the three lists replayed in drop mode (plan 6,868 of 8,105 commands applied, recheck 155 of 3,092, hold pass 1 of 134; section 8); every worse figure of bar 4 lies on a path with no stitcher net, where the stock repair steps left the endpoint (section 8); earlier, from a clean checkout of commit 87e0ec6 (section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release, and 22.7 and 21.4 minutes on the drop (item 11) |
 | Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base and 2.035 ns on the header parser's, set by the SRAM band's detours (item 47) |
 
@@ -278,7 +278,8 @@ Each entry says what was seen and why it stands.
     packet buffer's plan list replays on the rebuilt branch point, and its recheck and
     hold-pass lists, written by the stitcher of commit e2d38cf, replay strictly on their
     passes' own input databases, each with no difference (runs/packet_buffer_drop-tool.rst,
-    section 5); the header parser's four lists, the routed hold pass's included, replay likewise (runs/header_parser.rst, section 9).
+    section 5), and again with the plan of commit b95fb99 in a full drop run (section 8
+    of the same record); the header parser's four lists, the routed hold pass's included, replay likewise (runs/header_parser.rst, section 9).
 15. **Scan-out hops.** Each chain's hop into its scan-out port is timed by the stitcher
     at every corner against the DFT spec's tester budgets and fixed like any other link
     (specification, section 7.4). Its hold is judged against ``hold_guard_ns``, which
@@ -579,9 +580,16 @@ Each entry says what was seen and why it stands.
     at SS 0.2 ps below base's (item 6).
 54. **Full drop's tool variant: final database since commit b95fb99.** The run of
     runs/packet_buffer_drop-tool.rst, section 7, has one, signed off with bars 1 to 3
-    met and bar 4 missed (status table), and the seed's routed cost; its replay record
-    is not yet recorded, and it predates the
-    isolation lock of commit 83dae18. In the earlier run of commit 87e0ec6 (section 6)
+    met and bar 4 missed (status table), the seed's routed cost and the replay record
+    (section 8), and it predates the isolation lock of commit 83dae18. On that layout
+    every worse figure of bar 4 lies on a path whose nets carry no stitcher cell: the
+    stock repair after global routing left the worst clock-gate enable at +0.4 ps on
+    global-route parasitics, and extraction took it to -14.3 ps, while base's repair
+    had rebuffered the same enable after the tree; the hold losses at TT and FF lie at
+    divided-clock `credit` D pins that the stock hold repair buffered less than in base
+    (section 8 of the same record). The isolation buffers of that plan stayed within
+    5 um of their drivers through the tree step, so the lock is not expected to change
+    these figures. In the earlier run of commit 87e0ec6 (section 6)
     the eco stage stopped (item 57); that layout before the eco stage, signed off as a
     trial, held bars 1, 2 and 3 and missed bar 4 by 2.9 and 8.7 ps of functional setup
     at TT and FF and 1.3 ps of hold at TT, so the eco stage cost functional setup at SS
