@@ -62,7 +62,7 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - A netlist drop that adds a port broke balance and wire: keeping the replayed chains and spreading about 600 new flops over 16 chains added 16 crossings and 13 to 20% wire.
      - serious
      - Drop-mode replay only shows that the old list stays valid. The new stitch is a full plan on the new placement, seeded by the old SCANDEF.
-     - Unit tests ``test_tiny_drop_replay`` and ``test_seed_after_drop``. Open: the second release's run on the packet buffer after the drop.
+     - Unit tests ``test_tiny_drop_replay`` and ``test_seed_after_drop``. The full drop's run of commit b95fb99: the seeded plan kept 3,451 flops on their chain against 919 unseeded, for 0.4% more routed scan path, and the first release's three lists replayed in drop mode with each skip counted by reason (run record of the drop's tool variant, sections 7 and 8).
    * - 8
      - Macros were walls, but fakeram7 obstructs only M1 to M4. Two flops either side of an 84 um SRAM were charged about 127 um for a 43 um route, and a pin in a pocket got no finite distance and no clear message.
      - moderate
@@ -142,7 +142,7 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - A change list that names another run's nets. Each command expected the net on its input pin by name, and a lockup named its clock net, so a list failed in strict mode on any copy whose nets were named otherwise. The hold pass's endpoint fixes expected nets that the flow's repair had named on that run, and the tiny block's plan list stopped at its first link on a copy with renamed nets.
      - moderate
      - A command names instances, pins, ports and masters, and only the nets it creates. The expectation is the pin that drives the input's net (``-`` for none) and the lockup's clock is the launching flop's clock pin, both read at replay in the first pass. A list's result is compared with the stitcher's own database by drivers, never by net names.
-     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). The full-size replay of run 11's plan list on the rebuilt branch point (``make replay-packet_buffer-plan``), with no difference over 7,263 scan inputs, 50,873 instances and 175,401 pins. Open: a full-size replay of recheck and hold-pass lists.
+     - Unit tests ``test_changelist_names_no_net``, ``test_changelist_refuses_a_net_name``, ``test_tiny_strict_replay_rejects_a_planted_list``, ``test_tiny_replay_gives_the_direct_connectivity`` and ``test_tiny_compare_fails_on_an_altered_list``. Block test ``test_change_list_replays`` of the reduced block (all three lists, on rebuilt databases and on copies with renamed nets). The full-size replay of run 11's plan list on the rebuilt branch point (``make replay-packet_buffer-plan``), with no difference over 7,263 scan inputs, 50,873 instances and 175,401 pins. The first release's recheck and hold-pass lists replayed strictly at full size on that release's rebuilt databases, with no difference, in the drop's run of commit b95fb99 (run record of the drop's tool variant, section 8).
    * - 24
      - Post-tree reordering cleared few links because of its hold model. It predicted a new link from one median offset and the fast corner's clock latencies, without the reconvergence credit of the pair (about 34 ps at the fast corner for two flops on one leaf buffer, against a 15 ps guard band), and it passed over every section with a cell on any link, which the scan-in port buffer puts in the first section of every chain. On run 8's tree database it cleared 13 of the 2,648 scan inputs below the guard band, and recheck added 2,659 delay cells.
      - moderate
@@ -192,12 +192,12 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - A tester hold budget in the flow constraints alone. With the configuration inputs' hold budget on scan_clk only in the drop's flow SDC, base's stock repair buffers those inputs while the tool variant's repair, which times the functional mode, never sees them, so either the tool variant misses shift hold there or the miss ships unreported.
      - moderate
      - The tester budgets go into the shift SDC that signoff reads as well, so both variants are judged on them, and the hold pass fixes those non-scan endpoints in the shift mode.
-     - ``flow/tester_hold.py`` (``make tester-hold-BLOCK-VARIANT``) times shift hold at every endpoint behind a tester input on the signoff run's layout, and finds the first release's two misses on its reduced base (-1.13 ps at FF). The reduced drop's base, with the budgets in its flow constraints, has none below zero at 632 endpoints (worst +19.5 ps at FF). Open: the full drop in both variants.
+     - ``flow/tester_hold.py`` (``make tester-hold-BLOCK-VARIANT``) times shift hold at every endpoint behind a tester input on the signoff run's layout, and finds the first release's two misses on its reduced base (-1.13 ps at FF). The reduced drop's base, with the budgets in its flow constraints, has none below zero at 632 endpoints (worst +19.5 ps at FF). On the full drop of commit b95fb99 none of 7,398 endpoints lies below zero in base, rerun or tool variant (run record of the drop's tool variant, section 7).
    * - 34
      - A drop-mode replay on the database that plan then stitches. Most flop names survive a drop, so the replay reconnected old links and placed old lockup latches at old coordinates, and plan stitched over them or stopped on scan inputs that were no longer tied.
      - moderate
      - The replay runs on a scratch copy of the drop's database and only its report is kept. Plan runs on the untouched database, and the make target checks that plan's input has every scan input tied and no lockup latch.
-     - ``measure/plan_input.py``, run by ``check-BLOCK-plan-input`` before every tool variant, and its tests ``test_plan_input_passes_the_placed_block`` and ``test_plan_input_fails_a_stitched_block``. On the reduced drop it passed the branch point (894 scan inputs tied) and failed the scratch copy on which the first release's plan list was replayed (666 scan inputs not tied, 4 lockup latches, 90 other stitcher cells), as ``replay-drop-DROP-plan`` requires. Open: the full drop.
+     - ``measure/plan_input.py``, run by ``check-BLOCK-plan-input`` before every tool variant, and its tests ``test_plan_input_passes_the_placed_block`` and ``test_plan_input_fails_a_stitched_block``. On the reduced drop it passed the branch point (894 scan inputs tied) and failed the scratch copy on which the first release's plan list was replayed (666 scan inputs not tied, 4 lockup latches, 90 other stitcher cells), as ``replay-drop-DROP-plan`` requires. On the full drop it passed the branch point (7,249 scan inputs tied) and failed the replayed scratch copy (1,044 of 7,249 tied, 3 lockup latches, 663 other stitcher cells) in the run of commit b95fb99.
    * - 35
      - A drop-mode replay that stops on the top's name. The drop's top is ``packet_buffer_drop_small`` and the first release's lists name ``packet_buffer_small``, so ``commit`` stopped every list with SS-110 before checking a command, in drop mode too. A replay that did run kept only printed lines, and a latch whose tie was skipped was warned about in the session log alone.
      - moderate
@@ -232,7 +232,7 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - Memory and time. The eco route ran outside the routing slots, and at full size takes about 16 minutes on the parser and up to 17 GB on the packet buffer.
      - moderate
      - The eco stage holds a routing slot for its detailed route. Its time is recorded per stage.
-     - The eco stage ran in the full header parser's tool variant in clean checkouts of commits d15d7e7 (24 minutes) and e2d38cf (40 minutes, five antenna rounds), on a loaded machine, with its route inside a slot. Open: the full drop.
+     - The eco stage ran in the full header parser's tool variant in clean checkouts of commits d15d7e7 (24 minutes) and e2d38cf (40 minutes, five antenna rounds), on a loaded machine, with its route inside a slot, and in the full drop's of commit b95fb99 (95 minutes with three DRT-1231 retries, run record of the drop's tool variant, section 7).
    * - 42
      - The stock repair stops on the stitcher's cells. After the tree, the stitcher's cells carry dont-touch so that the flow's repair leaves them, and repair_design stopped the full drop's tool variant with RSZ-3006 where it would buffer the net from a port link's isolation buffer to a delay cell 160 um away.
      - serious

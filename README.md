@@ -316,9 +316,10 @@ Each entry says what was seen and why it stands.
     the six reorder attempts are set, not derived in the specification. The functional
     margin is measured by ``flow/functional_margin.py``, which sets aside by rule the
     paths launched on generated clocks and those that the flow's hold repair lengthened
-    with delay cells after placement. On the rebuilt base it writes 0.040 ns (35.7 ps of
-    excess at SS), and the DFT spec keeps 45 ps. It has been run on the packet buffer
-    only.
+    with delay cells after placement. On the first release's rebuilt base it writes
+    0.040 ns (35.7 ps of excess at SS), on the drop's base 0.025 ns and on the header
+    parser's base 2.035 ns, which the SRAM band's detours set (item 47), and every DFT
+    spec keeps 45 ps (runs/*-base.margin.json, written by the results targets).
 21. **Tiny-block link prediction.** ``test_tiny_link_figures_predict_a_swap`` is a strict
     expected failure: since the functional rule, the model's prediction of a swapped
     link at the slow corner is off by 2.4 ps against its 2 ps tolerance. Not traced.
