@@ -325,9 +325,10 @@ the functional SDC.
   variant's had another, and its repair after global routing left the enable at
   +0.4 ps on global-route parasitics. Extraction took it to -13.8 ps before the eco
   stage (by the eco stage's own extraction) and -14.3 ps after it, so the eco
-  stage's cells are not the cause. None of the 60 worst setup endpoints at SS has a
-  net with a stitcher cell on its worst path. The first such endpoint lies 1.36 ns
-  above the worst.
+  stage's cells are not the cause. Every clock-gate enable fed from that cone is 20
+  to 47 ps lower than in base. None of the 60 worst setup endpoints at SS has a net
+  with a stitcher cell or a scan input on its worst path, in either variant, and the
+  first endpoint whose path has a stitcher cell lies 1.36 ns above the worst.
 - Functional hold at FF and TT. The five worst endpoints at both corners are D pins
   of ``u_core.g_pace[1].u_pacer.credit`` on the divided clock, launched by core-clock
   ``spent`` registers, with no stitcher net on their paths. At
