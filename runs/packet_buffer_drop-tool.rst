@@ -325,8 +325,8 @@ the functional SDC.
   variant's had another, and its repair after global routing left the enable at
   +0.4 ps on global-route parasitics. Extraction took it to -13.8 ps before the eco
   stage (by the eco stage's own extraction) and -14.3 ps after it, so the eco
-  stage's cells are not the cause. Every clock-gate enable fed from that cone is 20
-  to 47 ps lower than in base. None of the 60 worst setup endpoints at SS has a net
+  stage's cells are not the cause. Each of the ten clock-gate enables among the 30
+  worst endpoints is 19 to 48 ps lower than in base. None of the 60 worst setup endpoints at SS has a net
   with a stitcher cell or a scan input on its worst path, in either variant, and the
   first endpoint whose path has a stitcher cell lies 1.36 ns above the worst.
 - Functional hold at FF and TT. The five worst endpoints at both corners are D pins
