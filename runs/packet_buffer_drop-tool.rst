@@ -335,6 +335,10 @@ the functional SDC.
   ``credit[7]`` FF the tool variant's capture clock arrives 6 ps earlier than
   base's, and its data path is 33 ps shorter. The stock hold repair buffered the two
   variants' paths differently, and base kept +37.8 ps there against +1.9 ps.
+- Functional setup at FF. ``p1_out_valid`` is launched by the falling-edge flop
+  ``u_p1.u_egress_stage.out_valid`` 4.9 ps later in the tool variant (809.6 against
+  804.8 ps), and the reference clock of its output delay arrives 3.9 ps later, for
+  0.9 ps less slack. The path has the same three cells in both variants.
 - Clock slew at TT. ``u_core.u_memory.desc_ram_read`` is driven in both variants by
   ``clkbuf_5_16__f_core_root_regs`` over a long wire (60.6 fF against 59.0 fF), which
   the tool variant's route made 2.8 ps slower. The slew was 78.3 ps before the eco
