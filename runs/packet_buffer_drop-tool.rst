@@ -334,7 +334,12 @@ the functional SDC.
   ``spent`` registers, with no stitcher net on their paths. At
   ``credit[7]`` FF the tool variant's capture clock arrives 6 ps earlier than
   base's, and its data path is 33 ps shorter. The stock hold repair buffered the two
-  variants' paths differently, and base kept +37.8 ps there against +1.9 ps.
+  variants' paths differently, and base kept +37.8 ps there against +1.9 ps. The
+  divided clock's tree differs by one sink: the plan's lockup latch
+  ``scanstitch_lockup_chain13_0``, behind ``g_pace[1].u_pacer.credit[8]``, gave
+  the tree builder 29 sinks against base's 28 (CTS-0010), and its H-tree, which
+  stops once a region holds at most 15 sinks, went one level deeper, with four leaf
+  buffers against two. Each variant's 28 flops are the same.
 - Functional setup at FF. ``p1_out_valid`` is launched by the falling-edge flop
   ``u_p1.u_egress_stage.out_valid`` 4.9 ps later in the tool variant (809.6 against
   804.8 ps), and the reference clock of its output delay arrives 3.9 ps later, for

@@ -24,7 +24,8 @@ FAR = 1.0e9
 def chain_sections(members, units, points, groups, entry, exit, grid):
     """Sections of a chain in shift order, each {group, kind, elements}.
 
-    Falling-edge groups come first. The group order, the section order
+    Falling-edge groups come first, and within each edge a group on the
+    smallest tree comes last. The rest of the group order, the section order
     within a group and each floating section's entry and exit are chosen
     for the least estimated wire.
     """
@@ -63,9 +64,31 @@ def chain_sections(members, units, points, groups, entry, exit, grid):
     return sequence
 
 
+def _smallest_trees(edge_groups, groups):
+    """Groups of one edge whose tree holds the fewest chain elements.
+
+    The last group of an edge launches no crossing, so it gets no lockup
+    latch. A latch is one more sink on the launching tree, and on a tree of a
+    few dozen sinks that can add a level to the stock tree builder's H-tree.
+    """
+    trees = {}
+    for entry in groups:
+        trees[entry["root"]] = trees.get(entry["root"], 0) + entry["flops"]
+    if not edge_groups:
+        return set()
+    least = min(trees[groups[group]["root"]] for group in edge_groups)
+    return {group for group in edge_groups if trees[groups[group]["root"]] == least}
+
+
+def _ends_well(order, last):
+    return not order or order[-1] in last
+
+
 def _best_sequence(sections, groups, points, entry, exit, grid):
     falling = [group for group in sorted(sections) if groups[group]["edge"] == "falling"]
     rising = [group for group in sorted(sections) if groups[group]["edge"] == "rising"]
+    last_falling = _smallest_trees(falling, groups)
+    last_rising = _smallest_trees(rising, groups)
     flat = [section for group in falling + rising for section in sections[group]]
     for number, section in enumerate(flat):
         section["number"] = number
@@ -93,7 +116,11 @@ def _best_sequence(sections, groups, points, entry, exit, grid):
     if count <= SEQUENCE_LIMIT:
         best = None
         for first in itertools.permutations(falling):
+            if not _ends_well(first, last_falling):
+                continue
             for second in itertools.permutations(rising):
+                if not _ends_well(second, last_rising):
+                    continue
                 inner = [itertools.permutations(sections[group]) for group in list(first) + list(second)]
                 for arrangement in itertools.product(*inner):
                     sequence = [section for block in arrangement for section in block]
@@ -110,10 +137,11 @@ def _best_sequence(sections, groups, points, entry, exit, grid):
             return start_cost[section["number"]]
         return link[sequence[-1]["number"]][section["number"]]
 
-    for edge_groups in (falling, rising):
+    for edge_groups, last in ((falling, last_falling), (rising, last_rising)):
         left = list(edge_groups)
         while left:
-            group = min(left, key=lambda item: (min(reach(section) for section in sections[item]), item))
+            choices = [item for item in left if item not in last] or left
+            group = min(choices, key=lambda item: (min(reach(section) for section in sections[item]), item))
             left.remove(group)
             pending = list(sections[group])
             while pending:
