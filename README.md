@@ -650,7 +650,9 @@ Each entry says what was seen and why it stands.
     later legalization leaves them where the list put them (specification, section
     6.3); on the reduced parser no buffer then moves more than 30 um, against 10
     before, and the reduced packet buffer meets bar 4 (item 6). Its full-size run is
-    attempt 3 at the parser's functional setup.
+    attempt 3 at the parser's functional setup. On the full drop's run of commit
+    b95fb99, without the lock, no isolation buffer lay more than 5 um from its driver
+    after the tree step, so the lock changes nothing there.
 
 ## 5 Release notes
 
