@@ -609,17 +609,20 @@ most G - 1 group crossings for G groups. Within those counts a balanced spatial
 partition (recursive bisection on the distance) makes each chain a compact region,
 and chains are matched to scan-port pairs by a minimum-cost assignment.
 
-Falling-edge sections come before rising-edge sections in every chain. Within each
-edge, the group whose clock tree holds the fewest chain elements of the block (all its
-groups counted) ends that edge's part of the chain, so that it launches no crossing
-and clocks no lockup latch; where several trees tie, any of them may end it. A latch
+Falling-edge sections come before rising-edge sections in every chain. Among the
+chain's groups of each edge, the one whose clock tree holds the fewest chain elements
+of the block (all groups on its root counted) ends that edge's part of the chain, so
+that it clocks no lockup latch (its exit is the scan-out port or, for the falling
+part, a half-cycle crossing). Where several trees tie, any of them may end it. A latch
 is a sink of the launching tree, and on a small tree one more sink can add a level to
 the stock tree builder's H-tree, which splits a region until each part holds at most
 15 sinks. On the full drop (run record of the drop's tool variant, section 8) a
 latch behind the divided clock's last flop gave that tree 29 sinks against base's
 28, and four leaf buffers against two, and the five worst functional hold endpoints
 at TT, core-to-divided-clock paths, then had 20 to 138 ps less slack than in base. Among the orders that keep
-this rule, the one with the least estimated wire is taken. Each floating
+this rule, the one with the least estimated wire is taken, by exhaustive search up to
+5,040 arrangements of groups and sections and by greedy construction (the nearest next
+group, then its nearest section) beyond. Each floating
 section is ordered as an open path between its fixed entry and exit by greedy
 construction followed by 2-opt and Or-opt on a nearest-neighbour list.
 
