@@ -17,7 +17,9 @@ Findings 36 to 41 came from a review of the routed hold pass, which adds a hold 
 after detailed routing on extracted parasitics and an incremental route, read against
 the first full header parser tool run's databases. Finding 42 came from the full
 drop's tool variant, and findings 43 to 46 from the runs and traces of both full
-blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
+blocks in clean checkouts of commit 87e0ec6. Finding 47 came from the full parser's
+attempt 2 and finding 48 from the trace of the full drop's run of commit b95fb99.
+Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -263,3 +265,8 @@ blocks in clean checkouts of commit 87e0ec6. Table 1 lists the findings.
      - serious
      - Every list sets its isolation cells LOCKED, so that later legalization leaves them beside their drivers (specification, section 6.3).
      - Unit tests of ``test_isolation_locked.py``, written from the specification. On the reduced parser no isolation buffer moved more than 30 um through the tree step (10 before). On the full parser with the lock (runs/header_parser.rst, section 14) no buffer moved more than 30 um and bar 3 was met (scan nets 0.985 of base). Open: the drop with the lock.
+   * - 48
+     - A lockup latch changed a small clock tree. On the full drop a chain ran from the divided clock's 26 flops into the core clock's, so its latch was clocked by the divided tree, which then had 29 sinks against base's 28. The stock tree builder's H-tree, which splits a region until each part holds at most 15 sinks, went one level deeper (four leaf buffers against two), and the core-to-divided-clock paths came out of the stock repair with 20 to 138 ps less hold slack at TT than in base.
+     - serious
+     - Among a chain's groups of each edge, the one on the clock tree with the fewest chain elements of the block ends that edge's part of the chain, so it clocks no latch (specification, section 7.2).
+     - Unit tests of ``test_section_tree_order.py``, written from the specification, ten of which fail on the earlier order. The full drop's plan then put the divided clock's flops at the end of chain 13 with no latch behind them, and the reduced packet buffer's and the full header parser's plans came out unchanged. Open: the full drop's routed run with the rule.
