@@ -615,14 +615,20 @@ of the block (all groups on its root counted) ends that edge's part of the chain
 that it clocks no lockup latch (its exit is the scan-out port or, for the falling
 part, a half-cycle crossing). Where several trees tie, any of them may end it. A latch
 is a sink of the launching tree, and on a small tree one more sink can add a level to
-the stock tree builder's H-tree, which splits a region until each part holds at most
-15 sinks. On the full drop (run record of the drop's tool variant, section 8) a
+the stock tree builder's H-tree, which splits a region until each part holds fewer
+than 15 sinks. On the full drop (run record of the drop's tool variant, section 8) a
 latch behind the divided clock's last flop gave that tree 29 sinks against base's
 28, and four leaf buffers against two, and the five worst functional hold endpoints
-at TT, core-to-divided-clock paths, then had 20 to 138 ps less slack than in base. Among the orders that keep
-this rule, the one with the least estimated wire is taken, by exhaustive search up to
-5,040 arrangements of groups and sections and by greedy construction (the nearest next
-group, then its nearest section) beyond. Each floating
+at TT, core-to-divided-clock paths, then had 20 to 138 ps less slack than in base. The best order that keeps
+this rule is taken where its estimated chain wire (the distance of section 7.1 from
+the scan-in port through every flop's centre to the scan-out port, without latches)
+is at most 3% above that of the best order without the rule, and the best order
+without it otherwise. The bound is that of post-tree reordering (section 7.5): on the
+reduced header parser the rule's order cost 14% more wire on one chain to move a
+latch from a gated clock net of 36 sinks onto one of 482, and that layout's functional
+setup at the slow corner came out 6.7 ps below base's. Each best order is taken by exhaustive search up to 5,040 arrangements
+of groups and sections, for the least estimated wire, and by greedy construction (the
+nearest next group, then its nearest section) beyond. Each floating
 section is ordered as an open path between its fixed entry and exit by greedy
 construction followed by 2-opt and Or-opt on a nearest-neighbour list.
 

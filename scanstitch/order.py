@@ -13,6 +13,7 @@ SEGMENT = 3
 CLUSTER_LIMIT = 1000
 CLUSTER_SIZE = 800
 SEQUENCE_LIMIT = 5040
+TREE_WIRE_BOUND = 0.03
 EPSILON = 1e-7
 FAR = 1.0e9
 
@@ -24,27 +25,47 @@ FAR = 1.0e9
 def chain_sections(members, units, points, groups, entry, exit, grid):
     """Sections of a chain in shift order, each {group, kind, elements}.
 
-    Falling-edge groups come first, and within each edge a group on the
-    smallest tree comes last. The rest of the group order, the section order
-    within a group and each floating section's entry and exit are chosen
-    for the least estimated wire.
+    Falling-edge groups come first. Within each edge a group on the smallest
+    tree comes last where that costs at most TREE_WIRE_BOUND more estimated
+    wire than the best order without it. The rest of the group order, the
+    section order within a group and each floating section's entry and exit
+    are chosen for the least estimated wire.
     """
     by_group = {}
     for unit in members:
         by_group.setdefault(int(units.group[unit]), []).append(unit)
-    sections = {}
-    for group in sorted(by_group):
-        single = [units.members[unit][0] for unit in by_group[group] if not units.ordered[unit]]
-        listed = []
-        if single:
-            listed.append({"group": group, "kind": "floating", "elements": sorted(single)})
-        for unit in by_group[group]:
-            if units.ordered[unit]:
-                listed.append({"group": group, "kind": "ordered", "elements": list(units.members[unit])})
-        sections[group] = listed
 
-    sequence = _best_sequence(sections, groups, points, entry, exit, grid)
+    def fresh():
+        sections = {}
+        for group in sorted(by_group):
+            single = [units.members[unit][0] for unit in by_group[group] if not units.ordered[unit]]
+            listed = []
+            if single:
+                listed.append({"group": group, "kind": "floating", "elements": sorted(single)})
+            for unit in by_group[group]:
+                if units.ordered[unit]:
+                    listed.append({"group": group, "kind": "ordered", "elements": list(units.members[unit])})
+            sections[group] = listed
+        return sections
 
+    kept = _best_sequence(fresh(), groups, points, entry, exit, grid, True)
+    free = _best_sequence(fresh(), groups, points, entry, exit, grid, False)
+    if _signature(kept) == _signature(free):
+        return _paths(kept, points, entry, exit, grid)
+
+    # The smallest tree's order is kept only for a little wire
+    kept = _paths(kept, points, entry, exit, grid)
+    free = _paths(free, points, entry, exit, grid)
+    if _wire(kept, points, entry, exit, grid) <= (1.0 + TREE_WIRE_BOUND) * _wire(free, points, entry, exit, grid):
+        return kept
+    return free
+
+
+def _signature(sequence):
+    return [(section["group"], section["kind"], tuple(section["elements"])) for section in sequence]
+
+
+def _paths(sequence, points, entry, exit, grid):
     start = np.asarray(entry, dtype=float)
     for index, section in enumerate(sequence):
         if section["kind"] == "floating":
@@ -62,6 +83,13 @@ def chain_sections(members, units, points, groups, entry, exit, grid):
             section["elements"] = [section["elements"][k] for k in path]
         start = points[section["elements"][-1]]
     return sequence
+
+
+def _wire(sequence, points, entry, exit, grid):
+    route = [np.asarray(entry, dtype=float)]
+    route += [points[element] for section in sequence for element in section["elements"]]
+    route.append(np.asarray(exit, dtype=float))
+    return grid.path_length(route)
 
 
 def _smallest_trees(edge_groups, groups):
@@ -84,11 +112,11 @@ def _ends_well(order, last):
     return not order or order[-1] in last
 
 
-def _best_sequence(sections, groups, points, entry, exit, grid):
+def _best_sequence(sections, groups, points, entry, exit, grid, trees):
     falling = [group for group in sorted(sections) if groups[group]["edge"] == "falling"]
     rising = [group for group in sorted(sections) if groups[group]["edge"] == "rising"]
-    last_falling = _smallest_trees(falling, groups)
-    last_rising = _smallest_trees(rising, groups)
+    last_falling = _smallest_trees(falling, groups) if trees else set(falling)
+    last_rising = _smallest_trees(rising, groups) if trees else set(rising)
     flat = [section for group in falling + rising for section in sections[group]]
     for number, section in enumerate(flat):
         section["number"] = number
