@@ -522,9 +522,10 @@ Each entry says what was seen and why it stands.
     gain 0.76 to 1.18 ns over base's, and the worst slack at SS is -1.864 ns at
     ``cfg_rdata[0]`` from ``request_address[6]``, base's second-worst endpoint
     (-1.806 ns there), on a path with no stitcher cell. TT and FF are better than
-    base's. That is the third attempt; bar 4 on the parser stays missed by 58 ps of
-    WNS (TNS 7.5 ns, 4 endpoints) at SS. Traced (runs/header_parser.rst, section 15):
-    the same path in both variants, 131 ps slower in its data path, 120 ps of it at
+    base's. That is the third attempt; bar 4 on the parser stays missed by 50 ps of
+    WNS (TNS 7.5 ns, 4 endpoints) at SS. The worst endpoint, 58 ps below its own
+    figure in base, was traced (runs/header_parser.rst, section 15): the same path in
+    both variants, 131 ps slower in its data path, 120 ps of it at
     one NOR2 whose net spans 333 um and is routed three to four times that length,
     with 27 fF more extracted capacitance in the tool variant, and 79 ps better in its
     capture clock; no stitcher pin lies on it.
