@@ -113,7 +113,7 @@ judged on the full packet buffer. Its state is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 31 minutes 16 seconds for `.ci/run` on a clean checkout of commit 2af01dd with an empty home folder, beside the drop's full-size run: 1,109 passed and 2 expected failures (commit b4c6510 gave the same counts in 34 minutes 18 seconds). The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents only |
+| CI time | 43 minutes 16 seconds for `.ci/run` on a clean checkout of commit 87a3f62 with an empty home folder, beside the full drop's tool variant and the header parser's clean run (load average 15 to 30): 1,126 passed and 2 expected failures. The run of commit ac55608 failed the reduced header parser's functional setup at the slow corner (0.6153 against base's 0.6220 ns), which commit 87a3f62 fixed (design review, finding 48). Commit 2af01dd took 31 minutes 16 seconds beside one full run, and the last run alone on the machine 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents only |
 
 On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
 against base in the CI run of commit 83dae18, both routed from the same branch point and
@@ -150,7 +150,10 @@ commit 3c6da1e run by hand on its layouts, and from attempt 1 at functional setu
 checkout with the stitcher of commit c3c8909 (sections 11 and 12), and from attempt 2
 in the same checkout as section 10 moved to commit b95fb99, with base and rerun current
 (section 13), and attempt 3 at commit 83dae18 (section 14), whose `make
-results-header_parser` ran to its end. The full drop's base
+results-header_parser` ran to its end. A clean checkout of commit 72d2834 with an
+empty build folder then ran `make -j2 results-header_parser` to its end, and every
+generated file of runs/ came out equal to attempt 3's (section 16); the plan of
+commit 87a3f62 gives the same change list and SCANDEF on that branch point. The full drop's base
 and rerun come from the clean checkout of commit d61f8d8, rebuilt with the same figures
 at commits d15d7e7 and 87e0ec6 (runs/packet_buffer_drop-base.rst), and its tool
 variant from the checkout of commit 87e0ec6 moved to commit b95fb99, with its eco
@@ -166,7 +169,7 @@ earlier run whose eco stage stopped.
 | Routed hold pass with back sites on the parser | attempt 3 at bar 2: as a trial on the routed database of commit d15d7e7 (section 8) bar 2 was met (shift hold +0.013/+0.029/+0.009 ns, no miss); in the flow from a clean checkout of commit 87e0ec6 (section 10) the pass fixed 17 `held_word` pins at their back sites and left nothing open, and signoff still finds two D pins 22 ps under at SS after the incremental route (item 48) |
 | Functional setup on the parser, attempt 1 | the tree step's input differed from base's because the plan kept placement's mirroring (7,652 cells, 313 flops, 29 clock gates; item 47); the plan now puts mirrored cells back in row orientation (commit c3c8909, section 11), which gives base's tree and `request_address` clock arrivals (3.359 to 3.968 ns against base's 3.346 to 3.833); before its eco stage, by the trace's extraction and timing at SS, which gives base's signoff figure exactly: WNS -2.620 ns (set by the `cfg_ready` port) against -1.814, TNS -300 against -275 ns, 547 D pins below zero against 560 (section 12); not met |
 | Functional setup on the parser, attempt 2 | the plan times its unstitched reference with the cells turned (commit b95fb99, section 13) and adds 594 isolation buffers (attempt 1: 1,154); signoff: functional setup -2.237 ns at SS against -1.814 (TNS -167.5 against -222.3 ns, 424 endpoints against 489), +1.231 against +1.222 at TT, +2.2568 against +2.2586 at FF, functional hold better than base's at every corner, area 1.0179, antenna pass, 19 of 21 figures no worse; bar 1 met; bar 2 missed at 3/4/7 `held_word` D pins that the routed hold pass left open (worst -0.098 ns at FF); bar 3 missed on scan nets (1.0555, path 1.038) because the tree step's placement moved 154 isolation buffers more than 30 um from their drivers (item 58); the four lists (4,043, 136, 181 and 200 commands) replay strictly; not met |
-| Header parser, attempt 3 | isolation buffers LOCKED through the tree step (commit 83dae18, runs/header_parser.rst, section 14), base and rerun current: bar 1 met (8 chains of 430 traced and shifted, lockup check, capture logic proved equal); bar 2 met (shift hold +0.041/+0.055/+0.001 ns, no miss at any corner; base misses 9/10/16); bar 3 met (scan path 94,953 um against 113,980, 0.833; nets 317,467 against 322,257, 0.985); bar 4 missed by functional setup at SS alone (WNS -1.864 against -1.814 ns at `cfg_rdata[0]` on a path with no stitcher cell, TNS -229.8 against -222.3 ns, 493 endpoints against 489), TT +1.265 against +1.222 and FF +2.282 against +2.259 ns, functional hold better than base's at every corner, area 1.0159, DRC 0, antenna pass, 18 of 21 figures no worse; the four change lists (4,043, 135, 121 and 164 commands) replay strictly with no difference |
+| Header parser, attempt 3 | isolation buffers LOCKED through the tree step (commit 83dae18, runs/header_parser.rst, section 14), base and rerun current: bar 1 met (8 chains of 430 traced and shifted, lockup check, capture logic proved equal); bar 2 met (shift hold +0.041/+0.055/+0.001 ns, no miss at any corner; base misses 9/10/16); bar 3 met (scan path 94,953 um against 113,980, 0.833; nets 317,467 against 322,257, 0.985); bar 4 missed by functional setup at SS alone (WNS -1.864 against -1.814 ns at `cfg_rdata[0]` on a path with no stitcher cell, TNS -229.8 against -222.3 ns, 493 endpoints against 489), TT +1.265 against +1.222 and FF +2.282 against +2.259 ns, functional hold better than base's at every corner, area 1.0159, DRC 0, antenna pass, 18 of 21 figures no worse; the four change lists (4,043, 135, 121 and 164 commands) replay strictly with no difference; the same figures from a clean checkout of commit 72d2834 with an empty build folder (section 16); bar 4 stays missed after three attempts, its 58 ps at the worst endpoint traced to one long functional net's route (section 15, item 47) |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
 | Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant with its eco stage at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7): bars 1, 2 and 3 met (16 chains traced, balanced, shifted, lockup check, capture logic proved equal; shift hold +31.3/+22.8/+14.1 ps with no miss and no tester-input path below zero; scan path 0.852 and nets 0.898 of base); bar 4 missed by functional setup at SS (-14.3 against +8.7 ps, three clock-gate enables with no stitcher cell) and FF (0.9 ps), functional hold at TT (8.0 ps) and FF (1.5 ps) and the clock pin over its slew limit (78.2 against 70.5 ps), area 0.983; the eco route needed three DRT-1231 retries; the seed kept 3,451 flops on their chain against 919 unseeded, for 0.4% more routed scan path and 0.3% more scan nets than the unseeded reference (runs/packet_buffer_drop-seed.txt, measured by hand before the eco stage, since the seed target read a file that the unseeded variant never writes); the first release's recheck and hold-pass lists replayed strictly on that release's rebuilt databases with no difference, and the three lists replayed in drop mode (plan 6,868 of 8,105 commands applied, recheck 155 of 3,092, hold pass 1 of 134; section 8); every worse figure of bar 4 lies on a path with no stitcher net, where the stock repair steps left the endpoint (section 8); earlier, from a clean checkout of commit 87e0ec6 (section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release, and 22.7 and 21.4 minutes on the drop (item 11) |
