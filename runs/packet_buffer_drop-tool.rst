@@ -353,8 +353,46 @@ Every figure of bar 4 that is worse lies on a path whose nets carry no stitcher 
 and is set by where the stock repair steps, working to zero setup and 15 ps hold
 margin on estimates, left each endpoint before extraction.
 
-9 Not run
-=========
+9 Attempt 2: the smallest tree ends its edge, commit 1519dbe
+===========================================================
 
-The drop with the isolation lock of commit 83dae18, and the unseeded variant's
-routed figures from a make target (measured by hand, section 7).
+Section 8 traced the hold losses to one sink: the plan's lockup latch behind the
+divided clock's last flop. Commit 1519dbe orders each chain so that the group on the
+smallest clock tree ends its edge and clocks no latch (specification, section 7.2;
+design review, finding 48), and commit 87a3f62 keeps that order only within 3% of the
+best chain wire. ``make -j2 results-packet_buffer_drop FLOW_THREADS=5
+RERUN_THREADS=4`` was run in the checkout of section 7 moved to commit 1519dbe, with
+branch point, base and rerun current, beside the header parser's clean run and CI
+runs. The plans of commit 87a3f62 on the drop's branch point, seeded and unseeded,
+and on the first release's give the same change lists and SCANDEFs as this run's, so
+its stages are those of commit 87a3f62 as well.
+
+The seeded plan kept 3,451 of 6,282 named flops on their seed chain, as before, and
+added 867 isolation buffers, 4 lockup latches and 3 delay cells. Chain 13 now ends
+with the divided clock's 26 flops, and its two latches are clocked by the p0 and core
+trees (994.9 um of estimated wire against 1,008.0 um). The tree step then saw 28
+sinks on the divided clock, as in base, and built base's two-leaf tree:
+
+::
+
+   [INFO CTS-0010]  Clock net "divided_root" has 28 sinks.
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The stock repair after the tree fixed setup to +5.3 ps and every hold endpoint to its
+15 ps margin with 39 buffers (388 endpoints found), where in section 7 it had ended
+with RSZ-0064 at ``u_div_reset_sync.capture`` (-146.9 ps) after 17 buffers for 414
+endpoints. The recheck added 2,364 delay cells and 21 isolation buffers, the hold pass
+98 delay and 48 hold cells, and the routed hold pass 78 delay and 6 hold cells, with
+five ``quantum`` D pins left open because their driver is dont-touch.
+
+The eco stage's incremental route stopped with DRT-1231 at
+``u_core.g_queue[22].u_state.head_length[2]`` SE and then at
+``u_p1.u_egress_stage.out_word[23]`` SI, and each time routed again with the wires
+of those pins' nets, and of every net on a pin of the same master and name,
+destroyed. The third route was still running at the time of this record.
+
+10 Not run
+==========
+
+Attempt 2's signoff, bar measurements, tester hold, replays and seed record; the
+unseeded variant's routed figures from a make target (measured by hand, section 7).
