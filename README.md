@@ -139,7 +139,10 @@ commit 83dae18 and judged by the measurement scripts and signoff.
 | resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well (counts of the CI run of commit c3c8909; the block test's comparison passed again at 83dae18) | met |
 
 The second release is judged on the header parser and on the packet buffer's netlist
-drop, and neither meets all four bars yet. The full parser's figures come from its
+drop, and neither meets all four bars yet. The code carries version 2.0.0 (`bin/scanstitch --version`) for the second
+release's full-size runs, but the release is not made: bar 4 on the drop is at its
+second attempt, and the drop's `make results-packet_buffer_drop` has not yet run from
+a clean checkout with an empty build folder. The full parser's figures come from its
 clean-checkout run of commit d61f8d8 (runs/header_parser.rst, section 7), which gave the
 same figures as its first run in working trees, from two trials of the routed hold
 pass on that layout (sections 6 and 8 of the same record), and from a clean-checkout
