@@ -389,10 +389,37 @@ The eco stage's incremental route stopped with DRT-1231 at
 ``u_core.g_queue[22].u_state.head_length[2]`` SE and then at
 ``u_p1.u_egress_stage.out_word[23]`` SI, and each time routed again with the wires
 of those pins' nets, and of every net on a pin of the same master and name,
-destroyed. The third route was still running at the time of this record.
+destroyed. The third route reached zero violations, no net was left over an antenna ratio,
+and signoff ran. Its figures, converted by ``flow/run_figures.py`` and compared by
+``measure/nothing_worse.py`` by hand into a scratch folder while the make went on to
+the bar measurements, are given in Table 4.
+
+.. table:: Table 4. Signoff of attempt 2 against base
+
+   ============================== ============================ ============================
+   Figure                         Base                         Attempt 2
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +0.814 / +0.861 / +0.891 ns  +0.815 / +0.864 / +0.894 ns
+   Shift hold SS / TT / FF        +32.2 / +22.2 / +3.4 ps      +32.9 / +22.7 / +14.3 ps
+   Shift hold misses              0 / 0 / 0                    0 / 0 / 0
+   Functional setup SS / TT / FF  +8.7 / +83.8 / +120.0 ps     -12.5 / +89.2 / +118.9 ps
+   Functional hold SS / TT / FF   +27.2 / +22.2 / +3.4 ps      +32.9 / +22.7 / +11.1 ps
+   Cell area                      7,350.4 um2                  7,225.2 um2 (0.983)
+   DRC, router violations         0, 0                         0, 0
+   Clock slew at TT               70.5 ps at 1 pin             76.3 ps at 1 pin
+   ============================== ============================ ============================
+
+Functional hold is now above base's at every corner (attempt 1: 8.0 and 1.5 ps below
+at TT and FF), so the divided clock's tree was the cause of that loss. Bar 4 is still
+missed, by 17 of 21 figures: functional setup at SS is -12.5 ps at three clock-gate
+enables fed by ``u_core.g_pace[0].u_pacer.credit[10]`` (the cone of section 8), TNS
+-31.6 ps, functional setup at FF 1.1 ps lower at the output port, and the one clock pin
+over the slew limit is slower (76.3 against 70.5 ps). Shift timing has no miss at
+any corner. The setup cone and the clock pin were not traced again in this run.
 
 10 Not run
 ==========
 
-Attempt 2's signoff, bar measurements, tester hold, replays and seed record; the
-unseeded variant's routed figures from a make target (measured by hand, section 7).
+Attempt 2's bar measurements, tester hold, replays, seed record and generated files
+of runs/ (the make was still running them at the time of this record); the unseeded
+variant's routed figures from a make target (measured by hand, section 7).

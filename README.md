@@ -140,8 +140,8 @@ commit 83dae18 and judged by the measurement scripts and signoff.
 
 The second release is judged on the header parser and on the packet buffer's netlist
 drop, and neither meets all four bars yet. The code carries version 2.0.0 (`bin/scanstitch --version`) for the second
-release's full-size runs, but the release is not made: bar 4 on the drop is at its
-second attempt, and the drop's `make results-packet_buffer_drop` has not yet run from
+release's full-size runs, but the release is not made: bar 4 on the drop has
+missed twice (attempt 2 misses it by functional setup and one clock pin's slew), and the drop's `make results-packet_buffer_drop` has not yet run from
 a clean checkout with an empty build folder. The full parser's figures come from its
 clean-checkout run of commit d61f8d8 (runs/header_parser.rst, section 7), which gave the
 same figures as its first run in working trees, from two trials of the routed hold
@@ -174,7 +174,7 @@ earlier run whose eco stage stopped.
 | Functional setup on the parser, attempt 2 | the plan times its unstitched reference with the cells turned (commit b95fb99, section 13) and adds 594 isolation buffers (attempt 1: 1,154); signoff: functional setup -2.237 ns at SS against -1.814 (TNS -167.5 against -222.3 ns, 424 endpoints against 489), +1.231 against +1.222 at TT, +2.2568 against +2.2586 at FF, functional hold better than base's at every corner, area 1.0179, antenna pass, 19 of 21 figures no worse; bar 1 met; bar 2 missed at 3/4/7 `held_word` D pins that the routed hold pass left open (worst -0.098 ns at FF); bar 3 missed on scan nets (1.0555, path 1.038) because the tree step's placement moved 154 isolation buffers more than 30 um from their drivers (item 58); the four lists (4,043, 136, 181 and 200 commands) replay strictly; not met |
 | Header parser, attempt 3 | isolation buffers LOCKED through the tree step (commit 83dae18, runs/header_parser.rst, section 14), base and rerun current: bar 1 met (8 chains of 430 traced and shifted, lockup check, capture logic proved equal); bar 2 met (shift hold +0.041/+0.055/+0.001 ns, no miss at any corner; base misses 9/10/16); bar 3 met (scan path 94,953 um against 113,980, 0.833; nets 317,467 against 322,257, 0.985); bar 4 missed by functional setup at SS alone (WNS -1.864 against -1.814 ns at `cfg_rdata[0]` on a path with no stitcher cell, TNS -229.8 against -222.3 ns, 493 endpoints against 489), TT +1.265 against +1.222 and FF +2.282 against +2.259 ns, functional hold better than base's at every corner, area 1.0159, DRC 0, antenna pass, 18 of 21 figures no worse; the four change lists (4,043, 135, 121 and 164 commands) replay strictly with no difference; the same figures from a clean checkout of commit 72d2834 with an empty build folder (section 16); bar 4 stays missed after three attempts, its 58 ps at the worst endpoint traced to one long functional net's route (section 15, item 47) |
 | Reduced header parser in CI | bars 1 to 4 met with the routed hold pass, which clears the link that missed before (item 37), no flop excluded for its reset and the reset constants equal a shift session's |
-| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant with its eco stage at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7): bars 1, 2 and 3 met (16 chains traced, balanced, shifted, lockup check, capture logic proved equal; shift hold +31.3/+22.8/+14.1 ps with no miss and no tester-input path below zero; scan path 0.852 and nets 0.898 of base); bar 4 missed by functional setup at SS (-14.3 against +8.7 ps, three clock-gate enables with no stitcher cell) and FF (0.9 ps), functional hold at TT (8.0 ps) and FF (1.5 ps) and the clock pin over its slew limit (78.2 against 70.5 ps), area 0.983; the eco route needed three DRT-1231 retries; the seed kept 3,451 flops on their chain against 919 unseeded, for 0.4% more routed scan path and 0.3% more scan nets than the unseeded reference (runs/packet_buffer_drop-seed.txt, measured by hand before the eco stage, since the seed target read a file that the unseeded variant never writes); the first release's recheck and hold-pass lists replayed strictly on that release's rebuilt databases with no difference, and the three lists replayed in drop mode (plan 6,868 of 8,105 commands applied, recheck 155 of 3,092, hold pass 1 of 134; section 8); every worse figure of bar 4 lies on a path with no stitcher net, where the stock repair steps left the endpoint (section 8); attempt 2 at bar 4, with the smallest-tree section order of commit 1519dbe (section 9, item 59): the divided clock kept base's tree and the stock repair after the tree fixed every hold endpoint, and the run reached its eco stage's incremental route, which needed two DRT-1231 retries and was still routing at the time of this README, so its signoff, bar measurements and replays are not recorded yet; earlier, from a clean checkout of commit 87e0ec6 (section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
+| Netlist drop | RTL, bench and datasheet section written (doc/packet_buffer.rst, section 11); the full drop's base and rerun built from a clean checkout and signed off (runs/packet_buffer_drop-base.rst), base rebuilt with the same figures at commit 87e0ec6: the rerun equals base, shift hold +32.2/+22.2/+3.4 ps with no miss behind a tester input, functional setup +8.7 ps at SS, one clock pin at 70.5 ps of slew against 60; the reduced drop's `results-packet_buffer_drop_small` run in a working tree (runs/packet_buffer_drop_small-tool.rst): bars 1, 2 and 3 met (scan path 1.024 of base), bar 4 not met (item 42), the three lists replayed in drop mode, the seeded plan 2.1% above the unseeded one in routed scan path; the full drop's tool variant with its eco stage at commit b95fb99 (runs/packet_buffer_drop-tool.rst, section 7): bars 1, 2 and 3 met (16 chains traced, balanced, shifted, lockup check, capture logic proved equal; shift hold +31.3/+22.8/+14.1 ps with no miss and no tester-input path below zero; scan path 0.852 and nets 0.898 of base); bar 4 missed by functional setup at SS (-14.3 against +8.7 ps, three clock-gate enables with no stitcher cell) and FF (0.9 ps), functional hold at TT (8.0 ps) and FF (1.5 ps) and the clock pin over its slew limit (78.2 against 70.5 ps), area 0.983; the eco route needed three DRT-1231 retries; the seed kept 3,451 flops on their chain against 919 unseeded, for 0.4% more routed scan path and 0.3% more scan nets than the unseeded reference (runs/packet_buffer_drop-seed.txt, measured by hand before the eco stage, since the seed target read a file that the unseeded variant never writes); the first release's recheck and hold-pass lists replayed strictly on that release's rebuilt databases with no difference, and the three lists replayed in drop mode (plan 6,868 of 8,105 commands applied, recheck 155 of 3,092, hold pass 1 of 134; section 8); every worse figure of bar 4 lies on a path with no stitcher net, where the stock repair steps left the endpoint (section 8); attempt 2 at bar 4, with the smallest-tree section order of commit 1519dbe (section 9, item 59): the divided clock kept base's tree and the stock repair after the tree fixed every hold endpoint, and the eco stage routed clean after two DRT-1231 retries, and signoff gave functional hold above base's at every corner (+32.9/+22.7/+11.1 ps against +27.2/+22.2/+3.4), shift hold +32.9/+22.7/+14.3 ps with no miss, area 0.983, DRC 0; bar 4 still missed by functional setup at SS (-12.5 against +8.7 ps, the same clock-gate enable cone) and FF (1.1 ps) and the clock pin's slew (76.3 against 70.5 ps); its bar measurements and replays were still running at the time of this README; earlier, from a clean checkout of commit 87e0ec6 (section 6): plan input check passed, the seed kept 3,451 of 6,282 named flops on their chain in the compact partition (keeping all would have cost 18% more estimated wire), no pass left an item open, detailed route done, and the eco stage stopped on DRT-1231 at scan-enable pins (item 57), so there is no final database from the flow; signed off as a trial without the eco stage: bars 1, 2 and 3 hold on that layout (16 chains traced and shifted, capture logic proved equal, shift hold +27.2/+20.9/+8.7 ps with no miss, scan path 0.856 and nets 0.900 of base), bar 4 missed by functional setup at TT and FF (2.9 and 8.7 ps) and hold at TT (1.3 ps); the unseeded reference not routed (item 54) |
 | Stitcher run time, full packet buffer | 10.7 minutes on the first release's databases (runs/stitcher_runtime.rst); in flow runs on a loaded machine 19.5 minutes on the first release, and 22.7 and 21.4 minutes on the drop (item 11) |
 | Functional margin script | sets aside generated-clock and repair-lengthened paths by rule; 0.040 ns on the packet buffer's base and 2.035 ns on the header parser's, set by the SRAM band's detours (item 47) |
 
@@ -679,8 +679,9 @@ Each entry says what was seen and why it stands.
     tree fixed every hold endpoint to its margin with 39 buffers (with the latch it had
     ended with RSZ-0064 at the divided reset synchronizer, 17 buffers for 414
     endpoints). This is attempt 2 at bar 4 on the
-    drop (runs/packet_buffer_drop-tool.rst, section 9), whose eco stage was still
-    routing at the time of this README, so its signoff figures are not known yet.
+    drop (runs/packet_buffer_drop-tool.rst, section 9): functional hold is now above
+    base's at every corner, and bar 4 stays missed by functional setup at SS (-12.5
+    against +8.7 ps) and FF (1.1 ps) and by one clock pin's slew.
 
 ## 5 Release notes
 
