@@ -269,4 +269,4 @@ Table 1 lists the findings.
      - A lockup latch changed a small clock tree. On the full drop a chain ran from the divided clock's 26 flops into the core clock's, so its latch was clocked by the divided tree, which then had 29 sinks against base's 28. The stock tree builder's H-tree, which splits a region until each part holds fewer than 15 sinks, went one level deeper (four leaf buffers against two), and the core-to-divided-clock paths came out of the stock repair with 20 to 138 ps less hold slack at TT than in base.
      - serious
      - Among a chain's groups of each edge, the one on the clock tree with the fewest chain elements of the block ends that edge's part of the chain, so it clocks no latch, where that costs at most 3% more estimated chain wire than the best order without it (specification, section 7.2).
-     - Unit tests of ``test_section_tree_order.py``, written from the specification, nine of whose 17 fail on the earlier order and four without the wire bound. The full drop's plan then put the divided clock's flops at the end of chain 13 with no latch behind them, for 1.3% less estimated wire on that chain, and the reduced packet buffer's and the full header parser's plans came out unchanged. Without the wire bound the reduced header parser's plan moved its latch for 14% more wire on one chain, and that CI run's functional setup at the slow corner fell 6.7 ps below base's. Open: the full drop's routed run with the rule.
+     - Unit tests of ``test_section_tree_order.py``, written from the specification, nine of whose 17 fail on the earlier order and four without the wire bound. The full drop's plan then put the divided clock's flops at the end of chain 13 with no latch behind them, for 1.3% less estimated wire on that chain, and the reduced packet buffer's and the full header parser's plans came out unchanged. Without the wire bound the reduced header parser's plan moved its latch for 14% more wire on one chain, and that CI run's functional setup at the slow corner fell 6.7 ps below base's. The full drop's run with the rule (run record of the drop's tool variant, section 9): the divided clock kept base's tree and functional hold came out above base's at every corner.

@@ -413,7 +413,7 @@ Functional hold is now above base's at every corner (attempt 1: 8.0 and 1.5 ps b
 at TT and FF), so the divided clock's tree was the cause of that loss. Bar 4 is still
 missed, by 17 of 21 figures: functional setup at SS is -12.5 ps at three clock-gate
 enables fed by ``u_core.g_pace[0].u_pacer.credit[10]`` (the cone of section 8), TNS
--31.6 ps, functional setup at FF 1.1 ps lower at the output port, and the one clock pin
+-31.6 ps, functional setup at FF 1.1 ps lower, and the one clock pin
 over the slew limit is slower (76.3 against 70.5 ps). Shift timing has no miss at
 any corner. The setup cone and the clock pin were not traced again in this run.
 
