@@ -76,6 +76,7 @@ module packet_writer #(
   logic                    page_start;
   logic                    take;
   logic                    ending;
+  logic                    continuing;
 
   assign {word_dest, word_last, word_data} = fifo_word;
 
@@ -95,7 +96,12 @@ module packet_writer #(
     end
   end
 
-  assign side_active = !side_reset && state != DROP;
+  // The core-active flag crosses to the port clock, so it leaves this
+  // domain from a register and never glitches on a state change.
+  always_ff @(posedge clock) begin
+    if (reset) side_active <= 1'b0;
+    else       side_active <= !side_reset && state != DROP;
+  end
 
   // ------------------------------------------------------------------
   // Word acceptance
@@ -189,6 +195,16 @@ module packet_writer #(
     end
   end
 
+  // A packet cut at the length limit goes on in the next stored packet,
+  // which keeps the destination of the packet's first word.
+  always_ff @(posedge clock) begin
+    if (reset || side_reset) begin
+      continuing <= 1'b0;
+    end else if (take && ending) begin
+      continuing <= !word_last;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (take) begin
       if (allocate) begin
@@ -197,7 +213,7 @@ module packet_writer #(
       end
       if (state == IDLE) begin
         first  <= first_free;
-        dest   <= word_dest;
+        if (!continuing) dest <= word_dest;
         length <= LENGTH_WIDTH'(1);
       end else begin
         length <= length + 1'b1;

@@ -76,6 +76,7 @@ module packet_writer_drop #(
   logic                    page_start;
   logic                    take;
   logic                    ending;
+  logic                    continuing;
 
   assign {word_dest, word_last, word_data} = fifo_word;
 
@@ -194,6 +195,16 @@ module packet_writer_drop #(
     end
   end
 
+  // A packet cut at the length limit goes on in the next stored packet,
+  // which keeps the destination of the packet's first word.
+  always_ff @(posedge clock) begin
+    if (reset || side_reset) begin
+      continuing <= 1'b0;
+    end else if (take && ending) begin
+      continuing <= !word_last;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       page   <= '0;
@@ -210,7 +221,7 @@ module packet_writer_drop #(
       end
       if (state == IDLE) begin
         first  <= first_free;
-        dest   <= word_dest;
+        if (!continuing) dest <= word_dest;
         length <= LENGTH_WIDTH'(1);
       end else begin
         length <= length + 1'b1;
