@@ -60,12 +60,20 @@ set gap [expr { $spare / ($rows + 1) }]
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
+# A macro width is no whole number of sites, so rounding can push the
+# back-to-back pair into each other; the later column then moves right to
+# the next site beyond its neighbour.
 set index 0
+set previous_end $core_x0
 foreach column $columns {
   lassign $column x orientation
+  set x [expr { $core_x0 + round(($x - $core_x0) / $site_width) * $site_width }]
+  if { $x < $previous_end - 1e-6 } {
+    set x [expr { $core_x0 + ceil(($previous_end - $core_x0) / $site_width - 1e-6) * $site_width }]
+  }
+  set previous_end [expr { $x + $width }]
   for { set row 0 } { $row < $rows && $index < $count } { incr row } {
     set y [expr { $core_y0 + $gap + $row * ($height + $gap) }]
-    set x [expr { $core_x0 + round(($x - $core_x0) / $site_width) * $site_width }]
     set y [expr { $core_y0 + round(($y - $core_y0) / $row_height) * $row_height }]
     set name [lindex $macros $index]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
