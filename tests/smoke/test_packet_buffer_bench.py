@@ -13,7 +13,7 @@ import pytest
 
 REPO = Path(__file__).resolve().parents[2]
 CASE = REPO / "tests" / "cases" / "packet_buffer"
-TESTS = ["traffic", "stalls", "ratio", "fill", "drr", "reset_p0", "reset_p1", "reset_core"]
+TESTS = ["traffic", "stalls", "ratio", "fill", "drr", "reset_p0", "reset_p1", "reset_core", "long_dest"]
 
 # The first release and the netlist drop each have their own makefile,
 # build folder, design files and runs.

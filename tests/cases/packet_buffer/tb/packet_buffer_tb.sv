@@ -123,6 +123,7 @@ module packet_buffer_tb;
   int    packet_base[$];
   int    packet_length[$];
   bit    packet_final[$];
+  bit    packet_opening[$];
   int    packet_group[$];
   bit    packet_lossable[$];
   word_t word_store[$];
@@ -161,6 +162,7 @@ module packet_buffer_tb;
       packet_base.push_back(word_store.size());
       packet_length.push_back(piece);
       packet_final.push_back(remaining == piece);
+      packet_opening.push_back(remaining == length);
       packet_group.push_back(group_count);
       packet_lossable.push_back(1'b0);
       for (int index = 0; index < piece; index++) begin
@@ -301,6 +303,19 @@ module packet_buffer_tb;
     if (delivered[port]) output_word(port);
   endfunction
 
+  // The destination counts on the first word of a packet only. Every
+  // later word carries other bits, the first word of each further stored
+  // piece included, and a held word keeps the bits it was presented with.
+  int    later_dest [2] = '{-1, -1};
+
+  function automatic logic [DEST_WIDTH-1:0] word_dest(int port, int number, int index);
+    if (packet_opening[number] && index == 0) begin
+      return DEST_WIDTH'(packet_port[number] * QUEUES_PER_PORT + packet_queue[number]);
+    end
+    if (later_dest[port] >= 0) return DEST_WIDTH'(later_dest[port]);
+    return DEST_WIDTH'($urandom);
+  endfunction
+
   function automatic void port_drive(int port);
     if (accepted[port]) begin
       int number = current[port];
@@ -319,10 +334,11 @@ module packet_buffer_tb;
 
     if (current[port] >= 0 && ($urandom_range(99) < send_chance[port] || in_valid[port] && !accepted[port])) begin
       int number = current[port];
+      bit held = in_valid[port] && !accepted[port];
       in_valid[port]  = 1'b1;
       in_data[port]   = word_store[packet_base[number] + word_index[port]];
       in_last[port]   = packet_final[number] && word_index[port] == packet_length[number] - 1;
-      in_dest[port]   = DEST_WIDTH'(packet_port[number] * QUEUES_PER_PORT + packet_queue[number]);
+      if (!held) in_dest[port] = word_dest(port, number, word_index[port]);
     end else begin
       in_valid[port]  = 1'b0;
       in_data[port]   = word_t'($urandom);
@@ -495,7 +511,7 @@ module packet_buffer_tb;
       in_valid[port]   = 1'b1;
       in_data[port]    = word_store[packet_base[number]];
       in_last[port]    = packet_final[number] && packet_length[number] == 1;
-      in_dest[port]    = DEST_WIDTH'(packet_port[number] * QUEUES_PER_PORT + packet_queue[number]);
+      in_dest[port]    = word_dest(port, number, 0);
     end
   endfunction
 
@@ -752,6 +768,104 @@ module packet_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Long packets
+  // ------------------------------------------------------------------
+  // One packet a word over the limit, with the later words aimed at
+  // another queue, must leave as two packets in order on the queue named
+  // by its first word, and nothing of it may reach the other output.
+  task automatic split_case(int source, int first_dest, int other_dest);
+    int port = first_dest / QUEUES_PER_PORT;
+    int number = packet_source.size();
+    int earlier = received_order[port].size();
+    int stray = words_received[1 - port];
+    int arrived;
+    later_dest[source] = other_dest;
+    add_packet(source, port, first_dest % QUEUES_PER_PORT, MAX_PACKET_WORDS + 1);
+    drain(20000);
+    later_dest[source] = -1;
+    arrived = received_order[port].size() - earlier;
+    if (arrived != 2 || received_order[port][earlier] != number || received_order[port][earlier + 1] != number + 1
+        || words_received[1 - port] != stray) begin
+      fail($sformatf("split: %0d words from port %0d to destination %0d, %0d on later words, gave %0d of 2 packets in order on output %0d queue %0d and %0d words on output %0d",
+                     MAX_PACKET_WORDS + 1, source, first_dest, other_dest, arrived, port,
+                     first_dest % QUEUES_PER_PORT, words_received[1 - port] - stray, 1 - port));
+
+      // The rest of a failed case is dropped, so that later checks judge
+      // their own packets.
+      for (int list = 0; list < LISTS; list++) begin
+        for (int index = expected[list].size() - 1; index >= 0; index--) begin
+          if (packet_group[expected[list][index]] == packet_group[number]) expected[list].delete(index);
+        end
+      end
+    end
+  endtask
+
+  // The limit, one word over it, twice the limit and one over, a spread
+  // up to three times the limit, and short packets between them
+  function automatic int long_length();
+    case ($urandom_range(5))
+      0:       return MAX_PACKET_WORDS;
+      1:       return MAX_PACKET_WORDS + 1;
+      2:       return 2 * MAX_PACKET_WORDS;
+      3:       return 2 * MAX_PACKET_WORDS + 1;
+      4:       return $urandom_range(3 * MAX_PACKET_WORDS + 1, MAX_PACKET_WORDS + 2);
+      default: return $urandom_range(MAX_PACKET_WORDS - 1, 1);
+    endcase
+  endfunction
+
+  function automatic void add_long_traffic(int source, int count);
+    for (int index = 0; index < count; index++) begin
+      int target = index < QUEUES ? index : $urandom_range(QUEUES - 1);
+      add_packet(source, target / QUEUES_PER_PORT, target % QUEUES_PER_PORT, long_length());
+    end
+  endfunction
+
+  task automatic test_long_dest();
+    int pieces = 0;
+
+    // Directed cases
+    for (int source = 0; source < 2; source++) begin
+      split_case(source, 1, QUEUES_PER_PORT + 1);
+      split_case(source, (QUEUES_PER_PORT - 3 + QUEUES) % QUEUES, (QUEUES_PER_PORT + 3) % QUEUES);
+      split_case(source, 0, QUEUES_PER_PORT - 1);
+    end
+
+    // Random long packets
+    ready_chance = '{80, 80};
+    send_chance  = '{90, 90};
+    add_long_traffic(0, QUEUES + 16);
+    add_long_traffic(1, QUEUES + 16);
+    drain(400000);
+    foreach (received_order[port, index]) if (!packet_opening[received_order[port][index]]) pieces++;
+    $display("long_dest: %0d further pieces of long packets delivered", pieces);
+    if (pieces < QUEUES) fail($sformatf("long_dest: only %0d further pieces delivered", pieces));
+
+    // Port reset inside a later piece
+    // The reset comes once the writer has taken words of a further piece,
+    // past what the ingress FIFO holds, so the packet after the reset must
+    // not inherit the destination of the one that was cut.
+    add_long_traffic(0, QUEUES + 16);
+    add_long_traffic(1, QUEUES);
+    while (!(current[0] >= 0 && !packet_opening[current[0]] && word_index[0] > FIFO_DEPTH + 2)
+           && send_list[0].size() > 0) begin
+      core_wait(1);
+    end
+    if (current[0] >= 0 && !packet_opening[current[0]]) begin
+      $display("long_dest: port 0 reset at word %0d of a further piece of %0d words",
+               word_index[0], packet_length[current[0]]);
+    end else begin
+      fail("long_dest: port 0 sent no further piece long enough to reset in");
+    end
+    reset_port(0);
+    drain(400000);
+    if (packets_lost > LOSS_LIMIT) begin
+      fail($sformatf("port 0 reset lost %0d packets, more than %0d", packets_lost, LOSS_LIMIT));
+    end
+    add_long_traffic(0, QUEUES);
+    drain(400000);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
   string test_name;
@@ -796,9 +910,10 @@ module packet_buffer_tb;
       "reset_p0":   test_port_reset(0);
       "reset_p1":   test_port_reset(1);
       "reset_core": test_core_reset();
+      "long_dest":  test_long_dest();
       default:      fail({"unknown test ", test_name});
     endcase
-    if (test_name inside {"traffic", "fill", "reset_p0", "reset_p1", "reset_core"}) check_capacity();
+    if (test_name inside {"traffic", "fill", "reset_p0", "reset_p1", "reset_core", "long_dest"}) check_capacity();
 
     if (firm_outstanding() != 0) begin
       fail($sformatf("%0d packets never delivered", firm_outstanding()));
