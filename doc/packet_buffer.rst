@@ -15,15 +15,20 @@ only after its last word has arrived.
 
 Packets are streams of words with a valid and ready handshake. A word moves on a
 rising port clock edge where valid and ready are both high. The last word of a
-packet carries the last flag.
+packet carries the last flag. An output holds its valid and its word until they are
+taken, and drops them only at a reset (section 4.1). An input word that has not been
+taken may change or be withdrawn.
 
 Storage, queues and schedulers run on the core clock. Every core cycle belongs to
 one of four agents in turn: the writer of port 0, the reader of port 0, the writer
 of port 1 and the reader of port 1. The agent that owns a cycle may issue one data
 access and one descriptor access, so no access ever waits on another. Each writer
 and each reader therefore moves at most one word every four core cycles, a quarter
-of the core clock rate. A port whose clock runs as fast as the core is held back by
-its ready signal when it sends faster than that.
+of the core clock rate. A writer takes a word in each of its cycles while its FIFO
+holds one and its packet is admitted (section 6.1), and spends one more cycle
+queuing each packet. A reader sends a word in each of its cycles while it holds a
+packet and its egress FIFO has room. A port whose clock runs as fast as the core is
+held back by its ready signal when it sends faster than its writer takes words.
 
 Two configurations are built from the same RTL. ``packet_buffer`` is the full size
 and ``packet_buffer_small`` the reduced one. Both top levels include the same port
@@ -130,8 +135,8 @@ divided edge and is read by the core one core period later.
 Each reset pin is asynchronous and enters its domain through a two-stage
 synchronizer. Inside, every register has a synchronous reset or none, because the
 ASAP7 scan flops have no asynchronous set or reset. A port reset must be held low
-for at least eight cycles of the slowest of the three clocks, and ``core_rst_n``
-for at least twelve (section 4.2).
+for at least nine cycles of the slowest of the three clocks (section 4.1), and
+``core_rst_n`` for at least twelve (section 4.2).
 
 What a reset of one domain alone does is stated in Table 4.
 
@@ -146,11 +151,12 @@ What a reset of one domain alone does is stated in Table 4.
                   is reset, and then their port side. A packet that a port was receiving is cut,
                   and the rest of it is taken from the sender and dropped. A packet that a port was sending
                   stops without its last word. The ports themselves stay out of reset.
-   ``pN_rst_n``   Resets the port side of both FIFOs of port N and its egress stage, and then the core side of
-                  them. A packet of port N that was not yet queued is dropped and its pages are freed. A packet
-                  that the reader of port N was sending is read to its end and dropped. Packets queued for output
-                  port N stay in their queues and are sent once the port is back. The other port and the core
-                  run on.
+   ``pN_rst_n``   Resets the egress stage of port N, then the core side of both FIFOs of port N, and then their
+                  port side. A packet of port N that was not yet queued is dropped and its pages are freed. The
+                  first word that port N takes after its reset starts a new packet, so its sender restarts its
+                  packet with the port. A packet that the reader of port N was sending is read to its end and
+                  dropped. Packets queued for output port N stay in their queues and are sent once the port is
+                  back. The other port and the core run on.
    ============== =================================================================================================
 
 4.1 Port streams in reset
@@ -163,18 +169,57 @@ its own (``u_pN.u_core_reset_sync``). ``pN_in_ready`` is low from the second
 falls at the next falling edge of ``pN_clk``. The core follows its synchronizer
 through ``CORE_RESET_DELAY`` further core registers, so it enters reset after
 both ports have stopped. Both signals stay low until the core side of port N is
-out of reset and has freed the pages of a dropped packet, which the port learns
-through a further synchronizer. ``pN_in_ready`` then rises without any other
-condition, and so never before the core has left reset.
+out of reset and has freed the pages of a dropped packet. The writer of port N then
+sets its core-active flag, a core register (``u_core.g_port[N].u_writer.side_active``),
+which the port learns through ``u_pN.u_core_active_sync``. ``pN_in_ready`` then
+rises without any other condition, and so never before the core has left reset.
+
+The longest wait for ``pN_in_ready`` is derived in Table 5, with T\ :sub:`p` the
+port period and T\ :sub:`c` the core period, and valued at the periods of section
+4.2. The first three rows are the conditions that the flag waits for, and the last
+gives the latest rise of ``pN_in_ready``.
+
+.. table:: Table 5. Release of pN_in_ready
+
+   ================================ ======================================== ================= =======================
+   Term                             Expression                               ``packet_buffer`` ``packet_buffer_small``
+   ================================ ======================================== ================= =======================
+   Core side out of a port reset    3 T\ :sub:`p` + 3 T\ :sub:`c`            8250 ps           8250 ps
+   Core out of a core reset         (3 + ``CORE_RESET_DELAY``) T\ :sub:`c`   10500 ps          10500 ps
+   Pages of a dropped packet freed  4 T\ :sub:`c` a page, 7 or 4 pages       42000 ps          24000 ps
+   Core-active flag set             latest of the three, plus T\ :sub:`c`    43500 ps          25500 ps
+   Flag seen by the port            plus 3 T\ :sub:`p`                       47250 ps          29250 ps
+   ================================ ======================================== ================= =======================
+
+Times count from the later of the two pin rises, and each synchronizer is counted at
+three edges, its second and one more where its first stage goes metastable. Only a
+port reset leaves a dropped packet, since a core reset frees every page at once. The
+writer enters its drop state at most 3 T\ :sub:`p` + 4 T\ :sub:`c` after
+``pN_rst_n`` falls, so before the pin rises, and then frees one page in each of its
+cycles, up to the 7 or 4 pages of the longest packet. For every port period that
+section 4.2 allows, up to 5/3 of the core period, the freeing is the latest of the
+three. ``pN_in_ready`` is therefore high at most 3 T\ :sub:`p` + 29 T\ :sub:`c`
+after the later pin rise at full size and 3 T\ :sub:`p` + 17 T\ :sub:`c` in the
+reduced configuration, 37.8 and 23.4 port cycles at the frozen periods, which the
+40 port cycles of section 10 cover. Without a dropped packet the wait is at most
+15750 ps. The freeing is counted in core cycles, so a port faster than the frozen
+one waits more of its own cycles, and at full size the bound exceeds 40 port cycles
+once the core period is more than 37/29 (about 1.28) of the port period.
 
 The FIFOs of a port are reset from both sides in turn. The core side enters reset
 when it sees the port reset, and the port side when it sees the core side
 inactive. Neither side therefore ever reads a pointer that the other side has
-cleared while it was still running. Without metastability, the core is in reset
-from the sixth rising ``core_clk`` edge after ``core_rst_n`` falls to the sixth
-after it rises, so the first configuration write that takes effect is the one
-sampled on the seventh rising edge after ``core_rst_n`` rises. A metastable
-synchronizer stage adds one edge.
+cleared while it was still running. The port must see the core side inactive
+before its own reset ends. That takes up to 6 T\ :sub:`p` + 4 T\ :sub:`c` from the
+fall of ``pN_rst_n`` (``u_pN.u_reset_sync``, ``u_pN.u_reset_to_core_sync``, the
+flag register and ``u_pN.u_core_active_sync``), and the port reset ends at least
+one T\ :sub:`p` after the pin rises. The pin must therefore stay low for longer
+than 5 T\ :sub:`p` + 4 T\ :sub:`c`, which gives nine periods of the slowest clock.
+
+Without metastability, the core is in reset from the sixth rising ``core_clk`` edge
+after ``core_rst_n`` falls to the sixth after it rises, so the first configuration
+write that takes effect is the one sampled on the seventh rising edge after
+``core_rst_n`` rises. A metastable synchronizer stage adds one edge.
 
 The pacers are reset after the core, since the divided clock stops while the core
 is in reset. Their synchronizer ``u_div_reset_sync`` takes the core reset
@@ -187,10 +232,9 @@ cycle after that, so no packet starts on credit left from before the reset.
 
 The number of delay registers, ``CORE_RESET_DELAY``, follows from the clock
 periods of the functional constraints, 1500 ps for ``core_clk`` and 1250 ps for both
-port clocks. The terms of the derivation are given in Table 5, with T\ :sub:`p` the
-port period and T\ :sub:`c` the core period.
+port clocks. The terms of the derivation are given in Table 6.
 
-.. table:: Table 5. Core reset delay
+.. table:: Table 6. Core reset delay
 
    ====================================== ========================================= ==========
    Term                                   Expression                                Value
@@ -213,9 +257,10 @@ On release, ``pN_in_ready`` waits for the core side to report itself active,
 so no delay is needed in that direction. The reset must last long enough for
 each port to see the core side inactive before it sees ``core_rst_n`` rise. The
 core reset rises at most (3 + ``CORE_RESET_DELAY``) T\ :sub:`c` after the fall, the
-port sees the core side inactive at most 3 T\ :sub:`p` later and the rise at the
-earliest one T\ :sub:`p` after it, which gives nine periods of the slowest
-clock. ``core_rst_n`` is therefore held low for at least twelve.
+port sees the core side inactive at most T\ :sub:`c` + 3 T\ :sub:`p` later (the
+flag register and ``u_pN.u_core_active_sync``) and the rise at the earliest one
+T\ :sub:`p` after it, which gives ten periods of the slowest clock. ``core_rst_n``
+is therefore held low for at least twelve.
 
 5 Clock-domain crossings
 ========================
@@ -227,11 +272,11 @@ The write and read pointers are Gray-coded and cross through two-flop
 synchronizers. An ingress entry holds the word, the last flag and the
 destination, and an egress entry holds the word, the last flag and the queue.
 
-The status signals of Table 6 cross through two-flop synchronizers of one bit each.
+The status signals of Table 7 cross through two-flop synchronizers of one bit each.
 The core and the divided clock are related, so ``u_div_reset_sync`` only delays
 its input there.
 
-.. table:: Table 6. Single-bit crossings
+.. table:: Table 7. Single-bit crossings
 
    ================================ ============ ============ =========================================
    Instance                         From         To           Signal
@@ -305,7 +350,8 @@ falls by sixteen times the words of the packets that the port started since the
 previous edge. The credit is capped at ``16 * MAX_PACKET_WORDS``. The scheduler of
 the port steps only while the credit is above zero. A rate of zero clears the credit
 and stops the port. A rate of 255 leaves the port limited by its reader alone,
-and a rate of R limits it to R/32 words per core cycle.
+and a rate of R gives a port with a backlog R/32 words per core cycle on average,
+up to the reader's own limit.
 
 7 Memory map
 ============
@@ -319,9 +365,9 @@ The descriptor memory holds two tables of ``PAGES`` entries each, placed one aft
 the other from row 0 across as many macros as they fill. At full size the link
 table fills ``g_desc[0]`` and the packet table ``g_desc[1]``. In the reduced
 configuration both share one macro, which leaves its rows 128 to 255 unused. The
-entries are given in Table 7.
+entries are given in Table 8.
 
-.. table:: Table 7. Descriptor entries
+.. table:: Table 8. Descriptor entries
 
    ============= =========== ===================== =========================================================
    Table         Rows        Bits                  Content
@@ -331,9 +377,9 @@ entries are given in Table 7.
    packet        P to 2P-1   length bits above     length in words of the next packet of the queue
    ============= =========== ===================== =========================================================
 
-The macros are listed in Table 8, where P is ``PAGES``.
+The macros are listed in Table 9, where P is ``PAGES``.
 
-.. table:: Table 8. SRAM macros
+.. table:: Table 9. SRAM macros
 
    ================================================ ================= =======================
    Instance                                         ``packet_buffer`` ``packet_buffer_small``
@@ -346,10 +392,10 @@ The macros are listed in Table 8, where P is ``PAGES``.
 =========================
 
 Configuration is written one register at a time with ``cfg_write`` high. The
-registers are listed in Table 9, where Q is the number of queues, 32 at full size
+registers are listed in Table 10, where Q is the number of queues, 32 at full size
 and 4 in the reduced configuration. Other addresses are ignored.
 
-.. table:: Table 9. Configuration registers
+.. table:: Table 10. Configuration registers
 
    ============ ============================ ===================== ==========================
    Address      Register                     Reset value           Unit
@@ -384,11 +430,11 @@ half-cycle path, and the outputs are launched half a cycle before the receiver
 samples them.
 
 Every synchronizer flop lies in an instance whose name ends in ``_sync``: those of
-Table 6 and the pointer synchronizers ``u_read_pointer_sync`` and
+Table 7 and the pointer synchronizers ``u_read_pointer_sync`` and
 ``u_write_pointer_sync`` of every FIFO. No other instance, register or signal name
-contains ``sync``. The register counts are given in Table 10.
+contains ``sync``. The register counts are given in Table 11.
 
-.. table:: Table 10. Registers after synthesis
+.. table:: Table 11. Registers after synthesis
 
    ====================================== ================= =======================
    Item                                   ``packet_buffer`` ``packet_buffer_small``
@@ -410,9 +456,10 @@ and ``abc``) against the ASAP7 RVT slow Liberty, before scan replacement.
 
 The testbench drives both ports with random packets to every queue of both output
 ports, with random gaps on valid and ready, and checks every packet against a
-reference model. The model keeps one ordered list for each output port, queue and
+reference model. Only the first word of a packet carries its destination, and every
+later word carries random destination bits. The model keeps one ordered list for each output port, queue and
 source port, and predicts exact DRR order where the whole backlog is known. The
-runs are listed in Table 11. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+runs are listed in Table 12. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
 watchdog stops a run that hangs.
 
 The bench runs ``core_clk`` at the frozen 1.5 ns, or at the period that
@@ -422,7 +469,7 @@ the core's 1500, so each port edge walks over every picosecond of the core cycle
 the course of a run and every crossing is exercised at every phase. Each run prints
 its periods, and the smoke test holds them to the design files.
 
-.. table:: Table 11. Smoke test runs
+.. table:: Table 12. Smoke test runs
 
    ================ ==================================================================================
    Test             Content
@@ -437,9 +484,13 @@ its periods, and the smoke test holds them to the design files.
    ``reset_p0``     port 0 reset alone in mid-traffic, then more traffic
    ``reset_p1``     the same for port 1
    ``reset_core``   core reset alone in mid-traffic, then more traffic
+   ``long_dest``    one packet a word over the limit from each port to three destinations, each
+                    to leave as two packets in order on its first word's queue, then random
+                    packets up to three times the limit, and a port reset inside a further stored
+                    piece, then more traffic
    ================ ==================================================================================
 
-The ``traffic``, ``fill`` and reset runs end with a capacity check. With both
+The ``traffic``, ``fill``, ``long_dest`` and reset runs end with a capacity check. With both
 outputs held, packets of one page each are sent until the inputs stop, and the
 words taken must equal what the free pages, the admission reserve and the FIFOs
 allow exactly. A page lost or freed twice earlier in the run changes that count.
@@ -447,10 +498,10 @@ allow exactly. A page lost or freed twice earlier in the run changes that count.
 In the reset runs, packets that the reset may take away are marked, and the model
 accepts their loss but never an altered or unexpected packet. A port reset may
 lose at most ``2 * FIFO_DEPTH + 6`` packets. Each sender presents a word in the first
-cycle after its reset ends, and ``pN_in_ready`` must rise within 40 port cycles.
-The core run writes a rate of zero on the first core edge that can take it, the
-seventh after ``core_rst_n`` rises, and checks that output port 1 then stays
-silent. A write one edge earlier would be lost.
+cycle after its reset ends, and ``pN_in_ready`` must rise within 40 port cycles
+(section 4.1). The core run writes a rate of zero on the first core edge that can
+take it, the seventh after ``core_rst_n`` rises, and checks that output port 1 then
+stays silent. A write one edge earlier would be lost.
 
 In every run the bench models the core reset and each port reset from their pins.
 Each model passes its pin through as many rising edges as the design, six of
@@ -462,8 +513,7 @@ that pin is in reset. On every rising ``pN_clk`` edge where either model is high
 ===============
 
 The netlist drop is the second revision of the packet buffer. It adds an egress
-pause to each port, registers each port's core-active flag before it crosses to
-the port clock, and gives every state register a reset. Its top levels are
+pause to each port and gives every state register a reset. Its top levels are
 ``packet_buffer_drop`` and ``packet_buffer_drop_small``, with the parameters of
 Table 1. Every port of Table 2 keeps its name, width, direction and timing, the
 scan ports and chain count are unchanged, and every instance name of the first
@@ -474,9 +524,9 @@ The drop has its own file lists (``designs/packet_buffer_drop.json`` and
 ``designs/packet_buffer_drop_small.json``). The modules that change are kept in
 ``rtl_drop/`` under names ending in ``_drop``, and the others are read unchanged
 from ``rtl/``, so the first release still builds from its own files. The modules
-are listed in Table 12.
+are listed in Table 13.
 
-.. table:: Table 12. Modules of the drop
+.. table:: Table 13. Modules of the drop
 
    ================================= =============================== =================================================
    First release                     Drop                            Change
@@ -485,7 +535,7 @@ are listed in Table 12.
                                      ``packet_buffer_drop_small``    ``packet_buffer_drop_body.svh``
    ``port_interface``                ``port_interface_drop``         passes the pause to the egress stage
    ``egress_stage``                  ``egress_stage_drop``           pause register and packet flag (section 11.1)
-   ``packet_writer``                 ``packet_writer_drop``          registered core-active flag (section 11.2), resets
+   ``packet_writer``                 ``packet_writer_drop``          resets
    ``packet_reader``                 ``packet_reader_drop``          resets
    ``queue_state``                   ``queue_state_drop``            resets
    ``packet_memory``                 ``packet_memory_drop``          reset input, resets
@@ -498,9 +548,9 @@ are listed in Table 12.
 11.1 Egress pause
 -----------------
 
-The new ports are given in Table 13, with N standing for 0 or 1.
+The new ports are given in Table 14, with N standing for 0 or 1.
 
-.. table:: Table 13. Ports added in the drop
+.. table:: Table 14. Ports added in the drop
 
    ============================ ===== ===== ================================================
    Port                         Dir   Width Function
@@ -525,9 +575,9 @@ admission rule of section 6.1, as a held ``pN_out_ready`` does. Either reset of
 section 4 clears both registers with the rest of the stage.
 
 ``pN_out_pause`` takes the budget of every other input of port N in the functional
-constraints. Its figures at the frozen port period are given in Table 14.
+constraints. Its figures at the frozen port period are given in Table 15.
 
-.. table:: Table 14. Timing budget of pN_out_pause
+.. table:: Table 15. Timing budget of pN_out_pause
 
    ====================================== =========================================================
    Item                                   Value
@@ -543,38 +593,13 @@ The input drives a single register, so 750 ps less that register's setup are lef
 for the path from the pin. In the shift mode the pause is one of the tester inputs
 on ``scan_clk``, with no hold budget, like the configuration inputs.
 
-11.2 Core-active flag
----------------------
-
-In the first release each port's core-active flag was decoded as
-``!side_reset && state != DROP`` from the writer's state register, whose STORE to
-QUEUE and DROP to IDLE steps change both bits. The decode could glitch on those
-steps, and ``u_pN.u_core_active_sync`` could capture the glitch as a spurious
-reset of the port side or a spurious end of it. In the drop the writer registers the
-flag (``u_core.g_port[N].u_writer.side_active``), so the synchronizer samples a
-single flop of the core domain.
-
-The flag now follows the core side one core cycle later, in both directions. The
-reset rules of section 4 change as follows:
-
-* A port reset must be held low for at least nine cycles of the slowest clock, one
-  more than in the first release. The port must see the core side inactive before
-  its own reset ends. That takes up to 6 T\ :sub:`p` + 4 T\ :sub:`c` from the fall
-  of ``pN_rst_n`` (two synchronizers on the port clock, one on the core clock and
-  the flag register), and the port reset ends at least one T\ :sub:`p` after the
-  rise, so the pin must stay low for more than 5 T\ :sub:`p` + 4 T\ :sub:`c`.
-* The derivation of section 4.2 gives ten periods of the slowest clock for
-  ``core_rst_n`` in place of nine, since the port sees the core side inactive up to
-  one T\ :sub:`c` later. The twelve periods of section 4 still hold.
-* ``pN_in_ready`` rises one core cycle later after either reset.
-
-11.3 Register resets
+11.2 Register resets
 --------------------
 
 Every register that holds state is reset in the drop. The registers that had no
-reset in the first release and now take the core reset are listed in Table 15.
+reset in the first release and now take the core reset are listed in Table 16.
 
-.. table:: Table 15. Registers reset in the drop
+.. table:: Table 16. Registers reset in the drop
 
    ====================================== ============================================================
    Instance                               Registers
@@ -587,22 +612,22 @@ reset in the first release and now take the core reset are listed in Table 15.
    ``u_core.u_memory``                    ``data_bank_read``, ``desc_ram_read``
    ====================================== ============================================================
 
-The registers of Table 16 still have no reset of their own, each for the reason
+The registers of Table 17 still have no reset of their own, each for the reason
 given.
 
-.. table:: Table 16. Registers without a reset
+.. table:: Table 17. Registers without a reset
 
    ======================================================= =====================================================
    Registers                                               Reason
    ======================================================= =====================================================
    ``storage`` of every FIFO                               data, read only below the synchronized write pointer
    ``staged_word`` and ``out_word`` of each egress stage   data, presented only with ``pN_out_valid``
-   ``core_reset_delay`` and the synchronizers of Table 6   they carry a reset or the core-active flag, and are
+   ``core_reset_delay`` and the synchronizers of Table 7   they carry a reset or the core-active flag, and are
                                                            flushed while the reset pin is held for the times of
                                                            section 4
    ======================================================= =====================================================
 
-11.4 Gate-level start
+11.3 Gate-level start
 ---------------------
 
 The first release's gate-level runs failed on the synthesized netlist from an
@@ -620,22 +645,22 @@ scan flops have no asynchronous reset. The first release's bench drove
 The drop's bench drives, samples and judges no port until its first reset has
 acted, eight cycles of the slowest clock after the reset pins rise. With that change
 alone, every run of the first release's design files passes on its synthesized
-netlists from all four starts (section 11.6), the failing full-size runs from a
-random start included. The register resets of section 11.3 were therefore not
+netlists from all four starts (section 11.5), the failing full-size runs from a
+random start included. The register resets of section 11.2 were therefore not
 needed for those runs. They give every state register a known value after any
 reset, whatever the power-up state.
 
-11.5 Registers after synthesis
+11.4 Registers after synthesis
 ------------------------------
 
 Both revisions were synthesized with the generic Yosys synthesis of section 9 and
 with the flow's synthesis step (ORFS ``synth`` with the first release's flow
 configuration, its design name and file list given on the command line), before
-scan replacement. The counts are given in Table 17. The
-generic synthesis run here gives 10 and 314 cells more than Table 10 for the first
+scan replacement. The counts are given in Table 18. The
+generic synthesis run here gives 10 and 314 cells more than Table 11 for the first
 release, so only the differences between the revisions are compared.
 
-.. table:: Table 17. Registers and cells of both revisions
+.. table:: Table 18. Registers and cells of both revisions
 
    ====================================== =========== =========== =========== ===========
    Item                                   Full first  Full drop   Small first Small drop
@@ -650,21 +675,20 @@ release, so only the differences between the revisions are compared.
    SRAM macros                            12          12          2           2
    ====================================== =========== =========== =========== ===========
 
-The drop adds six flip-flops at either size, all rising-edge. They are
-``pause_held`` and ``mid_packet`` of each egress stage on its port clock root
-(``u_p1.u_egress_stage`` on ``p1_root``, not behind ``u_p1_clk_inv``) and
-``side_active`` of each writer on the core root. The resets add no flip-flop.
+The flip-flops that the drop adds are ``pause_held`` and ``mid_packet`` of each
+egress stage, rising-edge on its port clock root (``u_p1.u_egress_stage`` on
+``p1_root``, not behind ``u_p1_clk_inv``). The resets add no flip-flop.
 
-11.6 Smoke test
+11.5 Smoke test
 ---------------
 
 The drop's testbench (``tb_drop/packet_buffer_drop_tb.sv``) runs every test of
-Table 11 with the same checks, and the ``pause`` run of Table 18.
+Table 12 with the same checks, and the ``pause`` run of Table 19.
 ``pN_out_pause`` is held low in every other run. The reset runs still reset each
 domain alone in mid-traffic and present a word in the first cycle after each reset
 ends.
 
-.. table:: Table 18. Run added in the drop
+.. table:: Table 19. Run added in the drop
 
    ================ ==================================================================================
    Test             Content
@@ -679,14 +703,14 @@ pause the packet that it found under way must have left whole and no other may h
 begun. The run fails unless each port has held a packet to the end of a pause and
 sent words of a packet under a pause.
 
-The bench was run on the RTL and on the netlists of section 11.5 by signoff's bench
-and gate-level checks, which gave the results of Table 19. The drop has no sign-off
+The bench was run on the RTL and on the netlists of section 11.4 by signoff's bench
+and gate-level checks, which gave the results of Table 20. The drop has no sign-off
 configuration yet, so these runs took a configuration written for them. The netlist
 runs start every flop from all ones and from three random states (Verilator seeds 1
 to 3), and the SRAM model is the kit's. No final netlist exists for the drop yet, so
 no run was made on one.
 
-.. table:: Table 19. Bench runs
+.. table:: Table 20. Bench runs
 
    ============================================ ======================= =========================================
    Bench and design                             RTL                     Synthesized netlist
