@@ -42,7 +42,7 @@ module cdc_fifo #(
   assign write_binary_next = write_binary + 1'b1;
   assign full = write_gray == {~read_gray_seen[INDEX_WIDTH -: 2], read_gray_seen[INDEX_WIDTH-2:0]};
 
-  always_ff @(posedge write_clock or negedge write_reset_n) begin
+  always_ff @(posedge write_clock) begin
     if (!write_reset_n) begin
       write_binary <= '0;
       write_gray   <= '0;
@@ -71,9 +71,11 @@ module cdc_fifo #(
     assign storage[entry] = value;
   end
 
+  // Neither pointer synchronizer has a reset. A reset pin must be held
+  // low long enough that the read side is still in reset once the
+  // cleared write pointer has passed its synchronizer.
   cdc_sync #(.WIDTH(INDEX_WIDTH + 1)) u_read_pointer_sync (
     .clock    (write_clock),
-    .reset_n  (write_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_seen)
   );
@@ -86,7 +88,7 @@ module cdc_fifo #(
   assign empty     = read_gray == write_gray_seen;
   assign read_data = storage[read_binary[INDEX_WIDTH-1:0]];
 
-  always_ff @(posedge read_clock or negedge read_reset_n) begin
+  always_ff @(posedge read_clock) begin
     if (!read_reset_n) begin
       read_binary <= '0;
       read_gray   <= '0;
@@ -98,7 +100,6 @@ module cdc_fifo #(
 
   cdc_sync #(.WIDTH(INDEX_WIDTH + 1)) u_write_pointer_sync (
     .clock    (read_clock),
-    .reset_n  (read_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_seen)
   );

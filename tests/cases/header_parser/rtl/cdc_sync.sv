@@ -1,15 +1,14 @@
 // ------------------------------------------------------------------
-// cdc_sync.sv  two-flop synchronizer with asynchronous reset
+// cdc_sync.sv  two-flop synchronizer
 // ------------------------------------------------------------------
 // Instances of this module must be named *_sync. The flow keeps their
 // flops untouched and the scan stitcher leaves them off the chains.
-// A reset synchronizer takes its reset pin on reset_n and 1 on data_in,
-// so it asserts at once and releases on the second clock edge.
+// Neither stage has a reset. A reset synchronizer takes its pin on
+// data_in, so it asserts and releases on the second clock edge.
 module cdc_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clock,
-  input  logic             reset_n,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
 );
@@ -17,14 +16,9 @@ module cdc_sync #(
   logic [WIDTH-1:0] capture;
   logic [WIDTH-1:0] settled;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      capture <= '0;
-      settled <= '0;
-    end else begin
-      capture <= data_in;
-      settled <= capture;
-    end
+  always_ff @(posedge clock) begin
+    capture <= data_in;
+    settled <= capture;
   end
 
   assign data_out = settled;

@@ -47,7 +47,7 @@ module header_extract (
 
   assign word_pop = word_valid && (!held || consume);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n)      held <= 1'b0;
     else if (word_pop) held <= 1'b1;
     else if (consume)  held <= 1'b0;
@@ -90,7 +90,7 @@ module header_extract (
   assign current       = sop ? 5'd0 : index;
   assign total_words   = sop ? 14'd1 : words + 14'(words != 14'h3fff);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       in_packet <= 1'b0;
       index     <= '0;
@@ -104,7 +104,7 @@ module header_extract (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       closing <= 1'b0;
     end else if (framing_close || accept && eop) begin

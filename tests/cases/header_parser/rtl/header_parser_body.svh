@@ -67,10 +67,9 @@
   // ------------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------------
-  // Each domain takes both reset pins through synchronizers of its own,
-  // which assert at once and release on the second edge. Either pin
-  // therefore clears both sides of the FIFO together, and its pointers
-  // never disagree. Test mode holds every reset inactive.
+  // Each domain samples both reset pins through synchronizers of its own,
+  // so its resets assert and release on its own clock edges. Either pin
+  // clears both sides of the FIFO. Test mode holds every reset inactive.
   logic rx_rst_n_seen;
   logic rx_core_rst_n_seen;
   logic core_rst_n_seen;
@@ -81,29 +80,25 @@
 
   cdc_sync u_rx_reset_sync (
     .clock    (rx_root),
-    .reset_n  (rx_rst_n),
-    .data_in  (1'b1),
+    .data_in  (rx_rst_n),
     .data_out (rx_rst_n_seen)
   );
 
   cdc_sync u_rx_core_reset_sync (
     .clock    (rx_root),
-    .reset_n  (core_rst_n),
-    .data_in  (1'b1),
+    .data_in  (core_rst_n),
     .data_out (rx_core_rst_n_seen)
   );
 
   cdc_sync u_core_reset_sync (
     .clock    (core_root),
-    .reset_n  (core_rst_n),
-    .data_in  (1'b1),
+    .data_in  (core_rst_n),
     .data_out (core_rst_n_seen)
   );
 
   cdc_sync u_core_rx_reset_sync (
     .clock    (core_root),
-    .reset_n  (rx_rst_n),
-    .data_in  (1'b1),
+    .data_in  (rx_rst_n),
     .data_out (core_rx_rst_n_seen)
   );
 
@@ -116,14 +111,13 @@
   logic core_active;
   logic core_active_seen;
 
-  always_ff @(posedge core_root or negedge front_reset_n) begin
+  always_ff @(posedge core_root) begin
     if (!front_reset_n) core_active <= 1'b0;
     else                core_active <= 1'b1;
   end
 
   cdc_sync u_core_active_sync (
     .clock    (rx_root),
-    .reset_n  (rx_reset_n),
     .data_in  (core_active),
     .data_out (core_active_seen)
   );
@@ -136,7 +130,9 @@
   logic        word_pop;
   logic [35:0] word;
 
-  assign rx_ready = core_active_seen && !fifo_full;
+  // rx_ready falls with the line side's own reset, since core_active_seen
+  // follows the read side's reset only some cycles later.
+  assign rx_ready = rx_reset_n && core_active_seen && !fifo_full;
 
   cdc_fifo #(.WIDTH(36), .DEPTH(FIFO_DEPTH)) u_rx_fifo (
     .scan_enable   (scan_en),

@@ -30,7 +30,7 @@ module meta_fifo #(
   assign pop       = out_valid && out_ready;
   assign out_data  = storage[read_index];
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       write_index <= '0;
       read_index  <= '0;

@@ -118,7 +118,7 @@ module parser_core #(
   assign class_read   = issue && waiting.class_lookup;
   assign class_index  = {waiting.udp, waiting.port[6:0]};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       waiting_valid   <= 1'b0;
       reading_valid   <= 1'b0;
@@ -222,13 +222,19 @@ module parser_core #(
                       comparing.vlan_id, comparing.vlan, comparing.l4, comparing.ipv4,
                       comparing.errors, comparing.length};
 
+  // meta_valid falls as the core enters reset, one edge ahead of the
+  // clear of the FIFO.
+  logic meta_out_valid;
+
+  assign meta_valid = reset_n && meta_out_valid;
+
   meta_fifo #(.WIDTH(64), .DEPTH(META_DEPTH)) u_meta_fifo (
     .clock       (clock),
     .reset_n     (reset_n),
     .scan_enable (scan_enable),
     .push        (comparing_valid),
     .push_data   (meta_word),
-    .out_valid   (meta_valid),
+    .out_valid   (meta_out_valid),
     .out_ready   (meta_ready),
     .out_data    (meta_data),
     .count       (meta_count)
@@ -246,7 +252,7 @@ module parser_core #(
   logic [15:0]              event_length;
   logic [COUNTER_WIDTH-1:0] counter_value [COUNTERS];
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       event_valid       <= 1'b0;
       event_class_valid <= 1'b0;
@@ -279,9 +285,8 @@ module parser_core #(
                             : event_class_valid && 32'(event_class) == SLOT;
     assign step  = IS_BYTES ? COUNTER_WIDTH'(event_length) : COUNTER_WIDTH'(1);
 
-    // The gate is open during reset as well. A simulation that starts
-    // with the reset already low sees no reset edge, and a closed gate
-    // would then leave the counter at its start value.
+    // The gate is also open while the core is in reset, since the counter
+    // clears on a clock edge that passes the gate.
     sg13g2_slgcp_1 u_counter_cg (
       .GATE (load || count || !reset_n),
       .SCE  (scan_enable),
@@ -291,7 +296,7 @@ module parser_core #(
 
     logic [COUNTER_WIDTH-1:0] value;
 
-    always_ff @(posedge counter_clock or negedge reset_n) begin
+    always_ff @(posedge counter_clock) begin
       if (!reset_n)  value <= '0;
       else if (load) value <= COUNTER_WIDTH'(request_data);
       else           value <= value + step;
@@ -323,7 +328,7 @@ module parser_core #(
   assign table_read_done = route_config_done || class_config_done;
   assign table_value     = route_config_done ? route_entry : 64'(class_entry);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       request_valid   <= 1'b0;
       read_waiting    <= 1'b0;

@@ -40,7 +40,7 @@ module table_port #(
   assign config_granted = config_request && !lookup_read;
   assign config_read    = config_granted && !config_write;
 
-  always_ff @(posedge clock_inverted or negedge reset_n) begin
+  always_ff @(posedge clock_inverted) begin
     if (!reset_n) begin
       memory_enable <= 1'b0;
       write_enable  <= 1'b0;
@@ -111,7 +111,7 @@ module table_port #(
   logic config_issued;
   logic read_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_issued      <= 1'b0;
       config_issued    <= 1'b0;

@@ -86,8 +86,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # ------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------
-# Each reset is asynchronous at its pin and enters through a two-stage
-# synchronizer, so only its data delay is bounded.
+# Each reset pin reaches nothing but the first stages of its two
+# synchronizers, which sample it on their own clocks. Only the data delay
+# from the pin is bounded, so that the synchronizers of one pin see its
+# edges within one core period of each other, and hold is not checked.
 set resets [get_ports {rx_rst_n core_rst_n}]
 set_max_delay $core_period -from $resets
 set_false_path -hold -from $resets

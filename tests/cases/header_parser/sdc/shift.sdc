@@ -49,9 +49,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # ------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------
-# Resets stay asynchronous at their pins in test too and enter through
-# their synchronizers, so only their data delay is bounded, to the core
-# clock period as in functional mode.
+# In test mode each reset pin still reaches nothing but the first stages
+# of its synchronizers, clocked by scan_clk, so only its data delay is
+# bounded, to the core clock period as in functional mode.
 set resets [get_ports {rx_rst_n core_rst_n}]
 set_max_delay 8.0 -from $resets
 set_false_path -hold -from $resets
