@@ -11,10 +11,14 @@ one 64-bit metadata word for every frame. The line side writes each word with it
 flags into a clock-crossing FIFO, and everything else runs on the core clock.
 
 A frame is a stream of words with a valid and ready handshake. A word moves on a
-rising ``rx_clk`` edge where ``rx_valid`` and ``rx_ready`` are both high. The first
-word of a frame carries ``rx_sop`` and the last carries ``rx_eop`` and, in
-``rx_empty``, the number of bytes at its low end that are not part of the frame. Byte
-0 of the frame is ``rx_data[31:24]`` of the first word.
+rising ``rx_clk`` edge where ``rx_valid`` and ``rx_ready`` are both high, and a
+metadata word in the same way on ``core_clk`` with ``meta_valid`` and ``meta_ready``.
+``meta_valid`` and its word are held until they are taken, and are dropped only at a
+core reset (section 7). An ``rx_`` word or a configuration access that has not been
+taken may change or be withdrawn. The first word of a frame carries ``rx_sop`` and
+the last carries ``rx_eop`` and, in ``rx_empty``, the number of bytes at its low end
+that are not part of the frame. Byte 0 of the frame is ``rx_data[31:24]`` of the
+first word.
 
 The core reads one word in every cycle into a word register, from which it decodes
 the fields. It recognizes an Ethernet header, a VLAN tag
@@ -169,8 +173,9 @@ header starts 4 x IHL bytes after the start of the IPv4 header.
    ===================== ======================== =================
 
 Frame length L counts bytes, the words of the frame times four less ``rx_empty`` of
-the last word. The word count saturates at 16,383 words. Bytes past the end of a frame may
-hold any value.
+the last word. ``rx_empty`` counts only on the word with ``rx_eop``, so a frame
+closed by the next ``rx_sop`` has four bytes a word. The word count saturates at
+16,383 words. Bytes past the end of a frame may hold any value.
 
 4.2 Checks
 ----------
@@ -273,11 +278,15 @@ after the cycle in which it is written.
 ===============
 
 An access is taken on a rising ``core_clk`` edge where ``cfg_valid`` and
-``cfg_ready`` are both high. One access is served at a time. A register read
-returns ``cfg_rvalid`` one cycle after it is taken, and a table read three cycles
-after, plus any wait of section 5.2. A write gives no response. The registers and
-tables are listed in Table 9, where K is ``CLASS_COUNTERS``. Other addresses read as
-zero and ignore writes.
+``cfg_ready`` are both high. One access is served at a time. ``cfg_rvalid`` is high
+on the second rising ``core_clk`` edge after the edge that takes a register read,
+and on the fourth, plus any wait of section 5.2, after the edge that takes a table
+read. A write gives no response. The registers and tables are listed in Table 9,
+where K is ``CLASS_COUNTERS``. Other addresses, and in the reduced configuration
+those of the class table, read as zero at the latency of a register and ignore
+writes. Bits that Tables 8 and 9 do not define read as zero in a register and as
+written in a table entry, and bits 31 to 16 of a class entry's high half read as
+zero.
 
 .. table:: Table 9. Configuration map
 
@@ -308,42 +317,108 @@ which it counts wins, and that count is lost.
 7 Resets
 ========
 
-7.1 Each domain alone
----------------------
+7.1 Reset scheme
+----------------
 
-Each reset pin is asynchronous and enters each of the two domains through a reset
-synchronizer of its own, which asserts at once and releases on the second rising edge
-of that domain after the pin rises. Both sides of the line FIFO are therefore cleared
-together by either pin, and its pointers never disagree. What a reset of one domain
-alone does is stated in Table 10.
+Every reset in the parser acts synchronously. Each reset pin is sampled in each of
+the two domains by a two-flop synchronizer without a reset (Table 11), so each domain
+enters and leaves reset on rising edges of its own clock. Edges are counted from the
+first edge whose first stage takes the new level of the pin, which comes at most one
+period and a setup time after the pin edge reaches the synchronizer, whether or not an
+earlier edge went metastable on it. The domain sees the change just after the second
+edge. Every register with a reset clears through the logic at its D input on each edge
+from the third after the fall to the second after the rise, and it runs from the third
+edge after the rise. Every reset path is therefore an ordinary timed path of its
+domain, and no flop has a reset pulse width to meet. Both clocks must run while a
+pin is low, because every reset acts on clock edges. After power-up the outputs of
+each domain are undefined until its third clock edge after the pins fall.
+
+The line side of the FIFO (``rx_reset_n``) is in reset while either pin is, and so
+are the read side of the FIFO, the word register, the field capture and the closing
+stage in the core (``front_reset_n``). The rest of the core (``core_reset_n``) is in
+reset while ``core_rst_n`` is. What a reset of one domain alone does is stated in
+Table 10.
 
 .. table:: Table 10. Reset of one domain alone
 
    ============== ================================================================================================
    Reset          Effect
    ============== ================================================================================================
-   ``rx_rst_n``   Clears the line FIFO on both sides and the word reader, field capture and closing stage of the
-                  core. Every word in the FIFO and the frame being read are lost, with no metadata. Frames that the
-                  core had already closed are looked up and written out. The tables, the configuration, the
-                  counters and the metadata FIFO are kept.
+   ``rx_rst_n``   Clears the line FIFO on both sides and the word register, field capture and closing stage of
+                  the core. Every word in the FIFO and the frame being read are lost, with no metadata. Frames in
+                  the waiting stage and after it are looked up and written out. A frame whose last word has left
+                  the FIFO but is still in the word register or the closing stage is lost, at most two while the
+                  metadata FIFO is full. Every metadata word written belongs to one frame alone. The tables, the
+                  configuration, the counters and the metadata FIFO are kept.
    ``core_rst_n`` Resets every core register: the parse and lookup pipeline, the metadata FIFO, the counters, the
                   configuration register and the table request stage. Also clears the line FIFO on both sides, so
-                  every frame not yet taken from ``meta_data`` is lost. The SRAMs keep their entries. Once the core
-                  is back, words of a frame cut by the reset arrive without ``rx_sop`` and are dropped, and a frame
-                  whose first word was not yet taken is parsed whole.
+                  every frame not yet taken from ``meta_data`` is lost. The SRAMs keep their entries. A table write
+                  is either written whole or dropped, so every entry holds its old or its new value, and a write
+                  granted before the core enters reset is seen by every later lookup. Once the core is back, words
+                  of a frame cut by the reset arrive without ``rx_sop`` and are dropped, and a frame whose first
+                  word was not yet taken is parsed whole.
    ============== ================================================================================================
+
+Each reset pin must be held low for at least six ``rx_clk`` periods (60 ns). The
+figure comes from the line FIFO, whose pointer synchronizers have no reset, and it
+also covers the 19.3 ns that every synchronizer needs to sample the pulse at least
+once (one ``rx_clk`` period, a setup and a hold time, and the spread of the pin paths
+given below). The derivation counts from the pin edge and takes the bounds of the
+constraints in section 8: each pin reaches its four synchronizers within 8.0 ns, so
+they may see one edge up to 8.0 ns apart, and every path between the two domains
+takes at most 8.0 ns. A synchronizer stage needs at most 0.9 ns of setup and 0.4 ns of
+hold time at the slow corner. The steps are as follows:
+
+- The read side must be in reset before it can use the cleared write pointer. It
+  clears on its third ``core_clk`` edge, at most 3 x 8.0 + 0.9 + 8.0 = 32.9 ns after
+  the fall. The line side clears its pointer on its third ``rx_clk`` edge, no earlier
+  than 2 x 10.0 - 0.4 = 19.6 ns after the fall, and the read logic uses a pointer two
+  ``core_clk`` edges after its synchronizer first takes it, no earlier than
+  19.6 - 0.4 + 2 x 8.0 = 35.2 ns, which leaves 2.3 ns.
+- The read side must stay in reset on every edge at which its read logic may use a
+  changing pointer. The line side clears its pointer at most
+  3 x 10.0 + 0.9 + 8.0 = 38.9 ns after the fall. The cleared pointer settles at the
+  synchronizer within 8.0 ns, the last ``core_clk`` edge that may take a changing bit
+  lies within a further 0.9 ns, and the read logic uses what that edge took two edges
+  later, at most 38.9 + 8.0 + 0.9 + 2 x 8.0 = 63.8 ns after the fall. The read side
+  clears on its second ``core_clk`` edge after the rise for the last time, no earlier
+  than 8.0 - 0.4 = 7.6 ns after the rise. The pin must therefore be low for at least
+  63.8 - 7.6 = 56.2 ns.
+- The line side must not take a word on a stale report of ``u_core_active_sync``.
+  ``core_active`` falls as the read side enters reset, at most 32.9 ns after the fall,
+  and the synchronizer passes the fall at most 32.9 + 8.0 + 0.9 + 2 x 10.0 = 61.8 ns
+  after it. The line side takes its first word after the reset on its third
+  ``rx_clk`` edge after the rise, no earlier than 2 x 10.0 - 0.4 = 19.6 ns after it,
+  which a pulse of 42.2 ns or more places after that report.
+
+The line side therefore takes words again only once the read side is running with a
+cleared pointer, and the read side has by then seen the cleared write pointer, so
+neither side reads a pointer that the other has cleared while it was running. A word
+that the line side takes before its own reset is either read before the read side
+enters reset or discarded with the FIFO.
 
 7.2 Ports in reset
 ------------------
 
-No port takes a transfer while the logic behind it is in reset. ``rx_ready`` is low
-from the fall of either pin. It rises only once the line side is out of reset and has
-seen, through ``u_core_active_sync``, that the read side of the FIFO is out of reset,
-which is at most 44 ns (five ``rx_clk`` cycles) after the later pin rises.
-``cfg_ready`` and ``meta_valid`` are low from the fall of ``core_rst_n`` until the
-second rising ``core_clk`` edge after it rises, and an access presented in the first
-cycle after that edge is taken on the third. Test mode holds every reset inactive,
-and these statements then do not apply.
+No port takes a transfer while the logic behind it is in reset. ``rx_ready`` falls
+with the line side's own reset, just after the second ``rx_clk`` edge after either pin
+falls, which may come after the read side has entered reset. A word taken on the first
+two edges counts as a word of the FIFO in Table 10. ``rx_ready`` rises once the line
+side is out of reset and ``u_core_active_sync`` reports the read side out of reset.
+The read side leaves reset on the second ``core_clk`` edge after the later pin rises,
+``core_active`` rises on the third, and the synchronizer passes it on its second
+``rx_clk`` edge, so ``rx_ready`` rises at most 62 ns after the later pin rises. The
+figure holds 3 x 8.0 + 2 x 10.0 = 44 ns of clock periods, two setup times of 0.9 ns,
+and 8.0 ns on each of the pin path and the crossing of ``core_active``.
+
+``cfg_ready`` and ``meta_valid`` fall just after the second ``core_clk`` edge after
+``core_rst_n`` falls. ``cfg_ready`` rises again just after the second edge after the
+pin rises, and an access presented in the first cycle after that edge is taken on the
+third. A table read taken then returns the entry as it was written before the reset.
+``meta_valid`` rises with the first metadata word written after the reset. ``rx_rst_n``
+leaves both ports running, and the metadata FIFO keeps presenting its words through a
+line reset. Test mode holds every reset inactive, and these statements then do not
+apply.
 
 8 Clock-domain crossings
 ========================
@@ -351,8 +426,11 @@ and these statements then do not apply.
 Words cross from the line to the core in the line FIFO, ``FIFO_DEPTH`` entries in
 flip-flops written on ``rx_clk`` and read combinationally on ``core_clk``. The write
 and read pointers are Gray-coded and cross through two-flop synchronizers, and an
-entry is read only below the synchronized write pointer. The single-bit crossings
-are listed in Table 11.
+entry is read only below the synchronized write pointer. No synchronizer has a
+reset, and a reset pin reaches nothing but the first stages of its two synchronizers.
+The constraints bound the data delay of every path between the two domains, and of
+each reset pin to its synchronizers, to one core period (8.0 ns), and check no hold
+on them. The single-bit crossings are listed in Table 11.
 
 .. table:: Table 11. Synchronizers
 
@@ -378,8 +456,9 @@ Each test clock mux is an ``sg13g2_mux2_1`` (``u_select``) with the functional c
 on A0, ``scan_clk`` on A1 and ``test_mode`` on S. While ``test_mode`` is high every
 register is clocked from ``scan_clk``. Every domain's reset is the output of its
 synchronizers ORed with ``test_mode`` (``rx_reset_n``, ``core_reset_n`` and
-``front_reset_n``), so test mode holds every RESET_B inactive apart from those of the
-reset synchronizers themselves.
+``front_reset_n``), so test mode holds every reset inactive. The resets reach the
+registers through their D logic, and the RESET_B of every flop, the synchronizers'
+included, is tied high.
 
 The table request stage (``memory_enable``, ``write_enable``, ``read_enable``,
 ``address`` and ``write_data`` of each table port) is clocked by ``u_core_clk_inv``,
@@ -388,7 +467,9 @@ at the functional period: from the rising-edge waiting stage and request registe
 through the issue logic into the stage, and from the stage to the SRAM inputs at the
 next rising edge. The route index is hashed as a frame enters the waiting stage, so
 the first of these holds no more than a compare and a mux. The second gives the SRAM's hold time of up to 1.4 ns
-at the slow corner half a cycle of margin, so its inputs need no hold buffers.
+at the slow corner half a cycle of margin, so its inputs need no hold buffers. The
+core reset reaches the stage on a third half-cycle path, from ``u_core_reset_sync``
+through the OR with ``test_mode``.
 
 Register banks that load on an enable sit behind ``sg13g2_slgcp_1`` clock gates, with
 GATE from the enable and SCE from ``scan_en``, so every gate is open in shift mode.
@@ -407,10 +488,9 @@ They are listed in Table 12.
    All                                                      81                17
    ================================================ ======= ================= =======================
 
-A counter gate is open during reset as well. A simulation that starts with the reset
-already low sees no reset edge, and a closed gate would leave the counter at its start
-value. In the reduced configuration the destination port has no reader, so synthesis
-removes its register and gate.
+A counter gate is also open while the core is in reset, because the counter clears on
+a clock edge that passes its gate. In the reduced configuration the destination port
+has no reader, so synthesis removes its register and gate.
 
 10 Size
 =======
@@ -426,13 +506,13 @@ neither padded nor cut to meet them.
    ====================================== ================= =======================
    Item                                   ``header_parser`` ``header_parser_small``
    ====================================== ================= =======================
-   Cells, macros included                 13,175            2,677
-   Standard-cell area, um2                271,229           69,003
+   Cells, macros included                 13,219            2,755
+   Standard-cell area, um2                273,454           69,327
    Flip-flops                             3,474             995
    Flip-flops on the line clock           1,181             161
    Flip-flops behind ``u_core_clk_inv``   86                75
    Synchronizer flip-flops                34                22
-   Flip-flops with RESET_B tied high      2,175             874
+   Flip-flops with RESET_B tied high      3,474             995
    Clock gates                            81                17
    SRAM macros                            2                 1
    ====================================== ================= =======================
