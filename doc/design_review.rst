@@ -184,7 +184,7 @@ Table 1 lists the findings.
      - Reset pins read as free. The tool's sessions put the test-mode value on clock mux selects only, so a reset bypass that synthesis builds as an OR gate (the synchronized reset ORed with test mode) left every sg13g2_sdfrbp_1 RESET_B on a net with no constant. Nearly every flop of the header parser was excluded as not held, and plan stopped with more chains than flops.
      - serious
      - Asynchronous set and reset pins are classified by the constant that the shift mode's case analysis gives them, in a session that applies test mode at its port and the scan-enable value at the scan flops, with clock-gate test pins left free. The active level comes from Liberty. A pin held inactive leaves the flop an element; held active or not held excludes it with that reason.
-     - Unit tests of ``test_resets_block.py`` and ``test_reset_rules.py``, which run real snapshot sessions on IHP netlists with a reset held through a mux and through an OR gate (elements), held active and left free (excluded), each with its reason in the report. The reduced header parser's block tests ``test_no_flop_excluded_for_reset`` (no flop excluded for its reset by any pass) and ``test_reset_constants_match_signoff`` (the plan's 987 reset pins held constant equal those of an OpenSTA session of the final netlist that reads signoff's shift SDC as signoff does, since signoff records no constant at register reset pins), which fails with the shift SDC's test-mode case analysis removed. A plan on the full header parser's branch point excluded no flop for its reset (2,175 RESET_B pins tied, 1,265 held by case analysis).
+     - Unit tests of ``test_resets_block.py`` and ``test_reset_rules.py``, which run real snapshot sessions on IHP netlists with a reset held through a mux and through an OR gate (elements), held active and left free (excluded), each with its reason in the report. The reduced header parser's block tests ``test_no_flop_excluded_for_reset`` (no flop excluded for its reset by any pass) and ``test_reset_constants_match_signoff`` (the plan's 987 reset pins held constant equal those of an OpenSTA session of the final netlist that reads signoff's shift SDC as signoff does, since signoff records no constant at register reset pins). Since the header parser's resets act synchronously, every RESET_B of the block is tied, so these block tests no longer meet a pin held by case analysis, and only the unit tests exercise the bypass; with the asynchronous resets before, the second test failed with the shift SDC's test-mode case analysis removed, and a plan on the full parser's branch point excluded no flop for its reset (2,175 RESET_B pins tied, 1,265 held by case analysis).
    * - 32
      - Scan pins taken from Liberty alone. ASAP7's sequential Liberty has no test_cell, so SDFHx1 and SDFLx1 gave no scan input or enable, and every packet buffer flop would read as having no scan equivalent.
      - serious

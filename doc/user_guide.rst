@@ -668,10 +668,12 @@ and 5.2).
 
 The report counts the pins that keep their flops on the chains in a table of its own,
 by master and pin, with the flops that tie the pin inactive and those that hold it by
-case analysis. Its lines from the reduced header parser are given in section 8.2::
+case analysis. Its lines from the reduced header parser are given below and in section
+8.2. Every reset of that block acts synchronously through D logic, so every
+``RESET_B`` is tied high and none is held by case analysis::
 
     Inactive set or reset pin             Tied  Case
-    sg13g2_sdfrbpq_1/RESET_B               874    99
+    sg13g2_sdfrbpq_1/RESET_B               973     0
 
 A flop excluded for its reset is listed with the other excluded instances (section
 5.4). ``snapshot.json`` in the command's ``--out`` gives, for every sequential
@@ -684,9 +686,10 @@ traced. The remedies are given in Table 8b.
    ================================= ======================================================================================
    Detail                            Remedy
    ================================= ======================================================================================
-   ``on net NET is not held``        give the reset a bypass that test mode drives, a mux or a gate (the header parser
-                                     ORs each synchronized reset with ``test_mode``), or exclude the flop by an
-                                     ``[[exclude]]`` entry with a written reason where it must stay off the chains
+   ``on net NET is not held``        give the reset a bypass that test mode drives, a mux or a gate (an OR of the
+                                     synchronized reset with ``test_mode``), or clear the register through its D logic
+                                     and tie the pin, as the header parser does. A flop that must stay off the chains
+                                     is excluded by an ``[[exclude]]`` entry with a written reason
    ``held active in shift mode``     the bypass asserts the reset in test mode, and its polarity must be corrected
    ``tied active``                   the flop is held in reset for good, which is a fault of the RTL or of synthesis
    ``unconnected``                   the netlist leaves the pin open, which must be corrected before stitching
@@ -699,7 +702,9 @@ therefore not seen as held, and the flop is excluded although the shift SDC that
 signoff reads holds it (known issue 18). Such a reset needs a bypass from test mode.
 The reduced header parser's block test in CI compares the reset pins that ``plan``
 finds held with those of an OpenSTA session that reads the shift SDC as signoff does,
-and finds them equal (design review, finding 31).
+and finds them equal (design review, finding 31). Since every ``RESET_B`` of that
+block is tied, the comparison no longer meets a pin held by case analysis, and the
+bypass through a mux or an OR gate is covered by the unit cases alone.
 
 3.9 Tester budgets and the scan-out hop
 ---------------------------------------
@@ -1568,11 +1573,11 @@ the stock flow by the project's bar 4, not by the stitcher. With the repair of s
 
 The reduced header parser is the IHP SG13G2 block of CI. It has 2 chains, one SRAM,
 the line and core clocks each behind its test clock mux, a pipeline stage clocked
-behind a clock inverter, gated register banks, and reset synchronizers whose outputs
-test mode bypasses. The commands below run from the repository root with
-``FLOW_HOME`` and ``PDK_ROOT`` set, on two cores. The figures come from the trial of
-this guide on the block (run record "Trial of the user guide", section 5), at commit
-d61f8d8, and the times are its wall times on a shared machine.
+behind a clock inverter, gated register banks, and synchronous resets, each sampled
+by two-flop synchronizers and held inactive in test mode. The commands below run from
+the repository root with ``FLOW_HOME`` and ``PDK_ROOT`` set, on two cores. The figures
+come from a run of these commands at commit 912d557, and the times are its wall times
+on a shared machine.
 
 8.1 Branch point
 ----------------
@@ -1581,7 +1586,7 @@ d61f8d8, and the times are its wall times on a shared machine.
 
     make flow-header_parser_small-place FLOW_THREADS=2
 
-It took 23 seconds in the trial. The stage stamps hold the thread count, so another
+It took 38 seconds. The stage stamps hold the thread count, so another
 ``FLOW_THREADS`` builds the branch point again. The commands below name its results
 folder and the DFT spec::
 
@@ -1596,14 +1601,14 @@ folder and the DFT spec::
     bin/scanstitch plan --spec $SPEC --db $PLACE/3_place.odb --out build/guide/parser/plan --jobs 2
     echo $?
 
-It took 16 seconds, printed nothing and exited with 0. The chain and group tables of
+It took 27 seconds, printed nothing and exited with 0. The chain and group tables of
 ``build/guide/parser/plan/report.txt`` read as follows::
 
     973 chain elements in 2 chains of 486 to 487 flops.
 
     Chain             Length  Sections  Lockups    Wire um
-    chain0               487         2        0    10568.9
-    chain1               486         2        1    10929.0
+    chain0               486         2        1    10811.4
+    chain1               487         2        0    10473.7
 
     Group root                                   Edge  Flops
     u_core_clk_mux.u_select/X                 falling     75
@@ -1612,31 +1617,31 @@ It took 16 seconds, printed nothing and exited with 0. The chain and group table
 
 The 75 falling-edge flops are the table request stage. The kit has no falling-edge
 flop, so the stage uses rising-edge flops behind ``u_core_clk_inv``, and the trace
-reads them as falling. Three groups allow two crossings. Chain 0 holds that
-stage and 412 core flops, and its crossing from falling to rising on the same root is
-a half-cycle path with no latch. Chain 1 holds the 149 line flops and 337 core flops,
-and its crossing between the two roots gets the block's one lockup latch.
+reads them as falling. Three groups allow two crossings. Chain 0 holds the 149 line
+flops and 337 core flops, and its crossing between the two roots gets the block's one
+lockup latch. Chain 1 holds that stage and 412 core flops, and its crossing from
+falling to rising on the same root is a half-cycle path with no latch.
 
 The timing rows and the hop table read as follows::
 
     Mode                    Corner    Setup ns   Hold ns  Violations   WNS ns   TNS ns
-    shift                   slow         1.413     0.419           0
-    shift                   typical      1.630     0.256           0
-    shift                   fast         1.754     0.168           0
-    functional              slow         1.091     0.253           0    1.091    0.000
-    functional              typical      2.137     0.152           0    2.137    0.000
-    functional              fast         2.732     0.094           0    2.732    0.000
-    functional_unstitched   slow         1.109     0.253           0    1.109    0.000
-    functional_unstitched   typical      2.148     0.152           0    2.148    0.000
-    functional_unstitched   fast         2.740     0.094           0    2.740    0.000
+    shift                   slow         1.463     0.405           0
+    shift                   typical      1.659     0.247           0
+    shift                   fast         1.775     0.162           0
+    functional              slow         0.862     0.253           0    0.862    0.000
+    functional              typical      1.995     0.152           0    1.995    0.000
+    functional              fast         2.655     0.094           0    2.655    0.000
+    functional_unstitched   slow         0.875     0.253           0    0.875    0.000
+    functional_unstitched   typical      2.005     0.152           0    2.005    0.000
+    functional_unstitched   fast         2.662     0.094           0    2.662    0.000
 
     Scan-out hop    Port            Corner    Setup ns   Hold ns  Fixed
-    chain0          scan_out[0]     fast        11.701     0.228     no
-    chain0          scan_out[0]     slow        11.331     0.550     no
-    chain0          scan_out[0]     typical     11.566     0.342     no
-    chain1          scan_out[1]     fast        11.722     0.212     no
-    chain1          scan_out[1]     slow        11.377     0.515     no
-    chain1          scan_out[1]     typical     11.597     0.320     no
+    chain0          scan_out[0]     fast        11.570     0.330     no
+    chain0          scan_out[0]     slow        11.041     0.777     no
+    chain0          scan_out[0]     typical     11.371     0.487     no
+    chain1          scan_out[1]     fast        11.764     0.180     no
+    chain1          scan_out[1]     slow        11.469     0.442     no
+    chain1          scan_out[1]     typical     11.659     0.274     no
 
 The hops are timed against the spec's 8 ns output budget in a 20 ns shift period, and
 none needed a cell. The scan master and held-pin tables read as follows::
@@ -1645,47 +1650,51 @@ none needed a cell. The scan master and held-pin tables read as follows::
     sg13g2_sdfrbpq_1                  973  CLK     SCD     SCE     Q       spec, checked against test_cell
 
     Inactive set or reset pin             Tied  Case
-    sg13g2_sdfrbpq_1/RESET_B               874    99
+    sg13g2_sdfrbpq_1/RESET_B               973     0
 
 Synthesis mapped every chain element to ``sg13g2_sdfrbpq_1``, whose pins come from
 the spec's second ``[[scan_cell]]`` entry and equal its test_cell's. The spec's entry
-for ``sg13g2_sdfrbp_*`` matches no instance of this netlist. Of the 973 ``RESET_B``
-pins, 874 are tied high, those of the flops that the RTL does not reset (the block's
-datasheet gives the same count), and 99 are held high by case analysis, through the
-bypass gates (an ``sg13g2_a21o_1`` with test mode on its OR input, for the line reset)
-and the buffers that placement put after them. No flop was excluded for its reset.
+for ``sg13g2_sdfrbp_*`` matches no instance of this netlist. Every one of the 973
+``RESET_B`` pins is tied high, because each reset of the RTL clears its registers
+through their D logic on a clock edge, and none is held by case analysis. No flop was
+excluded for its reset.
 
 The 22 excluded instances are the synchronizer flops, ``sg13g2_dfrbpq_1`` under
 ``excluded_by_spec`` with the spec's reason, for example::
 
-    u_rx_reset_sync.capture$_DFF_PN0_ (sg13g2_dfrbpq_1): excluded_by_spec, synchronizer stage: a scan mux ahead of it lengthens the metastability window, and the flow marks it dont-touch
+    u_rx_reset_sync.capture$_DFF_P_ (sg13g2_dfrbpq_1): excluded_by_spec, synchronizer stage: a scan mux ahead of it lengthens the metastability window, and the flow marks it dont-touch
 
 At the branch point the flow marks the nets between their stages dont-touch, not the
-flops, so the reason ``dont_touch`` does not come first. The eight flops of the four
-reset synchronizers are the only ones whose ``RESET_B`` has no constant in shift mode
-(``async_case`` is ``null`` in ``snapshot.json``), since they are reset from the pins
-themselves.
+flops, so the reason ``dont_touch`` does not come first. The synchronizers have no
+reset, and their ``RESET_B`` is tied high as well, so ``snapshot.json`` gives every
+one of the 995 sequential instances an ``async_case`` of ``{"RESET_B": 1}``. The
+block's datasheet gives the same count of flops with ``RESET_B`` tied high.
 
-The report ends with ``Added cells: 139 isolation, 1 lockup, 1 tie.`` Two isolation
-buffers sit beside the scan-in ports and 137 beside drivers under the functional rule,
-and the functional cost that no arrangement removed is 18 ps at the slow corner, on
-one driver in the near-critical band::
+The excluded list is followed by ``Added cells: 109 isolation, 1 lockup, 1 tie.`` Two
+isolation buffers sit beside the scan-in ports and 107 beside drivers under the
+functional rule. The functional cost that no arrangement removed lies on two drivers
+in the near-critical band. The first loses 13.7 ps at the slow corner, where it sets
+the functional WNS, and less at the other two. The second loses 9.7 ps at the fast
+corner::
 
-    u_core.comparing_valid$_DFF_PN0_/Q slow: 1.1089 to 1.0907
+    u_core.comparing_valid$_SDFF_PN0_/Q fast: 2.6615 to 2.6545
+    u_core.comparing_valid$_SDFF_PN0_/Q slow: 0.8753 to 0.8616
+    u_core.comparing_valid$_SDFF_PN0_/Q typical: 2.0045 to 1.9946
+    u_core.u_meta_fifo.count\[0\]$_SDFF_PN0_/Q fast: 2.7071 to 2.6974
 
 The latch and its tie are the two lines below of ``changes.tcl``, in the stitch's
 batch::
 
-    scanstitch::add_lockup -name scanstitch_lockup_chain1_0 -master sg13g2_dllrq_1 -clock {u_rx_fifo.g_entry\[3\].value\[29\]$_DFF_P_ CLK} -location {90.48 194.67} -from {u_rx_fifo.g_entry\[3\].value\[29\]$_DFF_P_ Q} -to {u_core.u_extract.held_word\[19\]$_DFF_P_ SCD} -expect - -pins {D GATE_N Q}
-    scanstitch::add_tie -name scanstitch_tie_0 -master sg13g2_tiehi -output L_HI -location {90.48 194.67} -to {scanstitch_lockup_chain1_0 RESET_B}
+    scanstitch::add_lockup -name scanstitch_lockup_chain0_0 -master sg13g2_dllrq_1 -clock {u_rx_fifo.g_entry\[3\].value\[0\]$_DFF_P_ CLK} -location {117.84 262.71} -from {u_rx_fifo.g_entry\[3\].value\[0\]$_DFF_P_ Q} -to {u_core.u_extract.held_word\[29\]$_DFF_P_ SCD} -expect - -pins {D GATE_N Q}
+    scanstitch::add_tie -name scanstitch_tie_0 -master sg13g2_tiehi -output L_HI -location {117.84 262.71} -to {scanstitch_lockup_chain0_0 RESET_B}
 
 The launcher is a rising-edge line FIFO flop, so the latch is the low-transparent
 ``sg13g2_dllrq_1`` on its clock net, with its clock pin ``GATE_N`` from
 ``lockup_low_pins``, and its ``RESET_B`` is tied high by ``sg13g2_tiehi``. Both are
 asked for at the launcher's point. ``report.json`` gives their legalized points, the
-latch at (86.88, 206.01) and the tie at (99.84, 194.67), three rows and 24.3 um apart
+latch at (121.44, 255.15) and the tie at (118.08, 270.27), four rows and 18.5 um apart
 by Manhattan distance (known issue 29). The SCANDEF starts the next section at the
-latch, as ``+ START scanstitch_lockup_chain1_0 Q``.
+latch, as ``+ START scanstitch_lockup_chain0_0 Q``.
 
 8.3 Replay on the branch point
 ------------------------------
@@ -1698,20 +1707,20 @@ that it reads, so the branch point serves as the fresh copy::
     python3 measure/replay_compare.py --replayed build/guide/parser/replay/header_parser_small.odb \
         --reference build/guide/parser/plan/header_parser_small.odb --spec $SPEC
 
-The replay took under a second, printed ``scanstitch: applied 1115, skipped 0`` and
-exited with 0. The 1,115 commands are 974 links, the latch and its tie in the
-stitch's batch, and 139 isolation buffers in the batch of fixes. The latch and the
+The replay took 1.5 seconds, printed ``scanstitch: applied 1085, skipped 0`` and
+exited with 0. The 1,085 commands are 974 links, the latch and its tie in the
+stitch's batch, and 109 isolation buffers in the batch of fixes. The latch and the
 tie landed at the same points as in ``plan``'s database. The comparison took
-2 seconds, exited with 0 and printed the lines below::
+2.5 seconds, exited with 0 and printed the lines below::
 
-    compared 976 scan inputs, 5034 instances (141 added cells) and 16360 pins
+    compared 976 scan inputs, 5205 instances (111 added cells) and 16711 pins
     replay_compare: PASS (0 differences)
 
 The 976 are the 973 scan inputs, the latch's data pin and the 2 scan-out ports.
 
-The block's ``recheck``, hold pass and ``verify`` were not run by hand in the trial.
-The tool variant of the reduced parser runs them in CI, where bars 2 and 4 are missed
-at one link into a gated bank (known issue 37).
+The block's ``recheck``, hold pass and ``verify`` were not run by hand for this
+example. The tool variant of the reduced parser runs them in CI, where bars 2 and 4
+are missed at one link into a gated bank (known issue 37).
 
 9 Limits of this release
 ========================
@@ -1770,7 +1779,7 @@ parentheses.
 - ``isolation_ns``, the reorder wire bound and the number of reorder attempts are set,
   not derived (20).
 - A lockup latch's tie cell is legalized at the nearest free site to the latch's
-  point, which can be rows away (24.3 um on the reduced header parser), and it
+  point, which can be rows away (18.5 um on the reduced header parser), and it
   carries no dont-touch. The latch check against Liberty runs only at ``plan`` and on
   the first corner, and a drop-mode replay that skips a tie leaves the latch's reset
   unconnected with a warning in the session log alone (29).
