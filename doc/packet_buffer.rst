@@ -439,8 +439,8 @@ contains ``sync``. The register counts are given in Table 11.
    ====================================== ================= =======================
    Item                                   ``packet_buffer`` ``packet_buffer_small``
    ====================================== ================= =======================
-   Cells, macros included                 35,709            4,607
-   Flip-flops                             7,359             958
+   Cells, macros included                 36,225            4,662
+   Flip-flops                             7,363             962
    Native falling-edge flip-flops         38                19
    Flip-flops behind ``u_p1_clk_inv``     38                19
    Synchronizer flip-flops                116               68
@@ -448,8 +448,11 @@ contains ``sync``. The register counts are given in Table 11.
    SRAM macros                            12                2
    ====================================== ================= =======================
 
-The counts come from a generic Yosys synthesis (``synth -flatten``, ``dfflibmap``
-and ``abc``) against the ASAP7 RVT slow Liberty, before scan replacement.
+The counts come from the generic Yosys synthesis of
+``tests/cases/packet_buffer/synth.tcl`` (``synth -flatten``, ``dfflibmap`` and
+``abc``) against the ASAP7 RVT slow Liberty, before scan replacement. The cells
+that the flow does not use are barred, so every flip-flop is a QN cell with a scan
+counterpart.
 
 10 Smoke test
 =============
@@ -653,21 +656,21 @@ reset, whatever the power-up state.
 11.4 Registers after synthesis
 ------------------------------
 
-Both revisions were synthesized with the generic Yosys synthesis of section 9 and
-with the flow's synthesis step (ORFS ``synth`` with the first release's flow
-configuration, its design name and file list given on the command line), before
-scan replacement. The counts are given in Table 18. The
-generic synthesis run here gives 10 and 314 cells more than Table 11 for the first
-release, so only the differences between the revisions are compared.
+Both revisions were synthesized with the generic Yosys synthesis of section 9
+(``tests/cases/packet_buffer/synth.tcl``) and with the flow's synthesis step (ORFS
+``synth`` with each revision's own flow configuration), before scan replacement.
+The drop's flow configuration takes every synthesis setting of the first release's
+and replaces only its sources and constraints. The counts are given in Table 18.
+The first release's generic counts are those of Table 11.
 
 .. table:: Table 18. Registers and cells of both revisions
 
    ====================================== =========== =========== =========== ===========
    Item                                   Full first  Full drop   Small first Small drop
    ====================================== =========== =========== =========== ===========
-   Cells, generic synthesis               36,023      36,220      4,617       4,664
-   Cells, flow synthesis                  46,739      47,798      5,874       6,135
-   Flip-flops                             7,359       7,365       958         962
+   Cells, generic synthesis               36,225      36,271      4,662       4,709
+   Cells, flow synthesis                  46,557      47,900      5,952       6,060
+   Flip-flops                             7,363       7,367       962         964
    Native falling-edge flip-flops         38          38          19          19
    Flip-flops behind ``u_p1_clk_inv``     38          38          19          19
    Synchronizer flip-flops                116         116         68          68
@@ -677,7 +680,11 @@ release, so only the differences between the revisions are compared.
 
 The flip-flops that the drop adds are ``pause_held`` and ``mid_packet`` of each
 egress stage, rising-edge on its port clock root (``u_p1.u_egress_stage`` on
-``p1_root``, not behind ``u_p1_clk_inv``). The resets add no flip-flop.
+``p1_root``, not behind ``u_p1_clk_inv``). The resets add no flip-flop. In the
+reduced block, which has one data bank macro, the drop also has two flip-flops
+fewer. Each writer's one-bit ``bank`` register there always loads zero, and the
+drop's reset to zero lets synthesis remove it. The flow's synthesis gives the same
+flip-flop counts as the generic one.
 
 11.5 Smoke test
 ---------------
