@@ -553,10 +553,12 @@ stops a run that hangs. The runs are listed in Table 14.
    ``ratio``        the line clock at 0.61 core periods plus 1 ps, so that the FIFO stays full, and the
                     words taken must span no more core cycles than the words, the cut frames and one
                     cycle for every eighth frame
-   ``reset_rx``     line reset alone for eight line cycles in mid-traffic, the next frame presented in
-                    the first line cycle after the release
-   ``reset_core``   core reset alone for eight core cycles in mid-traffic, a table read in the first
-                    core cycle out of reset
+   ``reset_rx``     line reset alone in mid-traffic for six line cycles (60.018 ns), the line sending
+                    until its side is in reset, and the next frame presented in the first line cycle
+                    after the release
+   ``reset_core``   core reset alone in mid-traffic for eight core cycles (64.0 ns), the line sending
+                    throughout, and a table read presented in the first core cycle after the core
+                    leaves reset
    ================ ====================================================================================
 
 The core runs at 8.0 ns, or at the period that ``+period_ns`` gives, and the line
@@ -565,14 +567,34 @@ factor, so each line edge walks over every picosecond of the core cycle in the c
 of a run. Each run prints its periods, and the smoke test holds them to the design
 files.
 
-The bench models each reset from its pins, released on the second rising edge of
-each domain. On every line edge where the line side or the read side is in reset
-``rx_ready`` must be low, and on every core edge where the core is in reset
-``cfg_ready`` and ``meta_valid`` must be low. After a reset, frames that the reset may
-take away are marked, and the model accepts their loss but never an altered or
-unexpected word. ``rx_ready`` must rise within 12 line cycles of the release. The
-access in the first core cycle after the core reset must be taken at once and must
-read back the entry written before the reset.
+The bench models the resets from the pins as section 7 states them, not from the
+RTL. Each domain takes both pins on its own rising edges and sees a change just after
+the second edge. The line side is then in reset with either pin, and so is the read
+side of the line FIFO in the core domain, while the rest of the core follows
+``core_rst_n`` alone. A pin that changes close to an edge of the other domain may be
+taken on that edge or the next, so each domain is modelled on the pins as they stand
+just before and just after every edge, and a check applies only where both models
+agree. No output of a domain is judged before its third edge after the pins first
+fall, so the netlist is checked from any start only once the reset has reached it.
+
+From then on ``rx_ready`` must be low on every line edge from the third after either
+pin falls until the read side is out of reset again. ``cfg_ready`` and ``meta_valid``
+must be low on every core edge from the third after ``core_rst_n`` falls to the
+second after it rises. ``rx_ready`` must return within 62 ns of the later pin rise.
+The access in the first core cycle after a core reset must be taken on the third
+edge after the rise and must read back the entry written before the reset. A monitor
+fails every run in which a pin is low for less than 60 ns, and ``+reset_cycles``
+shortens the mid-traffic pulse of either reset test to check it.
+
+Frames that a reset may take away by Table 10 are marked as lossable. After a line
+reset these are every frame not yet out apart from the one that ``meta_data``
+presents at the fall. After a core reset they are every frame not yet taken, and the
+frame on the line if a word of it was taken before the line side entered reset, as on
+the first two line edges after the fall. Frames leave in order, so the first marked
+frame found missing takes every later marked frame with it, and the model never
+accepts an altered or unexpected word. Every frame not marked must be written out.
+The model's counters clear while the core is in reset, which wipes the counts of the
+frames taken on the first two core edges after the fall.
 
 ``make -f tests/cases/header_parser/Makefile.sim`` runs every test on the RTL of
 both configurations (targets ``full`` and ``small``), and the ``gates`` target runs
@@ -580,15 +602,44 @@ them on the netlist of ``synth.tcl`` with every standard cell replaced by its Li
 function, from a start of every flop and memory bit at zero, at one and at random.
 ``tests/smoke/test_header_parser_bench.py`` runs both. The SRAMs take the kit's own
 functional models in both, and the clock gates, clock mux and inverter those of
-``tb/sg13g2_cells.sv``. All 14 RTL runs and all 42 netlist runs pass. In the ``ratio`` run
-the full block takes 6,543 words in 6,516 core cycles and the reduced one 6,714 words
-in 6,715, so both read one word a cycle. The bench also runs under Icarus Verilog,
-where all 14 RTL runs pass.
+``tb/sg13g2_cells.sv``. The results are given in Table 15.
 
-The bench, coverage, gate simulation and mutant checks of ``signoff`` were also run on
-both configurations, against the netlist of ``synth.tcl``. They pass, apart from the
-gate simulation of the final netlist, for which no routed database exists yet. Among
-the mutants that survive, a first synchronizer stage of ``u_rx_reset_sync`` left
-without reset and an inverted ``scan_clk`` at a test clock mux change nothing that the
-functional ports show, since ``rx_ready`` also waits for ``u_core_active_sync`` and
-the bench never raises ``test_mode``.
+.. table:: Table 15. Smoke test results
+
+   ==================================== ==========================================================
+   Item                                 Result
+   ==================================== ==========================================================
+   RTL runs, both configurations        14 of 14 pass
+   Netlist runs, three starts           42 of 42 pass
+   Icarus Verilog RTL runs              14 of 14 pass
+   ``ratio``, ``header_parser``         6,543 words in 6,516 core cycles
+   ``ratio``, ``header_parser_small``   6,714 words in 6,715 core cycles
+   ``rx_ready`` back after the release  39.9 ns after the line reset, 35.7 ns (full) and 35.3 ns
+                                        (reduced) after the core reset
+   Line words taken after the fall      1 in ``reset_rx``, 2 in ``reset_core``
+   Both reset tests, other seeds        pass on seeds 2 to 31 for the RTL and 2 to 11 (reduced) and
+                                        2 to 4 (full) for the netlist from every start, with
+                                        ``rx_ready`` back in 35.3 to 39.9 ns
+   ==================================== ==========================================================
+
+Both configurations read one word a cycle in the ``ratio`` run. The checks of the
+bench were seen to fail on the inputs of Table 16, each run on the RTL of the full
+configuration, the two faults in a scratch copy of it.
+
+.. table:: Table 16. Checks seen to fail
+
+   ================================================ ==========================================
+   Input                                            Result
+   ================================================ ==========================================
+   ``+reset_cycles=3`` in ``reset_rx``              fails, ``rx_rst_n`` low for 30.009 ns
+   ``+reset_cycles=3`` in ``reset_core``            fails, ``core_rst_n`` low for 24.000 ns
+   ``rx_ready`` not gated by the line side's reset  ``reset_rx`` and ``reset_core`` fail on
+                                                    ``rx_ready`` high in reset, ``traffic``
+                                                    passes
+   metadata FIFO count left without reset           ``reset_core`` fails on altered metadata,
+                                                    ``traffic`` and ``reset_rx`` pass
+   ================================================ ==========================================
+
+The signoff checks (bench, coverage, gate simulation and mutants) have not been run
+on the RTL whose resets act synchronously. The bench never raises ``test_mode``, so
+it does not exercise the ``scan_clk`` input of either test clock mux.

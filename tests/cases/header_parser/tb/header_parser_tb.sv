@@ -27,11 +27,15 @@ module header_parser_tb;
   localparam real CORE_PERIOD_NS = 8.0;
   localparam real RX_PERIOD_NS   = 10.003;
 
-  // Rising edges from a reset pin's release to the logic leaving reset
+  // Rising edges from a reset pin's change to its domain seeing it, and
+  // from the first fall of the pins to defined outputs
   localparam int RESET_EDGES = 2;
+  localparam int DEFINED_EDGES = 3;
 
-  // Line cycles that rx_ready may take to return after a reset
-  localparam int READY_LIMIT = 12;
+  // Least low time of a reset pin, and the latest return of rx_ready
+  // after the later pin rises, in ns
+  localparam real PIN_LOW_NS = 60.0;
+  localparam real READY_NS   = 62.0;
 
   typedef logic [7:0] byte_t;
 
@@ -365,10 +369,19 @@ module header_parser_tb;
   bit  accepted = 1'b0;
   int  words_sent = 0;
   bit  ready_awaited = 1'b0;
-  int  ready_wait = 0;
-  logic rx_side_in_reset;
-  logic front_in_reset;
-  logic core_in_reset;
+  real ready_release = 0.0;
+  real rx_edge_time = 0.0;
+  bit  cut_window = 1'b0;
+  int  window_words = 0;
+  int  lossable_fall = 0;
+  bit  front_hold = 1'b0;
+  bit  line_judged = 1'b0;
+  bit  line_in_reset = 1'b0;
+  bit  front_out = 1'b1;
+  bit  core_judged = 1'b0;
+  bit  core_in_reset = 1'b0;
+  logic [1:0] line_before = 2'b11;
+  logic [1:0] core_before = 2'b11;
 
   function automatic void present_word();
     int number = current;
@@ -395,23 +408,39 @@ module header_parser_tb;
       if (first_word_cycle < 0) first_word_cycle = core_cycles;
       last_word_cycle = core_cycles;
     end
-    if ((rx_side_in_reset || front_in_reset) && rx_ready) begin
+
+    // Once the line side has been in reset, rx_ready stays low until the
+    // read side is out too. Before that the read side may already be in
+    // reset while the line side still takes words.
+    if (line_in_reset)  front_hold = 1'b1;
+    else if (front_out) front_hold = 1'b0;
+    if (line_judged && (line_in_reset || front_hold) && rx_ready) begin
       fail($sformatf("rx_ready high while the line side %0b or the read side %0b is in reset",
-                     rx_side_in_reset, front_in_reset));
+                     line_in_reset, front_hold));
     end
+
     if (ready_awaited) begin
       if (rx_ready) begin
         ready_awaited = 1'b0;
-      end else if (++ready_wait > READY_LIMIT) begin
+        $display("rx_ready back %0.3f ns after the release", rx_edge_time - ready_release);
+        if (rx_edge_time - ready_release > READY_NS) begin
+          fail($sformatf("rx_ready returned %0.3f ns after the release", rx_edge_time - ready_release));
+        end
+      end else if ($realtime + SKEW - ready_release > READY_NS) begin
         fail("rx_ready did not return after reset");
         ready_awaited = 1'b0;
       end
     end
+    line_before = {rx_rst_n, core_rst_n};
   endfunction
 
   function automatic void line_drive();
     if (accepted) begin
       int number = current;
+      if (cut_window) begin
+        current_lossable = 1'b1;
+        window_words++;
+      end
       words_sent++;
       word_index++;
       if (word_index == (frame_length[number] + 3) / 4) begin
@@ -447,23 +476,30 @@ module header_parser_tb;
   int ready_chance = 100;
   bit meta_accepted = 1'b0;
 
+  // A reset takes frames away from the first it loses to the last it
+  // cut, since frames move through the parser in order. The first frame
+  // found missing therefore takes every lossable frame after it along.
   function automatic void meta_check();
-    bit matched = 1'b0;
-    while (!matched && expected.size() > 0) begin
-      logic [63:0] want = expected.pop_front();
-      bit          lossable = expected_lossable.pop_front();
-      if (want === meta_data) begin
-        matched = 1'b1;
-        packets_checked++;
-        count_packet(meta_data);
-      end else if (lossable) begin
+    logic [63:0] want;
+    if (expected.size() > 0 && expected[0] !== meta_data) begin
+      while (expected.size() > 0 && expected_lossable[0]) begin
+        void'(expected.pop_front());
+        void'(expected_lossable.pop_front());
         packets_lost++;
-      end else begin
-        fail($sformatf("metadata %016h, expected %016h", meta_data, want));
-        matched = 1'b1;
       end
     end
-    if (!matched) fail($sformatf("unexpected metadata %016h", meta_data));
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected metadata %016h", meta_data));
+      return;
+    end
+    want = expected.pop_front();
+    void'(expected_lossable.pop_front());
+    if (want === meta_data) begin
+      packets_checked++;
+      count_packet(meta_data);
+    end else begin
+      fail($sformatf("metadata %016h, expected %016h", meta_data, want));
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -486,10 +522,15 @@ module header_parser_tb;
       if (!cfg_accepted) fail("configuration access in the first cycle after core reset not taken");
       ready_due_cycle = -1;
     end
-    if (core_in_reset && (cfg_ready || meta_valid)) begin
+    if (core_judged && core_in_reset && (cfg_ready || meta_valid)) begin
       fail($sformatf("cfg_ready %0b meta_valid %0b while the core is in reset", cfg_ready, meta_valid));
     end
-    if (cfg_rvalid) begin
+
+    // The counters clear on every edge of the core's reset, which wipes
+    // what they counted on the edges after the pin fell.
+    if (core_in_reset) foreach (counter_model[counter]) counter_model[counter] = 0;
+
+    if (core_judged && cfg_rvalid) begin
       reads_done++;
       if (read_expected.size() == 0) begin
         fail("read data with no read outstanding");
@@ -499,8 +540,9 @@ module header_parser_tb;
         if (cfg_rdata !== want) fail($sformatf("%s: read %08h, expected %08h", name, cfg_rdata, want));
       end
     end
-    meta_accepted = meta_valid && meta_ready;
+    meta_accepted = core_judged && meta_valid && meta_ready;
     if (meta_accepted) meta_check();
+    core_before = {rx_rst_n, core_rst_n};
   endfunction
 
   function automatic void config_drive();
@@ -550,6 +592,7 @@ module header_parser_tb;
       core_clk = 1'b1;
       core_cycles++;
       #(SKEW) config_drive();
+      core_reset_step();
       #(core_period / 2.0 - SKEW) core_clk = 1'b0;
       #(core_period / 2.0 - SKEW) config_sample();
       #(SKEW);
@@ -568,7 +611,9 @@ module header_parser_tb;
     #(0.37 + low);
     forever begin
       rx_clk = 1'b1;
+      rx_edge_time = $realtime;
       #(SKEW) line_drive();
+      line_reset_step();
       #(high - SKEW) rx_clk = 1'b0;
       #(low - SKEW) line_sample();
       #(SKEW);
@@ -578,37 +623,59 @@ module header_parser_tb;
   // ------------------------------------------------------------------
   // Reset models
   // ------------------------------------------------------------------
-  // Each reset asserts at once and is released on the second rising edge
-  // of the domain after its pin rises. The line side is in reset with
-  // either pin, and so is the read side of the FIFO in the core domain.
-  logic [RESET_EDGES-1:0] rx_line_stages = '0;
-  logic [RESET_EDGES-1:0] rx_core_stages = '0;
-  logic [RESET_EDGES-1:0] core_core_stages = '0;
-  logic [RESET_EDGES-1:0] core_line_stages = '0;
+  // Each domain takes both pins {rx_rst_n, core_rst_n} on its own rising
+  // edges and sees a change just after the second. The line side is in
+  // reset with either pin, and so is the read side of the FIFO in the
+  // core, the rest of the core with core_rst_n alone.
+  //
+  // A pin that moves close to an edge of the other domain may be taken on
+  // that edge or the next. Each domain is therefore modelled twice, on
+  // the pins just after each edge (soon) and just before it (late), and
+  // a domain counts as in or out of reset only where both agree.
+  typedef logic [RESET_EDGES-1:0][1:0] stages_t;
 
-  always @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) rx_line_stages <= '0;
-    else           rx_line_stages <= {rx_line_stages[RESET_EDGES-2:0], 1'b1};
+  stages_t    line_soon = '1;
+  stages_t    line_late = '1;
+  stages_t    core_soon = '1;
+  stages_t    core_late = '1;
+  int         line_edges = 0;
+  int         core_edges = 0;
+
+  // Outputs are judged from the third edge after the pins first fall.
+  // A word taken before the line side is in reset after a core reset
+  // cuts its frame.
+  function automatic void line_reset_step();
+    line_soon = {line_soon[RESET_EDGES-2:0], rx_rst_n, core_rst_n};
+    line_late = {line_late[RESET_EDGES-2:0], line_before};
+    if ((line_edges > 0 || line_before != 2'b11) && line_edges < DEFINED_EDGES) line_edges++;
+    line_judged   = line_edges >= DEFINED_EDGES;
+    line_in_reset = line_soon[RESET_EDGES-1] != 2'b11 && line_late[RESET_EDGES-1] != 2'b11;
+    if (line_in_reset) cut_window = 1'b0;
+  endfunction
+
+  function automatic void core_reset_step();
+    core_soon = {core_soon[RESET_EDGES-2:0], rx_rst_n, core_rst_n};
+    core_late = {core_late[RESET_EDGES-2:0], core_before};
+    if ((core_edges > 0 || core_before != 2'b11) && core_edges < DEFINED_EDGES) core_edges++;
+    core_judged   = core_edges >= DEFINED_EDGES;
+    core_in_reset = !core_soon[RESET_EDGES-1][0] && !core_late[RESET_EDGES-1][0];
+    front_out     = core_soon[RESET_EDGES-1] == 2'b11 && core_late[RESET_EDGES-1] == 2'b11;
+  endfunction
+
+  // Pin low times
+  real rx_fall = 0.0;
+  real core_fall = 0.0;
+
+  always @(negedge rx_rst_n) rx_fall = $realtime;
+  always @(negedge core_rst_n) core_fall = $realtime;
+
+  always @(posedge rx_rst_n) begin
+    if ($realtime - rx_fall < PIN_LOW_NS) fail($sformatf("rx_rst_n low for %0.3f ns", $realtime - rx_fall));
   end
 
-  always @(posedge rx_clk or negedge core_rst_n) begin
-    if (!core_rst_n) rx_core_stages <= '0;
-    else             rx_core_stages <= {rx_core_stages[RESET_EDGES-2:0], 1'b1};
+  always @(posedge core_rst_n) begin
+    if ($realtime - core_fall < PIN_LOW_NS) fail($sformatf("core_rst_n low for %0.3f ns", $realtime - core_fall));
   end
-
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) core_core_stages <= '0;
-    else             core_core_stages <= {core_core_stages[RESET_EDGES-2:0], 1'b1};
-  end
-
-  always @(posedge core_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) core_line_stages <= '0;
-    else           core_line_stages <= {core_line_stages[RESET_EDGES-2:0], 1'b1};
-  end
-
-  assign rx_side_in_reset = !rx_line_stages[RESET_EDGES-1] || !rx_core_stages[RESET_EDGES-1];
-  assign core_in_reset    = !core_core_stages[RESET_EDGES-1];
-  assign front_in_reset   = core_in_reset || !core_line_stages[RESET_EDGES-1];
 
   // ------------------------------------------------------------------
   // Test steps
@@ -621,6 +688,12 @@ module header_parser_tb;
     while (op_write.size() > 0 || reads_done < reads_asked) core_wait(1);
     core_wait(2);
   endtask
+
+  function automatic int lossable_count();
+    int total = current_lossable;
+    foreach (expected_lossable[index]) total += expected_lossable[index];
+    return total;
+  endfunction
 
   function automatic int firm_outstanding();
     int total = send_list.size() + (current >= 0 ? 1 : 0);
@@ -696,8 +769,8 @@ module header_parser_tb;
     config_idle();
   endtask
 
-  // Both pins fall after time zero, so that every flop sees the edge of
-  // its asynchronous reset whatever its start.
+  // Both clocks run while the pins are low, since every register clears
+  // on an edge of its own clock.
   task automatic reset_all();
     #(1.0);
     core_rst_n = 1'b0;
@@ -809,39 +882,60 @@ module header_parser_tb;
     drain(200000);
   endtask
 
-  // The line reset is held for eight line cycles in mid-traffic. The
-  // frame on the line is given up, and every frame not yet out may be
-  // lost. The next frame starts in the first cycle after the release.
+  // Whole cycles of a domain's clock that hold a pin low in mid-traffic
+  int reset_cycles = 0;
+
+  function automatic int pulse_cycles(real period);
+    return reset_cycles > 0 ? reset_cycles : int'($ceil(PIN_LOW_NS / period));
+  endfunction
+
+  // The line reset is held for the least low time in mid-traffic. The
+  // line goes on until its side is in reset and then gives up the frame
+  // it was sending. Every frame not yet out may be lost, apart from the
+  // word that meta_data presents, since the metadata FIFO is kept. The
+  // next frame starts in the first cycle after the release.
   task automatic test_line_reset();
     send_chance  = 90;
     ready_chance = 80;
     add_traffic(120, 10);
     core_wait(600);
-    hold_line = 1'b1;
     @(posedge rx_clk);
     #(2.0 * SKEW);
-    if (current >= 0 && word_index > 0) current = -1;
-    word_index = 0;
-    rx_valid = 1'b0;
     foreach (expected_lossable[index]) expected_lossable[index] = 1'b1;
+    if (meta_valid && expected.size() > 0 && meta_data === expected[0]) expected_lossable[0] = 1'b0;
+    if (current >= 0 && word_index > 0) current_lossable = 1'b1;
+    lossable_fall = lossable_count();
+    cut_window = 1'b1;
     rx_rst_n = 1'b0;
-    repeat (8) @(posedge rx_clk);
-    #(2.0 * SKEW);
+    repeat (pulse_cycles(rx_period)) begin
+      @(posedge rx_clk);
+      #(2.0 * SKEW);
+      if (!cut_window && !hold_line) begin
+        hold_line = 1'b1;
+        if (current >= 0 && word_index > 0) current = -1;
+        word_index = 0;
+        current_lossable = 1'b0;
+        rx_valid = 1'b0;
+      end
+    end
     rx_rst_n = 1'b1;
     hold_line = 1'b0;
     if (current < 0 && send_list.size() > 0) current = send_list.pop_front();
     if (current >= 0) present_word();
-    ready_wait = 0;
+    ready_release = $realtime;
     ready_awaited = 1'b1;
+    $display("reset: frames lossable at the fall %0d, line words taken after it %0d", lossable_fall, window_words);
     drain(200000);
     add_traffic(40, 10);
     drain(200000);
   endtask
 
-  // The core reset is held for eight core cycles in mid-traffic. The line
-  // goes on with the frame it was sending, which may be lost. In the first
-  // core cycle out of reset a table entry is read back, which must have
-  // kept its value, and the counters restart from zero.
+  // The core reset is held for the least low time in mid-traffic. Every
+  // frame not yet out may be lost. The line goes on with the frame it was
+  // sending, which is cut if it had a word taken before the line side
+  // entered reset, and is otherwise parsed whole. In the first core cycle
+  // out of reset a table entry is read back, which must have kept its
+  // value, and the counters restart from zero.
   task automatic test_core_reset();
     int index = $urandom_range(255);
     send_chance  = 90;
@@ -851,18 +945,20 @@ module header_parser_tb;
     @(posedge core_clk);
     #(2.0 * SKEW);
     foreach (expected_lossable[entry]) expected_lossable[entry] = 1'b1;
-    if (current >= 0) current_lossable = 1'b1;
+    if (current >= 0 && word_index > 0) current_lossable = 1'b1;
+    lossable_fall = lossable_count();
+    cut_window = 1'b1;
     core_rst_n = 1'b0;
-    foreach (counter_model[counter]) counter_model[counter] = 0;
-    core_wait(8);
+    core_wait(pulse_cycles(core_period));
     #(2.0 * SKEW);
     core_rst_n = 1'b1;
+    ready_release = $realtime;
+    ready_awaited = 1'b1;
+    $display("reset: frames lossable at the fall %0d, line words taken after it %0d", lossable_fall, window_words);
     core_wait(RESET_EDGES - 1);
     #(2.0 * SKEW);
     config_read('h400 + 2 * index, route_table[index][31:0], "route entry after core reset");
     ready_due_cycle = core_cycles + 1;
-    ready_wait = 0;
-    ready_awaited = 1'b1;
     drain(200000);
     add_traffic(40, 10);
     drain(200000);
@@ -887,6 +983,7 @@ module header_parser_tb;
     if ($value$plusargs("test=%s", test_argument)) test_name = string'(test_argument);
     if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = CORE_PERIOD_NS;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 0;
     void'($urandom(seed_value));
     foreach (counter_model[counter]) counter_model[counter] = 0;
     core_period = period_ns;
