@@ -51,7 +51,7 @@ reason = "scan chains are stitched on the placed database, after synthesis"
 scheme   = "synchroniser"
 from     = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
 gated_by = ["u_rx_reset_sync.data_out", "u_rx_core_reset_sync.data_out", "u_core_reset_sync.data_out", "u_core_rx_reset_sync.data_out", "test_mode"]
-reason   = "Gray-coded FIFO pointers, whose synchronizers clear while either side is in reset"
+reason   = "Gray-coded FIFO pointers; each pin is held low long enough that the read side stays in reset while a cleared pointer passes its synchronizer"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -75,4 +75,4 @@ reason = "reset pins, asynchronous, each taken through a synchronizer in both do
 scheme = "other"
 from   = ["rx_rst_n", "core_rst_n"]
 modes  = ["shift"]
-reason = "in shift mode test_mode holds every reset bypass inactive, so the pins reach only the synchronizer flops, which are off the chains"
+reason = "in shift mode test_mode holds every reset inactive, so the pins reach only the synchronizer flops, which are off the chains"

@@ -47,9 +47,9 @@ reason   = "Gray-coded FIFO pointers, whose synchronizers clear while either sid
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.g_port[*].u_writer.state", "u_p*.u_reset_to_core_sync.data_out", "core_reset_delay"]
+from   = ["u_core.g_port[*].u_writer.side_active"]
 to     = ["u_p*.u_core_active_sync.capture"]
-reason = "each port's core-active flag, which changes only between packets and on resets"
+reason = "each port's core-active flag, registered in the core domain, which changes only between packets and on resets"
 
 [[crossing]]
 scheme = "qualified"
