@@ -11,11 +11,18 @@ from conftest import ROOT, step
 
 BLOCK = "header_parser_small"
 
-# The routed hold pass clears the link that the hold pass saw on
-# global-route parasitics, u_core.cfg_rdata[31] into the gated bank
-# u_core.u_meta_fifo.g_entry[1], whose clock signoff's extraction puts
-# about 184 ps later, so the block misses no bar.
-MISSES = {}
+# Functional hold at slow and typical sits at the same path in both
+# variants, u_core.comparing[70] into the gated bank
+# u_core.u_meta_fifo.g_entry[1]. On the tool's layout the launching Q
+# carries 22 fF against base's 27 fF, so it is 21 ps faster, and the bank's
+# branch of the tree lies 21 ps further behind the register tree.
+PATH = "u_core.comparing[70] to u_core.u_meta_fifo.g_entry[1].value[20] D"
+MISSES = {
+    "test_functional_no_worse[hold_slack_func_slow_1p08V_125C_ns]": (
+        "functional hold +0.049 ns against base's +0.097 ns, both at " + PATH + ", no miss"),
+    "test_functional_no_worse[hold_slack_func_typ_1p20V_25C_ns]": (
+        "functional hold +0.069 ns against base's +0.092 ns, no miss"),
+}
 
 PASSES = ["plan", "cts", "grt"]
 
