@@ -335,10 +335,9 @@ Each entry says what was seen and why it stands.
     it takes the word that such a start leaves in an egress register, before the first
     reset has reached it through the reset synchronizer, as a packet. Under the netlist
     drop's bench, which waits for that reset, the first release's synthesized netlists
-    pass every run from all four starts. The first release's bench stays frozen with its
-    sources, so the rows stay in signoff/pending. One crossing of the first release (each
-    port's core-active flag) is decoded from two register bits ahead of its synchronizer;
-    the drop registers it in the core domain (doc/packet_buffer.rst, section 11). The core moves at most one word every four core
+    passed every run from all four starts (RTL before the mends of item 60). The first
+    release's bench keeps its start, so the rows stay in signoff/pending. The core moves
+    at most one word every four core
     cycles per port, below the port rate. The 4-cycle reset delay that keeps ports from
     accepting during a core reset holds only for port periods up to 5/3 of the core
     period. The design files and the bench use the frozen periods, with the port clocks
@@ -350,15 +349,15 @@ Each entry says what was seen and why it stands.
     race; those rest on the lockup check and signoff timing.
 25. **Capture equivalence needs matching instance names** between the two netlists; a
     renamed or cloned register fails the proof rather than passing silently.
-26. **Header parser size.** 13,175 cells and 3,474 flops by Yosys against the estimate of
+26. **Header parser size.** 13,219 cells and 3,474 flops by Yosys against the estimate of
     about 24,000 cells and 3,500 flops (doc/header_parser.rst), because fields are
     captured as the words pass rather than stored; nothing was padded. Its reduced
     configuration has 995 flops and a 4-word line FIFO, below the pointer round trip of
     6, so it cannot run at line rate. Synthesis merges the class table's write-data flops
     into the route table's, so one flop drives both SRAMs' data inputs. The bench never
-    raises test_mode or scan_en, and mutants that alter the first stage of the line reset
-    synchronizer, scan_clk at a test clock mux, the word-count saturation or the SRAM
-    read enable survive it.
+    raises test_mode or scan_en, and mutants that alter scan_clk at a test clock mux,
+    the word-count saturation or the SRAM read enable survived it (RTL before the mends
+    of item 60).
 27. **Branch point not compared byte for byte.** The frozen branch point's database was
     lost with its build folder. The rebuilt one matches the frozen input hashes and
     Table 2 of runs/baseline.rst, and the placement picture drawn from it with base's
@@ -391,9 +390,7 @@ Each entry says what was seen and why it stands.
 32. **Scan pins from a test_cell alone.** The measurement scripts and the tool variant
     read scan pins from the DFT spec's map only, so a master that takes its pins from its
     Liberty test_cell alone is unknown to them; the IHP DFT specs map every scan master.
-33. **Packet buffer netlist drop.** The drop registers each port's core-active flag
-    before its synchronizer, which delays it one core cycle, so the shortest port reset
-    rises from 8 to 9 cycles of the slower clock. The reduced drop has been placed,
+33. **Packet buffer netlist drop.** The reduced drop has been placed,
     routed and signed off (base variant, OPEN on the record row alone, gate-level bench
     passing on its synthesized and final netlists); the full drop has not been placed.
     The pause check bounds how late a packet may start, not its exact latency.
@@ -567,7 +564,7 @@ Each entry says what was seen and why it stands.
     113,980 um with that link, against 113,134 um without it). On a pin whose metal bends,
     the Manhattan join is shorter than the metal, so such a path reads a little short.
 51. **Smaller weaknesses of the second kit's tool changes.** A latch's tie cell can be
-    placed 24 um and three rows from its latch. Nothing compares the DFT spec's
+    placed 18.5 um and four rows from its latch. Nothing compares the DFT spec's
     `[tester]` table with the shift SDC's budgets. Set and reset pins are classified
     with test mode and scan enable alone, not with other case values of the shift SDC.
     The parser's synchronizers read as excluded by the DFT spec at the reduced block's
@@ -682,6 +679,41 @@ Each entry says what was seen and why it stands.
     drop (runs/packet_buffer_drop-tool.rst, section 9): functional hold is now above
     base's at every corner, and bar 4 stays missed by functional setup at SS (-12.5
     against +8.7 ps) and FF (1.1 ps) and by one clock pin's slew.
+
+60. **Test blocks' RTL mended after their layouts.** Four faults of the blocks' RTL were
+    mended in commits 64b4afd and d216ddc. Both packet writers took the next word after
+    a stored packet cut at the length limit as a new packet's first, so the tail of a
+    long packet could leave on another queue or output, out of order with its head; a
+    continuation flag now keeps the first word's destination (`long_dest` in both
+    benches fails without it). The first release decoded each port's core-active flag
+    from two state bits ahead of its synchronizer; it is now registered as in the drop.
+    The header parser cleared its closing stage and its SRAM enables with asynchronously
+    asserted resets while registers and macro pins outside those resets sampled them (an
+    rx reset and a core reset); every reset of the parser now acts synchronously, every
+    RESET_B is tied, and each reset pin must be held low for at least 60 ns
+    (doc/header_parser.rst, section 7). The figures of section 3 come from layouts of
+    the RTL before the mends unless a row names a later run. The mended RTL has been
+    laid out as section 3 says; the full drop has not been laid out with it.
+61. **Reset crossing check.** `tests/rtl/reset_crossings.py` works on the elaborated
+    RTL, not on the netlist, and structurally: it traces arithmetic cells and Liberty
+    gates from every input to every output, so it can report a path that no value
+    sensitizes; it compares reset sources without polarity and does not tell assertion
+    from release; it finds synchronizers by their `_sync` names and does not check
+    their two stages; and it leaves data crossing between clocks out of its scope.
+    Its table of each top's files repeats the flow configurations. It fails the RTL
+    before the mends on both sizes of the first release and the header parser, and
+    passes every top now.
+62. **The header parser exercises no reset bypass.** With every RESET_B tied, the
+    reduced parser's block tests of the reset rule (design review, finding 31) meet
+    only tied pins, so a reset held by case analysis through a mux or an OR gate is
+    covered by the unit cases alone.
+63. **rx_ready after a core reset.** The parser's line side takes a reset on its own
+    clock edges, so `rx_ready` can stay high for up to two `rx_clk` edges after the
+    core side has entered reset, and the words taken then are lost with the FIFO
+    (doc/header_parser.rst, Table 10). The bench saw two such words in its core reset
+    run. No table write across a core reset is simulated, so Table 10's statement that
+    an entry holds its old or its new value rests on the reset scheme and the reset
+    check.
 
 ## 5 Release notes
 
