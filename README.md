@@ -244,8 +244,8 @@ Each entry says what was seen and why it stands.
    The netlist drop rebuilds its branch point, so its flow SDC gives every tester input
    the shift budgets on scan_clk. On the reduced drop's base, `make
    tester-hold-packet_buffer_drop_small-base` found 632 endpoints behind tester inputs,
-   none below zero (worst +19.5 ps at FF, +24.2 ps behind the configuration inputs,
-   +19.9 ps at a pause register). The full drop has not been run.
+   none below zero (worst +16.7 ps at FF, +17.8 ps behind the configuration inputs,
+   +17.9 ps at a pause register, in the run of commit 64b4afd). The full drop has not been run.
 10. **Base's functional setup fell with the repair fix.** The new base's functional
     setup at SS is +2 ps against the old base's +16 ps, at port 1's out_valid output,
     a path with no repair cell, after the repair began fixing hold at 3,014 endpoints
@@ -462,23 +462,26 @@ Each entry says what was seen and why it stands.
     mux, and had fallen to -0.37 ns in the stitcher's own sessions after the tree,
     before any of its cells were on those paths. Neither loss has been traced to its
     cells; this was the first attempt (runs/header_parser.rst, section 5).
-42. **Bar 4 missed on the reduced drop.** Functional hold of the seeded tool variant is
-    0.3, 1.0 and 0.5 ps below base's at SS, TT and FF at a zero noise band, at a scan
-    input timed in the functional mode (``u_p1.u_egress_fifo.storage[2][3]`` SI) at TT
-    and FF and at an ingress FIFO D pin with no stitcher cell at SS. It has had one
-    attempt and has not been traced (runs/packet_buffer_drop_small-tool.rst, section 5).
+42. **Bar 4 missed on the reduced drop.** On the mended RTL (clean checkout of commit
+    64b4afd, runs/packet_buffer_drop_small-tool.rst, section 7) functional hold of the
+    seeded tool variant at SS is +26.18 ps against base's +26.50 ps at a zero noise
+    band, at an ingress FIFO D pin behind `p0_in_data` with no stitcher cell; every
+    other figure of bar 4 is no worse. The earlier run (section 5) was 0.3, 1.0 and
+    0.5 ps below base at SS, TT and FF. Not traced further.
 43. **The seed matches flops by name.** 138 of the reduced drop's flops gained a reset
     and changed their synthesis suffix, so the seed does not name them and the plan
     places them as new flops. The seeded plan took the compact partition (keeping
-    every seeded flop cost 6.1% estimated wire), kept 547 of 697 named flops on their
-    chain and cost 2.1% routed scan path against the unseeded plan. The comparison is
+    every seeded flop cost 12.6% estimated wire), kept 514 of the seed's 894 flops on
+    their chain and cost 4.2% routed scan path against the unseeded plan (run of
+    commit 64b4afd; 547 and 2.1% in the earlier run). The comparison is
     measured on both variants' `5_route.odb`, and the unseeded variant is routed only.
 44. **Old change lists carry the old runtime.** A change list holds the runtime that
     applies it, so a list written before drop mode accepted another top (release
     1.0.0's among them) still stops with SS-110 on the drop. The reduced drop's replays
     used lists rebuilt by the current stitcher. Most commands of the recheck and hold
-    lists meet another driver on the drop (371 of 394 and 52 of 54 skipped on the
-    reduced drop, 2,971 of 3,126 and 165 of 166 on the full one), so those replays show
+    lists meet another driver on the drop (363 of 385 and 96 of 96 skipped on the
+    reduced drop in the run of commit 64b4afd, 2,971 of 3,126 and 165 of 166 on the full
+    one before the mends), so those replays show
     only that the lists are read and checked.
 45. **Plan-input check by name and master.** `measure/plan_input.py` finds lockup
     latches by the DFT spec's latch masters and cells by the `scanstitch_` prefix, so a
