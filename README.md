@@ -79,6 +79,26 @@ its inputs changes, so one command rebuilds every result from committed files.
 
 ## 3 Status
 
+### 3.1 Mended RTL
+
+Four faults of the test blocks' RTL were mended (section 4, item 60), so every block is
+laid out again. Table A gives each layout of the mended RTL that has been made, with its
+bars. Every other figure of this section comes from the RTL before the mends, in the
+runs that it names.
+
+Table A. Layouts of the mended RTL
+
+| Block | Run | Bar 1 | Bar 2 | Bar 3 | Bar 4 |
+|---|---|---|---|---|---|
+| reduced packet buffer | CI run of commit cb74202 | met | met, shift hold +0.013 ns at FF | met, path 1.030 | met |
+| reduced header parser | CI run of commit cb74202 | met | met, shift hold +0.064 ns at slow | met, path 0.829 | not met: functional hold +0.049 and +0.069 ns at slow and typical against base's +0.097 and +0.092 |
+| reduced drop | clean checkout of commit 64b4afd (runs/packet_buffer_drop_small-tool.rst, section 7) | met | met, shift hold +0.015 ns at FF | met, path 1.035 | not met: functional hold at SS +26.18 against +26.50 ps, 20 of 21 figures no worse |
+| full header parser | clean checkout of commit d216ddc (runs/header_parser.rst, section 17) | met | met, shift hold +0.016 ns at FF, base misses at every corner | met, path 0.861, nets 0.979 | not met: functional setup -2.862/+1.610/+2.425 ns against base's -2.313/+1.714/+2.479, on paths with no stitcher cell; functional hold +0.010 ns at SS against base's -0.211; area 1.0156 |
+| full packet buffer | PB_RUN | PB_BAR1 | PB_BAR2 | PB_BAR3 | PB_BAR4 |
+| full drop | branch point and base started in the checkout of the full packet buffer, not finished | | | | |
+
+### 3.2 First release
+
 The full-block figures below come from run 12 of the tool variant
 (runs/packet_buffer-tool.rst, section 8), made in a clean checkout of commit 69f3f3e
 against base and its rerun of run 11, rebuilt with the flow's repair in scene sessions
@@ -91,12 +111,10 @@ the same checkout, at commits 64a55d7 and 7a5ccd8, which fixed the order of two 
 targets, with every stage current (runs/packet_buffer-tool.rst, section 10). These
 figures are those of release 1.0.0 (code of commit 7a5ccd8). The work of the second
 release since then changes the stitcher (tester budgets and scan-out hops, scan pins
-and resets read from Liberty and case analysis, latch ties, run time), so a `make
-results` at a later commit rebuilds the packet buffer's tool variant with it; that has
-not been run, and the first release's stages stay current (their hashes were checked
-after the second kit's flow was added). The reduced-block figures come from the CI run
-of commit 69f3f3e (runs/packet_buffer_small-tool.rst, section 4). The first release is
-judged on the full packet buffer. Its state is given below.
+and resets read from Liberty and case analysis, latch ties, run time), and the RTL mends
+of section 4, item 60, change the block's sources, so a `make results` at a later
+commit rebuilds every stage. The first release is judged on the full packet buffer. Its
+state on the RTL before the mends is given below.
 
 | Item | State |
 |---|---|
@@ -115,28 +133,32 @@ judged on the full packet buffer. Its state is given below.
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
 | CI time | 43 minutes 16 seconds for `.ci/run` on a clean checkout of commit 87a3f62 with an empty home folder, beside the full drop's tool variant and the header parser's clean run (load average 15 to 30): 1,126 passed and 2 expected failures. The run of commit ac55608 failed the reduced header parser's functional setup at the slow corner (0.6153 against base's 0.6220 ns), which commit 87a3f62 fixed (design review, finding 48). Commit 2af01dd took 31 minutes 16 seconds beside one full run, and the last run alone on the machine 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents only |
 
-On the reduced block (4 chains, 890 scan flops) the tool variant gave the figures below
-against base in the CI run of commit 83dae18, both routed from the same branch point and
-judged by the measurement scripts and signoff.
+On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
+against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
+both routed from the same branch point and judged by the measurement scripts and
+signoff.
 
 | Bar | Reduced block | Verdict |
 |---|---|---|
-| 1 chains and SCANDEF | 4 chains of 222 or 223 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets with the stitcher's connectivity | met |
-| 2 shift timing | setup +0.854 ns; hold +0.034 (SS), +0.023 (TT), +0.012 ns (FF) | met |
-| 3 scan wire | path 2,144 um against 2,145 (1.000); nets 4,095 um against 4,105 (0.998) | met |
-| 4 nothing worse | functional setup +0.071/+0.119/+0.146 ns against base's +0.067/+0.117/+0.144; hold +27.2/+21.9/+14.5 ps against +24.6/+19.8/+11.9 ps, since the list holds its isolation buffers LOCKED through the tree step (commit 83dae18; before that 0.6 and 0.7 ps below base at SS and TT, item 6); grid and electrical pass | met |
+| 1 chains and SCANDEF | 4 chains of 223 or 224 match the SCANDEF, shift a pattern end to end, lockups pass the structural check, capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets with the stitcher's connectivity | met |
+| 2 shift timing | setup +0.852 ns; hold +0.038 (SS), +0.024 (TT), +0.013 ns (FF); base misses at FF (-0.7 ps) | met |
+| 3 scan wire | path 2,221 um against 2,156 (1.030); nets 4,114 um against 4,127 (0.997) | met |
+| 4 nothing worse | functional setup +0.068/+0.116/+0.143 ns against base's +0.047/+0.102/+0.135; hold +38.9/+24.3/+15.0 ps against +26.1/+19.4/+12.2 ps; grid and electrical pass | met |
 
-On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant, with the routed hold pass, gave
-the figures below against base, both routed from the same branch point in the CI run of
-commit 83dae18 and judged by the measurement scripts and signoff.
+On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant, with
+the routed hold pass, gave the figures below against base, both routed from the same
+branch point in the CI run of commit cb74202 on the mended RTL and judged by the
+measurement scripts and signoff.
 
 | Bar | Reduced header parser | Verdict |
 |---|---|---|
-| 1 chains and SCANDEF | 2 chains of 487 and 486 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
-| 2 shift timing | setup +1.171 ns (slow); hold +0.055 (slow), +0.106 (typical), +0.071 ns (fast), no miss | met |
-| 3 scan wire | path 24,085 um against 26,978 (0.893); nets 77,963 um against 79,464 (0.981) | met |
-| 4 nothing worse | functional setup +0.701/+1.958/+2.668 ns against base's +0.622/+1.918/+2.642; hold +0.040/+0.091/+0.084 ns against base's -0.018/+0.059/+0.046; grid and electrical pass | met |
-| resets in shift mode | no flop excluded for its reset by any pass; the plan holds 987 RESET_B pins constant (874 tied, 99 by case analysis on chain elements, 14 on synchronizer flops), exactly those of the shift session on the final netlist, which holds the lockup latch's tied RESET_B as well (counts of the CI run of commit c3c8909; the block test's comparison passed again at 83dae18) | met |
+| 1 chains and SCANDEF | 2 chains of 486 and 487 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
+| 2 shift timing | setup +1.254 ns (slow); hold +0.064 (slow), +0.084 (typical), +0.073 ns (fast), no miss | met |
+| 3 scan wire | path 23,657 um against 28,537 (0.829); nets 92,181 um against 97,497 (0.945) | met |
+| 4 nothing worse | functional setup +0.180/+1.663/+2.507 ns against base's -0.031/+1.552/+2.442; hold +0.049/+0.069/+0.058 ns against base's +0.097/+0.092/+0.043, lower at slow and typical at the same path in both variants (u_core.comparing[70] into the gated bank u_core.u_meta_fifo.g_entry[1]), listed in the block test as strict expected failures; grid and electrical pass | not met |
+| resets in shift mode | no flop excluded for its reset by any pass; every RESET_B of the 973 chain elements is tied high, since every reset acts synchronously, and the plan's constants equal those of the shift session on the final netlist | met |
+
+### 3.3 Second release
 
 The second release is judged on the header parser and on the packet buffer's netlist
 drop, and neither meets all four bars yet. The code carries version 2.0.0 (`bin/scanstitch --version`) for the second
@@ -399,7 +421,13 @@ Each entry says what was seen and why it stands.
     ``flow/orfs/*.tcl`` with the kit's cells as settings. The first release's scripts are
     left unchanged because its stages hash them, and its rebuild takes four hours; they
     can be folded into one when the packet buffer is rebuilt for its netlist drop.
-35. **Header parser base misses.** The stock flow's base of the full parser fails
+35. **Header parser base misses.** On the mended RTL (runs/header_parser.rst, section
+    17) the stock flow's base of the full parser fails functional setup at SS by 2.31 ns
+    at 110 endpoints, functional hold by up to 0.211 ns at 79 endpoints at SS (65 of them
+    D pins of the metadata FIFO's gated banks, which the repair after global routing
+    did not find below its margin), shift hold by up to 0.196 ns and three electrical
+    limits, and has no reset recovery check left; the rest of this item describes the
+    RTL before the mends. The stock flow's base of the full parser fails
     functional setup at SS by 1.81 ns at 476 endpoints, shift hold by up to 0.45 ns, reset
     recovery by 0.39 ns and three electrical limits (signoff/pending gives each cause).
     The root of the first two is about 1 ns of skew between the rx and core trees under
@@ -535,7 +563,14 @@ Each entry says what was seen and why it stands.
     both variants, 131 ps slower in its data path, 120 ps of it at
     one NOR2 whose net spans 333 um and is routed three to four times that length,
     with 27 fF more extracted capacitance in the tool variant, and 79 ps better in its
-    capture clock; no stitcher pin lies on it.
+    capture clock; no stitcher pin lies on it. On the mended RTL (section 17 of the
+    same record) the tool variant misses bar 4 at every corner by functional setup
+    (-2.862 against -2.313 ns at SS, 211 endpoints against 110), on the configuration
+    read paths from ``request_address`` into ``cfg_rdata``, with no stitcher cell or scan
+    pin on the ten worst paths of either variant; the routed hold pass timed -2.857 ns
+    at SS before and after its edits, so the loss arises between the hold pass's
+    global-route estimates (-0.466 ns) and the extraction after detailed routing, and it
+    has not been traced further.
 48. **Routed hold pass in a flow.** The eco stage (`recheck --hold-only --spef`,
     extraction, incremental route) has run inside the parser's tool variant in clean
     checkouts of commits d15d7e7, e2d38cf and 87e0ec6, the last with the back-site
