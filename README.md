@@ -94,7 +94,7 @@ Table A. Layouts of the mended RTL
 | reduced header parser | CI run of commit cb74202 | met | met, shift hold +0.064 ns at slow | met, path 0.829 | not met: functional hold +0.049 and +0.069 ns at slow and typical against base's +0.097 and +0.092 |
 | reduced drop | clean checkout of commit 64b4afd (runs/packet_buffer_drop_small-tool.rst, section 7) | met | met, shift hold +0.015 ns at FF | met, path 1.035 | not met: functional hold at SS +26.18 against +26.50 ps, 20 of 21 figures no worse |
 | full header parser | clean checkout of commit d216ddc (runs/header_parser.rst, section 17) | met | met, shift hold +0.016 ns at FF, base misses at every corner | met, path 0.861, nets 0.979 | not met: functional setup -2.862/+1.610/+2.425 ns against base's -2.313/+1.714/+2.479, on paths with no stitcher cell; functional hold +0.010 ns at SS against base's -0.211; area 1.0156 |
-| full packet buffer | PB_RUN | PB_BAR1 | PB_BAR2 | PB_BAR3 | PB_BAR4 |
+| full packet buffer | clean checkout of commit 64b4afd with the flow fixes of commits 89a1974 and 376c426 (runs/packet_buffer-tool.rst, section 11) | met: 16 chains of 452 or 453 traced and shifted, lockup check, capture logic proved equal, plan list replayed strictly | met: shift hold +0.039/+0.025/+0.015 ns, no miss; base misses at TT and FF | met: path 17,330 um against 20,643 (0.840), nets 0.889 | met: 21 of 21 figures no worse at a zero noise band (functional setup +13.6/+75.0/+110.6 ps against +0.6/+73.3/+109.2, hold +39.0/+24.7/+14.8 against +20.7/+13.1/+8.0), area 0.990; clock slew 113.6 ps against base's 138.9, both over the 60 ps limit |
 | full drop | branch point and base started in the checkout of the full packet buffer, not finished | | | | |
 
 ### 3.2 First release
@@ -131,7 +131,7 @@ state on the RTL before the mends is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 43 minutes 16 seconds for `.ci/run` on a clean checkout of commit 87a3f62 with an empty home folder, beside the full drop's tool variant and the header parser's clean run (load average 15 to 30): 1,126 passed and 2 expected failures. The run of commit ac55608 failed the reduced header parser's functional setup at the slow corner (0.6153 against base's 0.6220 ns), which commit 87a3f62 fixed (design review, finding 48). Commit 2af01dd took 31 minutes 16 seconds beside one full run, and the last run alone on the machine 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents only |
+| CI time | 32 minutes 12 seconds for `.ci/run` on a clean checkout of commit d67d3e5 with an empty home folder, beside the full packet buffer's tool variant and its signoff (load average 15 to 25): 1,145 passed and 4 expected failures (the reduced header parser's functional hold at slow and typical among them). The run of commit cb74202 took 36 minutes 19 seconds beside three full-size runs. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents and records only |
 
 On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
 against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
@@ -161,7 +161,8 @@ measurement scripts and signoff.
 ### 3.3 Second release
 
 The second release is judged on the header parser and on the packet buffer's netlist
-drop, and neither meets all four bars yet. The code carries version 2.0.0 (`bin/scanstitch --version`) for the second
+drop, and neither meets all four bars yet. This part gives their runs on the RTL before
+the mends; Table A gives those of the mended RTL. The code carries version 2.0.0 (`bin/scanstitch --version`) for the second
 release's full-size runs, but the release is not made: bar 4 on the drop has
 missed twice (attempt 2 misses it by functional setup and one clock pin's slew), and the drop's `make results-packet_buffer_drop` has not yet run from
 a clean checkout with an empty build folder. The full parser's figures come from its
@@ -188,7 +189,7 @@ earlier run whose eco stage stopped.
 | Item | State |
 |---|---|
 | Tool changes for the second kit | written and unit-tested: scan pins from the DFT spec's map checked against the Liberty test_cell (SS-112), set and reset pins judged by the shift mode's case analysis with their active level from Liberty, lockup latches with extra pins tied by the change list's own tie cells (`add_tie`), the DFT spec's tester budgets in every shift session and each chain's scan-out hop timed and fixed; tests written from the interface decisions apart from the code (specification, sections 3 to 9) |
-| Header parser RTL, smoke test | 17,452 cells by Yosys (estimate about 24,000), 21,353 placed, 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
+| Header parser RTL, smoke test | 17,805 cells by the flow's Yosys on the mended RTL (17,452 before; estimate about 24,000), 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
 | Header parser stock flow | branch point, base and rerun on ihp-sg13g2, rebuilt from a clean checkout with the same figures; the rerun equals base; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
 | Header parser tool variant | clean-checkout run of commit 87e0ec6 with the back-site version and the eco stage (runs/header_parser.rst, section 10): bar 1 met (8 chains of 430 traced against the SCANDEF and shifted, lockup check with the latch tie passes, capture logic proved equal); bar 3 met by the scan wire script of commit 3c6da1e on its layouts (scan path 116,296 um against 113,980, 1.020; nets 1.016), while that commit's own script failed one link of each variant (items 50 and 56); bar 2 missed at SS by 22 ps at two `u_meta_fifo` D pins that the routed hold pass saw at +36 ps before the incremental route (TT and FF no miss; base misses 9/10/16); bar 4 missed on functional setup (-2.445 against -1.814 ns at SS, +0.990 against +1.222 at TT, +2.151 against +2.259 at FF) and on the antenna net `rx_data[2]` (item 55), functional hold better than base's at every corner, area 1.0122, DRC 0; the four change lists (plan 4,054 commands, recheck 213, hold pass 95, routed hold pass 134) replay strictly at full size with no difference. Earlier clean runs of commits d61f8d8 and e2d38cf gave the same base and rerun figures (sections 7 and 9) |
 | Routed hold pass with back sites on the parser | attempt 3 at bar 2: as a trial on the routed database of commit d15d7e7 (section 8) bar 2 was met (shift hold +0.013/+0.029/+0.009 ns, no miss); in the flow from a clean checkout of commit 87e0ec6 (section 10) the pass fixed 17 `held_word` pins at their back sites and left nothing open, and signoff still finds two D pins 22 ps under at SS after the incremental route (item 48) |
@@ -204,7 +205,9 @@ earlier run whose eco stage stopped.
 
 Each entry says what was seen and why it stands.
 
-1. **Bar 4 missed on the full block after three attempts.** Runs 8, 11 and 12 each
+1. **Bar 4 missed on the full block after three attempts, on the RTL before the mends.** On the
+   mended RTL with the stitcher of the second release, bar 4 is met (Table A).
+   Runs 8, 11 and 12 each
    missed it at a zero noise band. Run 12's functional setup is better than base's at
    every corner and its hold is better at FF, but hold is lower at SS (+25.6 against
    +33.5 ps) and TT (+19.1 against +20.2 ps), at scan inputs timed in the functional
@@ -215,7 +218,10 @@ Each entry says what was seen and why it stands.
    put delay cells on thousands of links at TT, and the non-scan endpoint that set it
    at SS (``u_p0.packet_open`` D, +31.2 ps) lies below base's +33.5 ps itself after
    extraction, on a path with no stitcher cell (runs/packet_buffer-tool.rst, section 8).
-2. **Clock slew at TT worse than base.** The tool variant's core tree reaches 82.9 ps
+2. **Clock slew at TT worse than base, on the RTL before the mends.** On the mended RTL
+   (Table A) the tool variant's worst clock slew is 113.6 ps at TT at 4 pins against base's 138.9 ps at 4, both
+   over the 60 ps limit, which signoff fails for the tool variant and lists as pending
+   for base. The tool variant's core tree reaches 82.9 ps
    at 8 register clock pins at TT against the 60 ps limit (base 70.4 ps at 4, listed in
    signoff/pending as a stock baseline miss). The tree is the stock clock-tree step's on
    the tool's placement, and the flow has no repair step for clock leaf slew.
