@@ -408,3 +408,47 @@ flow SDC also feeds synthesis and bringing them in would rebuild the frozen bran
 point. One path misses by 4 ps at FF on the full block. Four register clock pins on
 one leaf net of the core tree reach 70 ps of slew at TT, against 60, and the flow has
 no repair step for clock leaf slew.
+
+10 Base on the mended RTL
+=========================
+
+The RTL mend of commit 64b4afd rebuilt the full block's branch point, base and its
+rerun from an empty build folder (Tool variant of the packet buffer, section 11). The
+new branch point is given in Table 11, beside that of Table 2.
+
+.. table:: Table 11. Branch point of the full block before and after the mend
+
+   ============================== ================ ================
+   Figure                         Release 1.0.0    Mended RTL
+   ============================== ================ ================
+   cells                          47,578           47,387
+   cell area, um2                 10,648           10,622
+   core, um                       130.7 x 130.4    130.5 x 130.4
+   utilization                    62.5%            62.4%
+   scan flops                     7,243            7,247
+   core_clk rising scan flops     4,583            4,587
+   synchronizer flops (plain)     116              116
+   ============================== ================ ================
+
+A max_length of 573 would split the new core_clk group into nine chains, so the stock
+stitch now takes 574, the smallest length that keeps sixteen chains. It gives seven
+core_clk chains of 574 flops and one of 569, and the other chains of Table 4. The
+longest chain holds 27% more flops than a balanced one (453).
+
+The rerun gave base's databases, netlist, DEF and SCANDEF byte for byte, and equal
+signoff figures, so the noise band stays zero. Base's bar figures before and after the
+mend are given in Table 17 of Tool variant of the packet buffer, section 11. What base
+now misses is listed in ``signoff/pending``. Shift hold misses at 5
+configuration-input endpoints at TT and 13 at FF, by up to 15.3 ps (``cfg_data[5]`` to
+``u_core.rate[0][5]``), against one at FF by 4 ps before, on paths that lie outside
+the flow's repair. Four register clock pins of the core tree reach 138.9 ps of slew at
+TT, ``u_core.g_port[0].u_writer.held[0][6]`` among them, against 70.4 ps. Functional
+hold fell at SS and TT, to +20.7 and +13.1 ps, and functional setup at SS to +0.6 ps.
+None of these changes was traced.
+
+``make record-packet_buffer-margin`` measured a functional margin of 80 ps on the new
+base, against 40 ps on release 1.0.0's. The largest excess drop is 78.9 ps at
+``p1_out_data[23]`` at SS, where the worst slack rose from -17.4 ps on placement
+parasitics to +0.6 ps after extraction while that output's slack fell by 60.9 ps. The
+DFT spec's band stays at 45 ps (Functional margin and the plan trials, section 2), and
+the tool variant met bar 4 with it.

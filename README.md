@@ -221,7 +221,8 @@ Each entry says what was seen and why it stands.
 2. **Clock slew at TT worse than base, on the RTL before the mends.** On the mended RTL
    (Table A) the tool variant's worst clock slew is 113.6 ps at TT at 4 pins against base's 138.9 ps at 4, both
    over the 60 ps limit, which signoff fails for the tool variant and lists as pending
-   for base. The tool variant's core tree reaches 82.9 ps
+   for base; both are about twice release 1.0.0's, at writer flops (the new `continuing`
+   flag among them), and this has not been traced. The tool variant's core tree reaches 82.9 ps
    at 8 register clock pins at TT against the 60 ps limit (base 70.4 ps at 4, listed in
    signoff/pending as a stock baseline miss). The tree is the stock clock-tree step's on
    the tool's placement, and the flow has no repair step for clock leaf slew.
@@ -352,7 +353,8 @@ Each entry says what was seen and why it stands.
     margin is measured by ``flow/functional_margin.py``, which sets aside by rule the
     paths launched on generated clocks and those that the flow's hold repair lengthened
     with delay cells after placement. On the first release's rebuilt base it writes
-    0.040 ns (35.7 ps of excess at SS), on the drop's base 0.025 ns and on the header
+    0.040 ns (35.7 ps of excess at SS; 0.080 ns on the mended RTL, 78.9 ps of excess at
+    p1_out_data[23], against the DFT spec's 45 ps), on the drop's base 0.025 ns and on the header
     parser's base 2.035 ns, which the SRAM band's detours set (item 47), and every DFT
     spec keeps 45 ps (runs/*-base.margin.json, written by the results targets).
 21. **Tiny-block link prediction.** ``test_tiny_link_figures_predict_a_swap`` is a strict
@@ -758,6 +760,11 @@ Each entry says what was seen and why it stands.
     run. No table write across a core reset is simulated, so Table 10's statement that
     an entry holds its old or its new value rests on the reset scheme and the reset
     check.
+64. **Gate-level bench of the first release's final base netlist.** On the mended RTL,
+    signoff's gate-level run of base's final netlist from its first random start fails
+    late in `traffic`, on packet lengths that do not match, not at the
+    start-up word that the pending row describes; the tool variant's runs fail at that
+    start-up word only. Not traced.
 
 ## 5 Release notes
 
