@@ -155,7 +155,7 @@ measurement scripts and signoff.
 | 1 chains and SCANDEF | 2 chains of 486 and 487 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
 | 2 shift timing | setup +1.254 ns (slow); hold +0.064 (slow), +0.084 (typical), +0.073 ns (fast), no miss | met |
 | 3 scan wire | path 23,657 um against 28,537 (0.829); nets 92,181 um against 97,497 (0.945) | met |
-| 4 nothing worse | functional setup +0.180/+1.663/+2.507 ns against base's -0.031/+1.552/+2.442; hold +0.049/+0.069/+0.058 ns against base's +0.097/+0.092/+0.043, lower at slow and typical at the same path in both variants (u_core.comparing[70] into the gated bank u_core.u_meta_fifo.g_entry[1]), listed in the block test as strict expected failures; grid and electrical pass | not met |
+| 4 nothing worse | functional setup +0.180/+1.663/+2.507 ns against base's -0.031/+1.552/+2.442; hold +0.049/+0.069/+0.058 ns against base's +0.097/+0.092/+0.043, lower at slow and typical at the same path in both variants (u_core.comparing[70] into the gated bank u_core.u_meta_fifo.g_entry[1], traced in section 4, item 65), listed in the block test as strict expected failures; grid and electrical pass | not met |
 | resets in shift mode | no flop excluded for its reset by any pass; every RESET_B of the 973 chain elements is tied high, since every reset acts synchronously, and the plan's constants equal those of the shift session on the final netlist | met |
 
 ### 3.3 Second release
@@ -765,6 +765,27 @@ Each entry says what was seen and why it stands.
     late in `traffic`, on packet lengths that do not match, not at the
     start-up word that the pending row describes; the tool variant's runs fail at that
     start-up word only. Not traced.
+
+65. **Functional hold on the reduced header parser.** The tool variant's worst
+    functional hold (+0.049 ns at slow against base's +0.097, +0.069 against +0.092 at
+    typical) lies on `u_core.comparing[70]` into `u_core.u_meta_fifo.g_entry[1].value[20]`
+    D in both variants, a flop-to-flop path with no hold cell and no stitcher cell. A
+    rebuild of commit 8b6768d gave the same figures, and timing both variants on
+    signoff's own files splits the 47.5 ps at slow as follows. The launch flop's
+    clock-to-output and hold time give 26 ps, because the stitcher's successor on the
+    chain lies 17 um away on the same row, so the routed Q net is 61 um (22.0 fF)
+    against base's 87 um (27.1 fF). The launch clock arrives 33 ps earlier, because two
+    clock nets that the stitcher does not touch were routed on other layers or beside
+    other neighbours (`delaynet_12_core_clk` 83.7 against 107.7 fF). The capture clock
+    through the bank's gate arrives 11.5 ps earlier and offsets part of it. The bank's
+    gate, its branch buffers and their positions are the same in both trees, and the
+    stock hold repair (margin 0.03 ns) left this endpoint alone in both variants. A
+    shorter scan net is what bar 3 asks for, and the stitcher's own timing sees the
+    same hold with and without the stitch, so no change to the stitcher was found that
+    would hold for any block. A hold repair on extracted parasitics after detailed
+    routing would not act here either, since both figures are above its margin. The
+    two figures stay in the block test as strict expected failures. They have been
+    traced, and no fix has been tried.
 
 ## 5 Release notes
 
