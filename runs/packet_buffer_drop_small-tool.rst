@@ -337,7 +337,10 @@ OPEN.
 The signoff runs used the bench and design file of commit 64b4afd, which predate the
 bench's ``long_dest`` run (long packets whose later words carry other destination
 bits). Neither the RTL bench nor the gate-level simulation of this run included
-``long_dest``, so the mend's split packets were not checked by them. Later commits
+``long_dest``, so the mend's split packets were not checked by them. Signoff's
+``bench`` and ``gatesim`` checks were then run alone on the same base and tool
+layouts with the bench and design file of commit 8b6768d, which hold ``long_dest``.
+Both passed for both variants (17 of 17 and 22 of 22 items). Later commits
 also changed the macro placement script, which this run did not have. A column that
 would overlap its neighbour after site rounding now moves to the next site, and a
 layout with no overlap keeps its positions. The unseeded variant was routed only,
