@@ -761,10 +761,20 @@ Each entry says what was seen and why it stands.
     an entry holds its old or its new value rests on the reset scheme and the reset
     check.
 64. **Gate-level bench of the first release's final base netlist.** On the mended RTL,
-    signoff's gate-level run of base's final netlist from its first random start fails
-    late in `traffic`, on packet lengths that do not match, not at the
-    start-up word that the pending row describes; the tool variant's runs fail at that
-    start-up word only. Not traced.
+    signoff's gate-level runs of base's final netlist from its first random start fail
+    on the first packet of port 0 queue 0, at 58.5 to 8,350 ns (the bench prints
+    picoseconds), on packet lengths that do not match. The cause was traced in a copy
+    of signoff's build of the full block. It is the start-up word of the pending row:
+    that start leaves port 0's egress register valid with `last` low, and the bench
+    takes the word at 2.16 ns, before the first reset has acted, and adds it to the
+    first real packet. With only that register's valid bit forced low at the start the
+    same runs pass, and forcing every other flop, latch and SRAM bit to zero does not
+    change the failure. The tool variant's start happens to leave `last` high, so its
+    runs fail at 2.16 ns instead. A bench that drives, samples and judges no port until
+    its reset sequence has ended, as the netlist drop's does, passed 18 runs of base's
+    and the tool variant's final netlists from random and all-ones starts in that copy.
+    The first release's bench is one of the block's frozen sources and keeps its start
+    (packet buffer datasheet, section 11.3).
 
 65. **Functional hold on the reduced header parser.** The tool variant's worst
     functional hold (+0.049 ns at slow against base's +0.097, +0.069 against +0.092 at
