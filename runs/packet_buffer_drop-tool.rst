@@ -417,9 +417,93 @@ enables fed by ``u_core.g_pace[0].u_pacer.credit[10]`` (the cone of section 8), 
 over the slew limit is slower (76.3 against 70.5 ps). Shift timing has no miss at
 any corner. The setup cone and the clock pin were not traced again in this run.
 
-10 Not run
+10 Mended RTL, commit 8b6768d
+=============================
+
+The drop's tool variant was run once more on the mended RTL (runs/packet_buffer_drop-base.rst,
+section 4), in the checkout of the full packet buffer's run moved to commit 8b6768d,
+with the stitcher of that commit and the first release's plan of the same checkout as
+seed, at five threads, beside base's and the rerun's routes. ``make -j3
+results-packet_buffer_drop`` first started the unseeded variant beside base and the
+rerun, which would have held the seeded variant until both routes had ended. It was
+stopped, and the seeded variant ran alone as ``make flow-packet_buffer_drop-tool``,
+with the rerun's route started again once the seeded variant held a routing slot.
+
+The seed named 6,286 of the 7,251 chain elements and kept 3,800 on their seed chain,
+in the compact partition (14,519.6 um kept against 12,558.2 um compact). Table 5 gives
+the passes.
+
+.. table:: Table 5. Passes on the mended RTL
+
+   ==================== ======================= ====================== ===================== =====================
+   Figure               plan                    recheck                hold pass             routed hold pass
+   ==================== ======================= ====================== ===================== =====================
+   Scan-input hold, ns  +0.033/+0.021/+0.012    +0.016/+0.017/+0.015   +0.041/+0.026/+0.014  +0.041/+0.024/+0.015
+   Functional setup SS  +0.067 ns               -0.013 ns              -0.002 ns             -0.004 ns
+   Cells added          829 isolation, 4        2,332 delay,           202 delay, 4 hold     43 delay, 16 hold
+                        lockup, 3 delay         20 isolation
+   Commands             8,883                   4,522                  988                   841
+   Open items           0                       0                      1                     1
+   Run time             164 s                   390 s                  464 s                 434 s
+   ==================== ======================= ====================== ===================== =====================
+
+The hold pass left ``u_p0.u_ingress_fifo.storage[6][3]`` SI open, since every fix that
+served it cost functional setup, and the routed hold pass cleared it and left
+``u_p0.u_egress_fifo.u_read_pointer_sync.capture[5]`` D, whose instance is
+dont-touch. Detailed routing took 4,078 s at 16.9 GB. The eco stage's incremental
+route stopped on DRT-1231 at ``u_core.g_queue[13].u_state.count[4]`` SI, and routed
+clean in 33.5 minutes on its second try, with the wires of that net and of the 7,170
+other nets on ``SDFHx1_ASAP7_75t_L`` SI pins destroyed. The stitcher took 24.2 minutes
+over its four passes, against the 15-minute aim.
+
+After the flow, the records were made by the recipes of ``signoff-packet_buffer_drop-tool``,
+``measure-packet_buffer_drop-tool``, ``tester-hold-packet_buffer_drop-tool`` and
+``record-packet_buffer_drop-tool`` run by hand, because base's stage stamps had been
+lost (runs/packet_buffer_drop-base.rst, section 4) and make would have rebuilt base.
+Table 6 gives signoff's figures.
+
+.. table:: Table 6. Signoff of the mended RTL, tool variant against base
+
+   ============================== ============================ ============================
+   Figure                         Base                         Tool variant
+   ============================== ============================ ============================
+   Shift setup SS / TT / FF       +0.798 / +0.849 / +0.875 ns  +0.796 / +0.847 / +0.877 ns
+   Shift hold SS / TT / FF        +21.9 / +18.0 / +10.2 ps     +39.9 / +24.2 / +14.3 ps
+   Functional setup SS / TT / FF  -4.6 / +57.3 / +93.5 ps      -4.2 / +57.2 / +93.0 ps
+   Functional hold SS / TT / FF   +11.2 / -0.9 / -6.7 ps       +39.7 / +24.2 / +14.8 ps
+   Functional misses              1 setup, 3 hold              1 setup
+   Cell area                      7,365.5 um2                  7,252.3 um2 (0.985)
+   DRC, router violations         0, 0                         0, 0
+   Clock slew at TT               45.8 ps                      47.1 ps
+   p1_clk port skew at SS         62.9 ps (3 registers over)   65.5 ps (33 registers over)
+   ============================== ============================ ============================
+
+Bar 1 is met. ``measure/trace_chains.py`` traced 16 chains of 453 or 454 against the
+SCANDEF, ``measure/shift_sim.py`` shifted every chain, the lockup check passed with 4
+latches, and ``measure/capture_equiv.py`` proved the capture logic equal to the
+branch point's. Bar 2 is met: no shift miss at any corner, and ``flow/tester_hold.py``
+found 7,398 endpoints behind tester inputs with none below zero (worst +53.0 ps at SS
+and +35.6 ps at TT). Bar 3 is met: routed scan path 17,719.8 um against 20,421.7 um
+(0.868), scan nets 33,275.4 um against 36,669.1 um (0.907).
+
+Bar 4 is missed by 2 of 21 figures at a zero noise band: functional setup WNS at TT
+(+57.16 against +57.30 ps) and at FF (+92.96 against +93.49 ps), both at the output
+``p1_out_valid`` from ``u_p1.u_egress_stage.out_valid``. At FF its launch clock
+arrives 2.3 ps later than in base, through the same leaf buffer
+(``clkbuf_leaf_125_p1_root``, 63.7 against 61.5 ps with 0.2 fF more load), and the
+lighter load on the flop's QN (3.75 against 4.12 fF), behind the plan's isolation
+buffer ``scanstitch_plan_isolation_207`` on its scan branch, gains 1.2 ps back. Every
+other figure is no worse: functional hold is above base's at every corner, where base
+misses at TT and FF, and SS setup is 0.5 ps better. Outside the 21 figures, the
+``p1_clk`` port skew at SS is 2.6 ps worse than base's, over the limit in both.
+Signoff's verdict is FAIL on that skew and the ``p1_out_valid`` budget, which have
+pending rows for base only.
+
+11 Not run
 ==========
 
-Attempt 2's bar measurements, tester hold, replays, seed record and generated files
-of runs/ (the make was still running them at the time of this record); the unseeded
-variant's routed figures from a make target (measured by hand, section 7).
+The unseeded variant and the seed record, the first release's replays of the recheck
+and hold-pass lists and the drop-mode replays (``record-packet_buffer_drop-replay``),
+and base's measurements were not run on the mended RTL. The generated files
+runs/packet_buffer_drop-seed.* and runs/packet_buffer_drop-replay.* are those of the
+earlier runs (sections 7 and 8). No fix for the two setup figures of bar 4 was tried.

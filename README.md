@@ -61,7 +61,7 @@ Full-size runs are outside CI:
 | `make measure-packet_buffer-tool` | the bar measurements of the tool variant against base |
 | `make record-packet_buffer-tool` | the tool variant's figures, bar 4 and the guard band in runs/ |
 | `make replay-packet_buffer-plan` | the plan's change list replayed on the branch point and compared with the stitched database |
-| `make flow-packet_buffer_drop-base` | the netlist drop's branch point and base variant at full size, with pins fixed at the first release's positions (flow/README.rst, section 8); not run yet |
+| `make flow-packet_buffer_drop-base` | the netlist drop's branch point and base variant at full size, with pins fixed at the first release's positions (flow/README.rst, section 8) |
 | `make signoff-packet_buffer_drop-base` | signoff of the full drop's base; `record-packet_buffer_drop` freezes its sources in runs/packet_buffer_drop.sources.txt |
 | `make signoff-packet_buffer_drop_small-base` | the reduced drop's base variant and signoff, about 20 minutes at three threads (runs/packet_buffer_drop_small-base.rst) |
 | `make replay-packet_buffer-recheck`, `make replay-packet_buffer-hold` | the first release's tool variant up to its recheck or hold pass, whose change list is replayed strictly on the pass's own input database and compared with the database that the pass wrote; also for `packet_buffer_small` |
@@ -71,7 +71,7 @@ Full-size runs are outside CI:
 | `make replay-drop-packet_buffer_drop-plan` | the first release's plan list replayed in drop mode on a scratch copy of the drop's branch point; `-recheck` and `-hold` replay the other two lists on the drop tool variant's databases of the same stage (flow/README.rst, section 8.3) |
 | `make record-packet_buffer_drop-replay`, `make record-packet_buffer_drop-seed` | the three replays counted by reason, and the seeded plan against the unseeded one, in runs/ |
 | `make -j2 results-packet_buffer_drop_small` | every result of the reduced drop from committed files: branch point, base, rerun, both tool variants, signoff, bar measurements, tester hold, the first release's strict replays, the drop-mode replays, the seed record and the records in runs/ |
-| `make -j2 results-packet_buffer_drop` | the same for the full drop; not run |
+| `make -j2 results-packet_buffer_drop` | the same for the full drop; its targets have run, but not in one make to its end (runs/packet_buffer_drop-tool.rst, section 10) |
 | `make -j2 results` | every result above, from committed files, in about 4 hours 15 minutes from an empty build folder; it fails while a bar's check fails, after writing every record, and reports base's failing measurements (the stock stitch's faults) without stopping. Three full-block detailed routes take about 50 GB, and at `-j3` on a 48 GiB machine base's route was killed for memory (runs/packet_buffer-tool.rst, section 9), so detailed routing now waits for one of `ROUTE_SLOTS` slots (default 2) whatever the job count. Run it at `-j2`, as the release rebuild was; `-j3` under the slots has not been run |
 
 build/ may be a link to a folder elsewhere. Every stage is redone when the content of
@@ -95,7 +95,7 @@ Table A. Layouts of the mended RTL
 | reduced drop | clean checkout of commit 64b4afd (runs/packet_buffer_drop_small-tool.rst, section 7) | met | met, shift hold +0.015 ns at FF | met, path 1.035 | not met: functional hold at SS +26.18 against +26.50 ps, 20 of 21 figures no worse |
 | full header parser | clean checkout of commit d216ddc (runs/header_parser.rst, section 17) | met | met, shift hold +0.016 ns at FF, base misses at every corner | met, path 0.861, nets 0.979 | not met: functional setup -2.862/+1.610/+2.425 ns against base's -2.313/+1.714/+2.479, on paths with no stitcher cell; functional hold +0.010 ns at SS against base's -0.211; area 1.0156 |
 | full packet buffer | clean checkout of commit 64b4afd with the flow fixes of commits 89a1974 and 376c426 (runs/packet_buffer-tool.rst, section 11) | met: 16 chains of 452 or 453 traced and shifted, lockup check, capture logic proved equal, plan list replayed strictly | met: shift hold +0.039/+0.025/+0.015 ns, no miss; base misses at TT and FF | met: path 17,330 um against 20,643 (0.840), nets 0.889 | met: 21 of 21 figures no worse at a zero noise band (functional setup +13.6/+75.0/+110.6 ps against +0.6/+73.3/+109.2, hold +39.0/+24.7/+14.8 against +20.7/+13.1/+8.0), area 0.990; clock slew 113.6 ps against base's 138.9, both over the 60 ps limit |
-| full drop | branch point and base started in the checkout of the full packet buffer, not finished | | | | |
+| full drop | checkout of the full packet buffer's run at commit 8b6768d, with branch point and tree stages of commit 7b39b08 (runs/packet_buffer_drop-tool.rst, section 10; runs/packet_buffer_drop-base.rst, section 4) | met: 16 chains of 453 or 454 traced and shifted, lockup check, capture logic proved equal | met: shift hold +39.9/+24.2/+14.3 ps, no miss, none below zero behind tester inputs | met: path 17,720 um against 20,422 (0.868), nets 0.907 | not met: 19 of 21 figures no worse at a zero noise band; functional setup at TT and FF 0.14 and 0.53 ps below base's at the output p1_out_valid (+57.16/+92.96 against +57.30/+93.49 ps, item 66); functional hold +39.7/+24.2/+14.8 ps against base's +11.2/-0.9/-6.7; area 0.985; p1_clk port skew at SS 65.5 ps against base's 62.9, both over the 62.5 ps limit |
 
 ### 3.2 First release
 
@@ -131,7 +131,7 @@ state on the RTL before the mends is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 32 minutes 12 seconds for `.ci/run` on a clean checkout of commit d67d3e5 with an empty home folder, beside the full packet buffer's tool variant and its signoff (load average 15 to 25): 1,145 passed and 4 expected failures (the reduced header parser's functional hold at slow and typical among them). The run of commit cb74202 took 36 minutes 19 seconds beside three full-size runs. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents and records only |
+| CI time | 32 minutes 12 seconds for `.ci/run` on a clean checkout of commit d67d3e5 with an empty home folder, beside the full packet buffer's tool variant and its signoff (load average 15 to 25): 1,145 passed and 4 expected failures (the reduced header parser's functional hold at slow and typical among them). The run of commit cb74202 took 36 minutes 19 seconds beside three full-size runs. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents, records and signoff's pending rows only |
 
 On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
 against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
@@ -274,7 +274,9 @@ Each entry says what was seen and why it stands.
    the shift budgets on scan_clk. On the reduced drop's base, `make
    tester-hold-packet_buffer_drop_small-base` found 632 endpoints behind tester inputs,
    none below zero (worst +16.7 ps at FF, +17.8 ps behind the configuration inputs,
-   +17.9 ps at a pause register, in the run of commit 64b4afd). The full drop has not been run.
+   +17.9 ps at a pause register, in the run of commit 64b4afd). On the full drop's base of the
+   mended RTL, 7,398 endpoints lie behind tester inputs, none below zero
+   (runs/packet_buffer_drop-base.rst, section 4).
 10. **Base's functional setup fell with the repair fix.** The new base's functional
     setup at SS is +2 ps against the old base's +16 ps, at port 1's out_valid output,
     a path with no repair cell, after the repair began fixing hold at 3,014 endpoints
@@ -422,7 +424,8 @@ Each entry says what was seen and why it stands.
     Liberty test_cell alone is unknown to them; the IHP DFT specs map every scan master.
 33. **Packet buffer netlist drop.** The reduced drop has been placed,
     routed and signed off (base variant, OPEN on the record row alone, gate-level bench
-    passing on its synthesized and final netlists); the full drop has not been placed.
+    passing on its synthesized and final netlists); the full drop has been laid out too
+    (section 3.1).
     The pause check bounds how late a packet may start, not its exact latency.
 34. **Flow scripts copied for the second kit.** ``flow/stock_stitch_cells.tcl`` and the
     hooks of ``flow/orfs/ihp/`` repeat much of ``flow/stock_stitch.tcl`` and
@@ -599,7 +602,11 @@ Each entry says what was seen and why it stands.
 49. **The stage hash holds the thread count.** Each stage's hash includes the make
     settings, `NUM_CORES` among them, so a target run with another `FLOW_THREADS`
     than the build rebuilds the branch point and every variant. The parser's clean
-    run met this in its replay targets (runs/header_parser.rst, section 7).
+    run met this in its replay targets (runs/header_parser.rst, section 7), and the
+    full drop's run on the mended RTL met it once more in its margin record
+    (runs/packet_buffer_drop-base.rst, section 4). `flow/stage.py` also takes no lock
+    on a variant, so two makes in one checkout that reach the same stale stage run
+    it side by side into the same folder, as happened there.
 50. **Scan links routed across a pin's metal.** `measure/scan_wire.py` found no routed
     path from `u_core.comparing[1]` to the stock stitch's `chain7_scan_out_buffer` on the
     parser's base. Traced on base's layout rebuilt at commit 87e0ec6: the router joins
@@ -739,7 +746,9 @@ Each entry says what was seen and why it stands.
     RESET_B is tied, and each reset pin must be held low for at least 60 ns
     (doc/header_parser.rst, section 7). The figures of section 3 come from layouts of
     the RTL before the mends unless a row names a later run. The mended RTL has been
-    laid out as section 3 says; the full drop has not been laid out with it.
+    laid out as section 3 says. The full drop's base, rerun and seeded tool variant were
+    laid out in one checkout, where its unseeded variant, replays and base measurements
+    were not run.
 61. **Reset crossing check.** `tests/rtl/reset_crossings.py` works on the elaborated
     RTL, not on the netlist, and structurally: it traces arithmetic cells and Liberty
     gates from every input to every output, so it can report a path that no value
@@ -796,6 +805,19 @@ Each entry says what was seen and why it stands.
     routing would not act here either, since both figures are above its margin. The
     two figures stay in the block test as strict expected failures. They have been
     traced, and no fix has been tried.
+
+66. **Bar 4 on the full drop of the mended RTL.** The seeded tool variant misses 2 of 21
+    figures at a zero noise band, functional setup WNS at TT (+57.16 against +57.30 ps)
+    and FF (+92.96 against +93.49 ps), both at the output `p1_out_valid` from
+    `u_p1.u_egress_stage.out_valid`. At FF the flop's clock arrives 2.3 ps later than in
+    base through the same leaf buffer, and its lighter load gains 1.2 ps back, since the
+    plan put an isolation buffer on the flop's scan branch. The loss thus lies in the
+    clock tree's leaf, which the stitcher does not build. Functional hold is
+    better than base's at every corner, where base misses at TT and FF, and area is 0.985
+    of base. The `p1_clk` port skew at SS is 65.5 ps (33 registers over) against base's
+    62.9 ps (3 over), with a limit of 62.5. The eco stage's incremental route stopped on
+    DRT-1231 once more and routed clean on its second try (item 57). No fix was tried
+    (runs/packet_buffer_drop-tool.rst, section 10).
 
 ## 5 Release notes
 
