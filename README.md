@@ -164,7 +164,8 @@ The second release is judged on the header parser and on the packet buffer's net
 drop, and neither meets all four bars yet. This part gives their runs on the RTL before
 the mends; Table A gives those of the mended RTL. The code carries version 2.0.0 (`bin/scanstitch --version`) for the second
 release's full-size runs, but the release is not made: bar 4 on the drop has
-missed twice (attempt 2 misses it by functional setup and one clock pin's slew), and the drop's `make results-packet_buffer_drop` has not yet run from
+missed twice (attempt 2 misses it by functional setup and one clock pin's slew), and
+once more on the mended RTL by functional setup at TT and FF (Table A), and the drop's `make results-packet_buffer_drop` has not yet run from
 a clean checkout with an empty build folder. The full parser's figures come from its
 clean-checkout run of commit d61f8d8 (runs/header_parser.rst, section 7), which gave the
 same figures as its first run in working trees, from two trials of the routed hold
