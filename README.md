@@ -131,7 +131,7 @@ state on the RTL before the mends is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 32 minutes 12 seconds for `.ci/run` on a clean checkout of commit d67d3e5 with an empty home folder, beside the full packet buffer's tool variant and its signoff (load average 15 to 25): 1,145 passed and 4 expected failures (the reduced header parser's functional hold at slow and typical among them). The run of commit cb74202 took 36 minutes 19 seconds beside three full-size runs. The last run alone on the machine took 24 minutes 58 seconds (commit 2219556), against the 20-minute aim. Later commits change documents, records and signoff's pending rows only |
+| CI time | 29 minutes 48 seconds for `.ci/run` on a clean checkout of commit 3a84489 with an empty home folder, with no other run on the machine: 1,145 passed and 4 expected failures (the reduced header parser's functional hold at slow and typical among them). The run of commit d67d3e5 took 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), that of commit cb74202 36 minutes 19 seconds beside three full-size runs, and that of commit 2219556 24 minutes 58 seconds alone, against the 20-minute aim. Later commits change the README only |
 
 On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
 against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
