@@ -69,11 +69,18 @@
   // ------------------------------------------------------------------
   // Each domain samples both reset pins through synchronizers of its own,
   // so its resets assert and release on its own clock edges. Either pin
-  // clears both sides of the FIFO. Test mode holds every reset inactive.
+  // clears both sides of the FIFO. The line side enters reset first, and
+  // rx_ready falls with it. The core side enters reset only once it also
+  // sees the line side's own synchronizer of the pin low, through a second
+  // synchronizer, so rx_ready is low on every line edge at which any part
+  // of the core side is in reset. Each side leaves reset on its own
+  // synchronizers of the pins. Test mode holds every reset inactive.
   logic rx_rst_n_seen;
   logic rx_core_rst_n_seen;
   logic core_rst_n_seen;
   logic core_rx_rst_n_seen;
+  logic line_core_rst_n_seen;
+  logic line_rx_rst_n_seen;
   logic rx_reset_n;
   logic core_reset_n;
   logic front_reset_n;
@@ -102,9 +109,25 @@
     .data_out (core_rx_rst_n_seen)
   );
 
+  // The line side's view of each pin, taken into the core domain.
+  cdc_sync u_core_line_reset_sync (
+    .clock    (core_root),
+    .data_in  (rx_core_rst_n_seen),
+    .data_out (line_core_rst_n_seen)
+  );
+
+  cdc_sync u_front_line_reset_sync (
+    .clock    (core_root),
+    .data_in  (rx_rst_n_seen),
+    .data_out (line_rx_rst_n_seen)
+  );
+
+  // A side is in reset while both of its views of a pin are low, so it
+  // enters reset on the later of them and leaves it on the earlier.
   assign rx_reset_n    = rx_rst_n_seen && rx_core_rst_n_seen || test_mode;
-  assign core_reset_n  = core_rst_n_seen || test_mode;
-  assign front_reset_n = core_rst_n_seen && core_rx_rst_n_seen || test_mode;
+  assign core_reset_n  = core_rst_n_seen || line_core_rst_n_seen || test_mode;
+  assign front_reset_n = core_reset_n && (core_rx_rst_n_seen || line_rx_rst_n_seen)
+                         || test_mode;
 
   // The line side takes words only once the read side reports itself out
   // of reset, so no word is written that the core side cannot see.
@@ -122,6 +145,16 @@
     .data_out (core_active_seen)
   );
 
+  // core_stop_seen records that the line side has seen the read side in
+  // reset since its own reset began, so that rx_ready does not rise on a
+  // report of core_active from before the reset.
+  logic core_stop_seen;
+
+  always_ff @(posedge rx_root) begin
+    if      (!core_active_seen) core_stop_seen <= 1'b1;
+    else if (!rx_reset_n)       core_stop_seen <= 1'b0;
+  end
+
   // ------------------------------------------------------------------
   // Line FIFO
   // ------------------------------------------------------------------
@@ -130,9 +163,8 @@
   logic        word_pop;
   logic [35:0] word;
 
-  // rx_ready falls with the line side's own reset, since core_active_seen
-  // follows the read side's reset only some cycles later.
-  assign rx_ready = rx_reset_n && core_active_seen && !fifo_full;
+  // rx_ready falls with the line side's own reset, ahead of the core side.
+  assign rx_ready = rx_reset_n && core_active_seen && core_stop_seen && !fifo_full;
 
   cdc_fifo #(.WIDTH(36), .DEPTH(FIFO_DEPTH)) u_rx_fifo (
     .scan_enable   (scan_en),

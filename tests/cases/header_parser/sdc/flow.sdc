@@ -86,8 +86,8 @@ set_output_delay {*}$outside -min 0 -add_delay [all_outputs]
 # Asynchronous crossings
 # ------------------------------------------------------------------
 # rx_clk and core_clk are unrelated. Every path between them is a Gray
-# pointer into a synchronizer or a FIFO word read under a synchronized
-# pointer, so its data delay is bounded to the shorter period and hold is
+# pointer, a reset view or the core-active flag into a synchronizer, or a
+# FIFO word read under a synchronized pointer, so its data delay is bounded to the shorter period and hold is
 # not checked.
 set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
