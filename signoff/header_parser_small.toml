@@ -47,9 +47,16 @@ reason = "scan chains are stitched on the placed database, after synthesis"
 # ------------------------------------------------------------------
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
-gated_by = ["u_rx_reset_sync.data_out", "u_rx_core_reset_sync.data_out", "u_core_reset_sync.data_out", "u_core_rx_reset_sync.data_out", "test_mode"]
-reason   = "Gray-coded FIFO pointers; each pin is held low long enough that the read side stays in reset while a cleared pointer passes its synchronizer"
+from     = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.read_binary[2]"]
+gated_by = ["u_rx_reset_sync.data_out", "u_rx_core_reset_sync.data_out", "u_core_reset_sync.data_out", "u_core_rx_reset_sync.data_out",
+            "u_core_line_reset_sync.data_out", "u_front_line_reset_sync.data_out", "test_mode"]
+reason   = "Gray-coded FIFO pointers (the read pointer's top Gray bit equals its top binary bit, and synthesis keeps one flop for both); each pin is held low long enough that the read side stays in reset while a cleared pointer passes its synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_rx_reset_sync.data_out", "u_rx_core_reset_sync.data_out"]
+to       = ["u_front_line_reset_sync.capture", "u_core_line_reset_sync.capture"]
+reason   = "the line side's views of the reset pins, synchronizer outputs that change only with the pins"
 
 [[crossing]]
 scheme   = "synchroniser"

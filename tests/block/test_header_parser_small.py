@@ -11,17 +11,25 @@ from conftest import ROOT, step
 
 BLOCK = "header_parser_small"
 
-# Functional hold at slow and typical sits at the same path in both
-# variants, u_core.comparing[70] into the gated bank
-# u_core.u_meta_fifo.g_entry[1]. On the tool's layout the launching Q
-# carries 22 fF against base's 27 fF, so it is 21 ps faster, and the bank's
-# branch of the tree lies 21 ps further behind the register tree.
-PATH = "u_core.comparing[70] to u_core.u_meta_fifo.g_entry[1].value[20] D"
+# Functional setup at typical and fast is set in the tool variant by
+# u_core.comparing_valid into u_core.u_route_table.address[*], a half-cycle
+# path into the table request stage with no stitcher cell. The core_clk
+# input's wire buffer drives 168 fF against base's 138 fF, so both clock
+# edges arrive later, and a NAND on the data path drives 68 fF against
+# 57 fF. Functional hold at typical and fast is set by u_core.comparing[62]
+# into the gated bank u_core.u_meta_fifo.g_entry[0], a flop-to-flop path
+# with no stitcher cell, and misses nowhere.
+SETUP_PATH = "u_core.comparing_valid to u_core.u_route_table.address[5] D"
+HOLD_PATH = "u_core.comparing[62] to u_core.u_meta_fifo.g_entry[0].value[23] D"
 MISSES = {
-    "test_functional_no_worse[hold_slack_func_slow_1p08V_125C_ns]": (
-        "functional hold +0.049 ns against base's +0.097 ns, both at " + PATH + ", no miss"),
+    "test_functional_no_worse[setup_slack_func_typ_1p20V_25C_ns]": (
+        "functional setup +1.896 ns against base's +1.951 ns, tool at " + SETUP_PATH + ", no miss"),
+    "test_functional_no_worse[setup_slack_func_fast_1p32V_m40C_ns]": (
+        "functional setup +2.654 ns against base's +2.683 ns, no miss"),
     "test_functional_no_worse[hold_slack_func_typ_1p20V_25C_ns]": (
-        "functional hold +0.069 ns against base's +0.092 ns, no miss"),
+        "functional hold +0.033 ns against base's +0.042 ns, tool at " + HOLD_PATH + ", no miss"),
+    "test_functional_no_worse[hold_slack_func_fast_1p32V_m40C_ns]": (
+        "functional hold +0.030 ns against base's +0.042 ns, no miss"),
 }
 
 PASSES = ["plan", "cts", "grt"]
