@@ -323,21 +323,24 @@ which it counts wins, and that count is lost.
 Every reset in the parser acts synchronously. Each reset pin is sampled in each of
 the two domains by a two-flop synchronizer without a reset (Table 11), so each domain
 enters and leaves reset on rising edges of its own clock. Edges are counted from the
-first edge whose first stage takes the new level of the pin, which comes at most one
-period and a setup time after the pin edge reaches the synchronizer, whether or not an
+first edge whose first stage takes the new level of its input, which comes at most one
+period and a setup time after that level reaches the synchronizer, whether or not an
 earlier edge went metastable on it. The domain sees the change just after the second
 edge. Every register with a reset clears through the logic at its D input on each edge
-from the third after the fall to the second after the rise, and it runs from the third
-edge after the rise. Every reset path is therefore an ordinary timed path of its
-domain, and no flop has a reset pulse width to meet. Both clocks must run while a
-pin is low, because every reset acts on clock edges. After power-up the outputs of
-each domain are undefined until its third clock edge after the pins fall.
+at which its reset is seen, and it runs from the first edge after the release is seen.
+Every reset path is therefore an ordinary timed path of its domain, and no flop has a
+reset pulse width to meet. Both clocks must run while a pin is low, because every
+reset acts on clock edges. After power-up the outputs of each domain are undefined
+until its first clock edge after it has entered reset.
 
-The line side of the FIFO (``rx_reset_n``) is in reset while either pin is, and so
-are the read side of the FIFO, the word register, the field capture and the closing
-stage in the core (``front_reset_n``). The rest of the core (``core_reset_n``) is in
-reset while ``core_rst_n`` is. What a reset of one domain alone does is stated in
-Table 10.
+The line side of the FIFO (``rx_reset_n``) is in reset while either pin is. The core
+domain also takes the line side's own view of each pin, through a second synchronizer,
+and a part of the core is in reset only while both of its views of a pin are low. It
+therefore enters reset after the line side and leaves it on the earlier of its two
+views, no earlier than 7.6 ns after the rise. The rest of the core (``core_reset_n``) is in reset while ``core_rst_n`` is,
+and the read side of the FIFO, the word register, the field capture and the closing
+stage (``front_reset_n``) are in reset with the rest of the core and also while
+``rx_rst_n`` is. What a reset of one domain alone does is stated in Table 10.
 
 .. table:: Table 10. Reset of one domain alone
 
@@ -360,21 +363,32 @@ Table 10.
    ============== ================================================================================================
 
 Each reset pin must be held low for at least six ``rx_clk`` periods (60 ns). The
-figure comes from the line FIFO, whose pointer synchronizers have no reset, and it
-also covers the 19.3 ns that every synchronizer needs to sample the pulse at least
-once (one ``rx_clk`` period, a setup and a hold time, and the spread of the pin paths
-given below). The derivation counts from the pin edge and takes the bounds of the
-constraints in section 8: each pin reaches its four synchronizers within 8.0 ns, so
-they may see one edge up to 8.0 ns apart, and every path between the two domains
-takes at most 8.0 ns. A synchronizer stage needs at most 0.9 ns of setup and 0.4 ns of
-hold time at the slow corner. The steps are as follows:
+figure comes from the line FIFO, whose pointer synchronizers have no reset, and from
+the handshake between the two sides. It also covers the 19.3 ns that every
+synchronizer needs to sample the pulse at least once (one ``rx_clk`` period, a setup
+and a hold time, and the spread of the pin paths given below). The derivation counts
+from the pin edge and takes the bounds of the constraints in section 8: each pin
+reaches its two synchronizers within 8.0 ns, so they may see one edge up to 8.0 ns
+apart, and every path between the two domains takes at most 8.0 ns. A synchronizer
+stage needs at most 0.9 ns of setup and 0.4 ns of hold time at the slow corner.
 
-- The read side must be in reset before it can use the cleared write pointer. It
-  clears on its third ``core_clk`` edge, at most 3 x 8.0 + 0.9 + 8.0 = 32.9 ns after
-  the fall. The line side clears its pointer on its third ``rx_clk`` edge, no earlier
-  than 2 x 10.0 - 0.4 = 19.6 ns after the fall, and the read logic uses a pointer two
-  ``core_clk`` edges after its synchronizer first takes it, no earlier than
-  19.6 - 0.4 + 2 x 8.0 = 35.2 ns, which leaves 2.3 ns.
+The line side sees the fall just after its second ``rx_clk`` edge, between 9.6 and
+28.9 ns after the fall. The core's view of the line side's view follows just after
+the second ``core_clk`` edge after that, between 7.6 and 24.9 ns later, and the
+core's own view of the pin no later than 24.9 ns after the fall. A part of the core
+therefore enters reset between 17.2 and 53.8 ns after the fall and clears on the next
+edge, at most 61.8 ns after it. It leaves reset no earlier than 7.6 ns after the rise,
+so every pulse of 46.2 ns or more puts it in reset. The steps are as follows:
+
+- The read side must be in reset before it can use the cleared write pointer. The
+  line side clears its pointer on the ``rx_clk`` edge after it has seen the fall, so
+  the first ``core_clk`` edge that may take a cleared bit comes no earlier than
+  10.0 - 0.4 = 9.6 ns after the line side's view fell. Every ``core_clk`` edge from
+  8.0 + 0.9 = 8.9 ns after that takes the view itself, which leaves 0.7 ns. The read
+  side is then in reset from just after the next edge, one edge before the read logic
+  uses the pointer bit. The core's own view of the pin comes no later than 24.9 ns
+  after the fall, and the read logic uses a cleared bit no earlier than
+  2 x 10.0 - 2 x 0.4 + 2 x 8.0 = 35.2 ns after it.
 - The read side must stay in reset on every edge at which its read logic may use a
   changing pointer. The line side clears its pointer at most
   3 x 10.0 + 0.9 + 8.0 = 38.9 ns after the fall. The cleared pointer settles at the
@@ -384,12 +398,26 @@ hold time at the slow corner. The steps are as follows:
   clears on its second ``core_clk`` edge after the rise for the last time, no earlier
   than 8.0 - 0.4 = 7.6 ns after the rise. The pin must therefore be low for at least
   63.8 - 7.6 = 56.2 ns.
-- The line side must not take a word on a stale report of ``u_core_active_sync``.
-  ``core_active`` falls as the read side enters reset, at most 32.9 ns after the fall,
-  and the synchronizer passes the fall at most 32.9 + 8.0 + 0.9 + 2 x 10.0 = 61.8 ns
-  after it. The line side takes its first word after the reset on its third
-  ``rx_clk`` edge after the rise, no earlier than 2 x 10.0 - 0.4 = 19.6 ns after it,
-  which a pulse of 42.2 ns or more places after that report.
+- The line side must see ``core_active`` low after its own reset has begun, since it
+  takes words again only then (section 7.2). ``core_active`` falls on the read side's
+  first clearing edge, at most 61.8 ns after the fall, and rises on the third
+  ``core_clk`` edge after the rise, no earlier than 2 x 8.0 - 0.4 = 15.6 ns after it.
+  Both edges take the same path to ``u_core_active_sync``, which takes every low of
+  one ``rx_clk`` period, a setup and a hold time (11.3 ns). A pulse of
+  61.8 + 11.3 - 15.6 = 57.5 ns or more is therefore always seen, as long as the
+  path's rise and fall delays differ by less than the 2.5 ns left at 60 ns. The low
+  is also seen after the line side's last reset edge, which comes at most 28.9 ns
+  after the rise, while a report of the rise reaches it no earlier than 35.2 ns
+  after the rise.
+
+Once released, each pin must stay high for at least 60 ns before it falls again. The
+core sees the line side's release no later than 53.8 ns after the rise, by the same
+chain as the fall, and its own view of a new fall comes no earlier than 7.6 ns after
+that fall. A gap of 46.2 ns or more therefore leaves no stale low of the line side's
+view for a new fall to meet, so each reset starts as a lone pulse. A pulse shorter
+than 60 ns, or a gap shorter than 60 ns, is outside these rules. Such a pulse may reach
+the line side and not the core, and ``rx_ready`` then stays low until a reset that
+meets them.
 
 The line side therefore takes words again only once the read side is running with a
 cleared pointer, and the read side has by then seen the cleared write pointer, so
@@ -402,23 +430,30 @@ enters reset or discarded with the FIFO.
 
 No port takes a transfer while the logic behind it is in reset. ``rx_ready`` falls
 with the line side's own reset, just after the second ``rx_clk`` edge after either pin
-falls, which may come after the read side has entered reset. A word taken on the first
-two edges counts as a word of the FIFO in Table 10. ``rx_ready`` rises once the line
-side is out of reset and ``u_core_active_sync`` reports the read side out of reset.
-The read side leaves reset on the second ``core_clk`` edge after the later pin rises,
-``core_active`` rises on the third, and the synchronizer passes it on its second
-``rx_clk`` edge, so ``rx_ready`` rises at most 62 ns after the later pin rises. The
-figure holds 3 x 8.0 + 2 x 10.0 = 44 ns of clock periods, two setup times of 0.9 ns,
-and 8.0 ns on each of the pin path and the crossing of ``core_active``.
+falls. A word taken on the first two edges counts as a word of the FIFO in Table 10.
+Every part of the core enters reset at least 7.6 ns after that edge (one ``core_clk``
+period less a hold time), so ``rx_ready`` is low on every ``rx_clk`` edge at which any
+logic behind it is in reset, at any ratio of the two clock periods.
 
-``cfg_ready`` and ``meta_valid`` fall just after the second ``core_clk`` edge after
-``core_rst_n`` falls. ``cfg_ready`` rises again just after the second edge after the
-pin rises, and an access presented in the first cycle after that edge is taken on the
-third. A table read taken then returns the entry as it was written before the reset.
-``meta_valid`` rises with the first metadata word written after the reset. ``rx_rst_n``
-leaves both ports running, and the metadata FIFO keeps presenting its words through a
-line reset. Test mode holds every reset inactive, and these statements then do not
-apply.
+``rx_ready`` rises once the line side is out of reset, ``u_core_active_sync`` reports
+the read side out of reset, and the line side has seen the read side in reset since
+its own reset began (``core_stop_seen``), so a report from before the reset cannot
+raise it. The read side leaves reset on the second ``core_clk`` edge after the later
+pin rises, ``core_active`` rises on the third, and the synchronizer passes it on its
+second ``rx_clk`` edge, so ``rx_ready`` rises at most 62 ns after the later pin rises.
+The figure holds 3 x 8.0 + 2 x 10.0 = 44 ns of clock periods, two setup times of
+0.9 ns, and 8.0 ns on each of the pin path and the crossing of ``core_active``.
+
+``cfg_ready`` and ``meta_valid`` fall as the core enters reset after ``core_rst_n``
+falls, between 17.2 and 53.8 ns after the fall, and an access or a metadata word taken
+before then is handled as in normal operation. ``cfg_ready`` rises again just after
+the second edge after the pin rises, and an access presented in the first cycle after
+that edge is taken on the third. When the pin reaches the core's own synchronizer late,
+the line side's view can release the core up to one edge earlier. A table read taken then returns the entry as it was
+written before the reset. ``meta_valid`` rises with the first metadata word written
+after the reset. ``rx_rst_n`` leaves both ports running, and the metadata FIFO keeps
+presenting its words through a line reset. Test mode holds every reset inactive, and
+these statements then do not apply.
 
 8 Clock-domain crossings
 ========================
@@ -441,6 +476,8 @@ on them. The single-bit crossings are listed in Table 11.
    ``u_rx_core_reset_sync``             pin    line    ``core_rst_n``
    ``u_core_reset_sync``                pin    core    ``core_rst_n``
    ``u_core_rx_reset_sync``             pin    core    ``rx_rst_n``
+   ``u_core_line_reset_sync``           line   core    line side's view of ``core_rst_n``
+   ``u_front_line_reset_sync``          line   core    line side's view of ``rx_rst_n``
    ``u_core_active_sync``               core   line    read side of the FIFO out of reset
    ``u_rx_fifo.u_write_pointer_sync``   line   core    Gray write pointer
    ``u_rx_fifo.u_read_pointer_sync``    core   line    Gray read pointer
@@ -469,7 +506,7 @@ next rising edge. The route index is hashed as a frame enters the waiting stage,
 the first of these holds no more than a compare and a mux. The second gives the SRAM's hold time of up to 1.4 ns
 at the slow corner half a cycle of margin, so its inputs need no hold buffers. The
 core reset reaches the stage on a third half-cycle path, from ``u_core_reset_sync``
-through the OR with ``test_mode``.
+and ``u_core_line_reset_sync`` through the OR with ``test_mode``.
 
 Register banks that load on an enable sit behind ``sg13g2_slgcp_1`` clock gates, with
 GATE from the enable and SCE from ``scan_en``, so every gate is open in shift mode.
@@ -506,13 +543,13 @@ neither padded nor cut to meet them.
    ====================================== ================= =======================
    Item                                   ``header_parser`` ``header_parser_small``
    ====================================== ================= =======================
-   Cells, macros included                 13,219            2,755
-   Standard-cell area, um2                273,454           69,327
-   Flip-flops                             3,474             995
-   Flip-flops on the line clock           1,181             161
+   Cells, macros included                 13,335            2,766
+   Standard-cell area, um2                273,801           69,505
+   Flip-flops                             3,479             1,000
+   Flip-flops on the line clock           1,182             162
    Flip-flops behind ``u_core_clk_inv``   86                75
-   Synchronizer flip-flops                34                22
-   Flip-flops with RESET_B tied high      3,474             995
+   Synchronizer flip-flops                38                26
+   Flip-flops with RESET_B tied high      3,479             1,000
    Clock gates                            81                17
    SRAM macros                            2                 1
    ====================================== ================= =======================
@@ -522,7 +559,7 @@ hold the same staged bits, so the inverted stage of the full block has 86 flops
 rather than 134. The full block has about half the cells that the plan estimated,
 because the parser captures only the fields it uses as they pass, and the line FIFO
 and counters, which hold most of its flops, need little logic. Its flop count is 1%
-below the estimate. The reduced block has 995 flops, about 10% above the 900 that
+below the estimate. The reduced block has 1,000 flops, about 11% above the 900 that
 were aimed at for two chains in CI. Its FIFOs are already at their least depths, and
 most of the rest is the lookup pipeline, which both configurations share.
 
@@ -559,6 +596,10 @@ stops a run that hangs. The runs are listed in Table 14.
    ``reset_core``   core reset alone in mid-traffic for eight core cycles (64.0 ns), the line sending
                     throughout, and a table read presented in the first core cycle after the core
                     leaves reset
+   ``reset_ready``  a line reset and then, after recovery, a core reset, each alone in mid-traffic for
+                    the same times as above, with a word on the line at every edge, ``meta_ready``
+                    high, the line going on with its frame through both, and ``rx_ready`` held
+                    against the design's own ``core_reset_n`` and ``front_reset_n``
    ================ ====================================================================================
 
 The core runs at 8.0 ns, or at the period that ``+period_ns`` gives, and the line
@@ -569,22 +610,43 @@ files.
 
 The bench models the resets from the pins as section 7 states them, not from the
 RTL. Each domain takes both pins on its own rising edges and sees a change just after
-the second edge. The line side is then in reset with either pin, and so is the read
-side of the line FIFO in the core domain, while the rest of the core follows
-``core_rst_n`` alone. A pin that changes close to an edge of the other domain may be
-taken on that edge or the next, so each domain is modelled on the pins as they stand
-just before and just after every edge, and a check applies only where both models
-agree. No output of a domain is judged before its third edge after the pins first
-fall, so the netlist is checked from any start only once the reset has reached it.
+the second edge, and the line side is in reset with either pin. The core domain takes
+the line side's two views in the same way, and a part of the core is in reset while
+both of its views of a pin are low. The rest of the core follows ``core_rst_n``, and
+the read side of the line FIFO follows ``rx_rst_n`` as well as the rest of the core.
+A pin or a view that changes close to an edge of the other domain may be taken on
+that edge or the next, so each domain is modelled on what stands just before and just
+after every edge, and a check applies only where both models agree. The core's early
+model takes the line side's early views, and its late model the late ones. Line
+outputs are judged from the third line edge after the pins first fall, and core
+outputs from the first core edge after the model has the core in reset, so the
+netlist is checked from any start only once the reset has reached it.
 
 From then on ``rx_ready`` must be low on every line edge from the third after either
-pin falls until the read side is out of reset again. ``cfg_ready`` and ``meta_valid``
-must be low on every core edge from the third after ``core_rst_n`` falls to the
-second after it rises. ``rx_ready`` must return within 62 ns of the later pin rise.
-The access in the first core cycle after a core reset must be taken on the third
-edge after the rise and must read back the entry written before the reset. A monitor
-fails every run in which a pin is low for less than 60 ns, and ``+reset_cycles``
-shortens the mid-traffic pulse of either reset test to check it.
+pin falls until the read side is out of reset again, and on every line edge at which
+the model has the read side in reset. ``cfg_ready`` and ``meta_valid`` must be low on
+every core edge at which the model has the core in reset, which runs from the third
+core edge after the line side's view of ``core_rst_n`` falls to the second core edge
+after the pin rises. ``rx_ready`` must return within 62 ns of the later
+pin rise. The access in the first core cycle after a core reset must be taken on the
+third edge after the rise and must read back the entry written before the reset. A
+monitor fails every run in which a pin is low for less than 60 ns or high for less
+than 60 ns between two resets, and ``+reset_cycles`` shortens the mid-traffic pulse
+of every reset test to check the first.
+
+``reset_ready`` also holds ``rx_ready`` against the design itself, through
+``tb/header_parser_reset_probe.sv``, which the project's builds of the bench add. On
+every line edge at which ``core_reset_n`` or ``front_reset_n`` is not high just before
+the edge, ``rx_ready`` must be low, and the run fails unless it finds at least one
+such edge after each of the two pins. The netlist of ``synth.tcl`` does not keep
+``core_reset_n``, so the gate runs read the two synchronizer outputs that it ORs with
+``test_mode`` (``core_rst_n_seen`` and ``line_core_rst_n_seen``), and a netlist
+without one of these nets stops the build of the gate bench. Signoff's bench keeps to
+the ports, so signoff builds the bench without the probe, and its ``reset_ready`` run
+judges ``rx_ready`` against the pin model alone. ``rx_valid`` must be high on every line
+edge from before the first fall to 600 core cycles after the second release. The seed
+delays each fall by up to 99 core cycles, and so sets the phase of the two clocks at
+the fall, whereas ``reset_rx`` and ``reset_core`` fall at the same phase in every seed.
 
 Frames that a reset may take away by Table 10 are marked as lossable. After a line
 reset these are every frame not yet out apart from the one that ``meta_data``
@@ -593,8 +655,11 @@ frame on the line if a word of it was taken before the line side entered reset, 
 the first two line edges after the fall. Frames leave in order, so the first marked
 frame found missing takes every later marked frame with it, and the model never
 accepts an altered or unexpected word. Every frame not marked must be written out.
-The model's counters clear while the core is in reset, which wipes the counts of the
-frames taken on the first two core edges after the fall.
+A marked frame and the first frame not marked after it may carry the same metadata
+word. A word taken for the marked frame is then taken again for the other one, with
+the marked frames lost, when the next word matches neither. The model's counters
+clear while the core is in reset, which wipes the counts of the frames taken between
+the fall and the core's entry into reset.
 
 ``make -f tests/cases/header_parser/Makefile.sim`` runs every test on the RTL of
 both configurations (targets ``full`` and ``small``), and the ``gates`` target runs
@@ -609,22 +674,29 @@ functional models in both, and the clock gates, clock mux and inverter those of
    ==================================== ==========================================================
    Item                                 Result
    ==================================== ==========================================================
-   RTL runs, both configurations        14 of 14 pass
-   Netlist runs, three starts           42 of 42 pass
-   Icarus Verilog RTL runs              14 of 14 pass
+   RTL runs, both configurations        16 of 16 pass
+   Netlist runs, three starts           48 of 48 pass
+   Icarus Verilog RTL runs              16 of 16 pass
    ``ratio``, ``header_parser``         6,543 words in 6,516 core cycles
    ``ratio``, ``header_parser_small``   6,714 words in 6,715 core cycles
    ``rx_ready`` back after the release  39.9 ns after the line reset, 35.7 ns (full) and 35.3 ns
-                                        (reduced) after the core reset
-   Line words taken after the fall      1 in ``reset_rx``, 2 in ``reset_core``
-   Both reset tests, other seeds        pass on seeds 2 to 31 for the RTL and 2 to 11 (reduced) and
+                                        (reduced) after the core reset, and in ``reset_ready``
+                                        39.9 and 35.3 ns (full), 29.9 and 37.0 ns (reduced)
+   Line words taken after the fall      1 in ``reset_rx``, 2 in ``reset_core``, 2 after each fall
+                                        in ``reset_ready``
+   Line edges judged by ``reset_ready`` 4 after ``rx_rst_n`` and 5 after ``core_rst_n``, in both
+                                        configurations
+   The three reset tests, other seeds   pass on seeds 2 to 31 for the RTL and 2 to 11 (reduced) and
                                         2 to 4 (full) for the netlist from every start, with
-                                        ``rx_ready`` back in 35.3 to 39.9 ns
+                                        ``rx_ready`` back in 29.9 to 43.5 ns, 0 to 2 line words
+                                        taken after a fall, and 4 to 5 edges after ``rx_rst_n``
+                                        and 5 to 6 after ``core_rst_n`` judged by
+                                        ``reset_ready``
    ==================================== ==========================================================
 
 Both configurations read one word a cycle in the ``ratio`` run. The checks of the
 bench were seen to fail on the inputs of Table 16, each run on the RTL of the full
-configuration, the two faults in a scratch copy of it.
+configuration, the four faults in a scratch copy of it.
 
 .. table:: Table 16. Checks seen to fail
 
@@ -633,13 +705,23 @@ configuration, the two faults in a scratch copy of it.
    ================================================ ==========================================
    ``+reset_cycles=3`` in ``reset_rx``              fails, ``rx_rst_n`` low for 30.009 ns
    ``+reset_cycles=3`` in ``reset_core``            fails, ``core_rst_n`` low for 24.000 ns
-   ``rx_ready`` not gated by the line side's reset  ``reset_rx`` and ``reset_core`` fail on
-                                                    ``rx_ready`` high in reset, ``traffic``
-                                                    passes
-   metadata FIFO count left without reset           ``reset_core`` fails on altered metadata,
-                                                    ``traffic`` and ``reset_rx`` pass
+   ``rx_ready`` not gated by the line side's reset  ``reset_rx``, ``reset_core`` and
+                                                    ``reset_ready`` fail on ``rx_ready`` high
+                                                    in reset, ``traffic`` passes
+   metadata FIFO count left without reset           ``reset_ready`` fails on unexpected
+                                                    metadata, ``traffic``, ``reset_rx`` and
+                                                    ``reset_core`` pass
+   core side entering reset on its own views of     ``reset_ready`` fails on ``rx_ready`` high
+   the pins alone                                   while the core side is in reset, the
+                                                    seven other tests pass
+   ``rx_rst_n`` falling again 30 ns after its       ``reset_ready`` fails, ``rx_rst_n`` high
+   release in ``reset_ready``                       for 30.000 ns between resets
    ================================================ ==========================================
 
-The signoff checks (bench, coverage, gate simulation and mutants) have not been run
-on the RTL whose resets act synchronously. The bench never raises ``test_mode``, so
-it does not exercise the ``scan_clk`` input of either test clock mux.
+Of the signoff checks, only design and bench have been run on the present RTL. The
+bench check passes all ten runs of each configuration. The design check fails on
+both, because ``reset_ready`` reads ``core_reset_n`` and ``front_reset_n`` inside the
+design. Coverage, gate simulation and mutants have not been run. The gate simulation
+of signoff builds the bench without the define that selects the netlist's names, and
+no netlist of ``synth.tcl`` keeps ``core_reset_n``. The bench never raises
+``test_mode``, so it does not exercise the ``scan_clk`` input of either test clock mux.

@@ -16,7 +16,7 @@ SIM = REPO / "tests" / "cases" / "header_parser" / "Makefile.sim"
 LOGS = REPO / "build" / "header_parser" / "sim"
 DESIGNS = {"full": REPO / "designs" / "header_parser.json",
            "small": REPO / "designs" / "header_parser_small.json"}
-TESTS = ["traffic", "stalls", "errors", "tables", "ratio", "reset_rx", "reset_core"]
+TESTS = ["traffic", "stalls", "errors", "tables", "ratio", "reset_rx", "reset_core", "reset_ready"]
 STARTS = {"rtl": ["0"], "gate": ["0", "1", "2"]}
 CLOCKS = re.compile(r"^clocks: core ([0-9.]+) ns, rx ([0-9.]+) ns$", re.M)
 

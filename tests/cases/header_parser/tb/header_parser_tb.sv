@@ -28,14 +28,16 @@ module header_parser_tb;
   localparam real RX_PERIOD_NS   = 10.003;
 
   // Rising edges from a reset pin's change to its domain seeing it, and
-  // from the first fall of the pins to defined outputs
+  // from the first fall of the pins to defined line outputs
   localparam int RESET_EDGES = 2;
   localparam int DEFINED_EDGES = 3;
 
-  // Least low time of a reset pin, and the latest return of rx_ready
-  // after the later pin rises, in ns
-  localparam real PIN_LOW_NS = 60.0;
-  localparam real READY_NS   = 62.0;
+  // Least low time of a reset pin, least high time between two of its
+  // resets, and the latest return of rx_ready after the later pin rises,
+  // in ns
+  localparam real PIN_LOW_NS  = 60.0;
+  localparam real PIN_HIGH_NS = 60.0;
+  localparam real READY_NS    = 62.0;
 
   typedef logic [7:0] byte_t;
 
@@ -378,10 +380,14 @@ module header_parser_tb;
   bit  line_judged = 1'b0;
   bit  line_in_reset = 1'b0;
   bit  front_out = 1'b1;
+  bit  front_in_reset = 1'b0;
   bit  core_judged = 1'b0;
   bit  core_in_reset = 1'b0;
   logic [1:0] line_before = 2'b11;
   logic [1:0] core_before = 2'b11;
+  bit  full_rate = 1'b0;
+  int  probe_pin = -1;
+  int  probe_edges [2] = '{0, 0};
 
   function automatic void present_word();
     int number = current;
@@ -410,14 +416,21 @@ module header_parser_tb;
     end
 
     // Once the line side has been in reset, rx_ready stays low until the
-    // read side is out too. Before that the read side may already be in
-    // reset while the line side still takes words.
+    // read side is out too. The read side enters reset only after the
+    // line side, so rx_ready is also low on every edge at which it is in.
     if (line_in_reset)  front_hold = 1'b1;
     else if (front_out) front_hold = 1'b0;
-    if (line_judged && (line_in_reset || front_hold) && rx_ready) begin
-      fail($sformatf("rx_ready high while the line side %0b or the read side %0b is in reset",
-                     line_in_reset, front_hold));
+    if (line_judged && (line_in_reset || front_hold || front_in_reset) && rx_ready) begin
+      fail($sformatf("rx_ready high with the line side %0b or the read side %0b in reset, or the read side not yet out %0b",
+                     line_in_reset, front_in_reset, front_hold));
     end
+
+    // Design's own reset nets
+    if (probe_pin >= 0 && core_side_in_reset()) begin
+      probe_edges[probe_pin]++;
+      if (rx_ready !== 1'b0) fail("rx_ready high while the core side of the design is in reset");
+    end
+    if (full_rate && rx_valid !== 1'b1) fail("rx_valid low in a full-rate window");
 
     if (ready_awaited) begin
       if (rx_ready) begin
@@ -473,16 +486,31 @@ module header_parser_tb;
   // ------------------------------------------------------------------
   // Metadata checker
   // ------------------------------------------------------------------
-  int ready_chance = 100;
-  bit meta_accepted = 1'b0;
+  int          ready_chance = 100;
+  bit          meta_accepted = 1'b0;
+  bit          match_lossable = 1'b0;
+  logic [63:0] match_value;
 
   // A reset takes frames away from the first it loses to the last it
   // cut, since frames move through the parser in order. The first frame
   // found missing therefore takes every lossable frame after it along.
+  //
+  // A lossable frame and the first firm frame after it may carry the
+  // same word. A word taken for the lossable one is then taken again for
+  // the firm one, with the lossable frames lost, once the next word
+  // matches neither the rest of the lossable frames nor the firm one.
   function automatic void meta_check();
     logic [63:0] want;
+    bit          lossable;
+    bit          recheck = match_lossable;
+    match_lossable = 1'b0;
     if (expected.size() > 0 && expected[0] !== meta_data) begin
       while (expected.size() > 0 && expected_lossable[0]) begin
+        void'(expected.pop_front());
+        void'(expected_lossable.pop_front());
+        packets_lost++;
+      end
+      if (recheck && expected.size() > 0 && expected[0] !== meta_data && expected[0] === match_value) begin
         void'(expected.pop_front());
         void'(expected_lossable.pop_front());
         packets_lost++;
@@ -493,10 +521,12 @@ module header_parser_tb;
       return;
     end
     want = expected.pop_front();
-    void'(expected_lossable.pop_front());
+    lossable = expected_lossable.pop_front();
     if (want === meta_data) begin
       packets_checked++;
       count_packet(meta_data);
+      match_lossable = lossable;
+      match_value    = want;
     end else begin
       fail($sformatf("metadata %016h, expected %016h", meta_data, want));
     end
@@ -543,6 +573,7 @@ module header_parser_tb;
     meta_accepted = core_judged && meta_valid && meta_ready;
     if (meta_accepted) meta_check();
     core_before = {rx_rst_n, core_rst_n};
+    relay_sample();
   endfunction
 
   function automatic void config_drive();
@@ -625,63 +656,131 @@ module header_parser_tb;
   // ------------------------------------------------------------------
   // Each domain takes both pins {rx_rst_n, core_rst_n} on its own rising
   // edges and sees a change just after the second. The line side is in
-  // reset with either pin, and so is the read side of the FIFO in the
-  // core, the rest of the core with core_rst_n alone.
+  // reset with either pin. The core also takes the line side's two views
+  // of the pins through synchronizers of its own, and a part of the core
+  // is in reset while both of its views of a pin are low. The core follows
+  // core_rst_n, and the read side of the FIFO follows rx_rst_n as well as
+  // the core.
   //
-  // A pin that moves close to an edge of the other domain may be taken on
-  // that edge or the next. Each domain is therefore modelled twice, on
-  // the pins just after each edge (soon) and just before it (late), and
-  // a domain counts as in or out of reset only where both agree.
+  // A pin or a view that moves close to an edge of the other domain may
+  // be taken on that edge or the next. Each domain is therefore modelled
+  // twice, on what stands just after each edge (soon) and just before it
+  // (late), and a domain counts as in or out of reset only where both
+  // agree. The core's soon model takes the line side's soon views and its
+  // late model the late ones, so the two bound every order of the edges.
   typedef logic [RESET_EDGES-1:0][1:0] stages_t;
 
   stages_t    line_soon = '1;
   stages_t    line_late = '1;
   stages_t    core_soon = '1;
   stages_t    core_late = '1;
+  stages_t    relay_soon = '1;
+  stages_t    relay_late = '1;
+  logic [1:0] relay_before = 2'b11;
   int         line_edges = 0;
-  int         core_edges = 0;
+  real        line_next_edge = 0.0;
 
-  // Outputs are judged from the third edge after the pins first fall.
-  // A word taken before the line side is in reset after a core reset
-  // cuts its frame.
+  // Line outputs are judged from the third edge after the pins first
+  // fall. A word taken before the line side is in reset after a core
+  // reset cuts its frame.
   function automatic void line_reset_step();
     line_soon = {line_soon[RESET_EDGES-2:0], rx_rst_n, core_rst_n};
     line_late = {line_late[RESET_EDGES-2:0], line_before};
+    line_next_edge = rx_edge_time + rx_period;
     if ((line_edges > 0 || line_before != 2'b11) && line_edges < DEFINED_EDGES) line_edges++;
     line_judged   = line_edges >= DEFINED_EDGES;
     line_in_reset = line_soon[RESET_EDGES-1] != 2'b11 && line_late[RESET_EDGES-1] != 2'b11;
     if (line_in_reset) cut_window = 1'b0;
   endfunction
 
-  function automatic void core_reset_step();
-    core_soon = {core_soon[RESET_EDGES-2:0], rx_rst_n, core_rst_n};
-    core_late = {core_late[RESET_EDGES-2:0], core_before};
-    if ((core_edges > 0 || core_before != 2'b11) && core_edges < DEFINED_EDGES) core_edges++;
-    core_judged   = core_edges >= DEFINED_EDGES;
-    core_in_reset = !core_soon[RESET_EDGES-1][0] && !core_late[RESET_EDGES-1][0];
-    front_out     = core_soon[RESET_EDGES-1] == 2'b11 && core_late[RESET_EDGES-1] == 2'b11;
+  // {read side out, core out} from the core's own views and its views of
+  // the line side's views, each {rx_rst_n, core_rst_n}
+  function automatic logic [1:0] core_side_out(logic [1:0] own, logic [1:0] relay);
+    logic core_out = own[0] || relay[0];
+    return {core_out && (own[1] || relay[1]), core_out};
   endfunction
 
-  // Pin low times
-  real rx_fall = 0.0;
-  real core_fall = 0.0;
+  function automatic void relay_sample();
+    relay_before = line_late[RESET_EDGES-1];
+  endfunction
 
-  always @(negedge rx_rst_n) rx_fall = $realtime;
-  always @(negedge core_rst_n) core_fall = $realtime;
+  // The soon model takes the line side's views as they stand just after
+  // the core edge. The line model steps only SKEW after its own edge, so
+  // a line edge that has already come is taken from the view that it
+  // will show.
+  //
+  // Core outputs are judged from the edge after the model first has the
+  // core in reset, since the core also waits for its views of the line
+  // side.
+  function automatic void core_reset_step();
+    logic [1:0] soon_out;
+    logic [1:0] late_out;
+    core_soon  = {core_soon[RESET_EDGES-2:0], rx_rst_n, core_rst_n};
+    core_late  = {core_late[RESET_EDGES-2:0], core_before};
+    relay_soon = {relay_soon[RESET_EDGES-2:0],
+                  line_next_edge <= $realtime ? line_soon[RESET_EDGES-2] : line_soon[RESET_EDGES-1]};
+    relay_late = {relay_late[RESET_EDGES-2:0], relay_before};
+    if (core_in_reset) core_judged = 1'b1;
+    soon_out       = core_side_out(core_soon[RESET_EDGES-1], relay_soon[RESET_EDGES-1]);
+    late_out       = core_side_out(core_late[RESET_EDGES-1], relay_late[RESET_EDGES-1]);
+    core_in_reset  = !soon_out[0] && !late_out[0];
+    front_in_reset = !soon_out[1] && !late_out[1];
+    front_out      = soon_out[1] && late_out[1];
+  endfunction
 
-  always @(posedge rx_rst_n) begin
-    if ($realtime - rx_fall < PIN_LOW_NS) fail($sformatf("rx_rst_n low for %0.3f ns", $realtime - rx_fall));
-  end
+  // The design's own reset nets, read for reset_ready in the project's
+  // builds. Signoff's bench keeps to the ports, and there reset_ready
+  // judges rx_ready against the pin model alone.
+`ifdef RESET_PROBE
+  logic probe_in_reset;
 
-  always @(posedge core_rst_n) begin
-    if ($realtime - core_fall < PIN_LOW_NS) fail($sformatf("core_rst_n low for %0.3f ns", $realtime - core_fall));
-  end
+  header_parser_reset_probe u_reset_probe (.in_reset(probe_in_reset));
+
+  function automatic bit core_side_in_reset();
+    return probe_in_reset;
+  endfunction
+`else
+  function automatic bit core_side_in_reset();
+    return 1'b0;
+  endfunction
+`endif
+
+  // Pin low and high times, rx_rst_n first
+  real  pin_changed [2] = '{0.0, 0.0};
+  bit   pin_risen [2] = '{1'b0, 1'b0};
+  logic pin_level [2] = '{1'b1, 1'b1};
+
+  function automatic void pin_edge(int pin, string name, logic level);
+    real held = $realtime - pin_changed[pin];
+    if (level === pin_level[pin]) return;
+    pin_level[pin] = level;
+    if (level && held < PIN_LOW_NS) fail($sformatf("%s low for %0.3f ns", name, held));
+    if (!level && pin_risen[pin] && held < PIN_HIGH_NS) begin
+      fail($sformatf("%s high for %0.3f ns between resets", name, held));
+    end
+    pin_changed[pin] = $realtime;
+    pin_risen[pin] |= level;
+  endfunction
+
+  always @(rx_rst_n) pin_edge(0, "rx_rst_n", rx_rst_n);
+  always @(core_rst_n) pin_edge(1, "core_rst_n", core_rst_n);
 
   // ------------------------------------------------------------------
   // Test steps
   // ------------------------------------------------------------------
   task automatic core_wait(int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // A core reset of the test's pulse length, with rx_ready awaited after it
+  task automatic core_reset_pulse();
+    core_rst_n = 1'b0;
+    core_wait(pulse_cycles(core_period));
+    #(2.0 * SKEW);
+    core_rst_n = 1'b1;
+    ready_release = $realtime;
+    ready_awaited = 1'b1;
+    $display("reset: frames lossable at the fall %0d, line words taken after it %0d", lossable_fall, window_words);
   endtask
 
   task automatic config_idle();
@@ -948,19 +1047,69 @@ module header_parser_tb;
     if (current >= 0 && word_index > 0) current_lossable = 1'b1;
     lossable_fall = lossable_count();
     cut_window = 1'b1;
-    core_rst_n = 1'b0;
-    core_wait(pulse_cycles(core_period));
-    #(2.0 * SKEW);
-    core_rst_n = 1'b1;
-    ready_release = $realtime;
-    ready_awaited = 1'b1;
-    $display("reset: frames lossable at the fall %0d, line words taken after it %0d", lossable_fall, window_words);
+    core_reset_pulse();
     core_wait(RESET_EDGES - 1);
     #(2.0 * SKEW);
     config_read('h400 + 2 * index, route_table[index][31:0], "route entry after core reset");
     ready_due_cycle = core_cycles + 1;
     drain(200000);
     add_traffic(40, 10);
+    drain(200000);
+  endtask
+
+  // Lossable frames at a fall
+  function automatic void mark_lossable(bit keep_presented);
+    foreach (expected_lossable[index]) expected_lossable[index] = 1'b1;
+    if (keep_presented && meta_valid && expected.size() > 0 && meta_data === expected[0]) expected_lossable[0] = 1'b0;
+    if (current >= 0 && word_index > 0) current_lossable = 1'b1;
+    lossable_fall = lossable_count();
+    window_words = 0;
+    cut_window = 1'b1;
+  endfunction
+
+  // A line reset and then a core reset in mid-traffic, with a word on the
+  // line at every edge and meta_ready high. rx_ready is held against the
+  // design's own reset nets on every line edge, so a word taken while any
+  // part of the core side is in reset fails the run even where the two
+  // pin models disagree. The line goes on with its frame through both,
+  // so a frame with a word taken before the line side entered reset is
+  // cut, and one not yet started is parsed whole. The seed also moves
+  // each fall by whole core cycles, and so its phase against the line.
+  task automatic test_ready_reset();
+    send_chance  = 100;
+    ready_chance = 100;
+    add_traffic(200, 10);
+    probe_pin = 0;
+    core_wait(600 + $urandom_range(99));
+    full_rate = 1'b1;
+
+    @(posedge rx_clk);
+    #(2.0 * SKEW);
+    mark_lossable(1'b1);
+    rx_rst_n = 1'b0;
+    repeat (pulse_cycles(rx_period)) @(posedge rx_clk);
+    #(2.0 * SKEW);
+    rx_rst_n = 1'b1;
+    ready_release = $realtime;
+    ready_awaited = 1'b1;
+    $display("reset: frames lossable at the fall %0d, line words taken after it %0d", lossable_fall, window_words);
+    core_wait(600 + $urandom_range(99));
+
+    @(posedge core_clk);
+    #(2.0 * SKEW);
+    mark_lossable(1'b0);
+    probe_pin = 1;
+    core_reset_pulse();
+    core_wait(600);
+    full_rate = 1'b0;
+
+    $display("ready: line edges with the core side in reset, %0d after rx_rst_n and %0d after core_rst_n",
+             probe_edges[0], probe_edges[1]);
+`ifdef RESET_PROBE
+    if (probe_edges[0] == 0 || probe_edges[1] == 0) fail("no line edge judged with the core side in reset");
+`else
+    $display("ready: built without the reset probe, so rx_ready is judged against the pin model alone");
+`endif
     drain(200000);
   endtask
 
@@ -1009,6 +1158,8 @@ module header_parser_tb;
       test_line_reset();
     end else if (test_name == "reset_core") begin
       test_core_reset();
+    end else if (test_name == "reset_ready") begin
+      test_ready_reset();
     end else begin
       fail({"unknown test ", test_name});
     end

@@ -763,13 +763,26 @@ Each entry says what was seen and why it stands.
     reduced parser's block tests of the reset rule (design review, finding 31) meet
     only tied pins, so a reset held by case analysis through a mux or an OR gate is
     covered by the unit cases alone.
-63. **rx_ready after a core reset.** The parser's line side takes a reset on its own
-    clock edges, so `rx_ready` can stay high for up to two `rx_clk` edges after the
-    core side has entered reset, and the words taken then are lost with the FIFO
-    (doc/header_parser.rst, Table 10). The bench saw two such words in its core reset
-    run. No table write across a core reset is simulated, so Table 10's statement that
-    an entry holds its old or its new value rests on the reset scheme and the reset
-    check.
+63. **rx_ready across a reset.** The parser's core side enters reset only once it sees
+    the line side's own synchronizer of the pin low, so `rx_ready` is low on every
+    `rx_clk` edge at which any part of the core side is in reset, and the bench's
+    `reset_ready` test checks this on both pins and both sizes from the design's own
+    reset nets (doc/header_parser.rst, section 7.2). The core now enters reset up to
+    53.8 ns after a pin falls, and the minimum pin low time stays 60 ns because the
+    line side waits to see the read side in reset before it raises `rx_ready` again.
+    A pin must now also stay high for 60 ns between two resets (section 7.1): an event
+    model of the reset network and an Icarus run with delays on the synchronizer inputs
+    took a word with the core in reset after high gaps of 19.7 and 28.8 ns. The same
+    model found that a pulse which reaches the line side and not the core leaves
+    `rx_ready` low until the next reset that meets the rules, and that when `core_rst_n`
+    falls within about 25 ns before `rx_rst_n` rises, the read side can leave reset for
+    one core cycle between the two resets; in about one of 10,000 of those runs a
+    metastable edge then let `rx_ready` rise for one line cycle while the core ran. The
+    bench drives neither case. The 0.7 ns by which the read side enters reset ahead of
+    its first use of a cleared write pointer (section 7.1) holds for a line period
+    above 9.3 ns. No table write across a core reset is simulated, so Table 10's
+    statement that an entry holds its old or its new value rests on the reset scheme
+    and the reset check.
 64. **Gate-level bench of the first release's final base netlist.** On the mended RTL,
     signoff's gate-level runs of base's final netlist from its first random start fail
     on the first packet of port 0 queue 0, at 58.5 to 8,350 ns (the bench prints
