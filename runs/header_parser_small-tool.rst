@@ -165,3 +165,12 @@ replaced by rows for these misses. Signoff's crossing check of the tool variant 
 three unlisted crossings with the configuration of commit 17e1f8d, the two new
 synchronizers and the read pointer's top bit, which synthesis now keeps as
 ``read_binary[2]``, and passed once they were listed.
+
+Signoff was then run in full on both variants' layouts with the bench of commit 9ff5305,
+which holds the ``reset_ready`` run. Base ended OPEN, with every failing item on a
+pending row. The tool variant passed 26 checks, bench, coverage, gate simulation and
+mutants among them, and failed two. Its clock check finds one register,
+``u_core.u_meta_fifo.g_entry[0].value[42]``, 0.511 ns past the core_clk port registers'
+mean at SS (base 0.504 ns, limit 0.5) and at 208 ps of clock slew at TT (base 248 ps,
+limit 150). Its electrical check finds the same 3 pins as base's over the slew limit at
+SS, at 2.669 ns against base's 2.749 ns.

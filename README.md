@@ -81,9 +81,10 @@ its inputs changes, so one command rebuilds every result from committed files.
 
 ### 3.1 Mended RTL
 
-Four faults of the test blocks' RTL were mended (section 4, item 60), so every block is
-laid out again. Table A gives each layout of the mended RTL that has been made, with its
-bars. Every other figure of this section comes from the RTL before the mends, in the
+Four faults of the test blocks' RTL were mended (section 4, item 60), and the header
+parser's resets then gained the handshake of item 63, so every block is laid out again.
+Table A gives each layout of the mended RTL that has been made, with its bars. The
+header parser's rows come from its RTL with the handshake. Every other figure of this section comes from the RTL before the mends, in the
 runs that it names.
 
 Table A. Layouts of the mended RTL
@@ -91,9 +92,9 @@ Table A. Layouts of the mended RTL
 | Block | Run | Bar 1 | Bar 2 | Bar 3 | Bar 4 |
 |---|---|---|---|---|---|
 | reduced packet buffer | CI run of commit cb74202 | met | met, shift hold +0.013 ns at FF | met, path 1.030 | met |
-| reduced header parser | CI run of commit cb74202 | met | met, shift hold +0.064 ns at slow | met, path 0.829 | not met: functional hold +0.049 and +0.069 ns at slow and typical against base's +0.097 and +0.092 |
+| reduced header parser | block test of commit 17e1f8d, the reset handshake, in a checkout of its own (runs/header_parser_small-tool.rst, section 4) | met | met, shift hold +0.038 ns at fast | met, path 0.953 | not met: functional setup +1.896/+2.654 ns at typical and fast against base's +1.951/+2.683, functional hold +0.033/+0.030 ns against +0.042/+0.042, all on paths with no stitcher cell (item 65) |
 | reduced drop | clean checkout of commit 64b4afd (runs/packet_buffer_drop_small-tool.rst, section 7) | met | met, shift hold +0.015 ns at FF | met, path 1.035 | not met: functional hold at SS +26.18 against +26.50 ps, 20 of 21 figures no worse |
-| full header parser | clean checkout of commit d216ddc (runs/header_parser.rst, section 17) | met | met, shift hold +0.016 ns at FF, base misses at every corner | met, path 0.861, nets 0.979 | not met: functional setup -2.862/+1.610/+2.425 ns against base's -2.313/+1.714/+2.479, on paths with no stitcher cell; functional hold +0.010 ns at SS against base's -0.211; area 1.0156 |
+| full header parser | clone of commit 17e1f8d, the reset handshake, signed off at commit 9ff5305 (runs/header_parser.rst, section 18) | met: 8 chains of 430 or 431 traced and shifted, lockup check, capture logic proved equal, four change lists replayed strictly | not met by 0.5 ps: every scan input above zero (+0.015 ns at FF), the output `rx_ready` at -0.0005 ns of shift-mode hold at FF (base +0.051 there); base misses at every corner | met, path 0.822, nets 0.961 | not met: 17 of 21 figures; functional setup -2.631/+1.065/+2.219 ns against base's -2.859/+1.191/+2.233, TNS -167.8 against -132.7 ns and 331 misses against 237 at SS, on paths with no stitcher cell; functional hold +0.008/+0.020/-0.0002 ns against base's -0.151/-0.073/-0.026; area 1.0123 |
 | full packet buffer | clean checkout of commit 64b4afd with the flow fixes of commits 89a1974 and 376c426 (runs/packet_buffer-tool.rst, section 11) | met: 16 chains of 452 or 453 traced and shifted, lockup check, capture logic proved equal, plan list replayed strictly | met: shift hold +0.039/+0.025/+0.015 ns, no miss; base misses at TT and FF | met: path 17,330 um against 20,643 (0.840), nets 0.889 | met: 21 of 21 figures no worse at a zero noise band (functional setup +13.6/+75.0/+110.6 ps against +0.6/+73.3/+109.2, hold +39.0/+24.7/+14.8 against +20.7/+13.1/+8.0), area 0.990; clock slew 113.6 ps against base's 138.9, both over the 60 ps limit |
 | full drop | checkout of the full packet buffer's run at commit 8b6768d, with branch point and tree stages of commit 7b39b08 (runs/packet_buffer_drop-tool.rst, section 10; runs/packet_buffer_drop-base.rst, section 4) | met: 16 chains of 453 or 454 traced and shifted, lockup check, capture logic proved equal | met: shift hold +39.9/+24.2/+14.3 ps, no miss, none below zero behind tester inputs | met: path 17,720 um against 20,422 (0.868), nets 0.907 | not met: 19 of 21 figures no worse at a zero noise band; functional setup at TT and FF 0.14 and 0.53 ps below base's at the output p1_out_valid (+57.16/+92.96 against +57.30/+93.49 ps, item 66); functional hold +39.7/+24.2/+14.8 ps against base's +11.2/-0.9/-6.7; area 0.985; p1_clk port skew at SS 65.5 ps against base's 62.9, both over the 62.5 ps limit |
 
@@ -145,18 +146,18 @@ signoff.
 | 3 scan wire | path 2,221 um against 2,156 (1.030); nets 4,114 um against 4,127 (0.997) | met |
 | 4 nothing worse | functional setup +0.068/+0.116/+0.143 ns against base's +0.047/+0.102/+0.135; hold +38.9/+24.3/+15.0 ps against +26.1/+19.4/+12.2 ps; grid and electrical pass | met |
 
-On the reduced header parser (2 chains, 973 scan flops, one SRAM) the tool variant, with
+On the reduced header parser (2 chains, 974 scan flops, one SRAM) the tool variant, with
 the routed hold pass, gave the figures below against base, both routed from the same
-branch point in the CI run of commit cb74202 on the mended RTL and judged by the
-measurement scripts and signoff.
+branch point by the block test of commit 17e1f8d (the reset handshake of section 4,
+item 63) in a checkout of its own, and judged by the measurement scripts and signoff.
 
 | Bar | Reduced header parser | Verdict |
 |---|---|---|
-| 1 chains and SCANDEF | 2 chains of 486 and 487 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
-| 2 shift timing | setup +1.254 ns (slow); hold +0.064 (slow), +0.084 (typical), +0.073 ns (fast), no miss | met |
-| 3 scan wire | path 23,657 um against 28,537 (0.829); nets 92,181 um against 97,497 (0.945) | met |
-| 4 nothing worse | functional setup +0.180/+1.663/+2.507 ns against base's -0.031/+1.552/+2.442; hold +0.049/+0.069/+0.058 ns against base's +0.097/+0.092/+0.043, lower at slow and typical at the same path in both variants (u_core.comparing[70] into the gated bank u_core.u_meta_fifo.g_entry[1], traced in section 4, item 65), listed in the block test as strict expected failures; grid and electrical pass | not met |
-| resets in shift mode | no flop excluded for its reset by any pass; every RESET_B of the 973 chain elements is tied high, since every reset acts synchronously, and the plan's constants equal those of the shift session on the final netlist | met |
+| 1 chains and SCANDEF | 2 chains of 487 match the SCANDEF and shift a pattern end to end; the one lockup latch (sg13g2_dllrq_1, its RESET_B tied high) passes the structural check; capture logic proved equal; each of the three change lists replays strictly on a rebuilt database and on a copy with renamed nets | met |
+| 2 shift timing | setup +1.179 ns (slow); hold +0.061 (slow), +0.048 (typical), +0.038 ns (fast), no miss | met |
+| 3 scan wire | path 25,669 um against 26,924 (0.953); nets 87,348 um against 89,968 (0.971) | met |
+| 4 nothing worse | functional setup +0.542/+1.896/+2.654 ns against base's -0.913/+1.951/+2.683; hold +0.046/+0.033/+0.030 ns against base's +0.027/+0.042/+0.042; setup and hold at typical and fast lower on paths with no stitcher cell (section 4, item 65), listed in the block test as strict expected failures; both variants miss the slew limit at 3 pins at SS (tool 2.669 ns, base 2.749, limit 2.507) | not met |
+| resets in shift mode | no flop excluded for its reset by any pass; every RESET_B of the 974 chain elements is tied high, since every reset acts synchronously, and the plan's constants equal those of the shift session on the final netlist | met |
 
 ### 3.3 Second release
 
@@ -190,7 +191,7 @@ earlier run whose eco stage stopped.
 | Item | State |
 |---|---|
 | Tool changes for the second kit | written and unit-tested: scan pins from the DFT spec's map checked against the Liberty test_cell (SS-112), set and reset pins judged by the shift mode's case analysis with their active level from Liberty, lockup latches with extra pins tied by the change list's own tie cells (`add_tie`), the DFT spec's tester budgets in every shift session and each chain's scan-out hop timed and fixed; tests written from the interface decisions apart from the code (specification, sections 3 to 9) |
-| Header parser RTL, smoke test | 17,805 cells by the flow's Yosys on the mended RTL (17,452 before; estimate about 24,000), 3,474 flops, 2 SRAMs, 3,440 scan flops in 3 clock and edge groups; the bench passes its 7 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
+| Header parser RTL, smoke test | 18,462 cells by the flow's Yosys on the RTL with the reset handshake (17,805 on the mended RTL before it, 17,452 before the mends; estimate about 24,000), 3,479 flops, 2 SRAMs, 3,441 scan flops in 3 clock and edge groups; the bench passes its 8 tests on both sizes on RTL and on the synthesized netlist from all-zero, all-ones and random starts |
 | Header parser stock flow | branch point, base and rerun on ihp-sg13g2, rebuilt from a clean checkout with the same figures; the rerun equals base; base fails functional setup at SS by 1.81 ns, shift hold by 0.45 ns and three electrical limits (item 35), listed in signoff/pending as stock baseline misses |
 | Header parser tool variant | clean-checkout run of commit 87e0ec6 with the back-site version and the eco stage (runs/header_parser.rst, section 10): bar 1 met (8 chains of 430 traced against the SCANDEF and shifted, lockup check with the latch tie passes, capture logic proved equal); bar 3 met by the scan wire script of commit 3c6da1e on its layouts (scan path 116,296 um against 113,980, 1.020; nets 1.016), while that commit's own script failed one link of each variant (items 50 and 56); bar 2 missed at SS by 22 ps at two `u_meta_fifo` D pins that the routed hold pass saw at +36 ps before the incremental route (TT and FF no miss; base misses 9/10/16); bar 4 missed on functional setup (-2.445 against -1.814 ns at SS, +0.990 against +1.222 at TT, +2.151 against +2.259 at FF) and on the antenna net `rx_data[2]` (item 55), functional hold better than base's at every corner, area 1.0122, DRC 0; the four change lists (plan 4,054 commands, recheck 213, hold pass 95, routed hold pass 134) replay strictly at full size with no difference. Earlier clean runs of commits d61f8d8 and e2d38cf gave the same base and rerun figures (sections 7 and 9) |
 | Routed hold pass with back sites on the parser | attempt 3 at bar 2: as a trial on the routed database of commit d15d7e7 (section 8) bar 2 was met (shift hold +0.013/+0.029/+0.009 ns, no miss); in the flow from a clean checkout of commit 87e0ec6 (section 10) the pass fixed 17 `held_word` pins at their back sites and left nothing open, and signoff still finds two D pins 22 ps under at SS after the incremental route (item 48) |
@@ -382,10 +383,10 @@ Each entry says what was seen and why it stands.
     race; those rest on the lockup check and signoff timing.
 25. **Capture equivalence needs matching instance names** between the two netlists; a
     renamed or cloned register fails the proof rather than passing silently.
-26. **Header parser size.** 13,219 cells and 3,474 flops by Yosys against the estimate of
+26. **Header parser size.** 13,335 cells and 3,479 flops by Yosys against the estimate of
     about 24,000 cells and 3,500 flops (doc/header_parser.rst), because fields are
     captured as the words pass rather than stored; nothing was padded. Its reduced
-    configuration has 995 flops and a 4-word line FIFO, below the pointer round trip of
+    configuration has 1,000 flops and a 4-word line FIFO, below the pointer round trip of
     6, so it cannot run at line rate. Synthesis merges the class table's write-data flops
     into the route table's, so one flop drives both SRAMs' data inputs. The bench never
     raises test_mode or scan_en, and mutants that alter scan_clk at a test clock mux,
@@ -433,13 +434,17 @@ Each entry says what was seen and why it stands.
     ``flow/orfs/*.tcl`` with the kit's cells as settings. The first release's scripts are
     left unchanged because its stages hash them, and its rebuild takes four hours; they
     can be folded into one when the packet buffer is rebuilt for its netlist drop.
-35. **Header parser base misses.** On the mended RTL (runs/header_parser.rst, section
-    17) the stock flow's base of the full parser fails functional setup at SS by 2.31 ns
-    at 110 endpoints, functional hold by up to 0.211 ns at 79 endpoints at SS (65 of them
-    D pins of the metadata FIFO's gated banks, which the repair after global routing
-    did not find below its margin), shift hold by up to 0.196 ns and three electrical
-    limits, and has no reset recovery check left; the rest of this item describes the
-    RTL before the mends. The stock flow's base of the full parser fails
+35. **Header parser base misses.** On the RTL with the reset handshake
+    (runs/header_parser.rst, section 18) the stock flow's base of the full parser fails
+    functional setup at SS by 2.86 ns at 237 endpoints (worst into `u_core.waiting`),
+    functional hold by up to 0.151 ns at 21 endpoints at SS, shift hold by up to
+    0.597 ns and the port skew, slew and capacitance limits. On the mended RTL before
+    the handshake (section 17) it failed functional setup at SS by 2.31 ns at 110
+    endpoints, functional hold by up to 0.211 ns at 79 endpoints at SS and shift hold by
+    up to 0.196 ns. The reduced parser's base now misses functional setup at SS by
+    0.913 ns at one endpoint behind two unbuffered nets, and the slew limit at their 3
+    pins (runs/header_parser_small-tool.rst, section 4). The rest of this item describes
+    the RTL before the mends. The stock flow's base of the full parser fails
     functional setup at SS by 1.81 ns at 476 endpoints, shift hold by up to 0.45 ns, reset
     recovery by 0.39 ns and three electrical limits (signoff/pending gives each cause).
     The root of the first two is about 1 ns of skew between the rx and core trees under
@@ -799,26 +804,27 @@ Each entry says what was seen and why it stands.
     The first release's bench is one of the block's frozen sources and keeps its start
     (packet buffer datasheet, section 11.3).
 
-65. **Functional hold on the reduced header parser.** The tool variant's worst
-    functional hold (+0.049 ns at slow against base's +0.097, +0.069 against +0.092 at
-    typical) lies on `u_core.comparing[70]` into `u_core.u_meta_fifo.g_entry[1].value[20]`
-    D in both variants, a flop-to-flop path with no hold cell and no stitcher cell. A
-    rebuild of commit 8b6768d gave the same figures, and timing both variants on
-    signoff's own files splits the 47.5 ps at slow as follows. The launch flop's
-    clock-to-output and hold time give 26 ps, because the stitcher's successor on the
-    chain lies 17 um away on the same row, so the routed Q net is 61 um (22.0 fF)
-    against base's 87 um (27.1 fF). The launch clock arrives 33 ps earlier, because two
-    clock nets that the stitcher does not touch were routed on other layers or beside
-    other neighbours (`delaynet_12_core_clk` 83.7 against 107.7 fF). The capture clock
-    through the bank's gate arrives 11.5 ps earlier and offsets part of it. The bank's
-    gate, its branch buffers and their positions are the same in both trees, and the
-    stock hold repair (margin 0.03 ns) left this endpoint alone in both variants. A
-    shorter scan net is what bar 3 asks for, and the stitcher's own timing sees the
-    same hold with and without the stitch, so no change to the stitcher was found that
-    would hold for any block. A hold repair on extracted parasitics after detailed
-    routing would not act here either, since both figures are above its margin. The
-    two figures stay in the block test as strict expected failures. They have been
-    traced, and no fix has been tried.
+65. **Bar 4 on the reduced header parser.** On the reset handshake (commit 17e1f8d,
+    runs/header_parser_small-tool.rst, section 4) the tool variant misses four figures
+    at a zero noise band. Functional setup at typical and fast (+1.896 and +2.654 ns
+    against +1.951 and +2.683) is set by `u_core.comparing_valid` into
+    `u_core.u_route_table.address[*]`, a half-cycle path into the table request stage.
+    In the tool's layout the core_clk input's wire buffer drives 168 fF against base's
+    138 fF, so the launch clock arrives 60 ps later and the capture clock 44 ps later,
+    and a NAND on the data path drives 68 fF against 57 fF (86 ps). Functional hold at
+    typical and fast (+0.033 and +0.030 ns against +0.042 and +0.042) is set by
+    `u_core.comparing[62]` into the gated bank `u_core.u_meta_fifo.g_entry[0]`, with no
+    miss. No stitcher cell lies on either path. Functional setup at slow is far above
+    base's (+0.542 against -0.913 ns, where base misses at one unbuffered net) and hold
+    at slow too (+0.046 against +0.027). The four stay in the block test as strict
+    expected failures. No fix was tried. The tool variant's signoff fails its clock
+    check at the bank's register `g_entry[0].value[42]`, 0.511 ns past the core_clk port
+    registers' mean at SS against base's 0.504 (limit 0.5), and at 208 ps of clock slew
+    at TT against base's 248 (limit 150), and its electrical check at the 3 pins that
+    base also has over the slew limit (2.669 against 2.749 ns). On the RTL before the handshake (CI run of
+    commit cb74202) the misses were functional hold at slow and typical instead, at
+    `u_core.comparing[70]`, traced to the launch flop's lighter Q net and two clock
+    nets that the stitcher does not touch.
 
 66. **Bar 4 on the full drop of the mended RTL.** The seeded tool variant misses 2 of 21
     figures at a zero noise band, functional setup WNS at TT (+57.16 against +57.30 ps)
@@ -832,6 +838,21 @@ Each entry says what was seen and why it stands.
     62.9 ps (3 over), with a limit of 62.5. The eco stage's incremental route stopped on
     DRT-1231 once more and routed clean on its second try (item 57). No fix was tried
     (runs/packet_buffer_drop-tool.rst, section 10).
+
+67. **Bars 2 and 4 on the full header parser with the reset handshake.** In its run of
+    commit 17e1f8d (runs/header_parser.rst, section 18) every scan input of the tool
+    variant has positive shift hold, but the functional output `rx_ready` has
+    -0.0005 ns of hold in the shift mode at FF, from
+    `u_rx_fifo.u_read_pointer_sync.data_out[4]`, where base has +0.051 ns. The routed
+    hold pass times scan inputs and scan-out hops alone, so it does not see a functional
+    output in the shift mode, and bar 2 is missed by 0.5 ps at a port that is on no
+    chain. One functional hold miss of 0.2 ps at FF (`u_core.request_address[0]` SCD)
+    is left where base has 13. Bar 4 is missed by functional setup at TT and FF on the
+    table request stage's half-cycle paths, where the launching `request_address[5]`
+    stays `sg13g2_sdfrbpq_1` that base's repair upsized, and by setup TNS and misses at
+    SS, while setup WNS at SS is 0.228 ns better than base's. None of these was traced
+    further or fixed. The tool variant also has one fanout of 9 at
+    `u_rx_fifo.read_binary[0]` against the limit of 8, which base does not have.
 
 ## 5 Release notes
 
