@@ -174,3 +174,8 @@ mutants among them, and failed two. Its clock check finds one register,
 mean at SS (base 0.504 ns, limit 0.5) and at 208 ps of clock slew at TT (base 248 ps,
 limit 150). Its electrical check finds the same 3 pins as base's over the slew limit at
 SS, at 2.669 ns against base's 2.749 ns.
+
+``.ci/run`` on a clean checkout of commit 01a0687 with an empty home folder built both
+variants again and gave the figures of Table 3 to the last digit, with the four
+expected failures of the block test. It passed in 23 minutes 32 seconds with 1,143
+tests passed and 6 expected failures.

@@ -92,7 +92,7 @@ Table A. Layouts of the mended RTL
 | Block | Run | Bar 1 | Bar 2 | Bar 3 | Bar 4 |
 |---|---|---|---|---|---|
 | reduced packet buffer | CI run of commit cb74202 | met | met, shift hold +0.013 ns at FF | met, path 1.030 | met |
-| reduced header parser | block test of commit 17e1f8d, the reset handshake, in a checkout of its own (runs/header_parser_small-tool.rst, section 4) | met | met, shift hold +0.038 ns at fast | met, path 0.953 | not met: functional setup +1.896/+2.654 ns at typical and fast against base's +1.951/+2.683, functional hold +0.033/+0.030 ns against +0.042/+0.042, all on paths with no stitcher cell (item 65) |
+| reduced header parser | block test of commit 17e1f8d, the reset handshake, in a checkout of its own, and the CI run of commit 01a0687 with the same figures (runs/header_parser_small-tool.rst, section 4) | met | met, shift hold +0.038 ns at fast | met, path 0.953 | not met: functional setup +1.896/+2.654 ns at typical and fast against base's +1.951/+2.683, functional hold +0.033/+0.030 ns against +0.042/+0.042, all on paths with no stitcher cell (item 65) |
 | reduced drop | clean checkout of commit 64b4afd (runs/packet_buffer_drop_small-tool.rst, section 7) | met | met, shift hold +0.015 ns at FF | met, path 1.035 | not met: functional hold at SS +26.18 against +26.50 ps, 20 of 21 figures no worse |
 | full header parser | clone of commit 17e1f8d, the reset handshake, signed off at commit 9ff5305 (runs/header_parser.rst, section 18) | met: 8 chains of 430 or 431 traced and shifted, lockup check, capture logic proved equal, four change lists replayed strictly | not met by 0.5 ps: every scan input above zero (+0.015 ns at FF), the output `rx_ready` at -0.0005 ns of shift-mode hold at FF (base +0.051 there); base misses at every corner | met, path 0.822, nets 0.961 | not met: 17 of 21 figures; functional setup -2.631/+1.065/+2.219 ns against base's -2.859/+1.191/+2.233, TNS -167.8 against -132.7 ns and 331 misses against 237 at SS, on paths with no stitcher cell; functional hold +0.008/+0.020/-0.0002 ns against base's -0.151/-0.073/-0.026; area 1.0123 |
 | full packet buffer | clean checkout of commit 64b4afd with the flow fixes of commits 89a1974 and 376c426 (runs/packet_buffer-tool.rst, section 11) | met: 16 chains of 452 or 453 traced and shifted, lockup check, capture logic proved equal, plan list replayed strictly | met: shift hold +0.039/+0.025/+0.015 ns, no miss; base misses at TT and FF | met: path 17,330 um against 20,643 (0.840), nets 0.889 | met: 21 of 21 figures no worse at a zero noise band (functional setup +13.6/+75.0/+110.6 ps against +0.6/+73.3/+109.2, hold +39.0/+24.7/+14.8 against +20.7/+13.1/+8.0), area 0.990; clock slew 113.6 ps against base's 138.9, both over the 60 ps limit |
@@ -132,7 +132,7 @@ state on the RTL before the mends is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 29 minutes 48 seconds for `.ci/run` on a clean checkout of commit 3a84489 with an empty home folder, with no other run on the machine: 1,145 passed and 4 expected failures (the reduced header parser's functional hold at slow and typical among them). The run of commit d67d3e5 took 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), that of commit cb74202 36 minutes 19 seconds beside three full-size runs, and that of commit 2219556 24 minutes 58 seconds alone, against the 20-minute aim. Later commits change the README only |
+| CI time | 23 minutes 32 seconds for `.ci/run` on a clean checkout of commit 01a0687 with an empty home folder, with no other run on the machine: 1,143 passed and 6 expected failures (the reduced header parser's functional setup and hold at typical and fast among them). The run of commit 3a84489 took 29 minutes 48 seconds alone, that of commit d67d3e5 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), and that of commit cb74202 36 minutes 19 seconds beside three full-size runs, against the 20-minute aim. Later commits change the README only |
 
 On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
 against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
@@ -150,6 +150,7 @@ On the reduced header parser (2 chains, 974 scan flops, one SRAM) the tool varia
 the routed hold pass, gave the figures below against base, both routed from the same
 branch point by the block test of commit 17e1f8d (the reset handshake of section 4,
 item 63) in a checkout of its own, and judged by the measurement scripts and signoff.
+The CI run of commit 01a0687 gave the same figures.
 
 | Bar | Reduced header parser | Verdict |
 |---|---|---|
