@@ -132,7 +132,7 @@ state on the RTL before the mends is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 23 minutes 32 seconds for `.ci/run` on a clean checkout of commit 01a0687 with an empty home folder, with no other run on the machine: 1,143 passed and 6 expected failures (the reduced header parser's functional setup and hold at typical and fast among them). The run of commit 3a84489 took 29 minutes 48 seconds alone, that of commit d67d3e5 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), and that of commit cb74202 36 minutes 19 seconds beside three full-size runs, against the 20-minute aim. Later commits change the README only |
+| CI time | 23 minutes 32 seconds for `.ci/run` on a clean checkout of commit 01a0687 with an empty home folder, with no other run on the machine: 1,143 passed and 6 expected failures (the reduced header parser's functional setup and hold at typical and fast among them). The run of commit 3a84489 took 29 minutes 48 seconds alone, that of commit d67d3e5 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), and that of commit cb74202 36 minutes 19 seconds beside three full-size runs, against the 20-minute aim. Later commits change the README and one run record only |
 
 On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
 against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
