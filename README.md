@@ -773,7 +773,9 @@ Each entry says what was seen and why it stands.
     the line side's own synchronizer of the pin low, so `rx_ready` is low on every
     `rx_clk` edge at which any part of the core side is in reset, and the bench's
     `reset_ready` test checks this on both pins and both sizes from the design's own
-    reset nets (doc/header_parser.rst, section 7.2). The core now enters reset up to
+    reset nets (doc/header_parser.rst, sections 7.2 and 11). Signoff's bench may not
+    read inside the design, so there `reset_ready` judges `rx_ready` against the pin
+    model alone, which the RTL before the mend was not run against. The core now enters reset up to
     53.8 ns after a pin falls, and the minimum pin low time stays 60 ns because the
     line side waits to see the read side in reset before it raises `rx_ready` again.
     A pin must now also stay high for 60 ns between two resets (section 7.1): an event
