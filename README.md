@@ -132,7 +132,7 @@ state on the RTL before the mends is given below.
 | Change lists, full block | the plan's list of run 12 replays strictly on the rebuilt branch point and gives the stitched database's connectivity (7,263 scan inputs, 50,874 instances with 896 added, 175,403 pins, no difference; run 11's did so too) |
 | Tool run time, full block | plan 114 s, recheck 284 s, hold pass 244 s at three corners and five sessions: 10.7 minutes on the rebuild's databases outside a flow run, against 21.5 minutes for the same inputs at commit 5aa445e (run record of the stitcher's run time, section 4), and against the 15-minute aim; 17.6 minutes without the profiler in a later run while other runs held the machine's load average at 25 to 33. Before these changes, 20.6 minutes in run 12 and 16.9 minutes in the rebuild of section 10 of its record |
 | Planted faults in CI | eight rows, all caught: F07 in the second kit's Liberty reader, F08 in the reduced header parser's functional SDC |
-| CI time | 23 minutes 32 seconds for `.ci/run` on a clean checkout of commit 01a0687 with an empty home folder, with no other run on the machine: 1,143 passed and 6 expected failures (the reduced header parser's functional setup and hold at typical and fast among them). The run of commit 3a84489 took 29 minutes 48 seconds alone, that of commit d67d3e5 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), and that of commit cb74202 36 minutes 19 seconds beside three full-size runs, against the 20-minute aim. Later commits change the README and one run record only |
+| CI time | 23 minutes 32 seconds for `.ci/run` on a clean checkout of commit 01a0687 with an empty home folder, with no other run on the machine: 1,143 passed and 6 expected failures (the reduced header parser's functional setup and hold at typical and fast among them). The run of commit 3a84489 took 29 minutes 48 seconds alone, that of commit d67d3e5 32 minutes 12 seconds beside the full packet buffer's tool variant and its signoff (load average 15 to 25), and that of commit cb74202 36 minutes 19 seconds beside three full-size runs, against the 20-minute aim. Later commits change the README, one run record and the text of the parser's datasheet only, which no test reads |
 
 On the reduced block (4 chains, 894 scan flops) the tool variant gave the figures below
 against base in the CI run of commit cb74202, on the mended RTL (section 4, item 60),
@@ -775,7 +775,7 @@ Each entry says what was seen and why it stands.
     `reset_ready` test checks this on both pins and both sizes from the design's own
     reset nets (doc/header_parser.rst, sections 7.2 and 11). Signoff's bench may not
     read inside the design, so there `reset_ready` judges `rx_ready` against the pin
-    model alone, which the RTL before the mend was not run against. The core now enters reset up to
+    model alone, and that form was not run on the RTL before the mend. The core now enters reset up to
     53.8 ns after a pin falls, and the minimum pin low time stays 60 ns because the
     line side waits to see the read side in reset before it raises `rx_ready` again.
     A pin must now also stay high for 60 ns between two resets (section 7.1): an event
